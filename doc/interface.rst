@@ -1,0 +1,356 @@
+Interface
+=========
+
+Mbale-FRE takes IPv4 and IPv6 fragments from the parser on a 256-bit stream, stores their payload in a 16 KB page buffer and sends each datagram to the policy engine once all its fragments are in. This chapter gives what is seen at the ports and registers. Internal structure is in the plan.
+
+Ports
+-----
+
+Every port is synchronous to ``clk`` except those of the register port, which are synchronous to ``reg_clk``, and the two resets, which are asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - meaning
+   * - ``clk``
+     - 1
+     - in
+     - core clock, 850 MHz
+   * - ``rst_n``
+     - 1
+     - in
+     - core reset, active low, asynchronous
+   * - ``in_valid``, ``in_ready``
+     - 1, 1
+     - in, out
+     - a word is transferred in each cycle with both high
+   * - ``in_data``
+     - 256
+     - in
+     - fragment word, byte ``i`` in bits ``8i+7:8i``
+   * - ``in_first``, ``in_last``
+     - 1, 1
+     - in
+     - first and last word of a fragment
+   * - ``in_hdr``
+     - 1
+     - in
+     - the word carries the L3 header
+   * - ``in_bytes``
+     - 6
+     - in
+     - valid bytes in the word, 1 to 32, from byte 0 up
+   * - ``in_key``
+     - 48
+     - in
+     - datagram key hash
+   * - ``in_class``
+     - 6
+     - in
+     - source class, one of 64 quotas
+   * - ``in_offset``
+     - 13
+     - in
+     - fragment offset in 8-byte units
+   * - ``in_length``
+     - 14
+     - in
+     - payload bytes of the fragment, header words not included
+   * - ``in_more``
+     - 1
+     - in
+     - more-fragments flag
+   * - ``in_ipv6``
+     - 1
+     - in
+     - IPv6 datagram
+   * - ``in_next_hdr``
+     - 8
+     - in
+     - IPv6 only: Next Header of the fragment header
+   * - ``out_valid``, ``out_ready``
+     - 1, 1
+     - out, in
+     - a word is transferred in each cycle with both high
+   * - ``out_data``
+     - 256
+     - out
+     - datagram word, byte order as on the input
+   * - ``out_first``, ``out_last``
+     - 1, 1
+     - out
+     - first and last word of a datagram
+   * - ``out_hdr``
+     - 1
+     - out
+     - the word carries the rewritten header
+   * - ``out_bytes``
+     - 6
+     - out
+     - valid bytes in the word, 1 to 32
+   * - ``out_class``
+     - 6
+     - out
+     - source class of the datagram, on every word
+   * - ``reg_clk``
+     - 1
+     - in
+     - register port clock, 100 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - 1
+     - in
+     - register port reset, active low, asynchronous
+   * - ``reg_req``, ``reg_ack``
+     - 1, 1
+     - in, out
+     - four-phase request and acknowledge
+   * - ``reg_write``
+     - 1
+     - in
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - 12
+     - in
+     - byte address, bits 1:0 ignored
+   * - ``reg_wdata``, ``reg_rdata``
+     - 32, 32
+     - in, out
+     - write and read data
+   * - ``scan_en``
+     - 1
+     - in
+     - scan shift enable, low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - 16, 16
+     - in, out
+     - scan chains 0 to 14 on ``clk``, chain 15 on ``reg_clk``
+
+Fragment input
+--------------
+
+A fragment is a run of words from the word with ``in_first`` to the word with ``in_last``. A fragment of one word has both flags set. The descriptor (``in_key``, ``in_class``, ``in_offset``, ``in_length``, ``in_more``, ``in_ipv6`` and ``in_next_hdr``) is sampled with the first word and ignored on later words. All fragments of one datagram carry the same key, class and IP version. Two datagrams with the same key are taken as one.
+
+The fragment with offset 0 begins with its L3 header in one or two words marked by ``in_hdr``. An IPv4 header holds 20 to 60 bytes, as its IHL field gives, and an IPv6 header holds exactly the 40 bytes of the fixed header, so it always takes two words. The first header word holds 32 bytes, or the whole header if it is shorter. Other fragments carry no header word. The payload follows in words that begin at byte 0, 32 bytes each except the last word of the fragment, which holds the rest. ``in_length`` is the sum of ``in_bytes`` over the payload words and is at least 1. The parser guarantees these rules, and a fragment that breaks them gives undefined output for its own datagram.
+
+The block accepts at most one fragment every two cycles and one word in every cycle. ``in_ready`` comes from a register and may fall in any cycle, also inside a fragment.
+
+Datagram checks
+---------------
+
+Each fragment is checked against its datagram when its descriptor arrives. The payload of the datagram covers bytes ``0`` to ``total`` (exclusive), and a fragment covers ``start = 8 * in_offset`` to ``end = start + in_length``. ``total`` becomes known with the fragment that has ``in_more`` low, and is ``end`` of that fragment.
+
+A new key opens a datagram. Its key hash selects one of 64 sets by bits 5:0, and the datagram takes a free way of that set and a free context. When all four ways of the set hold open datagrams, the fragment is dropped with cause ``set_full``, and no datagram is opened. When no context is free, the input holds until the reclaim frees one (see Reclaim).
+
+For a fragment of an open datagram, the checks below are made in this order. The first that fails drops the whole datagram, with that cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - the datagram is dropped when
+   * - ``size``
+     - ``end`` is over 9,216
+   * - ``overlap``
+     - the fragment does not lie inside one hole, which includes any duplicate, or ``in_more`` is high and ``in_length`` is not a multiple of 8, or ``in_more`` is low and ``total`` is already known or some received data lies at or beyond ``end``
+   * - ``holes``
+     - the fragment would leave more than four holes
+   * - ``pool``
+     - the page buffer has fewer unreserved pages than the fragment needs
+   * - ``quota``
+     - the class would be charged more pages than its quota limit
+   * - ``cap``
+     - the datagram would be charged more pages than the datagram cap
+
+A hole is a range of missing payload bytes. A new datagram has one hole from 0 to an unknown end. A fragment inside a hole leaves zero, one or two holes in its place, and the last fragment closes the open end at ``total``.
+
+A fragment needs ``ceil(words / 2)`` pages, where ``words`` counts its header words and ``ceil(in_length / 32)`` payload words. These pages are reserved from the pool and charged to the class and the datagram at the descriptor, and released when the datagram is read out or dropped.
+
+When a datagram is dropped, all its pages return to the pool, the charges are released, its counter is incremented, and its way and context become free. Fragments of it that are still in the block are discarded. A later fragment with the same key opens a new datagram.
+
+A datagram is complete when ``total`` is known, no hole is left, and every word of its accepted fragments has been stored. It then leaves the set, the LRU order and the timeout scan, and a later fragment with the same key opens a new datagram instead of touching it.
+
+Reclaim
+-------
+
+Open datagrams are reclaimed in two cases, each counted under its own cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - the datagram is reclaimed when
+   * - ``timeout``
+     - it has been open for at least ``TIMEOUT`` ticks and ``CONTROL.timeout_enable`` is set
+   * - ``pressure``
+     - it is the least recently used open datagram and either no context is free or the free pages have fallen below ``WATERMARK``, and ``CONTROL.pressure_enable`` is set
+
+A datagram that is used is one that received a fragment. A datagram with a fragment still being stored is not reclaimed until that fragment is stored. Each reclaim holds the input for two cycles. A tick is ``TICK`` cycles of ``clk``, and the age of a datagram is counted in whole ticks from the tick in which it was opened, so a timeout happens between ``TIMEOUT - 1`` and ``TIMEOUT`` ticks after opening, plus at most ``CONTEXTS`` cycles for the scan.
+
+Reassembled output
+------------------
+
+Datagrams leave in the order in which they became complete. Each datagram is sent as its header words (``out_hdr`` high) followed by its payload words. The header words hold as many bytes as the input header did, the first 32 or fewer and the second the rest. The payload is the concatenation of all fragments in offset order, packed from byte 0 of the first payload word, with 32 bytes in every word but the last. ``out_first`` marks the first header word and ``out_last`` the last payload word. ``out_class`` gives the class on every word.
+
+The header is rewritten as follows (fields in network byte order, byte 0 of the header in byte 0 of the first header word).
+
+.. list-table::
+   :header-rows: 1
+
+   * - version
+     - field
+     - new value
+   * - IPv4
+     - total length (bytes 2 and 3)
+     - header bytes plus ``total``
+   * - IPv4
+     - flags and fragment offset (bytes 6 and 7)
+     - more-fragments bit and offset cleared, other flag bits kept
+   * - IPv4
+     - header checksum (bytes 10 and 11)
+     - updated incrementally for the two fields above, as RFC 1624 (section 3, equation 3) gives
+   * - IPv6
+     - payload length (bytes 4 and 5)
+     - ``total``
+   * - IPv6
+     - next header (byte 6)
+     - ``in_next_hdr`` of the fragment with offset 0
+
+All other header bytes are sent unchanged. ``out_valid`` may fall between words of a datagram. A word stays on the port until it is taken.
+
+Registers
+---------
+
+A register access is a four-phase handshake on ``reg_clk``. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high after a read. The master then drops ``reg_req``, and the block drops ``reg_ack``. A new request may be raised once ``reg_ack`` is low. An access takes about ten ``reg_clk`` cycles.
+
+All registers are 32 bits wide and lie in the ``clk`` domain. Unused bits read as 0. An address that is not listed reads as 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0x000
+     - ``ID``
+     - read
+     - 0x46524501
+     - block identifier
+   * - 0x004
+     - ``CONTROL``
+     - read, write
+     - 0x3
+     - bit 0 ``timeout_enable``, bit 1 ``pressure_enable``
+   * - 0x008
+     - ``TIMEOUT``
+     - read, write
+     - 100
+     - bits 7:0, datagram timeout in ticks, 2 to 255
+   * - 0x00C
+     - ``TICK``
+     - read, write
+     - 850000
+     - bits 23:0, cycles of ``clk`` in one tick, at least 256
+   * - 0x010
+     - ``CAP``
+     - read, write
+     - 145
+     - bits 8:0, most pages charged to one datagram
+   * - 0x014
+     - ``WATERMARK``
+     - read, write
+     - 16
+     - bits 8:0, free pages below which the pressure reclaim runs
+   * - 0x018
+     - ``STATUS``
+     - read
+     - 256
+     - bits 8:0 unreserved pages, bits 23:16 open datagrams
+   * - 0x020 + 4 * (cause - 1)
+     - ``DROPS``
+     - read, write clears
+     - 0
+     - datagrams dropped or reclaimed, one counter for each cause in the order ``overlap``, ``holes``, ``size``, ``quota``, ``cap``, ``set_full``, ``pool``, ``timeout``, ``pressure``
+   * - 0x060
+     - ``FRAGMENTS``
+     - read, write clears
+     - 0
+     - fragments taken at the input
+   * - 0x064
+     - ``DATAGRAMS``
+     - read, write clears
+     - 0
+     - datagrams sent at the output
+   * - 0x100 + 4 * class
+     - ``QUOTA_LIMIT``
+     - read, write
+     - 256
+     - bits 8:0, most pages charged to the class
+   * - 0x200 + 4 * class
+     - ``QUOTA_USED``
+     - read
+     - 0
+     - bits 8:0, pages charged to the class now
+
+The ``set_full`` counter counts fragments rather than datagrams. Counters are 32 bits and wrap.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a counter is read in the cycle in which it counts
+     - the order is free, so the read gives the value before or after that count, and no count is lost
+   * - a counter is cleared in the cycle in which it counts
+     - the order is free, so the counter ends at 0 or 1
+   * - ``QUOTA_LIMIT`` is written while pages of that class are charged
+     - the new limit applies from the next fragment checked, and pages already charged stay charged even above the limit
+   * - ``CAP``, ``TIMEOUT``, ``TICK`` or ``WATERMARK`` is written under traffic
+     - the new value applies from the next check that reads it
+   * - ``QUOTA_USED`` is read while the class is charged or credited
+     - the order is free
+   * - a fragment of a new datagram meets the eviction of a datagram in its set
+     - the fragment waits until the eviction has finished and then sees the freed way
+   * - two new datagrams map to one set on consecutive fragment slots
+     - both are opened, in arrival order, in different ways
+   * - a duplicate fragment reaches a datagram that is complete but still being read out
+     - the duplicate opens a new datagram, and the complete one is sent unchanged
+
+Resets
+------
+
+Each reset is asynchronous at its pin, passes a two-flop synchronizer in its own domain, and then acts synchronously. Each reset must be held low for at least 40 ns, which is four ``reg_clk`` cycles and covers the synchronizers, the deepest pipeline and the handshake of the register bridge.
+
+``rst_n`` clears the whole ``clk`` domain: open and complete datagrams, the page buffer's free list, quota charges, counters, and all registers, which return to their reset values. While the core is in reset, and for at most 8 cycles after the synchronized reset ends, ``in_ready`` and ``out_valid`` are low. A datagram that was being sent is cut off, so the policy engine sees a datagram without ``out_last``. The register port keeps running. A request that is pending while the core is in reset is not acknowledged until the core reset has ended, and is then carried out on the reset registers. A request that the core had already carried out before the reset is carried out again after it.
+
+``reg_rst_n`` clears the ``reg_clk`` half of the register bridge only. ``reg_ack`` is low while it is in reset. The core keeps running, with its registers and traffic unchanged. A request that meets a register reset is abandoned: a write may or may not have been carried out, and is never carried out twice. The master must raise ``reg_req`` again after the reset.
+
+Both resets together clear the whole block.
+
+Workload figures
+----------------
+
+The workload run of the testbench prints four figures, each measured at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - phase and measurement
+   * - ``fragments_per_kcycle``
+     - IPv4 datagrams of five fragments in order, each fragment two words (the first a header word of 20 bytes and one payload word, the others 64 payload bytes), ``in_valid`` and ``out_ready`` always high; fragments accepted in 2,000 cycles after the first 1,000, per 1,000 cycles
+   * - ``in_words_per_kcycle``
+     - words accepted in the same window, per 1,000 cycles
+   * - ``out_words_per_kcycle``
+     - words sent in the same window, per 1,000 cycles
+   * - ``read_latency_cycles``
+     - one datagram into an idle block: the cycles from the last word accepted to the first word sent, less the fixed delay ``GRANT_DELAY`` from the last word accepted to the first page read on an idle reader
+
+``GRANT_DELAY`` is given in the plan with the read pipeline.
