@@ -1,0 +1,136 @@
+source [file join [file dirname [info script]] load.tcl]
+
+read_kit
+read_verilog $::env(FLOW_NETLIST)
+link_design $design_top
+read_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+proc um {value} { expr {double($value) / $::dbu} }
+
+# macros by master and instance name
+proc macro {master pattern} {
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no instance $pattern of $master"
+}
+proc width {inst} { um [[$inst getMaster] getWidth] }
+proc height {inst} { um [[$inst getMaster] getHeight] }
+
+# core from the synthesized area of cells and macros
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+foreach lib [[$block getDb] getLibs] {
+  set site [$lib findSite $kit_site]
+  if {$site ne "NULL"} break
+}
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_width [expr {$site_width * round(sqrt($core_area / $core_aspect) / $site_width)}]
+set core_height [expr {$row_height * round($core_aspect * $core_width / $row_height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$core_left + $core_width}]
+set core_top [expr {$core_bottom + $core_height}]
+initialize_floorplan -site $kit_site \
+  -die_area [list 0 0 [expr {$core_right + $core_margin}] [expr {$core_top + $core_margin}]] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+
+# page buffer columns in the middle of the length, pins facing the channel
+set page_b0_lo [macro fakeram_256x128 u_page_b0_lo*]
+set page_b1_lo [macro fakeram_256x128 u_page_b1_lo*]
+set page_b0_hi [macro fakeram_256x128 u_page_b0_hi*]
+set page_b1_hi [macro fakeram_256x128 u_page_b1_hi*]
+set page_height [height $page_b0_lo]
+set page_bottom [expr {$row_height * round(($core_bottom + $core_height / 2 - $page_height) / $row_height)}]
+set east_column [expr {$core_right - [width $page_b0_hi]}]
+place_macro -macro_name [$page_b1_lo getName] -location [list $core_left $page_bottom] -orientation MY
+place_macro -macro_name [$page_b0_lo getName] -location [list $core_left [expr {$page_bottom + $page_height}]] -orientation MY
+place_macro -macro_name [$page_b1_hi getName] -location [list $east_column $page_bottom] -orientation R0
+place_macro -macro_name [$page_b0_hi getName] -location [list $east_column [expr {$page_bottom + $page_height}]] -orientation R0
+
+# north band: tag at the west edge, context memories stacked at the east edge; place_macro moves
+# pins onto M4 tracks by up to a pitch, so macros against the top edge start a pitch lower
+set m4_pitch 0.048
+set tag [macro fakeram7_64x256 u_tag*]
+place_macro -macro_name [$tag getName] -location [list $core_left [expr {$core_top - $m4_pitch - [height $tag]}]] -orientation MY
+set stack_top [expr {$core_top - $m4_pitch}]
+foreach name {u_hole_hi* u_hole_lo* u_state*} {
+  set context [macro fakeram7_128x64 $name]
+  set stack_top [expr {$stack_top - [height $context]}]
+  place_macro -macro_name [$context getName] -location [list [expr {$core_right - [width $context]}] $stack_top] -orientation R0
+}
+
+# south band: link table under the west column
+set link [macro fakeregfile_128x64 u_link*]
+set link_bottom [expr {$page_bottom - 2 * $macro_halo - [height $link]}]
+place_macro -macro_name [$link getName] -location [list $core_left $link_bottom] -orientation MY
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# keep-outs: halo rows go with the taps, a half-density strip in front of each pin edge that
+# leaves room for hold buffers; it starts a site behind the end caps, which must not lie under it
+# and whose rows snap to the site grid
+set end_cap [expr {[um [[[ord::get_db] findMaster $tap_cell] getWidth]] + $site_width}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set low_y [um [$box yMin]]
+  set high_y [um [$box yMax]]
+  if {[$inst getOrient] eq "MY"} {
+    set edge [expr {[um [$box xMax]] + $macro_halo + $end_cap}]
+    create_blockage -region [list $edge $low_y [expr {$edge + $pin_edge_keepout}] $high_y] -max_density 50
+  } else {
+    set edge [expr {[um [$box xMin]] - $macro_halo - $end_cap}]
+    create_blockage -region [list [expr {$edge - $pin_edge_keepout}] $low_y $edge $high_y] -max_density 50
+  }
+}
+
+# taps and end caps, rows cut around the macros
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# pins: streams on the long edges, register port and scan on the south edge
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set middle [expr {$core_bottom + $core_height / 2}]
+set span [expr {$port_span * $core_height / 2}]
+set region_low [expr {$middle - $span}]
+set region_high [expr {$middle + $span}]
+set die_width [expr {$core_right + $core_margin}]
+place_pin -pin_name clk -layer $channel_pin_layer -location [list 0 [expr {$middle - 1.0}]] -pin_size {0.064 0.032}
+place_pin -pin_name rst_n -layer $channel_pin_layer -location [list 0 [expr {$middle + 1.0}]] -pin_size {0.064 0.032}
+set_io_pin_constraint -pin_names [get_ports in_*] -region left:$region_low-$region_high
+set_io_pin_constraint -pin_names [get_ports out_*] -region right:$region_low-$region_high
+set_io_pin_constraint -pin_names [concat [get_ports reg_*] [get_ports scan_*]] \
+  -region bottom:[expr {$die_width * 0.15}]-[expr {$die_width * 0.85}]
+place_pins -hor_layers $channel_pin_layer -ver_layers $south_pin_layer
+
+report_design_area
+save_stage 2_floorplan

@@ -1,0 +1,124 @@
+export FLOW_HOME ?= /opt/orfs/flow
+STAMP_DIR := $(FLOW_DIR)/stamps
+LOG_DIR := $(FLOW_DIR)/logs
+MEMORY_LIST := $(KIT_DIR)/memories.tsv
+FLOW_SDC := constraints/fre_flow.sdc
+FLOW_SETTINGS := flow/settings.tcl flow/load.tcl
+OPENROAD := openroad
+PYTHON_KLAYOUT := $(or $(PYTHON_EXE),python3)
+export FLOW_BUILD := $(FLOW_DIR)
+export MEMORY_LIST
+export FLOW_SDC
+export FLOW_NETLIST := $(FLOW_DIR)/synth/fre.v
+
+# memories used by the design
+DESIGN_MEMORIES := fakeram_256x128 fakeram7_64x256 fakeram7_128x64 fakeregfile_128x64
+
+# a stage reruns when the content of its inputs changes: the stamp holds their hash and is
+# rewritten only when that hash moves
+define stamp
+$(STAMP_DIR)/$(1).sha: $(2) FORCE
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# run a step with its log, and tell how long it took
+define timed
+@mkdir -p $(LOG_DIR)
+@start=$$(date +%s); \
+if $(2) > $(LOG_DIR)/$(1).log 2>&1; then \
+  echo "$(1): $$(( $$(date +%s) - start )) s"; \
+else \
+  tail -20 $(LOG_DIR)/$(1).log; echo "$(1) failed, see $(LOG_DIR)/$(1).log"; exit 1; \
+fi
+endef
+
+.PHONY: FORCE kit synth floorplan pdn scan-swap global-place scan-stitch ci-flow place check-floorplan check-macros
+FORCE:
+
+# kit memories, withdrawn macros left out
+kit: $(MEMORY_LIST)
+$(MEMORY_LIST): FORCE
+	@python3 scripts/kit_memories.py --out $(KIT_DIR) $(addprefix --require ,$(DESIGN_MEMORIES)) > /dev/null
+
+$(eval $(call stamp,synth,$(SYNTH_INPUTS)))
+synth: $(SYNTH_NETLIST)
+
+# stages, each from the database of the one before
+$(eval $(call stamp,floorplan,flow/floorplan.tcl $(FLOW_SETTINGS) $(SYNTH_NETLIST) $(FLOW_SDC) constraints/fre.sdc $(MEMORY_LIST)))
+$(FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
+	$(call timed,floorplan,$(PNR) flow/floorplan.tcl)
+
+$(eval $(call stamp,pdn,flow/pdn.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/2_floorplan.odb))
+$(FLOW_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn.sha
+	$(call timed,pdn,$(PNR) flow/pdn.tcl)
+
+$(eval $(call stamp,scan_swap,flow/scan_swap.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/3_pdn.odb))
+$(FLOW_DIR)/4_scan_swap.odb: $(STAMP_DIR)/scan_swap.sha
+	$(call timed,scan_swap,$(PNR) flow/scan_swap.tcl)
+
+$(eval $(call stamp,place_global,flow/place_global.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/4_scan_swap.odb))
+$(FLOW_DIR)/5_global_place.odb: $(STAMP_DIR)/place_global.sha
+	$(call timed,place_global,$(PNR) flow/place_global.tcl)
+
+$(eval $(call stamp,scan_stitch,flow/scan_stitch.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/5_global_place.odb))
+$(FLOW_DIR)/6_scan_stitch.odb $(FLOW_DIR)/fre_scan.v: $(STAMP_DIR)/scan_stitch.sha
+	$(call timed,scan_stitch,$(PNR) flow/scan_stitch.tcl)
+
+$(eval $(call stamp,place_detail,flow/place_detail.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/6_scan_stitch.odb))
+$(FLOW_DIR)/7_detail_place.odb $(FLOW_DIR)/fre_placed.def: $(STAMP_DIR)/place_detail.sha
+	$(call timed,place_detail,$(PNR) flow/place_detail.tcl)
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+scan-swap: $(FLOW_DIR)/4_scan_swap.odb
+global-place: $(FLOW_DIR)/5_global_place.odb
+scan-stitch: $(FLOW_DIR)/6_scan_stitch.odb
+
+# the CI part ends at global placement with stitched chains, and fails on unconstrained
+# endpoints, names that match nothing, illegal macros and unconnected supplies
+ci-flow: $(FLOW_DIR)/6_scan_stitch.odb check-macros
+	$(call timed,checks_scan_stitch,env FLOW_CHECK_STAGE=6_scan_stitch $(PNR) flow/checks.tcl)
+
+place: $(FLOW_DIR)/fre_placed.def $(FLOW_DIR)/fre_placed.png check-floorplan
+	$(call timed,checks_detail_place,env FLOW_CHECK_STAGE=7_detail_place FLOW_CHECK_LEGAL=1 $(PNR) flow/checks.tcl)
+	@cat $(FLOW_DIR)/reports/place_detail.txt
+
+$(FLOW_DIR)/fre_placed.png: $(FLOW_DIR)/fre_placed.def flow/picture.tcl flow/shrink_picture.py
+	$(call timed,picture,env QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl)
+	$(PYTHON_KLAYOUT) flow/shrink_picture.py $(FLOW_DIR)/fre_picture_full.png $@
+
+check-macros: $(SYNTH_NETLIST) $(FLOW_DIR)/fre_scan.v
+	python3 scripts/check_macros.py $^
+
+check-floorplan: $(FLOW_DIR)/fre_placed.def
+	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl
+
+# each check must fail on its bad inputs in tests/cases
+BAD_DIR := $(FLOW_DIR)/bad_inputs
+define fails
+@mkdir -p $(BAD_DIR)
+@if $(2) > $(BAD_DIR)/$(1).log 2>&1; then \
+  echo "$(1): the check passed a bad input"; exit 1; \
+else \
+  echo "$(1): failed as it must ($$(grep -m1 -i 'error\|FAIL' $(BAD_DIR)/$(1).log | cut -c1-100))"; \
+fi
+endef
+
+.PHONY: bad-inputs
+bad-inputs: $(FLOW_DIR)/fre_placed.def $(FLOW_DIR)/6_scan_stitch.odb
+	$(call fails,kit_missing_liberty,python3 scripts/kit_memories.py --platform tests/cases/kit_missing_liberty --out $(BAD_DIR)/kit)
+	$(call fails,withdrawn_macro,python3 scripts/check_macros.py tests/cases/withdrawn_macro.v)
+	$(call fails,eleven_macros,python3 scripts/check_macros.py tests/cases/eleven_macros.v)
+	@sed -f tests/cases/floorplan_unmirrored_page.sed $(FLOW_DIR)/fre_placed.def > $(BAD_DIR)/unmirrored_page.def
+	$(call fails,floorplan_unmirrored_page,python3 scripts/check_floorplan.py --def $(BAD_DIR)/unmirrored_page.def --settings flow/settings.tcl)
+	@sed -f tests/cases/floorplan_broken_chain.sed $(FLOW_DIR)/fre_placed.def > $(BAD_DIR)/broken_chain.def
+	$(call fails,floorplan_broken_chain,python3 scripts/check_floorplan.py --def $(BAD_DIR)/broken_chain.def --settings flow/settings.tcl)
+	@sed -f tests/cases/settings_signals_on_m9.sed flow/settings.tcl > $(BAD_DIR)/settings_signals_on_m9.tcl
+	$(call fails,settings_signals_on_m9,python3 scripts/check_floorplan.py --def $(FLOW_DIR)/fre_placed.def --settings $(BAD_DIR)/settings_signals_on_m9.tcl)
+	$(call fails,sdc_unmatched_name,env FLOW_SDC=tests/cases/sdc_unmatched_name.sdc FLOW_CHECK_STAGE=6_scan_stitch $(PNR) flow/checks.tcl)
+	$(call fails,sdc_clocks_only,env FLOW_SDC=tests/cases/sdc_clocks_only.sdc FLOW_CHECK_STAGE=6_scan_stitch $(PNR) flow/checks.tcl)
+	$(call fails,macro_outside_core,env FLOW_CHECK_EDIT=tests/cases/macro_outside_core.tcl FLOW_CHECK_STAGE=6_scan_stitch $(PNR) flow/checks.tcl)
+	$(call fails,supply_disconnected,env FLOW_CHECK_EDIT=tests/cases/supply_disconnected.tcl FLOW_CHECK_STAGE=6_scan_stitch $(PNR) flow/checks.tcl)
+	$(call fails,slvt_over_limit,env FLOW_CHECK_EDIT=tests/cases/slvt_over_limit.tcl FLOW_CHECK_STAGE=6_scan_stitch $(PNR) flow/checks.tcl)

@@ -1,0 +1,4 @@
+library (fakeram_64x22) {
+  cell (fakeram_64x22) {
+  }
+}

@@ -1,0 +1,2 @@
+module fakeram_64x20 (input clk);
+endmodule

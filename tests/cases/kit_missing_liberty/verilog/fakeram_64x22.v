@@ -1,0 +1,2 @@
+module fakeram_64x22 (input clk);
+endmodule
