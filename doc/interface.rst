@@ -223,7 +223,7 @@ All other header bytes are sent unchanged. ``out_valid`` may fall between words 
 Registers
 ---------
 
-A register access is a four-phase handshake on ``reg_clk``. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high after a read. The master then drops ``reg_req``, and the block drops ``reg_ack``. A new request may be raised once ``reg_ack`` is low. An access takes about ten ``reg_clk`` cycles.
+A register access is a four-phase handshake on ``reg_clk``. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high after a read. The master then drops ``reg_req``, and the block drops ``reg_ack``. A new request may be raised once ``reg_ack`` is low. ``reg_ack`` rises three or four ``reg_clk`` edges after ``reg_req`` is first sampled high, and back-to-back accesses take seven or eight ``reg_clk`` cycles.
 
 All registers are 32 bits wide and lie in the ``clk`` domain. Unused bits read as 0. An address that is not listed reads as 0 and ignores writes.
 
@@ -249,12 +249,12 @@ All registers are 32 bits wide and lie in the ``clk`` domain. Unused bits read a
      - ``TIMEOUT``
      - read, write
      - 100
-     - bits 7:0, datagram timeout in ticks, 2 to 255
+     - bits 7:0, datagram timeout in ticks, 2 to 255 (other values are stored as written and leave the timeout undefined)
    * - 0x00C
      - ``TICK``
      - read, write
      - 850000
-     - bits 23:0, cycles of ``clk`` in one tick, at least 256
+     - bits 23:0, cycles of ``clk`` in one tick, at least 256 (smaller values are stored as written and leave the timeout undefined)
    * - 0x010
      - ``CAP``
      - read, write
@@ -328,9 +328,9 @@ Resets
 
 Each reset is asynchronous at its pin, passes a two-flop synchronizer in its own domain, and then acts synchronously. Each reset must be held low for at least 40 ns, which is four ``reg_clk`` cycles and covers the synchronizers, the deepest pipeline and the handshake of the register bridge.
 
-``rst_n`` clears the whole ``clk`` domain: open and complete datagrams, the page buffer's free list, quota charges, counters, and all registers, which return to their reset values. While the core is in reset, and for at most 8 cycles after the synchronized reset ends, ``in_ready`` and ``out_valid`` are low. A datagram that was being sent is cut off, so the policy engine sees a datagram without ``out_last``. The register port keeps running. A request that is pending while the core is in reset is not acknowledged until the core reset has ended, and is then carried out on the reset registers. A request that the core had already carried out before the reset is carried out again after it.
+``rst_n`` clears the whole ``clk`` domain: open and complete datagrams, the page buffer's free list, quota charges, counters, and all registers, which return to their reset values. While the core is in reset, and for at most 8 cycles after the synchronized reset ends, ``in_ready`` and ``out_valid`` are low. A datagram that was being sent is cut off, so the policy engine sees a datagram without ``out_last``. The register port keeps running. A request that is pending while the core is in reset is not acknowledged until the core reset has ended, and is then carried out on the reset registers. A request that the core had carried out just before the reset can still be acknowledged up to 25 ns after ``rst_n`` falls, and is then not repeated. Any other request that the core had carried out before the reset is carried out again after it.
 
-``reg_rst_n`` clears the ``reg_clk`` half of the register bridge only. ``reg_ack`` is low while it is in reset. The core keeps running, with its registers and traffic unchanged. A request that meets a register reset is abandoned: a write may or may not have been carried out, and is never carried out twice. The master must raise ``reg_req`` again after the reset.
+``reg_rst_n`` clears the ``reg_clk`` half of the register bridge only. ``reg_ack`` is low while it is in reset. The core keeps running, with its registers and traffic unchanged. A request that meets a register reset is abandoned: a write may or may not have been carried out, and is never carried out twice. The master must drop ``reg_req`` and raise it again after the reset.
 
 Both resets together clear the whole block.
 

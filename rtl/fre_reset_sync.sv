@@ -7,7 +7,7 @@ module fre_reset_sync (
   logic stage1;
   logic stage2;
 
-  // both stages take the raw input, so assertion and release each take two edges
+  // the reset is asserted synchronously too, so assertion and release each take two edges
   always_ff @(posedge clk) begin
     stage1 <= ~reset_n_async;
     stage2 <= stage1;

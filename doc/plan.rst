@@ -1,0 +1,199 @@
+Plan
+====
+
+Mbale-FRE reassembles IPv4 and IPv6 fragments for one 200G port group of the security router. Fragments come from the parser on a 256-bit stream with a descriptor. Their payload is stored in 64-byte pages of a 16 KB buffer, and each datagram is streamed to the policy engine once it is complete. The chip carries four copies of the block. It runs at 850 MHz in ASAP7 and is implemented flat, as one level named ``fre``. What is seen at the ports and registers is specified in the interface chapter, and this chapter gives the structure, the clocking, the memories and the floorplan.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - core clock ``clk``
+     - 1.176 ns (850 MHz), setup at SS 0.63 V 100 C, hold at SS and FF, 5% OCV on cells and nets, 10% on the SRAMs
+   * - register clock ``reg_clk``
+     - 10 ns (100 MHz), asynchronous to ``clk``
+   * - scan shift
+     - both clocks at 10 ns
+   * - uncertainty
+     - 35 ps setup, 8 ps hold, every clock and mode
+   * - fragment input (``in_``)
+     - west long edge, 470 ps input and output delay
+   * - reassembled output (``out_``)
+     - east long edge, 588 ps input and output delay
+   * - register port (``reg_``)
+     - south edge, 5.0 ns input and output delay
+   * - outline
+     - 4:1 strip, long edges west and east, 52% starting utilization
+   * - layers
+     - M1 to M7 signals, M8 and M9 power
+   * - Vt mix
+     - SLVT at most 28% of cells, LVT unrestricted
+   * - static IR drop
+     - at most 3% per rail, with 3 mW per page-buffer macro and 1.5 mW per other macro
+   * - macros
+     - at most ten SRAM macros, none of the withdrawn 256x256
+   * - rates
+     - one fragment every two cycles, one word in and one word out per cycle
+   * - read latency
+     - at most six cycles from a granted page read to the word at ``out_data``
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - drives
+   * - ``clk``
+     - 1.176 ns
+     - every unit but the register half of the bridge
+   * - ``reg_clk``
+     - 10 ns
+     - the register side of the bridge and scan chain 15
+
+The two clocks are asynchronous. The only crossing is the register bridge, a four-phase handshake whose request and acknowledge each pass a two-flop synchronizer, while address and data are held stable by the protocol. The constraints bound each crossing with a maximum delay of one period of the destination clock and cut its hold check.
+
+``rst_n`` and ``reg_rst_n`` are asynchronous at the pins. Each passes a two-flop synchronizer in its own domain, and every flip-flop then resets synchronously, which keeps all flip-flops scannable with the kit's scan cell. Each side of the bridge sees the reset of the other side through a synchronizer. Clock gates take the synchronized reset into their enable, because a synchronous reset acts only on a clock edge (review item R8).
+
+There are two modes. In ``func`` the port budgets of the targets apply, and the scan and reset ports get half the period. In ``shift`` both clock pins are driven at 100 MHz by the tester, ``scan_en`` is high, and every port has 5.0 ns. The chains never mix domains, so no lockup latch is needed. Capture uses the functional constraints.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - input port
+     - ``fre_in_port``
+     - skid buffer, descriptor capture, header and payload split
+   * - lookup
+     - ``fre_lookup``
+     - set index, 4-way tag compare, context allocation, in-flight table, accept or stall
+   * - LRU list
+     - ``fre_lru``
+     - doubly linked list of open contexts in flops
+   * - timeout scanner
+     - ``fre_timeout``
+     - time stamps in flops, one context checked per cycle
+   * - reclaim
+     - ``fre_reclaim``
+     - chooses a timeout or pressure victim and inserts its reclaim into the admission stream
+   * - context engine
+     - ``fre_context``
+     - state and hole read-modify-write, drop checks, linking, completion
+   * - page manager
+     - ``fre_pages``
+     - free pages, link table ports, pool, quotas and datagram cap
+   * - writer
+     - ``fre_writer``
+     - writes words into the page buffer on the writer's bank
+   * - reader
+     - ``fre_reader``
+     - completion queue, chain walk, page reads on the reader's bank
+   * - realign and header
+     - ``fre_realign``, ``fre_header``
+     - 8-byte lane realignment, header rewrite
+   * - output port
+     - ``fre_out_port``
+     - credit queue and skid buffer
+   * - registers
+     - ``fre_regs``, ``fre_reg_bridge``
+     - configuration, counters, clock-domain crossing
+
+SRAMs, clock gates and synchronizers sit behind wrappers (``fre_sram_tag``, ``fre_sram_context``, ``fre_sram_link``, ``fre_sram_page``, ``fre_clock_gate``, ``fre_sync``, ``fre_reset_sync``). The unit chapters under ``units/`` give each pipeline cycle by cycle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - words x bits
+     - content
+   * - ``u_tag``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - four 64-bit ways per set (key hash and context number)
+   * - ``u_state``
+     - ``fakeram7_128x64``
+     - 128 x 64
+     - datagram state
+   * - ``u_hole_lo``, ``u_hole_hi``
+     - ``fakeram7_128x64``
+     - 128 x 64
+     - two holes per word
+   * - ``u_link``
+     - ``fakeregfile_128x64``
+     - 128 x 64, one read and one write port
+     - two 32-bit link entries per row
+   * - ``u_page_b0_lo``, ``u_page_b0_hi``, ``u_page_b1_lo``, ``u_page_b1_hi``
+     - ``fakeram_256x128``
+     - 256 x 128
+     - page buffer, two banks of two halves
+
+The new SRAM release withdraws ``fakeram7_256x256``, which held one bank of the page buffer. The buffer keeps 256 pages of two 32-byte words. Among the listed single-port shapes, 256x128 is the only one that keeps the buffer within the macro limit: a bank becomes two 256x128 macros that share address, enable and write strobe, with bits 127:0 in the low half and bits 255:128 in the high half. 64x256 or 256x64 would need eight macros for the buffer and bring the count to thirteen. The kit set-up script builds the memory list from the installed kit without the withdrawn macro, and the build fails if it reaches a netlist or the GDS. Nine macros are used.
+
+Page ``p`` holds word 0 in row ``p`` of its start bank and word 1 in row ``p`` of the other bank. In each cycle the writer owns one bank and the reader the other, and ownership swaps every cycle, so neither waits for the other. The read side keeps one 2:1 bank select per bit, as with the old macros, so the six-cycle latency is unchanged.
+
+The link table keeps 256 entries of 32 bits in the two-port register file, because each fragment starts a new page and the page rate on each side can exceed one every two cycles. A single-port table would need up to 1.5 accesses per cycle with both streams at full rate (review item R1).
+
+The shipped simulation models of the fakeram macros OR each write into the old word, and the 128x64 and 64x256 macros ship no model. The project's own models (``macros/``) write and read as the Liberty and LEF views describe, with an undefined output after a write or an idle cycle.
+
+Readout and latency
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycle
+     - work
+   * - R0
+     - g
+     - page read granted, address registered at the macros
+   * - R1
+     - g+1
+     - macro access, read word captured
+   * - R2
+     - g+2
+     - bank select
+   * - R3
+     - g+3
+     - lane rotation and merge
+   * - R4
+     - g+4
+     - header rewrite
+   * - R5
+     - g+5
+     - output register, word at ``out_data``
+
+A word reaches the output port five cycles after its grant, within the six allowed. A word that joins the end of one fragment to the start of the next is timed from the grant of its later part (review item R11).
+
+Floorplan
+---------
+
+The macros take 8,538 um2: four page-buffer halves of 16.72 by 84.0 um (5,618 um2), the tag macro of 33.25 by 46.8 um (1,556 um2), three context macros of 16.72 by 21.6 um (1,083 um2) and the link register file of 8.36 by 33.6 um (281 um2). The plan estimated 7,300 um2 of cells with scan, which at 52% gives a core of about 30,400 um2, or 87 by 349 um at 4:1. The outline is fixed from the synthesized area at RTL freeze.
+
+The page buffer fills the middle of the strip's length as two columns of 168 um. The low halves form a column flush with the west core edge and the high halves a column flush with the east edge, bank 0 to the north. The west column is mirrored so that all four pin edges face a central channel of about 54 um. The data path lives in that channel and runs west to east: the input port registers at the west side, then the writer, the read capture, realignment and header stages, and the output register at the east side. The ``in_`` and ``out_`` pins lie along the middle of the west and east edges, and their wires pass over the macros, which block only M1 to M4.
+
+The north band (about 90 um) holds the descriptor side: the lookup with ``u_tag``, the context engine with ``u_state`` and both hole macros, and the LRU and timeout flops. The south band holds the page manager with ``u_link``, the free-page and completion queues and the quota counters, with the register block and the ``reg_clk`` domain beside them and the ``reg_``, ``reg_clk`` and ``scan_`` pins on the south edge. Putting the page manager in the south band keeps each band near half full, where the descriptor side alone would bring the north band to about 77% (review item R13).
+
+Power grid
+----------
+
+The cell rails on M1 and M2 run horizontally. They are fed by stacked vias from vertical M9 straps, which cross every rail, and horizontal M8 straps tie the M9 straps together (review item R7). The macros carry horizontal M4 supply stripes, which the M9 straps cross over each macro with their own via stacks. The static drop must stay within 3% per rail, counting 3 mW for each page-buffer macro and 1.5 mW for each other macro.
+
+Clock
+-----
+
+``clk`` enters at the middle of the west edge, close to the channel registers that carry the port budgets. Clock gates hold the flop arrays, counters and data path stages when idle.

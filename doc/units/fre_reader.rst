@@ -1,0 +1,182 @@
+Reader
+======
+
+``fre_reader`` reads complete datagrams out of the page buffer. It queues the readout descriptors from the context engine, walks each page chain through the link table and reads the words of every page from the bank that it owns in that cycle. Each read carries the tags that the realignment and the header rewrite need, and the word read is captured at R1 for ``fre_realign``. Pages go back to the page manager as their last word is read, and the datagram is released when its last word is read.
+
+Completion queue
+----------------
+
+The queue holds four ``done_desc_t`` entries in flip-flops. ``done_ready`` is high while fewer than four are held. Two pointers read the queue: the walk pointer names the next datagram whose chain is to be walked, and the read pointer the datagram whose words are being read. An entry is freed when the final word of its datagram is read, so the walk can run up to three datagrams ahead of the reads.
+
+Chain walk
+----------
+
+The walk issues one link request per page, in chain order, and writes a page record into a four-slot queue when the request is granted. A record holds the page, its start bank and whether it is the first or last page of its datagram. The head page and its bank come from the descriptor, and every later page and bank from the link entry of the page before. The response in the next cycle fills in the record with ``two_words``, ``fragment_end`` and ``last_bytes`` of the page. The walk requests exactly ``pages`` entries for a datagram (``done.pages``) and ignores ``has_next``.
+
+The page to request is taken from ``link_response_entry`` in the cycle in which the response arrives, without a register, so the walk can keep one page per cycle. This path runs from the link register file through the half-row select of the page manager to its read address. When a request is not granted, it is repeated in later cycles with the page held in a register. ``link_request_valid`` depends on registers only, and the walk stops while all four record slots are taken.
+
+Word schedule
+-------------
+
+In every cycle the reader considers the word that comes next in chain order, which is word 0 or word 1 of the oldest page record. It reads that word when all of the following hold:
+
+- the word lies in the bank that the reader owns, that is bank ``1 - phase``,
+- the record has been filled, except for the first word of a datagram, because the first page of a datagram always holds two words,
+- no flush cycle is due (see below),
+- the output queue has a credit for every word that the read completes.
+
+Word 0 of a page lies in its start bank and word 1 in the other bank, so a two-word page is read in two consecutive cycles. A page whose first word lies in the writer's bank costs one cycle. The page is given back on ``page_free_valid`` in the cycle after its last word is read. Its link entry was read before its first word, so nothing of the page is needed after that.
+
+The first ``header_words`` words of a datagram (1, or 2 for a header over 32 bytes) are header words and pass without realignment. For every payload word the reader counts the 8-byte lanes that it carries: 4 for a word that is not the last of its fragment, else ``ceil(last_bytes / 8)`` with ``last_bytes`` 0 meaning 32. The running lane count modulo 4 is the rotation that the realignment applies to the word. A read completes an output word when the lanes reach 4 or when it reads the final word of the datagram.
+
+When the final word takes the lane count over 4, it completes two output words. The reader then leaves the next cycle without a read, and the realignment sends the second word in that cycle. The flush word leaves six cycles after the read of the final word, every other word five cycles after the read that completes it.
+
+Credits
+-------
+
+The reader holds ``CREDITS`` credits (6), which is the number of words that the output port can store. A read costs one credit for each output word that it completes (0, 1 or 2), and a credit comes back one cycle after a word leaves at ``out_valid`` and ``out_ready`` (``credit_return``). The returned credit can be spent in the cycle in which it arrives. A credit thus makes a round trip of six cycles, which is exactly the depth needed for one word per cycle. Because no read is issued without room for its words, no stage after R0 ever stalls.
+
+Timing
+------
+
+Cycles count from the cycle in which ``page_read_enable`` is high (the grant, g).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycle
+     - work
+   * - R0
+     - g
+     - word chosen, ``page_read_enable`` and ``page_read_page`` to the bank macros, tags registered
+   * - R1
+     - g+1
+     - bank ``phase`` selected from ``page_read_data0`` and ``page_read_data1`` and captured, with the tags, in the R1 register
+   * - R2
+     - g+2
+     - lane rotation (``fre_realign``)
+   * - R3
+     - g+3
+     - merge with the lanes held from earlier words (``fre_realign``)
+   * - R4
+     - g+4
+     - header rewrite (``fre_header``), written into the output port
+   * - R5
+     - g+5
+     - word on ``out_data``
+
+The bank select lies in front of the R1 register, so only the reader's bank is captured, and the lane rotation takes the R2 stage. The fixed delays on an idle reader with an empty output queue are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - cycles
+   * - ``done_valid`` and ``done_ready`` high in cycle d
+     - first ``link_request_valid``
+     - 1
+   * - ``done_valid`` and ``done_ready`` high in cycle d
+     - first page read (grant)
+     - 2, or 3 when the head page starts in the writer's bank in cycle d+2
+   * - grant of a word
+     - word on ``out_data``
+     - 5, or 6 for the flush word of a datagram
+   * - grant of the final word
+     - ``release_valid``
+     - 1
+
+A link request that the page manager does not grant adds its cycles to the grant delay. At full rate the reader issues one read per cycle for as long as the pages start in the banks that it owns. A continuous input gives that parity, so datagrams of two-word fragments leave at one word per cycle.
+
+Release
+-------
+
+``release_valid`` is pulsed with ``release_ctx``, ``release_cls`` and ``release_pages`` (``done.pages``) in the cycle after the final word of a datagram is read. The lookup returns the context to the free list and the page manager credits the pool and the quota of the class.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - meaning
+   * - ``clk``, ``reset``, ``scan_en``
+     - 1, 1, 1
+     - in
+     - core clock, synchronized core reset, clock gate test enable
+   * - ``phase``
+     - 1
+     - in
+     - page buffer phase, the reader owns bank ``1 - phase``
+   * - ``done_valid``, ``done_ready``
+     - 1, 1
+     - in, out
+     - readout descriptor transfer from the context engine
+   * - ``done``
+     - ``done_desc_t``
+     - in
+     - context, head page and bank, pages, payload and header bytes, class, IP version, next header
+   * - ``link_request_valid``, ``link_request_page``
+     - 1, 8
+     - out
+     - link entry read request to the page manager
+   * - ``link_request_grant``
+     - 1
+     - in
+     - request granted in the same cycle
+   * - ``link_response_entry``
+     - ``link_entry_t``
+     - in
+     - entry of the granted page, the cycle after the grant
+   * - ``page_free_valid``, ``page_free_page``
+     - 1, 8
+     - out
+     - page read out, back to the free-page queue
+   * - ``release_valid``, ``release_ctx``, ``release_cls``, ``release_pages``
+     - 1, 7, 6, 9
+     - out
+     - datagram read out, to the lookup and the page manager
+   * - ``page_read_enable``, ``page_read_page``
+     - 1, 8
+     - out
+     - read of row ``page_read_page`` of bank ``1 - phase``
+   * - ``page_read_data0``, ``page_read_data1``
+     - 256, 256
+     - in
+     - raw read data of bank 0 and bank 1
+   * - ``credit_return``
+     - 1
+     - in
+     - one credit back from ``fre_out_port``
+   * - ``r1_valid``, ``r1_data``
+     - 1, 256
+     - out
+     - R1 word
+   * - ``r1_first``, ``r1_header``, ``r1_last``
+     - 1, 1, 1
+     - out
+     - first word, header word, final word of the datagram
+   * - ``r1_rotate``
+     - 2
+     - out
+     - lanes held from earlier words, the rotation of this word
+   * - ``r1_emit``, ``r1_split``
+     - 1, 1
+     - out
+     - the word completes an output word, the final word completes two
+   * - ``r1_bytes``
+     - 6
+     - out
+     - bytes of the output word completed (header word, or last word of the datagram), else 32
+   * - ``r1_class``
+     - 6
+     - out
+     - class of the datagram
+   * - ``r1_length``, ``r1_ipv6``, ``r1_next_header``
+     - 16, 1, 8
+     - out
+     - new IPv4 total length or IPv6 payload length, IP version, next header, valid with ``r1_first``
