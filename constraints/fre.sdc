@@ -47,7 +47,6 @@ set register_clock [at_mean_arrival reg_clk]
 set core_scan_in [lmap index {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} { get_ports "scan_in[$index]" }]
 set core_scan_out [lmap index {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} { get_ports "scan_out[$index]" }]
 set register_inputs [get_ports -filter "direction == input && name != reg_clk" reg_*]
-set register_data [get_ports -filter "direction == input && name != reg_clk && name != reg_rst_n" reg_*]
 
 if {$fre_mode eq "func"} {
   # fragment input
@@ -99,9 +98,6 @@ if {$fre_mode eq "func"} {
 # synchronizers and holds its data stable, so each crossing is bounded to one core period
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-# the core samples the register port's request, address and data while the handshake holds them,
-# and their reg_clk budget counts in the arrival, so the bound is that budget plus one core period
-set_max_delay [expr {5000 + $core_period}] -ignore_clock_latency -from $register_data -to [get_clocks clk]
 # the synchronizer's second stage makes hold across the crossing meaningless
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. Runs are those of the verification chapter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Each fragment starts a new page, so 96-byte fragments need four link accesses every three cycles, and a single-port link table throttles both streams to 750 words per 1,000 cycles. Splices and free-chain refills then find no slot.
+     - high
+     - Link table on the two-port register file, write port for the writer, read port for the reader, refills and splices ahead of them below a low watermark of the free-page queue. The pool is empty only when queue, chain and fresh-page counter are all empty.
+     - ``workload`` phases ``fragments_1480`` and ``back_to_back_96``, ``timeout`` (ends with every page free)
+   * - R2
+     - A 48-word fragment whose state was written back at its descriptor leaks pages when the next fragment links to a stale tail, and completion can be pushed before the first fragment is stored.
+     - high
+     - Two updates per fragment: holes and reservation at the descriptor, linking, tail and completion at the last word.
+     - ``directed`` (pause inside the first fragment, last fragment first, quota out in mid-datagram)
+   * - R3
+     - The last page of a datagram kept the link entry of its previous use, so its start bank was read from stale data.
+     - high
+     - Every page entry is written once when the page is finished, and the readout descriptor carries the head page and its bank.
+     - ``random_1``, ``random_2`` (start banks of both parities), gate-level runs from random memory contents
+   * - R4
+     - Two new datagrams in one set two cycles apart: the second reads the set before the first one's write lands and erases it.
+     - high
+     - Pending way writes are merged into every later read and write of the same set.
+     - ``directed`` (four new datagrams into one set on consecutive slots, then their next fragments)
+   * - R5
+     - A duplicate of the last fragment, a timeout or a pressure reclaim drops a datagram that is complete but waiting for the output, and frees pages that the reader will walk.
+     - high
+     - At completion the datagram leaves the set, the LRU list and the timeout scan. Only the reader releases its context and pages.
+     - ``directed`` (duplicate last fragment with the output held), ``timeout`` (complete datagram held past its timeout)
+   * - R6
+     - A context dropped at fragment k is reallocated while fragment k+1 is still in flight to it.
+     - high
+     - A dropped context returns to the free list only when no fragment of it is in flight, and those fragments are discarded.
+     - ``directed`` (overlap with the next fragment and a new datagram right behind it)
+   * - R7
+     - Horizontal M8 straps over horizontal rails reach about one rail in ten.
+     - high
+     - Vertical M9 straps with stacked vias to every rail, tied by M8 straps. The M8 ties are narrow and centred on a rail of their own net, because a wide tie covers rails of both nets.
+     - flow check of supplies in CI, ``ir`` of the sign-off run
+   * - R8
+     - A clock-gated quota counter gets no clock edge during a core reset and keeps its count.
+     - medium
+     - The clock gate wrapper ORs the synchronized reset into the enable.
+     - ``resets`` (core reset in mid-traffic, then every register and quota read, then traffic)
+   * - R9
+     - A core reset cuts the core-side acknowledge to a short pulse, and ``reg_ack`` rises with reset data while the core is in reset.
+     - medium
+     - Each side of the bridge sees the other side's reset through a synchronizer and restarts its half of the handshake. The outcome of a request that meets either reset is stated in the interface chapter.
+     - ``sweep`` (each reset alone and both together in each cycle of a register transfer), ``resets``
+   * - R10
+     - Filling an inner hole needs the link entry of the page before the hole, which costs a read and a write.
+     - medium
+     - One extra read through the read-port arbitration and one extra write, stated in the unit chapters.
+     - ``directed`` (fragments 1, 3, 2 and then the last), ``random_1``, ``random_2``
+   * - R11
+     - A word that joins the end of one fragment to the start of the next leaves seven or eight cycles after the first part's grant.
+     - medium
+     - A word is timed from the grant of its later part, and earlier lanes wait in the merge stage.
+     - ``directed`` (1,232-byte IPv6 fragments on an idle block, no two words more than six cycles apart)
+   * - R12
+     - At one fragment every two cycles the state memory has no slot for a reclaim.
+     - medium
+     - A reclaim takes the slot of one fragment and holds the input for two cycles. The rate phases run without reclaims.
+     - ``timeout`` (reclaims under full traffic, checked against the model)
+   * - R13
+     - The descriptor side alone brings the north band to about 77% density.
+     - medium
+     - The page manager, its queues and the quota counters move to the south band.
+     - floorplan check in CI (utilization of each band)
+   * - S1
+     - Header words need storage, but pages were reserved from ``in_length`` alone. An IPv6 first fragment with two header words and 64 payload bytes takes two pages with one reserved, so the writer runs out after the check has passed.
+     - high
+     - Header words are stored in the first pages of the offset-0 fragment, and the reservation, quota and cap count header and payload words.
+     - ``directed`` (one page left for an IPv6 first fragment that needs two)
+   * - S2
+     - Datagrams A and B interleaved at full rate as three-word fragments make the reader lose a cycle at each fragment if every fragment starts in the writer's current bank, so the output falls to 857 words per 1,000 cycles.
+     - high
+     - A fragment appended at its datagram's tail starts in the bank that continues the tail's alternation, and the writer's queue absorbs the shift.
+     - ``workload`` phase ``interleaved_96``
+   * - S3
+     - Two back-to-back three-word fragments need four context-memory writes in six cycles, which hold three fixed write slots.
+     - high
+     - Both updates of a fragment of up to three words merge into one write, and a write queue with forwarding sits before the context memories.
+     - ``workload`` phase ``back_to_back_96``
