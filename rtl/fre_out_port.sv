@@ -160,9 +160,10 @@ module fre_out_port
   end
 
   assign out_data = port.data;
-  assign out_first = port.first;
-  assign out_last = port.last;
-  assign out_hdr = port.header;
+  // the port register has no reset, so the flags are held low while no word is valid
+  assign out_first = port.first & port_valid;
+  assign out_last = port.last & port_valid;
+  assign out_hdr = port.header & port_valid;
   assign out_bytes = port.bytes;
   assign out_class = port.cls;
 

@@ -35,6 +35,9 @@ module fre_timeout
     end else if (tick) begin
       tick_count <= tick_cycles;
       now <= now + 1'b1;
+    end else if (tick_count > tick_cycles) begin
+      // a shorter TICK takes effect at once rather than after the running tick
+      tick_count <= tick_cycles;
     end else begin
       tick_count <= tick_count - 1'b1;
     end

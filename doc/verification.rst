@@ -1,0 +1,238 @@
+Verification
+============
+
+The block is verified at its ports against a reference model written from the Interface chapter. A Python model (``model/fre_model.py``) applies fragments in the order in which their descriptors reach the block. A case generator (``model/gen_cases.py``) builds the traffic of each run, follows it with the model and writes the stimulus and the expected results into a case file under ``tests/cases``. The testbench (top ``fre_tb``) reads the case file, drives the ports, and checks every output word, every register read and the protocol rules below. The case files are generated and must not be edited. They are rebuilt with ``python3 model/gen_cases.py`` from the project root.
+
+Reference model
+---------------
+
+The model keeps the open datagrams with their holes, the page charges of the pool, of each class and of each datagram, the drop counters, ``FRAGMENTS``, ``DATAGRAMS`` and the registers. For a complete datagram it produces the output words, with the header rewritten as the section Reassembled output states. The IPv4 checksum is updated by RFC 1624, section 3, equation 3. The generator starts every IPv4 header with a valid checksum, so a correct rewrite leaves it valid.
+
+The model is untimed. It cannot tell when a datagram has been read out, when a timeout expires or when the pressure reclaim runs. It therefore releases the charges of sent and dropped datagrams only at a drain, a point at which the testbench has waited for the output to empty. Between drains it holds a lowest and a highest count of free pages and class charges. When a pool, quota, pressure or context outcome differs between the two, the model raises ``Ambiguous`` and the generator inserts a drain. Timeouts enter the model only through ``expire()``, after a wait that outlasts every timeout, and pressure reclaims only through ``pressure_reclaim()`` in a quiet block. A datagram that will time out at an unknown time is marked doomed and counts as possibly open for its set and possibly charged for the pool.
+
+Two further timing rules are kept by the generator rather than the model. A fragment of a key whose datagram was just dropped might still meet the drop in flight, so the generator waits 32 cycles after every drop. A key whose datagram has just completed is not used again for 16 fragments. The only case that deliberately sends a fragment right behind a drop (review item R6) accepts either outcome.
+
+In the workload and timeout runs ``out_ready`` stays high, and the generator releases charges as datagrams complete. A reader that falls behind there shows up as a pool drop and a missing datagram.
+
+Case files
+----------
+
+Each line of a case file is one command. Numbers are decimal, keys, addresses, register values and data are hexadecimal, and data words hold byte ``i`` in bits ``8i+7:8i``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - meaning
+   * - ``start NS``, ``limit CYCLES``
+     - length of the first reset of both domains, and the watchdog
+   * - ``frag KEY CLASS OFFSET LENGTH MORE IPV6 NEXTHDR WORDS``
+     - a fragment, followed by its words as ``w HDR BYTES IDLE DATA`` (IDLE is the idle cycles before the word)
+   * - ``gap N``, ``wait N``
+     - idle input for N cycles
+   * - ``pace IN OUT``
+     - percentage of cycles with ``in_valid`` low between words, and with ``out_ready`` low
+   * - ``hold 1``, ``hold 0``
+     - ``out_ready`` held low, and released
+   * - ``write ADDR DATA``, ``read ADDR VALUE OTHER``
+     - register access (a read must return VALUE or OTHER)
+   * - ``drain N``
+     - wait for the Nth datagram of the section, then for 64 cycles without ``out_valid``
+   * - ``loop COUNT STEP`` ... ``end``
+     - the commands between run COUNT times, the keys advanced by STEP each time
+   * - ``window NAME SKIP LENGTH IN OUT``
+     - count fragments and words in LENGTH cycles after SKIP cycles, and fail under IN or OUT words per 1,000 cycles
+   * - ``measure NAME``
+     - latency of the datagram that the next fragment completes
+   * - ``span N``
+     - fail if two fragments of one key are accepted more than N cycles apart (0 turns it off)
+   * - ``reset core|reg|both NS AFTER``
+     - a reset of NS ns, AFTER cycles later, beside the traffic
+   * - ``section``
+     - where the traffic resumes after a core reset
+   * - ``sweep``
+     - the reset sweep described under Resets
+   * - ``dgram WORDS CLASS``, ``o FIRST LAST HDR BYTES DATA``
+     - an expected datagram and its words, in output order, repeated by ``group COUNT`` ... ``gend``
+
+Testbench
+---------
+
+The testbench contains ``fre_tb`` (clocks, resets, the case driver and the rate windows), ``fre_tb_monitor`` (``out_ready`` and the output check), ``fre_tb_reg_master`` (the register port) and the package ``fre_tb_pkg``. The design stands once as ``dut``. ``clk`` takes the period of ``+period_ns`` (1.176 ns by default) and ``reg_clk`` runs at 10 ns with a phase of 3.3 ns, so the two drift against each other. ``scan_en`` and ``scan_in`` are held at 0. Inputs change and outputs are sampled on the falling edges, which keeps the testbench free of races in every simulator.
+
+Every run starts with both resets low from time zero for the ``start`` length. Each run prints ``BENCH PASS`` as its last line, or reports the failed check with ``$error`` and prints ``BENCH FAIL``. With Verilator's default error limit the run stops at the ``$error`` line instead.
+
+The testbench checks the following in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - every output word
+     - ``out_first``, ``out_last``, ``out_hdr``, ``out_bytes``, ``out_class`` and the valid bytes of ``out_data`` equal the model's, in order
+   * - output hold
+     - a word that is not taken stays on the port unchanged
+   * - descriptor
+     - words after the first carry random descriptor fields and random invalid lanes, which must be ignored
+   * - register reads
+     - the value that the model gives at a drain (counters, ``STATUS``, ``QUOTA_USED``, configuration)
+   * - core reset
+     - ``in_ready`` and ``out_valid`` are low from the third ``clk`` edge after ``rst_n`` falls until it rises, and ``in_ready`` rises within 12 cycles after it rises (two synchronizer edges, one edge of phase, the 8 cycles of the specification and one to spare)
+   * - register reset
+     - ``reg_ack`` is low from the third ``reg_clk`` edge after ``reg_rst_n`` falls until it rises
+   * - register port
+     - ``reg_ack`` never rises without a request, and falls after the request falls
+   * - acknowledge during a core reset
+     - ``reg_ack`` may rise within three ``reg_clk`` and three ``clk`` periods after ``rst_n`` falls, since the acknowledge can already be on its way, but not from then until three ``clk`` edges after ``rst_n`` rises
+   * - four states
+     - no control output (``in_ready``, ``out_valid``, ``out_first``, ``out_last``, ``out_hdr``, ``reg_ack``) is unknown after the first reset
+   * - watchdog
+     - the run ends within its ``limit`` in cycles, a drain within 100,000 cycles and a register access within 2,000 ``reg_clk`` cycles
+
+Runs
+----
+
+The runs are the ``plusargs`` entries of ``design.json``. Each ``+test=NAME`` reads ``tests/cases/NAME.txt``, and ``+seed`` sets the random idles and stalls of the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+     - specification sections
+     - review items
+   * - ``random_1``
+     - 960 fragments of IPv4 and IPv6 datagrams (30% IPv6), up to six interleaved, in order, reversed, shuffled, with the inner fragment last or the last fragment first. Faults are duplicates, partial overlaps, unaligned fragments, a second last fragment, a fifth hole, fragments past 9,216 bytes and full sets. Four classes have quotas of 3 to 12 pages, and spells run with a cap of 8 to 30 pages. Inputs idle 10% and outputs stall 20% of the cycles. Every counter and every ``QUOTA_USED`` is read at the end.
+     - Fragment input, Datagram checks, Reassembled output, Registers
+     - R3, R10
+   * - ``random_2``
+     - the same with 925 fragments, 60% IPv6, more faults and larger datagrams, 25% input idles and 40% output stalls
+     - as ``random_1``
+     - R3, R10
+   * - ``directed``
+     - A pause inside the first fragment, the last fragment first, and fragments 1, 3, 2 and then the last. Fragments of odd word counts with gaps of 0 and 1 cycle. Four new datagrams in one set on consecutive slots and a refused fifth. A duplicate last fragment while the output is held. An overlap with the next fragment right behind it and new datagrams after it. A quota and a cap that run out in mid-datagram, and the largest datagram exactly at the cap. One page left for an IPv6 first fragment that needs two. The pressure reclaim of the least recently used datagram. Counter clears, unused bits, unlisted addresses and ignored address bits 1:0. The output gaps of a datagram whose words join two fragments.
+     - Datagram checks, Reclaim, Reassembled output, Registers, Requests that meet
+     - R2, R3, R4, R5, R6, R10, R11, S1
+   * - ``timeout``
+     - With ``TICK`` at 256 and ``TIMEOUT`` at 4, a complete datagram is held at the output past its timeout beside one that times out. An open datagram outlives its timeout while ``timeout_enable`` is clear and times out once it is set. Then 600 fragments run at full rate while abandoned datagrams time out, and the run ends with every page free.
+     - Reclaim, Requests that meet
+     - R1, R5, R12
+   * - ``workload``
+     - the read latency and the rate phases below, and the activity for power
+     - Workload figures
+     - R1, R11, S2, S3
+   * - ``resets``
+     - A register reset of 40 ns in mid-traffic, after which the traffic and the registers are unchanged. A core reset of 100 ns in mid-traffic, with a fragment in the first cycle after it. An ``ID`` read (and a ``CONTROL`` read after the core reset) in the first ``reg_clk`` cycle after each reset. Every register and quota at its reset value, and a full pass of traffic.
+     - Resets, Registers
+     - R8, R9
+   * - ``sweep``
+     - both resets at 40 ns from a random start state, then each reset alone and both together at 40 ns in each cycle of a register transfer, as below
+     - Resets
+     - R9
+
+Review items S1, S2 and S3 are covered by the ``directed`` case with one page left and by the ``workload`` phases ``interleaved_96`` and ``back_to_back_96``. R7 and R13 concern the layout and are covered by the flow's checks.
+
+Workload figures
+----------------
+
+``workload`` first sends one five-fragment datagram into the idle block and prints ``FIGURE read_latency_cycles``, the cycles from its last word accepted to its first word sent, less ``GRANT_DELAY``. ``GRANT_DELAY`` is a constant of ``fre_tb_monitor``. It is 0 until the read pipeline of the plan gives the delay from the last word accepted to the first page read. The rate phases follow, each measured at the ports in a window after the pipeline has filled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - traffic
+     - window (cycles)
+     - words in, words out per 1,000 cycles at least
+   * - ``workload``
+     - IPv4 datagrams of five fragments of two words each, as the specification defines, which gives ``FIGURE fragments_per_kcycle``, ``in_words_per_kcycle`` and ``out_words_per_kcycle``
+     - 2,000 after 1,000
+     - set by the limits
+   * - ``interleaved_96``
+     - datagrams A and B at full rate as three-word fragments A1, B1, A2, B2
+     - 2,000 after 300
+     - 999, 999
+   * - ``back_to_back_96``
+     - an IPv6 datagram of six three-word fragments, back to back
+     - 2,000 after 300
+     - 999, 999
+   * - ``fragments_1480``
+     - IPv4 datagrams of three 1,480-byte fragments (142 words in, 140 out)
+     - 2,000 after 300
+     - 990, 975
+
+The ``directed`` run also measures one IPv6 datagram of 1,232-byte fragments on an idle block, whose payload words join one fragment to the next. No two of its words may be more than 6 cycles apart, the read latency of the plan.
+
+Resets
+------
+
+After each reset in ``resets`` and ``sweep`` the testbench makes a register access in the first ``reg_clk`` cycle and presents a fragment in the first ``clk`` cycle. A core reset cuts off the datagram being sent, and the output check goes on with the datagrams of the next section. A register access that meets a register reset is abandoned and raised again after it.
+
+The sweep writes ``CAP`` to a known value, then starts a read or write of ``CAP`` and pulses a reset of 40 ns a given number of cycles after ``reg_req`` rises: the core reset at each of 96 ``clk`` offsets, the register reset at each of 12 ``reg_clk`` offsets, and both together at each of 12 ``reg_clk`` offsets. It then reads ``CAP`` in the first ``reg_clk`` cycle after the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - acknowledge
+     - ``CAP`` after the reset
+   * - core
+     - before ``rst_n`` fell
+     - 145 (a read returned the old value)
+   * - core
+     - within the allowance after ``rst_n`` fell
+     - the written value or 145 (a read returned either)
+   * - core
+     - after the reset
+     - the written value (a read returned 145)
+   * - register
+     - before the reset, or abandoned
+     - the written value, or the old value if the write was abandoned
+   * - both
+     - any
+     - 145
+
+Four-state check
+----------------
+
+``scripts/xcheck_after_reset.py`` runs the top ``fre_xcheck_tb`` in a four-state simulator from an unknown start. Both resets are held low for 40 ns. From the first cycle after they rise, and for 400 cycles with an ``ID`` read between, no control output may be unknown. The script takes the RTL from ``design.json`` and the macro models from ``macros/``, and reaches the simulator through the hook named in ``tools/``. It fails when a file or the hook is missing, when the simulation reports an error or when its last line is not ``BENCH PASS``. With ``--replace tests/cases/xcheck_reset_sync_open.sv``, a reset synchronizer whose input is left open, the check fails.
+
+Proving the testbench
+---------------------
+
+Before the RTL was integrated, every run and the four-state check passed on a behavioral stand-in of the block, in Verilator and in the four-state simulator. Faults were then planted in the stand-in one at a time. Each run of the table below was made on every fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - first failing check
+   * - read data cleared by the core reset while an acknowledge is in flight (review item R9)
+     - ``sweep``: read value across a core reset
+   * - checksum update without the flags field
+     - every run: ``out_data`` of a header word
+   * - IPv6 next header not rewritten
+     - every run: ``out_data`` of a header word
+   * - last word sent with 32 bytes
+     - every run: ``out_bytes``
+   * - set full at three ways
+     - ``random_1``, ``random_2``, ``directed``: missing datagram at a drain
+   * - quota check off by one
+     - ``random_1``, ``random_2``: ``STATUS``
+   * - five holes allowed
+     - ``random_1``, ``random_2``, ``directed``: ``DROPS`` of ``holes``
+   * - payload of a refused fragment stored
+     - ``random_1``, ``random_2``, ``directed``: ``out_data``
+   * - second IPv4 header word not charged
+     - ``random_1``, ``random_2``, ``resets``: ``out_class`` of a datagram that should have been dropped
+   * - complete datagram reclaimed by a timeout (review item R5)
+     - ``timeout``: ``DROPS`` of ``timeout``
+   * - ``in_ready`` high in reset
+     - ``resets``, ``sweep``
+   * - ``CONTROL`` kept through a core reset
+     - ``resets``, ``sweep``
+   * - every fragment followed by an idle cycle
+     - ``workload``: ``interleaved_96`` at 750 words in
+   * - ``reg_ack`` not held low while the core is in reset
+     - not caught, because the stand-in acknowledges only within the allowance

@@ -1,0 +1,636 @@
+module fre_writer
+  import fre_pkg::*;
+#(
+  parameter int QUEUE_WORDS = 12,
+  parameter int RECORDS = 8,
+  parameter int LINKS = 4
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 scan_en,
+  input  logic                 phase,
+
+  // words from the input port
+  input  logic                 word_valid,
+  output logic                 word_ready,
+  input  stream_word_t         word,
+
+  // page buffer write side
+  output logic                 page_write_enable,
+  output logic [PAGE_W-1:0]    page_write_page,
+  output logic [WORD_BITS-1:0] page_write_data,
+
+  // verdicts from the context engine, one per fragment in input order
+  input  logic                 verdict_valid,
+  output logic                 verdict_ready,
+  input  logic                 verdict_discard,
+  input  logic                 verdict_start_bank,
+  input  logic [PAGE_W-1:0]    verdict_first_page,
+  input  logic [PAGE_W-1:0]    verdict_last_page,
+  input  logic [8:0]           verdict_words,
+  input  logic                 verdict_next_valid,
+  input  logic [PAGE_W-1:0]    verdict_next_page,
+  input  logic                 verdict_next_bank,
+  input  logic                 verdict_pred_valid,
+  input  logic [PAGE_W-1:0]    verdict_pred_page,
+  output logic                 writer_next_bank,
+  input  logic [PAGE_W-1:0]    pending_query_page,
+  output logic                 pending_query_hit,
+  output logic                 frag_done_valid,
+  input  logic                 frag_done_ready,
+
+  // pages and link entries through the page manager
+  input  logic [PAGE_W-1:0]    writer_page,
+  input  logic                 writer_page_valid,
+  output logic                 writer_take,
+  output logic                 writer_link_valid,
+  input  logic                 writer_link_ready,
+  output logic [PAGE_W-1:0]    writer_link_page,
+  output link_entry_t          writer_link_entry,
+  output logic                 writer_link_write_own,
+  output logic                 writer_link_write_next
+);
+
+  localparam int WORD_PTR_W = $clog2(QUEUE_WORDS);
+  localparam int RECORD_PTR_W = $clog2(RECORDS);
+  localparam int LINK_PTR_W = $clog2(LINKS);
+
+  function automatic logic [WORD_PTR_W-1:0] word_step(logic [WORD_PTR_W-1:0] pointer, logic [1:0] amount);
+    logic [WORD_PTR_W:0] sum;
+    sum = {1'b0, pointer} + (WORD_PTR_W + 1)'(amount);
+    if (sum >= (WORD_PTR_W + 1)'(QUEUE_WORDS)) begin
+      sum = sum - (WORD_PTR_W + 1)'(QUEUE_WORDS);
+    end
+    return sum[WORD_PTR_W-1:0];
+  endfunction
+
+  // word queue
+  logic [WORD_BITS-1:0] word_data [QUEUE_WORDS];
+  logic [4:0] word_bytes [QUEUE_WORDS];
+  logic [WORD_PTR_W-1:0] word_head;
+  logic [WORD_PTR_W-1:0] word_tail;
+  logic [WORD_PTR_W:0] word_count;
+  logic skip;
+  logic word_accept;
+
+  assign word_ready = word_count != (WORD_PTR_W + 1)'(QUEUE_WORDS);
+  assign word_accept = word_valid & word_ready;
+
+  for (genvar i = 0; i < QUEUE_WORDS; i++) begin : g_word
+    logic entry_clk;
+    logic [WORD_BITS-1:0] data;
+    logic [4:0] bytes;
+
+    fre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_accept & (word_tail == WORD_PTR_W'(i))),
+      .reset       (reset),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= word.data;
+      bytes <= word.bytes[4:0];
+    end
+
+    assign word_data[i] = data;
+    assign word_bytes[i] = bytes;
+  end
+
+  // link entry queue, up to two pushes per cycle
+  logic [PAGE_W-1:0] link_page [LINKS];
+  logic [16:0] link_fields [LINKS];
+  logic [LINKS-1:0] link_own;
+  logic [LINKS-1:0] link_next;
+  logic [LINKS-1:0] link_report;
+  logic [RECORD_PTR_W-1:0] link_record [LINKS];
+  logic [LINK_PTR_W-1:0] link_head;
+  logic [LINK_PTR_W-1:0] link_tail;
+  logic [LINK_PTR_W:0] link_count;
+  logic [LINK_PTR_W:0] link_space;
+  logic link_pop;
+
+  assign link_space = (LINK_PTR_W + 1)'(LINKS) - link_count;
+
+  // fragment records
+  typedef struct packed {
+    logic discard;
+    logic start_bank;
+    logic [PAGE_W-1:0] first_page;
+    logic [PAGE_W-1:0] last_page;
+    logic [8:0] last_word;
+    logic [7:0] last_index;
+    logic next_valid;
+    logic [PAGE_W-1:0] next_page;
+    logic next_bank;
+  } record_t;
+
+  record_t records [RECORDS];
+  logic [RECORDS-1:0] record_valid;
+  logic [RECORDS-1:0] record_passed;
+  logic [RECORDS-1:0] record_done;
+  logic [RECORD_PTR_W-1:0] record_write;
+  logic [RECORD_PTR_W-1:0] record_head;
+  logic [RECORD_PTR_W-1:0] record_free;
+  logic [RECORD_PTR_W:0] record_count;
+  logic [RECORD_PTR_W:0] record_unpassed;
+  logic [RECORD_PTR_W:0] kept_unpassed;
+  logic verdict_push;
+  record_t verdict_record;
+
+  // a verdict may add the predecessor's link write, so it needs two free link slots
+  assign verdict_ready = (record_count != (RECORD_PTR_W + 1)'(RECORDS))
+                       & (link_count <= (LINK_PTR_W + 1)'(LINKS - 2));
+  assign verdict_push = verdict_valid & verdict_ready;
+
+  always_comb begin
+    verdict_record.discard = verdict_discard;
+    verdict_record.start_bank = verdict_start_bank;
+    verdict_record.first_page = verdict_first_page;
+    verdict_record.last_page = verdict_last_page;
+    verdict_record.last_word = verdict_words - 9'd1;
+    verdict_record.last_index = 8'((verdict_words - 9'd1) >> 1);
+    verdict_record.next_valid = verdict_next_valid;
+    verdict_record.next_page = verdict_next_page;
+    verdict_record.next_bank = verdict_next_bank;
+  end
+
+  for (genvar i = 0; i < RECORDS; i++) begin : g_record
+    logic entry_clk;
+    record_t stored;
+
+    fre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (verdict_push & (record_write == RECORD_PTR_W'(i))),
+      .reset       (reset),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= verdict_record;
+    end
+
+    assign records[i] = stored;
+  end
+
+  // head word and the word behind it
+  record_t head;
+  record_t behind;
+  logic [8:0] offset;
+  logic head_known;
+  logic behind_known;
+  logic head_final;
+  logic [7:0] page_index;
+  logic [7:0] last_index;
+  logic on_first;
+  logic on_last;
+  logic head_middle;
+  logic next_is_last;
+  logic next_middle;
+  logic head_bank;
+  logic write_bank;
+
+  assign head = records[record_head];
+  assign behind = records[record_head + RECORD_PTR_W'(1)];
+  assign head_known = (record_unpassed != '0) & (word_count != '0);
+  assign behind_known = head_final ? (record_unpassed >= (RECORD_PTR_W + 1)'(2)) : 1'b1;
+  assign head_final = offset == head.last_word;
+  assign page_index = offset[8:1];
+  assign last_index = head.last_index;
+  assign on_first = page_index == 8'd0;
+  assign on_last = page_index == last_index;
+  assign head_middle = ~on_first & ~on_last;
+  assign next_is_last = (page_index + 8'd1) == last_index;
+  assign next_middle = ~on_last & ~next_is_last;
+  assign head_bank = head.start_bank ^ offset[0];
+  assign write_bank = ~phase;
+
+  // middle pages come through a one-page prefetch
+  logic [PAGE_W-1:0] prefetch;
+  logic prefetch_valid;
+  logic [PAGE_W-1:0] middle_current;
+  logic middle_current_valid;
+  logic [PAGE_W-1:0] middle_next;
+  logic middle_next_valid;
+  logic [PAGE_W:0] middle_owed;
+  logic use_current;
+  logic use_next;
+  logic [PAGE_W-1:0] head_page;
+  logic head_page_ok;
+  logic [PAGE_W-1:0] next_page;
+  logic next_page_ok;
+
+  assign use_current = head_known & ~head.discard & head_middle & ~middle_current_valid;
+  assign use_next = head_known & ~head.discard & next_middle & ~middle_next_valid & ~use_current;
+
+  always_comb begin
+    if (on_first) begin
+      head_page = head.first_page;
+    end else if (on_last) begin
+      head_page = head.last_page;
+    end else if (middle_current_valid) begin
+      head_page = middle_current;
+    end else begin
+      head_page = prefetch;
+    end
+  end
+
+  assign head_page_ok = ~head_middle | middle_current_valid | prefetch_valid;
+
+  always_comb begin
+    if (next_is_last) begin
+      next_page = head.last_page;
+    end else if (middle_next_valid) begin
+      next_page = middle_next;
+    end else begin
+      next_page = prefetch;
+    end
+  end
+
+  assign next_page_ok = next_is_last | middle_next_valid | (prefetch_valid & ~use_current);
+
+
+  // choice of the word written in the next cycle
+  logic finish;
+  logic pop_discard;
+  logic take_head;
+  logic take_behind;
+  logic [8:0] behind_offset;
+  logic [8:0] behind_last;
+  logic behind_bank;
+  logic behind_finishes;
+  logic [PAGE_W-1:0] behind_page;
+  logic behind_page_ok;
+  logic [WORD_PTR_W-1:0] behind_slot;
+
+  assign finish = skip | offset[0] | head_final;
+  assign pop_discard = head_known & head.discard;
+  assign take_head = head_known & ~head.discard & (head_bank == write_bank) & head_page_ok
+                   & (~finish | ((on_last | next_page_ok) & (link_space >= (LINK_PTR_W + 1)'(2))));
+
+  assign behind_slot = word_step(word_head, 2'd1);
+  assign behind_offset = head_final ? 9'd0 : offset + 9'd1;
+  assign behind_last = head_final ? behind.last_word : head.last_word;
+  assign behind_bank = (head_final ? behind.start_bank : head.start_bank) ^ behind_offset[0];
+  assign behind_finishes = (behind_offset == behind_last) & ~behind_offset[0];
+
+  always_comb begin
+    if (head_final) begin
+      behind_page = behind.first_page;
+      behind_page_ok = 1'b1;
+    end else if (~offset[0]) begin
+      behind_page = head_page;
+      behind_page_ok = head_page_ok;
+    end else begin
+      behind_page = next_page;
+      behind_page_ok = next_page_ok;
+    end
+  end
+
+  // the word behind may finish only the last page of the head's own fragment, so that
+  // fragments still finish in order
+  assign take_behind = ~take_head & ~pop_discard & ~skip & head_known
+                     & (word_count >= (WORD_PTR_W + 1)'(2)) & behind_known
+                     & ~(head_final ? behind.discard : head.discard)
+                     & (behind_bank == write_bank) & behind_page_ok
+                     & (~behind_finishes | (~head_final & (link_space >= (LINK_PTR_W + 1)'(2))));
+
+  // advance of the head
+  logic advance;
+  logic [1:0] advance_words;
+  logic cross_second;
+  logic passes;
+  logic [8:0] new_offset;
+  logic page_move;
+
+  assign advance = take_head | pop_discard;
+  assign advance_words = skip ? 2'd2 : 2'd1;
+  assign cross_second = skip & ~head_final & ((offset + 9'd1) == head.last_word);
+  assign passes = advance & (head_final | cross_second);
+
+  always_comb begin
+    if (skip) begin
+      new_offset = head_final ? 9'd1 : (cross_second ? 9'd0 : offset + 9'd2);
+    end else begin
+      new_offset = head_final ? 9'd0 : offset + 9'd1;
+    end
+  end
+
+  assign page_move = advance & ~passes & (new_offset[8:1] != page_index);
+
+  // the count is formed from the registers first and the decision selects late
+  logic [WORD_PTR_W:0] word_count_in;
+  logic [WORD_PTR_W:0] word_count_next;
+
+  assign word_count_in = word_count + (WORD_PTR_W + 1)'(word_accept);
+
+  always_comb begin
+    if (~advance) begin
+      word_count_next = word_count_in;
+    end else if (skip) begin
+      word_count_next = word_count_in - (WORD_PTR_W + 1)'(2);
+    end else begin
+      word_count_next = word_count_in - (WORD_PTR_W + 1)'(1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      word_head <= '0;
+      word_tail <= '0;
+      word_count <= '0;
+      skip <= 1'b0;
+      offset <= '0;
+      record_head <= '0;
+    end else begin
+      if (word_accept) begin
+        word_tail <= word_step(word_tail, 2'd1);
+      end
+      word_count <= word_count_next;
+      if (advance) begin
+        word_head <= word_step(word_head, advance_words);
+        skip <= 1'b0;
+        offset <= new_offset;
+        if (passes) begin
+          record_head <= record_head + RECORD_PTR_W'(1);
+        end
+      end else if (take_behind) begin
+        skip <= 1'b1;
+      end
+    end
+  end
+
+  // page buffer write in the next cycle
+  logic [WORD_PTR_W-1:0] write_slot;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      page_write_enable <= 1'b0;
+    end else begin
+      page_write_enable <= take_head | take_behind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    page_write_page <= take_head ? head_page : behind_page;
+    write_slot <= take_head ? word_head : behind_slot;
+  end
+
+  assign page_write_data = word_data[write_slot];
+
+  // middle page registers
+  logic consume;
+  logic [PAGE_W:0] verdict_middle;
+  logic [PAGE_W:0] owed_taken;
+  logic [PAGE_W:0] owed_with_verdict;
+
+  assign verdict_middle = (verdict_words >= 9'd5) ? 9'((verdict_words - 9'd1) >> 1) - 9'd1 : 9'd0;
+  assign owed_taken = middle_owed - 9'(writer_take & writer_page_valid);
+  assign owed_with_verdict = owed_taken + verdict_middle;
+
+  assign consume = prefetch_valid & (use_current | use_next) & ~passes;
+  assign writer_take = ~prefetch_valid & (middle_owed != '0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      prefetch_valid <= 1'b0;
+      middle_current_valid <= 1'b0;
+      middle_next_valid <= 1'b0;
+      middle_owed <= '0;
+    end else begin
+      prefetch_valid <= (prefetch_valid & ~consume) | (writer_take & writer_page_valid);
+      middle_owed <= (verdict_push & ~verdict_discard) ? owed_with_verdict : owed_taken;
+      if (passes) begin
+        middle_current_valid <= 1'b0;
+        middle_next_valid <= 1'b0;
+      end else if (page_move) begin
+        middle_current_valid <= use_next ? prefetch_valid : middle_next_valid;
+        middle_next_valid <= 1'b0;
+      end else begin
+        if (use_current & prefetch_valid) begin
+          middle_current_valid <= 1'b1;
+        end
+        if (use_next & prefetch_valid) begin
+          middle_next_valid <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (writer_take & writer_page_valid) begin
+      prefetch <= writer_page;
+    end
+    if (page_move) begin
+      middle_current <= use_next ? prefetch : middle_next;
+    end else if (use_current & prefetch_valid) begin
+      middle_current <= prefetch;
+    end
+    if (use_next & prefetch_valid & ~page_move) begin
+      middle_next <= prefetch;
+    end
+  end
+
+  // link entries: the finished page, and the predecessor's next page at a verdict
+  logic [4:0] finish_bytes;
+  logic page_push;
+  logic page_last;
+  link_entry_t page_entry;
+  link_entry_t pred_entry;
+  logic pred_push;
+  logic [1:0] link_pushes;
+
+  assign finish_bytes = take_behind ? word_bytes[behind_slot]
+                      : ((skip & ~offset[0] & ~head_final) ? word_bytes[behind_slot] : word_bytes[word_head]);
+  assign page_push = (take_head & finish) | (take_behind & behind_finishes);
+  assign page_last = take_behind | on_last;
+
+  always_comb begin
+    page_entry = '0;
+    page_entry.last_bytes = finish_bytes;
+    if (page_last) begin
+      page_entry.has_next = head.next_valid;
+      page_entry.next_page = head.next_page;
+      page_entry.next_bank = head.next_bank;
+      page_entry.two_words = head.last_word[0];
+      page_entry.fragment_end = 1'b1;
+    end else begin
+      page_entry.has_next = 1'b1;
+      page_entry.next_page = next_page;
+      page_entry.next_bank = head.start_bank;
+      page_entry.two_words = 1'b1;
+    end
+    pred_entry = '0;
+    pred_entry.has_next = 1'b1;
+    pred_entry.next_page = verdict_first_page;
+    pred_entry.next_bank = verdict_start_bank;
+  end
+
+  assign pred_push = verdict_push & verdict_pred_valid & ~verdict_discard;
+  assign link_pushes = 2'(page_push) + 2'(pred_push);
+  assign link_pop = (link_count != '0) & writer_link_ready;
+
+  for (genvar i = 0; i < LINKS; i++) begin : g_link
+    logic first_hit;
+    logic second_hit;
+    logic use_page;
+    logic entry_clk;
+    logic [PAGE_W-1:0] page;
+    logic [16:0] fields;
+    logic own;
+    logic next;
+    logic report;
+    logic [RECORD_PTR_W-1:0] record;
+
+    assign first_hit = (link_pushes != 2'd0) & (link_tail == LINK_PTR_W'(i));
+    assign second_hit = (link_pushes == 2'd2) & ((link_tail + LINK_PTR_W'(1)) == LINK_PTR_W'(i));
+    assign use_page = page_push & first_hit;
+
+    fre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (first_hit | second_hit),
+      .reset       (reset),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    // a last page without a known successor leaves its next-page fields to the successor's verdict
+    always_ff @(posedge entry_clk) begin
+      if (use_page) begin
+        page <= take_head ? head_page : behind_page;
+        fields <= page_entry[16:0];
+        own <= 1'b1;
+        next <= ~page_last | head.next_valid;
+        report <= passes;
+      end else begin
+        page <= verdict_pred_page;
+        fields <= pred_entry[16:0];
+        own <= 1'b0;
+        next <= 1'b1;
+        report <= 1'b0;
+      end
+      record <= record_head;
+    end
+
+    assign link_page[i] = page;
+    assign link_fields[i] = fields;
+    assign link_own[i] = own;
+    assign link_next[i] = next;
+    assign link_report[i] = report;
+    assign link_record[i] = record;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_head <= '0;
+      link_tail <= '0;
+      link_count <= '0;
+    end else begin
+      link_tail <= link_tail + LINK_PTR_W'(link_pushes);
+      link_head <= link_head + LINK_PTR_W'(link_pop);
+      link_count <= link_count + (LINK_PTR_W + 1)'(link_pushes) - (LINK_PTR_W + 1)'(link_pop);
+    end
+  end
+
+  assign writer_link_valid = link_count != '0;
+  assign writer_link_page = link_page[link_head];
+  assign writer_link_entry = {14'd0, link_fields[link_head]};
+  assign writer_link_write_own = link_own[link_head];
+  assign writer_link_write_next = link_next[link_head];
+
+  // reports, once the last link write of a fragment has been made
+  logic [RECORD_PTR_W:0] reports_pending;
+  logic report_made;
+  logic report_taken;
+
+  assign report_made = link_pop & link_report[link_head];
+  assign report_taken = frag_done_valid & frag_done_ready;
+  assign frag_done_valid = reports_pending != '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reports_pending <= '0;
+    end else begin
+      reports_pending <= reports_pending + (RECORD_PTR_W + 1)'(report_made)
+                       - (RECORD_PTR_W + 1)'(report_taken);
+    end
+  end
+
+  // record bookkeeping
+  logic free_record;
+
+  assign free_record = record_valid[record_free]
+                     & (records[record_free].discard ? record_passed[record_free] : record_done[record_free]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      record_valid <= '0;
+      record_passed <= '0;
+      record_done <= '0;
+      record_write <= '0;
+      record_free <= '0;
+      record_count <= '0;
+      record_unpassed <= '0;
+      kept_unpassed <= '0;
+    end else begin
+      for (int i = 0; i < RECORDS; i++) begin
+        if (verdict_push & (record_write == RECORD_PTR_W'(i))) begin
+          record_valid[i] <= 1'b1;
+          record_passed[i] <= 1'b0;
+          record_done[i] <= 1'b0;
+        end else begin
+          if (free_record & (record_free == RECORD_PTR_W'(i))) begin
+            record_valid[i] <= 1'b0;
+          end
+          if (passes & (record_head == RECORD_PTR_W'(i))) begin
+            record_passed[i] <= 1'b1;
+          end
+          if (report_made & (link_record[link_head] == RECORD_PTR_W'(i))) begin
+            record_done[i] <= 1'b1;
+          end
+        end
+      end
+      if (verdict_push) begin
+        record_write <= record_write + RECORD_PTR_W'(1);
+      end
+      if (free_record) begin
+        record_free <= record_free + RECORD_PTR_W'(1);
+      end
+      record_count <= record_count + (RECORD_PTR_W + 1)'(verdict_push) - (RECORD_PTR_W + 1)'(free_record);
+      record_unpassed <= record_unpassed + (RECORD_PTR_W + 1)'(verdict_push) - (RECORD_PTR_W + 1)'(passes);
+      kept_unpassed <= kept_unpassed
+                     + (RECORD_PTR_W + 1)'(verdict_push & !verdict_discard)
+                     - (RECORD_PTR_W + 1)'(passes & !head.discard);
+    end
+  end
+
+  // preferred start bank for a fragment that continues nothing
+  logic sequence_bank;
+
+  always_ff @(posedge clk) begin
+    if (verdict_push & ~verdict_discard) begin
+      sequence_bank <= verdict_start_bank ^ verdict_words[0];
+    end
+  end
+
+  assign writer_next_bank = (kept_unpassed != '0) ? sequence_bank : phase;
+
+  // pending writes to a last page, for the successor read of an inner fill
+  always_comb begin
+    pending_query_hit = 1'b0;
+    for (int i = 0; i < RECORDS; i++) begin
+      if (record_valid[i] & ~records[i].discard & ~record_passed[i]
+          & (records[i].last_page == pending_query_page)) begin
+        pending_query_hit = 1'b1;
+      end
+    end
+    for (int i = 0; i < LINKS; i++) begin
+      if (({1'b0, LINK_PTR_W'(i) - link_head} < link_count) & (link_page[i] == pending_query_page)) begin
+        pending_query_hit = 1'b1;
+      end
+    end
+  end
+
+endmodule
