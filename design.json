@@ -27,16 +27,37 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "fre_tb",
-    "files": ["tb/fre_tb_pkg.sv", "tb/fre_tb_reg_master.sv", "tb/fre_tb_monitor.sv", "tb/fre_tb.sv"],
+    "files": [
+      "tb/fre_tb_pkg.sv",
+      "tb/fre_tb_reg_master.sv",
+      "tb/fre_tb_monitor.sv",
+      "tb/fre_tb.sv"
+    ],
     "inc": [],
     "data": [
       "tests/cases/random_1.txt",
@@ -61,12 +82,23 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/fre_model.py",
-  "macros": ["fakeram7_64x256", "fakeram7_128x64", "fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_128x64",
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
-    "sdc": ["constraints/fre_func.sdc", "constraints/fre_shift.sdc"]
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/fre_func.sdc",
+      "constraints/fre_shift.sdc"
+    ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
