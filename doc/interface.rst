@@ -322,6 +322,8 @@ Requests that meet
      - both are opened, in arrival order, in different ways
    * - a duplicate fragment reaches a datagram that is complete but still being read out
      - the duplicate opens a new datagram, and the complete one is sent unchanged
+   * - a fragment is accepted while the last missing fragment of its datagram is still being stored
+     - the fragment is discarded without a count, and the complete datagram is sent unchanged
 
 Resets
 ------

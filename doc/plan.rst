@@ -179,6 +179,28 @@ Readout and latency
 
 A word reaches the output port five cycles after its grant, within the six allowed. A word that joins the end of one fragment to the start of the next is timed from the grant of its later part (review item R11).
 
+The testbench sees only the ports, so it measures the read latency as the delay from the last word of a datagram accepted at ``in_ready`` to its first word at ``out_data``, less ``GRANT_DELAY``, the fixed delay from that last word to the first page read on an idle block. ``GRANT_DELAY`` is 14 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - input port, word offered to the writer and descriptor to the lookup
+     - 1
+   * - lookup, tag read and decision
+     - 3
+   * - context engine, state and hole read and decision
+     - 3
+   * - writer, queue and page write of the last word
+     - 3
+   * - link write, report and completion
+     - 2
+   * - reader, completion queue to the first page read
+     - 2
+
+The sum holds for the workload's first datagram on an idle block. A page whose first word lies in the bank that the writer owns at that moment waits one cycle more, as does a lookup decision that falls in the wrong half of its two-cycle slot.
+
 Floorplan
 ---------
 

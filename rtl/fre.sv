@@ -131,7 +131,6 @@ module fre
   logic verdict_next_bank;
   logic verdict_pred_valid;
   logic [PAGE_W-1:0] verdict_pred_page;
-  logic writer_next_bank;
   logic [PAGE_W-1:0] pending_query_page;
   logic pending_query_hit;
   logic frag_done_valid;
@@ -468,7 +467,6 @@ module fre
     .verdict_next_bank   (verdict_next_bank),
     .verdict_pred_valid  (verdict_pred_valid),
     .verdict_pred_page   (verdict_pred_page),
-    .writer_next_bank    (writer_next_bank),
     .pending_query_page  (pending_query_page),
     .pending_query_hit   (pending_query_hit),
     .frag_done_valid     (frag_done_valid),
@@ -560,7 +558,6 @@ module fre
     .verdict_next_bank      (verdict_next_bank),
     .verdict_pred_valid     (verdict_pred_valid),
     .verdict_pred_page      (verdict_pred_page),
-    .writer_next_bank       (writer_next_bank),
     .pending_query_page     (pending_query_page),
     .pending_query_hit      (pending_query_hit),
     .frag_done_valid        (frag_done_valid),

@@ -84,7 +84,6 @@ module fre_context
   output logic                verdict_next_bank,
   output logic                verdict_pred_valid,
   output logic [PAGE_W-1:0]   verdict_pred_page,
-  input  logic                writer_next_bank,
   output logic [PAGE_W-1:0]   pending_query_page,
   input  logic                pending_query_hit,
   input  logic                frag_done_valid,
@@ -174,9 +173,9 @@ module fre_context
   logic [3:0] d_right_slot;
 
   // memory port: one read per admission, the last result written in a free cycle.
-  // The result may still be waiting for its write when the next read of its context
-  // is made, so the read data in B takes it instead, and C takes every later result
-  // for its context while it waits.
+  // the result may still wait for its write when the next read of its context is made,
+  // so B takes it instead of the read data, and C takes every later result for its
+  // context while it waits.
   logic admit_take;
   logic memory_read;
   logic memory_write;
@@ -213,14 +212,6 @@ module fre_context
     end
   end
 
-  // fragment end, computed in B so that C starts from registers
-  logic [16:0] b_end_bytes;
-  logic [13:0] c_end_bytes;
-  logic [10:0] c_end_units;
-  logic c_size_bad;
-
-  assign b_end_bytes = {1'b0, b_op.offset, 3'b000} + 17'(b_op.length);
-
   always_comb begin
     admit_op.kind = admit.kind;
     admit_op.cause = admit.cause;
@@ -235,6 +226,14 @@ module fre_context
     admit_op.header_bytes = admit.desc.header_bytes;
     admit_op.words = admit.desc.words;
   end
+
+  // fragment end, computed in B so that C starts from registers
+  logic [16:0] b_end_bytes;
+  logic [13:0] c_end_bytes;
+  logic [10:0] c_end_units;
+  logic c_size_bad;
+
+  assign b_end_bytes = {1'b0, b_op.offset, 3'b000} + 17'(b_op.length);
 
   always_ff @(posedge clk) begin
     if (admit_take) begin
@@ -305,7 +304,6 @@ module fre_context
   logic chain_empty;
   logic [PAGE_W:0] need;
   cause_t c_cause;
-
 
   assign end_bytes = c_end_bytes;
   assign size_bad = c_size_bad;
@@ -505,6 +503,7 @@ module fre_context
   logic release_needed;
   logic release_now;
   logic start_bank;
+  logic head_bank_hint;
   logic last_bank;
   logic [PAGE_W-1:0] first_page;
   logic [PAGE_W-1:0] last_page;
@@ -535,7 +534,7 @@ module fre_context
   assign release_needed = ends & (d_state.charged != '0);
   assign release_now = release_needed & ~has_pending;
   assign two_pages = d_need >= 9'd2;
-  assign start_bank = d_empty ? writer_next_bank : d_start_bank;
+  assign start_bank = d_empty ? head_bank_hint : d_start_bank;
   assign last_bank = start_bank ^ ~d_words[0];
   assign first_page = engine_page0;
   assign last_page = two_pages ? engine_page1 : engine_page0;
@@ -641,6 +640,16 @@ module fre_context
         new_holes[i].page_before = last_page;
         new_holes[i].bank_before = last_bank;
       end
+    end
+  end
+
+  // the reader takes datagrams in the order they close, so a new datagram starts in the
+  // bank after the last word of the datagram closed most recently
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_bank_hint <= 1'b0;
+    end else if (d_fire & accept & d_closing) begin
+      head_bank_hint <= ~new_state.tail_bank;
     end
   end
 

@@ -33,7 +33,6 @@ module fre_writer
   input  logic                 verdict_next_bank,
   input  logic                 verdict_pred_valid,
   input  logic [PAGE_W-1:0]    verdict_pred_page,
-  output logic                 writer_next_bank,
   input  logic [PAGE_W-1:0]    pending_query_page,
   output logic                 pending_query_hit,
   output logic                 frag_done_valid,
@@ -135,7 +134,6 @@ module fre_writer
   logic [RECORD_PTR_W-1:0] record_free;
   logic [RECORD_PTR_W:0] record_count;
   logic [RECORD_PTR_W:0] record_unpassed;
-  logic [RECORD_PTR_W:0] kept_unpassed;
   logic verdict_push;
   record_t verdict_record;
 
@@ -383,12 +381,18 @@ module fre_writer
   // middle page registers
   logic consume;
   logic [PAGE_W:0] verdict_middle;
-  logic [PAGE_W:0] owed_taken;
-  logic [PAGE_W:0] owed_with_verdict;
+  logic [PAGE_W:0] middle_added;
 
   assign verdict_middle = (verdict_words >= 9'd5) ? 9'((verdict_words - 9'd1) >> 1) - 9'd1 : 9'd0;
-  assign owed_taken = middle_owed - 9'(writer_take & writer_page_valid);
-  assign owed_with_verdict = owed_taken + verdict_middle;
+
+  // a verdict's middle pages are counted a cycle later, off the engine's decision path
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      middle_added <= '0;
+    end else begin
+      middle_added <= (verdict_push & ~verdict_discard) ? verdict_middle : '0;
+    end
+  end
 
   assign consume = prefetch_valid & (use_current | use_next) & ~passes;
   assign writer_take = ~prefetch_valid & (middle_owed != '0);
@@ -401,7 +405,7 @@ module fre_writer
       middle_owed <= '0;
     end else begin
       prefetch_valid <= (prefetch_valid & ~consume) | (writer_take & writer_page_valid);
-      middle_owed <= (verdict_push & ~verdict_discard) ? owed_with_verdict : owed_taken;
+      middle_owed <= middle_owed + middle_added - 9'(writer_take & writer_page_valid);
       if (passes) begin
         middle_current_valid <= 1'b0;
         middle_next_valid <= 1'b0;
@@ -573,7 +577,6 @@ module fre_writer
       record_free <= '0;
       record_count <= '0;
       record_unpassed <= '0;
-      kept_unpassed <= '0;
     end else begin
       for (int i = 0; i < RECORDS; i++) begin
         if (verdict_push & (record_write == RECORD_PTR_W'(i))) begin
@@ -600,22 +603,8 @@ module fre_writer
       end
       record_count <= record_count + (RECORD_PTR_W + 1)'(verdict_push) - (RECORD_PTR_W + 1)'(free_record);
       record_unpassed <= record_unpassed + (RECORD_PTR_W + 1)'(verdict_push) - (RECORD_PTR_W + 1)'(passes);
-      kept_unpassed <= kept_unpassed
-                     + (RECORD_PTR_W + 1)'(verdict_push & !verdict_discard)
-                     - (RECORD_PTR_W + 1)'(passes & !head.discard);
     end
   end
-
-  // preferred start bank for a fragment that continues nothing
-  logic sequence_bank;
-
-  always_ff @(posedge clk) begin
-    if (verdict_push & ~verdict_discard) begin
-      sequence_bank <= verdict_start_bank ^ verdict_words[0];
-    end
-  end
-
-  assign writer_next_bank = (kept_unpassed != '0) ? sequence_bank : phase;
 
   // pending writes to a last page, for the successor read of an inner fill
   always_comb begin

@@ -17,7 +17,7 @@ module fre_tb_monitor
 );
 
   // cycles from the last word accepted to the first page read on an idle reader, from the read pipeline of the plan
-  localparam int GRANT_DELAY = 0;
+  localparam int GRANT_DELAY = 14;
 
   // longest gap between two words of a datagram on an idle block, the read latency limit
   localparam int WORD_GAP_LIMIT = 6;
