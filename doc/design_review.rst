@@ -20,7 +20,7 @@ The plan was reviewed before design work from the requirements and the plan alon
    * - R2
      - A 48-word fragment whose state was written back at its descriptor leaks pages when the next fragment links to a stale tail, and completion can be pushed before the first fragment is stored.
      - high
-     - Two updates per fragment: holes and reservation at the descriptor, linking, tail and completion at the last word.
+     - At the descriptor the engine updates the holes, reserves the pages, names the fragment's first and last page and links them into the chain, so the tail is never stale. Completion is tested only when the writer reports that the fragment's last word and link entries are written.
      - ``directed`` (pause inside the first fragment, last fragment first, quota out in mid-datagram)
    * - R3
      - The last page of a datagram kept the link entry of its previous use, so its start bank was read from stale data.
