@@ -1,5 +1,8 @@
 source [file join [file dirname [info script]] load.tcl]
 set stage $::env(FLOW_CHECK_STAGE)
+if {[info exists ::env(FLOW_CLOCK_TREE)]} {
+  set ::clock_tree_built 1
+}
 read_stage $stage
 
 # a test case may break the database first, to show that the checks fail on it
@@ -10,24 +13,46 @@ if {[info exists ::env(FLOW_CHECK_EDIT)]} {
 set block [ord::get_db_block]
 set failures {}
 
-# constraint names that match nothing
+# constraint names that match nothing; STA-1122 is the kit's FF library naming itself 250407
 set log [open $reports/sdc.log]
 foreach line [split [read $log] \n] {
-  if {[regexp {WARNING|ERROR|Warning|Error} $line]} {
+  if {[regexp {WARNING|ERROR|Warning|Error} $line] && ![string match {*STA-1122*} $line]} {
     lappend failures "constraints: $line"
   }
 }
 close $log
 
-# unconstrained endpoints and other gaps; STA-1122 is the kit's FF library naming itself 250407
+# unconstrained endpoints and other gaps; once the clocks are propagated the timer also lists input
+# ports that drive nothing, which are no endpoints and are left to the sign-off structure check
 check_setup -verbose > $reports/check_setup_$stage.rpt
 set report [open $reports/check_setup_$stage.rpt]
+set sections {}
+set unread {}
 foreach line [split [read $report] \n] {
-  if {[string trim $line] ne "" && ![string match {*STA-1122*} $line] && ![string match {wrote *} $line]} {
-    lappend failures "check_setup: $line"
+  set name [string trim $line]
+  if {$name eq "" || [string match {*STA-1122*} $line] || [string match {wrote *} $line]} continue
+  if {![string match { *} $line]} {
+    lappend sections [list $line]
+    continue
   }
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
+    lappend unread $name
+    continue
+  }
+  lset sections end [concat [lindex $sections end] [list $line]]
 }
 close $report
+foreach section $sections {
+  if {[llength $section] > 1 || ![string match {*unconstrained endpoints*} [lindex $section 0]]} {
+    foreach line $section {
+      lappend failures "check_setup: $line"
+    }
+  }
+}
+if {[llength $unread]} {
+  puts "note: [llength $unread] input ports drive nothing: [join $unread {, }]"
+}
 
 # macros fixed, inside the core, on the grid and apart
 set core [$block getCoreArea]

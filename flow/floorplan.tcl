@@ -54,18 +54,20 @@ initialize_floorplan -site $kit_site \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 
-# page buffer columns in the middle of the length, pins facing the channel
+# page buffer columns in the middle of the length, pins facing the channel; stacked macros keep a
+# gap, since the last pin of the lower one lies at its top edge, too close to the obstruction above
 set page_b0_lo [macro fakeram_256x128 u_page_b0_lo*]
 set page_b1_lo [macro fakeram_256x128 u_page_b1_lo*]
 set page_b0_hi [macro fakeram_256x128 u_page_b0_hi*]
 set page_b1_hi [macro fakeram_256x128 u_page_b1_hi*]
 set page_height [height $page_b0_lo]
-set page_bottom [expr {$row_height * round(($core_bottom + $core_height / 2 - $page_height) / $row_height)}]
+set page_bottom [expr {$row_height * round(($core_bottom + $core_height / 2 - $page_height - $macro_gap / 2) / $row_height)}]
+set page_upper [expr {$page_bottom + $page_height + $macro_gap}]
 set east_column [expr {$core_right - [width $page_b0_hi]}]
 place_macro -macro_name [$page_b1_lo getName] -location [list $core_left $page_bottom] -orientation MY
-place_macro -macro_name [$page_b0_lo getName] -location [list $core_left [expr {$page_bottom + $page_height}]] -orientation MY
+place_macro -macro_name [$page_b0_lo getName] -location [list $core_left $page_upper] -orientation MY
 place_macro -macro_name [$page_b1_hi getName] -location [list $east_column $page_bottom] -orientation R0
-place_macro -macro_name [$page_b0_hi getName] -location [list $east_column [expr {$page_bottom + $page_height}]] -orientation R0
+place_macro -macro_name [$page_b0_hi getName] -location [list $east_column $page_upper] -orientation R0
 
 # north band: tag at the west edge, context memories stacked at the east edge; place_macro moves
 # pins onto M4 tracks by up to a pitch, so macros against the top edge start a pitch lower
@@ -77,6 +79,7 @@ foreach name {u_hole_hi* u_hole_lo* u_state*} {
   set context [macro fakeram7_128x64 $name]
   set stack_top [expr {$stack_top - [height $context]}]
   place_macro -macro_name [$context getName] -location [list [expr {$core_right - [width $context]}] $stack_top] -orientation R0
+  set stack_top [expr {$stack_top - $macro_gap}]
 }
 
 # south band: link table under the west column
@@ -94,6 +97,7 @@ foreach inst [$block getInsts] {
 # leaves room for hold buffers; it starts a site behind the end caps, which must not lie under it
 # and whose rows snap to the site grid
 set end_cap [expr {[um [[[ord::get_db] findMaster $tap_cell] getWidth]] + $site_width}]
+set strips {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -101,16 +105,42 @@ foreach inst [$block getInsts] {
   set high_y [um [$box yMax]]
   if {[$inst getOrient] eq "MY"} {
     set edge [expr {[um [$box xMax]] + $macro_halo + $end_cap}]
-    create_blockage -region [list $edge $low_y [expr {$edge + $pin_edge_keepout}] $high_y] -max_density 50
+    set strip [list $edge $low_y [expr {$edge + $pin_edge_keepout}] $high_y]
   } else {
     set edge [expr {[um [$box xMin]] - $macro_halo - $end_cap}]
-    create_blockage -region [list [expr {$edge - $pin_edge_keepout}] $low_y $edge $high_y] -max_density 50
+    set strip [list [expr {$edge - $pin_edge_keepout}] $low_y $edge $high_y]
   }
+  create_blockage -region $strip -max_density 50
+  lappend strips $strip
 }
 
 # taps and end caps, rows cut around the macros
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# the tap columns run on a grid of their own, so a tap that falls into a strip moves to the side of
+# it away from the macro, which stays well within the tap distance
+set tap_width [um [[[ord::get_db] findMaster $tap_cell] getWidth]]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tap_cell} continue
+  set box [$inst getBBox]
+  foreach strip $strips {
+    lassign $strip low_x low_y high_x high_y
+    if {[um [$box xMax]] <= $low_x || [um [$box xMin]] >= $high_x || [um [$box yMax]] <= $low_y || [um [$box yMin]] >= $high_y} continue
+    if {$low_x > $core_left + $core_width / 2} {
+      set x [expr {$core_left + $site_width * floor(($low_x - $tap_width - $core_left) / $site_width)}]
+    } else {
+      set x [expr {$core_left + $site_width * ceil(($high_x - $core_left) / $site_width)}]
+    }
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {round($x * $dbu)}] [$box yMin]
+    $inst setPlacementStatus $status
+    incr moved
+  }
+}
+puts "floorplan: $moved taps moved out of the pin-edge strips"
 
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -124,8 +154,8 @@ set span [expr {$port_span * $core_height / 2}]
 set region_low [expr {$middle - $span}]
 set region_high [expr {$middle + $span}]
 set die_width [expr {$core_right + $core_margin}]
-place_pin -pin_name clk -layer $channel_pin_layer -location [list 0 [expr {$middle - 1.0}]] -pin_size {0.064 0.032}
-place_pin -pin_name rst_n -layer $channel_pin_layer -location [list 0 [expr {$middle + 1.0}]] -pin_size {0.064 0.032}
+place_pin -pin_name clk -layer $channel_pin_layer -location [list 0 [expr {$middle - 1.0}]] -pin_size {0.064 0.032} -force_to_die_boundary
+place_pin -pin_name rst_n -layer $channel_pin_layer -location [list 0 [expr {$middle + 1.0}]] -pin_size {0.064 0.032} -force_to_die_boundary
 set_io_pin_constraint -pin_names [get_ports in_*] -region left:$region_low-$region_high
 set_io_pin_constraint -pin_names [get_ports out_*] -region right:$region_low-$region_high
 set_io_pin_constraint -pin_names [concat [get_ports reg_*] [get_ports scan_*]] \

@@ -4,6 +4,7 @@ LOG_DIR := $(FLOW_DIR)/logs
 MEMORY_LIST := $(KIT_DIR)/memories.tsv
 FLOW_SDC := constraints/fre_flow.sdc
 FLOW_SETTINGS := flow/settings.tcl flow/load.tcl
+FLOW_CONSTRAINTS = $(FLOW_SDC) constraints/fre.sdc
 OPENROAD := openroad
 PYTHON_KLAYOUT := $(or $(PYTHON_EXE),python3)
 export FLOW_BUILD := $(FLOW_DIR)
@@ -35,6 +36,7 @@ fi
 endef
 
 .PHONY: FORCE kit synth floorplan pdn scan-swap global-place scan-stitch ci-flow place check-floorplan check-macros
+.PHONY: cts route eco final picture check-final
 FORCE:
 
 # kit memories, withdrawn macros left out
@@ -63,7 +65,7 @@ $(FLOW_DIR)/5_global_place.odb: $(STAMP_DIR)/place_global.sha
 	$(call timed,place_global,$(PNR) flow/place_global.tcl)
 
 $(eval $(call stamp,scan_stitch,flow/scan_stitch.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/5_global_place.odb))
-$(FLOW_DIR)/6_scan_stitch.odb $(FLOW_DIR)/fre_scan.v: $(STAMP_DIR)/scan_stitch.sha
+$(FLOW_DIR)/6_scan_stitch.odb $(FLOW_DIR)/fre_scan.v $(FLOW_DIR)/scan_chains.tsv: $(STAMP_DIR)/scan_stitch.sha
 	$(call timed,scan_stitch,$(PNR) flow/scan_stitch.tcl)
 
 $(eval $(call stamp,place_detail,flow/place_detail.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/6_scan_stitch.odb))
@@ -76,6 +78,56 @@ scan-swap: $(FLOW_DIR)/4_scan_swap.odb
 global-place: $(FLOW_DIR)/5_global_place.odb
 scan-stitch: $(FLOW_DIR)/6_scan_stitch.odb
 
+# back end, from the placed database; the final layout comes from the ECO round unless FINAL_STAGE
+# names the routed one, and the ECO round runs again once sign-off has extracted the layout
+FINAL_STAGE ?= 11_eco
+export ECO_SPEF_DIR := build/signoff/fre/parasitics
+
+$(eval $(call stamp,cts,flow/cts.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) $(FLOW_DIR)/7_detail_place.odb))
+$(FLOW_DIR)/8_cts.odb: $(STAMP_DIR)/cts.sha
+	$(call timed,cts,$(PNR) flow/cts.tcl)
+
+$(eval $(call stamp,route,flow/route.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) $(FLOW_DIR)/8_cts.odb))
+$(FLOW_DIR)/10_route.odb: $(STAMP_DIR)/route.sha
+	$(call timed,route,$(PNR) flow/route.tcl)
+
+$(eval $(call stamp,eco,flow/eco.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) $(FLOW_DIR)/10_route.odb $(wildcard $(ECO_SPEF_DIR)/*.spef)))
+$(FLOW_DIR)/11_eco.odb: $(STAMP_DIR)/eco.sha
+	$(call timed,eco,$(PNR) flow/eco.tcl)
+
+$(eval $(call stamp,finish,flow/finish.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) $(FLOW_DIR)/$(FINAL_STAGE).odb))
+$(FLOW_DIR)/fre_final.def $(FLOW_DIR)/fre_final.v: $(STAMP_DIR)/finish.sha
+	$(call timed,finish,env FLOW_FINAL_STAGE=$(FINAL_STAGE) $(PNR) flow/finish.tcl)
+
+# GDS with the kit's cell layouts; the memories have none and stay empty cells
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach memory,$(DESIGN_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(FLOW_DIR)/fre_final.gds: $(FLOW_DIR)/fre_final.def flow/stream_gds.py
+	$(call timed,gds,$(PYTHON_KLAYOUT) flow/stream_gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --top fre --out $@)
+
+cts: $(FLOW_DIR)/8_cts.odb
+route: $(FLOW_DIR)/10_route.odb
+eco: $(FLOW_DIR)/11_eco.odb
+final: $(FLOW_DIR)/fre_final.def $(FLOW_DIR)/fre_final.v $(FLOW_DIR)/fre_final.gds picture
+	@cat $(FLOW_DIR)/reports/final.txt
+
+# layout picture for the README
+picture: doc/images/fre_layout.png
+doc/images/fre_layout.png: $(FLOW_DIR)/fre_final.def flow/picture.tcl flow/shrink_picture.py
+	$(call timed,picture_final,env QT_QPA_PLATFORM=offscreen FLOW_PICTURE=fre_final $(OPENROAD) -exit -no_init flow/picture.tcl)
+	@mkdir -p $(dir $@)
+	$(PYTHON_KLAYOUT) flow/shrink_picture.py $(FLOW_DIR)/fre_final_picture_full.png $@
+
+# checks of the final layout that sign-off leaves to the project
+check-final: $(FLOW_DIR)/fre_final.def $(FLOW_DIR)/fre_final.v $(FLOW_DIR)/fre_final.gds
+	python3 scripts/check_macros.py $(FLOW_DIR)/fre_final.v $(FLOW_DIR)/fre_final.gds
+	$(call timed,checks_final,env FLOW_CHECK_STAGE=$(FINAL_STAGE) FLOW_CHECK_LEGAL=1 FLOW_CLOCK_TREE=1 $(PNR) flow/checks.tcl)
+	@grep "Vt mix" $(LOG_DIR)/checks_final.log
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/fre_final.def --settings flow/settings.tcl
+
 # the CI part ends at global placement with stitched chains, and fails on unconstrained
 # endpoints, names that match nothing, illegal macros and unconnected supplies
 ci-flow: $(FLOW_DIR)/6_scan_stitch.odb check-macros
@@ -86,8 +138,8 @@ place: $(FLOW_DIR)/fre_placed.def $(FLOW_DIR)/fre_placed.png check-floorplan
 	@cat $(FLOW_DIR)/reports/place_detail.txt
 
 $(FLOW_DIR)/fre_placed.png: $(FLOW_DIR)/fre_placed.def flow/picture.tcl flow/shrink_picture.py
-	$(call timed,picture,env QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl)
-	$(PYTHON_KLAYOUT) flow/shrink_picture.py $(FLOW_DIR)/fre_picture_full.png $@
+	$(call timed,picture,env QT_QPA_PLATFORM=offscreen FLOW_PICTURE=fre_placed $(OPENROAD) -exit -no_init flow/picture.tcl)
+	$(PYTHON_KLAYOUT) flow/shrink_picture.py $(FLOW_DIR)/fre_placed_picture_full.png $@
 
 check-macros: $(SYNTH_NETLIST) $(FLOW_DIR)/fre_scan.v
 	python3 scripts/check_macros.py $^
@@ -122,3 +174,7 @@ bad-inputs: $(FLOW_DIR)/fre_placed.def $(FLOW_DIR)/6_scan_stitch.odb
 	$(call fails,macro_outside_core,env FLOW_CHECK_EDIT=tests/cases/macro_outside_core.tcl FLOW_CHECK_STAGE=6_scan_stitch $(PNR) flow/checks.tcl)
 	$(call fails,supply_disconnected,env FLOW_CHECK_EDIT=tests/cases/supply_disconnected.tcl FLOW_CHECK_STAGE=6_scan_stitch $(PNR) flow/checks.tcl)
 	$(call fails,slvt_over_limit,env FLOW_CHECK_EDIT=tests/cases/slvt_over_limit.tcl FLOW_CHECK_STAGE=6_scan_stitch $(PNR) flow/checks.tcl)
+	@sed -f tests/cases/scan_chain_cut.sed $(FLOW_DIR)/fre_scan.v > $(BAD_DIR)/scan_chain_cut.v
+	$(call fails,scan_chain_cut,$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BAD_DIR)/scan_chain_cut.v SCAN_OUT=$(BAD_DIR)/scan_chain_cut)
+	@sed -f tests/cases/power_sources_moved.sed signoff/fre.toml > $(BAD_DIR)/power_sources_moved.toml
+	$(call fails,power_sources_moved,python3 scripts/power_sources.py --check --def $(FLOW_DIR)/fre_placed.def --config $(BAD_DIR)/power_sources_moved.toml)

@@ -52,3 +52,43 @@ proc read_stage {name} {
 proc save_stage {name} {
   write_db $::build/$name.odb
 }
+
+# slack of a stage, setup at the slow corner and hold at the fast one, added to its summary
+proc report_slack {stage} {
+  set figures [list setup_wns_ps [worst_slack -max -corner slow] setup_tns_ps [total_negative_slack -max -corner slow] \
+    hold_wns_ps [worst_slack -min -corner fast] hold_tns_ps [total_negative_slack -min -corner fast]]
+  set summary [open $::reports/$stage.txt a]
+  dict for {name value} $figures {
+    puts $summary [format "%s %.1f" $name $value]
+  }
+  close $summary
+  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps at slow; hold WNS %.1f ps, TNS %.1f ps at fast" $stage \
+    {*}[dict values $figures]]
+  report_checks -path_delay max -corner slow -group_path_count 5 > $::reports/${stage}_setup.rpt
+  report_checks -path_delay min -corner fast -group_path_count 5 > $::reports/${stage}_hold.rpt
+}
+
+# global routing that leaves overflow stops the flow; the congestion report lists every crowded
+# gcell, and a full route also prints its table of overflow by layer
+proc global_route_checked {report args} {
+  file delete $report
+  tee -quiet -file $report.log [concat [list global_route -congestion_report_file $report] $args]
+  set crowded 0
+  if {[file exists $report]} {
+    set file [open $report]
+    set crowded [regexp -all {violation type} [read $file]]
+    close $file
+  }
+  if {"-end_incremental" ni $args} {
+    set file [open $report.log]
+    set found [regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} [read $file] -> overflow]
+    close $file
+    if {!$found} {
+      error "global route: no overflow table in $report.log"
+    }
+    incr crowded $overflow
+  }
+  if {$crowded > 0} {
+    error "global route: overflow left, see $report"
+  }
+}

@@ -14,8 +14,8 @@ set m9_count [expr {int(ceil($m9_span / $m9_pitch_max)) + 1}]
 set m9_pitch [expr {$m9_span / ($m9_count - 1)}]
 puts [format "power grid: %d M9 pairs at %.3f um" $m9_count $m9_pitch]
 
-# M8 ties narrower than a row, each centred on a rail of its own net, so that the stacks to the
-# rails beside it still pass; VSS rails lie on even row boundaries from the core bottom, VDD on odd ones
+# M8 ties narrower than a row, each centred on a rail of its own net; VSS rails lie on even row
+# boundaries from the core bottom, VDD on odd ones
 set row_height 0.27
 set m8_vdd_centre [expr {$row_height * (2 * round(($m8_offset - $row_height) / (2 * $row_height)) + 1)}]
 set m8_spacing [expr {9 * $row_height - $m8_width}]
@@ -23,7 +23,10 @@ set m8_spacing [expr {9 * $row_height - $m8_width}]
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
-# rails on M1 and M2, fed by stacks from every M9 strap that crosses them
+# rails on M1 and M2, fed by stacks from every M9 strap that crosses them; each stack is held to a
+# few cuts across, because a stack the width of the strap takes every vertical track under it on
+# M3, M5 and M7, and a stack from an M8 tie, which runs along its rail, would wall off those layers
+# along the whole tie
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $pair_spacing \
@@ -31,11 +34,12 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $pair_spacing \
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -starts_with POWER \
   -pitch $m8_pitch -offset $m8_vdd_centre -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch [list $m8_cut_pitch $m8_cut_pitch]
-add_pdn_connect -grid core -layers {M2 M8} -cut_pitch [list $m8_cut_pitch $m8_cut_pitch]
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch [list $m8_cut_pitch $m8_cut_pitch] -max_columns $stack_columns
+add_pdn_connect -grid core -layers {M2 M8} -cut_pitch [list $m8_cut_pitch $m8_cut_pitch] -max_columns $stack_columns
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $m8_cut_pitch $m8_cut_pitch]
 
-# macro M4 stripes, fed by the M9 straps that cross each macro
+# macro M4 stripes, fed by the M9 straps that cross each macro with stacks of the full strap width,
+# since the macros block the layers under M5 anyway
 set macro_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

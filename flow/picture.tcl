@@ -10,5 +10,6 @@ while {[gets $memories line] >= 0} {
   read_lef [lindex [split $line \t] 1]
 }
 close $memories
-read_def $build/fre_placed.def
-save_image -width 480 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/fre_picture_full.png
+set name $::env(FLOW_PICTURE)
+read_def $build/$name.def
+save_image -width 480 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/${name}_picture_full.png

@@ -115,6 +115,7 @@ proc stitch {units first_chain chains} {
       [$inst findITerm SI] connect $previous
       set previous [output_net $inst]
       incr length
+      lappend ::chain_order [list $chain [$inst getName]]
     }
   }
   close_chain $chain $previous
@@ -148,6 +149,7 @@ proc close_chain {chain net} {
   $bterm connect $net
 }
 
+set chain_order {}
 set core_units [chain_units [dict get $domains clk]]
 set register_units [chain_units [dict get $domains reg_clk]]
 if {[dict size $second_stages]} {
@@ -155,6 +157,13 @@ if {[dict size $second_stages]} {
 }
 stitch $core_units 0 $scan_core_chains
 stitch $register_units $scan_core_chains $scan_register_chains
+
+# chain order for the shift simulation
+set listing [open $build/scan_chains.tsv w]
+foreach entry $chain_order {
+  puts $listing [join $entry \t]
+}
+close $listing
 
 # port buffers and electrical repair, which also builds the scan enable tree
 estimate_parasitics -placement

@@ -12,6 +12,7 @@ set band_density_max 0.70
 set core_aspect 4.0
 set core_margin 1.08
 set macro_halo 2.0
+set macro_gap 0.54
 set pin_edge_keepout 3.0
 set channel_pin_layer M6
 set south_pin_layer M5
@@ -27,6 +28,7 @@ set m8_width 0.2
 set m8_pitch 21.6
 set m8_offset 10.8
 set m8_cut_pitch 0.114
+set stack_columns 4
 
 # scan
 set scan_core_chains 15
@@ -38,3 +40,18 @@ set place_density 0.60
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* ICG*}
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
+
+# clock tree
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew_max 30
+set clock_slew_max 30
+set memory_clock_buffer BUFx8_ASAP7_75t_L
+set setup_margin 0
+set hold_margin 3
+
+# routing
+# M6 is the only horizontal layer over the page buffer, where the fragment input crosses the west
+# column between the supply stacks, so it keeps no tracks in reserve; it is an eighth used
+set route_adjustments {M2-M7 0.25 M6 0}
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

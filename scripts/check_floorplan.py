@@ -16,6 +16,7 @@ WEST_PORTS = ("in_", "clk", "rst_n")
 EAST_PORTS = ("out_",)
 SOUTH_PORTS = ("reg_", "scan_")
 LAYER_ORDER = {f"M{index}": index for index in range(1, 10)}
+FILLER_PREFIXES = ("FILLER", "DECAP")
 
 
 def read_settings(path):
@@ -175,7 +176,8 @@ def main():
     if unknown:
         sys.exit(f"error: no LEF size for {', '.join(unknown[:5])}")
     macros = {name: item for name, item in components.items() if sizes[item["master"]][0] * sizes[item["master"]][1] > 50}
-    cells = {name: item for name, item in components.items() if name not in macros}
+    fillers = {name for name, item in components.items() if item["master"].startswith(FILLER_PREFIXES)}
+    cells = {name: item for name, item in components.items() if name not in macros and name not in fillers}
 
     def macro(prefix):
         found = [name for name in macros if name.split(".")[0] == prefix]
@@ -304,7 +306,7 @@ def main():
     loads = design["nets"]
 
     def follow(net, wanted):
-        """Loads on the pin 'wanted' reached from a net through buffers."""
+        """Loads on the pin 'wanted' reached from a net through buffers and inverter pairs."""
         found = []
         for instance, pin in loads.get(net, []):
             if instance == "PIN":
@@ -313,7 +315,7 @@ def main():
             master = components[instance]["master"]
             if pin == wanted and master.startswith("SDF"):
                 found.append((instance, pin))
-            elif pin == "A" and master.startswith("BUF"):
+            elif pin == "A" and master.startswith(("BUF", "INV")):
                 found.extend(follow(pins_of[instance].get("Y"), wanted))
         return found
 

@@ -1,0 +1,158 @@
+source [file join [file dirname [info script]] load.tcl]
+read_stage 7_detail_place
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+proc um {value} { expr {double($value) / $::dbu} }
+
+# memory clock pins leave the net before the tree is built, because the tree builder would
+# give them a macro tree of their own that runs well ahead of the flops
+set core_clock_net [[$block findBTerm clk] getNet]
+set memory_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $core_clock_net} {
+      lappend memory_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "clock tree: [llength $memory_clock_pins] memory clock pins set aside"
+
+# trunk: root in the channel level with the clk pin, a branch buffer a quarter of the length north
+# and south of it, and a tap in the middle of each quarter, so that every tap sees the same wire
+set trunk_cell [$db findMaster $trunk_buffer]
+set trunk_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set length [expr {[$core yMax] - [$core yMin]}]
+proc trunk_buffer {name x y input} {
+  set inst [odb::dbInst_create $::block $::trunk_cell $name]
+  $inst setLocation [expr {$x - [$::trunk_cell getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+set root_net [trunk_buffer clk_trunk_root $trunk_x $middle $core_clock_net]
+set tap_nets {}
+set tap_rows {}
+foreach north {1 -1} {
+  set branch_y [expr {$middle + $north * $length / 4}]
+  set branch_net [trunk_buffer clk_trunk_branch_[expr {$north > 0 ? "north" : "south"}] $trunk_x $branch_y $root_net]
+  foreach side {1 -1} {
+    set tap_y [expr {$branch_y + $side * $length / 8}]
+    set name clk_trunk_tap[llength $tap_nets]
+    lappend tap_nets [trunk_buffer $name $trunk_x $tap_y $branch_net]
+    lappend tap_rows $tap_y
+  }
+}
+
+# every clk sink goes to the tap of its quarter
+foreach iterm [$core_clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match clk_trunk_* [$inst getName]]} continue
+  set y [lindex [$inst getLocation] 1]
+  set nearest 0
+  for {set index 1} {$index < [llength $tap_rows]} {incr index} {
+    if {abs($y - [lindex $tap_rows $index]) < abs($y - [lindex $tap_rows $nearest])} {
+      set nearest $index
+    }
+  }
+  $iterm disconnect
+  $iterm connect [lindex $tap_nets $nearest]
+}
+foreach net $tap_nets {
+  puts "clock tree: [$net getName] has [llength [$net getITerms]] sinks"
+}
+
+# trees below the taps and for reg_clk; the trunk is kept as built, and the tree builder balances
+# the gated branches against the rest only when it builds the whole clock in one call
+foreach inst [$block getInsts] {
+  if {[string match clk_trunk_* [$inst getName]]} {
+    set_dont_touch [$inst getName]
+  }
+}
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $trunk_buffer -max_skew $clock_skew_max \
+  -max_slew $clock_slew_max
+report_cts -out_file $reports/cts_tree.rpt
+
+# each memory clock pin gets a buffer of its own, fed from the input of the nearest leaf buffer of
+# the ungated tree, so that it is clocked with the flops around it; hung on the leaf net itself, the
+# macro pin and its wire slowed the edges of the flops on that net past the slew limit
+set leaf_drivers {}
+set pending $tap_nets
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match {BUF*} [$master getName]] || [string match {INV*} [$master getName]]} {
+      lappend pending [[[$iterm getInst] findITerm Y] getNet]
+    } elseif {[string match {SDF*} [$master getName]]} {
+      set leaf 1
+    }
+  }
+  if {$leaf && [string match {BUF*} [[$driver getMaster] getName]]} {
+    lappend leaf_drivers $driver
+  }
+}
+set memory_buffer [$db findMaster $memory_clock_buffer]
+set index 0
+foreach iterm $memory_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance inf
+  foreach driver $leaf_drivers {
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $driver
+    }
+  }
+  set buffer [odb::dbInst_create $block $memory_buffer clk_memory_buffer$index]
+  $buffer setLocation [lindex [$best getLocation] 0] [lindex [$best getLocation] 1]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set output [odb::dbNet_create $block clk_memory_net$index]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  set_dont_touch [$buffer getName]
+  puts [format "clock tree: %s/%s on its own buffer beside %s" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName]]
+  incr index
+}
+
+# timing with the built tree: the port budgets now count from the mean arrival
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_clock_skew -setup > $reports/cts_skew.rpt
+report_clock_latency >> $reports/cts_skew.rpt
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew -setup >> $reports/cts_skew.rpt
+file delete $reports/cts.txt
+report_slack cts
+report_design_area
+
+save_stage 8_cts
