@@ -66,7 +66,9 @@
       "tests/cases/timeout.txt",
       "tests/cases/workload.txt",
       "tests/cases/resets.txt",
-      "tests/cases/sweep.txt"
+      "tests/cases/sweep.txt",
+      "tests/cases/contexts.txt",
+      "tests/cases/ages.txt"
     ],
     "plusargs": [
       "+test=random_1 +seed=1",
@@ -75,9 +77,11 @@
       "+test=timeout +seed=4",
       "+test=workload +seed=5",
       "+test=resets +seed=6",
-      "+test=sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=contexts +seed=8",
+      "+test=ages +seed=9"
     ],
-    "seconds": 10,
+    "seconds": 17,
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

@@ -322,7 +322,9 @@ Requests that meet
      - both are opened, in arrival order, in different ways
    * - a duplicate fragment reaches a datagram that is complete but still being read out
      - the duplicate opens a new datagram, and the complete one is sent unchanged
-   * - a fragment is accepted while the last missing fragment of its datagram is still being stored
+   * - a fragment arrives while the last missing fragment of its datagram is still being stored
+     - the datagram is open until that fragment is stored, so the fragment is checked against it as usual, and a duplicate drops it with cause ``overlap``
+   * - a fragment that was admitted to a datagram reaches the context engine after the datagram became complete
      - the fragment is discarded without a count, and the complete datagram is sent unchanged
 
 Resets

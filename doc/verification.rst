@@ -130,6 +130,14 @@ The runs are the ``plusargs`` entries of ``design.json``. Each ``+test=NAME`` re
      - both resets at 40 ns from a random start state, then each reset alone and both together at 40 ns in each cycle of a register transfer, as below
      - Resets
      - R9
+   * - ``contexts``
+     - 95 datagrams open at once and then completed in a shuffled order. 40 datagrams opened and touched in a shuffled order, then reclaimed by pressure a few at a time, with ``WATERMARK`` set so that the model names every victim. With ``WATERMARK`` at 511, a datagram opened in the context of one just reclaimed, which completes because its fragment is still in flight. 140 drops in a row, more than there are contexts. Two drops while the output is held and the reports of stored fragments queue behind a completion. A dropped fragment of 8 to 10 words behind three inner fills, with a fragment that has middle pages right behind it.
+     - Datagram checks, Reclaim
+     - R6, R10, R12
+   * - ``ages``
+     - With ``TICK`` at 256 and timeouts off, 80 datagrams stay open for 260 ticks, past the largest age that a time stamp holds, while new datagrams open in every second cycle for four more ticks. All 80 must time out within 2,000 cycles after ``timeout_enable`` is set.
+     - Reclaim
+     -
 
 Review items S1, S2 and S3 are covered by the ``directed`` case with one page left and by the ``workload`` phases ``interleaved_96`` and ``back_to_back_96``. R7 and R13 concern the layout and are covered by the flow's checks.
 
@@ -236,3 +244,37 @@ Before the RTL was integrated, every run and the four-state check passed on a be
      - ``workload``: ``interleaved_96`` at 750 words in
    * - ``reg_ack`` not held low while the core is in reset
      - not caught, because the stand-in acknowledges only within the allowance
+
+The runs ``contexts`` and ``ages`` were added for mutants of the RTL that the sign-off mutant check drew and the other runs let through. Each run was repeated with its mutant on and failed as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - first failing check
+   * - context 90 counted free while its datagram is open
+     - ``contexts``: ``out_data`` while 95 datagrams are open
+   * - context 48 left free after it is allocated
+     - ``contexts``: ``out_data`` while 95 datagrams are open
+   * - LRU tail pointer held even
+     - ``contexts``: ``DROPS`` of ``pressure``
+   * - bit 2 of the older pointer of context 36 stuck at 0
+     - ``contexts``: ``DROPS`` of ``pressure`` after the third partial reclaim
+   * - fragments retired in every idle cycle
+     - ``contexts``: missing datagram behind a reclaim, at a drain
+   * - dropped contexts kept for the reader and completed ones freed
+     - ``contexts``: watchdog, once the drops have taken every context
+   * - drop mark lost in the fourth pending entry
+     - ``contexts``: ``STATUS`` after the drops behind the held output
+   * - chain of a drop not recorded in the sixth pending entry
+     - ``contexts``: ``STATUS`` after the drops behind the held output
+   * - writer takes a middle page for a dropped fragment
+     - ``contexts``: missing datagram behind the dropped fragment, at a drain
+   * - age set to 0 instead of held at its limit when a datagram opens in the same cycle
+     - ``ages``: ``DROPS`` of ``timeout``
+   * - age of context 73 never held at its limit
+     - ``ages``: ``DROPS`` of ``timeout``
+
+Seven drawn mutants are still not caught. Three change nothing at the ports. One reads the link register file in idle cycles, and no unit takes that data, because each takes a response only in the cycle after its own grant. One changes the reset value of the registered LRU victim, which is loaded again in every cycle and is used only with its valid bit, which resets low. One lets the register bridge start the same access in each cycle until the acknowledge rises. That repeats a write or a counter clear within one handshake, which only moves it within the time that the Registers chapter leaves free. A fourth writes the context and closing flag of the eighth pending entry while that entry is empty, and both are written again when it is filled. Two need more than 96 datagrams open at once (the time stamp of context 116 and the LRU pointer of context 99). The Interface chapter does not give the number of contexts, so the model takes the lower bound of 96 and no run opens more. The last lets context 61 leave the draining state before its fragments in flight have retired. The context engine still discards those fragments as stale, and no run has shown a difference at the ports.
+
+The row of Requests that meet for a fragment accepted while the last missing fragment of its datagram is still being stored has no run. The RTL drops the complete datagram there with cause ``overlap``, where the Interface chapter discards the fragment without a count, and a run that fails on the RTL would stop the mutant check.

@@ -598,6 +598,199 @@ def directed_case():
     return case.save()
 
 
+def repeated(case, count, step, body):
+    """The body runs count times with its keys stepped; the model checks every pass.
+
+    The output must run at full rate, since charges are released as datagrams complete.
+    """
+    case.emit(f"loop {count} {step:012x}")
+    start = len(case.model.outputs)
+    for index in range(count):
+        case.emitting = index == 0
+        for fragment in body:
+            case.model.fragment(fragment.copy(key=fragment.key + index * step), guard=False)
+            if index == 0:
+                case.emit_fragment(fragment)
+            else:
+                case.clock += max(2, len(fragment.words()))
+            case.model.drain()
+    case.emitting = True
+    case.emit("end")
+    produced = case.model.outputs[start:]
+    size = len(produced) // count
+    assert size and all(produced[index][:2] == produced[index % size][:2] for index in range(len(produced)))
+    case.emit(f"group {count}")
+    for cls, words, key in produced[:size]:
+        case.emit_datagram(cls, words, key)
+    case.emit("gend")
+    case.expected += len(produced)
+    case.outputs_seen = len(case.model.outputs)
+    case.drain()
+
+
+def three_pieces(rng, key, cls):
+    """A small IPv4 datagram of three 8-byte fragments: header piece, middle piece and last piece."""
+    return datagram(rng, key, cls, False, 24, [8, 16], header_bytes=20)
+
+
+def pressure_watermark(model, count):
+    """WATERMARK at which the pressure reclaim takes exactly the count least recently used datagrams."""
+    victims = sorted(model.open.values(), key=lambda item: item.last_use)[:count]
+    return model.free_pages()[1] + sum(item.pages for item in victims[:-1]) + 1
+
+
+def contexts_case():
+    case = Case("contexts", 16, "many open datagrams, LRU order, context reuse after drops and reclaims, the pending list")
+    rng = case.rng
+    used = set()
+    case.emit("start 100")
+    case.emit("pace 0 0")
+    case.comment("pressure reclaim off while nearly every context is open")
+    case.write(REG_CONTROL, 0x1)
+
+    case.comment("95 datagrams open at once, each opened by its middle piece and closed by its header piece")
+    crowd = [three_pieces(rng, new_key(rng, used, index % SETS), index % 64) for index in range(95)]
+    for pieces in crowd:
+        case.send(pieces[1], expect="accepted")
+    for pieces in rng.sample(crowd, len(crowd)):
+        case.send(pieces[2], expect="accepted")
+    for pieces in rng.sample(crowd, len(crowd)):
+        case.send(pieces[0], expect="complete")
+    case.read_counters([0, 1, 2])
+
+    case.comment("LRU order: 40 datagrams opened, touched in a shuffled order and reclaimed a few at a time")
+    case.write(REG_CONTROL, 0x3)
+    group = [three_pieces(rng, new_key(rng, used), 10) for _ in range(40)]
+    behind = [5, 37, 38, 39]
+    for index, pieces in enumerate(group):
+        if index == 36:
+            # a second touch of datagram 5 links datagram 36 behind it, so that 36 leaves from mid-list later
+            case.send(group[5][2], expect="accepted")
+        case.send(pieces[1], expect="accepted")
+    touched = rng.sample([index for index in range(36) if index not in behind], 19)
+    touched.insert(rng.randrange(4, 16), 36)
+    for index in touched:
+        case.send(group[index][2], expect="accepted")
+    # the untouched datagrams go first, then 5 and 37, which a broken link after 36 would skip
+    untouched = len(group) - len(touched) - len(behind)
+    for count in (3, 5, untouched - 8 + 2, 4):
+        case.drain()
+        case.write(REG_WATERMARK, pressure_watermark(case.model, count))
+        case.wait(300)
+        assert len(case.model.pressure_reclaim()) == count
+        case.write(REG_WATERMARK, 16)
+        case.drain()
+        case.read(drop_address("pressure"))
+        case.read(REG_STATUS)
+    for pieces in rng.sample(group, len(group)):
+        for piece in (pieces[0], pieces[2]):
+            datagram_open = case.model.open.get(piece.key)
+            if datagram_open is not None and all(start != 8 * piece.offset for start, _ in datagram_open.pieces):
+                case.send(piece)
+    case.read_counters([10])
+
+    case.comment("a datagram opened in the context of one just reclaimed completes, since its fragment is in flight")
+    case.write(REG_WATERMARK, 0x1FF)
+    for _ in range(3):
+        opened = three_pieces(rng, new_key(rng, used), 11)
+        case.send(opened[1], guard=False, expect="accepted")
+        case.wait(100)
+        assert case.model.pressure_reclaim() == [opened[1].key]
+        whole = datagram(rng, new_key(rng, used), 12, False, 40, [], header_bytes=20)[0]
+        case.send(whole, guard=False, expect="complete")
+        case.drain()
+    case.write(REG_WATERMARK, 16)
+    case.drain()
+    case.read(drop_address("pressure"))
+    case.read(REG_STATUS)
+
+    case.comment("more drops than contexts, each freeing its context for the next")
+    for _ in range(140):
+        case.send(Fragment(new_key(rng, used), 13, 1200, case.junk(8), True, False), expect="size")
+    whole = datagram(rng, new_key(rng, used), 13, False, 100, [48], header_bytes=20)
+    for fragment in whole:
+        case.send(fragment)
+    case.read_counters([13])
+
+    case.comment("drops while the reports of stored fragments wait behind a completion that the held output blocks")
+    case.write(REG_CONTROL, 0x1)
+    case.emit("hold 1")
+    for _ in range(5):
+        case.send(datagram(rng, new_key(rng, used), 14, False, 600, [], header_bytes=20)[0], expect="complete")
+    case.wait(300)
+    case.send(datagram(rng, new_key(rng, used), 14, False, 8, [], header_bytes=20)[0], expect="complete")
+    waiting = []
+    for cls in (15, 16, 17, 18, 19):
+        pieces = three_pieces(rng, new_key(rng, used), cls)
+        case.send(pieces[1], expect="accepted")
+        waiting.append(pieces)
+        if cls in (17, 19):
+            case.send(pieces[1], expect="overlap")
+    case.wait(100)
+    case.emit("hold 0")
+    case.read_counters([14, 15, 16, 17, 18, 19])
+    for pieces in waiting:
+        if pieces[1].key in case.model.open:
+            case.send(pieces[0])
+            case.send(pieces[2], expect="complete")
+    case.read_counters([14, 15, 16, 17, 18, 19])
+
+    case.comment("a dropped fragment waits behind inner fills, and a fragment with middle pages follows right behind it")
+    for dropped_words, next_words in ((8, 8), (10, 12), (9, 6)):
+        opened = datagram(rng, new_key(rng, used), 20, False, 2000, [640, 1280], header_bytes=20)
+        case.send(opened[1], expect="accepted")
+        spread = datagram(rng, new_key(rng, used), 21, False, 64, list(range(8, 64, 8)), header_bytes=20)
+        for piece in spread[0::2]:
+            case.send(piece, expect="accepted")
+        case.wait(50)
+        for piece in spread[1::2]:
+            case.send(piece)
+        # the overlap must follow the inner fills at once, so the usual wait after a drop is left out
+        overlap = opened[1].copy(payload=case.junk(32 * dropped_words))
+        assert case.model.fragment(overlap) == "overlap"
+        case.emit_fragment(overlap)
+        following = datagram(rng, new_key(rng, used), 22, False, 32 * next_words + 100, [32 * next_words], header_bytes=32)
+        for fragment in following:
+            case.send(fragment)
+        case.drain()
+    case.read_counters([20, 21, 22])
+    case.emit(f"limit {40 * case.clock + 100000}")
+    return case.save()
+
+
+def ages_case():
+    case = Case("ages", 17, "datagram ages past 255 ticks while timeouts are off, under traffic that opens datagrams")
+    rng = case.rng
+    used = set()
+    tick = 256
+    case.emit("start 100")
+    case.emit("pace 0 0")
+    case.write(REG_CONTROL, 0x0)
+    case.write(REG_TICK, tick)
+    case.write(REG_TIMEOUT, 200)
+
+    case.comment("80 datagrams stay open for more than 255 ticks")
+    old = [three_pieces(rng, new_key(rng, used, index % SETS), 23) for index in range(80)]
+    for pieces in old:
+        case.send(pieces[1], expect="accepted")
+    case.wait(260 * tick)
+    case.read(REG_STATUS)
+
+    case.comment("new datagrams open in every second cycle for four ticks, while the old ages are held at their limit")
+    body = [datagram(rng, 0x600000000000, 24, False, 8, [], header_bytes=20)[0]]
+    repeated(case, 4 * tick // 2, 1, body)
+
+    case.comment("every old datagram times out soon after timeouts are enabled")
+    for pieces in old:
+        case.model.doom(pieces[1].key)
+    case.write(REG_CONTROL, 0x1)
+    case.wait(2000)
+    case.model.expire()
+    case.read_counters([23, 24])
+    case.emit(f"limit {40 * case.clock + 100000}")
+    return case.save()
+
+
 def timeout_case():
     case = Case("timeout", 12, "timeouts under full traffic, and a complete datagram held past its timeout")
     rng = case.rng
@@ -704,33 +897,9 @@ def workload_case():
     case.drain()
 
     def phase(name, count, step, body, skip, length, minimum_in, minimum_out):
-        """The body runs count times with its keys stepped; the model checks every pass."""
         case.comment(f"phase {name}")
         case.emit(f"window {name} {skip} {length} {minimum_in} {minimum_out}")
-        case.emit(f"loop {count} {step:012x}")
-        start = len(case.model.outputs)
-        for index in range(count):
-            case.emitting = index == 0
-            for fragment in body:
-                case.model.fragment(fragment.copy(key=fragment.key + index * step), guard=False)
-                if index == 0:
-                    case.emit_fragment(fragment)
-                else:
-                    case.clock += max(2, len(fragment.words()))
-                # the output runs at full rate, so charges are released as datagrams complete
-                case.model.drain()
-        case.emitting = True
-        case.emit("end")
-        produced = case.model.outputs[start:]
-        size = len(produced) // count
-        assert size and all(produced[index][:2] == produced[index % size][:2] for index in range(len(produced))), name
-        case.emit(f"group {count}")
-        for cls, words, key in produced[:size]:
-            case.emit_datagram(cls, words, key)
-        case.emit("gend")
-        case.expected += len(produced)
-        case.outputs_seen = len(case.model.outputs)
-        case.drain()
+        repeated(case, count, step, body)
 
     phase("workload", 340, 1, five_fragments(0x200000000000, 2), 1000, 2000, 0, 0)
 
@@ -840,6 +1009,8 @@ def main(argv=None):
         "workload": workload_case,
         "resets": resets_case,
         "sweep": sweep_case,
+        "contexts": contexts_case,
+        "ages": ages_case,
     }
     for name in arguments.names or makers:
         path = makers[name]()
