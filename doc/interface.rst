@@ -142,7 +142,7 @@ Datagram checks
 
 Each fragment is checked against its datagram when its descriptor arrives. The payload of the datagram covers bytes ``0`` to ``total`` (exclusive), and a fragment covers ``start = 8 * in_offset`` to ``end = start + in_length``. ``total`` becomes known with the fragment that has ``in_more`` low, and is ``end`` of that fragment.
 
-A new key opens a datagram. Its key hash selects one of 64 sets by bits 5:0, and the datagram takes a free way of that set and a free context. When all four ways of the set hold open datagrams, the fragment is dropped with cause ``set_full``, and no datagram is opened. When no context is free, the input holds until the reclaim frees one (see Reclaim).
+The block holds at most 128 datagrams at once, open or complete and waiting to be sent. A new key opens a datagram. Its key hash selects one of 64 sets by bits 5:0, and the datagram takes a free way of that set and a free context. When all four ways of the set hold open datagrams, the fragment is dropped with cause ``set_full``, and no datagram is opened. When no context is free, the input holds until the reclaim frees one (see Reclaim).
 
 For a fragment of an open datagram, the checks below are made in this order. The first that fails drops the whole datagram, with that cause.
 
