@@ -25,10 +25,10 @@ signoff: final
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	exit $$status
 
-# continuous integration: sources and bench, the flow through placement with its checks, the
+# continuous integration: sources, bench, coverage and mutants, the flow through placement with its checks, the
 # shift simulation of the stitched netlist, equivalence and the early sign-off
 ci:
-	signoff run signoff/fre.toml -j 8 --only lock,design,bench --out build/signoff/ci
+	signoff run signoff/fre.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) --no-print-directory place ci-flow
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/fre_scan.v SCAN_OUT=$(FLOW_DIR)/scan_shift_placed
 	$(MAKE) --no-print-directory equiv

@@ -38,8 +38,8 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch [list $m8_cut_pitch $m8_cu
 add_pdn_connect -grid core -layers {M2 M8} -cut_pitch [list $m8_cut_pitch $m8_cut_pitch] -max_columns $stack_columns
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $m8_cut_pitch $m8_cut_pitch]
 
-# macro M4 stripes, fed by the M9 straps that cross each macro with stacks of the full strap width,
-# since the macros block the layers under M5 anyway
+# macro M4 stripes, fed by the M9 straps that cross each macro; stacks of the full strap width
+# leave M7 pads wider than the deck's 640 nm, and five cuts give M5 pads of a width it bars
 set macro_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
 # no grid halo: the rows beside each macro are cut already, and a halo here leaves the
 # rails under the M8 ties beside the link table and the state memory unfed
 define_pdn_grid -macro -cells $macro_masters -name macros -voltage_domains CORE
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch [list $m8_cut_pitch $m8_cut_pitch]
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch [list $m8_cut_pitch $m8_cut_pitch] -max_columns $stack_columns
 
 pdngen -failed_via_report $reports/pdn_failed_vias.rpt
 global_connect

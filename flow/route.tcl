@@ -2,8 +2,6 @@ source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
 read_stage 8_cts
 
-set block [ord::get_db_block]
-
 # global route on M2 to M7
 foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
