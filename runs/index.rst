@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command on the full block (``CONTEXTS`` = 128, nine macros). Slack is from the flow's own timer at SS in ``func`` (setup) and at FF (hold) unless the row says sign-off. Placement rows are timed with ideal clocks. Records of the runs that decided something are in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells / area
+     - record
+   * - r01 first synthesis
+     - working tree before 26d8dbf
+     - synthesis
+     - +2 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 43,590 cells, 16,106 registers, 16,032 um2 with macros
+     - ``r01_synthesis.rst``
+   * - r02 synthesis at RTL of the bench pass
+     - 4954e5a
+     - synthesis
+     - +1 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 43,392 cells, 16,144 registers, 16,024 um2 with macros
+     - ``r01_synthesis.rst``
+   * - r03 placement
+     - e309cea (RTL), 9c7c622 (flow)
+     - detailed placement
+     - -6.0
+     - -6.0
+     - -1.3
+     - n/a
+     - n/a
+     - 51,489 instances, utilization 0.573 of 88.34 x 353.43 um, SLVT 6.2%
+     - ``r03_first_layout.rst``
+   * - r04 routing
+     - e309cea (RTL), 9c7c622 (flow)
+     - detailed route and ECO round
+     - +49.3
+     - 0
+     - +3.9
+     - 0
+     - 0 router markers
+     - see record
+     - ``r03_first_layout.rst``
