@@ -204,11 +204,62 @@ The sum holds for the workload's first datagram on an idle block. A page whose f
 Floorplan
 ---------
 
-The macros take 8,538 um2: four page-buffer halves of 16.72 by 84.0 um (5,618 um2), the tag macro of 33.25 by 46.8 um (1,556 um2), three context macros of 16.72 by 21.6 um (1,083 um2) and the link register file of 8.36 by 33.6 um (281 um2). The plan estimated 7,300 um2 of cells with scan, which at 52% gives a core of about 30,400 um2, or 87 by 349 um at 4:1. The outline is fixed from the synthesized area at RTL freeze.
+The macros take 8,538 um2: four page-buffer halves of 16.72 by 84.0 um (5,618 um2), the tag macro of 33.25 by 46.8 um (1,556 um2), three context macros of 16.72 by 21.6 um (1,083 um2) and the link register file of 8.36 by 33.6 um (281 um2). Synthesis of the frozen RTL gives 7,696 um2 of cells, so cells and macros take 16,234 um2, and 52% starting utilization needs a core of 31,219 um2. At 4:1 that is 88.34 by 353.43 um once the width is rounded to the site grid and the height to whole rows. With a margin of 1.08 um on each side the die is 90.50 by 355.59 um (32,183 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - extent
+     - density after placement
+     - after routing
+   * - north band, descriptor side
+     - 91 um above the page columns
+     - 40.7%
+     - 46.4%
+   * - channel
+     - 168 um between the page columns
+     - n/a
+     - 58.0%
+   * - south band, page manager and registers
+     - 93 um below the page columns
+     - 39.1%
+     - 41.0%
+   * - core
+     - 88.34 by 353.43 um
+     - 57.3%
+     - 60.9%
+
+The outline is fixed at RTL freeze. Scan, clock trees, hold buffers and repair add about 9 points of utilization to the 52% of synthesis.
 
 The page buffer fills the middle of the strip's length as two columns of 168 um. The low halves form a column flush with the west core edge and the high halves a column flush with the east edge, bank 0 to the north. The west column is mirrored so that all four pin edges face a central channel of about 54 um. The data path lives in that channel and runs west to east: the input port registers at the west side, then the writer, the read capture, realignment and header stages, and the output register at the east side. The ``in_`` and ``out_`` pins lie along the middle of the west and east edges, and their wires pass over the macros, which block only M1 to M4.
 
 The north band (about 90 um) holds the descriptor side: the lookup with ``u_tag``, the context engine with ``u_state`` and both hole macros, and the LRU and timeout flops. The south band holds the page manager with ``u_link``, the free-page and completion queues and the quota counters, with the register block and the ``reg_clk`` domain beside them and the ``reg_``, ``reg_clk`` and ``scan_`` pins on the south edge. Putting the page manager in the south band keeps each band near half full, where the descriptor side alone would bring the north band to about 77% (review item R13).
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - derivation
+   * - fragment input
+     - 1,176 ps less 470 ps outside and 35 ps uncertainty leaves 671 ps from the pin to the first register, which the input skid buffer takes directly, and ``in_ready`` leaves from a register
+   * - reassembled output
+     - 588 ps outside leaves 553 ps after uncertainty from the output register to the pin, and ``out_ready`` is registered on entry
+   * - register port
+     - 5.0 ns of the 10 ns ``reg_clk`` period on each side, with every port bit registered in the bridge
+   * - context memories
+     - one fragment every two cycles gives one read and one write of ``u_state``, ``u_hole_lo`` and ``u_hole_hi`` per fragment, and the engine needs exactly one of each because it names the fragment's first and last page at the descriptor (review items R2 and S3)
+   * - tag memory
+     - one read and at most one write of the set per fragment slot
+   * - link table
+     - each page needs one entry write when it is finished and one read when it is sent; with three-word fragments each stream needs two pages every three cycles, so each port carries up to 0.67 accesses per cycle plus one read and one write per inner hole fill, which only a two-port table gives (review item R1)
+   * - page buffer
+     - one word written and one read per cycle, each side owning one bank per cycle
+   * - read latency
+     - five of the six cycles allowed, from grant to ``out_data``
 
 Power grid
 ----------

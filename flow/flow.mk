@@ -178,3 +178,15 @@ bad-inputs: $(FLOW_DIR)/fre_placed.def $(FLOW_DIR)/6_scan_stitch.odb
 	$(call fails,scan_chain_cut,$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BAD_DIR)/scan_chain_cut.v SCAN_OUT=$(BAD_DIR)/scan_chain_cut)
 	@sed -f tests/cases/power_sources_moved.sed signoff/fre.toml > $(BAD_DIR)/power_sources_moved.toml
 	$(call fails,power_sources_moved,python3 scripts/power_sources.py --check --def $(FLOW_DIR)/fre_placed.def --config $(BAD_DIR)/power_sources_moved.toml)
+
+# hand-off views: abstract, a timing view and parasitics for each corner, constraints
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_DIR)/views/fre_$(corner).lib)
+$(FLOW_DIR)/views/fre_%.lib: $(FLOW_DIR)/fre_final.def flow/handoff.tcl
+	$(call timed,handoff_$*,env HANDOFF_CORNER=$* HANDOFF_SDC=constraints/fre_func.sdc FLOW_FINAL_STAGE=$(FINAL_STAGE) $(PNR) flow/handoff.tcl)
+
+.PHONY: handoff
+handoff: final $(HANDOFF_VIEWS)
+	@mkdir -p $(FLOW_DIR)/views
+	cp $(FLOW_DIR)/fre_final.gds $(FLOW_DIR)/fre_final.v $(FLOW_DIR)/views/
+	@ls $(FLOW_DIR)/views
