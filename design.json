@@ -68,7 +68,8 @@
       "tests/cases/resets.txt",
       "tests/cases/sweep.txt",
       "tests/cases/contexts.txt",
-      "tests/cases/ages.txt"
+      "tests/cases/ages.txt",
+      "tests/cases/reverse.txt"
     ],
     "plusargs": [
       "+test=random_1 +seed=1",
@@ -79,9 +80,10 @@
       "+test=resets +seed=6",
       "+test=sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=contexts +seed=8",
-      "+test=ages +seed=9"
+      "+test=ages +seed=9",
+      "+test=reverse +seed=10"
     ],
-    "seconds": 17,
+    "seconds": 19,
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. Runs are those of the verification chapter.
+The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. S4 to S9 come from a review of the storage units after they were changed to name each fragment's pages at its descriptor, made from the requirements, the plan, the interface chapter and the unit chapters alone. Runs are those of the verification chapter.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,33 @@ The plan was reviewed before design work from the requirements and the plan alon
      - high
      - The engine names a fragment's first and last page at its descriptor and links it into the chain there, so each fragment has exactly one read and one write of the context memories. The writer holds the fragment's words until that decision, and its last-word report only retires the fragment and tests for completion.
      - ``workload`` phase ``back_to_back_96``
+   * - S4
+     - The storage change writes the predecessor's last page entry for every fragment after the first, so the link write port carries up to one write per cycle with fragments of one to three words. A datagram of 145 one-word fragments read out beside two-word fragments at full rate lets free-page spills take the write port, and the input falls to one fragment in four cycles for about 130 cycles. A splice can wait a whole datagram for a free write cycle.
+     - medium
+     - None yet. The budget in the plan counts 0.67 accesses per cycle and must be corrected, and a waiting splice needs the port after a bounded wait.
+     - no run yet (found by reading the unit chapters)
+   * - S5
+     - Datagrams of two three-word fragments sent last fragment first start the head in the bank where the previous datagram ended, so the reader loses a cycle at every datagram and moves six words in seven cycles.
+     - high
+     - None yet. The reader could read one word ahead and swap it back, using the sixth cycle of the latency limit.
+     - ``reverse`` (fails, 857 words in and out per 1,000 cycles)
+   * - S6
+     - An inner fill could read a stale link entry when the fragment before the hole was decided but its last page entry was not yet queued (last fragment, then the first before the head, then the middle in the next slot).
+     - high
+     - The sequence ran as stated and the datagram came out whole, so the case did not hold at the timing that the directed run gives.
+     - ``directed`` (last fragment first, then the first and the middle back to back)
+   * - S7
+     - ``GRANT_DELAY`` was read as 13 cycles from the unit chapters, which would make the measured latency one cycle short.
+     - high
+     - The case did not hold. A probe of the RTL simulation on the workload's first datagram gave 14 cycles from the last word accepted to the first page read and 5 cycles from there to ``out_data``.
+     - ``workload`` (``read_latency_cycles``)
+   * - S8
+     - The quota and cap charges of a dropped datagram return to the counters a few cycles after the drop, so a fragment of the same class checked in between can be dropped for ``quota`` where an untimed model accepts it.
+     - medium
+     - None yet. The interface chapter must state the delay, or the charges must be credited at the drop.
+     - no run yet (found by reading the unit chapters)
+   * - S9
+     - A fragment cut off by a core reset has no defined outcome if the parser sends the rest of it after the reset, without ``in_first``.
+     - low
+     - None yet. The interface chapter must state that the parser restarts at a fragment boundary, or that words up to the next ``in_first`` are discarded.
+     - no run yet

@@ -138,8 +138,12 @@ The runs are the ``plusargs`` entries of ``design.json``. Each ``+test=NAME`` re
      - With ``TICK`` at 256 and timeouts off, 80 datagrams stay open for 260 ticks, past the largest age that a time stamp holds, while new datagrams open in every second cycle for four more ticks. All 80 must time out within 2,000 cycles after ``timeout_enable`` is set.
      - Reclaim
      -
+   * - ``reverse``
+     - Datagrams of two three-word fragments, each sent last fragment first, at full rate with ``out_ready`` high. Words in and out are counted in 2,000 cycles after the first 300 and must reach 999 per 1,000 cycles each. This run fails on the current design (857 and 857).
+     - Workload figures, Fragment input
+     - S5
 
-Review items S1, S2 and S3 are covered by the ``directed`` case with one page left and by the ``workload`` phases ``interleaved_96`` and ``back_to_back_96``. R7 and R13 concern the layout and are covered by the flow's checks.
+Review items S1, S2 and S3 are covered by the ``directed`` case with one page left and by the ``workload`` phases ``interleaved_96`` and ``back_to_back_96``. The ``directed`` run also sends a 96-byte datagram as its last fragment, then its first fragment before the head and its middle fragment right behind it (S6), and ``reverse`` covers S5. R7 and R13 concern the layout and are covered by the flow's checks.
 
 Workload figures
 ----------------

@@ -414,6 +414,12 @@ def directed_case():
     for fragment in order(rng, datagram(rng, key, 2, True, 700, [256, 512]), "last_first"):
         case.send(fragment)
 
+    case.comment("last fragment first, then the first before the head and the middle right behind it")
+    key = new_key(rng, used)
+    for fragment in order(rng, datagram(rng, key, 3, False, 96, [32, 64], header_bytes=20), "last_first"):
+        case.send(fragment)
+    case.drain()
+
     case.comment("fragments 1, 3, 2 of 64 bytes, then the last")
     key = new_key(rng, used)
     for fragment in order(rng, datagram(rng, key, 3, False, 230, [64, 128, 192]), "inner_last"):
@@ -918,6 +924,20 @@ def workload_case():
     return case.save()
 
 
+def reverse_case():
+    case = Case("reverse", 17, "datagrams whose two three-word fragments arrive last first, at full rate")
+    rng = case.rng
+    case.emit("start 100")
+    case.emit("pace 0 0")
+    reverse = datagram(rng, 0x480000000000, 7, False, 64 + 96, [64], header_bytes=32)
+    case.comment("phase reverse_96")
+    case.emit("window reverse_96 300 2000 999 999")
+    repeated(case, 420, 1, reverse[::-1])
+    case.read_counters([7])
+    case.emit(f"limit {40 * case.clock + 100000}")
+    return case.save()
+
+
 def resets_case():
     case = Case("resets", 14, "each reset alone in mid-traffic, accesses and fragments right after, and a full register pass")
     rng = case.rng
@@ -1011,6 +1031,7 @@ def main(argv=None):
         "sweep": sweep_case,
         "contexts": contexts_case,
         "ages": ages_case,
+        "reverse": reverse_case,
     }
     for name in arguments.names or makers:
         path = makers[name]()
