@@ -56,3 +56,23 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - 0 router markers
      - see record
      - ``r03_first_layout.rst``
+   * - r05 first whole sign-off
+     - 9c7c622 (flow), 4954e5a (RTL)
+     - sign-off, both modes, all corners
+     - +59.9
+     - 0
+     - +1.1
+     - 0
+     - 33 markers of M7.W.2
+     - 43,366 cells, 61.6 mW
+     - ``r05_first_signoff.rst``
+   * - r06 sign-off with record
+     - 4770f2c (flow), 4954e5a (RTL)
+     - sign-off, both modes, all corners; SIGNOFF OPEN on IR alone
+     - +53.8
+     - 0
+     - +2.2
+     - 0
+     - 0 judged markers
+     - 43,383 cells in synthesis, 61.6 mW, VSS drop 3.06%
+     - ``r06_signoff_open.rst``
