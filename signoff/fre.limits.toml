@@ -85,3 +85,7 @@ min = 1000
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 32183

@@ -1,10 +1,14 @@
 include = "signoff/fre.limits.toml"
 design = "design.json"
 
+# the flow's build folder; a private run names its own with -D flow=DIR
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/fre.v"
-def = "build/flow/fre_final.def"
-gds = "build/flow/fre_final.gds"
+synth = "$flow/synth/fre.v"
+def = "$flow/fre_final.def"
+gds = "$flow/fre_final.gds"
 
 [[mode]]
 name = "func"
