@@ -168,7 +168,7 @@ A hole is a range of missing payload bytes. A new datagram has one hole from 0 t
 
 A fragment needs ``ceil(words / 2)`` pages, where ``words`` counts its header words and ``ceil(in_length / 32)`` payload words. These pages are reserved from the pool and charged to the class and the datagram at the descriptor, and released when the datagram is read out or dropped.
 
-When a datagram is dropped, all its pages return to the pool, the charges are released, its counter is incremented, and its way and context become free. Fragments of it that are still in the block are discarded. A later fragment with the same key opens a new datagram.
+When a datagram is dropped, all its pages return to the pool, the charges are released, its counter is incremented, and its way and context become free. The pages and the class charge return once every fragment of the datagram that is still being stored has been stored, and at most 64 cycles after the drop. The drop is counted from the cycle in which the descriptor that causes it is taken at the input, or in which a reclaim begins. A fragment checked in between sees the pool and the class charge before or after the release, so the order is free. Fragments of it that are still in the block are discarded. A later fragment with the same key opens a new datagram.
 
 A datagram is complete when ``total`` is known, no hole is left, and every word of its accepted fragments has been stored. It then leaves the set, the LRU order and the timeout scan, and a later fragment with the same key opens a new datagram instead of touching it.
 
@@ -326,13 +326,15 @@ Requests that meet
      - the datagram is open until that fragment is stored, so the fragment is checked against it as usual, and a duplicate drops it with cause ``overlap``
    * - a fragment that was admitted to a datagram reaches the context engine after the datagram became complete
      - the fragment is discarded without a count, and the complete datagram is sent unchanged
+   * - a fragment of a class is checked within 64 cycles of the drop of another datagram of that class
+     - the order is free, so the fragment sees that datagram's pages and charge still held or already released (see Datagram checks)
 
 Resets
 ------
 
 Each reset is asynchronous at its pin, passes a two-flop synchronizer in its own domain, and then acts synchronously. Each reset must be held low for at least 40 ns, which is four ``reg_clk`` cycles and covers the synchronizers, the deepest pipeline and the handshake of the register bridge.
 
-``rst_n`` clears the whole ``clk`` domain: open and complete datagrams, the page buffer's free list, quota charges, counters, and all registers, which return to their reset values. While the core is in reset, and for at most 8 cycles after the synchronized reset ends, ``in_ready`` and ``out_valid`` are low. A datagram that was being sent is cut off, so the policy engine sees a datagram without ``out_last``. The register port keeps running. A request that is pending while the core is in reset is not acknowledged until the core reset has ended, and is then carried out on the reset registers. A request that the core had carried out just before the reset can still be acknowledged up to 25 ns after ``rst_n`` falls, and is then not repeated. Any other request that the core had carried out before the reset is carried out again after it.
+``rst_n`` clears the whole ``clk`` domain: open and complete datagrams, the page buffer's free list, quota charges, counters, and all registers, which return to their reset values. While the core is in reset, and for at most 8 cycles after the synchronized reset ends, ``in_ready`` and ``out_valid`` are low. A datagram that was being sent is cut off, so the policy engine sees a datagram without ``out_last``. The register port keeps running. A request that is pending while the core is in reset is not acknowledged until the core reset has ended, and is then carried out on the reset registers. A request that the core had carried out just before the reset can still be acknowledged up to 25 ns after ``rst_n`` falls, and is then not repeated. Any other request that the core had carried out before the reset is carried out again after it. After the reset the input takes and drops words until a word with ``in_first``, so the rest of a fragment that the reset cut off is discarded without a count. The same holds for any word without ``in_first`` that follows a word with ``in_last``.
 
 ``reg_rst_n`` clears the ``reg_clk`` half of the register bridge only. ``reg_ack`` is low while it is in reset. The core keeps running, with its registers and traffic unchanged. A request that meets a register reset is abandoned: a write may or may not have been carried out, and is never carried out twice. The master must drop ``reg_req`` and raise it again after the reset.
 

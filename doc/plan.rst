@@ -143,7 +143,40 @@ Memories
 
 The new SRAM release withdraws ``fakeram7_256x256``, which held one bank of the page buffer. The buffer keeps 256 pages of two 32-byte words. Among the listed single-port shapes, 256x128 is the only one that keeps the buffer within the macro limit: a bank becomes two 256x128 macros that share address, enable and write strobe, with bits 127:0 in the low half and bits 255:128 in the high half. 64x256 or 256x64 would need eight macros for the buffer and bring the count to thirteen. The kit set-up script builds the memory list from the installed kit without the withdrawn macro, and the build fails if it reaches a netlist or the GDS. Nine macros are used.
 
-Page ``p`` holds word 0 in row ``p`` of its start bank and word 1 in row ``p`` of the other bank. In each cycle the writer owns one bank and the reader the other, and ownership swaps every cycle, so neither waits for the other. The read side keeps one 2:1 bank select per bit, as with the old macros, so the six-cycle latency is unchanged.
+Page ``p`` holds word 0 in row ``p`` of its start bank and word 1 in row ``p`` of the other bank. In each cycle the writer owns one bank and the reader the other, so they never meet in one macro. The reader names one cycle ahead the bank of the word that it will read next, and the writer takes the other bank. When the reader has no word ready, the writer names the bank of its oldest word. A chain whose consecutive words lie in one bank therefore costs the reader no cycle, and the writer absorbs the break by writing the word behind its oldest one first. The read side keeps one 2:1 bank select per bit, as with the old macros, so the six-cycle latency is unchanged.
+
+Ownership that swaps every cycle, as first planned, loses the reader a cycle wherever the chain breaks the alternation. Datagrams sent last fragment first break it at every datagram, because a datagram's first fragment to arrive must pick a start bank before the words ahead of it are known (review item S5). A cycle model of the bank schedule (``model/bank_schedule.py``) compared the ways of sharing the banks on the workload's fragment orders. It models the writer's 12-word queue with its one-word reorder, the verdict delay and the reader's chain order, but not the output credits or the realignment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - schedule (words in / out per 1,000 cycles)
+     - in order
+     - interleaved
+     - reverse
+     - random order
+   * - ownership swaps every cycle
+     - 1000 / 1000
+     - 1000 / 947
+     - 1000 / 923
+     - 982 / 949
+   * - swaps every cycle, a new datagram continues the writer's sequence
+     - 1000 / 1000
+     - 1000 / 1000
+     - 1000 / 1000
+     - 989 / 952
+   * - the reader names its bank
+     - 1000 / 1000
+     - 1000 / 1000
+     - 1000 / 1000
+     - 963 / 962
+   * - the reader names its bank, a new datagram continues the writer's sequence
+     - 1000 / 1000
+     - 1000 / 1000
+     - 1000 / 1000
+     - 973 / 972
+
+With fixed alternation the reader falls behind in random order and the backlog grows, so the input would fall to the output's rate once the buffer fills. The last schedule was chosen. It keeps the latency and adds only a one-bit decision per cycle. Random order still loses about 3% of the input, where the writer's one-word reorder cannot absorb two breaks in a row, and a reorder window of three words gains only one more point in the model.
 
 The link table keeps 256 entries of 32 bits in the two-port register file, because each fragment starts a new page and the page rate on each side can exceed one every two cycles. A single-port table would need up to 1.5 accesses per cycle with both streams at full rate (review item R1).
 
@@ -199,7 +232,7 @@ The testbench sees only the ports, so it measures the read latency as the delay 
    * - reader, completion queue to the first page read
      - 2
 
-The sum holds for the workload's first datagram on an idle block. A page whose first word lies in the bank that the writer owns at that moment waits one cycle more, as does a lookup decision that falls in the wrong half of its two-cycle slot.
+The sum holds for the workload's first datagram on an idle block. A lookup decision that falls in the wrong half of its two-cycle slot waits one cycle more.
 
 Floorplan
 ---------
@@ -255,7 +288,7 @@ Budgets
    * - tag memory
      - one read and at most one write of the set per fragment slot
    * - link table
-     - each page needs one entry write when it is finished and one read when it is sent; with three-word fragments each stream needs two pages every three cycles, so each port carries up to 0.67 accesses per cycle plus one read and one write per inner hole fill, which only a two-port table gives (review item R1)
+     - the write port takes one entry write for each page and one write of the predecessor's last page for each fragment after the first, so fragments of one to three words at full rate fill it completely; a freed page that meets a full free-page queue is appended to the free chain without a write when it follows the chain's tail in its own datagram, so only the first page of a datagram read out costs a write; a splice of a dropped datagram goes ahead of the writer after waiting 8 cycles (review item S4); the read port takes one read for each page read out, which is one per cycle with one-word pages, and refills go first below the low mark
    * - page buffer
      - one word written and one read per cycle, each side owning one bank per cycle
    * - read latency

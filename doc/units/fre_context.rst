@@ -124,7 +124,7 @@ The start bank is chosen so that the reader finds alternate banks along the chai
    * - place
      - start bank
    * - first fragment
-     - the bank after the last word of the datagram closed most recently
+     - the bank after the last word of the fragment accepted before it
    * - after the tail
      - the bank after ``tail_bank``
    * - before the head
@@ -132,9 +132,7 @@ The start bank is chosen so that the reader finds alternate banks along the chai
    * - inner fill
      - the bank after ``bank_before`` of the hole
 
-The reader takes datagrams in the order in which they close, so the datagram closed most recently is usually the one read just before a new datagram's head. For datagrams that arrive one after another this is also the bank that continues the writer's sequence. A start bank that breaks the writer's sequence costs the writer no input cycle (see the writer's page buffer schedule).
-
-An inner fill joins its predecessor without a lost cycle, but its last word meets the successor's first word in the same bank about half the time. The reader then loses one cycle at that join. A fragment placed before the head meets its successor correctly, and the datagram read before it may end in the bank of its first word.
+A new datagram continues the writer's sequence, and every other fragment continues its neighbours in the chain. For datagrams that arrive one after another both rules give the same bank. A chain that breaks the alternation, at an inner fill or between datagrams, costs the reader no cycle, because the reader names its bank for each cycle (see the reader's word schedule), and the writer absorbs one break with its one-word reorder.
 
 Drops, reclaims and stale fragments
 -----------------------------------

@@ -33,6 +33,8 @@ A word accepted at the edge ending cycle t is offered to the writer in cycle t+1
 
 During reset and in the first cycle after it ``in_ready`` is low, and no word or descriptor is offered.
 
+Between fragments, that is after reset and after a word with ``in_last``, a word without ``in_first`` is taken and dropped. It reaches neither the writer nor the lookup. This clears the rest of a fragment that a core reset cut off, when the parser sends it after the reset.
+
 Ports
 -----
 

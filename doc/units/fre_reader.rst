@@ -25,7 +25,7 @@ In every cycle the reader considers the word that comes next in chain order, whi
 - no flush cycle is due (see below),
 - the output queue has a credit for every word that the read completes.
 
-Word 0 of a page lies in its start bank and word 1 in the other bank, so a two-word page is read in two consecutive cycles. A page whose first word lies in the writer's bank costs one cycle. The page is given back on ``page_free_valid`` in the cycle after its last word is read. Its link entry was read before its first word, so nothing of the page is needed after that.
+Word 0 of a page lies in its start bank and word 1 in the other bank. The reader names the bank that it will need in the next cycle on ``want_valid`` and ``want_bank``, and the top level sets the next cycle's ``phase`` so that the reader owns that bank. The wanted word is the next one in chain order after a read, or the word that is waiting when only its bank held it back. A word held back by credits, a flush cycle or an unfilled record names no bank, so a stalled output never keeps the writer out of a bank. After the last word of a page, the next page's bank comes from the next record, or from the record being written in that cycle. The reader therefore reads one word per cycle whatever the banks of consecutive words are. The page is given back on ``page_free_valid`` in the cycle after its last word is read. Its link entry was read before its first word, so nothing of the page is needed after that.
 
 The first ``header_words`` words of a datagram (1, or 2 for a header over 32 bytes) are header words and pass without realignment. For every payload word the reader counts the 8-byte lanes that it carries: 4 for a word that is not the last of its fragment, else ``ceil(last_bytes / 8)`` with ``last_bytes`` 0 meaning 32. The running lane count modulo 4 is the rotation that the realignment applies to the word. A read completes an output word when the lanes reach 4 or when it reads the final word of the datagram.
 
@@ -52,7 +52,7 @@ Cycles count from the cycle in which ``page_read_enable`` is high (the grant, g)
      - word chosen, ``page_read_enable`` and ``page_read_page`` to the bank macros, tags registered
    * - R1
      - g+1
-     - bank ``phase`` selected from ``page_read_data0`` and ``page_read_data1`` and captured, with the tags, in the R1 register
+     - bank read in cycle g selected from ``page_read_data0`` and ``page_read_data1`` and captured, with the tags, in the R1 register
    * - R2
      - g+2
      - lane rotation (``fre_realign``)
@@ -79,7 +79,7 @@ The bank select lies in front of the R1 register, so only the reader's bank is c
      - 1
    * - ``done_valid`` and ``done_ready`` high in cycle d
      - first page read (grant)
-     - 2, or 3 when the head page starts in the writer's bank in cycle d+2
+     - 2
    * - grant of a word
      - word on ``out_data``
      - 5, or 6 for the flush word of a datagram
@@ -87,7 +87,7 @@ The bank select lies in front of the R1 register, so only the reader's bank is c
      - ``release_valid``
      - 1
 
-A link request that the page manager does not grant adds its cycles to the grant delay. At full rate the reader issues one read per cycle for as long as the pages start in the banks that it owns. A continuous input gives that parity, so datagrams of two-word fragments leave at one word per cycle.
+A link request that the page manager does not grant adds its cycles to the grant delay. At full rate the reader issues one read per cycle for as long as it has credits and filled records.
 
 Release
 -------
@@ -112,6 +112,10 @@ Ports
      - 1
      - in
      - page buffer phase, the reader owns bank ``1 - phase``
+   * - ``want_valid``, ``want_bank``
+     - 1, 1
+     - out
+     - bank that the reader needs in the next cycle
    * - ``done_valid``, ``done_ready``
      - 1, 1
      - in, out
@@ -136,6 +140,10 @@ Ports
      - 1, 8
      - out
      - page read out, back to the free-page queue
+   * - ``page_free_linked``
+     - 1
+     - out
+     - the freed page follows the page freed before it in its datagram's chain
    * - ``release_valid``, ``release_ctx``, ``release_cls``, ``release_pages``
      - 1, 7, 6, 9
      - out

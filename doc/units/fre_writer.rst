@@ -6,9 +6,9 @@ The writer stores the words of each fragment in the page buffer and writes the l
 Page buffer schedule
 --------------------
 
-Word ``k`` of a page is placed in bank ``start_bank xor k``, where ``start_bank`` is the fragment's start bank from the verdict. Every page of a fragment has the same start bank. In a cycle with ``phase`` = ``p`` the writer owns bank ``p``, so it writes a word only in a cycle whose phase matches the word's bank. The choice is made one cycle ahead: ``page_write_enable`` and ``page_write_page`` come from registers, and ``page_write_data`` is the queue entry chosen in the previous cycle.
+Word ``k`` of a page is placed in bank ``start_bank xor k``, where ``start_bank`` is the fragment's start bank from the verdict. Every page of a fragment has the same start bank. In a cycle with ``phase`` = ``p`` the writer owns bank ``p``, so it writes a word only in a cycle whose phase matches the word's bank. The choice is made one cycle ahead against ``next_phase``, the phase of the next cycle: ``page_write_enable`` and ``page_write_page`` come from registers, and ``page_write_data`` is the queue entry chosen in the previous cycle. The reader sets ``next_phase`` when it has a word ready. Otherwise the writer's own ``prefer_valid`` and ``prefer_bank``, the bank of its oldest word, set it.
 
-The context engine chooses start banks for the reader, so consecutive fragments in the queue do not always alternate (datagrams A and B interleaved as three-word fragments A1, B1, A2, B2 break it at every second fragment). In each cycle the writer tries the oldest unwritten word first and then the word behind it. The word behind may go first when its bank matches and the oldest word's does not. Reordering one word in this way absorbs such a break, so it costs no input cycle. The word behind must not finish a page of a later fragment, so that fragments finish in input order. It may finish the last page of the oldest word's own fragment.
+The context engine chooses start banks for the reader, so consecutive fragments in the queue do not always alternate (datagrams A and B interleaved as three-word fragments A1, B1, A2, B2 break it at every second fragment), and the reader can ask for one bank in two consecutive cycles. In each cycle the writer tries the oldest unwritten word first and then the word behind it. The word behind may go first when its bank matches and the oldest word's does not. Reordering one word in this way absorbs one break, so it costs no input cycle. Two breaks in a row cost one. The word behind must not finish a page of a later fragment, so that fragments finish in input order. It may finish the last page of the oldest word's own fragment.
 
 Pages and link entries
 ----------------------
