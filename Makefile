@@ -23,6 +23,7 @@ signoff: final
 	python3 scripts/power_sources.py --check --def $(FLOW_DIR)/fre_final.def --config signoff/fre.toml || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
+	python3 scripts/xcheck_after_reset.py --out $(FLOW_DIR)/xcheck || status=1; \
 	exit $$status
 
 # continuous integration: sources, bench, coverage and mutants, the flow through placement with its checks, the
