@@ -15,12 +15,15 @@ $(SYNTH_NETLIST): $(FLOW_DIR)/stamps/synth.sha
 	$(call timed,synth,$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(FLOW_SDC) $(MEMORY_LIST) $(SOURCES))
 	@grep -h "FLOW-040" $(LOG_DIR)/synth.log
 
-# equivalence of the CI flow's last netlist with the RTL
+# equivalence of the CI flow's last netlist with the RTL, through the synthesized netlist; four
+# threads and five minutes for each of the two proofs
+EQUIV_NETLIST ?= $(FLOW_DIR)/fre_scan.v
+EQUIV_OUT ?= $(FLOW_DIR)/equiv
 .PHONY: equiv
-equiv: $(FLOW_DIR)/fre_scan.v $(SYNTH_NETLIST)
-	$(call timed,equiv,$(EQUIV) --netlist $(FLOW_DIR)/fre_scan.v --stages $(SYNTH_DIR)/stages \
-	  --memory-list $(MEMORY_LIST) --out $(FLOW_DIR)/equiv $(SOURCES))
-	@tail -1 $(LOG_DIR)/equiv.log
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	$(call timed,$(notdir $(EQUIV_OUT)),$(EQUIV) --netlist $(EQUIV_NETLIST) --synth $(SYNTH_NETLIST) --stages $(SYNTH_DIR)/stages \
+	  --memory-list $(MEMORY_LIST) --threads 4 --budget 300 --out $(EQUIV_OUT) $(SOURCES))
+	@grep -A1000 '^rtl_synth:' $(LOG_DIR)/$(notdir $(EQUIV_OUT)).log
 
 # scan shift simulation with the kit's cell models: scripts/scan_shift.py writes the bench and the
 # expected output, and judges what the simulator printed
