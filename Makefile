@@ -32,6 +32,5 @@ ci:
 	signoff run signoff/fre.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) --no-print-directory place ci-flow
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/fre_scan.v SCAN_OUT=$(FLOW_DIR)/scan_shift_placed
-	@# a failed equivalence passes only while signoff/pending lists it as open
-	$(MAKE) --no-print-directory equiv || { grep -q "^equiv_stitched " signoff/pending && echo "OPEN equiv_stitched: listed in signoff/pending"; }
+	$(MAKE) --no-print-directory equiv
 	signoff run signoff/fre.toml -j 8 --early $(FLOW_DIR)/fre_placed.def --out build/signoff/ci_early

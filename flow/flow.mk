@@ -176,6 +176,8 @@ bad-inputs: $(FLOW_DIR)/fre_placed.def $(FLOW_DIR)/6_scan_stitch.odb
 	$(call fails,slvt_over_limit,env FLOW_CHECK_EDIT=tests/cases/slvt_over_limit.tcl FLOW_CHECK_STAGE=6_scan_stitch $(PNR) flow/checks.tcl)
 	@sed -f tests/cases/scan_chain_cut.sed $(FLOW_DIR)/fre_scan.v > $(BAD_DIR)/scan_chain_cut.v
 	$(call fails,scan_chain_cut,$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BAD_DIR)/scan_chain_cut.v SCAN_OUT=$(BAD_DIR)/scan_chain_cut)
+	@sed '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' $(FLOW_DIR)/fre_scan.v > $(BAD_DIR)/equiv_and_to_or.v
+	$(call fails,equiv_and_to_or,$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BAD_DIR)/equiv_and_to_or.v EQUIV_OUT=$(BAD_DIR)/equiv_and_to_or)
 	@sed -f tests/cases/power_sources_moved.sed signoff/fre.toml > $(BAD_DIR)/power_sources_moved.toml
 	$(call fails,power_sources_moved,python3 scripts/power_sources.py --check --def $(FLOW_DIR)/fre_placed.def --config $(BAD_DIR)/power_sources_moved.toml)
 
