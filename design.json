@@ -69,7 +69,8 @@
       "tests/cases/sweep.txt",
       "tests/cases/contexts.txt",
       "tests/cases/ages.txt",
-      "tests/cases/reverse.txt"
+      "tests/cases/reverse.txt",
+      "tests/cases/long_readout.txt"
     ],
     "plusargs": [
       "+test=random_1 +seed=1",
@@ -81,9 +82,10 @@
       "+test=sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=contexts +seed=8",
       "+test=ages +seed=9",
-      "+test=reverse +seed=10"
+      "+test=reverse +seed=10",
+      "+test=long_readout +seed=11"
     ],
-    "seconds": 19,
+    "seconds": 21,
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

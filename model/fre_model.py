@@ -5,11 +5,13 @@ reach the block and applies the datagram checks, the page charges and the header
 rewrite as the specification states them. It cannot say when a datagram has been
 read out, when a timeout expires or when the pressure reclaim runs, so it does not
 predict drops for the causes pool, quota, timeout and pressure in general. Page
-charges are released only at a drain, a point at which the testbench has waited
-for the output to empty. Between drains a pool, quota or pressure outcome that
-depends on readout timing raises Ambiguous, and the case generator then inserts a
-drain. Timeouts are applied only through expire(), after a wait that outlasts
-every timeout, and pressure reclaims only through pressure_reclaim().
+charges are released at a drain, a point at which the testbench has waited for
+the output to empty, and those of a drop that a fragment caused also once the
+case has moved DROP_RELEASE_CYCLES past it. Until then a pool, quota or pressure
+outcome that depends on that timing raises Ambiguous, and the case generator
+then inserts a drain. Timeouts are applied only through expire(), after a wait
+that outlasts every timeout, and pressure reclaims only through
+pressure_reclaim().
 """
 
 import argparse
@@ -45,6 +47,9 @@ RESET_VALUES = {REG_CONTROL: 0x3, REG_TIMEOUT: 100, REG_TICK: 850000, REG_CAP: 1
 WRITE_MASKS = {REG_CONTROL: 0x3, REG_TIMEOUT: 0xFF, REG_TICK: 0xFFFFFF, REG_CAP: 0x1FF, REG_WATERMARK: 0x1FF}
 
 OPEN_END = 1 << 30
+
+# cycles after a fragment-caused drop by which its pages and class charge are surely back
+DROP_RELEASE_CYCLES = 64
 
 
 class Ambiguous(Exception):
@@ -182,8 +187,8 @@ class Model:
         self.datagrams = 0
         self.reserved = 0
         self.charged = [0] * CLASSES
-        self.unreleased = 0
-        self.unreleased_class = [0] * CLASSES
+        # charges that the block may still hold: (pages, class, cycle of the drop or None, sent)
+        self.pending = []
         self.unreleased_contexts = 0
         self.unsent = 0
         self.outputs = []
@@ -206,9 +211,17 @@ class Model:
         elif REG_QUOTA_LIMIT <= address < REG_QUOTA_LIMIT + 4 * CLASSES:
             self.quota_limit[(address - REG_QUOTA_LIMIT) // 4] = value & 0x1FF
 
+    @property
+    def unreleased(self):
+        return sum(item[0] for item in self.pending)
+
+    def unreleased_class(self, cls):
+        return sum(item[0] for item in self.pending if item[1] == cls)
+
     def read(self, address):
         address &= 0xFFC
-        settled = not (self.unreleased or self.unsent or any(item.doomed for item in self.open.values()))
+        settled = not (self.pending or self.unreleased_contexts or self.unsent
+                       or any(item.doomed for item in self.open.values()))
         if address == REG_ID:
             return BLOCK_ID
         if address in WRITE_MASKS:
@@ -252,33 +265,43 @@ class Model:
     def class_charge(self, cls):
         doomed = sum(item.pages for item in self.open.values() if item.doomed and item.cls == cls)
         lowest = self.charged[cls] - doomed
-        return lowest, self.charged[cls] + self.unreleased_class[cls]
+        return lowest, self.charged[cls] + self.unreleased_class(cls)
 
     def contexts_in_use(self):
         return len(self.open) + self.unreleased_contexts
 
-    def _release(self, datagram, sent):
+    def _release(self, datagram, sent, now=None):
         self.reserved -= datagram.pages
         self.charged[datagram.cls] -= datagram.pages
-        self.unreleased += datagram.pages
-        self.unreleased_class[datagram.cls] += datagram.pages
+        self.pending.append((datagram.pages, datagram.cls, now, sent))
         self.unreleased_contexts += 1
         if sent:
             self.unsent += 1
 
     def drain(self):
         """The output is empty and every charge of a sent or dropped datagram is released."""
-        self.unreleased = 0
-        self.unreleased_class = [0] * CLASSES
+        self.pending = []
         self.unreleased_contexts = 0
         self.datagrams += self.unsent
         self.unsent = 0
 
+    def settle(self, now):
+        """Pages and class charges of drops more than DROP_RELEASE_CYCLES before now are back.
+
+        Contexts stay counted until a drain, since their release has no bound.
+        """
+        self.pending = [item for item in self.pending
+                        if item[2] is None or now - item[2] <= DROP_RELEASE_CYCLES]
+
+    def release_sent(self):
+        """Every datagram sent so far has been read out, while drops keep their own bound."""
+        self.pending = [item for item in self.pending if not item[3]]
+
     # datagram events
 
-    def _drop(self, datagram, cause):
+    def _drop(self, datagram, cause, now=None):
         del self.open[datagram.key]
-        self._release(datagram, False)
+        self._release(datagram, False, now)
         self.drops[cause] += 1
 
     def doom(self, key):
@@ -304,11 +327,13 @@ class Model:
             self._drop(victim, "pressure")
         return keys
 
-    def fragment(self, fragment, guard=True):
+    def fragment(self, fragment, guard=True, now=None):
         """Apply one fragment; returns the cause of a drop, 'complete', or 'accepted'.
 
         Nothing changes when Ambiguous is raised. With guard off, the context count
         and the watermark are not checked, for a case that expects the pressure reclaim.
+        now is the earliest cycle of the descriptor, which dates a drop for settle();
+        without it the drop's charges are held until a drain.
         """
         datagram = self.open.get(fragment.key)
         if datagram is not None and datagram.doomed:
@@ -335,7 +360,7 @@ class Model:
         self.serial += 1
         self.open[fragment.key] = datagram
         if cause:
-            self._drop(datagram, cause)
+            self._drop(datagram, cause, now)
             return cause
         self._accept(datagram, fragment)
         if datagram.total is not None and not datagram.holes:

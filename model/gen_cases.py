@@ -5,9 +5,9 @@ import random
 import sys
 from pathlib import Path
 
-from fre_model import (CAUSES, REG_CAP, REG_CONTROL, REG_DATAGRAMS, REG_FRAGMENTS, REG_ID, REG_QUOTA_LIMIT,
-                       REG_QUOTA_USED, REG_STATUS, REG_TICK, REG_TIMEOUT, REG_WATERMARK, SETS, WORD_BYTES, Ambiguous,
-                       Fragment, Model, drop_address, full_checksum)
+from fre_model import (CAUSES, DROP_RELEASE_CYCLES, REG_CAP, REG_CONTROL, REG_DATAGRAMS, REG_FRAGMENTS, REG_ID,
+                       REG_QUOTA_LIMIT, REG_QUOTA_USED, REG_STATUS, REG_TICK, REG_TIMEOUT, REG_WATERMARK, SETS,
+                       WORD_BYTES, Ambiguous, Fragment, Model, drop_address, full_checksum)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -26,8 +26,9 @@ class Case:
         self.expected = 0
         self.emitting = True
         self.outputs_seen = 0
-        # cycles that have surely passed, counting each fragment at its shortest
+        # cycles that have surely passed, counting each fragment at its shortest, and the last descriptor
         self.clock = 0
+        self.descriptor = 0
 
     def emit(self, line):
         if self.emitting:
@@ -54,29 +55,41 @@ class Case:
             value = int.from_bytes(data + bytes(WORD_BYTES - len(data)), "little")
             self.emit(f"o {int(first)} {int(last)} {int(header)} {len(data)} {value:064x}")
 
-    def send(self, fragment, gap=0, idles=None, guard=True, expect=None, drain_on_doubt=True, prompt=False):
+    def send(self, fragment, gap=0, idles=None, guard=True, expect=None, drain_on_doubt=True, prompt=False, pause=True):
         """Apply a fragment to the model and write it; drains first where the outcome depends on readout.
 
         With prompt set, charges are released at once, which holds while out_ready stays high
         and the reader keeps pace; a reader that falls behind shows up as a missing datagram.
+        With pause cleared, the next fragment may follow a drop at once.
         """
+        now = self.earliest(gap, idles)
+        self.model.settle(now)
         try:
-            result = self.model.fragment(fragment, guard)
+            result = self.model.fragment(fragment, guard, now)
         except Ambiguous:
             if not drain_on_doubt:
                 raise
             self.drain()
-            result = self.model.fragment(fragment, guard)
+            result = self.model.fragment(fragment, guard, now)
         if expect is not None and result != expect:
             raise AssertionError(f"{self.name}: key {fragment.key:012x} offset {fragment.offset} gave {result}, not {expect}")
         self.emit_fragment(fragment, gap, idles)
         self._expect_outputs()
         if prompt:
             self.model.drain()
-        if result not in ("accepted", "complete", "set_full"):
-            # a later fragment of the same key must not meet the drop while it is still in flight
-            self.wait(32)
+        if pause and result not in ("accepted", "complete", "set_full"):
+            # the drop's charges are back and its fragments in flight are gone after this wait
+            self.wait(DROP_RELEASE_CYCLES)
         return result
+
+    def earliest(self, gap=0, idles=None):
+        """Earliest cycle of the next descriptor."""
+        return self.clock + gap + (idles[0] if idles else 0)
+
+    def advance(self, words, gap=0, idles=None):
+        idles = list(idles or []) + [0] * words
+        self.descriptor = self.earliest(gap, idles)
+        self.clock = self.descriptor + sum(idles[1:words]) + words
 
     def emit_fragment(self, fragment, gap=0, idles=None):
         words = fragment.words()
@@ -88,7 +101,14 @@ class Case:
         for index, (header, data) in enumerate(words):
             value = int.from_bytes(data + self.junk(WORD_BYTES - len(data)), "little")
             self.emit(f"w {int(header)} {len(data)} {idles[index]} {value:064x}")
-        self.clock += gap + sum(idles[:len(words)]) + max(2, len(words))
+        self.advance(len(words), gap, idles)
+
+    def stray(self, count, last=True):
+        """Words without in_first between two fragments, the last with in_last if last is set."""
+        self.emit(f"stray {count} {int(last)}")
+        for _ in range(count):
+            self.emit(f"w 0 32 0 {int.from_bytes(self.junk(WORD_BYTES), 'little'):064x}")
+        self.clock += count
 
     def write(self, address, value):
         self.model.write(address, value)
@@ -589,6 +609,40 @@ def directed_case():
     case.read(REG_CAP | 1)
     case.write(REG_CAP, 145)
 
+    case.comment("a class at its quota limit loses its datagram, and a new datagram of the class follows right behind")
+    case.drain()
+    case.write(REG_QUOTA_LIMIT + 4 * 34, 4)
+    holder = datagram(rng, new_key(rng, used), 34, False, 32 * 7 + 8, [32 * 7], header_bytes=32)
+    case.send(holder[0], expect="accepted")
+    case.send(holder[1], expect="quota", pause=False)
+    newcomer = datagram(rng, new_key(rng, used), 34, False, 40, [32], header_bytes=32)[0]
+    case.model.fragments += 1
+    case.emit_fragment(newcomer)
+    case.comment("the newcomer was dropped for quota or opened a datagram, and a fragment past the size limit drops either")
+    case.wait(DROP_RELEASE_CYCLES)
+    case.send(newcomer.copy(offset=1200, payload=case.junk(64), header=b""), expect="size")
+    case.drain()
+    case.read(drop_address("quota"), case.model.drops["quota"] + 1)
+    case.write(drop_address("quota"), 0)
+    case.read(REG_QUOTA_USED + 4 * 34)
+    case.read(REG_STATUS)
+
+    case.comment("the same drop for quota and for an overlap, and the newcomer one cycle after the release bound")
+    for cause in ("quota", "overlap"):
+        holder = datagram(rng, new_key(rng, used), 34, False, 32 * 7 + 8, [32 * 7], header_bytes=32)
+        case.send(holder[0], expect="accepted")
+        dropping = holder[1] if cause == "quota" else holder[0].copy(offset=8, payload=case.junk(8), header=b"")
+        case.send(dropping, expect=cause, pause=False)
+        newcomer = datagram(rng, new_key(rng, used), 34, False, 40, [32], header_bytes=32)
+        # the newcomer's descriptor comes DROP_RELEASE_CYCLES + 1 cycles after the dropping one
+        assert case.earliest(DROP_RELEASE_CYCLES) == case.descriptor + DROP_RELEASE_CYCLES + 1
+        case.send(newcomer[0], gap=DROP_RELEASE_CYCLES, expect="accepted")
+        case.send(newcomer[1], expect="complete")
+        case.drain()
+        case.read(REG_QUOTA_USED + 4 * 34)
+        case.read(drop_address(cause))
+    case.write(REG_QUOTA_LIMIT + 4 * 34, 256)
+
     case.comment("a word that joins two fragments: output gaps on an idle block")
     case.drain()
     key = new_key(rng, used)
@@ -618,7 +672,7 @@ def repeated(case, count, step, body):
             if index == 0:
                 case.emit_fragment(fragment)
             else:
-                case.clock += max(2, len(fragment.words()))
+                case.advance(len(fragment.words()))
             case.model.drain()
     case.emitting = True
     case.emit("end")
@@ -902,24 +956,47 @@ def workload_case():
     case.send(fragments[-1], expect="complete")
     case.drain()
 
-    def phase(name, count, step, body, skip, length, minimum_in, minimum_out):
+    # goals are words in, words out and fragments per 1000 cycles; roles name the figures that a phase bounds
+    def phase(name, count, step, body, goals, roles, skip=300, length=2000):
         case.comment(f"phase {name}")
-        case.emit(f"window {name} {skip} {length} {minimum_in} {minimum_out}")
+        case.emit(f"window {name} {skip} {length} {goals[0]} {goals[1]} {goals[2]} {roles}")
         repeated(case, count, step, body)
 
-    phase("workload", 340, 1, five_fragments(0x200000000000, 2), 1000, 2000, 0, 0)
+    phase("in_order_64", 340, 1, five_fragments(0x200000000000, 2), (1000, 1000, 500), "iof", skip=1000)
 
     pair = [datagram(rng, 0x300000000000 + index, 3 + index, False, 64 + 96 * 3, [64, 160, 256], header_bytes=32)
             for index in range(2)]
-    phase("interleaved_96", 120, 2, [item for both in zip(*pair) for item in both], 300, 2000, 999, 999)
+    phase("interleaved_96", 120, 2, [item for both in zip(*pair) for item in both], (1000, 1000, 0), "io")
 
     same = datagram(rng, 0x400000000000, 5, True, 32 + 96 * 5, [32 + 96 * index for index in range(5)])
-    phase("back_to_back_96", 150, 1, same, 300, 2000, 999, 999)
+    phase("back_to_back_96", 150, 1, same, (1000, 1000, 0), "io")
 
+    # 142 words in and 140 out per datagram, so the output runs at 140/142 of the input at most
     large = datagram(rng, 0x500000000000, 6, False, 1480 * 3, [1480, 2960], header_bytes=20)
-    phase("fragments_1480", 24, 1, large, 300, 2000, 990, 975)
+    phase("fragments_1480", 24, 1, large, (1000, 985, 0), "i")
 
-    case.read_counters([1, 2, 3, 4, 5, 6])
+    backwards = datagram(rng, 0x600000000000, 7, False, 64 + 96 * 3, [64, 160, 256], header_bytes=32)[::-1]
+    phase("reversed_96", 230, 1, backwards, (1000, 1000, 0), "io")
+
+    # whole 32-byte payload words and a header of one or two full words, so that words out equal words in
+    shuffled = []
+    for index in range(16):
+        ipv6 = rng.random() < 0.3
+        header_words = 2 if ipv6 else 1
+        sizes = [rng.randint(2, 5) for _ in range(rng.randint(3, 5))]
+        sizes[0] = max(sizes[0], header_words + 1)
+        payload_words = [sizes[0] - header_words, *sizes[1:]]
+        cuts = [32 * sum(payload_words[:place]) for place in range(1, len(payload_words))]
+        fragments = datagram(rng, 0x700000000000 + index, 8, ipv6, 32 * sum(payload_words), cuts, header_bytes=32)
+        rng.shuffle(fragments)
+        shuffled.extend(fragments)
+    phase("shuffled", 14, 16, shuffled, (1000, 1000, 0), "io")
+
+    # a header fragment of two words and 24 fragments of one word: 26 words in 50 cycles
+    single = datagram(rng, 0x800000000000, 9, False, 32 * 25, even_cuts(32 * 25, 32), header_bytes=32)
+    phase("one_word_32", 56, 1, single, (520, 520, 500), "f")
+
+    case.read_counters([1, 2, 3, 4, 5, 6, 7, 8, 9])
     case.emit(f"limit {40 * case.clock + 100000}")
     return case.save()
 
@@ -931,9 +1008,52 @@ def reverse_case():
     case.emit("pace 0 0")
     reverse = datagram(rng, 0x480000000000, 7, False, 64 + 96, [64], header_bytes=32)
     case.comment("phase reverse_96")
-    case.emit("window reverse_96 300 2000 999 999")
+    case.emit("window reverse_96 300 2000 999 999 0 -")
     repeated(case, 420, 1, reverse[::-1])
     case.read_counters([7])
+    case.emit(f"limit {40 * case.clock + 100000}")
+    return case.save()
+
+
+def long_readout_case():
+    case = Case("long_readout", 18, "a datagram of 145 one-word pages read out while two-word fragments arrive at full rate")
+    rng = case.rng
+    used = set()
+    case.emit("start 100")
+    case.emit("pace 0 0")
+    case.comment("pressure reclaim off, since the long datagram and the traffic behind it hold most of the pool")
+    case.write(REG_CONTROL, 0x1)
+    case.write(REG_QUOTA_LIMIT + 4 * 40, 4)
+
+    # the output keeps pace, so a sent datagram's charges count as released at once
+    def traffic(count):
+        for _ in range(count):
+            for fragment in datagram(rng, new_key(rng, used), 2, False, 288, [32, 96, 160, 224], header_bytes=20):
+                case.send(fragment)
+                case.model.release_sent()
+
+    case.comment("a datagram of class 40 takes the class's whole quota of 4 pages")
+    holder = datagram(rng, new_key(rng, used), 40, False, 32 * 7 + 8, [32 * 7], header_bytes=32)
+    case.send(holder[0], expect="accepted")
+
+    case.comment("a datagram at the cap: a header fragment of two words and 144 fragments of one word")
+    long = datagram(rng, new_key(rng, used), 1, False, 32 * 145, even_cuts(32 * 145, 32), header_bytes=32)
+    for fragment in long[:-1]:
+        case.send(fragment, expect="accepted")
+    case.emit("readout long_145 500 1000")
+    case.send(long[-1], expect="complete")
+    case.model.release_sent()
+
+    case.comment("two-word fragments at full rate while it is read out")
+    traffic(4)
+    case.comment("the class 40 datagram is dropped for quota, and a new one of that class follows after the release bound")
+    case.send(holder[1], expect="quota", pause=False)
+    traffic(DROP_RELEASE_CYCLES // 10 + 1)
+    newcomer = datagram(rng, new_key(rng, used), 40, False, 32, [], header_bytes=32)[0]
+    case.send(newcomer, expect="complete")
+    case.model.release_sent()
+    traffic(30)
+    case.read_counters([1, 2, 40])
     case.emit(f"limit {40 * case.clock + 100000}")
     return case.save()
 
@@ -987,6 +1107,29 @@ def resets_case():
         traffic.step(4)
     traffic.flush()
     case.read_counters(range(64))
+
+    case.comment("a core reset inside a fragment, whose rest the parser sends after the reset without in_first")
+    for cut in (1, 5):
+        case.drain()
+        cut_off = datagram(rng, new_key(rng, used), 3, False, 400, [256], header_bytes=20)[0]
+        case.emit(f"cut {cut} 100")
+        case.emit_fragment(cut_off)
+        case.section()
+        case.comment("the rest is discarded without a count, and the fragment right behind it is taken")
+        for fragment in datagram(rng, new_key(rng, used), 4, True, 300, [128]):
+            case.send(fragment)
+        case.read_counters([3, 4])
+
+    case.comment("words without in_first after a word with in_last are discarded")
+    fragments = datagram(rng, new_key(rng, used), 5, False, 500, [128, 256, 384], header_bytes=20)
+    case.send(fragments[0])
+    case.stray(1)
+    case.send(fragments[1])
+    case.stray(3)
+    case.send(fragments[2])
+    case.stray(2, last=False)
+    case.send(fragments[3], expect="complete")
+    case.read_counters([5])
     case.emit(f"limit {40 * case.clock}")
     return case.save()
 
@@ -1032,6 +1175,7 @@ def main(argv=None):
         "contexts": contexts_case,
         "ages": ages_case,
         "reverse": reverse_case,
+        "long_readout": long_readout_case,
     }
     for name in arguments.names or makers:
         path = makers[name]()

@@ -6,7 +6,7 @@ module fre_tb;
   // case file commands
   typedef enum int {
     CMD_FRAG, CMD_GAP, CMD_PACE, CMD_HOLD, CMD_WRITE, CMD_READ, CMD_DRAIN, CMD_WAIT, CMD_LOOP, CMD_END,
-    CMD_WINDOW, CMD_MEASURE, CMD_SPAN, CMD_RESET, CMD_SECTION, CMD_SWEEP, CMD_FINISH
+    CMD_WINDOW, CMD_MEASURE, CMD_SPAN, CMD_RESET, CMD_SECTION, CMD_SWEEP, CMD_FINISH, CMD_READOUT, CMD_CUT, CMD_STRAY
   } command_kind_t;
 
   typedef struct packed {
@@ -170,6 +170,7 @@ module fre_tb;
     string line;
     string op;
     string which;
+    string roles;
     command_t command;
     logic [255:0] data;
     logic [47:0] key;
@@ -216,11 +217,23 @@ module fre_tb;
           void'($sscanf(line, "%s %d %h", op, field[0], key));
           command.kind = CMD_LOOP;
         end
-        "window", "measure": begin
-          void'($sscanf(line, "%s %s %d %d %d %d", op, which, field[0], field[1], field[2], field[3]));
-          command.kind = (op == "window") ? CMD_WINDOW : CMD_MEASURE;
+        "window", "measure", "readout": begin
+          roles = "-";
+          void'($sscanf(line, "%s %s %d %d %d %d %d %s", op, which, field[0], field[1], field[2], field[3], field[4], roles));
+          command.kind = (op == "window") ? CMD_WINDOW : (op == "measure") ? CMD_MEASURE : CMD_READOUT;
           names.push_back(which);
           field[6] = names.size() - 1;
+          for (int index = 0; index < roles.len(); index++)
+            field[5] |= (roles[index] == "i") ? 1 : (roles[index] == "o") ? 2 : (roles[index] == "f") ? 4 : 0;
+        end
+        "cut": begin
+          void'($sscanf(line, "%s %d %d", op, field[0], field[1]));
+          command.kind = CMD_CUT;
+        end
+        "stray": begin
+          void'($sscanf(line, "%s %d %d", op, field[6], field[0]));
+          command.kind = CMD_STRAY;
+          command.h = word_data.size();
         end
         "reset": begin
           void'($sscanf(line, "%s %s %d %d", op, which, field[1], field[2]));
@@ -242,7 +255,7 @@ module fre_tb;
         default: ;
       endcase
       if (op inside {"frag", "read", "write", "gap", "hold", "drain", "wait", "span", "pace", "loop", "window", "measure",
-                     "reset", "end", "section", "sweep", "finish"}) begin
+                     "reset", "end", "section", "sweep", "finish", "readout", "cut", "stray"}) begin
         command.key = key;
         command.a = field[0];
         command.b = field[1];
@@ -271,6 +284,20 @@ module fre_tb;
   int pc = 0;
   string measure_name = "";
   bit trace = 0;
+  int cut_words = 0;
+  int cut_length = 0;
+
+  // rate windows and figures
+  int windows_open = 0;
+  int readouts_open = 0;
+  longint readout_fragments[$];
+  longint figure_in = -1;
+  longint figure_out = -1;
+  longint figure_fragments = -1;
+  string figure_in_phase = "";
+  string figure_out_phase = "";
+  string figure_fragments_phase = "";
+  string misses[$];
 
   function automatic int unsigned draw();
     random_state = next_random(random_state);
@@ -286,14 +313,16 @@ module fre_tb;
     end
   endtask
 
-  task automatic send_fragment(input command_t command, input logic [47:0] key_offset);
+  // the fragment's words with index from to to - 1 (word 0 carries in_first and the descriptor)
+  task automatic send_words(input command_t command, input logic [47:0] key_offset, input int from, input int to,
+                           input bit tail = 1);
     int first;
     int count;
     logic [47:0] key;
     first = command.h;
     count = command.g;
     key = command.key + key_offset;
-    for (int index = 0; index < count; index++) begin
+    for (int index = from; index < to; index++) begin
       idle_cycles(word_idle[first + index]);
       while (in_idle_percent > 0 && draw() % 100 < in_idle_percent)
         idle_cycles(1);
@@ -301,7 +330,7 @@ module fre_tb;
         return;
       in_valid = 1;
       in_first = index == 0;
-      in_last = index == count - 1;
+      in_last = tail && index == count - 1;
       in_hdr = word_header[first + index];
       in_bytes = 6'(word_bytes[first + index]);
       in_data = word_data[first + index];
@@ -336,6 +365,8 @@ module fre_tb;
         if (trace)
           $display("trace: fragment %012h offset %0d accepted at cycle %0d", key, command.b, cycle);
         fragments_in++;
+        if (readouts_open > 0)
+          readout_fragments.push_back(cycle);
         if (span_limit > 0) begin
           if (!first_seen.exists(key))
             first_seen[key] = cycle;
@@ -349,6 +380,32 @@ module fre_tb;
       @(negedge clk);
       in_valid = 0;
     end
+  endtask
+
+  task automatic send_fragment(input command_t command, input logic [47:0] key_offset);
+    if (cut_words == 0) begin
+      send_words(command, key_offset, 0, command.g);
+      return;
+    end
+
+    // core reset after the first words, then the rest without in_first
+    send_words(command, key_offset, 0, cut_words);
+    pulse_reset(0, realtime'(cut_length));
+    @(negedge clk);
+    core_reset_seen = 0;
+    send_words(command, key_offset, cut_words, command.g);
+    $display("cut: core reset after word %0d of %0d of a fragment at cycle %0d, its rest sent after the reset",
+             cut_words, command.g, cycle);
+    cut_words = 0;
+  endtask
+
+  // words without in_first between fragments, the last with in_last where asked
+  task automatic send_stray(input command_t command);
+    command_t words;
+    words = command;
+    words.h = command.h - 1;
+    words.g = command.g + 1;
+    send_words(words, '0, 1, words.g, command.a[0]);
   endtask
 
   task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -383,8 +440,16 @@ module fre_tb;
     end
   endtask
 
+  function automatic void lower(inout longint figure, inout string phase, input longint rate, input string name);
+    if (figure < 0 || rate < figure) begin
+      figure = rate;
+      phase = name;
+    end
+  endfunction
+
+  // roles: 1 in_words, 2 out_words, 4 fragments figure
   task automatic rate_window(input int name_index, input int skip, input int length, input int minimum_in,
-                             input int minimum_out);
+                             input int minimum_out, input int minimum_fragments, input int roles);
     longint fragments_start;
     longint in_start;
     longint out_start;
@@ -401,17 +466,77 @@ module fre_tb;
     fragments_rate = (fragments_in - fragments_start) * 1000 / length;
     in_rate = (words_in - in_start) * 1000 / length;
     out_rate = (u_monitor.words_out - out_start) * 1000 / length;
-    if (name == "workload") begin
-      $display("FIGURE fragments_per_kcycle %0d", fragments_rate);
-      $display("FIGURE in_words_per_kcycle %0d", in_rate);
-      $display("FIGURE out_words_per_kcycle %0d", out_rate);
-    end else begin
-      $display("rate %s: %0d fragments, %0d words in, %0d words out per 1000 cycles", name, fragments_rate, in_rate, out_rate);
-    end
+    windows_open--;
+    $display("rate %s: %0d fragments, %0d words in, %0d words out per 1000 cycles (at least %0d, %0d, %0d)",
+             name, fragments_rate, in_rate, out_rate, minimum_fragments, minimum_in, minimum_out);
+    if (roles[0])
+      lower(figure_in, figure_in_phase, in_rate, name);
+    if (roles[1])
+      lower(figure_out, figure_out_phase, out_rate, name);
+    if (roles[2])
+      lower(figure_fragments, figure_fragments_phase, fragments_rate, name);
+
+    // a miss is reported at the end, so that every phase and figure is printed
     if (in_rate < minimum_in)
-      fail($sformatf("rate %s: %0d words in per 1000 cycles, under %0d", name, in_rate, minimum_in));
+      misses.push_back($sformatf("%s %0d words in under %0d", name, in_rate, minimum_in));
     if (out_rate < minimum_out)
-      fail($sformatf("rate %s: %0d words out per 1000 cycles, under %0d", name, out_rate, minimum_out));
+      misses.push_back($sformatf("%s %0d words out under %0d", name, out_rate, minimum_out));
+    if (fragments_rate < minimum_fragments)
+      misses.push_back($sformatf("%s %0d fragments under %0d", name, fragments_rate, minimum_fragments));
+  endtask
+
+  // the next datagram's readout: words out over it, and fragments taken in its first even number of cycles
+  task automatic readout_window(input int name_index, input int minimum_fragments, input int minimum_out);
+    int starts;
+    longint done;
+    longint first;
+    longint last;
+    longint span;
+    longint even;
+    longint words;
+    longint fragments;
+    longint fragments_rate;
+    longint out_rate;
+    string name;
+    name = names[name_index];
+    starts = u_monitor.datagram_starts;
+    wait (u_monitor.datagram_starts > starts);
+    first = u_monitor.start_cycle;
+    done = u_monitor.datagrams_out;
+    wait (u_monitor.datagrams_out > done);
+    last = u_monitor.end_cycle;
+    words = u_monitor.end_words;
+    span = last - first + 1;
+    even = span - span % 2;
+    fragments = 0;
+    foreach (readout_fragments[index])
+      fragments += (readout_fragments[index] >= first && readout_fragments[index] < first + even);
+    readouts_open--;
+    if (readouts_open == 0)
+      readout_fragments.delete();
+    fragments_rate = fragments * 1000 / even;
+    out_rate = words * 1000 / span;
+    $display("readout %s: %0d words in %0d cycles from cycle %0d (%0d per 1000 cycles), %0d fragments in the first %0d (%0d per 1000 cycles)",
+             name, words, span, first, out_rate, fragments, even, fragments_rate);
+    if (fragments_rate < minimum_fragments)
+      misses.push_back($sformatf("readout %s %0d fragments under %0d", name, fragments_rate, minimum_fragments));
+    if (out_rate < minimum_out)
+      misses.push_back($sformatf("readout %s %0d words out under %0d", name, out_rate, minimum_out));
+  endtask
+
+  task automatic report_figures();
+    if (figure_in >= 0) begin
+      $display("FIGURE in_words_per_kcycle %0d", figure_in);
+      $display("lowest in_words_per_kcycle: phase %s", figure_in_phase);
+    end
+    if (figure_out >= 0) begin
+      $display("FIGURE out_words_per_kcycle %0d", figure_out);
+      $display("lowest out_words_per_kcycle: phase %s", figure_out_phase);
+    end
+    if (figure_fragments >= 0) begin
+      $display("FIGURE fragments_per_kcycle %0d", figure_fragments);
+      $display("lowest fragments_per_kcycle: phase %s", figure_fragments_phase);
+    end
   endtask
 
   // resets
@@ -681,14 +806,29 @@ module fre_tb;
             pc = loop_start;
           end else begin
             key_offset = '0;
+            if (windows_open > 0)
+              fail($sformatf("a rate window is still open where its traffic ends (cycle %0d)", cycle));
           end
         end
         CMD_WINDOW: begin
           automatic command_t window = command;
+          windows_open++;
           fork
-            rate_window(window.g, window.a, window.b, window.c, window.d);
+            rate_window(window.g, window.a, window.b, window.c, window.d, window.e, window.f);
           join_none
         end
+        CMD_READOUT: begin
+          automatic command_t readout = command;
+          readouts_open++;
+          fork
+            readout_window(readout.g, readout.a, readout.b);
+          join_none
+        end
+        CMD_CUT: begin
+          cut_words = command.a;
+          cut_length = command.b;
+        end
+        CMD_STRAY: send_stray(command);
         CMD_MEASURE: measure_name = names[command.g];
         CMD_SPAN: begin
           if (span_limit > 0)
@@ -745,8 +885,18 @@ module fre_tb;
 
     run_commands();
     in_valid = 0;
+    if (windows_open > 0 || readouts_open > 0)
+      fail("a rate window or readout is still open at the end of the case");
+    report_figures();
     repeat (100) @(negedge clk);
     $display("%s: %0d fragments in, %0d datagrams out, %0d cycles", test, fragments_in, u_monitor.datagrams_out, cycle);
+    if (misses.size() > 0) begin
+      string list;
+      list = misses[0];
+      for (int index = 1; index < misses.size(); index++)
+        list = {list, "; ", misses[index]};
+      fail($sformatf("rates under their goals: %s", list));
+    end
     $display("BENCH PASS");
     $finish;
   end

@@ -48,6 +48,12 @@ module fre_tb_monitor
   longint words_out = 0;
   longint datagrams_out = 0;
 
+  // cycles of the last first and last word, and the words of that datagram
+  int datagram_starts = 0;
+  longint start_cycle = 0;
+  longint end_cycle = 0;
+  int end_words = 0;
+
   bit hold = 0;
   int stall_percent = 0;
   int unsigned random_state = 1;
@@ -192,6 +198,10 @@ module fre_tb_monitor
                      word_data[index] & mask, describe(dgram, word_index)));
 
     words_out++;
+    if (word_index == 0) begin
+      start_cycle = cycle;
+      datagram_starts++;
+    end
     if (measuring && out_first && cycle >= measure_from)
       measure_latency = int'(cycle - measure_from);
     else if (measuring && measure_latency >= 0 && int'(cycle - last_word_time) > measure_gap)
@@ -202,6 +212,8 @@ module fre_tb_monitor
     if (word_index < dgram_words[dgram])
       return;
     word_index = 0;
+    end_cycle = cycle;
+    end_words = dgram_words[dgram];
     section_received++;
     datagrams_out++;
     if (measuring && measure_latency >= 0)
