@@ -181,14 +181,86 @@ bad-inputs: $(FLOW_DIR)/fre_placed.def $(FLOW_DIR)/6_scan_stitch.odb
 	@sed -f tests/cases/power_sources_moved.sed signoff/fre.toml > $(BAD_DIR)/power_sources_moved.toml
 	$(call fails,power_sources_moved,python3 scripts/power_sources.py --check --def $(FLOW_DIR)/fre_placed.def --config $(BAD_DIR)/power_sources_moved.toml)
 
-# hand-off views: abstract, a timing view and parasitics for each corner, constraints
+# hand-off views: GDS, abstract, netlist, a timing view and parasitics for each corner, constraints
+# of each mode, and the views read back against flat timing
+VIEW_DIR := $(FLOW_DIR)/views
+READBACK_DIR := $(VIEW_DIR)/readback
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_DIR)/views/fre_$(corner).lib)
-$(FLOW_DIR)/views/fre_%.lib: $(FLOW_DIR)/fre_final.def flow/handoff.tcl
-	$(call timed,handoff_$*,env HANDOFF_CORNER=$* HANDOFF_SDC=constraints/fre_func.sdc FLOW_FINAL_STAGE=$(FINAL_STAGE) $(PNR) flow/handoff.tcl)
+HANDOFF_MODES := func shift
+HANDOFF_SDC_DIR := $(FLOW_DIR)/handoff_sdc
+HANDOFF_ENV = HANDOFF_VIEWS=$(VIEW_DIR) FLOW_FINAL_STAGE=$(FINAL_STAGE)
+KIT_CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-.PHONY: handoff
-handoff: final $(HANDOFF_VIEWS)
-	@mkdir -p $(FLOW_DIR)/views
-	cp $(FLOW_DIR)/fre_final.gds $(FLOW_DIR)/fre_final.v $(FLOW_DIR)/views/
-	@ls $(FLOW_DIR)/views
+# every arc of the views must lie within 5 ps of flat timing; a view that counts the clock port's
+# driver is about 25 ps off. The resets are shown but not held to it, because a Liberty view has no
+# form for their set_max_delay -ignore_clock_latency and times them as plain setup arcs.
+HANDOFF_TOLERANCE := 5
+HANDOFF_EXEMPT := rst_n reg_rst_n
+COMPARE = python3 scripts/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE) --exempt $(HANDOFF_EXEMPT) \
+  --estimate-corners slow fast
+
+# the views are timed without set_driving_cell: a view counts the clock port's driver into every
+# arc, and the top's own driver then comes on top of it
+$(HANDOFF_SDC_DIR)/fre_func.sdc: constraints/fre_func.sdc constraints/fre.sdc
+	@mkdir -p $(HANDOFF_SDC_DIR)
+	for file in $^; do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(HANDOFF_SDC_DIR)/$$(basename $$file); done
+	! grep -n set_driving_cell $(HANDOFF_SDC_DIR)/*.sdc
+
+# one session for each corner, with only that corner's libraries loaded
+$(VIEW_DIR)/fre_%.lib $(VIEW_DIR)/fre_%.spef: $(FLOW_DIR)/fre_final.def flow/handoff.tcl $(HANDOFF_SDC_DIR)/fre_func.sdc
+	$(call timed,handoff_$*,env $(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_SDC_DIR)/fre_func.sdc $(PNR) flow/handoff.tcl)
+
+$(VIEW_DIR)/fre_raw.lef: $(VIEW_DIR)/fre_slow.lib ;
+
+$(VIEW_DIR)/fre.lef: $(VIEW_DIR)/fre_raw.lef scripts/abstract_lef.py
+	python3 scripts/abstract_lef.py --def $(FLOW_DIR)/fre_final.def --raw $< --out $@
+
+$(VIEW_DIR)/fre_%.sdc: $(VIEW_DIR)/fre_slow.spef constraints/fre_%.sdc constraints/fre.sdc flow/handoff.tcl
+	$(call timed,handoff_sdc_$*,env $(HANDOFF_ENV) HANDOFF_CORNER=slow HANDOFF_MODE=$* $(PNR) flow/handoff.tcl)
+
+# layout and netlist, with no macro outside the kit memory list
+$(VIEW_DIR)/fre.gds $(VIEW_DIR)/fre.v &: $(FLOW_DIR)/fre_final.gds $(FLOW_DIR)/fre_final.v scripts/check_macros.py scripts/check_kit_cells.py
+	@mkdir -p $(VIEW_DIR)
+	python3 scripts/check_macros.py $(FLOW_DIR)/fre_final.v $(FLOW_DIR)/fre_final.gds
+	python3 scripts/check_kit_cells.py --memory-list $(MEMORY_LIST) $(addprefix --lef ,$(KIT_CELL_LEFS)) \
+	  $(FLOW_DIR)/fre_final.v $(FLOW_DIR)/fre_final.gds
+	cp $(FLOW_DIR)/fre_final.gds $(VIEW_DIR)/fre.gds
+	cp $(FLOW_DIR)/fre_final.v $(VIEW_DIR)/fre.v
+
+# read-back: the handed-off netlist, parasitics and constraints flat, and the abstract and timing
+# view in a wrapper, each corner in sessions of its own
+$(READBACK_DIR)/flat_%.tsv: $(VIEW_DIR)/fre.v $(VIEW_DIR)/fre_%.spef $(VIEW_DIR)/fre_func.sdc flow/readback.tcl
+	$(call timed,readback_flat_$*,env $(HANDOFF_ENV) READBACK_CORNER=$* READBACK_SIDE=flat $(PNR) flow/readback.tcl)
+
+$(READBACK_DIR)/view_%.tsv: $(VIEW_DIR)/fre.lef $(VIEW_DIR)/fre_%.lib constraints/fre_func.sdc constraints/fre.sdc flow/readback.tcl
+	$(call timed,readback_view_$*,env $(HANDOFF_ENV) READBACK_CORNER=$* READBACK_SIDE=view $(PNR) flow/readback.tcl)
+
+$(READBACK_DIR)/comparison.rst: $(foreach corner,$(HANDOFF_CORNERS),$(READBACK_DIR)/flat_$(corner).tsv $(READBACK_DIR)/view_$(corner).tsv) \
+  scripts/handoff_compare.py
+	$(COMPARE) --dir $(READBACK_DIR) --corners $(HANDOFF_CORNERS) --out $@
+
+HANDOFF_FILES := $(VIEW_DIR)/fre.gds $(VIEW_DIR)/fre.v $(VIEW_DIR)/fre.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(VIEW_DIR)/fre_$(corner).lib $(VIEW_DIR)/fre_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(VIEW_DIR)/fre_$(mode).sdc)
+
+.PHONY: handoff handoff-bad-inputs
+handoff: $(HANDOFF_FILES) $(READBACK_DIR)/comparison.rst
+	@ls $(HANDOFF_FILES)
+
+# each hand-off check must fail on a bad input: the abstract as the router writes it, a netlist and
+# a GDS with the withdrawn macro, and a fast view that carries the slow corner's delays, as one written
+# with both corners loaded would
+handoff-bad-inputs: $(HANDOFF_FILES) $(READBACK_DIR)/comparison.rst
+	@mkdir -p $(BAD_DIR)/slow_as_fast
+	$(call fails,abstract_raw,python3 scripts/abstract_lef.py --def $(FLOW_DIR)/fre_final.def --check $(VIEW_DIR)/fre_raw.lef)
+	@sed 's/^\([[:space:]]*\)fakeram_256x128 /\1fakeram7_256x256 /' $(VIEW_DIR)/fre.v > $(BAD_DIR)/withdrawn_macro.v
+	$(call fails,netlist_withdrawn_macro,python3 scripts/check_kit_cells.py --memory-list $(MEMORY_LIST) \
+	  $(addprefix --lef ,$(KIT_CELL_LEFS)) $(BAD_DIR)/withdrawn_macro.v)
+	@python3 -c "import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.cell('fakeram_256x128').name = 'fakeram7_256x256'; layout.write(sys.argv[2])" $(VIEW_DIR)/fre.gds $(BAD_DIR)/withdrawn_macro.gds
+	$(call fails,gds_withdrawn_macro,python3 scripts/check_kit_cells.py --memory-list $(MEMORY_LIST) \
+	  $(addprefix --lef ,$(KIT_CELL_LEFS)) $(BAD_DIR)/withdrawn_macro.gds)
+	@cp $(READBACK_DIR)/flat_fast.tsv $(READBACK_DIR)/flat_fast.txt $(READBACK_DIR)/flat_fast_latency.rpt $(BAD_DIR)/slow_as_fast/
+	@cp $(READBACK_DIR)/view_slow.tsv $(BAD_DIR)/slow_as_fast/view_fast.tsv
+	@cp $(READBACK_DIR)/view_slow_latency.rpt $(BAD_DIR)/slow_as_fast/view_fast_latency.rpt
+	$(call fails,fast_view_with_slow_delays,$(COMPARE) --dir $(BAD_DIR)/slow_as_fast --corners fast --out $(BAD_DIR)/slow_as_fast/comparison.rst)

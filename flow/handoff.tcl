@@ -2,15 +2,22 @@ source [file join [file dirname [info script]] settings.tcl]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(FLOW_BUILD)
 set corner $::env(HANDOFF_CORNER)
-set views $build/views
+set views $::env(HANDOFF_VIEWS)
 file mkdir $views
 set_thread_count $thread_count
 
-# one corner a session, so the timing view carries only that corner's delays
+# kit views of this corner alone: with several corners loaded, the fast view would take the slow
+# clock-to-output and hide hold misses at the top
 array set corner_tag {slow SS typical TT fast FF}
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+# cell libraries before the memories', since the first library read sets the time unit
+foreach vt {RVT LVT SLVT} {
+  foreach group {INVBUF SIMPLE AO OA SEQ} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_$corner_tag($corner)_nldm_*.lib*]] 0]
+  }
 }
 set memories [open $::env(MEMORY_LIST)]
 gets $memories
@@ -20,26 +27,32 @@ while {[gets $memories line] >= 0} {
   read_liberty $lib
 }
 close $memories
-set lib_dir $platform/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach group {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_$corner_tag($corner)_nldm_*.lib*]] 0]
-  }
-}
 read_db $build/$::env(FLOW_FINAL_STAGE).odb
 
-# functional constraints with the built tree
-set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
-source $platform/setRC.tcl
+if {[info exists ::env(HANDOFF_MODE)]} {
+  # constraints of one mode as the layout was signed off, driving cell included, with the budgets'
+  # reference pins chosen on the extracted layout
+  read_spef $views/fre_$corner.spef
+  set ::clock_tree_built 1
+  read_sdc constraints/fre_$::env(HANDOFF_MODE).sdc
+  write_sdc $views/fre_$::env(HANDOFF_MODE).sdc
+} else {
+  # parasitics, read back so that the view is timed with them
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $views/fre_$corner.spef
+  read_spef $views/fre_$corner.spef
 
-# parasitics and timing view
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/fre_$corner.spef
-write_timing_model -library_name fre_$corner $views/fre_$corner.lib
+  # functional constraints with the built tree; the copy has no set_driving_cell, which a model
+  # writer can count into every arc through the clock port
+  set ::clock_tree_built 1
+  read_sdc $::env(HANDOFF_SDC)
+  report_checks -path_delay min_max -format end -group_path_count 3
 
-# abstract and constraints once
-if {$corner eq "slow"} {
-  write_abstract_lef $views/fre.lef
-  write_sdc $views/fre.sdc
+  # timing view
+  write_timing_model -library_name fre_$corner -cell_name fre $views/fre_$corner.lib
+
+  # abstract, whose supply pins and M9 scripts/abstract_lef.py then trims
+  if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/fre_raw.lef
+  }
 }
