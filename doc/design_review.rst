@@ -96,7 +96,7 @@ The plan was reviewed before design work from the requirements and the plan alon
      - The storage change writes the predecessor's last page entry for every fragment after the first, so the link write port carries up to one write per cycle with fragments of one to three words. A datagram of 145 one-word fragments read out beside two-word fragments at full rate lets free-page spills take the write port, and the input falls to one fragment in four cycles for about 130 cycles. A splice can wait a whole datagram for a free write cycle.
      - medium
      - None yet. The budget in the plan counts 0.67 accesses per cycle and must be corrected, and a waiting splice needs the port after a bounded wait.
-     - no run yet (found by reading the unit chapters)
+     - ``long_readout`` fails at 546bb96: over the 146-cycle readout the input took 12 fragments (82 per 1,000 cycles, against 500). ``workload`` phase ``one_word_32`` gives 480 fragments per 1,000 cycles. The splice's wait is not seen at the ports, but a quota charge dropped during the readout was back within the release bound.
    * - S5
      - Datagrams of two three-word fragments sent last fragment first start the head in the bank where the previous datagram ended, so the reader loses a cycle at every datagram and moves six words in seven cycles.
      - high
@@ -116,9 +116,9 @@ The plan was reviewed before design work from the requirements and the plan alon
      - The quota and cap charges of a dropped datagram return to the counters a few cycles after the drop, so a fragment of the same class checked in between can be dropped for ``quota`` where an untimed model accepts it.
      - medium
      - None yet. The interface chapter must state the delay, or the charges must be credited at the drop.
-     - no run yet (found by reading the unit chapters)
+     - ``directed`` passes at 546bb96: a fragment right behind the drop saw the charge still held and was dropped for ``quota``, which the case allows, and one 65 cycles after the drop was accepted. With that gap set to 0 the run fails. ``long_readout`` repeats the late case beside a long readout.
    * - S9
      - A fragment cut off by a core reset has no defined outcome if the parser sends the rest of it after the reset, without ``in_first``.
      - low
      - None yet. The interface chapter must state that the parser restarts at a fragment boundary, or that words up to the next ``in_first`` are discarded.
-     - no run yet
+     - ``resets`` fails at 546bb96: the rest of a fragment cut by a core reset is stored into the datagram that follows it.

@@ -8,11 +8,11 @@ Reference model
 
 The model keeps the open datagrams with their holes, the page charges of the pool, of each class and of each datagram, the drop counters, ``FRAGMENTS``, ``DATAGRAMS`` and the registers. For a complete datagram it produces the output words, with the header rewritten as the section Reassembled output states. The IPv4 checksum is updated by RFC 1624, section 3, equation 3. The generator starts every IPv4 header with a valid checksum, so a correct rewrite leaves it valid.
 
-The model is untimed. It cannot tell when a datagram has been read out, when a timeout expires or when the pressure reclaim runs. It therefore releases the charges of sent and dropped datagrams only at a drain, a point at which the testbench has waited for the output to empty. Between drains it holds a lowest and a highest count of free pages and class charges. When a pool, quota, pressure or context outcome differs between the two, the model raises ``Ambiguous`` and the generator inserts a drain. Timeouts enter the model only through ``expire()``, after a wait that outlasts every timeout, and pressure reclaims only through ``pressure_reclaim()`` in a quiet block. A datagram that will time out at an unknown time is marked doomed and counts as possibly open for its set and possibly charged for the pool.
+The model is untimed. It cannot tell when a datagram has been read out, when a timeout expires or when the pressure reclaim runs. It therefore releases the charges of sent and reclaimed datagrams only at a drain, a point at which the testbench has waited for the output to empty. A datagram that a fragment dropped is released at a drain too, or earlier once the case has surely passed the release bound of the section Datagram checks. For that the generator dates every descriptor with the fewest cycles that the testbench can take to reach it (the words and idle cycles before it), and the model keeps the date of each drop. Until its release a charge counts toward a highest count of free pages and class charges but not toward the lowest. When a pool, quota, pressure or context outcome differs between the two, the model raises ``Ambiguous`` and the generator inserts a drain. Timeouts enter the model only through ``expire()``, after a wait that outlasts every timeout, and pressure reclaims only through ``pressure_reclaim()`` in a quiet block. A datagram that will time out at an unknown time is marked doomed and counts as possibly open for its set and possibly charged for the pool.
 
-Two further timing rules are kept by the generator rather than the model. A fragment of a key whose datagram was just dropped might still meet the drop in flight, so the generator waits 32 cycles after every drop. A key whose datagram has just completed is not used again for 16 fragments. The only case that deliberately sends a fragment right behind a drop (review item R6) accepts either outcome.
+Two further timing rules are kept by the generator rather than the model. A fragment of a key whose datagram was just dropped might still meet the drop in flight, so the generator waits for the release bound after every drop, which also returns the drop's charges. A key whose datagram has just completed is not used again for 16 fragments. Two cases send a fragment right behind a drop on purpose and accept either outcome: the next fragment of a dropped datagram (review item R6) and a new datagram of the dropped datagram's class that needs its pages (review item S8).
 
-In the workload and timeout runs ``out_ready`` stays high, and the generator releases charges as datagrams complete. A reader that falls behind there shows up as a pool drop and a missing datagram.
+In the workload, timeout and long_readout runs ``out_ready`` stays high, and the generator releases the charges of a datagram as it completes. A reader that falls behind there shows up as a pool drop and a missing datagram.
 
 Case files
 ----------
@@ -40,14 +40,20 @@ Each line of a case file is one command. Numbers are decimal, keys, addresses, r
      - wait for the Nth datagram of the section, then for 64 cycles without ``out_valid``
    * - ``loop COUNT STEP`` ... ``end``
      - the commands between run COUNT times, the keys advanced by STEP each time
-   * - ``window NAME SKIP LENGTH IN OUT``
-     - count fragments and words in LENGTH cycles after SKIP cycles, and fail under IN or OUT words per 1,000 cycles
+   * - ``window NAME SKIP LENGTH IN OUT FRAGMENTS ROLES``
+     - count fragments and words in LENGTH cycles after SKIP cycles, and fail under IN or OUT words or FRAGMENTS fragments per 1,000 cycles; ROLES names the figures that the phase bounds (``i``, ``o``, ``f``, or ``-`` for none)
+   * - ``readout NAME FRAGMENTS OUT``
+     - over the readout of the next datagram to leave, fail under OUT words out per 1,000 cycles, or under FRAGMENTS fragments per 1,000 cycles in its first even number of cycles
    * - ``measure NAME``
      - latency of the datagram that the next fragment completes
    * - ``span N``
      - fail if two fragments of one key are accepted more than N cycles apart (0 turns it off)
    * - ``reset core|reg|both NS AFTER``
      - a reset of NS ns, AFTER cycles later, beside the traffic
+   * - ``cut WORDS NS``
+     - the next fragment stops after WORDS words for a core reset of NS ns, and its other words follow after the reset without ``in_first``
+   * - ``stray COUNT LAST``
+     - COUNT words without ``in_first``, the last with ``in_last`` if LAST is 1
    * - ``section``
      - where the traffic resumes after a core reset
    * - ``sweep``
@@ -87,6 +93,8 @@ The testbench checks the following in every run.
      - ``reg_ack`` may rise within three ``reg_clk`` and three ``clk`` periods after ``rst_n`` falls, since the acknowledge can already be on its way, but not from then until three ``clk`` edges after ``rst_n`` rises
    * - four states
      - no control output (``in_ready``, ``out_valid``, ``out_first``, ``out_last``, ``out_hdr``, ``reg_ack``) is unknown after the first reset
+   * - rates
+     - every rate phase and readout meets its goals; a miss fails the run after the last phase, so that every phase and figure is printed, and a window that is still open where its traffic ends fails at once
    * - watchdog
      - the run ends within its ``limit`` in cycles, a drain within 100,000 cycles and a register access within 2,000 ``reg_clk`` cycles
 
@@ -111,21 +119,21 @@ The runs are the ``plusargs`` entries of ``design.json``. Each ``+test=NAME`` re
      - as ``random_1``
      - R3, R10
    * - ``directed``
-     - A pause inside the first fragment, the last fragment first, and fragments 1, 3, 2 and then the last. Fragments of odd word counts with gaps of 0 and 1 cycle. Four new datagrams in one set on consecutive slots and a refused fifth. A duplicate last fragment while the output is held. An overlap with the next fragment right behind it and new datagrams after it. A quota and a cap that run out in mid-datagram, and the largest datagram exactly at the cap. One page left for an IPv6 first fragment that needs two. The pressure reclaim of the least recently used datagram. Counter clears, unused bits, unlisted addresses and ignored address bits 1:0. The output gaps of a datagram whose words join two fragments.
+     - A pause inside the first fragment, the last fragment first, and fragments 1, 3, 2 and then the last. Fragments of odd word counts with gaps of 0 and 1 cycle. Four new datagrams in one set on consecutive slots and a refused fifth. A duplicate last fragment while the output is held. An overlap with the next fragment right behind it and new datagrams after it. A quota and a cap that run out in mid-datagram, and the largest datagram exactly at the cap. One page left for an IPv6 first fragment that needs two. The pressure reclaim of the least recently used datagram. Counter clears, unused bits, unlisted addresses and ignored address bits 1:0. A class at its quota limit of 4 pages whose datagram is dropped, then a new datagram of the class that needs a page: right behind the dropping fragment (dropped for ``quota`` or accepted), and with its descriptor one cycle past the release bound after a drop for ``quota`` and for ``overlap`` (accepted). The output gaps of a datagram whose words join two fragments.
      - Datagram checks, Reclaim, Reassembled output, Registers, Requests that meet
-     - R2, R3, R4, R5, R6, R10, R11, S1
+     - R2, R3, R4, R5, R6, R10, R11, S1, S8
    * - ``timeout``
      - With ``TICK`` at 256 and ``TIMEOUT`` at 4, a complete datagram is held at the output past its timeout beside one that times out. An open datagram outlives its timeout while ``timeout_enable`` is clear and times out once it is set. Then 600 fragments run at full rate while abandoned datagrams time out, and the run ends with every page free.
      - Reclaim, Requests that meet
      - R1, R5, R12
    * - ``workload``
-     - the read latency and the rate phases below, and the activity for power
+     - the read latency and the seven rate phases below, and the activity for power
      - Workload figures
-     - R1, R11, S2, S3
+     - R1, R11, S2, S3, S4, S5
    * - ``resets``
-     - A register reset of 40 ns in mid-traffic, after which the traffic and the registers are unchanged. A core reset of 100 ns in mid-traffic, with a fragment in the first cycle after it. An ``ID`` read (and a ``CONTROL`` read after the core reset) in the first ``reg_clk`` cycle after each reset. Every register and quota at its reset value, and a full pass of traffic.
+     - A register reset of 40 ns in mid-traffic, after which the traffic and the registers are unchanged. A core reset of 100 ns in mid-traffic, with a fragment in the first cycle after it. An ``ID`` read (and a ``CONTROL`` read after the core reset) in the first ``reg_clk`` cycle after each reset. Every register and quota at its reset value, and a full pass of traffic. Then a core reset after the first word, and again after the fifth, of a nine-word fragment, whose other words follow the reset without ``in_first``, with the next fragment right behind them and the counters read after. Last, runs of one, three and two words without ``in_first`` between the fragments of one datagram, the last run without ``in_last``.
      - Resets, Registers
-     - R8, R9
+     - R8, R9, S9
    * - ``sweep``
      - both resets at 40 ns from a random start state, then each reset alone and both together at 40 ns in each cycle of a register transfer, as below
      - Resets
@@ -139,16 +147,22 @@ The runs are the ``plusargs`` entries of ``design.json``. Each ``+test=NAME`` re
      - Reclaim
      -
    * - ``reverse``
-     - Datagrams of two three-word fragments, each sent last fragment first, at full rate with ``out_ready`` high. Words in and out are counted in 2,000 cycles after the first 300 and must reach 999 per 1,000 cycles each. This run fails on the current design (857 and 857).
+     - Datagrams of two three-word fragments, each sent last fragment first, at full rate with ``out_ready`` high. Words in and out are counted in 2,000 cycles after the first 300 and must reach 999 per 1,000 cycles each.
      - Workload figures, Fragment input
      - S5
+   * - ``long_readout``
+     - With the pressure reclaim off, a datagram of class 40 takes the class's quota of 4 pages. A datagram at the cap of 145 pages (a header fragment of two words and 144 fragments of one word) is sent, and during its readout two-word fragments of other datagrams arrive at full rate. The readout must send 1,000 words per 1,000 cycles, and the input must take a fragment every two cycles over it. During the readout the class 40 datagram is dropped for ``quota``, and a new datagram of class 40 follows more than the release bound later and must complete.
+     - Fragment input, Datagram checks
+     - S4, S8
 
-Review items S1, S2 and S3 are covered by the ``directed`` case with one page left and by the ``workload`` phases ``interleaved_96`` and ``back_to_back_96``. The ``directed`` run also sends a 96-byte datagram as its last fragment, then its first fragment before the head and its middle fragment right behind it (S6), and ``reverse`` covers S5. R7 and R13 concern the layout and are covered by the flow's checks.
+Review items S1, S2 and S3 are covered by the ``directed`` case with one page left and by the ``workload`` phases ``interleaved_96`` and ``back_to_back_96``. The ``directed`` run also sends a 96-byte datagram as its last fragment, then its first fragment before the head and its middle fragment right behind it (S6). ``reverse`` and the phase ``reversed_96`` cover S5, and ``long_readout`` and the phase ``one_word_32`` cover S4. The wait of the page manager's splice in S4 is internal and no port shows it, so the bench does not measure it. ``long_readout`` checks only its effect at the ports, through the class charge that a drop during the readout must return within the release bound. R7 and R13 concern the layout and are covered by the flow's checks.
 
 Workload figures
 ----------------
 
-``workload`` first sends one five-fragment datagram into the idle block and prints ``FIGURE read_latency_cycles``, the cycles from its last word accepted to its first word sent, less ``GRANT_DELAY``. ``GRANT_DELAY`` is a constant of ``fre_tb_monitor``. It is 0 until the read pipeline of the plan gives the delay from the last word accepted to the first page read. The rate phases follow, each measured at the ports in a window after the pipeline has filled.
+``workload`` first sends one five-fragment datagram into the idle block and prints ``FIGURE read_latency_cycles``, the cycles from its last word accepted to its first word sent, less ``GRANT_DELAY``. ``GRANT_DELAY`` is a constant of ``fre_tb_monitor``, the delay from the last word accepted to the first page read that the read pipeline of the plan gives (14 cycles).
+
+The rate phases follow, each at full input rate with ``out_ready`` high. Each repeats its traffic with new keys and counts fragments and words at the ports in a window after the pipeline has filled. Every phase but ``fragments_1480`` sends datagrams whose header fills whole words and whose payload words are all of 32 bytes, so a datagram leaves in exactly as many words as it arrived in.
 
 .. list-table::
    :header-rows: 1
@@ -156,30 +170,100 @@ Workload figures
    * - phase
      - traffic
      - window (cycles)
-     - words in, words out per 1,000 cycles at least
-   * - ``workload``
-     - IPv4 datagrams of five fragments of two words each, as the specification defines, which gives ``FIGURE fragments_per_kcycle``, ``in_words_per_kcycle`` and ``out_words_per_kcycle``
+     - words in, words out, fragments per 1,000 cycles at least
+     - figures bounded
+   * - ``in_order_64``
+     - IPv4 datagrams of five two-word fragments in order, as the Workload figures of the Interface chapter define them
      - 2,000 after 1,000
-     - set by the limits
+     - 1,000, 1,000, 500
+     - in, out, fragments
    * - ``interleaved_96``
-     - datagrams A and B at full rate as three-word fragments A1, B1, A2, B2
+     - IPv4 datagrams A and B of four three-word fragments, sent as A1, B1, A2, B2
      - 2,000 after 300
-     - 999, 999
+     - 1,000, 1,000, none
+     - in, out
    * - ``back_to_back_96``
-     - an IPv6 datagram of six three-word fragments, back to back
+     - an IPv6 datagram of six three-word fragments in order
      - 2,000 after 300
-     - 999, 999
+     - 1,000, 1,000, none
+     - in, out
    * - ``fragments_1480``
      - IPv4 datagrams of three 1,480-byte fragments (142 words in, 140 out)
      - 2,000 after 300
-     - 990, 975
+     - 1,000, 985, none
+     - in
+   * - ``reversed_96``
+     - IPv4 datagrams of four three-word fragments, sent last fragment first
+     - 2,000 after 300
+     - 1,000, 1,000, none
+     - in, out
+   * - ``shuffled``
+     - 16 datagrams (30% IPv6) of three to five fragments of two to five words, each datagram's fragments in a random order drawn once (seed 13)
+     - 2,000 after 300
+     - 1,000, 1,000, none
+     - in, out
+   * - ``one_word_32``
+     - IPv4 datagrams of a two-word header fragment and 24 one-word fragments, 26 words in every 50 cycles at one fragment every two cycles
+     - 2,000 after 300
+     - 520, 520, 500
+     - fragments
+
+``FIGURE in_words_per_kcycle`` and ``FIGURE out_words_per_kcycle`` are the lowest rates over the phases whose fragments have two words or more, and ``FIGURE fragments_per_kcycle`` is the lowest over the phases of one- and two-word fragments. ``fragments_1480`` bounds only the input figure, because its output can carry no more than 140 words for every 142 that arrive. The testbench prints the figures after the last phase, with the phase that gave each, and every phase's rates as its window closes.
+
+The results below are from the bench run ``workload`` (seed 5) and the run ``reverse`` (seed 10) at commit 546bb96, on the RTL of commit 4954e5a.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - fragments
+     - words in
+     - words out
+   * - ``in_order_64``
+     - 500
+     - 1,000
+     - 1,000
+   * - ``interleaved_96``
+     - 333
+     - 1,000
+     - 1,000
+   * - ``back_to_back_96``
+     - 333
+     - 1,000
+     - 1,000
+   * - ``fragments_1480``
+     - 21
+     - 1,000
+     - 986
+   * - ``reversed_96``
+     - 313
+     - 940 (missed)
+     - 923 (missed)
+   * - ``shuffled``
+     - 213
+     - 810 (missed)
+     - 811 (missed)
+   * - ``one_word_32``
+     - 480 (missed)
+     - 500 (missed)
+     - 501 (missed)
+   * - ``reverse_96`` (run ``reverse``)
+     - 285
+     - 857 (missed)
+     - 857 (missed)
+
+This gives ``in_words_per_kcycle`` 810 and ``out_words_per_kcycle`` 811 (both from ``shuffled``), ``fragments_per_kcycle`` 480 (from ``one_word_32``) and ``read_latency_cycles`` 5. Because the run fails, the sign-off command takes no figure from it.
 
 The ``directed`` run also measures one IPv6 datagram of 1,232-byte fragments on an idle block, whose payload words join one fragment to the next. No two of its words may be more than 6 cycles apart, the read latency of the plan.
+
+``long_readout`` measures the readout of its datagram of 145 pages (146 words) from its first word to its last. At commit 546bb96 it sent 146 words in 146 cycles, and the input took 12 fragments in those cycles (82 per 1,000 cycles, against 500), so the run fails.
 
 Resets
 ------
 
 After each reset in ``resets`` and ``sweep`` the testbench makes a register access in the first ``reg_clk`` cycle and presents a fragment in the first ``clk`` cycle. A core reset cuts off the datagram being sent, and the output check goes on with the datagrams of the next section. A register access that meets a register reset is abandoned and raised again after it.
+
+A ``cut`` reset is made by the driver itself between two words of a fragment, with ``in_valid`` low. Once ``rst_n`` has risen the driver sends the fragment's other words as soon as ``in_ready`` allows, then the next fragment of the case. These words carry ``in_first`` low and random descriptor fields, and the last of them carries ``in_last``. The model sees none of them, so a word that the block keeps shows up in the output check or the counters of the next section.
 
 The sweep writes ``CAP`` to a known value, then starts a read or write of ``CAP`` and pulses a reset of 40 ns a given number of cycles after ``reg_req`` rises: the core reset at each of 96 ``clk`` offsets, the register reset at each of 12 ``reg_clk`` offsets, and both together at each of 12 ``reg_clk`` offsets. It then reads ``CAP`` in the first ``reg_clk`` cycle after the reset.
 
@@ -280,5 +364,7 @@ The runs ``contexts`` and ``ages`` were added for mutants of the RTL that the si
      - ``ages``: ``DROPS`` of ``timeout``
 
 Seven drawn mutants are still not caught. Three change nothing at the ports. One reads the link register file in idle cycles, and no unit takes that data, because each takes a response only in the cycle after its own grant. One changes the reset value of the registered LRU victim, which is loaded again in every cycle and is used only with its valid bit, which resets low. One lets the register bridge start the same access in each cycle until the acknowledge rises. That repeats a write or a counter clear within one handshake, which only moves it within the time that the Registers chapter leaves free. A fourth writes the context and closing flag of the eighth pending entry while that entry is empty, and both are written again when it is filled. Two need more than 96 datagrams open at once (the time stamp of context 116 and the LRU pointer of context 99). The Interface chapter does not give the number of contexts, so the model takes the lower bound of 96 and no run opens more. The last lets context 61 leave the draining state before its fragments in flight have retired. The context engine still discards those fragments as stale, and no run has shown a difference at the ports.
+
+The checks that came with the rate phases, ``long_readout`` and the cases of review items S8 and S9 were each seen to fail. Copies of ``reverse.txt`` whose window outlasts its traffic, or that ask for 334 fragments per 1,000 cycles, fail with the open window and with a rate miss. A copy of ``directed.txt`` that sends the new datagram of the dropped class right behind the drop, where it must be accepted, fails at the next drain with that datagram missing. On the RTL of commit 4954e5a the phases ``reversed_96``, ``shuffled`` and ``one_word_32``, the readout of ``long_readout`` and the cut fragment of ``resets`` fail as given above.
 
 The row of Requests that meet for a fragment accepted while the last missing fragment of its datagram is still being stored has no run. The RTL drops the complete datagram there with cause ``overlap``, where the Interface chapter discards the fragment without a count, and a run that fails on the RTL would stop the mutant check.
