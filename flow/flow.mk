@@ -227,6 +227,10 @@ $(VIEW_DIR)/fre.gds $(VIEW_DIR)/fre.v &: $(FLOW_DIR)/fre_final.gds $(FLOW_DIR)/f
 	cp $(FLOW_DIR)/fre_final.gds $(VIEW_DIR)/fre.gds
 	cp $(FLOW_DIR)/fre_final.v $(VIEW_DIR)/fre.v
 
+# scan order with each flop's polarity
+$(VIEW_DIR)/fre_scan_chains.tsv: $(FLOW_DIR)/scan_chains.tsv $(VIEW_DIR)/fre.v scripts/scan_order.py
+	python3 scripts/scan_order.py --chains $(FLOW_DIR)/scan_chains.tsv --netlist $(VIEW_DIR)/fre.v --out $@
+
 # read-back: the handed-off netlist, parasitics and constraints flat, and the abstract and timing
 # view in a wrapper, each corner in sessions of its own
 $(READBACK_DIR)/flat_%.tsv: $(VIEW_DIR)/fre.v $(VIEW_DIR)/fre_%.spef $(VIEW_DIR)/fre_func.sdc flow/readback.tcl
@@ -239,7 +243,7 @@ $(READBACK_DIR)/comparison.rst: $(foreach corner,$(HANDOFF_CORNERS),$(READBACK_D
   scripts/handoff_compare.py
 	$(COMPARE) --dir $(READBACK_DIR) --corners $(HANDOFF_CORNERS) --out $@
 
-HANDOFF_FILES := $(VIEW_DIR)/fre.gds $(VIEW_DIR)/fre.v $(VIEW_DIR)/fre.lef \
+HANDOFF_FILES := $(VIEW_DIR)/fre.gds $(VIEW_DIR)/fre.v $(VIEW_DIR)/fre.lef $(VIEW_DIR)/fre_scan_chains.tsv \
   $(foreach corner,$(HANDOFF_CORNERS),$(VIEW_DIR)/fre_$(corner).lib $(VIEW_DIR)/fre_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(VIEW_DIR)/fre_$(mode).sdc)
 

@@ -47,6 +47,8 @@ if {[info exists ::env(HANDOFF_MODE)]} {
   set ::clock_tree_built 1
   read_sdc $::env(HANDOFF_SDC)
   report_checks -path_delay min_max -format end -group_path_count 3
+  puts [format "mean clock arrival from the pins, at $corner: clk %.1f ps, reg_clk %.1f ps" \
+    [mean_clock_arrival clk] [mean_clock_arrival reg_clk]]
 
   # timing view
   write_timing_model -library_name fre_$corner -cell_name fre $views/fre_$corner.lib

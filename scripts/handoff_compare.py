@@ -55,8 +55,8 @@ def latency(path):
 
 def group_of(port, row, exempt):
     if port in exempt:
-        return port
-    return f"{port.split('_')[0]}_*, {row['clock']}"
+        return f"``{port}``"
+    return f"``{port.split('_')[0]}_*`` on ``{row['clock']}``"
 
 
 def number(text):
@@ -134,8 +134,7 @@ def main():
                 entry = rows[key].get(corner)
                 if entry is None:
                     continue
-                label = key[1].replace("_*, ", "_*`` on ``") if "_*, " in key[1] else key[1]
-                lines += [f"   * - ``{label}`` ({entry['ports']})", f"     - {corner}"]
+                lines += [f"   * - {key[1]} ({entry['ports']})", f"     - {corner}"]
                 lines += [f"     - {cell(entry, side, name, corner)}" for name in names for side in ("flat", "view")]
                 lines += [f"     - {entry['difference']:+.1f}"]
         lines.append("")
@@ -167,7 +166,7 @@ def main():
         print(f"error: {len(errors)} differences between the views and flat timing", file=sys.stderr)
         sys.exit(1)
     print(f"{args.out}: views and flat timing agree within {args.tolerance} ps at {', '.join(args.corners)}"
-          + (f", {', '.join(args.exempt)} shown apart" if args.exempt else ""))
+          + (f" ({', '.join(args.exempt)} shown apart)" if args.exempt else ""))
 
 
 if __name__ == "__main__":
