@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The block is delivered as a routed hard macro named ``fre``, one for each 200G port group of the chip. ``make handoff`` builds its views from the final layout into ``build/flow/views``.
+The block is delivered as a routed hard macro named ``fre``, one for each 200G port group of the chip. ``make handoff`` writes its views from the final layout into ``build/flow/views``, checks them, and reads them back against flat timing of the layout. Each timing view and its parasitics are written in a session that has only that corner's libraries loaded. The supply feed that the chip must provide is given under Power.
 
 .. list-table::
    :header-rows: 1
@@ -10,33 +10,444 @@ The block is delivered as a routed hard macro named ``fre``, one for each 200G p
      - file
      - content
    * - layout
-     - ``fre_final.gds``
+     - ``fre.gds``
      - the merged GDS, with the SRAM macros as empty cells that the chip's GDS merge fills from the SRAM release
    * - abstract
      - ``fre.lef``
-     - outline, pins and obstructions on M1 to M7, supply pins on M9
+     - outline, signal pins with their layers, VDD and VSS pins on M9, obstructions over the whole outline on M1 to M8 and on the threshold-voltage implant layers
    * - netlist
-     - ``fre_final.v``
+     - ``fre.v``
      - the routed netlist with scan, without tap and filler cells
    * - timing
      - ``fre_slow.lib``, ``fre_typical.lib``, ``fre_fast.lib``
-     - a timing view for each corner, each written in a session with only that corner loaded
+     - one Liberty cell for each corner, with the port checks, clock-to-output arcs, clock tree delays and pin loads
    * - parasitics
      - ``fre_slow.spef``, ``fre_typical.spef``, ``fre_fast.spef``
      - extracted for flat timing of the chip
    * - constraints
-     - ``fre.sdc``
-     - the functional constraints as the layout was timed
+     - ``fre_func.sdc``, ``fre_shift.sdc``
+     - the constraints of each mode as the layout was signed off, with the budgets' reference pins resolved
+   * - scan order
+     - ``fre_scan_chains.tsv``
+     - every chain flop with its chain, position from ``scan_in``, cell and polarity
+
+``make handoff`` fails when the netlist or the GDS holds ``fakeram7_256x256``, more than ten SRAM macros, or any macro that is not in the kit memory list that the kit set-up script writes, and when the abstract breaks the form above. The M8 shapes of the abstract are the supply ties between the M9 straps, so M8 is obstructed as well. ASAP7 has one set of extraction rules, so the three SPEF files carry the same parasitics.
 
 Placement and pins
 ------------------
 
-The block is a 90.50 by 355.59 um strip with its long edges west and east. It sits between the parser, which abuts the west edge, and the policy engine across a channel to the east. The ``in_`` pins lie along the middle of the west edge and the ``out_`` pins along the middle of the east edge, on M6. ``clk`` and ``rst_n`` enter at the middle of the west edge. The ``reg_`` and ``scan_`` pins, ``reg_clk`` and ``reg_rst_n`` lie on the south edge.
+The block is a 90.504 by 355.59 um strip with its long edges west and east. It sits between the parser, which abuts the west edge, and the policy engine across a channel to the east. Pins are placed by the floorplan script, and the abstract gives each one's position. The spans below are those of the run in Timing views.
 
-Clocks and timing
------------------
+.. list-table::
+   :header-rows: 1
 
-``clk`` has an insertion delay of about 360 ps from the pin to the registers. The port budgets of the specification (470 ps on ``in_``, 588 ps on ``out_``, 5.0 ns on ``reg_``) were met from the mean clock arrival at the port registers, so the chip's clock tree must deliver ``clk`` at this pin with the latency that its own budgets assume. The timing views count the driving cell of the port budgets (``BUFx2_ASAP7_75t_R``) into every input arc, which adds about 25 ps. The SRAM macros have a typical view only, so every path through them is an estimate with a 10% derate.
+   * - edge
+     - layer
+     - pins
+     - span
+   * - west
+     - M6
+     - ``in_*`` (fragment input and descriptor), ``in_ready``, ``clk``, ``rst_n``
+     - 89.5 to 266.1 um from the south edge, ``clk`` at 176.8 um
+   * - east
+     - M6
+     - ``out_*`` (reassembled output), ``out_ready``
+     - 89.5 to 151.2 um from the south edge
+   * - south
+     - M5
+     - ``reg_*`` with ``reg_clk`` and ``reg_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 13.6 to 76.9 um from the west edge
+   * - north
+     - none
+     -
+     -
+
+The chip must reach each pin on its own layer from outside the outline, because M1 to M8 are obstructed over the whole block.
+
+Clocks and budgets
+------------------
+
+Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin. The constraints name, as ``-reference_pin`` of each budget, the register whose clock arrival lies nearest the mean at every corner. The chip's clock tree must therefore deliver ``clk`` to this block's pin earlier than to the registers of the parser and the policy engine, by the insertion delay below, so that the mean arrivals line up. The same holds for ``reg_clk`` against the register master. The timing views give the earliest and latest insertion, at nominal delay, as their clock tree delays, which the chip's tree builder can balance against.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk``, from an ideal edge at the pin
+     - ``clk``, with ``BUFx2_ASAP7_75t_R`` driving the pin
+     - ``reg_clk``, from an ideal edge at the pin
+     - ``reg_clk``, with ``BUFx2_ASAP7_75t_R`` driving the pin
+   * - slow
+     - 307.6 ps
+     - 336.5 ps
+     - 100.7 ps
+     - 120.4 ps
+   * - typical
+     - 233.0 ps
+     - 250.7 ps
+     - 73.2 ps
+     - 85.8 ps
+   * - fast
+     - 191.2 ps
+     - 203.2 ps
+     - 57.9 ps
+     - 66.7 ps
+
+The figures are the mean arrival at the rising-edge registers, midway between early and late with 5% OCV, from the run in Timing views. The first and third columns come from the hand-off sessions (log ``handoff_CORNER``), the others from the flat read-back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``in_*``
+     - ``clk``
+     - 470 ps
+     - 470 ps (``in_ready``)
+   * - ``out_*``
+     - ``clk``
+     - 588 ps (``out_ready``)
+     - 588 ps
+   * - ``reg_*``, ``scan_in[15]``, ``scan_out[15]``
+     - ``reg_clk``
+     - 5.0 ns
+     - 5.0 ns
+   * - ``rst_n``, ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 588 ps
+     - 588 ps
+
+The table gives the functional mode, with ``clk`` at 1.176 ns and ``reg_clk`` at 10 ns. Every minimum delay is 0. In the shift mode both clocks run at 10 ns and every port has 5.0 ns on its clock. The clocks are asynchronous, and each crossing inside the block is bounded to one ``clk`` period. ``rst_n`` and ``reg_rst_n`` are bounded to one period of their own clock, with no hold check.
+
+The budgets assume ``BUFx2_ASAP7_75t_R`` driving every input, the clock pins included, a load of 3 fF on ``in_ready`` (the parser abuts) and 10 fF on every other output. In the shift mode every output has 10 fF. The uncertainty is 35 ps for setup and 8 ps for hold on both clocks. Cells and nets carry 5% OCV, and the SRAM macros 10%, because they have a typical view only.
+
+Timing views
+------------
+
+The views were read back in fresh sessions at each corner. Flat, the handed-off netlist, SPEF and ``fre_func.sdc`` were timed together. The abstract and the timing view were placed in a wrapper that passes every pin to a port of its own, with the project's functional constraints on those ports (the handed-off constraints name registers inside the block, so they cannot be applied to the wrapper). In both, each arc is taken at the pin, without the uncertainty and with the port's own arrival taken off, so that the two give the same figure for the same arc. Setup is how long before the clock edge at the clock pin the data must arrive at the pin (a negative figure means after the edge), and hold is how long after that edge it must stay. Latest and earliest are the clock-to-output delays from the edge at the clock pin. Each row gives the worst pin of its group, and the largest difference of any one pin between view and flat.
+
+The figures come from ``make handoff`` on the final layout that the flow of commit 681258c builds, with the hand-off scripts of commit baa80ad. ``make handoff`` fails when any arc of the views lies more than 5 ps from flat timing, and shows the two resets apart (see Limits of the timing view). No port path passes an SRAM macro at any corner, so no arc rests on the SRAMs' typical-only views. The latest clock arrival of ``clk`` is at a page-buffer macro, so the clock figures marked as estimates rest on those views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - inputs
+     - corner
+     - setup, flat
+     - setup, view
+     - hold, flat
+     - hold, view
+     - largest difference
+   * - ``in_*`` on ``clk`` (355)
+     - slow
+     - 53.8
+     - 53.0
+     - 264.1
+     - 264.9
+     - -0.8
+   * - ``in_*`` on ``clk`` (355)
+     - typical
+     - 25.7
+     - 25.1
+     - 202.3
+     - 202.9
+     - -1.4
+   * - ``in_*`` on ``clk`` (355)
+     - fast
+     - 11.2
+     - 10.7
+     - 170.2
+     - 171.0
+     - +0.8
+   * - ``out_*`` on ``clk`` (1)
+     - slow
+     - 123.2
+     - 122.9
+     - 235.9
+     - 236.3
+     - +0.4
+   * - ``out_*`` on ``clk`` (1)
+     - typical
+     - 61.4
+     - 61.0
+     - 186.6
+     - 187.1
+     - +0.5
+   * - ``out_*`` on ``clk`` (1)
+     - fast
+     - 25.5
+     - 25.2
+     - 158.6
+     - 159.1
+     - +0.5
+   * - ``reg_*`` on ``reg_clk`` (36)
+     - slow
+     - 124.3
+     - 124.2
+     - 80.8
+     - 80.9
+     - +0.2
+   * - ``reg_*`` on ``reg_clk`` (36)
+     - typical
+     - 79.1
+     - 79.0
+     - 61.7
+     - 61.9
+     - +0.3
+   * - ``reg_*`` on ``reg_clk`` (36)
+     - fast
+     - 53.2
+     - 53.1
+     - 48.1
+     - 48.4
+     - +0.3
+   * - ``reg_rst_n`` (1)
+     - slow
+     - 75.1
+     - -26.1
+     - n/a
+     - n/a
+     - -101.2
+   * - ``reg_rst_n`` (1)
+     - typical
+     - 48.8
+     - -25.6
+     - n/a
+     - n/a
+     - -74.4
+   * - ``reg_rst_n`` (1)
+     - fast
+     - 36.7
+     - -22.1
+     - n/a
+     - n/a
+     - -58.8
+   * - ``rst_n`` (1)
+     - slow
+     - 78.6
+     - -221.2
+     - n/a
+     - n/a
+     - -299.8
+   * - ``rst_n`` (1)
+     - typical
+     - 51.9
+     - -175.2
+     - n/a
+     - n/a
+     - -227.1
+   * - ``rst_n`` (1)
+     - fast
+     - 37.8
+     - -148.3
+     - n/a
+     - n/a
+     - -186.1
+   * - ``scan_*`` on ``clk`` (15)
+     - slow
+     - -53.6
+     - -53.7
+     - 248.4
+     - 248.6
+     - +0.3
+   * - ``scan_*`` on ``clk`` (15)
+     - typical
+     - -46.9
+     - -47.1
+     - 194.1
+     - 194.4
+     - +0.4
+   * - ``scan_*`` on ``clk`` (15)
+     - fast
+     - -49.9
+     - -50.2
+     - 165.5
+     - 165.9
+     - +0.5
+   * - ``scan_*`` on ``reg_clk`` (1)
+     - slow
+     - -20.1
+     - -20.2
+     - 86.8
+     - 87.0
+     - +0.2
+   * - ``scan_*`` on ``reg_clk`` (1)
+     - typical
+     - -20.8
+     - -20.9
+     - 62.3
+     - 62.5
+     - +0.2
+   * - ``scan_*`` on ``reg_clk`` (1)
+     - fast
+     - -17.5
+     - -17.6
+     - 49.0
+     - 49.3
+     - +0.3
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - corner
+     - latest, flat
+     - latest, view
+     - earliest, flat
+     - earliest, view
+     - largest difference
+   * - ``in_*`` on ``clk`` (1)
+     - slow
+     - 654.3
+     - 655.4
+     - 539.9
+     - 539.9
+     - +1.1
+   * - ``in_*`` on ``clk`` (1)
+     - typical
+     - 463.8
+     - 466.4
+     - 395.9
+     - 396.0
+     - +2.6
+   * - ``in_*`` on ``clk`` (1)
+     - fast
+     - 368.9
+     - 369.9
+     - 308.4
+     - 308.6
+     - +1.0
+   * - ``out_*`` on ``clk`` (272)
+     - slow
+     - 682.9
+     - 683.9
+     - 454.2
+     - 454.0
+     - +1.4
+   * - ``out_*`` on ``clk`` (272)
+     - typical
+     - 495.9
+     - 496.7
+     - 327.4
+     - 327.5
+     - +0.9
+   * - ``out_*`` on ``clk`` (272)
+     - fast
+     - 391.1
+     - 392.2
+     - 256.8
+     - 256.9
+     - +1.1
+   * - ``reg_*`` on ``reg_clk`` (33)
+     - slow
+     - 344.7
+     - 345.1
+     - 224.4
+     - 224.5
+     - +0.4
+   * - ``reg_*`` on ``reg_clk`` (33)
+     - typical
+     - 232.8
+     - 233.2
+     - 157.6
+     - 157.8
+     - +0.4
+   * - ``reg_*`` on ``reg_clk`` (33)
+     - fast
+     - 170.1
+     - 170.5
+     - 120.2
+     - 120.4
+     - +0.4
+   * - ``scan_*`` on ``clk`` (15)
+     - slow
+     - 707.8
+     - 709.0
+     - 471.5
+     - 471.6
+     - +1.3
+   * - ``scan_*`` on ``clk`` (15)
+     - typical
+     - 507.7
+     - 508.4
+     - 341.1
+     - 341.4
+     - +0.9
+   * - ``scan_*`` on ``clk`` (15)
+     - fast
+     - 399.5
+     - 400.4
+     - 268.4
+     - 268.7
+     - +1.1
+   * - ``scan_*`` on ``reg_clk`` (1)
+     - slow
+     - 279.7
+     - 279.9
+     - 238.0
+     - 238.0
+     - +0.2
+   * - ``scan_*`` on ``reg_clk`` (1)
+     - typical
+     - 190.5
+     - 190.9
+     - 163.9
+     - 164.1
+     - +0.4
+   * - ``scan_*`` on ``reg_clk`` (1)
+     - fast
+     - 141.6
+     - 141.9
+     - 121.6
+     - 121.8
+     - +0.3
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup WNS, flat
+     - hold WNS, flat
+     - ``clk`` mean arrival
+     - ``clk`` registers, flat
+     - ``clk`` tree, view
+     - ``reg_clk`` mean arrival
+   * - slow
+     - +47.5
+     - +14.3
+     - 336.5
+     - 299.0 to 390.9 (estimate)
+     - 314.1 to 373.6 (estimate)
+     - 120.4
+   * - typical
+     - +213.1
+     - +8.0
+     - 250.7
+     - 223.9 to 292.1
+     - 235.4 to 279.2
+     - 85.8
+   * - fast
+     - +302.8
+     - +4.2
+     - 203.2
+     - 180.9 to 236.8 (estimate)
+     - 190.3 to 226.5 (estimate)
+     - 66.7
+
+No arc on either side: ``in_bytes[5]``, ``in_last``, ``reg_addr[0]``, ``reg_addr[1]``, ``reg_wdata[24]``, ``reg_wdata[25]``, ``reg_wdata[26]``, ``reg_wdata[27]``, ``reg_wdata[28]``, ``reg_wdata[29]``, ``reg_wdata[30]``, ``reg_wdata[31]``, ``scan_en``.
+
+Limits of the timing view
+-------------------------
+
+- ``rst_n`` and ``reg_rst_n`` are asynchronous and bounded by ``set_max_delay -ignore_clock_latency``, which a Liberty view cannot express. The view gives each as a plain setup arc against its clock pin, which counts the block's clock insertion and so allows the reset about 300 ps (``rst_n``) and 100 ps (``reg_rst_n``) later at the slow corner than flat timing does. The chip must bound the resets at the pins itself, or time them flat.
+- The clock-to-output arcs are given at nominal delay, while the setup and hold arcs already hold the 5% OCV. The chip's own 5% derate on cell delays then brings the outputs to the flat figures, as in the read-back, and must not be applied to the checks.
+- ``scan_en`` has no arc, because it is held at 0 in the functional constraints from which the views are written. It is static in either mode. The inputs that the block does not read have no arc either, as listed under the tables above.
+- The model writer leaves out path exceptions with ``-to`` or ``-through``. The constraints use them only for the clock crossings, and no port path of the read-back crosses between the clocks.
+- The hold figures at the pins are large (264 ps on ``in_*`` at the slow corner) because they count the whole insertion from the pin. They are met only where the chip's tree allows for the clock insertion above.
+- The views are written from constraints without ``set_driving_cell``, so that no driver is counted into the arcs. At the slow corner, a view written with the driving cell came out identical, so the place-and-route tool's model writer does not count it in.
+- Paths inside the block are not in the views. Those through the SRAM macros, at the slow and fast corners, rest on the macros' typical views with a 10% derate and are estimates.
 
 Power
 -----
@@ -46,4 +457,36 @@ VDD and VSS run as vertical M9 straps over the whole block, tied by M8. The chip
 Scan
 ----
 
-Sixteen chains run between ``scan_in`` and ``scan_out``: chains 0 to 14 on ``clk`` and chain 15 on ``reg_clk``, 1,071 or 1,072 flops on each ``clk`` chain and 76 on chain 15. The scan cell has only an inverted output, so a chain inverts wherever it passes through an odd number of cells of that kind. ``build/flow/scan_chains.tsv`` lists each chain in order with its polarity. ``scan_en`` is also the test enable of every clock gate.
+Sixteen chains run between ``scan_in`` and ``scan_out``. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``reg_clk``, so no chain mixes domains and none needs a lockup latch. ``scan_en`` selects the shift path of every scan flop and is also the test enable of every clock gate. It is high in the shift mode, in which both clocks run at 100 MHz, and capture uses the functional constraints.
+
+The scan flop has an inverted output only, so each flop inverts what it passes on. ``fre_scan_chains.tsv`` lists each chain from ``scan_in`` to ``scan_out`` with every flop's polarity, which is whether the flop holds the bit shifted in at ``scan_in`` (``true``) or its complement (``inverted``). A chain with an odd number of flops delivers its bits at ``scan_out`` inverted. The run in Timing views gave the chains below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+     - at ``scan_out``
+   * - 0, 5, 10
+     - ``clk``
+     - 1,072
+     - true
+   * - 1 to 4, 6 to 9, 11 to 14
+     - ``clk``
+     - 1,071
+     - inverted
+   * - 15
+     - ``reg_clk``
+     - 76
+     - true
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` half of the register bridge. Both are asynchronous at their pins and are synchronized inside the block, each in its own domain, so the chip may assert and release them at any time. The interface specification, section Resets, gives the minimum length of each and what a reset of one domain alone does. In short, a core reset clears every datagram, counter and register and cuts off a datagram that is being sent, while the register port keeps running. A register port reset abandons a pending request and leaves the core and its traffic as they are. The chip must hold each reset for at least that length, and must drop and raise ``reg_req`` again after a register port reset.
+
+Registers
+---------
+
+The register map, the four-phase handshake of ``reg_req`` and ``reg_ack``, and the outcome of requests that meet are given in the interface specification, sections Registers and Requests that meet. Every register lies in the ``clk`` domain and is reached through the register bridge, which registers every bit of the register port.
