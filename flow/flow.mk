@@ -191,16 +191,16 @@ HANDOFF_SDC_DIR := $(FLOW_DIR)/handoff_sdc
 HANDOFF_ENV = HANDOFF_VIEWS=$(VIEW_DIR) FLOW_FINAL_STAGE=$(FINAL_STAGE)
 KIT_CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-# every arc of the views must lie within 5 ps of flat timing; a view that counts the clock port's
-# driver is about 25 ps off. The resets are shown but not held to it, because a Liberty view has no
-# form for their set_max_delay -ignore_clock_latency and times them as plain setup arcs.
+# every arc of the views must lie within 5 ps of flat timing, against under 3 ps seen; a fast view
+# with the slow delays is 15 ps off. The resets are shown but not held to it, because a Liberty view
+# has no form for their set_max_delay -ignore_clock_latency and times them as plain setup arcs.
 HANDOFF_TOLERANCE := 5
 HANDOFF_EXEMPT := rst_n reg_rst_n
 COMPARE = python3 scripts/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE) --exempt $(HANDOFF_EXEMPT) \
   --estimate-corners slow fast
 
-# the views are timed without set_driving_cell: a view counts the clock port's driver into every
-# arc, and the top's own driver then comes on top of it
+# the views are timed without set_driving_cell: a model writer can count the clock port's driver
+# into every arc, and the top's own driver then comes on top of it
 $(HANDOFF_SDC_DIR)/fre_func.sdc: constraints/fre_func.sdc constraints/fre.sdc
 	@mkdir -p $(HANDOFF_SDC_DIR)
 	for file in $^; do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(HANDOFF_SDC_DIR)/$$(basename $$file); done
