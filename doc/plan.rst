@@ -143,7 +143,7 @@ Memories
 
 The new SRAM release withdraws ``fakeram7_256x256``, which held one bank of the page buffer. The buffer keeps 256 pages of two 32-byte words. Among the listed single-port shapes, 256x128 is the only one that keeps the buffer within the macro limit: a bank becomes two 256x128 macros that share address, enable and write strobe, with bits 127:0 in the low half and bits 255:128 in the high half. 64x256 or 256x64 would need eight macros for the buffer and bring the count to thirteen. The kit set-up script builds the memory list from the installed kit without the withdrawn macro, and the build fails if it reaches a netlist or the GDS. Nine macros are used.
 
-Page ``p`` holds word 0 in row ``p`` of its start bank and word 1 in row ``p`` of the other bank. In each cycle the writer owns one bank and the reader the other, so they never meet in one macro. The reader names one cycle ahead the bank of the word that it will read next, and the writer takes the other bank. When the reader has no word ready, the writer names the bank of its oldest word. A chain whose consecutive words lie in one bank therefore costs the reader no cycle, and the writer absorbs the break by writing the word behind its oldest one first. The read side keeps one 2:1 bank select per bit, as with the old macros, so the six-cycle latency is unchanged.
+Page ``p`` holds word 0 in row ``p`` of its start bank and word 1 in row ``p`` of the other bank. In each cycle the writer owns one bank and the reader the other, so they never meet in one macro. The reader names one cycle ahead the bank of the word that it will read next, and the writer takes the other bank. When the reader has no word ready, the writer names the bank of its oldest word, and with neither the banks swap. The writer never keeps one bank for more than two cycles, so a run of chain words in one bank costs the reader a cycle at every second break, and the writer absorbs each single break by writing the word behind its oldest one first. The decision is a one-bit register, fed from the reader's page records and the writer's oldest word, and its path ends at the writer's choice of word for the next cycle. The read side keeps one 2:1 bank select per bit, as with the old macros, so the six-cycle latency is unchanged.
 
 Ownership that swaps every cycle, as first planned, loses the reader a cycle wherever the chain breaks the alternation. Datagrams sent last fragment first break it at every datagram, because a datagram's first fragment to arrive must pick a start bank before the words ahead of it are known (review item S5). A cycle model of the bank schedule (``model/bank_schedule.py``) compared the ways of sharing the banks on the workload's fragment orders. It models the writer's 12-word queue with its one-word reorder, the verdict delay and the reader's chain order, but not the output credits or the realignment.
 
@@ -176,7 +176,9 @@ Ownership that swaps every cycle, as first planned, loses the reader a cycle whe
      - 1000 / 1000
      - 973 / 972
 
-With fixed alternation the reader falls behind in random order and the backlog grows, so the input would fall to the output's rate once the buffer fills. The last schedule was chosen. It keeps the latency and adds only a one-bit decision per cycle. Random order still loses about 3% of the input, where the writer's one-word reorder cannot absorb two breaks in a row, and a reorder window of three words gains only one more point in the model.
+With fixed alternation the reader falls behind in random order and the backlog grows, so the input would fall to the output's rate once the buffer fills. The last schedule was chosen. It keeps the latency and adds only a one-bit decision per cycle. Random order still loses about 3% of the input in the model, where the writer's one-word reorder cannot absorb two breaks in a row, and a reorder window of three words gains only one more point.
+
+In the RTL, random order with fragments of two to five words (phase ``shuffled`` of the run ``workload``) moves 941 words in and 943 out per 1,000 cycles, where 1,000 are required. A probe of the RTL simulation over that phase counted, in 2,000 cycles, 103 cycles in which the writer was refused its bank, 48 in which a descriptor waited for the lookup's two-cycle slot after a fragment of odd length, and 46 in which an inner fill waited for its successor's link entry. Two changes were tried and taken back: a two-entry descriptor queue at the input gained 7 words in, and giving the writer its bank whenever its queue was nearly full raised the input to 980 but dropped the output to 908. The miss stays open.
 
 The link table keeps 256 entries of 32 bits in the two-port register file, because each fragment starts a new page and the page rate on each side can exceed one every two cycles. A single-port table would need up to 1.5 accesses per cycle with both streams at full rate (review item R1).
 
@@ -196,13 +198,13 @@ Readout and latency
      - page read granted, address registered at the macros
    * - R1
      - g+1
-     - macro access, read word captured
+     - macro access, bank select, read word captured
    * - R2
      - g+2
-     - bank select
+     - lane rotation
    * - R3
      - g+3
-     - lane rotation and merge
+     - merge with the lanes held from earlier words
    * - R4
      - g+4
      - header rewrite
@@ -288,7 +290,9 @@ Budgets
    * - tag memory
      - one read and at most one write of the set per fragment slot
    * - link table
-     - the write port takes one entry write for each page and one write of the predecessor's last page for each fragment after the first, so fragments of one to three words at full rate fill it completely; a freed page that meets a full free-page queue is appended to the free chain without a write when it follows the chain's tail in its own datagram, so only the first page of a datagram read out costs a write; a splice of a dropped datagram goes ahead of the writer after waiting 8 cycles (review item S4); the read port takes one read for each page read out, which is one per cycle with one-word pages, and refills go first below the low mark
+     - the write port takes one entry write for each page and one write of the predecessor's last page for each fragment after the first, unless that page's own entry is still to be written, when the two are merged; fragments of one to three words whose predecessor has already been written fill it completely; a freed page that meets a full free-page queue is appended to the free chain, without a write when it follows the chain's tail in its own datagram; a splice of a dropped datagram goes ahead of the writer after waiting 8 cycles (review item S4); the read port takes one read for each page read out, which is one per cycle with one-word pages, plus a successor read for each inner fill that finds no pending write, and refills go first below the low mark
+   * - completion queue
+     - 16 datagrams wait behind the one being read out, so the input keeps full rate while a datagram of up to 145 pages is read out beside datagrams of ten words (run ``long_readout``)
    * - page buffer
      - one word written and one read per cycle, each side owning one bank per cycle
    * - read latency

@@ -133,6 +133,8 @@ module fre
   logic [PAGE_W-1:0] verdict_pred_page;
   logic [PAGE_W-1:0] pending_query_page;
   logic pending_query_hit;
+  logic [PAGE_W-1:0] pending_query_next_page;
+  logic pending_query_next_bank;
   logic frag_done_valid;
   logic frag_done_ready;
   logic link_read_enable;
@@ -147,6 +149,7 @@ module fre
   logic link_request_grant;
   logic page_free_valid;
   logic [PAGE_W-1:0] page_free_page;
+  logic page_free_linked;
   logic [CLASS_W-1:0] release_cls;
   logic [PAGE_W:0] release_pages;
   logic [8:0] cap_pages;
@@ -226,14 +229,38 @@ module fre
     .reset         (reg_reset)
   );
 
-  // bank ownership: the writer owns bank phase, the reader the other
+  // bank ownership: the writer owns bank phase, the reader the other. The reader names the bank
+  // of the word that it tries next, so that a chain whose banks don't alternate costs it no
+  // cycle, and the writer takes the other bank; an idle reader leaves the choice to the writer.
   logic phase;
+  logic next_phase;
+  logic reader_want_valid;
+  logic reader_want_bank;
+  logic writer_prefer_valid;
+  logic writer_prefer_bank;
+
+  // the writer never keeps one bank for more than two cycles, which its one-word reorder absorbs
+  logic phase_held;
+
+  always_comb begin
+    if (phase_held)
+      next_phase = ~phase;
+    else if (reader_want_valid)
+      next_phase = ~reader_want_bank;
+    else if (writer_prefer_valid)
+      next_phase = writer_prefer_bank;
+    else
+      next_phase = ~phase;
+  end
 
   always_ff @(posedge clk) begin
-    if (core_reset)
+    if (core_reset) begin
       phase <= 1'b0;
-    else
-      phase <= ~phase;
+      phase_held <= 1'b0;
+    end else begin
+      phase <= next_phase;
+      phase_held <= next_phase == phase;
+    end
   end
 
   // tag memory
@@ -469,6 +496,8 @@ module fre
     .verdict_pred_page   (verdict_pred_page),
     .pending_query_page  (pending_query_page),
     .pending_query_hit   (pending_query_hit),
+    .pending_query_next_page (pending_query_next_page),
+    .pending_query_next_bank (pending_query_next_bank),
     .frag_done_valid     (frag_done_valid),
     .frag_done_ready     (frag_done_ready)
   );
@@ -490,6 +519,7 @@ module fre
     .link_response_entry    (link_response_entry),
     .page_free_valid        (page_free_valid),
     .page_free_page         (page_free_page),
+    .page_free_linked       (page_free_linked),
     .release_valid          (release_valid),
     .release_cls            (release_cls),
     .release_pages          (release_pages),
@@ -539,7 +569,9 @@ module fre
     .clk                    (clk),
     .reset                  (core_reset),
     .scan_en                (scan_en),
-    .phase                  (phase),
+    .next_phase             (next_phase),
+    .prefer_valid           (writer_prefer_valid),
+    .prefer_bank            (writer_prefer_bank),
     .word_valid             (word_valid),
     .word_ready             (word_ready),
     .word                   (word),
@@ -560,6 +592,8 @@ module fre
     .verdict_pred_page      (verdict_pred_page),
     .pending_query_page     (pending_query_page),
     .pending_query_hit      (pending_query_hit),
+    .pending_query_next_page (pending_query_next_page),
+    .pending_query_next_bank (pending_query_next_bank),
     .frag_done_valid        (frag_done_valid),
     .frag_done_ready        (frag_done_ready),
     .writer_page            (writer_page),
@@ -578,6 +612,8 @@ module fre
     .reset               (core_reset),
     .scan_en             (scan_en),
     .phase               (phase),
+    .want_valid          (reader_want_valid),
+    .want_bank           (reader_want_bank),
     .done_valid          (done_valid),
     .done_ready          (done_ready),
     .done                (done),
@@ -587,6 +623,7 @@ module fre
     .link_response_entry (link_response_entry),
     .page_free_valid     (page_free_valid),
     .page_free_page      (page_free_page),
+    .page_free_linked    (page_free_linked),
     .release_valid       (release_valid),
     .release_ctx         (release_ctx),
     .release_cls         (release_cls),

@@ -86,6 +86,8 @@ module fre_context
   output logic [PAGE_W-1:0]   verdict_pred_page,
   output logic [PAGE_W-1:0]   pending_query_page,
   input  logic                pending_query_hit,
+  input  logic [PAGE_W-1:0]   pending_query_next_page,
+  input  logic                pending_query_next_bank,
   input  logic                frag_done_valid,
   output logic                frag_done_ready
 );
@@ -166,6 +168,7 @@ module fre_context
   logic [PAGE_W:0] d_need;
   logic [PAGE_W-1:0] d_pred_page;
   logic d_closing;
+  logic d_touch_next;
   logic [CLASS_W-1:0] d_cls;
   logic d_ipv6;
   state_t d_state;
@@ -438,6 +441,7 @@ module fre_context
       d_append <= ~chain_empty & selected_open;
       d_head_insert <= ~chain_empty & ~selected_open & (selected.start == '0);
       d_inner <= ~chain_empty & ~selected_open & (selected.start != '0);
+      d_touch_next <= left & ~right;
       if (selected_open) begin
         d_start_bank <= ~c_state.tail_bank;
       end else if (selected.start == '0) begin
@@ -512,17 +516,34 @@ module fre_context
   logic splice_busy;
   logic done_busy;
 
-  // successor read of an inner fill
+  // successor of an inner fill: from the writer when its next-page fields are still on the way,
+  // else read from the link table, whose response is used in the cycle it arrives
   typedef enum logic [1:0] {
     SUCC_IDLE,
-    SUCC_ASK,
     SUCC_WAIT,
     SUCC_HAVE
   } succ_state_t;
 
   succ_state_t succ_state;
+  logic [PAGE_W-1:0] succ_held_page;
+  logic succ_held_bank;
+  logic succ_known;
   logic [PAGE_W-1:0] succ_page;
   logic succ_bank;
+
+  always_comb begin
+    succ_known = 1'b1;
+    succ_page = succ_held_page;
+    succ_bank = succ_held_bank;
+    if (succ_state == SUCC_WAIT) begin
+      succ_page = link_response_entry.next_page;
+      succ_bank = link_response_entry.next_bank;
+    end else if (succ_state == SUCC_IDLE) begin
+      succ_known = pending_query_hit;
+      succ_page = pending_query_next_page;
+      succ_bank = pending_query_next_bank;
+    end
+  end
 
   assign is_fragment = d_kind == ADMIT_FRAGMENT;
   assign is_reclaim = d_kind == ADMIT_RECLAIM;
@@ -534,7 +555,16 @@ module fre_context
   assign release_needed = ends & (d_state.charged != '0);
   assign release_now = release_needed & ~has_pending;
   assign two_pages = d_need >= 9'd2;
-  assign start_bank = d_empty ? head_bank_hint : d_start_bank;
+  // an inner fill that meets only its successor ends in the bank before the successor's first word
+  always_comb begin
+    if (d_empty) begin
+      start_bank = head_bank_hint;
+    end else if (d_inner & d_touch_next) begin
+      start_bank = succ_bank ^ d_words[0];
+    end else begin
+      start_bank = d_start_bank;
+    end
+  end
   assign last_bank = start_bank ^ ~d_words[0];
   assign first_page = engine_page0;
   assign last_page = two_pages ? engine_page1 : engine_page0;
@@ -554,7 +584,7 @@ module fre_context
       if (d_closing & done_hold_full) begin
         d_fire = 1'b0;
       end
-      if (d_inner & (succ_state != SUCC_HAVE)) begin
+      if (d_inner & ~succ_known) begin
         d_fire = 1'b0;
       end
     end
@@ -565,39 +595,24 @@ module fre_context
 
   assign pending_query_page = d_pred_page;
   assign succ_read_page = d_pred_page;
-  assign succ_read_valid = (succ_state == SUCC_ASK) & ~pending_query_hit;
+  assign succ_read_valid = d_valid & d_inner & accept & (succ_state == SUCC_IDLE) & ~pending_query_hit;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       succ_state <= SUCC_IDLE;
-    end else begin
-      case (succ_state)
-        SUCC_IDLE: begin
-          if (d_valid & d_inner & accept) begin
-            succ_state <= SUCC_ASK;
-          end
-        end
-        SUCC_ASK: begin
-          if (succ_read_valid & succ_read_grant) begin
-            succ_state <= SUCC_WAIT;
-          end
-        end
-        SUCC_WAIT: begin
-          succ_state <= SUCC_HAVE;
-        end
-        default: begin
-          if (d_fire) begin
-            succ_state <= SUCC_IDLE;
-          end
-        end
-      endcase
+    end else if (d_fire) begin
+      succ_state <= SUCC_IDLE;
+    end else if (succ_read_valid & succ_read_grant) begin
+      succ_state <= SUCC_WAIT;
+    end else if (succ_state == SUCC_WAIT) begin
+      succ_state <= SUCC_HAVE;
     end
   end
 
   always_ff @(posedge clk) begin
     if (succ_state == SUCC_WAIT) begin
-      succ_page <= link_response_entry.next_page;
-      succ_bank <= link_response_entry.next_bank;
+      succ_held_page <= link_response_entry.next_page;
+      succ_held_bank <= link_response_entry.next_bank;
     end
   end
 
@@ -643,13 +658,13 @@ module fre_context
     end
   end
 
-  // the reader takes datagrams in the order they close, so a new datagram starts in the
-  // bank after the last word of the datagram closed most recently
+  // a new datagram starts in the bank after the last word of the fragment accepted before it,
+  // which continues the writer's sequence
   always_ff @(posedge clk) begin
     if (reset) begin
       head_bank_hint <= 1'b0;
-    end else if (d_fire & accept & d_closing) begin
-      head_bank_hint <= ~new_state.tail_bank;
+    end else if (d_fire & accept) begin
+      head_bank_hint <= ~last_bank;
     end
   end
 

@@ -89,9 +89,24 @@ module fre_in_port
   logic skid_load;
   logic skid_valid_next;
 
+  // between fragments a word without in_first is taken and dropped, which clears the rest of a
+  // fragment cut off by a reset
+  logic between;
+  logic stray;
+
+  assign stray = between & ~in_first;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      between <= 1'b1;
+    end else if (accept) begin
+      between <= in_last;
+    end
+  end
+
   // low from the first cycle of a reset, before the registers have cleared
   assign in_ready = ready_q & ~reset;
-  assign accept = in_valid & ready_q;
+  assign accept = in_valid & ready_q & ~stray;
   assign head_free = ~head_valid | pop;
   assign head_load = head_free & (skid_valid | accept);
   assign skid_load = accept & ~head_free;

@@ -24,6 +24,7 @@ module fre_pages
   output link_entry_t         link_response_entry,
   input  logic                page_free_valid,
   input  logic [PAGE_W-1:0]   page_free_page,
+  input  logic                page_free_linked,
   input  logic                release_valid,
   input  logic [CLASS_W-1:0]  release_cls,
   input  logic [PAGE_W:0]     release_pages,
@@ -82,6 +83,7 @@ module fre_pages
 );
 
   localparam int POINTER_W = $clog2(QUEUE_DEPTH);
+  localparam int SPLICE_WAIT = 8;
   localparam int COUNT_W = POINTER_W + 1;
 
   // next-page fields and the page's own fields of an entry, for masked writes
@@ -165,8 +167,19 @@ module fre_pages
 
   assign pop_count = 2'(writer_pop) + engine_take;
 
+  // a freed page whose chain predecessor was the page freed just before, and is the free chain's
+  // tail, is already named by the tail's entry, so its spill needs no write
+  logic tail_freed_last;
+  logic spill_follows;
+
+  assign spill_follows = page_free_linked & tail_freed_last;
+
   // pushes: a freed page always, and one pulled page when there is room
-  assign spill = page_free_valid & (queue_count == COUNT_W'(QUEUE_DEPTH));
+  // a freed page that follows the spilled tail goes on spilling at no cost while the queue is at
+  // least half full, so that a datagram read out into a full queue costs one write
+  assign spill = page_free_valid
+               & ((queue_count == COUNT_W'(QUEUE_DEPTH))
+                  | (spill_follows & (queue_count >= COUNT_W'(QUEUE_DEPTH / 2))));
   assign push_free = page_free_valid & ~spill;
   // refills stop at half the queue so that freed pages find room and are not spilled
   assign pull_allowed = queue_count < COUNT_W'(QUEUE_DEPTH / 2);
@@ -231,16 +244,18 @@ module fre_pages
   end
 
   // read port: the reader first, refills first below the low mark
+  // the engine's successor read goes ahead of the reader, whose walk runs up to four pages ahead
+  // of its reads
   always_comb begin
     grant_refill = 1'b0;
     grant_reader = 1'b0;
     grant_succ = 1'b0;
     if (low & refill_request) begin
       grant_refill = 1'b1;
-    end else if (link_request_valid) begin
-      grant_reader = 1'b1;
     end else if (succ_read_valid) begin
       grant_succ = 1'b1;
+    end else if (link_request_valid) begin
+      grant_reader = 1'b1;
     end else if (refill_request) begin
       grant_refill = 1'b1;
     end
@@ -277,11 +292,34 @@ module fre_pages
   assign response_entry = response_half ? link_read_data[62:32] : link_read_data[30:0];
   assign link_response_entry = response_entry;
 
-  // write port: spills first, then the writer, splices first below the low mark
-  assign spill_write = spill & ~chain_empty;
-  assign splice_try = splice_valid & ~spill & ~release_valid;
-  assign splice_write = ~chain_empty;
-  assign writer_wins = writer_link_valid & ~spill_write & ~(low & splice_try & splice_write);
+  logic splice_aged;
+  logic [3:0] splice_wait;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tail_freed_last <= 1'b0;
+    end else if (page_free_valid | splice_go) begin
+      tail_freed_last <= spill & ~splice_go;
+    end
+  end
+
+  // a splice that has waited SPLICE_WAIT cycles goes ahead of the writer
+  always_ff @(posedge clk) begin
+    if (reset | ~splice_valid | splice_go) begin
+      splice_wait <= '0;
+    end else if (~splice_aged) begin
+      splice_wait <= splice_wait + 4'd1;
+    end
+  end
+
+  assign splice_aged = splice_wait == 4'(SPLICE_WAIT);
+
+  // write port: spills first, then the writer, splices first below the low mark or once aged; a
+  // splice behind a spill that needs no write is joined to the spilled page
+  assign spill_write = spill & ~chain_empty & ~spill_follows;
+  assign splice_try = splice_valid & ~spill_write & ~release_valid;
+  assign splice_write = ~chain_empty | spill;
+  assign writer_wins = writer_link_valid & ~spill_write & ~((low | splice_aged) & splice_try & splice_write);
   assign splice_go = splice_try & ~(splice_write & writer_wins);
   assign splice_ready = splice_go;
   assign writer_link_ready = writer_wins;
@@ -294,13 +332,13 @@ module fre_pages
 
     next_entry = '0;
     next_entry.has_next = 1'b1;
-    next_entry.next_page = spill ? page_free_page : splice_head;
+    next_entry.next_page = spill_write ? page_free_page : splice_head;
     if (writer_wins) begin
       target = writer_link_page;
       half_data = {1'b0, writer_link_entry};
       half_mask = (writer_link_write_own ? OWN_FIELDS : 32'h0) | (writer_link_write_next ? NEXT_FIELDS : 32'h0);
     end else begin
-      target = chain_tail;
+      target = (spill & ~spill_write) ? page_free_page : chain_tail;
       half_data = {1'b0, next_entry};
       half_mask = NEXT_FIELDS;
     end
@@ -330,10 +368,10 @@ module fre_pages
     end else if (chain_empty & splice_go) begin
       chain_head <= splice_head;
     end
-    if (spill) begin
-      chain_tail <= page_free_page;
-    end else if (splice_go) begin
+    if (splice_go) begin
       chain_tail <= splice_tail;
+    end else if (spill) begin
+      chain_tail <= page_free_page;
     end
   end
 

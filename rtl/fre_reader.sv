@@ -7,6 +7,8 @@ module fre_reader
   input  logic                 reset,
   input  logic                 scan_en,
   input  logic                 phase,
+  output logic                 want_valid,
+  output logic                 want_bank,
 
   // completed datagrams from the context engine
   input  logic                 done_valid,
@@ -22,6 +24,7 @@ module fre_reader
   // pages and datagrams given back
   output logic                 page_free_valid,
   output logic [PAGE_W-1:0]    page_free_page,
+  output logic                 page_free_linked,
   output logic                 release_valid,
   output logic [CTX_W-1:0]     release_ctx,
   output logic [CLASS_W-1:0]   release_cls,
@@ -53,27 +56,29 @@ module fre_reader
 );
 
   // completion queue
-  localparam int QUEUE_DEPTH = 4;
+  // deep enough that datagrams completing behind a long readout keep the input at full rate
+  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_W = $clog2(QUEUE_DEPTH);
 
   done_desc_t queue [QUEUE_DEPTH];
-  logic [2:0] queue_write;
-  logic [2:0] queue_read;
-  logic [2:0] queue_walk;
+  logic [QUEUE_W:0] queue_write;
+  logic [QUEUE_W:0] queue_read;
+  logic [QUEUE_W:0] queue_walk;
   logic queue_push;
   done_desc_t reading;
   done_desc_t walking;
 
-  assign done_ready = (queue_write - queue_read) != 3'd4;
+  assign done_ready = (queue_write - queue_read) != (QUEUE_W + 1)'(QUEUE_DEPTH);
   assign queue_push = done_valid & done_ready;
-  assign reading = queue[queue_read[1:0]];
-  assign walking = queue[queue_walk[1:0]];
+  assign reading = queue[queue_read[QUEUE_W-1:0]];
+  assign walking = queue[queue_walk[QUEUE_W-1:0]];
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
     logic entry_clk;
 
     fre_clock_gate u_gate (
       .clk         (clk),
-      .enable      (queue_push & (queue_write[1:0] == i)),
+      .enable      (queue_push & (queue_write[QUEUE_W-1:0] == i)),
       .reset       (reset),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
@@ -150,7 +155,7 @@ module fre_reader
       if (slot_push) begin
         walk_left <= (walk_start ? walking.pages : walk_left) - 9'd1;
         if (walk_start) begin
-          queue_walk <= queue_walk + 3'd1;
+          queue_walk <= queue_walk + 1'b1;
         end
       end
       response_due <= slot_push;
@@ -218,11 +223,53 @@ module fre_reader
   assign cost = split ? 2'd2 : {1'b0, emit};
   assign available = credits + {2'b00, credit_return};
 
-  assign issue = (slot_count != 3'd0)
-               & (current.filled | first_word)
-               & ((current.bank ^ word_index) != phase)
-               & ~gap
-               & (available >= {1'b0, cost});
+  // a word held back by credits claims its bank only in the cycle after a read, when a credit
+  // is due soon, so that a stalled output keeps the writer out of a bank for one cycle at most
+  logic word_ready;
+  logic ready_but_bank;
+  logic held_by_credit;
+  logic issued;
+
+  assign word_ready = (slot_count != 3'd0) & (current.filled | first_word) & ~gap;
+  assign ready_but_bank = word_ready & (available >= {1'b0, cost});
+  assign held_by_credit = word_ready & (available < {1'b0, cost});
+  assign issue = ready_but_bank & ((current.bank ^ word_index) != phase);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issued <= 1'b0;
+    end else begin
+      issued <= issue;
+    end
+  end
+
+  // bank of the word tried in the next cycle, which sets the next cycle's phase
+  page_record_t following;
+
+  assign following = slots[slot_read + 2'd1];
+
+  always_comb begin
+    want_valid = 1'b0;
+    want_bank = 1'b0;
+    if (issue & ~page_last_word) begin
+      want_valid = 1'b1;
+      want_bank = ~current.bank;
+    end else if (issue) begin
+      if (slot_count >= 3'd2) begin
+        want_valid = 1'b1;
+        want_bank = following.bank;
+      end else if (slot_push) begin
+        want_valid = 1'b1;
+        want_bank = request_bank;
+      end
+    end else if (ready_but_bank | (held_by_credit & issued)) begin
+      want_valid = 1'b1;
+      want_bank = current.bank ^ word_index;
+    end else if ((slot_count == 3'd0) & slot_push) begin
+      want_valid = 1'b1;
+      want_bank = request_bank;
+    end
+  end
 
   assign page_read_enable = issue;
   assign page_read_page = current.page;
@@ -242,7 +289,7 @@ module fre_reader
       credits <= 3'(CREDITS);
     end else begin
       if (queue_push) begin
-        queue_write <= queue_write + 3'd1;
+        queue_write <= queue_write + 1'b1;
       end
       if (slot_push) begin
         slot_write <= slot_write + 2'd1;
@@ -260,7 +307,7 @@ module fre_reader
         end
         if (final_word) begin
           align <= 2'd0;
-          queue_read <= queue_read + 3'd1;
+          queue_read <= queue_read + 1'b1;
         end else if (!is_header) begin
           align <= lane_sum[1:0];
         end
@@ -330,6 +377,7 @@ module fre_reader
     r1_bytes <= read_bytes;
     r1_class <= read_class;
     page_free_page <= current.page;
+    page_free_linked <= ~current.first;
     release_ctx <= reading.ctx;
     release_cls <= reading.cls;
     release_pages <= reading.pages;
@@ -345,8 +393,13 @@ module fre_reader
     end
   end
 
-  // the bank read in the previous cycle is the one that phase names now
+  // the bank read in the previous cycle
   logic capture_clk;
+  logic read_bank;
+
+  always_ff @(posedge clk) begin
+    read_bank <= ~phase;
+  end
 
   fre_clock_gate u_capture_gate (
     .clk         (clk),
@@ -357,7 +410,7 @@ module fre_reader
   );
 
   always_ff @(posedge capture_clk) begin
-    r1_data <= phase ? page_read_data1 : page_read_data0;
+    r1_data <= read_bank ? page_read_data1 : page_read_data0;
   end
 
 endmodule

@@ -8,7 +8,9 @@ module fre_writer
   input  logic                 clk,
   input  logic                 reset,
   input  logic                 scan_en,
-  input  logic                 phase,
+  input  logic                 next_phase,
+  output logic                 prefer_valid,
+  output logic                 prefer_bank,
 
   // words from the input port
   input  logic                 word_valid,
@@ -35,6 +37,8 @@ module fre_writer
   input  logic [PAGE_W-1:0]    verdict_pred_page,
   input  logic [PAGE_W-1:0]    pending_query_page,
   output logic                 pending_query_hit,
+  output logic [PAGE_W-1:0]    pending_query_next_page,
+  output logic                 pending_query_next_bank,
   output logic                 frag_done_valid,
   input  logic                 frag_done_ready,
 
@@ -120,9 +124,6 @@ module fre_writer
     logic [PAGE_W-1:0] last_page;
     logic [8:0] last_word;
     logic [7:0] last_index;
-    logic next_valid;
-    logic [PAGE_W-1:0] next_page;
-    logic next_bank;
   } record_t;
 
   record_t records [RECORDS];
@@ -149,9 +150,69 @@ module fre_writer
     verdict_record.last_page = verdict_last_page;
     verdict_record.last_word = verdict_words - 9'd1;
     verdict_record.last_index = 8'((verdict_words - 9'd1) >> 1);
-    verdict_record.next_valid = verdict_next_valid;
-    verdict_record.next_page = verdict_next_page;
-    verdict_record.next_bank = verdict_next_bank;
+  end
+
+  // a predecessor write whose page is the last page of a record not yet written goes into that
+  // record's next-page fields instead of the link table, which saves a link write
+  logic [RECORDS-1:0] record_last_pushed;
+  logic [RECORDS-1:0] merge_hit;
+  logic merge;
+  logic last_push_now;
+  logic [RECORDS-1:0] next_valid_q;
+  logic [PAGE_W-1:0] next_page_q [RECORDS];
+  logic [RECORDS-1:0] next_bank_q;
+
+  assign last_push_now = page_push & page_last;
+
+  always_comb begin
+    for (int i = 0; i < RECORDS; i++) begin
+      merge_hit[i] = record_valid[i] & ~records[i].discard & ~record_last_pushed[i]
+                   & ~(last_push_now & (record_head == RECORD_PTR_W'(i)))
+                   & (records[i].last_page == verdict_pred_page);
+    end
+  end
+
+  assign merge = verdict_pred_valid & ~verdict_discard & (merge_hit != '0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      record_last_pushed <= '0;
+    end else begin
+      for (int i = 0; i < RECORDS; i++) begin
+        if (verdict_push & (record_write == RECORD_PTR_W'(i))) begin
+          record_last_pushed[i] <= 1'b0;
+        end else if (last_push_now & (record_head == RECORD_PTR_W'(i))) begin
+          record_last_pushed[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar i = 0; i < RECORDS; i++) begin : g_next
+    logic next_clk;
+    logic merge_here;
+
+    assign merge_here = verdict_push & merge & merge_hit[i];
+
+    fre_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((verdict_push & (record_write == RECORD_PTR_W'(i))) | merge_here),
+      .reset       (reset),
+      .test_enable (scan_en),
+      .gated_clk   (next_clk)
+    );
+
+    always_ff @(posedge next_clk) begin
+      if (merge_here) begin
+        next_valid_q[i] <= 1'b1;
+        next_page_q[i] <= verdict_first_page;
+        next_bank_q[i] <= verdict_start_bank;
+      end else begin
+        next_valid_q[i] <= verdict_next_valid;
+        next_page_q[i] <= verdict_next_page;
+        next_bank_q[i] <= verdict_next_bank;
+      end
+    end
   end
 
   for (genvar i = 0; i < RECORDS; i++) begin : g_record
@@ -203,7 +264,7 @@ module fre_writer
   assign next_is_last = (page_index + 8'd1) == last_index;
   assign next_middle = ~on_last & ~next_is_last;
   assign head_bank = head.start_bank ^ offset[0];
-  assign write_bank = ~phase;
+  assign write_bank = next_phase;
 
   // middle pages come through a one-page prefetch
   logic [PAGE_W-1:0] prefetch;
@@ -236,6 +297,10 @@ module fre_writer
   end
 
   assign head_page_ok = ~head_middle | middle_current_valid | prefetch_valid;
+
+  // bank of the oldest word, asked for when the reader wants none
+  assign prefer_valid = head_known & ~head.discard & head_page_ok;
+  assign prefer_bank = head_bank;
 
   always_comb begin
     if (next_is_last) begin
@@ -376,7 +441,8 @@ module fre_writer
     write_slot <= take_head ? word_head : behind_slot;
   end
 
-  assign page_write_data = word_data[write_slot];
+  // slots beyond the queue are never addressed; reading them as zero keeps the data path free of x
+  assign page_write_data = (write_slot < WORD_PTR_W'(QUEUE_WORDS)) ? word_data[write_slot] : '0;
 
   // middle page registers
   logic consume;
@@ -446,8 +512,10 @@ module fre_writer
   logic pred_push;
   logic [1:0] link_pushes;
 
-  assign finish_bytes = take_behind ? word_bytes[behind_slot]
-                      : ((skip & ~offset[0] & ~head_final) ? word_bytes[behind_slot] : word_bytes[word_head]);
+  logic [WORD_PTR_W-1:0] finish_slot;
+
+  assign finish_slot = (take_behind | (skip & ~offset[0] & ~head_final)) ? behind_slot : word_head;
+  assign finish_bytes = (finish_slot < WORD_PTR_W'(QUEUE_WORDS)) ? word_bytes[finish_slot] : 5'd0;
   assign page_push = (take_head & finish) | (take_behind & behind_finishes);
   assign page_last = take_behind | on_last;
 
@@ -455,9 +523,9 @@ module fre_writer
     page_entry = '0;
     page_entry.last_bytes = finish_bytes;
     if (page_last) begin
-      page_entry.has_next = head.next_valid;
-      page_entry.next_page = head.next_page;
-      page_entry.next_bank = head.next_bank;
+      page_entry.has_next = next_valid_q[record_head];
+      page_entry.next_page = next_page_q[record_head];
+      page_entry.next_bank = next_bank_q[record_head];
       page_entry.two_words = head.last_word[0];
       page_entry.fragment_end = 1'b1;
     end else begin
@@ -472,7 +540,7 @@ module fre_writer
     pred_entry.next_bank = verdict_start_bank;
   end
 
-  assign pred_push = verdict_push & verdict_pred_valid & ~verdict_discard;
+  assign pred_push = verdict_push & verdict_pred_valid & ~verdict_discard & ~merge;
   assign link_pushes = 2'(page_push) + 2'(pred_push);
   assign link_pop = (link_count != '0) & writer_link_ready;
 
@@ -506,7 +574,7 @@ module fre_writer
         page <= take_head ? head_page : behind_page;
         fields <= page_entry[16:0];
         own <= 1'b1;
-        next <= ~page_last | head.next_valid;
+        next <= ~page_last | next_valid_q[record_head];
         report <= passes;
       end else begin
         page <= verdict_pred_page;
@@ -606,18 +674,28 @@ module fre_writer
     end
   end
 
-  // pending writes to a last page, for the successor read of an inner fill
+  // next-page fields of a last page that are still on their way to the link table, newest first:
+  // a record whose last page is not yet queued, else the newest queued write of those fields
   always_comb begin
     pending_query_hit = 1'b0;
-    for (int i = 0; i < RECORDS; i++) begin
-      if (record_valid[i] & ~records[i].discard & ~record_passed[i]
-          & (records[i].last_page == pending_query_page)) begin
-        pending_query_hit = 1'b1;
+    pending_query_next_page = '0;
+    pending_query_next_bank = 1'b0;
+    for (int age = 0; age < LINKS; age++) begin
+      if ((LINK_PTR_W + 1)'(age) < link_count) begin
+        if (link_next[link_head + LINK_PTR_W'(age)]
+            & (link_page[link_head + LINK_PTR_W'(age)] == pending_query_page)) begin
+          pending_query_hit = 1'b1;
+          pending_query_next_page = link_fields[link_head + LINK_PTR_W'(age)][8:1];
+          pending_query_next_bank = link_fields[link_head + LINK_PTR_W'(age)][9];
+        end
       end
     end
-    for (int i = 0; i < LINKS; i++) begin
-      if (({1'b0, LINK_PTR_W'(i) - link_head} < link_count) & (link_page[i] == pending_query_page)) begin
+    for (int i = 0; i < RECORDS; i++) begin
+      if (record_valid[i] & ~records[i].discard & ~record_last_pushed[i] & next_valid_q[i]
+          & (records[i].last_page == pending_query_page)) begin
         pending_query_hit = 1'b1;
+        pending_query_next_page = next_page_q[i];
+        pending_query_next_bank = next_bank_q[i];
       end
     end
   end

@@ -94,5 +94,5 @@ reason = "no register holds bits above 23, and unused bits ignore writes"
 
 [[allow]]
 what = "unread_input"
-names = ["in_last", "in_bytes[5]"]
-reason = "the writer takes a fragment's end from the word count that its descriptor gives, and reads a byte count of 0 in bits 4:0 as 32, so the input rules leave these pins nothing to add"
+names = ["in_bytes[5]"]
+reason = "the writer reads a byte count of 0 in bits 4:0 as 32, so the input rules leave this pin nothing to add"

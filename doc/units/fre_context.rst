@@ -130,7 +130,7 @@ The start bank is chosen so that the reader finds alternate banks along the chai
    * - before the head
      - chosen so that the last word is in the bank before ``head_bank``
    * - inner fill
-     - the bank after ``bank_before`` of the hole
+     - the bank after ``bank_before`` of the hole, or, when the fill meets only its successor, chosen so that the last word is in the bank before the successor's first word
 
 A new datagram continues the writer's sequence, and every other fragment continues its neighbours in the chain. For datagrams that arrive one after another both rules give the same bank. A chain that breaks the alternation, at an inner fill or between datagrams, costs the reader no cycle, because the reader names its bank for each cycle (see the reader's word schedule), and the writer absorbs one break with its one-word reorder.
 
@@ -151,7 +151,7 @@ The closing fragment puts the readout descriptor into a hold queue of four entri
 Inner fills
 -----------
 
-An inner fill waits in stage D until no link write to the page before the hole is pending in the writer (``pending_query_hit`` low), then reads that page's entry through the page manager (``succ_read_*``) and takes the successor from ``link_response_entry`` in the next cycle. An inner fill therefore holds the input for at least three cycles more than other fragments.
+An inner fill takes its successor in stage D from the writer when the next-page fields of the page before the hole are still on their way there (``pending_query_hit``, with ``pending_query_next_page`` and ``pending_query_next_bank``). Otherwise it reads that page's entry through the page manager (``succ_read_*``) in its first cycle in D and uses ``link_response_entry`` in the cycle in which it arrives. An inner fill therefore holds the input for one cycle at most more than other fragments, since successor reads go ahead of the reader's link reads.
 
 Fixed delays
 ------------

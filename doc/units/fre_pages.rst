@@ -12,7 +12,7 @@ Free pages are kept in three places, and the pool is empty only when all three a
 * the fresh-page counter, which gives pages 0 to 255 once after reset, so that the free chain needs no initialization;
 * the free chain in the link table, with head, tail and count in flops.
 
-The writer takes the head of the queue for a fragment's middle pages, and the context engine takes up to two pages behind it for a fragment's first and last page. A page freed by the reader (``page_free_valid``) goes into the queue. The queue is refilled from the counter, and once the counter is spent, from the free chain, but only up to half full. Freed pages then find room in steady traffic. A freed page that meets a full queue is appended to the free chain (a spill). A spill writes the page's number into the entry of the chain's tail, unless the tail is the page freed just before and the new page follows it in its datagram's chain (``page_free_linked``). The tail's entry then names the new page already, so the spill needs no write. A datagram read out therefore costs one spill write at most, for its first page.
+The writer takes the head of the queue for a fragment's middle pages, and the context engine takes up to two pages behind it for a fragment's first and last page. A page freed by the reader (``page_free_valid``) goes into the queue. The queue is refilled from the counter, and once the counter is spent, from the free chain, but only up to half full. Freed pages then find room in steady traffic. A freed page that meets a full queue is appended to the free chain (a spill). A spill writes the page's number into the entry of the chain's tail, unless the tail is the page freed just before and the new page follows it in its datagram's chain (``page_free_linked``). The tail's entry then names the new page already, so the spill needs no write. Such a following page goes on spilling while the queue is at least half full, since it costs nothing, and the queue is refilled only below half. A spill that writes therefore comes once for each run of spills, when a page meets a full queue.
 
 A refill reads the entry of the chain's head page to learn the next page, so it takes a read cycle of the link table and moves one page every second cycle. The last page of the chain is taken without a read. A dropped datagram's chain is appended to the free chain by one masked write that names its head in the entry of the chain's tail. An empty free chain takes the datagram's chain without a write. A splice in a cycle with a spill that needs no write is joined behind the spilled page, whose entry it writes.
 
@@ -28,13 +28,13 @@ The link table is a two-port register file with two 32-bit entries per row (row 
      - normal priority
      - below the low mark
    * - read
-     - reader, successor read of the engine, refill
-     - refill, reader, successor read
+     - successor read of the engine, reader, refill
+     - refill, successor read, reader
    * - write
      - spill, writer, splice
      - spill, splice, writer
 
-A splice that has waited 8 cycles takes the write port ahead of the writer, whose link write then waits. The splice also waits in a cycle with a reader release or a spill that writes. Because spills that write come at most once per datagram read out, a splice waits at most about 12 cycles for the port.
+A splice that has waited 8 cycles takes the write port ahead of the writer, whose link write then waits. The splice also waits in a cycle with a reader release or a spill that writes. Two spills that write need two pages that meet a full queue from different datagrams, and a datagram's first page takes two read cycles, so a cycle without one always follows. A splice therefore waits at most about 12 cycles for the port.
 
 The low mark is four pages in the free-page queue. Below it, and while pages remain on the free chain, ``page_hold`` also holds the engine's input. The read response (``link_response_entry``) is the addressed half of the row in the cycle after the grant, for whichever requester was granted. A read of a row that is written in the same cycle returns the old row. The engine's successor read waits for pending writes of its page for that reason.
 

@@ -8,7 +8,7 @@ Page buffer schedule
 
 Word ``k`` of a page is placed in bank ``start_bank xor k``, where ``start_bank`` is the fragment's start bank from the verdict. Every page of a fragment has the same start bank. In a cycle with ``phase`` = ``p`` the writer owns bank ``p``, so it writes a word only in a cycle whose phase matches the word's bank. The choice is made one cycle ahead against ``next_phase``, the phase of the next cycle: ``page_write_enable`` and ``page_write_page`` come from registers, and ``page_write_data`` is the queue entry chosen in the previous cycle. The reader sets ``next_phase`` when it has a word ready. Otherwise the writer's own ``prefer_valid`` and ``prefer_bank``, the bank of its oldest word, set it.
 
-The context engine chooses start banks for the reader, so consecutive fragments in the queue do not always alternate (datagrams A and B interleaved as three-word fragments A1, B1, A2, B2 break it at every second fragment), and the reader can ask for one bank in two consecutive cycles. In each cycle the writer tries the oldest unwritten word first and then the word behind it. The word behind may go first when its bank matches and the oldest word's does not. Reordering one word in this way absorbs one break, so it costs no input cycle. Two breaks in a row cost one. The word behind must not finish a page of a later fragment, so that fragments finish in input order. It may finish the last page of the oldest word's own fragment.
+The context engine chooses start banks for the reader, so consecutive fragments in the queue do not always alternate (datagrams A and B interleaved as three-word fragments A1, B1, A2, B2 break it at every second fragment), and the reader can ask for one bank in two consecutive cycles. The top level never gives the writer one bank for more than two cycles in a row. In each cycle the writer tries the oldest unwritten word first and then the word behind it. The word behind may go first when its bank matches and the oldest word's does not. Reordering one word in this way absorbs one break, so it costs no input cycle. Two breaks in a row cost one. The word behind must not finish a page of a later fragment, so that fragments finish in input order. It may finish the last page of the oldest word's own fragment.
 
 Pages and link entries
 ----------------------
@@ -50,7 +50,7 @@ Queue sizes
      - 4
      - takes a page entry and a predecessor write in one cycle
 
-The word queue must cover the time from the first word of a fragment to the writer's first write of it. That time is the lookup's delay from the descriptor to the admission, plus five cycles from the admission to the first write (see Fixed delays). With 12 words the input runs at one word per cycle while the lookup admits at most three cycles after the descriptor is taken. A longer lookup delay lowers ``word_ready``.
+The word queue must cover the time from the first word of a fragment to the writer's first write of it. That time is the lookup's delay from the descriptor to the admission (four or five cycles, see the lookup's pipeline), plus five cycles from the admission to the first write (see Fixed delays). With 12 words the input runs at one word per cycle over that delay. A longer delay, or a run of cycles in which the writer is refused its bank, lowers ``word_ready``.
 
 Fixed delays
 ------------
@@ -70,11 +70,18 @@ Fixed delays
    * - page write of a fragment's last word
      - its link write, link port free
      - 0
-   * - link write of the fragment's last entry
+   * - link write of the fragment's last entry in time
      - ``frag_done_valid``
      - 1
 
-A word whose bank is out of phase waits one cycle more. The link port is taken first by spills and, below the page manager's low mark, by splices.
+A word whose bank the reader holds waits until the writer gets that bank, which is within two cycles because the writer never keeps one bank for three. The report rides on the link write that is made last in time. When the word behind goes first and finishes the fragment's single-word last page, that page's entry is written first, and the report waits for the entry of the page whose word is written after it. The link port is taken first by spills and, below the page manager's low mark or after a splice has waited 8 cycles, by splices.
+
+Predecessor writes and forwarding
+---------------------------------
+
+A verdict's write of its predecessor's next-page fields goes into the predecessor's record when that record's last page has not yet been queued for its link write. The fields are then written with the page's own entry, which saves a link write. Otherwise the write is queued as before, behind the page's own entry.
+
+The context engine asks for the next-page fields of a page that are still on their way to the link table (``pending_query_page``). The answer (``pending_query_hit``, ``pending_query_next_page``, ``pending_query_next_bank``) comes from the record whose last page it is, while that page's entry is not yet queued, or else from the newest queued write of those fields. A page with neither has up-to-date fields in the link table.
 
 Ports
 -----
