@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. S4 to S9 come from a review of the storage units after they were changed to name each fragment's pages at its descriptor, made from the requirements, the plan, the interface chapter and the unit chapters alone. Runs are those of the verification chapter.
+The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. S4 to S9 come from a review of the storage units after they were changed to name each fragment's pages at its descriptor, made from the requirements, the plan, the interface chapter and the unit chapters alone. S10 to S15 come from a review of the bank schedule in which the reader names its bank, made from the requirements, the plan and the unit chapters alone before that RTL was committed. Runs are those of the verification chapter.
 
 .. list-table::
    :header-rows: 1
@@ -95,13 +95,13 @@ The plan was reviewed before design work from the requirements and the plan alon
    * - S4
      - The storage change writes the predecessor's last page entry for every fragment after the first, so the link write port carries up to one write per cycle with fragments of one to three words. A datagram of 145 one-word fragments read out beside two-word fragments at full rate lets free-page spills take the write port, and the input falls to one fragment in four cycles for about 130 cycles. A splice can wait a whole datagram for a free write cycle.
      - medium
-     - None yet. The budget in the plan counts 0.67 accesses per cycle and must be corrected, and a waiting splice needs the port after a bounded wait.
-     - ``long_readout`` fails at 546bb96: over the 146-cycle readout the input took 12 fragments (82 per 1,000 cycles, against 500). ``workload`` phase ``one_word_32`` gives 480 fragments per 1,000 cycles. The splice's wait is not seen at the ports, but a quota charge dropped during the readout was back within the release bound.
+     - The link budget in the plan now counts a write per page and per predecessor. A freed page that follows the free chain's tail spills without a write, a predecessor write merges into its page's own entry while that is still to be written, and a splice goes ahead of the writer after 8 cycles. The run then showed that the input was held by the completion queue of four datagrams, which filled behind the long readout, and the queue now holds 16.
+     - ``long_readout`` at 11cf385: 73 fragments in the 146 cycles of the readout (500 per 1,000 cycles, against 178 with the queue of four). ``workload`` phase ``one_word_32`` gives 500 fragments per 1,000 cycles. The splice's wait is not seen at the ports.
    * - S5
      - Datagrams of two three-word fragments sent last fragment first start the head in the bank where the previous datagram ended, so the reader loses a cycle at every datagram and moves six words in seven cycles.
      - high
-     - None yet. The reader could read one word ahead and swap it back, using the sixth cycle of the latency limit.
-     - ``reverse`` (fails, 857 words in and out per 1,000 cycles)
+     - Reading one word ahead and swapping it back would take a seventh cycle for the word read early. The reader now names the bank of its next word one cycle ahead and the writer takes the other (the plan, section Memories, with the cycle model of the schedule).
+     - ``reverse`` at 11cf385: 1,000 words in and out per 1,000 cycles (857 before), and ``workload`` phase ``reversed_96`` the same
    * - S6
      - An inner fill could read a stale link entry when the fragment before the hole was decided but its last page entry was not yet queued (last fragment, then the first before the head, then the middle in the next slot).
      - high
@@ -115,10 +115,40 @@ The plan was reviewed before design work from the requirements and the plan alon
    * - S8
      - The quota and cap charges of a dropped datagram return to the counters a few cycles after the drop, so a fragment of the same class checked in between can be dropped for ``quota`` where an untimed model accepts it.
      - medium
-     - None yet. The interface chapter must state the delay, or the charges must be credited at the drop.
-     - ``directed`` passes at 546bb96: a fragment right behind the drop saw the charge still held and was dropped for ``quota``, which the case allows, and one 65 cycles after the drop was accepted. With that gap set to 0 the run fails. ``long_readout`` repeats the late case beside a long readout.
+     - The interface chapter states that the pages and the class charge return once the datagram's fragments still being stored are stored, and at most 64 cycles after the drop, and that a fragment checked in between sees either. The reference model returns them 64 cycles after the drop.
+     - ``directed``: a fragment right behind the drop saw the charge still held and was dropped for ``quota``, which the case allows, and one 65 cycles after the drop was accepted. With that gap set to 0 the run fails. ``long_readout`` repeats the late case beside a long readout.
    * - S9
      - A fragment cut off by a core reset has no defined outcome if the parser sends the rest of it after the reset, without ``in_first``.
      - low
-     - None yet. The interface chapter must state that the parser restarts at a fragment boundary, or that words up to the next ``in_first`` are discarded.
-     - ``resets`` fails at 546bb96: the rest of a fragment cut by a core reset is stored into the datagram that follows it.
+     - Between fragments the input takes and drops every word without ``in_first``, which the interface chapter states.
+     - ``resets`` at 11cf385 passes; before the fix the rest of a fragment cut by a core reset was stored into the datagram that followed it
+   * - S10
+     - The word behind the oldest may finish a fragment's single-word last page first. Under reader-named banks the oldest word can then wait many cycles, and if the fragment were reported at the write of its last page, the reader could walk a stale link entry.
+     - high
+     - The case did not hold in the RTL, where the report rides on the link write made last in time. The writer chapter now says so.
+     - ``workload`` phase ``shuffled``, which checks every word of datagrams whose fragments arrive in random order
+   * - S11
+     - Inner fills that arrive in reverse order and meet only their successor all start in the bank after the fragment before the hole, so the chain holds a run of words in one bank. The reader names that bank for the whole run and the writer cannot write for as long, which held the input for 96 cycles with a run of 100 words in a cycle model of the chapters.
+     - medium
+     - The writer never keeps one bank for more than two cycles, and an inner fill that meets only its successor is placed so that its last word precedes the successor's bank.
+     - ``workload`` phase ``shuffled``
+   * - S12
+     - Spill writes are not limited to one per datagram. With the queue at full and a page taken every second cycle, every second freed page meets a full queue while its chain predecessor went into the queue, so a datagram of 17 pages costs 9 spill writes on a full write port.
+     - medium
+     - A freed page that follows the spilled tail goes on spilling while the queue is at least half full, at no cost.
+     - ``long_readout``
+   * - S13
+     - The engine's successor read came after the reader on the link read port, so an inner fill waited as long as the reader walked one-word pages.
+     - low
+     - Successor reads go ahead of the reader, whose walk runs up to four pages ahead of its reads.
+     - ``workload`` phase ``shuffled``
+   * - S14
+     - A word held back by credits names no bank, so one cycle of ``out_ready`` low can cost two output cycles.
+     - low
+     - A word held back by credits names its bank in the cycle after a read.
+     - ``random_1``, ``random_2`` (``out_ready`` paced)
+   * - S15
+     - The plan put the bank select at R2 while the reader chapter puts it before R1, the writer chapter gave the lookup three cycles where the lookup chapter gives four or five, and the writer chapter still said that a word out of phase waits one cycle.
+     - low
+     - The plan and the writer chapter were corrected.
+     - none needed
