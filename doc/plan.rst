@@ -239,7 +239,7 @@ The sum holds for the workload's first datagram on an idle block. A lookup decis
 Floorplan
 ---------
 
-The macros take 8,538 um2: four page-buffer halves of 16.72 by 84.0 um (5,618 um2), the tag macro of 33.25 by 46.8 um (1,556 um2), three context macros of 16.72 by 21.6 um (1,083 um2) and the link register file of 8.36 by 33.6 um (281 um2). Synthesis of the frozen RTL gives 7,696 um2 of cells, so cells and macros take 16,234 um2, and 52% starting utilization needs a core of 31,219 um2. At 4:1 that is 88.34 by 353.43 um once the width is rounded to the site grid and the height to whole rows. With a margin of 1.08 um on each side the die is 90.50 by 355.59 um (32,183 um2).
+The outline was derived from the first synthesis of the frozen RTL and has been a fixed figure of the flow's settings since RTL freeze. The macros take 8,538 um2: four page-buffer halves of 16.72 by 84.0 um (5,618 um2), the tag macro of 33.25 by 46.8 um (1,556 um2), three context macros of 16.72 by 21.6 um (1,083 um2) and the link register file of 8.36 by 33.6 um (281 um2). Synthesis of the frozen RTL gave 7,696 um2 of cells, so cells and macros took 16,234 um2, and 52% starting utilization needed a core of 31,219 um2. At 4:1 that was 88.34 by 353.43 um once the width was rounded to the site grid and the height to whole rows. With a margin of 1.08 um on each side the die is 90.50 by 355.59 um (32,183 um2).
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +265,7 @@ The macros take 8,538 um2: four page-buffer halves of 16.72 by 84.0 um (5,618 um
      - 57.3%
      - 60.9%
 
-The outline is fixed at RTL freeze. Scan, clock trees, hold buffers and repair add about 9 points of utilization to the 52% of synthesis.
+The outline is fixed at RTL freeze. The floorplan script takes the core and die above as they stand, whatever synthesis gives, and warns in its log when the synthesized cells and macros fill less than 48% or more than 58% of the core. Above 58%, the points that scan, clock trees, hold buffers and repair add would bring placement close to the 70% limit of the floorplan check, and below 48% the outline would be larger than the design needs. Scan, clock trees, hold buffers and repair add about 9 points of utilization to the 52% of synthesis.
 
 The page buffer fills the middle of the strip's length as two columns of 168 um. The low halves form a column flush with the west core edge and the high halves a column flush with the east edge, bank 0 to the north. The west column is mirrored so that all four pin edges face a central channel of about 54 um. The data path lives in that channel and runs west to east: the input port registers at the west side, then the writer, the read capture, realignment and header stages, and the output register at the east side. The ``in_`` and ``out_`` pins lie along the middle of the west and east edges, and their wires pass over the macros, which block only M1 to M4.
 

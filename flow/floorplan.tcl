@@ -21,7 +21,23 @@ proc macro {master pattern} {
 proc width {inst} { um [[$inst getMaster] getWidth] }
 proc height {inst} { um [[$inst getMaster] getHeight] }
 
-# core from the synthesized area of cells and macros
+# frozen outline; the synthesized area of cells and macros only has to stay within the planned
+# range of starting utilization
+foreach lib [[$block getDb] getLibs] {
+  set site [$lib findSite $kit_site]
+  if {$site ne "NULL"} break
+}
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+foreach {name value step} [list core_width $core_width $site_width core_height $core_height $row_height] {
+  if {abs($value / $step - round($value / $step)) > 1e-6} {
+    error "floorplan: $name $value um is no whole number of [expr {$step == $site_width ? "sites" : "rows"}]"
+  }
+}
+if {abs($die_width - $core_width - 2 * $core_margin) > 1e-6 || abs($die_height - $core_height - 2 * $core_margin) > 1e-6} {
+  error "floorplan: die $die_width x $die_height um is not the core with a margin of $core_margin um"
+}
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -33,24 +49,20 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-foreach lib [[$block getDb] getLibs] {
-  set site [$lib findSite $kit_site]
-  if {$site ne "NULL"} break
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, starting utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
+lassign $core_utilization_range utilization_low utilization_high
+if {$utilization < $utilization_low || $utilization > $utilization_high} {
+  puts [format "WARNING floorplan: starting utilization %.1f%% is outside the planned %.0f%% to %.0f%% at the frozen outline" \
+    [expr {100 * $utilization}] [expr {100 * $utilization_low}] [expr {100 * $utilization_high}]]
 }
-set site_width [um [$site getWidth]]
-set row_height [um [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area / $core_aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_aspect * $core_width / $row_height)}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
 
 set core_left $core_margin
 set core_bottom $core_margin
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
-initialize_floorplan -site $kit_site \
-  -die_area [list 0 0 [expr {$core_right + $core_margin}] [expr {$core_top + $core_margin}]] \
+initialize_floorplan -site $kit_site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 

@@ -5,12 +5,16 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set thread_count 8
 set slvt_share_max 0.28
 
-# floorplan
-set core_utilization 0.52
+# floorplan; the outline is frozen with the RTL, and synthesis is only held to the range of
+# starting utilization that it leaves
+set core_width 88.344
+set core_height 353.43
+set die_width 90.504
+set die_height 355.59
+set core_margin 1.08
+set core_utilization_range {0.48 0.58}
 set utilization_max 0.70
 set band_density_max 0.70
-set core_aspect 4.0
-set core_margin 1.08
 set macro_halo 2.0
 set macro_gap 0.54
 set pin_edge_keepout 3.0

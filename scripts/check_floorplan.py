@@ -193,6 +193,14 @@ def main():
     core_area = um(core[2] - core[0]) * um(core[3] - core[1])
     halo = round(float(settings["macro_halo"]) * dbu)
 
+    # outline frozen with the RTL
+    die = design["die"]
+    for what, found, width, height in (("die", die, "die_width", "die_height"), ("core", core, "core_width", "core_height")):
+        wanted = (float(settings[width]), float(settings[height]))
+        check.expect(abs(um(found[2] - found[0]) - wanted[0]) < 0.001 and abs(um(found[3] - found[1]) - wanted[1]) < 0.001,
+                     f"outline: {what} is {um(found[2] - found[0]):.3f} x {um(found[3] - found[1]):.3f} um,"
+                     f" not the frozen {wanted[0]:.3f} x {wanted[1]:.3f} um")
+
     # macro columns and bands
     boxes = {name: box(item, sizes, dbu) for name, item in macros.items()}
     page_low = [macro(prefix) for prefix in PAGE_LOW]
@@ -227,7 +235,7 @@ def main():
     macro_area = sum(um(b[2] - b[0]) * um(b[3] - b[1]) for b in boxes.values())
     utilization = (sum(cell_area.values()) + macro_area) / core_area
     print(f"utilization {utilization:.3f} of a {um(core[2] - core[0]):.2f} x {um(core[3] - core[1]):.2f} um core"
-          f" (target {settings['core_utilization']} at synthesis)")
+          f" (planned {settings['core_utilization_range'][0]} to {settings['core_utilization_range'][1]} at synthesis)")
     check.expect(utilization <= float(settings["utilization_max"]),
                  f"utilization: {utilization:.3f} is over {settings['utilization_max']}")
     if page_top is not None:
@@ -261,7 +269,6 @@ def main():
         check.expect(facing, f"keep-out: no placement blockage in front of the pin edge of {name}")
 
     # pins by prefix, side and layer
-    die = design["die"]
     middle = (core[1] + core[3]) / 2
     span = float(settings["port_span"]) * um(core[3] - core[1]) / 2 * dbu
     for name, pin in design["pins"].items():
