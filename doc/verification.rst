@@ -210,7 +210,7 @@ The rate phases follow, each at full input rate with ``out_ready`` high. Each re
 
 ``FIGURE in_words_per_kcycle`` and ``FIGURE out_words_per_kcycle`` are the lowest rates over the phases whose fragments have two words or more, and ``FIGURE fragments_per_kcycle`` is the lowest over the phases of one- and two-word fragments. ``fragments_1480`` bounds only the input figure, because its output can carry no more than 140 words for every 142 that arrive. The testbench prints the figures after the last phase, with the phase that gave each, and every phase's rates as its window closes.
 
-The results below are from the bench run ``workload`` (seed 5) and the run ``reverse`` (seed 10) at commit 546bb96, on the RTL of commit 4954e5a.
+The results below are from the bench runs ``workload`` (seed 5) and ``reverse`` (seed 10) at commit 8c5c82d, on the RTL of commit 11cf385.
 
 .. list-table::
    :header-rows: 1
@@ -236,27 +236,27 @@ The results below are from the bench run ``workload`` (seed 5) and the run ``rev
      - 1,000
      - 986
    * - ``reversed_96``
-     - 313
-     - 940 (missed)
-     - 923 (missed)
+     - 333
+     - 1,000
+     - 1,000
    * - ``shuffled``
-     - 213
-     - 810 (missed)
-     - 811 (missed)
+     - 247
+     - 941 (missed)
+     - 943 (missed)
    * - ``one_word_32``
-     - 480 (missed)
-     - 500 (missed)
-     - 501 (missed)
+     - 500
+     - 520
+     - 520
    * - ``reverse_96`` (run ``reverse``)
-     - 285
-     - 857 (missed)
-     - 857 (missed)
+     - 333
+     - 1,000
+     - 1,000
 
-This gives ``in_words_per_kcycle`` 810 and ``out_words_per_kcycle`` 811 (both from ``shuffled``), ``fragments_per_kcycle`` 480 (from ``one_word_32``) and ``read_latency_cycles`` 5. Because the run fails, the sign-off command takes no figure from it.
+This gives ``in_words_per_kcycle`` 941 and ``out_words_per_kcycle`` 943 (both from ``shuffled``), ``fragments_per_kcycle`` 500 (from ``in_order_64``, with ``one_word_32`` equal) and ``read_latency_cycles`` 5. Because the run fails on ``shuffled``, the sign-off command takes no figure from it.
 
 The ``directed`` run also measures one IPv6 datagram of 1,232-byte fragments on an idle block, whose payload words join one fragment to the next. No two of its words may be more than 6 cycles apart, the read latency of the plan.
 
-``long_readout`` measures the readout of its datagram of 145 pages (146 words) from its first word to its last. At commit 546bb96 it sent 146 words in 146 cycles, and the input took 12 fragments in those cycles (82 per 1,000 cycles, against 500), so the run fails.
+``long_readout`` measures the readout of its datagram of 145 pages (146 words) from its first word to its last. At commit 8c5c82d it sent 146 words in 146 cycles, and the input took 73 fragments in those cycles (500 per 1,000 cycles).
 
 Resets
 ------
@@ -365,6 +365,6 @@ The runs ``contexts`` and ``ages`` were added for mutants of the RTL that the si
 
 Seven drawn mutants are still not caught. Three change nothing at the ports. One reads the link register file in idle cycles, and no unit takes that data, because each takes a response only in the cycle after its own grant. One changes the reset value of the registered LRU victim, which is loaded again in every cycle and is used only with its valid bit, which resets low. One lets the register bridge start the same access in each cycle until the acknowledge rises. That repeats a write or a counter clear within one handshake, which only moves it within the time that the Registers chapter leaves free. A fourth writes the context and closing flag of the eighth pending entry while that entry is empty, and both are written again when it is filled. Two need more than 96 datagrams open at once (the time stamp of context 116 and the LRU pointer of context 99). The Interface chapter does not give the number of contexts, so the model takes the lower bound of 96 and no run opens more. The last lets context 61 leave the draining state before its fragments in flight have retired. The context engine still discards those fragments as stale, and no run has shown a difference at the ports.
 
-The checks that came with the rate phases, ``long_readout`` and the cases of review items S8 and S9 were each seen to fail. Copies of ``reverse.txt`` whose window outlasts its traffic, or that ask for 334 fragments per 1,000 cycles, fail with the open window and with a rate miss. A copy of ``directed.txt`` that sends the new datagram of the dropped class right behind the drop, where it must be accepted, fails at the next drain with that datagram missing. On the RTL of commit 4954e5a the phases ``reversed_96``, ``shuffled`` and ``one_word_32``, the readout of ``long_readout`` and the cut fragment of ``resets`` fail as given above.
+The checks that came with the rate phases, ``long_readout`` and the cases of review items S8 and S9 were each seen to fail. Copies of ``reverse.txt`` whose window outlasts its traffic, or that ask for 334 fragments per 1,000 cycles, fail with the open window and with a rate miss. A copy of ``directed.txt`` that sends the new datagram of the dropped class right behind the drop, where it must be accepted, fails at the next drain with that datagram missing. On the RTL of commit 4954e5a the phases ``reversed_96`` (940 words in, 923 out), ``shuffled`` (810, 811) and ``one_word_32`` (480 fragments per 1,000 cycles) failed, as did the readout of ``long_readout`` (82 fragments per 1,000 cycles) and the cut fragment of ``resets``, whose rest was stored into the next datagram. An earlier version of the input port's fix for review item S9, which went back to taking words after the first one that it dropped, failed ``resets`` and a trial case with two or three words without ``in_first`` after ``in_last``, and passed with one such word.
 
 The row of Requests that meet for a fragment accepted while the last missing fragment of its datagram is still being stored has no run. The RTL drops the complete datagram there with cause ``overlap``, where the Interface chapter discards the fragment without a count, and a run that fails on the RTL would stop the mutant check.
