@@ -160,9 +160,9 @@ Review items S1, S2 and S3 are covered by the ``directed`` case with one page le
 Workload figures
 ----------------
 
-``workload`` first sends one five-fragment datagram into the idle block and prints ``FIGURE read_latency_cycles``, the cycles from its last word accepted to its first word sent, less ``GRANT_DELAY``. ``GRANT_DELAY`` is a constant of ``fre_tb_monitor``, the delay from the last word accepted to the first page read that the read pipeline of the plan gives (14 cycles).
+``workload`` first sends one five-fragment datagram into the idle block and prints ``FIGURE read_latency_cycles``, the cycles from its last word accepted to its first word sent, less ``GRANT_DELAY``. ``GRANT_DELAY`` is a constant of ``fre_tb_monitor``, the delay from the last word accepted to the first page read that the read pipeline of the plan gives.
 
-The rate phases follow, each at full input rate with ``out_ready`` high. Each repeats its traffic with new keys and counts fragments and words at the ports in a window after the pipeline has filled. Every phase but ``fragments_1480`` sends datagrams whose header fills whole words and whose payload words are all of 32 bytes, so a datagram leaves in exactly as many words as it arrived in.
+The rate phases follow, each at full input rate with ``out_ready`` high. Each repeats its traffic with new keys and counts fragments and words at the ports in a window after the pipeline has filled. Every phase but ``fragments_1480`` sends payload words of 32 bytes only, so a datagram leaves in exactly as many words as it arrived in.
 
 .. list-table::
    :header-rows: 1
