@@ -307,3 +307,5 @@ Clock
 -----
 
 ``clk`` enters at the middle of the west edge, close to the channel registers that carry the port budgets. Clock gates hold the flop arrays, counters and data path stages when idle.
+
+The memories are clocked about 60 ps (at SS) ahead of the mean clock arrival of the flops that write them. Their views are typical only, so their hold time of 50 ps stands at the fast corner too, where a flop's output changes about 37 ps after its clock. Clocked with the flops, 583 of the 958 memory data pins missed hold before repair, and the memory inputs took 2,300 hold buffers. The write paths into the page buffer had 86 ps of setup slack at the clock tree, the least of the memory inputs, and the read paths gain the same time. The tree stages are 20 to 30 ps, so the memories come 36 to 67 ps ahead (run r08). The fragment input keeps its hold buffers, because its minimum input delay is 0 against the mean clock arrival, and clocking the skid registers earlier would move the miss onto the scan links that leave them.

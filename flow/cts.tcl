@@ -82,9 +82,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $trunk_buffer -max_skew 
   -max_slew $clock_slew_max
 report_cts -out_file $reports/cts_tree.rpt
 
-# each memory clock pin gets a buffer of its own, fed from the input of the nearest leaf buffer of
-# the ungated tree, so that it is clocked with the flops around it; hung on the leaf net itself, the
-# macro pin and its wire slowed the edges of the flops on that net past the slew limit
+# each memory clock pin gets a buffer of its own beside the nearest leaf buffer of the ungated tree;
+# hung on a leaf net itself, the macro pin and its wire slowed the edges of the flops on that net
+# past the slew limit
 set leaf_drivers {}
 set pending $tap_nets
 while {[llength $pending]} {
@@ -108,7 +108,7 @@ while {[llength $pending]} {
   }
 }
 set memory_buffer [$db findMaster $memory_clock_buffer]
-set index 0
+set memory_buffers {}
 foreach iterm $memory_clock_pins {
   lassign [$iterm getAvgXY] found x y
   set best ""
@@ -121,22 +121,86 @@ foreach iterm $memory_clock_pins {
       set best $driver
     }
   }
-  set buffer [odb::dbInst_create $block $memory_buffer clk_memory_buffer$index]
-  $buffer setLocation [lindex [$best getLocation] 0] [lindex [$best getLocation] 1]
+  set buffer [odb::dbInst_create $block $memory_buffer clk_memory_buffer[llength $memory_buffers]]
+  $buffer setLocation {*}[$best getLocation]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  set output [odb::dbNet_create $block clk_memory_net$index]
+  set output [odb::dbNet_create $block clk_memory_net[llength $memory_buffers]]
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
   $iterm connect $output
-  set_dont_touch [$buffer getName]
-  puts [format "clock tree: %s/%s on its own buffer beside %s" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName]]
-  incr index
+  lappend memory_buffers [list $buffer $iterm $best]
 }
 
-# timing with the built tree: the port budgets now count from the mean arrival
+# the memories hold their inputs 50 ps after the clock at every corner, about what a flop's
+# output and a gate take at the fast corner, so each memory is clocked a planned time ahead of the
+# flops that write it: its buffer moves up the leaf's branch to the net whose arrival comes
+# closest to that aim, which the read paths gain as well
 set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+proc late_arrival {pin} { get_property $pin arrival_max_rise }
+set advance_report [open $reports/cts_memory_clock.rpt w]
+puts $advance_report [format "%-26s %8s %8s %8s %8s  %s" clock_pin flops_ps aim_ps before_ps after_ps source]
+foreach entry $memory_buffers {
+  lassign $entry buffer iterm leaf
+  set macro [[$iterm getInst] getName]
+  set clock_pin [get_pins $macro/[[$iterm getMTerm] getName]]
+  set inputs [lmap pin [get_pins -of_objects [get_cells $macro]] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} continue
+    set pin
+  }]
+  set launch {}
+  foreach path [find_timing_paths -to $inputs -path_delay min -corner fast -group_path_count [llength $inputs] -endpoint_path_count 1] {
+    set start [get_cells -of_objects [get_property $path startpoint]]
+    set clock_pins [get_pins -of_objects $start -filter "is_register_clock"]
+    if {[llength $clock_pins]} {
+      dict set launch [get_full_name $start] [late_arrival [lindex $clock_pins 0]]
+    }
+  }
+  set flop_arrival [expr {[tcl::mathop::+ {*}[dict values $launch]] / [dict size $launch]}]
+  set aim [expr {$flop_arrival - $memory_clock_advance}]
+  set before [late_arrival $clock_pin]
+  set buffer_delay [expr {$before - [late_arrival [get_pins [$buffer getName]/A]]}]
+  set choice [[$buffer findITerm A] getNet]
+  set best_error inf
+  set inst $leaf
+  while {$inst ne "NULL"} {
+    set net [[$inst findITerm A] getNet]
+    set error [expr {abs([late_arrival [get_pins [$inst getName]/A]] + $buffer_delay - $aim)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set choice $net
+    }
+    set inst "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set inst [$candidate getInst]
+      }
+    }
+    if {$inst ne "NULL" && ![string match {BUF*} [[$inst getMaster] getName]]} {
+      set inst "NULL"
+    }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $choice
+  set_dont_touch [$buffer getName]
+  dict set memory_aims [$iterm getName] [list $flop_arrival $aim $before [$choice getName]]
+}
+estimate_parasitics -placement
+foreach entry $memory_buffers {
+  lassign $entry buffer iterm leaf
+  set macro [[$iterm getInst] getName]
+  lassign [dict get $memory_aims [$iterm getName]] flop_arrival aim before source
+  set after [late_arrival [get_pins $macro/[[$iterm getMTerm] getName]]]
+  puts $advance_report [format "%-26s %8.1f %8.1f %8.1f %8.1f  %s" [$iterm getName] $flop_arrival $aim $before $after $source]
+  puts [format "clock tree: %s clocked %.1f ps ahead of the flops that write it (aim %.1f), from %s" [$iterm getName] \
+    [expr {$flop_arrival - $after}] $memory_clock_advance $source]
+}
+close $advance_report
+
+# timing with the built tree: the port budgets now count from the mean arrival
 read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
@@ -145,7 +209,7 @@ report_clock_latency >> $reports/cts_skew.rpt
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 

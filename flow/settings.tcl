@@ -51,6 +51,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew_max 30
 set clock_slew_max 30
 set memory_clock_buffer BUFx8_ASAP7_75t_L
+set memory_clock_advance 60
 set setup_margin 0
 set hold_margin 3
 
