@@ -76,3 +76,23 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - 0 judged markers
      - 43,383 cells in synthesis, 61.6 mW, VSS drop 3.06%
      - ``r06_signoff_open.rst``
+   * - r07 as r06, outline fixed
+     - 8c5c82d (flow), 4954e5a (RTL)
+     - detailed route and ECO round; sign-off slack and electrical
+     - +53.8 (sign-off)
+     - 0
+     - +2.2 (sign-off)
+     - 0 (52,037 in the first routes)
+     - 0 router markers
+     - 57,542 cells, 8,405 hold buffers, 61.6 mW, VSS drop 3.06%
+     - ``r07_hold_buffers.rst``
+   * - r08 memories clocked ahead
+     - 2f351e0 (flow), 4954e5a (RTL)
+     - detailed route and ECO round; sign-off slack, electrical and ir
+     - +62.6 (sign-off)
+     - 0
+     - +2.5 (sign-off)
+     - 0 (54,826 in the first routes)
+     - 0 router markers
+     - 51,865 cells, 2,895 hold buffers, 61.0 mW, VSS drop 2.66%
+     - ``r07_hold_buffers.rst``
