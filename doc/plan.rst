@@ -301,7 +301,7 @@ Budgets
 Power grid
 ----------
 
-The cell rails on M1 and M2 run horizontally. They are fed by stacked vias from vertical M9 straps, which cross every rail, and horizontal M8 straps tie the M9 straps together (review item R7). The macros carry horizontal M4 supply stripes, which the M9 straps cross over each macro with their own via stacks. The static drop must stay within 3% per rail, counting 3 mW for each page-buffer macro and 1.5 mW for each other macro.
+The cell rails on M1 and M2 run horizontally. They are fed by stacked vias from vertical M9 straps, which cross every rail, and horizontal M8 straps tie the M9 straps together (review item R7). The M9 straps come in pairs of VDD and VSS at a pitch of at most 10.8 um, with the outer pairs 1 um inside the core edges, so that no rail runs more than about half a pitch past a strap of its own net. Each M8 tie lies on a rail of its own net, and that rail is fed up to the tie at every M9 strap of its net, as every other rail is fed up to the strap. The macros carry horizontal M4 supply stripes, which the M9 straps cross over each macro with their own via stacks. The static drop must stay within 3% per rail, counting 3 mW for each page-buffer macro and 1.5 mW for each other macro. With bumps of 16 um on a chequerboard of 20 um, the grid drops 1.2% on VSS and 1.3% on VDD, most of it at the link table's supply pins (run r09).
 
 Clock
 -----

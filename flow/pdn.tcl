@@ -6,7 +6,9 @@ set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set core_width [expr {double([$core xMax] - [$core xMin]) / $dbu}]
 
-# M9 pairs at the core edges so that the narrowest macro column is crossed, pitch evened out between
+# M9 pairs at the core edges so that the narrowest macro column is crossed, pitch evened out between;
+# the outer pairs sit close to the edges, because a rail that ran 9 um past the last strap of its net
+# dropped 1.6% at its end under the output buffers
 set pair_spacing 2.0
 set pair_width [expr {2 * $strap_width + $pair_spacing}]
 set m9_span [expr {$core_width - 2 * $m9_edge_offset - $pair_width}]
@@ -53,6 +55,90 @@ define_pdn_grid -macro -cells $macro_masters -name macros -voltage_domains CORE
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch [list $m8_cut_pitch $m8_cut_pitch] -max_columns $stack_columns
 
 pdngen -failed_via_report $reports/pdn_failed_vias.rpt
+
+# the rail under each M8 tie gets no stack where an M9 strap of its net crosses the tie, because
+# the tie's own via to M9 stands in the way, and the connection from M2 to M8 gives it only one
+# stack in the middle of the tie; fed from that point alone, the rail beside the west page column
+# dropped 3% at its end, so each such crossing gets the stack of an ordinary rail up to M8
+set tie_stacks 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  set straps {}
+  set ties {}
+  set rails {}
+  set stacks {}
+  set rail_stacks {}
+  set fills {}
+  set swire [lindex [$net getSWires] 0]
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        if {[$box getBlockVia] ne "NULL"} {
+          lassign [$box getViaXY] x y
+          dict lappend stacks "$x $y" [$box getBlockVia]
+          if {[string match VIA23* [[$box getBlockVia] getName]]} {
+            dict lappend rail_stacks $y $x
+          }
+        }
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      set middle_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set middle_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$layer eq "M9"} {
+        lappend straps $middle_x
+      } elseif {$layer eq "M8" && [$box getWireShapeType] eq "STRIPE" && [$box getDX] > 10 * [$box getDY]} {
+        lappend ties [list [$box xMin] [$box xMax] $middle_y]
+      } elseif {$layer eq "M2" && [$box getWireShapeType] eq "FOLLOWPIN"} {
+        dict lappend rails $middle_y [list [$box xMin] [$box xMax]]
+      } elseif {$layer in {M5 M6} && [$box getWireShapeType] eq "DRCFILL"} {
+        dict lappend fills "$middle_x $middle_y" [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+
+  # the stack of an ordinary rail, less its via to M9, with the fill that squares its M5 and M6 pads
+  set stack {}
+  dict for {point vias} $stacks {
+    set names [lmap via $vias { $via getName }]
+    if {[lsearch -glob $names VIA23*] >= 0 && [lsearch -glob $names via8_9*] >= 0} {
+      set stack [lmap via $vias { if {[string match via8_9* [$via getName]]} continue; set via }]
+      lassign $point stack_x stack_y
+      set stack_fills [expr {[dict exists $fills $point] ? [dict get $fills $point] : {}}]
+      break
+    }
+  }
+
+  foreach tie $ties {
+    lassign $tie tie_low tie_high y
+    if {![dict exists $rails $y]} continue
+    foreach x $straps {
+      if {$x < $tie_low || $x > $tie_high} continue
+      set taken 0
+      if {[dict exists $rail_stacks $y]} {
+        foreach other [dict get $rail_stacks $y] {
+          if {abs($other - $x) < 2 * $dbu} {
+            set taken 1
+          }
+        }
+      }
+      if {$taken} continue
+      foreach span [dict get $rails $y] {
+        lassign $span rail_low rail_high
+        if {$x - $dbu < $rail_low || $x + $dbu > $rail_high} continue
+        foreach via $stack {
+          odb::dbSBox_create $swire $via $x $y STRIPE
+        }
+        foreach fill $stack_fills {
+          lassign $fill layer x1 y1 x2 y2
+          odb::dbSBox_create $swire $layer [expr {$x1 - $stack_x + $x}] [expr {$y1 - $stack_y + $y}] \
+            [expr {$x2 - $stack_x + $x}] [expr {$y2 - $stack_y + $y}] DRCFILL
+        }
+        incr tie_stacks
+      }
+    }
+  }
+}
+puts "power grid: $tie_stacks stacks from the rails under the M8 ties"
 global_connect
 
 foreach net {VDD VSS} {

@@ -27,7 +27,7 @@ set tap_distance 25
 set rail_layers {M1 M2}
 set strap_width 1.6
 set m9_pitch_max 10.8
-set m9_edge_offset 4.0
+set m9_edge_offset 1.0
 set m8_width 0.2
 set m8_pitch 21.6
 set m8_offset 10.8
