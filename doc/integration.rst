@@ -452,7 +452,7 @@ Limits of the timing view
 Power
 -----
 
-VDD and VSS run as vertical M9 straps over the whole block, tied by M8. The chip's bumps must land on those straps at a pitch of at most 20 um, as the sign-off of the static drop assumed. The workload of the testbench draws 61.6 mW at the typical corner, counting 3 mW for each page-buffer macro and 1.5 mW for each other macro.
+VDD and VSS run as vertical M9 straps over the whole block, in pairs at 10.14 um, tied by M8. The sign-off of the static drop assumes that the chip lands bumps of 16 um on these straps at a pitch of 20 um, VDD and VSS alternating, with the outer rows of bumps over the memory columns. The chip's bump pitch is not known to the block, and 20 um is the pitch that its sign-off has assumed since run r06; bumps centred on the die at 25 um had left the west memory column without a pad. At 20 um the block drops 1.2% on VSS and 1.3% on VDD, so the chip's own grid and package have the rest of the 3% (run r09). With bumps at 25 um, spread from edge to edge in the same way, the block's drop rises to 1.6% on VSS and 1.4% on VDD. The workload of the testbench draws 61.6 mW at the typical corner, counting 3 mW for each page-buffer macro and 1.5 mW for each other macro.
 
 Scan
 ----

@@ -96,3 +96,13 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - 0 router markers
      - 51,865 cells, 2,895 hold buffers, 61.0 mW, VSS drop 2.66%
      - ``r07_hold_buffers.rst``
+   * - r09 rails under the M8 ties fed, outer straps at the edges
+     - 22c30a6 (flow), 4954e5a (RTL)
+     - detailed route and ECO round; sign-off ir
+     - +34.7
+     - 0
+     - +3.2
+     - 0 (59,992 in the first routes)
+     - 0 router markers
+     - 51,802 cells, 2,879 hold buffers, 61.0 mW, drop 1.22% VSS and 1.30% VDD
+     - ``r09_ir_drop.rst``

@@ -45,8 +45,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # (45 VDD and 45 VSS bumps of 16 um on a chequerboard of at most 20 um)
 [power]
 mode = "func"
-sources.VDD = [["M9", 8.68, 2.0], ["M9", 40.885, 2.0], ["M9", 51.62, 2.0], ["M9", 83.825, 2.0], ["M9", 8.68, 5.0], ["M9", 40.885, 5.0], ["M9", 51.62, 5.0], ["M9", 83.825, 5.0], ["M9", 8.68, 8.0], ["M9", 40.885, 8.0], ["M9", 51.62, 8.0], ["M9", 83.825, 8.0], ["M9", 8.68, 11.0], ["M9", 40.885, 11.0], ["M9", 51.62, 11.0], ["M9", 83.825, 11.0], ["M9", 8.68, 14.0], ["M9", 40.885, 14.0], ["M9", 51.62, 14.0], ["M9", 83.825, 14.0], ["M9", 19.415, 21.976], ["M9", 30.15, 21.976], ["M9", 62.355, 21.976], ["M9", 19.415, 24.976], ["M9", 30.15, 24.976], ["M9", 62.355, 24.976], ["M9", 19.415, 27.976], ["M9", 30.15, 27.976], ["M9", 62.355, 27.976], ["M9", 19.415, 30.976], ["M9", 30.15, 30.976], ["M9", 62.355, 30.976], ["M9", 19.415, 33.976], ["M9", 30.15, 33.976], ["M9", 62.355, 33.976], ["M9", 8.68, 41.952], ["M9", 40.885, 41.952], ["M9", 51.62, 41.952], ["M9", 83.825, 41.952], ["M9", 8.68, 44.952], ["M9", 40.885, 44.952], ["M9", 51.62, 44.952], ["M9", 83.825, 44.952], ["M9", 8.68, 47.952], ["M9", 40.885, 47.952], ["M9", 51.62, 47.952], ["M9", 83.825, 47.952], ["M9", 8.68, 50.952], ["M9", 40.885, 50.952], ["M9", 51.62, 50.952], ["M9", 83.825, 50.952], ["M9", 8.68, 53.952], ["M9", 40.885, 53.952], ["M9", 51.62, 53.952], ["M9", 83.825, 53.952], ["M9", 19.415, 61.928], ["M9", 30.15, 61.928], ["M9", 62.355, 61.928], ["M9", 19.415, 64.928], ["M9", 30.15, 64.928], ["M9", 62.355, 64.928], ["M9", 19.415, 67.928], ["M9", 30.15, 67.928], ["M9", 62.355, 67.928], ["M9", 19.415, 70.928], ["M9", 30.15, 70.928], ["M9", 62.355, 70.928], ["M9", 19.415, 73.928], ["M9", 30.15, 73.928], ["M9", 62.355, 73.928], ["M9", 8.68, 81.904], ["M9", 40.885, 81.904], ["M9", 51.62, 81.904], ["M9", 83.825, 81.904], ["M9", 8.68, 84.904], ["M9", 40.885, 84.904], ["M9", 51.62, 84.904], ["M9", 83.825, 84.904], ["M9", 8.68, 87.904], ["M9", 40.885, 87.904], ["M9", 51.62, 87.904], ["M9", 83.825, 87.904], ["M9", 8.68, 90.904], ["M9", 40.885, 90.904], ["M9", 51.62, 90.904], ["M9", 83.825, 90.904], ["M9", 8.68, 93.904], ["M9", 40.885, 93.904], ["M9", 51.62, 93.904], ["M9", 83.825, 93.904], ["M9", 19.415, 101.879], ["M9", 30.15, 101.879], ["M9", 62.355, 101.879], ["M9", 19.415, 104.879], ["M9", 30.15, 104.879], ["M9", 62.355, 104.879], ["M9", 19.415, 107.879], ["M9", 30.15, 107.879], ["M9", 62.355, 107.879], ["M9", 19.415, 110.879], ["M9", 30.15, 110.879], ["M9", 62.355, 110.879], ["M9", 19.415, 113.879], ["M9", 30.15, 113.879], ["M9", 62.355, 113.879], ["M9", 8.68, 121.855], ["M9", 40.885, 121.855], ["M9", 51.62, 121.855], ["M9", 83.825, 121.855], ["M9", 8.68, 124.855], ["M9", 40.885, 124.855], ["M9", 51.62, 124.855], ["M9", 83.825, 124.855], ["M9", 8.68, 127.855], ["M9", 40.885, 127.855], ["M9", 51.62, 127.855], ["M9", 83.825, 127.855], ["M9", 8.68, 130.855], ["M9", 40.885, 130.855], ["M9", 51.62, 130.855], ["M9", 83.825, 130.855], ["M9", 8.68, 133.855], ["M9", 40.885, 133.855], ["M9", 51.62, 133.855], ["M9", 83.825, 133.855], ["M9", 19.415, 141.831], ["M9", 30.15, 141.831], ["M9", 62.355, 141.831], ["M9", 19.415, 144.831], ["M9", 30.15, 144.831], ["M9", 62.355, 144.831], ["M9", 19.415, 147.831], ["M9", 30.15, 147.831], ["M9", 62.355, 147.831], ["M9", 19.415, 150.831], ["M9", 30.15, 150.831], ["M9", 62.355, 150.831], ["M9", 19.415, 153.831], ["M9", 30.15, 153.831], ["M9", 62.355, 153.831], ["M9", 8.68, 161.807], ["M9", 40.885, 161.807], ["M9", 51.62, 161.807], ["M9", 83.825, 161.807], ["M9", 8.68, 164.807], ["M9", 40.885, 164.807], ["M9", 51.62, 164.807], ["M9", 83.825, 164.807], ["M9", 8.68, 167.807], ["M9", 40.885, 167.807], ["M9", 51.62, 167.807], ["M9", 83.825, 167.807], ["M9", 8.68, 170.807], ["M9", 40.885, 170.807], ["M9", 51.62, 170.807], ["M9", 83.825, 170.807], ["M9", 8.68, 173.807], ["M9", 40.885, 173.807], ["M9", 51.62, 173.807], ["M9", 83.825, 173.807], ["M9", 19.415, 181.783], ["M9", 30.15, 181.783], ["M9", 62.355, 181.783], ["M9", 19.415, 184.783], ["M9", 30.15, 184.783], ["M9", 62.355, 184.783], ["M9", 19.415, 187.783], ["M9", 30.15, 187.783], ["M9", 62.355, 187.783], ["M9", 19.415, 190.783], ["M9", 30.15, 190.783], ["M9", 62.355, 190.783], ["M9", 19.415, 193.783], ["M9", 30.15, 193.783], ["M9", 62.355, 193.783], ["M9", 8.68, 201.759], ["M9", 40.885, 201.759], ["M9", 51.62, 201.759], ["M9", 83.825, 201.759], ["M9", 8.68, 204.759], ["M9", 40.885, 204.759], ["M9", 51.62, 204.759], ["M9", 83.825, 204.759], ["M9", 8.68, 207.759], ["M9", 40.885, 207.759], ["M9", 51.62, 207.759], ["M9", 83.825, 207.759], ["M9", 8.68, 210.759], ["M9", 40.885, 210.759], ["M9", 51.62, 210.759], ["M9", 83.825, 210.759], ["M9", 8.68, 213.759], ["M9", 40.885, 213.759], ["M9", 51.62, 213.759], ["M9", 83.825, 213.759], ["M9", 19.415, 221.735], ["M9", 30.15, 221.735], ["M9", 62.355, 221.735], ["M9", 19.415, 224.735], ["M9", 30.15, 224.735], ["M9", 62.355, 224.735], ["M9", 19.415, 227.735], ["M9", 30.15, 227.735], ["M9", 62.355, 227.735], ["M9", 19.415, 230.735], ["M9", 30.15, 230.735], ["M9", 62.355, 230.735], ["M9", 19.415, 233.735], ["M9", 30.15, 233.735], ["M9", 62.355, 233.735], ["M9", 8.68, 241.711], ["M9", 40.885, 241.711], ["M9", 51.62, 241.711], ["M9", 83.825, 241.711], ["M9", 8.68, 244.711], ["M9", 40.885, 244.711], ["M9", 51.62, 244.711], ["M9", 83.825, 244.711], ["M9", 8.68, 247.711], ["M9", 40.885, 247.711], ["M9", 51.62, 247.711], ["M9", 83.825, 247.711], ["M9", 8.68, 250.711], ["M9", 40.885, 250.711], ["M9", 51.62, 250.711], ["M9", 83.825, 250.711], ["M9", 8.68, 253.711], ["M9", 40.885, 253.711], ["M9", 51.62, 253.711], ["M9", 83.825, 253.711], ["M9", 19.415, 261.686], ["M9", 30.15, 261.686], ["M9", 62.355, 261.686], ["M9", 19.415, 264.686], ["M9", 30.15, 264.686], ["M9", 62.355, 264.686], ["M9", 19.415, 267.686], ["M9", 30.15, 267.686], ["M9", 62.355, 267.686], ["M9", 19.415, 270.686], ["M9", 30.15, 270.686], ["M9", 62.355, 270.686], ["M9", 19.415, 273.686], ["M9", 30.15, 273.686], ["M9", 62.355, 273.686], ["M9", 8.68, 281.662], ["M9", 40.885, 281.662], ["M9", 51.62, 281.662], ["M9", 83.825, 281.662], ["M9", 8.68, 284.662], ["M9", 40.885, 284.662], ["M9", 51.62, 284.662], ["M9", 83.825, 284.662], ["M9", 8.68, 287.662], ["M9", 40.885, 287.662], ["M9", 51.62, 287.662], ["M9", 83.825, 287.662], ["M9", 8.68, 290.662], ["M9", 40.885, 290.662], ["M9", 51.62, 290.662], ["M9", 83.825, 290.662], ["M9", 8.68, 293.662], ["M9", 40.885, 293.662], ["M9", 51.62, 293.662], ["M9", 83.825, 293.662], ["M9", 19.415, 301.638], ["M9", 30.15, 301.638], ["M9", 62.355, 301.638], ["M9", 19.415, 304.638], ["M9", 30.15, 304.638], ["M9", 62.355, 304.638], ["M9", 19.415, 307.638], ["M9", 30.15, 307.638], ["M9", 62.355, 307.638], ["M9", 19.415, 310.638], ["M9", 30.15, 310.638], ["M9", 62.355, 310.638], ["M9", 19.415, 313.638], ["M9", 30.15, 313.638], ["M9", 62.355, 313.638], ["M9", 8.68, 321.614], ["M9", 40.885, 321.614], ["M9", 51.62, 321.614], ["M9", 83.825, 321.614], ["M9", 8.68, 324.614], ["M9", 40.885, 324.614], ["M9", 51.62, 324.614], ["M9", 83.825, 324.614], ["M9", 8.68, 327.614], ["M9", 40.885, 327.614], ["M9", 51.62, 327.614], ["M9", 83.825, 327.614], ["M9", 8.68, 330.614], ["M9", 40.885, 330.614], ["M9", 51.62, 330.614], ["M9", 83.825, 330.614], ["M9", 8.68, 333.614], ["M9", 40.885, 333.614], ["M9", 51.62, 333.614], ["M9", 83.825, 333.614], ["M9", 19.415, 341.59], ["M9", 30.15, 341.59], ["M9", 62.355, 341.59], ["M9", 19.415, 344.59], ["M9", 30.15, 344.59], ["M9", 62.355, 344.59], ["M9", 19.415, 347.59], ["M9", 30.15, 347.59], ["M9", 62.355, 347.59], ["M9", 19.415, 350.59], ["M9", 30.15, 350.59], ["M9", 62.355, 350.59], ["M9", 19.415, 353.59], ["M9", 30.15, 353.59], ["M9", 62.355, 353.59]]
-sources.VSS = [["M9", 26.55, 2.0], ["M9", 58.755, 2.0], ["M9", 69.49, 2.0], ["M9", 26.55, 5.0], ["M9", 58.755, 5.0], ["M9", 69.49, 5.0], ["M9", 26.55, 8.0], ["M9", 58.755, 8.0], ["M9", 69.49, 8.0], ["M9", 26.55, 11.0], ["M9", 58.755, 11.0], ["M9", 69.49, 11.0], ["M9", 26.55, 14.0], ["M9", 58.755, 14.0], ["M9", 69.49, 14.0], ["M9", 5.08, 21.976], ["M9", 15.815, 21.976], ["M9", 37.285, 21.976], ["M9", 48.02, 21.976], ["M9", 80.225, 21.976], ["M9", 5.08, 24.976], ["M9", 15.815, 24.976], ["M9", 37.285, 24.976], ["M9", 48.02, 24.976], ["M9", 80.225, 24.976], ["M9", 5.08, 27.976], ["M9", 15.815, 27.976], ["M9", 37.285, 27.976], ["M9", 48.02, 27.976], ["M9", 80.225, 27.976], ["M9", 5.08, 30.976], ["M9", 15.815, 30.976], ["M9", 37.285, 30.976], ["M9", 48.02, 30.976], ["M9", 80.225, 30.976], ["M9", 5.08, 33.976], ["M9", 15.815, 33.976], ["M9", 37.285, 33.976], ["M9", 48.02, 33.976], ["M9", 80.225, 33.976], ["M9", 26.55, 41.952], ["M9", 58.755, 41.952], ["M9", 69.49, 41.952], ["M9", 26.55, 44.952], ["M9", 58.755, 44.952], ["M9", 69.49, 44.952], ["M9", 26.55, 47.952], ["M9", 58.755, 47.952], ["M9", 69.49, 47.952], ["M9", 26.55, 50.952], ["M9", 58.755, 50.952], ["M9", 69.49, 50.952], ["M9", 26.55, 53.952], ["M9", 58.755, 53.952], ["M9", 69.49, 53.952], ["M9", 5.08, 61.928], ["M9", 15.815, 61.928], ["M9", 37.285, 61.928], ["M9", 48.02, 61.928], ["M9", 80.225, 61.928], ["M9", 5.08, 64.928], ["M9", 15.815, 64.928], ["M9", 37.285, 64.928], ["M9", 48.02, 64.928], ["M9", 80.225, 64.928], ["M9", 5.08, 67.928], ["M9", 15.815, 67.928], ["M9", 37.285, 67.928], ["M9", 48.02, 67.928], ["M9", 80.225, 67.928], ["M9", 5.08, 70.928], ["M9", 15.815, 70.928], ["M9", 37.285, 70.928], ["M9", 48.02, 70.928], ["M9", 80.225, 70.928], ["M9", 5.08, 73.928], ["M9", 15.815, 73.928], ["M9", 37.285, 73.928], ["M9", 48.02, 73.928], ["M9", 80.225, 73.928], ["M9", 26.55, 81.904], ["M9", 58.755, 81.904], ["M9", 69.49, 81.904], ["M9", 26.55, 84.904], ["M9", 58.755, 84.904], ["M9", 69.49, 84.904], ["M9", 26.55, 87.904], ["M9", 58.755, 87.904], ["M9", 69.49, 87.904], ["M9", 26.55, 90.904], ["M9", 58.755, 90.904], ["M9", 69.49, 90.904], ["M9", 26.55, 93.904], ["M9", 58.755, 93.904], ["M9", 69.49, 93.904], ["M9", 5.08, 101.879], ["M9", 15.815, 101.879], ["M9", 37.285, 101.879], ["M9", 48.02, 101.879], ["M9", 80.225, 101.879], ["M9", 5.08, 104.879], ["M9", 15.815, 104.879], ["M9", 37.285, 104.879], ["M9", 48.02, 104.879], ["M9", 80.225, 104.879], ["M9", 5.08, 107.879], ["M9", 15.815, 107.879], ["M9", 37.285, 107.879], ["M9", 48.02, 107.879], ["M9", 80.225, 107.879], ["M9", 5.08, 110.879], ["M9", 15.815, 110.879], ["M9", 37.285, 110.879], ["M9", 48.02, 110.879], ["M9", 80.225, 110.879], ["M9", 5.08, 113.879], ["M9", 15.815, 113.879], ["M9", 37.285, 113.879], ["M9", 48.02, 113.879], ["M9", 80.225, 113.879], ["M9", 26.55, 121.855], ["M9", 58.755, 121.855], ["M9", 69.49, 121.855], ["M9", 26.55, 124.855], ["M9", 58.755, 124.855], ["M9", 69.49, 124.855], ["M9", 26.55, 127.855], ["M9", 58.755, 127.855], ["M9", 69.49, 127.855], ["M9", 26.55, 130.855], ["M9", 58.755, 130.855], ["M9", 69.49, 130.855], ["M9", 26.55, 133.855], ["M9", 58.755, 133.855], ["M9", 69.49, 133.855], ["M9", 5.08, 141.831], ["M9", 15.815, 141.831], ["M9", 37.285, 141.831], ["M9", 48.02, 141.831], ["M9", 80.225, 141.831], ["M9", 5.08, 144.831], ["M9", 15.815, 144.831], ["M9", 37.285, 144.831], ["M9", 48.02, 144.831], ["M9", 80.225, 144.831], ["M9", 5.08, 147.831], ["M9", 15.815, 147.831], ["M9", 37.285, 147.831], ["M9", 48.02, 147.831], ["M9", 80.225, 147.831], ["M9", 5.08, 150.831], ["M9", 15.815, 150.831], ["M9", 37.285, 150.831], ["M9", 48.02, 150.831], ["M9", 80.225, 150.831], ["M9", 5.08, 153.831], ["M9", 15.815, 153.831], ["M9", 37.285, 153.831], ["M9", 48.02, 153.831], ["M9", 80.225, 153.831], ["M9", 26.55, 161.807], ["M9", 58.755, 161.807], ["M9", 69.49, 161.807], ["M9", 26.55, 164.807], ["M9", 58.755, 164.807], ["M9", 69.49, 164.807], ["M9", 26.55, 167.807], ["M9", 58.755, 167.807], ["M9", 69.49, 167.807], ["M9", 26.55, 170.807], ["M9", 58.755, 170.807], ["M9", 69.49, 170.807], ["M9", 26.55, 173.807], ["M9", 58.755, 173.807], ["M9", 69.49, 173.807], ["M9", 5.08, 181.783], ["M9", 15.815, 181.783], ["M9", 37.285, 181.783], ["M9", 48.02, 181.783], ["M9", 80.225, 181.783], ["M9", 5.08, 184.783], ["M9", 15.815, 184.783], ["M9", 37.285, 184.783], ["M9", 48.02, 184.783], ["M9", 80.225, 184.783], ["M9", 5.08, 187.783], ["M9", 15.815, 187.783], ["M9", 37.285, 187.783], ["M9", 48.02, 187.783], ["M9", 80.225, 187.783], ["M9", 5.08, 190.783], ["M9", 15.815, 190.783], ["M9", 37.285, 190.783], ["M9", 48.02, 190.783], ["M9", 80.225, 190.783], ["M9", 5.08, 193.783], ["M9", 15.815, 193.783], ["M9", 37.285, 193.783], ["M9", 48.02, 193.783], ["M9", 80.225, 193.783], ["M9", 26.55, 201.759], ["M9", 58.755, 201.759], ["M9", 69.49, 201.759], ["M9", 26.55, 204.759], ["M9", 58.755, 204.759], ["M9", 69.49, 204.759], ["M9", 26.55, 207.759], ["M9", 58.755, 207.759], ["M9", 69.49, 207.759], ["M9", 26.55, 210.759], ["M9", 58.755, 210.759], ["M9", 69.49, 210.759], ["M9", 26.55, 213.759], ["M9", 58.755, 213.759], ["M9", 69.49, 213.759], ["M9", 5.08, 221.735], ["M9", 15.815, 221.735], ["M9", 37.285, 221.735], ["M9", 48.02, 221.735], ["M9", 80.225, 221.735], ["M9", 5.08, 224.735], ["M9", 15.815, 224.735], ["M9", 37.285, 224.735], ["M9", 48.02, 224.735], ["M9", 80.225, 224.735], ["M9", 5.08, 227.735], ["M9", 15.815, 227.735], ["M9", 37.285, 227.735], ["M9", 48.02, 227.735], ["M9", 80.225, 227.735], ["M9", 5.08, 230.735], ["M9", 15.815, 230.735], ["M9", 37.285, 230.735], ["M9", 48.02, 230.735], ["M9", 80.225, 230.735], ["M9", 5.08, 233.735], ["M9", 15.815, 233.735], ["M9", 37.285, 233.735], ["M9", 48.02, 233.735], ["M9", 80.225, 233.735], ["M9", 26.55, 241.711], ["M9", 58.755, 241.711], ["M9", 69.49, 241.711], ["M9", 26.55, 244.711], ["M9", 58.755, 244.711], ["M9", 69.49, 244.711], ["M9", 26.55, 247.711], ["M9", 58.755, 247.711], ["M9", 69.49, 247.711], ["M9", 26.55, 250.711], ["M9", 58.755, 250.711], ["M9", 69.49, 250.711], ["M9", 26.55, 253.711], ["M9", 58.755, 253.711], ["M9", 69.49, 253.711], ["M9", 5.08, 261.686], ["M9", 15.815, 261.686], ["M9", 37.285, 261.686], ["M9", 48.02, 261.686], ["M9", 80.225, 261.686], ["M9", 5.08, 264.686], ["M9", 15.815, 264.686], ["M9", 37.285, 264.686], ["M9", 48.02, 264.686], ["M9", 80.225, 264.686], ["M9", 5.08, 267.686], ["M9", 15.815, 267.686], ["M9", 37.285, 267.686], ["M9", 48.02, 267.686], ["M9", 80.225, 267.686], ["M9", 5.08, 270.686], ["M9", 15.815, 270.686], ["M9", 37.285, 270.686], ["M9", 48.02, 270.686], ["M9", 80.225, 270.686], ["M9", 5.08, 273.686], ["M9", 15.815, 273.686], ["M9", 37.285, 273.686], ["M9", 48.02, 273.686], ["M9", 80.225, 273.686], ["M9", 26.55, 281.662], ["M9", 58.755, 281.662], ["M9", 69.49, 281.662], ["M9", 26.55, 284.662], ["M9", 58.755, 284.662], ["M9", 69.49, 284.662], ["M9", 26.55, 287.662], ["M9", 58.755, 287.662], ["M9", 69.49, 287.662], ["M9", 26.55, 290.662], ["M9", 58.755, 290.662], ["M9", 69.49, 290.662], ["M9", 26.55, 293.662], ["M9", 58.755, 293.662], ["M9", 69.49, 293.662], ["M9", 5.08, 301.638], ["M9", 15.815, 301.638], ["M9", 37.285, 301.638], ["M9", 48.02, 301.638], ["M9", 80.225, 301.638], ["M9", 5.08, 304.638], ["M9", 15.815, 304.638], ["M9", 37.285, 304.638], ["M9", 48.02, 304.638], ["M9", 80.225, 304.638], ["M9", 5.08, 307.638], ["M9", 15.815, 307.638], ["M9", 37.285, 307.638], ["M9", 48.02, 307.638], ["M9", 80.225, 307.638], ["M9", 5.08, 310.638], ["M9", 15.815, 310.638], ["M9", 37.285, 310.638], ["M9", 48.02, 310.638], ["M9", 80.225, 310.638], ["M9", 5.08, 313.638], ["M9", 15.815, 313.638], ["M9", 37.285, 313.638], ["M9", 48.02, 313.638], ["M9", 80.225, 313.638], ["M9", 26.55, 321.614], ["M9", 58.755, 321.614], ["M9", 69.49, 321.614], ["M9", 26.55, 324.614], ["M9", 58.755, 324.614], ["M9", 69.49, 324.614], ["M9", 26.55, 327.614], ["M9", 58.755, 327.614], ["M9", 69.49, 327.614], ["M9", 26.55, 330.614], ["M9", 58.755, 330.614], ["M9", 69.49, 330.614], ["M9", 26.55, 333.614], ["M9", 58.755, 333.614], ["M9", 69.49, 333.614], ["M9", 5.08, 341.59], ["M9", 15.815, 341.59], ["M9", 37.285, 341.59], ["M9", 48.02, 341.59], ["M9", 80.225, 341.59], ["M9", 5.08, 344.59], ["M9", 15.815, 344.59], ["M9", 37.285, 344.59], ["M9", 48.02, 344.59], ["M9", 80.225, 344.59], ["M9", 5.08, 347.59], ["M9", 15.815, 347.59], ["M9", 37.285, 347.59], ["M9", 48.02, 347.59], ["M9", 80.225, 347.59], ["M9", 5.08, 350.59], ["M9", 15.815, 350.59], ["M9", 37.285, 350.59], ["M9", 48.02, 350.59], ["M9", 80.225, 350.59], ["M9", 5.08, 353.59], ["M9", 15.815, 353.59], ["M9", 37.285, 353.59], ["M9", 48.02, 353.59], ["M9", 80.225, 353.59]]
+sources.VDD = [["M9", 5.68, 2.0], ["M9", 15.823, 2.0], ["M9", 46.252, 2.0], ["M9", 76.681, 2.0], ["M9", 86.824, 2.0], ["M9", 5.68, 5.0], ["M9", 15.823, 5.0], ["M9", 46.252, 5.0], ["M9", 76.681, 5.0], ["M9", 86.824, 5.0], ["M9", 5.68, 8.0], ["M9", 15.823, 8.0], ["M9", 46.252, 8.0], ["M9", 76.681, 8.0], ["M9", 86.824, 8.0], ["M9", 5.68, 11.0], ["M9", 15.823, 11.0], ["M9", 46.252, 11.0], ["M9", 76.681, 11.0], ["M9", 86.824, 11.0], ["M9", 5.68, 14.0], ["M9", 15.823, 14.0], ["M9", 46.252, 14.0], ["M9", 76.681, 14.0], ["M9", 86.824, 14.0], ["M9", 25.966, 21.976], ["M9", 56.395, 21.976], ["M9", 66.538, 21.976], ["M9", 25.966, 24.976], ["M9", 56.395, 24.976], ["M9", 66.538, 24.976], ["M9", 25.966, 27.976], ["M9", 56.395, 27.976], ["M9", 66.538, 27.976], ["M9", 25.966, 30.976], ["M9", 56.395, 30.976], ["M9", 66.538, 30.976], ["M9", 25.966, 33.976], ["M9", 56.395, 33.976], ["M9", 66.538, 33.976], ["M9", 5.68, 41.952], ["M9", 15.823, 41.952], ["M9", 46.252, 41.952], ["M9", 76.681, 41.952], ["M9", 86.824, 41.952], ["M9", 5.68, 44.952], ["M9", 15.823, 44.952], ["M9", 46.252, 44.952], ["M9", 76.681, 44.952], ["M9", 86.824, 44.952], ["M9", 5.68, 47.952], ["M9", 15.823, 47.952], ["M9", 46.252, 47.952], ["M9", 76.681, 47.952], ["M9", 86.824, 47.952], ["M9", 5.68, 50.952], ["M9", 15.823, 50.952], ["M9", 46.252, 50.952], ["M9", 76.681, 50.952], ["M9", 86.824, 50.952], ["M9", 5.68, 53.952], ["M9", 15.823, 53.952], ["M9", 46.252, 53.952], ["M9", 76.681, 53.952], ["M9", 86.824, 53.952], ["M9", 25.966, 61.928], ["M9", 56.395, 61.928], ["M9", 66.538, 61.928], ["M9", 25.966, 64.928], ["M9", 56.395, 64.928], ["M9", 66.538, 64.928], ["M9", 25.966, 67.928], ["M9", 56.395, 67.928], ["M9", 66.538, 67.928], ["M9", 25.966, 70.928], ["M9", 56.395, 70.928], ["M9", 66.538, 70.928], ["M9", 25.966, 73.928], ["M9", 56.395, 73.928], ["M9", 66.538, 73.928], ["M9", 5.68, 81.904], ["M9", 15.823, 81.904], ["M9", 46.252, 81.904], ["M9", 76.681, 81.904], ["M9", 86.824, 81.904], ["M9", 5.68, 84.904], ["M9", 15.823, 84.904], ["M9", 46.252, 84.904], ["M9", 76.681, 84.904], ["M9", 86.824, 84.904], ["M9", 5.68, 87.904], ["M9", 15.823, 87.904], ["M9", 46.252, 87.904], ["M9", 76.681, 87.904], ["M9", 86.824, 87.904], ["M9", 5.68, 90.904], ["M9", 15.823, 90.904], ["M9", 46.252, 90.904], ["M9", 76.681, 90.904], ["M9", 86.824, 90.904], ["M9", 5.68, 93.904], ["M9", 15.823, 93.904], ["M9", 46.252, 93.904], ["M9", 76.681, 93.904], ["M9", 86.824, 93.904], ["M9", 25.966, 101.879], ["M9", 56.395, 101.879], ["M9", 66.538, 101.879], ["M9", 25.966, 104.879], ["M9", 56.395, 104.879], ["M9", 66.538, 104.879], ["M9", 25.966, 107.879], ["M9", 56.395, 107.879], ["M9", 66.538, 107.879], ["M9", 25.966, 110.879], ["M9", 56.395, 110.879], ["M9", 66.538, 110.879], ["M9", 25.966, 113.879], ["M9", 56.395, 113.879], ["M9", 66.538, 113.879], ["M9", 5.68, 121.855], ["M9", 15.823, 121.855], ["M9", 46.252, 121.855], ["M9", 76.681, 121.855], ["M9", 86.824, 121.855], ["M9", 5.68, 124.855], ["M9", 15.823, 124.855], ["M9", 46.252, 124.855], ["M9", 76.681, 124.855], ["M9", 86.824, 124.855], ["M9", 5.68, 127.855], ["M9", 15.823, 127.855], ["M9", 46.252, 127.855], ["M9", 76.681, 127.855], ["M9", 86.824, 127.855], ["M9", 5.68, 130.855], ["M9", 15.823, 130.855], ["M9", 46.252, 130.855], ["M9", 76.681, 130.855], ["M9", 86.824, 130.855], ["M9", 5.68, 133.855], ["M9", 15.823, 133.855], ["M9", 46.252, 133.855], ["M9", 76.681, 133.855], ["M9", 86.824, 133.855], ["M9", 25.966, 141.831], ["M9", 56.395, 141.831], ["M9", 66.538, 141.831], ["M9", 25.966, 144.831], ["M9", 56.395, 144.831], ["M9", 66.538, 144.831], ["M9", 25.966, 147.831], ["M9", 56.395, 147.831], ["M9", 66.538, 147.831], ["M9", 25.966, 150.831], ["M9", 56.395, 150.831], ["M9", 66.538, 150.831], ["M9", 25.966, 153.831], ["M9", 56.395, 153.831], ["M9", 66.538, 153.831], ["M9", 5.68, 161.807], ["M9", 15.823, 161.807], ["M9", 46.252, 161.807], ["M9", 76.681, 161.807], ["M9", 86.824, 161.807], ["M9", 5.68, 164.807], ["M9", 15.823, 164.807], ["M9", 46.252, 164.807], ["M9", 76.681, 164.807], ["M9", 86.824, 164.807], ["M9", 5.68, 167.807], ["M9", 15.823, 167.807], ["M9", 46.252, 167.807], ["M9", 76.681, 167.807], ["M9", 86.824, 167.807], ["M9", 5.68, 170.807], ["M9", 15.823, 170.807], ["M9", 46.252, 170.807], ["M9", 76.681, 170.807], ["M9", 86.824, 170.807], ["M9", 5.68, 173.807], ["M9", 15.823, 173.807], ["M9", 46.252, 173.807], ["M9", 76.681, 173.807], ["M9", 86.824, 173.807], ["M9", 25.966, 181.783], ["M9", 56.395, 181.783], ["M9", 66.538, 181.783], ["M9", 25.966, 184.783], ["M9", 56.395, 184.783], ["M9", 66.538, 184.783], ["M9", 25.966, 187.783], ["M9", 56.395, 187.783], ["M9", 66.538, 187.783], ["M9", 25.966, 190.783], ["M9", 56.395, 190.783], ["M9", 66.538, 190.783], ["M9", 25.966, 193.783], ["M9", 56.395, 193.783], ["M9", 66.538, 193.783], ["M9", 5.68, 201.759], ["M9", 15.823, 201.759], ["M9", 46.252, 201.759], ["M9", 76.681, 201.759], ["M9", 86.824, 201.759], ["M9", 5.68, 204.759], ["M9", 15.823, 204.759], ["M9", 46.252, 204.759], ["M9", 76.681, 204.759], ["M9", 86.824, 204.759], ["M9", 5.68, 207.759], ["M9", 15.823, 207.759], ["M9", 46.252, 207.759], ["M9", 76.681, 207.759], ["M9", 86.824, 207.759], ["M9", 5.68, 210.759], ["M9", 15.823, 210.759], ["M9", 46.252, 210.759], ["M9", 76.681, 210.759], ["M9", 86.824, 210.759], ["M9", 5.68, 213.759], ["M9", 15.823, 213.759], ["M9", 46.252, 213.759], ["M9", 76.681, 213.759], ["M9", 86.824, 213.759], ["M9", 25.966, 221.735], ["M9", 56.395, 221.735], ["M9", 66.538, 221.735], ["M9", 25.966, 224.735], ["M9", 56.395, 224.735], ["M9", 66.538, 224.735], ["M9", 25.966, 227.735], ["M9", 56.395, 227.735], ["M9", 66.538, 227.735], ["M9", 25.966, 230.735], ["M9", 56.395, 230.735], ["M9", 66.538, 230.735], ["M9", 25.966, 233.735], ["M9", 56.395, 233.735], ["M9", 66.538, 233.735], ["M9", 5.68, 241.711], ["M9", 15.823, 241.711], ["M9", 46.252, 241.711], ["M9", 76.681, 241.711], ["M9", 86.824, 241.711], ["M9", 5.68, 244.711], ["M9", 15.823, 244.711], ["M9", 46.252, 244.711], ["M9", 76.681, 244.711], ["M9", 86.824, 244.711], ["M9", 5.68, 247.711], ["M9", 15.823, 247.711], ["M9", 46.252, 247.711], ["M9", 76.681, 247.711], ["M9", 86.824, 247.711], ["M9", 5.68, 250.711], ["M9", 15.823, 250.711], ["M9", 46.252, 250.711], ["M9", 76.681, 250.711], ["M9", 86.824, 250.711], ["M9", 5.68, 253.711], ["M9", 15.823, 253.711], ["M9", 46.252, 253.711], ["M9", 76.681, 253.711], ["M9", 86.824, 253.711], ["M9", 25.966, 261.686], ["M9", 56.395, 261.686], ["M9", 66.538, 261.686], ["M9", 25.966, 264.686], ["M9", 56.395, 264.686], ["M9", 66.538, 264.686], ["M9", 25.966, 267.686], ["M9", 56.395, 267.686], ["M9", 66.538, 267.686], ["M9", 25.966, 270.686], ["M9", 56.395, 270.686], ["M9", 66.538, 270.686], ["M9", 25.966, 273.686], ["M9", 56.395, 273.686], ["M9", 66.538, 273.686], ["M9", 5.68, 281.662], ["M9", 15.823, 281.662], ["M9", 46.252, 281.662], ["M9", 76.681, 281.662], ["M9", 86.824, 281.662], ["M9", 5.68, 284.662], ["M9", 15.823, 284.662], ["M9", 46.252, 284.662], ["M9", 76.681, 284.662], ["M9", 86.824, 284.662], ["M9", 5.68, 287.662], ["M9", 15.823, 287.662], ["M9", 46.252, 287.662], ["M9", 76.681, 287.662], ["M9", 86.824, 287.662], ["M9", 5.68, 290.662], ["M9", 15.823, 290.662], ["M9", 46.252, 290.662], ["M9", 76.681, 290.662], ["M9", 86.824, 290.662], ["M9", 5.68, 293.662], ["M9", 15.823, 293.662], ["M9", 46.252, 293.662], ["M9", 76.681, 293.662], ["M9", 86.824, 293.662], ["M9", 25.966, 301.638], ["M9", 56.395, 301.638], ["M9", 66.538, 301.638], ["M9", 25.966, 304.638], ["M9", 56.395, 304.638], ["M9", 66.538, 304.638], ["M9", 25.966, 307.638], ["M9", 56.395, 307.638], ["M9", 66.538, 307.638], ["M9", 25.966, 310.638], ["M9", 56.395, 310.638], ["M9", 66.538, 310.638], ["M9", 25.966, 313.638], ["M9", 56.395, 313.638], ["M9", 66.538, 313.638], ["M9", 5.68, 321.614], ["M9", 15.823, 321.614], ["M9", 46.252, 321.614], ["M9", 76.681, 321.614], ["M9", 86.824, 321.614], ["M9", 5.68, 324.614], ["M9", 15.823, 324.614], ["M9", 46.252, 324.614], ["M9", 76.681, 324.614], ["M9", 86.824, 324.614], ["M9", 5.68, 327.614], ["M9", 15.823, 327.614], ["M9", 46.252, 327.614], ["M9", 76.681, 327.614], ["M9", 86.824, 327.614], ["M9", 5.68, 330.614], ["M9", 15.823, 330.614], ["M9", 46.252, 330.614], ["M9", 76.681, 330.614], ["M9", 86.824, 330.614], ["M9", 5.68, 333.614], ["M9", 15.823, 333.614], ["M9", 46.252, 333.614], ["M9", 76.681, 333.614], ["M9", 86.824, 333.614], ["M9", 25.966, 341.59], ["M9", 56.395, 341.59], ["M9", 66.538, 341.59], ["M9", 25.966, 344.59], ["M9", 56.395, 344.59], ["M9", 66.538, 344.59], ["M9", 25.966, 347.59], ["M9", 56.395, 347.59], ["M9", 66.538, 347.59], ["M9", 25.966, 350.59], ["M9", 56.395, 350.59], ["M9", 66.538, 350.59], ["M9", 25.966, 353.59], ["M9", 56.395, 353.59], ["M9", 66.538, 353.59]]
+sources.VSS = [["M9", 22.366, 2.0], ["M9", 32.509, 2.0], ["M9", 62.938, 2.0], ["M9", 22.366, 5.0], ["M9", 32.509, 5.0], ["M9", 62.938, 5.0], ["M9", 22.366, 8.0], ["M9", 32.509, 8.0], ["M9", 62.938, 8.0], ["M9", 22.366, 11.0], ["M9", 32.509, 11.0], ["M9", 62.938, 11.0], ["M9", 22.366, 14.0], ["M9", 32.509, 14.0], ["M9", 62.938, 14.0], ["M9", 2.08, 21.976], ["M9", 12.223, 21.976], ["M9", 42.652, 21.976], ["M9", 52.795, 21.976], ["M9", 83.224, 21.976], ["M9", 2.08, 24.976], ["M9", 12.223, 24.976], ["M9", 42.652, 24.976], ["M9", 52.795, 24.976], ["M9", 83.224, 24.976], ["M9", 2.08, 27.976], ["M9", 12.223, 27.976], ["M9", 42.652, 27.976], ["M9", 52.795, 27.976], ["M9", 83.224, 27.976], ["M9", 2.08, 30.976], ["M9", 12.223, 30.976], ["M9", 42.652, 30.976], ["M9", 52.795, 30.976], ["M9", 83.224, 30.976], ["M9", 2.08, 33.976], ["M9", 12.223, 33.976], ["M9", 42.652, 33.976], ["M9", 52.795, 33.976], ["M9", 83.224, 33.976], ["M9", 22.366, 41.952], ["M9", 32.509, 41.952], ["M9", 62.938, 41.952], ["M9", 22.366, 44.952], ["M9", 32.509, 44.952], ["M9", 62.938, 44.952], ["M9", 22.366, 47.952], ["M9", 32.509, 47.952], ["M9", 62.938, 47.952], ["M9", 22.366, 50.952], ["M9", 32.509, 50.952], ["M9", 62.938, 50.952], ["M9", 22.366, 53.952], ["M9", 32.509, 53.952], ["M9", 62.938, 53.952], ["M9", 2.08, 61.928], ["M9", 12.223, 61.928], ["M9", 42.652, 61.928], ["M9", 52.795, 61.928], ["M9", 83.224, 61.928], ["M9", 2.08, 64.928], ["M9", 12.223, 64.928], ["M9", 42.652, 64.928], ["M9", 52.795, 64.928], ["M9", 83.224, 64.928], ["M9", 2.08, 67.928], ["M9", 12.223, 67.928], ["M9", 42.652, 67.928], ["M9", 52.795, 67.928], ["M9", 83.224, 67.928], ["M9", 2.08, 70.928], ["M9", 12.223, 70.928], ["M9", 42.652, 70.928], ["M9", 52.795, 70.928], ["M9", 83.224, 70.928], ["M9", 2.08, 73.928], ["M9", 12.223, 73.928], ["M9", 42.652, 73.928], ["M9", 52.795, 73.928], ["M9", 83.224, 73.928], ["M9", 22.366, 81.904], ["M9", 32.509, 81.904], ["M9", 62.938, 81.904], ["M9", 22.366, 84.904], ["M9", 32.509, 84.904], ["M9", 62.938, 84.904], ["M9", 22.366, 87.904], ["M9", 32.509, 87.904], ["M9", 62.938, 87.904], ["M9", 22.366, 90.904], ["M9", 32.509, 90.904], ["M9", 62.938, 90.904], ["M9", 22.366, 93.904], ["M9", 32.509, 93.904], ["M9", 62.938, 93.904], ["M9", 2.08, 101.879], ["M9", 12.223, 101.879], ["M9", 42.652, 101.879], ["M9", 52.795, 101.879], ["M9", 83.224, 101.879], ["M9", 2.08, 104.879], ["M9", 12.223, 104.879], ["M9", 42.652, 104.879], ["M9", 52.795, 104.879], ["M9", 83.224, 104.879], ["M9", 2.08, 107.879], ["M9", 12.223, 107.879], ["M9", 42.652, 107.879], ["M9", 52.795, 107.879], ["M9", 83.224, 107.879], ["M9", 2.08, 110.879], ["M9", 12.223, 110.879], ["M9", 42.652, 110.879], ["M9", 52.795, 110.879], ["M9", 83.224, 110.879], ["M9", 2.08, 113.879], ["M9", 12.223, 113.879], ["M9", 42.652, 113.879], ["M9", 52.795, 113.879], ["M9", 83.224, 113.879], ["M9", 22.366, 121.855], ["M9", 32.509, 121.855], ["M9", 62.938, 121.855], ["M9", 22.366, 124.855], ["M9", 32.509, 124.855], ["M9", 62.938, 124.855], ["M9", 22.366, 127.855], ["M9", 32.509, 127.855], ["M9", 62.938, 127.855], ["M9", 22.366, 130.855], ["M9", 32.509, 130.855], ["M9", 62.938, 130.855], ["M9", 22.366, 133.855], ["M9", 32.509, 133.855], ["M9", 62.938, 133.855], ["M9", 2.08, 141.831], ["M9", 12.223, 141.831], ["M9", 42.652, 141.831], ["M9", 52.795, 141.831], ["M9", 83.224, 141.831], ["M9", 2.08, 144.831], ["M9", 12.223, 144.831], ["M9", 42.652, 144.831], ["M9", 52.795, 144.831], ["M9", 83.224, 144.831], ["M9", 2.08, 147.831], ["M9", 12.223, 147.831], ["M9", 42.652, 147.831], ["M9", 52.795, 147.831], ["M9", 83.224, 147.831], ["M9", 2.08, 150.831], ["M9", 12.223, 150.831], ["M9", 42.652, 150.831], ["M9", 52.795, 150.831], ["M9", 83.224, 150.831], ["M9", 2.08, 153.831], ["M9", 12.223, 153.831], ["M9", 42.652, 153.831], ["M9", 52.795, 153.831], ["M9", 83.224, 153.831], ["M9", 22.366, 161.807], ["M9", 32.509, 161.807], ["M9", 62.938, 161.807], ["M9", 22.366, 164.807], ["M9", 32.509, 164.807], ["M9", 62.938, 164.807], ["M9", 22.366, 167.807], ["M9", 32.509, 167.807], ["M9", 62.938, 167.807], ["M9", 22.366, 170.807], ["M9", 32.509, 170.807], ["M9", 62.938, 170.807], ["M9", 22.366, 173.807], ["M9", 32.509, 173.807], ["M9", 62.938, 173.807], ["M9", 2.08, 181.783], ["M9", 12.223, 181.783], ["M9", 42.652, 181.783], ["M9", 52.795, 181.783], ["M9", 83.224, 181.783], ["M9", 2.08, 184.783], ["M9", 12.223, 184.783], ["M9", 42.652, 184.783], ["M9", 52.795, 184.783], ["M9", 83.224, 184.783], ["M9", 2.08, 187.783], ["M9", 12.223, 187.783], ["M9", 42.652, 187.783], ["M9", 52.795, 187.783], ["M9", 83.224, 187.783], ["M9", 2.08, 190.783], ["M9", 12.223, 190.783], ["M9", 42.652, 190.783], ["M9", 52.795, 190.783], ["M9", 83.224, 190.783], ["M9", 2.08, 193.783], ["M9", 12.223, 193.783], ["M9", 42.652, 193.783], ["M9", 52.795, 193.783], ["M9", 83.224, 193.783], ["M9", 22.366, 201.759], ["M9", 32.509, 201.759], ["M9", 62.938, 201.759], ["M9", 22.366, 204.759], ["M9", 32.509, 204.759], ["M9", 62.938, 204.759], ["M9", 22.366, 207.759], ["M9", 32.509, 207.759], ["M9", 62.938, 207.759], ["M9", 22.366, 210.759], ["M9", 32.509, 210.759], ["M9", 62.938, 210.759], ["M9", 22.366, 213.759], ["M9", 32.509, 213.759], ["M9", 62.938, 213.759], ["M9", 2.08, 221.735], ["M9", 12.223, 221.735], ["M9", 42.652, 221.735], ["M9", 52.795, 221.735], ["M9", 83.224, 221.735], ["M9", 2.08, 224.735], ["M9", 12.223, 224.735], ["M9", 42.652, 224.735], ["M9", 52.795, 224.735], ["M9", 83.224, 224.735], ["M9", 2.08, 227.735], ["M9", 12.223, 227.735], ["M9", 42.652, 227.735], ["M9", 52.795, 227.735], ["M9", 83.224, 227.735], ["M9", 2.08, 230.735], ["M9", 12.223, 230.735], ["M9", 42.652, 230.735], ["M9", 52.795, 230.735], ["M9", 83.224, 230.735], ["M9", 2.08, 233.735], ["M9", 12.223, 233.735], ["M9", 42.652, 233.735], ["M9", 52.795, 233.735], ["M9", 83.224, 233.735], ["M9", 22.366, 241.711], ["M9", 32.509, 241.711], ["M9", 62.938, 241.711], ["M9", 22.366, 244.711], ["M9", 32.509, 244.711], ["M9", 62.938, 244.711], ["M9", 22.366, 247.711], ["M9", 32.509, 247.711], ["M9", 62.938, 247.711], ["M9", 22.366, 250.711], ["M9", 32.509, 250.711], ["M9", 62.938, 250.711], ["M9", 22.366, 253.711], ["M9", 32.509, 253.711], ["M9", 62.938, 253.711], ["M9", 2.08, 261.686], ["M9", 12.223, 261.686], ["M9", 42.652, 261.686], ["M9", 52.795, 261.686], ["M9", 83.224, 261.686], ["M9", 2.08, 264.686], ["M9", 12.223, 264.686], ["M9", 42.652, 264.686], ["M9", 52.795, 264.686], ["M9", 83.224, 264.686], ["M9", 2.08, 267.686], ["M9", 12.223, 267.686], ["M9", 42.652, 267.686], ["M9", 52.795, 267.686], ["M9", 83.224, 267.686], ["M9", 2.08, 270.686], ["M9", 12.223, 270.686], ["M9", 42.652, 270.686], ["M9", 52.795, 270.686], ["M9", 83.224, 270.686], ["M9", 2.08, 273.686], ["M9", 12.223, 273.686], ["M9", 42.652, 273.686], ["M9", 52.795, 273.686], ["M9", 83.224, 273.686], ["M9", 22.366, 281.662], ["M9", 32.509, 281.662], ["M9", 62.938, 281.662], ["M9", 22.366, 284.662], ["M9", 32.509, 284.662], ["M9", 62.938, 284.662], ["M9", 22.366, 287.662], ["M9", 32.509, 287.662], ["M9", 62.938, 287.662], ["M9", 22.366, 290.662], ["M9", 32.509, 290.662], ["M9", 62.938, 290.662], ["M9", 22.366, 293.662], ["M9", 32.509, 293.662], ["M9", 62.938, 293.662], ["M9", 2.08, 301.638], ["M9", 12.223, 301.638], ["M9", 42.652, 301.638], ["M9", 52.795, 301.638], ["M9", 83.224, 301.638], ["M9", 2.08, 304.638], ["M9", 12.223, 304.638], ["M9", 42.652, 304.638], ["M9", 52.795, 304.638], ["M9", 83.224, 304.638], ["M9", 2.08, 307.638], ["M9", 12.223, 307.638], ["M9", 42.652, 307.638], ["M9", 52.795, 307.638], ["M9", 83.224, 307.638], ["M9", 2.08, 310.638], ["M9", 12.223, 310.638], ["M9", 42.652, 310.638], ["M9", 52.795, 310.638], ["M9", 83.224, 310.638], ["M9", 2.08, 313.638], ["M9", 12.223, 313.638], ["M9", 42.652, 313.638], ["M9", 52.795, 313.638], ["M9", 83.224, 313.638], ["M9", 22.366, 321.614], ["M9", 32.509, 321.614], ["M9", 62.938, 321.614], ["M9", 22.366, 324.614], ["M9", 32.509, 324.614], ["M9", 62.938, 324.614], ["M9", 22.366, 327.614], ["M9", 32.509, 327.614], ["M9", 62.938, 327.614], ["M9", 22.366, 330.614], ["M9", 32.509, 330.614], ["M9", 62.938, 330.614], ["M9", 22.366, 333.614], ["M9", 32.509, 333.614], ["M9", 62.938, 333.614], ["M9", 2.08, 341.59], ["M9", 12.223, 341.59], ["M9", 42.652, 341.59], ["M9", 52.795, 341.59], ["M9", 83.224, 341.59], ["M9", 2.08, 344.59], ["M9", 12.223, 344.59], ["M9", 42.652, 344.59], ["M9", 52.795, 344.59], ["M9", 83.224, 344.59], ["M9", 2.08, 347.59], ["M9", 12.223, 347.59], ["M9", 42.652, 347.59], ["M9", 52.795, 347.59], ["M9", 83.224, 347.59], ["M9", 2.08, 350.59], ["M9", 12.223, 350.59], ["M9", 42.652, 350.59], ["M9", 52.795, 350.59], ["M9", 83.224, 350.59], ["M9", 2.08, 353.59], ["M9", 12.223, 353.59], ["M9", 42.652, 353.59], ["M9", 52.795, 353.59], ["M9", 83.224, 353.59]]
 
 # register bridge: the handshake through two-flop synchronizers, the fields held while sampled
 [[crossing]]
