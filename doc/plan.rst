@@ -267,7 +267,7 @@ The outline was derived from the first synthesis of the frozen RTL and has been 
 
 The outline is fixed at RTL freeze. The floorplan script takes the core and die above as they stand, whatever synthesis gives, and warns in its log when the synthesized cells and macros fill less than 48% or more than 58% of the core. Above 58%, the points that scan, clock trees, hold buffers and repair add would bring placement close to the 70% limit of the floorplan check, and below 48% the outline would be larger than the design needs. Scan, clock trees, hold buffers and repair add about 9 points of utilization to the 52% of synthesis.
 
-The page buffer fills the middle of the strip's length as two columns of 168 um. The low halves form a column flush with the west core edge and the high halves a column flush with the east edge, bank 0 to the north. The west column is mirrored so that all four pin edges face a central channel of about 54 um. The data path lives in that channel and runs west to east: the input port registers at the west side, then the writer, the read capture, realignment and header stages, and the output register at the east side. The ``in_`` and ``out_`` pins lie along the middle of the west and east edges, and their wires pass over the macros, which block only M1 to M4.
+The page buffer fills the middle of the strip's length as two columns of 168 um. Bank 0 forms a column flush with the west core edge and bank 1 a column flush with the east edge, each with its low half to the north. The west column is mirrored so that all four pin edges face a central channel of about 54 um, and the two halves of like bits face each other across it at the same height. Each data bit of the writer goes to both banks, and each bit of the read bank select takes both, so these nets cross the channel straight. With the low halves in one column and the high halves in the other, bank 0 above bank 1, every such net ran 84 um along a pin edge, and the first global routes overflowed by 60,000 tracks beside the pins (run r10). The data path lives in that channel and runs west to east: the input port registers at the west side, then the writer, the read capture, realignment and header stages, and the output register at the east side. The ``in_`` and ``out_`` pins lie along the middle of the west and east edges, and their wires pass over the macros, which block only M1 to M4.
 
 The north band (about 90 um) holds the descriptor side: the lookup with ``u_tag``, the context engine with ``u_state`` and both hole macros, and the LRU and timeout flops. The south band holds the page manager with ``u_link``, the free-page and completion queues and the quota counters, with the register block and the ``reg_clk`` domain beside them and the ``reg_``, ``reg_clk`` and ``scan_`` pins on the south edge. Putting the page manager in the south band keeps each band near half full, where the descriptor side alone would bring the north band to about 77% (review item R13).
 

@@ -66,8 +66,11 @@ initialize_floorplan -site $kit_site -die_area [list 0 0 $die_width $die_height]
   -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 
-# page buffer columns in the middle of the length, pins facing the channel; stacked macros keep a
-# gap, since the last pin of the lower one lies at its top edge, too close to the obstruction above
+# page buffer columns in the middle of the length, pins facing the channel: bank 0 in the west
+# column and bank 1 in the east one, low halves to the north; each data bit of the writer and of
+# the read bank select then joins the two banks straight across the channel, where with the banks
+# stacked in one column it ran 84 um along the pin edge; stacked macros keep a gap, since the last
+# pin of the lower one lies at its top edge, too close to the obstruction above
 set page_b0_lo [macro fakeram_256x128 u_page_b0_lo*]
 set page_b1_lo [macro fakeram_256x128 u_page_b1_lo*]
 set page_b0_hi [macro fakeram_256x128 u_page_b0_hi*]
@@ -75,11 +78,11 @@ set page_b1_hi [macro fakeram_256x128 u_page_b1_hi*]
 set page_height [height $page_b0_lo]
 set page_bottom [expr {$row_height * round(($core_bottom + $core_height / 2 - $page_height - $macro_gap / 2) / $row_height)}]
 set page_upper [expr {$page_bottom + $page_height + $macro_gap}]
-set east_column [expr {$core_right - [width $page_b0_hi]}]
-place_macro -macro_name [$page_b1_lo getName] -location [list $core_left $page_bottom] -orientation MY
+set east_column [expr {$core_right - [width $page_b1_lo]}]
+place_macro -macro_name [$page_b0_hi getName] -location [list $core_left $page_bottom] -orientation MY
 place_macro -macro_name [$page_b0_lo getName] -location [list $core_left $page_upper] -orientation MY
 place_macro -macro_name [$page_b1_hi getName] -location [list $east_column $page_bottom] -orientation R0
-place_macro -macro_name [$page_b0_hi getName] -location [list $east_column $page_upper] -orientation R0
+place_macro -macro_name [$page_b1_lo getName] -location [list $east_column $page_upper] -orientation R0
 
 # north band: tag at the west edge, context memories stacked at the east edge; place_macro moves
 # pins onto M4 tracks by up to a pitch, so macros against the top edge start a pitch lower

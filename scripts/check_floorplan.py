@@ -8,8 +8,8 @@ import re
 import sys
 from collections import defaultdict
 
-PAGE_LOW = ("u_page_b0_lo", "u_page_b1_lo")
-PAGE_HIGH = ("u_page_b0_hi", "u_page_b1_hi")
+PAGE_WEST = ("u_page_b0_lo", "u_page_b0_hi")
+PAGE_EAST = ("u_page_b1_lo", "u_page_b1_hi")
 NORTH_MACROS = ("u_tag", "u_state", "u_hole_lo", "u_hole_hi")
 SOUTH_MACROS = ("u_link",)
 WEST_PORTS = ("in_", "clk", "rst_n")
@@ -203,21 +203,23 @@ def main():
 
     # macro columns and bands
     boxes = {name: box(item, sizes, dbu) for name, item in macros.items()}
-    page_low = [macro(prefix) for prefix in PAGE_LOW]
-    page_high = [macro(prefix) for prefix in PAGE_HIGH]
-    if None in page_low + page_high:
+    page_west = [macro(prefix) for prefix in PAGE_WEST]
+    page_east = [macro(prefix) for prefix in PAGE_EAST]
+    if None in page_west + page_east:
         page_top = page_bottom = None
     else:
-        for name in page_low:
+        for name in page_west:
             check.expect(macros[name]["orient"] == "FN", f"macros: {name} is {macros[name]['orient']}, not mirrored (FN) with pins to the channel")
             check.expect(boxes[name][0] == core[0], f"macros: {name} is not flush with the west core edge")
-        for name in page_high:
+        for name in page_east:
             check.expect(macros[name]["orient"] == "N", f"macros: {name} is {macros[name]['orient']}, not N with pins to the channel")
             check.expect(boxes[name][2] == core[2], f"macros: {name} is not flush with the east core edge")
-        for low, high in ((page_low[0], page_low[1]), (page_high[0], page_high[1])):
-            check.expect(boxes[low][1] >= boxes[high][3], f"macros: bank 0 ({low}) is not north of bank 1 ({high})")
-        page_bottom = min(boxes[name][1] for name in page_low + page_high)
-        page_top = max(boxes[name][3] for name in page_low + page_high)
+        for low, high in (page_west, page_east):
+            check.expect(boxes[low][1] >= boxes[high][3], f"macros: the low half ({low}) is not north of the high half ({high})")
+        for west, east in zip(page_west, page_east):
+            check.expect(boxes[west][1] == boxes[east][1], f"macros: {west} and {east} do not face each other across the channel")
+        page_bottom = min(boxes[name][1] for name in page_west + page_east)
+        page_top = max(boxes[name][3] for name in page_west + page_east)
         middle = (core[1] + core[3]) / 2
         check.expect(abs((page_bottom + page_top) / 2 - middle) <= row_height,
                      f"macros: the page buffer is centred {um((page_bottom + page_top) / 2 - middle):.2f} um off the middle of the length")
@@ -239,8 +241,8 @@ def main():
     check.expect(utilization <= float(settings["utilization_max"]),
                  f"utilization: {utilization:.3f} is over {settings['utilization_max']}")
     if page_top is not None:
-        channel_left = max(boxes[name][2] for name in page_low) + halo
-        channel_right = min(boxes[name][0] for name in page_high) - halo
+        channel_left = max(boxes[name][2] for name in page_west) + halo
+        channel_right = min(boxes[name][0] for name in page_east) - halo
         bands = {
             "north band": (core[0], page_top + halo, core[2], core[3]),
             "channel": (channel_left, page_bottom, channel_right, page_top),
