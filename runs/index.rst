@@ -106,3 +106,13 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - 0 router markers
      - 51,802 cells, 2,879 hold buffers, 61.0 mW, drop 1.22% VSS and 1.30% VDD
      - ``r09_ir_drop.rst``
+   * - r10 one bank per page-buffer column
+     - b9f8dcf (flow), 4954e5a (RTL)
+     - detailed route and ECO round; sign-off slack, electrical and ir
+     - +82.2 (sign-off)
+     - 0
+     - +2.1 (sign-off)
+     - 0 (10,093 in the first routes)
+     - 0 router markers
+     - 52,071 cells, 2,731 hold buffers, 60.6 mW, drop 1.22% VSS and 1.30% VDD
+     - ``r10_congestion.rst``
