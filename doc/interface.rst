@@ -326,6 +326,8 @@ Requests that meet
      - the datagram is open until that fragment is stored, so the fragment is checked against it as usual, and a duplicate drops it with cause ``overlap``
    * - a fragment that was admitted to a datagram reaches the context engine after the datagram became complete
      - the fragment is discarded without a count, and the complete datagram is sent unchanged
+   * - a fragment of an open datagram arrives as the datagram times out
+     - the order is free: either the fragment joins the datagram, and the datagram is reclaimed with it once the fragment is stored, or the datagram is reclaimed first and the fragment opens a new datagram
    * - a fragment of a class is checked within 64 cycles of the drop of another datagram of that class
      - the order is free, so the fragment sees that datagram's pages and charge still held or already released (see Datagram checks)
 
