@@ -116,3 +116,13 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - 0 router markers
      - 52,071 cells, 2,731 hold buffers, 60.6 mW, drop 1.22% VSS and 1.30% VDD
      - ``r10_congestion.rst``
+   * - r11 RTL of the reader-named bank schedule
+     - b9f8dcf (flow), 11cf385 (RTL)
+     - detailed route and ECO round; sign-off slack, electrical, ir, drc, routing, grid, placement and macros
+     - +72.7 (sign-off)
+     - 0
+     - +1.8 (sign-off)
+     - 0 (6,267 in the first routes)
+     - 0 router markers; drc passed
+     - 53,866 cells, 2,851 hold buffers, 60.8 mW, drop 1.22% VSS and 1.30% VDD
+     - ``r11_bank_schedule_layout.rst``
