@@ -13,7 +13,7 @@ The drop map of r06 (``ir/VSS.voltage.csv``) shows the worst drop on single rail
   x (um)          19.9   24.8   30.0   35.0   40.0   45.3   50.0   60.0   70.6
   VSS drop (mV)   21.4   21.1   18.4   15.2   11.0    3.4    6.2    9.7   11.0
 
-Where an M9 strap crosses such a rail, the grid generator makes no stack from M2 to M9, because the tie's own via to M9 stands at that point (the 609 stacks of its failed-via report). The connection from M2 to M8 runs along the whole rail under the tie, and with four cuts at most it becomes one stack in the middle, at x = 45.25 um here. The rail is therefore fed from that one point over 55 um of M1 and M2, and the current of the west end flows 25 um along the rail before it reaches the tie and the straps. VSS is worse than VDD at (23, 123) um because that rail is a VSS tie rail, while the VDD rails there are ordinary rails fed at every VDD strap (x = 19.4 and 30.2 um). The VDD tie rails have the same fault, and the worst VDD drop of r06, 2.47%, lay on one of them at (23.1, 185.0) um. In r08, with fewer hold buffers at the fragment input, the worst VSS drop moved to another tie rail, at (15.3, 57.8) um in the south band.
+Where an M9 strap crosses such a rail, the grid generator makes no stack from M2 to M9, because the tie's own via to M9 stands at that point (the 609 stacks of its failed-via report). The connection from M2 to M8 runs along the whole rail under the tie, and with four cuts at most it becomes one stack in the middle, at x = 45.25 um here. The rail is therefore fed from that one point over 55 um of M1 and M2. The current of the cells at its west end flows 25 um east along the rail, up that stack to the M8 tie, and along the tie to the VSS straps at x = 26.6, 37.3, 48.0, 58.8 and 69.5 um, whose own stacks it passed on the way without reaching them. VSS is worse than VDD at (23, 123) um because that rail is a VSS tie rail, while the VDD rails there are ordinary rails fed at every VDD strap (x = 19.4 and 30.2 um). The VDD tie rails have the same fault, and the worst VDD drop of r06, 2.47%, lay on one of them at (23.1, 185.0) um. In r08, with fewer hold buffers at the fragment input, the worst VSS drop moved to another tie rail, at (15.3, 57.8) um in the south band.
 
 The next fault came out once those rails were fed. The M9 pairs start 4 um inside the core edges, VSS first, so the VSS rails at the east edge ran 9.2 um past their last strap (x = 80.2 um), under the output buffers, and the VDD rails at the west edge likewise.
 
