@@ -997,7 +997,23 @@ def workload_case():
     single = datagram(rng, 0x800000000000, 9, False, 32 * 25, even_cuts(32 * 25, 32), header_bytes=32)
     phase("one_word_32", 56, 1, single, (520, 520, 500), "f")
 
-    case.read_counters([1, 2, 3, 4, 5, 6, 7, 8, 9])
+    # review item S11: one-word inner fills in reverse order, each meeting only its successor, so that without the
+    # writer's bank rule the chain would hold one long run in one bank
+    case.comment("phase fills_reversed: the head and the last fragment, then 141 one-word fills from the end back")
+    fills = datagram(rng, 0x900000000000, 10, False, 32 * 143, even_cuts(32 * 143, 32), header_bytes=32)
+    for fragment in fills[:1] + fills[-1:] + fills[-2:1:-1]:
+        case.send(fragment, expect="accepted", drain_on_doubt=False)
+    case.emit("readout fills_reversed 0 1000 1000 io")
+    case.send(fills[1], expect="complete", drain_on_doubt=False)
+    case.model.release_sent()
+    case.comment("two-word fragments in order at full rate while it is read out")
+    for index in range(30):
+        for fragment in five_fragments(0x910000000000 + index, 11):
+            case.send(fragment, drain_on_doubt=False)
+            case.model.release_sent()
+    case.drain()
+
+    case.read_counters([1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11])
     case.emit(f"limit {40 * case.clock + 100000}")
     return case.save()
 
@@ -1041,7 +1057,7 @@ def long_readout_case():
     long = datagram(rng, new_key(rng, used), 1, False, 32 * 145, even_cuts(32 * 145, 32), header_bytes=32)
     for fragment in long[:-1]:
         case.send(fragment, expect="accepted")
-    case.emit("readout long_145 500 1000")
+    case.emit("readout long_145 500 1000 0 -")
     case.send(long[-1], expect="complete")
     case.model.release_sent()
 

@@ -219,7 +219,10 @@ module fre_tb;
         end
         "window", "measure", "readout": begin
           roles = "-";
-          void'($sscanf(line, "%s %s %d %d %d %d %d %s", op, which, field[0], field[1], field[2], field[3], field[4], roles));
+          if (op == "readout")
+            void'($sscanf(line, "%s %s %d %d %d %s", op, which, field[0], field[1], field[2], roles));
+          else
+            void'($sscanf(line, "%s %s %d %d %d %d %d %s", op, which, field[0], field[1], field[2], field[3], field[4], roles));
           command.kind = (op == "window") ? CMD_WINDOW : (op == "measure") ? CMD_MEASURE : CMD_READOUT;
           names.push_back(which);
           field[6] = names.size() - 1;
@@ -291,6 +294,7 @@ module fre_tb;
   int windows_open = 0;
   int readouts_open = 0;
   longint readout_fragments[$];
+  longint readout_words[$];
   longint figure_in = -1;
   longint figure_out = -1;
   longint figure_fragments = -1;
@@ -361,6 +365,8 @@ module fre_tb;
       end
       words_in++;
       last_word_in = cycle;
+      if (readouts_open > 0)
+        readout_words.push_back(cycle);
       if (index == 0) begin
         if (trace)
           $display("trace: fragment %012h offset %0d accepted at cycle %0d", key, command.b, cycle);
@@ -485,8 +491,9 @@ module fre_tb;
       misses.push_back($sformatf("%s %0d fragments under %0d", name, fragments_rate, minimum_fragments));
   endtask
 
-  // the next datagram's readout: words out over it, and fragments taken in its first even number of cycles
-  task automatic readout_window(input int name_index, input int minimum_fragments, input int minimum_out);
+  // the next datagram's readout: words out and in over it, and fragments taken in its first even number of cycles
+  task automatic readout_window(input int name_index, input int minimum_fragments, input int minimum_out,
+                                input int minimum_in, input int roles);
     int starts;
     longint done;
     longint first;
@@ -495,8 +502,10 @@ module fre_tb;
     longint even;
     longint words;
     longint fragments;
+    longint arrived;
     longint fragments_rate;
     longint out_rate;
+    longint in_rate;
     string name;
     name = names[name_index];
     starts = u_monitor.datagram_starts;
@@ -511,13 +520,25 @@ module fre_tb;
     fragments = 0;
     foreach (readout_fragments[index])
       fragments += (readout_fragments[index] >= first && readout_fragments[index] < first + even);
+    arrived = 0;
+    foreach (readout_words[index])
+      arrived += (readout_words[index] >= first && readout_words[index] <= last);
     readouts_open--;
-    if (readouts_open == 0)
+    if (readouts_open == 0) begin
       readout_fragments.delete();
+      readout_words.delete();
+    end
     fragments_rate = fragments * 1000 / even;
     out_rate = words * 1000 / span;
-    $display("readout %s: %0d words in %0d cycles from cycle %0d (%0d per 1000 cycles), %0d fragments in the first %0d (%0d per 1000 cycles)",
-             name, words, span, first, out_rate, fragments, even, fragments_rate);
+    in_rate = arrived * 1000 / span;
+    $display("readout %s: %0d words out in %0d cycles from cycle %0d (%0d per 1000 cycles), %0d words in (%0d per 1000 cycles), %0d fragments in the first %0d (%0d per 1000 cycles)",
+             name, words, span, first, out_rate, arrived, in_rate, fragments, even, fragments_rate);
+    if (roles[0])
+      lower(figure_in, figure_in_phase, in_rate, name);
+    if (roles[1])
+      lower(figure_out, figure_out_phase, out_rate, name);
+    if (in_rate < minimum_in)
+      misses.push_back($sformatf("readout %s %0d words in under %0d", name, in_rate, minimum_in));
     if (fragments_rate < minimum_fragments)
       misses.push_back($sformatf("readout %s %0d fragments under %0d", name, fragments_rate, minimum_fragments));
     if (out_rate < minimum_out)
@@ -821,7 +842,7 @@ module fre_tb;
           automatic command_t readout = command;
           readouts_open++;
           fork
-            readout_window(readout.g, readout.a, readout.b);
+            readout_window(readout.g, readout.a, readout.b, readout.c, readout.f);
           join_none
         end
         CMD_CUT: begin
