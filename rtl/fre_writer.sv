@@ -202,17 +202,25 @@ module fre_writer
       .gated_clk   (next_clk)
     );
 
+    logic stored_valid;
+    logic [PAGE_W-1:0] stored_page;
+    logic stored_bank;
+
     always_ff @(posedge next_clk) begin
       if (merge_here) begin
-        next_valid_q[i] <= 1'b1;
-        next_page_q[i] <= verdict_first_page;
-        next_bank_q[i] <= verdict_start_bank;
+        stored_valid <= 1'b1;
+        stored_page <= verdict_first_page;
+        stored_bank <= verdict_start_bank;
       end else begin
-        next_valid_q[i] <= verdict_next_valid;
-        next_page_q[i] <= verdict_next_page;
-        next_bank_q[i] <= verdict_next_bank;
+        stored_valid <= verdict_next_valid;
+        stored_page <= verdict_next_page;
+        stored_bank <= verdict_next_bank;
       end
     end
+
+    assign next_valid_q[i] = stored_valid;
+    assign next_page_q[i] = stored_page;
+    assign next_bank_q[i] = stored_bank;
   end
 
   for (genvar i = 0; i < RECORDS; i++) begin : g_record
