@@ -894,6 +894,40 @@ def timeout_case():
     case.drain()
     case.read(REG_STATUS)
 
+    case.comment("fragments of an open datagram arrive across its timeout, 8 to 24 cycles apart")
+    keys = []
+    for spacing in range(8, 25):
+        key = new_key(rng, used)
+        keys.append(key)
+        stream = datagram(rng, key, 40, False, 32 * 80, even_cuts(32 * 80, 32), header_bytes=20)
+        case.send(stream[0], expect="accepted")
+        opened = case.descriptor
+        case.model.doom(key)
+        case.wait((timeout - 1) * tick - 70)
+        # from before the earliest timeout to past the latest, each fragment joins the datagram or, once it is
+        # reclaimed, the datagram that the first fragment behind the reclaim opens
+        for fragment in stream[1:]:
+            if case.clock - opened > timeout * tick + 128 + 64:
+                break
+            case.model.fragments += 1
+            case.emit_fragment(fragment, gap=spacing - 1)
+        case.model.expire([key])
+        # the second datagram cannot time out yet, so a fragment past the size limit drops it, or opens and drops a
+        # third one, and both outcomes leave the same counters
+        case.wait(timeout * tick + 128 + 140 - (case.clock - opened))
+        case.send(stream[0].copy(offset=1200, payload=case.junk(64), header=b""), expect="size")
+    case.drain()
+    case.read(drop_address("timeout"))
+    case.read(drop_address("size"))
+    case.read(REG_FRAGMENTS)
+    case.read(REG_STATUS)
+    case.read(REG_QUOTA_USED + 4 * 40)
+    case.comment("a new datagram of each key completes")
+    for key in keys:
+        for fragment in datagram(rng, key, 40, False, 200, [96], header_bytes=20):
+            case.send(fragment)
+    case.read_counters([40])
+
     case.comment("traffic at full rate while abandoned datagrams time out")
     case.emit(f"span {TIMEOUT_SPAN}")
     active = []
