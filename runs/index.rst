@@ -126,3 +126,13 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - 0 router markers; drc passed
      - 53,866 cells, 2,851 hold buffers, 60.8 mW, drop 1.22% VSS and 1.30% VDD
      - ``r11_bank_schedule_layout.rst``
+   * - r12 first sign-off from a clean checkout
+     - c99ef85
+     - ``make signoff``: GDS, sign-off command, project checks
+     - +72.7 (sign-off)
+     - 0
+     - +1.8 (sign-off)
+     - 0
+     - drc passed
+     - SIGNOFF FAIL: rtl (memory read in the writer) and every check that needs the run workload, which missed on its phase shuffled
+     - ``r12_clean_signoff.rst``
