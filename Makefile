@@ -16,10 +16,11 @@ include flow/flow.mk
 
 # sign-off: the layout rebuilt from the sources to GDS, the sign-off command, then the checks that
 # the project keeps for itself; every part runs, and any failure fails the target
+# (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
 .PHONY: signoff ci
 signoff: final
 	@status=0; \
-	signoff run signoff/fre.toml -j 8 || status=1; \
+	signoff run signoff/fre.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	python3 scripts/power_sources.py --check --def $(FLOW_DIR)/fre_final.def --config signoff/fre.toml || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
