@@ -370,6 +370,21 @@ class Model:
             return "complete"
         return "accepted"
 
+    def behind_last(self, last, duplicate, now=None):
+        """The last missing fragment, and right behind it a duplicate that finds it still being stored.
+
+        The datagram is still open for the duplicate, which drops it with cause overlap.
+        """
+        datagram = self.open[last.key]
+        if self._check(datagram, last):
+            raise ValueError("the last fragment does not fit its datagram")
+        self._accept(datagram, last)
+        if datagram.total is None or datagram.holes:
+            raise ValueError("the fragment is not the last one missing")
+        self.fragments += 2
+        self.serial += 2
+        self._drop(datagram, "overlap", now)
+
     def _check(self, datagram, fragment):
         start, end = fragment.start, fragment.end
         if end > MAX_BYTES:

@@ -643,6 +643,69 @@ def directed_case():
         case.read(drop_address(cause))
     case.write(REG_QUOTA_LIMIT + 4 * 34, 256)
 
+    case.comment("a duplicate right behind the last missing fragment, which is still being stored, drops the datagram")
+    case.drain()
+    key = new_key(rng, used)
+    fragments = datagram(rng, key, 35, False, 32 * 20, [64], header_bytes=20)
+    case.send(fragments[0], expect="accepted")
+    case.wait(20)
+    case.model.behind_last(fragments[1], fragments[0], case.earliest() + len(fragments[1].words()))
+    case.emit_fragment(fragments[1])
+    case.emit_fragment(fragments[0])
+    case.wait(DROP_RELEASE_CYCLES)
+    case.comment("a later fragment of the key opens a new datagram")
+    for fragment in datagram(rng, key, 35, False, 100, [48], header_bytes=20):
+        case.send(fragment)
+    case.drain()
+    case.read(drop_address("overlap"))
+    case.read(REG_QUOTA_USED + 4 * 35)
+    case.read(REG_STATUS)
+
+    case.comment("QUOTA_LIMIT lowered under the pages that its class holds, and CAP lowered under an open datagram")
+    key = new_key(rng, used)
+    fragments = datagram(rng, key, 36, False, 600, [128, 256, 384, 512], header_bytes=20)
+    case.send(fragments[0], expect="accepted")
+    case.send(fragments[1], expect="accepted")
+    case.write(REG_QUOTA_LIMIT + 4 * 36, 1)
+    case.drain()
+    case.read(REG_QUOTA_USED + 4 * 36)
+    case.send(fragments[2], expect="quota")
+    case.drain()
+    case.read(REG_QUOTA_USED + 4 * 36)
+    case.write(REG_QUOTA_LIMIT + 4 * 36, 256)
+    key = new_key(rng, used)
+    fragments = datagram(rng, key, 37, False, 600, [128, 256, 384], header_bytes=20)
+    case.send(fragments[0], expect="accepted")
+    case.write(REG_CAP, 3)
+    case.send(fragments[1], expect="cap")
+    case.write(REG_CAP, 145)
+    case.drain()
+    case.read(REG_STATUS)
+
+    case.comment("counters and QUOTA_USED read, and FRAGMENTS cleared, beside full-rate traffic")
+
+    def traffic(count, cls):
+        for _ in range(count):
+            for fragment in datagram(rng, new_key(rng, used), cls, False, 288, [32, 96, 160, 224], header_bytes=20):
+                case.send(fragment, prompt=True)
+
+    before = case.model.fragments
+    place = len(case.lines)
+    case.emit("beside")
+    traffic(20, 38)
+    case.lines[place] = f"beside {REG_FRAGMENTS:03x} 0 0 {before:x} {case.model.fragments:x}"
+    case.emit(f"beside {REG_FRAGMENTS:03x} 1 0 0 0")
+    traffic(20, 38)
+    case.emit(f"cleared {REG_FRAGMENTS:03x}")
+    case.write(REG_FRAGMENTS, 0)
+    # every datagram holds 5 pages, and the bound takes all of them as charged at once
+    case.emit(f"beside {REG_QUOTA_USED + 4 * 39:03x} 0 0 0 {5 * 20:x}")
+    traffic(20, 39)
+    case.drain()
+    case.read(REG_QUOTA_USED + 4 * 38)
+    case.read(REG_QUOTA_USED + 4 * 39)
+    case.read(REG_FRAGMENTS)
+
     case.comment("a word that joins two fragments: output gaps on an idle block")
     case.drain()
     key = new_key(rng, used)
@@ -653,7 +716,7 @@ def directed_case():
     case.emit("measure joined")
     case.send(fragments[2], expect="complete")
 
-    case.read_counters([1, 2, 3, 30, 31, 40, 41, 42])
+    case.read_counters([1, 2, 3, 30, 31, 35, 36, 37, 38, 39, 40, 41, 42])
     case.emit(f"limit {40 * case.clock + 100000}")
     return case.save()
 
@@ -894,16 +957,35 @@ def timeout_case():
     case.drain()
     case.read(REG_STATUS)
 
-    case.comment("fragments of an open datagram arrive across its timeout, 8 to 24 cycles apart")
+    case.comment("TIMEOUT and then TICK lowered while a datagram is open: each applies at once")
+    for address, high in ((REG_TIMEOUT, 255), (REG_TICK, 0xFFFFFF)):
+        case.write(address, high)
+        key = new_key(rng, used)
+        case.send(datagram(rng, key, 4, False, 300, [128], header_bytes=20)[0], expect="accepted")
+        case.wait(2 * expiry)
+        case.read(drop_address("timeout"))
+        case.write(address, timeout if address == REG_TIMEOUT else tick)
+        case.model.doom(key)
+        case.wait(2 * expiry)
+        case.model.expire()
+        case.read(drop_address("timeout"))
+    case.drain()
+    case.read(REG_STATUS)
+
+    case.comment("fragments of an open datagram arrive across its timeout, 8 to 24 cycles apart, while three other")
+    case.comment("datagrams fill its set, so that the first fragment behind the reclaim must wait for the freed way")
     keys = []
     for spacing in range(8, 25):
-        key = new_key(rng, used)
+        key = new_key(rng, used, spacing)
         keys.append(key)
         stream = datagram(rng, key, 40, False, 32 * 80, even_cuts(32 * 80, 32), header_bytes=20)
         case.send(stream[0], expect="accepted")
         opened = case.descriptor
         case.model.doom(key)
-        case.wait((timeout - 1) * tick - 70)
+        case.wait((timeout - 1) * tick - 80)
+        fillers = [datagram(rng, new_key(rng, used, spacing), 41, False, 40, [16], header_bytes=20) for _ in range(3)]
+        for fragments in fillers:
+            case.send(fragments[0], expect="accepted")
         # from before the earliest timeout to past the latest, each fragment joins the datagram or, once it is
         # reclaimed, the datagram that the first fragment behind the reclaim opens
         for fragment in stream[1:]:
@@ -916,9 +998,12 @@ def timeout_case():
         # third one, and both outcomes leave the same counters
         case.wait(timeout * tick + 128 + 140 - (case.clock - opened))
         case.send(stream[0].copy(offset=1200, payload=case.junk(64), header=b""), expect="size")
+        for fragments in fillers:
+            case.send(fragments[1], expect="complete")
     case.drain()
     case.read(drop_address("timeout"))
     case.read(drop_address("size"))
+    case.read(drop_address("set_full"))
     case.read(REG_FRAGMENTS)
     case.read(REG_STATUS)
     case.read(REG_QUOTA_USED + 4 * 40)

@@ -6,7 +6,8 @@ module fre_tb;
   // case file commands
   typedef enum int {
     CMD_FRAG, CMD_GAP, CMD_PACE, CMD_HOLD, CMD_WRITE, CMD_READ, CMD_DRAIN, CMD_WAIT, CMD_LOOP, CMD_END,
-    CMD_WINDOW, CMD_MEASURE, CMD_SPAN, CMD_RESET, CMD_SECTION, CMD_SWEEP, CMD_FINISH, CMD_READOUT, CMD_CUT, CMD_STRAY
+    CMD_WINDOW, CMD_MEASURE, CMD_SPAN, CMD_RESET, CMD_SECTION, CMD_SWEEP, CMD_FINISH, CMD_READOUT, CMD_CUT, CMD_STRAY,
+    CMD_BESIDE, CMD_CLEARED
   } command_kind_t;
 
   typedef struct packed {
@@ -25,6 +26,10 @@ module fre_tb;
   localparam realtime REG_PERIOD = 10.0;
   localparam realtime REG_PHASE = 3.3;
   localparam int READY_CYCLES = 12;
+
+  // reg_ack rises at a reg_clk edge and is sampled half a period later, so an acknowledge that the
+  // specification allows up to 25 ns after rst_n falls is seen at most 30 ns after it
+  localparam realtime ACK_SEEN_AFTER_RESET = 25.0 + REG_PERIOD / 2.0;
 
   realtime period = 1.176;
   logic clk = 0;
@@ -208,6 +213,14 @@ module fre_tb;
           void'($sscanf(line, "%s %h %h %h", op, field[0], field[1], field[2]));
           command.kind = (op == "read") ? CMD_READ : CMD_WRITE;
         end
+        "beside": begin
+          void'($sscanf(line, "%s %h %d %h %h %h", op, field[0], field[1], field[2], field[3], field[4]));
+          command.kind = CMD_BESIDE;
+        end
+        "cleared": begin
+          void'($sscanf(line, "%s %h", op, field[0]));
+          command.kind = CMD_CLEARED;
+        end
         "gap", "hold", "drain", "wait", "span", "pace": begin
           void'($sscanf(line, "%s %d %d", op, field[0], field[1]));
           command.kind = (op == "gap") ? CMD_GAP : (op == "hold") ? CMD_HOLD : (op == "drain") ? CMD_DRAIN :
@@ -258,7 +271,7 @@ module fre_tb;
         default: ;
       endcase
       if (op inside {"frag", "read", "write", "gap", "hold", "drain", "wait", "span", "pace", "loop", "window", "measure",
-                     "reset", "end", "section", "sweep", "finish", "readout", "cut", "stray"}) begin
+                     "reset", "end", "section", "sweep", "finish", "readout", "cut", "stray", "beside", "cleared"}) begin
         command.key = key;
         command.a = field[0];
         command.b = field[1];
@@ -414,14 +427,40 @@ module fre_tb;
     send_words(words, '0, 1, words.g, command.a[0]);
   endtask
 
+  // an access beside the traffic, and the fragments taken at its request and its acknowledge
+  bit beside_busy = 0;
+  longint beside_from = 0;
+  longint beside_to = 0;
+
   task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                                 output logic [31:0] result);
+                                 output logic [31:0] result, input bit beside = 0);
     bit done;
     done = 0;
+    if (!beside)
+      wait (!beside_busy);
     while (!done) begin
       u_master.access(write, address, data, result, done);
       if (!done)
         wait (reg_rst_n === 1'b1);
+    end
+  endtask
+
+  // a read must give a value from LOW to HIGH; a write is checked later by a cleared command
+  task automatic beside_access(input command_t command);
+    logic [31:0] value;
+    beside_from = fragments_in;
+    register_access(command.b[0], command.a[11:0], command.c, value, 1);
+    beside_to = fragments_in;
+    beside_busy = 0;
+    if (command.b[0]) begin
+      $display("beside: write 0x%08h to 0x%03h while fragments %0d to %0d were taken", command.c, command.a[11:0],
+               beside_from, beside_to);
+    end else begin
+      $display("beside: read 0x%03h gave %0d while fragments %0d to %0d were taken", command.a[11:0], value,
+               beside_from, beside_to);
+      if (value < command.d || value > command.e)
+        fail($sformatf("register 0x%03h read %0d beside the traffic, expected %0d to %0d (cycle %0d)", command.a[11:0],
+                       value, command.d, command.e, cycle));
     end
   endtask
 
@@ -578,7 +617,7 @@ module fre_tb;
         end
       end
       begin
-        #(3 * REG_PERIOD + 3 * period);
+        #(ACK_SEEN_AFTER_RESET);
         if (!rst_n)
           core_blocked = 1;
       end
@@ -688,7 +727,7 @@ module fre_tb;
     join
     acknowledged = u_master.acknowledge_time;
     if (which == 0)
-      sweep_outcomes[!done ? 3 : acknowledged < fall ? 0 : acknowledged <= fall + 3 * REG_PERIOD + 3 * period ? 1 : 2]++;
+      sweep_outcomes[!done ? 3 : acknowledged < fall ? 0 : acknowledged <= fall + ACK_SEEN_AFTER_RESET ? 1 : 2]++;
     else
       sweep_outcomes[done ? 4 : 5]++;
 
@@ -703,30 +742,33 @@ module fre_tb;
         if (!write && result !== previous)
           fail($sformatf("sweep: read 0x%0h before a core reset, expected 0x%0h", result, previous));
         if (read_back !== CAP_RESET)
-          fail($sformatf("sweep: CAP 0x%0h read_back a core reset at offset %0d, expected 0x%0h", read_back, offset, CAP_RESET));
-      end else if (acknowledged <= fall + 3 * REG_PERIOD + 3 * period) begin
-        if (!write && result !== previous && result !== CAP_RESET)
-          fail($sformatf("sweep: read 0x%0h across a core reset at offset %0d", result, offset));
-        if (write && read_back !== value && read_back !== CAP_RESET)
-          fail($sformatf("sweep: CAP 0x%0h read_back a write across a core reset at offset %0d", read_back, offset));
+          fail($sformatf("sweep: CAP 0x%0h after a core reset at offset %0d, expected 0x%0h", read_back, offset, CAP_RESET));
+      end else if (acknowledged <= fall + ACK_SEEN_AFTER_RESET) begin
+        // only an access carried out before the reset may be acknowledged this early, and it is not repeated
+        if (!write && result !== previous)
+          fail($sformatf("sweep: read 0x%0h acknowledged as a core reset began at offset %0d, expected 0x%0h",
+                         result, offset, previous));
+        if (write && read_back !== CAP_RESET)
+          fail($sformatf("sweep: CAP 0x%0h after a write acknowledged as a core reset began at offset %0d, expected 0x%0h",
+                         read_back, offset, CAP_RESET));
       end else begin
         if (!write && result !== CAP_RESET)
-          fail($sformatf("sweep: a read acknowledged read_back a core reset at offset %0d gave 0x%0h, expected 0x%0h",
+          fail($sformatf("sweep: a read acknowledged after a core reset at offset %0d gave 0x%0h, expected 0x%0h",
                          offset, result, CAP_RESET));
         if (write && read_back !== value)
-          fail($sformatf("sweep: a write acknowledged read_back a core reset at offset %0d left CAP 0x%0h, expected 0x%0h",
+          fail($sformatf("sweep: a write acknowledged after a core reset at offset %0d left CAP 0x%0h, expected 0x%0h",
                          offset, read_back, value));
       end
     end else if (which == 1) begin
       if (write && read_back !== value && read_back !== previous)
-        fail($sformatf("sweep: CAP 0x%0h read_back a write met a register reset at offset %0d", read_back, offset));
+        fail($sformatf("sweep: CAP 0x%0h after a write met a register reset at offset %0d", read_back, offset));
       if (!write && read_back !== previous)
-        fail($sformatf("sweep: CAP 0x%0h read_back a register reset, expected 0x%0h", read_back, previous));
+        fail($sformatf("sweep: CAP 0x%0h after a register reset, expected 0x%0h", read_back, previous));
       if (done && write && read_back !== value)
         fail($sformatf("sweep: an acknowledged write was lost at a register reset at offset %0d", offset));
     end else begin
       if (read_back !== CAP_RESET)
-        fail($sformatf("sweep: CAP 0x%0h read_back both resets at offset %0d, expected 0x%0h", read_back, offset, CAP_RESET));
+        fail($sformatf("sweep: CAP 0x%0h after both resets at offset %0d, expected 0x%0h", read_back, offset, CAP_RESET));
     end
     wait_core_ready();
   endtask
@@ -850,6 +892,24 @@ module fre_tb;
           cut_length = command.b;
         end
         CMD_STRAY: send_stray(command);
+        CMD_BESIDE: begin
+          automatic command_t access = command;
+          wait (!beside_busy);
+          beside_busy = 1;
+          fork
+            beside_access(access);
+          join_none
+        end
+        CMD_CLEARED: begin
+          // the counter was cleared between the request and the acknowledge of the last access beside the traffic
+          register_access(0, command.a[11:0], 0, value);
+          @(negedge clk);
+          if (value < fragments_in - beside_to || value > fragments_in - beside_from)
+            fail($sformatf("register 0x%03h read %0d after a clear beside the traffic, expected %0d to %0d (cycle %0d)",
+                           command.a[11:0], value, fragments_in - beside_to, fragments_in - beside_from, cycle));
+          $display("cleared: register 0x%03h read %0d, %0d to %0d fragments taken since the clear", command.a[11:0], value,
+                   fragments_in - beside_to, fragments_in - beside_from);
+        end
         CMD_MEASURE: measure_name = names[command.g];
         CMD_SPAN: begin
           if (span_limit > 0)
