@@ -698,8 +698,10 @@ def directed_case():
     traffic(20, 38)
     case.emit(f"cleared {REG_FRAGMENTS:03x}")
     case.write(REG_FRAGMENTS, 0)
-    # every datagram holds 5 pages, and the bound takes all of them as charged at once
-    case.emit(f"beside {REG_QUOTA_USED + 4 * 39:03x} 0 0 0 {5 * 20:x}")
+    # the read starts once the class is charged and credited in turn; each datagram holds 5 pages, and the
+    # bound takes all of them as charged at once
+    traffic(4, 39)
+    case.emit(f"beside {REG_QUOTA_USED + 4 * 39:03x} 0 0 0 {5 * 24:x}")
     traffic(20, 39)
     case.drain()
     case.read(REG_QUOTA_USED + 4 * 38)
