@@ -843,22 +843,33 @@ def contexts_case():
     for _ in range(5):
         case.send(datagram(rng, new_key(rng, used), 14, False, 600, [], header_bytes=20)[0], expect="complete")
     case.wait(300)
-    case.send(datagram(rng, new_key(rng, used), 14, False, 8, [], header_bytes=20)[0], expect="complete")
+    # the reader queues 16 completed datagrams, so the last of these completions waits in the context engine
+    for _ in range(14):
+        case.send(datagram(rng, new_key(rng, used), 14, False, 8, [], header_bytes=20)[0], expect="complete")
     waiting = []
     for cls in (15, 16, 17, 18, 19):
         pieces = three_pieces(rng, new_key(rng, used), cls)
         case.send(pieces[1], expect="accepted")
         waiting.append(pieces)
-        if cls in (17, 19):
+        if cls >= 16:
             case.send(pieces[1], expect="overlap")
-    case.wait(100)
+    # the eighth pending entry fills, so the next accepted fragment waits in the engine until the released
+    # output lets the reports move; a dropped fragment of ten words is then still in the writer's queue when the
+    # verdict of a fragment with middle pages arrives
+    case.send(three_pieces(rng, new_key(rng, used), 24)[1], expect="accepted")
     case.emit("hold 0")
-    case.read_counters([14, 15, 16, 17, 18, 19])
+    case.send(three_pieces(rng, new_key(rng, used), 25)[1], expect="accepted")
+    case.send(waiting[0][1].copy(payload=case.junk(320)), expect="overlap", pause=False)
+    following = datagram(rng, new_key(rng, used), 26, False, 32 * 8 + 100, [32 * 8], header_bytes=32)
+    for fragment in following:
+        case.send(fragment)
+    case.wait(100)
+    case.read_counters([14, 15, 16, 17, 18, 19, 24, 25, 26])
     for pieces in waiting:
         if pieces[1].key in case.model.open:
             case.send(pieces[0])
             case.send(pieces[2], expect="complete")
-    case.read_counters([14, 15, 16, 17, 18, 19])
+    case.read_counters([14, 15, 16, 17, 18, 19, 24, 25, 26])
 
     case.comment("a dropped fragment waits behind inner fills, and a fragment with middle pages follows right behind it")
     for dropped_words, next_words in ((8, 8), (10, 12), (9, 6)):
