@@ -136,3 +136,13 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - drc passed
      - SIGNOFF FAIL: rtl (memory read in the writer) and every check that needs the run workload, which missed on its phase shuffled
      - ``r12_clean_signoff.rst``
+   * - r13 sign-off with the record of figures
+     - bf756f1
+     - ``make signoff``: GDS, sign-off command with ``--record``, project checks
+     - +46.0 (sign-off)
+     - 0
+     - +2.0 (sign-off)
+     - 0
+     - drc passed
+     - SIGNOFF FAIL: coverage row stale (99.6% and 99.1%), mutants 25 of 30, rate goals 941 and 943; 60.99 mW, drop 1.22% VSS and 1.30% VDD
+     - ``r13_signoff_record.rst``
