@@ -146,3 +146,13 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - drc passed
      - SIGNOFF FAIL: coverage row stale (99.6% and 99.1%), mutants 25 of 30, rate goals 941 and 943; 60.99 mW, drop 1.22% VSS and 1.30% VDD
      - ``r13_signoff_record.rst``
+   * - r14 rates in random order
+     - 11cf385 and three trials on it
+     - RTL simulation of the run ``workload``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - phase ``shuffled`` 807/808, then 941/943 words in/out per 1,000 cycles; trials 948/951, 980/908 and 980/900 taken back
+     - ``r14_random_order_rates.rst``
