@@ -345,20 +345,44 @@ Both resets together clear the whole block.
 Workload figures
 ----------------
 
-The workload run of the testbench prints four figures, each measured at the ports.
+The workload run of the testbench prints four figures, each measured at the ports with ``in_valid`` high whenever a word is waiting and ``out_ready`` always high. Each rate figure is taken over several kinds of traffic and is the lowest rate that any of them gives, so a figure meets its requirement only when every kind of traffic does.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - phase and measurement
+     - measurement
    * - ``fragments_per_kcycle``
-     - IPv4 datagrams of five fragments in order, each fragment two words (the first a header word of 20 bytes and one payload word, the others 64 payload bytes), ``in_valid`` and ``out_ready`` always high; fragments accepted in 2,000 cycles after the first 1,000, per 1,000 cycles
+     - fragments accepted per 1,000 cycles, lowest over the traffic below that bounds fragments
    * - ``in_words_per_kcycle``
-     - words accepted in the same window, per 1,000 cycles
+     - words accepted per 1,000 cycles, lowest over the traffic below that bounds words in
    * - ``out_words_per_kcycle``
-     - words sent in the same window, per 1,000 cycles
+     - words sent per 1,000 cycles, lowest over the traffic below that bounds words out
    * - ``read_latency_cycles``
      - one datagram into an idle block: the cycles from the last word accepted to the first word sent, less the fixed delay ``GRANT_DELAY`` from the last word accepted to the first page read on an idle reader
+
+Every payload word but the last of a datagram holds 32 bytes, and every header is a whole number of words, except in the 1,480-byte fragments, so that a datagram leaves in as many words as it arrived in. A rate is counted over 2,000 cycles once the block has filled with that traffic, except for the datagram of inner fills, whose rates are counted over the cycles of its readout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - traffic
+     - bounds
+   * - IPv4 datagrams of five fragments in order, each fragment two words (the first a header word of 20 bytes and one payload word, the others 64 payload bytes)
+     - fragments, words in, words out
+   * - IPv4 datagrams A and B of four three-word fragments, sent as A1, B1, A2, B2 and so on
+     - words in, words out
+   * - an IPv6 datagram of six three-word fragments in order
+     - words in, words out
+   * - IPv4 datagrams of three 1,480-byte fragments (142 words in, 140 out)
+     - words in
+   * - IPv4 datagrams of four three-word fragments, sent last fragment first
+     - words in, words out
+   * - datagrams (30% IPv6) of three to five fragments of two to five words, each datagram's fragments in a random order
+     - words in, words out
+   * - IPv4 datagrams of a two-word header fragment and 24 one-word fragments
+     - fragments
+   * - a datagram of 143 pages whose one-word inner fills arrive last first, each meeting only the fill after it, read out while the first kind of traffic arrives
+     - words in, words out
 
 ``GRANT_DELAY`` is given in the plan with the read pipeline.

@@ -36,14 +36,18 @@ Each line of a case file is one command. Numbers are decimal, keys, addresses, r
      - ``out_ready`` held low, and released
    * - ``write ADDR DATA``, ``read ADDR VALUE OTHER``
      - register access (a read must return VALUE or OTHER)
+   * - ``beside ADDR WRITE DATA LOW HIGH``
+     - a register access started at once beside the commands that follow, which the next register access waits for; a read must return LOW to HIGH
+   * - ``cleared ADDR``
+     - read ``FRAGMENTS`` at ADDR after a clear made by ``beside``; it must hold the fragments taken since the acknowledge at least and those taken since the request at most
    * - ``drain N``
      - wait for the Nth datagram of the section, then for 64 cycles without ``out_valid``
    * - ``loop COUNT STEP`` ... ``end``
      - the commands between run COUNT times, the keys advanced by STEP each time
    * - ``window NAME SKIP LENGTH IN OUT FRAGMENTS ROLES``
      - count fragments and words in LENGTH cycles after SKIP cycles, and fail under IN or OUT words or FRAGMENTS fragments per 1,000 cycles; ROLES names the figures that the phase bounds (``i``, ``o``, ``f``, or ``-`` for none)
-   * - ``readout NAME FRAGMENTS OUT``
-     - over the readout of the next datagram to leave, fail under OUT words out per 1,000 cycles, or under FRAGMENTS fragments per 1,000 cycles in its first even number of cycles
+   * - ``readout NAME FRAGMENTS OUT IN ROLES``
+     - over the readout of the next datagram to leave, fail under OUT words out or IN words in per 1,000 cycles, or under FRAGMENTS fragments per 1,000 cycles in its first even number of cycles; ROLES as for ``window``
    * - ``measure NAME``
      - latency of the datagram that the next fragment completes
    * - ``span N``
@@ -90,11 +94,11 @@ The testbench checks the following in every run.
    * - register port
      - ``reg_ack`` never rises without a request, and falls after the request falls
    * - acknowledge during a core reset
-     - ``reg_ack`` may rise within three ``reg_clk`` and three ``clk`` periods after ``rst_n`` falls, since the acknowledge can already be on its way, but not from then until three ``clk`` edges after ``rst_n`` rises
+     - ``reg_ack`` may rise up to 25 ns after ``rst_n`` falls, for an access carried out before the reset, but not from then until three ``clk`` edges after ``rst_n`` rises (an edge is seen half a ``reg_clk`` period after it, so the testbench fails a rise first seen more than 30 ns after ``rst_n`` falls)
    * - four states
      - no control output (``in_ready``, ``out_valid``, ``out_first``, ``out_last``, ``out_hdr``, ``reg_ack``) is unknown after the first reset
    * - rates
-     - every rate phase and readout meets its goals; a miss fails the run after the last phase, so that every phase and figure is printed, and a window that is still open where its traffic ends fails at once
+     - every rate phase and readout meets its minimum; a miss fails the run after the last phase, so that every phase and figure is printed, and a window that is still open where its traffic ends fails at once
    * - watchdog
      - the run ends within its ``limit`` in cycles, a drain within 100,000 cycles and a register access within 2,000 ``reg_clk`` cycles
 
@@ -119,17 +123,17 @@ The runs are the ``plusargs`` entries of ``design.json``. Each ``+test=NAME`` re
      - as ``random_1``
      - R3, R10
    * - ``directed``
-     - A pause inside the first fragment, the last fragment first, and fragments 1, 3, 2 and then the last. Fragments of odd word counts with gaps of 0 and 1 cycle. Four new datagrams in one set on consecutive slots and a refused fifth. A duplicate last fragment while the output is held. An overlap with the next fragment right behind it and new datagrams after it. A quota and a cap that run out in mid-datagram, and the largest datagram exactly at the cap. One page left for an IPv6 first fragment that needs two. The pressure reclaim of the least recently used datagram. Counter clears, unused bits, unlisted addresses and ignored address bits 1:0. A class at its quota limit of 4 pages whose datagram is dropped, then a new datagram of the class that needs a page: right behind the dropping fragment (dropped for ``quota`` or accepted), and with its descriptor one cycle past the release bound after a drop for ``quota`` and for ``overlap`` (accepted). The output gaps of a datagram whose words join two fragments.
+     - A pause inside the first fragment, the last fragment first, and fragments 1, 3, 2 and then the last. Fragments of odd word counts with gaps of 0 and 1 cycle. Four new datagrams in one set on consecutive slots and a refused fifth. A duplicate last fragment while the output is held. An overlap with the next fragment right behind it and new datagrams after it. A quota and a cap that run out in mid-datagram, and the largest datagram exactly at the cap. One page left for an IPv6 first fragment that needs two. The pressure reclaim of the least recently used datagram. Counter clears, unused bits, unlisted addresses and ignored address bits 1:0. A class at its quota limit of 4 pages whose datagram is dropped, then a new datagram of the class that needs a page: right behind the dropping fragment (dropped for ``quota`` or accepted), and with its descriptor one cycle past the release bound after a drop for ``quota`` and for ``overlap`` (accepted). A duplicate right behind the last missing fragment of an 18-word fragment, which drops the datagram for ``overlap``. ``QUOTA_LIMIT`` lowered to 1 while its class holds 5 pages, and ``CAP`` lowered to 3 under an open datagram of 3 pages. ``FRAGMENTS`` and ``QUOTA_USED`` read, and ``FRAGMENTS`` cleared, beside two-word fragments at full rate. The output gaps of a datagram whose words join two fragments.
      - Datagram checks, Reclaim, Reassembled output, Registers, Requests that meet
      - R2, R3, R4, R5, R6, R10, R11, S1, S8
    * - ``timeout``
-     - With ``TICK`` at 256 and ``TIMEOUT`` at 4, a complete datagram is held at the output past its timeout beside one that times out. An open datagram outlives its timeout while ``timeout_enable`` is clear and times out once it is set. Then 600 fragments run at full rate while abandoned datagrams time out, and the run ends with every page free.
+     - With ``TICK`` at 256 and ``TIMEOUT`` at 4, a complete datagram is held at the output past its timeout beside one that times out. An open datagram outlives its timeout while ``timeout_enable`` is clear and times out once it is set, and again once ``TIMEOUT`` is lowered from 255 and once ``TICK`` is lowered from 16,777,215. 17 datagrams each receive fragments 8 to 24 cycles apart across their timeout while three other open datagrams fill their set, as described under Requests that meet. Then 600 fragments run at full rate while abandoned datagrams time out, and the run ends with every page free.
      - Reclaim, Requests that meet
      - R1, R5, R12
    * - ``workload``
-     - the read latency and the seven rate phases below, and the activity for power
+     - the read latency, the seven rate phases and the readout below, and the activity for power
      - Workload figures
-     - R1, R11, S2, S3, S4, S5
+     - R1, R11, S2, S3, S4, S5, S11
    * - ``resets``
      - A register reset of 40 ns in mid-traffic, after which the traffic and the registers are unchanged. A core reset of 100 ns in mid-traffic, with a fragment in the first cycle after it. An ``ID`` read (and a ``CONTROL`` read after the core reset) in the first ``reg_clk`` cycle after each reset. Every register and quota at its reset value, and a full pass of traffic. Then a core reset after the first word, and again after the fifth, of a nine-word fragment, whose other words follow the reset without ``in_first``, with the next fragment right behind them and the counters read after. Last, runs of one, three and two words without ``in_first`` between the fragments of one datagram, the last run without ``in_last``.
      - Resets, Registers
@@ -155,7 +159,7 @@ The runs are the ``plusargs`` entries of ``design.json``. Each ``+test=NAME`` re
      - Fragment input, Datagram checks
      - S4, S8
 
-Review items S1, S2 and S3 are covered by the ``directed`` case with one page left and by the ``workload`` phases ``interleaved_96`` and ``back_to_back_96``. The ``directed`` run also sends a 96-byte datagram as its last fragment, then its first fragment before the head and its middle fragment right behind it (S6). ``reverse`` and the phase ``reversed_96`` cover S5, and ``long_readout`` and the phase ``one_word_32`` cover S4. The wait of the page manager's splice in S4 is internal and no port shows it, so the bench does not measure it. ``long_readout`` checks only its effect at the ports, through the class charge that a drop during the readout must return within the release bound. R7 and R13 concern the layout and are covered by the flow's checks.
+Review items S1, S2 and S3 are covered by the ``directed`` case with one page left and by the ``workload`` phases ``interleaved_96`` and ``back_to_back_96``. The ``directed`` run also sends a 96-byte datagram as its last fragment, then its first fragment before the head and its middle fragment right behind it (S6). ``reverse`` and the phase ``reversed_96`` cover S5, ``long_readout`` and the phase ``one_word_32`` cover S4, and the readout ``fills_reversed`` covers S11. The wait of the page manager's splice in S4 is internal and no port shows it, so the bench does not measure it. ``long_readout`` checks only its effect at the ports, through the class charge that a drop during the readout must return within the release bound. R7 and R13 concern the layout and are covered by the flow's checks.
 
 Workload figures
 ----------------
@@ -200,7 +204,7 @@ The rate phases follow, each at full input rate with ``out_ready`` high. Each re
    * - ``shuffled``
      - 16 datagrams (30% IPv6) of three to five fragments of two to five words, each datagram's fragments in a random order drawn once (seed 13)
      - 2,000 after 300
-     - 1,000, 1,000, none
+     - 941, 943, none (the RTL's own figures, see below)
      - in, out
    * - ``one_word_32``
      - IPv4 datagrams of a two-word header fragment and 24 one-word fragments, 26 words in every 50 cycles at one fragment every two cycles
@@ -208,9 +212,13 @@ The rate phases follow, each at full input rate with ``out_ready`` high. Each re
      - 520, 520, 500
      - fragments
 
-``FIGURE in_words_per_kcycle`` and ``FIGURE out_words_per_kcycle`` are the lowest rates over the phases whose fragments have two words or more, and ``FIGURE fragments_per_kcycle`` is the lowest over the phases of one- and two-word fragments. ``fragments_1480`` bounds only the input figure, because its output can carry no more than 140 words for every 142 that arrive. The testbench prints the figures after the last phase, with the phase that gave each, and every phase's rates as its window closes.
+The readout ``fills_reversed`` follows the phases and covers review item S11. A datagram of 143 pages receives its head fragment (a 32-byte header word and one payload word) and its last fragment, and then 141 one-word inner fills from the end back, so that each fill but the last meets only the fill after it. The last fill completes it, and two-word fragments of the ``in_order_64`` kind then arrive at full rate while it is read out. Words out and words in are counted from its first word sent to its last, and each must reach 1,000 per 1,000 cycles. Both rates count toward the input and output figures.
 
-The results below are from the bench runs ``workload`` (seed 5) and ``reverse`` (seed 10) at commit 8c5c82d, on the RTL of commit 11cf385.
+``FIGURE in_words_per_kcycle`` and ``FIGURE out_words_per_kcycle`` are the lowest rates over the phases whose fragments have two words or more and the readout ``fills_reversed``, and ``FIGURE fragments_per_kcycle`` is the lowest over the phases of one- and two-word fragments. ``fragments_1480`` bounds only the input figure, because its output can carry no more than 140 words for every 142 that arrive. The testbench prints the figures after the last phase, with the phase that gave each, and every phase's rates as its window closes.
+
+Every phase that meets the requirement of 1,000 words and 500 fragments per 1,000 cycles holds it as its minimum in the run, so a change that slows the phase fails the run. The phase ``shuffled`` misses it, for a cause in the design that the plan describes under Memories. Its minimum in the run is its own figure, 941 words in and 943 words out, measured on the RTL of commit 11cf385 and unchanged on that of 80c3a67, so that any further loss fails the run. The requirement for this phase is judged by the sign-off command's goals check, which reads the worst phase from the ``FIGURE`` lines and finds 941 and 943 against 1,000. The two goals stand in the pending list with these figures and their cause. They are listed misses, not passes.
+
+The results below are from the bench and goals groups of the sign-off command at commit 8807603, on the RTL of commit 80c3a67 (runs ``workload`` with seed 5, ``reverse`` with seed 10 and ``long_readout`` with seed 11).
 
 .. list-table::
    :header-rows: 1
@@ -247,16 +255,61 @@ The results below are from the bench runs ``workload`` (seed 5) and ``reverse`` 
      - 500
      - 520
      - 520
+   * - ``fills_reversed`` (readout of 144 cycles)
+     - 500
+     - 1,000
+     - 1,000
    * - ``reverse_96`` (run ``reverse``)
      - 333
      - 1,000
      - 1,000
 
-This gives ``in_words_per_kcycle`` 941 and ``out_words_per_kcycle`` 943 (both from ``shuffled``), ``fragments_per_kcycle`` 500 (from ``in_order_64``, with ``one_word_32`` equal) and ``read_latency_cycles`` 5. Because the run fails on ``shuffled``, the sign-off command takes no figure from it.
+This gives ``in_words_per_kcycle`` 941 and ``out_words_per_kcycle`` 943 (both from ``shuffled``), ``fragments_per_kcycle`` 500 (from ``in_order_64``, with ``one_word_32`` equal) and ``read_latency_cycles`` 5. The goals check passes the fragment rate and the read latency and fails the two word rates as listed misses. Run without a layout, it also reports that no ``die_area_um2`` was measured, so that goal is judged only in a run that includes the layout.
+
+On a copy of the RTL of commit 11cf385 whose context engine starts every inner fill in the bank that continues the fragment before the hole, as before review item S11, ``fills_reversed`` sends 144 words in 214 cycles (672 out and 682 in per 1,000 cycles) and the run fails, while ``shuffled`` keeps 941 and 943.
 
 The ``directed`` run also measures one IPv6 datagram of 1,232-byte fragments on an idle block, whose payload words join one fragment to the next. No two of its words may be more than 6 cycles apart, the read latency of the plan.
 
-``long_readout`` measures the readout of its datagram of 145 pages (146 words) from its first word to its last. At commit 8c5c82d it sent 146 words in 146 cycles, and the input took 73 fragments in those cycles (500 per 1,000 cycles).
+``long_readout`` measures the readout of its datagram of 145 pages (146 words) from its first word to its last. At commit 8807603 it sent 146 words in 146 cycles, and the input took 73 fragments (145 words) in those cycles (500 fragments per 1,000 cycles).
+
+Requests that meet
+------------------
+
+The table gives the run that checks each row of Requests that meet in the Interface chapter. Register writes in the case files are made between fragments, because the driver waits for each access, so a write "under traffic" is made with datagrams open and the output running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run and check
+   * - a counter is read in the cycle in which it counts
+     - ``directed``: ``FRAGMENTS`` read beside two-word fragments at full rate must lie between the counts before and after that traffic (at commit 8807603 it read 25 while fragments 133 to 162 were taken), and the exact reads at the next drain show that no count was lost
+   * - a counter is cleared in the cycle in which it counts
+     - ``directed``: ``FRAGMENTS`` cleared beside the same traffic must then hold at least the fragments taken after the acknowledge and at most those taken after the request. The cycle of the clear is not seen at the ports, so the rule of 0 or 1 is checked only within that range
+   * - ``QUOTA_LIMIT`` written while pages of that class are charged
+     - ``directed``: the limit of a class that holds 5 pages is lowered to 1, ``QUOTA_USED`` still reads 5, and the next fragment is dropped for ``quota``
+   * - ``CAP``, ``TIMEOUT``, ``TICK`` or ``WATERMARK`` written under traffic
+     - ``directed``: ``CAP`` lowered to 3 under a datagram of 3 pages drops its next fragment for ``cap``. ``timeout``: an open datagram times out once ``TIMEOUT`` is lowered from 255, and once ``TICK`` is lowered from 16,777,215. ``contexts``: ``WATERMARK`` written with 40 datagrams open starts the pressure reclaim of the victims that the model names
+   * - ``QUOTA_USED`` read while the class is charged or credited
+     - ``directed``: a read beside full-rate traffic of the class must lie between 0 and all pages of that traffic (at commit 2c77be7 it read 10 while the class held 9 to 14). Only the range is checked
+   * - a fragment of a new datagram meets the eviction of a datagram in its set
+     - ``timeout``: in each of the 17 trials below three other open datagrams fill the set, so the first fragment behind the timeout must wait for the freed way. A ``set_full`` count fails the run
+   * - two new datagrams map to one set on consecutive fragment slots
+     - ``directed`` (review item R4)
+   * - a duplicate fragment reaches a datagram that is complete but still being read out
+     - ``directed``: the duplicate of a last fragment with the output held opens a datagram of its own, which a later overlap drops
+   * - a fragment arrives while the last missing fragment of its datagram is still being stored
+     - ``directed``: a duplicate sent with no idle cycle behind the last word of an 18-word last fragment drops the datagram for ``overlap``, and nothing is sent. The last word cannot have been stored when the duplicate's descriptor is taken
+   * - a fragment that was admitted to a datagram reaches the context engine after the datagram became complete
+     - not checked (see below)
+   * - a fragment of an open datagram arrives as the datagram times out
+     - ``timeout``: 17 trials, below
+   * - a fragment of a class is checked within 64 cycles of the drop of another datagram of that class
+     - ``directed`` (review item S8) and ``long_readout``
+
+In each trial of ``timeout`` a datagram is opened, three other datagrams of its set are opened 690 cycles later, and from about 700 cycles after opening (before the earliest timeout at 3 ticks) to 1,216 cycles after it (past the latest at 4 ticks, 128 scan cycles and 64 more) it receives one-word fragments in offset order, 8 to 24 cycles apart in the 17 trials. Each fragment joins the datagram, or opens a second one once the datagram is reclaimed. A fragment past the size limit then follows about 1,300 cycles after opening, before a second datagram could time out, and the three others are completed. It drops the second datagram, or opens and drops a new one, so both outcomes leave one timeout and one ``size`` drop for each trial. ``DROPS``, ``FRAGMENTS``, ``STATUS`` and ``QUOTA_USED`` must then read exactly, and a new datagram of each key must complete. A probe of the RTL simulation at commit d8cae3d, outside the bench, found in 16 of the 17 trials a fragment of the datagram taken at the input within 6 cycles of the cycle in which the reclaim was issued, before it in some trials and after it in others. With fragments 8 cycles apart one was always in flight, so the reclaim waited until the last of them was stored and was issued 1,239 cycles after the datagram opened, 87 cycles past the latest timeout that the Reclaim section gives. The Interface chapter allows this, since a datagram with a fragment still being stored is not reclaimed.
+
+Some outcomes cannot be told apart at the ports, so the bench leaves them unchecked. A fragment discarded at the reclaim leaves no more trace than one that joined the reclaimed datagram. On a copy of the RTL whose lookup does not wait for a reclaim in flight, the fragment behind the reclaim reaches the closed context and is discarded, and ``timeout`` passes. The row for a fragment that reaches the context engine after its datagram completed has no run. Its outcome, and those of its neighbours (the duplicate drops the datagram, or opens a new one), depend on a few cycles of storage time that the Interface chapter does not give, and the output check cannot accept a datagram that may or may not be sent. In copies of ``directed`` at commit 8807603 the duplicate behind the last missing fragment dropped the datagram with 0 to 3 idle cycles between them, and with 4 or more the datagram was sent.
 
 Resets
 ------
@@ -277,8 +330,8 @@ The sweep writes ``CAP`` to a known value, then starts a read or write of ``CAP`
      - before ``rst_n`` fell
      - 145 (a read returned the old value)
    * - core
-     - within the allowance after ``rst_n`` fell
-     - the written value or 145 (a read returned either)
+     - within 25 ns after ``rst_n`` fell
+     - 145 (a read returned the old value)
    * - core
      - after the reset
      - the written value (a read returned 145)
@@ -288,6 +341,38 @@ The sweep writes ``CAP`` to a known value, then starts a read or write of ``CAP`
    * - both
      - any
      - 145
+
+In the sweep at commit 8807603, 61 core-reset trials were acknowledged before ``rst_n`` fell, 23 within the 25 ns and 12 after the reset. With the limit set to 20 ns the sweep fails and with 22 ns it passes, so the latest acknowledge came 20 to 22 ns after ``rst_n`` fell.
+
+The statements of the Resets section in the Interface chapter are checked as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - statement
+     - run and check
+   * - each reset is held low for at least 40 ns
+     - ``sweep`` makes every reset at 40 ns, alone and together. ``resets`` uses 40 ns for the register reset and 100 ns for the core reset
+   * - ``rst_n`` clears open and complete datagrams, the free list, charges, counters and registers
+     - ``resets``: after a core reset in mid-traffic every register, counter and quota reads its reset value, ``STATUS`` shows 256 free pages, and a full pass of traffic follows. ``sweep``: ``CAP`` reads 145
+   * - ``in_ready`` and ``out_valid`` low in reset and up to 8 cycles after
+     - the core reset check of every run with a core reset
+   * - a datagram being sent is cut off
+     - ``resets``: the output check starts again with the next section. Whether the cut datagram lacks ``out_last`` is not checked
+   * - the register port keeps running, and a request pending in the core reset is carried out on the reset registers after it
+     - ``sweep``: every access completes, and none is acknowledged from 25 ns after ``rst_n`` falls until the reset ends
+   * - a request carried out just before the reset can be acknowledged up to 25 ns after ``rst_n`` falls and is not repeated
+     - ``sweep``: no acknowledge is seen later, a read acknowledged that early returns the old value, and a write acknowledged that early leaves ``CAP`` at 145
+   * - any other request carried out before the reset is carried out again after it
+     - ``sweep``: a read acknowledged after the reset returns 145, and a write leaves the written value
+   * - after a core reset, and after a word with ``in_last``, words without ``in_first`` are dropped without a count
+     - ``resets``: the rest of a fragment cut after its first and fifth word, and runs of one, three and two stray words
+   * - ``reg_rst_n`` resets only the register port's half of the bridge, with ``reg_ack`` low
+     - ``resets``: traffic and registers are unchanged across a register reset. The register reset check of every run
+   * - a request that meets a register reset is abandoned, and a write is carried out at most once
+     - ``sweep``: ``CAP`` holds the old or the written value, and an acknowledged write is kept. That a write is never carried out twice is not checked, because a repeated write of the same value leaves no trace
+   * - both resets together clear the whole block
+     - ``sweep``
 
 Four-state check
 ----------------
@@ -362,9 +447,41 @@ The runs ``contexts`` and ``ages`` were added for mutants of the RTL that the si
      - ``ages``: ``DROPS`` of ``timeout``
    * - age of context 73 never held at its limit
      - ``ages``: ``DROPS`` of ``timeout``
+   * - drop mark and release lost in the fourth pending entry
+     - ``contexts``: ``STATUS`` after the drops behind the held output
+   * - class of the sixth pending entry written in the cycle in which a report shifts the list
+     - ``contexts``: ``STATUS`` after the drops behind the held output
+   * - writer takes a middle page whenever its head word is a middle word, whether its fragment is known or dropped
+     - ``contexts``: missing datagram behind the dropped fragment of ten words, at a drain
 
-Seven drawn mutants are still not caught. Three change nothing at the ports. One reads the link register file in idle cycles, and no unit takes that data, because each takes a response only in the cycle after its own grant. One changes the reset value of the registered LRU victim, which is loaded again in every cycle and is used only with its valid bit, which resets low. One lets the register bridge start the same access in each cycle until the acknowledge rises. That repeats a write or a counter clear within one handshake, which only moves it within the time that the Registers chapter leaves free. A fourth writes the context and closing flag of the eighth pending entry while that entry is empty, and both are written again when it is filled. Two need more than 96 datagrams open at once (the time stamp of context 116 and the LRU pointer of context 99). The Interface chapter does not give the number of contexts, so the model takes the lower bound of 96 and no run opens more. The last lets context 61 leave the draining state before its fragments in flight have retired. The context engine still discards those fragments as stale, and no run has shown a difference at the ports.
+Since the reader holds 16 completed datagrams, five completions with the output held no longer kept the reports in the pending list, and the last three mutants above survived the mutant check at commit 8807603. ``contexts`` now completes twenty datagrams behind the held output, drops the datagrams of the fourth to seventh pending entries, and sends a dropped fragment of ten words behind a fragment that waits for the eighth entry, followed by a fragment with middle pages. A probe of the writer showed that no run had reached a cycle in which the writer's head word was a middle word of a dropped fragment while a middle page was waiting, and ``contexts`` now reaches four.
+
+The mutant check at commit d8cae3d, on the RTL of commit 80c3a67, caught 27 of 30 mutants drawn over all modules (90%, 8 of them by a hang) and 16 of 20 in control logic (80%), against bars of 85% and 70%. Coverage in the same run was 99.7% of lines (1,446 of 1,450) and 99.2% of branches (645 of 650).
+
+Seven drawn mutants are still not caught, the same seven as before. Three change nothing at the ports. One reads the link register file in idle cycles, and no unit takes that data, because each takes a response only in the cycle after its own grant. One changes the reset value of the registered LRU victim, which is loaded again in every cycle and is used only with its valid bit, which resets low. One lets the register bridge start the same access in each cycle until the acknowledge rises. That repeats a write or a counter clear within one handshake, which only moves it within the time that the Registers chapter leaves free. The clear of ``FRAGMENTS`` beside full-rate traffic in ``directed`` was tried on it and passes, because a clear repeated for a few cycles stays within the range that the ``cleared`` check must allow. A fourth writes the context and closing flag of the eighth pending entry while that entry is empty, and both are written again when it is filled. Two need more than 96 datagrams open at once (the time stamp of context 116 and the LRU pointer of context 99). The Interface chapter gives 128 datagrams only as the most that the block holds, so the model keeps to 96, the smallest context count that the project accepts, and no run opens more. The last lets context 61 leave the draining state before its fragments in flight have retired. The context engine still discards those fragments as stale, and no run has shown a difference at the ports.
 
 The checks that came with the rate phases, ``long_readout`` and the cases of review items S8 and S9 were each seen to fail. Copies of ``reverse.txt`` whose window outlasts its traffic, or that ask for 334 fragments per 1,000 cycles, fail with the open window and with a rate miss. A copy of ``directed.txt`` that sends the new datagram of the dropped class right behind the drop, where it must be accepted, fails at the next drain with that datagram missing. On the RTL of commit 4954e5a the phases ``reversed_96`` (940 words in, 923 out), ``shuffled`` (810, 811) and ``one_word_32`` (480 fragments per 1,000 cycles) failed, as did the readout of ``long_readout`` (82 fragments per 1,000 cycles) and the cut fragment of ``resets``, whose rest was stored into the next datagram. An earlier version of the input port's fix for review item S9, which went back to taking words after the first one that it dropped, failed ``resets`` and a trial case with two or three words without ``in_first`` after ``in_last``, and passed with one such word.
 
-The row of Requests that meet for a fragment accepted while the last missing fragment of its datagram is still being stored has no run. The RTL drops the complete datagram there with cause ``overlap``, where the Interface chapter discards the fragment without a count, and a run that fails on the RTL would stop the mutant check.
+The checks added with the readout ``fills_reversed``, the timeout trials, the requests that meet and the 25 ns acknowledge were each seen to fail, on copies of a case file or of the RTL that are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - failing check
+   * - ``workload.txt`` asking 942 words in and 944 out of ``shuffled``
+     - ``workload``: rate miss of ``shuffled``
+   * - RTL whose context engine starts each inner fill after the fragment before the hole
+     - ``workload``: ``fills_reversed`` at 682 words in and 672 out
+   * - RTL whose lookup does not wait for a reclaim in flight and whose context engine takes a closed context as open
+     - ``timeout``: ``STATUS`` after the trials (245 open datagrams); the run passed before the trials were added
+   * - ``directed.txt`` with 200 idle cycles before the duplicate behind the last missing fragment
+     - ``directed``: output word of the datagram, which was sent
+   * - ``directed.txt`` without the write that lowers ``QUOTA_LIMIT``, or without the one that lowers ``CAP``
+     - ``directed``: ``QUOTA_USED`` (7 where 0 is expected), or ``STATUS``
+   * - ``directed.txt`` whose read beside the traffic asks for 40 more fragments, or whose clear goes to ``DATAGRAMS``
+     - ``directed``: the read beside the traffic, or ``cleared`` (217 where 68 to 99 are allowed)
+   * - RTL whose read data takes the reset value at a core reset
+     - ``sweep``: read acknowledged as the core reset began; the earlier testbench, which also allowed 145 there, passed
+   * - RTL whose tick counter takes a lower ``TICK`` only at the end of the running tick
+     - ``timeout``: ``DROPS`` of ``timeout`` in its first section
