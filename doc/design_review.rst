@@ -131,7 +131,7 @@ The plan was reviewed before design work from the requirements and the plan alon
      - Inner fills that arrive in reverse order and meet only their successor all start in the bank after the fragment before the hole, so the chain holds a run of words in one bank. The reader names that bank for the whole run and the writer cannot write for as long, which held the input for 96 cycles with a run of 100 words in a cycle model of the chapters.
      - medium
      - The writer never keeps one bank for more than two cycles, and an inner fill that meets only its successor is placed so that its last word precedes the successor's bank.
-     - ``workload`` phase ``shuffled``
+     - ``workload`` readout ``fills_reversed``: a datagram of 143 pages whose one-word inner fills arrive from the end back moves 144 words in and 144 out over its 144-cycle readout, 1,000 each per 1,000 cycles; 672 out without the placement of such fills
    * - S12
      - Spill writes are not limited to one per datagram. With the queue at full and a page taken every second cycle, every second freed page meets a full queue while its chain predecessor went into the queue, so a datagram of 17 pages costs 9 spill writes on a full write port.
      - medium
@@ -141,7 +141,7 @@ The plan was reviewed before design work from the requirements and the plan alon
      - The engine's successor read came after the reader on the link read port, so an inner fill waited as long as the reader walked one-word pages.
      - low
      - Successor reads go ahead of the reader, whose walk runs up to four pages ahead of its reads.
-     - ``workload`` phase ``shuffled``
+     - ``workload`` phase ``shuffled`` and readout ``fills_reversed``
    * - S14
      - A word held back by credits names no bank, so one cycle of ``out_ready`` low can cost two output cycles.
      - low

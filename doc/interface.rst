@@ -135,7 +135,7 @@ A fragment is a run of words from the word with ``in_first`` to the word with ``
 
 The fragment with offset 0 begins with its L3 header in one or two words marked by ``in_hdr``. An IPv4 header holds 20 to 60 bytes, as its IHL field gives, and an IPv6 header holds exactly the 40 bytes of the fixed header, so it always takes two words. The first header word holds 32 bytes, or the whole header if it is shorter. Other fragments carry no header word. The payload follows in words that begin at byte 0, 32 bytes each except the last word of the fragment, which holds the rest. ``in_length`` is the sum of ``in_bytes`` over the payload words and is at least 1. The parser guarantees these rules, and a fragment that breaks them gives undefined output for its own datagram.
 
-The block takes one word in every cycle and sustains one fragment every two cycles. Its input buffer can take the first words of two fragments in consecutive cycles, and ``in_ready`` then falls until the lookup has taken both descriptors. ``in_ready`` comes from a register and may fall in any cycle, also inside a fragment.
+The block takes one word in every cycle and sustains one fragment every two cycles. After one-word fragments it can take the first words of up to three fragments in consecutive cycles, since its input buffer and the lookup's first stage each hold one, and ``in_ready`` then falls until the lookup has caught up. ``in_ready`` comes from a register and may fall in any cycle, also inside a fragment.
 
 Datagram checks
 ---------------
