@@ -52,7 +52,7 @@ The block is a 90.504 by 355.59 um strip with its long edges west and east. It s
    * - east
      - M6
      - ``out_*`` (reassembled output), ``out_ready``
-     - 89.5 to 151.2 um from the south edge
+     - 89.5 to 162.6 um from the south edge
    * - south
      - M5
      - ``reg_*`` with ``reg_clk`` and ``reg_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
@@ -78,20 +78,20 @@ Every port budget counts from the mean clock arrival at the block's registers, n
      - ``reg_clk``, from an ideal edge at the pin
      - ``reg_clk``, with ``BUFx2_ASAP7_75t_R`` driving the pin
    * - slow
-     - 307.6 ps
-     - 336.5 ps
-     - 100.7 ps
-     - 120.4 ps
+     - 319.8 ps
+     - 347.4 ps
+     - 100.9 ps
+     - 117.4 ps
    * - typical
-     - 233.0 ps
-     - 250.7 ps
-     - 73.2 ps
-     - 85.8 ps
+     - 241.7 ps
+     - 258.7 ps
+     - 73.3 ps
+     - 83.9 ps
    * - fast
-     - 191.2 ps
-     - 203.2 ps
-     - 57.9 ps
-     - 66.7 ps
+     - 198.0 ps
+     - 209.6 ps
+     - 57.8 ps
+     - 65.3 ps
 
 The figures are the mean arrival at the rising-edge registers, midway between early and late with 5% OCV, from the run in Timing views. The first and third columns come from the hand-off sessions (log ``handoff_CORNER``), the others from the flat read-back.
 
@@ -128,7 +128,7 @@ Timing views
 
 The views were read back in fresh sessions at each corner. Flat, the handed-off netlist, SPEF and ``fre_func.sdc`` were timed together. The abstract and the timing view were placed in a wrapper that passes every pin to a port of its own, with the project's functional constraints on those ports (the handed-off constraints name registers inside the block, so they cannot be applied to the wrapper). In both, each arc is taken at the pin, without the uncertainty and with the port's own arrival taken off, so that the two give the same figure for the same arc. Setup is how long before the clock edge at the clock pin the data must arrive at the pin (a negative figure means after the edge), and hold is how long after that edge it must stay. Latest and earliest are the clock-to-output delays from the edge at the clock pin. Each row gives the worst pin of its group, and the largest difference of any one pin between view and flat.
 
-The figures come from ``make handoff`` on the final layout that the flow of commit 681258c builds, with the hand-off scripts of commit baa80ad. ``make handoff`` fails when any arc of the views lies more than 5 ps from flat timing, and shows the two resets apart (see Limits of the timing view). No port path passes an SRAM macro at any corner, so no arc rests on the SRAMs' typical-only views. The latest clock arrival of ``clk`` is at a page-buffer macro, so the clock figures marked as estimates rest on those views.
+The figures come from ``make handoff`` on the final layout of run r15, built from a clean checkout of commit c279f8a. The table is the comparison that ``scripts/handoff_compare.py`` writes into ``build/flow/views/readback``. ``make handoff`` fails when any arc of the views lies more than 5 ps from flat timing, and shows the two resets apart (see Limits of the timing view). No port path passes an SRAM macro at any corner, so no arc rests on the SRAMs' typical-only views. The latest clock arrival of ``clk`` is at a page-buffer macro, so the clock figures marked as estimates rest on those views.
 
 .. list-table::
    :header-rows: 1
@@ -140,153 +140,303 @@ The figures come from ``make handoff`` on the final layout that the flow of comm
      - hold, flat
      - hold, view
      - largest difference
-   * - ``in_*`` on ``clk`` (355)
+   * - ``in_*`` on ``clk`` (356)
      - slow
-     - 53.8
-     - 53.0
-     - 264.1
-     - 264.9
-     - -0.8
-   * - ``in_*`` on ``clk`` (355)
+     - 92.5
+     - 92.4
+     - 280.0
+     - 280.5
+     - +1.7
+   * - ``in_*`` on ``clk`` (356)
      - typical
-     - 25.7
-     - 25.1
-     - 202.3
-     - 202.9
-     - -1.4
-   * - ``in_*`` on ``clk`` (355)
+     - 47.6
+     - 47.3
+     - 217.6
+     - 218.1
+     - -0.6
+   * - ``in_*`` on ``clk`` (356)
      - fast
-     - 11.2
-     - 10.7
-     - 170.2
-     - 171.0
-     - +0.8
+     - 21.7
+     - 21.5
+     - 182.1
+     - 182.5
+     - +0.6
    * - ``out_*`` on ``clk`` (1)
      - slow
-     - 123.2
-     - 122.9
-     - 235.9
-     - 236.3
+     - 14.6
+     - 14.6
+     - 276.5
+     - 276.9
      - +0.4
    * - ``out_*`` on ``clk`` (1)
      - typical
-     - 61.4
-     - 61.0
-     - 186.6
-     - 187.1
+     - -9.5
+     - -9.9
+     - 214.5
+     - 215.0
      - +0.5
    * - ``out_*`` on ``clk`` (1)
      - fast
-     - 25.5
-     - 25.2
-     - 158.6
-     - 159.1
+     - -19.9
+     - -20.3
+     - 178.8
+     - 179.3
      - +0.5
    * - ``reg_*`` on ``reg_clk`` (36)
      - slow
-     - 124.3
-     - 124.2
-     - 80.8
-     - 80.9
+     - 131.3
+     - 131.3
+     - 78.4
+     - 78.5
+     - +0.1
+   * - ``reg_*`` on ``reg_clk`` (36)
+     - typical
+     - 83.6
+     - 83.6
+     - 58.4
+     - 58.5
      - +0.2
    * - ``reg_*`` on ``reg_clk`` (36)
-     - typical
-     - 79.1
-     - 79.0
-     - 61.7
-     - 61.9
-     - +0.3
-   * - ``reg_*`` on ``reg_clk`` (36)
      - fast
-     - 53.2
-     - 53.1
+     - 55.8
+     - 55.7
      - 48.1
-     - 48.4
-     - +0.3
+     - 48.2
+     - +0.2
    * - ``reg_rst_n`` (1)
      - slow
-     - 75.1
-     - -26.1
+     - 78.7
+     - -22.6
      - n/a
      - n/a
-     - -101.2
+     - -101.3
    * - ``reg_rst_n`` (1)
      - typical
-     - 48.8
-     - -25.6
+     - 53.3
+     - -21.2
      - n/a
      - n/a
-     - -74.4
+     - -74.5
    * - ``reg_rst_n`` (1)
-     - fast
-     - 36.7
-     - -22.1
-     - n/a
-     - n/a
-     - -58.8
-   * - ``rst_n`` (1)
-     - slow
-     - 78.6
-     - -221.2
-     - n/a
-     - n/a
-     - -299.8
-   * - ``rst_n`` (1)
-     - typical
-     - 51.9
-     - -175.2
-     - n/a
-     - n/a
-     - -227.1
-   * - ``rst_n`` (1)
      - fast
      - 37.8
-     - -148.3
+     - -21.3
      - n/a
      - n/a
-     - -186.1
+     - -59.1
+   * - ``rst_n`` (1)
+     - slow
+     - 76.9
+     - -241.2
+     - n/a
+     - n/a
+     - -318.1
+   * - ``rst_n`` (1)
+     - typical
+     - 51.7
+     - -189.6
+     - n/a
+     - n/a
+     - -241.3
+   * - ``rst_n`` (1)
+     - fast
+     - 38.4
+     - -159.2
+     - n/a
+     - n/a
+     - -197.6
    * - ``scan_*`` on ``clk`` (15)
      - slow
-     - -53.6
-     - -53.7
-     - 248.4
-     - 248.6
+     - -34.2
+     - -34.1
+     - 295.9
+     - 296.2
      - +0.3
    * - ``scan_*`` on ``clk`` (15)
      - typical
-     - -46.9
-     - -47.1
-     - 194.1
-     - 194.4
+     - -50.6
+     - -50.8
+     - 216.7
+     - 217.1
      - +0.4
    * - ``scan_*`` on ``clk`` (15)
      - fast
-     - -49.9
-     - -50.2
-     - 165.5
-     - 165.9
+     - -62.6
+     - -62.8
+     - 177.0
+     - 177.4
      - +0.5
    * - ``scan_*`` on ``reg_clk`` (1)
      - slow
-     - -20.1
-     - -20.2
-     - 86.8
-     - 87.0
+     - 7.0
+     - 7.0
+     - 60.5
+     - 60.6
+     - +0.1
+   * - ``scan_*`` on ``reg_clk`` (1)
+     - typical
+     - -3.2
+     - -3.2
+     - 47.9
+     - 48.0
+     - +0.1
+   * - ``scan_*`` on ``reg_clk`` (1)
+     - fast
+     - -6.6
+     - -6.7
+     - 39.4
+     - 39.6
+     - +0.2
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - corner
+     - latest, flat
+     - latest, view
+     - earliest, flat
+     - earliest, view
+     - largest difference
+   * - ``in_*`` on ``clk`` (1)
+     - slow
+     - 657.1
+     - 658.3
+     - 491.8
+     - 491.6
+     - +1.2
+   * - ``in_*`` on ``clk`` (1)
+     - typical
+     - 479.3
+     - 480.1
+     - 353.7
+     - 353.9
+     - +0.8
+   * - ``in_*`` on ``clk`` (1)
+     - fast
+     - 380.1
+     - 381.1
+     - 277.0
+     - 277.1
+     - +1.0
+   * - ``out_*`` on ``clk`` (272)
+     - slow
+     - 672.9
+     - 673.7
+     - 466.4
+     - 466.2
+     - +1.4
+   * - ``out_*`` on ``clk`` (272)
+     - typical
+     - 492.4
+     - 492.9
+     - 336.2
+     - 336.2
+     - +0.9
+   * - ``out_*`` on ``clk`` (272)
+     - fast
+     - 391.3
+     - 392.1
+     - 263.4
+     - 263.5
+     - +1.0
+   * - ``reg_*`` on ``reg_clk`` (33)
+     - slow
+     - 298.8
+     - 299.0
+     - 215.6
+     - 215.7
+     - +0.4
+   * - ``reg_*`` on ``reg_clk`` (33)
+     - typical
+     - 204.3
+     - 204.5
+     - 151.5
+     - 151.7
+     - +0.3
+   * - ``reg_*`` on ``reg_clk`` (33)
+     - fast
+     - 151.1
+     - 151.4
+     - 115.4
+     - 115.5
+     - +0.3
+   * - ``scan_*`` on ``clk`` (15)
+     - slow
+     - 709.5
+     - 710.7
+     - 491.8
+     - 491.8
+     - +1.4
+   * - ``scan_*`` on ``clk`` (15)
+     - typical
+     - 518.9
+     - 519.8
+     - 351.9
+     - 351.9
+     - +0.9
+   * - ``scan_*`` on ``clk`` (15)
+     - fast
+     - 410.9
+     - 411.7
+     - 273.6
+     - 273.8
+     - +1.0
+   * - ``scan_*`` on ``reg_clk`` (1)
+     - slow
+     - 260.0
+     - 260.2
+     - 219.9
+     - 220.0
      - +0.2
    * - ``scan_*`` on ``reg_clk`` (1)
      - typical
-     - -20.8
-     - -20.9
-     - 62.3
-     - 62.5
+     - 181.4
+     - 181.6
+     - 154.0
+     - 154.2
      - +0.2
    * - ``scan_*`` on ``reg_clk`` (1)
      - fast
-     - -17.5
-     - -17.6
-     - 49.0
-     - 49.3
+     - 137.2
+     - 137.5
+     - 116.8
+     - 117.0
      - +0.3
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup WNS, flat
+     - hold WNS, flat
+     - ``clk`` mean arrival
+     - ``clk`` registers, flat
+     - ``clk`` tree, view
+     - ``reg_clk`` mean arrival
+   * - slow
+     - +40.9
+     - +15.1
+     - 347.4
+     - 260.8 to 389.2
+     - 273.9 to 371.9
+     - 117.4
+   * - typical
+     - +248.3
+     - +10.3
+     - 258.7
+     - 197.5 to 291.6
+     - 207.7 to 278.7
+     - 83.9
+   * - fast
+     - +318.0
+     - +2.2
+     - 209.6
+     - 162.6 to 236.5
+     - 171.1 to 226.1
+     - 65.3
+
+No arc on either side: ``in_bytes[5]``, ``reg_addr[0]``, ``reg_addr[1]``, ``reg_wdata[24]``, ``reg_wdata[25]``, ``reg_wdata[26]``, ``reg_wdata[27]``, ``reg_wdata[28]``, ``reg_wdata[29]``, ``reg_wdata[30]``, ``reg_wdata[31]``, ``scan_en``.
 
 .. list-table::
    :header-rows: 1
@@ -468,13 +618,13 @@ The scan flop has an inverted output only, so each flop inverts what it passes o
      - clock
      - flops each
      - at ``scan_out``
-   * - 0, 5, 10
+   * - 7, 14
      - ``clk``
-     - 1,072
+     - 1,120
      - true
-   * - 1 to 4, 6 to 9, 11 to 14
+   * - 0 to 6, 8 to 13
      - ``clk``
-     - 1,071
+     - 1,121
      - inverted
    * - 15
      - ``reg_clk``
