@@ -156,3 +156,13 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - n/a
      - phase ``shuffled`` 807/808, then 941/943 words in/out per 1,000 cycles; trials 948/951, 980/908 and 980/900 taken back
      - ``r14_random_order_rates.rst``
+   * - r15 final sign-off, release 1.0
+     - c279f8a
+     - ``make signoff`` and ``make handoff`` from a clean checkout
+     - +46.0 (sign-off)
+     - 0
+     - +2.0 (sign-off)
+     - 0
+     - drc passed
+     - SIGNOFF OPEN, 28 checks passed, open only the rate goals (941 and 943); coverage 99.7% and 99.2%, mutants 27 of 30 and 16 of 20, 60.99 mW, drop 1.22% VSS and 1.30% VDD
+     - ``r15_final_signoff.rst``
