@@ -119,6 +119,8 @@ module fre
   logic [PAGE_W-1:0] succ_read_page;
   logic succ_read_grant;
   link_entry_t link_response_entry;
+  logic [PAGE_W-1:0] bank_query_page;
+  logic bank_query_start;
   logic verdict_valid;
   logic verdict_ready;
   logic verdict_discard;
@@ -596,6 +598,8 @@ module fre
     .pending_query_next_bank (pending_query_next_bank),
     .frag_done_valid        (frag_done_valid),
     .frag_done_ready        (frag_done_ready),
+    .bank_query_page        (bank_query_page),
+    .bank_query_start       (bank_query_start),
     .writer_page            (writer_page),
     .writer_page_valid      (writer_page_valid),
     .writer_take            (writer_take),
@@ -621,6 +625,8 @@ module fre
     .link_request_page   (link_request_page),
     .link_request_grant  (link_request_grant),
     .link_response_entry (link_response_entry),
+    .bank_query_page     (bank_query_page),
+    .bank_query_start    (bank_query_start),
     .page_free_valid     (page_free_valid),
     .page_free_page      (page_free_page),
     .page_free_linked    (page_free_linked),

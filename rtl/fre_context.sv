@@ -707,7 +707,6 @@ module fre_context
   always_comb begin
     hold_entry.ctx = d_ctx;
     hold_entry.head_page = new_state.head_page;
-    hold_entry.head_bank = new_state.head_bank;
     hold_entry.pages = new_state.charged;
     hold_entry.payload_bytes = d_state.total;
     hold_entry.header_bytes = d_state.header_bytes;

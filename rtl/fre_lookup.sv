@@ -47,14 +47,17 @@ module fre_lookup
   localparam logic [1:0] CTX_HELD = 2'd2;
   localparam logic [1:0] CTX_DRAIN = 2'd3;
 
-  // two-cycle fragment slot, read and decide, then compare and write
+  // two-cycle fragment slot, read and decide, then compare and write. An idle lookup keeps the
+  // read half for one more cycle when a descriptor arrives in it, so that the descriptor is read
+  // at once instead of a cycle later
   logic read_slot;
+  logic slot_stretch;
 
   always_ff @(posedge clk) begin
     if (reset)
       read_slot <= 1'b1;
     else
-      read_slot <= !read_slot;
+      read_slot <= !read_slot || slot_stretch;
   end
 
   // stage 1, descriptor and tag read
@@ -66,18 +69,45 @@ module fre_lookup
   frag_desc_t s1_desc;
   logic       s2_valid;
 
+  // a descriptor that finds stage 1 busy waits in a holding register, so that one that arrives
+  // in the wrong half of a slot does not hold the input
+  logic       hold_valid;
+  logic       hold_load;
+  logic       hold_clk;
+  frag_desc_t hold_desc;
+  logic       s1_free;
+  logic       desc_take;
+
   assign s1_move = !read_slot && s1_read && !s2_valid;
-  assign desc_ready = !s1_valid || s1_move;
-  assign s1_load = desc_valid && desc_ready;
+  assign s1_free = !s1_valid || s1_move;
+  assign desc_ready = !hold_valid;
+  assign desc_take = desc_valid && desc_ready;
+  assign s1_load = s1_free && (hold_valid || desc_take);
+  assign slot_stretch = read_slot && s1_load && !s1_valid && !s2_valid && !reclaim_issue;
+  assign hold_load = desc_take && !s1_free;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      hold_valid <= 1'b0;
       s1_valid <= 1'b0;
       s1_read <= 1'b0;
     end else begin
+      hold_valid <= hold_load || (hold_valid && !s1_free);
       s1_valid <= s1_load || (s1_valid && !s1_move);
       s1_read <= read_slot && s1_valid;
     end
+  end
+
+  fre_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .reset       (reset),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_desc <= desc;
   end
 
   fre_clock_gate u_s1_gate (
@@ -89,7 +119,7 @@ module fre_lookup
   );
 
   always_ff @(posedge s1_clk) begin
-    s1_desc <= desc;
+    s1_desc <= hold_valid ? hold_desc : desc;
   end
 
   // stage 2, tag compare

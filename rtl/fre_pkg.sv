@@ -79,21 +79,10 @@ package fre_pkg;
     logic has_next;
   } link_entry_t;
 
-  // finished fragment, from the writer to the context engine
-  typedef struct packed {
-    logic [PAGE_W-1:0] first_page;
-    logic first_bank;
-    logic [PAGE_W-1:0] last_page;
-    logic last_two_words;
-    logic [4:0] last_bytes;
-    logic [PAGE_W:0] pages;
-  } frag_pages_t;
-
   // completed datagram, from the context engine to the reader
   typedef struct packed {
     logic [CTX_W-1:0] ctx;
     logic [PAGE_W-1:0] head_page;
-    logic head_bank;
     logic [PAGE_W:0] pages;
     logic [13:0] payload_bytes;
     logic [5:0] header_bytes;

@@ -21,6 +21,10 @@ module fre_reader
   input  logic                 link_request_grant,
   input  link_entry_t          link_response_entry,
 
+  // start bank of a page, as the writer placed it
+  output logic [PAGE_W-1:0]    bank_query_page,
+  input  logic                 bank_query_start,
+
   // pages and datagrams given back
   output logic                 page_free_valid,
   output logic [PAGE_W-1:0]    page_free_page,
@@ -117,7 +121,6 @@ module fre_reader
   // chain walk
   logic [PAGE_W:0] walk_left;
   logic [PAGE_W-1:0] walk_page;
-  logic walk_bank;
   logic response_due;
   logic [1:0] response_slot;
   logic walk_start;
@@ -133,15 +136,15 @@ module fre_reader
   always_comb begin
     if (walk_start) begin
       request_page = walking.head_page;
-      request_bank = walking.head_bank;
     end else if (response_due) begin
       request_page = link_response_entry.next_page;
-      request_bank = link_response_entry.next_bank;
     end else begin
       request_page = walk_page;
-      request_bank = walk_bank;
     end
   end
+
+  assign bank_query_page = request_page;
+  assign request_bank = bank_query_start;
 
   assign link_request_page = request_page;
   assign slot_push = link_request_valid & link_request_grant;
@@ -166,7 +169,6 @@ module fre_reader
     response_slot <= slot_write;
     if (response_due) begin
       walk_page <= link_response_entry.next_page;
-      walk_bank <= link_response_entry.next_bank;
     end
   end
 

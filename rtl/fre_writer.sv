@@ -3,7 +3,8 @@ module fre_writer
 #(
   parameter int QUEUE_WORDS = 12,
   parameter int RECORDS = 8,
-  parameter int LINKS = 4
+  parameter int LINKS = 4,
+  parameter int HURRY = 10
 ) (
   input  logic                 clk,
   input  logic                 reset,
@@ -41,6 +42,10 @@ module fre_writer
   output logic                 pending_query_next_bank,
   output logic                 frag_done_valid,
   input  logic                 frag_done_ready,
+
+  // start bank of each page, for the reader
+  input  logic [PAGE_W-1:0]    bank_query_page,
+  output logic                 bank_query_start,
 
   // pages and link entries through the page manager
   input  logic [PAGE_W-1:0]    writer_page,
@@ -257,6 +262,10 @@ module fre_writer
   logic next_is_last;
   logic next_middle;
   logic head_bank;
+  logic head_forced;
+  logic head_pair;
+  logic behind_pair;
+  logic hurry;
   logic write_bank;
 
   assign head = records[record_head];
@@ -271,8 +280,14 @@ module fre_writer
   assign head_middle = ~on_first & ~on_last;
   assign next_is_last = (page_index + 8'd1) == last_index;
   assign next_middle = ~on_last & ~next_is_last;
-  assign head_bank = head.start_bank ^ offset[0];
   assign write_bank = next_phase;
+
+  // the verdict's start bank is a plan. With the queue nearly full, a page's first word to be
+  // written takes whichever bank the writer owns, and its other word must then go to the other
+  // bank, so head_pair holds that bank for the head word
+  assign hurry = word_count >= (WORD_PTR_W + 1)'(HURRY);
+  assign head_forced = offset[0] | (skip & ~head_final);
+  assign head_bank = head_forced ? head_pair : head.start_bank ^ offset[0];
 
   // middle pages come through a one-page prefetch
   logic [PAGE_W-1:0] prefetch;
@@ -338,7 +353,7 @@ module fre_writer
 
   assign finish = skip | offset[0] | head_final;
   assign pop_discard = head_known & head.discard;
-  assign take_head = head_known & ~head.discard & (head_bank == write_bank) & head_page_ok
+  assign take_head = head_known & ~head.discard & ((head_bank == write_bank) | (hurry & ~head_forced)) & head_page_ok
                    & (~finish | ((on_last | next_page_ok) & (link_space >= (LINK_PTR_W + 1)'(2))));
 
   assign behind_slot = word_step(word_head, 2'd1);
@@ -365,7 +380,7 @@ module fre_writer
   assign take_behind = ~take_head & ~pop_discard & ~skip & head_known
                      & (word_count >= (WORD_PTR_W + 1)'(2)) & behind_known
                      & ~(head_final ? behind.discard : head.discard)
-                     & (behind_bank == write_bank) & behind_page_ok
+                     & ((behind_bank == write_bank) | hurry) & behind_page_ok
                      & (~behind_finishes | (~head_final & (link_space >= (LINK_PTR_W + 1)'(2))));
 
   // advance of the head
@@ -433,8 +448,28 @@ module fre_writer
     end
   end
 
+  // bank owed by the other word of a page whose first word is being written
+  logic same_page_behind;
+
+  assign same_page_behind = ~offset[0] & ~head_final;
+
+  always_ff @(posedge clk) begin
+    if (take_head & ~skip & same_page_behind) begin
+      head_pair <= ~write_bank;
+    end else if (take_head & skip & ~same_page_behind) begin
+      head_pair <= behind_pair;
+    end else if (take_behind & same_page_behind) begin
+      head_pair <= ~write_bank;
+    end
+    if (take_behind & ~same_page_behind) begin
+      behind_pair <= ~write_bank;
+    end
+  end
+
   // page buffer write in the next cycle
   logic [WORD_PTR_W-1:0] write_slot;
+  logic write_first;
+  logic write_start;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -443,6 +478,22 @@ module fre_writer
       page_write_enable <= take_head | take_behind;
     end
   end
+
+  always_ff @(posedge clk) begin
+    write_first <= (take_head & ~head_forced) | take_behind;
+    write_start <= write_bank ^ (take_head ? offset[0] : behind_offset[0]);
+  end
+
+  // start bank of every page, set by the first of its words to be written
+  logic [(1 << PAGE_W)-1:0] start_banks;
+
+  always_ff @(posedge clk) begin
+    if (page_write_enable & write_first) begin
+      start_banks[page_write_page] <= write_start;
+    end
+  end
+
+  assign bank_query_start = start_banks[bank_query_page];
 
   always_ff @(posedge clk) begin
     page_write_page <= take_head ? head_page : behind_page;
