@@ -53,7 +53,9 @@ set clock_slew_max 30
 set memory_clock_buffer BUFx8_ASAP7_75t_L
 set memory_clock_advance 60
 set setup_margin 0
-set hold_margin 3
+# hold is repaired to 8 ps inside the block, because flat timing at the top reads hold a few ps
+# worse than the block alone
+set hold_margin 8
 
 # routing
 # M6 is the only horizontal layer over the page buffer, where the fragment input crosses the west
