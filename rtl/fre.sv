@@ -131,6 +131,9 @@ module fre
   logic verdict_next_valid;
   logic [PAGE_W-1:0] verdict_next_page;
   logic verdict_next_bank;
+  logic succ_late_valid;
+  logic [PAGE_W-1:0] succ_late_page;
+  logic succ_late_bank;
   logic verdict_pred_valid;
   logic [PAGE_W-1:0] verdict_pred_page;
   logic [PAGE_W-1:0] pending_query_page;
@@ -494,6 +497,9 @@ module fre
     .verdict_next_valid  (verdict_next_valid),
     .verdict_next_page   (verdict_next_page),
     .verdict_next_bank   (verdict_next_bank),
+    .succ_late_valid     (succ_late_valid),
+    .succ_late_page      (succ_late_page),
+    .succ_late_bank      (succ_late_bank),
     .verdict_pred_valid  (verdict_pred_valid),
     .verdict_pred_page   (verdict_pred_page),
     .pending_query_page  (pending_query_page),
@@ -590,6 +596,9 @@ module fre
     .verdict_next_valid     (verdict_next_valid),
     .verdict_next_page      (verdict_next_page),
     .verdict_next_bank      (verdict_next_bank),
+    .succ_late_valid        (succ_late_valid),
+    .succ_late_page         (succ_late_page),
+    .succ_late_bank         (succ_late_bank),
     .verdict_pred_valid     (verdict_pred_valid),
     .verdict_pred_page      (verdict_pred_page),
     .pending_query_page     (pending_query_page),

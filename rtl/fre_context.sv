@@ -82,6 +82,9 @@ module fre_context
   output logic                verdict_next_valid,
   output logic [PAGE_W-1:0]   verdict_next_page,
   output logic                verdict_next_bank,
+  output logic                succ_late_valid,
+  output logic [PAGE_W-1:0]   succ_late_page,
+  output logic                succ_late_bank,
   output logic                verdict_pred_valid,
   output logic [PAGE_W-1:0]   verdict_pred_page,
   output logic [PAGE_W-1:0]   pending_query_page,
@@ -530,6 +533,7 @@ module fre_context
   logic succ_known;
   logic [PAGE_W-1:0] succ_page;
   logic succ_bank;
+  logic succ_late;
 
   always_comb begin
     succ_known = 1'b1;
@@ -584,7 +588,7 @@ module fre_context
       if (d_closing & done_hold_full) begin
         d_fire = 1'b0;
       end
-      if (d_inner & ~succ_known) begin
+      if (d_inner & ~succ_known & ~succ_late) begin
         d_fire = 1'b0;
       end
     end
@@ -615,6 +619,25 @@ module fre_context
       succ_held_bank <= link_response_entry.next_bank;
     end
   end
+
+  // an inner fill whose start bank follows its predecessor doesn't wait for its successor: the
+  // verdict goes out with the read granted, and the response follows it to the writer, which
+  // writes the fill's last link entry no earlier than the cycle after
+  logic succ_late_q;
+
+  assign succ_late = d_inner & ~d_touch_next & succ_read_valid & succ_read_grant;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      succ_late_q <= 1'b0;
+    end else begin
+      succ_late_q <= d_fire & succ_late;
+    end
+  end
+
+  assign succ_late_valid = succ_late_q;
+  assign succ_late_page = link_response_entry.next_page;
+  assign succ_late_bank = link_response_entry.next_bank;
 
   // writer, page manager and memory result
   assign verdict_valid = d_fire & (is_fragment | is_set_full);

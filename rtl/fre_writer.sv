@@ -4,7 +4,7 @@ module fre_writer
   parameter int QUEUE_WORDS = 12,
   parameter int RECORDS = 8,
   parameter int LINKS = 4,
-  parameter int HURRY = 10
+  parameter int HURRY = 8
 ) (
   input  logic                 clk,
   input  logic                 reset,
@@ -34,6 +34,9 @@ module fre_writer
   input  logic                 verdict_next_valid,
   input  logic [PAGE_W-1:0]    verdict_next_page,
   input  logic                 verdict_next_bank,
+  input  logic                 succ_late_valid,
+  input  logic [PAGE_W-1:0]    succ_late_page,
+  input  logic                 succ_late_bank,
   input  logic                 verdict_pred_valid,
   input  logic [PAGE_W-1:0]    verdict_pred_page,
   input  logic [PAGE_W-1:0]    pending_query_page,
@@ -78,10 +81,42 @@ module fre_writer
   logic [WORD_PTR_W-1:0] word_head;
   logic [WORD_PTR_W-1:0] word_tail;
   logic [WORD_PTR_W:0] word_count;
-  logic skip;
   logic word_accept;
 
-  assign word_ready = word_count != (WORD_PTR_W + 1)'(QUEUE_WORDS);
+  // the second word of a page whose first word went into one bank must go into the other. When
+  // that bank is taken, the word is parked and the head moves on, and it is written from its
+  // queue slot once its bank comes, so that a break in the reader's bank order costs no cycle
+  typedef struct packed {
+    logic [WORD_PTR_W-1:0] slot;
+    logic [WORD_PTR_W-1:0] last_slot;
+    logic [PAGE_W-1:0] page;
+    logic bank;
+    logic first;
+    logic last_page;
+    logic two_words;
+    logic [PAGE_W-1:0] next_page;
+    logic next_bank;
+    logic [RECORD_PTR_W-1:0] record;
+  } parked_t;
+
+  parked_t parked [2];
+  logic [1:0] parked_valid;
+  logic [WORD_PTR_W:0] parked_span;
+  logic [WORD_PTR_W:0] occupancy;
+
+  // slots from the oldest parked word to the head stay taken until that word is written
+  always_comb begin
+    if (~parked_valid[0]) begin
+      parked_span = '0;
+    end else if (word_head >= parked[0].slot) begin
+      parked_span = (WORD_PTR_W + 1)'(word_head - parked[0].slot);
+    end else begin
+      parked_span = (WORD_PTR_W + 1)'(word_head) + (WORD_PTR_W + 1)'(QUEUE_WORDS) - (WORD_PTR_W + 1)'(parked[0].slot);
+    end
+  end
+
+  assign occupancy = word_count + parked_span;
+  assign word_ready = occupancy != (WORD_PTR_W + 1)'(QUEUE_WORDS);
   assign word_accept = word_valid & word_ready;
 
   for (genvar i = 0; i < QUEUE_WORDS; i++) begin : g_word
@@ -163,6 +198,7 @@ module fre_writer
   logic [RECORDS-1:0] merge_hit;
   logic merge;
   logic last_push_now;
+  logic [RECORD_PTR_W-1:0] push_record;
   logic [RECORDS-1:0] next_valid_q;
   logic [PAGE_W-1:0] next_page_q [RECORDS];
   logic [RECORDS-1:0] next_bank_q;
@@ -172,7 +208,7 @@ module fre_writer
   always_comb begin
     for (int i = 0; i < RECORDS; i++) begin
       merge_hit[i] = record_valid[i] & ~records[i].discard & ~record_last_pushed[i]
-                   & ~(last_push_now & (record_head == RECORD_PTR_W'(i)))
+                   & ~(last_push_now & (push_record == RECORD_PTR_W'(i)))
                    & (records[i].last_page == verdict_pred_page);
     end
   end
@@ -186,22 +222,35 @@ module fre_writer
       for (int i = 0; i < RECORDS; i++) begin
         if (verdict_push & (record_write == RECORD_PTR_W'(i))) begin
           record_last_pushed[i] <= 1'b0;
-        end else if (last_push_now & (record_head == RECORD_PTR_W'(i))) begin
+        end else if (last_push_now & (push_record == RECORD_PTR_W'(i))) begin
           record_last_pushed[i] <= 1'b1;
         end
       end
     end
   end
 
+  // the successor of an inner fill can follow its verdict by a cycle, into the newest record
+  logic [RECORD_PTR_W-1:0] late_record;
+  logic [PAGE_W-1:0] next_page_now [RECORDS];
+  logic [RECORDS-1:0] next_bank_now;
+
+  always_ff @(posedge clk) begin
+    if (verdict_push) begin
+      late_record <= record_write;
+    end
+  end
+
   for (genvar i = 0; i < RECORDS; i++) begin : g_next
     logic next_clk;
     logic merge_here;
+    logic late_here;
 
     assign merge_here = verdict_push & merge & merge_hit[i];
+    assign late_here = succ_late_valid & (late_record == RECORD_PTR_W'(i));
 
     fre_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((verdict_push & (record_write == RECORD_PTR_W'(i))) | merge_here),
+      .enable      ((verdict_push & (record_write == RECORD_PTR_W'(i))) | merge_here | late_here),
       .reset       (reset),
       .test_enable (scan_en),
       .gated_clk   (next_clk)
@@ -216,6 +265,9 @@ module fre_writer
         stored_valid <= 1'b1;
         stored_page <= verdict_first_page;
         stored_bank <= verdict_start_bank;
+      end else if (late_here) begin
+        stored_page <= succ_late_page;
+        stored_bank <= succ_late_bank;
       end else begin
         stored_valid <= verdict_next_valid;
         stored_page <= verdict_next_page;
@@ -226,6 +278,8 @@ module fre_writer
     assign next_valid_q[i] = stored_valid;
     assign next_page_q[i] = stored_page;
     assign next_bank_q[i] = stored_bank;
+    assign next_page_now[i] = late_here ? succ_late_page : stored_page;
+    assign next_bank_now[i] = late_here ? succ_late_bank : stored_bank;
   end
 
   for (genvar i = 0; i < RECORDS; i++) begin : g_record
@@ -264,7 +318,6 @@ module fre_writer
   logic head_bank;
   logic head_forced;
   logic head_pair;
-  logic behind_pair;
   logic hurry;
   logic write_bank;
 
@@ -285,8 +338,8 @@ module fre_writer
   // the verdict's start bank is a plan. With the queue nearly full, a page's first word to be
   // written takes whichever bank the writer owns, and its other word must then go to the other
   // bank, so head_pair holds that bank for the head word
-  assign hurry = word_count >= (WORD_PTR_W + 1)'(HURRY);
-  assign head_forced = offset[0] | (skip & ~head_final);
+  assign hurry = occupancy >= (WORD_PTR_W + 1)'(HURRY);
+  assign head_forced = offset[0];
   assign head_bank = head_forced ? head_pair : head.start_bank ^ offset[0];
 
   // middle pages come through a one-page prefetch
@@ -322,8 +375,8 @@ module fre_writer
   assign head_page_ok = ~head_middle | middle_current_valid | prefetch_valid;
 
   // bank of the oldest word, asked for when the reader wants none
-  assign prefer_valid = head_known & ~head.discard & head_page_ok;
-  assign prefer_bank = head_bank;
+  assign prefer_valid = parked_valid[0] | (head_known & ~head.discard & head_page_ok);
+  assign prefer_bank = parked_valid[0] ? parked[0].bank : head_bank;
 
   always_comb begin
     if (next_is_last) begin
@@ -343,6 +396,14 @@ module fre_writer
   logic pop_discard;
   logic take_head;
   logic take_behind;
+  logic park0_fits;
+  logic park1_fits;
+  logic park_write;
+  logic park_index;
+  parked_t park_out;
+  logic park_other_valid;
+  parked_t park_other;
+  logic same_page_behind;
   logic [8:0] behind_offset;
   logic [8:0] behind_last;
   logic behind_bank;
@@ -351,9 +412,20 @@ module fre_writer
   logic behind_page_ok;
   logic [WORD_PTR_W-1:0] behind_slot;
 
-  assign finish = skip | offset[0] | head_final;
-  assign pop_discard = head_known & head.discard;
-  assign take_head = head_known & ~head.discard & ((head_bank == write_bank) | (hurry & ~head_forced)) & head_page_ok
+  // a parked word whose bank has come goes first
+  assign park0_fits = parked_valid[0] & (parked[0].bank == write_bank);
+  assign park1_fits = parked_valid[1] & (parked[1].bank == write_bank);
+  assign park_write = (park0_fits | park1_fits) & (link_space >= (LINK_PTR_W + 1)'(2));
+  assign park_index = ~park0_fits;
+  assign park_out = parked[park_index];
+  assign park_other_valid = parked_valid[~park_index];
+  assign park_other = parked[~park_index];
+
+  assign same_page_behind = ~offset[0] & ~head_final;
+  assign finish = offset[0] | head_final;
+  assign pop_discard = head_known & head.discard & ~park_write;
+  assign take_head = ~park_write & head_known & ~head.discard & head_page_ok
+                   & ((head_bank == write_bank) | (hurry & ~head_forced))
                    & (~finish | ((on_last | next_page_ok) & (link_space >= (LINK_PTR_W + 1)'(2))));
 
   assign behind_slot = word_step(word_head, 2'd1);
@@ -375,9 +447,10 @@ module fre_writer
     end
   end
 
-  // the word behind may finish only the last page of the head's own fragment, so that
-  // fragments still finish in order
-  assign take_behind = ~take_head & ~pop_discard & ~skip & head_known
+  // the word behind goes when the head can't, and the head is parked. The word behind may
+  // finish only the last page of the head's own fragment
+  assign take_behind = ~park_write & ~take_head & ~pop_discard & ~parked_valid[1] & head_known
+                     & ~head.discard & head_page_ok & (on_last | ~same_page_behind | next_page_ok)
                      & (word_count >= (WORD_PTR_W + 1)'(2)) & behind_known
                      & ~(head_final ? behind.discard : head.discard)
                      & ((behind_bank == write_bank) | hurry) & behind_page_ok
@@ -391,13 +464,13 @@ module fre_writer
   logic [8:0] new_offset;
   logic page_move;
 
-  assign advance = take_head | pop_discard;
-  assign advance_words = skip ? 2'd2 : 2'd1;
-  assign cross_second = skip & ~head_final & ((offset + 9'd1) == head.last_word);
+  assign advance = take_head | pop_discard | take_behind;
+  assign advance_words = take_behind ? 2'd2 : 2'd1;
+  assign cross_second = take_behind & ~head_final & ((offset + 9'd1) == head.last_word);
   assign passes = advance & (head_final | cross_second);
 
   always_comb begin
-    if (skip) begin
+    if (take_behind) begin
       new_offset = head_final ? 9'd1 : (cross_second ? 9'd0 : offset + 9'd2);
     end else begin
       new_offset = head_final ? 9'd0 : offset + 9'd1;
@@ -415,7 +488,7 @@ module fre_writer
   always_comb begin
     if (~advance) begin
       word_count_next = word_count_in;
-    end else if (skip) begin
+    end else if (take_behind) begin
       word_count_next = word_count_in - (WORD_PTR_W + 1)'(2);
     end else begin
       word_count_next = word_count_in - (WORD_PTR_W + 1)'(1);
@@ -427,7 +500,6 @@ module fre_writer
       word_head <= '0;
       word_tail <= '0;
       word_count <= '0;
-      skip <= 1'b0;
       offset <= '0;
       record_head <= '0;
     end else begin
@@ -437,32 +509,55 @@ module fre_writer
       word_count <= word_count_next;
       if (advance) begin
         word_head <= word_step(word_head, advance_words);
-        skip <= 1'b0;
         offset <= new_offset;
         if (passes) begin
           record_head <= record_head + RECORD_PTR_W'(1);
         end
-      end else if (take_behind) begin
-        skip <= 1'b1;
       end
     end
   end
 
-  // bank owed by the other word of a page whose first word is being written
-  logic same_page_behind;
-
-  assign same_page_behind = ~offset[0] & ~head_final;
-
+  // bank owed by the head word once the first word of its page is written
   always_ff @(posedge clk) begin
-    if (take_head & ~skip & same_page_behind) begin
-      head_pair <= ~write_bank;
-    end else if (take_head & skip & ~same_page_behind) begin
-      head_pair <= behind_pair;
-    end else if (take_behind & same_page_behind) begin
+    if ((take_head & same_page_behind) | (take_behind & ~same_page_behind)) begin
       head_pair <= ~write_bank;
     end
-    if (take_behind & ~same_page_behind) begin
-      behind_pair <= ~write_bank;
+  end
+
+  // parked words, oldest first
+  parked_t park_new;
+
+  always_comb begin
+    park_new.slot = word_head;
+    park_new.last_slot = same_page_behind ? behind_slot : word_head;
+    park_new.page = head_page;
+    park_new.bank = same_page_behind ? ~write_bank : head_bank;
+    park_new.first = ~offset[0] & head_final;
+    park_new.last_page = on_last;
+    park_new.two_words = head.last_word[0];
+    park_new.next_page = next_page;
+    park_new.next_bank = head.start_bank;
+    park_new.record = record_head;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      parked_valid <= '0;
+    end else if (park_write) begin
+      parked_valid <= {1'b0, park_index | parked_valid[1]};
+    end else if (take_behind) begin
+      parked_valid <= {parked_valid[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (park_write & ~park_index) begin
+      parked[0] <= parked[1];
+    end else if (take_behind & ~parked_valid[0]) begin
+      parked[0] <= park_new;
+    end
+    if (take_behind & parked_valid[0]) begin
+      parked[1] <= park_new;
     end
   end
 
@@ -475,13 +570,13 @@ module fre_writer
     if (reset) begin
       page_write_enable <= 1'b0;
     end else begin
-      page_write_enable <= take_head | take_behind;
+      page_write_enable <= take_head | take_behind | park_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    write_first <= (take_head & ~head_forced) | take_behind;
-    write_start <= write_bank ^ (take_head ? offset[0] : behind_offset[0]);
+    write_first <= (take_head & ~head_forced) | take_behind | (park_write & park_out.first);
+    write_start <= write_bank ^ (~park_write & (take_head ? offset[0] : behind_offset[0]));
   end
 
   // start bank of every page, set by the first of its words to be written
@@ -496,8 +591,8 @@ module fre_writer
   assign bank_query_start = start_banks[bank_query_page];
 
   always_ff @(posedge clk) begin
-    page_write_page <= take_head ? head_page : behind_page;
-    write_slot <= take_head ? word_head : behind_slot;
+    page_write_page <= park_write ? park_out.page : take_head ? head_page : behind_page;
+    write_slot <= park_write ? park_out.slot : take_head ? word_head : behind_slot;
   end
 
   // slots beyond the queue are never addressed; reading them as zero keeps the data path free of x
@@ -520,7 +615,7 @@ module fre_writer
   end
 
   assign consume = prefetch_valid & (use_current | use_next) & ~passes;
-  assign writer_take = ~prefetch_valid & (middle_owed != '0);
+  assign writer_take = ~prefetch_valid & ((middle_owed != '0) | (middle_added != '0));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -573,24 +668,34 @@ module fre_writer
 
   logic [WORD_PTR_W-1:0] finish_slot;
 
-  assign finish_slot = (take_behind | (skip & ~offset[0] & ~head_final)) ? behind_slot : word_head;
+  logic push_report;
+
+  assign finish_slot = park_write ? park_out.last_slot : take_behind ? behind_slot : word_head;
   assign finish_bytes = (finish_slot < WORD_PTR_W'(QUEUE_WORDS)) ? word_bytes[finish_slot] : 5'd0;
-  assign page_push = (take_head & finish) | (take_behind & behind_finishes);
-  assign page_last = take_behind | on_last;
+  assign page_push = (take_head & finish) | (take_behind & behind_finishes) | park_write;
+  assign page_last = park_write ? park_out.last_page : (take_behind | on_last);
+  assign push_record = park_write ? park_out.record : record_head;
+
+  // the push that completes a fragment carries its report: the one at which the head passes the
+  // fragment with none of its words parked, or the last of its parked words once passed
+  assign push_report = park_write
+                     ? record_passed[park_out.record] & ~(park_other_valid & (park_other.record == park_out.record))
+                     : passes & ~take_behind & ~(parked_valid[0] & (parked[0].record == record_head))
+                       & ~(parked_valid[1] & (parked[1].record == record_head));
 
   always_comb begin
     page_entry = '0;
     page_entry.last_bytes = finish_bytes;
     if (page_last) begin
-      page_entry.has_next = next_valid_q[record_head];
-      page_entry.next_page = next_page_q[record_head];
-      page_entry.next_bank = next_bank_q[record_head];
-      page_entry.two_words = head.last_word[0];
+      page_entry.has_next = next_valid_q[push_record];
+      page_entry.next_page = next_page_now[push_record];
+      page_entry.next_bank = next_bank_now[push_record];
+      page_entry.two_words = park_write ? park_out.two_words : head.last_word[0];
       page_entry.fragment_end = 1'b1;
     end else begin
       page_entry.has_next = 1'b1;
-      page_entry.next_page = next_page;
-      page_entry.next_bank = head.start_bank;
+      page_entry.next_page = park_write ? park_out.next_page : next_page;
+      page_entry.next_bank = park_write ? park_out.next_bank : head.start_bank;
       page_entry.two_words = 1'b1;
     end
     pred_entry = '0;
@@ -630,11 +735,11 @@ module fre_writer
     // a last page without a known successor leaves its next-page fields to the successor's verdict
     always_ff @(posedge entry_clk) begin
       if (use_page) begin
-        page <= take_head ? head_page : behind_page;
+        page <= park_write ? park_out.page : take_head ? head_page : behind_page;
         fields <= page_entry[16:0];
         own <= 1'b1;
-        next <= ~page_last | next_valid_q[record_head];
-        report <= passes;
+        next <= ~page_last | next_valid_q[push_record];
+        report <= push_report;
       end else begin
         page <= verdict_pred_page;
         fields <= pred_entry[16:0];
@@ -642,7 +747,7 @@ module fre_writer
         next <= 1'b1;
         report <= 1'b0;
       end
-      record <= record_head;
+      record <= push_record;
     end
 
     assign link_page[i] = page;
@@ -671,12 +776,19 @@ module fre_writer
   assign writer_link_write_own = link_own[link_head];
   assign writer_link_write_next = link_next[link_head];
 
-  // reports, once the last link write of a fragment has been made
+  // records are freed in order, and a stored fragment is reported as its record is freed, once the
+  // last link write of the fragment has been made; a parked word can complete a fragment after
+  // a later one
   logic [RECORD_PTR_W:0] reports_pending;
   logic report_made;
   logic report_taken;
+  logic free_record;
+  logic free_done;
 
   assign report_made = link_pop & link_report[link_head];
+  assign free_done = record_done[record_free] | (report_made & (link_record[link_head] == record_free));
+  assign free_record = record_valid[record_free]
+                     & (records[record_free].discard ? record_passed[record_free] : free_done);
   assign report_taken = frag_done_valid & frag_done_ready;
   assign frag_done_valid = reports_pending != '0;
 
@@ -684,16 +796,12 @@ module fre_writer
     if (reset) begin
       reports_pending <= '0;
     end else begin
-      reports_pending <= reports_pending + (RECORD_PTR_W + 1)'(report_made)
+      reports_pending <= reports_pending + (RECORD_PTR_W + 1)'(free_record & ~records[record_free].discard)
                        - (RECORD_PTR_W + 1)'(report_taken);
     end
   end
 
   // record bookkeeping
-  logic free_record;
-
-  assign free_record = record_valid[record_free]
-                     & (records[record_free].discard ? record_passed[record_free] : record_done[record_free]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -753,8 +861,8 @@ module fre_writer
       if (record_valid[i] & ~records[i].discard & ~record_last_pushed[i] & next_valid_q[i]
           & (records[i].last_page == pending_query_page)) begin
         pending_query_hit = 1'b1;
-        pending_query_next_page = next_page_q[i];
-        pending_query_next_bank = next_bank_q[i];
+        pending_query_next_page = next_page_now[i];
+        pending_query_next_bank = next_bank_now[i];
       end
     end
   end
