@@ -74,6 +74,124 @@ class Schedule:
         return last_bank(datagram.stored[max(before)]) ^ 1
 
 
+def page_size(fragment, page):
+    return 2 if 2 * page + 1 < fragment.words else 1
+
+
+def run_placed(fragments, schedule, cycles, hurry, parking, fragment_gap=2):
+    """the writer places each page: a page's first word to be written takes the writer's bank (the
+    plan's while fewer than hurry slots are taken), its other word the other bank, and a word whose
+    bank the reader holds is parked while the writer goes on; returns (words in, words out)"""
+    arrivals = deque(fragments)
+    queue = []               # [fragment, word index, written], oldest first
+    parked = []              # queue entries waiting for their bank
+    pending = []
+    closed = deque()
+    read_words = deque()
+    current = None
+    input_word = 0
+    last_first = -10
+    window_in = window_out = 0
+    for cycle in range(cycles):
+        measuring = WARM_UP <= cycle < WARM_UP + WINDOW
+
+        while not read_words and closed and closed[0].closed_at + CLOSE_DELAY <= cycle:
+            datagram = closed.popleft()
+            for fragment in datagram.chain():
+                for word in range(fragment.words):
+                    read_words.append(fragment.page_banks[word // 2] ^ (word & 1))
+        reader_bank = read_words[0] if read_words else None
+
+        def owed(entry):
+            fragment, word = entry[0], entry[1]
+            start = fragment.page_banks[word // 2]
+            return None if start is None else start ^ (word & 1)
+
+        def planned(entry):
+            return entry[0].start_bank ^ (entry[1] & 1)
+
+        unwritten = [entry for entry in queue if not entry[2] and entry not in parked
+                     and entry[0].start_bank is not None and entry[0].arrived + VERDICT_DELAY <= cycle]
+        head = unwritten[0] if unwritten and unwritten[0] is next(
+            (e for e in queue if not e[2] and e not in parked), None) else None
+        if reader_bank is not None:
+            writer_bank = reader_bank ^ 1
+        elif parked:
+            writer_bank = owed(parked[0])
+        elif head is not None:
+            writer_bank = owed(head) if owed(head) is not None else planned(head)
+        else:
+            writer_bank = schedule.phase ^ 1
+        schedule.phase = writer_bank
+
+        if reader_bank is not None and reader_bank != writer_bank:
+            read_words.popleft()
+            window_out += measuring
+
+        busy = len(queue) >= hurry
+
+        def fits(entry):
+            bank = owed(entry)
+            if bank is not None:
+                return bank == writer_bank
+            return busy or planned(entry) == writer_bank
+
+        chosen = next((entry for entry in parked if owed(entry) == writer_bank), None)
+        if chosen is not None:
+            parked.remove(chosen)
+        elif head is not None and fits(head):
+            chosen = head
+        elif head is not None and len(parked) < parking and len(unwritten) > 1:
+            behind = unwritten[1]
+            later = behind[0] is not head[0]
+            if fits(behind) and not (later and page_size(behind[0], behind[1] // 2) == 1):
+                chosen = behind
+                parked.append(head)
+                if owed(head) is None:
+                    # the head's page gets its start bank from the word written now or its plan
+                    if behind[0] is head[0] and behind[1] // 2 == head[1] // 2:
+                        pass
+                    else:
+                        head[0].page_banks[head[1] // 2] = planned(head) ^ (head[1] & 1)
+        if chosen is not None:
+            fragment, word = chosen[0], chosen[1]
+            if fragment.page_banks[word // 2] is None:
+                fragment.page_banks[word // 2] = writer_bank ^ (word & 1)
+            chosen[2] = True
+            fragment.written += 1
+            if fragment.written == fragment.words:
+                fragment.datagram.finished += 1
+                if fragment.datagram.finished == fragment.datagram.count:
+                    fragment.datagram.closed_at = cycle
+                    closed.append(fragment.datagram)
+                    schedule.closed_end_bank = last_bank(fragment.datagram.chain()[-1])
+        while queue and queue[0][2]:
+            queue.pop(0)
+
+        for fragment in pending:
+            if fragment.start_bank is None and fragment.arrived + VERDICT_DELAY - 1 <= cycle:
+                fragment.start_bank = schedule.start_bank(fragment)
+                schedule.previous = fragment
+                fragment.datagram.stored[fragment.position] = fragment
+        pending = [f for f in pending if f.written < f.words]
+
+        if len(queue) < QUEUE_WORDS:
+            if current is None and arrivals and cycle - last_first >= fragment_gap:
+                current = arrivals.popleft()
+                current.arrived = cycle
+                current.page_banks = [None] * ((current.words + 1) // 2)
+                pending.append(current)
+                input_word = 0
+                last_first = cycle
+            if current is not None:
+                queue.append([current, input_word, False])
+                input_word += 1
+                window_in += measuring
+                if input_word == current.words:
+                    current = None
+    return window_in * 1000 // WINDOW, window_out * 1000 // WINDOW
+
+
 def run(fragments, schedule, cycles, fragment_gap=2):
     """fragments: list in arrival order; returns (words in, words out) per cycle of the window"""
     arrivals = deque(fragments)
@@ -202,6 +320,7 @@ def traffic(kind, rng, count):
 
 
 DEFAULTS = dict(reader_led=False, offset_guess=False, window=2, stream_first=False)
+PLACED = dict(reader_led=True, stream_first=True)
 
 
 def main():
@@ -215,6 +334,8 @@ def main():
         ("reader names its bank, new datagram after the last closed", dict(reader_led=True)),
         ("reader names its bank, new datagram continues the writer", dict(reader_led=True, stream_first=True)),
         ("the same with a writer window of three words", dict(reader_led=True, stream_first=True, window=3)),
+        ("the writer places each page from 8 queued words and parks up to two words", dict(placed=(8, 2))),
+        ("the same, parking one word", dict(placed=(8, 1))),
     ]
     kinds = ["in_order", "interleaved", "reverse", "random", "one_word"]
     print("words in / words out per 1,000 cycles, seed", args.seed)
@@ -224,7 +345,12 @@ def main():
         for kind in kinds:
             rng = random.Random(args.seed)
             fragments = traffic(kind, rng, 2000)
-            words_in, words_out = run(fragments, Schedule(**{**DEFAULTS, **options}), WARM_UP + WINDOW + 10)
+            if "placed" in options:
+                hurry, parking = options["placed"]
+                words_in, words_out = run_placed(fragments, Schedule(**{**DEFAULTS, **PLACED}), WARM_UP + WINDOW + 10,
+                                                 hurry, parking)
+            else:
+                words_in, words_out = run(fragments, Schedule(**{**DEFAULTS, **options}), WARM_UP + WINDOW + 10)
             cells.append(f"{words_in}/{words_out}")
         print(f"| {name} | " + " | ".join(cells) + " |")
 
