@@ -143,9 +143,11 @@ Memories
 
 The new SRAM release withdraws ``fakeram7_256x256``, which held one bank of the page buffer. The buffer keeps 256 pages of two 32-byte words. Among the listed single-port shapes, 256x128 is the only one that keeps the buffer within the macro limit: a bank becomes two 256x128 macros that share address, enable and write strobe, with bits 127:0 in the low half and bits 255:128 in the high half. 64x256 or 256x64 would need eight macros for the buffer and bring the count to thirteen. The kit set-up script builds the memory list from the installed kit without the withdrawn macro, and the build fails if it reaches a netlist or the GDS. Nine macros are used.
 
-Page ``p`` holds word 0 in row ``p`` of its start bank and word 1 in row ``p`` of the other bank. In each cycle the writer owns one bank and the reader the other, so they never meet in one macro. The reader names one cycle ahead the bank of the word that it will read next, and the writer takes the other bank. When the reader has no word ready, the writer names the bank of its oldest word, and with neither the banks swap. The writer never keeps one bank for more than two cycles, so a run of chain words in one bank costs the reader a cycle at every second break, and the writer absorbs each single break by writing the word behind its oldest one first. The decision is a one-bit register, fed from the reader's page records and the writer's oldest word, and its path ends at the writer's choice of word for the next cycle. The read side keeps one 2:1 bank select per bit, as with the old macros, so the six-cycle latency is unchanged.
+Page ``p`` holds word 0 in row ``p`` of its start bank and word 1 in row ``p`` of the other bank. In each cycle the writer owns one bank and the reader the other, so they never meet in one macro. The reader names one cycle ahead the bank of the word that it will read next, and the writer takes the other bank. When the reader has no word ready, the writer names the bank of its oldest word, and with neither the banks swap. The writer never keeps one bank for more than two cycles, so a run of three chain words in one bank costs the reader a cycle. The decision is a one-bit register, fed from the reader's page records and the writer's oldest word, and its path ends at the writer's choice of word for the next cycle. The read side keeps one 2:1 bank select per bit, as with the old macros, so the six-cycle latency is unchanged.
 
-Ownership that swaps every cycle, as first planned, loses the reader a cycle wherever the chain breaks the alternation. Datagrams sent last fragment first break it at every datagram, because a datagram's first fragment to arrive must pick a start bank before the words ahead of it are known (review item S5). A cycle model of the bank schedule (``model/bank_schedule.py``) compared the ways of sharing the banks on the workload's fragment orders. It models the writer's 12-word queue with its one-word reorder, the verdict delay and the reader's chain order, but not the output credits or the realignment.
+The writer places the pages. A page's first word to be written goes into the bank that the writer owns in that cycle, and its other word must go into the other bank. The context engine plans a start bank for every fragment that keeps the chain alternating, and the writer follows the plan while fewer than 8 of its 12 queue slots are taken, which covers one-word fragments and light traffic. With more it takes the bank it is given. A second word whose bank the reader holds is parked, up to two words, and written from its queue slot when its bank comes, while the writer goes on with the next page. The start bank of every page is kept in a table of 256 bits that the writer sets and the reader reads as it walks a chain.
+
+Ownership that swaps every cycle, as first planned, loses the reader a cycle wherever the chain breaks the alternation. Datagrams sent last fragment first break it at every datagram, because a datagram's first fragment to arrive must pick a start bank before the words ahead of it are known (review item S5). A cycle model of the bank schedule (``model/bank_schedule.py``) compared the ways of sharing the banks on the workload's fragment orders. It models the writer's 12-word queue with its reorder or parking, the verdict delay and the reader's chain order, but not the output credits, the realignment, the lookup and engine pipelines or the limit of two cycles on one bank. The figures below are those of seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -175,10 +177,25 @@ Ownership that swaps every cycle, as first planned, loses the reader a cycle whe
      - 1000 / 1000
      - 1000 / 1000
      - 973 / 972
+   * - the same with a reorder window of three words
+     - 1000 / 1000
+     - 1000 / 1000
+     - 1000 / 1000
+     - 980 / 979
+   * - the same, the writer places each page from 8 queued words and parks one word
+     - 1000 / 1000
+     - 1000 / 1000
+     - 1000 / 1000
+     - 995 / 994
+   * - the same, parking up to two words
+     - 1000 / 1000
+     - 1000 / 1000
+     - 1000 / 1000
+     - 998 / 998
 
-With fixed alternation the reader falls behind in random order and the backlog grows, so the input would fall to the output's rate once the buffer fills. The last schedule was chosen. It keeps the latency and adds only a one-bit decision per cycle. Random order still loses about 3% of the input in the model, where the writer's one-word reorder cannot absorb two breaks in a row, and a reorder window of three words gains only one more point.
+With fixed alternation the reader falls behind in random order and the backlog grows, so the input would fall to the output's rate once the buffer fills. With the reader naming its bank and the start banks fixed at the verdict, random order still loses about 3% of the input, because a fixed bank leaves the writer only the word behind its oldest one to choose from, and two breaks in a row cost a cycle. The last schedule was chosen. It keeps the latency, adds a one-bit decision per cycle, a table of 256 bits and two parking places, and the plan's banks still serve one-word fragments, whose chains would otherwise fall into one bank (review item S11).
 
-In the RTL, random order with fragments of two to five words (phase ``shuffled`` of the run ``workload``) moves 941 words in and 943 out per 1,000 cycles, where 1,000 are required. A probe of the RTL simulation over that phase counted, in 2,000 cycles, 103 cycles in which the writer was refused its bank, 48 in which a descriptor waited for the lookup's two-cycle slot after a fragment of odd length, and 46 in which an inner fill waited for its successor's link entry. Two changes were tried and taken back: a two-entry descriptor queue at the input gained 7 words in, and giving the writer its bank whenever its queue was nearly full raised the input to 980 but dropped the output to 908. The miss stays open.
+In the RTL, random order with fragments of two to five words (phase ``shuffled`` of the run ``workload``) moves 995 words in and 990 out per 1,000 cycles, where 1,000 are required, and four other random orders of the same kind moved 989 to 996 in and 989 to 996 out. The first schedule with fixed start banks moved 941 and 943. A probe of the RTL simulation over 2,000 cycles of that phase counted 10 cycles in which the writer could write nothing (4 with no verdict yet for its oldest word, 6 with the oldest word's bank taken and the word behind it not yet writable because its verdict or its page was not known), and 19 in which the reader read nothing (13 of them lost to the two-cycle limit or to the writer's preference after a run of three words in one bank, 6 waiting for a datagram or a page record). The miss stays open (run r17).
 
 The link table keeps 256 entries of 32 bits in the two-port register file, because each fragment starts a new page and the page rate on each side can exceed one every two cycles. A single-port table would need up to 1.5 accesses per cycle with both streams at full rate (review item R1).
 
@@ -234,7 +251,7 @@ The testbench sees only the ports, so it measures the read latency as the delay 
    * - reader, completion queue to the first page read
      - 2
 
-The sum holds for the workload's first datagram on an idle block. A lookup decision that falls in the wrong half of its two-cycle slot waits one cycle more.
+The sum holds for a datagram on an idle block, because an idle lookup reads a descriptor in the cycle after it arrives in either half of its two-cycle slot.
 
 Floorplan
 ---------

@@ -111,12 +111,12 @@ A fragment that passes is placed by the hole that contains it:
 
 The successor of an inner fill is read from the link entry of the page before the hole (see Inner fills).
 
-The verdict names the first page, the last page and the start bank. Pages come from the page manager's free-page queue (one page when the fragment fits in one page, else two). Middle pages are taken by the writer. The fragment's charge is ``ceil(words / 2)`` pages, where ``words`` counts header and payload words.
+The verdict names the first page, the last page and a planned start bank. Pages come from the page manager's free-page queue (one page when the fragment fits in one page, else two). Middle pages are taken by the writer. The fragment's charge is ``ceil(words / 2)`` pages, where ``words`` counts header and payload words.
 
 Start banks
 -----------
 
-The start bank is chosen so that the reader finds alternate banks along the chain and from one datagram to the next:
+The planned start bank is chosen so that the reader finds alternate banks along the chain and from one datagram to the next. The writer follows the plan while its word queue is lightly filled and otherwise places each page in the bank that it owns (see the writer's page buffer schedule), so the banks of the state and hole words are planned banks and can differ from where the pages lie:
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +132,7 @@ The start bank is chosen so that the reader finds alternate banks along the chai
    * - inner fill
      - the bank after ``bank_before`` of the hole, or, when the fill meets only its successor, chosen so that the last word is in the bank before the successor's first word
 
-A new datagram continues the writer's sequence, and every other fragment continues its neighbours in the chain. For datagrams that arrive one after another both rules give the same bank. A chain that breaks the alternation, at an inner fill or between datagrams, costs the reader no cycle, because the reader names its bank for each cycle (see the reader's word schedule), and the writer absorbs one break with its one-word reorder.
+A new datagram continues the writer's sequence, and every other fragment continues its neighbours in the chain. For datagrams that arrive one after another both rules give the same bank. A chain that breaks the alternation, at an inner fill, between datagrams or where the writer left the plan, costs the reader no cycle, because the reader names its bank for each cycle (see the reader's word schedule), and the writer parks up to two words whose bank the reader holds.
 
 Drops, reclaims and stale fragments
 -----------------------------------
@@ -151,7 +151,7 @@ The closing fragment puts the readout descriptor into a hold queue of four entri
 Inner fills
 -----------
 
-An inner fill takes its successor in stage D from the writer when the next-page fields of the page before the hole are still on their way there (``pending_query_hit``, with ``pending_query_next_page`` and ``pending_query_next_bank``). Otherwise it reads that page's entry through the page manager (``succ_read_*``) in its first cycle in D and uses ``link_response_entry`` in the cycle in which it arrives. An inner fill therefore holds the input for one cycle at most more than other fragments, since successor reads go ahead of the reader's link reads.
+An inner fill takes its successor in stage D from the writer when the next-page fields of the page before the hole are still on their way there (``pending_query_hit``, with ``pending_query_next_page`` and ``pending_query_next_bank``). Otherwise it reads that page's entry through the page manager (``succ_read_*``) in its first cycle in D. Successor reads go ahead of the reader's link reads. A fill whose planned start bank follows the page before the hole is decided in the cycle in which the read is granted, and the response goes to the writer in the next cycle as ``succ_late_valid``, ``succ_late_page`` and ``succ_late_bank``. A fill that meets only its successor needs the successor's bank for its plan, so it waits in D for the response and uses ``link_response_entry`` in the cycle in which it arrives, which holds the input for one cycle at most more than other fragments.
 
 Fixed delays
 ------------
@@ -249,6 +249,10 @@ Ports
      - 1, 8, 1, ``link_entry_t``
      - out, out, in, in
      - successor read of an inner fill
+   * - ``succ_late_valid``, ``succ_late_page``, ``succ_late_bank``
+     - 1, 8, 1
+     - out
+     - successor of the verdict of the previous cycle
    * - ``verdict_valid``, ``verdict_ready``, ``verdict_*``
      - see the writer
      - out, in, out

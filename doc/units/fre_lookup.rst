@@ -126,7 +126,9 @@ Pipeline
      - 0
      - ``admit_valid`` high, tag write of a new datagram, table updates
 
-At full rate a descriptor is taken in every cycle with ``read_slot`` low, and the descriptor after it is read in the cycle in which the one before is decided. A descriptor that reaches an idle lookup in a cycle with ``read_slot`` high takes one cycle more, so the delay from descriptor handshake to ``admit_valid`` is 4 or 5 cycles. A stage 1 descriptor whose read cannot enter stage 2, because stage 2 still waits for its decision, is read again in the next slot.
+At full rate a descriptor is taken in every cycle with ``read_slot`` low, and the descriptor after it is read in the cycle in which the one before is decided. A descriptor that reaches an idle lookup (stages 1 and 2 empty, no reclaim issued) in a cycle with ``read_slot`` high keeps ``read_slot`` high for one more cycle, so that it is read at once and the delay from descriptor handshake to ``admit_valid`` is 4 cycles. A stage 1 descriptor whose read cannot enter stage 2, because stage 2 still waits for its decision, is read again in the next slot.
+
+A descriptor that finds stage 1 busy is taken into a holding register and enters stage 1 as soon as it is free, so ``desc_ready`` is low only while the holding register is full. Fragments of odd length put descriptors in either half of the slot, and without the holding register each one that arrived in the read half held the input for a cycle.
 
 Decision
 --------

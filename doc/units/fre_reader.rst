@@ -11,9 +11,9 @@ The queue holds 16 ``done_desc_t`` entries in flip-flops. ``done_ready`` is high
 Chain walk
 ----------
 
-The walk issues one link request per page, in chain order, and writes a page record into a four-slot queue when the request is granted. A record holds the page, its start bank and whether it is the first or last page of its datagram. The head page and its bank come from the descriptor, and every later page and bank from the link entry of the page before. The response in the next cycle fills in the record with ``two_words``, ``fragment_end`` and ``last_bytes`` of the page. The walk requests exactly ``pages`` entries for a datagram (``done.pages``) and ignores ``has_next``.
+The walk issues one link request per page, in chain order, and writes a page record into a four-slot queue when the request is granted. A record holds the page, its start bank and whether it is the first or last page of its datagram. The head page comes from the descriptor and every later page from the link entry of the page before. The start bank is read from the writer's table of start banks (``bank_query_page``, ``bank_query_start``) for the page requested, which the writer set when it wrote the page's first word. The response in the next cycle fills in the record with ``two_words``, ``fragment_end`` and ``last_bytes`` of the page. The walk requests exactly ``pages`` entries for a datagram (``done.pages``) and ignores ``has_next``.
 
-The page to request is taken from ``link_response_entry`` in the cycle in which the response arrives, without a register, so the walk can keep one page per cycle. This path runs from the link register file through the half-row select of the page manager to its read address. When a request is not granted, it is repeated in later cycles with the page held in a register. ``link_request_valid`` depends on registers only, and the walk stops while all four record slots are taken.
+The page to request is taken from ``link_response_entry`` in the cycle in which the response arrives, without a register, so the walk can keep one page per cycle. This path runs from the link register file through the half-row select of the page manager to its read address, and through the table of start banks to the record and to ``want_bank``. When a request is not granted, it is repeated in later cycles with the page held in a register. ``link_request_valid`` depends on registers only, and the walk stops while all four record slots are taken.
 
 Word schedule
 -------------

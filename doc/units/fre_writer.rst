@@ -1,14 +1,24 @@
 Writer (fre_writer)
 ===================
 
-The writer stores the words of each fragment in the page buffer and writes the link entry of each page. It holds the words in a queue until the context engine has decided on the fragment, because the decision names the fragment's pages and its start bank. A discarded fragment's words are dropped from the queue and take no page.
+The writer stores the words of each fragment in the page buffer and writes the link entry of each page. It holds the words in a queue until the context engine has decided on the fragment, because the decision names the fragment's pages. A discarded fragment's words are dropped from the queue and take no page. The writer also decides in which bank each page starts, and keeps that choice in a table that the reader reads.
 
 Page buffer schedule
 --------------------
 
-Word ``k`` of a page is placed in bank ``start_bank xor k``, where ``start_bank`` is the fragment's start bank from the verdict. Every page of a fragment has the same start bank. In a cycle with ``phase`` = ``p`` the writer owns bank ``p``, so it writes a word only in a cycle whose phase matches the word's bank. The choice is made one cycle ahead against ``next_phase``, the phase of the next cycle: ``page_write_enable`` and ``page_write_page`` come from registers, and ``page_write_data`` is the queue entry chosen in the previous cycle. The reader sets ``next_phase`` when it has a word ready. Otherwise the writer's own ``prefer_valid`` and ``prefer_bank``, the bank of its oldest word, set it.
+A page holds its two words in row ``page`` of both banks, one word in each. The page's start bank is the bank of word 0. In a cycle with ``phase`` = ``p`` the writer owns bank ``p``. The choice of word is made one cycle ahead against ``next_phase``, the phase of the next cycle: ``page_write_enable`` and ``page_write_page`` come from registers, and ``page_write_data`` is the queue entry chosen in the previous cycle. The reader sets ``next_phase`` when it has a word ready, and the top level never gives the writer one bank for more than two cycles in a row. Otherwise the writer's own ``prefer_valid`` and ``prefer_bank`` set it, with the bank owed by the oldest parked word or else the bank of the head.
 
-The context engine chooses start banks for the reader, so consecutive fragments in the queue do not always alternate (datagrams A and B interleaved as three-word fragments A1, B1, A2, B2 break it at every second fragment), and the reader can ask for one bank in two consecutive cycles. The top level never gives the writer one bank for more than two cycles in a row. In each cycle the writer tries the oldest unwritten word first and then the word behind it. The word behind may go first when its bank matches and the oldest word's does not. Reordering one word in this way absorbs one break, so it costs no input cycle. Two breaks in a row cost one. The word behind must not finish a page of a later fragment, so that fragments finish in input order. It may finish the last page of the oldest word's own fragment.
+The first word of a page to be written can go into either bank, and that choice fixes the page's start bank. The page's other word must then go into the other bank. The verdict carries a planned start bank (``verdict_start_bank``), chosen by the context engine so that the reader finds alternate banks along the chain. While fewer than ``HURRY`` (8) slots of the word queue are taken, a page's first word waits for its planned bank, so that the plan holds for light traffic and for one-word fragments. From 8 slots on it takes whichever bank the writer owns.
+
+In each cycle the writer tries, in this order:
+
+#. a parked word whose bank the writer owns,
+#. the oldest unparked word (the head), in its bank: the bank owed by its page if the page's other word is already written, else the planned bank or, from 8 slots on, either bank,
+#. the word behind the head, in the same way, while the head is parked.
+
+A head that cannot be written, because the reader holds its bank, is parked when the word behind is written in its place, and the head then moves on by two words. Up to two words can be parked. A parked word stays in its queue slot and is written from there once the writer owns its bank. Each parked word is the second word of its page to be written, or a single-word page, so its write completes the page and makes its link write. The word behind must not finish a page of a later fragment, and it is written only when its own page number is known (a middle page needs the prefetch).
+
+Parking absorbs a break in the reader's bank order as long as a parking place is free, so two breaks in a row cost no cycle where the one-word reorder of the previous schedule lost one. The start bank of every page is written into ``start_banks``, a table of 256 bits, in the cycle in which the page's first word is written. The reader reads it through ``bank_query_page`` and ``bank_query_start`` when it walks a chain, which is always after every word of the datagram has been written.
 
 Pages and link entries
 ----------------------
@@ -25,11 +35,11 @@ Pages and link entries
    * - middle
      - the page manager's free-page queue, through a one-page prefetch that is filled only for pages that verdicts have already reserved
 
-Each page's link entry is written once, when its last word is written. An entry that is not the fragment's last names the next page and the fragment's start bank. The fragment's last page is written with its own fields (``two_words``, ``last_bytes``, ``fragment_end``). Its next-page fields are written only when the verdict names a successor (``verdict_next_*``, for a fragment placed before existing data). Otherwise they are left to the successor, whose verdict makes a masked write of the next-page fields of its predecessor's last page (``verdict_pred_*``). The two writes touch separate bits, so their order does not matter.
+Each page's link entry is written once, when the later of its words is written. An entry that is not the fragment's last names the next page and the fragment's planned start bank, which only the context engine reads. The fragment's last page is written with its own fields (``two_words``, ``last_bytes``, ``fragment_end``). Its next-page fields are written only when the verdict names a successor (``verdict_next_*``, for a fragment placed before existing data). Otherwise they are left to the successor, whose verdict makes a masked write of the next-page fields of its predecessor's last page (``verdict_pred_*``). The two writes touch separate bits, so their order does not matter.
 
 ``last_bytes`` holds the valid bytes of the page's last word, with 0 for 32. Link writes wait in a queue of four entries that accepts two per cycle (a page entry and a predecessor write). A verdict is taken only while two entries are free.
 
-The writer reports a stored fragment (``frag_done_valid``) after the last link write of that fragment has been made at the link table. All link entries of a completed datagram are therefore written before the engine presents ``done``.
+The writer reports a stored fragment (``frag_done_valid``) after the last link write of that fragment has been made at the link table. A parked word can complete a fragment after a later fragment has completed, so records are freed in verdict order and a stored fragment is reported as its record is freed. All link entries of a completed datagram are therefore written before the engine presents ``done``.
 
 Queue sizes
 -----------
@@ -42,7 +52,10 @@ Queue sizes
      - reason
    * - words
      - 12
-     - covers the time from a fragment's first word to its first write at one word per cycle
+     - covers the time from a fragment's first word to its first write at one word per cycle; parked words and the written slots behind them stay in it
+   * - parked words
+     - 2
+     - two breaks in a row in the reader's bank order
    * - fragment records
      - 8
      - one per verdict until the fragment is reported
@@ -50,7 +63,7 @@ Queue sizes
      - 4
      - takes a page entry and a predecessor write in one cycle
 
-The word queue must cover the time from the first word of a fragment to the writer's first write of it. That time is the lookup's delay from the descriptor to the admission (four or five cycles, see the lookup's pipeline), plus five cycles from the admission to the first write (see Fixed delays). With 12 words the input runs at one word per cycle over that delay. A longer delay, or a run of cycles in which the writer is refused its bank, lowers ``word_ready``.
+The word queue must cover the time from the first word of a fragment to the writer's first write of it. That time is the lookup's delay from the descriptor to the admission (four cycles, or five when a descriptor waits in the holding register, see the lookup's pipeline), plus five cycles from the admission to the first write (see Fixed delays). With 12 words the input runs at one word per cycle over that delay. A longer delay, or a run of cycles in which the writer can write nothing, lowers ``word_ready``. The slots from the oldest parked word to the head count as taken until that word is written.
 
 Fixed delays
 ------------
@@ -74,7 +87,7 @@ Fixed delays
      - ``frag_done_valid``
      - 1
 
-A word whose bank the reader holds waits until the writer gets that bank, which is within two cycles because the writer never keeps one bank for three. The report rides on the link write that is made last in time. When the word behind goes first and finishes the fragment's single-word last page, that page's entry is written first, and the report waits for the entry of the page whose word is written after it. The link port is taken first by spills and, below the page manager's low mark or after a splice has waited 8 cycles, by splices.
+A word whose bank the reader holds waits until the writer gets that bank, which is within two cycles because the writer never keeps one bank for three. The report rides on the link write that is made last in time: the one at which the head passes the fragment with none of its words parked, or the write of its last parked word once the head has passed it. The link port is taken first by spills and, below the page manager's low mark or after a splice has waited 8 cycles, by splices.
 
 Predecessor writes and forwarding
 ---------------------------------
@@ -82,6 +95,8 @@ Predecessor writes and forwarding
 A verdict's write of its predecessor's next-page fields goes into the predecessor's record when that record's last page has not yet been queued for its link write. The fields are then written with the page's own entry, which saves a link write. Otherwise the write is queued as before, behind the page's own entry.
 
 The context engine asks for the next-page fields of a page that are still on their way to the link table (``pending_query_page``). The answer (``pending_query_hit``, ``pending_query_next_page``, ``pending_query_next_bank``) comes from the record whose last page it is, while that page's entry is not yet queued, or else from the newest queued write of those fields. A page with neither has up-to-date fields in the link table.
+
+The successor of an inner fill can come a cycle after its verdict (``succ_late_valid``, ``succ_late_page``, ``succ_late_bank``), when the engine had to read it from the link table. It goes into the newest record, and in that cycle it is forwarded to any link write or answer that reads the record. The fill's last page is written no earlier than that cycle, since the first write of a fragment comes two cycles after its verdict.
 
 Ports
 -----
@@ -112,7 +127,7 @@ Ports
    * - ``verdict_discard``, ``verdict_start_bank``
      - 1, 1
      - in
-     - drop the words, or start bank of the stored fragment
+     - drop the words, or planned start bank of the stored fragment
    * - ``verdict_first_page``, ``verdict_last_page``, ``verdict_words``
      - 8, 8, 9
      - in
@@ -125,6 +140,10 @@ Ports
      - 1, 8
      - in
      - predecessor's last page, to name this fragment
+   * - ``succ_late_valid``, ``succ_late_page``, ``succ_late_bank``
+     - 1, 8, 1
+     - in
+     - successor of the newest verdict's last page, a cycle late
    * - ``pending_query_page``, ``pending_query_hit``
      - 8, 1
      - in, out
@@ -133,6 +152,10 @@ Ports
      - 1, 1
      - out, in
      - a stored fragment's links are written
+   * - ``bank_query_page``, ``bank_query_start``
+     - 8, 1
+     - in, out
+     - start bank of a written page, for the reader
    * - ``writer_page``, ``writer_page_valid``, ``writer_take``
      - 8, 1, 1
      - in, in, out
