@@ -244,11 +244,12 @@ module fre
   logic writer_prefer_valid;
   logic writer_prefer_bank;
 
-  // the writer never keeps one bank for more than two cycles, which its one-word reorder absorbs
+  // after two cycles on one bank the writer gets the other bank if it is waiting for it, so that
+  // a parked word or the oldest word goes within three cycles
   logic phase_held;
 
   always_comb begin
-    if (phase_held)
+    if (phase_held & writer_prefer_valid & (writer_prefer_bank != phase))
       next_phase = ~phase;
     else if (reader_want_valid)
       next_phase = ~reader_want_bank;
