@@ -191,6 +191,8 @@ class Model:
         self.pending = []
         self.unreleased_contexts = 0
         self.unsent = 0
+        # sets of datagrams completed since the last drain, whose way may still be held
+        self.completing = []
         self.outputs = []
         self.serial = 0
 
@@ -284,6 +286,7 @@ class Model:
         self.unreleased_contexts = 0
         self.datagrams += self.unsent
         self.unsent = 0
+        self.completing = []
 
     def settle(self, now):
         """Pages and class charges of drops more than DROP_RELEASE_CYCLES before now are back.
@@ -344,6 +347,8 @@ class Model:
             certain = [item for item in same_set if not item.doomed]
             if len(same_set) >= WAYS and len(certain) < WAYS:
                 raise Ambiguous("a way may or may not have been freed by a timeout")
+            if len(same_set) < WAYS <= len(same_set) + self.completing.count(index):
+                raise Ambiguous("a way may still be held by a datagram whose last fragment is being stored")
             if len(same_set) >= WAYS:
                 self.fragments += 1
                 self.serial += 1
@@ -366,6 +371,7 @@ class Model:
         if datagram.total is not None and not datagram.holes:
             del self.open[datagram.key]
             self._release(datagram, True)
+            self.completing.append(datagram.key % SETS)
             self.outputs.append((datagram.cls, datagram.output_words(), datagram.key))
             return "complete"
         return "accepted"
