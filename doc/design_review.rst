@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. S4 to S9 come from a review of the storage units after they were changed to name each fragment's pages at its descriptor, made from the requirements, the plan, the interface chapter and the unit chapters alone. S10 to S15 come from a review of the bank schedule in which the reader names its bank, made from the requirements, the plan and the unit chapters alone before that RTL was committed. Runs are those of the verification chapter.
+The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. S4 to S9 come from a review of the storage units after they were changed to name each fragment's pages at its descriptor, made from the requirements, the plan, the interface chapter and the unit chapters alone. S10 to S15 come from a review of the bank schedule in which the reader names its bank, made from the requirements, the plan and the unit chapters alone before that RTL was committed. S16 to S22 come from a review of the schedule in which the writer places the pages and parks words, of the late successor of an inner fill and of the lookup's holding register, made from the requirements, the plan and the unit chapters alone after that RTL was written; the RTL was checked against each case. Runs are those of the verification chapter.
 
 .. list-table::
    :header-rows: 1
@@ -151,4 +151,39 @@ The plan was reviewed before design work from the requirements and the plan alon
      - The plan put the bank select at R2 while the reader chapter puts it before R1, the writer chapter gave the lookup three cycles where the lookup chapter gives four or five, and the writer chapter still said that a word out of phase waits one cycle.
      - low
      - The plan and the writer chapter were corrected.
+     - none needed
+   * - S16
+     - A one-word inner fill whose successor comes a cycle late (read granted a cycle after it reached D, because a refill went first) and the next fill of the same hole, decided in the following cycle, write the same record in one cycle: the late successor and the merged predecessor write of the next fill. If the late successor wins, the next fill drops out of the chain.
+     - high
+     - The RTL gives the merged predecessor write precedence, and the next fill's own query gets the late successor through forwarding, so the chain reads fill, next fill, successor. A predecessor write whose target entry is queued in the same cycle is queued behind it, as before. The writer chapter gives the precedence.
+     - no run reaches the same-cycle case (a probe counted it 0 times over every run); ``random_1``, ``random_2`` and ``timeout`` take 69 to 79 late successors each
+   * - S17
+     - A fill whose successor read is granted while its verdict cannot be taken (the writer's link queue full behind an aged splice) would lose the response, which exists for one cycle only.
+     - high
+     - The case did not hold in the RTL. The successor goes late only when the verdict is taken in the cycle of the grant; otherwise the response is kept as before and the verdict carries it. The context chapter now says so.
+     - ``random_1``, ``random_2``, ``timeout`` and ``workload`` (8 grants without a verdict in the same cycle, counted by a probe)
+   * - S18
+     - With the writer given banks 0, 0, 1, 0, 0, 1, a second parked word waits 4 cycles and the slots held behind it bring the word queue to 12, so the input slows, where the writer chapter said that a word waits at most two cycles.
+     - medium
+     - The chapter gives the bound (a parked word is written within 6 cycles) and states that such runs cost input cycles. The random-order figures of the verification chapter include the cost.
+     - ``workload`` phase ``shuffled`` (995 in and 994 out per 1,000 cycles)
+   * - S19
+     - The reader chapter says that the reader reads one word per cycle whatever the banks, while a run of three chain words in one bank costs it a cycle at the two-cycle limit, even when the writer has nothing to write.
+     - medium
+     - The writer gets the other bank after two cycles only while it waits for that bank, and the reader and context chapters state the cost.
+     - ``workload`` phase ``shuffled`` (994 out against 990 before the fix)
+   * - S20
+     - The page manager chapter says that a successor read waits for pending writes, while the context chapter forwards them from the writer, and neither says whether a write made at the link table in the cycle of the query is still pending.
+     - medium
+     - A queued write is answered by the writer through the cycle in which it is made, and no read is issued for a page that the query hits. The page manager chapter was corrected.
+     - ``workload`` readout ``fills_reversed`` and phase ``shuffled``
+   * - S21
+     - Records freed in verdict order could let more closing fragments be decided than the engine's hold queue of four descriptors takes.
+     - high
+     - The case did not hold in the RTL: a closing fragment waits in stage D while the hold queue is full. The context chapter now says so.
+     - ``long_readout`` (completion queue full for most of the readout)
+   * - S22
+     - The plan's table of the grant delay gives the lookup 3 cycles and the writer 3 where the chapters give 4 and 2, the writer's fixed delay to ``frag_done_valid`` ignores reports held for an older fragment, and the input port chapter still says that a descriptor is taken at most every second cycle.
+     - low
+     - The plan and the chapters were corrected.
      - none needed

@@ -240,12 +240,12 @@ The testbench sees only the ports, so it measures the read latency as the delay 
      - cycles
    * - input port, word offered to the writer and descriptor to the lookup
      - 1
-   * - lookup, tag read and decision
-     - 3
+   * - lookup, descriptor handshake to ``admit_valid``
+     - 4
    * - context engine, state and hole read and decision
      - 3
-   * - writer, queue and page write of the last word
-     - 3
+   * - writer, verdict to the page write of the last word
+     - 2
    * - link write, report and completion
      - 2
    * - reader, completion queue to the first page read

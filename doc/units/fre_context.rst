@@ -132,7 +132,7 @@ The planned start bank is chosen so that the reader finds alternate banks along 
    * - inner fill
      - the bank after ``bank_before`` of the hole, or, when the fill meets only its successor, chosen so that the last word is in the bank before the successor's first word
 
-A new datagram continues the writer's sequence, and every other fragment continues its neighbours in the chain. For datagrams that arrive one after another both rules give the same bank. A chain that breaks the alternation, at an inner fill, between datagrams or where the writer left the plan, costs the reader no cycle, because the reader names its bank for each cycle (see the reader's word schedule), and the writer parks up to two words whose bank the reader holds.
+A new datagram continues the writer's sequence, and every other fragment continues its neighbours in the chain. For datagrams that arrive one after another both rules give the same bank. A chain that breaks the alternation, at an inner fill, between datagrams or where the writer left the plan, costs the reader no cycle, because the reader names its bank for each cycle (see the reader's word schedule), and the writer parks up to two words whose bank the reader holds. A run of three words in one bank costs the reader a cycle when the writer waits for that bank.
 
 Drops, reclaims and stale fragments
 -----------------------------------
@@ -146,12 +146,12 @@ A fragment whose context is no longer open, or is complete, is stale. It is disc
 Completion
 ----------
 
-The closing fragment puts the readout descriptor into a hold queue of four entries at its decision. When the writer reports that fragment, the descriptor goes to ``done`` and ``end_valid`` with ``end_free`` low goes to the lookup. The writer reports a fragment only after its last link write has been made, so every link entry of the datagram is in the link table before ``done_valid`` rises.
+The closing fragment puts the readout descriptor into a hold queue of four entries at its decision, and waits in stage D while the queue is full. When the writer reports that fragment, the descriptor goes to ``done`` and ``end_valid`` with ``end_free`` low goes to the lookup. The writer reports a fragment only after its last link write has been made, so every link entry of the datagram is in the link table before ``done_valid`` rises.
 
 Inner fills
 -----------
 
-An inner fill takes its successor in stage D from the writer when the next-page fields of the page before the hole are still on their way there (``pending_query_hit``, with ``pending_query_next_page`` and ``pending_query_next_bank``). Otherwise it reads that page's entry through the page manager (``succ_read_*``) in its first cycle in D. Successor reads go ahead of the reader's link reads. A fill whose planned start bank follows the page before the hole is decided in the cycle in which the read is granted, and the response goes to the writer in the next cycle as ``succ_late_valid``, ``succ_late_page`` and ``succ_late_bank``. A fill that meets only its successor needs the successor's bank for its plan, so it waits in D for the response and uses ``link_response_entry`` in the cycle in which it arrives, which holds the input for one cycle at most more than other fragments.
+An inner fill takes its successor in stage D from the writer when the next-page fields of the page before the hole are still on their way there (``pending_query_hit``, with ``pending_query_next_page`` and ``pending_query_next_bank``). Otherwise it reads that page's entry through the page manager (``succ_read_*``) in its first cycle in D. Successor reads go ahead of the reader's link reads. A fill whose planned start bank follows the page before the hole is decided in the cycle in which the read is granted, and the response goes to the writer in the next cycle as ``succ_late_valid``, ``succ_late_page`` and ``succ_late_bank``. If the verdict cannot be taken in that cycle, the response is kept and the verdict carries it, as for the fills below. A fill that meets only its successor needs the successor's bank for its plan, so it waits in D for the response and uses ``link_response_entry`` in the cycle in which it arrives, which holds the input for one cycle at most more than other fragments.
 
 Fixed delays
 ------------

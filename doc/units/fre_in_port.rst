@@ -29,7 +29,7 @@ The fields of ``frag_desc_t`` are copied from the first word, except three that 
 Timing
 ------
 
-A word accepted at the edge ending cycle t is offered to the writer in cycle t+1. With ``word_ready`` high and, on first words, ``desc_ready`` high in the cycle of the offer, the port takes one word in every cycle. The lookup takes a descriptor at most every second cycle, so fragments of one word run at half rate, and fragments of two or more words at full rate. ``fragment_pulse`` is a registered pulse in cycle t+1 for every first word accepted at the end of cycle t.
+A word accepted at the edge ending cycle t is offered to the writer in cycle t+1. With ``word_ready`` high and, on first words, ``desc_ready`` high in the cycle of the offer, the port takes one word in every cycle. The lookup decides one fragment every second cycle and holds one more descriptor, so fragments of one word run at half rate, and fragments of two or more words at full rate. ``fragment_pulse`` is a registered pulse in cycle t+1 for every first word accepted at the end of cycle t.
 
 During reset and in the first cycle after it ``in_ready`` is low, and no word or descriptor is offered.
 

@@ -36,7 +36,7 @@ The link table is a two-port register file with two 32-bit entries per row (row 
 
 A splice that has waited 8 cycles takes the write port ahead of the writer, whose link write then waits. The splice also waits in a cycle with a reader release or a spill that writes. Two spills that write need two pages that meet a full queue from different datagrams, and a datagram's first page takes two read cycles, so a cycle without one always follows. A splice therefore waits at most about 12 cycles for the port.
 
-The low mark is four pages in the free-page queue. Below it, and while pages remain on the free chain, ``page_hold`` also holds the engine's input. The read response (``link_response_entry``) is the addressed half of the row in the cycle after the grant, for whichever requester was granted. A read of a row that is written in the same cycle returns the old row. The engine's successor read waits for pending writes of its page for that reason.
+The low mark is four pages in the free-page queue. Below it, and while pages remain on the free chain, ``page_hold`` also holds the engine's input. The read response (``link_response_entry``) is the addressed half of the row in the cycle after the grant, for whichever requester was granted. A read of a row that is written in the same cycle returns the old row. The engine therefore reads a successor only when the writer reports no pending write of that page, and the writer counts a queued write as pending through the cycle in which it is made at the link table.
 
 Pool and quotas
 ---------------

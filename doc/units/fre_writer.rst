@@ -83,11 +83,11 @@ Fixed delays
    * - page write of a fragment's last word
      - its link write, link port free
      - 0
-   * - link write of the fragment's last entry in time
+   * - link write of the fragment's last entry in time, every older fragment reported
      - ``frag_done_valid``
      - 1
 
-A word whose bank the reader holds waits until the writer gets that bank, which is within two cycles because the writer never keeps one bank for three. The report rides on the link write that is made last in time: the one at which the head passes the fragment with none of its words parked, or the write of its last parked word once the head has passed it. The link port is taken first by spills and, below the page manager's low mark or after a splice has waited 8 cycles, by splices.
+A head word whose bank the reader holds is parked or waits until the writer gets that bank, which is within two cycles, because after two cycles on one bank the writer gets the other bank when it waits for it. A parked word is written within six cycles, since the older of two parked words goes first. While parked words wait, the slots behind them stay taken, so a run of such waits lowers ``word_ready``. The report rides on the link write that is made last in time: the one at which the head passes the fragment with none of its words parked, or the write of its last parked word once the head has passed it. The link port is taken first by spills and, below the page manager's low mark or after a splice has waited 8 cycles, by splices.
 
 Predecessor writes and forwarding
 ---------------------------------
@@ -96,7 +96,7 @@ A verdict's write of its predecessor's next-page fields goes into the predecesso
 
 The context engine asks for the next-page fields of a page that are still on their way to the link table (``pending_query_page``). The answer (``pending_query_hit``, ``pending_query_next_page``, ``pending_query_next_bank``) comes from the record whose last page it is, while that page's entry is not yet queued, or else from the newest queued write of those fields. A page with neither has up-to-date fields in the link table.
 
-The successor of an inner fill can come a cycle after its verdict (``succ_late_valid``, ``succ_late_page``, ``succ_late_bank``), when the engine had to read it from the link table. It goes into the newest record, and in that cycle it is forwarded to any link write or answer that reads the record. The fill's last page is written no earlier than that cycle, since the first write of a fragment comes two cycles after its verdict.
+The successor of an inner fill can come a cycle after its verdict (``succ_late_valid``, ``succ_late_page``, ``succ_late_bank``), when the engine had to read it from the link table. It goes into the newest record, and in that cycle it is forwarded to any link write or answer that reads the record. A predecessor write merged into the same record in the same cycle takes precedence, because it names a fill placed between the two. The fill's last page is written no earlier than that cycle, since the first write of a fragment comes two cycles after its verdict.
 
 Ports
 -----
