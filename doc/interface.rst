@@ -318,6 +318,8 @@ Requests that meet
      - the order is free
    * - a fragment of a new datagram meets the eviction of a datagram in its set
      - the fragment waits until the eviction has finished and then sees the freed way
+   * - a fragment of a new datagram is checked while every way of its set is taken and one of those datagrams is storing its last missing fragment
+     - the order is free: the fragment is dropped with cause ``set_full``, or it opens a datagram in the way that the complete datagram frees, because a datagram leaves its set only once every word is stored
    * - two new datagrams map to one set on consecutive fragment slots
      - both are opened, in arrival order, in different ways
    * - a duplicate fragment reaches a datagram that is complete but still being read out

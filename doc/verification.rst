@@ -294,6 +294,8 @@ The table gives the run that checks each row of Requests that meet in the Interf
      - ``directed``: a read beside full-rate traffic of the class must lie between 0 and all pages of that traffic (at commit 2c77be7 it read 10 while the class held 9 to 14). Only the range is checked
    * - a fragment of a new datagram meets the eviction of a datagram in its set
      - ``timeout``: in each of the 17 trials below three other open datagrams fill the set, so the first fragment behind the timeout must wait for the freed way. A ``set_full`` count fails the run
+   * - a fragment of a new datagram is checked while every way of its set is taken and one of those datagrams is storing its last missing fragment
+     - not checked: the reference model treats it as a doubtful case and the case generator drains the block before such a fragment (see below)
    * - two new datagrams map to one set on consecutive fragment slots
      - ``directed`` (review item R4)
    * - a duplicate fragment reaches a datagram that is complete but still being read out
@@ -310,6 +312,8 @@ The table gives the run that checks each row of Requests that meet in the Interf
 In each trial of ``timeout`` a datagram is opened, three other datagrams of its set are opened 690 cycles later, and from about 700 cycles after opening (before the earliest timeout at 3 ticks) to 1,216 cycles after it (past the latest at 4 ticks, 128 scan cycles and 64 more) it receives one-word fragments in offset order, 8 to 24 cycles apart in the 17 trials. Each fragment joins the datagram, or opens a second one once the datagram is reclaimed. A fragment past the size limit then follows about 1,300 cycles after opening, before a second datagram could time out, and the three others are completed. It drops the second datagram, or opens and drops a new one, so both outcomes leave one timeout and one ``size`` drop for each trial. ``DROPS``, ``FRAGMENTS``, ``STATUS`` and ``QUOTA_USED`` must then read exactly, and a new datagram of each key must complete. A probe of the RTL simulation at commit d8cae3d, outside the bench, found in 16 of the 17 trials a fragment of the datagram taken at the input within 6 cycles of the cycle in which the reclaim was issued, before it in some trials and after it in others. With fragments 8 cycles apart one was always in flight, so the reclaim waited until the last of them was stored and was issued 1,239 cycles after the datagram opened, 87 cycles past the latest timeout that the Reclaim section gives. The Interface chapter allows this, since a datagram with a fragment still being stored is not reclaimed.
 
 Some outcomes cannot be told apart at the ports, so the bench leaves them unchecked. A fragment discarded at the reclaim leaves no more trace than one that joined the reclaimed datagram. On a copy of the RTL whose lookup does not wait for a reclaim in flight, the fragment behind the reclaim reaches the closed context and is discarded, and ``timeout`` passes. The row for a fragment that reaches the context engine after its datagram completed has no run. Its outcome, and those of its neighbours (the duplicate drops the datagram, or opens a new one), depend on a few cycles of storage time that the Interface chapter does not give, and the output check cannot accept a datagram that may or may not be sent. In copies of ``directed`` at commit 8807603 the duplicate behind the last missing fragment dropped the datagram with 0 to 3 idle cycles between them, and with 4 or more the datagram was sent.
+
+The random runs passed only for their own seeds until the model treated a new key whose set was full but for a datagram whose last fragment was still being stored as a doubtful case. With other seeds, ``random_1`` (seeds 56, 70 and 101) and ``random_2`` (seed 255) sent a new key's fragment a few cycles behind such a closing fragment. The RTL dropped it with ``set_full``, because the way is freed only once every word is stored, while the model had opened the new datagram in the freed way, and the runs failed on a ``DROPS`` count or the output order. The RTL of the released commit c279f8a and of commit 794ba87 behaved alike. Since the fix (commit 8bf1830), 58 runs of ``random_1`` and ``random_2`` with 29 other seeds pass on the RTL of commit d9dcc62, and the committed cases changed only in ``random_2``, where a few drains moved. One other seed (258 for ``random_2``) makes the generator fail before the run, because a set that it fills on purpose met the pool limit first.
 
 Resets
 ------
