@@ -195,7 +195,7 @@ Ownership that swaps every cycle, as first planned, loses the reader a cycle whe
 
 With fixed alternation the reader falls behind in random order and the backlog grows, so the input would fall to the output's rate once the buffer fills. With the reader naming its bank and the start banks fixed at the verdict, random order still loses about 3% of the input, because a fixed bank leaves the writer only the word behind its oldest one to choose from, and two breaks in a row cost a cycle. The last schedule was chosen. It keeps the latency, adds a one-bit decision per cycle, a table of 256 bits and two parking places, and the plan's banks still serve one-word fragments, whose chains would otherwise fall into one bank (review item S11).
 
-In the RTL, random order with fragments of two to five words (phase ``shuffled`` of the run ``workload``) moves 995 words in and 990 out per 1,000 cycles, where 1,000 are required, and four other random orders of the same kind moved 989 to 996 in and 989 to 996 out. The first schedule with fixed start banks moved 941 and 943. A probe of the RTL simulation over 2,000 cycles of that phase counted 10 cycles in which the writer could write nothing (4 with no verdict yet for its oldest word, 6 with the oldest word's bank taken and the word behind it not yet writable because its verdict or its page was not known), and 19 in which the reader read nothing (13 of them lost to the two-cycle limit or to the writer's preference after a run of three words in one bank, 6 waiting for a datagram or a page record). The miss stays open (run r17).
+In the RTL, random order with fragments of two to five words (phase ``shuffled`` of the run ``workload``) moves 995 words in and 994 out per 1,000 cycles, where 1,000 are required, and four other random orders of the same kind moved 993 to 994 in and 991 to 995 out. The first schedule with fixed start banks moved 941 and 943. A probe of the RTL simulation over 2,000 cycles of that phase counted 8 cycles in which the writer could write nothing (1 with no verdict yet for its oldest word, 7 with the oldest word's bank taken and the word behind it not yet writable because its verdict or its page was not known), and 11 in which the reader read nothing (9 of them after a run of three words in one bank, 8 of those lost to a writer that waited for that bank, and 2 waiting for a page record). The miss stays open (run r17).
 
 The link table keeps 256 entries of 32 bits in the two-port register file, because each fragment starts a new page and the page rate on each side can exceed one every two cycles. A single-port table would need up to 1.5 accesses per cycle with both streams at full rate (review item R1).
 
