@@ -204,7 +204,7 @@ The rate phases follow, each at full input rate with ``out_ready`` high. Each re
    * - ``shuffled``
      - 16 datagrams (30% IPv6) of three to five fragments of two to five words, each datagram's fragments in a random order drawn once (seed 13)
      - 2,000 after 300
-     - 941, 943, none (the RTL's own figures, see below)
+     - 995, 994, none (the RTL's own figures, see below)
      - in, out
    * - ``one_word_32``
      - IPv4 datagrams of a two-word header fragment and 24 one-word fragments, 26 words in every 50 cycles at one fragment every two cycles
@@ -216,9 +216,9 @@ The readout ``fills_reversed`` follows the phases and covers review item S11. A 
 
 ``FIGURE in_words_per_kcycle`` and ``FIGURE out_words_per_kcycle`` are the lowest rates over the phases whose fragments have two words or more and the readout ``fills_reversed``, and ``FIGURE fragments_per_kcycle`` is the lowest over the phases of one- and two-word fragments. ``fragments_1480`` bounds only the input figure, because its output can carry no more than 140 words for every 142 that arrive. The testbench prints the figures after the last phase, with the phase that gave each, and every phase's rates as its window closes.
 
-Every phase that meets the requirement of 1,000 words and 500 fragments per 1,000 cycles holds it as its minimum in the run, so a change that slows the phase fails the run. The phase ``shuffled`` misses it, for a cause in the design that the plan describes under Memories. Its minimum in the run is its own figure, 941 words in and 943 words out, measured on the RTL of commit 11cf385 and unchanged on that of 80c3a67, so that any further loss fails the run. The requirement for this phase is judged by the sign-off command's goals check, which reads the worst phase from the ``FIGURE`` lines and finds 941 and 943 against 1,000. The two goals stand in the pending list with these figures and their cause. They are listed misses, not passes.
+Every phase that meets the requirement of 1,000 words and 500 fragments per 1,000 cycles holds it as its minimum in the run, so a change that slows the phase fails the run. The phase ``shuffled`` misses it, for a cause in the design that the plan describes under Memories. Its minimum in the run is its own figure, 995 words in and 994 words out, measured on the RTL of commit d9dcc62, so that any further loss fails the run. The requirement for this phase is judged by the sign-off command's goals check, which reads the worst phase from the ``FIGURE`` lines and finds 995 and 994 against 1,000. The two goals stand in the pending list with these figures and their cause. They are listed misses, not passes. The phase draws one random order (seed 13). Four other seeds of the same traffic, run outside the bench on the same RTL, gave 993 to 994 words in and 991 to 995 out, so the phase's figure is not a worst case over random orders.
 
-The results below are from the bench and goals groups of the sign-off command at commit 8807603, on the RTL of commit 80c3a67 (runs ``workload`` with seed 5, ``reverse`` with seed 10 and ``long_readout`` with seed 11).
+The results below are from the bench and goals groups of the sign-off command in run r17, on the RTL of commit d9dcc62 (runs ``workload`` with seed 5, ``reverse`` with seed 10 and ``long_readout`` with seed 11).
 
 .. list-table::
    :header-rows: 1
@@ -248,9 +248,9 @@ The results below are from the bench and goals groups of the sign-off command at
      - 1,000
      - 1,000
    * - ``shuffled``
-     - 247
-     - 941 (missed)
-     - 943 (missed)
+     - 262
+     - 995 (missed)
+     - 994 (missed)
    * - ``one_word_32``
      - 500
      - 520
@@ -264,13 +264,13 @@ The results below are from the bench and goals groups of the sign-off command at
      - 1,000
      - 1,000
 
-This gives ``in_words_per_kcycle`` 941 and ``out_words_per_kcycle`` 943 (both from ``shuffled``), ``fragments_per_kcycle`` 500 (from ``in_order_64``, with ``one_word_32`` equal) and ``read_latency_cycles`` 5. The goals check passes the fragment rate and the read latency and fails the two word rates as listed misses. Run without a layout, it also reports that no ``die_area_um2`` was measured, so that goal is judged only in a run that includes the layout.
+This gives ``in_words_per_kcycle`` 995 and ``out_words_per_kcycle`` 994 (both from ``shuffled``), ``fragments_per_kcycle`` 500 (from ``in_order_64``, with ``one_word_32`` equal) and ``read_latency_cycles`` 5. The goals check passes the fragment rate and the read latency and fails the two word rates as listed misses. Run without a layout, it also reports that no ``die_area_um2`` was measured, so that goal is judged only in a run that includes the layout.
 
-On a copy of the RTL of commit 11cf385 whose context engine starts every inner fill in the bank that continues the fragment before the hole, as before review item S11, ``fills_reversed`` sends 144 words in 214 cycles (672 out and 682 in per 1,000 cycles) and the run fails, while ``shuffled`` keeps 941 and 943.
+On a copy of the RTL of commit 11cf385 whose context engine starts every inner fill in the bank that continues the fragment before the hole, as before review item S11, ``fills_reversed`` sends 144 words in 214 cycles (672 out and 682 in per 1,000 cycles) and the run fails, while ``shuffled`` keeps its figures. On the RTL of commit 7989144 before the writer followed the plan's banks below its queue threshold, one-word pages written at one every two cycles all fell into one bank, and ``fills_reversed`` and ``long_readout`` fell to 672 words out per 1,000 cycles, so both runs also check that the plan still holds for light traffic.
 
 The ``directed`` run also measures one IPv6 datagram of 1,232-byte fragments on an idle block, whose payload words join one fragment to the next. No two of its words may be more than 6 cycles apart, the read latency of the plan.
 
-``long_readout`` measures the readout of its datagram of 145 pages (146 words) from its first word to its last. At commit 8807603 it sent 146 words in 146 cycles, and the input took 73 fragments (145 words) in those cycles (500 fragments per 1,000 cycles).
+``long_readout`` measures the readout of its datagram of 145 pages (146 words) from its first word to its last. In run r17 it sent 146 words in 146 cycles, and the input took 73 fragments (145 words) in those cycles (500 fragments per 1,000 cycles).
 
 Requests that meet
 ------------------
