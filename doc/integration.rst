@@ -52,7 +52,7 @@ The block is a 90.504 by 355.59 um strip with its long edges west and east. It s
    * - east
      - M6
      - ``out_*`` (reassembled output), ``out_ready``
-     - 89.5 to 162.6 um from the south edge
+     - 89.5 to 167.2 um from the south edge
    * - south
      - M5
      - ``reg_*`` with ``reg_clk`` and ``reg_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
@@ -78,20 +78,20 @@ Every port budget counts from the mean clock arrival at the block's registers, n
      - ``reg_clk``, from an ideal edge at the pin
      - ``reg_clk``, with ``BUFx2_ASAP7_75t_R`` driving the pin
    * - slow
-     - 319.8 ps
-     - 347.4 ps
-     - 100.9 ps
-     - 117.4 ps
+     - 328.7 ps
+     - 357.1 ps
+     - 82.9 ps
+     - 102.0 ps
    * - typical
-     - 241.7 ps
-     - 258.7 ps
-     - 73.3 ps
-     - 83.9 ps
+     - 247.1 ps
+     - 264.5 ps
+     - 60.2 ps
+     - 72.4 ps
    * - fast
-     - 198.0 ps
-     - 209.6 ps
-     - 57.8 ps
-     - 65.3 ps
+     - 201.5 ps
+     - 213.4 ps
+     - 47.6 ps
+     - 56.2 ps
 
 The figures are the mean arrival at the rising-edge registers, midway between early and late with 5% OCV, from the run in Timing views. The first and third columns come from the hand-off sessions (log ``handoff_CORNER``), the others from the flat read-back.
 
@@ -128,7 +128,7 @@ Timing views
 
 The views were read back in fresh sessions at each corner. Flat, the handed-off netlist, SPEF and ``fre_func.sdc`` were timed together. The abstract and the timing view were placed in a wrapper that passes every pin to a port of its own, with the project's functional constraints on those ports (the handed-off constraints name registers inside the block, so they cannot be applied to the wrapper). In both, each arc is taken at the pin, without the uncertainty and with the port's own arrival taken off, so that the two give the same figure for the same arc. Setup is how long before the clock edge at the clock pin the data must arrive at the pin (a negative figure means after the edge), and hold is how long after that edge it must stay. Latest and earliest are the clock-to-output delays from the edge at the clock pin. Each row gives the worst pin of its group, and the largest difference of any one pin between view and flat.
 
-The figures come from ``make handoff`` on the final layout of run r15, built from a clean checkout of commit c279f8a. The table is the comparison that ``scripts/handoff_compare.py`` writes into ``build/flow/views/readback``. ``make handoff`` fails when any arc of the views lies more than 5 ps from flat timing, and shows the two resets apart (see Limits of the timing view). No port path passes an SRAM macro at any corner, so no arc rests on the SRAMs' typical-only views. The latest clock arrival of ``clk`` is at a page-buffer macro, so the clock figures marked as estimates rest on those views.
+The figures come from ``make handoff`` on the final layout of run r17, built from a clean checkout of commit 896c13b. The table is the comparison that ``scripts/handoff_compare.py`` writes into ``build/flow/views/readback``. ``make handoff`` fails when any arc of the views lies more than 5 ps from flat timing, and shows the two resets apart (see Limits of the timing view). No port path passes an SRAM macro at any corner, so no arc rests on the SRAMs' typical-only views. The latest clock arrival of ``clk`` is at a page-buffer macro, so the clock figures marked as estimates rest on those views.
 
 .. list-table::
    :header-rows: 1
@@ -142,151 +142,151 @@ The figures come from ``make handoff`` on the final layout of run r15, built fro
      - largest difference
    * - ``in_*`` on ``clk`` (356)
      - slow
-     - 92.5
-     - 92.4
-     - 280.0
-     - 280.5
-     - +1.7
+     - 104.6
+     - 104.6
+     - 287.1
+     - 287.5
+     - +1.6
    * - ``in_*`` on ``clk`` (356)
      - typical
-     - 47.6
-     - 47.3
-     - 217.6
-     - 218.1
-     - -0.6
+     - 55.5
+     - 55.2
+     - 221.9
+     - 222.4
+     - +0.7
    * - ``in_*`` on ``clk`` (356)
      - fast
-     - 21.7
-     - 21.5
-     - 182.1
-     - 182.5
-     - +0.6
+     - 28.2
+     - 28.0
+     - 186.3
+     - 186.8
+     - +0.7
    * - ``out_*`` on ``clk`` (1)
      - slow
-     - 14.6
-     - 14.6
-     - 276.5
-     - 276.9
-     - +0.4
+     - 46.7
+     - 46.5
+     - 267.5
+     - 267.8
+     - +0.3
    * - ``out_*`` on ``clk`` (1)
      - typical
-     - -9.5
-     - -9.9
-     - 214.5
-     - 215.0
-     - +0.5
+     - 12.7
+     - 12.4
+     - 210.6
+     - 210.9
+     - +0.3
    * - ``out_*`` on ``clk`` (1)
      - fast
-     - -19.9
-     - -20.3
-     - 178.8
-     - 179.3
-     - +0.5
+     - -9.7
+     - -9.9
+     - 177.5
+     - 177.9
+     - +0.4
    * - ``reg_*`` on ``reg_clk`` (36)
      - slow
-     - 131.3
-     - 131.3
-     - 78.4
-     - 78.5
+     - 117.2
+     - 117.2
+     - 55.8
+     - 55.9
      - +0.1
    * - ``reg_*`` on ``reg_clk`` (36)
      - typical
-     - 83.6
-     - 83.6
-     - 58.4
-     - 58.5
+     - 75.1
+     - 75.1
+     - 42.0
+     - 42.2
      - +0.2
    * - ``reg_*`` on ``reg_clk`` (36)
      - fast
-     - 55.8
-     - 55.7
-     - 48.1
-     - 48.2
+     - 50.3
+     - 50.2
+     - 34.8
+     - 35.0
      - +0.2
    * - ``reg_rst_n`` (1)
      - slow
-     - 78.7
-     - -22.6
+     - 79.8
+     - -4.6
      - n/a
      - n/a
-     - -101.3
+     - -84.4
    * - ``reg_rst_n`` (1)
      - typical
-     - 53.3
-     - -21.2
+     - 54.2
+     - -8.3
      - n/a
      - n/a
-     - -74.5
+     - -62.5
    * - ``reg_rst_n`` (1)
-     - fast
-     - 37.8
-     - -21.3
-     - n/a
-     - n/a
-     - -59.1
-   * - ``rst_n`` (1)
-     - slow
-     - 76.9
-     - -241.2
-     - n/a
-     - n/a
-     - -318.1
-   * - ``rst_n`` (1)
-     - typical
-     - 51.7
-     - -189.6
-     - n/a
-     - n/a
-     - -241.3
-   * - ``rst_n`` (1)
      - fast
      - 38.4
-     - -159.2
+     - -11.5
      - n/a
      - n/a
-     - -197.6
+     - -49.9
+   * - ``rst_n`` (1)
+     - slow
+     - 96.2
+     - -224.9
+     - n/a
+     - n/a
+     - -321.1
+   * - ``rst_n`` (1)
+     - typical
+     - 66.1
+     - -175.0
+     - n/a
+     - n/a
+     - -241.1
+   * - ``rst_n`` (1)
+     - fast
+     - 49.5
+     - -146.8
+     - n/a
+     - n/a
+     - -196.3
    * - ``scan_*`` on ``clk`` (15)
      - slow
-     - -34.2
-     - -34.1
-     - 295.9
-     - 296.2
+     - -105.7
+     - -105.8
+     - 285.1
+     - 285.4
      - +0.3
    * - ``scan_*`` on ``clk`` (15)
      - typical
-     - -50.6
-     - -50.8
-     - 216.7
-     - 217.1
+     - -83.3
+     - -83.5
+     - 218.3
+     - 218.7
      - +0.4
    * - ``scan_*`` on ``clk`` (15)
      - fast
-     - -62.6
-     - -62.8
-     - 177.0
-     - 177.4
+     - -72.4
+     - -72.6
+     - 181.9
+     - 182.3
      - +0.5
    * - ``scan_*`` on ``reg_clk`` (1)
      - slow
-     - 7.0
-     - 7.0
-     - 60.5
-     - 60.6
-     - +0.1
+     - 11.8
+     - 11.8
+     - 48.8
+     - 48.8
+     - +0.0
    * - ``scan_*`` on ``reg_clk`` (1)
      - typical
-     - -3.2
-     - -3.2
-     - 47.9
-     - 48.0
+     - 1.9
+     - 1.8
+     - 41.4
+     - 41.5
      - +0.1
    * - ``scan_*`` on ``reg_clk`` (1)
      - fast
-     - -6.6
-     - -6.7
-     - 39.4
-     - 39.6
-     - +0.2
+     - -4.0
+     - -4.2
+     - 36.9
+     - 37.0
+     - -0.2
 
 .. list-table::
    :header-rows: 1
@@ -300,109 +300,109 @@ The figures come from ``make handoff`` on the final layout of run r15, built fro
      - largest difference
    * - ``in_*`` on ``clk`` (1)
      - slow
-     - 657.1
-     - 658.3
-     - 491.8
-     - 491.6
-     - +1.2
+     - 704.8
+     - 705.9
+     - 506.4
+     - 506.3
+     - +1.1
    * - ``in_*`` on ``clk`` (1)
      - typical
-     - 479.3
-     - 480.1
-     - 353.7
-     - 353.9
-     - +0.8
+     - 512.0
+     - 512.7
+     - 364.2
+     - 364.4
+     - +0.7
    * - ``in_*`` on ``clk`` (1)
      - fast
-     - 380.1
-     - 381.1
-     - 277.0
-     - 277.1
-     - +1.0
+     - 403.9
+     - 404.8
+     - 284.9
+     - 285.0
+     - +0.9
    * - ``out_*`` on ``clk`` (272)
      - slow
-     - 672.9
-     - 673.7
-     - 466.4
-     - 466.2
+     - 725.5
+     - 726.8
+     - 475.2
+     - 475.0
      - +1.4
    * - ``out_*`` on ``clk`` (272)
      - typical
-     - 492.4
-     - 492.9
-     - 336.2
-     - 336.2
+     - 526.2
+     - 526.7
+     - 340.0
+     - 340.2
      - +0.9
    * - ``out_*`` on ``clk`` (272)
      - fast
-     - 391.3
-     - 392.1
-     - 263.4
-     - 263.5
-     - +1.0
+     - 415.7
+     - 416.4
+     - 264.6
+     - 264.7
+     - +1.1
    * - ``reg_*`` on ``reg_clk`` (33)
      - slow
-     - 298.8
-     - 299.0
-     - 215.6
-     - 215.7
-     - +0.4
+     - 319.5
+     - 319.7
+     - 206.6
+     - 206.7
+     - +0.3
    * - ``reg_*`` on ``reg_clk`` (33)
      - typical
-     - 204.3
-     - 204.5
-     - 151.5
-     - 151.7
+     - 216.5
+     - 216.7
+     - 144.5
+     - 144.6
      - +0.3
    * - ``reg_*`` on ``reg_clk`` (33)
      - fast
-     - 151.1
-     - 151.4
-     - 115.4
-     - 115.5
+     - 158.7
+     - 159.0
+     - 109.6
+     - 109.7
      - +0.3
    * - ``scan_*`` on ``clk`` (15)
      - slow
-     - 709.5
-     - 710.7
-     - 491.8
-     - 491.8
-     - +1.4
+     - 778.2
+     - 779.7
+     - 517.3
+     - 517.3
+     - +1.5
    * - ``scan_*`` on ``clk`` (15)
      - typical
-     - 518.9
-     - 519.8
-     - 351.9
-     - 351.9
+     - 560.4
+     - 560.9
+     - 369.3
+     - 369.3
      - +0.9
    * - ``scan_*`` on ``clk`` (15)
      - fast
-     - 410.9
-     - 411.7
-     - 273.6
-     - 273.8
+     - 436.8
+     - 437.6
+     - 286.6
+     - 286.8
      - +1.0
    * - ``scan_*`` on ``reg_clk`` (1)
      - slow
-     - 260.0
-     - 260.2
-     - 219.9
-     - 220.0
-     - +0.2
+     - 247.6
+     - 247.7
+     - 207.3
+     - 207.4
+     - +0.1
    * - ``scan_*`` on ``reg_clk`` (1)
      - typical
-     - 181.4
-     - 181.6
-     - 154.0
-     - 154.2
-     - +0.2
+     - 171.7
+     - 172.0
+     - 144.4
+     - 144.5
+     - +0.3
    * - ``scan_*`` on ``reg_clk`` (1)
      - fast
-     - 137.2
-     - 137.5
-     - 116.8
-     - 117.0
-     - +0.3
+     - 129.3
+     - 129.5
+     - 109.0
+     - 109.2
+     - +0.2
 
 .. list-table::
    :header-rows: 1
@@ -415,178 +415,28 @@ The figures come from ``make handoff`` on the final layout of run r15, built fro
      - ``clk`` tree, view
      - ``reg_clk`` mean arrival
    * - slow
-     - +40.9
-     - +15.1
-     - 347.4
-     - 260.8 to 389.2
-     - 273.9 to 371.9
-     - 117.4
+     - +33.8
+     - +14.4
+     - 357.1
+     - 269.9 to 404.9
+     - 283.5 to 386.9
+     - 102.0
    * - typical
-     - +248.3
-     - +10.3
-     - 258.7
-     - 197.5 to 291.6
-     - 207.7 to 278.7
-     - 83.9
+     - +227.8
+     - +11.1
+     - 264.5
+     - 203.7 to 300.7
+     - 214.2 to 287.4
+     - 72.4
    * - fast
-     - +318.0
-     - +2.2
-     - 209.6
-     - 162.6 to 236.5
-     - 171.1 to 226.1
-     - 65.3
+     - +301.4
+     - +5.7
+     - 213.4
+     - 167.4 to 242.3
+     - 176.1 to 231.7
+     - 56.2
 
 No arc on either side: ``in_bytes[5]``, ``reg_addr[0]``, ``reg_addr[1]``, ``reg_wdata[24]``, ``reg_wdata[25]``, ``reg_wdata[26]``, ``reg_wdata[27]``, ``reg_wdata[28]``, ``reg_wdata[29]``, ``reg_wdata[30]``, ``reg_wdata[31]``, ``scan_en``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - outputs
-     - corner
-     - latest, flat
-     - latest, view
-     - earliest, flat
-     - earliest, view
-     - largest difference
-   * - ``in_*`` on ``clk`` (1)
-     - slow
-     - 654.3
-     - 655.4
-     - 539.9
-     - 539.9
-     - +1.1
-   * - ``in_*`` on ``clk`` (1)
-     - typical
-     - 463.8
-     - 466.4
-     - 395.9
-     - 396.0
-     - +2.6
-   * - ``in_*`` on ``clk`` (1)
-     - fast
-     - 368.9
-     - 369.9
-     - 308.4
-     - 308.6
-     - +1.0
-   * - ``out_*`` on ``clk`` (272)
-     - slow
-     - 682.9
-     - 683.9
-     - 454.2
-     - 454.0
-     - +1.4
-   * - ``out_*`` on ``clk`` (272)
-     - typical
-     - 495.9
-     - 496.7
-     - 327.4
-     - 327.5
-     - +0.9
-   * - ``out_*`` on ``clk`` (272)
-     - fast
-     - 391.1
-     - 392.2
-     - 256.8
-     - 256.9
-     - +1.1
-   * - ``reg_*`` on ``reg_clk`` (33)
-     - slow
-     - 344.7
-     - 345.1
-     - 224.4
-     - 224.5
-     - +0.4
-   * - ``reg_*`` on ``reg_clk`` (33)
-     - typical
-     - 232.8
-     - 233.2
-     - 157.6
-     - 157.8
-     - +0.4
-   * - ``reg_*`` on ``reg_clk`` (33)
-     - fast
-     - 170.1
-     - 170.5
-     - 120.2
-     - 120.4
-     - +0.4
-   * - ``scan_*`` on ``clk`` (15)
-     - slow
-     - 707.8
-     - 709.0
-     - 471.5
-     - 471.6
-     - +1.3
-   * - ``scan_*`` on ``clk`` (15)
-     - typical
-     - 507.7
-     - 508.4
-     - 341.1
-     - 341.4
-     - +0.9
-   * - ``scan_*`` on ``clk`` (15)
-     - fast
-     - 399.5
-     - 400.4
-     - 268.4
-     - 268.7
-     - +1.1
-   * - ``scan_*`` on ``reg_clk`` (1)
-     - slow
-     - 279.7
-     - 279.9
-     - 238.0
-     - 238.0
-     - +0.2
-   * - ``scan_*`` on ``reg_clk`` (1)
-     - typical
-     - 190.5
-     - 190.9
-     - 163.9
-     - 164.1
-     - +0.4
-   * - ``scan_*`` on ``reg_clk`` (1)
-     - fast
-     - 141.6
-     - 141.9
-     - 121.6
-     - 121.8
-     - +0.3
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - setup WNS, flat
-     - hold WNS, flat
-     - ``clk`` mean arrival
-     - ``clk`` registers, flat
-     - ``clk`` tree, view
-     - ``reg_clk`` mean arrival
-   * - slow
-     - +47.5
-     - +14.3
-     - 336.5
-     - 299.0 to 390.9 (estimate)
-     - 314.1 to 373.6 (estimate)
-     - 120.4
-   * - typical
-     - +213.1
-     - +8.0
-     - 250.7
-     - 223.9 to 292.1
-     - 235.4 to 279.2
-     - 85.8
-   * - fast
-     - +302.8
-     - +4.2
-     - 203.2
-     - 180.9 to 236.8 (estimate)
-     - 190.3 to 226.5 (estimate)
-     - 66.7
-
-No arc on either side: ``in_bytes[5]``, ``in_last``, ``reg_addr[0]``, ``reg_addr[1]``, ``reg_wdata[24]``, ``reg_wdata[25]``, ``reg_wdata[26]``, ``reg_wdata[27]``, ``reg_wdata[28]``, ``reg_wdata[29]``, ``reg_wdata[30]``, ``reg_wdata[31]``, ``scan_en``.
 
 Limits of the timing view
 -------------------------
@@ -595,9 +445,9 @@ Limits of the timing view
 - The clock-to-output arcs are given at nominal delay, while the setup and hold arcs already hold the 5% OCV. The chip's own 5% derate on cell delays then brings the outputs to the flat figures, as in the read-back, and must not be applied to the checks.
 - ``scan_en`` has no arc, because it is held at 0 in the functional constraints from which the views are written. It is static in either mode. The inputs that the block does not read have no arc either, as listed under the tables above.
 - The model writer leaves out path exceptions with ``-to`` or ``-through``. The constraints use them only for the clock crossings, and no port path of the read-back crosses between the clocks.
-- The hold figures at the pins are large (264 ps on ``in_*`` at the slow corner) because they count the whole insertion from the pin. They are met only where the chip's tree allows for the clock insertion above.
+- The hold figures at the pins are large (287 ps on ``in_*`` at the slow corner) because they count the whole insertion from the pin. They are met only where the chip's tree allows for the clock insertion above.
 - The views are written from constraints without ``set_driving_cell``, so that no driver is counted into the arcs. At the slow corner, a view written with the driving cell came out identical, so the place-and-route tool's model writer does not count it in.
-- Paths inside the block are not in the views. Those through the SRAM macros, at the slow and fast corners, rest on the macros' typical views with a 10% derate and are estimates.
+- Paths inside the block are not in the views. Those through the SRAM macros, at the slow and fast corners, rest on the macros' typical views with a 10% derate and are estimates. Hold inside the block is repaired to 8 ps by the flow, and the flat read-back gives a worst hold of 5.7 ps at the fast corner. Flat timing of the chip can read hold inside a block a few ps worse than the block alone, and that margin is left for it.
 
 Power
 -----
@@ -618,13 +468,13 @@ The scan flop has an inverted output only, so each flop inverts what it passes o
      - clock
      - flops each
      - at ``scan_out``
-   * - 7, 14
+   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
      - ``clk``
-     - 1,120
+     - 1,148
      - true
-   * - 0 to 6, 8 to 13
+   * - 0, 2, 5, 7, 10, 12
      - ``clk``
-     - 1,121
+     - 1,149
      - inverted
    * - 15
      - ``reg_clk``

@@ -261,28 +261,28 @@ The outline was derived from the first synthesis of the frozen RTL and has been 
 .. list-table::
    :header-rows: 1
 
-   * - region
+   * - region (run r17)
      - extent
      - density after placement
      - after routing
    * - north band, descriptor side
      - 91 um above the page columns
-     - 43.0%
-     - 46.4%
+     - 45.2%
+     - 49.9%
    * - channel
      - 168 um between the page columns
-     - 49.8%
-     - 54.0%
+     - 50.8%
+     - 56.1%
    * - south band, page manager and registers
      - 93 um below the page columns
-     - 43.0%
-     - 45.3%
+     - 44.8%
+     - 47.6%
    * - core
      - 88.34 by 353.43 um
-     - 58.6%
-     - 60.9%
+     - 59.6%
+     - 62.5%
 
-The outline is fixed at RTL freeze. The floorplan script takes the core and die above as they stand, whatever synthesis gives, and warns in its log when the synthesized cells and macros fill less than 48% or more than 58% of the core. Above 58%, the points that scan, clock trees, hold buffers and repair add would bring placement close to the 70% limit of the floorplan check, and below 48% the outline would be larger than the design needs. Scan, clock trees, hold buffers and repair add about 8 points of utilization to the 53% that synthesis of the RTL of commit 11cf385 gives (run r11).
+The outline is fixed at RTL freeze. The floorplan script takes the core and die above as they stand, whatever synthesis gives, and warns in its log when the synthesized cells and macros fill less than 48% or more than 58% of the core. Above 58%, the points that scan, clock trees, hold buffers and repair add would bring placement close to the 70% limit of the floorplan check, and below 48% the outline would be larger than the design needs. Scan, clock trees, hold buffers and repair add about 9 points of utilization to the 53.3% that synthesis of the RTL of commit d9dcc62 gives, to 62.5% after routing, of which the hold repair to 8 ps takes about 1,900 buffers more than a margin of 3 ps (run r17).
 
 The page buffer fills the middle of the strip's length as two columns of 168 um. Bank 0 forms a column flush with the west core edge and bank 1 a column flush with the east edge, each with its low half to the north. The west column is mirrored so that all four pin edges face a central channel of about 54 um, and the two halves of like bits face each other across it at the same height. Each data bit of the writer goes to both banks, and each bit of the read bank select takes both, so these nets cross the channel straight. With the low halves in one column and the high halves in the other, bank 0 above bank 1, every such net ran 84 um along a pin edge, and the first global routes overflowed by 60,000 tracks beside the pins (run r10). The data path lives in that channel and runs west to east: the input port registers at the west side, then the writer, the read capture, realignment and header stages, and the output register at the east side. The ``in_`` and ``out_`` pins lie along the middle of the west and east edges, and their wires pass over the macros, which block only M1 to M4.
 
