@@ -161,7 +161,7 @@ The plan was reviewed before design work from the requirements and the plan alon
      - A fill whose successor read is granted while its verdict cannot be taken (the writer's link queue full behind an aged splice) would lose the response, which exists for one cycle only.
      - high
      - The case did not hold in the RTL. The successor goes late only when the verdict is taken in the cycle of the grant; otherwise the response is kept as before and the verdict carries it. The context chapter now says so.
-     - ``random_1``, ``random_2``, ``timeout`` and ``workload`` (8 grants without a verdict in the same cycle, counted by a probe)
+     - ``random_1``, ``random_2``, ``timeout`` and ``workload`` (8 grants without a verdict in the same cycle, counted by a probe, each decided with the response in the next cycle); no run holds the response for a further cycle, which the coverage of run r17 shows as the engine's unreached state ``SUCC_HAVE``
    * - S18
      - With the writer given banks 0, 0, 1, 0, 0, 1, a second parked word waits 4 cycles and the slots held behind it bring the word queue to 12, so the input slows, where the writer chapter said that a word waits at most two cycles.
      - medium
