@@ -460,7 +460,7 @@ The runs ``contexts`` and ``ages`` were added for mutants of the RTL that the si
 
 Since the reader holds 16 completed datagrams, five completions with the output held no longer kept the reports in the pending list, and the last three mutants above survived the mutant check at commit 8807603. ``contexts`` now completes twenty datagrams behind the held output, drops the datagrams of the fourth to seventh pending entries, and sends a dropped fragment of ten words behind a fragment that waits for the eighth entry, followed by a fragment with middle pages. A probe of the writer showed that no run had reached a cycle in which the writer's head word was a middle word of a dropped fragment while a middle page was waiting, and ``contexts`` now reaches four.
 
-The mutant check of run r17, on the RTL of commit d9dcc62, caught 27 of 30 mutants drawn over all modules (90%) and 16 of 20 in control logic (80%), against bars of 85% and 70%. Coverage in the same run was 99.7% of lines (1,502 of 1,506) and 99.3% of branches (699 of 704). No run reaches the engine's state ``SUCC_HAVE``, in which an inner fill holds its successor's response for a second cycle because its verdict was refused in the cycle of the grant and in the next (review item S17), nor the writer's load of a middle page into its current-page register outside a page change, which the earlier fetch of middle pages left without a case. The two other uncovered branches are a held context that is released while a fragment of it is still in flight, which then drains instead of going free, and a splice that waits for the link write port.
+The mutant check of run r17, on the RTL of commit d9dcc62, caught 27 of 30 mutants drawn over all modules (90%) and 16 of 20 in control logic (80%), against bars of 85% and 70%. Coverage in the same run was 99.7% of lines (1,502 of 1,506) and 99.3% of branches (699 of 704). No run reaches the engine's state ``SUCC_HAVE``, in which an inner fill holds its successor's response for a second cycle because its verdict was refused in the cycle of the grant and in the next (review item S17), nor the writer's load of a middle page into its current-page register outside a page change, which the earlier fetch of middle pages left without a case. The two other uncovered branches are a held context that is released while a fragment of it is still in flight, which then drains instead of going free, and a splice still refused the link write port after its 8 cycles of waiting, which only a spill can do.
 
 Seven drawn mutants are still not caught, the same seven as before. Three change nothing at the ports. One reads the link register file in idle cycles, and no unit takes that data, because each takes a response only in the cycle after its own grant. One changes the reset value of the registered LRU victim, which is loaded again in every cycle and is used only with its valid bit, which resets low. One lets the register bridge start the same access in each cycle until the acknowledge rises. That repeats a write or a counter clear within one handshake, which only moves it within the time that the Registers chapter leaves free. The clear of ``FRAGMENTS`` beside full-rate traffic in ``directed`` was tried on it and passes, because a clear repeated for a few cycles stays within the range that the ``cleared`` check must allow. A fourth writes the context and closing flag of the eighth pending entry while that entry is empty, and both are written again when it is filled. Two need more than 96 datagrams open at once (the time stamp of context 116 and the LRU pointer of context 99). The Interface chapter gives 128 datagrams only as the most that the block holds, so the model keeps to 96, the smallest context count that the project accepts, and no run opens more. The last lets context 61 leave the draining state before its fragments in flight have retired. The context engine still discards those fragments as stale, and no run has shown a difference at the ports.
 
