@@ -166,3 +166,33 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - drc passed
      - SIGNOFF OPEN, 28 checks passed, open only the rate goals (941 and 943); coverage 99.7% and 99.2%, mutants 27 of 30 and 16 of 20, 60.99 mW, drop 1.22% VSS and 1.30% VDD
      - ``r15_final_signoff.rst``
+   * - r16 pages placed by the writer
+     - 43b3d49
+     - ``make signoff`` from a clean checkout
+     - +66.6 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 0
+     - drc passed
+     - SIGNOFF OPEN, 27 checks passed, open only the rate goals (994 and 990); 46,555 cells after synthesis, 61.67 mW
+     - ``r16_page_placement.rst``
+   * - r17 parked words, release layout
+     - 896c13b
+     - ``make signoff`` and ``make handoff`` from a clean checkout
+     - +55.7 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - drc passed
+     - SIGNOFF OPEN, 27 checks passed, open only the rate goals (995 and 994); 47,142 cells after synthesis, 4,376 hold buffers, coverage 99.7% and 99.3%, mutants 27 of 30 and 16 of 20, 61.60 mW, drop 1.23% VSS and 1.30% VDD
+     - ``r17_parked_words.rst``
+   * - private run at 3 ps of hold margin
+     - 896c13b with ``hold_margin`` 3
+     - ``make final``
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - 2,452 hold buffers against the 4,376 of r17; not signed off
+     - ``r17_parked_words.rst``
