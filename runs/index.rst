@@ -189,10 +189,10 @@ Each row is one run of the flow or of the sign-off command on the full block (``
    * - private run at 3 ps of hold margin
      - 896c13b with ``hold_margin`` 3
      - ``make final``
+     - +19.8
      - n/a
-     - n/a
-     - n/a
-     - 0
-     - not run
+     - +3.2
+     - not read
+     - 0 router violations
      - 2,452 hold buffers against the 4,376 of r17; not signed off
      - ``r17_parked_words.rst``
