@@ -196,3 +196,13 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - 0 router violations
      - 2,452 hold buffers against the 4,376 of r17; not signed off
      - ``r17_parked_words.rst``
+   * - r18 release sign-off, release 1.1
+     - 58b488c
+     - ``make signoff`` from a clean checkout
+     - +55.7 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - drc passed
+     - SIGNOFF OPEN, 28 checks passed with the record check, open only the rate goals (995 and 994); figures equal to r17
+     - ``r18_release_signoff.rst``
