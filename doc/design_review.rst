@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. S4 to S9 come from a review of the storage units after they were changed to name each fragment's pages at its descriptor, made from the requirements, the plan, the interface chapter and the unit chapters alone. S10 to S15 come from a review of the bank schedule in which the reader names its bank, made from the requirements, the plan and the unit chapters alone before that RTL was committed. S16 to S22 come from a review of the schedule in which the writer places the pages and parks words, of the late successor of an inner fill and of the lookup's holding register, made from the requirements, the plan and the unit chapters alone after that RTL was written; the RTL was checked against each case. Runs are those of the verification chapter.
+The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. S4 to S9 come from a review of the storage units after they were changed to name each fragment's pages at its descriptor, made from the requirements, the plan, the interface chapter and the unit chapters alone. S10 to S15 come from a review of the bank schedule in which the reader names its bank, made from the requirements, the plan and the unit chapters alone before that RTL was committed. S16 to S22 come from a review of the schedule in which the writer places the pages and parks words, of the late successor of an inner fill and of the lookup's holding register, made from the requirements, the plan and the unit chapters alone after that RTL was written. The RTL was checked against each case. Runs are those of the verification chapter.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +160,7 @@ The plan was reviewed before design work from the requirements and the plan alon
    * - S17
      - A fill whose successor read is granted while its verdict cannot be taken (the writer's link queue full behind an aged splice) would lose the response, which exists for one cycle only.
      - high
-     - The case did not hold in the RTL. The successor goes late only when the verdict is taken in the cycle of the grant; otherwise the response is kept as before and the verdict carries it. The context chapter now says so.
+     - The case did not hold in the RTL. The successor goes late only when the verdict is taken in the cycle of the grant. Otherwise the response is kept as before and the verdict carries it. The context chapter now says so.
      - ``random_1``, ``random_2``, ``timeout`` and ``workload`` (8 grants without a verdict in the same cycle, counted by a probe, each decided with the response in the next cycle); no run holds the response for a further cycle, which the coverage of run r17 shows as the engine's unreached state ``SUCC_HAVE``
    * - S18
      - With the writer given banks 0, 0, 1, 0, 0, 1, a second parked word waits 4 cycles and the slots held behind it bring the word queue to 12, so the input slows, where the writer chapter said that a word waits at most two cycles.

@@ -52,7 +52,7 @@ Queue sizes
      - reason
    * - words
      - 12
-     - covers the time from a fragment's first word to its first write at one word per cycle; parked words and the written slots behind them stay in it
+     - covers the time from a fragment's first word to its first write at one word per cycle, and holds parked words and the written slots behind them
    * - parked words
      - 2
      - two breaks in a row in the reader's bank order
