@@ -169,6 +169,6 @@ The hold margin of 8 ps costs buffers. A private run of ``make final`` on the sa
      - 240.8
      - +8.0, 0, +2.6
 
-Five other changes were measured on the RTL simulation of the phase and taken back. On the RTL of r16, giving the writer its bank ahead of the reader once the word behind had gone first and 10 slots were taken moved the loss to the output (1,000 in, 987 out), writing a page's second word first whenever the writer's bank differed from the plan cost the output 972, and keeping the two-cycle swap off while the writer's head could go to either bank gave 999 in and 986 out. On the RTL of r17, the same swap rule gave no gain over five random orders, and holding a fragment's single-word last page to the bank after its predecessor's last word ended the reader's runs of three but cost the writer more cycles (990 in, 990 out).
+Five other changes were measured on the RTL simulation of the phase and taken back. On the RTL of r16, giving the writer its bank ahead of the reader once the word behind had gone first and 10 slots were taken moved the loss to the output (1,000 in, 987 out), adding to that the writing of a page's second word first whenever the writer's bank differed from the plan gave 1,000 in and 972 out, and keeping the two-cycle swap off while the writer's head could go to either bank gave 999 in and 986 out. With parked words, before the swap rule of review item S19, keeping the swap off while the head could go to either bank and no word was parked gave no gain over five random orders. On the RTL of r17, holding a fragment's single-word last page to the bank after its predecessor's last word ended the reader's runs of three but cost the writer more cycles (990 in, 990 out).
 
 The other random orders were run outside the bench, on the RTL simulation of the workload case with its seed changed to 21 to 24, and the phase keeps its single random order. A probe over 2,000 cycles of ``shuffled`` counted 8 cycles in which the writer could write nothing and 11 in which the reader read nothing (the plan, section Memories, gives their causes). The rate goals stay open in ``signoff/pending``.
