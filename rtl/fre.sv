@@ -237,6 +237,8 @@ module fre
   // bank ownership: the writer owns bank phase, the reader the other. The reader names the bank
   // of the word that it tries next, so that a chain whose banks don't alternate costs it no
   // cycle, and the writer takes the other bank; an idle reader leaves the choice to the writer.
+  // The reader is never overruled, because a lost read can't be made up at full rate, while the
+  // writer's queue and its parked words absorb the cycles in which its next word needs that bank.
   logic phase;
   logic next_phase;
   logic reader_want_valid;
@@ -244,14 +246,8 @@ module fre
   logic writer_prefer_valid;
   logic writer_prefer_bank;
 
-  // after two cycles on one bank the writer gets the other bank if it is waiting for it, so that
-  // a parked word or the oldest word goes within three cycles
-  logic phase_held;
-
   always_comb begin
-    if (phase_held & writer_prefer_valid & (writer_prefer_bank != phase))
-      next_phase = ~phase;
-    else if (reader_want_valid)
+    if (reader_want_valid)
       next_phase = ~reader_want_bank;
     else if (writer_prefer_valid)
       next_phase = writer_prefer_bank;
@@ -260,13 +256,10 @@ module fre
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (core_reset)
       phase <= 1'b0;
-      phase_held <= 1'b0;
-    end else begin
+    else
       phase <= next_phase;
-      phase_held <= next_phase == phase;
-    end
   end
 
   // tag memory

@@ -1,10 +1,10 @@
 module fre_writer
   import fre_pkg::*;
 #(
-  parameter int QUEUE_WORDS = 12,
+  parameter int QUEUE_WORDS = 20,
   parameter int RECORDS = 8,
   parameter int LINKS = 4,
-  parameter int HURRY = 8
+  parameter int HURRY = 12
 ) (
   input  logic                 clk,
   input  logic                 reset,
