@@ -78,7 +78,7 @@ def page_size(fragment, page):
     return 2 if 2 * page + 1 < fragment.words else 1
 
 
-def run_placed(fragments, schedule, cycles, hurry, parking, fragment_gap=2):
+def run_placed(fragments, schedule, cycles, hurry, parking, queue_words=QUEUE_WORDS, fragment_gap=2):
     """the writer places each page: a page's first word to be written takes the writer's bank (the
     plan's while fewer than hurry slots are taken), its other word the other bank, and a word whose
     bank the reader holds is parked while the writer goes on; returns (words in, words out)"""
@@ -175,7 +175,7 @@ def run_placed(fragments, schedule, cycles, hurry, parking, fragment_gap=2):
                 fragment.datagram.stored[fragment.position] = fragment
         pending = [f for f in pending if f.written < f.words]
 
-        if len(queue) < QUEUE_WORDS:
+        if len(queue) < queue_words:
             if current is None and arrivals and cycle - last_first >= fragment_gap:
                 current = arrivals.popleft()
                 current.arrived = cycle
@@ -336,6 +336,8 @@ def main():
         ("the same with a writer window of three words", dict(reader_led=True, stream_first=True, window=3)),
         ("the writer places each page from 8 queued words and parks up to two words", dict(placed=(8, 2))),
         ("the same, parking one word", dict(placed=(8, 1))),
+        ("the same, parking up to two words from a queue of 20 words, placing from 12",
+         dict(placed=(12, 2, 20))),
     ]
     kinds = ["in_order", "interleaved", "reverse", "random", "one_word"]
     print("words in / words out per 1,000 cycles, seed", args.seed)
@@ -346,9 +348,9 @@ def main():
             rng = random.Random(args.seed)
             fragments = traffic(kind, rng, 2000)
             if "placed" in options:
-                hurry, parking = options["placed"]
+                hurry, parking, *queue_words = options["placed"]
                 words_in, words_out = run_placed(fragments, Schedule(**{**DEFAULTS, **PLACED}), WARM_UP + WINDOW + 10,
-                                                 hurry, parking)
+                                                 hurry, parking, *queue_words)
             else:
                 words_in, words_out = run(fragments, Schedule(**{**DEFAULTS, **options}), WARM_UP + WINDOW + 10)
             cells.append(f"{words_in}/{words_out}")
