@@ -143,11 +143,11 @@ Memories
 
 The new SRAM release withdraws ``fakeram7_256x256``, which held one bank of the page buffer. The buffer keeps 256 pages of two 32-byte words. Among the listed single-port shapes, 256x128 is the only one that keeps the buffer within the macro limit: a bank becomes two 256x128 macros that share address, enable and write strobe, with bits 127:0 in the low half and bits 255:128 in the high half. 64x256 or 256x64 would need eight macros for the buffer and bring the count to thirteen. The kit set-up script builds the memory list from the installed kit without the withdrawn macro, and the build fails if it reaches a netlist or the GDS. Nine macros are used.
 
-Page ``p`` holds word 0 in row ``p`` of its start bank and word 1 in row ``p`` of the other bank. In each cycle the writer owns one bank and the reader the other, so they never meet in one macro. The reader names one cycle ahead the bank of the word that it will read next, and the writer takes the other bank. When the reader has no word ready, the writer names the bank of its oldest word, and with neither the banks swap. The writer never keeps one bank for more than two cycles, so a run of three chain words in one bank costs the reader a cycle. The decision is a one-bit register, fed from the reader's page records and the writer's oldest word, and its path ends at the writer's choice of word for the next cycle. The read side keeps one 2:1 bank select per bit, as with the old macros, so the six-cycle latency is unchanged.
+Page ``p`` holds word 0 in row ``p`` of its start bank and word 1 in row ``p`` of the other bank. In each cycle the writer owns one bank and the reader the other, so they never meet in one macro. The reader names one cycle ahead the bank of the word that it will read next, and the writer takes the other bank. When the reader has no word ready, the writer names the bank of its oldest word, and with neither the banks swap. The reader always keeps the bank that it names, even for a run of chain words in one bank, because at full rate a read that is lost can't be made up. The writer waits in its queue instead. The decision is a one-bit register, fed from the reader's page records and the writer's oldest word, and its path ends at the writer's choice of word for the next cycle. The read side keeps one 2:1 bank select per bit, as with the old macros, so the six-cycle latency is unchanged.
 
-The writer places the pages. A page's first word to be written goes into the bank that the writer owns in that cycle, and its other word must go into the other bank. The context engine plans a start bank for every fragment that keeps the chain alternating, and the writer follows the plan while fewer than 8 of its 12 queue slots are taken, which covers one-word fragments and light traffic. With more it takes the bank it is given. A second word whose bank the reader holds is parked, up to two words, and written from its queue slot when its bank comes, while the writer goes on with the next page. The start bank of every page is kept in a table of 256 bits that the writer sets and the reader reads as it walks a chain.
+The writer places the pages. A page's first word to be written goes into the bank that the writer owns in that cycle, and its other word must go into the other bank. The context engine plans a start bank for every fragment that keeps the chain alternating, and the writer follows the plan while fewer than 12 of its 20 queue slots are taken, which covers one-word fragments and light traffic. With more it takes the bank it is given. A second word whose bank the reader holds is parked, up to two words, and written from its queue slot when its bank comes, while the writer goes on with the next page. The start bank of every page is kept in a table of 256 bits that the writer sets and the reader reads as it walks a chain. About ten of the 20 queue slots cover the time from a fragment's first word to its first write, and the others let the input run on while the writer waits for a bank that the reader keeps or for a parked word's bank.
 
-Ownership that swaps every cycle, as first planned, loses the reader a cycle wherever the chain breaks the alternation. Datagrams sent last fragment first break it at every datagram, because a datagram's first fragment to arrive must pick a start bank before the words ahead of it are known (review item S5). A cycle model of the bank schedule (``model/bank_schedule.py``) compared the ways of sharing the banks on the workload's fragment orders. It models the writer's 12-word queue with its reorder or parking, the verdict delay and the reader's chain order, but not the output credits, the realignment, the lookup and engine pipelines or the limit of two cycles on one bank. The figures below are those of seed 1.
+Ownership that swaps every cycle, as first planned, loses the reader a cycle wherever the chain breaks the alternation. Datagrams sent last fragment first break it at every datagram, because a datagram's first fragment to arrive must pick a start bank before the words ahead of it are known (review item S5). A cycle model of the bank schedule (``model/bank_schedule.py``) compared the ways of sharing the banks on the workload's fragment orders. It models the writer's word queue with its reorder or parking, the verdict delay and the reader's chain order, with a reader that always keeps its bank, but not the output credits, the realignment or the lookup and engine pipelines. The figures below are those of seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -192,10 +192,15 @@ Ownership that swaps every cycle, as first planned, loses the reader a cycle whe
      - 1000 / 1000
      - 1000 / 1000
      - 998 / 998
+   * - the same from a queue of 20 words, placing from 12
+     - 1000 / 1000
+     - 1000 / 1000
+     - 1000 / 1000
+     - 1000 / 999
 
-With fixed alternation the reader falls behind in random order and the backlog grows, so the input would fall to the output's rate once the buffer fills. With the reader naming its bank and the start banks fixed at the verdict, random order still loses about 3% of the input, because a fixed bank leaves the writer only the word behind its oldest one to choose from, and two breaks in a row cost a cycle. The last schedule was chosen. It keeps the latency, adds a one-bit decision per cycle, a table of 256 bits and two parking places, and the plan's banks still serve one-word fragments, whose chains would otherwise fall into one bank (review item S11).
+With fixed alternation the reader falls behind in random order and the backlog grows, so the input would fall to the output's rate once the buffer fills. With the reader naming its bank and the start banks fixed at the verdict, random order still loses about 3% of the input, because a fixed bank leaves the writer only the word behind its oldest one to choose from, and two breaks in a row cost a cycle. The last schedule was chosen. It keeps the latency, adds a one-bit decision per cycle, a table of 256 bits, two parking places and eight queue slots, and the plan's banks still serve one-word fragments, whose chains would otherwise fall into one bank (review item S11). The model's output figure of 999 is the reader waiting for datagrams that are not yet complete at the end of the window, not a lost read.
 
-In the RTL, random order with fragments of two to five words (phase ``shuffled`` of the run ``workload``) moves 995 words in and 994 out per 1,000 cycles, where 1,000 are required, and four other random orders of the same kind moved 993 to 994 in and 991 to 995 out. The first schedule with fixed start banks moved 941 and 943. A probe of the RTL simulation over 2,000 cycles of that phase counted 8 cycles in which the writer could write nothing (1 with no verdict yet for its oldest word, 7 with the oldest word's bank taken and the word behind it not yet writable because its verdict or its page was not known), and 11 in which the reader read nothing (9 of them after a run of three words in one bank, 8 of those lost to a writer that waited for that bank, and 2 waiting for a page record). The miss stays open (run r17).
+In the RTL, random order with fragments of two to five words (phase ``shuffled`` of the run ``workload``) moves 1,000 words in and 1,000 out per 1,000 cycles, and 20 other random orders of the same kind moved 1,000 in and 998 to 1,000 out (run r19). A short output figure there comes from a reader that has caught up with the datagrams that are complete, not from a bank conflict. The queue of 12 words with a writer placing from 8 of them and the top giving the writer a bank after two cycles on one bank moved 995 in and 994 out (run r18), and 990 to 998 in and 990 to 997 out on those 20 orders. A run of three chain words in one bank then cost the reader a cycle. With the reader never overruled but the queue at 12 words, the input fell to 993, because the slots that a verdict and two parked words take left the writer nothing to wait in. Queues of 14, 15, 18, 20 and 24 words placing from 10 to 16 slots were measured on the same orders, and 20 placing from 12 was the only setting that met 1,000 in on all of them with no output figure under 998.
 
 The link table keeps 256 entries of 32 bits in the two-port register file, because each fragment starts a new page and the page rate on each side can exceed one every two cycles. A single-port table would need up to 1.5 accesses per cycle with both streams at full rate (review item R1).
 

@@ -25,7 +25,7 @@ In every cycle the reader considers the word that comes next in chain order, whi
 - no flush cycle is due (see below),
 - the output queue has a credit for every word that the read completes.
 
-Word 0 of a page lies in its start bank and word 1 in the other bank. The reader names the bank that it will need in the next cycle on ``want_valid`` and ``want_bank``, and the top level sets the next cycle's ``phase`` so that the reader owns that bank. The wanted word is the next one in chain order after a read, or the word that is waiting when only its bank held it back. A word held back by a flush cycle or an unfilled record names no bank. A word held back by credits names its bank only in the cycle after a read, when a credit is usually due, so a stalled output keeps the writer out of a bank for one cycle at most. After the last word of a page, the next page's bank comes from the next record, or from the record being written in that cycle. The reader therefore reads one word per cycle whatever the banks of consecutive words are, except that after two cycles on one bank the writer takes that bank when it waits for it, so a run of three words in one bank can cost the reader a cycle. The page is given back on ``page_free_valid`` in the cycle after its last word is read. Its link entry was read before its first word, so nothing of the page is needed after that.
+Word 0 of a page lies in its start bank and word 1 in the other bank. The reader names the bank that it will need in the next cycle on ``want_valid`` and ``want_bank``, and the top level sets the next cycle's ``phase`` so that the reader owns that bank. The wanted word is the next one in chain order after a read, or the word that is waiting when only its bank held it back. A word held back by a flush cycle or an unfilled record names no bank. A word held back by credits names its bank only in the cycle after a read, when a credit is usually due, so a stalled output keeps the writer out of a bank for one cycle at most. After the last word of a page, the next page's bank comes from the next record, or from the record being written in that cycle. The reader therefore reads one word per cycle whatever the banks of consecutive words are, and the top level never gives the named bank to the writer. The page is given back on ``page_free_valid`` in the cycle after its last word is read. Its link entry was read before its first word, so nothing of the page is needed after that.
 
 The first ``header_words`` words of a datagram (1, or 2 for a header over 32 bytes) are header words and pass without realignment. For every payload word the reader counts the 8-byte lanes that it carries: 4 for a word that is not the last of its fragment, else ``ceil(last_bytes / 8)`` with ``last_bytes`` 0 meaning 32. The running lane count modulo 4 is the rotation that the realignment applies to the word. A read completes an output word when the lanes reach 4 or when it reads the final word of the datagram.
 

@@ -6,14 +6,14 @@ The writer stores the words of each fragment in the page buffer and writes the l
 Page buffer schedule
 --------------------
 
-A page holds its two words in row ``page`` of both banks, one word in each. The page's start bank is the bank of word 0. In a cycle with ``phase`` = ``p`` the writer owns bank ``p``. The choice of word is made one cycle ahead against ``next_phase``, the phase of the next cycle: ``page_write_enable`` and ``page_write_page`` come from registers, and ``page_write_data`` is the queue entry chosen in the previous cycle. The reader sets ``next_phase`` when it has a word ready, and the top level never gives the writer one bank for more than two cycles in a row. Otherwise the writer's own ``prefer_valid`` and ``prefer_bank`` set it, with the bank owed by the oldest parked word or else the bank of the head.
+A page holds its two words in row ``page`` of both banks, one word in each. The page's start bank is the bank of word 0. In a cycle with ``phase`` = ``p`` the writer owns bank ``p``. The choice of word is made one cycle ahead against ``next_phase``, the phase of the next cycle: ``page_write_enable`` and ``page_write_page`` come from registers, and ``page_write_data`` is the queue entry chosen in the previous cycle. The reader sets ``next_phase`` whenever it has a word ready, and the writer is never given the bank that the reader names. Otherwise the writer's own ``prefer_valid`` and ``prefer_bank`` set it, with the bank owed by the oldest parked word or else the bank of the head.
 
-The first word of a page to be written can go into either bank, and that choice fixes the page's start bank. The page's other word must then go into the other bank. The verdict carries a planned start bank (``verdict_start_bank``), chosen by the context engine so that the reader finds alternate banks along the chain. While fewer than ``HURRY`` (8) slots of the word queue are taken, a page's first word waits for its planned bank, so that the plan holds for light traffic and for one-word fragments. From 8 slots on it takes whichever bank the writer owns.
+The first word of a page to be written can go into either bank, and that choice fixes the page's start bank. The page's other word must then go into the other bank. The verdict carries a planned start bank (``verdict_start_bank``), chosen by the context engine so that the reader finds alternate banks along the chain. While fewer than ``HURRY`` (12) slots of the word queue are taken, a page's first word waits for its planned bank, so that the plan holds for light traffic and for one-word fragments. From 12 slots on it takes whichever bank the writer owns.
 
 In each cycle the writer tries, in this order:
 
 #. a parked word whose bank the writer owns,
-#. the oldest unparked word (the head), in its bank: the bank owed by its page if the page's other word is already written, else the planned bank or, from 8 slots on, either bank,
+#. the oldest unparked word (the head), in its bank: the bank owed by its page if the page's other word is already written, else the planned bank or, from 12 slots on, either bank,
 #. the word behind the head, in the same way, while the head is parked.
 
 A head that cannot be written, because the reader holds its bank, is parked when the word behind is written in its place, and the head then moves on by two words. Up to two words can be parked. A parked word stays in its queue slot and is written from there once the writer owns its bank. Each parked word is the second word of its page to be written, or a single-word page, so its write completes the page and makes its link write. The word behind must not finish a page of a later fragment, and it is written only when its own page number is known (a middle page needs the prefetch).
@@ -51,8 +51,8 @@ Queue sizes
      - entries
      - reason
    * - words
-     - 12
-     - covers the time from a fragment's first word to its first write at one word per cycle, and holds parked words and the written slots behind them
+     - 20
+     - covers the time from a fragment's first word to its first write at one word per cycle, holds parked words and the written slots behind them, and lets the input run on while the writer waits for a bank that the reader keeps
    * - parked words
      - 2
      - two breaks in a row in the reader's bank order
@@ -63,7 +63,7 @@ Queue sizes
      - 4
      - takes a page entry and a predecessor write in one cycle
 
-The word queue must cover the time from the first word of a fragment to the writer's first write of it. That time is the lookup's delay from the descriptor to the admission (four cycles, or five when a descriptor waits in the holding register, see the lookup's pipeline), plus five cycles from the admission to the first write (see Fixed delays). With 12 words the input runs at one word per cycle over that delay. A longer delay, or a run of cycles in which the writer can write nothing, lowers ``word_ready``. The slots from the oldest parked word to the head count as taken until that word is written.
+The word queue must cover the time from the first word of a fragment to the writer's first write of it. That time is the lookup's delay from the descriptor to the admission (four cycles, or five when a descriptor waits in the holding register, see the lookup's pipeline), plus five cycles from the admission to the first write (see Fixed delays). About ten words cover that delay at one word per cycle. The other ten let the input run on while the writer waits for its bank, and only a longer delay or a longer run of cycles in which the writer can write nothing lowers ``word_ready``. ``QUEUE_WORDS`` must not be a power of two, because the slot compares are as wide as a slot number. The slots from the oldest parked word to the head count as taken until that word is written.
 
 Fixed delays
 ------------
@@ -87,7 +87,7 @@ Fixed delays
      - ``frag_done_valid``
      - 1
 
-A head word whose bank the reader holds is parked or waits until the writer gets that bank, which is within two cycles, because after two cycles on one bank the writer gets the other bank when it waits for it. A parked word is written within six cycles, since the older of two parked words goes first. While parked words wait, the slots behind them stay taken, so a run of such waits lowers ``word_ready``. The report rides on the link write that is made last in time: the one at which the head passes the fragment with none of its words parked, or the write of its last parked word once the head has passed it. The link port is taken first by spills and, below the page manager's low mark or after a splice has waited 8 cycles, by splices.
+A head word whose bank the reader holds is parked or waits until the reader leaves that bank. The wait has no fixed bound, but it ends at the latest when the reader has read every complete datagram, since the reader needs nothing from the writer for those. The older of two parked words goes first. While parked words wait, the slots behind them stay taken, so a run of such waits lowers ``word_ready``. The report rides on the link write that is made last in time: the one at which the head passes the fragment with none of its words parked, or the write of its last parked word once the head has passed it. The link port is taken first by spills and, below the page manager's low mark or after a splice has waited 8 cycles, by splices.
 
 Predecessor writes and forwarding
 ---------------------------------
