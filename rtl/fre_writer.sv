@@ -317,6 +317,7 @@ module fre_writer
   logic next_middle;
   logic head_bank;
   logic head_forced;
+  logic head_one_word;
   logic head_pair;
   logic hurry;
   logic write_bank;
@@ -337,9 +338,12 @@ module fre_writer
 
   // the verdict's start bank is a plan. With the queue nearly full, a page's first word to be
   // written takes whichever bank the writer owns, and its other word must then go to the other
-  // bank, so head_pair holds that bank for the head word
+  // bank, so head_pair holds that bank for the head word. A one-word fragment keeps its plan,
+  // because one-word fragments placed by the writer's phase can fill a chain in one bank, and the
+  // reader then keeps that bank for the whole run
   assign hurry = occupancy >= (WORD_PTR_W + 1)'(HURRY);
   assign head_forced = offset[0];
+  assign head_one_word = head.last_word == 9'd0;
   assign head_bank = head_forced ? head_pair : head.start_bank ^ offset[0];
 
   // middle pages come through a one-page prefetch
@@ -408,6 +412,7 @@ module fre_writer
   logic [8:0] behind_last;
   logic behind_bank;
   logic behind_finishes;
+  logic behind_one_word;
   logic [PAGE_W-1:0] behind_page;
   logic behind_page_ok;
   logic [WORD_PTR_W-1:0] behind_slot;
@@ -425,7 +430,7 @@ module fre_writer
   assign finish = offset[0] | head_final;
   assign pop_discard = head_known & head.discard & ~park_write;
   assign take_head = ~park_write & head_known & ~head.discard & head_page_ok
-                   & ((head_bank == write_bank) | (hurry & ~head_forced))
+                   & ((head_bank == write_bank) | (hurry & ~head_forced & ~head_one_word))
                    & (~finish | ((on_last | next_page_ok) & (link_space >= (LINK_PTR_W + 1)'(2))));
 
   assign behind_slot = word_step(word_head, 2'd1);
@@ -433,6 +438,7 @@ module fre_writer
   assign behind_last = head_final ? behind.last_word : head.last_word;
   assign behind_bank = (head_final ? behind.start_bank : head.start_bank) ^ behind_offset[0];
   assign behind_finishes = (behind_offset == behind_last) & ~behind_offset[0];
+  assign behind_one_word = head_final & (behind.last_word == 9'd0);
 
   always_comb begin
     if (head_final) begin
@@ -453,7 +459,7 @@ module fre_writer
                      & ~head.discard & head_page_ok & (on_last | ~same_page_behind | next_page_ok)
                      & (word_count >= (WORD_PTR_W + 1)'(2)) & behind_known
                      & ~(head_final ? behind.discard : head.discard)
-                     & ((behind_bank == write_bank) | hurry) & behind_page_ok
+                     & ((behind_bank == write_bank) | (hurry & ~behind_one_word)) & behind_page_ok
                      & (~behind_finishes | (~head_final & (link_space >= (LINK_PTR_W + 1)'(2))));
 
   // advance of the head
