@@ -1124,6 +1124,16 @@ def workload_case():
         shuffled.extend(fragments)
     phase("shuffled", 14, 16, shuffled, (1000, 1000, 0), "io")
 
+    # one-word fragments of one datagram between the three-word fragments of another: full word rate at one
+    # fragment every two cycles, where one-word pages placed by the writer's phase would all fall into one bank
+    ones = datagram(rng, 0xa00000000000, 12, False, 32 * 25, even_cuts(32 * 25, 32), header_bytes=32)
+    threes = datagram(rng, 0xa10000000000, 13, False, 64 + 96 * 23, [64 + 96 * index for index in range(23)],
+                      header_bytes=32)
+    mixed = [ones[0]]
+    for three, one in zip(threes, ones[1:]):
+        mixed += [three, one]
+    phase("one_and_three_words", 30, 1, mixed, (1000, 1000, 500), "iof")
+
     # a header fragment of two words and 24 fragments of one word: 26 words in 50 cycles
     single = datagram(rng, 0x800000000000, 9, False, 32 * 25, even_cuts(32 * 25, 32), header_bytes=32)
     phase("one_word_32", 56, 1, single, (520, 520, 500), "f")
