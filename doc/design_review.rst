@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. S4 to S9 come from a review of the storage units after they were changed to name each fragment's pages at its descriptor, made from the requirements, the plan, the interface chapter and the unit chapters alone. S10 to S15 come from a review of the bank schedule in which the reader names its bank, made from the requirements, the plan and the unit chapters alone before that RTL was committed. S16 to S22 come from a review of the schedule in which the writer places the pages and parks words, of the late successor of an inner fill and of the lookup's holding register, made from the requirements, the plan and the unit chapters alone after that RTL was written. The RTL was checked against each case. Runs are those of the verification chapter.
+The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. S4 to S9 come from a review of the storage units after they were changed to name each fragment's pages at its descriptor, made from the requirements, the plan, the interface chapter and the unit chapters alone. S10 to S15 come from a review of the bank schedule in which the reader names its bank, made from the requirements, the plan and the unit chapters alone before that RTL was committed. S16 to S22 come from a review of the schedule in which the writer places the pages and parks words, of the late successor of an inner fill and of the lookup's holding register, made from the requirements, the plan and the unit chapters alone after that RTL was written. S23 to S25 come from a review of the schedule in which the reader always keeps its bank and the writer waits in a queue of 20 words, made from the requirements, the plan and the unit chapters alone after that RTL was written. The RTL was checked against each case. Runs are those of the verification chapter.
 
 .. list-table::
    :header-rows: 1
@@ -165,13 +165,13 @@ The plan was reviewed before design work from the requirements and the plan alon
    * - S18
      - With the writer given banks 0, 0, 1, 0, 0, 1, a second parked word waits 4 cycles and the slots held behind it bring the word queue to 12, so the input slows, where the writer chapter said that a word waits at most two cycles.
      - medium
-     - The chapter gives the bound (a parked word is written within 6 cycles) and states that such runs cost input cycles. The random-order figures of the verification chapter include the cost.
-     - ``workload`` phase ``shuffled`` (995 in and 994 out per 1,000 cycles)
+     - The chapter gives the bound (a parked word is written within 6 cycles) and states that such runs cost input cycles. The random-order figures of the verification chapter include the cost. Since run r19 the word queue holds 20 words and absorbs such waits, and the reader keeps its bank (S19).
+     - ``workload`` phase ``shuffled`` (995 in and 994 out per 1,000 cycles in run r18, 1,000 and 1,000 in run r19)
    * - S19
      - The reader chapter says that the reader reads one word per cycle whatever the banks, while a run of three chain words in one bank costs it a cycle at the two-cycle limit, even when the writer has nothing to write.
      - medium
-     - The writer gets the other bank after two cycles only while it waits for that bank, and the reader and context chapters state the cost.
-     - ``workload`` phase ``shuffled`` (994 out against 990 before the fix)
+     - The writer gets the other bank after two cycles only while it waits for that bank, and the reader and context chapters state the cost. Since run r19 the reader always keeps the bank that it names and the writer waits in a queue of 20 words, so the run costs no cycle.
+     - ``workload`` phase ``shuffled`` (994 out against 990 before the fix, 1,000 since run r19)
    * - S20
      - The page manager chapter says that a successor read waits for pending writes, while the context chapter forwards them from the writer, and neither says whether a write made at the link table in the cycle of the query is still pending.
      - medium
@@ -187,3 +187,18 @@ The plan was reviewed before design work from the requirements and the plan alon
      - low
      - The plan and the chapters were corrected.
      - none needed
+   * - S23
+     - With the writer placing pages by its own phase, one-word fragments of a datagram between three-word fragments of another at full rate are written every fourth cycle in one phase, so all of the datagram's one-word pages fall into one bank. The reader, which keeps the bank that it names, then holds it for the whole run, and the oldest word and both parked words of the writer wait for it while the input stops.
+     - high
+     - A one-word fragment keeps its planned bank at any queue fill and can be parked while it waits. The plan and the writer chapter say so.
+     - ``workload`` phase ``one_and_three_words`` (945 words in and 944 out per 1,000 cycles before the fix, 877 and 871 on release 1.1, 1,000 and 1,000 after it)
+   * - S24
+     - A parking place taken after a run of two chain words in one bank stays taken while the reader alternates, so a third such run stops the writer, and a head whose word behind finishes a page of a later fragment can't be parked at all, where the writer chapter said that two breaks in a row cost no cycle.
+     - medium
+     - The writer chapter now states both limits. Each such cycle costs the writer a cycle, which the queue of 20 words absorbs at the rates of the workload.
+     - ``workload`` phases ``shuffled`` and ``one_and_three_words`` (1,000 words in), and 20 other random orders (1,000 words in)
+   * - S25
+     - The lookup's eight in-flight entries cover 14 cycles from admission to retirement at one fragment every two cycles, and a fragment with ``N`` unwritten words ahead of it retires about ``N`` - 1 cycles after its admission, so after a long writer wait (``N`` about 19) two-word fragments slow the input through ``desc_ready`` until the queue drains, where the writer chapter said that the queue's spare slots absorb such a wait.
+     - medium
+     - The writer chapter gives the bound of about 15 unwritten words for two-word fragments. ``FLIGHTS`` stays 8, because no rate window of the workload fills the in-flight table.
+     - every phase of ``workload`` and 20 other random orders (a probe counted no cycle with the table full in any rate window)

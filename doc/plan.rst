@@ -145,7 +145,7 @@ The new SRAM release withdraws ``fakeram7_256x256``, which held one bank of the 
 
 Page ``p`` holds word 0 in row ``p`` of its start bank and word 1 in row ``p`` of the other bank. In each cycle the writer owns one bank and the reader the other, so they never meet in one macro. The reader names one cycle ahead the bank of the word that it will read next, and the writer takes the other bank. When the reader has no word ready, the writer names the bank of its oldest word, and with neither the banks swap. The reader always keeps the bank that it names, even for a run of chain words in one bank, because at full rate a read that is lost can't be made up. The writer waits in its queue instead. The decision is a one-bit register, fed from the reader's page records and the writer's oldest word, and its path ends at the writer's choice of word for the next cycle. The read side keeps one 2:1 bank select per bit, as with the old macros, so the six-cycle latency is unchanged.
 
-The writer places the pages. A page's first word to be written goes into the bank that the writer owns in that cycle, and its other word must go into the other bank. The context engine plans a start bank for every fragment that keeps the chain alternating, and the writer follows the plan while fewer than 12 of its 20 queue slots are taken, which covers one-word fragments and light traffic. With more it takes the bank it is given. A second word whose bank the reader holds is parked, up to two words, and written from its queue slot when its bank comes, while the writer goes on with the next page. The start bank of every page is kept in a table of 256 bits that the writer sets and the reader reads as it walks a chain. About ten of the 20 queue slots cover the time from a fragment's first word to its first write, and the others let the input run on while the writer waits for a bank that the reader keeps or for a parked word's bank.
+The writer places the pages. A page's first word to be written goes into the bank that the writer owns in that cycle, and its other word must go into the other bank. The context engine plans a start bank for every fragment that keeps the chain alternating, and the writer follows the plan while fewer than 12 of its 20 queue slots are taken, which covers light traffic. With more it takes the bank it is given, except for one-word fragments, which keep the plan at any fill because the writer's phase could otherwise put a datagram's one-word pages in one bank (review item S23). A second word whose bank the reader holds is parked, up to two words, and written from its queue slot when its bank comes, while the writer goes on with the next page. The start bank of every page is kept in a table of 256 bits that the writer sets and the reader reads as it walks a chain. About ten of the 20 queue slots cover the time from a fragment's first word to its first write, and the others let the input run on while the writer waits for a bank that the reader keeps or for a parked word's bank.
 
 Ownership that swaps every cycle, as first planned, loses the reader a cycle wherever the chain breaks the alternation. Datagrams sent last fragment first break it at every datagram, because a datagram's first fragment to arrive must pick a start bank before the words ahead of it are known (review item S5). A cycle model of the bank schedule (``model/bank_schedule.py``) compared the ways of sharing the banks on the workload's fragment orders. It models the writer's word queue with its reorder or parking, the verdict delay and the reader's chain order, with a reader that always keeps its bank, but not the output credits, the realignment or the lookup and engine pipelines. The figures below are those of seed 1.
 

@@ -132,7 +132,7 @@ The planned start bank is chosen so that the reader finds alternate banks along 
    * - inner fill
      - the bank after ``bank_before`` of the hole, or, when the fill meets only its successor, chosen so that the last word is in the bank before the successor's first word
 
-A new datagram continues the writer's sequence, and every other fragment continues its neighbours in the chain. For datagrams that arrive one after another both rules give the same bank. A chain that breaks the alternation, at an inner fill, between datagrams or where the writer left the plan, costs the reader no cycle, because the reader names its bank for each cycle (see the reader's word schedule), and the writer parks up to two words whose bank the reader holds. A run of three words in one bank costs the reader a cycle when the writer waits for that bank.
+A new datagram continues the writer's sequence, and every other fragment continues its neighbours in the chain. For datagrams that arrive one after another both rules give the same bank. A chain that breaks the alternation, at an inner fill, between datagrams or where the writer left the plan, costs the reader no cycle, because the reader names its bank for each cycle (see the reader's word schedule), and the writer parks up to two words whose bank the reader holds. A run of words in one bank costs the reader nothing either, because the reader keeps the bank that it names and the writer waits in its queue.
 
 Drops, reclaims and stale fragments
 -----------------------------------

@@ -8,17 +8,17 @@ Page buffer schedule
 
 A page holds its two words in row ``page`` of both banks, one word in each. The page's start bank is the bank of word 0. In a cycle with ``phase`` = ``p`` the writer owns bank ``p``. The choice of word is made one cycle ahead against ``next_phase``, the phase of the next cycle: ``page_write_enable`` and ``page_write_page`` come from registers, and ``page_write_data`` is the queue entry chosen in the previous cycle. The reader sets ``next_phase`` whenever it has a word ready, and the writer is never given the bank that the reader names. Otherwise the writer's own ``prefer_valid`` and ``prefer_bank`` set it, with the bank owed by the oldest parked word or else the bank of the head.
 
-The first word of a page to be written can go into either bank, and that choice fixes the page's start bank. The page's other word must then go into the other bank. The verdict carries a planned start bank (``verdict_start_bank``), chosen by the context engine so that the reader finds alternate banks along the chain. While fewer than ``HURRY`` (12) slots of the word queue are taken, a page's first word waits for its planned bank, so that the plan holds for light traffic and for one-word fragments. From 12 slots on it takes whichever bank the writer owns.
+The first word of a page to be written can go into either bank, and that choice fixes the page's start bank. The page's other word must then go into the other bank. The verdict carries a planned start bank (``verdict_start_bank``), chosen by the context engine so that the reader finds alternate banks along the chain. While fewer than ``HURRY`` (12) slots of the word queue are taken, a page's first word waits for its planned bank, so that the plan holds for light traffic and for one-word fragments. From 12 slots on it takes whichever bank the writer owns, except the word of a one-word fragment, which always waits for its planned bank and can be parked while it waits. One-word fragments placed by the writer's phase can fill a chain in one bank, and the reader then keeps that bank for the whole run (review item S23).
 
 In each cycle the writer tries, in this order:
 
 #. a parked word whose bank the writer owns,
-#. the oldest unparked word (the head), in its bank: the bank owed by its page if the page's other word is already written, else the planned bank or, from 12 slots on, either bank,
+#. the oldest unparked word (the head), in its bank: the bank owed by its page if the page's other word is already written, else the planned bank or, from 12 slots on, either bank (a one-word fragment always its planned bank),
 #. the word behind the head, in the same way, while the head is parked.
 
 A head that cannot be written, because the reader holds its bank, is parked when the word behind is written in its place, and the head then moves on by two words. Up to two words can be parked. A parked word stays in its queue slot and is written from there once the writer owns its bank. Each parked word is the second word of its page to be written, or a single-word page, so its write completes the page and makes its link write. The word behind must not finish a page of a later fragment, and it is written only when its own page number is known (a middle page needs the prefetch).
 
-Parking absorbs a break in the reader's bank order as long as a parking place is free, so two breaks in a row cost no cycle where the one-word reorder of the previous schedule lost one. The start bank of every page is written into ``start_banks``, a table of 256 bits, in the cycle in which the page's first word is written. The reader reads it through ``bank_query_page`` and ``bank_query_start`` when it walks a chain, which is always after every word of the datagram has been written.
+Parking absorbs a break in the reader's bank order while a parking place is free. A place stays taken until the reader's order breaks back toward the other bank or the input pauses, so the two places absorb a net two breaks toward one bank between such events. A head whose word behind would finish a page of a later fragment can't be parked and waits. Each such cycle costs the writer a cycle, which the queue absorbs (review item S24). The start bank of every page is written into ``start_banks``, a table of 256 bits, in the cycle in which the page's first word is written. The reader reads it through ``bank_query_page`` and ``bank_query_start`` when it walks a chain, which is always after every word of the datagram has been written.
 
 Pages and link entries
 ----------------------
@@ -55,7 +55,7 @@ Queue sizes
      - covers the time from a fragment's first word to its first write at one word per cycle, holds parked words and the written slots behind them, and lets the input run on while the writer waits for a bank that the reader keeps
    * - parked words
      - 2
-     - two breaks in a row in the reader's bank order
+     - a net two breaks toward one bank in the reader's bank order
    * - fragment records
      - 8
      - one per verdict until the fragment is reported
@@ -63,7 +63,7 @@ Queue sizes
      - 4
      - takes a page entry and a predecessor write in one cycle
 
-The word queue must cover the time from the first word of a fragment to the writer's first write of it. That time is the lookup's delay from the descriptor to the admission (four cycles, or five when a descriptor waits in the holding register, see the lookup's pipeline), plus five cycles from the admission to the first write (see Fixed delays). About ten words cover that delay at one word per cycle. The other ten let the input run on while the writer waits for its bank, and only a longer delay or a longer run of cycles in which the writer can write nothing lowers ``word_ready``. ``QUEUE_WORDS`` must not be a power of two, because the slot compares are as wide as a slot number. The slots from the oldest parked word to the head count as taken until that word is written.
+The word queue must cover the time from the first word of a fragment to the writer's first write of it. That time is the lookup's delay from the descriptor to the admission (four cycles, or five when a descriptor waits in the holding register, see the lookup's pipeline), plus five cycles from the admission to the first write (see Fixed delays). About ten words cover that delay at one word per cycle. The other ten let the input run on while the writer waits for its bank, and only a longer delay or a longer run of cycles in which the writer can write nothing lowers ``word_ready``. For two-word fragments the lookup's eight in-flight entries bound the useful depth. With ``N`` unwritten words ahead of it, a fragment retires about ``N`` - 1 cycles after its admission, and eight entries cover 14 cycles at one fragment every two cycles, so beyond about 15 unwritten words the descriptors slow the input until the queue drains (review item S25). ``QUEUE_WORDS`` must not be a power of two, because the slot compares are as wide as a slot number. The slots from the oldest parked word to the head count as taken until that word is written.
 
 Fixed delays
 ------------
