@@ -206,3 +206,33 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - drc passed
      - SIGNOFF OPEN, 28 checks passed with the record check, open only the rate goals (995 and 994); figures equal to r17
      - ``r18_release_signoff.rst``
+   * - private layout with the queue of 20 words
+     - 6db3df3
+     - ``make final``
+     - +61.2
+     - 0
+     - +8.1
+     - not read
+     - 0 router violations
+     - 50,302 cells after synthesis, 66% utilization after routing; not signed off
+     - ``r19_reader_keeps_bank.rst``
+   * - sign-off before the review of the change, stopped
+     - e8a8c75
+     - ``make signoff`` from a clean checkout, stopped after 14 checks had passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - stopped when review item S23 called for an RTL change
+     - ``r19_reader_keeps_bank.rst``
+   * - r19 the reader keeps its bank
+     - 357cfc3
+     - ``make signoff`` and ``make handoff`` from a clean checkout
+     - +71.8 (sign-off)
+     - 0
+     - +3.3 (sign-off)
+     - 0
+     - drc passed
+     - SIGNOFF PASS, 28 checks passed; 50,333 cells after synthesis, 5,883 hold buffers, coverage 99.7% and 99.3%, mutants 26 of 30 and 16 of 20, 62.72 mW, drop 1.23% VSS and 1.30% VDD
+     - ``r19_reader_keeps_bank.rst``
