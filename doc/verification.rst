@@ -131,7 +131,7 @@ The runs are the ``plusargs`` entries of ``design.json``. Each ``+test=NAME`` re
      - Reclaim, Requests that meet
      - R1, R5, R12
    * - ``workload``
-     - the read latency, the seven rate phases and the readout below, and the activity for power
+     - the read latency, the eight rate phases and the readout below, and the activity for power
      - Workload figures
      - R1, R11, S2, S3, S4, S5, S11
    * - ``resets``
@@ -204,8 +204,13 @@ The rate phases follow, each at full input rate with ``out_ready`` high. Each re
    * - ``shuffled``
      - 16 datagrams (30% IPv6) of three to five fragments of two to five words, each datagram's fragments in a random order drawn once (seed 13)
      - 2,000 after 300
-     - 995, 994, none (the RTL's own figures, see below)
+     - 1,000, 1,000, none
      - in, out
+   * - ``one_and_three_words``
+     - an IPv4 datagram of a two-word header fragment and 24 one-word fragments, each one-word fragment sent behind one of the 24 three-word fragments of a second IPv4 datagram, 1,000 words and 500 fragments per 1,000 cycles
+     - 2,000 after 300
+     - 1,000, 1,000, 500
+     - in, out, fragments
    * - ``one_word_32``
      - IPv4 datagrams of a two-word header fragment and 24 one-word fragments, 26 words in every 50 cycles at one fragment every two cycles
      - 2,000 after 300
@@ -216,9 +221,9 @@ The readout ``fills_reversed`` follows the phases and covers review item S11. A 
 
 ``FIGURE in_words_per_kcycle`` and ``FIGURE out_words_per_kcycle`` are the lowest rates over the phases whose fragments have two words or more and the readout ``fills_reversed``, and ``FIGURE fragments_per_kcycle`` is the lowest over the phases of one- and two-word fragments. ``fragments_1480`` bounds only the input figure, because its output can carry no more than 140 words for every 142 that arrive. The testbench prints the figures after the last phase, with the phase that gave each, and every phase's rates as its window closes.
 
-Every phase that meets the requirement of 1,000 words and 500 fragments per 1,000 cycles holds it as its minimum in the run, so a change that slows the phase fails the run. The phase ``shuffled`` misses it, for a cause in the design that the plan describes under Memories. Its minimum in the run is its own figure, 995 words in and 994 words out, measured on the RTL of commit d9dcc62, so that any further loss fails the run. The requirement for this phase is judged by the sign-off command's goals check, which reads the worst phase from the ``FIGURE`` lines and finds 995 and 994 against 1,000. The two goals stand in the pending list with these figures and their cause. They are listed misses, not passes. The phase draws one random order (seed 13). Four other seeds of the same traffic, run outside the bench on the same RTL, gave 993 to 994 words in and 991 to 995 out, so the phase's figure is not a worst case over random orders.
+Every phase that meets the requirement of 1,000 words and 500 fragments per 1,000 cycles holds it as its minimum in the run, so a change that slows the phase fails the run. The phase ``shuffled`` draws one random order (seed 13). Twenty other seeds of the same traffic (21 to 40), run outside the bench on the RTL of commit 83c980d, gave 1,000 words in for every seed and 998 to 1,000 out. A figure under 1,000 there comes from a reader that has caught up with the datagrams that are complete near the end of the window, which a probe showed as cycles without a complete datagram and with no bank conflict. The phase ``one_and_three_words`` covers review item S23. It runs at full word rate and at one fragment every two cycles, so it bounds all three figures.
 
-The results below are from the bench and goals groups of the sign-off command in run r17, on the RTL of commit d9dcc62 (runs ``workload`` with seed 5, ``reverse`` with seed 10 and ``long_readout`` with seed 11).
+The results below are from the bench and goals groups of the sign-off command in run r19, on the RTL of commit 83c980d (runs ``workload`` with seed 5, ``reverse`` with seed 10 and ``long_readout`` with seed 11).
 
 .. list-table::
    :header-rows: 1
@@ -248,9 +253,13 @@ The results below are from the bench and goals groups of the sign-off command in
      - 1,000
      - 1,000
    * - ``shuffled``
-     - 262
-     - 995 (missed)
-     - 994 (missed)
+     - 263
+     - 1,000
+     - 1,000
+   * - ``one_and_three_words``
+     - 500
+     - 1,000
+     - 1,000
    * - ``one_word_32``
      - 500
      - 520
@@ -264,13 +273,13 @@ The results below are from the bench and goals groups of the sign-off command in
      - 1,000
      - 1,000
 
-This gives ``in_words_per_kcycle`` 995 and ``out_words_per_kcycle`` 994 (both from ``shuffled``), ``fragments_per_kcycle`` 500 (from ``in_order_64``, with ``one_word_32`` equal) and ``read_latency_cycles`` 5. The goals check passes the fragment rate and the read latency and fails the two word rates as listed misses. Run without a layout, it also reports that no ``die_area_um2`` was measured, so that goal is judged only in a run that includes the layout.
+This gives ``in_words_per_kcycle`` 1,000 and ``out_words_per_kcycle`` 1,000 (the testbench names ``in_order_64``, the first of the phases at that figure), ``fragments_per_kcycle`` 500 (from ``in_order_64``, with ``one_and_three_words`` and ``one_word_32`` equal) and ``read_latency_cycles`` 5, and the goals check passes all four. Run without a layout, it also reports that no ``die_area_um2`` was measured, so that goal is judged only in a run that includes the layout.
 
 On a copy of the RTL of commit 11cf385 whose context engine starts every inner fill in the bank that continues the fragment before the hole, as before review item S11, ``fills_reversed`` sends 144 words in 214 cycles (672 out and 682 in per 1,000 cycles) and the run fails, while ``shuffled`` keeps its figures. On the RTL of commit 7989144 before the writer followed the plan's banks below its queue threshold, one-word pages written at one every two cycles all fell into one bank, and ``fills_reversed`` and ``long_readout`` fell to 672 words out per 1,000 cycles, so both runs also check that the plan still holds for light traffic.
 
 The ``directed`` run also measures one IPv6 datagram of 1,232-byte fragments on an idle block, whose payload words join one fragment to the next. No two of its words may be more than 6 cycles apart, the read latency of the plan.
 
-``long_readout`` measures the readout of its datagram of 145 pages (146 words) from its first word to its last. In run r17 it sent 146 words in 146 cycles, and the input took 73 fragments (145 words) in those cycles (500 fragments per 1,000 cycles).
+``long_readout`` measures the readout of its datagram of 145 pages (146 words) from its first word to its last. In run r19 it sent 146 words in 146 cycles, and the input took 73 fragments (145 words) in those cycles (500 fragments per 1,000 cycles).
 
 Requests that meet
 ------------------
@@ -313,7 +322,7 @@ In each trial of ``timeout`` a datagram is opened, three other datagrams of its 
 
 Some outcomes cannot be told apart at the ports, so the bench leaves them unchecked. A fragment discarded at the reclaim leaves no more trace than one that joined the reclaimed datagram. On a copy of the RTL whose lookup does not wait for a reclaim in flight, the fragment behind the reclaim reaches the closed context and is discarded, and ``timeout`` passes. The row for a fragment that reaches the context engine after its datagram completed has no run. Its outcome, and those of its neighbours (the duplicate drops the datagram, or opens a new one), depend on a few cycles of storage time that the Interface chapter does not give, and the output check cannot accept a datagram that may or may not be sent. In copies of ``directed`` at commit 8807603 the duplicate behind the last missing fragment dropped the datagram with 0 to 3 idle cycles between them, and with 4 or more the datagram was sent.
 
-The random runs passed only for their own seeds until the model treated a new key whose set was full but for a datagram whose last fragment was still being stored as a doubtful case. With other seeds, ``random_1`` (seeds 56, 70 and 101) and ``random_2`` (seed 255) sent a new key's fragment a few cycles behind such a closing fragment. The RTL dropped it with ``set_full``, because the way is freed only once every word is stored, while the model had opened the new datagram in the freed way, and the runs failed on a ``DROPS`` count or the output order. The RTL of the released commit c279f8a and of commit 794ba87 behaved alike. Since the fix (commit 8bf1830), 58 runs of ``random_1`` and ``random_2`` with 29 other seeds pass on the RTL of commit d9dcc62, and the committed cases changed only in ``random_2``, where a few drains moved. One other seed (258 for ``random_2``) makes the generator fail before the run, because a set that it fills on purpose met the pool limit first.
+The random runs passed only for their own seeds until the model treated a new key whose set was full but for a datagram whose last fragment was still being stored as a doubtful case. With other seeds, ``random_1`` (seeds 56, 70 and 101) and ``random_2`` (seed 255) sent a new key's fragment a few cycles behind such a closing fragment. The RTL dropped it with ``set_full``, because the way is freed only once every word is stored, while the model had opened the new datagram in the freed way, and the runs failed on a ``DROPS`` count or the output order. The RTL of the released commit c279f8a and of commit 794ba87 behaved alike. Since the fix (commit 8bf1830), 58 runs of ``random_1`` and ``random_2`` with 29 other seeds pass on the RTL of commit d9dcc62, and the committed cases changed only in ``random_2``, where a few drains moved. One other seed (258 for ``random_2``) makes the generator fail before the run, because a set that it fills on purpose met the pool limit first. On the RTL of commit 83c980d, the 56 runs of both cases with seeds 30 to 59 that the generator could build pass (it stops before the run for seed 32 and 50 of ``random_2`` and for seed 36 of both, each at a drop that it expects for a full set).
 
 Resets
 ------
@@ -460,9 +469,9 @@ The runs ``contexts`` and ``ages`` were added for mutants of the RTL that the si
 
 Since the reader holds 16 completed datagrams, five completions with the output held no longer kept the reports in the pending list, and the last three mutants above survived the mutant check at commit 8807603. ``contexts`` now completes twenty datagrams behind the held output, drops the datagrams of the fourth to seventh pending entries, and sends a dropped fragment of ten words behind a fragment that waits for the eighth entry, followed by a fragment with middle pages. A probe of the writer showed that no run had reached a cycle in which the writer's head word was a middle word of a dropped fragment while a middle page was waiting, and ``contexts`` now reaches four.
 
-The mutant check of run r17, on the RTL of commit d9dcc62, caught 27 of 30 mutants drawn over all modules (90%) and 16 of 20 in control logic (80%), against bars of 85% and 70%. Coverage in the same run was 99.7% of lines (1,502 of 1,506) and 99.3% of branches (699 of 704). No run reaches the engine's state ``SUCC_HAVE``, in which an inner fill holds its successor's response for a second cycle because its verdict was refused in the cycle of the grant and in the next (review item S17), nor the writer's load of a middle page into its current-page register outside a page change, which the earlier fetch of middle pages left without a case. The two other uncovered branches are a held context that is released while a fragment of it is still in flight, which then drains instead of going free, and a splice still refused the link write port after its 8 cycles of waiting, which only a spill can do.
+The mutant check of run r19, on the RTL of commit 83c980d, caught 26 of 30 mutants drawn over all modules (86.7%) and 16 of 20 in control logic (80%), against bars of 85% and 70%. Coverage in the same run was 99.7% of lines (1,497 of 1,501) and 99.3% of branches (698 of 703), with the same lines and branches uncovered as in run r17. No run reaches the engine's state ``SUCC_HAVE``, in which an inner fill holds its successor's response for a second cycle because its verdict was refused in the cycle of the grant and in the next (review item S17), nor the writer's load of a middle page into its current-page register outside a page change, which the earlier fetch of middle pages left without a case. The two other uncovered branches are a held context that is released while a fragment of it is still in flight, which then drains instead of going free, and a splice still refused the link write port after its 8 cycles of waiting, which only a spill can do.
 
-Seven drawn mutants are still not caught, the same seven as before. Three change nothing at the ports. One reads the link register file in idle cycles, and no unit takes that data, because each takes a response only in the cycle after its own grant. One changes the reset value of the registered LRU victim, which is loaded again in every cycle and is used only with its valid bit, which resets low. One lets the register bridge start the same access in each cycle until the acknowledge rises. That repeats a write or a counter clear within one handshake, which only moves it within the time that the Registers chapter leaves free. The clear of ``FRAGMENTS`` beside full-rate traffic in ``directed`` was tried on it and passes, because a clear repeated for a few cycles stays within the range that the ``cleared`` check must allow. A fourth writes the context and closing flag of the eighth pending entry while that entry is empty, and both are written again when it is filled. Two need more than 96 datagrams open at once (the time stamp of context 116 and the LRU pointer of context 99). The Interface chapter gives 128 datagrams only as the most that the block holds, so the model keeps to 96, the smallest context count that the project accepts, and no run opens more. The last lets context 61 leave the draining state before its fragments in flight have retired. The context engine still discards those fragments as stale, and no run has shown a difference at the ports.
+Eight drawn mutants are not caught, the seven of run r17 and one drawn in the changed top level. The new one holds the bank decision at 1 in a cycle in which neither the reader nor the writer names a bank, where the RTL swaps the banks. Output traces of ten runs (all but ``sweep``) with the mutant gave the same words in the same order. In ``workload``, ``ages``, ``reverse`` and ``long_readout`` every word left in the same cycle, and in the runs with a paced output some words left a cycle earlier or later, with each run ending in the same cycle or earlier (``random_1`` 44 cycles earlier). The Interface chapter fixes no cycle in which a word leaves after a credit returns, so no check of the testbench can tell the two apart, and the mutant stays listed. Of the seven others, three change nothing at the ports. One reads the link register file in idle cycles, and no unit takes that data, because each takes a response only in the cycle after its own grant. One changes the reset value of the registered LRU victim, which is loaded again in every cycle and is used only with its valid bit, which resets low. One lets the register bridge start the same access in each cycle until the acknowledge rises. That repeats a write or a counter clear within one handshake, which only moves it within the time that the Registers chapter leaves free. The clear of ``FRAGMENTS`` beside full-rate traffic in ``directed`` was tried on it and passes, because a clear repeated for a few cycles stays within the range that the ``cleared`` check must allow. A fourth writes the context and closing flag of the eighth pending entry while that entry is empty, and both are written again when it is filled. Two need more than 96 datagrams open at once (the time stamp of context 116 and the LRU pointer of context 99). The Interface chapter gives 128 datagrams only as the most that the block holds, so the model keeps to 96, the smallest context count that the project accepts, and no run opens more. The last lets context 61 leave the draining state before its fragments in flight have retired. The context engine still discards those fragments as stale, and no run has shown a difference at the ports.
 
 The checks that came with the rate phases, ``long_readout`` and the cases of review items S8 and S9 were each seen to fail. Copies of ``reverse.txt`` whose window outlasts its traffic, or that ask for 334 fragments per 1,000 cycles, fail with the open window and with a rate miss. A copy of ``directed.txt`` that sends the new datagram of the dropped class right behind the drop, where it must be accepted, fails at the next drain with that datagram missing. On the RTL of commit 4954e5a the phases ``reversed_96`` (940 words in, 923 out), ``shuffled`` (810, 811) and ``one_word_32`` (480 fragments per 1,000 cycles) failed, as did the readout of ``long_readout`` (82 fragments per 1,000 cycles) and the cut fragment of ``resets``, whose rest was stored into the next datagram. An earlier version of the input port's fix for review item S9, which went back to taking words after the first one that it dropped, failed ``resets`` and a trial case with two or three words without ``in_first`` after ``in_last``, and passed with one such word.
 
@@ -475,6 +484,10 @@ The checks added with the readout ``fills_reversed``, the timeout trials, the re
      - failing check
    * - ``workload.txt`` asking 942 words in and 944 out of ``shuffled``
      - ``workload``: rate miss of ``shuffled``
+   * - RTL of commit 6db3df3, whose writer places one-word fragments by its own phase in a full queue, and release 1.1
+     - ``workload``: rate miss of ``one_and_three_words`` (945 words in and 944 out, and 877 and 871)
+   * - RTL of release 1.1, with the two-cycle limit on one bank and a queue of 12 words
+     - ``workload``: rate miss of ``shuffled`` at its minimum of 1,000 (995 words in and 994 out)
    * - RTL whose context engine starts each inner fill after the fragment before the hole
      - ``workload``: ``fills_reversed`` at 682 words in and 672 out
    * - RTL whose lookup does not wait for a reclaim in flight and whose context engine takes a closed context as open
