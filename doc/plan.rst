@@ -266,28 +266,28 @@ The outline was derived from the first synthesis of the frozen RTL and has been 
 .. list-table::
    :header-rows: 1
 
-   * - region (run r17)
+   * - region (run r19)
      - extent
      - density after placement
      - after routing
    * - north band, descriptor side
      - 91 um above the page columns
-     - 45.2%
-     - 49.9%
+     - 52.5%
+     - 57.6%
    * - channel
      - 168 um between the page columns
-     - 50.8%
-     - 56.1%
+     - 51.9%
+     - 57.6%
    * - south band, page manager and registers
      - 93 um below the page columns
-     - 44.8%
-     - 47.6%
+     - 51.4%
+     - 55.0%
    * - core
      - 88.34 by 353.43 um
-     - 59.6%
-     - 62.5%
+     - 62.7%
+     - 66.0%
 
-The outline is fixed at RTL freeze. The floorplan script takes the core and die above as they stand, whatever synthesis gives, and warns in its log when the synthesized cells and macros fill less than 48% or more than 58% of the core. Above 58%, the points that scan, clock trees, hold buffers and repair add would bring placement close to the 70% limit of the floorplan check, and below 48% the outline would be larger than the design needs. Scan, clock trees, hold buffers and repair add about 9 points of utilization to the 53.3% that synthesis of the RTL of commit d9dcc62 gives, to 62.5% after routing, of which the hold repair to 8 ps takes about 1,900 buffers more than a margin of 3 ps (run r17).
+The outline is fixed at RTL freeze. The floorplan script takes the core and die above as they stand, whatever synthesis gives, and warns in its log when the synthesized cells and macros fill less than 48% or more than 58% of the core. Above 58%, the points that scan, clock trees, hold buffers and repair add would bring placement close to the 70% limit of the floorplan check, and below 48% the outline would be larger than the design needs. Scan, clock trees, hold buffers and repair add about 10 points of utilization to the 56.4% that synthesis of the RTL of commit 83c980d gives, to 66.0% after routing (run r19). The writer's queue of 20 words took that RTL from the 52% at which the outline was fixed to 56.4%, within the range above. The hold repair to 8 ps took about 1,900 buffers more than a margin of 3 ps in run r17.
 
 The page buffer fills the middle of the strip's length as two columns of 168 um. Bank 0 forms a column flush with the west core edge and bank 1 a column flush with the east edge, each with its low half to the north. The west column is mirrored so that all four pin edges face a central channel of about 54 um, and the two halves of like bits face each other across it at the same height. Each data bit of the writer goes to both banks, and each bit of the read bank select takes both, so these nets cross the channel straight. With the low halves in one column and the high halves in the other, bank 0 above bank 1, every such net ran 84 um along a pin edge, and the first global routes overflowed by 60,000 tracks beside the pins (run r10). The data path lives in that channel and runs west to east: the input port registers at the west side, then the writer, the read capture, realignment and header stages, and the output register at the east side. The ``in_`` and ``out_`` pins lie along the middle of the west and east edges, and their wires pass over the macros, which block only M1 to M4.
 
