@@ -3,22 +3,9 @@ set ::clock_tree_built 1
 read_stage 10_route
 
 set block [ord::get_db_block]
-set start_time [file mtime $build/10_route.odb]
 
-# parasitics: the sign-off extraction where it was made from this layout, else our own
-set spef_dir $::env(ECO_SPEF_DIR)
-set spef_read 0
-foreach {corner file} {slow SS.spef fast FF.spef} {
-  set path [file join $spef_dir $file]
-  if {[file exists $path] && [file mtime $path] > $start_time} {
-    read_spef -corner $corner $path
-    incr spef_read
-  }
-}
-if {$spef_read < 2} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-}
-puts "eco: parasitics from [expr {$spef_read == 2 ? {sign-off} : {extraction}}]"
+# parasitics
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

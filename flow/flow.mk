@@ -79,9 +79,9 @@ global-place: $(FLOW_DIR)/5_global_place.odb
 scan-stitch: $(FLOW_DIR)/6_scan_stitch.odb
 
 # back end, from the placed database; the final layout comes from the ECO round unless FINAL_STAGE
-# names the routed one, and the ECO round runs again once sign-off has extracted the layout
+# names the routed one. The ECO round extracts its own parasitics, so that nothing that sign-off
+# writes can send the layout that it judged through another round.
 FINAL_STAGE ?= 11_eco
-export ECO_SPEF_DIR := build/signoff/fre/parasitics
 
 $(eval $(call stamp,cts,flow/cts.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) $(FLOW_DIR)/7_detail_place.odb))
 $(FLOW_DIR)/8_cts.odb: $(STAMP_DIR)/cts.sha
@@ -91,7 +91,7 @@ $(eval $(call stamp,route,flow/route.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) $(
 $(FLOW_DIR)/10_route.odb: $(STAMP_DIR)/route.sha
 	$(call timed,route,$(PNR) flow/route.tcl)
 
-$(eval $(call stamp,eco,flow/eco.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) $(FLOW_DIR)/10_route.odb $(wildcard $(ECO_SPEF_DIR)/*.spef)))
+$(eval $(call stamp,eco,flow/eco.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) $(FLOW_DIR)/10_route.odb))
 $(FLOW_DIR)/11_eco.odb: $(STAMP_DIR)/eco.sha
 	$(call timed,eco,$(PNR) flow/eco.tcl)
 
