@@ -52,7 +52,7 @@ The block is a 90.504 by 355.59 um strip with its long edges west and east. It s
    * - east
      - M6
      - ``out_*`` (reassembled output), ``out_ready``
-     - 89.5 to 167.2 um from the south edge
+     - 89.5 to 165.1 um from the south edge
    * - south
      - M5
      - ``reg_*`` with ``reg_clk`` and ``reg_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
@@ -78,20 +78,20 @@ Every port budget counts from the mean clock arrival at the block's registers, n
      - ``reg_clk``, from an ideal edge at the pin
      - ``reg_clk``, with ``BUFx2_ASAP7_75t_R`` driving the pin
    * - slow
-     - 328.7 ps
-     - 357.1 ps
-     - 82.9 ps
-     - 102.0 ps
+     - 336.3 ps
+     - 363.6 ps
+     - 111.2 ps
+     - 129.2 ps
    * - typical
-     - 247.1 ps
-     - 264.5 ps
-     - 60.2 ps
-     - 72.4 ps
+     - 253.1 ps
+     - 269.9 ps
+     - 81.0 ps
+     - 92.6 ps
    * - fast
-     - 201.5 ps
-     - 213.4 ps
-     - 47.6 ps
-     - 56.2 ps
+     - 206.5 ps
+     - 218.0 ps
+     - 64.2 ps
+     - 72.4 ps
 
 The figures are the mean arrival at the rising-edge registers, midway between early and late with 5% OCV, from the run in Timing views. The first and third columns come from the hand-off sessions (log ``handoff_CORNER``), the others from the flat read-back.
 
@@ -128,7 +128,7 @@ Timing views
 
 The views were read back in fresh sessions at each corner. Flat, the handed-off netlist, SPEF and ``fre_func.sdc`` were timed together. The abstract and the timing view were placed in a wrapper that passes every pin to a port of its own, with the project's functional constraints on those ports (the handed-off constraints name registers inside the block, so they cannot be applied to the wrapper). In both, each arc is taken at the pin, without the uncertainty and with the port's own arrival taken off, so that the two give the same figure for the same arc. Setup is how long before the clock edge at the clock pin the data must arrive at the pin (a negative figure means after the edge), and hold is how long after that edge it must stay. Latest and earliest are the clock-to-output delays from the edge at the clock pin. Each row gives the worst pin of its group, and the largest difference of any one pin between view and flat.
 
-The figures come from ``make handoff`` on the final layout of run r17, built from a clean checkout of commit 896c13b. The table is the comparison that ``scripts/handoff_compare.py`` writes into ``build/flow/views/readback``. ``make handoff`` fails when any arc of the views lies more than 5 ps from flat timing, and shows the two resets apart (see Limits of the timing view). No port path passes an SRAM macro at any corner, so no arc rests on the SRAMs' typical-only views. The latest clock arrival of ``clk`` is at a page-buffer macro, so the clock figures marked as estimates rest on those views.
+The figures come from ``make handoff`` on the final layout of run r19, built from a clean checkout of commit 357cfc3. The table is the comparison that ``scripts/handoff_compare.py`` writes into ``build/flow/views/readback``. ``make handoff`` fails when any arc of the views lies more than 5 ps from flat timing, and shows the two resets apart (see Limits of the timing view). No port path passes an SRAM macro at any corner, so no arc rests on the SRAMs' typical-only views. The latest clock arrival of ``clk`` is at a register at every corner, so no clock figure is marked as an estimate either.
 
 .. list-table::
    :header-rows: 1
@@ -142,151 +142,151 @@ The figures come from ``make handoff`` on the final layout of run r17, built fro
      - largest difference
    * - ``in_*`` on ``clk`` (356)
      - slow
-     - 104.6
-     - 104.6
-     - 287.1
-     - 287.5
+     - 156.1
+     - 155.9
+     - 302.3
+     - 302.6
      - +1.6
    * - ``in_*`` on ``clk`` (356)
      - typical
-     - 55.5
-     - 55.2
-     - 221.9
-     - 222.4
+     - 90.6
+     - 90.3
+     - 231.6
+     - 231.9
      - +0.7
    * - ``in_*`` on ``clk`` (356)
      - fast
-     - 28.2
-     - 28.0
-     - 186.3
-     - 186.8
-     - +0.7
-   * - ``out_*`` on ``clk`` (1)
-     - slow
-     - 46.7
-     - 46.5
-     - 267.5
-     - 267.8
-     - +0.3
-   * - ``out_*`` on ``clk`` (1)
-     - typical
-     - 12.7
-     - 12.4
-     - 210.6
-     - 210.9
-     - +0.3
-   * - ``out_*`` on ``clk`` (1)
-     - fast
-     - -9.7
-     - -9.9
-     - 177.5
-     - 177.9
-     - +0.4
-   * - ``reg_*`` on ``reg_clk`` (36)
-     - slow
-     - 117.2
-     - 117.2
-     - 55.8
-     - 55.9
-     - +0.1
-   * - ``reg_*`` on ``reg_clk`` (36)
-     - typical
-     - 75.1
-     - 75.1
-     - 42.0
-     - 42.2
-     - +0.2
-   * - ``reg_*`` on ``reg_clk`` (36)
-     - fast
-     - 50.3
      - 50.2
-     - 34.8
-     - 35.0
+     - 50.0
+     - 192.1
+     - 192.6
+     - +0.6
+   * - ``out_*`` on ``clk`` (1)
+     - slow
+     - 62.3
+     - 62.3
+     - 270.6
+     - 270.8
+     - +0.2
+   * - ``out_*`` on ``clk`` (1)
+     - typical
+     - 22.6
+     - 22.3
+     - 210.8
+     - 211.1
+     - -0.3
+   * - ``out_*`` on ``clk`` (1)
+     - fast
+     - -2.7
+     - -2.9
+     - 175.8
+     - 176.2
+     - +0.4
+   * - ``reg_*`` on ``reg_clk`` (36)
+     - slow
+     - 95.1
+     - 95.1
+     - 83.4
+     - 83.4
+     - +0.1
+   * - ``reg_*`` on ``reg_clk`` (36)
+     - typical
+     - 59.8
+     - 59.8
+     - 62.2
+     - 62.3
+     - +0.2
+   * - ``reg_*`` on ``reg_clk`` (36)
+     - fast
+     - 37.2
+     - 37.1
+     - 50.7
+     - 50.9
      - +0.2
    * - ``reg_rst_n`` (1)
      - slow
-     - 79.8
-     - -4.6
+     - 77.4
+     - -31.3
      - n/a
      - n/a
-     - -84.4
+     - -108.7
    * - ``reg_rst_n`` (1)
      - typical
-     - 54.2
-     - -8.3
+     - 52.5
+     - -28.2
      - n/a
      - n/a
-     - -62.5
+     - -80.7
    * - ``reg_rst_n`` (1)
      - fast
-     - 38.4
-     - -11.5
+     - 37.4
+     - -27.6
      - n/a
      - n/a
-     - -49.9
+     - -65.0
    * - ``rst_n`` (1)
      - slow
-     - 96.2
-     - -224.9
+     - 72.5
+     - -268.5
      - n/a
      - n/a
-     - -321.1
+     - -341.0
    * - ``rst_n`` (1)
      - typical
-     - 66.1
-     - -175.0
+     - 48.2
+     - -207.5
      - n/a
      - n/a
-     - -241.1
+     - -255.7
    * - ``rst_n`` (1)
      - fast
-     - 49.5
-     - -146.8
+     - 36.7
+     - -170.3
      - n/a
      - n/a
-     - -196.3
+     - -207.0
    * - ``scan_*`` on ``clk`` (15)
      - slow
-     - -105.7
-     - -105.8
-     - 285.1
-     - 285.4
+     - -62.5
+     - -62.5
+     - 297.1
+     - 297.3
      - +0.3
    * - ``scan_*`` on ``clk`` (15)
      - typical
-     - -83.3
-     - -83.5
-     - 218.3
-     - 218.7
+     - -54.0
+     - -54.2
+     - 222.3
+     - 222.6
      - +0.4
    * - ``scan_*`` on ``clk`` (15)
      - fast
-     - -72.4
-     - -72.6
-     - 181.9
-     - 182.3
-     - +0.5
+     - -51.1
+     - -51.3
+     - 186.0
+     - 186.4
+     - +0.4
    * - ``scan_*`` on ``reg_clk`` (1)
      - slow
-     - 11.8
-     - 11.8
-     - 48.8
-     - 48.8
-     - +0.0
+     - -11.8
+     - -11.8
+     - 80.3
+     - 80.4
+     - +0.1
    * - ``scan_*`` on ``reg_clk`` (1)
      - typical
-     - 1.9
-     - 1.8
-     - 41.4
-     - 41.5
+     - -16.6
+     - -16.7
+     - 61.8
+     - 61.9
      - +0.1
    * - ``scan_*`` on ``reg_clk`` (1)
      - fast
-     - -4.0
-     - -4.2
-     - 36.9
-     - 37.0
-     - -0.2
+     - -17.1
+     - -17.2
+     - 50.2
+     - 50.4
+     - +0.2
 
 .. list-table::
    :header-rows: 1
@@ -300,108 +300,108 @@ The figures come from ``make handoff`` on the final layout of run r17, built fro
      - largest difference
    * - ``in_*`` on ``clk`` (1)
      - slow
-     - 704.8
-     - 705.9
-     - 506.4
-     - 506.3
-     - +1.1
+     - 731.0
+     - 731.8
+     - 515.2
+     - 514.8
+     - +0.8
    * - ``in_*`` on ``clk`` (1)
      - typical
-     - 512.0
-     - 512.7
-     - 364.2
-     - 364.4
-     - +0.7
+     - 532.5
+     - 533.0
+     - 370.8
+     - 370.7
+     - +0.5
    * - ``in_*`` on ``clk`` (1)
      - fast
-     - 403.9
-     - 404.8
-     - 284.9
-     - 285.0
-     - +0.9
+     - 418.7
+     - 419.4
+     - 290.2
+     - 290.1
+     - +0.7
    * - ``out_*`` on ``clk`` (272)
      - slow
-     - 725.5
-     - 726.8
-     - 475.2
-     - 475.0
+     - 713.5
+     - 714.4
+     - 477.9
+     - 477.7
      - +1.4
    * - ``out_*`` on ``clk`` (272)
      - typical
-     - 526.2
-     - 526.7
-     - 340.0
-     - 340.2
+     - 525.5
+     - 526.0
+     - 343.7
+     - 343.8
      - +0.9
    * - ``out_*`` on ``clk`` (272)
      - fast
-     - 415.7
-     - 416.4
-     - 264.6
-     - 264.7
-     - +1.1
+     - 417.7
+     - 418.4
+     - 268.1
+     - 268.2
+     - +1.0
    * - ``reg_*`` on ``reg_clk`` (33)
      - slow
-     - 319.5
-     - 319.7
-     - 206.6
-     - 206.7
+     - 327.4
+     - 327.7
+     - 240.8
+     - 240.9
      - +0.3
    * - ``reg_*`` on ``reg_clk`` (33)
      - typical
-     - 216.5
-     - 216.7
-     - 144.5
-     - 144.6
-     - +0.3
+     - 220.9
+     - 221.1
+     - 167.8
+     - 168.0
+     - +0.2
    * - ``reg_*`` on ``reg_clk`` (33)
      - fast
-     - 158.7
-     - 159.0
-     - 109.6
-     - 109.7
+     - 162.1
+     - 162.3
+     - 126.6
+     - 126.7
      - +0.3
    * - ``scan_*`` on ``clk`` (15)
      - slow
-     - 778.2
-     - 779.7
-     - 517.3
-     - 517.3
-     - +1.5
+     - 787.1
+     - 788.5
+     - 514.4
+     - 514.1
+     - +1.4
    * - ``scan_*`` on ``clk`` (15)
      - typical
-     - 560.4
-     - 560.9
-     - 369.3
-     - 369.3
-     - +0.9
+     - 569.1
+     - 570.1
+     - 367.1
+     - 367.2
+     - +1.0
    * - ``scan_*`` on ``clk`` (15)
      - fast
-     - 436.8
-     - 437.6
-     - 286.6
-     - 286.8
+     - 442.8
+     - 443.5
+     - 285.2
+     - 285.2
      - +1.0
    * - ``scan_*`` on ``reg_clk`` (1)
      - slow
-     - 247.6
-     - 247.7
-     - 207.3
-     - 207.4
-     - +0.1
+     - 262.7
+     - 262.9
+     - 227.4
+     - 227.4
+     - +0.2
    * - ``scan_*`` on ``reg_clk`` (1)
      - typical
-     - 171.7
-     - 172.0
-     - 144.4
-     - 144.5
-     - +0.3
+     - 186.6
+     - 186.8
+     - 161.3
+     - 161.5
+     - +0.2
    * - ``scan_*`` on ``reg_clk`` (1)
      - fast
-     - 129.3
-     - 129.5
-     - 109.0
-     - 109.2
+     - 143.2
+     - 143.4
+     - 124.0
+     - 124.2
      - +0.2
 
 .. list-table::
@@ -415,44 +415,44 @@ The figures come from ``make handoff`` on the final layout of run r17, built fro
      - ``clk`` tree, view
      - ``reg_clk`` mean arrival
    * - slow
-     - +33.8
-     - +14.4
-     - 357.1
-     - 269.9 to 404.9
-     - 283.5 to 386.9
-     - 102.0
+     - +64.2
+     - +22.0
+     - 363.6
+     - 276.2 to 408.8
+     - 290.0 to 390.5
+     - 129.2
    * - typical
-     - +227.8
-     - +11.1
-     - 264.5
-     - 203.7 to 300.7
-     - 214.2 to 287.4
-     - 72.4
+     - +232.7
+     - +13.7
+     - 269.9
+     - 207.3 to 304.3
+     - 218.0 to 290.8
+     - 92.6
    * - fast
-     - +301.4
-     - +5.7
-     - 213.4
-     - 167.4 to 242.3
-     - 176.1 to 231.7
-     - 56.2
+     - +308.6
+     - +6.8
+     - 218.0
+     - 169.3 to 245.7
+     - 178.1 to 234.9
+     - 72.4
 
 No arc on either side: ``in_bytes[5]``, ``reg_addr[0]``, ``reg_addr[1]``, ``reg_wdata[24]``, ``reg_wdata[25]``, ``reg_wdata[26]``, ``reg_wdata[27]``, ``reg_wdata[28]``, ``reg_wdata[29]``, ``reg_wdata[30]``, ``reg_wdata[31]``, ``scan_en``.
 
 Limits of the timing view
 -------------------------
 
-- ``rst_n`` and ``reg_rst_n`` are asynchronous and bounded by ``set_max_delay -ignore_clock_latency``, which a Liberty view cannot express. The view gives each as a plain setup arc against its clock pin, which counts the block's clock insertion and so allows the reset about 300 ps (``rst_n``) and 100 ps (``reg_rst_n``) later at the slow corner than flat timing does. The chip must bound the resets at the pins itself, or time them flat.
+- ``rst_n`` and ``reg_rst_n`` are asynchronous and bounded by ``set_max_delay -ignore_clock_latency``, which a Liberty view cannot express. The view gives each as a plain setup arc against its clock pin, which counts the block's clock insertion and so allows the reset about 340 ps (``rst_n``) and 110 ps (``reg_rst_n``) later at the slow corner than flat timing does. The chip must bound the resets at the pins itself, or time them flat.
 - The clock-to-output arcs are given at nominal delay, while the setup and hold arcs already hold the 5% OCV. The chip's own 5% derate on cell delays then brings the outputs to the flat figures, as in the read-back, and must not be applied to the checks.
 - ``scan_en`` has no arc, because it is held at 0 in the functional constraints from which the views are written. It is static in either mode. The inputs that the block does not read have no arc either, as listed under the tables above.
 - The model writer leaves out path exceptions with ``-to`` or ``-through``. The constraints use them only for the clock crossings, and no port path of the read-back crosses between the clocks.
-- The hold figures at the pins are large (287 ps on ``in_*`` at the slow corner) because they count the whole insertion from the pin. They are met only where the chip's tree allows for the clock insertion above.
+- The hold figures at the pins are large (302 ps on ``in_*`` at the slow corner) because they count the whole insertion from the pin. They are met only where the chip's tree allows for the clock insertion above.
 - The views are written from constraints without ``set_driving_cell``, so that no driver is counted into the arcs. At the slow corner, a view written with the driving cell came out identical, so the place-and-route tool's model writer does not count it in.
-- Paths inside the block are not in the views. Those through the SRAM macros, at the slow and fast corners, rest on the macros' typical views with a 10% derate and are estimates. Hold inside the block is repaired to 8 ps by the flow, and the flat read-back gives a worst hold of 5.7 ps at the fast corner. Flat timing of the chip can read hold inside a block a few ps worse than the block alone, and that margin is left for it.
+- Paths inside the block are not in the views. Those through the SRAM macros, at the slow and fast corners, rest on the macros' typical views with a 10% derate and are estimates. Hold inside the block is repaired to 8 ps by the flow, and the flat read-back gives a worst hold of 6.8 ps at the fast corner. Flat timing of the chip can read hold inside a block a few ps worse than the block alone, and that margin is left for it.
 
 Power
 -----
 
-VDD and VSS run as vertical M9 straps over the whole block, in pairs at 10.14 um, tied by M8. The sign-off of the static drop assumes that the chip lands bumps of 16 um on these straps at a pitch of 20 um, VDD and VSS alternating, with the outer rows of bumps over the memory columns. The chip's bump pitch is not known to the block, and 20 um is the pitch that its sign-off has assumed since run r06; bumps centred on the die at 25 um had left the west memory column without a pad. At 20 um the block drops 1.2% on VSS and 1.3% on VDD, so the chip's own grid and package have the rest of the 3% (run r09). With bumps at 25 um, spread from edge to edge in the same way, the block's drop rises to 1.6% on VSS and 1.4% on VDD. The workload of the testbench draws 61.6 mW at the typical corner, counting 3 mW for each page-buffer macro and 1.5 mW for each other macro.
+VDD and VSS run as vertical M9 straps over the whole block, in pairs at 10.14 um, tied by M8. The sign-off of the static drop assumes that the chip lands bumps of 16 um on these straps at a pitch of 20 um, VDD and VSS alternating, with the outer rows of bumps over the memory columns. The chip's bump pitch is not known to the block, and 20 um is the pitch that its sign-off has assumed since run r06; bumps centred on the die at 25 um had left the west memory column without a pad. At 20 um the block drops 1.2% on VSS and 1.3% on VDD, so the chip's own grid and package have the rest of the 3% (run r09). With bumps at 25 um, spread from edge to edge in the same way, the block's drop rises to 1.6% on VSS and 1.4% on VDD. The workload of the testbench draws 62.7 mW at the typical corner, counting 3 mW for each page-buffer macro and 1.5 mW for each other macro.
 
 Scan
 ----
@@ -468,13 +468,13 @@ The scan flop has an inverted output only, so each flop inverts what it passes o
      - clock
      - flops each
      - at ``scan_out``
-   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
+   * - 1 to 14
      - ``clk``
-     - 1,148
+     - 1,288
      - true
-   * - 0, 2, 5, 7, 10, 12
+   * - 0
      - ``clk``
-     - 1,149
+     - 1,289
      - inverted
    * - 15
      - ``reg_clk``
