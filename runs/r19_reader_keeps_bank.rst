@@ -225,4 +225,6 @@ The mutant check drew one new survivor, number 9, which holds the bank decision 
      - 239.3
      - +8.0, 0, +3.9
 
+The layout that sign-off judged was not the one that the checks after it and ``make handoff`` read. The ECO round took sign-off's parasitics wherever they were newer than the routed database, so ``check-final``, which follows the sign-off command in ``make signoff``, ran the round again (283 cells changed, 579 nets routed again), and the report's hash of ``fre_final.def`` no longer matched the file. The flow has done this since its first back end (commit 9c7c622), so the project's checks and the hand-off views of every earlier sign-off run read such a second layout. Commit 96cdc4f times the ECO round with its own extraction only. Rebuilt with it, ``make final`` gave a ``fre_final.def`` with the hash that the r19 report records (f8e8979b), and ``make handoff`` was run again on that layout, which the integration notes now describe (flat hold at the fast corner 6.8 ps, against 2.8 ps on the second layout). The project's checks of r19 ran on the second layout, and run r20 repeats them on the signed-off one.
+
 Not checked: the settings of the table were measured on the RTL simulation only, and none of them but the chosen one was laid out. A queue that stays above about 15 words with two-word fragments would fill the lookup's in-flight table (review item S25), and no run of the bench reaches it.
