@@ -200,7 +200,7 @@ Ownership that swaps every cycle, as first planned, loses the reader a cycle whe
 
 With fixed alternation the reader falls behind in random order and the backlog grows, so the input would fall to the output's rate once the buffer fills. With the reader naming its bank and the start banks fixed at the verdict, random order still loses about 3% of the input, because a fixed bank leaves the writer only the word behind its oldest one to choose from, and two breaks in a row cost a cycle. The last schedule was chosen. It keeps the latency, adds a one-bit decision per cycle, a table of 256 bits, two parking places and eight queue slots, and the plan's banks still serve one-word fragments, whose chains would otherwise fall into one bank (review item S11). The model's output figure of 999 is the reader waiting for datagrams that are not yet complete at the end of the window, not a lost read.
 
-In the RTL, random order with fragments of two to five words (phase ``shuffled`` of the run ``workload``) moves 1,000 words in and 1,000 out per 1,000 cycles, and 20 other random orders of the same kind moved 1,000 in and 998 to 1,000 out (run r19). A short output figure there comes from a reader that has caught up with the datagrams that are complete, not from a bank conflict. The queue of 12 words with a writer placing from 8 of them and the top giving the writer a bank after two cycles on one bank moved 995 in and 994 out (run r18), and 990 to 998 in and 990 to 997 out on those 20 orders. A run of three chain words in one bank then cost the reader a cycle. With the reader never overruled but the queue at 12 words, the input fell to 993, because the slots that a verdict and two parked words take left the writer nothing to wait in. Queues of 14, 15, 18, 20 and 24 words placing from 10 to 16 slots were measured on the same orders, and 20 placing from 12 was the only setting that met 1,000 in on all of them with no output figure under 998.
+In the RTL, random order with fragments of two to five words (phase ``shuffled`` of the run ``workload``) moves 1,000 words in and 1,000 out per 1,000 cycles, and 20 other random orders of the same kind moved 1,000 in and 998 to 1,000 out in RTL simulations outside the bench (record of run r19). A short output figure there comes from a reader that has caught up with the datagrams that are complete, not from a bank conflict. The queue of 12 words with a writer placing from 8 of them and the top giving the writer a bank after two cycles on one bank moved 995 in and 994 out (run r18), and 990 to 998 in and 990 to 997 out on those 20 orders. A run of three chain words in one bank then cost the reader a cycle. With the reader never overruled but the queue at 12 words, the input fell to 993, because the slots that a verdict and two parked words take left the writer nothing to wait in. Queues of 14, 15, 18, 20 and 24 words placing from 10 to 16 slots were measured on the same orders, and 20 placing from 12 was the only setting that met 1,000 in on all of them with no output figure under 998.
 
 The link table keeps 256 entries of 32 bits in the two-port register file, because each fragment starts a new page and the page rate on each side can exceed one every two cycles. A single-port table would need up to 1.5 accesses per cycle with both streams at full rate (review item R1).
 
