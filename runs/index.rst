@@ -236,3 +236,13 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - drc passed
      - SIGNOFF PASS, 28 checks passed; 50,333 cells after synthesis, 5,883 hold buffers, coverage 99.7% and 99.3%, mutants 26 of 30 and 16 of 20, 62.72 mW, drop 1.23% VSS and 1.30% VDD
      - ``r19_reader_keeps_bank.rst``
+   * - r20 release sign-off, release 1.2
+     - 3683177
+     - ``make signoff`` from a clean checkout
+     - +71.8 (sign-off)
+     - 0
+     - +3.3 (sign-off)
+     - 0
+     - drc passed
+     - SIGNOFF PASS, 29 checks passed with the record check; figures equal to r19, and the project's checks on the signed-off layout
+     - ``r20_release_signoff.rst``
