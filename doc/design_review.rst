@@ -85,7 +85,7 @@ The plan was reviewed before design work from the requirements and the plan alon
    * - S2
      - Datagrams A and B interleaved at full rate as three-word fragments make the reader lose a cycle at each fragment if every fragment starts in the writer's current bank, so the output falls to 857 words per 1,000 cycles.
      - high
-     - Start banks continue the chain: a fragment appended at the tail continues the tail's alternation, an inner fill continues the fragment before the hole, and a new datagram starts in the bank after the last word of the datagram that closed most recently, since the reader takes datagrams in closing order. The writer's 12-word queue lets a word behind the oldest one be written first, which absorbs the bank breaks.
+     - Start banks continue the chain: a fragment appended at the tail continues the tail's alternation, an inner fill continues the fragment before the hole, and a new datagram starts in the bank after the last word of the datagram that closed most recently, since the reader takes datagrams in closing order. The writer's word queue (12 words then, 20 since run r19) lets a word behind the oldest one be written first, which absorbs the bank breaks.
      - ``workload`` phase ``interleaved_96``
    * - S3
      - Two back-to-back three-word fragments need four context-memory writes in six cycles, which hold three fixed write slots.
