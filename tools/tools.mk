@@ -29,8 +29,9 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 # expected output, and judges what the simulator printed
 SCAN_NETLIST ?= $(FLOW_DIR)/fre_final.v
 SCAN_OUT ?= $(FLOW_DIR)/scan_shift
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains_tree.tsv
 .PHONY: scan-shift
-scan-shift: $(SCAN_NETLIST) $(FLOW_DIR)/scan_chains.tsv
-	python3 scripts/scan_shift.py prepare --netlist $(SCAN_NETLIST) --chains $(FLOW_DIR)/scan_chains.tsv --out $(SCAN_OUT)
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	python3 scripts/scan_shift.py prepare --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(SCAN_OUT)
 	$(SIM) sim -nospecify --threads 8 -f $(SCAN_OUT)/files.f --top fre_scan_tb > $(SCAN_OUT)/sim.log 2>&1; echo $$? > $(SCAN_OUT)/sim.status
 	python3 scripts/scan_shift.py judge --out $(SCAN_OUT)
