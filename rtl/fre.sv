@@ -265,6 +265,7 @@ module fre
   // tag memory
   fre_sram_tag u_tag (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (tag_enable),
     .write      (tag_write),
     .address    (tag_address),
@@ -275,6 +276,7 @@ module fre
   // context memories
   fre_sram_context u_state (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (state_enable),
     .write      (state_write),
     .address    (state_address),
@@ -284,6 +286,7 @@ module fre
 
   fre_sram_context u_hole_lo (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (hole_lo_enable),
     .write      (hole_lo_write),
     .address    (hole_lo_address),
@@ -293,6 +296,7 @@ module fre
 
   fre_sram_context u_hole_hi (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (hole_hi_enable),
     .write      (hole_hi_write),
     .address    (hole_hi_address),
@@ -303,6 +307,7 @@ module fre
   // link table
   fre_sram_link u_link (
     .clk           (clk),
+    .test_enable    (scan_en),
     .read_enable   (link_read_enable),
     .read_address  (link_read_address),
     .read_data     (link_read_data),
@@ -331,6 +336,7 @@ module fre
 
   fre_sram_page u_page_b0_lo (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (bank0_enable),
     .write      (bank0_write),
     .address    (bank0_address),
@@ -340,6 +346,7 @@ module fre
 
   fre_sram_page u_page_b0_hi (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (bank0_enable),
     .write      (bank0_write),
     .address    (bank0_address),
@@ -349,6 +356,7 @@ module fre
 
   fre_sram_page u_page_b1_lo (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (bank1_enable),
     .write      (bank1_write),
     .address    (bank1_address),
@@ -358,6 +366,7 @@ module fre
 
   fre_sram_page u_page_b1_hi (
     .clk        (clk),
+    .test_enable (scan_en),
     .enable     (bank1_enable),
     .write      (bank1_write),
     .address    (bank1_address),

@@ -1,5 +1,6 @@
 module fre_sram_context (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [6:0]  address,
@@ -7,8 +8,20 @@ module fre_sram_context (
   output logic [63:0] read_data
 );
 
+  // the macro's clock runs only in cycles that access it, since an idle edge draws the macro's full
+  // clock power and does nothing; the gate ignores reset, as a macro has nothing to reset
+  logic macro_clk;
+
+  fre_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .reset       (1'b0),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_128x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
