@@ -32,6 +32,7 @@ signoff: final
 ci:
 	signoff run signoff/fre.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) --no-print-directory place ci-flow
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/fre_scan.v SCAN_OUT=$(FLOW_DIR)/scan_shift_placed
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/fre_scan.v SCAN_CHAINS=$(FLOW_DIR)/scan_chains.tsv \
+	  SCAN_OUT=$(FLOW_DIR)/scan_shift_placed
 	$(MAKE) --no-print-directory equiv
 	signoff run signoff/fre.toml -j 8 --early $(FLOW_DIR)/fre_placed.def --out build/signoff/ci_early

@@ -116,6 +116,53 @@ if {$slvt_share > $slvt_share_max} {
   lappend failures [format "Vt mix: SLVT is %.1f%% of cells, over %.0f%%" [expr {100 * $slvt_share}] [expr {100 * $slvt_share_max}]]
 }
 
+# hold buffers, counted by the class of the end point that each chain of them feeds
+proc hold_class {iterm} {
+  set inst [$iterm getInst]
+  set name [string map {\\ {}} [$inst getName]]
+  if {[[$inst getMaster] isBlock]} { return sram_pins }
+  if {[[$iterm getMTerm] getName] eq "SI"} { return scan_inputs }
+  if {[string match u_writer.g_word* $name]} { return writer_word_queue }
+  if {[string match u_in_port.* $name]} { return input_skid }
+  return register_to_register
+}
+set hold_classes [dict create writer_word_queue 0 input_skid 0 scan_inputs 0 sram_pins 0 register_to_register 0 output_ports 0]
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} continue
+  incr hold_buffers
+  set class ""
+  set net [[$inst findITerm Y] getNet]
+  while {$class eq ""} {
+    if {[llength [$net getBTerms]]} {
+      set class output_ports
+      break
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match hold* [[$iterm getInst] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      } else {
+        set class [hold_class $iterm]
+        break
+      }
+    }
+    if {$class eq ""} {
+      if {$next eq ""} {
+        set class register_to_register
+      } else {
+        set net $next
+      }
+    }
+  }
+  dict incr hold_classes $class
+}
+puts "hold buffers: $hold_buffers ([join [lmap {class count} $hold_classes {format "%s %d" $class $count}] {, }])"
+if {$hold_buffers > $hold_buffers_max} {
+  lappend failures "hold buffers: $hold_buffers, over $hold_buffers_max"
+}
+
 # legal placement once the cells are on rows
 if {[info exists ::env(FLOW_CHECK_LEGAL)] && $::env(FLOW_CHECK_LEGAL)} {
   if {[catch {check_placement -verbose -report_file_name $reports/placement_$stage.rpt} message]} {

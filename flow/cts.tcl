@@ -7,18 +7,51 @@ set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 proc um {value} { expr {double($value) / $::dbu} }
 
-# memory clock pins leave the net before the tree is built, because the tree builder would
-# give them a macro tree of their own that runs well ahead of the flops
+# memory clocks leave the net before the tree is built, because the tree builder would give them a
+# macro tree of their own that runs well ahead of the flops; where a clock gate drives the memory's
+# clock pin, the gate's own clock pin is set aside in its place
 set core_clock_net [[$block findBTerm clk] getNet]
 set memory_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq $core_clock_net} {
-      lappend memory_clock_pins $iterm
-      $iterm disconnect
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    if {$net eq $core_clock_net} {
+      lappend memory_clock_pins [list $iterm $iterm]
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set gate [$driver getInst]
+      if {[string match ICG* [[$gate getMaster] getName]] && [[$gate findITerm CLK] getNet] eq $core_clock_net} {
+        lappend memory_clock_pins [list [$gate findITerm CLK] $iterm]
+      }
     }
   }
+}
+foreach entry $memory_clock_pins {
+  [lindex $entry 0] disconnect
+}
+
+# a memory's clock gate drives the macro's pin and its wire alone, so it is sized for that and
+# placed beside the pin, outside the halo
+set gate_master [$db findMaster $memory_clock_gate]
+foreach entry $memory_clock_pins {
+  lassign $entry aside iterm
+  if {$aside eq $iterm} continue
+  set gate [$aside getInst]
+  $gate swapMaster $gate_master
+  set macro [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
+  set gap [expr {round($macro_halo * $dbu) + [$gate_master getWidth]}]
+  if {$x < ([$macro xMin] + [$macro xMax]) / 2} {
+    set x [expr {[$macro xMin] - $gap}]
+  } else {
+    set x [expr {[$macro xMax] + round($macro_halo * $dbu)}]
+  }
+  $gate setLocation $x [expr {$y - [$gate_master getHeight] / 2}]
+  $gate setPlacementStatus PLACED
 }
 puts "clock tree: [llength $memory_clock_pins] memory clock pins set aside"
 
@@ -109,7 +142,8 @@ while {[llength $pending]} {
 }
 set memory_buffer [$db findMaster $memory_clock_buffer]
 set memory_buffers {}
-foreach iterm $memory_clock_pins {
+foreach entry $memory_clock_pins {
+  lassign $entry aside iterm
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance inf
@@ -122,47 +156,34 @@ foreach iterm $memory_clock_pins {
     }
   }
   set buffer [odb::dbInst_create $block $memory_buffer clk_memory_buffer[llength $memory_buffers]]
-  $buffer setLocation {*}[$best getLocation]
+  if {$aside eq $iterm} {
+    $buffer setLocation {*}[$best getLocation]
+  } else {
+    $buffer setLocation {*}[[$aside getInst] getLocation]
+  }
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
   set output [odb::dbNet_create $block clk_memory_net[llength $memory_buffers]]
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
-  $iterm connect $output
+  $aside connect $output
   lappend memory_buffers [list $buffer $iterm $best]
 }
 
 # the memories hold their inputs 50 ps after the clock at every corner, about what a flop's
 # output and a gate take at the fast corner, so each memory is clocked a planned time ahead of the
 # flops that write it: its buffer moves up the leaf's branch to the net whose arrival comes
-# closest to that aim, which the read paths gain as well
+# closest to that aim, which the read paths gain as well. The wire up to the chosen net comes on
+# top of the delay of the buffer and gate, so a second round climbs with the delay of the first.
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 proc late_arrival {pin} { get_property $pin arrival_max_rise }
-set advance_report [open $reports/cts_memory_clock.rpt w]
-puts $advance_report [format "%-26s %8s %8s %8s %8s  %s" clock_pin flops_ps aim_ps before_ps after_ps source]
-foreach entry $memory_buffers {
-  lassign $entry buffer iterm leaf
-  set macro [[$iterm getInst] getName]
-  set clock_pin [get_pins $macro/[[$iterm getMTerm] getName]]
-  set inputs [lmap pin [get_pins -of_objects [get_cells $macro]] {
-    if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} continue
-    set pin
-  }]
-  set launch {}
-  foreach path [find_timing_paths -to $inputs -path_delay min -corner fast -group_path_count [llength $inputs] -endpoint_path_count 1] {
-    set start [get_cells -of_objects [get_property $path startpoint]]
-    set clock_pins [get_pins -of_objects $start -filter "is_register_clock"]
-    if {[llength $clock_pins]} {
-      dict set launch [get_full_name $start] [late_arrival [lindex $clock_pins 0]]
-    }
-  }
-  set flop_arrival [expr {[tcl::mathop::+ {*}[dict values $launch]] / [dict size $launch]}]
-  set aim [expr {$flop_arrival - $memory_clock_advance}]
-  set before [late_arrival $clock_pin]
-  set buffer_delay [expr {$before - [late_arrival [get_pins [$buffer getName]/A]]}]
+
+# a buffer's input moves up the branch above the leaf driver to the net whose arrival, with the
+# buffer's own delay, comes closest to the aim
+proc climb {buffer leaf buffer_delay aim} {
   set choice [[$buffer findITerm A] getNet]
   set best_error inf
   set inst $leaf
@@ -185,6 +206,35 @@ foreach entry $memory_buffers {
   }
   [$buffer findITerm A] disconnect
   [$buffer findITerm A] connect $choice
+  return $choice
+}
+set advance_report [open $reports/cts_memory_clock.rpt w]
+puts $advance_report [format "%-26s %8s %8s %8s %8s  %s" clock_pin flops_ps aim_ps before_ps after_ps source]
+foreach entry $memory_buffers {
+  lassign $entry buffer iterm leaf
+  set macro [[$iterm getInst] getName]
+  set clock_pin [get_pins $macro/[[$iterm getMTerm] getName]]
+  set inputs [lmap pin [get_pins -of_objects [get_cells $macro]] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} continue
+    set pin
+  }]
+  set launch {}
+  foreach path [find_timing_paths -to $inputs -path_delay min -corner fast -group_path_count [llength $inputs] -endpoint_path_count 1] {
+    set start [get_cells -of_objects [get_property $path startpoint]]
+    set clock_pins [get_pins -of_objects $start -filter "is_register_clock"]
+    if {[llength $clock_pins]} {
+      dict set launch [get_full_name $start] [late_arrival [lindex $clock_pins 0]]
+    }
+  }
+  set flop_arrival [expr {[tcl::mathop::+ {*}[dict values $launch]] / [dict size $launch]}]
+  set aim [expr {$flop_arrival - $memory_clock_advance}]
+  set before [late_arrival $clock_pin]
+  set buffer_delay [expr {$before - [late_arrival [get_pins [$buffer getName]/A]]}]
+  for {set round 0} {$round < 2} {incr round} {
+    set choice [climb $buffer $leaf $buffer_delay $aim]
+    estimate_parasitics -placement
+    set buffer_delay [expr {[late_arrival $clock_pin] - [late_arrival [get_pins [$buffer getName]/A]]}]
+  }
   set_dont_touch [$buffer getName]
   dict set memory_aims [$iterm getName] [list $flop_arrival $aim $before [$choice getName]]
 }
@@ -199,6 +249,69 @@ foreach entry $memory_buffers {
     [expr {$flop_arrival - $after}] $memory_clock_advance $source]
 }
 close $advance_report
+
+# the input port's registers take the fragment stream with no hold allowance from the mean clock
+# arrival, and behind their gates they came about 45 ps after it at the fast corner; each of their
+# gates gets a buffer of its own that moves up the tree to clock them a planned time ahead
+set flop_clock_pins [get_pins -of_objects [all_registers -clock clk] -filter "is_register_clock"]
+set mean_arrival [expr {[tcl::mathop::+ {*}[lmap pin $flop_clock_pins { late_arrival $pin }]] / [llength $flop_clock_pins]}]
+proc gated_flops {net} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend flops {*}[gated_flops [[$inst findITerm Y] getNet]]
+    } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend flops [get_pins [$inst getName]/CLK]
+    }
+  }
+  return $flops
+}
+set early_buffers {}
+foreach name $early_clock_gates {
+  set gate [$block findInst $name]
+  set clock [$gate findITerm CLK]
+  set leaf_net [$clock getNet]
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+    }
+  }
+  set buffer [odb::dbInst_create $block $memory_buffer clk_early_buffer[llength $early_buffers]]
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setPlacementStatus PLACED
+  $clock disconnect
+  [$buffer findITerm A] connect $leaf_net
+  set output [odb::dbNet_create $block clk_early_net[llength $early_buffers]]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  $clock connect $output
+  lappend early_buffers [list $buffer $gate $leaf]
+}
+estimate_parasitics -placement
+set early_report [open $reports/cts_early_clock.rpt w]
+puts $early_report [format "%-34s %8s %8s %8s %8s  %s" gate mean_ps aim_ps before_ps after_ps source]
+foreach entry $early_buffers {
+  lassign $entry buffer gate leaf
+  set pins [gated_flops [[$gate findITerm GCLK] getNet]]
+  set before [expr {[tcl::mathop::+ {*}[lmap pin $pins { late_arrival $pin }]] / [llength $pins]}]
+  set buffer_delay [expr {$before - [late_arrival [get_pins [$buffer getName]/A]]}]
+  set aim [expr {$mean_arrival - $early_clock_advance}]
+  for {set round 0} {$round < 2} {incr round} {
+    set choice [climb $buffer $leaf $buffer_delay $aim]
+    estimate_parasitics -placement
+    set after [expr {[tcl::mathop::+ {*}[lmap pin $pins { late_arrival $pin }]] / [llength $pins]}]
+    set buffer_delay [expr {$after - [late_arrival [get_pins [$buffer getName]/A]]}]
+  }
+  set_dont_touch [$buffer getName]
+  puts $early_report [format "%-34s %8.1f %8.1f %8.1f %8.1f  %s" [$gate getName] $mean_arrival $aim $before $after [$choice getName]]
+  puts [format "clock tree: %d registers behind %s clocked %.1f ps ahead of the mean (aim %.1f)" [llength $pins] \
+    [$gate getName] [expr {$mean_arrival - $after}] $early_clock_advance]
+}
+close $early_report
+
+source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # timing with the built tree: the port budgets now count from the mean arrival
 read_constraints

@@ -83,8 +83,9 @@ scan-stitch: $(FLOW_DIR)/6_scan_stitch.odb
 # writes can send the layout that it judged through another round.
 FINAL_STAGE ?= 11_eco
 
-$(eval $(call stamp,cts,flow/cts.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) $(FLOW_DIR)/7_detail_place.odb))
-$(FLOW_DIR)/8_cts.odb: $(STAMP_DIR)/cts.sha
+$(eval $(call stamp,cts,flow/cts.tcl flow/scan_restitch.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) $(FLOW_DIR)/7_detail_place.odb \
+  $(FLOW_DIR)/scan_chains.tsv))
+$(FLOW_DIR)/8_cts.odb $(FLOW_DIR)/scan_chains_tree.tsv: $(STAMP_DIR)/cts.sha
 	$(call timed,cts,$(PNR) flow/cts.tcl)
 
 $(eval $(call stamp,route,flow/route.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) $(FLOW_DIR)/8_cts.odb))
@@ -147,6 +148,15 @@ check-macros: $(SYNTH_NETLIST) $(FLOW_DIR)/fre_scan.v
 check-floorplan: $(FLOW_DIR)/fre_placed.def
 	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl
 
+# power of the signed-off layout by group, on sign-off's own inputs; the router can't read the
+# database that sign-off writes, so the open timer runs it
+POWER_SIGNOFF ?= build/signoff/fre
+POWER_DIR := $(FLOW_DIR)/power
+.PHONY: power-breakdown
+power-breakdown:
+	$(call timed,power_breakdown,env POWER_SIGNOFF=$(POWER_SIGNOFF) POWER_OUT=$(POWER_DIR) $(OPENROAD) -exit -no_init flow/power_breakdown.tcl)
+	python3 scripts/power_breakdown.py --dir $(POWER_DIR) --report $(POWER_SIGNOFF)/report.json | tee $(POWER_DIR)/breakdown.rst
+
 # each check must fail on its bad inputs in tests/cases
 BAD_DIR := $(FLOW_DIR)/bad_inputs
 define fails
@@ -174,8 +184,10 @@ bad-inputs: $(FLOW_DIR)/fre_placed.def $(FLOW_DIR)/6_scan_stitch.odb
 	$(call fails,macro_outside_core,env FLOW_CHECK_EDIT=tests/cases/macro_outside_core.tcl FLOW_CHECK_STAGE=6_scan_stitch $(PNR) flow/checks.tcl)
 	$(call fails,supply_disconnected,env FLOW_CHECK_EDIT=tests/cases/supply_disconnected.tcl FLOW_CHECK_STAGE=6_scan_stitch $(PNR) flow/checks.tcl)
 	$(call fails,slvt_over_limit,env FLOW_CHECK_EDIT=tests/cases/slvt_over_limit.tcl FLOW_CHECK_STAGE=6_scan_stitch $(PNR) flow/checks.tcl)
+	$(call fails,hold_buffers_over_limit,env FLOW_CHECK_EDIT=tests/cases/hold_buffers_over_limit.tcl FLOW_CHECK_STAGE=6_scan_stitch $(PNR) flow/checks.tcl)
 	@sed -f tests/cases/scan_chain_cut.sed $(FLOW_DIR)/fre_scan.v > $(BAD_DIR)/scan_chain_cut.v
-	$(call fails,scan_chain_cut,$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BAD_DIR)/scan_chain_cut.v SCAN_OUT=$(BAD_DIR)/scan_chain_cut)
+	$(call fails,scan_chain_cut,$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BAD_DIR)/scan_chain_cut.v \
+	  SCAN_CHAINS=$(FLOW_DIR)/scan_chains.tsv SCAN_OUT=$(BAD_DIR)/scan_chain_cut)
 	@sed '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' $(FLOW_DIR)/fre_scan.v > $(BAD_DIR)/equiv_and_to_or.v
 	$(call fails,equiv_and_to_or,$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BAD_DIR)/equiv_and_to_or.v EQUIV_OUT=$(BAD_DIR)/equiv_and_to_or)
 	@sed -f tests/cases/power_sources_moved.sed signoff/fre.toml > $(BAD_DIR)/power_sources_moved.toml
@@ -228,8 +240,8 @@ $(VIEW_DIR)/fre.gds $(VIEW_DIR)/fre.v &: $(FLOW_DIR)/fre_final.gds $(FLOW_DIR)/f
 	cp $(FLOW_DIR)/fre_final.v $(VIEW_DIR)/fre.v
 
 # scan order with each flop's polarity
-$(VIEW_DIR)/fre_scan_chains.tsv: $(FLOW_DIR)/scan_chains.tsv $(VIEW_DIR)/fre.v scripts/scan_order.py
-	python3 scripts/scan_order.py --chains $(FLOW_DIR)/scan_chains.tsv --netlist $(VIEW_DIR)/fre.v --out $@
+$(VIEW_DIR)/fre_scan_chains.tsv: $(FLOW_DIR)/scan_chains_tree.tsv $(VIEW_DIR)/fre.v scripts/scan_order.py
+	python3 scripts/scan_order.py --chains $(FLOW_DIR)/scan_chains_tree.tsv --netlist $(VIEW_DIR)/fre.v --out $@
 
 # read-back: the handed-off netlist, parasitics and constraints flat, and the abstract and timing
 # view in a wrapper, each corner in sessions of its own

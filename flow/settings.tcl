@@ -49,13 +49,18 @@ set clock_layers {M4 M7}
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew_max 30
-set clock_slew_max 30
+set clock_slew_max 45
 set memory_clock_buffer BUFx8_ASAP7_75t_L
+set memory_clock_gate ICGx4_ASAP7_75t_L
+set early_clock_gates {u_in_port.u_head_gate.u_cell u_in_port.u_skid_gate.u_cell}
+set early_clock_advance 50
 set memory_clock_advance 60
 set setup_margin 0
 # hold is repaired to 8 ps inside the block, because flat timing at the top reads hold a few ps
 # worse than the block alone
 set hold_margin 8
+# hold buffers that the layout may hold at most, counted by flow/checks.tcl
+set hold_buffers_max 3000
 
 # routing
 # M6 is the only horizontal layer over the page buffer, where the fragment input crosses the west
