@@ -41,6 +41,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# power on the workload at TT, 5% under the 62.72 mW of release 1.2; the specification sets no bar
+[[goal]]
+figure = "power_mw"
+max = 59.5
+
 # bumps over the block, written by scripts/power_sources.py from the final DEF
 # (45 VDD and 45 VSS bumps of 16 um on a chequerboard of at most 20 um)
 [power]
