@@ -123,10 +123,10 @@ proc hold_class {iterm} {
   if {[[$inst getMaster] isBlock]} { return sram_pins }
   if {[[$iterm getMTerm] getName] eq "SI"} { return scan_inputs }
   if {[string match u_writer.g_word* $name]} { return writer_word_queue }
-  if {[string match u_in_port.* $name]} { return input_skid }
+  if {[string match u_in_port.* $name] || [regexp {^input\d+$} $name]} { return port_inputs }
   return register_to_register
 }
-set hold_classes [dict create writer_word_queue 0 input_skid 0 scan_inputs 0 sram_pins 0 register_to_register 0 output_ports 0]
+set hold_classes [dict create writer_word_queue 0 port_inputs 0 scan_inputs 0 sram_pins 0 register_to_register 0 output_ports 0]
 set hold_buffers 0
 foreach inst [$block getInsts] {
   if {![string match hold* [$inst getName]]} continue

@@ -55,6 +55,31 @@ foreach entry $memory_clock_pins {
 }
 puts "clock tree: [llength $memory_clock_pins] memory clock pins set aside"
 
+# each clock gate moves to the centroid of the registers behind it, where the placer had put it by
+# its enable logic, since the tree below a gate starts at the gate; memory gates stay at their pins
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  set macro 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro 1
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {$macro || $count < 2} continue
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+detailed_placement
+
 # trunk: root in the channel level with the clk pin, a branch buffer a quarter of the length north
 # and south of it, and a tap in the middle of each quarter, so that every tap sees the same wire
 set trunk_cell [$db findMaster $trunk_buffer]
@@ -72,20 +97,27 @@ proc trunk_buffer {name x y input} {
   return $output
 }
 set root_net [trunk_buffer clk_trunk_root $trunk_x $middle $core_clock_net]
-set tap_nets {}
-set tap_rows {}
-foreach north {1 -1} {
-  set branch_y [expr {$middle + $north * $length / 4}]
-  set branch_net [trunk_buffer clk_trunk_branch_[expr {$north > 0 ? "north" : "south"}] $trunk_x $branch_y $root_net]
-  foreach side {1 -1} {
-    set tap_y [expr {$branch_y + $side * $length / 8}]
-    set name clk_trunk_tap[llength $tap_nets]
-    lappend tap_nets [trunk_buffer $name $trunk_x $tap_y $branch_net]
-    lappend tap_rows $tap_y
+set nodes [list [list $root_net $middle $length clk_trunk_branch]]
+for {set level 1} {$level <= $trunk_levels} {incr level} {
+  set next {}
+  foreach node $nodes {
+    lassign $node net y span name
+    foreach side {north south} {
+      set child_y [expr {$y + ($side eq "north" ? 1 : -1) * $span / 4}]
+      if {$level == $trunk_levels} {
+        set child_name clk_trunk_tap[llength $next]
+      } else {
+        set child_name ${name}_$side
+      }
+      lappend next [list [trunk_buffer $child_name $trunk_x $child_y $net] $child_y [expr {$span / 2}] $child_name]
+    }
   }
+  set nodes $next
 }
+set tap_nets [lmap node $nodes { lindex $node 0 }]
+set tap_rows [lmap node $nodes { lindex $node 1 }]
 
-# every clk sink goes to the tap of its quarter
+# every clk sink goes to the nearest tap
 foreach iterm [$core_clock_net getITerms] {
   set inst [$iterm getInst]
   if {[string match clk_trunk_* [$inst getName]]} continue

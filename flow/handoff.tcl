@@ -50,6 +50,18 @@ if {[info exists ::env(HANDOFF_MODE)]} {
   puts [format "mean clock arrival from the pins, at $corner: clk %.1f ps, reg_clk %.1f ps" \
     [mean_clock_arrival clk] [mean_clock_arrival reg_clk]]
 
+  # spread of the clk insertion over the register clock pins, for the chip's tree
+  set arrivals [lmap pin [get_pins -of_objects [all_registers -clock clk] -filter "is_register_clock"] {
+    get_property $pin arrival_max_rise
+  }]
+  set count [llength $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
+  set square [tcl::mathop::+ {*}[lmap value $arrivals { expr {($value - $mean) ** 2} }]]
+  set insertion [open $views/clock_insertion_$corner.txt w]
+  puts $insertion [format "clk_registers %d\nclk_mean_ps %.1f\nclk_sigma_ps %.1f\nclk_min_ps %.1f\nclk_max_ps %.1f" \
+    $count [mean_clock_arrival clk] [expr {sqrt($square / $count)}] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  close $insertion
+
   # timing view
   write_timing_model -library_name fre_$corner -cell_name fre $views/fre_$corner.lib
 

@@ -2,8 +2,8 @@
 # its layout, typical parasitics, workload activity and libraries, taken from the commands that it
 # wrote into its power folder. Each instance is given a class from the clock network's structure:
 # trunk, tree buffers, clock gates, memory clock buffers, registers, hold buffers, macros and the
-# rest as combinational logic. Registers are timed twice, the second time with every pin but the
-# clock quiet, which leaves the internal power of their clock pins.
+# rest as combinational logic. Registers and macros are timed twice, the second time with every pin
+# but the clock quiet, which leaves the internal power of their clock pins.
 #   env POWER_SIGNOFF=<sign-off folder> POWER_OUT=<folder> openroad -exit -no_init flow/power_breakdown.tcl
 set signoff $::env(POWER_SIGNOFF)
 set out $::env(POWER_OUT)
@@ -88,7 +88,7 @@ foreach port {clk reg_clk} {
 
 # power of every instance with the workload's activity
 set table [open $out/instances.tsv w]
-puts $table "instance\tcell\tclass\tinternal_w\tswitching_w\tleakage_w\ttotal_w\tclock_pin_w"
+puts $table "instance\tcell\tclass\tinternal_w\tswitching_w\tleakage_w\ttotal_w\tclock_pin_w\tgate"
 set registers {}
 set rows {}
 foreach inst [sta::network_leaf_instances] {
@@ -112,11 +112,15 @@ foreach inst [sta::network_leaf_instances] {
   } else {
     set kind combinational
   }
-  if {$kind eq "register"} { lappend registers $inst }
-  dict set rows $name [list $cell $kind {*}[sta::instance_power $inst [sta::cmd_scene]]]
+  if {$kind in {register macro}} { lappend registers $inst }
+  set gate ""
+  if {$kind eq "register"} {
+    set gate [string map {\\ {}} [dict get $gate_of [$odb_inst getName]]]
+  }
+  dict set rows $name [list $cell $kind {*}[sta::instance_power $inst [sta::cmd_scene]] $gate]
 }
 
-# registers again, with only their clock pins toggling
+# registers and macros again, with only their clock pins toggling
 foreach inst $registers {
   foreach pin [get_pins -of_objects $inst] {
     if {[get_property $pin is_clock]} continue
@@ -130,7 +134,7 @@ foreach inst $registers {
 }
 dict for {name row} $rows {
   set clock_w [expr {[dict exists $clock_pin $name] ? [dict get $clock_pin $name] : 0}]
-  puts $table [join [concat [list $name] $row [list $clock_w]] \t]
+  puts $table [join [concat [list $name] [lrange $row 0 5] [list $clock_w [lindex $row 6]]] \t]
 }
 close $table
 
@@ -149,4 +153,4 @@ foreach inst [$block getInsts] {
   puts $gates [join [list [string map {\\ {}} $name] $count $duty $density] \t]
 }
 close $gates
-puts "power breakdown: [dict size $rows] instances, [llength $registers] registers"
+puts "power breakdown: [dict size $rows] instances, [llength $registers] registers and macros"

@@ -47,6 +47,7 @@ set clock_layers {M4 M7}
 
 # clock tree
 set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_levels 2
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew_max 30
 set clock_slew_max 45

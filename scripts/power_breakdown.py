@@ -23,7 +23,8 @@ GROUPS = [
     ("register_data", "registers, data"),
     ("combinational", "combinational logic"),
     ("hold_buffer", "hold buffers"),
-    ("macro", "macros, Liberty views"),
+    ("macro_clock", "macros, clock pins"),
+    ("macro", "macros, other pins and leakage"),
     ("macro_fixed", "macros, fixed power of the limits"),
 ]
 
@@ -57,6 +58,7 @@ def main():
 
     sums = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     register_count = 0
+    free_running = collections.defaultdict(lambda: [0, 0.0])
     with open(Path(args.dir) / "instances.tsv") as table:
         for row in csv.DictReader(table, delimiter="\t"):
             values = [float(row[key]) * 1e3 for key in ("internal_w", "switching_w", "leakage_w", "total_w")]
@@ -70,10 +72,15 @@ def main():
             if kind == "register":
                 register_count += 1
                 clock = float(row["clock_pin_w"]) * 1e3
+                if not row["gate"]:
+                    unit = row["instance"].split(".")[0] if "." in row["instance"] else "(top)"
+                    free_running[unit][0] += 1
+                    free_running[unit][1] += clock
                 sums["register_clock"][0] += 1
                 sums["register_clock"][1] += clock
                 sums["register_clock"][4] += clock
                 data = sums["register_data"]
+                data[0] += 1
                 data[1] += values[0] - clock
                 data[2] += values[1]
                 data[3] += values[2]
@@ -84,6 +91,12 @@ def main():
                     sys.exit(f"power breakdown: no fixed power is set for macro {row['cell']}")
                 sums["macro_fixed"][0] += 1
                 sums["macro_fixed"][4] += fixed[row["cell"]]
+                clock = float(row["clock_pin_w"]) * 1e3
+                sums["macro_clock"][0] += 1
+                sums["macro_clock"][1] += clock
+                sums["macro_clock"][4] += clock
+                values[0] -= clock
+                values[3] -= clock
             if kind not in dict(GROUPS):
                 sys.exit(f"power breakdown: unknown class {kind} of {row['instance']}")
             entry = sums[kind]
@@ -125,9 +138,17 @@ def main():
         entry[2] += count * duty
     print(".. list-table::\n   :header-rows: 1\n")
     print("   * - gated group\n     - gates\n     - registers\n     - enable high (register-weighted)")
-    for group, (count, registers, weighted) in sorted(groups.items(), key=lambda item: -item[1][1])[: args.groups]:
+    ranked = sorted(groups.items(), key=lambda item: -item[1][1])
+    shown = ranked[: args.groups] + [item for item in ranked[args.groups:] if item[0].startswith(("u_in_port", "u_realign"))]
+    for group, (count, registers, weighted) in shown:
         duty = weighted / registers if registers else 0.0
         print(f"   * - ``{group}``\n     - {count}\n     - {registers:,}\n     - {100 * duty:.1f}%")
+
+    print("\nRegisters on the free-running clock, by unit:\n")
+    print(".. list-table::\n   :header-rows: 1\n")
+    print("   * - unit\n     - registers\n     - clock pins mW")
+    for unit, (count, power) in sorted(free_running.items(), key=lambda item: -item[1][1]):
+        print(f"   * - ``{unit}``\n     - {count:,}\n     - {power:.2f}")
     return 0
 
 
