@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. S4 to S9 come from a review of the storage units after they were changed to name each fragment's pages at its descriptor, made from the requirements, the plan, the interface chapter and the unit chapters alone. S10 to S15 come from a review of the bank schedule in which the reader names its bank, made from the requirements, the plan and the unit chapters alone before that RTL was committed. S16 to S22 come from a review of the schedule in which the writer places the pages and parks words, of the late successor of an inner fill and of the lookup's holding register, made from the requirements, the plan and the unit chapters alone after that RTL was written. S23 to S25 come from a review of the schedule in which the reader always keeps its bank and the writer waits in a queue of 20 words, made from the requirements, the plan and the unit chapters alone after that RTL was written. The RTL was checked against each case. Runs are those of the verification chapter.
+The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. S4 to S9 come from a review of the storage units after they were changed to name each fragment's pages at its descriptor, made from the requirements, the plan, the interface chapter and the unit chapters alone. S10 to S15 come from a review of the bank schedule in which the reader names its bank, made from the requirements, the plan and the unit chapters alone before that RTL was committed. S16 to S22 come from a review of the schedule in which the writer places the pages and parks words, of the late successor of an inner fill and of the lookup's holding register, made from the requirements, the plan and the unit chapters alone after that RTL was written. S23 to S25 come from a review of the schedule in which the reader always keeps its bank and the writer waits in a queue of 20 words, made from the requirements, the plan and the unit chapters alone after that RTL was written. S26 to S30 come from a review of the gated memory clocks, made from the requirements, the plan, the interface and unit chapters, the RTL and the macro models after that RTL was written, with the clock tree databases of the flow at that time. The RTL was checked against each case. Runs are those of the verification chapter.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +202,28 @@ The plan was reviewed before design work from the requirements and the plan alon
      - medium
      - The writer chapter gives the bound of about 15 unwritten words for two-word fragments. ``FLIGHTS`` stays 8, because no rate window of the workload fills the in-flight table.
      - every phase of ``workload`` and 20 other random orders (a probe counted no cycle with the table full in any rate window)
+   * - S26
+     - Each memory clock gate of the RTL (ICGx1 in RVT) drives a macro clock pin of 25 fF and its wire alone. At the clock tree stage it gave slews of 290 to 394 ps at the pins at SS, against 227 ps in the macros' views, and 188 to 216 ps of delay.
+     - medium
+     - The clock tree stage places each memory gate beside its macro's clock pin and gives it the drive of an ICGx4 in LVT, as it sizes any cell. The flow chapter says so.
+     - the flow's ``cts_memory_clock.rpt`` and sign-off's ``electrical`` check of the release run
+   * - S27
+     - With the gate in the memory clock path, the walk up the branch chose nets from delays taken before the buffer moved, and the context memories came out 13 to 25 ps ahead of their flops where the plan asks for about 60 ps for the macros' 50 ps of hold.
+     - medium
+     - The walk now climbs a second time with the delay that the first round gave. The levels of a branch lie 20 to 40 ps apart, so the advances are between about 25 and 95 ps, and hold repair mends what is left at the memory pins. The plan gives the advances of the release run.
+     - the flow's ``cts_memory_clock.rpt``, and hold at FF in sign-off's ``slack`` check
+   * - S28
+     - Each memory enable now also ends at the gate, whose clock is earlier by the gate's delay and whose setup is larger than the macro pin's, so the enable paths lose about 63 ps.
+     - low
+     - No change. The latest of them, the page bank enables and the link table's read enable, kept 132 to 224 ps of slack at the clock tree stage.
+     - setup at SS in sign-off's ``slack`` check
+   * - S29
+     - An idle cycle now gives the macro models no edge, so their output holds the last read word instead of going unknown, and the bench no longer shows a consumer that takes read data after a cycle without a read. The context engine's stage B does so for a dropped fragment, whose state it loads without a read and never uses.
+     - low
+     - No change, since the RTL stays as it is apart from power changes. The verification chapter lists the weakness.
+     - none can show it; ``directed`` makes such a drop
+   * - S30
+     - The plan, the flow chapter and the integration notes did not describe the gated memory clocks, which leave reset out of their enables unlike the other gates.
+     - low
+     - The documents now describe them. Reset stays out, because no memory is read or written during a reset or in the cycle after it.
+     - none needed

@@ -58,7 +58,7 @@ Clocks, resets and modes
 
 The two clocks are asynchronous. The only crossing is the register bridge, a four-phase handshake whose request and acknowledge each pass a two-flop synchronizer, while address and data are held stable by the protocol. The constraints bound each crossing with a maximum delay of one period of the destination clock and cut its hold check.
 
-``rst_n`` and ``reg_rst_n`` are asynchronous at the pins. Each passes a two-flop synchronizer in its own domain, and every flip-flop then resets synchronously, which keeps all flip-flops scannable with the kit's scan cell. Each side of the bridge sees the reset of the other side through a synchronizer. Clock gates take the synchronized reset into their enable, because a synchronous reset acts only on a clock edge (review item R8).
+``rst_n`` and ``reg_rst_n`` are asynchronous at the pins. Each passes a two-flop synchronizer in its own domain, and every flip-flop then resets synchronously, which keeps all flip-flops scannable with the kit's scan cell. Each side of the bridge sees the reset of the other side through a synchronizer. Clock gates take the synchronized reset into their enable, because a synchronous reset acts only on a clock edge (review item R8). The gates of the memory clocks are the exception, because no memory is read or written during a reset or in the cycle after it.
 
 There are two modes. In ``func`` the port budgets of the targets apply, and the scan and reset ports get half the period. In ``shift`` both clock pins are driven at 100 MHz by the tester, ``scan_en`` is high, and every port has 5.0 ns. The chains never mix domains, so no lockup latch is needed. Capture uses the functional constraints.
 
@@ -204,7 +204,7 @@ In the RTL, random order with fragments of two to five words (phase ``shuffled``
 
 The link table keeps 256 entries of 32 bits in the two-port register file, because each fragment starts a new page and the page rate on each side can exceed one every two cycles. A single-port table would need up to 1.5 accesses per cycle with both streams at full rate (review item R1).
 
-The shipped simulation models of the fakeram macros OR each write into the old word, and the 128x64 and 64x256 macros ship no model. The project's own models (``macros/``) write and read as the Liberty and LEF views describe, with an undefined output after a write or an idle cycle.
+The shipped simulation models of the fakeram macros OR each write into the old word, and the 128x64 and 64x256 macros ship no model. The project's own models (``macros/``) write and read as the Liberty and LEF views describe, with an undefined output after a write or an idle cycle. Each memory clock is gated by the memory's own enable, so an idle cycle gives a model no edge, and its output then holds the last word read (review item S29).
 
 Readout and latency
 -------------------
@@ -328,6 +328,8 @@ The cell rails on M1 and M2 run horizontally. They are fed by stacked vias from 
 Clock
 -----
 
-``clk`` enters at the middle of the west edge, close to the channel registers that carry the port budgets. Clock gates hold the flop arrays, counters and data path stages when idle.
+``clk`` enters at the middle of the west edge, close to the channel registers that carry the port budgets. Clock gates hold the flop arrays, counters and data path stages when idle. Each memory clock has a gate of its own, enabled by the memory's chip or port enable, because the macros' views charge their full clock pin energy, about 2.3 mW at 850 MHz, on every edge whether or not the memory is used. On the workload the page buffer is enabled in 84% of the cycles, the context memories in 62%, the tag memory in 36% and the link table's read and write ports in 55% and 68%, and the gates took the block from 62.72 to about 55 mW (runs r21 and r22).
 
-The memories are clocked about 60 ps (at SS) ahead of the mean clock arrival of the flops that write them. Their views are typical only, so their hold time of 50 ps stands at the fast corner too, where a flop's output changes about 37 ps after its clock. Clocked with the flops, 583 of the 958 memory data pins missed hold before repair, and the memory inputs took 2,300 hold buffers. The write paths into the page buffer had 86 ps of setup slack at the clock tree, the least of the memory inputs, and the read paths gain the same time. The tree stages are 20 to 30 ps, so the memories come 36 to 67 ps ahead (run r08). The fragment input keeps its hold buffers, because its minimum input delay is 0 against the mean clock arrival, and clocking the skid registers earlier would move the miss onto the scan links that leave them.
+The memories are clocked about 60 ps (at SS) ahead of the mean clock arrival of the flops that write them. Their views are typical only, so their hold time of 50 ps stands at the fast corner too, where a flop's output changes about 37 ps after its clock. Clocked with the flops, 583 of the 958 memory data pins missed hold before repair, and the memory inputs took 2,300 hold buffers. The write paths into the page buffer had 86 ps of setup slack at the clock tree, the least of the memory inputs, and the read paths gain the same time. The tree stages are 20 to 30 ps, so the memories come 36 to 67 ps ahead (run r08). With the memory gates in the clock path, the clock tree stage places each gate beside its macro and the advances come out between about 25 and 95 ps, since the levels of a branch lie 20 to 40 ps apart (review items S26 and S27).
+
+The fragment input's minimum delay is 0 against the mean clock arrival, and behind their gates the input port's registers were clocked about 45 ps after the mean at the fast corner, which took about 1,250 hold buffers. Their two gates are clocked about 30 ps ahead of the mean instead. Scan chains are stitched again along the clock tree once it is built, so that each shift path runs between flops whose clocks share all but the last stages, and the derates of the two branches no longer add up on it (run r22).

@@ -246,3 +246,23 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - drc passed
      - SIGNOFF PASS, 29 checks passed with the record check; figures equal to r19, and the project's checks on the signed-off layout
      - ``r20_release_signoff.rst``
+   * - r21 power breakdown of release 1.2
+     - 3683177 (layout of r20)
+     - ``make power-breakdown`` on sign-off's inputs of r20, hold classes and clock insertion on its layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 62.72 mW: macros' clock pins 22.87, fixed macro power 19.50, clock network 5.72, registers' clock pins 4.04; 5,767 hold buffers, 4,247 of them at scan inputs; ``clk`` insertion 336.3 ps at SS
+     - ``r21_power_breakdown.rst``
+   * - memory clock gates, first layout
+     - 8238ac8 (RTL) with the flow of the working tree
+     - ``make final``, sign-off ``--only power``
+     - +24.6
+     - 0
+     - +8.1
+     - 0
+     - 0 router violations
+     - 55.23 mW on the workload; 855 hold buffers; not signed off
+     - ``r22_power_recovery.rst``
