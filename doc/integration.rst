@@ -78,22 +78,48 @@ Every port budget counts from the mean clock arrival at the block's registers, n
      - ``reg_clk``, from an ideal edge at the pin
      - ``reg_clk``, with ``BUFx2_ASAP7_75t_R`` driving the pin
    * - slow
-     - 336.3 ps
-     - 363.6 ps
-     - 111.2 ps
-     - 129.2 ps
+     - 308.5 ps
+     - 335.5 ps
+     - 97.0 ps
+     - 115.7 ps
    * - typical
-     - 253.1 ps
-     - 269.9 ps
-     - 81.0 ps
-     - 92.6 ps
+     - 231.3 ps
+     - 247.9 ps
+     - 70.4 ps
+     - 82.5 ps
    * - fast
-     - 206.5 ps
-     - 218.0 ps
-     - 64.2 ps
-     - 72.4 ps
+     - 188.3 ps
+     - 199.7 ps
+     - 55.7 ps
+     - 64.1 ps
 
-The figures are the mean arrival at the rising-edge registers, midway between early and late with 5% OCV, from the run in Timing views. The first and third columns come from the hand-off sessions (log ``handoff_CORNER``), the others from the flat read-back.
+The figures are the mean arrival at the rising-edge registers, midway between early and late with 5% OCV, from the run in Timing views. The first and third columns come from the hand-off sessions (log ``handoff_CORNER``), the others from the flat read-back. Release 1.2 gave 336.3, 253.1 and 206.5 ps for ``clk`` from an ideal edge. The tree of release 1.3 places each clock gate at the centroid of its registers and aims at a slew of 45 ps at the slow corner, which took about 28 ps off the mean at the slow corner.
+
+The ``clk`` insertion spreads over the 19,330 registers as below, from an ideal edge (``clock_insertion_CORNER.txt`` of the hand-off sessions). The earliest registers are those of the input port, whose two gates are clocked about 30 ps ahead of the mean for the hold of the fragment input, and the memories are clocked 23 to 96 ps ahead of the flops that write them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean
+     - sigma
+     - earliest
+     - latest
+   * - slow
+     - 308.5 ps
+     - 9.7 ps
+     - 226.3 ps
+     - 352.3 ps
+   * - typical
+     - 231.3 ps
+     - 7.4 ps
+     - 169.2 ps
+     - 263.8 ps
+   * - fast
+     - 188.3 ps
+     - 6.5 ps
+     - 137.1 ps
+     - 215.1 ps
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +154,7 @@ Timing views
 
 The views were read back in fresh sessions at each corner. Flat, the handed-off netlist, SPEF and ``fre_func.sdc`` were timed together. The abstract and the timing view were placed in a wrapper that passes every pin to a port of its own, with the project's functional constraints on those ports (the handed-off constraints name registers inside the block, so they cannot be applied to the wrapper). In both, each arc is taken at the pin, without the uncertainty and with the port's own arrival taken off, so that the two give the same figure for the same arc. Setup is how long before the clock edge at the clock pin the data must arrive at the pin (a negative figure means after the edge), and hold is how long after that edge it must stay. Latest and earliest are the clock-to-output delays from the edge at the clock pin. Each row gives the worst pin of its group, and the largest difference of any one pin between view and flat.
 
-The figures come from ``make handoff`` on the final layout of run r19, built from a clean checkout of commit 357cfc3. The table is the comparison that ``scripts/handoff_compare.py`` writes into ``build/flow/views/readback``. ``make handoff`` fails when any arc of the views lies more than 5 ps from flat timing, and shows the two resets apart (see Limits of the timing view). No port path passes an SRAM macro at any corner, so no arc rests on the SRAMs' typical-only views. The latest clock arrival of ``clk`` is at a register at every corner, so no clock figure is marked as an estimate either.
+The figures come from ``make handoff`` on the final layout of run r22, built from a clean checkout of commit 4b0aed2. The table is the comparison that ``scripts/handoff_compare.py`` writes into ``build/flow/views/readback``. ``make handoff`` fails when any arc of the views lies more than 5 ps from flat timing, and shows the two resets apart (see Limits of the timing view). No port path passes an SRAM macro at any corner, so no arc rests on the SRAMs' typical-only views. The latest clock arrival of ``clk`` is at a register at every corner, so no clock figure is marked as an estimate either.
 
 .. list-table::
    :header-rows: 1
@@ -142,150 +168,150 @@ The figures come from ``make handoff`` on the final layout of run r19, built fro
      - largest difference
    * - ``in_*`` on ``clk`` (356)
      - slow
-     - 156.1
-     - 155.9
-     - 302.3
-     - 302.6
-     - +1.6
+     - 191.8
+     - 191.7
+     - 278.9
+     - 279.1
+     - +0.6
    * - ``in_*`` on ``clk`` (356)
      - typical
-     - 90.6
-     - 90.3
-     - 231.6
-     - 231.9
-     - +0.7
+     - 113.3
+     - 113.0
+     - 209.1
+     - 209.3
+     - -0.7
    * - ``in_*`` on ``clk`` (356)
      - fast
-     - 50.2
-     - 50.0
-     - 192.1
-     - 192.6
+     - 71.2
+     - 71.0
+     - 170.2
+     - 170.7
      - +0.6
    * - ``out_*`` on ``clk`` (1)
      - slow
-     - 62.3
-     - 62.3
-     - 270.6
-     - 270.8
-     - +0.2
+     - 98.6
+     - 98.5
+     - 209.6
+     - 209.9
+     - +0.3
    * - ``out_*`` on ``clk`` (1)
      - typical
-     - 22.6
-     - 22.3
-     - 210.8
-     - 211.1
-     - -0.3
+     - 50.5
+     - 50.3
+     - 168.9
+     - 169.2
+     - +0.3
    * - ``out_*`` on ``clk`` (1)
      - fast
-     - -2.7
-     - -2.9
-     - 175.8
-     - 176.2
+     - 21.5
+     - 21.2
+     - 147.0
+     - 147.4
      - +0.4
    * - ``reg_*`` on ``reg_clk`` (36)
      - slow
-     - 95.1
-     - 95.1
-     - 83.4
-     - 83.4
+     - 112.7
+     - 112.7
+     - 67.3
+     - 67.4
      - +0.1
    * - ``reg_*`` on ``reg_clk`` (36)
      - typical
-     - 59.8
-     - 59.8
-     - 62.2
-     - 62.3
+     - 69.7
+     - 69.6
+     - 51.1
+     - 51.2
      - +0.2
    * - ``reg_*`` on ``reg_clk`` (36)
      - fast
-     - 37.2
-     - 37.1
-     - 50.7
-     - 50.9
+     - 45.6
+     - 45.5
+     - 42.5
+     - 42.7
      - +0.2
    * - ``reg_rst_n`` (1)
      - slow
-     - 77.4
-     - -31.3
+     - 82.7
+     - -13.6
      - n/a
      - n/a
-     - -108.7
+     - -96.3
    * - ``reg_rst_n`` (1)
      - typical
-     - 52.5
-     - -28.2
+     - 56.0
+     - -14.8
      - n/a
      - n/a
-     - -80.7
+     - -70.8
    * - ``reg_rst_n`` (1)
      - fast
-     - 37.4
-     - -27.6
+     - 39.8
+     - -16.3
      - n/a
      - n/a
-     - -65.0
+     - -56.1
    * - ``rst_n`` (1)
      - slow
-     - 72.5
-     - -268.5
+     - 72.6
+     - -236.6
      - n/a
      - n/a
-     - -341.0
+     - -309.2
    * - ``rst_n`` (1)
      - typical
-     - 48.2
-     - -207.5
+     - 47.8
+     - -183.3
      - n/a
      - n/a
-     - -255.7
+     - -231.1
    * - ``rst_n`` (1)
      - fast
-     - 36.7
-     - -170.3
+     - 36.8
+     - -150.2
      - n/a
      - n/a
-     - -207.0
+     - -187.0
    * - ``scan_*`` on ``clk`` (15)
      - slow
-     - -62.5
-     - -62.5
-     - 297.1
-     - 297.3
+     - -36.5
+     - -36.6
+     - 252.0
+     - 252.2
      - +0.3
    * - ``scan_*`` on ``clk`` (15)
      - typical
-     - -54.0
-     - -54.2
-     - 222.3
-     - 222.6
+     - -33.9
+     - -34.1
+     - 195.2
+     - 195.5
      - +0.4
    * - ``scan_*`` on ``clk`` (15)
      - fast
-     - -51.1
-     - -51.3
-     - 186.0
-     - 186.4
+     - -31.5
+     - -31.7
+     - 165.8
+     - 166.2
      - +0.4
    * - ``scan_*`` on ``reg_clk`` (1)
      - slow
-     - -11.8
-     - -11.8
-     - 80.3
-     - 80.4
+     - 11.2
+     - 11.2
+     - 51.8
+     - 51.9
      - +0.1
    * - ``scan_*`` on ``reg_clk`` (1)
      - typical
-     - -16.6
-     - -16.7
-     - 61.8
-     - 61.9
+     - 1.4
+     - 1.3
+     - 43.4
+     - 43.5
      - +0.1
    * - ``scan_*`` on ``reg_clk`` (1)
      - fast
-     - -17.1
-     - -17.2
-     - 50.2
-     - 50.4
+     - -3.6
+     - -3.8
+     - 38.0
+     - 38.2
      - +0.2
 
 .. list-table::
@@ -300,109 +326,109 @@ The figures come from ``make handoff`` on the final layout of run r19, built fro
      - largest difference
    * - ``in_*`` on ``clk`` (1)
      - slow
-     - 731.0
-     - 731.8
-     - 515.2
-     - 514.8
+     - 766.7
+     - 767.5
+     - 520.7
+     - 520.3
      - +0.8
    * - ``in_*`` on ``clk`` (1)
      - typical
-     - 532.5
-     - 533.0
-     - 370.8
-     - 370.7
+     - 556.5
+     - 557.0
+     - 371.1
+     - 371.1
      - +0.5
    * - ``in_*`` on ``clk`` (1)
      - fast
-     - 418.7
-     - 419.4
-     - 290.2
-     - 290.1
-     - +0.7
+     - 438.6
+     - 439.2
+     - 287.5
+     - 287.7
+     - +0.6
    * - ``out_*`` on ``clk`` (272)
      - slow
-     - 713.5
-     - 714.4
-     - 477.9
-     - 477.7
+     - 699.3
+     - 700.6
+     - 460.9
+     - 460.6
      - +1.4
    * - ``out_*`` on ``clk`` (272)
      - typical
-     - 525.5
-     - 526.0
-     - 343.7
-     - 343.8
+     - 492.3
+     - 493.1
+     - 330.9
+     - 331.0
      - +0.9
    * - ``out_*`` on ``clk`` (272)
      - fast
-     - 417.7
-     - 418.4
-     - 268.1
-     - 268.2
+     - 377.7
+     - 378.6
+     - 258.0
+     - 258.2
      - +1.0
    * - ``reg_*`` on ``reg_clk`` (33)
      - slow
-     - 327.4
-     - 327.7
-     - 240.8
-     - 240.9
+     - 352.7
+     - 353.1
+     - 237.3
+     - 237.4
+     - +0.4
+   * - ``reg_*`` on ``reg_clk`` (33)
+     - typical
+     - 234.9
+     - 235.2
+     - 164.2
+     - 164.4
      - +0.3
    * - ``reg_*`` on ``reg_clk`` (33)
-     - typical
-     - 220.9
-     - 221.1
-     - 167.8
-     - 168.0
-     - +0.2
-   * - ``reg_*`` on ``reg_clk`` (33)
      - fast
-     - 162.1
-     - 162.3
-     - 126.6
-     - 126.7
+     - 169.6
+     - 169.9
+     - 123.0
+     - 123.1
      - +0.3
    * - ``scan_*`` on ``clk`` (15)
      - slow
-     - 787.1
-     - 788.5
-     - 514.4
-     - 514.1
-     - +1.4
+     - 717.8
+     - 718.7
+     - 495.7
+     - 495.7
+     - +1.3
    * - ``scan_*`` on ``clk`` (15)
      - typical
-     - 569.1
-     - 570.1
-     - 367.1
-     - 367.2
-     - +1.0
+     - 520.1
+     - 520.7
+     - 353.2
+     - 353.2
+     - +0.8
    * - ``scan_*`` on ``clk`` (15)
      - fast
-     - 442.8
-     - 443.5
-     - 285.2
-     - 285.2
-     - +1.0
+     - 407.6
+     - 408.4
+     - 273.8
+     - 274.0
+     - +0.9
    * - ``scan_*`` on ``reg_clk`` (1)
      - slow
-     - 262.7
-     - 262.9
-     - 227.4
-     - 227.4
-     - +0.2
+     - 341.7
+     - 341.8
+     - 294.3
+     - 294.4
+     - +0.1
    * - ``scan_*`` on ``reg_clk`` (1)
      - typical
-     - 186.6
-     - 186.8
-     - 161.3
-     - 161.5
+     - 232.2
+     - 232.4
+     - 201.3
+     - 201.5
      - +0.2
    * - ``scan_*`` on ``reg_clk`` (1)
      - fast
-     - 143.2
-     - 143.4
-     - 124.0
-     - 124.2
-     - +0.2
+     - 169.2
+     - 169.5
+     - 148.4
+     - 148.6
+     - +0.3
 
 .. list-table::
    :header-rows: 1
@@ -415,49 +441,49 @@ The figures come from ``make handoff`` on the final layout of run r19, built fro
      - ``clk`` tree, view
      - ``reg_clk`` mean arrival
    * - slow
-     - +64.2
-     - +22.0
-     - 363.6
-     - 276.2 to 408.8
-     - 290.0 to 390.5
-     - 129.2
+     - +46.3
+     - +20.8
+     - 335.5
+     - 223.2 to 382.1
+     - 234.3 to 365.1
+     - 115.7
    * - typical
-     - +232.7
-     - +13.7
-     - 269.9
-     - 207.3 to 304.3
-     - 218.0 to 290.8
-     - 92.6
+     - +228.1
+     - +14.9
+     - 247.9
+     - 163.6 to 282.1
+     - 172.0 to 269.6
+     - 82.5
    * - fast
-     - +308.6
-     - +6.8
-     - 218.0
-     - 169.3 to 245.7
-     - 178.1 to 234.9
-     - 72.4
+     - +311.3
+     - +8.2
+     - 199.7
+     - 130.7 to 227.7
+     - 137.5 to 217.6
+     - 64.1
 
 No arc on either side: ``in_bytes[5]``, ``reg_addr[0]``, ``reg_addr[1]``, ``reg_wdata[24]``, ``reg_wdata[25]``, ``reg_wdata[26]``, ``reg_wdata[27]``, ``reg_wdata[28]``, ``reg_wdata[29]``, ``reg_wdata[30]``, ``reg_wdata[31]``, ``scan_en``.
 
 Limits of the timing view
 -------------------------
 
-- ``rst_n`` and ``reg_rst_n`` are asynchronous and bounded by ``set_max_delay -ignore_clock_latency``, which a Liberty view cannot express. The view gives each as a plain setup arc against its clock pin, which counts the block's clock insertion and so allows the reset about 340 ps (``rst_n``) and 110 ps (``reg_rst_n``) later at the slow corner than flat timing does. The chip must bound the resets at the pins itself, or time them flat.
+- ``rst_n`` and ``reg_rst_n`` are asynchronous and bounded by ``set_max_delay -ignore_clock_latency``, which a Liberty view cannot express. The view gives each as a plain setup arc against its clock pin, which counts the block's clock insertion and so allows the reset about 310 ps (``rst_n``) and 100 ps (``reg_rst_n``) later at the slow corner than flat timing does. The chip must bound the resets at the pins itself, or time them flat.
 - The clock-to-output arcs are given at nominal delay, while the setup and hold arcs already hold the 5% OCV. The chip's own 5% derate on cell delays then brings the outputs to the flat figures, as in the read-back, and must not be applied to the checks.
 - ``scan_en`` has no arc, because it is held at 0 in the functional constraints from which the views are written. It is static in either mode. The inputs that the block does not read have no arc either, as listed under the tables above.
 - The model writer leaves out path exceptions with ``-to`` or ``-through``. The constraints use them only for the clock crossings, and no port path of the read-back crosses between the clocks.
-- The hold figures at the pins are large (302 ps on ``in_*`` at the slow corner) because they count the whole insertion from the pin. They are met only where the chip's tree allows for the clock insertion above.
+- The hold figures at the pins are large (279 ps on ``in_*`` at the slow corner) because they count the whole insertion from the pin. They are met only where the chip's tree allows for the clock insertion above.
 - The views are written from constraints without ``set_driving_cell``, so that no driver is counted into the arcs. At the slow corner, a view written with the driving cell came out identical, so the place-and-route tool's model writer does not count it in.
-- Paths inside the block are not in the views. Those through the SRAM macros, at the slow and fast corners, rest on the macros' typical views with a 10% derate and are estimates. Hold inside the block is repaired to 8 ps by the flow, and the flat read-back gives a worst hold of 6.8 ps at the fast corner. Flat timing of the chip can read hold inside a block a few ps worse than the block alone, and that margin is left for it.
+- Paths inside the block are not in the views. Those through the SRAM macros, at the slow and fast corners, rest on the macros' typical views with a 10% derate and are estimates. Hold inside the block is repaired to 8 ps by the flow, and the flat read-back gives a worst hold of 8.2 ps at the fast corner. Flat timing of the chip can read hold inside a block a few ps worse than the block alone, and that margin is left for it.
 
 Power
 -----
 
-VDD and VSS run as vertical M9 straps over the whole block, in pairs at 10.14 um, tied by M8. The sign-off of the static drop assumes that the chip lands bumps of 16 um on these straps at a pitch of 20 um, VDD and VSS alternating, with the outer rows of bumps over the memory columns. The chip's bump pitch is not known to the block, and 20 um is the pitch that its sign-off has assumed since run r06; bumps centred on the die at 25 um had left the west memory column without a pad. At 20 um the block drops 1.2% on VSS and 1.3% on VDD, so the chip's own grid and package have the rest of the 3% (run r09). With bumps at 25 um, spread from edge to edge in the same way, the block's drop rises to 1.6% on VSS and 1.4% on VDD. The workload of the testbench draws 62.7 mW at the typical corner, counting 3 mW for each page-buffer macro and 1.5 mW for each other macro.
+VDD and VSS run as vertical M9 straps over the whole block, in pairs at 10.14 um, tied by M8. The sign-off of the static drop assumes that the chip lands bumps of 16 um on these straps at a pitch of 20 um, VDD and VSS alternating, with the outer rows of bumps over the memory columns. The chip's bump pitch is not known to the block, and 20 um is the pitch that its sign-off has assumed since run r06; bumps centred on the die at 25 um had left the west memory column without a pad. At 20 um the block drops 1.2% on VSS and 1.3% on VDD, so the chip's own grid and package have the rest of the 3% (run r09). With bumps at 25 um, spread from edge to edge in the same way, the block's drop rises to 1.6% on VSS and 1.4% on VDD. The workload of the testbench draws 54.1 mW at the typical corner, counting 3 mW for each page-buffer macro and 1.5 mW for each other macro (run r22). Each memory clock is gated by the memory's own enable, and the macros' clock pins then take 15.5 mW where they took 22.9 mW with free-running clocks in release 1.2. The static drop is 0.93% on VDD and 0.95% on VSS at that power.
 
 Scan
 ----
 
-Sixteen chains run between ``scan_in`` and ``scan_out``. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``reg_clk``, so no chain mixes domains and none needs a lockup latch. ``scan_en`` selects the shift path of every scan flop and is also the test enable of every clock gate. It is high in the shift mode, in which both clocks run at 100 MHz, and capture uses the functional constraints.
+Sixteen chains run between ``scan_in`` and ``scan_out``. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``reg_clk``, so no chain mixes domains and none needs a lockup latch. ``scan_en`` selects the shift path of every scan flop and is also the test enable of every clock gate, the memory clock gates included. The core chains are stitched along the clock tree, so their order follows the tree and not the placement rows. It is high in the shift mode, in which both clocks run at 100 MHz, and capture uses the functional constraints.
 
 The scan flop has an inverted output only, so each flop inverts what it passes on. ``fre_scan_chains.tsv`` lists each chain from ``scan_in`` to ``scan_out`` with every flop's polarity, which is whether the flop holds the bit shifted in at ``scan_in`` (``true``) or its complement (``inverted``). A chain with an odd number of flops delivers its bits at ``scan_out`` inverted. The run in Timing views gave the chains below.
 

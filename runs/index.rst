@@ -266,3 +266,13 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - 0 router violations
      - 55.23 mW on the workload; 855 hold buffers; not signed off
      - ``r22_power_recovery.rst``
+   * - r22 power and area recovery
+     - 4b0aed2
+     - ``make signoff`` with ``--record``, ``make handoff`` and ``make power-breakdown`` from a clean checkout
+     - +57.0 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - drc passed
+     - SIGNOFF PASS, 28 checks passed with the power goal; 54.11 mW, 996 hold buffers, 50,168 cells after synthesis, ``clk`` insertion 308.5 ps at SS, drop 0.93% VDD and 0.95% VSS
+     - ``r22_power_recovery.rst``
