@@ -80,8 +80,9 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# trunk: root in the channel level with the clk pin, a branch buffer a quarter of the length north
-# and south of it, and a tap in the middle of each quarter, so that every tap sees the same wire
+# trunk: root in the channel level with the clk pin, and on each level a buffer a quarter of its
+# parent's span north and south of the parent, so that every tap sees the same wire; two levels
+# give a tap in the middle of each quarter
 set trunk_cell [$db findMaster $trunk_buffer]
 set trunk_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -213,19 +214,13 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 proc late_arrival {pin} { get_property $pin arrival_max_rise }
 
-# a buffer's input moves up the branch above the leaf driver to the net whose arrival, with the
-# buffer's own delay, comes closest to the aim
-proc climb {buffer leaf buffer_delay aim} {
-  set choice [[$buffer findITerm A] getNet]
-  set best_error inf
+# nets of the branch above a leaf driver, from the leaf up to the first driver that isn't a buffer
+proc branch_nets {leaf} {
+  set nets {}
   set inst $leaf
   while {$inst ne "NULL"} {
     set net [[$inst findITerm A] getNet]
-    set error [expr {abs([late_arrival [get_pins [$inst getName]/A]] + $buffer_delay - $aim)}]
-    if {$error < $best_error} {
-      set best_error $error
-      set choice $net
-    }
+    lappend nets [list $net $inst]
     set inst "NULL"
     foreach candidate [$net getITerms] {
       if {[$candidate isOutputSignal]} {
@@ -234,6 +229,22 @@ proc climb {buffer leaf buffer_delay aim} {
     }
     if {$inst ne "NULL" && ![string match {BUF*} [[$inst getMaster] getName]]} {
       set inst "NULL"
+    }
+  }
+  return $nets
+}
+
+# a buffer's input moves up the branch above the leaf driver to the net whose arrival, with the
+# buffer's own delay, comes closest to the aim
+proc climb {buffer leaf buffer_delay aim} {
+  set choice [[$buffer findITerm A] getNet]
+  set best_error inf
+  foreach entry [branch_nets $leaf] {
+    lassign $entry net inst
+    set error [expr {abs([late_arrival [get_pins [$inst getName]/A]] + $buffer_delay - $aim)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set choice $net
     }
   }
   [$buffer findITerm A] disconnect
@@ -267,6 +278,28 @@ foreach entry $memory_buffers {
     estimate_parasitics -placement
     set buffer_delay [expr {[late_arrival $clock_pin] - [late_arrival [get_pins [$buffer getName]/A]]}]
   }
+
+  # the levels of a branch lie 20 to 40 ps apart, so each buffer size is timed on the chosen net
+  # and on the nets a level above and below it, and the one closest to the aim stays
+  set nets [lmap entry [branch_nets $leaf] { lindex $entry 0 }]
+  set index [lsearch -exact $nets $choice]
+  set best [list inf $choice $memory_clock_buffer]
+  foreach net [lrange $nets [expr {max(0, $index - 1)}] [expr {$index + 1}]] {
+    foreach size $memory_clock_buffer_sizes {
+      $buffer swapMaster [$db findMaster $size]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
+      estimate_parasitics -placement
+      set error [expr {abs([late_arrival $clock_pin] - $aim)}]
+      if {$error < [lindex $best 0]} {
+        set best [list $error $net $size]
+      }
+    }
+  }
+  lassign $best error choice size
+  $buffer swapMaster [$db findMaster $size]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $choice
   set_dont_touch [$buffer getName]
   dict set memory_aims [$iterm getName] [list $flop_arrival $aim $before [$choice getName]]
 }

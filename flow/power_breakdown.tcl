@@ -1,15 +1,8 @@
-# power of a signed-off layout split by where it goes, on the inputs that sign-off's power check read:
-# its layout, typical parasitics, workload activity and libraries, taken from the commands that it
-# wrote into its power folder. Each instance is given a class from the clock network's structure:
-# trunk, tree buffers, clock gates, memory clock buffers, registers, hold buffers, macros and the
-# rest as combinational logic. Registers and macros are timed twice, the second time with every pin
-# but the clock quiet, which leaves the internal power of their clock pins.
-#   env POWER_SIGNOFF=<sign-off folder> POWER_OUT=<folder> openroad -exit -no_init flow/power_breakdown.tcl
 set signoff $::env(POWER_SIGNOFF)
 set out $::env(POWER_OUT)
 file mkdir $out
 
-# the power check's own inputs
+# inputs of sign-off's power check, from the script that it wrote
 set script [open $signoff/power/power.tcl]
 set found 0
 foreach line [split [read $script] \n] {
@@ -120,7 +113,8 @@ foreach inst [sta::network_leaf_instances] {
   dict set rows $name [list $cell $kind {*}[sta::instance_power $inst [sta::cmd_scene]] $gate]
 }
 
-# registers and macros again, with only their clock pins toggling
+# registers and macros again with only their clock pins toggling, which leaves the internal power
+# of those pins
 foreach inst $registers {
   foreach pin [get_pins -of_objects $inst] {
     if {[get_property $pin is_clock]} continue

@@ -1,8 +1,5 @@
-# core scan chains stitched again in the order of the built clock tree. A shift path between flops
-# whose clocks part high in the tree carries the derates of both branches, which the common path
-# credit doesn't take back, and most of the hold buffers of the layout sat on such paths; flops that
-# follow each other down the tree share all but the last few stages of their clocks.
-# sourced by cts.tcl with the tree built and before any repair
+# the core chains follow the built tree, because a shift path between flops whose clocks part high
+# in the tree keeps the derates of both branches, and most hold buffers once sat on such paths
 
 # snake order in rows, as the first stitch
 proc snake_key {inst} {

@@ -52,6 +52,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew_max 30
 set clock_slew_max 45
 set memory_clock_buffer BUFx8_ASAP7_75t_L
+set memory_clock_buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set memory_clock_gate ICGx4_ASAP7_75t_L
 set early_clock_gates {u_in_port.u_head_gate.u_cell u_in_port.u_skid_gate.u_cell}
 set early_clock_advance 50
