@@ -207,6 +207,6 @@ Clock insertion
      - 181.2
      - 233.1
 
-At the clock tree stage, on placement parasitics with M5 wires, the flow gave 449 ps at the slow corner and 2,685 tree buffers on the RTL with the memory gates, with the tree aimed at a slew of 30 ps at SS. The trunk, from the pin through the root, branch and tap, took about 230 ps of it, and seven levels of the tree below the tap the rest.
+On the extracted layout at the slow corner, with the port's driving cell, a register at the mean (363 ps) is reached through the port buffer, the trunk root, a buffer that the tree builder put on the root net, a branch and a tap in 131 ps, then through seven levels of the tree below the tap, of 23 to 44 ps each, in 232 ps. Gated registers have their gate and one buffer of the gated tree among those levels. The tree has 2,530 buffers (652 BUFx16f, 712 BUFx12f, 638 BUFx8 and 528 BUFx4, the trunk and memory buffers included), on M4 to M7, and 1,882 leaf drivers with 10.3 registers each on average (at most 35). Many BUFx16f drive only a few registers behind a gate.
 
 Not covered: sign-off's activity comes from a simulation without cell delays, so glitch power is left out, and the macros' power is what their Liberty views and the limits give.

@@ -113,6 +113,8 @@ Before and after
 
 The insertion is taken from an ideal edge at the pin over the 19,330 ``clk`` registers in the hand-off sessions, one corner a session. Its spread grew, because the input port's 708 registers are now clocked ahead of the mean and the gates at their centroids sit lower in the tree. Cells after synthesis fell by 165 with ten clock gates more, since synthesis maps the top level a little differently. The release 1.2 figures of the final layout come from sign-off run r20, and its hold classes and insertion from run r21.
 
+On the extracted layout at the slow corner, with the port's driving cell, a register at the mean (334 ps) is reached through the trunk in 137 ps and through five levels below the tap, of 34 to 49 ps each, in 197 ps, where release 1.2 had seven levels after a trunk of 131 ps. The tree has 2,149 buffers (674 BUFx16f, 475 BUFx12f, 512 BUFx8 and 488 BUFx4) and 1,662 leaf drivers with 11.7 registers each on average (at most 35).
+
 The memories came out 22.6 (``u_hole_hi``) to 96.2 ps (``u_tag``) ahead of the flops that write them against the aim of 60 ps, because the levels of a branch are 20 to 40 ps apart. No hold buffer was needed at a memory pin. Hold repair placed 435 buffers at the clock tree stage, 553 in the route stage and 8 in the ECO round.
 
 Clock tree trials
