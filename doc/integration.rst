@@ -78,24 +78,24 @@ Every port budget counts from the mean clock arrival at the block's registers, n
      - ``reg_clk``, from an ideal edge at the pin
      - ``reg_clk``, with ``BUFx2_ASAP7_75t_R`` driving the pin
    * - slow
-     - 308.5 ps
-     - 335.5 ps
+     - 311.5 ps
+     - 338.2 ps
      - 97.0 ps
-     - 115.7 ps
+     - 115.4 ps
    * - typical
-     - 231.3 ps
-     - 247.9 ps
+     - 233.9 ps
+     - 250.3 ps
      - 70.4 ps
-     - 82.5 ps
+     - 82.3 ps
    * - fast
-     - 188.3 ps
-     - 199.7 ps
+     - 190.6 ps
+     - 201.9 ps
      - 55.7 ps
-     - 64.1 ps
+     - 64.0 ps
 
-The figures are the mean arrival at the rising-edge registers, midway between early and late with 5% OCV, from the run in Timing views. The first and third columns come from the hand-off sessions (log ``handoff_CORNER``), the others from the flat read-back. Release 1.2 gave 336.3, 253.1 and 206.5 ps for ``clk`` from an ideal edge. The tree of release 1.3 places each clock gate at the centroid of its registers and aims at a slew of 45 ps at the slow corner, which took about 28 ps off the mean at the slow corner.
+The figures are the mean arrival at the rising-edge registers, midway between early and late with 5% OCV, from the run in Timing views. The first and third columns come from the hand-off sessions (log ``handoff_CORNER``), the others from the flat read-back. Release 1.2 gave 336.3, 253.1 and 206.5 ps for ``clk`` from an ideal edge. The tree of release 1.3 places each clock gate at the centroid of its registers and aims at a slew of 45 ps at the slow corner, which took about 25 ps off the mean at the slow corner.
 
-The ``clk`` insertion spreads over the 19,330 registers as below, from an ideal edge (``clock_insertion_CORNER.txt`` of the hand-off sessions). The earliest registers are those of the input port, whose two gates are clocked about 30 ps ahead of the mean for the hold of the fragment input, and the memories are clocked 23 to 96 ps ahead of the flops that write them.
+The ``clk`` insertion spreads over the 19,330 registers as below, from an ideal edge (``clock_insertion_CORNER.txt`` of the hand-off sessions). The earliest registers are those of the input port, whose two gates are clocked about 30 ps ahead of the mean for the hold of the fragment input, and the memories are clocked 31 to 93 ps ahead of the flops that write them.
 
 .. list-table::
    :header-rows: 1
@@ -106,20 +106,20 @@ The ``clk`` insertion spreads over the 19,330 registers as below, from an ideal 
      - earliest
      - latest
    * - slow
-     - 308.5 ps
-     - 9.7 ps
-     - 226.3 ps
-     - 352.3 ps
+     - 311.5 ps
+     - 9.9 ps
+     - 230.8 ps
+     - 356.0 ps
    * - typical
-     - 231.3 ps
-     - 7.4 ps
-     - 169.2 ps
-     - 263.8 ps
+     - 233.9 ps
+     - 7.7 ps
+     - 172.4 ps
+     - 267.3 ps
    * - fast
-     - 188.3 ps
-     - 6.5 ps
-     - 137.1 ps
-     - 215.1 ps
+     - 190.6 ps
+     - 6.8 ps
+     - 139.4 ps
+     - 218.1 ps
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +154,7 @@ Timing views
 
 The views were read back in fresh sessions at each corner. Flat, the handed-off netlist, SPEF and ``fre_func.sdc`` were timed together. The abstract and the timing view were placed in a wrapper that passes every pin to a port of its own, with the project's functional constraints on those ports (the handed-off constraints name registers inside the block, so they cannot be applied to the wrapper). In both, each arc is taken at the pin, without the uncertainty and with the port's own arrival taken off, so that the two give the same figure for the same arc. Setup is how long before the clock edge at the clock pin the data must arrive at the pin (a negative figure means after the edge), and hold is how long after that edge it must stay. Latest and earliest are the clock-to-output delays from the edge at the clock pin. Each row gives the worst pin of its group, and the largest difference of any one pin between view and flat.
 
-The figures come from ``make handoff`` on the final layout of run r22, built from a clean checkout of commit 4b0aed2. The table is the comparison that ``scripts/handoff_compare.py`` writes into ``build/flow/views/readback``. ``make handoff`` fails when any arc of the views lies more than 5 ps from flat timing, and shows the two resets apart (see Limits of the timing view). No port path passes an SRAM macro at any corner, so no arc rests on the SRAMs' typical-only views. The latest clock arrival of ``clk`` is at a register at every corner, so no clock figure is marked as an estimate either.
+The figures come from ``make handoff`` on the final layout of run r23, built from a clean checkout of commit 7ee8957. The table is the comparison that ``scripts/handoff_compare.py`` writes into ``build/flow/views/readback``. ``make handoff`` fails when any arc of the views lies more than 5 ps from flat timing, and shows the two resets apart (see Limits of the timing view). No port path passes an SRAM macro at any corner, so no arc rests on the SRAMs' typical-only views. The latest clock arrival of ``clk`` is at a register at every corner, so no clock figure is marked as an estimate either.
 
 .. list-table::
    :header-rows: 1
@@ -168,150 +168,150 @@ The figures come from ``make handoff`` on the final layout of run r22, built fro
      - largest difference
    * - ``in_*`` on ``clk`` (356)
      - slow
-     - 191.8
-     - 191.7
-     - 278.9
-     - 279.1
-     - +0.6
+     - 145.0
+     - 144.9
+     - 258.8
+     - 259.1
+     - +1.9
    * - ``in_*`` on ``clk`` (356)
      - typical
-     - 113.3
-     - 113.0
-     - 209.1
-     - 209.3
-     - -0.7
+     - 86.2
+     - 85.9
+     - 196.2
+     - 196.5
+     - +0.7
    * - ``in_*`` on ``clk`` (356)
      - fast
-     - 71.2
-     - 71.0
-     - 170.2
-     - 170.7
+     - 55.2
+     - 54.9
+     - 162.1
+     - 162.5
      - +0.6
    * - ``out_*`` on ``clk`` (1)
      - slow
-     - 98.6
-     - 98.5
-     - 209.6
-     - 209.9
+     - 126.7
+     - 126.7
+     - 191.2
+     - 191.5
      - +0.3
    * - ``out_*`` on ``clk`` (1)
      - typical
-     - 50.5
-     - 50.3
-     - 168.9
-     - 169.2
-     - +0.3
+     - 65.3
+     - 65.1
+     - 160.6
+     - 161.0
+     - +0.4
    * - ``out_*`` on ``clk`` (1)
      - fast
-     - 21.5
-     - 21.2
-     - 147.0
-     - 147.4
+     - 30.0
+     - 29.7
+     - 143.2
+     - 143.6
      - +0.4
    * - ``reg_*`` on ``reg_clk`` (36)
      - slow
-     - 112.7
-     - 112.7
-     - 67.3
-     - 67.4
+     - 113.0
+     - 113.0
+     - 66.9
+     - 67.0
      - +0.1
    * - ``reg_*`` on ``reg_clk`` (36)
      - typical
-     - 69.7
-     - 69.6
+     - 70.1
+     - 70.0
+     - 51.0
      - 51.1
-     - 51.2
      - +0.2
    * - ``reg_*`` on ``reg_clk`` (36)
      - fast
-     - 45.6
-     - 45.5
-     - 42.5
-     - 42.7
+     - 45.9
+     - 45.7
+     - 42.4
+     - 42.6
      - +0.2
    * - ``reg_rst_n`` (1)
      - slow
-     - 82.7
-     - -13.6
+     - 82.4
+     - -13.7
      - n/a
      - n/a
-     - -96.3
+     - -96.1
    * - ``reg_rst_n`` (1)
      - typical
-     - 56.0
-     - -14.8
+     - 55.9
+     - -14.9
      - n/a
      - n/a
      - -70.8
    * - ``reg_rst_n`` (1)
      - fast
-     - 39.8
-     - -16.3
+     - 39.7
+     - -16.4
      - n/a
      - n/a
      - -56.1
    * - ``rst_n`` (1)
      - slow
-     - 72.6
-     - -236.6
+     - 73.0
+     - -239.2
      - n/a
      - n/a
-     - -309.2
+     - -312.2
    * - ``rst_n`` (1)
      - typical
-     - 47.8
-     - -183.3
+     - 48.2
+     - -185.6
      - n/a
      - n/a
-     - -231.1
+     - -233.8
    * - ``rst_n`` (1)
      - fast
-     - 36.8
-     - -150.2
+     - 37.0
+     - -152.4
      - n/a
      - n/a
-     - -187.0
+     - -189.4
    * - ``scan_*`` on ``clk`` (15)
      - slow
-     - -36.5
-     - -36.6
-     - 252.0
-     - 252.2
+     - -38.7
+     - -38.7
+     - 240.9
+     - 241.1
      - +0.3
    * - ``scan_*`` on ``clk`` (15)
      - typical
-     - -33.9
-     - -34.1
-     - 195.2
-     - 195.5
+     - -33.1
+     - -33.4
+     - 184.9
+     - 185.2
      - +0.4
    * - ``scan_*`` on ``clk`` (15)
      - fast
-     - -31.5
-     - -31.7
-     - 165.8
-     - 166.2
+     - -29.8
+     - -30.1
+     - 157.2
+     - 157.5
      - +0.4
    * - ``scan_*`` on ``reg_clk`` (1)
      - slow
-     - 11.2
-     - 11.2
-     - 51.8
-     - 51.9
-     - +0.1
+     - 22.3
+     - 22.2
+     - 40.2
+     - 40.3
+     - -0.1
    * - ``scan_*`` on ``reg_clk`` (1)
      - typical
-     - 1.4
-     - 1.3
-     - 43.4
-     - 43.5
+     - 7.2
+     - 7.1
+     - 34.8
+     - 34.9
      - +0.1
    * - ``scan_*`` on ``reg_clk`` (1)
      - fast
-     - -3.6
-     - -3.8
-     - 38.0
-     - 38.2
+     - 0.4
+     - 0.3
+     - 30.4
+     - 30.6
      - +0.2
 
 .. list-table::
@@ -326,108 +326,108 @@ The figures come from ``make handoff`` on the final layout of run r22, built fro
      - largest difference
    * - ``in_*`` on ``clk`` (1)
      - slow
-     - 766.7
-     - 767.5
-     - 520.7
-     - 520.3
+     - 818.5
+     - 819.3
+     - 510.0
+     - 509.6
      - +0.8
    * - ``in_*`` on ``clk`` (1)
      - typical
-     - 556.5
-     - 557.0
-     - 371.1
-     - 371.1
-     - +0.5
+     - 597.8
+     - 598.2
+     - 364.8
+     - 364.8
+     - +0.4
    * - ``in_*`` on ``clk`` (1)
      - fast
-     - 438.6
-     - 439.2
-     - 287.5
-     - 287.7
+     - 471.3
+     - 471.9
+     - 283.4
+     - 283.4
      - +0.6
    * - ``out_*`` on ``clk`` (272)
      - slow
-     - 699.3
-     - 700.6
-     - 460.9
-     - 460.6
-     - +1.4
+     - 683.9
+     - 684.8
+     - 465.4
+     - 465.1
+     - +1.3
    * - ``out_*`` on ``clk`` (272)
      - typical
-     - 492.3
-     - 493.1
-     - 330.9
-     - 331.0
+     - 493.0
+     - 493.6
+     - 334.7
+     - 334.8
      - +0.9
    * - ``out_*`` on ``clk`` (272)
      - fast
-     - 377.7
-     - 378.6
-     - 258.0
-     - 258.2
-     - +1.0
+     - 387.4
+     - 388.1
+     - 261.4
+     - 261.6
+     - +0.9
    * - ``reg_*`` on ``reg_clk`` (33)
      - slow
-     - 352.7
-     - 353.1
-     - 237.3
-     - 237.4
+     - 351.7
+     - 352.1
+     - 236.3
+     - 236.4
      - +0.4
    * - ``reg_*`` on ``reg_clk`` (33)
      - typical
-     - 234.9
-     - 235.2
-     - 164.2
-     - 164.4
+     - 234.3
+     - 234.5
+     - 163.6
+     - 163.8
      - +0.3
    * - ``reg_*`` on ``reg_clk`` (33)
      - fast
-     - 169.6
-     - 169.9
-     - 123.0
-     - 123.1
+     - 169.2
+     - 169.5
+     - 122.6
+     - 122.8
      - +0.3
    * - ``scan_*`` on ``clk`` (15)
      - slow
-     - 717.8
-     - 718.7
-     - 495.7
-     - 495.7
+     - 721.6
+     - 722.9
+     - 497.3
+     - 497.4
      - +1.3
    * - ``scan_*`` on ``clk`` (15)
      - typical
-     - 520.1
-     - 520.7
-     - 353.2
-     - 353.2
-     - +0.8
+     - 520.4
+     - 521.2
+     - 353.5
+     - 353.5
+     - +0.9
    * - ``scan_*`` on ``clk`` (15)
      - fast
-     - 407.6
-     - 408.4
-     - 273.8
-     - 274.0
-     - +0.9
+     - 405.7
+     - 406.4
+     - 273.3
+     - 273.4
+     - +1.0
    * - ``scan_*`` on ``reg_clk`` (1)
      - slow
-     - 341.7
-     - 341.8
-     - 294.3
-     - 294.4
-     - +0.1
+     - 284.5
+     - 284.7
+     - 248.5
+     - 248.5
+     - +0.2
    * - ``scan_*`` on ``reg_clk`` (1)
      - typical
-     - 232.2
-     - 232.4
-     - 201.3
-     - 201.5
+     - 196.5
+     - 196.7
+     - 172.4
+     - 172.6
      - +0.2
    * - ``scan_*`` on ``reg_clk`` (1)
      - fast
-     - 169.2
-     - 169.5
-     - 148.4
-     - 148.6
+     - 146.5
+     - 146.8
+     - 128.6
+     - 128.8
      - +0.3
 
 .. list-table::
@@ -441,26 +441,26 @@ The figures come from ``make handoff`` on the final layout of run r22, built fro
      - ``clk`` tree, view
      - ``reg_clk`` mean arrival
    * - slow
-     - +46.3
-     - +20.8
-     - 335.5
-     - 223.2 to 382.1
-     - 234.3 to 365.1
-     - 115.7
+     - +45.8
+     - +23.2
+     - 338.2
+     - 226.4 to 385.5
+     - 237.6 to 368.3
+     - 115.4
    * - typical
-     - +228.1
-     - +14.9
-     - 247.9
-     - 163.6 to 282.1
-     - 172.0 to 269.6
-     - 82.5
+     - +209.8
+     - +13.9
+     - 250.3
+     - 165.9 to 285.4
+     - 174.4 to 272.7
+     - 82.3
    * - fast
-     - +311.3
+     - +298.4
      - +8.2
-     - 199.7
-     - 130.7 to 227.7
-     - 137.5 to 217.6
-     - 64.1
+     - 201.9
+     - 132.4 to 230.5
+     - 139.2 to 220.3
+     - 64.0
 
 No arc on either side: ``in_bytes[5]``, ``reg_addr[0]``, ``reg_addr[1]``, ``reg_wdata[24]``, ``reg_wdata[25]``, ``reg_wdata[26]``, ``reg_wdata[27]``, ``reg_wdata[28]``, ``reg_wdata[29]``, ``reg_wdata[30]``, ``reg_wdata[31]``, ``scan_en``.
 
@@ -471,14 +471,14 @@ Limits of the timing view
 - The clock-to-output arcs are given at nominal delay, while the setup and hold arcs already hold the 5% OCV. The chip's own 5% derate on cell delays then brings the outputs to the flat figures, as in the read-back, and must not be applied to the checks.
 - ``scan_en`` has no arc, because it is held at 0 in the functional constraints from which the views are written. It is static in either mode. The inputs that the block does not read have no arc either, as listed under the tables above.
 - The model writer leaves out path exceptions with ``-to`` or ``-through``. The constraints use them only for the clock crossings, and no port path of the read-back crosses between the clocks.
-- The hold figures at the pins are large (279 ps on ``in_*`` at the slow corner) because they count the whole insertion from the pin. They are met only where the chip's tree allows for the clock insertion above.
+- The hold figures at the pins are large (259 ps on ``in_*`` at the slow corner) because they count the whole insertion from the pin. They are met only where the chip's tree allows for the clock insertion above.
 - The views are written from constraints without ``set_driving_cell``, so that no driver is counted into the arcs. At the slow corner, a view written with the driving cell came out identical, so the place-and-route tool's model writer does not count it in.
 - Paths inside the block are not in the views. Those through the SRAM macros, at the slow and fast corners, rest on the macros' typical views with a 10% derate and are estimates. Hold inside the block is repaired to 8 ps by the flow, and the flat read-back gives a worst hold of 8.2 ps at the fast corner. Flat timing of the chip can read hold inside a block a few ps worse than the block alone, and that margin is left for it.
 
 Power
 -----
 
-VDD and VSS run as vertical M9 straps over the whole block, in pairs at 10.14 um, tied by M8. The sign-off of the static drop assumes that the chip lands bumps of 16 um on these straps at a pitch of 20 um, VDD and VSS alternating, with the outer rows of bumps over the memory columns. The chip's bump pitch is not known to the block, and 20 um is the pitch that its sign-off has assumed since run r06; bumps centred on the die at 25 um had left the west memory column without a pad. At 20 um the block drops 1.2% on VSS and 1.3% on VDD, so the chip's own grid and package have the rest of the 3% (run r09). With bumps at 25 um, spread from edge to edge in the same way, the block's drop rises to 1.6% on VSS and 1.4% on VDD. The workload of the testbench draws 54.1 mW at the typical corner, counting 3 mW for each page-buffer macro and 1.5 mW for each other macro (run r22). Each memory clock is gated by the memory's own enable, and the macros' clock pins then take 15.5 mW where they took 22.9 mW with free-running clocks in release 1.2. The static drop is 0.93% on VDD and 0.95% on VSS at that power.
+VDD and VSS run as vertical M9 straps over the whole block, in pairs at 10.14 um, tied by M8. The sign-off of the static drop assumes that the chip lands bumps of 16 um on these straps at a pitch of 20 um, VDD and VSS alternating, with the outer rows of bumps over the memory columns. The chip's bump pitch is not known to the block, and 20 um is the pitch that its sign-off has assumed since run r06; bumps centred on the die at 25 um had left the west memory column without a pad. At 20 um the block drops 1.2% on VSS and 1.3% on VDD, so the chip's own grid and package have the rest of the 3% (run r09). With bumps at 25 um, spread from edge to edge in the same way, the block's drop rises to 1.6% on VSS and 1.4% on VDD. The workload of the testbench draws 54.3 mW at the typical corner, counting 3 mW for each page-buffer macro and 1.5 mW for each other macro (run r23). Each memory clock is gated by the memory's own enable, and the macros' clock pins then take 15.5 mW where they took 22.9 mW with free-running clocks in release 1.2. The static drop is 0.93% on VDD and 1.01% on VSS at that power.
 
 Scan
 ----

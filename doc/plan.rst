@@ -287,7 +287,7 @@ The outline was derived from the first synthesis of the frozen RTL and has been 
      - 62.7%
      - 66.0%
 
-The outline is fixed at RTL freeze. The floorplan script takes the core and die above as they stand, whatever synthesis gives, and warns in its log when the synthesized cells and macros fill less than 48% or more than 58% of the core. Above 58%, the points that scan, clock trees, hold buffers and repair add would bring placement close to the 70% limit of the floorplan check, and below 48% the outline would be larger than the design needs. Scan, clock trees, hold buffers and repair add about 8 points of utilization to the 56.4% that synthesis of the RTL of commit 8238ac8 gives, to 64.6% after routing (run r22, 66.0% in run r19 with 5,767 hold buffers more). The writer's queue of 20 words took that RTL from the 52% at which the outline was fixed to 56.4%, within the range above. The hold repair to 8 ps took about 1,900 buffers more than a margin of 3 ps in run r17.
+The outline is fixed at RTL freeze. The floorplan script takes the core and die above as they stand, whatever synthesis gives, and warns in its log when the synthesized cells and macros fill less than 48% or more than 58% of the core. Above 58%, the points that scan, clock trees, hold buffers and repair add would bring placement close to the 70% limit of the floorplan check, and below 48% the outline would be larger than the design needs. Scan, clock trees, hold buffers and repair add about 8 points of utilization to the 56.4% that synthesis of the RTL of commit 8238ac8 gives, to 64.8% after routing (run r23, 66.0% in run r19 with 4,385 hold buffers more). The writer's queue of 20 words took that RTL from the 52% at which the outline was fixed to 56.4%, within the range above. The hold repair to 8 ps took about 1,900 buffers more than a margin of 3 ps in run r17.
 
 The page buffer fills the middle of the strip's length as two columns of 168 um. Bank 0 forms a column flush with the west core edge and bank 1 a column flush with the east edge, each with its low half to the north. The west column is mirrored so that all four pin edges face a central channel of about 54 um, and the two halves of like bits face each other across it at the same height. Each data bit of the writer goes to both banks, and each bit of the read bank select takes both, so these nets cross the channel straight. With the low halves in one column and the high halves in the other, bank 0 above bank 1, every such net ran 84 um along a pin edge, and the first global routes overflowed by 60,000 tracks beside the pins (run r10). The data path lives in that channel and runs west to east: the input port registers at the west side, then the writer, the read capture, realignment and header stages, and the output register at the east side. The ``in_`` and ``out_`` pins lie along the middle of the west and east edges, and their wires pass over the macros, which block only M1 to M4.
 
@@ -328,8 +328,8 @@ The cell rails on M1 and M2 run horizontally. They are fed by stacked vias from 
 Clock
 -----
 
-``clk`` enters at the middle of the west edge, close to the channel registers that carry the port budgets. Clock gates hold the flop arrays, counters and data path stages when idle. Each memory clock has a gate of its own, enabled by the memory's chip or port enable, because the macros' views charge their full clock pin energy, about 2.3 mW at 850 MHz, on every edge whether or not the memory is used. On the workload the page buffer is enabled in 84% of the cycles, the context memories in 62%, the tag memory in 36% and the link table's read and write ports in 55% and 68%, and with the gates the macros' clock pins draw 15.5 mW where they drew 22.9 mW, of 54.1 mW in all (runs r21 and r22).
+``clk`` enters at the middle of the west edge, close to the channel registers that carry the port budgets. Clock gates hold the flop arrays, counters and data path stages when idle. Each memory clock has a gate of its own, enabled by the memory's chip or port enable, because the macros' views charge their full clock pin energy, about 2.3 mW at 850 MHz, on every edge whether or not the memory is used. On the workload the page buffer is enabled in 84% of the cycles, the context memories in 62%, the tag memory in 36% and the link table's read and write ports in 55% and 68%, and with the gates the macros' clock pins draw 15.5 mW where they drew 22.9 mW, of 54.3 mW in all (runs r21 and r23).
 
-The memories are clocked about 60 ps (at SS) ahead of the mean clock arrival of the flops that write them. Their views are typical only, so their hold time of 50 ps stands at the fast corner too, where a flop's output changes about 37 ps after its clock. Clocked with the flops, 583 of the 958 memory data pins missed hold before repair, and the memory inputs took 2,300 hold buffers. The write paths into the page buffer had 86 ps of setup slack at the clock tree, the least of the memory inputs, and the read paths gain the same time. The tree stages are 20 to 30 ps, so the memories come 36 to 67 ps ahead (run r08). With the memory gates in the clock path, the clock tree stage places each gate beside its macro, and the advances come out between 23 and 96 ps, since the levels of a branch lie 20 to 40 ps apart (review items S26 and S27). No memory pin needed a hold buffer in run r22.
+The memories are clocked about 60 ps (at SS) ahead of the mean clock arrival of the flops that write them. Their views are typical only, so their hold time of 50 ps stands at the fast corner too, where a flop's output changes about 37 ps after its clock. Clocked with the flops, 583 of the 958 memory data pins missed hold before repair, and the memory inputs took 2,300 hold buffers. The write paths into the page buffer had 86 ps of setup slack at the clock tree, the least of the memory inputs, and the read paths gain the same time. The tree stages are 20 to 30 ps, so the memories come 36 to 67 ps ahead (run r08). With the memory gates in the clock path, the clock tree stage places each gate beside its macro, and the advances come out between 31 and 93 ps, since the levels of a branch lie 20 to 40 ps apart and the buffer's size and level are chosen among a few by timing (review items S26 and S27). No memory pin needed a hold buffer in run r23.
 
-The fragment input's minimum delay is 0 against the mean clock arrival, and behind their gates the input port's registers were clocked about 45 ps after the mean at the fast corner, which took about 1,250 hold buffers. Their two gates are clocked about 30 ps ahead of the mean instead. Scan chains are stitched again along the clock tree once it is built, so that each shift path runs between flops whose clocks share all but the last stages, and the derates of the two branches no longer add up on it (run r22).
+The fragment input's minimum delay is 0 against the mean clock arrival, and behind their gates the input port's registers were clocked about 45 ps after the mean at the fast corner, which took about 1,250 hold buffers. Their two gates are clocked about 30 ps ahead of the mean instead. Scan chains are stitched again along the clock tree once it is built, so that each shift path runs between flops whose clocks share all but the last stages, and the derates of the two branches no longer add up on it (runs r22 and r23).

@@ -223,7 +223,7 @@ The readout ``fills_reversed`` follows the phases and covers review item S11. A 
 
 Every phase that meets the requirement of 1,000 words and 500 fragments per 1,000 cycles holds it as its minimum in the run, so a change that slows the phase fails the run. The phase ``shuffled`` draws one random order (seed 13). Twenty other seeds of the same traffic (21 to 40), run outside the bench on the RTL of commit 83c980d, gave 1,000 words in for every seed and 998 to 1,000 out. A figure under 1,000 there comes from a reader that has caught up with the datagrams that are complete near the end of the window, which a probe showed as cycles without a complete datagram and with no bank conflict. The phase ``one_and_three_words`` covers review item S23. It runs at full word rate and at one fragment every two cycles, so it bounds all three figures.
 
-The results below are from the bench and goals groups of the sign-off command in run r19, on the RTL of commit 83c980d. Run r22, on the RTL of commit 8238ac8, gave the same figures (runs ``workload`` with seed 5, ``reverse`` with seed 10 and ``long_readout`` with seed 11).
+The results below are from the bench and goals groups of the sign-off command in run r19, on the RTL of commit 83c980d. Runs r22 and r23, on the RTL of commit 8238ac8, gave the same figures (runs ``workload`` with seed 5, ``reverse`` with seed 10 and ``long_readout`` with seed 11).
 
 .. list-table::
    :header-rows: 1
@@ -469,7 +469,7 @@ The runs ``contexts`` and ``ages`` were added for mutants of the RTL that the si
 
 Since the reader holds 16 completed datagrams, five completions with the output held no longer kept the reports in the pending list, and the last three mutants above survived the mutant check at commit 8807603. ``contexts`` now completes twenty datagrams behind the held output, drops the datagrams of the fourth to seventh pending entries, and sends a dropped fragment of ten words behind a fragment that waits for the eighth entry, followed by a fragment with middle pages. A probe of the writer showed that no run had reached a cycle in which the writer's head word was a middle word of a dropped fragment while a middle page was waiting, and ``contexts`` now reaches four.
 
-The mutant check of run r19, on the RTL of commit 83c980d, caught 26 of 30 mutants drawn over all modules (86.7%) and 16 of 20 in control logic (80%), against bars of 85% and 70%. Coverage in the same run was 99.7% of lines (1,497 of 1,501) and 99.3% of branches (698 of 703), with the same lines and branches uncovered as in run r17. No run reaches the engine's state ``SUCC_HAVE``, in which an inner fill holds its successor's response for a second cycle because its verdict was refused in the cycle of the grant and in the next (review item S17), nor the writer's load of a middle page into its current-page register outside a page change, which the earlier fetch of middle pages left without a case. The two other uncovered branches are a held context that is released while a fragment of it is still in flight, which then drains instead of going free, and a splice still refused the link write port after its 8 cycles of waiting, which only a spill can do. Run r22, on the RTL of commit 8238ac8 whose memory clocks are gated, drew the same mutants with the same outcomes and gave the same coverage. The testbench and its cases have been locked since release 1.2 and were not changed for it. With the memory clocks gated, an idle cycle gives a macro model no edge, so its output holds the last word read instead of going unknown, and the bench can no longer show a unit that takes read data after a cycle without a read (review item S29). The context engine's stage B does so for a dropped fragment, whose state it never uses.
+The mutant check of run r19, on the RTL of commit 83c980d, caught 26 of 30 mutants drawn over all modules (86.7%) and 16 of 20 in control logic (80%), against bars of 85% and 70%. Coverage in the same run was 99.7% of lines (1,497 of 1,501) and 99.3% of branches (698 of 703), with the same lines and branches uncovered as in run r17. No run reaches the engine's state ``SUCC_HAVE``, in which an inner fill holds its successor's response for a second cycle because its verdict was refused in the cycle of the grant and in the next (review item S17), nor the writer's load of a middle page into its current-page register outside a page change, which the earlier fetch of middle pages left without a case. The two other uncovered branches are a held context that is released while a fragment of it is still in flight, which then drains instead of going free, and a splice still refused the link write port after its 8 cycles of waiting, which only a spill can do. Runs r22 and r23, on the RTL of commit 8238ac8 whose memory clocks are gated, drew the same mutants with the same outcomes and gave the same coverage. The testbench and its cases have been locked since release 1.2 and were not changed for it. With the memory clocks gated, an idle cycle gives a macro model no edge, so its output holds the last word read instead of going unknown, and the bench can no longer show a unit that takes read data after a cycle without a read (review item S29). The context engine's stage B does so for a dropped fragment, whose state it never uses.
 
 Eight drawn mutants are not caught, the seven of run r17 and one drawn in the changed top level. The new one holds the bank decision at 1 in a cycle in which neither the reader nor the writer names a bank, where the RTL swaps the banks. Output traces of ten runs (all but ``sweep``) with the mutant gave the same words in the same order. In ``workload``, ``ages``, ``reverse`` and ``long_readout`` every word left in the same cycle, and in the runs with a paced output some words left a cycle earlier or later, with each run ending in the same cycle or earlier (``random_1`` 44 cycles earlier). The Interface chapter fixes no cycle in which a word leaves after a credit returns, so no check of the testbench can tell the two apart, and the mutant stays listed. Of the seven others, three change nothing at the ports. One reads the link register file in idle cycles, and no unit takes that data, because each takes a response only in the cycle after its own grant. One changes the reset value of the registered LRU victim, which is loaded again in every cycle and is used only with its valid bit, which resets low. One lets the register bridge start the same access in each cycle until the acknowledge rises. That repeats a write or a counter clear within one handshake, which only moves it within the time that the Registers chapter leaves free. The clear of ``FRAGMENTS`` beside full-rate traffic in ``directed`` was tried on it and passes, because a clear repeated for a few cycles stays within the range that the ``cleared`` check must allow. A fourth writes the context and closing flag of the eighth pending entry while that entry is empty, and both are written again when it is filled. Two need more than 96 datagrams open at once (the time stamp of context 116 and the LRU pointer of context 99). The Interface chapter gives 128 datagrams only as the most that the block holds, so the model keeps to 96, the smallest context count that the project accepts, and no run opens more. The last lets context 61 leave the draining state before its fragments in flight have retired. The context engine still discards those fragments as stale, and no run has shown a difference at the ports.
 

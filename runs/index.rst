@@ -276,3 +276,13 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - drc passed
      - SIGNOFF PASS, 28 checks passed with the power goal; 54.11 mW, 996 hold buffers, 50,168 cells after synthesis, ``clk`` insertion 308.5 ps at SS, drop 0.93% VDD and 0.95% VSS
      - ``r22_power_recovery.rst``
+   * - r23 memory clock buffers chosen by timing
+     - 7ee8957
+     - ``make signoff`` with ``--record``, ``make handoff`` and ``make power-breakdown`` from a clean checkout
+     - +48.7 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - drc passed
+     - SIGNOFF PASS, 28 checks passed with the power goal; 54.26 mW, 1,382 hold buffers, memories 31 to 93 ps ahead, ``clk`` insertion 311.5 ps at SS, drop 0.93% VDD and 1.01% VSS
+     - ``r23_memory_clock_choice.rst``

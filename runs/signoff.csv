@@ -3,16 +3,16 @@ fre,bench_fragments_per_kcycle,500
 fre,bench_in_words_per_kcycle,1000
 fre,bench_out_words_per_kcycle,1000
 fre,bench_read_latency_cycles,5
-fre,cell_area_um2,11507
+fre,cell_area_um2,11565.1
 fre,core_area_um2,31223.4
 fre,die_area_um2,32182.3
 fre,excepted_endpoints,288
 fre,exceptions,8
-fre,hold_slack_ns,0.006713
+fre,hold_slack_ns,0.007694
 fre,max_delays_ns,11.176
 fre,period_ns,1.176
-fre,power_mw,54.1061
-fre,setup_slack_ns,0.056952
+fre,power_mw,54.2567
+fre,setup_slack_ns,0.048731
 fre,synth_cells,50168
 fre,timed_endpoints,81916
-fre,wire_length_um,536526
+fre,wire_length_um,535795
