@@ -210,7 +210,7 @@ The plan was reviewed before design work from the requirements and the plan alon
    * - S27
      - With the gate in the memory clock path, the walk up the branch chose nets from delays taken before the buffer moved, and the context memories came out 13 to 25 ps ahead of their flops where the plan asks for about 60 ps for the macros' 50 ps of hold.
      - medium
-     - The walk now climbs a second time with the delay that the first round gave. The levels of a branch lie 20 to 40 ps apart, so the advances are between about 25 and 95 ps, and hold repair mends what is left at the memory pins. The plan gives the advances of the release run.
+     - The walk now climbs a second time with the delay that the first round gave, and then times three buffer sizes on the chosen level and the levels next to it. The levels of a branch lie 20 to 40 ps apart, so the advances are 31 to 93 ps (run r23), and no memory pin needed a hold buffer. The plan gives these advances.
      - the flow's ``cts_memory_clock.rpt``, and hold at FF in sign-off's ``slack`` check
    * - S28
      - Each memory enable now also ends at the gate, whose clock is earlier by the gate's delay and whose setup is larger than the macro pin's, so the enable paths lose about 63 ps.
