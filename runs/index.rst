@@ -286,3 +286,13 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - drc passed
      - SIGNOFF PASS, 28 checks passed with the power goal; 54.26 mW, 1,382 hold buffers, memories 31 to 93 ps ahead, ``clk`` insertion 311.5 ps at SS, drop 0.93% VDD and 1.01% VSS
      - ``r23_memory_clock_choice.rst``
+   * - r24 release sign-off, release 1.3
+     - e49610e
+     - ``make signoff`` from a clean checkout
+     - +48.7 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - drc passed
+     - SIGNOFF PASS, 29 checks passed with the record check; figures equal to r23, and the project's checks on the signed-off layout
+     - ``r24_release_signoff.rst``
