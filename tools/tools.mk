@@ -15,6 +15,16 @@ $(SYNTH_NETLIST): $(FLOW_DIR)/stamps/synth.sha
 	$(call timed,synth,$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(FLOW_SDC) $(MEMORY_LIST) $(SOURCES))
 	@grep -h "FLOW-040" $(LOG_DIR)/synth.log
 
+# synthesis of another copy of the RTL (an ECO's patched copy) with the same script and settings:
+# $(1) result folder, $(2) stamp of its inputs, $(3) log name, $(4) the copy's RTL files
+define synth_copy
+$(1)/fre.v: $(2)
+	@mkdir -p $(1)
+	rm -rf $(1)/stages $(1)/fre.v
+	$$(call timed,$(3),$$(SYNTH) tools/synth.tcl $(1) $$(FLOW_SDC) $$(MEMORY_LIST) $(4))
+	@grep -h "FLOW-040" $$(LOG_DIR)/$(3).log
+endef
+
 # equivalence of the CI flow's last netlist with the RTL, through the synthesized netlist; four
 # threads and five minutes for each of the two proofs
 EQUIV_NETLIST ?= $(FLOW_DIR)/fre_scan.v
