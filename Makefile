@@ -14,6 +14,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco1.mk
+include eco/proof.mk
 
 # sign-off: the layout rebuilt from the sources to GDS, the sign-off command, then the checks that
 # the project keeps for itself; every part runs, and any failure fails the target
