@@ -3,12 +3,11 @@ ECO1_DIR := build/eco1
 ECO1_PATCH := eco/fre_eco1.patch
 ECO1_SRC := $(ECO1_DIR)/src
 ECO1_DESIGN := $(ECO1_SRC)/design.json
-ECO1_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))')
 ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
 ECO1_SYNTH_NETLIST := $(ECO1_SYNTH_DIR)/fre.v
 ECO1_FLOW_DIR := $(ECO1_DIR)/flow
 
-.PHONY: eco1-src eco1-synth eco1 eco1-final eco1-check-final eco1-scan-shift eco1-xcheck
+.PHONY: eco1-src eco1-synth eco1 eco1-final eco1-check-final eco1-scan-shift eco1-xcheck eco1-xcheck-netlist
 eco1-src: $(ECO1_DESIGN)
 eco1-synth: $(ECO1_SYNTH_NETLIST)
 
@@ -42,3 +41,61 @@ $(ECO1_FLOW_DIR)/fre_final.gds: $(ECO1_FLOW_DIR)/fre_final.def flow/stream_gds.p
 eco1: $(ECO1_FLOW_DIR)/12_eco1.odb
 eco1-final: $(ECO1_FLOW_DIR)/fre_final.def $(ECO1_FLOW_DIR)/fre_final.v $(ECO1_FLOW_DIR)/fre_final.gds
 	@cat $(ECO1_FLOW_DIR)/reports/final.txt
+
+# the project's own checks on the ECO's layout, as on release 1.3's: macros, legality, the hold
+# buffer count and Vt mix, the floorplan, the scan shift through the chains as the clock tree stage
+# left them (the ECO touches no scan connection), and the four-state reset check of the patched RTL
+# and of the changed netlist
+eco1-check-final: $(ECO1_FLOW_DIR)/fre_final.def $(ECO1_FLOW_DIR)/fre_final.v $(ECO1_FLOW_DIR)/fre_final.gds
+	python3 scripts/check_macros.py $(ECO1_FLOW_DIR)/fre_final.v $(ECO1_FLOW_DIR)/fre_final.gds
+	$(call timed,eco1_checks_final,env FLOW_BUILD=$(ECO1_FLOW_DIR) FLOW_CHECK_STAGE=12_eco1 FLOW_CHECK_LEGAL=1 FLOW_CLOCK_TREE=1 \
+	  $(PNR) flow/checks.tcl)
+	@grep "Vt mix" $(LOG_DIR)/eco1_checks_final.log
+	python3 scripts/check_floorplan.py --def $(ECO1_FLOW_DIR)/fre_final.def --settings flow/settings.tcl
+
+eco1-scan-shift: $(ECO1_FLOW_DIR)/fre_final.v $(FLOW_DIR)/scan_chains_tree.tsv
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO1_FLOW_DIR)/fre_final.v \
+	  SCAN_CHAINS=$(FLOW_DIR)/scan_chains_tree.tsv SCAN_OUT=$(ECO1_FLOW_DIR)/scan_shift
+
+eco1-xcheck: $(ECO1_DESIGN)
+	python3 scripts/xcheck_after_reset.py --files $(ECO1_COPY_SOURCES) --out $(ECO1_FLOW_DIR)/xcheck
+
+# the same four-state check on the changed netlist, with the kit's cell models as the shift
+# simulation prepares them
+eco1-xcheck-netlist: eco1-scan-shift
+	python3 scripts/xcheck_after_reset.py --files $$(grep -e /stdcell/ -e /flops.v $(ECO1_FLOW_DIR)/scan_shift/files.f) \
+	  $(ECO1_FLOW_DIR)/scan_shift/fre.v --out $(ECO1_FLOW_DIR)/xcheck_netlist
+
+# hand-off views of the ECO's layout, read back against its flat timing as release 1.3's are, and
+# compared arc by arc with release 1.3's views
+.PHONY: eco1-handoff
+eco1-handoff: $(ECO1_FLOW_DIR)/fre_final.def $(ECO1_FLOW_DIR)/fre_final.v $(ECO1_FLOW_DIR)/fre_final.gds
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff HANDOFF_FLOW=$(ECO1_FLOW_DIR) HANDOFF_STAGE=12_eco1
+	python3 scripts/compare_releases.py --before $(FLOW_DIR)/views/readback --after $(ECO1_FLOW_DIR)/views/readback \
+	  --corners $(HANDOFF_CORNERS) --out $(ECO1_FLOW_DIR)/views/release_comparison.rst
+
+# layout pictures: the whole block, and the new cells alone among the macros
+.PHONY: eco1-picture
+eco1-picture: doc/images/fre_eco1_layout.png
+doc/images/fre_eco1_layout.png: $(ECO1_FLOW_DIR)/fre_final.def flow/picture.tcl flow/shrink_picture.py
+	$(call timed,eco1_picture,env QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(ECO1_FLOW_DIR) FLOW_PICTURE=fre_final \
+	  FLOW_PICTURE_ONLY='eco1_*' $(OPENROAD) -exit -no_init flow/picture.tcl)
+	$(PYTHON_KLAYOUT) flow/shrink_picture.py $(ECO1_FLOW_DIR)/fre_final_picture_full.png $@
+	$(PYTHON_KLAYOUT) flow/shrink_picture.py $(ECO1_FLOW_DIR)/fre_final_picture_only.png doc/images/fre_eco1_cells.png
+
+# the ECO's own checks must fail on bad inputs: a patch whose context no longer matches the RTL,
+# and a later view that lacks a port
+.PHONY: eco1-bad-inputs eco1-bad-patch
+eco1-bad-patch:
+	@mkdir -p $(BAD_DIR)
+	@sed '0,/^ .*drop_sum;/s//  logic [31:0] drop_total;/' $(ECO1_PATCH) > $(BAD_DIR)/eco1_stale.patch
+	@! cmp -s $(ECO1_PATCH) $(BAD_DIR)/eco1_stale.patch
+	$(call fails,eco1_stale_patch,python3 scripts/eco_copy.py --patch $(BAD_DIR)/eco1_stale.patch --out $(BAD_DIR)/eco1_src)
+
+eco1-bad-inputs: eco1-bad-patch
+	@rm -rf $(BAD_DIR)/eco1_views && mkdir -p $(BAD_DIR)/eco1_views
+	@for corner in $(HANDOFF_CORNERS); do cp $(ECO1_FLOW_DIR)/views/readback/view_$$corner.tsv $(BAD_DIR)/eco1_views/; done
+	@sed -i '/^out_valid\t/d' $(BAD_DIR)/eco1_views/view_slow.tsv
+	$(call fails,eco1_view_missing_port,python3 scripts/compare_releases.py --before $(FLOW_DIR)/views/readback \
+	  --after $(BAD_DIR)/eco1_views --corners $(HANDOFF_CORNERS) --out $(BAD_DIR)/eco1_views/comparison.rst)

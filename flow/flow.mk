@@ -195,12 +195,14 @@ bad-inputs: $(FLOW_DIR)/fre_placed.def $(FLOW_DIR)/6_scan_stitch.odb
 
 # hand-off views: GDS, abstract, netlist, a timing view and parasitics for each corner, constraints
 # of each mode, and the views read back against flat timing
-VIEW_DIR := $(FLOW_DIR)/views
+HANDOFF_FLOW ?= $(FLOW_DIR)
+HANDOFF_STAGE ?= $(FINAL_STAGE)
+VIEW_DIR := $(HANDOFF_FLOW)/views
 READBACK_DIR := $(VIEW_DIR)/readback
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
-HANDOFF_SDC_DIR := $(FLOW_DIR)/handoff_sdc
-HANDOFF_ENV = HANDOFF_VIEWS=$(VIEW_DIR) FLOW_FINAL_STAGE=$(FINAL_STAGE)
+HANDOFF_SDC_DIR := $(HANDOFF_FLOW)/handoff_sdc
+HANDOFF_ENV = HANDOFF_VIEWS=$(VIEW_DIR) FLOW_BUILD=$(HANDOFF_FLOW) FLOW_FINAL_STAGE=$(HANDOFF_STAGE)
 KIT_CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # every arc of the views must lie within 5 ps of flat timing, against under 3 ps seen; a fast view
@@ -219,25 +221,25 @@ $(HANDOFF_SDC_DIR)/fre_func.sdc: constraints/fre_func.sdc constraints/fre.sdc
 	! grep -n set_driving_cell $(HANDOFF_SDC_DIR)/*.sdc
 
 # one session for each corner, with only that corner's libraries loaded
-$(VIEW_DIR)/fre_%.lib $(VIEW_DIR)/fre_%.spef: $(FLOW_DIR)/fre_final.def flow/handoff.tcl $(HANDOFF_SDC_DIR)/fre_func.sdc
+$(VIEW_DIR)/fre_%.lib $(VIEW_DIR)/fre_%.spef: $(HANDOFF_FLOW)/fre_final.def flow/handoff.tcl $(HANDOFF_SDC_DIR)/fre_func.sdc
 	$(call timed,handoff_$*,env $(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_SDC_DIR)/fre_func.sdc $(PNR) flow/handoff.tcl)
 
 $(VIEW_DIR)/fre_raw.lef: $(VIEW_DIR)/fre_slow.lib ;
 
 $(VIEW_DIR)/fre.lef: $(VIEW_DIR)/fre_raw.lef scripts/abstract_lef.py
-	python3 scripts/abstract_lef.py --def $(FLOW_DIR)/fre_final.def --raw $< --out $@
+	python3 scripts/abstract_lef.py --def $(HANDOFF_FLOW)/fre_final.def --raw $< --out $@
 
 $(VIEW_DIR)/fre_%.sdc: $(VIEW_DIR)/fre_slow.spef constraints/fre_%.sdc constraints/fre.sdc flow/handoff.tcl
 	$(call timed,handoff_sdc_$*,env $(HANDOFF_ENV) HANDOFF_CORNER=slow HANDOFF_MODE=$* $(PNR) flow/handoff.tcl)
 
 # layout and netlist, with no macro outside the kit memory list
-$(VIEW_DIR)/fre.gds $(VIEW_DIR)/fre.v &: $(FLOW_DIR)/fre_final.gds $(FLOW_DIR)/fre_final.v scripts/check_macros.py scripts/check_kit_cells.py
+$(VIEW_DIR)/fre.gds $(VIEW_DIR)/fre.v &: $(HANDOFF_FLOW)/fre_final.gds $(HANDOFF_FLOW)/fre_final.v scripts/check_macros.py scripts/check_kit_cells.py
 	@mkdir -p $(VIEW_DIR)
-	python3 scripts/check_macros.py $(FLOW_DIR)/fre_final.v $(FLOW_DIR)/fre_final.gds
+	python3 scripts/check_macros.py $(HANDOFF_FLOW)/fre_final.v $(HANDOFF_FLOW)/fre_final.gds
 	python3 scripts/check_kit_cells.py --memory-list $(MEMORY_LIST) $(addprefix --lef ,$(KIT_CELL_LEFS)) \
-	  $(FLOW_DIR)/fre_final.v $(FLOW_DIR)/fre_final.gds
-	cp $(FLOW_DIR)/fre_final.gds $(VIEW_DIR)/fre.gds
-	cp $(FLOW_DIR)/fre_final.v $(VIEW_DIR)/fre.v
+	  $(HANDOFF_FLOW)/fre_final.v $(HANDOFF_FLOW)/fre_final.gds
+	cp $(HANDOFF_FLOW)/fre_final.gds $(VIEW_DIR)/fre.gds
+	cp $(HANDOFF_FLOW)/fre_final.v $(VIEW_DIR)/fre.v
 
 # scan order with each flop's polarity
 $(VIEW_DIR)/fre_scan_chains.tsv: $(FLOW_DIR)/scan_chains_tree.tsv $(VIEW_DIR)/fre.v scripts/scan_order.py
@@ -268,7 +270,7 @@ handoff: $(HANDOFF_FILES) $(READBACK_DIR)/comparison.rst
 # with both corners loaded would
 handoff-bad-inputs: $(HANDOFF_FILES) $(READBACK_DIR)/comparison.rst
 	@mkdir -p $(BAD_DIR)/slow_as_fast
-	$(call fails,abstract_raw,python3 scripts/abstract_lef.py --def $(FLOW_DIR)/fre_final.def --check $(VIEW_DIR)/fre_raw.lef)
+	$(call fails,abstract_raw,python3 scripts/abstract_lef.py --def $(HANDOFF_FLOW)/fre_final.def --check $(VIEW_DIR)/fre_raw.lef)
 	@sed 's/^\([[:space:]]*\)fakeram_256x128 /\1fakeram7_256x256 /' $(VIEW_DIR)/fre.v > $(BAD_DIR)/withdrawn_macro.v
 	$(call fails,netlist_withdrawn_macro,python3 scripts/check_kit_cells.py --memory-list $(MEMORY_LIST) \
 	  $(addprefix --lef ,$(KIT_CELL_LEFS)) $(BAD_DIR)/withdrawn_macro.v)

@@ -13,3 +13,15 @@ close $memories
 set name $::env(FLOW_PICTURE)
 read_def $build/$name.def
 save_image -width 480 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/${name}_picture_full.png
+
+# a second picture with only the macros and the cells that a pattern names, to show where they stand
+if {[info exists ::env(FLOW_PICTURE_ONLY)]} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && ![string match $::env(FLOW_PICTURE_ONLY) [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  save_image -width 480 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} -display_option {Nets/Clock false} $build/${name}_picture_only.png
+}
