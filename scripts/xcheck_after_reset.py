@@ -28,6 +28,7 @@ def main(argv=None):
                         help="a file whose modules take the place of the design's modules of the same names")
     parser.add_argument("--files", nargs="+", help="design files in place of those of design.json")
     parser.add_argument("--out", default="build/xcheck", help="folder for the file list and the log")
+    parser.add_argument("--bench-dir", default="tb", help="folder of the bench files, such as an ECO's patched copy")
     arguments = parser.parse_args(argv)
 
     design = json.loads((ROOT / "design.json").read_text())
@@ -35,8 +36,9 @@ def main(argv=None):
     for replacement in arguments.replace:
         names = set(module_names(ROOT / replacement))
         files = [name for name in files if not names & set(module_names(ROOT / name))] + [replacement]
+    bench = [str(Path(arguments.bench_dir) / Path(name).name) for name in BENCH]
     models = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "macros").glob("*.v"))
-    missing = [name for name in [*files, *models, *BENCH] if not (ROOT / name).exists()]
+    missing = [name for name in [*files, *models, *bench] if not (ROOT / name).exists()]
     if missing:
         print(f"xcheck: FAIL, missing files: {' '.join(missing)}")
         return 1
@@ -49,7 +51,7 @@ def main(argv=None):
     out = ROOT / arguments.out
     out.mkdir(parents=True, exist_ok=True)
     file_list = out / "files.f"
-    file_list.write_text("\n".join(str(ROOT / name) for name in [*models, *files, *BENCH]) + "\n")
+    file_list.write_text("\n".join(str(ROOT / name) for name in [*models, *files, *bench]) + "\n")
     log = out / "sim.log"
     try:
         done = subprocess.run([*hook.split(), str(file_list), TOP], cwd=ROOT, capture_output=True, text=True, timeout=600)
