@@ -44,7 +44,7 @@ ci:
 	signoff run signoff/fre.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) --no-print-directory eco1-src
 	signoff run signoff/fre_eco1.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1
-	$(MAKE) --no-print-directory proof proof-release eco1-bad-patch
+	$(MAKE) --no-print-directory proof proof-release eco1-bad-sources
 	$(MAKE) --no-print-directory place ci-flow
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/fre_scan.v SCAN_CHAINS=$(FLOW_DIR)/scan_chains.tsv \
 	  SCAN_OUT=$(FLOW_DIR)/scan_shift_placed

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. S4 to S9 come from a review of the storage units after they were changed to name each fragment's pages at its descriptor, made from the requirements, the plan, the interface chapter and the unit chapters alone. S10 to S15 come from a review of the bank schedule in which the reader names its bank, made from the requirements, the plan and the unit chapters alone before that RTL was committed. S16 to S22 come from a review of the schedule in which the writer places the pages and parks words, of the late successor of an inner fill and of the lookup's holding register, made from the requirements, the plan and the unit chapters alone after that RTL was written. S23 to S25 come from a review of the schedule in which the reader always keeps its bank and the writer waits in a queue of 20 words, made from the requirements, the plan and the unit chapters alone after that RTL was written. S26 to S30 come from a review of the gated memory clocks, made from the requirements, the plan, the interface and unit chapters, the RTL and the macro models after that RTL was written, with the clock tree databases of the flow at that time. The RTL was checked against each case. Runs are those of the verification chapter.
+The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. S4 to S9 come from a review of the storage units after they were changed to name each fragment's pages at its descriptor, made from the requirements, the plan, the interface chapter and the unit chapters alone. S10 to S15 come from a review of the bank schedule in which the reader names its bank, made from the requirements, the plan and the unit chapters alone before that RTL was committed. S16 to S22 come from a review of the schedule in which the writer places the pages and parks words, of the late successor of an inner fill and of the lookup's holding register, made from the requirements, the plan and the unit chapters alone after that RTL was written. S23 to S25 come from a review of the schedule in which the reader always keeps its bank and the writer waits in a queue of 20 words, made from the requirements, the plan and the unit chapters alone after that RTL was written. S26 to S30 come from a review of the gated memory clocks, made from the requirements, the plan, the interface and unit chapters, the RTL and the macro models after that RTL was written, with the clock tree databases of the flow at that time. S31 to S42 come from a review of ECO 1, made from the interface chapter's change, the RTL patch, the ECO method and the changed netlist after they were written. The RTL was checked against each case. Runs are those of the verification chapter.
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +227,63 @@ The plan was reviewed before design work from the requirements and the plan alon
      - low
      - The documents now describe them. Reset stays out, because no memory is read or written during a reset or in the cycle after it.
      - none needed
+   * - S31
+     - A counter at 0xFFFFFFFF is cleared in the cycle in which it counts. The clear opens the gate whatever ``full`` is, and the register takes 1 from the clear branch, as Requests that meet in the interface chapter asks for a full counter too.
+     - low
+     - No change. A simulation of the changed netlist made for this review, which forces the counters' register inputs and hit registers and checks every counter in every cycle, gave 1 for each of the eleven counters and no other mismatch. On release 1.3's netlist the same bench failed, with every counter at 0 after three counts from 0xFFFFFFFD.
+     - ``g_counter[i].clear_value`` of ``make proof``, sign-off's equivalence
+   * - S32
+     - A drop of each cause (``set_full`` among them) meets its counter at 0xFFFFFFFF while the next drop counter is cleared in the same cycle. The shared sum is 0 then, but it only reaches the full counter's register, whose gate stays shut, and the cleared counter takes its clear value and never the sum.
+     - low
+     - No change. The review's simulation read 0xFFFFFFFF from the counting counter and 0 from the cleared one for all nine causes.
+     - ``g_counter[i].saturate`` and ``g_counter[i].clear_value``, with every other counter's inputs free
+   * - S33
+     - The nine drop counters share one incrementer, which holds only while at most one ``drop_hit`` bit is set. This is guaranteed, because the bits decode the one registered ``drop_cause`` behind the context engine's single ``drop_valid`` register. If two bits were set (only a scan load can do that), both open counters would take the OR of their values plus one, and a counter beside a full one would go to 0. Release 1.3 merges two such counts in the same way.
+     - low
+     - No change.
+     - ``event_stage`` and ``one_cause`` of ``make proof``
+   * - S34
+     - The new enable path starts at the counter's own registers, which are clocked through the gate, and ends at that gate's ``ENA``. ``full`` changes only after a gated edge, while ``clk`` is high and the gate's latch is shut, so a glitch of the OR tree can't reach the gated clock. The reset input of each enable gate (the synchronized core reset) and ``SE`` (``scan_en``) are not touched.
+     - low
+     - No change. The ECO's path report (``eco1_paths.rpt``) gives a worst setup slack of 523 ps at SS through the new cells (``ENA`` of the ``pool`` counter's gate ``g_drop[6]`` at 850 ps against 1,373 ps required) and a least hold slack of 107.6 ps at FF.
+     - setup and hold of the clock gating checks in sign-off's ``slack`` check of the ECO's configuration
+   * - S35
+     - Scan shift of the changed netlist. A comparison of the release 1.3 and ECO final netlists made for this review shows 121 new cells, no cell removed, and exactly eleven pins changed, the ``C`` inputs of the eleven ``OR3x1`` gates that drive the counters' ``ENA``. No scan connection changed. In shift the gates are open through ``SE``, so the new cells are not exercised there, and equivalence sees them only with ``scan_en`` low.
+     - low
+     - No change. The shift simulation of the changed netlist passed all 16 chains, judged again from its log.
+     - ``make eco1-scan-shift``, sign-off's equivalence
+   * - S36
+     - The four-state reset check looks only at the control outputs and the ``ID`` read, so neither ``make eco1-xcheck`` nor ``make eco1-xcheck-netlist`` reads a counter, and a counter left unknown after reset would pass both. In the changed netlist an unknown ``full`` can't hold a gate shut in reset, because the reset input of the enable gate is 1. The netlist run also takes the clock gate's model from the kit only because that file is read last.
+     - low
+     - The four-state bench should read the eleven counters after reset and require 0, as a change made through the ECO's patch. The review's simulation started the changed netlist with every register unknown and read 0 from all eleven counters after reset.
+     - none in the project
+   * - S37
+     - The layout script's trace of each gate's enable. For all eleven counters the traced pin is ``C`` of the ``OR3x1`` that drives ``ENA`` and sees the hit true, for ``drop_hit[8]`` through its ``QN`` and one inverter. The inverted branch (``NOR2`` and ``OR2``, giving not hit or full) is correct but no counter takes it. Each OR tree has exactly 32 leaves, the ``QN`` of bits 0 to 31 of its own counter once each, and ``QN`` is the inverted count only because synthesis keeps every register's polarity, which the script does not check.
+     - low
+     - No change, since equivalence fails on a wrong pin or a flipped register. The review's simulation of the changed netlist showed every counter stopping at 0xFFFFFFFF.
+     - sign-off's equivalence
+   * - S38
+     - The ECO method (Layout edit) lists twelve cells for each counter under "eleven new cells", and the layout holds yet another tree, nine ``OR4x1``, one ``OR5x1`` and one ``AND2x2`` per counter, because timing repair merged one ``OR4x1`` and the ``OR2x2`` into an ``OR5x1`` named ``remap*``. The picture of the new cells keeps only ``eco1_*`` cells and leaves these eleven out. The method and the flow chapter say that only nets whose pins changed are routed again. The script removes only their wires, but the final DEFs differ in 393 nets of release 1.3, 363 with changed pins and 30 with the same pins that the detailed router moved. The edit's summary gives 484 nets routed again and sign-off's frozen check 514.
+     - low
+     - The ECO method and the flow chapter should give the tree as built and the nets as sign-off counts them, and the picture should also keep the ``remap*`` cells of the edit.
+     - none needed, the goals of 300 cells and 2,000 nets hold (121 and 514)
+   * - S39
+     - The Registers section of the interface chapter says that a full counter keeps 0xFFFFFFFF until it is written, but a core reset also clears it.
+     - low
+     - Say "until it is written or the core is reset".
+     - ``g_counter[i].reset_zero``
+   * - S40
+     - Documents of the two releases. The interface chapter, the unit chapter on registers and counters and the tools chapter give both releases, but the README names release 1.3 as the last release and says that later commits change documents only, which the ECO's commits no longer bear out.
+     - low
+     - The README should describe release 1.4, with its sign-off figures, before it is released.
+     - none needed
+   * - S41
+     - The proof chapter of ECO 1 (Running) says that induction closes at depth 3, the proof's configuration says 4, and the log of ``make proof`` shows induction succeeding after it tried steps 6 and 5.
+     - low
+     - Give one figure, taken from the log.
+     - none needed
+   * - S42
+     - The read of a full counter and a write of a non-zero value. The proof leaves out the read path and no bench run counts to 0xFFFFFFFF, so no project test reads 0xFFFFFFFF. The read multiplexer is that of release 1.3, and a write of any value clears, as the interface chapter says. The reference model reads the smaller of its count and 0xFFFFFFFF and clears to 0, which agrees with the interface chapter.
+     - low
+     - No change. The review's simulation read 0xFFFFFFFF at the register port from all eleven counters of the changed netlist, also while one counted, and 0 after a write of 0xFFFFFFFF.
+     - sign-off's equivalence, no bench run

@@ -12,7 +12,7 @@ eco1-src: $(ECO1_DESIGN)
 eco1-synth: $(ECO1_SYNTH_NETLIST)
 
 # the patched copy, made again when the patch, the project's RTL, model or design file change
-$(eval $(call stamp,eco1_src,$(ECO1_PATCH) scripts/eco_copy.py design.json $(SOURCES) $(wildcard model/*.py)))
+$(eval $(call stamp,eco1_src,$(ECO1_PATCH) scripts/eco_copy.py design.json $(SOURCES) $(wildcard model/*.py) $(wildcard tb/*.sv)))
 $(ECO1_DESIGN): $(STAMP_DIR)/eco1_src.sha
 	python3 scripts/eco_copy.py --patch $(ECO1_PATCH) --out $(ECO1_SRC)
 
@@ -58,13 +58,13 @@ eco1-scan-shift: $(ECO1_FLOW_DIR)/fre_final.v $(FLOW_DIR)/scan_chains_tree.tsv
 	  SCAN_CHAINS=$(FLOW_DIR)/scan_chains_tree.tsv SCAN_OUT=$(ECO1_FLOW_DIR)/scan_shift
 
 eco1-xcheck: $(ECO1_DESIGN)
-	python3 scripts/xcheck_after_reset.py --files $(ECO1_COPY_SOURCES) --out $(ECO1_FLOW_DIR)/xcheck
+	python3 scripts/xcheck_after_reset.py --files $(ECO1_COPY_SOURCES) --bench-dir $(ECO1_SRC)/tb --out $(ECO1_FLOW_DIR)/xcheck
 
 # the same four-state check on the changed netlist, with the kit's cell models as the shift
 # simulation prepares them
 eco1-xcheck-netlist: eco1-scan-shift
 	python3 scripts/xcheck_after_reset.py --files $$(grep -e /stdcell/ -e /flops.v $(ECO1_FLOW_DIR)/scan_shift/files.f) \
-	  $(ECO1_FLOW_DIR)/scan_shift/fre.v --out $(ECO1_FLOW_DIR)/xcheck_netlist
+	  $(ECO1_FLOW_DIR)/scan_shift/fre.v --bench-dir $(ECO1_SRC)/tb --out $(ECO1_FLOW_DIR)/xcheck_netlist
 
 # hand-off views of the ECO's layout, read back against its flat timing as release 1.3's are, and
 # compared arc by arc with release 1.3's views
@@ -84,16 +84,21 @@ doc/images/fre_eco1_layout.png: $(ECO1_FLOW_DIR)/fre_final.def flow/picture.tcl 
 	$(PYTHON_KLAYOUT) flow/shrink_picture.py $(ECO1_FLOW_DIR)/fre_final_picture_full.png $@
 	$(PYTHON_KLAYOUT) flow/shrink_picture.py $(ECO1_FLOW_DIR)/fre_final_picture_only.png doc/images/fre_eco1_cells.png
 
-# the ECO's own checks must fail on bad inputs: a patch whose context no longer matches the RTL,
-# and a later view that lacks a port
-.PHONY: eco1-bad-inputs eco1-bad-patch
-eco1-bad-patch:
+# the ECO's own checks must fail on bad inputs: a patch whose context no longer matches the RTL, a
+# counter left without its reset for the four-state check, and a later view that lacks a port
+.PHONY: eco1-bad-inputs eco1-bad-sources
+eco1-bad-sources: $(ECO1_DESIGN)
 	@mkdir -p $(BAD_DIR)
 	@sed '0,/^ .*drop_sum;/s//  logic [31:0] drop_total;/' $(ECO1_PATCH) > $(BAD_DIR)/eco1_stale.patch
 	@! cmp -s $(ECO1_PATCH) $(BAD_DIR)/eco1_stale.patch
 	$(call fails,eco1_stale_patch,python3 scripts/eco_copy.py --patch $(BAD_DIR)/eco1_stale.patch --out $(BAD_DIR)/eco1_src)
+	@sed "s/      fragment_count <= '0;/      fragment_count <= fragment_count;/" $(ECO1_SRC)/rtl/fre_regs.sv \
+	  > $(BAD_DIR)/eco1_fragments_unreset.sv
+	@! cmp -s $(ECO1_SRC)/rtl/fre_regs.sv $(BAD_DIR)/eco1_fragments_unreset.sv
+	$(call fails,eco1_fragments_unreset,python3 scripts/xcheck_after_reset.py --files $(filter-out %/fre_regs.sv,$(ECO1_COPY_SOURCES)) \
+	  --replace $(BAD_DIR)/eco1_fragments_unreset.sv --bench-dir $(ECO1_SRC)/tb --out $(BAD_DIR)/eco1_fragments_unreset)
 
-eco1-bad-inputs: eco1-bad-patch
+eco1-bad-inputs: eco1-bad-sources
 	@rm -rf $(BAD_DIR)/eco1_views && mkdir -p $(BAD_DIR)/eco1_views
 	@for corner in $(HANDOFF_CORNERS); do cp $(ECO1_FLOW_DIR)/views/readback/view_$$corner.tsv $(BAD_DIR)/eco1_views/; done
 	@sed -i '/^out_valid\t/d' $(BAD_DIR)/eco1_views/view_slow.tsv

@@ -83,3 +83,21 @@
      .reset       (reset),
      .test_enable (scan_en),
      .gated_clk   (datagram_clk)
+--- a/tb/fre_xcheck_tb.sv
++++ b/tb/fre_xcheck_tb.sv
+@@ -105,6 +105,15 @@
+     u_master.access(0, REG_ID, 0, value, done);
+     if (!done || value !== BLOCK_ID)
+       fail($sformatf("ID read 0x%08h after reset, expected 0x%08h", value, BLOCK_ID));
++
++    // the eleven statistics counters: DROPS for causes 1 to 9, FRAGMENTS and DATAGRAMS
++    for (int counter = 0; counter < 11; counter++) begin
++      logic [11:0] address;
++      address = counter < 9 ? 12'h020 + 12'(4 * counter) : 12'h060 + 12'(4 * (counter - 9));
++      u_master.access(0, address, 0, value, done);
++      if (!done || value !== 32'd0)
++        fail($sformatf("counter at 0x%03h read 0x%08h after reset, expected 0", address, value));
++    end
+     repeat (CHECK_CYCLES) @(negedge clk);
+     $display("control outputs known for %0d cycles after reset", CHECK_CYCLES);
+     $display("BENCH PASS");

@@ -7,7 +7,10 @@ import subprocess
 import sys
 from pathlib import Path
 
-COPIED = ["rtl", "model"]
+COPIED = ["rtl", "model", "tb"]
+
+# the design file takes the copy's RTL and model; its bench stays the locked one
+MOVED = ["rtl", "model"]
 
 
 def main():
@@ -34,11 +37,10 @@ def main():
             shutil.rmtree(out)
             sys.exit(f"eco_copy: {args.patch} does not apply exactly to {', '.join(COPIED)}")
 
-    # the bench, its cases, the specification and the constraints stay the project's own
     design = json.loads(Path(args.design).read_text())
 
     def moved(path):
-        return f"{out.as_posix()}/{path}" if path.split("/")[0] in COPIED else path
+        return f"{out.as_posix()}/{path}" if path.split("/")[0] in MOVED else path
 
     design["files"] = [moved(path) for path in design["files"]]
     design["model"] = moved(design["model"])
