@@ -296,7 +296,7 @@ All registers are 32 bits wide and lie in the ``clk`` domain. Unused bits read a
      - 0
      - bits 8:0, pages charged to the class now
 
-The ``set_full`` counter counts fragments rather than datagrams. Counters are 32 bits. In release 1.4 a counter stops at 0xFFFFFFFF and keeps that value until it is written, so that software which reads it seldom sees that counts were missed. In release 1.3 the counters wrap to 0. Nothing else about the counters differs between the two releases.
+The ``set_full`` counter counts fragments rather than datagrams. Counters are 32 bits. In release 1.4 a counter stops at 0xFFFFFFFF and keeps that value until it is written or the core is reset, so that software which reads it seldom sees that counts were missed. In release 1.3 the counters wrap to 0. Nothing else about the counters differs between the two releases.
 
 Requests that meet
 ------------------

@@ -63,7 +63,7 @@ Running
 
 ``make proof`` makes the patched copy (``make eco1-src``) and proves the 57 assertions on it in ``build/proof/patched``. It passes only when sby ends with PASS and every assertion of the harness is listed as proved. ``make proof-release`` runs the same proof on ``rtl/`` in ``build/proof/release``. It passes only when sby ends with FAIL, every failed assertion is a ``saturate`` check and a counterexample trace was written, and it prints the failed assertion with its step. In both targets an error, an unknown result or a missing assertion fails. ``check_result.py`` makes that judgement from the status that sby records for each property.
 
-The engine is ``smtbmc z3`` at depth 6 (three clock cycles), with two solver processes (base case and induction). Induction closes at depth 3, and the shortest wrap from a free start takes four steps, so depth 6 leaves a margin for the failure. ``abc pdr`` proves the same assertions but took 282 s.
+The engine is ``smtbmc z3`` at depth 6 (three clock cycles), with two solver processes (base case and induction). The induction engine works back from step 6 and closes at step 5, as the log of ``make proof`` shows, and the shortest wrap from a free start takes four steps, so depth 6 leaves a margin for the failure. ``abc pdr`` proves the same assertions but took 282 s.
 
 Results
 -------

@@ -4,7 +4,7 @@ release
 
 # The clock is a free input of the harness. multiclock turns the clock gate's latch and the gated
 # registers into logic stepped on the solver's own time base, so the gated edges follow the latch.
-# Depth 6 holds three clock cycles. Induction closes at 4.
+# depth 6 holds three clock cycles; induction closes when it reaches step 5
 [options]
 mode prove
 depth 6
