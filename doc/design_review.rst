@@ -255,8 +255,8 @@ The plan was reviewed before design work from the requirements and the plan alon
    * - S36
      - The four-state reset check looks only at the control outputs and the ``ID`` read, so neither ``make eco1-xcheck`` nor ``make eco1-xcheck-netlist`` reads a counter, and a counter left unknown after reset would pass both. In the changed netlist an unknown ``full`` can't hold a gate shut in reset, because the reset input of the enable gate is 1. The netlist run also takes the clock gate's model from the kit only because that file is read last.
      - low
-     - The four-state bench should read the eleven counters after reset and require 0, as a change made through the ECO's patch. The review's simulation started the changed netlist with every register unknown and read 0 from all eleven counters after reset.
-     - none in the project
+     - The ECO's patch now changes the patched copy's four-state bench to read the eleven counters after reset and require 0. It passes on the patched RTL and on the changed netlist, and fails when ``FRAGMENTS`` keeps its value in reset (``eco1_fragments_unreset`` of ``make eco1-bad-sources``). The review's simulation had also started the changed netlist with every register unknown and read 0 from all eleven counters after reset.
+     - ``make eco1-xcheck`` and ``make eco1-xcheck-netlist``
    * - S37
      - The layout script's trace of each gate's enable. For all eleven counters the traced pin is ``C`` of the ``OR3x1`` that drives ``ENA`` and sees the hit true, for ``drop_hit[8]`` through its ``QN`` and one inverter. The inverted branch (``NOR2`` and ``OR2``, giving not hit or full) is correct but no counter takes it. Each OR tree has exactly 32 leaves, the ``QN`` of bits 0 to 31 of its own counter once each, and ``QN`` is the inverted count only because synthesis keeps every register's polarity, which the script does not check.
      - low
