@@ -265,8 +265,8 @@ The plan was reviewed before design work from the requirements and the plan alon
    * - S38
      - The ECO method (Layout edit) lists twelve cells for each counter under "eleven new cells", and the layout holds yet another tree, nine ``OR4x1``, one ``OR5x1`` and one ``AND2x2`` per counter, because timing repair merged one ``OR4x1`` and the ``OR2x2`` into an ``OR5x1`` named ``remap*``. The picture of the new cells keeps only ``eco1_*`` cells and leaves these eleven out. The method and the flow chapter say that only nets whose pins changed are routed again. The script removes only their wires, but the final DEFs differ in 393 nets of release 1.3, 363 with changed pins and 30 with the same pins that the detailed router moved. The edit's summary gives 484 nets routed again and sign-off's frozen check 514.
      - low
-     - The ECO method and the flow chapter should give the tree as built and the nets as sign-off counts them, and the picture should also keep the ``remap*`` cells of the edit.
-     - none needed, the goals of 300 cells and 2,000 nets hold (121 and 514)
+     - The ECO method and the flow chapter now give the tree as built and the nets as sign-off counts them. The layout script gives the cells that repair makes the prefix ``eco1_``, so the picture and the path report keep them.
+     - sign-off's goals of 300 cells and 2,000 nets (121 and 514)
    * - S39
      - The Registers section of the interface chapter says that a full counter keeps 0xFFFFFFFF until it is written, but a core reset also clears it.
      - low

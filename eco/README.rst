@@ -67,16 +67,20 @@ The script finds everything by query, since synthesis gave the gates and nets th
    drives its ``ENA``, and the one input pin of that gate whose net leads back, through buffers and
    inverters only, to the counter's hit register. The script stops unless exactly one pin does, and
    notes whether the pin sees the hit inverted.
-3. Eleven new cells a counter: eight ``OR4x1`` of the ``QN`` nets, two ``OR4x1`` over those, and a
+3. Twelve new cells a counter: eight ``OR4x1`` of the ``QN`` nets, two ``OR4x1`` over those, and a
    last ``OR2x2`` that gives "not full", then an ``AND2x2`` of the hit and "not full" that takes the
    hit's place at that pin. A pin that sees the hit inverted would take ``NOR2`` and ``OR2`` instead.
+   Timing repair then remaps one of the second-level ``OR4x1`` and the ``OR2x2`` into one ``OR5x1``,
+   so each counter ends with nine ``OR4x1``, one ``OR5x1`` and one ``AND2x2``, and the script gives
+   the cells that repair made the prefix ``eco1_`` as well.
 
 Each new cell is put at the mean position of the placed cells it connects to, and the legalizer
 moves only the new cells into free sites, with every cell of release 1.3 locked. Timing repair runs
 with every cell and net of release 1.3 marked do-not-touch, so only new cells can change. Only the
 nets whose pins changed lose their wires: the new nets, the ``QN`` nets that gain a pin, and the
-nets that lose the gated pin. They are routed again by incremental global routing and detailed
-routing. The fillers are put back with their names and places wherever no new cell stands, and the
+nets that lose the gated pin, 484 in all. They are routed again by incremental global routing and
+detailed routing. The detailed router also moves the wires of a few neighbouring nets (30 in run
+r25), so sign-off's frozen check counts 514 nets routed again. The fillers are put back with their names and places wherever no new cell stands, and the
 gaps beside the new cells are filled again.
 
 Sign-off

@@ -234,6 +234,13 @@ set added [lmap inst [$block getInsts] {
   if {[dict exists $cells_before [$inst getName]]} continue
   set inst
 }]
+
+# cells that repair made or remapped take the prefix too, so that every new cell is found by name
+foreach inst $added {
+  if {![string match eco1_* [$inst getName]]} {
+    $inst rename eco1_[$inst getName]
+  }
+}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
