@@ -33,6 +33,50 @@ The block is delivered as a routed hard macro named ``fre``, one for each 200G p
 
 ``make handoff`` fails when the netlist or the GDS holds ``fakeram7_256x256``, more than ten SRAM macros, or any macro that is not in the kit memory list that the kit set-up script writes, and when the abstract breaks the form above. The M8 shapes of the abstract are the supply ties between the M9 straps, so M8 is obstructed as well. ASAP7 has one set of extraction rules, so the three SPEF files carry the same parasitics.
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with ECO 1, which makes the statistics counters stop at 0xFFFFFFFF
+(Interface, Registers). ``make eco1-handoff`` writes its views into ``build/eco1/flow/views`` as
+``make handoff`` writes release 1.3's, reads them back against flat timing of the ECO's layout, and
+compares them arc by arc with release 1.3's views. Nothing changes for the chip at the pins or the
+clock. The abstract LEF and the scan order are identical to release 1.3's, the outline, pins, placed
+cells and clock tree are held by sign-off's frozen check, and no clock wire was routed again. The
+121 new cells stand in the south-east of the core beside the register file, so the base layers
+change only there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - arcs
+     - setup, largest change from release 1.3
+     - hold, largest change from release 1.3
+     - ports whose arcs changed by more than 0.5 ps
+   * - slow
+     - 745
+     - +2.4 ps
+     - -2.2 ps
+     - ``scan_in[3]``, ``scan_in[5]``
+   * - typical
+     - 745
+     - +1.8 ps
+     - -1.5 ps
+     - ``scan_in[3]``, ``scan_in[5]``
+   * - fast
+     - 745
+     - +1.3 ps
+     - -1.2 ps
+     - ``scan_in[3]``, ``scan_in[5]``
+
+Neither scan input's path to its first flop holds a net that was routed again, and the cause of
+their change was not traced further. Every other arc, the clock latency reports of all three corners and the clock-to-output
+arcs are unchanged to 0.5 ps, and the read-back of the ECO's views kept every arc within 5 ps of flat
+timing. The constraints that the views carry name ``u_writer.g_word[9].data[81]`` instead of
+``u_pages.chain_tail[0]`` as the reference register of the port budgets, because the two clock
+arrivals nearest the mean trade places by a fraction of a ps. The figures below are release 1.3's,
+and hold for release 1.4 within the table above.
+
 Placement and pins
 ------------------
 

@@ -502,3 +502,44 @@ The checks added with the readout ``fills_reversed``, the timeout trials, the re
      - ``sweep``: read acknowledged as the core reset began; the earlier testbench, which also allowed 145 there, passed
    * - RTL whose tick counter takes a lower ``TICK`` only at the end of the running tick
      - ``timeout``: ``DROPS`` of ``timeout`` in its first section
+
+ECO 1
+-----
+
+Release 1.4 changes only the counters, which stop at 0xFFFFFFFF. No run can count that far, so the
+change is proved rather than simulated. ``make proof`` proves five properties of each of the eleven
+counters on the patched copy by k-induction from a free start (reset to 0, a clear to 0 or to 1 when
+it meets a count, a hold at 0xFFFFFFFF, a count by one below it, and no change otherwise), and
+``make proof-release`` runs the same proof on release 1.3's RTL, where it must fail with a counter
+that wraps. ``eco/proof/README.rst`` gives the properties and what they leave out. Sign-off's
+equivalence then compares the changed layout with the patched copy, both with its synthesized
+netlist and with its RTL.
+
+The locked testbench runs on the patched copy unchanged, on its RTL and, in the gate-level check, on
+both netlists. The reference model reads a counter as the smaller of its count and 0xFFFFFFFF, and
+the case files are the same for both releases. The ECO's patch also changes the copy's four-state
+bench, which reads the eleven counters after reset and requires 0. ``make eco1-xcheck`` runs it on
+the patched RTL and ``make eco1-xcheck-netlist`` on the changed netlist with the kit's cell models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - failing check
+   * - release 1.3's RTL
+     - ``make proof-release``: ``saturate`` of a counter, which wraps at step 3
+   * - the ECO's patch with a context line that the RTL no longer has
+     - ``eco1_stale_patch``: the patch does not apply
+   * - the patched RTL with ``FRAGMENTS`` left without its reset
+     - ``eco1_fragments_unreset``: the counter reads unknown after reset
+   * - a timing view of the ECO's layout without ``out_valid``
+     - ``eco1_view_missing_port``: the views of the two releases have different ports
+
+Coverage of the patched copy is that of release 1.3 (99.7% of lines, 99.3% of branches, run r25).
+The mutant check caught 25 of 30 mutants over all modules, one short of the bar of 85%, and 16 of
+20 in control logic. The mutant drawn in the new logic, bit 25 of ``FRAGMENTS`` stuck at 0 in its
+full test, acts only on a full counter, so no run of the testbench can catch it. It is listed in
+``signoff/pending`` with the three attempts of run r26. The proof covers ``fre_regs`` alone with
+``scan_en`` low, takes the counters' events as free inputs and models the clock gate cell, and no
+project test reads 0xFFFFFFFF at the register port. The design review's own simulation of the
+changed netlist did (review items S31 to S42).

@@ -296,3 +296,23 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - drc passed
      - SIGNOFF PASS, 29 checks passed with the record check; figures equal to r23, and the project's checks on the signed-off layout
      - ``r24_release_signoff.rst``
+   * - r25 ECO 1, first layout
+     - ea88747 (layout), 5bb6c42 (sign-off)
+     - ``make eco1-final``, sign-off of ``signoff/fre_eco1.toml``
+     - +47.8 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - drc passed
+     - SIGNOFF FAIL on mutants (25 of 30) and the record check (no row yet); 121 cells added, 514 nets routed again, 54.26 mW, frozen check passed
+     - ``r25_eco1_layout.rst``
+   * - r26 ECO 1 mutant bar
+     - 41258f2 (working tree)
+     - sign-off ``--only mutants`` with six more seeds as an extra bench, and a bench from an all-ones start
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 25 of 30 again; the survivor in the new logic acts only at 0xFFFFFFFF, which no run reaches; listed as open
+     - ``r26_eco1_mutants.rst``
