@@ -21,7 +21,7 @@ include eco/proof.mk
 # layout and the counter proof; every part runs, and any failure fails the target
 # (SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv)
 .PHONY: signoff ci
-signoff: final eco1-final
+signoff: final eco1-final eco1-synth
 	@status=0; \
 	signoff run signoff/fre.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fre_eco1.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
