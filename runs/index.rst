@@ -316,3 +316,13 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - n/a
      - 25 of 30 again; the survivor in the new logic acts only at 0xFFFFFFFF, which no run reaches; listed as open
      - ``r26_eco1_mutants.rst``
+   * - r27 release 1.4, recorded
+     - 869a264, the ECO's configuration at 0964af0
+     - ``make signoff`` with ``--record`` from a clean checkout, both configurations
+     - +48.7 and +47.8 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - drc passed
+     - release 1.3 SIGNOFF PASS (28 checks); ECO 1 SIGNOFF OPEN (28 checks passed, mutants open); the project's checks passed on both layouts; ``runs/signoff.csv`` renewed for both
+     - ``r27_release_14_record.rst``

@@ -16,3 +16,20 @@ fre,setup_slack_ns,0.048731
 fre,synth_cells,50168
 fre,timed_endpoints,81916
 fre,wire_length_um,535795
+fre_eco1,bench_fragments_per_kcycle,500
+fre_eco1,bench_in_words_per_kcycle,1000
+fre_eco1,bench_out_words_per_kcycle,1000
+fre_eco1,bench_read_latency_cycles,5
+fre_eco1,cell_area_um2,11577.5
+fre_eco1,core_area_um2,31223.4
+fre_eco1,die_area_um2,32182.3
+fre_eco1,excepted_endpoints,288
+fre_eco1,exceptions,8
+fre_eco1,hold_slack_ns,0.007694
+fre_eco1,max_delays_ns,11.176
+fre_eco1,period_ns,1.176
+fre_eco1,power_mw,54.2579
+fre_eco1,setup_slack_ns,0.04778
+fre_eco1,synth_cells,50445
+fre_eco1,timed_endpoints,81916
+fre_eco1,wire_length_um,538065
