@@ -14,7 +14,7 @@ The frozen design is not touched. ``rtl/``, the constraints and the flow scripts
 ============================  ==============================================================
 File                          Content
 ============================  ==============================================================
-``eco/fre_eco1.patch``        the RTL change in ``fre_regs.sv`` and the reference model's
+``eco/fre_eco1.patch``        the change in ``fre_regs.sv``, the model and the four-state bench
 ``eco/eco1.mk``               the patched copy, its synthesis and the layout edit
 ``flow/eco1.tcl``             the edit of release 1.3's routed database
 ``eco/proof/``                the property proof of the counters
@@ -37,10 +37,12 @@ so the nine drop counters still share one incrementer, whose sum wraps to 0 for 
 is then not taken. A clear still opens the gate, and a clear that meets a count still leaves 1, so
 no count is lost below 0xFFFFFFFF. The reference model (``model/fre_model.py``) reads a counter as
 the smaller of its count and 0xFFFFFFFF. The case files are unchanged, since no run counts that far.
+The patch also makes the copy's four-state bench (``tb/fre_xcheck_tb.sv``) read the eleven counters
+after reset and require 0. The locked testbench itself is not patched.
 
-``make eco1-src`` applies the patch to a copy of ``rtl/`` and ``model/`` in ``build/eco1/src``,
-and fails unless the patch applies exactly. The copy's design file names the copy's RTL and model
-and the project's own bench and case files. ``make eco1-synth`` synthesizes the copy with the
+``make eco1-src`` applies the patch to a copy of ``rtl/``, ``model/`` and ``tb/`` in
+``build/eco1/src``, and fails unless the patch applies exactly. The copy's design file names the
+copy's RTL and model and the project's own locked bench and case files. ``make eco1-synth`` synthesizes the copy with the
 release's script and settings into ``build/eco1/synth/fre.v``, which is ``files.synth`` of the ECO's
 sign-off configuration, so both equivalence checks compare the changed layout with the patched RTL.
 
