@@ -326,3 +326,13 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - drc passed
      - release 1.3 SIGNOFF PASS (28 checks); ECO 1 SIGNOFF OPEN (28 checks passed, mutants open); the project's checks passed on both layouts; ``runs/signoff.csv`` renewed for both
      - ``r27_release_14_record.rst``
+   * - r28 release sign-off, release 1.4
+     - 17704d7
+     - ``make signoff`` from a clean checkout, both configurations
+     - +48.7 and +47.8 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - drc passed
+     - release 1.3 SIGNOFF PASS (29 checks with the record check); ECO 1 SIGNOFF OPEN (29 checks passed with the record check, mutants open); the project's checks and the proof passed
+     - ``r28_release_14_signoff.rst``
