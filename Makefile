@@ -15,6 +15,7 @@ include tools/tools.mk
 include flow/flow.mk
 include eco/eco1.mk
 include eco/proof.mk
+include flow/spares.mk
 
 # sign-off of release 1.3 and of ECO 1 (release 1.4): both layouts rebuilt from the sources, the
 # sign-off command on each configuration, then the checks that the project keeps for itself on each

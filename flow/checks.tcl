@@ -23,11 +23,13 @@ foreach line [split [read $log] \n] {
 close $log
 
 # unconstrained endpoints and other gaps; once the clocks are propagated the timer also lists input
-# ports that drive nothing, which are no endpoints and are left to the sign-off structure check
+# ports that drive nothing, which are no endpoints and are left to the sign-off structure check.
+# Spare flops have their clock pins tied low until a change in metal uses them.
 check_setup -verbose > $reports/check_setup_$stage.rpt
 set report [open $reports/check_setup_$stage.rpt]
 set sections {}
 set unread {}
+set spare_pins 0
 foreach line [split [read $report] \n] {
   set name [string trim $line]
   if {$name eq "" || [string match {*STA-1122*} $line] || [string match {wrote *} $line]} continue
@@ -40,10 +42,18 @@ foreach line [split [read $report] \n] {
     lappend unread $name
     continue
   }
+  if {[regexp {^spare_\d+_sdfhx1_\d+/CLK$} $name] && [string match {*unclocked register*} [lindex $sections end 0]]} {
+    incr spare_pins
+    continue
+  }
   lset sections end [concat [lindex $sections end] [list $line]]
 }
 close $report
+if {$spare_pins} {
+  puts "note: $spare_pins clock pins of spare flops are tied low"
+}
 foreach section $sections {
+  if {[string match {*unclocked register*} [lindex $section 0]] && [llength $section] == 1 && $spare_pins} continue
   if {[llength $section] > 1 || ![string match {*unconstrained endpoints*} [lindex $section 0]]} {
     foreach line $section {
       lappend failures "check_setup: $line"

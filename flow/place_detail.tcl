@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] load.tcl]
-read_stage 6_scan_stitch
+# release 1.5 places its spare cells between the scan stitch and this stage
+if {[info exists ::env(FLOW_PLACE_FROM)]} {
+  read_stage $::env(FLOW_PLACE_FROM)
+} else {
+  read_stage 6_scan_stitch
+}
 
 detailed_placement
 optimize_mirroring

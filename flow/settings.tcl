@@ -45,6 +45,20 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* I
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 
+# spare cells, release 1.5 only: one cluster of this mix covers every logic bin within the reach,
+# control registers within the shorter one
+set spare_cells {INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 XNOR2x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2 ICGx1_ASAP7_75t_R 1}
+set spare_tie_cells {TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R}
+set spare_control_units {u_regs u_bridge u_context u_lookup}
+set spare_bin 3.0
+set spare_bin_cells_min 4
+set spare_cluster_radius 2.0
+set spare_reach 19
+set spare_reach_control 11
+set spare_distance_max 22
+set spare_distance_control_max 14
+set spare_share_range {0.01 0.02}
+
 # clock tree
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_levels 2

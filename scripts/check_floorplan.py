@@ -341,7 +341,8 @@ def main():
             net = pins_of[inst].get("CLK" if master.startswith("ICG") else "A")
         return None
 
-    flops = {name for name, item in cells.items() if item["master"].startswith("SDF")}
+    # spare flops stay off the chains with every input tied, as the spare check holds them
+    flops = {name for name, item in cells.items() if item["master"].startswith("SDF") and not name.startswith("spare_")}
     plain = [name for name, item in cells.items() if item["master"].startswith(("DFF", "DHL", "DLL"))]
     check.expect(not plain, f"scan: {len(plain)} flops have no scan twin, such as {plain[:1]}")
     chains = int(settings["scan_core_chains"]) + int(settings["scan_register_chains"])

@@ -1,0 +1,198 @@
+#!/usr/bin/env python3
+"""Hold a placed or final DEF to the spare plan of the flow's settings."""
+
+import argparse
+import math
+import re
+import sys
+from collections import Counter, defaultdict
+
+from check_floorplan import Checker, box, overlap, read_def, read_lef_sizes, read_settings
+
+SPARE = re.compile(r"spare_(\d+)_")
+SKIPPED = ("FILLER", "DECAP", "TAPCELL")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", action="append", default=[], help="LEF files with the cells' and macros' sizes")
+    parser.add_argument("--table", help="write the spare cells (name, type, place) to this file")
+    arguments = parser.parse_args(argv)
+
+    settings = read_settings(arguments.settings)
+    design = read_def(arguments.def_path)
+    sizes = read_lef_sizes(arguments.lef)
+    dbu = design["dbu"]
+    check = Checker()
+
+    def um(value):
+        return value / dbu
+
+    mix = Counter()
+    kinds = settings["spare_cells"]
+    for index in range(0, len(kinds), 2):
+        mix[kinds[index]] += int(kinds[index + 1])
+    tie_low, tie_high = settings["spare_tie_cells"]
+    cluster_mix = mix + Counter([tie_low, tie_high])
+    control_units = tuple(f"{unit}." for unit in settings["spare_control_units"])
+    halo = float(settings["macro_halo"]) * dbu
+
+    components = design["components"]
+    missing = sorted({item["master"] for item in components.values() if item["master"] not in sizes})
+    if missing:
+        print(f"spares: FAIL, no size for {', '.join(missing[:3])}")
+        return 1
+
+    # clusters and their mix
+    clusters = defaultdict(list)
+    for name, item in components.items():
+        match = SPARE.match(name)
+        if match:
+            clusters[int(match.group(1))].append(name)
+    check.expect(clusters, "spares: the layout holds no spare cell")
+    for index, names in sorted(clusters.items()):
+        found = Counter(components[name]["master"] for name in names)
+        check.expect(found == cluster_mix, f"spares: cluster {index} holds {dict(found - cluster_mix)} more and "
+                                           f"{dict(cluster_mix - found)} fewer cells than planned")
+        unplaced = [name for name in names if components[name]["location"] is None]
+        check.expect(not unplaced, f"spares: {len(unplaced)} cells of cluster {index} are not placed, such as {unplaced[:1]}")
+    spares = {name for names in clusters.values() for name in names}
+
+    # ties: every input of a spare on its cluster's tie-low net, whose only driver is the cluster's
+    # tie-low cell; no output reaches a net, apart from that cell's
+    pins_of = defaultdict(dict)
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            if instance in spares:
+                pins_of[instance][pin] = net
+    inputs = {}
+    outputs = {}
+    for path in arguments.lef:
+        with open(path, errors="replace") as lef:
+            macro, pin = None, None
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif macro and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                    target = inputs if words[1].startswith("INPUT") else outputs
+                    target.setdefault(macro, []).append(pin)
+                elif macro and pin and len(words) >= 2 and words[0] == "USE" and words[1].rstrip(";") in ("POWER", "GROUND"):
+                    for target in (inputs, outputs):
+                        if pin in target.get(macro, []):
+                            target[macro].remove(pin)
+    for index, names in sorted(clusters.items()):
+        tie_net = f"spare_{index}_tie_lo"
+        connections = design["nets"].get(tie_net, [])
+        drivers = [(instance, pin) for instance, pin in connections
+                   if instance in components and components[instance]["master"] == tie_low]
+        check.expect(len(drivers) == 1 and drivers[0][0] in names, f"spares: {tie_net} is not driven by its cluster's tie cell")
+        for name in names:
+            master = components[name]["master"]
+            for pin in inputs.get(master, []):
+                net = pins_of[name].get(pin)
+                check.expect(net == tie_net, f"spares: {name}/{pin} is on {net}, not on {tie_net}")
+            for pin in outputs.get(master, []):
+                net = pins_of[name].get(pin)
+                allowed = master == tie_low and net == tie_net
+                check.expect(net is None or allowed, f"spares: output {name}/{pin} drives {net}")
+        strangers = [instance for instance, pin in connections if instance not in names]
+        check.expect(not strangers, f"spares: {tie_net} reaches {strangers[:2]} outside its cluster")
+
+    # keep-outs: macros with their halos, and the partial blockages in front of the pin edges
+    macros = {name: item for name, item in components.items() if item["master"] in sizes and "fakeram" in item["master"]}
+    boxes = {name: box(item, sizes, dbu) for name, item in macros.items()}
+    for name in sorted(spares):
+        cell = box(components[name], sizes, dbu)
+        for macro_name, macro_box in boxes.items():
+            grown = (macro_box[0] - halo, macro_box[1] - halo, macro_box[2] + halo, macro_box[3] + halo)
+            check.expect(not overlap(cell, grown), f"spares: {name} lies in the halo of {macro_name}")
+        for blockage in design["blockages"]:
+            check.expect(not overlap(cell, blockage), f"spares: {name} lies in the blockage at {[um(v) for v in blockage]}")
+
+    # area share against the logic around them
+    def area(name):
+        width, height = sizes[components[name]["master"]]
+        return width * height
+
+    logic = [name for name, item in components.items()
+             if name not in spares and name not in macros and not item["master"].startswith(SKIPPED)
+             and item["location"] is not None]
+    spare_area = sum(area(name) for name in spares)
+    logic_area = sum(area(name) for name in logic)
+    share = spare_area / logic_area
+    low, high = (float(value) for value in settings["spare_share_range"])
+    check.expect(low <= share <= high, f"spares: area share {100 * share:.2f}% is outside {100 * low:.0f} to {100 * high:.0f}%")
+
+    # reach: each logic cell's centre to the centroid of the nearest cluster
+    def centre(name):
+        cell = box(components[name], sizes, dbu)
+        return um(cell[0] + cell[2]) / 2, um(cell[1] + cell[3]) / 2
+
+    centroids = []
+    for index, names in sorted(clusters.items()):
+        points = [centre(name) for name in names]
+        centroids.append((index, sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)))
+    bucket = 10.0
+    grid = defaultdict(list)
+    for index, x, y in centroids:
+        grid[(int(x // bucket), int(y // bucket))].append((x, y))
+
+    def nearest(x, y):
+        best = math.inf
+        for ring in range(0, 40):
+            column, row = int(x // bucket), int(y // bucket)
+            for dx in range(-ring, ring + 1):
+                for dy in range(-ring, ring + 1):
+                    if max(abs(dx), abs(dy)) != ring:
+                        continue
+                    for cx, cy in grid.get((column + dx, row + dy), []):
+                        best = min(best, math.hypot(cx - x, cy - y))
+            if best <= ring * bucket:
+                return best
+        return best
+
+    limits = {"logic": float(settings["spare_distance_max"]), "control": float(settings["spare_distance_control_max"])}
+    farthest = {"logic": (0.0, None), "control": (0.0, None)}
+    for name in logic:
+        master = components[name]["master"]
+        if master.startswith("TIE"):
+            continue
+        distance = nearest(*centre(name))
+        kinds = ["logic"]
+        if master.startswith(("SDF", "ICG")) and name.replace("\\", "").startswith(control_units):
+            kinds.append("control")
+        for kind in kinds:
+            if distance > farthest[kind][0]:
+                farthest[kind] = (distance, name)
+    for kind, (distance, name) in farthest.items():
+        check.expect(distance <= limits[kind], f"spares: {kind} cell {name} is {distance:.1f} um from the nearest cluster, "
+                                               f"over {limits[kind]:.0f} um")
+
+    counts = Counter(components[name]["master"] for name in spares)
+    print(f"spares: {len(clusters)} clusters, {len(spares)} cells, {spare_area:.1f} um2 "
+          f"({100 * share:.2f}% of {logic_area:.0f} um2 of logic)")
+    print("spares by type: " + ", ".join(f"{master} {count}" for master, count in sorted(counts.items())))
+    print(f"spares: farthest logic cell {farthest['logic'][0]:.1f} um from a cluster ({farthest['logic'][1]}), "
+          f"farthest control register {farthest['control'][0]:.1f} um ({farthest['control'][1]})")
+
+    if arguments.table:
+        with open(arguments.table, "w") as table:
+            table.write("name\ttype\tx_um\ty_um\torient\n")
+            for index, names in sorted(clusters.items()):
+                for name in sorted(names, key=lambda item: (components[item]["location"][1], components[item]["location"][0])):
+                    item = components[name]
+                    table.write(f"{name}\t{item['master']}\t{um(item['location'][0]):.3f}\t{um(item['location'][1]):.3f}\t{item['orient']}\n")
+
+    for failure in check.failures[:40]:
+        print(f"FAIL {failure}")
+    print("spare check: " + ("passed" if not check.failures else f"{len(check.failures)} failures"))
+    return 1 if check.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

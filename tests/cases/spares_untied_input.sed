@@ -1,0 +1,1 @@
+s/( spare_0_invx2_1 A ) //
