@@ -333,3 +333,57 @@ Clock
 The memories are clocked about 60 ps (at SS) ahead of the mean clock arrival of the flops that write them. Their views are typical only, so their hold time of 50 ps stands at the fast corner too, where a flop's output changes about 37 ps after its clock. Clocked with the flops, 583 of the 958 memory data pins missed hold before repair, and the memory inputs took 2,300 hold buffers. The write paths into the page buffer had 86 ps of setup slack at the clock tree, the least of the memory inputs, and the read paths gain the same time. The tree stages are 20 to 30 ps, so the memories come 36 to 67 ps ahead (run r08). With the memory gates in the clock path, the clock tree stage places each gate beside its macro, and the advances come out between 31 and 93 ps, since the levels of a branch lie 20 to 40 ps apart and the buffer's size and level are chosen among a few by timing (review items S26 and S27). No memory pin needed a hold buffer in run r23.
 
 The fragment input's minimum delay is 0 against the mean clock arrival, and behind their gates the input port's registers were clocked about 45 ps after the mean at the fast corner, which took about 1,250 hold buffers. Their two gates are clocked about 30 ps ahead of the mean instead. Scan chains are stitched again along the clock tree once it is built, so that each shift path runs between flops whose clocks share all but the last stages, and the derates of the two branches no longer add up on it (runs r22 and r23).
+
+Spare cells
+-----------
+
+From release 1.5 the layout carries spare cells, so that a fix after tape-out can be made by a change of the metal and via layers alone. Releases 1.3 and 1.4 have none, and ECO 1 therefore changed base layers where its new cells stand.
+
+The spares are sized by the fixes that this design is likely to need. ECO 1 took 121 cells for eleven 32-bit full tests, which is an ECO of its own size and not a spare-cell fix. The fixes that spares must serve are those of control logic: a changed enable in the register file, a new term in the context engine's drop decision, a flop added to a control path, or a changed enable of a gated clock. Each takes one to six two-input gates, an inverter or two, and sometimes a flop or a clock gate (review items S43 to S48). A cluster holds the cells for about two such fixes.
+
+.. list-table:: Cells of one spare cluster
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``INVx2``
+     - 2
+     - inversion, the select of a multiplexer
+   * - ``BUFx2``
+     - 2
+     - a driver for a long new wire, a delay on a short path
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - new terms of a condition
+   * - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - a qualifying term without a second inversion
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - a term added to an existing AND or OR
+   * - ``AO22x1``
+     - 1
+     - a two-input multiplexer with one inverter, since the kit has no multiplexer cell
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - a comparison bit, a changed polarity
+   * - ``SDFHx1``
+     - 2
+     - a new register stage, of the design's only flop type
+   * - ``ICGx1``
+     - 1
+     - a new or split clock gate, of the type that gates every counter and memory clock
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the tie of the cluster's inputs, and a constant one for a fix
+
+All spares are RVT at the lowest drive, like most of the logic, since a metal change cannot swap a threshold voltage. A cluster takes 2.58 um2, and the spares must take 1 to 2% of the standard-cell area, which is 118 to 236 um2 against the 11,780 um2 of release 1.5's other cells.
+
+The clusters are placed by the spare stage (``flow/spares.tcl``) after the scan stitch, from the placed logic. The stage counts the logic cells in bins of 3 um, and a bin with at least four cells can take a cluster unless it lies within 2 um of a macro's halo or of the half-density strip in front of a macro's pin edge, which the macro pins' wires and their hold buffers need. Clusters are then chosen one at a time where they cover the most uncovered cells, until every bin of logic has a cluster within 19 um and every bin that holds a control register within 11 um. Control registers are those of the register file, the register bridge, the context engine and the lookup with its LRU list and timeout scanner, and their bins weigh three times as much. With this cover, a cluster lies denser over the control logic than over the page buffer's data path.
+
+A fix must reach its spare over new wire, so the plan bounds the distance from every logic cell to the centre of the nearest cluster: 22 um for any cell and 14 um for a control register, which leaves 3 um for the bin and for legalization. Every cluster holds every spare type. At 22 um, the spare's input and output wires add about 8 fF and 1.4 kohm with the kit's wire estimates, or roughly 20 ps at the slow corner besides the gate, which the control paths of this design have to spare.
+
+Every input of a spare, clock pins included, is tied to its cluster's tie-low net, so that a metal change cuts the pin from the tie and joins it to the new net in the cluster. Outputs are left open. A spare flop gets its clock by a metal change to the nearest leaf net of the clock tree, or through the cluster's spare clock gate. It has no reset pin, since every flop of the design resets synchronously through its data input, so a fix adds its reset as a gate in front of ``D``. Spare flops stay off the scan chains, with ``SE`` and ``SI`` tied low. A fix that uses one can join it to a chain in metal, but that changes the scan order handed to integration, and a flop left off the chain loses its test coverage.
+
+Repair must leave the spares alone, so the spare gates, the tie cells and the tie nets are marked do-not-touch. The flops and clock gates are not marked, because the clock tree builder stops on a flop that may not be touched, and no repair reaches a cell whose inputs are tied and whose outputs are open. Fillers fill only free sites. The spare check (``scripts/check_spares.py``) holds the final layout to this plan: each cluster's mix, the area share, the distances, the ties and open outputs, and no spare in a halo or a pin-edge strip.
