@@ -17,35 +17,42 @@ include eco/eco1.mk
 include eco/proof.mk
 include flow/spares.mk
 
-# sign-off of release 1.3 and of ECO 1 (release 1.4): both layouts rebuilt from the sources, the
-# sign-off command on each configuration, then the checks that the project keeps for itself on each
-# layout and the counter proof; every part runs, and any failure fails the target
+# sign-off of release 1.3, of ECO 1 (release 1.4) and of release 1.5: the layouts rebuilt from the
+# sources, the sign-off command on each configuration, then the checks that the project keeps for
+# itself on each layout and the counter proof; every part runs, and any failure fails the target
 # (SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv)
 .PHONY: signoff ci
-signoff: final eco1-final eco1-synth
+signoff: final eco1-final eco1-synth spares-final
 	@status=0; \
 	signoff run signoff/fre.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fre_eco1.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/fre_spares.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	python3 scripts/power_sources.py --check --def $(FLOW_DIR)/fre_final.def --config signoff/fre.toml || status=1; \
 	python3 scripts/power_sources.py --check --def $(ECO1_FLOW_DIR)/fre_final.def --config signoff/fre_eco1.toml || status=1; \
+	python3 scripts/power_sources.py --check --def $(SPARES_FLOW_DIR)/fre_final.def --config signoff/fre_spares.toml || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	python3 scripts/xcheck_after_reset.py --out $(FLOW_DIR)/xcheck || status=1; \
 	$(MAKE) --no-print-directory eco1-check-final || status=1; \
 	$(MAKE) --no-print-directory eco1-scan-shift || status=1; \
 	$(MAKE) --no-print-directory eco1-xcheck eco1-xcheck-netlist || status=1; \
+	$(MAKE) --no-print-directory spares-check-final || status=1; \
+	$(MAKE) --no-print-directory spares-xcheck-netlist || status=1; \
 	$(MAKE) --no-print-directory proof || status=1; \
 	$(MAKE) --no-print-directory proof-release || status=1; \
 	exit $$status
 
 # continuous integration: sources, bench, coverage and mutants of release 1.3 and of ECO 1's patched
-# copy, the counter proof on both RTLs, the flow through placement with its checks, the shift
-# simulation of the stitched netlist, equivalence and the early sign-off
+# copy, the counter proof on both RTLs, release 1.5's sources and its flow through the spare stage
+# and detailed placement with its checks, release 1.3's flow through placement with its checks, the
+# shift simulation of the stitched netlist, equivalence and the early sign-off
 ci:
 	signoff run signoff/fre.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) --no-print-directory eco1-src
 	signoff run signoff/fre_eco1.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1
 	$(MAKE) --no-print-directory proof proof-release eco1-bad-sources
+	signoff run signoff/fre_spares.toml -j 8 --only lock,design --out build/signoff/ci_spares
+	$(MAKE) --no-print-directory spares-ci-flow spares-bad-inputs
 	$(MAKE) --no-print-directory place ci-flow
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/fre_scan.v SCAN_CHAINS=$(FLOW_DIR)/scan_chains.tsv \
 	  SCAN_OUT=$(FLOW_DIR)/scan_shift_placed

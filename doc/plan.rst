@@ -380,9 +380,9 @@ The spares are sized by the fixes that this design is likely to need. ECO 1 took
 
 All spares are RVT at the lowest drive, like most of the logic, since a metal change cannot swap a threshold voltage. A cluster takes 2.58 um2, and the spares must take 1 to 2% of the standard-cell area, which is 118 to 236 um2 against the 11,780 um2 of release 1.5's other cells.
 
-The clusters are placed by the spare stage (``flow/spares.tcl``) after the scan stitch, from the placed logic. The stage counts the logic cells in bins of 3 um, and a bin with at least four cells can take a cluster unless it lies within 2 um of a macro's halo or of the half-density strip in front of a macro's pin edge, which the macro pins' wires and their hold buffers need. Clusters are then chosen one at a time where they cover the most uncovered cells, until every bin of logic has a cluster within 19 um and every bin that holds a control register within 11 um. Control registers are those of the register file, the register bridge, the context engine and the lookup with its LRU list and timeout scanner, and their bins weigh three times as much. With this cover, a cluster lies denser over the control logic than over the page buffer's data path.
+The clusters are placed by the spare stage (``flow/spares.tcl``) after the scan stitch, from the placed logic. The stage counts the logic cells in bins of 3 um, and a bin with at least four cells can take a cluster unless it lies within 2 um of a macro's halo or of the half-density strip in front of a macro's pin edge, which the macro pins' wires and their hold buffers need. Clusters are then chosen one at a time where they cover the most uncovered cells, until every bin of logic has a cluster within 19 um and every bin that holds a control register within 11 um. Control logic is counted by the registers and clock gates of the register file, the register bridge, the context engine and the lookup with its LRU list and timeout scanner, since synthesis names no other cell by its unit, and its bins weigh three times as much. A clock gate counts at the centroid of the registers behind it, where the clock tree stage will move it. With this cover, a cluster lies denser over the control logic than over the page buffer's data path.
 
-A fix must reach its spare over new wire, so the plan bounds the distance from every logic cell to the centre of the nearest cluster: 22 um for any cell and 14 um for a control register, which leaves 3 um for the bin and for legalization. Every cluster holds every spare type. At 22 um, the spare's input and output wires add about 8 fF and 1.4 kohm with the kit's wire estimates, or roughly 20 ps at the slow corner besides the gate, which the control paths of this design have to spare.
+A fix must reach its spare over new wire, so the plan bounds the distance from every logic cell to the centre of the nearest cluster: 22 um for any cell and 14 um for a control register, which leaves 3 um for the bin and for legalization. Clock gates are held to the bound of 22 um, because the clock tree stage can move a gate well beyond its centroid after the spares are placed (one of the context engine's gates moved 14 um). Every cluster holds every spare type. At 22 um, the spare's input and output wires add about 8 fF and 1.4 kohm with the kit's wire estimates, or roughly 20 ps at the slow corner besides the gate, which the control paths of this design have to spare.
 
 Every input of a spare, clock pins included, is tied to its cluster's tie-low net, so that a metal change cuts the pin from the tie and joins it to the new net in the cluster. Outputs are left open. A spare flop gets its clock by a metal change to the nearest leaf net of the clock tree, or through the cluster's spare clock gate. It has no reset pin, since every flop of the design resets synchronously through its data input, so a fix adds its reset as a gate in front of ``D``. Spare flops stay off the scan chains, with ``SE`` and ``SI`` tied low. A fix that uses one can join it to a chain in metal, but that changes the scan order handed to integration, and a flop left off the chain loses its test coverage.
 

@@ -169,13 +169,51 @@ set span [expr {$port_span * $core_height / 2}]
 set region_low [expr {$middle - $span}]
 set region_high [expr {$middle + $span}]
 set die_width [expr {$core_right + $core_margin}]
-place_pin -pin_name clk -layer $channel_pin_layer -location [list 0 [expr {$middle - 1.0}]] -pin_size {0.064 0.032} -force_to_die_boundary
-place_pin -pin_name rst_n -layer $channel_pin_layer -location [list 0 [expr {$middle + 1.0}]] -pin_size {0.064 0.032} -force_to_die_boundary
-set_io_pin_constraint -pin_names [get_ports in_*] -region left:$region_low-$region_high
-set_io_pin_constraint -pin_names [get_ports out_*] -region right:$region_low-$region_high
-set_io_pin_constraint -pin_names [concat [get_ports reg_*] [get_ports scan_*]] \
-  -region bottom:[expr {$die_width * 0.15}]-[expr {$die_width * 0.85}]
-place_pins -hor_layers $channel_pin_layer -ver_layers $south_pin_layer
+if {[info exists ::env(FLOW_PINS)]} {
+  # a later layout inside the released outline takes the released pins shape for shape, because
+  # the pin placer follows the netlist and the chip's floorplan holds the released pins
+  set tech [ord::get_db_tech]
+  set pins [open $::env(FLOW_PINS)]
+  while {[gets $pins line] >= 0} {
+    lassign [split $line \t] name layer low_x low_y high_x high_y
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: the netlist has no port $name"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $low_x $low_y $high_x $high_y
+    $bpin setPlacementStatus PLACED
+  }
+  close $pins
+} else {
+  place_pin -pin_name clk -layer $channel_pin_layer -location [list 0 [expr {$middle - 1.0}]] -pin_size {0.064 0.032} -force_to_die_boundary
+  place_pin -pin_name rst_n -layer $channel_pin_layer -location [list 0 [expr {$middle + 1.0}]] -pin_size {0.064 0.032} -force_to_die_boundary
+  set_io_pin_constraint -pin_names [get_ports in_*] -region left:$region_low-$region_high
+  set_io_pin_constraint -pin_names [get_ports out_*] -region right:$region_low-$region_high
+  set_io_pin_constraint -pin_names [concat [get_ports reg_*] [get_ports scan_*]] \
+    -region bottom:[expr {$die_width * 0.15}]-[expr {$die_width * 0.85}]
+  place_pins -hor_layers $channel_pin_layer -ver_layers $south_pin_layer
+}
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "floorplan: [llength $unplaced] ports have no pin, such as [lindex $unplaced 0]"
+}
+
+# pin shapes, for a later layout that must keep them
+set pins [open $build/pins.tsv w]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] {
+      puts $pins [join [list [$bterm getName] [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] \t]
+    }
+  }
+}
+close $pins
 
 report_design_area
 save_stage 2_floorplan

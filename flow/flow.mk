@@ -49,7 +49,7 @@ synth: $(SYNTH_NETLIST)
 
 # stages, each from the database of the one before
 $(eval $(call stamp,floorplan,flow/floorplan.tcl $(FLOW_SETTINGS) $(SYNTH_NETLIST) $(FLOW_SDC) constraints/fre.sdc $(MEMORY_LIST)))
-$(FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
+$(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/pins.tsv: $(STAMP_DIR)/floorplan.sha
 	$(call timed,floorplan,$(PNR) flow/floorplan.tcl)
 
 $(eval $(call stamp,pdn,flow/pdn.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/2_floorplan.odb))
@@ -242,8 +242,9 @@ $(VIEW_DIR)/fre.gds $(VIEW_DIR)/fre.v &: $(HANDOFF_FLOW)/fre_final.gds $(HANDOFF
 	cp $(HANDOFF_FLOW)/fre_final.v $(VIEW_DIR)/fre.v
 
 # scan order with each flop's polarity
-$(VIEW_DIR)/fre_scan_chains.tsv: $(FLOW_DIR)/scan_chains_tree.tsv $(VIEW_DIR)/fre.v scripts/scan_order.py
-	python3 scripts/scan_order.py --chains $(FLOW_DIR)/scan_chains_tree.tsv --netlist $(VIEW_DIR)/fre.v --out $@
+HANDOFF_CHAINS ?= $(FLOW_DIR)/scan_chains_tree.tsv
+$(VIEW_DIR)/fre_scan_chains.tsv: $(HANDOFF_CHAINS) $(VIEW_DIR)/fre.v scripts/scan_order.py
+	python3 scripts/scan_order.py --chains $(HANDOFF_CHAINS) --netlist $(VIEW_DIR)/fre.v --out $@
 
 # read-back: the handed-off netlist, parasitics and constraints flat, and the abstract and timing
 # view in a wrapper, each corner in sessions of its own

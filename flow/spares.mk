@@ -6,10 +6,12 @@ SPARES_FINAL_STAGE := 11_eco
 
 .PHONY: spares-place spares-ci-flow spares-final spares-check-final spares-scan-shift spares-xcheck-netlist spares-picture
 
-$(eval $(call stamp,spares_floorplan,flow/floorplan.tcl $(FLOW_SETTINGS) $(ECO1_SYNTH_NETLIST) $(FLOW_SDC) constraints/fre.sdc $(MEMORY_LIST)))
+# the pins are release 1.3's, shape for shape, as its floorplan stage wrote them
+$(eval $(call stamp,spares_floorplan,flow/floorplan.tcl $(FLOW_SETTINGS) $(ECO1_SYNTH_NETLIST) $(FLOW_SDC) constraints/fre.sdc \
+  $(MEMORY_LIST) $(FLOW_DIR)/pins.tsv))
 $(SPARES_FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/spares_floorplan.sha
 	@mkdir -p $(SPARES_FLOW_DIR)
-	$(call timed,spares_floorplan,env $(SPARES_ENV) $(PNR) flow/floorplan.tcl)
+	$(call timed,spares_floorplan,env $(SPARES_ENV) FLOW_PINS=$(FLOW_DIR)/pins.tsv $(PNR) flow/floorplan.tcl)
 
 $(eval $(call stamp,spares_pdn,flow/pdn.tcl $(FLOW_SETTINGS) $(SPARES_FLOW_DIR)/2_floorplan.odb))
 $(SPARES_FLOW_DIR)/3_pdn.odb: $(STAMP_DIR)/spares_pdn.sha
@@ -111,3 +113,14 @@ spares-bad-inputs: $(SPARES_FLOW_DIR)/fre_placed.def
 	@sed -f tests/cases/settings_spare_reach.sed flow/settings.tcl > $(BAD_DIR)/settings_spare_reach.tcl
 	$(call fails,settings_spare_reach,python3 scripts/check_spares.py --settings $(BAD_DIR)/settings_spare_reach.tcl \
 	  $(addprefix --lef ,$(GDS_LEFS)) --def $<)
+
+# hand-off views of release 1.5, read back against its flat timing and compared arc by arc with
+# release 1.4's, and the spare cells as a table of the hand-off
+.PHONY: spares-handoff
+spares-handoff: $(SPARES_FLOW_DIR)/fre_final.def $(SPARES_FLOW_DIR)/fre_final.v $(SPARES_FLOW_DIR)/fre_final.gds
+	$(MAKE) --no-print-directory eco1-handoff
+	$(MAKE) --no-print-directory handoff HANDOFF_FLOW=$(SPARES_FLOW_DIR) HANDOFF_STAGE=$(SPARES_FINAL_STAGE) \
+	  HANDOFF_CHAINS=$(SPARES_FLOW_DIR)/scan_chains_tree.tsv
+	$(SPARE_CHECK) --def $(SPARES_FLOW_DIR)/fre_final.def --table $(SPARES_FLOW_DIR)/views/fre_spare_cells.tsv
+	python3 scripts/compare_releases.py --before $(ECO1_FLOW_DIR)/views/readback --after $(SPARES_FLOW_DIR)/views/readback \
+	  --corners $(HANDOFF_CORNERS) --out $(SPARES_FLOW_DIR)/views/release_comparison.rst

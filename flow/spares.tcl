@@ -52,11 +52,41 @@ proc over_macro {x y} {
 # engine's and the lookup's with its LRU list and timeout scanner, since synthesis names only
 # registers and clock gates by their unit. Cells that global placement left over a macro are
 # counted only once detailed placement has moved them out, by the check of the final layout.
+# the clock tree stage moves each clock gate to the centroid of the registers behind it, unless it
+# drives a macro, so a gate counts from there
+proc gate_place {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  set place [$inst getLocation]
+  if {$net eq "NULL"} {
+    return $place
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return $place
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {$count < 2} {
+    return $place
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
 set bins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE" || [$master getName] eq $tap_cell || [string match TIE* [$master getName]]} continue
   lassign [$inst getLocation] x y
+  if {[string match ICG* [$master getName]]} {
+    lassign [gate_place $inst] x y
+  }
   if {[over_macro [um $x] [um $y]]} continue
   set key [list [expr {int([um $x] / $spare_bin)}] [expr {int([um $y] / $spare_bin)}]]
   set control 0

@@ -156,16 +156,22 @@ def main(argv=None):
                 return best
         return best
 
-    limits = {"logic": float(settings["spare_distance_max"]), "control": float(settings["spare_distance_control_max"])}
-    farthest = {"logic": (0.0, None), "control": (0.0, None)}
+    # clock gates are held to the bound of all logic, since the clock tree stage moves them after the
+    # spare stage
+    limits = {"logic": float(settings["spare_distance_max"]), "control": float(settings["spare_distance_control_max"]),
+              "control clock gate": float(settings["spare_distance_max"])}
+    farthest = {kind: (0.0, None) for kind in limits}
     for name in logic:
         master = components[name]["master"]
         if master.startswith("TIE"):
             continue
         distance = nearest(*centre(name))
         kinds = ["logic"]
-        if master.startswith(("SDF", "ICG")) and name.replace("\\", "").startswith(control_units):
-            kinds.append("control")
+        if name.replace("\\", "").startswith(control_units):
+            if master.startswith("SDF"):
+                kinds.append("control")
+            elif master.startswith("ICG"):
+                kinds.append("control clock gate")
         for kind in kinds:
             if distance > farthest[kind][0]:
                 farthest[kind] = (distance, name)
@@ -178,7 +184,8 @@ def main(argv=None):
           f"({100 * share:.2f}% of {logic_area:.0f} um2 of logic)")
     print("spares by type: " + ", ".join(f"{master} {count}" for master, count in sorted(counts.items())))
     print(f"spares: farthest logic cell {farthest['logic'][0]:.1f} um from a cluster ({farthest['logic'][1]}), "
-          f"farthest control register {farthest['control'][0]:.1f} um ({farthest['control'][1]})")
+          f"farthest control register {farthest['control'][0]:.1f} um ({farthest['control'][1]}), "
+          f"farthest clock gate of a control unit {farthest['control clock gate'][0]:.1f} um ({farthest['control clock gate'][1]})")
 
     if arguments.table:
         with open(arguments.table, "w") as table:
