@@ -15,6 +15,7 @@ include tools/tools.mk
 include flow/flow.mk
 include eco/eco1.mk
 include eco/proof.mk
+include eco/saturation.mk
 include flow/spares.mk
 
 # sign-off of release 1.3, of ECO 1 (release 1.4) and of release 1.5: the layouts rebuilt from the
@@ -36,8 +37,9 @@ signoff: final eco1-final eco1-synth spares-final
 	$(MAKE) --no-print-directory eco1-check-final || status=1; \
 	$(MAKE) --no-print-directory eco1-scan-shift || status=1; \
 	$(MAKE) --no-print-directory eco1-xcheck eco1-xcheck-netlist || status=1; \
+	$(MAKE) --no-print-directory eco1-saturation eco1-saturation-netlist eco1-saturation-bad || status=1; \
 	$(MAKE) --no-print-directory spares-check-final || status=1; \
-	$(MAKE) --no-print-directory spares-xcheck-netlist || status=1; \
+	$(MAKE) --no-print-directory spares-xcheck-netlist spares-saturation-netlist || status=1; \
 	$(MAKE) --no-print-directory proof || status=1; \
 	$(MAKE) --no-print-directory proof-release || status=1; \
 	exit $$status
@@ -51,6 +53,7 @@ ci:
 	$(MAKE) --no-print-directory eco1-src
 	signoff run signoff/fre_eco1.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1
 	$(MAKE) --no-print-directory proof proof-release eco1-bad-sources
+	$(MAKE) --no-print-directory eco1-saturation eco1-saturation-bad-sources
 	signoff run signoff/fre_spares.toml -j 8 --only lock,design --out build/signoff/ci_spares
 	$(MAKE) --no-print-directory spares-ci-flow spares-bad-inputs
 	$(MAKE) --no-print-directory place ci-flow
