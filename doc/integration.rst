@@ -69,8 +69,11 @@ change only there.
      - -1.2 ps
      - ``scan_in[3]``, ``scan_in[5]``
 
-Neither scan input's path to its first flop holds a net that was routed again, and the cause of
-their change was not traced further. Every other arc, the clock latency reports of all three corners and the clock-to-output
+Neither scan input's path to its first flop holds a net that was routed again. Their input buffers'
+output nets run north on M5 through the ECO's area, and four counter-bit nets that gained a pin on a
+new cell were routed again on the adjacent tracks, which added 0.49 and 0.43 fF of coupling to them
+(run r29). With only those two nets' parasitics put back to release 1.3's, every arc returned to
+release 1.3's value within 0.01 ps. Every other arc, the clock latency reports of all three corners and the clock-to-output
 arcs are unchanged to 0.5 ps, and the read-back of the ECO's views kept every arc within 5 ps of flat
 timing. The constraints that the views carry name ``u_writer.g_word[9].data[81]`` instead of
 ``u_pages.chain_tail[0]`` as the reference register of the port budgets, because the two clock

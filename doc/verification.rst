@@ -506,8 +506,9 @@ The checks added with the readout ``fills_reversed``, the timeout trials, the re
 ECO 1
 -----
 
-Release 1.4 changes only the counters, which stop at 0xFFFFFFFF. No run can count that far, so the
-change is proved rather than simulated. ``make proof`` proves five properties of each of the eleven
+Release 1.4 changes only the counters, which stop at 0xFFFFFFFF. No run of the testbench can count
+that far, so the change is proved, and a directed test presets the counters near the top and then
+works at the ports. ``make proof`` proves five properties of each of the eleven
 counters on the patched copy by k-induction from a free start (reset to 0, a clear to 0 or to 1 when
 it meets a count, a hold at 0xFFFFFFFF, a count by one below it, and no change otherwise), and
 ``make proof-release`` runs the same proof on release 1.3's RTL, where it must fail with a counter
@@ -520,6 +521,21 @@ both netlists. The reference model reads a counter as the smaller of its count a
 the case files are the same for both releases. The ECO's patch also changes the copy's four-state
 bench, which reads the eleven counters after reset and requires 0. ``make eco1-xcheck`` runs it on
 the patched RTL and ``make eco1-xcheck-netlist`` on the changed netlist with the kit's cell models.
+
+The directed test of the counters (``tb/fre_saturation_tb.sv`` in the copy, added by the ECO's patch)
+presets one counter at a time to 0xFFFFFFFD by a force and release of its register, which is the
+only backdoor write, and then uses only the ports. It checks each of the eleven counters counting up
+to 0xFFFFFFFF and staying there, a clear by a register write, the first register access after a core
+reset that clears every full counter, and three sweeps of a register access across a count: a read
+of ``FRAGMENTS`` in the cycle that fills it, a clear of the size counter in the cycle of a count at
+0xFFFFFFFF, and a size drop at 0xFFFFFFFF beside an overlap drop below it and a clear of the holes
+counter. ``make eco1-saturation`` runs it on the patched RTL (in CI), and ``make
+eco1-saturation-netlist`` and ``make spares-saturation-netlist`` on the final netlists of releases
+1.4 and 1.5, with the kit's cell models and no cell timing (in ``make signoff``). On a netlist the
+preload sets the counter flops' state, each the complement of its bit. The context engine reports at
+most one drop a cycle, so two drops never meet in the shared incrementer, and the three-way case
+uses drops two cycles apart. The read sweep covers ``FRAGMENTS`` only, the clear sweep the size
+counter only, and the clear by write three counters.
 
 .. list-table::
    :header-rows: 1
@@ -534,12 +550,18 @@ the patched RTL and ``make eco1-xcheck-netlist`` on the changed netlist with the
      - ``eco1_fragments_unreset``: the counter reads unknown after reset
    * - a timing view of the ECO's layout without ``out_valid``
      - ``eco1_view_missing_port``: the views of the two releases have different ports
+   * - release 1.3's RTL, and release 1.3's final netlist
+     - ``eco1_saturation_release`` and ``eco1_saturation_release_netlist``: ``FRAGMENTS`` reads 1 after two more counts at 0xFFFFFFFF
+   * - the patched RTL with bit 25 of ``fragment_count`` at 0 in its full test (the surviving mutant)
+     - ``eco1_saturation_mutant``: the same check
 
 Coverage of the patched copy is that of release 1.3 (99.7% of lines, 99.3% of branches, run r25).
 The mutant check caught 25 of 30 mutants over all modules, one short of the bar of 85%, and 16 of
 20 in control logic. The mutant drawn in the new logic, bit 25 of ``FRAGMENTS`` stuck at 0 in its
-full test, acts only on a full counter, so no run of the testbench can catch it. It is listed in
-``signoff/pending`` with the three attempts of run r26. The proof covers ``fre_regs`` alone with
-``scan_en`` low, takes the counters' events as free inputs and models the clock gate cell, and no
-project test reads 0xFFFFFFFF at the register port. The design review's own simulation of the
-changed netlist did (review items S31 to S42).
+full test, acts only on a full counter, so no run of the testbench can catch it. The directed test
+catches it on the RTL, but sign-off's mutant check simulates a flattened netlist of the RTL in which
+registers have no names, and the test's preload did not build there (run r29). The bar is listed in
+``signoff/pending`` with the attempts of runs r26 and r29. The proof covers ``fre_regs`` alone with
+``scan_en`` low, takes the counters' events as free inputs and models the clock gate cell, and the
+directed test reads 0xFFFFFFFF at the register port of the RTL and of both netlists that carry the
+ECO.

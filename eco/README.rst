@@ -38,7 +38,9 @@ is then not taken. A clear still opens the gate, and a clear that meets a count 
 no count is lost below 0xFFFFFFFF. The reference model (``model/fre_model.py``) reads a counter as
 the smaller of its count and 0xFFFFFFFF. The case files are unchanged, since no run counts that far.
 The patch also makes the copy's four-state bench (``tb/fre_xcheck_tb.sv``) read the eleven counters
-after reset and require 0. The locked testbench itself is not patched.
+after reset and require 0, and adds a directed test of the counters (``tb/fre_saturation_tb.sv``),
+which presets a counter near 0xFFFFFFFF by force and release and then works at the ports. The
+verification chapter (ECO 1) describes it. The locked testbench itself is not patched.
 
 ``make eco1-src`` applies the patch to a copy of ``rtl/``, ``model/`` and ``tb/`` in
 ``build/eco1/src``, and fails unless the patch applies exactly. The copy's design file names the
@@ -51,7 +53,9 @@ Proof
 
 No simulation can count to 2^32, so ``make proof`` proves the eleven counters on the patched copy by
 k-induction, and ``make proof-release`` runs the same proof on ``rtl/``, where it must fail with a
-counter that wraps. ``eco/proof/README.rst`` gives the properties and their limits.
+counter that wraps. ``eco/proof/README.rst`` gives the properties and their limits. The directed test
+(``make eco1-saturation`` and its netlist targets) then shows the change at the ports from a preload
+near the top, and fails on release 1.3's RTL and netlist.
 
 Layout edit
 -----------
