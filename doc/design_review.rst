@@ -231,12 +231,12 @@ The plan was reviewed before design work from the requirements and the plan alon
      - A counter at 0xFFFFFFFF is cleared in the cycle in which it counts. The clear opens the gate whatever ``full`` is, and the register takes 1 from the clear branch, as Requests that meet in the interface chapter asks for a full counter too.
      - low
      - No change. A simulation of the changed netlist made for this review, which forces the counters' register inputs and hit registers and checks every counter in every cycle, gave 1 for each of the eleven counters and no other mismatch. On release 1.3's netlist the same bench failed, with every counter at 0 after three counts from 0xFFFFFFFD.
-     - ``g_counter[i].clear_value`` of ``make proof``, sign-off's equivalence
+     - ``g_counter[i].clear_value`` of ``make proof``, sign-off's equivalence, the directed counter test (a clear of the size counter swept across its count at 0xFFFFFFFF, ``make eco1-saturation`` and its netlist targets)
    * - S32
      - A drop of each cause (``set_full`` among them) meets its counter at 0xFFFFFFFF while the next drop counter is cleared in the same cycle. The shared sum is 0 then, but it only reaches the full counter's register, whose gate stays shut, and the cleared counter takes its clear value and never the sum.
      - low
      - No change. The review's simulation read 0xFFFFFFFF from the counting counter and 0 from the cleared one for all nine causes.
-     - ``g_counter[i].saturate`` and ``g_counter[i].clear_value``, with every other counter's inputs free
+     - ``g_counter[i].saturate`` and ``g_counter[i].clear_value``, with every other counter's inputs free, and the directed counter test (a size drop at 0xFFFFFFFF beside an overlap drop and a clear of holes, two cycles apart because the engine reports one drop a cycle)
    * - S33
      - The nine drop counters share one incrementer, which holds only while at most one ``drop_hit`` bit is set. This is guaranteed, because the bits decode the one registered ``drop_cause`` behind the context engine's single ``drop_valid`` register. If two bits were set (only a scan load can do that), both open counters would take the OR of their values plus one, and a counter beside a full one would go to 0. Release 1.3 merges two such counts in the same way.
      - low
@@ -261,7 +261,7 @@ The plan was reviewed before design work from the requirements and the plan alon
      - The layout script's trace of each gate's enable. For all eleven counters the traced pin is ``C`` of the ``OR3x1`` that drives ``ENA`` and sees the hit true, for ``drop_hit[8]`` through its ``QN`` and one inverter. The inverted branch (``NOR2`` and ``OR2``, giving not hit or full) is correct but no counter takes it. Each OR tree has exactly 32 leaves, the ``QN`` of bits 0 to 31 of its own counter once each, and ``QN`` is the inverted count only because synthesis keeps every register's polarity, which the script does not check.
      - low
      - No change, since equivalence fails on a wrong pin or a flipped register. The review's simulation of the changed netlist showed every counter stopping at 0xFFFFFFFF.
-     - sign-off's equivalence
+     - sign-off's equivalence, the directed counter test on the final netlists of releases 1.4 and 1.5 (all eleven counters stop at 0xFFFFFFFF)
    * - S38
      - The ECO method (Layout edit) lists twelve cells for each counter under "eleven new cells", and the layout holds yet another tree, nine ``OR4x1``, one ``OR5x1`` and one ``AND2x2`` per counter, because timing repair merged one ``OR4x1`` and the ``OR2x2`` into an ``OR5x1`` named ``remap*``. The picture of the new cells keeps only ``eco1_*`` cells and leaves these eleven out. The method and the flow chapter say that only nets whose pins changed are routed again. The script removes only their wires, but the final DEFs differ in 393 nets of release 1.3, 363 with changed pins and 30 with the same pins that the detailed router moved. The edit's summary gives 484 nets routed again and sign-off's frozen check 514.
      - low
@@ -271,7 +271,7 @@ The plan was reviewed before design work from the requirements and the plan alon
      - The Registers section of the interface chapter says that a full counter keeps 0xFFFFFFFF until it is written, but a core reset also clears it.
      - low
      - Say "until it is written or the core is reset".
-     - ``g_counter[i].reset_zero``
+     - ``g_counter[i].reset_zero``, the directed counter test (a core reset clears all eleven full counters)
    * - S40
      - Documents of the two releases. The interface chapter, the unit chapter on registers and counters and the tools chapter give both releases, but the README names release 1.3 as the last release and says that later commits change documents only, which the ECO's commits no longer bear out.
      - low
@@ -286,4 +286,4 @@ The plan was reviewed before design work from the requirements and the plan alon
      - The read of a full counter and a write of a non-zero value. The proof leaves out the read path and no bench run counts to 0xFFFFFFFF, so no project test reads 0xFFFFFFFF. The read multiplexer is that of release 1.3, and a write of any value clears, as the interface chapter says. The reference model reads the smaller of its count and 0xFFFFFFFF and clears to 0, which agrees with the interface chapter.
      - low
      - No change. The review's simulation read 0xFFFFFFFF at the register port from all eleven counters of the changed netlist, also while one counted, and 0 after a write of 0xFFFFFFFF.
-     - sign-off's equivalence, no bench run
+     - sign-off's equivalence, the directed counter test (a read of ``FRAGMENTS`` swept across the count that fills it, a write of 0x12345678 that clears a full counter, on three counters)
