@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. S4 to S9 come from a review of the storage units after they were changed to name each fragment's pages at its descriptor, made from the requirements, the plan, the interface chapter and the unit chapters alone. S10 to S15 come from a review of the bank schedule in which the reader names its bank, made from the requirements, the plan and the unit chapters alone before that RTL was committed. S16 to S22 come from a review of the schedule in which the writer places the pages and parks words, of the late successor of an inner fill and of the lookup's holding register, made from the requirements, the plan and the unit chapters alone after that RTL was written. S23 to S25 come from a review of the schedule in which the reader always keeps its bank and the writer waits in a queue of 20 words, made from the requirements, the plan and the unit chapters alone after that RTL was written. S26 to S30 come from a review of the gated memory clocks, made from the requirements, the plan, the interface and unit chapters, the RTL and the macro models after that RTL was written, with the clock tree databases of the flow at that time. S31 to S42 come from a review of ECO 1, made from the interface chapter's change, the RTL patch, the ECO method and the changed netlist after they were written. The RTL was checked against each case. Runs are those of the verification chapter.
+The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. S4 to S9 come from a review of the storage units after they were changed to name each fragment's pages at its descriptor, made from the requirements, the plan, the interface chapter and the unit chapters alone. S10 to S15 come from a review of the bank schedule in which the reader names its bank, made from the requirements, the plan and the unit chapters alone before that RTL was committed. S16 to S22 come from a review of the schedule in which the writer places the pages and parks words, of the late successor of an inner fill and of the lookup's holding register, made from the requirements, the plan and the unit chapters alone after that RTL was written. S23 to S25 come from a review of the schedule in which the reader always keeps its bank and the writer waits in a queue of 20 words, made from the requirements, the plan and the unit chapters alone after that RTL was written. S26 to S30 come from a review of the gated memory clocks, made from the requirements, the plan, the interface and unit chapters, the RTL and the macro models after that RTL was written, with the clock tree databases of the flow at that time. S31 to S42 come from a review of ECO 1, made from the interface chapter's change, the RTL patch, the ECO method and the changed netlist after they were written. S43 to S55 come from a review of the spare cells of release 1.5, made apart from their plan, from the requirements, the plan's Spare cells section, the spare stage and check, the RTL of ECO 1's patched copy and release 1.5's first final layout (run r30). Four likely fixes of control logic (S43 to S46) were made in metal on copies of that layout's final database and timed with the flow's extraction (run r31), and the plan and the release layout take the fixes given. The RTL was checked against each case. Runs are those of the verification chapter.
 
 .. list-table::
    :header-rows: 1
@@ -287,3 +287,68 @@ The plan was reviewed before design work from the requirements and the plan alon
      - low
      - No change. The review's simulation read 0xFFFFFFFF at the register port from all eleven counters of the changed netlist, also while one counted, and 0 after a write of 0xFFFFFFFF.
      - sign-off's equivalence, the directed counter test (a read of ``FRAGMENTS`` swept across the count that fills it, a write of 0x12345678 that clears a full counter, on three counters)
+   * - S43
+     - A changed enable in the register file. A ``TIMEOUT`` write of 0 or 1, which the interface chapter leaves undefined, is to be ignored, so the enable of ``u_timeout_gate`` in ``fre_regs.sv`` becomes ``timeout_write & (|access_write_data[7:1])``. In the netlist the gate ``u_regs.u_timeout_gate.u_cell`` stands at (56.8, 23.6) um and its ``ENA`` comes from the ``AO21x1`` ``_059142_`` at (57.3, 18.5), which is the write strobe and word 2 decode or reset. Bits 1 to 7 come from the ``QN`` of ``u_bridge.access_write_data[1]`` to ``[7]``. The fix takes 8 spares, all from cluster 25 at (55.7, 10.4): two ``NAND2x1``, the ``AOI21x1`` and the ``OAI21x1`` used as two more NAND gates with one input left on the tie, two ``NOR2x1``, one ``INVx2`` and the ``AND2x2``, which cuts ``A2`` of ``_059142_`` from the decode. The cluster is 0.6 to 3.5 um from the data flops and 8.5 um from the ``AO21``, 17 nets were routed again and no new net is longer than 8.6 um. Measured setup slack at ``ENA`` went from 536.4 to 513.7 ps (through the decode pin from 561.3 ps) and hold from 150.1 to 127.9 ps. All 350,038 cells kept their master and place and the router reported no violation, so the fix is metal only.
+     - low
+     - No change to the plan for this case. One cluster is enough, but this fix alone uses every cell of cluster 25 that can act as a NAND gate, both ``NOR2x1`` and the ``AND2x2`` (see S49).
+     - the review's metal-only edit of a copy of run r30's final database (run r31)
+   * - S44
+     - A new term in the context engine's drop decision. The tiny-fragment rule of RFC 1858 (section 3.2) drops an IPv4 fragment with offset 1 as an overlap, so in ``fre_context.sv`` ``overlap_bad`` gains ``~c_op.ipv6 & (c_op.offset == 1)``. Synthesis left no ``overlap_bad`` net. The causes are merged into the compound gates at the ``D`` pins of ``u_context.d_cause[2:0]`` (``_078490_``, ``_078494_``, ``_078496_``, at y 52 to 66 um, beside the page manager's checks), while the offset zero detect (``_068781_``, ``_068782_``) lies at y 328 to 330 um beside the hole memories and ``c_size_bad`` at y 298.5 um, so the fix must cross 265 um. It takes 13 spares from five clusters: two ``NAND2x1``, the ``NOR2x1`` and the ``AND2x2`` of cluster 5 in the north, one ``BUFx2`` each of clusters 23, 49 and 64 as repeaters, and two ``NAND2x1``, both ``INVx2``, the ``OR2x2`` and the ``AND2x2`` of cluster 56 in the south, which change the three cause bits before their hold multiplexers. The new wire is about 282 um in four runs of 67 to 76 um. Measured setup slack at ``d_cause[0]``, ``[1]`` and ``[2]`` went from 61.8, 78.9 and 57.2 ps to 25.1, 17.2 and 24.2 ps, so ``d_cause[1]`` becomes the block's worst path (before it, the flow's worst was 30.7 ps on a ``scan_en`` path and sign-off's worst functional path 43.9 ps, ``u_writer.link_head[0]`` to ``u_pages.charged[8]``). The long run itself keeps 210.7 ps. Hold did not change. 27 nets were routed again with no violation and no cell changed.
+     - medium
+     - No change for the fix itself. The plan must allow for a control fix that joins both ends of a pipeline stage spread over the block and uses repeaters from clusters on the way (S47), and the cost on the cause paths (S48).
+     - the review's metal-only edit of a copy of run r30's final database (run r31)
+   * - S45
+     - A flop added to a control path. The context engine waits one cycle more after the page manager's hold falls, so ``admit_ready`` in ``fre_context.sv`` also needs ``~page_hold_q`` with ``page_hold_q <= page_hold``. ``page_hold`` has no net of its own. It is merged into the ``AO21x2`` ``remap7053`` at (38.4, 58.7), whose output is the inverted ``admit_ready`` and runs 230 um north to the context engine's ``b_valid`` and the lookup's one-cycle accept decision. The fix takes a ``NAND2x1`` (``D`` gets the inverted hold from ``remap6918`` and ``remap7052``), an ``SDFHx1`` whose ``QN`` is then the delayed hold, and the ``OR2x2`` at the ``AO21`` output, all from cluster 63 at (37.4, 70.4), 11.7 um from the hold gates and 13.9 um from the ``AO21``. The ``OR2x2`` drives the 37.7 um run to ``rebuffer5072`` that replaces the ``AO21``'s 46 um run. The flop is clocked from ``clknet_leaf_21_clk_trunk_tap3_net`` 6 um away and needs no reset gate, because ``page_hold`` is 0 throughout a core reset. It stays off the scan chains, so in capture it is an uncontrolled input of the accept path. Measured setup slack through the inverted ``admit_ready`` went from 223.3 to 165.6 ps, the new flop has 718.4 ps of setup and 108.5 ps of hold slack at ``D``, and its path to ``admit_valid`` 87.8 ps of hold. The block's worst slacks did not change. 8 nets were routed again with no violation and no cell changed.
+     - low
+     - No change. The plan's note on test coverage applies.
+     - the review's metal-only edit of a copy of run r30's final database (run r31)
+   * - S46
+     - A changed clock gate enable. The admission descriptor is to load at a reclaim as well, so the enable of ``u_admit_gate`` in ``fre_lookup.sv`` becomes ``frag_issue | reclaim_issue``. The gate ``u_lookup.u_admit_gate.u_cell`` stands at (44.3, 191.8), 100 um from its enable logic, because the clock tree stage moves a gate to its registers. Its ``ENA`` comes from the ``OR2x4`` ``_058394_`` at (36.9, 291.5) of ``frag_issue`` (``_058393_``) and reset, and ``reclaim_issue`` is the ``AO32x1`` ``_058391_`` beside it. The fix takes the ``OR2x2`` of cluster 8 at (40.4, 298.5), 9.5 um from both nets, in front of ``A`` of ``_058394_``. Measured setup slack at ``ENA`` went from 184.2 to 131.6 ps, of which the spare gate takes 38.3 ps and the added load on the two nets about 14 ps, and hold from 173.8 to 185.7 ps. 4 nets were routed again with no violation and no cell changed.
+     - low
+     - No change. A fix of a gate's enable must be made at the enable logic, which may lie far from the gate.
+     - the review's metal-only edit of a copy of run r30's final database (run r31)
+   * - S47
+     - The reach figures bound the distance from each cell to a cluster, but the new wire of a fix is set by the distance between the signals that it joins. In S44 these are 265 um apart, in S45 the changed signal already runs 230 um, and in S46 the gate is 100 um from its enable. S43 (8.6 um) and S46 (9.9 um) stay within the reach. S44 needed three ``BUFx2`` of other clusters as repeaters, so one long fix uses cells of five clusters.
+     - medium
+     - The plan (Spare cells) now says that a fix is made at the logic that it changes, that a fix across the block takes one ``BUFx2`` of a cluster on the way for about every 70 um, and names the control paths that cross the block.
+     - none needed
+   * - S48
+     - The plan puts the cost of a fix at about 20 ps at the slow corner besides the gate. The measured cost of one spare gate with its wires was 38 to 48 ps (``OR2x2`` 38.3 ps in S46, ``AND2x2`` 40 to 48 ps in S43 and S44), and the whole fixes cost 23 to 62 ps, 61.7 ps on ``d_cause[1]``, where an ``INVx2`` and a ``NAND2x1`` lie in series. The ``x1`` RVT drivers of these paths take roughly 9 ps for each fF at the slow corner (``INVx1`` ``_058238_`` takes 78.9 ps into 8.9 fF), so the 3.8 fF of a 22 um run adds an estimated 25 to 35 ps on each side of the spare. The wire figures of the plan are right (8 fF and 1.4 kohm are 44 um of the kit's signal wire). The cause paths had 57 to 79 ps of slack, so after S44 a fix of two more gates in series on ``d_cause`` would fail, and a metal change cannot resize a cell.
+     - medium
+     - The plan now gives the cost as 38 to 48 ps for each RVT spare gate at the slow corner plus about 9 ps for each fF added to an ``x1`` driver, and lists the control paths with the least slack, so that a fix is planned against them.
+     - sign-off's ``slack`` check of each fix
+   * - S49
+     - The mix of a cluster. 85% of the design's logic gates have three or more inputs (``AO32``, ``AO331``, ``AND5``), and every flop gives only ``QN``. S43 needed four NAND functions and S44 four, while a cluster has two ``NAND2x1`` plus the ``AOI21x1`` and ``OAI21x1``, which act as NAND gates only with an input left on the tie. S44 used both ``INVx2`` of cluster 56 and needed two ``AND2x2``, of which a cluster has one, and S43 emptied the NAND, NOR and AND cells of cluster 25. So a cluster does not hold the cells for two such fixes, and the plan cites review items S43 to S48 for fixes of one to six gates, while the worked fixes took 1, 3, 8 and 13 cells.
+     - medium
+     - Each cluster now holds two more ``INVx2``, a ``NAND3x1`` and an ``AO21x1``, and the plan cites the worked fixes with their sizes and sizes a cluster for one fix of about eight cells. Release 1.5's release layout carries the larger mix.
+     - the spare check (mix of each cluster)
+   * - S50
+     - The tie-low net of each cluster carries the ``TIELOx1`` output and 41 spare inputs, 26 to 35 fF by the extracted net report, against 46.08 fF, the ``max_capacitance`` of ``TIELOx1`` at the slow corner. Timing does not check a constant net (the tie pin's slack is infinite), so neither the flow nor sign-off would see an overload. The additions of S49 bring it to an estimated 33 to 42 fF.
+     - low
+     - Each cluster now has two ``TIELOx1``, each with a net of its own, and each spare's inputs go to the tie net that carries the fewest. The spare check fails a tie net with more than 28 inputs, and the plan gives the load.
+     - the spare check (inputs on each tie net)
+   * - S51
+     - A spare clock gate put into use. Its ``SE`` is tied low like every other input, but every gate of the design has ``SE`` on ``scan_en``. A gate left so would give its registers no clock in shift and break their chains. The design's gates also OR the synchronized reset into ``ENA`` (review item R8), which takes one more gate. The spare gate sits at a leaf of the tree, and its own delay (33 to 36 ps at the slow corner for ``ICGx1``) then lies outside the tree's balance, so its registers are clocked that much later than their neighbours (estimate). A ``scan_en`` net is within 1.8 um of every cluster and a register on an ungated leaf within 10.4 um (0.9 um at the median).
+     - medium
+     - The plan now says that a spare gate in use takes ``SE`` from the nearest net that drives ``SE`` pins, takes the reset through one more gate in front of ``ENA``, and that the fix must time the skew that the gate adds.
+     - the shift simulation of the changed netlist, sign-off's ``slack`` check
+   * - S52
+     - The spare gates, ties and tie nets are marked do-not-touch, and the database then refuses to connect their pins (``ODB-0369 Attempt to connect iterm of dont_touch instance``), so a metal change fails until the mark is cleared.
+     - low
+     - The plan now says that a metal change clears the mark on the spares and tie nets that it uses.
+     - the review's metal-only edits (run r31)
+   * - S53
+     - Statements of the plan that the layout does not bear out. ``ICGx1`` is said to be the type that gates every memory clock, but the ten memory clocks are gated by ``ICGx4_ASAP7_75t_L`` (``memory_clock_gate`` in the settings). ``SDFHx1`` is said to be the design's only flop type, but the netlist also holds ``SDFHx2``, ``SDFHx3`` and ``SDFHx4`` in three thresholds. The spares are said to be at the lowest drive, but ``INVx2`` is not, and the design uses 6,857 ``INVx1``. The spare stage's report gives 1.63% of 10,948 um2 of logic, the logic at that stage, while the plan gives 1.51% of 11,780 um2 of the final layout without naming the layout.
+     - low
+     - The plan now says "the type that gates every counter and data path stage", "the design's flop type at its smallest size" and "at the lowest drive but for ``INVx2``", and takes the share against the final layout, as the spare check does.
+     - none needed
+   * - S54
+     - Where the clusters go. Of the 7,237 control registers that weigh three times in the cover, 4,785 are storage: the LRU pointers (1,838), the timeout stamps (1,071), the context places (1,024), the context engine's pending and done lists (564) and the drop counters (288). The clusters nearest to most control registers (cluster 23 with 341, cluster 16 with 292) sit over these arrays. The decision logic of the fixes was still within 9.5 to 13.9 um of a cluster, so no fix failed for this.
+     - low
+     - No change needed now. A later cover could weigh the registers of the decision logic (the lookup's stage 2 and admission, the context engine's stages C and D, the register file's decode) rather than the arrays.
+     - none needed
+   * - S55
+     - The spares through the later stages. From ``6_spares`` to ``11_eco`` and the final DEF the 1,380 spares keep their names, masters, connections and do-not-touch marks, and repair touched none of them. They are ``PLACED``, not fixed, so detailed placement moved all 1,380 by up to 1.13 um, the clock tree stage 517 of them by up to 2.41 um and routing 13 by up to 0.16 um, 2.73 um at most in all. On this layout the spare check as first written failed, with the clock gate ``u_context.g_hold[0].u_gate.u_cell`` 14.5 um from a cluster against 14 um, and the check that holds clock gates to 22 um passes.
+     - low
+     - No change. The table of spares is written from the final layout by the spare check, and the plan gives the bound of 22 um that the check holds clock gates to, which the committed check now does.
+     - the spare check on the final layout

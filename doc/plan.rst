@@ -339,7 +339,7 @@ Spare cells
 
 From release 1.5 the layout carries spare cells, so that a fix after tape-out can be made by a change of the metal and via layers alone. Releases 1.3 and 1.4 have none, and ECO 1 therefore changed base layers where its new cells stand.
 
-The spares are sized by the fixes that this design is likely to need. ECO 1 took 121 cells for eleven 32-bit full tests, which is an ECO of its own size and not a spare-cell fix. The fixes that spares must serve are those of control logic: a changed enable in the register file, a new term in the context engine's drop decision, a flop added to a control path, or a changed enable of a gated clock. Each takes one to six two-input gates, an inverter or two, and sometimes a flop or a clock gate (review items S43 to S48). A cluster holds the cells for about two such fixes.
+The spares are sized by the fixes that this design is likely to need. ECO 1 took 121 cells for eleven 32-bit full tests, which is an ECO of its own size and not a spare-cell fix. The fixes that spares must serve are those of control logic: a changed enable in the register file, a new term in the context engine's drop decision, a flop added to a control path, or a changed enable of a gated clock. Worked through the first layout of release 1.5, such fixes took 1, 3, 8 and 13 cells: two-input gates, inverters, a flop, and buffers as repeaters for a fix that crosses the block (review items S43 to S46). Most logic gates of the design have three or more inputs and every flop gives only ``QN``, so inversions and three-input functions are common in a fix. A cluster holds the cells for one fix of about eight cells, and a larger fix takes cells of the clusters on its way.
 
 .. list-table:: Cells of one spare cluster
    :header-rows: 1
@@ -348,18 +348,21 @@ The spares are sized by the fixes that this design is likely to need. ECO 1 took
      - count
      - use
    * - ``INVx2``
-     - 2
-     - inversion, the select of a multiplexer
+     - 4
+     - inversion, of a flop's ``QN`` too, and the select of a multiplexer
    * - ``BUFx2``
      - 2
-     - a driver for a long new wire, a delay on a short path
+     - a repeater on a long new wire, a delay on a short path
    * - ``NAND2x1``, ``NOR2x1``
      - 2 each
      - new terms of a condition
    * - ``AND2x2``, ``OR2x2``
      - 1 each
      - a qualifying term without a second inversion
-   * - ``AOI21x1``, ``OAI21x1``
+   * - ``NAND3x1``
+     - 1
+     - a term of three inputs
+   * - ``AOI21x1``, ``OAI21x1``, ``AO21x1``
      - 1 each
      - a term added to an existing AND or OR
    * - ``AO22x1``
@@ -370,20 +373,25 @@ The spares are sized by the fixes that this design is likely to need. ECO 1 took
      - a comparison bit, a changed polarity
    * - ``SDFHx1``
      - 2
-     - a new register stage, of the design's only flop type
+     - a new register stage, of the design's flop type at its smallest size
    * - ``ICGx1``
      - 1
-     - a new or split clock gate, of the type that gates every counter and memory clock
-   * - ``TIELOx1``, ``TIEHIx1``
-     - 1 each
-     - the tie of the cluster's inputs, and a constant one for a fix
+     - a new or split clock gate, of the type that gates every counter and data path stage
+   * - ``TIELOx1``
+     - 2
+     - the ties of the cluster's inputs
+   * - ``TIEHIx1``
+     - 1
+     - a constant one for a fix
 
-All spares are RVT at the lowest drive, like most of the logic, since a metal change cannot swap a threshold voltage. A cluster takes 2.58 um2, and the spares must take 1 to 2% of the standard-cell area, which is 118 to 236 um2 against the 11,780 um2 of release 1.5's other cells.
+All spares are RVT, like most of the logic, since a metal change cannot swap a threshold voltage, and at the lowest drive but for ``INVx2``. A cluster takes 2.99 um2, and the spares must take 1 to 2% of the standard-cell area of the final layout, other than the spares themselves.
 
-The clusters are placed by the spare stage (``flow/spares.tcl``) after the scan stitch, from the placed logic. The stage counts the logic cells in bins of 3 um, and a bin with at least four cells can take a cluster unless it lies within 2 um of a macro's halo or of the half-density strip in front of a macro's pin edge, which the macro pins' wires and their hold buffers need. Clusters are then chosen one at a time where they cover the most uncovered cells, until every bin of logic has a cluster within 19 um and every bin that holds a control register within 11 um. Control logic is counted by the registers and clock gates of the register file, the register bridge, the context engine and the lookup with its LRU list and timeout scanner, since synthesis names no other cell by its unit, and its bins weigh three times as much. A clock gate counts at the centroid of the registers behind it, where the clock tree stage will move it. With this cover, a cluster lies denser over the control logic than over the page buffer's data path.
+The clusters are placed by the spare stage (``flow/spares.tcl``) after the scan stitch, from the placed logic. The stage counts the logic cells in bins of 3 um, and a bin with at least four cells can take a cluster unless it lies within 2 um of a macro's halo or of the half-density strip in front of a macro's pin edge, which the macro pins' wires and their hold buffers need. Clusters are then chosen one at a time where they cover the most uncovered cells, until every bin of logic has a cluster within 19 um and every bin that holds a control register within 11 um. Control logic is counted by the registers and clock gates of the register file, the register bridge, the context engine and the lookup with its LRU list and timeout scanner, since synthesis names no other cell by its unit, and its bins weigh three times as much. A clock gate counts at the centroid of the registers behind it, where the clock tree stage will move it. With this cover, a cluster lies denser over the control logic than over the page buffer's data path. Two thirds of those control registers are storage arrays (the LRU list, the time stamps, the context places), so some clusters sit over arrays rather than over decision logic, which was still within 14 um of a cluster in every worked fix (S54).
 
-A fix must reach its spare over new wire, so the plan bounds the distance from every logic cell to the centre of the nearest cluster: 22 um for any cell and 14 um for a control register, which leaves 3 um for the bin and for legalization. Clock gates are held to the bound of 22 um, because the clock tree stage can move a gate well beyond its centroid after the spares are placed (one of the context engine's gates moved 14 um). Every cluster holds every spare type. At 22 um, the spare's input and output wires add about 8 fF and 1.4 kohm with the kit's wire estimates, or roughly 20 ps at the slow corner besides the gate, which the control paths of this design have to spare.
+The plan bounds the distance from every logic cell to the centre of the nearest cluster: 22 um for any cell and 14 um for a control register, which leaves 3 um for the bin and for legalization. Clock gates are held to the bound of 22 um, because the clock tree stage can move a gate well beyond its centroid after the spares are placed (one of the context engine's gates moved 14 um). Every cluster holds every spare type. A fix is made at the logic that it changes, which may lie far from the cells that it serves: a clock gate stands at its registers, up to 100 um from its enable logic, and the context engine's drop decision joins the hole checks beside the hole memories with the cause encoding beside the page manager, 265 um apart. Such a fix takes one ``BUFx2`` of a cluster on the way for about every 70 um of new wire (S47).
 
-Every input of a spare, clock pins included, is tied to its cluster's tie-low net, so that a metal change cuts the pin from the tie and joins it to the new net in the cluster. Outputs are left open. A spare flop gets its clock by a metal change to the nearest leaf net of the clock tree, or through the cluster's spare clock gate. It has no reset pin, since every flop of the design resets synchronously through its data input, so a fix adds its reset as a gate in front of ``D``. Spare flops stay off the scan chains, with ``SE`` and ``SI`` tied low. A fix that uses one can join it to a chain in metal, but that changes the scan order handed to integration, and a flop left off the chain loses its test coverage.
+A fix costs timing that a metal change cannot win back by sizing. At the slow corner one RVT spare gate with its wires cost 38 to 48 ps in the worked fixes, and each fF added to an ``x1`` driver about 9 ps. The control paths with the least slack are the context engine's drop cause (57 to 79 ps in release 1.5's first layout), the admission clock gate's enable (184 ps) and the inverted ``admit_ready`` (223 ps), so a fix on the drop cause can take at most one gate in series (S48).
 
-Repair must leave the spares alone, so the spare gates, the tie cells and the tie nets are marked do-not-touch. The flops and clock gates are not marked, because the clock tree builder stops on a flop that may not be touched, and no repair reaches a cell whose inputs are tied and whose outputs are open. Fillers fill only free sites. The spare check (``scripts/check_spares.py``) holds the final layout to this plan: each cluster's mix, the area share, the distances, the ties and open outputs, and no spare in a halo or a pin-edge strip.
+Every input of a spare, clock pins included, is tied to one of its cluster's two tie-low nets, so that a metal change cuts the pin from the tie and joins it to the new net in the cluster. Each tie net carries at most 28 inputs, which keeps its load well under the 46 fF that the tie cell allows, a limit that no timing check watches on a constant net (S50). Outputs are left open. A spare flop gets its clock by a metal change to the nearest leaf net of the clock tree, which lay within 11 um of every cluster in the first layout, or through the cluster's spare clock gate. It has no reset pin, since every flop of the design resets synchronously through its data input, so a fix adds its reset as a gate in front of ``D`` unless the signal that it delays is already 0 throughout a reset. Spare flops stay off the scan chains, with ``SE`` and ``SI`` tied low. A fix that uses one can join it to a chain in metal, but that changes the scan order handed to integration, and a flop left off the chain loses its test coverage. A spare clock gate in use takes ``SE`` from the nearest net that drives ``SE`` pins, which lies within 2 um of every cluster, since a gate left with ``SE`` low would stop its registers' clock in shift. Its enable takes the synchronized reset through one more gate, as every gate of the design does (review item R8), and the gate's own delay of about 35 ps adds clock skew outside the tree's balance, which the fix must time (S51).
+
+Repair must leave the spares alone, so the spare gates, the tie cells and the tie nets are marked do-not-touch. The flops and clock gates are not marked, because the clock tree builder stops on a flop that may not be touched, and no repair reaches a cell whose inputs are tied and whose outputs are open. A metal change clears the mark on the spares and tie nets that it uses, because the database refuses to connect a marked cell (S52). Fillers fill only free sites. The spare check (``scripts/check_spares.py``) holds the final layout to this plan: each cluster's mix, the area share, the distances, the ties and their loads, open outputs, and no spare in a halo or a pin-edge strip. It writes the table of spares that the hand-off gives.

@@ -46,9 +46,12 @@ set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 
 # spare cells, release 1.5 only: one cluster of this mix covers every logic bin within the reach,
-# control registers within the shorter one
-set spare_cells {INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 XNOR2x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2 ICGx1_ASAP7_75t_R 1}
-set spare_tie_cells {TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R}
+# control registers within the shorter one; its inputs share two tie-low cells
+set spare_cells {INVx2_ASAP7_75t_R 4 BUFx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 NAND3x1_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1 AO21x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 XNOR2x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2 ICGx1_ASAP7_75t_R 1}
+set spare_tie_low_cell TIELOx1_ASAP7_75t_R
+set spare_tie_low_count 2
+set spare_tie_high_cell TIEHIx1_ASAP7_75t_R
+set spare_tie_loads_max 28
 set spare_control_units {u_regs u_bridge u_context u_lookup}
 set spare_bin 3.0
 set spare_bin_cells_min 4

@@ -99,7 +99,7 @@ doc/images/fre_spares_layout.png: $(SPARES_FLOW_DIR)/fre_final.def flow/picture.
 	$(PYTHON_KLAYOUT) flow/shrink_picture.py $(SPARES_FLOW_DIR)/fre_final_picture_only.png doc/images/fre_spares_cells.png
 
 # the spare check must fail on a cluster short of a cell, a spare in a macro's halo, a spare input
-# off its tie net, and a reach that the clusters do not meet
+# off its tie net, a reach that the clusters do not meet, and tie nets over a lower load bar
 .PHONY: spares-bad-inputs
 spares-bad-inputs: $(SPARES_FLOW_DIR)/fre_placed.def
 	@mkdir -p $(BAD_DIR)
@@ -112,6 +112,9 @@ spares-bad-inputs: $(SPARES_FLOW_DIR)/fre_placed.def
 	$(call fails,spares_untied_input,$(SPARE_CHECK) --def $(BAD_DIR)/spares_untied_input.def)
 	@sed -f tests/cases/settings_spare_reach.sed flow/settings.tcl > $(BAD_DIR)/settings_spare_reach.tcl
 	$(call fails,settings_spare_reach,python3 scripts/check_spares.py --settings $(BAD_DIR)/settings_spare_reach.tcl \
+	  $(addprefix --lef ,$(GDS_LEFS)) --def $<)
+	@sed -f tests/cases/settings_spare_tie_loads.sed flow/settings.tcl > $(BAD_DIR)/settings_spare_tie_loads.tcl
+	$(call fails,settings_spare_tie_loads,python3 scripts/check_spares.py --settings $(BAD_DIR)/settings_spare_tie_loads.tcl \
 	  $(addprefix --lef ,$(GDS_LEFS)) --def $<)
 
 # hand-off views of release 1.5, read back against its flat timing and compared arc by arc with

@@ -171,37 +171,49 @@ while {[dict size $uncovered]} {
 }
 puts "spares: [llength $clusters] clusters over [dict size $bins] bins of logic"
 
-# each cluster: the spare cells side by side in a few rows around its site, every input on the
-# cluster's tie-low net, outputs open; the tie-high cell gives a later change its constant one
+# each cluster: the spare cells side by side in a few rows around its site, every input on one of
+# the cluster's tie-low nets, outputs open; each cell's inputs go to the tie net that carries the
+# fewest so far, and the tie-high cell gives a later change its constant one
 set first_row [lindex [$block getRows] 0]
 set row_height [[$first_row getSite] getHeight]
 set rows_per_cluster 4
+set cells {}
+foreach {name count} $spare_cells {
+  for {set copy 0} {$copy < $count} {incr copy} {
+    lappend cells $name
+  }
+}
+for {set copy 0} {$copy < $spare_tie_low_count} {incr copy} {
+  lappend cells $spare_tie_low_cell
+}
+lappend cells $spare_tie_high_cell
+set row_width 0.0
+foreach name $cells {
+  set master [$db findMaster $name]
+  if {$master eq "NULL"} {
+    error "spares: no cell $name"
+  }
+  set row_width [expr {$row_width + [um [$master getWidth]]}]
+}
+set row_width [expr {$row_width / $rows_per_cluster}]
+
 set added {}
 set spare_area 0.0
 set index 0
 foreach centre $clusters {
   lassign $centre x y
-  set tie_net [odb::dbNet_create $block spare_${index}_tie_lo]
-  set cells {}
-  foreach {name count} $spare_cells {
-    for {set copy 0} {$copy < $count} {incr copy} {
-      lappend cells $name
-    }
+  set tie_nets {}
+  set tie_loads {}
+  for {set copy 1} {$copy <= $spare_tie_low_count} {incr copy} {
+    lappend tie_nets [odb::dbNet_create $block spare_${index}_tie_lo_$copy]
+    lappend tie_loads 0
   }
-  lappend cells {*}$spare_tie_cells
-  set row_width [expr {0.0}]
-  foreach name $cells {
-    set row_width [expr {$row_width + [um [[$db findMaster $name] getWidth]]}]
-  }
-  set row_width [expr {$row_width / $rows_per_cluster}]
   set row 0
   set cursor [expr {$x - $row_width / 2}]
   set serial 0
+  set tie_serial 0
   foreach name $cells {
     set master [$db findMaster $name]
-    if {$master eq "NULL"} {
-      error "spares: no cell $name"
-    }
     regsub {_ASAP7_75t_.*$} $name {} kind
     set inst [odb::dbInst_create $block $master spare_${index}_[string tolower $kind]_[incr serial]]
     set base_y [expr {round($y * $dbu / $row_height - $rows_per_cluster / 2 + $row) * $row_height}]
@@ -212,13 +224,25 @@ foreach centre $clusters {
       incr row
       set cursor [expr {$x - $row_width / 2}]
     }
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] in {POWER GROUND}} continue
-      if {[$mterm getIoType] eq "INPUT"} {
-        [$inst findITerm [$mterm getName]] connect $tie_net
-      } elseif {$name eq [lindex $spare_tie_cells 0]} {
-        [$inst findITerm [$mterm getName]] connect $tie_net
+    if {$name eq $spare_tie_low_cell} {
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+          [$inst findITerm [$mterm getName]] connect [lindex $tie_nets $tie_serial]
+        }
       }
+      incr tie_serial
+    } elseif {$name ne $spare_tie_high_cell} {
+      set inputs {}
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+          lappend inputs [$mterm getName]
+        }
+      }
+      set lightest [lsearch -exact $tie_loads [tcl::mathfunc::min {*}$tie_loads]]
+      foreach pin $inputs {
+        [$inst findITerm $pin] connect [lindex $tie_nets $lightest]
+      }
+      lset tie_loads $lightest [expr {[lindex $tie_loads $lightest] + [llength $inputs]}]
     }
     set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     lappend added $inst
@@ -236,7 +260,7 @@ foreach inst $added {
   }
 }
 foreach net [$block getNets] {
-  if {[string match spare_*_tie_lo [$net getName]]} {
+  if {[string match spare_*_tie_lo_* [$net getName]]} {
     set_dont_touch [$net getName]
   }
 }

@@ -34,8 +34,10 @@ def main(argv=None):
     kinds = settings["spare_cells"]
     for index in range(0, len(kinds), 2):
         mix[kinds[index]] += int(kinds[index + 1])
-    tie_low, tie_high = settings["spare_tie_cells"]
-    cluster_mix = mix + Counter([tie_low, tie_high])
+    tie_low, tie_high = settings["spare_tie_low_cell"], settings["spare_tie_high_cell"]
+    tie_low_count = int(settings["spare_tie_low_count"])
+    cluster_mix = mix + Counter({tie_low: tie_low_count, tie_high: 1})
+    tie_loads_max = int(settings["spare_tie_loads_max"])
     control_units = tuple(f"{unit}." for unit in settings["spare_control_units"])
     halo = float(settings["macro_halo"]) * dbu
 
@@ -60,8 +62,9 @@ def main(argv=None):
         check.expect(not unplaced, f"spares: {len(unplaced)} cells of cluster {index} are not placed, such as {unplaced[:1]}")
     spares = {name for names in clusters.values() for name in names}
 
-    # ties: every input of a spare on its cluster's tie-low net, whose only driver is the cluster's
-    # tie-low cell; no output reaches a net, apart from that cell's
+    # ties: every input of a spare on one of its cluster's tie-low nets, each driven by one of the
+    # cluster's tie-low cells and loaded within the bar; no output reaches a net, apart from the
+    # tie-low cells'
     pins_of = defaultdict(dict)
     for net, connections in design["nets"].items():
         for instance, pin in connections:
@@ -85,23 +88,28 @@ def main(argv=None):
                     for target in (inputs, outputs):
                         if pin in target.get(macro, []):
                             target[macro].remove(pin)
+    most_loads = 0
     for index, names in sorted(clusters.items()):
-        tie_net = f"spare_{index}_tie_lo"
-        connections = design["nets"].get(tie_net, [])
-        drivers = [(instance, pin) for instance, pin in connections
-                   if instance in components and components[instance]["master"] == tie_low]
-        check.expect(len(drivers) == 1 and drivers[0][0] in names, f"spares: {tie_net} is not driven by its cluster's tie cell")
+        tie_nets = [f"spare_{index}_tie_lo_{copy}" for copy in range(1, tie_low_count + 1)]
+        for tie_net in tie_nets:
+            connections = design["nets"].get(tie_net, [])
+            drivers = [(instance, pin) for instance, pin in connections
+                       if instance in components and components[instance]["master"] == tie_low]
+            check.expect(len(drivers) == 1 and drivers[0][0] in names, f"spares: {tie_net} is not driven by one of its cluster's tie cells")
+            strangers = [instance for instance, pin in connections if instance not in names]
+            check.expect(not strangers, f"spares: {tie_net} reaches {strangers[:2]} outside its cluster")
+            loads = len(connections) - len(drivers)
+            most_loads = max(most_loads, loads)
+            check.expect(loads <= tie_loads_max, f"spares: {tie_net} carries {loads} inputs, over {tie_loads_max}")
         for name in names:
             master = components[name]["master"]
             for pin in inputs.get(master, []):
                 net = pins_of[name].get(pin)
-                check.expect(net == tie_net, f"spares: {name}/{pin} is on {net}, not on {tie_net}")
+                check.expect(net in tie_nets, f"spares: {name}/{pin} is on {net}, not on a tie net of its cluster")
             for pin in outputs.get(master, []):
                 net = pins_of[name].get(pin)
-                allowed = master == tie_low and net == tie_net
+                allowed = master == tie_low and net in tie_nets
                 check.expect(net is None or allowed, f"spares: output {name}/{pin} drives {net}")
-        strangers = [instance for instance, pin in connections if instance not in names]
-        check.expect(not strangers, f"spares: {tie_net} reaches {strangers[:2]} outside its cluster")
 
     # keep-outs: macros with their halos, and the partial blockages in front of the pin edges
     macros = {name: item for name, item in components.items() if item["master"] in sizes and "fakeram" in item["master"]}
@@ -183,6 +191,7 @@ def main(argv=None):
     print(f"spares: {len(clusters)} clusters, {len(spares)} cells, {spare_area:.1f} um2 "
           f"({100 * share:.2f}% of {logic_area:.0f} um2 of logic)")
     print("spares by type: " + ", ".join(f"{master} {count}" for master, count in sorted(counts.items())))
+    print(f"spares: at most {most_loads} inputs on a tie-low net")
     print(f"spares: farthest logic cell {farthest['logic'][0]:.1f} um from a cluster ({farthest['logic'][1]}), "
           f"farthest control register {farthest['control'][0]:.1f} um ({farthest['control'][1]}), "
           f"farthest clock gate of a control unit {farthest['control clock gate'][0]:.1f} um ({farthest['control clock gate'][1]})")

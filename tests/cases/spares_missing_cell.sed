@@ -1,1 +1,1 @@
-/^ *- spare_0_xor2x1_14 /d
+/^ *- spare_0_xor2x1_[0-9]* /d
