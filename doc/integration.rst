@@ -33,6 +33,52 @@ The block is delivered as a routed hard macro named ``fre``, one for each 200G p
 
 ``make handoff`` fails when the netlist or the GDS holds ``fakeram7_256x256``, more than ten SRAM macros, or any macro that is not in the kit memory list that the kit set-up script writes, and when the abstract breaks the form above. The M8 shapes of the abstract are the supply ties between the M9 straps, so M8 is obstructed as well. ASAP7 has one set of extraction rules, so the three SPEF files carry the same parasitics.
 
+Release 1.5
+-----------
+
+Release 1.5 has release 1.4's function (ECO 1's patched RTL) in a new layout with spare cells, so
+that a later fix can be made in metal alone. ``make spares-handoff`` writes its views into
+``build/spares/flow/views`` as ``make handoff`` writes release 1.3's, reads them back against flat
+timing of its layout (every arc within 5 ps), and compares them arc by arc with release 1.4's. The
+outline, the pins with their layers and shapes, the pin order and the ports are release 1.3's, as
+sign-off's frozen check holds them, so the chip's floorplan and its wiring to the block stand. The
+cells, clock tree and routing inside are new, so the timing views, parasitics, netlist, GDS and
+scan order must all be taken again.
+
+.. list-table:: Largest change of each group's arcs from release 1.4, slow corner (ps)
+   :header-rows: 1
+
+   * - ports
+     - setup
+     - hold
+   * - ``in_*``
+     - -89.5 to +49.4 (``in_valid`` the largest rise)
+     - -11.2 to +57.5
+   * - ``out_*``
+     - -20.2 to 0
+     - 0 to +45.6
+   * - ``reg_*``
+     - -27.1 to +4.5
+     - -1.6 to +25.2
+   * - ``scan_*``
+     - -65.3 to +66.8
+     - -48.2 to +52.4
+
+A positive change is a larger requirement at the pin. At the typical and fast corners the changes are
+about two thirds and half of these. Sign-off holds every port to its budget from the mean clock
+arrival, as for release 1.3, so the budgets stand. The mean ``clk`` insertion at SS is 312.2 ps with
+a sigma of 10.2 ps (release 1.4: 311.6 and 9.9), 234.7 ps at TT and 191.4 ps at FF, so the chip's
+clock balance moves by under 1 ps, while the earliest register now sits at 272.4 ps instead of
+230.8 ps at SS.
+
+The spare cells are listed in ``fre_spare_cells.tsv`` of the views, one row for each cell with its
+name, type, place and orientation, for a later change in metal. They form 69 clusters named
+``spare_N_``, each with four ``INVx2``, two ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, one
+``AND2x2``, ``OR2x2``, ``NAND3x1``, ``AOI21x1``, ``OAI21x1``, ``AO21x1``, ``AO22x1``, ``XOR2x1`` and
+``XNOR2x1``, two ``SDFHx1`` and one ``ICGx1``, all RVT, with every input on one of the cluster's two
+tie-low nets (``spare_N_tie_lo_1`` and ``_2``) and a ``TIEHIx1`` whose output is open. The plan's
+Spare cells section says how a change uses each type. The spare flops are on no scan chain.
+
 Release 1.4
 -----------
 
