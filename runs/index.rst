@@ -336,3 +336,43 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - drc passed
      - release 1.3 SIGNOFF PASS (29 checks with the record check); ECO 1 SIGNOFF OPEN (29 checks passed with the record check, mutants open); the project's checks and the proof passed
      - ``r28_release_14_signoff.rst``
+   * - r29 ECO 1 counter test
+     - 6c69dbe (working tree)
+     - directed counter test on RTL and netlists, a private mutant check with it, the scan-input arcs traced
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the test passes on the patched RTL and release 1.4's netlist and fails on release 1.3 and the survivor; the mutant check cannot build it; the arcs moved by coupling from rerouted counter nets
+     - ``r29_eco1_counter_test.rst``
+   * - r30 release 1.5, first layout
+     - c0eb3ec (working tree)
+     - full flow with the spare stage, sign-off of ``fre_spares``
+     - +30.7, +43.9 (sign-off)
+     - 0
+     - +8.0, +5.2 (sign-off)
+     - 0
+     - drc passed
+     - 28 checks passed, mutants and record failed; 1,380 spares, 1.51%; release 1.3's pins taken after the pin placer moved 680
+     - ``r30_spares_first_layout.rst``
+   * - r31 spare plan review
+     - r30's layout
+     - four fixes made in metal on copies of the final database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no violation
+     - 1 to 13 spares a fix, no cell moved; a spare gate costs 38 to 48 ps; the mix and the tie loads changed after it
+     - ``r31_spare_review.rst``
+   * - r32 release 1.5, release layout
+     - 97b6c8b (working tree)
+     - full flow with the reviewed spare mix, sign-off of ``fre_spares``
+     - +33.3, +47.9 (sign-off)
+     - 0
+     - +8.3, +5.5 (sign-off)
+     - 0
+     - drc passed
+     - 28 checks passed, mutants open, record failed (no row yet); 1,725 spares, 1.75%; 54.05 mW
+     - ``r32_spares_release_layout.rst``
