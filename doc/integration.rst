@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The block is delivered as a routed hard macro named ``fre``, one for each 200G port group of the chip. ``make handoff`` writes its views from the final layout into ``build/flow/views``, checks them, and reads them back against flat timing of the layout. Each timing view and its parasitics are written in a session that has only that corner's libraries loaded. The supply feed that the chip must provide is given under Power.
+The block is delivered as a routed hard macro named ``fre``, one for each 200G port group of the chip. ``make handoff`` writes the views of each release from its final layout, release 1.3's into ``build/flow/views``, release 1.4's into ``build/eco1/flow/views`` and release 1.5's into ``build/spares/flow/views``, checks them, and reads them back against flat timing of the layout. ``make views`` writes those of one layout. Each timing view and its parasitics are written in a session that has only that corner's libraries loaded. The supply feed that the chip must provide is given under Power.
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +37,8 @@ Release 1.5
 -----------
 
 Release 1.5 has release 1.4's function (ECO 1's patched RTL) in a new layout with spare cells, so
-that a later fix can be made in metal alone. ``make spares-handoff`` writes its views into
-``build/spares/flow/views`` as ``make handoff`` writes release 1.3's, reads them back against flat
+that a later fix can be made in metal alone. ``make handoff`` (or ``make spares-handoff``) writes its views into
+``build/spares/flow/views`` as it writes release 1.3's, reads them back against flat
 timing of its layout (every arc within 5 ps), and compares them arc by arc with release 1.4's. The
 outline, the pins with their layers and shapes, the pin order and the ports are release 1.3's, as
 sign-off's frozen check holds them, so the chip's floorplan and its wiring to the block stand. The
@@ -84,7 +84,7 @@ Release 1.4
 
 Release 1.4 is release 1.3 with ECO 1, which makes the statistics counters stop at 0xFFFFFFFF
 (Interface, Registers). ``make eco1-handoff`` writes its views into ``build/eco1/flow/views`` as
-``make handoff`` writes release 1.3's, reads them back against flat timing of the ECO's layout, and
+it writes release 1.3's, reads them back against flat timing of the ECO's layout, and
 compares them arc by arc with release 1.3's views. Nothing changes for the chip at the pins or the
 clock. The abstract LEF and the scan order are identical to release 1.3's, the outline, pins, placed
 cells and clock tree are held by sign-off's frozen check, and no clock wire was routed again. The

@@ -70,8 +70,8 @@ eco1-xcheck-netlist: eco1-scan-shift
 # compared arc by arc with release 1.3's views
 .PHONY: eco1-handoff
 eco1-handoff: $(ECO1_FLOW_DIR)/fre_final.def $(ECO1_FLOW_DIR)/fre_final.v $(ECO1_FLOW_DIR)/fre_final.gds
-	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory handoff HANDOFF_FLOW=$(ECO1_FLOW_DIR) HANDOFF_STAGE=12_eco1
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory views HANDOFF_FLOW=$(ECO1_FLOW_DIR) HANDOFF_STAGE=12_eco1
 	python3 scripts/compare_releases.py --before $(FLOW_DIR)/views/readback --after $(ECO1_FLOW_DIR)/views/readback \
 	  --corners $(HANDOFF_CORNERS) --out $(ECO1_FLOW_DIR)/views/release_comparison.rst
 

@@ -262,9 +262,13 @@ HANDOFF_FILES := $(VIEW_DIR)/fre.gds $(VIEW_DIR)/fre.v $(VIEW_DIR)/fre.lef $(VIE
   $(foreach corner,$(HANDOFF_CORNERS),$(VIEW_DIR)/fre_$(corner).lib $(VIEW_DIR)/fre_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(VIEW_DIR)/fre_$(mode).sdc)
 
-.PHONY: handoff handoff-bad-inputs
-handoff: $(HANDOFF_FILES) $(READBACK_DIR)/comparison.rst
+# the views of one layout (HANDOFF_FLOW); make handoff writes those of every release that builds:
+# release 1.3's, release 1.4's compared with them, and release 1.5's compared with release 1.4's
+.PHONY: views handoff handoff-bad-inputs
+views: $(HANDOFF_FILES) $(READBACK_DIR)/comparison.rst
 	@ls $(HANDOFF_FILES)
+
+handoff: spares-handoff
 
 # each hand-off check must fail on a bad input: the abstract as the router writes it, a netlist and
 # a GDS with the withdrawn macro, and a fast view that carries the slow corner's delays, as one written

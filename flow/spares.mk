@@ -122,7 +122,7 @@ spares-bad-inputs: $(SPARES_FLOW_DIR)/fre_placed.def
 .PHONY: spares-handoff
 spares-handoff: $(SPARES_FLOW_DIR)/fre_final.def $(SPARES_FLOW_DIR)/fre_final.v $(SPARES_FLOW_DIR)/fre_final.gds
 	$(MAKE) --no-print-directory eco1-handoff
-	$(MAKE) --no-print-directory handoff HANDOFF_FLOW=$(SPARES_FLOW_DIR) HANDOFF_STAGE=$(SPARES_FINAL_STAGE) \
+	$(MAKE) --no-print-directory views HANDOFF_FLOW=$(SPARES_FLOW_DIR) HANDOFF_STAGE=$(SPARES_FINAL_STAGE) \
 	  HANDOFF_CHAINS=$(SPARES_FLOW_DIR)/scan_chains_tree.tsv
 	$(SPARE_CHECK) --def $(SPARES_FLOW_DIR)/fre_final.def --table $(SPARES_FLOW_DIR)/views/fre_spare_cells.tsv
 	python3 scripts/compare_releases.py --before $(ECO1_FLOW_DIR)/views/readback --after $(SPARES_FLOW_DIR)/views/readback \
