@@ -21,16 +21,7 @@ foreach blockage [$block getBlockages] {
   lappend keepouts [list [expr {[um [$box xMin]] - $spare_cluster_radius}] [expr {[um [$box yMin]] - $spare_cluster_radius}] \
     [expr {[um [$box xMax]] + $spare_cluster_radius}] [expr {[um [$box yMax]] + $spare_cluster_radius}]]
 }
-proc kept_out {x y} {
-  foreach box $::keepouts {
-    lassign $box low_x low_y high_x high_y
-    if {$x > $low_x && $x < $high_x && $y > $low_y && $y < $high_y} {
-      return 1
-    }
-  }
-  return 0
-}
-
+# macros with their halos alone, where global placement may still have left cells
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -38,8 +29,9 @@ foreach inst [$block getInsts] {
   lappend macro_boxes [list [expr {[um [$box xMin]] - $macro_halo}] [expr {[um [$box yMin]] - $macro_halo}] \
     [expr {[um [$box xMax]] + $macro_halo}] [expr {[um [$box yMax]] + $macro_halo}]]
 }
-proc over_macro {x y} {
-  foreach box $::macro_boxes {
+
+proc inside {x y boxes} {
+  foreach box $boxes {
     lassign $box low_x low_y high_x high_y
     if {$x > $low_x && $x < $high_x && $y > $low_y && $y < $high_y} {
       return 1
@@ -48,10 +40,6 @@ proc over_macro {x y} {
   return 0
 }
 
-# placed logic in bins; control registers are the register file's, the bridge's, the context
-# engine's and the lookup's with its LRU list and timeout scanner, since synthesis names only
-# registers and clock gates by their unit. Cells that global placement left over a macro are
-# counted only once detailed placement has moved them out, by the check of the final layout.
 # the clock tree stage moves each clock gate to the centroid of the registers behind it, unless it
 # drives a macro, so a gate counts from there
 proc gate_place {inst} {
@@ -79,6 +67,10 @@ proc gate_place {inst} {
   return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 
+# placed logic in bins; control registers are the register file's, the bridge's, the context
+# engine's and the lookup's with its LRU list and timeout scanner, since synthesis names only
+# registers and clock gates by their unit. Cells that global placement left over a macro are
+# counted only once detailed placement has moved them out, by the check of the final layout.
 set bins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -87,7 +79,7 @@ foreach inst [$block getInsts] {
   if {[string match ICG* [$master getName]]} {
     lassign [gate_place $inst] x y
   }
-  if {[over_macro [um $x] [um $y]]} continue
+  if {[inside [um $x] [um $y] $macro_boxes]} continue
   set key [list [expr {int([um $x] / $spare_bin)}] [expr {int([um $y] / $spare_bin)}]]
   set control 0
   if {[regexp {^(SDF|ICG)} [$master getName]]} {
@@ -121,7 +113,7 @@ dict for {key counts} $bins {
 set candidates {}
 dict for {key centre} $centres {
   lassign [dict get $bins $key] cells
-  if {$cells >= $spare_bin_cells_min && ![kept_out {*}$centre]} {
+  if {$cells >= $spare_bin_cells_min && ![inside {*}$centre $keepouts]} {
     lappend candidates $key
   }
 }
