@@ -565,3 +565,15 @@ registers have no names, and the test's preload did not build there (run r29). T
 ``scan_en`` low, takes the counters' events as free inputs and models the clock gate cell, and the
 directed test reads 0xFFFFFFFF at the register port of the RTL and of both netlists that carry the
 ECO.
+
+Release 1.5
+-----------
+
+Release 1.5 lays out ECO 1's patched copy anew, so its design file, bench, coverage and mutants are
+those of the copy, and CI runs them once for both releases. Sign-off of ``signoff/fre_spares.toml``
+runs the locked testbench on the patched RTL, on its synthesized netlist and on release 1.5's final
+netlist, and proves both netlists equivalent to the copy. The spare cells have every input tied and
+every output open, so equivalence and the gate-level runs see them as constant logic that drives
+nothing. ``make signoff`` then runs the scan shift through all 16 chains and the four-state reset
+check of release 1.5's final netlist, and the directed counter test on it. The spare flops are on
+no chain, so no shift or reset check reaches them, and the spare check holds their ties.
