@@ -33,3 +33,20 @@ fre_eco1,setup_slack_ns,0.04778
 fre_eco1,synth_cells,50445
 fre_eco1,timed_endpoints,81916
 fre_eco1,wire_length_um,538065
+fre_spares,bench_fragments_per_kcycle,500
+fre_spares,bench_in_words_per_kcycle,1000
+fre_spares,bench_out_words_per_kcycle,1000
+fre_spares,bench_read_latency_cycles,5
+fre_spares,cell_area_um2,11688.4
+fre_spares,core_area_um2,31223.4
+fre_spares,die_area_um2,32182.3
+fre_spares,excepted_endpoints,288
+fre_spares,exceptions,8
+fre_spares,hold_slack_ns,0.005517
+fre_spares,max_delays_ns,11.176
+fre_spares,period_ns,1.176
+fre_spares,power_mw,54.045
+fre_spares,setup_slack_ns,0.047947
+fre_spares,synth_cells,50445
+fre_spares,timed_endpoints,81916
+fre_spares,wire_length_um,542736
