@@ -296,7 +296,7 @@ All registers are 32 bits wide and lie in the ``clk`` domain. Unused bits read a
      - 0
      - bits 8:0, pages charged to the class now
 
-The ``set_full`` counter counts fragments rather than datagrams. Counters are 32 bits. In release 1.4 a counter stops at 0xFFFFFFFF and keeps that value until it is written or the core is reset, so that software which reads it seldom sees that counts were missed. In release 1.3 the counters wrap to 0. Nothing else about the counters differs between the two releases.
+The ``set_full`` counter counts fragments rather than datagrams. Counters are 32 bits. In release 1.4 and later (1.4.1, 1.5) a counter stops at 0xFFFFFFFF and keeps that value until it is written or the core is reset, so that software which reads it seldom sees that counts were missed. In release 1.3 the counters wrap to 0. Nothing else about the counters differs between the two releases.
 
 Requests that meet
 ------------------
@@ -311,7 +311,7 @@ Requests that meet
    * - a counter is cleared in the cycle in which it counts
      - the order is free, so the counter ends at 0 or 1, also when it stood at 0xFFFFFFFF
    * - a counter at 0xFFFFFFFF counts
-     - release 1.4: the counter keeps 0xFFFFFFFF. Release 1.3: it wraps to 0
+     - releases 1.4 to 1.5: the counter keeps 0xFFFFFFFF. Release 1.3: it wraps to 0
    * - ``QUOTA_LIMIT`` is written while pages of that class are charged
      - the new limit applies from the next fragment checked, and pages already charged stay charged even above the limit
    * - ``CAP``, ``TIMEOUT``, ``TICK`` or ``WATERMARK`` is written under traffic
