@@ -376,3 +376,23 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - drc passed
      - 28 checks passed, mutants open, record failed (no row yet); 1,725 spares, 1.75%; 54.05 mW
      - ``r32_spares_release_layout.rst``
+   * - r33 release 1.5, recorded
+     - db07796
+     - ``make signoff`` with ``--record`` from a clean checkout, three configurations
+     - +48.7, +47.8 and +47.9 (sign-off)
+     - 0
+     - +7.7, +7.7 and +5.5 (sign-off)
+     - 0
+     - drc passed
+     - release 1.3 SIGNOFF PASS; releases 1.4 and 1.5 SIGNOFF OPEN (mutants); ``runs/signoff.csv`` gains release 1.5; make stopped at release 1.5's netlist counter test (make file order)
+     - ``r33_release_15_record.rst``
+   * - r34 release sign-off, releases 1.4.1 and 1.5
+     - 37d6259
+     - ``make signoff`` from a clean checkout, three configurations
+     - +48.7, +47.8 and +47.9 (sign-off)
+     - 0
+     - +7.7, +7.7 and +5.5 (sign-off)
+     - 0
+     - drc passed
+     - release 1.3 SIGNOFF PASS (29 checks); releases 1.4 and 1.5 SIGNOFF OPEN (29 passed, mutants open); the project's checks and the proof passed on all three layouts
+     - ``r34_release_15_signoff.rst``
