@@ -293,7 +293,7 @@ The plan was reviewed before design work from the requirements and the plan alon
      - No change to the plan for this case. One cluster is enough, but this fix alone uses every cell of cluster 25 that can act as a NAND gate, both ``NOR2x1`` and the ``AND2x2`` (see S49).
      - the review's metal-only edit of a copy of run r30's final database (run r31)
    * - S44
-     - A new term in the context engine's drop decision. The tiny-fragment rule of RFC 1858 (section 3.2) drops an IPv4 fragment with offset 1 as an overlap, so in ``fre_context.sv`` ``overlap_bad`` gains ``~c_op.ipv6 & (c_op.offset == 1)``. Synthesis left no ``overlap_bad`` net. The causes are merged into the compound gates at the ``D`` pins of ``u_context.d_cause[2:0]`` (``_078490_``, ``_078494_``, ``_078496_``, at y 52 to 66 um, beside the page manager's checks), while the offset zero detect (``_068781_``, ``_068782_``) lies at y 328 to 330 um beside the hole memories and ``c_size_bad`` at y 298.5 um, so the fix must cross 265 um. It takes 13 spares from five clusters: two ``NAND2x1``, the ``NOR2x1`` and the ``AND2x2`` of cluster 5 in the north, one ``BUFx2`` each of clusters 23, 49 and 64 as repeaters, and two ``NAND2x1``, both ``INVx2``, the ``OR2x2`` and the ``AND2x2`` of cluster 56 in the south, which change the three cause bits before their hold multiplexers. The new wire is about 282 um in four runs of 67 to 76 um. Measured setup slack at ``d_cause[0]``, ``[1]`` and ``[2]`` went from 61.8, 78.9 and 57.2 ps to 25.1, 17.2 and 24.2 ps, so ``d_cause[1]`` becomes the block's worst path (before it, the flow's worst was 30.7 ps on a ``scan_en`` path and sign-off's worst functional path 43.9 ps, ``u_writer.link_head[0]`` to ``u_pages.charged[8]``). The long run itself keeps 210.7 ps. Hold did not change. 27 nets were routed again with no violation and no cell changed.
+     - A new term in the context engine's drop decision. The tiny-fragment rule of Security Considerations for IP Fragment Filtering (section 3.2) drops an IPv4 fragment with offset 1 as an overlap, so in ``fre_context.sv`` ``overlap_bad`` gains ``~c_op.ipv6 & (c_op.offset == 1)``. Synthesis left no ``overlap_bad`` net. The causes are merged into the compound gates at the ``D`` pins of ``u_context.d_cause[2:0]`` (``_078490_``, ``_078494_``, ``_078496_``, at y 52 to 66 um, beside the page manager's checks), while the offset zero detect (``_068781_``, ``_068782_``) lies at y 328 to 330 um beside the hole memories and ``c_size_bad`` at y 298.5 um, so the fix must cross 265 um. It takes 13 spares from five clusters: two ``NAND2x1``, the ``NOR2x1`` and the ``AND2x2`` of cluster 5 in the north, one ``BUFx2`` each of clusters 23, 49 and 64 as repeaters, and two ``NAND2x1``, both ``INVx2``, the ``OR2x2`` and the ``AND2x2`` of cluster 56 in the south, which change the three cause bits before their hold multiplexers. The new wire is about 282 um in four runs of 67 to 76 um. Measured setup slack at ``d_cause[0]``, ``[1]`` and ``[2]`` went from 61.8, 78.9 and 57.2 ps to 25.1, 17.2 and 24.2 ps, so ``d_cause[1]`` becomes the block's worst path (before it, the flow's worst was 30.7 ps on a ``scan_en`` path and sign-off's worst functional path 43.9 ps, ``u_writer.link_head[0]`` to ``u_pages.charged[8]``). The long run itself keeps 210.7 ps. Hold did not change. 27 nets were routed again with no violation and no cell changed.
      - medium
      - No change for the fix itself. The plan must allow for a control fix that joins both ends of a pipeline stage spread over the block and uses repeaters from clusters on the way (S47), and the cost on the cause paths (S48).
      - the review's metal-only edit of a copy of run r30's final database (run r31)

@@ -210,7 +210,7 @@ The header is rewritten as follows (fields in network byte order, byte 0 of the 
      - more-fragments bit and offset cleared, other flag bits kept
    * - IPv4
      - header checksum (bytes 10 and 11)
-     - updated incrementally for the two fields above, as RFC 1624 (section 3, equation 3) gives
+     - updated incrementally for the two fields above, as Computation of the Internet Checksum via Incremental Update (section 3, equation 3) gives
    * - IPv6
      - payload length (bytes 4 and 5)
      - ``total``

@@ -6,7 +6,7 @@ The block is verified at its ports against a reference model written from the In
 Reference model
 ---------------
 
-The model keeps the open datagrams with their holes, the page charges of the pool, of each class and of each datagram, the drop counters, ``FRAGMENTS``, ``DATAGRAMS`` and the registers. For a complete datagram it produces the output words, with the header rewritten as the section Reassembled output states. The IPv4 checksum is updated by RFC 1624, section 3, equation 3. The generator starts every IPv4 header with a valid checksum, so a correct rewrite leaves it valid.
+The model keeps the open datagrams with their holes, the page charges of the pool, of each class and of each datagram, the drop counters, ``FRAGMENTS``, ``DATAGRAMS`` and the registers. For a complete datagram it produces the output words, with the header rewritten as the section Reassembled output states. The IPv4 checksum is updated as Computation of the Internet Checksum via Incremental Update gives it (section 3, equation 3). The generator starts every IPv4 header with a valid checksum, so a correct rewrite leaves it valid.
 
 The model is untimed. It cannot tell when a datagram has been read out, when a timeout expires or when the pressure reclaim runs. It therefore releases the charges of sent and reclaimed datagrams only at a drain, a point at which the testbench has waited for the output to empty. A datagram that a fragment dropped is released at a drain too, or earlier once the case has surely passed the release bound of the section Datagram checks. For that the generator dates every descriptor with the fewest cycles that the testbench can take to reach it (the words and idle cycles before it), and the model keeps the date of each drop. Until its release a charge counts toward a highest count of free pages and class charges but not toward the lowest. When a pool, quota, pressure or context outcome differs between the two, the model raises ``Ambiguous`` and the generator inserts a drain. Timeouts enter the model only through ``expire()``, after a wait that outlasts every timeout, and pressure reclaims only through ``pressure_reclaim()`` in a quiet block. A datagram that will time out at an unknown time is marked doomed and counts as possibly open for its set and possibly charged for the pool.
 
