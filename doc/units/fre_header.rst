@@ -17,7 +17,7 @@ Header rewrite
      - bits 5:0 of byte 6 and all of byte 7 cleared, so MF and the offset are 0 and the other flags stay
    * - IPv4
      - 10 and 11
-     - checksum updated as RFC 1624 (section 3, equation 3) gives
+     - checksum updated as Computation of the Internet Checksum via Incremental Update (section 3, equation 3) gives
    * - IPv6
      - 4 and 5
      - ``r1_length``
