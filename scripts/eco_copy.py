@@ -9,13 +9,18 @@ from pathlib import Path
 
 COPIED = ["rtl", "model", "tb"]
 
-# the design file takes the copy's RTL and model; its bench stays the locked one
+# the design file takes the copy's RTL and model; its bench stays the locked one unless the change
+# alters what the bench reads (--own-bench)
 MOVED = ["rtl", "model"]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--patch", required=True, help="unified diff for patch -p1, from the project's root")
+    parser.add_argument("--patch", required=True, action="append",
+                        help="unified diff for patch -p1, from the project's root; repeated, applied in order")
+    parser.add_argument("--own-bench", action="store_true",
+                        help="the design file takes the copy's bench too, with its case files written again by the "
+                        "copy's model")
     parser.add_argument("--out", required=True, help="folder of the copy, under the project's root")
     parser.add_argument("--design", default="design.json")
     args = parser.parse_args()
@@ -28,24 +33,44 @@ def main():
         shutil.copytree(folder, out / folder, ignore=shutil.ignore_patterns("__pycache__"))
 
     # --dry-run first, so that a patch that does not apply leaves no half-patched copy
-    for extra in (["--dry-run"], []):
-        result = subprocess.run(["patch", "-p1", "--fuzz=0", "--no-backup-if-mismatch", "-d", str(out), "-i",
-                                 str(Path(args.patch).resolve())] + extra, capture_output=True, text=True)
-        sys.stdout.write(result.stdout)
-        if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout:
-            sys.stderr.write(result.stderr)
-            shutil.rmtree(out)
-            sys.exit(f"eco_copy: {args.patch} does not apply exactly to {', '.join(COPIED)}")
+    for patch in args.patch:
+        for extra in (["--dry-run"], []):
+            result = subprocess.run(["patch", "-p1", "--fuzz=0", "--no-backup-if-mismatch", "-d", str(out), "-i",
+                                     str(Path(patch).resolve())] + extra, capture_output=True, text=True)
+            sys.stdout.write(result.stdout)
+            if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout:
+                sys.stderr.write(result.stderr)
+                shutil.rmtree(out)
+                sys.exit(f"eco_copy: {patch} does not apply exactly to {', '.join(COPIED)}")
 
     design = json.loads(Path(args.design).read_text())
+    moved_folders = MOVED + (["tb", "tests"] if args.own_bench else [])
 
     def moved(path):
-        return f"{out.as_posix()}/{path}" if path.split("/")[0] in MOVED else path
+        return f"{out.as_posix()}/{path}" if path.split("/")[0] in moved_folders else path
 
     design["files"] = [moved(path) for path in design["files"]]
     design["model"] = moved(design["model"])
+    if args.own_bench:
+        # the case files hold the model's expected reads, so the copy's model writes them again
+        (out / "tests" / "cases").mkdir(parents=True)
+        result = subprocess.run([sys.executable, str(out / "model" / "gen_cases.py")], capture_output=True, text=True)
+        if result.returncode != 0:
+            sys.stderr.write(result.stdout + result.stderr)
+            shutil.rmtree(out)
+            sys.exit("eco_copy: the copy's model did not write its case files")
+        bench = design["bench"]
+        bench["files"] = [moved(path) for path in bench["files"]]
+        bench["data"] = [moved(path) for path in bench["data"]]
+        # the copy's bench reads its case files from the folder that +cases names
+        bench["plusargs"] = [f"{line} +cases={out.as_posix()}/tests/cases/" for line in bench["plusargs"]]
+        missing = [path for path in bench["data"] if not Path(path).is_file()]
+        if missing:
+            shutil.rmtree(out)
+            sys.exit(f"eco_copy: the copy's model wrote no {', '.join(missing)}")
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
-    changed = [line[6:] for line in Path(args.patch).read_text().splitlines() if line.startswith("+++ b/")]
+    changed = sorted({line[6:] for patch in args.patch for line in Path(patch).read_text().splitlines()
+                      if line.startswith("+++ b/")})
     print(f"eco_copy: {out} holds {', '.join(COPIED)} with {', '.join(changed)} patched, and its design file")
 
 
