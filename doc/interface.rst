@@ -225,7 +225,7 @@ Registers
 
 A register access is a four-phase handshake on ``reg_clk``. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high after a read. The master then drops ``reg_req``, and the block drops ``reg_ack``. A new request may be raised once ``reg_ack`` is low. ``reg_ack`` rises three or four ``reg_clk`` edges after ``reg_req`` is first sampled high, and back-to-back accesses take seven or eight ``reg_clk`` cycles.
 
-All registers are 32 bits wide and lie in the ``clk`` domain. Unused bits read as 0. An address that is not listed reads as 0 and ignores writes.
+All registers are 32 bits wide and lie in the ``clk`` domain. Unused bits read as 0. Writes to ``ID``, ``STATUS`` and ``QUOTA_USED`` are ignored, and an address that is not listed reads as 0 and ignores writes.
 
 .. list-table::
    :header-rows: 1
@@ -238,8 +238,8 @@ All registers are 32 bits wide and lie in the ``clk`` domain. Unused bits read a
    * - 0x000
      - ``ID``
      - read
-     - 0x46524501
-     - block identifier
+     - 0x46524502
+     - block identifier, bits 31:8 0x465245 (ASCII ``FRE``) in every release, bits 7:0 the revision
    * - 0x004
      - ``CONTROL``
      - read, write
@@ -269,7 +269,7 @@ All registers are 32 bits wide and lie in the ``clk`` domain. Unused bits read a
      - ``STATUS``
      - read
      - 256
-     - bits 8:0 unreserved pages, bits 23:16 open datagrams
+     - bits 8:0 unreserved pages, bits 23:16 open datagrams, bit 24 ``counter_full``
    * - 0x020 + 4 * (cause - 1)
      - ``DROPS``
      - read, write clears
@@ -296,7 +296,31 @@ All registers are 32 bits wide and lie in the ``clk`` domain. Unused bits read a
      - 0
      - bits 8:0, pages charged to the class now
 
-The ``set_full`` counter counts fragments rather than datagrams. Counters are 32 bits. In release 1.4 and later (1.4.1, 1.5) a counter stops at 0xFFFFFFFF and keeps that value until it is written or the core is reset, so that software which reads it seldom sees that counts were missed. In release 1.3 the counters wrap to 0. Nothing else about the counters differs between the two releases.
+The ``set_full`` counter counts fragments rather than datagrams. Counters are 32 bits. In release 1.4 and later (1.4.1, 1.5, 1.6) a counter stops at 0xFFFFFFFF and keeps that value until it is written or the core is reset, so that software which reads it seldom sees that counts were missed. In release 1.3 the counters wrap to 0.
+
+``counter_full`` is 1 while any of the eleven statistics counters (the nine ``DROPS`` counters, ``FRAGMENTS`` and ``DATAGRAMS``) stands at 0xFFFFFFFF, and 0 otherwise, so it is 0 after reset. It is not a register of its own. A read of ``STATUS`` takes it from the counters at the same point in the access at which a read of a counter takes that counter, so it lags the counters no more than a counter read does.
+
+The revision in bits 7:0 of ``ID`` is 0x01 in releases 1.3 to 1.5 and 0x02 from release 1.6. Software therefore cannot tell release 1.3, whose counters wrap, from releases 1.4 to 1.5, whose counters stop, by ``ID``. A revision of 0x02 or more means that the counters stop at 0xFFFFFFFF and that ``STATUS`` has ``counter_full``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``ID``
+     - a counter at 0xFFFFFFFF that counts
+     - ``STATUS`` bit 24
+   * - 1.3
+     - 0x46524501
+     - wraps to 0
+     - reads 0
+   * - 1.4, 1.4.1, 1.5
+     - 0x46524501
+     - stays at 0xFFFFFFFF
+     - reads 0
+   * - 1.6
+     - 0x46524502
+     - stays at 0xFFFFFFFF
+     - ``counter_full``
 
 Requests that meet
 ------------------
@@ -311,7 +335,13 @@ Requests that meet
    * - a counter is cleared in the cycle in which it counts
      - the order is free, so the counter ends at 0 or 1, also when it stood at 0xFFFFFFFF
    * - a counter at 0xFFFFFFFF counts
-     - releases 1.4 to 1.5: the counter keeps 0xFFFFFFFF. Release 1.3: it wraps to 0
+     - releases 1.4 to 1.6: the counter keeps 0xFFFFFFFF. Release 1.3: it wraps to 0
+   * - ``STATUS`` is read in the cycle in which a counter counts to 0xFFFFFFFF
+     - the order is free, as for a read of that counter in that cycle, so ``counter_full`` reads 1 if the read sees that count and otherwise reads as it stood before the count
+   * - ``STATUS`` is read after a write that clears a counter at 0xFFFFFFFF
+     - a write takes effect before it is acknowledged, so the read sees the cleared counter, also when a count met the clear, and ``counter_full`` reads 0 unless another counter stands at 0xFFFFFFFF
+   * - ``STATUS`` is read as the core is reset
+     - a read that the core carried out before the reset gives ``counter_full`` as the counters stood then, and a read carried out after the reset gives 0 (see Resets)
    * - ``QUOTA_LIMIT`` is written while pages of that class are charged
      - the new limit applies from the next fragment checked, and pages already charged stay charged even above the limit
    * - ``CAP``, ``TIMEOUT``, ``TICK`` or ``WATERMARK`` is written under traffic
