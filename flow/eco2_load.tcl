@@ -26,6 +26,14 @@ while {[gets $spares line] >= 0} {
   }
 }
 close $spares
+# setup and hold slack of the worst path through each rewired spare's output
+set table [open $reports/eco2_spare_slack.tsv w]
+puts $table "spare\tsetup_slack_ps\thold_slack_ps"
+foreach pin $rewired {
+  puts $table [format "%s\t%.1f\t%.1f" [file dirname $pin] [get_property [get_pins $pin] slack_max] \
+    [get_property [get_pins $pin] slack_min]]
+}
+close $table
 foreach corner {slow fast} path_delay {max min} {
   report_checks -path_delay $path_delay -corner $corner -through [get_pins $rewired] -group_path_count 12 \
     -endpoint_path_count 1 -format full_clock_expanded >> $reports/eco2_paths.rpt
