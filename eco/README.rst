@@ -1,5 +1,12 @@
+ECO method
+==========
+
+Releases after 1.3 change the released design in place: ECO 1 (release 1.4) with new cells in free
+sites of release 1.3's layout, ECO 2 (release 1.6) in metal alone, on the spare cells that release
+1.5 carries. Each keeps release 1.3's frozen RTL and flow as they are and works on a patched copy.
+
 ECO 1: saturating statistics counters
-=====================================
+-------------------------------------
 
 Release 1.4 is release 1.3 with one functional change. The eleven statistics counters of the
 register file (the nine ``DROPS`` counters, ``FRAGMENTS`` and ``DATAGRAMS``) stop at 0xFFFFFFFF
@@ -22,7 +29,7 @@ File                          Content
 ============================  ==============================================================
 
 RTL change
-----------
+~~~~~~~~~~
 
 Each counter is clocked through its own clock gate, which opens for a count (``drop_hit``,
 ``fragment_hit`` or ``datagram_hit``, one cycle after the event at the ports) or for a write that
@@ -49,7 +56,7 @@ release's script and settings into ``build/eco1/synth/fre.v``, which is ``files.
 sign-off configuration, so both equivalence checks compare the changed layout with the patched RTL.
 
 Proof
------
+~~~~~
 
 No simulation can count to 2^32, so ``make proof`` proves the eleven counters on the patched copy by
 k-induction, and ``make proof-release`` runs the same proof on ``rtl/``, where it must fail with a
@@ -58,7 +65,7 @@ counter that wraps. ``eco/proof/README.rst`` gives the properties and their limi
 near the top, and fails on release 1.3's RTL and netlist.
 
 Layout edit
------------
+~~~~~~~~~~~
 
 ``make eco1`` runs ``flow/eco1.tcl`` on ``build/flow/11_eco.odb``, release 1.3's routed database,
 and saves ``build/eco1/flow/12_eco1.odb``. ``make eco1-final`` then writes the DEF, netlist and GDS
@@ -90,7 +97,7 @@ r25), so sign-off's frozen check counts 514 nets routed again. The fillers are p
 gaps beside the new cells are filled again.
 
 Sign-off
---------
+~~~~~~~~
 
 ``signoff/fre_eco1.toml`` includes the ECO's locked limits, which include the block's, and repeats
 the block's configuration with the patched copy's design file and the ECO's layout. Its ``[frozen]``
@@ -98,3 +105,147 @@ table starts from release 1.3's final DEF and keeps the ports, pins, pin order, 
 and clock tree, because integration has placed release 1.3's abstract and balanced the chip's clock
 against it. Its goals bound the cells added (300) and the nets routed again (2,000), and it keeps the
 power goal of the block's configuration (59.5 mW).
+
+ECO 2: revision ID and a counter-full status bit
+------------------------------------------------
+
+Release 1.6 is release 1.5 changed in metal alone, as a chip team changes a block whose base masks
+are already made. Releases 1.3 to 1.5 all read ``ID`` as 0x46524501, although release 1.3's counters
+wrap and the later ones stop, and software had to read all eleven counters to learn that one had
+stopped. ECO 2 makes ``ID`` read 0x46524502 (bits 7:0 are the revision) and sets ``STATUS`` bit 24,
+``counter_full``, while any of the eleven counters stands at 0xFFFFFFFF. The Interface chapter
+(Registers, and Requests that meet) gives both, with the revision of each release. Every cell of
+release 1.5 stays where and as it is, fillers included; only wiring changes.
+
+============================  ==============================================================
+File                          Content
+============================  ==============================================================
+``eco/fre_eco2.patch``        the change in ``fre_regs.sv``, the model and the copy's benches
+``eco/eco2.mk``               the copy, its synthesis and the layout stages
+``scripts/find_nets.py``      the nets of release 1.5's netlist that carry the change's inputs
+``flow/eco2.tcl``             the rewiring of spare cells on release 1.5's routed database
+``flow/eco2_route.tcl``       the routing of the changed nets with every other wire held
+``scripts/splice_def.py``     the routed nets' wiring taken into the edited layout
+``flow/eco2_load.tcl``        the stage's database, slack and paths through the spares
+``eco/proof/``                the read proof of ``ID`` and ``STATUS`` bit 24
+``signoff/fre_eco2.toml``     the ECO's sign-off configuration, with ``[frozen]``
+============================  ==============================================================
+
+RTL change
+~~~~~~~~~~
+
+``make eco2-src`` applies ECO 1's patch and then ECO 2's to a copy in ``build/eco2/src``. In
+``fre_regs.sv`` the constant ``ID_VALUE`` becomes 0x46524502, each drop counter's ``full`` is also
+collected into ``drop_full``, and the read multiplexer's ``STATUS`` term takes
+``counter_full = |drop_full | fragment_full | datagram_full`` at bit 24. The flag is not registered:
+it is read through the same multiplexer and read data register as a counter, so a ``STATUS`` read
+sees the counters at the same point as a counter read does. The model reads bit 24 from its
+counters. The copy's bench expects the new ``ID``, and since the case files hold the model's
+expected reads, the copy's model writes them again (only the ``ID`` reads differ); the copy's
+design file names the copy's bench and case files. The four-state bench also reads ``STATUS`` after
+reset and requires bit 24 at 0. ``make eco2-synth`` synthesizes the copy with the release's script
+and settings into ``build/eco2/synth/fre.v``, ``files.synth`` of the sign-off configuration.
+
+Plan on release 1.5's netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis named the gates and nets of release 1.5 freely, so ``scripts/find_nets.py`` finds the
+nets that the change needs by simulating release 1.5's final netlist: every register output is a
+free input, the counters and the access address are driven with values that make each function
+likely (2,048 lanes), and each net of the counters' enable cones and of the read data registers'
+cones is compared with each function. Each function is carried by exactly one net:
+
+- each counter's "not full", the ``OR4x1`` at the top of its full-detect tree, whose only load is
+  the logic of the counter's clock gate enable (for example ``_028924_`` of ``DATAGRAMS``, driven
+  by ``_059320_``); the eleven lie between (67.9, 10.8) and (72.2, 19.7);
+- "not ID" (``_043203_``, the ``OR2x2`` ``_073540_``, 10 loads) and "not STATUS" (``_043188_``,
+  the ``NAND2x1`` ``_073525_``, 11 loads), both of the access address registers alone;
+- the read data of bits 0, 1 and 24, each driven into its register's ``D`` by an ``INVx1``
+  (``_073542_``, ``_073552_``, ``_073719_``).
+
+No net carries "some counter full", so it is built from the eleven "not full" nets. The change as
+gates, with N the "not full" nets, D the old read data of a bit and D' the inverter's input:
+
+=====================  =========================================  ============================
+Gate                   Function                                   Takes
+=====================  =========================================  ============================
+3 ``NAND3x1``,         any of its counters full                   N of 3, 3, 3 and 2 counters,
+1 ``NAND2x1``                                                     grouped by place
+2 ``NOR2x1``           none of two groups full                    the four outputs in pairs
+``AND2x2``             no counter full                            the two ``NOR2x1``
+``OAI21x1``            bit 24 = D | (STATUS & counter_full)       no counter full, not STATUS, D'
+``NAND2x1``            bit 1 = D | ID                             D', not ID
+``AND2x2``             bit 0 = D & not ID                         D, not ID
+=====================  =========================================  ============================
+
+Bits 1 and 24 take D' in place of the inverter's output, so the gate stands where the inverter
+stood in the path. The two inverters keep their inputs and lose their outputs' nets; they stay in
+place and drive nothing, as a spare does. Ten spares in all, of the types that every cluster holds.
+
+``flow/eco2.tcl`` checks each named net by structure before it uses it: each "not full" comes from
+its counter's 32 registers alone and drives the logic of its clock gate's enable; both decodes come
+from the access address registers alone; each read data net reaches its register's ``D`` from an
+inverter. It then takes for each gate the free spare of its type nearest the mean of the cells that
+the gate joins (a spare is free while every input is on its cluster's tie nets and its output is
+open), in the order of the table, and connects it. Run r35 took seven spares of cluster 1 at
+(67.3, 16.2), the ``NAND3x1`` of clusters 33 at (76.3, 19.1) and 50 at (73.2, 7.1), and the
+``AND2x2`` of cluster 25 at (55.2, 10.3), at most 13.3 um from the mean of the cells that each
+joins. The longest new or changed nets are the two decodes, routed again at 43.3 um (not ID) and
+26.0 um (not STATUS) with their old loads; the new nets are 0.2 to 13.9 um long.
+
+Estimated slack at the slow corner, before the layout, with release 1.5's arrivals from the flow's
+extraction and 48 ps for each spare gate with its wires (the upper end of the cost that review item
+S48 measured, 38 to 48 ps):
+
+=============================  =============  ========  ==========  ============================
+Path                           arrival (ps)   gates     estimated   run r35
+=============================  =============  ========  ==========  ============================
+not full to bit 24             806.3 at most  4         451 ps      476 ps
+D' of bit 24 to bit 24         1,074.1        1         327 ps      346 ps
+D' of bit 1 to bit 1           1,021.3        1         389 ps      390 ps
+D of bit 0 to bit 0            1,041.8        1         363 ps      382 ps
+decodes to bits 0, 1 and 24    820.9 at most  1         583 ps      not the worst path
+=============================  =============  ========  ==========  ============================
+
+The arrival of D' is taken at the inverter's output, which overstates it by the inverter's delay.
+The required times are those of release 1.5's read data registers (1,449.0 to 1,458.4 ps), which a
+gated clock loads one cycle after the access. Hold at the fast corner is 67.0 to 96.2 ps on the new
+paths in run r35, since each starts at a register a full path away. Reset needs nothing new: a core
+reset clears the counters, so every "not full" is 1 and bit 24 reads 0, and ``ID`` is a constant.
+In shift mode the read data registers take ``SI``; the new gates lie on their ``D`` side only, add no
+register and touch no chain. The block's worst slacks stay those of release 1.5.
+
+Layout
+~~~~~~
+
+``make eco2`` runs four steps on ``build/spares/flow/11_eco.odb``, release 1.5's routed database:
+
+1. ``scripts/find_nets.py`` writes the table of nets from release 1.5's final netlist.
+2. ``flow/eco2.tcl`` checks the nets, takes and connects the spares, removes the two inverters'
+   output nets, and takes the wires off every net whose pins changed: the ten new nets, the 16 nets
+   that gained or lost a pin and the five tie nets that lost one (31). It writes the edited layout
+   as DEF, the list of changed nets and the table of spares (``build/eco2/flow/spare_cells.tsv``,
+   each spare used by ECO 2 with its role, or free).
+3. ``flow/eco2_route.tcl`` reads the edited DEF into a scratch session, makes every other routed
+   net special with its shapes as special wires, so that the router can neither move nor rip them
+   up, and routes the 31 nets with global and detailed routing. The router mends antennas by its
+   choice of layers; a violation left stops the flow, since a diode would be a new cell. The
+   signal layers end at M7, so M8 and M9 carry only the power grid.
+4. ``scripts/splice_def.py`` replaces those 31 nets' entries in the edited DEF with the scratch
+   session's and adds any via definition that they need; every other line stays as it was.
+   ``flow/eco2_load.tcl`` reads the result as the stage's database, checks antennas, and writes the
+   slack and the paths through each rewired spare.
+
+``make eco2-final`` then writes the DEF, netlist and GDS with the flow's finishing script. Slew,
+antenna and hold would be mended with wiring and free spare buffers only; run r35 needed none.
+
+Sign-off
+~~~~~~~~
+
+``signoff/fre_eco2.toml`` includes the ECO's locked limits and repeats the block's configuration
+with ECO 2's design file and synthesis. Its ``[frozen]`` table starts from release 1.5's final DEF,
+keeps the base layers, pins, pin order, outline and ports, and holds the layers ``M8``, ``M9``,
+``V7`` and ``V8`` (the power grid's straps and their vias). Its goals allow no cell added, removed,
+moved or resized, and at most 36 nets routed again: the ten new nets, the 16 that gain or lose a
+pin, the two removed, and at most two tie nets in each of the four clusters used. The frozen check
+counted 33 in run r35 (the 31 routed and the two removed). The power goal of 59.5 mW stays.
