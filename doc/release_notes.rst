@@ -1,0 +1,292 @@
+Release notes
+=============
+
+Release 1.3's RTL, constraints and flow are frozen and still build its layout. Release 1.4 is release 1.3 with one functional ECO, made on the routed database: the eleven statistics counters stop at 0xFFFFFFFF instead of wrapping. The ECO is a patch in ``eco/`` and a layout stage of its own (ECO 1: saturating statistics counters). Release 1.4.1 is release 1.4's layout with a directed test of that change at the ports. Release 1.5 is a new layout of release 1.4's function with spare cells designed in, so that a later fix can be made by a change of the metal layers alone. It keeps release 1.3's outline, pins and pin order, so that the chip's floorplan holds, and it is built from the ECO's patched copy by the same flow with a spare stage (Back end, Release 1.5). Release 1.6 is a change of the metal layers alone on release 1.5's spare cells.
+
+Releases are listed newest first. The open items and the known weaknesses follow them.
+
+Release 1.6 (ECO 2)
+-------------------
+
+Release 1.6 is release 1.5 with a second ECO, made in the metal layers on its spare cells. ``ID`` (0x000) reads 0x46524502, so its revision (bits 7:0) is 0x02 instead of 0x01. ``STATUS`` bit 24 (``counter_full``) reads 1 while any of the eleven statistics counters stands at 0xFFFFFFFF.
+
+Figures to come from its release run.
+
+Release 1.5 (spare cells)
+-------------------------
+
+Release 1.5, release 1.4's function laid out anew with spare cells, is commit 37d6259, with the figures of runs r32 to r34 and the hand-off views that ``make handoff`` writes from its layout, described in the integration chapter (Release 1.5). Its sign-off is open on the mutant bar of ECO 1's patched copy. At that commit ``make signoff`` still builds releases 1.3 and 1.4 to their final DEFs (d131c45f and 7de47192) and release 1.5 to 784dca16. The commits that follow it up to 298b357 change documents only.
+
+The figures of release 1.5 come from run r32, the sign-off of its release layout on the working tree of commit 97b6c8b. Run r33, ``make signoff`` with ``--record`` from a clean checkout of commit db07796, gave the same figures and wrote them into ``runs/signoff.csv``, and run r34, ``make signoff`` from a clean checkout of commit 37d6259, gave them again and passed the record check. Run r30 signed off its first layout, and run r31 reviewed the spare plan on it. Release 1.5's bench, coverage and mutants are those of ECO 1's patched copy, since its RTL is that copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - required
+     - measured
+     - run
+   * - sign-off of ``signoff/fre_spares.toml``
+     - SIGNOFF PASS
+     - SIGNOFF OPEN: 29 checks passed with the record check; mutants open (ECO 1's draw, listed in ``signoff/pending``)
+     - r34
+   * - frozen against release 1.3's final DEF
+     - outline, pins, pin order and ports unchanged
+     - 0 changes in each
+     - r32
+   * - setup and hold, both modes, every corner
+     - slack at least 0, hold repaired to 8 ps
+     - setup +47.9 ps at SS, hold +5.5 ps at FF by sign-off; +33.3 and +8.3 ps by the flow's own extraction
+     - r32
+   * - power on the workload at TT
+     - at most 59.5 mW
+     - 54.05 mW
+     - r32
+   * - static IR drop
+     - at most 3% per rail
+     - VDD 0.93%, VSS 1.08%
+     - r32
+   * - SLVT share, hold buffers (project's checks)
+     - at most 28%, at most 3,000
+     - 4.2% (2,513 of 59,922), 953
+     - r32
+   * - die area, macros, rates, read latency
+     - as release 1.3
+     - 32,182 um2, nine macros, 500 fragments and 1,000 words in and out per 1,000 cycles, 5 cycles
+     - r32
+   * - spare cells
+     - 1 to 2% of the cell area, every type in every cluster
+     - 69 clusters, 1,725 cells, 206.2 um2 (1.75% of 11,763 um2)
+     - r32
+   * - reach of a cluster
+     - at most 22 um from any logic cell, 14 um from a control register
+     - 19.3 um and 12.6 um (clock gates of control units 12.5 um)
+     - r32
+   * - spares by type
+     - as planned
+     - ``INVx2`` 276, ``BUFx2``, ``NAND2x1``, ``NOR2x1`` and ``SDFHx1`` 138 each, ``AND2x2``, ``OR2x2``, ``NAND3x1``, ``AOI21x1``, ``OAI21x1``, ``AO21x1``, ``AO22x1``, ``XOR2x1``, ``XNOR2x1``, ``ICGx1`` and ``TIEHIx1`` 69 each, ``TIELOx1`` 138
+     - r32
+   * - hand-off views
+     - read back within 5 ps of flat, compared with release 1.4's
+     - within 5 ps; arcs moved by up to 89.5 ps against release 1.4 (integration notes, Release 1.5)
+     - ``make spares-handoff``
+
+Run r34, ``make signoff`` from a clean checkout of commit 37d6259, gave SIGNOFF PASS for release 1.3 and SIGNOFF OPEN for the configurations of releases 1.4 and 1.5 with 29 checks passed each, the record check included, and the project's checks passed on all three layouts: the spare check, the scan shift through all 16 chains, the four-state reset check, the directed counter test on the netlists of releases 1.4 and 1.5, the final and floorplan checks and the feed points.
+
+Closed in release 1.5 (spare cells, runs r30 to r32):
+
+- 69 clusters of 25 spare cells (1,725 cells, 206.2 um2, 1.75% of the cell area) placed by a stage of their own from a cover of the placed logic, denser over control logic, with every logic cell within 19.3 um of a cluster and every control register within 12.6 um. Every input is tied to one of two tie-low nets of its cluster, outputs are open, and the spares are held through every later stage. The plan (Spare cells) derives the mix, the area and the reach, and says how a metal change uses each type. Its review worked four fixes through the first layout in metal alone (items S43 to S55, run r31), and the release layout takes its changes: more inverters, a three-input NAND and an ``AO21``, two tie cells a cluster, and the cost of a fix in the plan.
+- release 1.3's outline, pins (shape for shape) and pin order are kept, which sign-off's frozen check holds. The first build's pin placer had moved 680 pins for the patched netlist.
+- every release 1.3 target holds on the new layout: setup +47.9 ps, hold +5.5 ps, 54.05 mW, IR drop 1.08%, SLVT 4.2%, 953 hold buffers.
+
+.. image:: images/fre_spares_cells.png
+   :width: 120
+
+The picture shows release 1.5's 69 spare clusters alone among the macros.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1, release 1.4's layout with the directed counter test, is also commit 37d6259, with the test of run r29, the sign-off of run r34 and the hand-off views that ``make handoff`` writes from release 1.4's layout, described in the integration chapter (Release 1.4). Its sign-off is open on the mutant bar of ECO 1's patched copy.
+
+Closed in release 1.4.1 (run r29): a directed test of the saturating counters, added to the patched copy by the ECO's patch, presets a counter near the top by force and release of its register and then works only at the ports. It passes on the patched RTL and on the final netlists of releases 1.4 and 1.5, and fails on release 1.3's RTL and netlist and on the surviving mutant. The 2.4 ps change of the ``scan_in[3]`` and ``scan_in[5]`` arcs between releases 1.3 and 1.4 is traced to coupling from counter nets routed again on the adjacent tracks. Release 1.4's layout is unchanged (final DEF 7de47192).
+
+Release 1.4 (ECO 1)
+-------------------
+
+Release 1.4, release 1.3 with ECO 1 (saturating statistics counters), is commit 17704d7 with the figures of runs r25, r27 and r28, and its sign-off is open on the mutant bar of ECO 1's patched copy.
+
+The figures of release 1.4 come from run r27, a ``make signoff`` with ``--record`` from a clean checkout of commit 869a264 (the ECO's configuration at commit 0964af0) that signed off both configurations and wrote ``runs/signoff.csv``, and run r28, a ``make signoff`` from a clean checkout of commit 17704d7 that gave the same figures and passed the record check of both. Run r25, the first sign-off of the ECO's layout, gave them too. The mutant attempts are those of run r26. Release 1.3's figures hold for release 1.4's layout as these runs measured it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - required
+     - measured
+     - run
+   * - sign-off of the ECO's configuration
+     - SIGNOFF PASS, with the frozen check and the ECO's goals
+     - SIGNOFF OPEN: 29 checks passed with the record check, mutants open (listed in ``signoff/pending``)
+     - r28
+   * - frozen against release 1.3's final DEF
+     - pins, pin order, outline, placement, clock tree and ports unchanged
+     - 0 changes in each
+     - r25
+   * - cells added
+     - at most 300
+     - 121 (99 ``OR4x1``, 11 ``OR5x1``, 11 ``AND2x2``), none moved, resized or removed
+     - r25
+   * - nets routed again
+     - at most 2,000
+     - 514
+     - r25
+   * - power on the workload at TT
+     - at most 59.5 mW
+     - 54.26 mW (release 1.3: 54.26)
+     - r25
+   * - setup and hold, both modes, every corner
+     - slack at least 0, hold repaired to 8 ps
+     - setup +47.8 ps at SS, hold +7.7 ps at FF by sign-off (release 1.3: +48.7 and +7.7), +45.8 and +8.3 ps by the flow's own extraction
+     - r25
+   * - worst paths through the new cells
+     - listed
+     - setup +523 ps at SS, hold +108 ps at FF (flow's report)
+     - r25
+   * - property proof of the counters
+     - passes on the patched RTL, fails on release 1.3's
+     - 57 of 57 proved in 11 s, release 1.3 fails ``saturate`` at step 3
+     - r25, CI
+   * - locked testbench on the patched copy
+     - every run passes on RTL and both netlists
+     - 15 of 15 bench items, 22 of 22 gate-level runs
+     - r25
+   * - coverage and mutants of the patched copy
+     - 90% of lines and branches, 85% and 70% of mutants
+     - 99.7% and 99.3%, mutants 25 of 30 (open) and 16 of 20; the directed test catches the survivor in the new logic on the RTL but cannot be built in the mutant check
+     - r25, r26, r29
+   * - hand-off views
+     - read back within 5 ps of flat, compared with release 1.3's
+     - within 5 ps, and within 2.4 ps of release 1.3's arcs (coupling from counter nets routed again beside the inputs of ``scan_in[3]`` and ``scan_in[5]``), clock latency unchanged
+     - ``make eco1-handoff``, r29
+   * - directed test of the counters at the ports (release 1.4.1)
+     - passes where the counters saturate, fails where they wrap
+     - passes on the patched RTL and on the final netlists of releases 1.4 and 1.5; fails on release 1.3's RTL and netlist and on the surviving mutant
+     - r29, ``make signoff``
+
+Closed in release 1.4 (ECO 1, runs r25 to r28):
+
+- the counters stop at 0xFFFFFFFF. The patch gates each counter's clock for a count once all its bits are set, and leaves the clear and the register's next state as they were. The property proof passes 57 of 57 on the patched RTL and fails on release 1.3's. The design review of the change (items S31 to S42) found no functional fault and asked for four document corrections and a four-state check of the counters after reset, which the ECO's patch adds to the copy's four-state bench.
+- the layout edit adds 121 cells in free sites beside the counters with every other cell held, routes 514 nets again, keeps the pins, outline, placement and clock tree of release 1.3, and leaves timing and power as they were (setup +47.8 ps, hold +7.7 ps, 54.26 mW).
+
+Release 1.3
+-----------
+
+Release 1.3, the power and area recovery, is commit e49610e with the figures of runs r23 and r24 and the hand-off views that ``make handoff`` writes from its layout, described in the integration chapter. Its RTL and scripts are unchanged at commit 17704d7, which still builds its layout (the same final DEF).
+
+The figures come from run r23, a ``make signoff`` from a clean checkout of commit 7ee8957 (RTL of commit 8238ac8), which gave SIGNOFF PASS with 28 checks passed, the power goal of 59.5 mW included, and wrote the figures into ``runs/signoff.csv``. Run r24, from a clean checkout of commit e49610e, gave the same figures and passed the record check, 29 checks in all. Run r22 on the flow before the memory clock buffers were chosen by timing gave nearly the same figures. The runs table lists every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - required
+     - measured
+     - run
+   * - core clock at SS with 5% OCV, setup
+     - 1.176 ns, slack at least 0
+     - +48.7 ps
+     - r23
+   * - hold at SS and FF
+     - slack at least 0
+     - +7.7 ps
+     - r23
+   * - register clock, scan shift
+     - 10 ns
+     - met (setup and hold in both modes)
+     - r23
+   * - port budgets (``in_`` 470 ps, ``out_`` 588 ps, ``reg_`` 5.0 ns)
+     - as stated, from the mean clock arrival
+     - met
+     - r23
+   * - outline
+     - 4:1 strip, 52% starting utilization, fixed at RTL freeze
+     - core 88.34 by 353.43 um, die 90.50 by 355.59 um (32,182 um2, at most 32,183), fixed at 52%; the present RTL fills 56.4% at synthesis and 64.8% once routed
+     - r23
+   * - layers
+     - signals M1 to M7, power M8 and M9
+     - as required
+     - r23
+   * - SLVT share
+     - at most 28% of cells
+     - 5.9% (3,470 of 59,121)
+     - r23
+   * - static IR drop
+     - at most 3% per rail
+     - VDD 0.93%, VSS 1.01%, with bumps at 20 um
+     - r23
+   * - SRAM macros
+     - at most ten, no withdrawn macro
+     - nine, no ``fakeram7_256x256`` in netlist or GDS
+     - r23
+   * - fragment rate
+     - 500 per 1,000 cycles
+     - 500 (worst of the phases of one-, two- and mixed one- and three-word fragments)
+     - r23, bench ``workload``
+   * - words in and out
+     - 1,000 per 1,000 cycles each
+     - 1,000 and 1,000 in every phase of two words or more (in order, interleaved, reversed, random order) and with one-word fragments between three-word ones
+     - r23, bench ``workload``
+   * - read latency
+     - at most 6 cycles
+     - 5
+     - r23, bench ``workload``
+   * - mutants
+     - 26 of 30, 14 of 20 in control
+     - 26 of 30, 16 of 20
+     - r23
+   * - coverage
+     - 90% of lines and branches
+     - 99.7% and 99.3%
+     - r23
+   * - power on the workload at TT
+     - at most 59.5 mW (goal of release 1.3, 5% under release 1.2)
+     - 54.26 mW (62.72 in release 1.2)
+     - r23, r21
+   * - hold buffers in the final layout
+     - at most 3,000 (the project's own check)
+     - 1,382 (5,767 in release 1.2)
+     - r23, r21
+   * - cells after synthesis
+     - not above 50,333 (release 1.2)
+     - 50,168
+     - r23
+   * - mean ``clk`` insertion at SS, from an ideal edge at the pin
+     - not above 336.3 ps (release 1.2)
+     - 311.5 ps, sigma 9.9 ps
+     - r23, r21
+
+``make signoff`` passed the project's own checks (the scan shift through all 16 chains, the four-state reset check, the feed-point check and ``check-final`` with 1,382 hold buffers against the bar of 3,000) on the layout that sign-off judged. The testbench and its cases are locked since release 1.2 and were not changed.
+
+Closed in release 1.3, the first power and area recovery (runs r21 to r23):
+
+- power on the workload from 62.72 to 54.26 mW at TT. The largest share that the design could change was the macros' clock pins (22.87 mW), whose views charge every clock edge. Each memory clock is now gated by the memory's own enable, in the RTL (review items S26 to S30).
+- hold buffers from 5,767 to 1,382. 4,247 of them sat at scan inputs, most between words of the writer queue, because chains stitched by placement rows ran between flops whose clocks part high in the tree, where the derates of both branches stand. The chains are now stitched again along the built tree. The input port's two gates are clocked about 30 ps ahead of the mean, which cut the buffers at the port inputs from 1,402 to 1,188 (835 in run r22, whose routing differed).
+- ``clk`` insertion at SS from 336.3 to 311.5 ps. Each clock gate moves to the centroid of its registers before the tree is built, and the tree aims at 45 ps of slew at SS instead of 30. Clock tree buffers fell from 2,513 to 2,132 in the final layout, and their power from 5.25 to 4.58 mW. Deeper trunks (eight taps), larger sink clusters and larger tree buffers were tried and were worse.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 3683177 with the figures of runs r19 and r20 and the hand-off views that ``make handoff`` writes from its layout (GDS, abstract LEF, routed netlist with scan, a Liberty view and SPEF for each corner, the SDC of both modes and the scan order), described in the integration chapter as they stood then. Run r20 gave SIGNOFF PASS.
+
+Release 1.2's SLVT share was taken on 63,381 cells, the count of the layout that a second ECO round made after sign-off (run r19 records it). The layout that it signed off held 2,614 SLVT cells of 63,265.
+
+Closed in release 1.2: the rate goals for words in and out, which stood at 995 and 994 against 1,000 in random order. The reader now always keeps the bank that it names, and the writer waits in a word queue of 20 words instead of 12, so the phase ``shuffled`` moves 1,000 words in and 1,000 out, and 20 other random orders 1,000 in and 998 to 1,000 out. The review of that schedule (items S23 to S25) found that one-word fragments between three-word fragments fell into one bank. A one-word fragment now keeps its planned bank, and the new phase ``one_and_three_words`` moves 1,000 words in and out (877 and 871 on release 1.1).
+
+Release 1.1
+-----------
+
+Release 1.1 was commit 58b488c with the figures of runs r17 and r18, not signed off because the rate goals missed in random order.
+
+Closed in release 1.1: the descriptor wait for the lookup's two-cycle slot after fragments of odd length (a holding register), an inner fill's wait for its successor (the successor follows the verdict, except for a fill that meets only its successor), and the random runs' dependence on their own seeds (a doubtful case of the reference model). The design review of these changes is items S16 to S22. Hold is repaired to 8 ps, which leaves flat timing at the chip level a few ps.
+
+Release 1.0
+-----------
+
+Release 1.0 was commit c279f8a with the figures of run r15, which gave SIGNOFF OPEN on the rate goals for words in and out in random order (941 and 943 against 1,000).
+
+RTL was frozen at commit 4954e5a with the outline given under release 1.3, and later RTL changes each name the run or review item that required them. The outline is held as fixed figures in the flow settings.
+
+Closed in release 1.0, since the first sign-off (run r06): the static drop (VSS 3.06% to 1.22%, by feeding the rails under the M8 ties at every strap, run r09), the hold buffers (8,405 to 2,851, by clocking the memories ahead of the flops that write them, runs r07 and r08), routing congestion (first global routes from 59,992 to 6,267 tracks of overflow, by one bank in each page-buffer column, runs r10 and r11), reverse-order datagrams (857 to 1,000 words per 1,000 cycles, review item S5), the input during a long readout (178 to 500 fragments per 1,000 cycles, S4), the stitched netlist's equivalence in CI (now proved in two jobs), review items S8 to S15, and coverage and mutants, which run in full again. The reviews are kept in the design review.
+
+Open items
+----------
+
+Release 1.3 is signed off (SIGNOFF PASS). Releases 1.4, 1.4.1 and 1.5 are not signed off: each gives SIGNOFF OPEN on the mutant bar of ECO 1's patched copy, 25 of 30 against 26, with every other check passed. The one new survivor, bit 25 of ``FRAGMENTS`` stuck at 0 in its full test, acts only on a counter at 0xFFFFFFFF. The directed counter test catches it on the RTL, but sign-off's mutant check simulates a flattened netlist of the RTL in which registers keep no names, so the test's preload cannot be built there (run r29), and no run of the locked testbench counts that far. The items stand in ``signoff/pending`` for ``fre_eco1`` and ``fre_spares``.
+
+Open in releases 1.4, 1.4.1 and 1.5: the mutant bar of ECO 1's patched copy (25 of 30, ``signoff/pending``). The directed counter test runs only as a check of the project, on the RTL in CI and on the netlists in ``make signoff``. Its read sweep covers ``FRAGMENTS`` only, its clear sweep the size counter only and its clear by write three counters, and two drops never meet in the shared incrementer, because the context engine reports one a cycle. A fix in metal pays 38 to 48 ps for each spare gate, and the context engine's drop cause has 57 to 79 ps of slack, so a fix there can take at most one gate in series (S48). Two thirds of the control registers that the spare cover weighs are storage arrays, so some clusters sit over arrays (S54). Release 1.5's views differ from release 1.4's by up to 89.5 ps, so the chip must time the block again.
+
+Known weaknesses
+----------------
+
+Known weaknesses that no check fails: the request that meets a fragment reaching the context engine after its datagram completed, a new datagram's fragment that meets a full set in which one datagram is storing its last fragment, a register write repeated at a register reset and a cut-off datagram's missing ``out_last`` are not checked by the bench (the verification chapter lists them), and eight drawn mutants survive, each explained there. No run reaches the same-cycle case of review item S16 or the engine's state that holds a late successor for a second cycle (S17). A writer that waits for the bank that the reader keeps has no fixed bound on its wait, a parking place can stay taken while the reader alternates (S24), and with two-word fragments a queue that stays above about 15 words fills the lookup's in-flight table and slows the input (S25). No run of the bench reaches the last case. With the memory clocks gated, an idle cycle gives the macro models no edge, so their output holds the last word read and the bench can no longer show a use of stale read data (S29). The memories come 31 to 93 ps ahead of the flops that write them, around the plan's 60 ps, because the levels of a branch lie 20 to 40 ps apart (S27). The port inputs still take 1,188 of the 1,382 hold buffers.
