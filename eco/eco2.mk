@@ -69,3 +69,45 @@ $(ECO2_FLOW_DIR)/fre_final.gds: $(ECO2_FLOW_DIR)/fre_final.def flow/stream_gds.p
 eco2: $(ECO2_FLOW_DIR)/12_eco2.odb
 eco2-final: $(ECO2_FLOW_DIR)/fre_final.def $(ECO2_FLOW_DIR)/fre_final.v $(ECO2_FLOW_DIR)/fre_final.gds
 	@cat $(ECO2_FLOW_DIR)/reports/final.txt
+
+# the project's checks on release 1.6's layout, as on release 1.5's: macros, legality, the hold
+# buffer count and Vt mix, the floorplan, the spare check with the used and free spares against the
+# ECO's table, the scan shift through release 1.5's chains (the ECO touches no scan connection), and
+# the four-state reset check of ECO 2's RTL and of the changed netlist
+.PHONY: eco2-check-final eco2-scan-shift eco2-xcheck eco2-xcheck-netlist eco2-bad-inputs
+eco2-check-final: $(ECO2_FLOW_DIR)/fre_final.def $(ECO2_FLOW_DIR)/fre_final.v $(ECO2_FLOW_DIR)/fre_final.gds
+	python3 scripts/check_macros.py $(ECO2_FLOW_DIR)/fre_final.v $(ECO2_FLOW_DIR)/fre_final.gds
+	$(call timed,eco2_checks_final,env FLOW_BUILD=$(ECO2_FLOW_DIR) FLOW_CHECK_STAGE=12_eco2 FLOW_CHECK_LEGAL=1 \
+	  FLOW_CLOCK_TREE=1 $(PNR) flow/checks.tcl)
+	@grep "Vt mix" $(LOG_DIR)/eco2_checks_final.log
+	python3 scripts/check_floorplan.py --def $(ECO2_FLOW_DIR)/fre_final.def --settings flow/settings.tcl
+	$(SPARE_CHECK) --def $(ECO2_FLOW_DIR)/fre_final.def --states $(ECO2_FLOW_DIR)/spare_cells.tsv \
+	  --table $(ECO2_FLOW_DIR)/spare_check.tsv
+
+eco2-scan-shift: $(ECO2_FLOW_DIR)/fre_final.v $(SPARES_FLOW_DIR)/scan_chains_tree.tsv
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO2_FLOW_DIR)/fre_final.v \
+	  SCAN_CHAINS=$(SPARES_FLOW_DIR)/scan_chains_tree.tsv SCAN_OUT=$(ECO2_FLOW_DIR)/scan_shift
+
+eco2-xcheck: $(ECO2_DESIGN)
+	python3 scripts/xcheck_after_reset.py --files $(ECO2_COPY_SOURCES) --bench-dir $(ECO2_SRC)/tb --out $(ECO2_FLOW_DIR)/xcheck
+
+eco2-xcheck-netlist: eco2-scan-shift
+	python3 scripts/xcheck_after_reset.py --files $$(grep -e /stdcell/ -e /flops.v $(ECO2_FLOW_DIR)/scan_shift/files.f) \
+	  $(ECO2_FLOW_DIR)/scan_shift/fre.v --bench-dir $(ECO2_SRC)/tb --out $(ECO2_FLOW_DIR)/xcheck_netlist
+
+# the spare check must fail on release 1.6's layout when the ECO's table lists a used spare as free
+eco2-bad-inputs: $(ECO2_FLOW_DIR)/fre_final.def
+	@mkdir -p $(BAD_DIR)
+	@sed '0,/\teco2\t/s/\teco2\t/\tfree\t/' $(ECO2_FLOW_DIR)/spare_cells.tsv > $(BAD_DIR)/eco2_spare_states.tsv
+	@! cmp -s $(ECO2_FLOW_DIR)/spare_cells.tsv $(BAD_DIR)/eco2_spare_states.tsv
+	$(call fails,eco2_spare_states,$(SPARE_CHECK) --def $< --states $(BAD_DIR)/eco2_spare_states.tsv)
+
+# layout pictures: the whole block, and the area of the change with only the changed nets' cells
+# and wires
+.PHONY: eco2-picture
+eco2-picture: doc/images/fre_eco2_layout.png
+doc/images/fre_eco2_layout.png: $(ECO2_FLOW_DIR)/fre_final.def flow/picture.tcl flow/shrink_picture.py
+	$(call timed,eco2_picture,env QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(ECO2_FLOW_DIR) FLOW_PICTURE=fre_final \
+	  FLOW_PICTURE_AREA='52 4 80 22' FLOW_PICTURE_NETS=$(ECO2_FLOW_DIR)/eco2_changed_nets.txt $(OPENROAD) -exit -no_init flow/picture.tcl)
+	$(PYTHON_KLAYOUT) flow/shrink_picture.py $(ECO2_FLOW_DIR)/fre_final_picture_full.png $@
+	cp $(ECO2_FLOW_DIR)/fre_final_picture_area.png doc/images/fre_eco2_change.png

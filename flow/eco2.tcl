@@ -121,6 +121,7 @@ foreach {name register gate} $counters {
     error "eco2: not full of $name ([$net getName]) does not drive the enable of $gate"
   }
   lappend not_full $net
+  dict set counter_of [$net getName] $name
 }
 
 # the address decodes: "not ID" and "not STATUS", both from the access address registers alone
@@ -238,6 +239,7 @@ set index 0
 foreach group $groups {
   set nets [lmap item $group {lindex $item 0}]
   set points [lmap net $nets {driver_point $net}]
+  puts "eco2: any_full_$index takes the counters [join [lmap net $nets {dict get $counter_of [$net getName]}] {, }]"
   if {[llength $nets] == 3} {
     lappend any [use_spare NAND3x1_ASAP7_75t_R any_full_$index $points [list A [lindex $nets 0] B [lindex $nets 1] C [lindex $nets 2]]]
   } else {
@@ -317,7 +319,7 @@ foreach inst [lsort -dictionary -index 0 [lmap inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set state [expr {[dict exists $roles $name] ? "eco2" : "free"}]
   puts $spares [format "%s\t%s\t%.3f\t%.3f\t%s\t%s\t%s" $name [[$inst getMaster] getName] [um $x] [um $y] \
-    [$inst getOrient] $state [expr {[dict exists $roles $name] ? [dict get $roles $name] : "-"}]]
+    [dict get {R0 N R90 W R180 S R270 E MY FN MYR90 FW MX FS MXR90 FE} [$inst getOrient]] $state [expr {[dict exists $roles $name] ? [dict get $roles $name] : "-"}]]
 }
 close $spares
 

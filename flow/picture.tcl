@@ -25,3 +25,33 @@ if {[info exists ::env(FLOW_PICTURE_ONLY)]} {
   save_image -width 480 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} -display_option {Nets/Clock false} $build/${name}_picture_only.png
 }
+
+# a third picture of an area (x0 y0 x1 y1 in um) with only the cells and wires of listed nets, to
+# show a metal change
+if {[info exists ::env(FLOW_PICTURE_AREA)] && [info exists ::env(FLOW_PICTURE_NETS)]} {
+  set block [ord::get_db_block]
+  set list [open $::env(FLOW_PICTURE_NETS)]
+  set shown {}
+  foreach net_name [split [string trim [read $list]] \n] {
+    dict set shown $net_name 1
+  }
+  close $list
+  set keep {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[dict exists $shown [$net getName]]} {
+      foreach iterm [$net getITerms] {
+        dict set keep [[$iterm getInst] getName] 1
+      }
+    } elseif {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && ![dict exists $keep [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  save_image -width 480 -area $::env(FLOW_PICTURE_AREA) -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} $build/${name}_picture_area.png
+}

@@ -18,7 +18,9 @@ def main(argv=None):
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[], help="LEF files with the cells' and macros' sizes")
-    parser.add_argument("--table", help="write the spare cells (name, type, place) to this file")
+    parser.add_argument("--table", help="write the spare cells (name, type, place, state) to this file")
+    parser.add_argument("--states", help="a metal change's table of spares (name ... state), whose used spares "
+                        "must be those that the layout uses")
     arguments = parser.parse_args(argv)
 
     settings = read_settings(arguments.settings)
@@ -89,6 +91,7 @@ def main(argv=None):
                         if pin in target.get(macro, []):
                             target[macro].remove(pin)
     most_loads = 0
+    used = set()
     for index, names in sorted(clusters.items()):
         tie_nets = [f"spare_{index}_tie_lo_{copy}" for copy in range(1, tie_low_count + 1)]
         for tie_net in tie_nets:
@@ -103,6 +106,14 @@ def main(argv=None):
             check.expect(loads <= tie_loads_max, f"spares: {tie_net} carries {loads} inputs, over {tie_loads_max}")
         for name in names:
             master = components[name]["master"]
+            # a spare that a metal change took drives a net of its own; its inputs may be anywhere
+            driven = [pins_of[name].get(pin) for pin in outputs.get(master, []) if pins_of[name].get(pin) is not None]
+            if master != tie_low and driven:
+                used.add(name)
+                for net in driven:
+                    loads = [item for item in design["nets"].get(net, []) if item[0] != name]
+                    check.expect(loads, f"spares: used {name} drives {net}, which has no load")
+                continue
             for pin in inputs.get(master, []):
                 net = pins_of[name].get(pin)
                 check.expect(net in tie_nets, f"spares: {name}/{pin} is on {net}, not on a tie net of its cluster")
@@ -192,17 +203,38 @@ def main(argv=None):
           f"({100 * share:.2f}% of {logic_area:.0f} um2 of logic)")
     print("spares by type: " + ", ".join(f"{master} {count}" for master, count in sorted(counts.items())))
     print(f"spares: at most {most_loads} inputs on a tie-low net")
+    free = len([name for name in spares if components[name]["master"] not in (tie_low, tie_high)]) - len(used)
+    print(f"spares: {len(used)} used by a metal change, {free} free and tied"
+          + (f" (used: {', '.join(sorted(used))})" if used else ""))
+    if arguments.states:
+        listed = set()
+        with open(arguments.states) as states:
+            header = None
+            for line in states:
+                if line.startswith("#"):
+                    continue
+                fields = line.rstrip("\n").split("\t")
+                if header is None:
+                    header = fields
+                    continue
+                row = dict(zip(header, fields))
+                if row.get("state") not in ("free", None):
+                    listed.add(row["name"])
+        check.expect(header is not None and "state" in header, f"spares: {arguments.states} has no state column")
+        check.expect(listed == used, f"spares: the layout uses {sorted(used - listed)[:3]} beyond the table and not "
+                                     f"{sorted(listed - used)[:3]} that it lists as used")
     print(f"spares: farthest logic cell {farthest['logic'][0]:.1f} um from a cluster ({farthest['logic'][1]}), "
           f"farthest control register {farthest['control'][0]:.1f} um ({farthest['control'][1]}), "
           f"farthest clock gate of a control unit {farthest['control clock gate'][0]:.1f} um ({farthest['control clock gate'][1]})")
 
     if arguments.table:
         with open(arguments.table, "w") as table:
-            table.write("name\ttype\tx_um\ty_um\torient\n")
+            table.write("name\ttype\tx_um\ty_um\torient\tstate\n")
             for index, names in sorted(clusters.items()):
                 for name in sorted(names, key=lambda item: (components[item]["location"][1], components[item]["location"][0])):
                     item = components[name]
-                    table.write(f"{name}\t{item['master']}\t{um(item['location'][0]):.3f}\t{um(item['location'][1]):.3f}\t{item['orient']}\n")
+                    state = "used" if name in used else "free"
+                    table.write(f"{name}\t{item['master']}\t{um(item['location'][0]):.3f}\t{um(item['location'][1]):.3f}\t{item['orient']}\t{state}\n")
 
     for failure in check.failures[:40]:
         print(f"FAIL {failure}")
