@@ -18,6 +18,7 @@ include eco/proof.mk
 include flow/spares.mk
 include eco/saturation.mk
 include eco/eco2.mk
+include eco/masks.mk
 
 # sign-off of release 1.3, of ECO 1 (release 1.4) and of release 1.5: the layouts rebuilt from the
 # sources, the sign-off command on each configuration, then the checks that the project keeps for
