@@ -153,7 +153,8 @@ Synthesis named the gates and nets of release 1.5 freely, so ``scripts/find_nets
 nets that the change needs by simulating release 1.5's final netlist: every register output is a
 free input, the counters and the access address are driven with values that make each function
 likely (2,048 lanes), and each net of the counters' enable cones and of the read data registers'
-cones is compared with each function. Each function is carried by exactly one net:
+cones is compared with each function. Inside the cones searched, each function is carried by
+exactly one net (a buffered copy of "not STATUS", ``net1320``, lies outside them):
 
 - each counter's "not full", the ``OR4x1`` at the top of its full-detect tree, whose only load is
   the logic of the counter's clock gate enable (for example ``_028924_`` of ``DATAGRAMS``, driven
@@ -180,7 +181,10 @@ Gate                   Function                                   Takes
 
 Bits 1 and 24 take D' in place of the inverter's output, so the gate stands where the inverter
 stood in the path. The two inverters keep their inputs and lose their outputs' nets; they stay in
-place and drive nothing, as a spare does. Ten spares in all, of the types that every cluster holds.
+place and drive nothing. Their inputs still load D': ``_073552_`` stands 0.8 um from its driver, and
+``_073719_`` 7.7 um from its own, so the net into bit 24's ``OAI21x1`` runs to both and grew from 7.5
+to 19.1 um, with a rising slew of 82.9 ps, inside 345 ps of slack (S60). Ten spares in all, of the
+types that every cluster holds.
 
 ``flow/eco2.tcl`` checks each named net by structure before it uses it: each "not full" comes from
 its counter's 32 registers alone and drives the logic of its clock gate's enable; both decodes come
@@ -190,12 +194,26 @@ the gate joins (a spare is free while every input is on its cluster's tie nets a
 open), in the order of the table, and connects it. Run r35 took seven spares of cluster 1 at
 (67.3, 16.2), the ``NAND3x1`` of clusters 33 at (76.3, 19.1) and 50 at (73.2, 7.1), and the
 ``AND2x2`` of cluster 25 at (55.2, 10.3), at most 13.3 um from the mean of the cells that each
-joins. The longest new or changed nets are the two decodes, routed again at 43.3 um (not ID) and
-26.0 um (not STATUS) with their old loads; the new nets are 0.2 to 13.9 um long.
+joins. The longest new or changed nets are the two decodes, routed again at 43.3 um (not ID, 34.6 um
+before) and 26.0 um (not STATUS, 24.0 um before) with their old loads; the eleven "not full" nets
+grew from 0.5 to 7.0 um to 5.4 to 21.3 um, and the new nets are 0.2 to 13.9 um long.
+
+The ten cells take every ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``NAND3x1`` and ``OAI21x1`` of cluster 1,
+the cluster nearest the counters and the read multiplexer. Over the spares left free, a register of
+the register file is now up to 28.2 um from a free ``NAND3x1`` and 18.2 um from a free ``AND2x2``
+(11.3 um for every type before), and 269 of the 7,237 control registers lie more than 14 um from a
+free ``NAND3x1`` (107 from a free ``AND2x2``), by the review of this plan (S56). So the plan's bounds
+(Spare cells) hold for release 1.5's spares, not for what a metal change leaves; release 1.6's table
+of spares gives what is free. Taking these cells from farther clusters would have lengthened the
+counter tree's wires for the sake of a later fix of the same logic, which would itself pay the
+distance; the choice stays the nearest cell.
 
 Estimated slack at the slow corner, before the layout, with release 1.5's arrivals from the flow's
 extraction and 48 ps for each spare gate with its wires (the upper end of the cost that review item
-S48 measured, 38 to 48 ps):
+S48 measured, 38 to 48 ps). The estimate leaves out S48's load term, about 9 ps for each fF that a
+changed net adds to an ``x1`` driver: the latest "not full" driver, ``_059320_``, went from 62.7 to
+83.6 ps as its load went from 0.6 to 3.2 fF, and the four spares of the chain took 131.6 ps in all
+rather than 192 ps, so the two errors cancelled (S61).
 
 =============================  =============  ========  ==========  ============================
 Path                           arrival (ps)   gates     estimated   run r35
@@ -208,8 +226,9 @@ decodes to bits 0, 1 and 24    820.9 at most  1         583 ps      not the wors
 =============================  =============  ========  ==========  ============================
 
 The arrival of D' is taken at the inverter's output, which overstates it by the inverter's delay.
-The required times are those of release 1.5's read data registers (1,449.0 to 1,458.4 ps), which a
-gated clock loads one cycle after the access. Hold at the fast corner is 67.0 to 96.2 ps on the new
+The required times are those of release 1.5's worst paths into the read data registers (1,449.0 to
+1,458.4 ps), which a gated clock loads one cycle after the access; the new chain from the counters
+reaches bit 24 rising, whose required time is 1,435.3 ps in run r35 (S61). Hold at the fast corner is 67.0 to 96.2 ps on the new
 paths in run r35, since each starts at a register a full path away. Reset needs nothing new: a core
 reset clears the counters, so every "not full" is 1 and bit 24 reads 0, and ``ID`` is a constant.
 In shift mode the read data registers take ``SI``; the new gates lie on their ``D`` side only, add no
@@ -228,24 +247,32 @@ Layout
    each spare used by ECO 2 with its role, or free).
 3. ``flow/eco2_route.tcl`` reads the edited DEF into a scratch session, makes every other routed
    net special with its shapes as special wires, so that the router can neither move nor rip them
-   up, and routes the 31 nets with global and detailed routing. The router mends antennas by its
-   choice of layers; a violation left stops the flow, since a diode would be a new cell. The
-   signal layers end at M7, so M8 and M9 carry only the power grid.
+   up, and routes the 31 nets with global and detailed routing. The signal layers end at M7, so M8
+   and M9 carry only the power grid. The kit's LEF files hold no antenna rules, so the antenna
+   check finds nothing by construction; a violation would stop the flow at the next step, since a
+   diode would be a new cell.
 4. ``scripts/splice_def.py`` replaces those 31 nets' entries in the edited DEF with the scratch
    session's and adds any via definition that they need; every other line stays as it was.
    ``flow/eco2_load.tcl`` reads the result as the stage's database, checks antennas, and writes the
    slack and the paths through each rewired spare.
 
-``make eco2-final`` then writes the DEF, netlist and GDS with the flow's finishing script. Slew,
-antenna and hold would be mended with wiring and free spare buffers only; run r35 needed none.
+``make eco2-final`` then writes the DEF, netlist and GDS with the flow's finishing script. Slew
+and hold would be mended with wiring and free spare buffers only; run r35 needed none (no slew,
+capacitance or fanout violation, hold at least 67.0 ps on the new paths).
 
 Sign-off
 ~~~~~~~~
 
 ``signoff/fre_eco2.toml`` includes the ECO's locked limits and repeats the block's configuration
 with ECO 2's design file and synthesis. Its ``[frozen]`` table starts from release 1.5's final DEF,
-keeps the base layers, pins, pin order, outline and ports, and holds the layers ``M8``, ``M9``,
-``V7`` and ``V8`` (the power grid's straps and their vias). Its goals allow no cell added, removed,
-moved or resized, and at most 36 nets routed again: the ten new nets, the 16 that gain or lose a
-pin, the two removed, and at most two tie nets in each of the four clusters used. The frozen check
-counted 33 in run r35 (the 31 routed and the two removed). The power goal of 59.5 mW stays.
+keeps the base layers, pins, pin order, outline, ports and clock tree (integration balances the
+chip's clock against release 1.5's abstract), and holds the layers ``M8``, ``M9``, ``V7`` and ``V8``
+(the power grid's straps and their vias). Its goals allow no cell added, removed, moved or resized,
+and 33 nets routed again: the ten new nets, the 16 that gain or lose a pin, the two removed, and
+the five tie nets of the four clusters used. The frozen check counted 33 in run r35. The power goal
+of 59.5 mW stays.
+
+The grid also has rails on M1 and M2 and via stacks through M3 to M7, on layers that the change
+routes, so no layer below M8 can be held whole. ``make eco2-grid`` compares the special nets of
+both final DEFs statement for statement, and ``make eco2-masks`` lists the GDS layers whose shapes
+differ and fails on a base layer or on M8, M9, V7 or V8.

@@ -95,12 +95,23 @@ eco2-xcheck-netlist: eco2-scan-shift
 	python3 scripts/xcheck_after_reset.py --files $$(grep -e /stdcell/ -e /flops.v $(ECO2_FLOW_DIR)/scan_shift/files.f) \
 	  $(ECO2_FLOW_DIR)/scan_shift/fre.v --bench-dir $(ECO2_SRC)/tb --out $(ECO2_FLOW_DIR)/xcheck_netlist
 
-# the spare check must fail on release 1.6's layout when the ECO's table lists a used spare as free
+# the power grid of release 1.6 against release 1.5's, statement for statement, since the grid's
+# rails and via stacks on M1 to M7 lie on layers that the change routes
+.PHONY: eco2-grid
+eco2-grid: $(SPARES_FLOW_DIR)/fre_final.def $(ECO2_FLOW_DIR)/fre_final.def
+	python3 scripts/compare_special_nets.py $^
+
+# the spare check must fail on release 1.6's layout when the ECO's table lists a used spare as free,
+# and the grid comparison when one statement of the grid moves
 eco2-bad-inputs: $(ECO2_FLOW_DIR)/fre_final.def
 	@mkdir -p $(BAD_DIR)
 	@sed '0,/\teco2\t/s/\teco2\t/\tfree\t/' $(ECO2_FLOW_DIR)/spare_cells.tsv > $(BAD_DIR)/eco2_spare_states.tsv
 	@! cmp -s $(ECO2_FLOW_DIR)/spare_cells.tsv $(BAD_DIR)/eco2_spare_states.tsv
 	$(call fails,eco2_spare_states,$(SPARE_CHECK) --def $< --states $(BAD_DIR)/eco2_spare_states.tsv)
+	@awk '/^SPECIALNETS/ {grid = 1} grid && !done && /NEW M2 18 / {sub(/NEW M2 18 /, "NEW M2 36 "); done = 1} {print}' \
+	  $< > $(BAD_DIR)/eco2_grid_moved.def
+	@! cmp -s $< $(BAD_DIR)/eco2_grid_moved.def
+	$(call fails,eco2_grid_moved,python3 scripts/compare_special_nets.py $< $(BAD_DIR)/eco2_grid_moved.def)
 
 # layout pictures: the whole block, and the area of the change with only the changed nets' cells
 # and wires

@@ -11,12 +11,13 @@ flow = "build/eco2/flow"
 start = "build/spares/flow"
 
 # release 1.5's base masks are made: every cell stays where and as it is, fillers too, and only
-# signal wiring below M8 changes; the power grid's straps on M8 and M9 and their vias stay
+# signal wiring below M8 changes; the power grid's straps on M8 and M9 and their vias stay, and the
+# chip's clock stays balanced against release 1.5's tree
 [frozen]
 start = "$start/fre_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
+keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
-reason = "a metal-only ECO on release 1.5, whose base layers are in fabrication: no cell is added, removed, moved or resized, the chip's floorplan keeps release 1.5's abstract, and the power grid on M8 and M9 is held"
+reason = "a metal-only ECO on release 1.5, whose base layers are in fabrication: no cell is added, removed, moved or resized, the chip's floorplan keeps release 1.5's abstract and its clock tree, and the power grid on M8 and M9 is held"
 
 [[goal]]
 figure = "cells_added"
@@ -37,10 +38,10 @@ max = 0
 # the ECO method's count: 10 new nets between the rewired spares and the read data registers, 16
 # nets that gain or lose a pin (11 counters' "not full", the ID and STATUS decodes, bit 0's old
 # read data net, the inverted read data of bits 1 and 24), 2 nets removed with the inverters they
-# joined to bits 1 and 24, and at most 2 tie nets in each of the 4 clusters whose spares are used
+# joined to bits 1 and 24, and the 5 tie nets of the 4 clusters whose spares are used
 [[goal]]
 figure = "nets_rerouted"
-max = 36
+max = 33
 
 # power on the workload at TT, 5% under the 62.72 mW of release 1.2; the specification sets no bar
 [[goal]]
