@@ -20,19 +20,21 @@ include eco/saturation.mk
 include eco/eco2.mk
 include eco/masks.mk
 
-# sign-off of release 1.3, of ECO 1 (release 1.4) and of release 1.5: the layouts rebuilt from the
-# sources, the sign-off command on each configuration, then the checks that the project keeps for
-# itself on each layout and the counter proof; every part runs, and any failure fails the target
-# (SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv)
+# sign-off of release 1.3, of ECO 1 (release 1.4), of release 1.5 and of ECO 2 (release 1.6): the
+# layouts rebuilt from the sources, the sign-off command on each configuration, then the checks that
+# the project keeps for itself on each layout and the proofs; every part runs, and any failure fails
+# the target (SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv)
 .PHONY: signoff ci
-signoff: final eco1-final eco1-synth spares-final
+signoff: final eco1-final eco1-synth spares-final eco2-final eco2-synth
 	@status=0; \
 	signoff run signoff/fre.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fre_eco1.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fre_spares.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/fre_eco2.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	python3 scripts/power_sources.py --check --def $(FLOW_DIR)/fre_final.def --config signoff/fre.toml || status=1; \
 	python3 scripts/power_sources.py --check --def $(ECO1_FLOW_DIR)/fre_final.def --config signoff/fre_eco1.toml || status=1; \
 	python3 scripts/power_sources.py --check --def $(SPARES_FLOW_DIR)/fre_final.def --config signoff/fre_spares.toml || status=1; \
+	python3 scripts/power_sources.py --check --def $(ECO2_FLOW_DIR)/fre_final.def --config signoff/fre_eco2.toml || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	python3 scripts/xcheck_after_reset.py --out $(FLOW_DIR)/xcheck || status=1; \
@@ -42,20 +44,30 @@ signoff: final eco1-final eco1-synth spares-final
 	$(MAKE) --no-print-directory eco1-saturation eco1-saturation-netlist eco1-saturation-bad || status=1; \
 	$(MAKE) --no-print-directory spares-check-final || status=1; \
 	$(MAKE) --no-print-directory spares-xcheck-netlist spares-saturation-netlist || status=1; \
+	$(MAKE) --no-print-directory eco2-check-final eco2-grid eco2-masks || status=1; \
+	$(MAKE) --no-print-directory eco2-xcheck eco2-xcheck-netlist || status=1; \
+	$(MAKE) --no-print-directory eco2-saturation eco2-saturation-netlist eco2-saturation-bad || status=1; \
+	$(MAKE) --no-print-directory eco2-bad-inputs masks-bad || status=1; \
 	$(MAKE) --no-print-directory proof || status=1; \
 	$(MAKE) --no-print-directory proof-release || status=1; \
+	$(MAKE) --no-print-directory proof-eco2 proof-eco2-on-eco1 || status=1; \
 	exit $$status
 
 # continuous integration: sources, bench, coverage and mutants of release 1.3 and of ECO 1's patched
-# copy, the counter proof on both RTLs, release 1.5's sources and its flow through the spare stage
-# and detailed placement with its checks, release 1.3's flow through placement with its checks, the
-# shift simulation of the stitched netlist, equivalence and the early sign-off
+# copy, sources and bench of ECO 2's copy, the counter proof on both RTLs and the read proof on ECO
+# 2's and ECO 1's, the directed counter test of both ECOs on their RTL with their bad inputs, release
+# 1.5's sources and its flow through the spare stage and detailed placement with its checks, release
+# 1.3's flow through placement with its checks, the shift simulation of the stitched netlist,
+# equivalence and the early sign-off
 ci:
 	signoff run signoff/fre.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) --no-print-directory eco1-src
 	signoff run signoff/fre_eco1.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1
 	$(MAKE) --no-print-directory proof proof-release eco1-bad-sources
 	$(MAKE) --no-print-directory eco1-saturation eco1-saturation-bad-sources
+	$(MAKE) --no-print-directory eco2-src
+	signoff run signoff/fre_eco2.toml -j 8 --only lock,design,bench --out build/signoff/ci_eco2
+	$(MAKE) --no-print-directory proof-eco2 proof-eco2-on-eco1 eco2-saturation eco2-saturation-bad-sources
 	signoff run signoff/fre_spares.toml -j 8 --only lock,design --out build/signoff/ci_spares
 	$(MAKE) --no-print-directory spares-ci-flow spares-bad-inputs
 	$(MAKE) --no-print-directory place ci-flow

@@ -122,3 +122,15 @@ doc/images/fre_eco2_layout.png: $(ECO2_FLOW_DIR)/fre_final.def flow/picture.tcl 
 	  FLOW_PICTURE_AREA='52 4 80 22' FLOW_PICTURE_NETS=$(ECO2_FLOW_DIR)/eco2_changed_nets.txt $(OPENROAD) -exit -no_init flow/picture.tcl)
 	$(PYTHON_KLAYOUT) flow/shrink_picture.py $(ECO2_FLOW_DIR)/fre_final_picture_full.png $@
 	cp $(ECO2_FLOW_DIR)/fre_final_picture_area.png doc/images/fre_eco2_change.png
+
+# hand-off views of release 1.6, read back against its flat timing and compared arc by arc with
+# release 1.5's, with the table of spares and their states
+.PHONY: eco2-handoff
+eco2-handoff: $(ECO2_FLOW_DIR)/fre_final.def $(ECO2_FLOW_DIR)/fre_final.v $(ECO2_FLOW_DIR)/fre_final.gds
+	$(MAKE) --no-print-directory spares-handoff
+	$(MAKE) --no-print-directory views HANDOFF_FLOW=$(ECO2_FLOW_DIR) HANDOFF_STAGE=12_eco2 \
+	  HANDOFF_CHAINS=$(SPARES_FLOW_DIR)/scan_chains_tree.tsv
+	$(SPARE_CHECK) --def $(ECO2_FLOW_DIR)/fre_final.def --states $(ECO2_FLOW_DIR)/spare_cells.tsv \
+	  --table $(ECO2_FLOW_DIR)/views/fre_spare_cells.tsv
+	python3 scripts/compare_releases.py --before $(SPARES_FLOW_DIR)/views/readback --after $(ECO2_FLOW_DIR)/views/readback \
+	  --corners $(HANDOFF_CORNERS) --out $(ECO2_FLOW_DIR)/views/release_comparison.rst
