@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. S4 to S9 come from a review of the storage units after they were changed to name each fragment's pages at its descriptor, made from the requirements, the plan, the interface chapter and the unit chapters alone. S10 to S15 come from a review of the bank schedule in which the reader names its bank, made from the requirements, the plan and the unit chapters alone before that RTL was committed. S16 to S22 come from a review of the schedule in which the writer places the pages and parks words, of the late successor of an inner fill and of the lookup's holding register, made from the requirements, the plan and the unit chapters alone after that RTL was written. S23 to S25 come from a review of the schedule in which the reader always keeps its bank and the writer waits in a queue of 20 words, made from the requirements, the plan and the unit chapters alone after that RTL was written. S26 to S30 come from a review of the gated memory clocks, made from the requirements, the plan, the interface and unit chapters, the RTL and the macro models after that RTL was written, with the clock tree databases of the flow at that time. S31 to S42 come from a review of ECO 1, made from the interface chapter's change, the RTL patch, the ECO method and the changed netlist after they were written. S43 to S55 come from a review of the spare cells of release 1.5, made apart from their plan, from the requirements, the plan's Spare cells section, the spare stage and check, the RTL of ECO 1's patched copy and release 1.5's first final layout (run r30). Four likely fixes of control logic (S43 to S46) were made in metal on copies of that layout's final database and timed with the flow's extraction (run r31), and the plan and the release layout take the fixes given. The RTL was checked against each case. Runs are those of the verification chapter.
+The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. S4 to S9 come from a review of the storage units after they were changed to name each fragment's pages at its descriptor, made from the requirements, the plan, the interface chapter and the unit chapters alone. S10 to S15 come from a review of the bank schedule in which the reader names its bank, made from the requirements, the plan and the unit chapters alone before that RTL was committed. S16 to S22 come from a review of the schedule in which the writer places the pages and parks words, of the late successor of an inner fill and of the lookup's holding register, made from the requirements, the plan and the unit chapters alone after that RTL was written. S23 to S25 come from a review of the schedule in which the reader always keeps its bank and the writer waits in a queue of 20 words, made from the requirements, the plan and the unit chapters alone after that RTL was written. S26 to S30 come from a review of the gated memory clocks, made from the requirements, the plan, the interface and unit chapters, the RTL and the macro models after that RTL was written, with the clock tree databases of the flow at that time. S31 to S42 come from a review of ECO 1, made from the interface chapter's change, the RTL patch, the ECO method and the changed netlist after they were written. S43 to S55 come from a review of the spare cells of release 1.5, made apart from their plan, from the requirements, the plan's Spare cells section, the spare stage and check, the RTL of ECO 1's patched copy and release 1.5's first final layout (run r30). Four likely fixes of control logic (S43 to S46) were made in metal on copies of that layout's final database and timed with the flow's extraction (run r31), and the plan and the release layout take the fixes given. S56 to S61 come from a review of ECO 2's plan (the ECO method, ECO 2) made apart from it, from the requirements, the interface chapter, the RTL patch, the plan and release 1.5's layout, with proofs of the named nets' functions on release 1.5's final netlist and timing of release 1.5's routed database with the flow's extraction (run r36); the layout of run r35 was read to confirm findings. It found no high or medium fault. The RTL was checked against each case. Runs are those of the verification chapter.
 
 .. list-table::
    :header-rows: 1
@@ -352,3 +352,33 @@ The plan was reviewed before design work from the requirements and the plan alon
      - low
      - No change. The table of spares is written from the final layout by the spare check, and the plan gives the bound of 22 um that the check holds clock gates to, which the committed check now does.
      - the spare check on the final layout
+   * - S56
+     - The spares that ECO 2 leaves near the register file. The ten cells take every ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``NAND3x1`` and ``OAI21x1`` of cluster 1 at (67.3, 16.2), the ``NAND3x1`` of clusters 33 and 50 and the ``AND2x2`` of cluster 25, the four clusters nearest the counters and the read multiplexer. Measured between cell centres and cluster centres in release 1.5's final DEF, over the spares still free, the farthest register of ``u_regs`` is 28.2 um from a free ``NAND3x1`` (``u_regs.g_drop[6].count[30]`` at (83.2, 15.0), whose nearest is now that of cluster 25 instead of cluster 33 at 7.9 um) and 18.2 um from a free ``AND2x2`` (``u_regs.quota_limit_held[8]`` at (55.7, 13.4), cluster 32 instead of cluster 25 at 3.0 um), against 11.3 um for every type before. Of the 7,237 control registers, 269 lie more than 14 um from a free ``NAND3x1`` and 107 from a free ``AND2x2``, where none did before, so the bound of 14 um and the rule that every cluster holds every type (plan, Spare cells) no longer hold in release 1.6. ``NAND2x1``, ``NOR2x1`` and ``OAI21x1`` stay within 13.4 um. A later fix of the register file, such as a correction of ECO 2 itself, would take those two types from 18 to 28 um away, at about 9 ps for each added fF (S48).
+     - low
+     - The ECO method (Plan on release 1.5's netlist) now gives the cells that ECO 2 takes from cluster 1 and the reach over the spares left free, and says that the plan's bounds hold for release 1.5's spares and that release 1.6's table of spares gives what is free. The choice stays the nearest cell, since a later fix of this logic would pay the distance that a farther choice saves it.
+     - the review's reach measurement over the free spares (run r36)
+   * - S57
+     - What sign-off's frozen check holds. ``[frozen]`` holds the layers ``M8``, ``M9``, ``V7`` and ``V8``, but the power grid also has rails on ``M1`` and ``M2`` and stacks that rise through ``M3`` to ``M7`` (2,620 ``M1``, 9,286 ``M2`` and about 71,450 ``M3`` to ``M7`` entries in the special nets of release 1.5's final DEF), which the check cannot see. ``keep`` also leaves out ``clock_tree``, which ECO 1 held because integration balanced the chip's clock against the released abstract, a reason that holds for release 1.5's abstract as well. The goal of 36 nets routed again is three above the 33 that the method changes by construction (10 new, 16 with a changed pin, 2 removed, 5 tie nets), so three unrelated nets could be routed again unseen. The layout of run r35 itself is right: its final DEF has release 1.5's 350,011 components, pins, vias and both special nets unchanged, and only those 31 nets differ besides the 10 added and the 2 removed. No clock net is among them.
+     - low
+     - ``keep`` now takes ``clock_tree``, the goal is 33 nets, and ``make eco2-grid`` compares the special nets of both final DEFs statement for statement; it fails on one grid statement changed (``make eco2-bad-inputs``).
+     - sign-off's ``frozen`` check, ``make eco2-grid``
+   * - S58
+     - No simulation reads ``STATUS`` bit 24 as 1. The case files never fill a counter, the copy's four-state bench reads bit 24 only after reset, and the patch does not touch the directed counter test, which fills every counter. ``eco2.mk`` has no target that runs that test on ECO 2's copy or on release 1.6's netlist, and run with ECO 1's bench folder on release 1.6's netlist it would stop at its first check (``ID`` reads 0x46524502, and ECO 1's bench package expects 0x46524501). Bit 24 rests on the read proof of the RTL and on sign-off's equivalence, so a netlist of release 1.6 never sees a full counter in simulation, and a mutant that drops one counter from ``counter_full`` would survive every bench run.
+     - low
+     - The patch extends the copy's directed counter test to read ``STATUS`` bit 24 below full, at full, after a clear and after a core reset, for every counter, and to read ``ID``; it runs on ECO 2's RTL and on release 1.6's final netlist with ECO 2's bench folder.
+     - ``make eco2-saturation`` and ``make eco2-saturation-netlist``, with their bad inputs
+   * - S59
+     - Hand-off views of release 1.6. ``make eco2-final`` writes the DEF, netlist and GDS only. Unlike ECO 1 (``eco1-handoff``) and release 1.5 (``spares-handoff``), ECO 2 has no target that writes the SPEF, Liberty, LEF and SDC from its layout and compares them with the previous release, although 31 nets carry new wiring (the ``ID`` decode ``_043203_`` alone went from 34.6 to 43.2 um) and integration times the chip with the block's parasitics or model.
+     - low
+     - ``make eco2-handoff`` writes release 1.6's views, reads them back against flat timing and compares them arc by arc with release 1.5's; the integration notes (Release 1.6) give the result.
+     - ``make eco2-handoff``
+   * - S60
+     - The two inverters left in place. ``_073552_`` and ``_073719_`` keep their inputs on the inverted read data of bits 1 and 24 and drive nothing. By the plan's own rule a spare has its inputs on a tie net, so they are neither spares nor logic, and their inputs still switch on every read. ``_073719_`` at (72.79, 7.02) lies 7.7 um from the driver ``_073718_`` at (76.19, 11.34), so the net ``_043381_`` runs to both the inverter and the ``OAI21x1`` in cluster 1 and grew from 7.5 to 19.1 um, with its rising slew from 31.6 to 82.9 ps. The slack of bit 24 stays 345.5 ps, so nothing fails.
+     - low
+     - No change. The inverters' inputs stay on D': the slew is inside 345 ps of slack, and tying an input to a spare's tie net would put the design's own logic on the spare tie network, which the spare check holds to its cluster's cells. The ECO method now says what the two inverters load.
+     - none needed
+   * - S61
+     - Statements of the plan that the layout does not bear out, none of which changes a result. The required times of 1,449.0 to 1,458.4 ps are those of release 1.5's worst paths into bits 0, 1 and 24, while the new chain from the counters reaches bit 24 rising, with a 43.0 ps setup and 27.0 ps of reconvergence credit, so its required time in run r35 is 1,435.3 ps. The estimate also leaves out the load term of S48, although the eleven "not full" nets grew from lengths of 0.5 to 7.0 um to lengths of 5.4 to 21.3 um, and ``_059320_`` (``OR4x1``) went from 62.7 to 83.6 ps as its load went from 0.6 to 3.2 fF. The estimate held because the four spares of the chain took 131.6 ps, not 192 ps (476 ps measured, 451 ps estimated). "Each function is carried by exactly one net" holds only inside the cones searched, since ``net1320`` (``rebuffer1320``) also carries "not STATUS". The kit's LEF files hold no antenna rules, so the antenna step cannot find a violation, and ``flow/eco2_route.tcl`` only counts them (``flow/eco2_load.tcl`` stops).
+     - low
+     - The ECO method now gives the required time of the new chain, the load term of S48 and how the estimate came out, says that each function has one net inside the cones searched, and that the kit's antenna check finds nothing by construction.
+     - none needed
