@@ -577,3 +577,58 @@ every output open, so equivalence and the gate-level runs see them as constant l
 nothing. ``make signoff`` then runs the scan shift through all 16 chains and the four-state reset
 check of release 1.5's final netlist, and the directed counter test on it. The spare flops are on
 no chain, so no shift or reset check reaches them, and the spare check holds their ties.
+
+ECO 2
+-----
+
+Release 1.6 changes two register reads: ``ID`` gives revision 0x02, and ``STATUS`` bit 24 is set
+while a counter stands at 0xFFFFFFFF. ECO 2's copy has its own bench: the locked testbench, its
+package expecting the new ``ID`` and its case files written again by the copy's model, which differ
+from the locked ones in the ``ID`` reads alone. Sign-off of ``signoff/fre_eco2.toml`` runs it on the
+copy's RTL, on its synthesized netlist and on release 1.6's final netlist, and proves both netlists
+equivalent to the copy. No case file fills a counter, so those runs see bit 24 at 0 only.
+
+``make proof-eco2`` proves on the copy's register file, by k-induction from a free start, that a
+read of ``ID`` gives 0x46524502, that a read of ``STATUS`` gives bit 24 set exactly when one of the
+eleven counters stands at 0xFFFFFFFF in the cycle that the read samples, with its other bits as
+before, and that bit 24 reads 0 in the first access after a reset; covers show each case reached.
+``make proof-eco2-on-eco1`` runs the same properties, bounded, on ECO 1's copy, where the ``ID`` and
+bit 24 checks must fail and every other must hold. ``eco/proof/README.rst`` gives the properties and
+their limits.
+
+The patch also changes the copy's directed counter test. Besides all that ECO 1's test checks, it
+reads ``ID``, reads ``STATUS`` (exactly 0x100 after a reset and a core reset; bit 24 at 0 below full,
+1 at full, 0 after the full counter's clear by write, still 1 with a second counter full, and a write
+to ``STATUS`` ignored), and sweeps a read and a clear across a count for each of the eleven counters.
+Each read offset runs twice from the same state, reading the counter and then ``STATUS``, and bit 24
+must be 1 exactly where the counter reads 0xFFFFFFFF. ``FRAGMENTS`` and the size counter, one counter
+of each kind, take ECO 1's full 18 offsets; the other nine are bisected over -40 to 8 clk cycles to
+find where the read changes, then swept two offsets either side, since counters of one kind differ
+only in their latency from the ports. ``make eco2-saturation`` runs it on the copy's RTL (in CI) and
+``make eco2-saturation-netlist`` on release 1.6's final netlist (in ``make signoff``). The copy's
+four-state bench also reads ``STATUS`` after reset and requires bit 24 at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - failing check
+   * - ECO 1's RTL
+     - ``proof-eco2-on-eco1``: ``id_read`` and ``status_full`` fail at step 3; ``eco2_saturation_eco1``: ``ID`` reads 0x46524501
+   * - ECO 2's RTL with the overlap counter left out of ``counter_full``
+     - ``eco2_saturation_no_overlap``: ``STATUS`` reads 0x00000100 as overlap fills, where overlap reads 0xFFFFFFFF
+   * - ECO 2's RTL with ``counter_full`` registered, a cycle late
+     - ``eco2_saturation_registered``: ``STATUS`` reads 0x00000100 as ``FRAGMENTS`` fills
+   * - release 1.5's final netlist
+     - ``eco2_saturation_spares_netlist``: ``ID`` reads 0x46524501
+   * - release 1.6's table of spares with a used spare marked free
+     - ``eco2_spare_states``: the layout uses a spare that the table does not list
+   * - release 1.6's final DEF with one grid statement widened
+     - ``eco2_grid_moved``: the special net ``VDD`` differs
+   * - release 1.3's GDS against release 1.5's, and release 1.5's with one ``M9`` box added
+     - ``masks_release_13_15``: base layers differ; ``masks_m9_added``: the held layer ``M9`` differs
+
+The proof covers ``fre_regs`` alone with ``scan_en`` low and a model of the clock gate cell. The
+directed test's netlist run has no cell timing, so it shows bit 24's timing only to the clk cycle.
+ECO 1's RTL and release 1.5's netlist stop at the test's ``ID`` check and never reach its ``STATUS``
+checks; only the two changed RTLs show those checks failing.
