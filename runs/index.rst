@@ -396,3 +396,33 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - drc passed
      - release 1.3 SIGNOFF PASS (29 checks); releases 1.4 and 1.5 SIGNOFF OPEN (29 passed, mutants open); the project's checks and the proof passed on all three layouts
      - ``r34_release_15_signoff.rst``
+   * - r35 ECO 2 layout and first sign-off
+     - 79da5fa (layout), 2c0711c (configuration)
+     - metal-only edit of release 1.5's routed database, sign-off of ``fre_eco2``
+     - +33.3 (flow), +47.9 (sign-off)
+     - 0
+     - +8.3 (flow), +5.5 (sign-off)
+     - 0
+     - router 0, drc passed
+     - 10 spares rewired, 0 cells added, removed, moved or resized, 33 nets routed again; SIGNOFF FAIL on mutants (25 of 30) and the missing record row
+     - ``r35_eco2_layout.rst``
+   * - r36 review of ECO 2's plan
+     - 5edb2b3
+     - review against release 1.5's netlist, DEF and database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no high or medium fault; S56 to S61 (low)
+     - ``r36_eco2_review.rst``
+   * - r37 ECO 2 mutant bar
+     - eeec868
+     - mutant check with ECO 2's directed counter test as an extra bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the extra bench does not build in the check's flattened netlist; bar listed in ``signoff/pending``
+     - ``r37_eco2_mutants.rst``
