@@ -8,9 +8,63 @@ Releases are listed newest first. The open items and the known weaknesses follow
 Release 1.6 (ECO 2)
 -------------------
 
-Release 1.6 is release 1.5 with a second ECO, made in the metal layers on its spare cells. ``ID`` (0x000) reads 0x46524502, so its revision (bits 7:0) is 0x02 instead of 0x01. ``STATUS`` bit 24 (``counter_full``) reads 1 while any of the eleven statistics counters stands at 0xFFFFFFFF.
+Release 1.6 is release 1.5 with a second ECO, made in the metal layers on its spare cells. ``ID`` (0x000) reads 0x46524502, so its revision (bits 7:0) is 0x02 instead of 0x01. ``STATUS`` bit 24 (``counter_full``) reads 1 while any of the eleven statistics counters stands at 0xFFFFFFFF. Every cell of release 1.5 stays where and as it is, fillers included: ten free spares near the register file take the new logic, and 33 nets change (ECO method, ECO 2). Its base masks and its M8 and M9 are release 1.5's; M1 to M6 and V1 to V5 change. Its sign-off is open on the same mutant bar as releases 1.4 and 1.5.
 
-Figures to come from its release run.
+The figures of release 1.6 come from run r35, the first sign-off of its layout, on the working tree of commit 79da5fa (layout) with the configuration of commit 2c0711c. Run r36 reviewed the plan against release 1.5's layout, and run r37 tried ECO 2's directed counter test as an extra bench of the mutant check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - required
+     - measured
+     - run
+   * - sign-off of ``signoff/fre_eco2.toml``
+     - SIGNOFF PASS
+     - 28 checks passed; mutants failed (since listed in ``signoff/pending``) and the record check, which needs a row of ``runs/signoff.csv``
+     - r35
+   * - frozen against release 1.5's final DEF
+     - base layers, pins, pin order, outline, ports, clock tree, M8, M9, V7 and V8 unchanged
+     - 0 changes in each
+     - r35
+   * - cells added, removed, moved, resized; nets routed again
+     - 0 each; at most 33 (the ECO method's count)
+     - 0 each; 33
+     - r35
+   * - setup and hold, both modes, every corner
+     - slack at least 0
+     - setup +47.9 ps at SS, hold +5.5 ps at FF by sign-off, as release 1.5; new paths 345.5 ps setup, 67.0 ps hold by the flow's extraction
+     - r35
+   * - power on the workload at TT
+     - at most 59.5 mW
+     - 54.05 mW
+     - r35
+   * - static IR drop
+     - at most 3% per rail
+     - VDD 0.93%, VSS 1.08%
+     - r35
+   * - SLVT share, hold buffers (project's checks)
+     - at most 28%, at most 3,000
+     - 4.2% (2,513 of 59,922), 953
+     - r35
+   * - die area, macros, rates, read latency
+     - as release 1.3
+     - 32,182 um2, nine macros, 500 fragments and 1,000 words in and out per 1,000 cycles, 5 cycles
+     - r35
+   * - masks that change
+     - metal and vias only, not M8, M9, V7 or V8
+     - M1 to M6 and V1 to V5, between (54.3, 6.4) and (79.3, 22.0) um; the grid's special nets equal statement for statement
+     - r35
+   * - spares
+     - the ECO's table
+     - 10 used (seven of cluster 1, one each of clusters 25, 33 and 50), 1,508 free and tied
+     - r35
+   * - coverage; mutants, all and control
+     - 90% each; 26 of 30, 14 of 20
+     - 99.7% and 99.3%; 25 of 30 (open), 16 of 20
+     - r35
+
+Closed in release 1.6: ``ID`` tells the releases apart by their revision, and software reads one ``STATUS`` bit to learn that a counter has stopped. The directed counter test now sweeps the read in the filling cycle and the clear in the cycle of a count over all eleven counters, and reads ``STATUS`` bit 24 in each (ECO 2's copy). ``make handoff`` writes release 1.6's views and compares them with release 1.5's (integration chapter, Release 1.6).
 
 Release 1.5 (spare cells)
 -------------------------
@@ -282,9 +336,11 @@ Closed in release 1.0, since the first sign-off (run r06): the static drop (VSS 
 Open items
 ----------
 
-Release 1.3 is signed off (SIGNOFF PASS). Releases 1.4, 1.4.1 and 1.5 are not signed off: each gives SIGNOFF OPEN on the mutant bar of ECO 1's patched copy, 25 of 30 against 26, with every other check passed. The one new survivor, bit 25 of ``FRAGMENTS`` stuck at 0 in its full test, acts only on a counter at 0xFFFFFFFF. The directed counter test catches it on the RTL, but sign-off's mutant check simulates a flattened netlist of the RTL in which registers keep no names, so the test's preload cannot be built there (run r29), and no run of the locked testbench counts that far. The items stand in ``signoff/pending`` for ``fre_eco1`` and ``fre_spares``.
+Release 1.3 is signed off (SIGNOFF PASS). Releases 1.4, 1.4.1 and 1.5 are not signed off: each gives SIGNOFF OPEN on the mutant bar of ECO 1's patched copy, 25 of 30 against 26, with every other check passed. The one new survivor, bit 25 of ``FRAGMENTS`` stuck at 0 in its full test, acts only on a counter at 0xFFFFFFFF. The directed counter test catches it on the RTL, but sign-off's mutant check simulates a flattened netlist of the RTL in which registers keep no names, so the test's preload cannot be built there (run r29), and no run of the locked testbench counts that far. The items stand in ``signoff/pending`` for ``fre_eco1`` and ``fre_spares``. Release 1.6 is not signed off either: ``signoff/fre_eco2.toml`` gives SIGNOFF OPEN on the same draw and survivors (run r35), ECO 2's directed counter test, which reads ``STATUS`` bit 24 at every counter's fill, did not build in the mutant check for the same reason (run r37), and the item stands in ``signoff/pending`` for ``fre_eco2``.
 
 Open in releases 1.4, 1.4.1 and 1.5: the mutant bar of ECO 1's patched copy (25 of 30, ``signoff/pending``). The directed counter test runs only as a check of the project, on the RTL in CI and on the netlists in ``make signoff``. Its read sweep covers ``FRAGMENTS`` only, its clear sweep the size counter only and its clear by write three counters, and two drops never meet in the shared incrementer, because the context engine reports one a cycle. A fix in metal pays 38 to 48 ps for each spare gate, and the context engine's drop cause has 57 to 79 ps of slack, so a fix there can take at most one gate in series (S48). Two thirds of the control registers that the spare cover weighs are storage arrays, so some clusters sit over arrays (S54). Release 1.5's views differ from release 1.4's by up to 89.5 ps, so the chip must time the block again.
+
+Open in release 1.6: the mutant bar (25 of 30, ``signoff/pending``). The directed counter test's netlist run has no cell timing, so it shows bit 24's timing only to the clk cycle, and ECO 1's RTL and release 1.5's netlist stop at its ``ID`` check before its ``STATUS`` checks. ECO 2 took every ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``NAND3x1`` and ``OAI21x1`` of cluster 1, so a register of the register file is now up to 28.2 um from a free ``NAND3x1`` and 18.2 um from a free ``AND2x2``, and 269 control registers lie more than 14 um from a free ``NAND3x1`` (S56): the plan's bounds hold for release 1.5's spares, and release 1.6's table of spares gives what is left. The two inverters that drove read data bits 1 and 24 stay on their inputs and drive nothing (S60). Sign-off's frozen check can hold only M8 and M9 of the grid's layers; the project's grid comparison holds the rest.
 
 Known weaknesses
 ----------------
