@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The block is delivered as a routed hard macro named ``fre``, one for each 200G port group of the chip. ``make handoff`` writes the views of each release from its final layout, release 1.3's into ``build/flow/views``, release 1.4's into ``build/eco1/flow/views`` and release 1.5's into ``build/spares/flow/views``, checks them, and reads them back against flat timing of the layout. ``make views`` writes those of one layout. Each timing view and its parasitics are written in a session that has only that corner's libraries loaded. The supply feed that the chip must provide is given under Power.
+The block is delivered as a routed hard macro named ``fre``, one for each 200G port group of the chip. ``make handoff`` writes the views of each release from its final layout, release 1.3's into ``build/flow/views``, release 1.4's into ``build/eco1/flow/views``, release 1.5's into ``build/spares/flow/views`` and release 1.6's into ``build/eco2/flow/views``, checks them, and reads them back against flat timing of the layout. ``make views`` writes those of one layout. Each timing view and its parasitics are written in a session that has only that corner's libraries loaded. The supply feed that the chip must provide is given under Power.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +32,52 @@ The block is delivered as a routed hard macro named ``fre``, one for each 200G p
      - every chain flop with its chain, position from ``scan_in``, cell and polarity
 
 ``make handoff`` fails when the netlist or the GDS holds ``fakeram7_256x256``, more than ten SRAM macros, or any macro that is not in the kit memory list that the kit set-up script writes, and when the abstract breaks the form above. The M8 shapes of the abstract are the supply ties between the M9 straps, so M8 is obstructed as well. ASAP7 has one set of extraction rules, so the three SPEF files carry the same parasitics.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with ECO 2 (Interface, Registers: ``ID`` revision 0x02 and ``STATUS`` bit
+24), made in the metal layers alone. The base masks are release 1.5's: every cell, filler and tap
+stands where and as it stood, and sign-off's frozen check holds the base layers, pins, pin order,
+outline, ports and clock tree to release 1.5's final DEF with 0 changes. M8 and M9 and the vias V7
+and V8, which carry only the power grid, are unchanged, and the grid's special nets are equal to
+release 1.5's statement for statement. The masks that change are M1 to M6 and V1 to V5, all within
+(54.3, 6.4) to (79.3, 22.0) um beside the register file (run r35, ``make eco2-masks``):
+
+========  ================  ==================
+layer     shapes changed    area changed (um2)
+========  ================  ==================
+M1        6                 0.0002
+V1        87                0.0282
+M2        122               0.7463
+V2        162               0.0525
+M3        128               1.9522
+V3        109               0.0471
+M4        66                2.4144
+V4        27                0.0156
+M5        16                0.8274
+V5        6                 0.0046
+M6        3                 0.2517
+========  ================  ==================
+
+``make handoff`` (or ``make eco2-handoff``) writes release 1.6's views into
+``build/eco2/flow/views``, reads them back against flat timing of its layout (every arc within
+5 ps at each corner) and compares them arc by arc with release 1.5's. No arc of the 745 moved by more
+than 0.1 ps at any corner, and no port by more than 0.5 ps, so a chip timed with release 1.5's views
+holds with release 1.6's. The mean ``clk`` insertion at SS stays 312.2 ps (sigma 10.2 ps, earliest
+register 272.4 ps). The abstract carries the same lines as release 1.5's, in another order, and the
+scan order is the same. The constraint views name another register at the mean clock arrival as the
+reference of the port budgets (``u_lookup.g_place[48].row[7]`` in place of
+``u_context.g_pend[7].ctx[0]``), with the same budgets. The netlist, parasitics and GDS must be
+taken again, since 33 nets changed.
+
+The ten spares that ECO 2 used are marked in ``fre_spare_cells.tsv`` of the views, whose last
+column gives each spare's state (``used`` or ``free``): seven of cluster 1 (``spare_1_nand3x1_13``,
+``spare_1_nand2x1_7`` and ``_8``, ``spare_1_nor2x1_9`` and ``_10``, ``spare_1_and2x2_11``,
+``spare_1_oai21x1_15``), ``spare_25_and2x2_11``, ``spare_33_nand3x1_13`` and
+``spare_50_nand3x1_13``. The other 1,508 spare gates and flops are free with every input tied. The
+ECO method (ECO 2) gives each one's role. The two inverters that drove read data bits 1 and 24,
+``_073552_`` and ``_073719_``, stay in place and drive nothing.
 
 Release 1.5
 -----------
