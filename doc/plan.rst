@@ -394,4 +394,4 @@ A fix costs timing that a metal change cannot win back by sizing. At the slow co
 
 Every input of a spare, clock pins included, is tied to one of its cluster's two tie-low nets, so that a metal change cuts the pin from the tie and joins it to the new net in the cluster. Each tie net carries at most 28 inputs, which keeps its load well under the 46 fF that the tie cell allows, a limit that no timing check watches on a constant net (S50). Outputs are left open. A spare flop gets its clock by a metal change to the nearest leaf net of the clock tree, which lay within 11 um of every cluster in the first layout, or through the cluster's spare clock gate. It has no reset pin, since every flop of the design resets synchronously through its data input, so a fix adds its reset as a gate in front of ``D`` unless the signal that it delays is already 0 throughout a reset. Spare flops stay off the scan chains, with ``SE`` and ``SI`` tied low. A fix that uses one can join it to a chain in metal, but that changes the scan order handed to integration, and a flop left off the chain loses its test coverage. A spare clock gate in use takes ``SE`` from the nearest net that drives ``SE`` pins, which lies within 2 um of every cluster, since a gate left with ``SE`` low would stop its registers' clock in shift. Its enable takes the synchronized reset through one more gate, as every gate of the design does (review item R8), and the gate's own delay of about 35 ps adds clock skew outside the tree's balance, which the fix must time (S51).
 
-Repair must leave the spares alone, so the spare gates, the tie cells and the tie nets are marked do-not-touch. The flops and clock gates are not marked, because the clock tree builder stops on a flop that may not be touched, and no repair reaches a cell whose inputs are tied and whose outputs are open. A metal change clears the mark on the spares and tie nets that it uses, because the database refuses to connect a marked cell (S52). Fillers fill only free sites. The spare check (``scripts/check_spares.py``) holds the final layout to this plan: each cluster's mix, the area share, the distances, the ties and their loads, open outputs, and no spare in a halo or a pin-edge strip. It writes the table of spares that the hand-off gives.
+Repair must leave the spares alone, so the spare gates, the tie cells and the tie nets are marked do-not-touch. The flops and clock gates are not marked, because the clock tree builder stops on a flop that may not be touched, and no repair reaches a cell whose inputs are tied and whose outputs are open. A metal change clears the mark on the spares and tie nets that it uses, because the database refuses to connect a marked cell (S52). Fillers fill only free sites. The spare check (``scripts/check_spares.py``) holds the final layout to this plan: each cluster's mix, the area share, the distances, the ties and their loads, open outputs, and no spare in a halo or a pin-edge strip. It writes the table of spares that the hand-off gives. Each metal change spends the cover near the logic that it changes: the bounds above hold for the spares that release 1.5 placed, and after a change the table of spares, with each spare's state (used or free), gives what is left. ECO 2 (release 1.6) took the last ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``NAND3x1`` and ``OAI21x1`` of the cluster nearest the register file, so a register there is up to 28 um from a free ``NAND3x1`` (S56). The spare check counts the used spares and holds every free one tied, and compares the used ones with the change's table.

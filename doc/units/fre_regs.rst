@@ -9,11 +9,11 @@ Registers and counters
    * - register
      - held in
    * - ``ID``
-     - a constant
+     - a constant: 0x46524501 in releases 1.3 to 1.5, 0x46524502 from release 1.6 (ECO 2)
    * - ``CONTROL``, ``TIMEOUT``, ``TICK``, ``CAP``, ``WATERMARK``
      - flip-flops here, driven to the units as configuration outputs
    * - ``STATUS``
-     - ``unreserved_pages`` from the page manager and ``open_datagrams`` from the lookup, read as they stand
+     - ``unreserved_pages`` from the page manager and ``open_datagrams`` from the lookup, read as they stand; from release 1.6, bit 24 ``counter_full`` from the counters here
    * - ``DROPS``, ``FRAGMENTS``, ``DATAGRAMS``
      - 32-bit counters here
    * - ``QUOTA_LIMIT``, ``QUOTA_USED``
@@ -115,6 +115,8 @@ Counters
 Each event input is registered first, and ``drop_cause`` is decoded into one bit per cause on the way, so a pulse in cycle c is counted at the end of cycle c+1. Causes 1 to 9 count in ``DROPS`` at ``0x020 + 4 * (cause - 1)``, and ``CAUSE_NONE`` and ``CAUSE_STALE`` are not counted. At most one cause arrives in a cycle, so the nine drop counters share one incrementer. Each counter has its own clock gate, which opens for a count or for a write to the counter.
 
 In release 1.3 the counters wrap at 32 bits. In release 1.4 (ECO 1) and later releases a counter stops at 0xFFFFFFFF: its clock gate opens for a count only while some bit of the counter is 0 (``drop_hit[i] & ~full``, with ``full`` the AND of its 32 bits), and still opens for a write. The shared incrementer's sum wraps to 0 for a full counter, but that counter is then not clocked. The register's next state is otherwise the same in both releases.
+
+From release 1.6 (ECO 2) the eleven ``full`` terms are also ORed into ``counter_full``, which the read multiplexer puts at bit 24 of ``STATUS``. It is not registered, so a ``STATUS`` read takes it in cycle t+1 with the counters, as a counter read takes its counter.
 
 A read takes the counter in cycle t+1, before the count of that cycle. A write of any value clears the counter at the end of cycle t. A count that lands in the same cycle is kept, and the counter then holds 1, also when it stood at 0xFFFFFFFF. Measured at the inputs, a pulse in cycle t-2 or earlier is cleared, and a pulse in cycle t-1 or later is counted after the clear.
 
