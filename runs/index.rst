@@ -426,3 +426,13 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - n/a
      - the extra bench does not build in the check's flattened netlist; bar listed in ``signoff/pending``
      - ``r37_eco2_mutants.rst``
+   * - r38 release 1.6 record
+     - eeec868
+     - sign-off of ``fre_eco2`` with ``--record``
+     - +47.9 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - drc passed
+     - 28 passed, mutants failed (pending row committed after the run read it); ``runs/signoff.csv`` gains ``fre_eco2``
+     - ``r38_eco2_record.rst``

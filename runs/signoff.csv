@@ -33,6 +33,23 @@ fre_eco1,setup_slack_ns,0.04778
 fre_eco1,synth_cells,50445
 fre_eco1,timed_endpoints,81916
 fre_eco1,wire_length_um,538065
+fre_eco2,bench_fragments_per_kcycle,500
+fre_eco2,bench_in_words_per_kcycle,1000
+fre_eco2,bench_out_words_per_kcycle,1000
+fre_eco2,bench_read_latency_cycles,5
+fre_eco2,cell_area_um2,11688.4
+fre_eco2,core_area_um2,31223.4
+fre_eco2,die_area_um2,32182.3
+fre_eco2,excepted_endpoints,288
+fre_eco2,exceptions,8
+fre_eco2,hold_slack_ns,0.005517
+fre_eco2,max_delays_ns,11.176
+fre_eco2,period_ns,1.176
+fre_eco2,power_mw,54.0451
+fre_eco2,setup_slack_ns,0.047948
+fre_eco2,synth_cells,50428
+fre_eco2,timed_endpoints,81916
+fre_eco2,wire_length_um,542887
 fre_spares,bench_fragments_per_kcycle,500
 fre_spares,bench_in_words_per_kcycle,1000
 fre_spares,bench_out_words_per_kcycle,1000
