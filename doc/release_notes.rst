@@ -10,7 +10,7 @@ Release 1.6 (ECO 2)
 
 Release 1.6 is release 1.5 with a second ECO, made in the metal layers on its spare cells. ``ID`` (0x000) reads 0x46524502, so its revision (bits 7:0) is 0x02 instead of 0x01. ``STATUS`` bit 24 (``counter_full``) reads 1 while any of the eleven statistics counters stands at 0xFFFFFFFF. Every cell of release 1.5 stays where and as it is, fillers included: ten free spares near the register file take the new logic, and 33 nets change (ECO method, ECO 2). Its base masks and its M8 and M9 are release 1.5's; M1 to M6 and V1 to V5 change. Its sign-off is open on the same mutant bar as releases 1.4 and 1.5.
 
-The figures of release 1.6 come from run r35, the first sign-off of its layout, on the working tree of commit 79da5fa (layout) with the configuration of commit 2c0711c. Run r36 reviewed the plan against release 1.5's layout, and run r37 tried ECO 2's directed counter test as an extra bench of the mutant check.
+Release 1.6 is commit 8b20a4c. Its figures come from run r35, the first sign-off of its layout, on the working tree of commit 79da5fa (layout) with the configuration of commit 2c0711c. Run r36 reviewed the plan against release 1.5's layout, and run r37 tried ECO 2's directed counter test as an extra bench of the mutant check. Run r38 wrote the figures into ``runs/signoff.csv`` with ``--record``, and run r39, ``make signoff`` from a clean checkout of commit 8b20a4c, gave them again with every project check passed on all four layouts and the final DEFs d131c45f, 7de47192, 784dca16 and 7730630a. The commits after it change documents only.
 
 .. list-table::
    :header-rows: 1
@@ -21,8 +21,8 @@ The figures of release 1.6 come from run r35, the first sign-off of its layout, 
      - run
    * - sign-off of ``signoff/fre_eco2.toml``
      - SIGNOFF PASS
-     - 28 checks passed; mutants failed (since listed in ``signoff/pending``) and the record check, which needs a row of ``runs/signoff.csv``
-     - r35
+     - SIGNOFF OPEN: 29 checks passed with the record check; mutants open (ECO 1's draw, listed in ``signoff/pending``)
+     - r39
    * - frozen against release 1.5's final DEF
      - base layers, pins, pin order, outline, ports, clock tree, M8, M9, V7 and V8 unchanged
      - 0 changes in each

@@ -436,3 +436,13 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - drc passed
      - 28 passed, mutants failed (pending row committed after the run read it); ``runs/signoff.csv`` gains ``fre_eco2``
      - ``r38_eco2_record.rst``
+   * - r39 release sign-off, release 1.6
+     - 8b20a4c
+     - ``make signoff`` from a clean checkout, four configurations
+     - +48.7, +47.8, +47.9 and +47.9 (sign-off)
+     - 0
+     - +7.7, +7.7, +5.5 and +5.5 (sign-off)
+     - 0
+     - drc passed
+     - release 1.3 SIGNOFF PASS (29 checks); releases 1.4, 1.5 and 1.6 SIGNOFF OPEN (29 passed, mutants open); the project's checks and the proofs passed on all four layouts
+     - ``r39_release_16_signoff.rst``
