@@ -512,7 +512,7 @@ works at the ports. ``make proof`` proves five properties of each of the eleven
 counters on the patched copy by k-induction from a free start (reset to 0, a clear to 0 or to 1 when
 it meets a count, a hold at 0xFFFFFFFF, a count by one below it, and no change otherwise), and
 ``make proof-release`` runs the same proof on release 1.3's RTL, where it must fail with a counter
-that wraps. ``eco/proof/README.rst`` gives the properties and what they leave out. Sign-off's
+that wraps. The chapter Register file proofs gives the properties and what they leave out. Sign-off's
 equivalence then compares the changed layout with the patched copy, both with its synthesized
 netlist and with its RTL.
 
@@ -593,7 +593,7 @@ read of ``ID`` gives 0x46524502, that a read of ``STATUS`` gives bit 24 set exac
 eleven counters stands at 0xFFFFFFFF in the cycle that the read samples, with its other bits as
 before, and that bit 24 reads 0 in the first access after a reset; covers show each case reached.
 ``make proof-eco2-on-eco1`` runs the same properties, bounded, on ECO 1's copy, where the ``ID`` and
-bit 24 checks must fail and every other must hold. ``eco/proof/README.rst`` gives the properties and
+bit 24 checks must fail and every other must hold. The chapter Register file proofs gives the properties and
 their limits.
 
 The patch also changes the copy's directed counter test. Besides all that ECO 1's test checks, it

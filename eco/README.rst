@@ -60,7 +60,7 @@ Proof
 
 No simulation can count to 2^32, so ``make proof`` proves the eleven counters on the patched copy by
 k-induction, and ``make proof-release`` runs the same proof on ``rtl/``, where it must fail with a
-counter that wraps. ``eco/proof/README.rst`` gives the properties and their limits. The directed test
+counter that wraps. The chapter Register file proofs gives the properties and their limits. The directed test
 (``make eco1-saturation`` and its netlist targets) then shows the change at the ports from a preload
 near the top, and fails on release 1.3's RTL and netlist.
 
