@@ -19,6 +19,8 @@ include flow/spares.mk
 include eco/saturation.mk
 include eco/eco2.mk
 include eco/masks.mk
+include flow/grade.mk
+include flow/study.mk
 
 # sign-off of release 1.3, of ECO 1 (release 1.4), of release 1.5 and of ECO 2 (release 1.6): the
 # layouts rebuilt from the sources, the sign-off command on each configuration, then the checks that

@@ -1,4 +1,9 @@
-source [file join [file dirname [info script]] settings.tcl]
+# a grade's settings file (FLOW_SETTINGS_FILE) sources the block's and then sets its own
+if {[info exists ::env(FLOW_SETTINGS_FILE)]} {
+  source $::env(FLOW_SETTINGS_FILE)
+} else {
+  source [file join [file dirname [info script]] settings.tcl]
+}
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(FLOW_BUILD)
 set reports $build/reports

@@ -71,6 +71,12 @@ proc gate_place {inst} {
 # engine's and the lookup's with its LRU list and timeout scanner, since synthesis names only
 # registers and clock gates by their unit. Cells that global placement left over a macro are
 # counted only once detailed placement has moved them out, by the check of the final layout.
+# registers of the units in spare_double_units (a grade's setting) want two clusters within the
+# control reach, so that a change that empties one cluster still finds every type near them
+if {![info exists spare_double_units]} {
+  set spare_double_units {}
+}
+set double_bins {}
 set bins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -86,6 +92,11 @@ foreach inst [$block getInsts] {
     foreach prefix $spare_control_units {
       if {[string match $prefix.* [$inst getName]]} {
         set control 1
+      }
+    }
+    foreach prefix $spare_double_units {
+      if {[string match SDF* [$master getName]] && [string match $prefix.* [$inst getName]]} {
+        dict set double_bins [list [expr {int([um $x] / $spare_bin)}] [expr {int([um $y] / $spare_bin)}]] 1
       }
     }
   }
@@ -136,6 +147,9 @@ foreach candidate $candidates {
   dict set covered_by $candidate $keys
 }
 set uncovered [dict map {key counts} $bins { expr 1 }]
+dict for {key flag} $double_bins {
+  dict set uncovered $key 2
+}
 set clusters {}
 while {[dict size $uncovered]} {
   set best ""
@@ -158,8 +172,13 @@ while {[dict size $uncovered]} {
   }
   lappend clusters [dict get $centres $best]
   foreach key [dict get $covered_by $best] {
-    dict unset uncovered $key
+    if {[dict exists $uncovered $key] && [dict get $uncovered $key] > 1} {
+      dict incr uncovered $key -1
+    } else {
+      dict unset uncovered $key
+    }
   }
+  dict unset covered_by $best
 }
 puts "spares: [llength $clusters] clusters over [dict size $bins] bins of logic"
 

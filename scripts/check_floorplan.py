@@ -20,9 +20,15 @@ FILLER_PREFIXES = ("FILLER", "DECAP")
 
 
 def read_settings(path):
+    """The sets of a settings file; a grade's file sources the block's first (a 'source' line naming a
+    file beside it), and its own sets then win."""
     settings = {}
     with open(path) as text:
         for line in text:
+            source = re.match(r"\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]", line)
+            if source:
+                settings.update(read_settings(os.path.join(os.path.dirname(path), source.group(1))))
+                continue
             match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
             if match:
                 value = match.group(2).strip("{}").split()

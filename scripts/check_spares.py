@@ -123,7 +123,7 @@ def main(argv=None):
                 check.expect(net is None or allowed, f"spares: output {name}/{pin} drives {net}")
 
     # keep-outs: macros with their halos, and the partial blockages in front of the pin edges
-    macros = {name: item for name, item in components.items() if item["master"] in sizes and "fakeram" in item["master"]}
+    macros = {name: item for name, item in components.items() if item["master"] in sizes and item["master"].startswith(("fakeram", "fakeregfile"))}
     boxes = {name: box(item, sizes, dbu) for name, item in macros.items()}
     for name in sorted(spares):
         cell = box(components[name], sizes, dbu)
@@ -198,11 +198,32 @@ def main(argv=None):
         check.expect(distance <= limits[kind], f"spares: {kind} cell {name} is {distance:.1f} um from the nearest cluster, "
                                                f"over {limits[kind]:.0f} um")
 
+    # a grade's setting: registers of these units see a second cluster within the control bound
+    double_units = settings.get("spare_double_units", [])
+    double_units = tuple(f"{unit}." for unit in ([double_units] if isinstance(double_units, str) else double_units))
+    second_farthest = (0.0, None)
+    if double_units:
+        registers = [name for name in logic if name.replace("\\", "").startswith(double_units)
+                     and components[name]["master"].startswith("SDF")]
+        check.expect(registers, f"spares: no register of {', '.join(double_units)} in the layout")
+        for name in registers:
+            x, y = centre(name)
+            distances = sorted(math.hypot(cx - x, cy - y) for _, cx, cy in centroids)
+            second = distances[1] if len(distances) > 1 else math.inf
+            if second > second_farthest[0]:
+                second_farthest = (second, name)
+        check.expect(second_farthest[0] <= limits["control"],
+                     f"spares: register {second_farthest[1]} has its second cluster {second_farthest[0]:.1f} um away, "
+                     f"over {limits['control']:.0f} um")
+
     counts = Counter(components[name]["master"] for name in spares)
     print(f"spares: {len(clusters)} clusters, {len(spares)} cells, {spare_area:.1f} um2 "
           f"({100 * share:.2f}% of {logic_area:.0f} um2 of logic)")
     print("spares by type: " + ", ".join(f"{master} {count}" for master, count in sorted(counts.items())))
     print(f"spares: at most {most_loads} inputs on a tie-low net")
+    if double_units:
+        print(f"spares: every register of {', '.join(unit[:-1] for unit in double_units)} has a second cluster within "
+              f"{second_farthest[0]:.1f} um")
     free = len([name for name in spares if components[name]["master"] not in (tie_low, tie_high)]) - len(used)
     print(f"spares: {len(used)} used by a metal change, {free} free and tied"
           + (f" (used: {', '.join(sorted(used))})" if used else ""))
