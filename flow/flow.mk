@@ -197,12 +197,16 @@ bad-inputs: $(FLOW_DIR)/fre_placed.def $(FLOW_DIR)/6_scan_stitch.odb
 # of each mode, and the views read back against flat timing
 HANDOFF_FLOW ?= $(FLOW_DIR)
 HANDOFF_STAGE ?= $(FINAL_STAGE)
+# constraints of the layout: constraints/PREFIX_func.sdc, PREFIX_shift.sdc and PREFIX.sdc; the views
+# keep the block's file names whatever the prefix
+HANDOFF_SDC_PREFIX ?= fre
 VIEW_DIR := $(HANDOFF_FLOW)/views
 READBACK_DIR := $(VIEW_DIR)/readback
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_SDC_DIR := $(HANDOFF_FLOW)/handoff_sdc
-HANDOFF_ENV = HANDOFF_VIEWS=$(VIEW_DIR) FLOW_BUILD=$(HANDOFF_FLOW) FLOW_FINAL_STAGE=$(HANDOFF_STAGE)
+HANDOFF_ENV = HANDOFF_VIEWS=$(VIEW_DIR) FLOW_BUILD=$(HANDOFF_FLOW) FLOW_FINAL_STAGE=$(HANDOFF_STAGE) \
+  HANDOFF_SDC_PREFIX=$(HANDOFF_SDC_PREFIX)
 KIT_CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # every arc of the views must lie within 5 ps of flat timing, against under 3 ps seen; a fast view
@@ -213,23 +217,26 @@ HANDOFF_EXEMPT := rst_n reg_rst_n
 COMPARE = python3 scripts/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE) --exempt $(HANDOFF_EXEMPT) \
   --estimate-corners slow fast
 
+HANDOFF_MODE_SDC = constraints/$(HANDOFF_SDC_PREFIX)_$(1).sdc constraints/$(HANDOFF_SDC_PREFIX).sdc
+HANDOFF_VIEW_SDC := $(HANDOFF_SDC_DIR)/$(HANDOFF_SDC_PREFIX)_func.sdc
+
 # the views are timed without set_driving_cell: a model writer can count the clock port's driver
 # into every arc, and the top's own driver then comes on top of it
-$(HANDOFF_SDC_DIR)/fre_func.sdc: constraints/fre_func.sdc constraints/fre.sdc
+$(HANDOFF_VIEW_SDC): $(call HANDOFF_MODE_SDC,func)
 	@mkdir -p $(HANDOFF_SDC_DIR)
 	for file in $^; do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(HANDOFF_SDC_DIR)/$$(basename $$file); done
 	! grep -n set_driving_cell $(HANDOFF_SDC_DIR)/*.sdc
 
 # one session for each corner, with only that corner's libraries loaded
-$(VIEW_DIR)/fre_%.lib $(VIEW_DIR)/fre_%.spef: $(HANDOFF_FLOW)/fre_final.def flow/handoff.tcl $(HANDOFF_SDC_DIR)/fre_func.sdc
-	$(call timed,handoff_$*,env $(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_SDC_DIR)/fre_func.sdc $(PNR) flow/handoff.tcl)
+$(VIEW_DIR)/fre_%.lib $(VIEW_DIR)/fre_%.spef: $(HANDOFF_FLOW)/fre_final.def flow/handoff.tcl $(HANDOFF_VIEW_SDC)
+	$(call timed,handoff_$*,env $(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_VIEW_SDC) $(PNR) flow/handoff.tcl)
 
 $(VIEW_DIR)/fre_raw.lef: $(VIEW_DIR)/fre_slow.lib ;
 
 $(VIEW_DIR)/fre.lef: $(VIEW_DIR)/fre_raw.lef scripts/abstract_lef.py
 	python3 scripts/abstract_lef.py --def $(HANDOFF_FLOW)/fre_final.def --raw $< --out $@
 
-$(VIEW_DIR)/fre_%.sdc: $(VIEW_DIR)/fre_slow.spef constraints/fre_%.sdc constraints/fre.sdc flow/handoff.tcl
+$(VIEW_DIR)/fre_%.sdc: $(VIEW_DIR)/fre_slow.spef $(call HANDOFF_MODE_SDC,%) flow/handoff.tcl
 	$(call timed,handoff_sdc_$*,env $(HANDOFF_ENV) HANDOFF_CORNER=slow HANDOFF_MODE=$* $(PNR) flow/handoff.tcl)
 
 # layout and netlist, with no macro outside the kit memory list
@@ -251,7 +258,7 @@ $(VIEW_DIR)/fre_scan_chains.tsv: $(HANDOFF_CHAINS) $(VIEW_DIR)/fre.v scripts/sca
 $(READBACK_DIR)/flat_%.tsv: $(VIEW_DIR)/fre.v $(VIEW_DIR)/fre_%.spef $(VIEW_DIR)/fre_func.sdc flow/readback.tcl
 	$(call timed,readback_flat_$*,env $(HANDOFF_ENV) READBACK_CORNER=$* READBACK_SIDE=flat $(PNR) flow/readback.tcl)
 
-$(READBACK_DIR)/view_%.tsv: $(VIEW_DIR)/fre.lef $(VIEW_DIR)/fre_%.lib constraints/fre_func.sdc constraints/fre.sdc flow/readback.tcl
+$(READBACK_DIR)/view_%.tsv: $(VIEW_DIR)/fre.lef $(VIEW_DIR)/fre_%.lib $(call HANDOFF_MODE_SDC,func) flow/readback.tcl
 	$(call timed,readback_view_$*,env $(HANDOFF_ENV) READBACK_CORNER=$* READBACK_SIDE=view $(PNR) flow/readback.tcl)
 
 $(READBACK_DIR)/comparison.rst: $(foreach corner,$(HANDOFF_CORNERS),$(READBACK_DIR)/flat_$(corner).tsv $(READBACK_DIR)/view_$(corner).tsv) \
@@ -264,12 +271,13 @@ HANDOFF_FILES := $(VIEW_DIR)/fre.gds $(VIEW_DIR)/fre.v $(VIEW_DIR)/fre.lef $(VIE
 
 # the views of one layout (HANDOFF_FLOW); make handoff writes those of every release that builds:
 # release 1.3's, release 1.4's compared with them, release 1.5's compared with release 1.4's, and
-# release 1.6's compared with release 1.5's
+# release 1.6's compared with release 1.5's, then the 1 GHz grade's, compared with release 1.6's
 .PHONY: views handoff handoff-bad-inputs
 views: $(HANDOFF_FILES) $(READBACK_DIR)/comparison.rst
 	@ls $(HANDOFF_FILES)
 
 handoff: eco2-handoff
+	$(MAKE) --no-print-directory grade-handoff
 
 # each hand-off check must fail on a bad input: the abstract as the router writes it, a netlist and
 # a GDS with the withdrawn macro, and a fast view that carries the slow corner's delays, as one written

@@ -34,7 +34,7 @@ if {[info exists ::env(HANDOFF_MODE)]} {
   # reference pins chosen on the extracted layout
   read_spef $views/fre_$corner.spef
   set ::clock_tree_built 1
-  read_sdc constraints/fre_$::env(HANDOFF_MODE).sdc
+  read_sdc constraints/$::env(HANDOFF_SDC_PREFIX)_$::env(HANDOFF_MODE).sdc
   write_sdc $views/fre_$::env(HANDOFF_MODE).sdc
 } else {
   # parasitics, read back so that the view is timed with them

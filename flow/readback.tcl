@@ -74,7 +74,7 @@ if {$side eq "flat"} {
   # with no register in sight the budgets count from the clock edge at the pin. Their derates act on
   # the view's clock-to-output arcs, which it gives at nominal, and not on its checks, which hold
   # them already.
-  read_sdc constraints/fre_func.sdc
+  read_sdc constraints/$::env(HANDOFF_SDC_PREFIX)_func.sdc
 }
 
 proc worst_end {args} {
@@ -147,6 +147,12 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
       set memory [expr {$memory || [through_memory $early]}]
     }
   } else {
+    # outputs are read without clock reconvergence pessimism removal: the budgets' reference pin lies
+    # inside the block, so the removal credits some launch paths more than others, and the path of
+    # worst slack is then not always the latest (or earliest) arrival, which is what the view gives
+    if {[sta::crpr_enabled]} {
+      sta::set_crpr_enabled 0
+    }
     set late [worst_end -to $port -path_delay max]
     if {$late ne ""} {
       set clock [get_name [get_property $late startpoint_clock]]
