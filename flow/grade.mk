@@ -20,11 +20,14 @@ GRADE_FINAL_STAGE := 11_eco
 grade-src: $(GRADE_DESIGN)
 grade-synth: $(GRADE_SYNTH_NETLIST)
 
-# the grade's copy: ECO 1's patch, ECO 2's, then the grade's; its bench is ECO 2's copy's
+# the grade's copy: ECO 1's patch, ECO 2's, then the grade's; its bench is ECO 2's copy's with the
+# run schedule added, all at the grade's period, and its design file names the grade's settings and
+# constraints
 $(eval $(call stamp,grade_src,$(GRADE_PATCHES) scripts/eco_copy.py design.json $(SOURCES) $(wildcard model/*.py) \
   $(wildcard tb/*.sv)))
 $(GRADE_DESIGN): $(STAMP_DIR)/grade_src.sha
 	python3 scripts/eco_copy.py $(addprefix --patch ,$(GRADE_PATCHES)) --own-bench --bench-run '+test=schedule +seed=12' \
+	  --clock clk=1.000 --flow flow/settings_1ghz.tcl constraints/fre_1ghz_func.sdc constraints/fre_1ghz_shift.sdc \
 	  --out $(GRADE_SRC)
 
 # synthesis with the release's script at the grade's constraints

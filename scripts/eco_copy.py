@@ -21,9 +21,24 @@ def main():
     parser.add_argument("--own-bench", action="store_true",
                         help="the design file takes the copy's bench too, with its case files written again by the "
                         "copy's model")
+    parser.add_argument("--bench-run", action="append", default=[],
+                        help="plusargs of one more run of the copy's bench, such as '+test=NAME +seed=N', whose case "
+                        "file the copy's model writes; repeated, added after the design file's runs (needs --own-bench)")
+    parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
+                        help="period and target of one clock of the copy, for a grade at another period; repeated")
+    parser.add_argument("--flow", nargs="+", metavar="FILE",
+                        help="the design file's flow entry for the copy: the settings file, then the SDC files")
     parser.add_argument("--out", required=True, help="folder of the copy, under the project's root")
     parser.add_argument("--design", default="design.json")
     args = parser.parse_args()
+    if args.bench_run and not args.own_bench:
+        parser.error("--bench-run needs --own-bench")
+    runs = []
+    for run in args.bench_run:
+        names = [word[len("+test="):] for word in run.split() if word.startswith("+test=")]
+        if len(names) != 1:
+            parser.error(f"--bench-run '{run}' names no single +test=NAME")
+        runs.append((run, names[0]))
 
     out = Path(args.out)
     if out.exists():
@@ -50,6 +65,15 @@ def main():
         return f"{out.as_posix()}/{path}" if path.split("/")[0] in moved_folders else path
 
     design["files"] = [moved(path) for path in design["files"]]
+    for item in args.clock:
+        port, _, value = item.partition("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1 or not value:
+            shutil.rmtree(out)
+            sys.exit(f"eco_copy: --clock {item} names no single clock of the design file")
+        clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(value)
+    if args.flow:
+        design["flow"] = {"config": args.flow[0], "sdc": args.flow[1:]}
     design["model"] = moved(design["model"])
     if args.own_bench:
         # the case files hold the model's expected reads, so the copy's model writes them again
@@ -64,6 +88,9 @@ def main():
         bench["data"] = [moved(path) for path in bench["data"]]
         # the copy's bench reads its case files from the folder that +cases names
         bench["plusargs"] = [f"{line} +cases={out.as_posix()}/tests/cases/" for line in bench["plusargs"]]
+        for run, name in runs:
+            bench["data"].append(f"{out.as_posix()}/tests/cases/{name}.txt")
+            bench["plusargs"].append(f"{run} +cases={out.as_posix()}/tests/cases/")
         missing = [path for path in bench["data"] if not Path(path).is_file()]
         if missing:
             shutil.rmtree(out)
