@@ -16,10 +16,11 @@ set spare_reach 20.5
 # the link register file's reads were the worst paths with the memories 60 ps ahead, and its
 # writes had 100 ps to spare
 set memory_clock_advance 80
-# the input port's registers sit 70 ps ahead of the mean, for hold at the fragment input
-set early_clock_advance 70
 
 # repair
-# the flow's extraction reads the port input paths about 8 ps more hopeful than sign-off at the
-# fast corner, so hold is repaired to 12 ps in the grade
+# the flow's extraction reads hold up to 11 ps more hopeful than sign-off at the fast corner, so
+# hold is repaired to 12 ps in the grade; the fragment inputs get more in the flow's constraints
 set hold_margin 12
+# repair stops at zero slack by the flow's reading, which left the logic behind the link reads
+# 20 ps slower than it could be, so setup is repaired to 15 ps
+set setup_margin 15
