@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. S4 to S9 come from a review of the storage units after they were changed to name each fragment's pages at its descriptor, made from the requirements, the plan, the interface chapter and the unit chapters alone. S10 to S15 come from a review of the bank schedule in which the reader names its bank, made from the requirements, the plan and the unit chapters alone before that RTL was committed. S16 to S22 come from a review of the schedule in which the writer places the pages and parks words, of the late successor of an inner fill and of the lookup's holding register, made from the requirements, the plan and the unit chapters alone after that RTL was written. S23 to S25 come from a review of the schedule in which the reader always keeps its bank and the writer waits in a queue of 20 words, made from the requirements, the plan and the unit chapters alone after that RTL was written. S26 to S30 come from a review of the gated memory clocks, made from the requirements, the plan, the interface and unit chapters, the RTL and the macro models after that RTL was written, with the clock tree databases of the flow at that time. S31 to S42 come from a review of ECO 1, made from the interface chapter's change, the RTL patch, the ECO method and the changed netlist after they were written. S43 to S55 come from a review of the spare cells of release 1.5, made apart from their plan, from the requirements, the plan's Spare cells section, the spare stage and check, the RTL of ECO 1's patched copy and release 1.5's first final layout (run r30). Four likely fixes of control logic (S43 to S46) were made in metal on copies of that layout's final database and timed with the flow's extraction (run r31), and the plan and the release layout take the fixes given. S56 to S61 come from a review of ECO 2's plan (the ECO method, ECO 2) made apart from it, from the requirements, the interface chapter, the RTL patch, the plan and release 1.5's layout, with proofs of the named nets' functions on release 1.5's final netlist and timing of release 1.5's routed database with the flow's extraction (run r36); the layout of run r35 was read to confirm findings. It found no high or medium fault. The RTL was checked against each case. Runs are those of the verification chapter.
+The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. S4 to S9 come from a review of the storage units after they were changed to name each fragment's pages at its descriptor, made from the requirements, the plan, the interface chapter and the unit chapters alone. S10 to S15 come from a review of the bank schedule in which the reader names its bank, made from the requirements, the plan and the unit chapters alone before that RTL was committed. S16 to S22 come from a review of the schedule in which the writer places the pages and parks words, of the late successor of an inner fill and of the lookup's holding register, made from the requirements, the plan and the unit chapters alone after that RTL was written. S23 to S25 come from a review of the schedule in which the reader always keeps its bank and the writer waits in a queue of 20 words, made from the requirements, the plan and the unit chapters alone after that RTL was written. S26 to S30 come from a review of the gated memory clocks, made from the requirements, the plan, the interface and unit chapters, the RTL and the macro models after that RTL was written, with the clock tree databases of the flow at that time. S31 to S42 come from a review of ECO 1, made from the interface chapter's change, the RTL patch, the ECO method and the changed netlist after they were written. S43 to S55 come from a review of the spare cells of release 1.5, made apart from their plan, from the requirements, the plan's Spare cells section, the spare stage and check, the RTL of ECO 1's patched copy and release 1.5's first final layout (run r30). Four likely fixes of control logic (S43 to S46) were made in metal on copies of that layout's final database and timed with the flow's extraction (run r31), and the plan and the release layout take the fixes given. S56 to S61 come from a review of ECO 2's plan (the ECO method, ECO 2) made apart from it, from the requirements, the interface chapter, the RTL patch, the plan and release 1.5's layout, with proofs of the named nets' functions on release 1.5's final netlist and timing of release 1.5's routed database with the flow's extraction (run r36); the layout of run r35 was read to confirm findings. It found no high or medium fault. S62 to S71 come from a review of the plan's 1 GHz grade section, made apart from it, from the requirements, the plan, the timing study of release 1.6's layout at 1.000 ns (run r40), the sign-off reports of the grade's layouts (runs r41 and r42) and timing sessions of its own on those layouts with sign-off's parasitics or extraction rules (run r43). It stopped at five serious faults, two high and three medium. The RTL was checked against each case. Runs are those of the verification chapter.
 
 .. list-table::
    :header-rows: 1
@@ -382,3 +382,53 @@ The plan was reviewed before design work from the requirements and the plan alon
      - low
      - The ECO method now gives the required time of the new chain, the load term of S48 and how the estimate came out, says that each function has one net inside the cones searched, and that the kit's antenna check finds nothing by construction.
      - none needed
+   * - S62
+     - Skew of the port registers. The plan held the port registers to 30 ps of the mean, but sign-off's limit on ASAP7 is 5% of the period, 50 ps at 1.000 ns (58.8 ps at 1.176 ns). The input port's two gates fall 13 to 19 ps short of their aim: aimed 50 ps ahead, the skid registers came 34.1 ps ahead in layout x1 (``u_in_port.skid[189]`` at 309.4 ps against a mean of 343.5 ps), and aimed 70 ps ahead they came 51.4 ps ahead in run r42 (``u_in_port.skid[171]`` at 295.5 ps against 347.0 ps), where ``port_skew/func/SS/clk`` failed with 158 of 1,019 port registers over.
+     - high
+     - Taken: the plan gives the limit as 5% of the period and budgets the input port's lead against it. The gates are aimed 50 ps ahead, as in the block, and hold at the fragment input comes from repair (S64). Not taken: a port skew check of the flow's own, since sign-off's ``clocks`` check holds it and the project writes no copy of a sign-off check.
+     - sign-off's ``clocks`` check (``port_skew``), failed in run r42, passed in run r44
+   * - S63
+     - The grade's design file kept ECO 2's clock of 1.176 ns, so sign-off ran every bench run at that period, and run r41 failed ``power`` (the workload ran ``clk`` at 1.176 ns) and left ``ir`` and the power goal unmeasured. The plan also called the bench ECO 2's, although the grade adds the run ``schedule``.
+     - high
+     - Taken: the grade's copy sets ``clk`` to 1.000 ns and names the grade's settings and constraints in its design file, and the plan says that the bench runs at the grade's period with the added run.
+     - sign-off's ``power``, ``ir`` and ``goals`` checks: 59.88 mW and 1.27% in run r42
+   * - S64
+     - Hold at the fragment input at FF. Sign-off read -0.06 ps with the flow's margin of 8 ps (x0) and +5.1, +0.8 and +8.8 ps with 12 ps (x1, x2, x3), so the flow's reading is 3 to 11 ps more hopeful, and the gap moves with each layout. Sign-off's input delay counts from the reference register that ``at_mean_arrival`` picks (``u_context.c_holes[16]`` in the north band in x2, clocked 21.5 ps before the skid register), with no clock credit between them, and the flow's reference register differs. x3 met by 8.8 ps only because its input registers came 51 ps early, which fails S62.
+     - medium
+     - Taken: the flow's constraints give the fragment inputs a minimum input delay of -12 ps, so that the flow repairs them to 24 ps with its hold margin, while sign-off keeps the budget of 0. Not taken: repair against sign-off's own extraction and reference register in the flow.
+     - sign-off's ``slack`` check (``hold/func/FF``) on each layout
+   * - S65
+     - The memory clock advance. The plan said that 80 ps in place of 60 ps gives the link reads 20 ps and the macros' hold 20 ps. Timed with sign-off's extraction on x1 (60 ps) and x2 (80 ps, same placement), the macros came 34 to 70 ps and 60 to 72 ps ahead at SS, and 22 to 42 ps and 33 to 43 ps at FF. The read ``u_link.u_macro/rdata_out[8]`` into ``u_writer.g_link[0].fields[13]`` went from +24.2 to +20.4 ps, because repair, which stops at zero slack by the flow's reading, left the logic behind it 20 ps slower. The writes lost 3 to 50 ps, and hold at the memory inputs moved by -3 to +5 ps, not +20 ps.
+     - medium
+     - Taken: the plan gives the advances measured at SS and FF, chooses the setting by sign-off's slack on whole layouts, says that repair spends a gain, and budgets hold at the memory inputs from the FF advance (22 to 43 ps against the macros' 50 ps of hold, met by repair with no memory pin buffered).
+     - sign-off's ``slack`` check of layouts x1, x2 and the release layout
+   * - S66
+     - The read path's spare cycle. The plan said the read latency stays at five of the six cycles allowed, but only the first word takes five. The flush word of a datagram whose last word completes two output words leaves six cycles after that word's read (reader's chapter, and the grade's ``schedule`` run expects six), while the bench's latency figure measures the first word. A stage added between R1 and R5 would take the flush word to seven cycles with the figure still passing.
+     - medium
+     - Taken: the plan says that the flush word uses all six cycles, so the read path has no spare cycle, and that the grade adds no stage. Not taken: a latency figure over the flush word, since the locked bench measures the figure; the run ``schedule`` checks the flush word's cycle.
+     - the grade's ``schedule`` run
+   * - S67
+     - Figures cited for the wrong layout: +36.8 ps and -0.06 ps are layout x0's, while x1, x3 and the release layout differ; the timeout stamps' gates missed by at most 76.5 ps in run r40, not 100 ps; synthesis at 1.000 ns gave 0.87% more cells than release 1.6's netlist (50,874 against 50,428), not 0.7%.
+     - low
+     - The plan names the layout of each figure.
+     - none needed
+   * - S68
+     - The worst paths of x1 start at ``u_link.u_macro/rdata_out[8]``, whose 239.8 ps is the typical view with the 10% derate at every corner. The logic of the same path is 1.38 times slower at SS than at TT, and a macro that slowed as much would make the path about 76 ps later, a miss of about 52 ps.
+     - low
+     - The plan marks the memory read and write figures as estimates and says how much of the grade's margin rests on the typical views.
+     - none (no SS view of the macros exists)
+   * - S69
+     - Spare figures. The settings use a reach of 20.5 um, not 20 um, and x1 has 74 clusters against release 1.5's 69, five more. Replaying ECO 2's draw on x1 took the five types of the cluster nearest the counters, the ``NAND3x1`` of the next two clusters and the ``AND2x2`` of the fourth, and left ``u_regs.g_drop[8].count[1]`` 14.4 um from a free ``NAND3x1`` (28.2 um in release 1.6), every other type within 10.1 um.
+     - low
+     - The plan gives 20.5 um, the cluster count and the replay.
+     - the spare check; the review's replay of ECO 2's draw
+   * - S70
+     - The room of about 12,000 cells under the SLVT cap serves only a new layout, since a metal fix uses RVT spares and cannot change a threshold voltage.
+     - low
+     - The plan says so.
+     - none needed
+   * - S71
+     - The fragment input's 565 ps run to skid registers clocked ahead of the mean (34.1 ps in x1, 51.4 ps in x3), which comes out of that budget. The input setup still meets by about +274 ps.
+     - low
+     - The budget table states the input port's lead.
+     - sign-off's ``slack`` check

@@ -395,3 +395,84 @@ A fix costs timing that a metal change cannot win back by sizing. At the slow co
 Every input of a spare, clock pins included, is tied to one of its cluster's two tie-low nets, so that a metal change cuts the pin from the tie and joins it to the new net in the cluster. Each tie net carries at most 28 inputs, which keeps its load well under the 46 fF that the tie cell allows, a limit that no timing check watches on a constant net (S50). Outputs are left open. A spare flop gets its clock by a metal change to the nearest leaf net of the clock tree, which lay within 11 um of every cluster in the first layout, or through the cluster's spare clock gate. It has no reset pin, since every flop of the design resets synchronously through its data input, so a fix adds its reset as a gate in front of ``D`` unless the signal that it delays is already 0 throughout a reset. Spare flops stay off the scan chains, with ``SE`` and ``SI`` tied low. A fix that uses one can join it to a chain in metal, but that changes the scan order handed to integration, and a flop left off the chain loses its test coverage. A spare clock gate in use takes ``SE`` from the nearest net that drives ``SE`` pins, which lies within 2 um of every cluster, since a gate left with ``SE`` low would stop its registers' clock in shift. Its enable takes the synchronized reset through one more gate, as every gate of the design does (review item R8), and the gate's own delay of about 35 ps adds clock skew outside the tree's balance, which the fix must time (S51).
 
 Repair must leave the spares alone, so the spare gates, the tie cells and the tie nets are marked do-not-touch. The flops and clock gates are not marked, because the clock tree builder stops on a flop that may not be touched, and no repair reaches a cell whose inputs are tied and whose outputs are open. A metal change clears the mark on the spares and tie nets that it uses, because the database refuses to connect a marked cell (S52). Fillers fill only free sites. The spare check (``scripts/check_spares.py``) holds the final layout to this plan: each cluster's mix, the area share, the distances, the ties and their loads, open outputs, and no spare in a halo or a pin-edge strip. It writes the table of spares that the hand-off gives. Each metal change spends the cover near the logic that it changes: the bounds above hold for the spares that release 1.5 placed, and after a change the table of spares, with each spare's state (used or free), gives what is left. ECO 2 (release 1.6) took the last ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``NAND3x1`` and ``OAI21x1`` of the cluster nearest the register file, so a register there is up to 28 um from a free ``NAND3x1`` (S56). The spare check counts the used spares and holds every free one tied, and compares the used ones with the change's table.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade (release 1.7) is release 1.6's function laid out anew with ``clk`` at 1.000 ns. It keeps release 1.3's outline, pins, pin order and ports, so that it stands in the same strip of the chip. Every other target of the block holds, and the power goal scales with the clock to 70.0 mW (59.5 mW x 1000/850).
+
+Release 1.6's routed layout, timed with the grade's constraints, misses setup at SS by 128.1 ps, with 952 failing endpoints and a TNS of -40.1 ns. Hold holds at FF (+5.5 ps), and every port class meets its budget (run r40).
+
+.. list-table:: Release 1.6's layout at 1.000 ns, setup at SS (run r40)
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - failing
+     - TNS (ps)
+     - worst (ps)
+   * - register to register
+     - 38,307
+     - 729
+     - -30,360
+     - -128.1
+   * - clock gate enables
+     - 759
+     - 212
+     - -9,360
+     - -114.5
+   * - accept decision
+     - 35
+     - 3
+     - -147
+     - -67.3
+   * - memory inputs
+     - 1,083
+     - 8
+     - -240
+     - -36.7
+   * - memory outputs
+     - 17
+     - 0
+     - 0
+     - +498.9
+   * - ``in_`` inputs to registers
+     - 375
+     - 0
+     - 0
+     - +297.8
+   * - registers to ``out_`` outputs
+     - 272
+     - 0
+     - 0
+     - +122.8
+
+The writer (267 endpoints, -16.5 ns), the lookup (193, -8.4 ns), the context engine (243, -6.6 ns) and the page manager (202, -6.4 ns) hold 94% of the TNS. Fifteen of the 20 worst paths start at one register of the reader's queue walk and end in the writer's link fields, 31 to 34 cells deep. The others are the parked words into the word count (31 cells, six full adders), the realigned data into the header checksum (23 to 24 cells, 13 full adders) and the hole bits into the drop's start bank (20 cells). The timeout stamps' 128 clock gates miss by up to 76.5 ps from the scan context. The accept decision itself meets by 20 ps, and its three misses are the enables of the input port's two gates and the admission gate. The layout is 85.0% RVT, 10.8% LVT and 4.2% SLVT, but the 20 worst paths are already 56% SLVT and 34% LVT, so a swap of threshold voltage on release 1.6's netlist cannot close them. Sizing of the same gates cannot close 128 ps on paths of 30 cells either.
+
+Synthesis at 1.000 ns can. It restructures these cones for the shorter clock, and its estimate of the layout missed the clock by 12 ps with 50,874 cells, 0.9% more than release 1.6's netlist (50,428). Laid out by the block's flow and settings, that netlist met setup at SS by 36.8 ps and missed hold at FF by 0.06 ps on one input port path (run r41, layout x0). So the grade changes no RTL for timing. Every cycle at the ports and registers stays as in release 1.6, and the accept decision still sees every operation in flight within one cycle, because its logic is unchanged. The read path has no cycle to spare. The first word of a datagram leaves five cycles after its read, but the flush word of a datagram whose last word completes two output words leaves six cycles after that word's read, the limit (Readout and latency), so a stage added between the page read and the output register would break it (S66). ECO 2's model and case files check the grade as they stand, with ``clk`` at 1.000 ns in the copy's design file, and the grade's copy adds one bench run (``schedule``). ``ID`` keeps revision 0x02.
+
+Threshold voltage is left to synthesis and repair, which take LVT and SLVT where the clock needs them. The grade's layout has 8.6% of its cells SLVT (5,319 of 62,083), well under the cap of 28%, while its worst paths are mostly SLVT already (run r42). About 12,000 more cells could become SLVT before the cap. That room serves a new layout only, since a fix in metal uses RVT spares and cannot change a threshold voltage (S70).
+
+.. list-table:: Budgets at 1.000 ns
+   :header-rows: 1
+
+   * - budget
+     - derivation
+   * - fragment input
+     - 1,000 ps less 400 ps outside and 35 ps uncertainty leaves 565 ps from the pin to the input skid buffer, less the lead of the skid registers' clock on the mean (about 35 ps)
+   * - reassembled output
+     - 500 ps outside leaves 465 ps after uncertainty from the output register to the pin
+   * - core reset and scan ports
+     - half the period, 500 ps, as in the block
+   * - register port and scan shift
+     - 5.0 ns of the 10 ns period, unchanged
+
+The port budgets count from the mean clock arrival at the registers, so the clock insertion of about 340 ps at SS comes out of no port budget. It shows only as skew between the port registers and the mean, which sign-off holds to 5% of the period on ASAP7, 50 ps at 1.000 ns against 58.8 ps at 1.176 ns. The input port's gates, aimed 50 ps ahead of the mean, bring the skid registers about 35 ps ahead, since the gates fall 13 to 19 ps short of their aim. Aimed 70 ps ahead, they came 51.4 ps ahead, and sign-off's port skew check failed (run r42, S62). Release 1.6's layout met the ``out_`` budget by 122.8 ps at 1.000 ns. Hold at the port inputs has no budget, since their minimum delay is 0, and the fragment inputs into the input port's skid registers are the grade's worst hold paths. Sign-off counts their input delay from the reference register that the mean arrival picks, with no clock credit between it and the skid registers, while the flow's reference register differs, so the flow read these paths 3 to 11 ps more hopeful than sign-off (-0.06 ps in x0 with a margin of 8 ps, +0.8 to +8.8 ps with 12 ps, S64). The grade repairs hold to 12 ps, and its flow constraints give the fragment inputs a minimum input delay of -12 ps, so that they are repaired to 24 ps while sign-off keeps the budget of 0. The release layout holds hold at FF by 10.5 ps with 1,714 hold buffers, 1,084 of them at the port inputs, against 953 in release 1.6 and a bar of 3,000 (run r42, layout x5).
+
+The memories stay clocked ahead of the flops that write them, and the advance is chosen by sign-off's slack on whole layouts. With an aim of 60 ps, the reads from the link register file into the writer were the grade's worst paths (+24.2 ps at SS in x1), while the memory inputs had +102.2 ps. The grade aims 80 ps ahead. Measured with sign-off's extraction on the same placement, the macros came 34 to 70 ps ahead at SS with 60 ps and 60 to 72 ps with 80 ps, and 22 to 42 ps and 33 to 43 ps at FF, where the macros need 50 ps of hold, which repair gives (S65). The link read gained only 4 ps, because repair stops at zero slack by the flow's own reading and left the logic behind it 20 ps slower, so the grade also repairs setup to 15 ps instead of 0. The release layout meets setup at SS by 31.2 ps (run r42, layout x5). The macros have typical views only, derated by 10% at every corner, so the memory paths' slack is an estimate: the logic of the worst link read is 1.38 times slower at SS than at TT, and a macro that slowed as much would take about 76 ps more (S68).
+
+Power rises with the clock. Release 1.6 drew 54.05 mW on the workload at TT, of which 19.5 mW is the macros' fixed figure, which does not move with the clock. The rest, 34.6 mW, becomes about 40.7 mW at 1 GHz, so the grade should draw about 60 mW, under the goal of 70.0 mW.
+
+The grade's first layout overflowed global routing by one track of M3 in the timeout stamps' flop array (at 45, 122 um). Cell density 0.58 in place of 0.60 spreads that array, and the route closed with no overflow.
+
+The grade carries spare cells by release 1.5's plan, with one change. ECO 2 took the last ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``NAND3x1`` and ``OAI21x1`` of the cluster nearest the register file, and release 1.5's cover leaves some register-file registers with no second cluster within 14 um (16.3 um for the drop counters). In the grade every register of the register file has two clusters within the control reach of 11 um. The second clusters take about four more, so the reach of a cluster over other logic goes from 19 to 20.5 um to keep the spares under 2% of the cell area. The bound of 22 um stays. The grade's layouts have 74 clusters, five more than release 1.5, and every register-file register has its second cluster within 11.8 um. Replaying ECO 2's draw on the grade's first layout took the same cells and left a free ``NAND3x1`` within 14.4 um of every register of the register file (28.2 um in release 1.6) and every other type within 10.1 um (S69). The spare check holds the register file to a second cluster within 14 um and fails on release 1.5's layout.
