@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The block is delivered as a routed hard macro named ``fre``, one for each 200G port group of the chip. ``make handoff`` writes the views of each release from its final layout, release 1.3's into ``build/flow/views``, release 1.4's into ``build/eco1/flow/views``, release 1.5's into ``build/spares/flow/views`` and release 1.6's into ``build/eco2/flow/views``, checks them, and reads them back against flat timing of the layout. ``make views`` writes those of one layout. Each timing view and its parasitics are written in a session that has only that corner's libraries loaded. The supply feed that the chip must provide is given under Power.
+The block is delivered as a routed hard macro named ``fre``, one for each 200G port group of the chip. ``make handoff`` writes the views of each release from its final layout, release 1.3's into ``build/flow/views``, release 1.4's into ``build/eco1/flow/views``, release 1.5's into ``build/spares/flow/views``, release 1.6's into ``build/eco2/flow/views`` and the 1 GHz grade's into ``build/grade/flow/views``, checks them, and reads them back against flat timing of the layout. ``make views`` writes those of one layout. Each timing view and its parasitics are written in a session that has only that corner's libraries loaded. The supply feed that the chip must provide is given under Power.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +32,182 @@ The block is delivered as a routed hard macro named ``fre``, one for each 200G p
      - every chain flop with its chain, position from ``scan_in``, cell and polarity
 
 ``make handoff`` fails when the netlist or the GDS holds ``fakeram7_256x256``, more than ten SRAM macros, or any macro that is not in the kit memory list that the kit set-up script writes, and when the abstract breaks the form above. The M8 shapes of the abstract are the supply ties between the M9 straps, so M8 is obstructed as well. ASAP7 has one set of extraction rules, so the three SPEF files carry the same parasitics.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade (release 1.7) is release 1.6's function laid out anew for ``clk`` at 1.000 ns, for
+the same slot of the chip. The outline, the pins with their layers and shapes, the pin order and the
+ports are release 1.6's, which are release 1.3's, and sign-off's frozen check holds them to release
+1.6's final DEF. The abstract is therefore the same, and the chip's floorplan and its wiring to the
+block stand. The cells, the clock tree, the routing and the vias of the power grid are new, so every
+other view must be taken again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - against release 1.6
+   * - ``fre.lef``
+     - the same outline, pins, pin order and obstructions
+   * - ``fre.gds``, ``fre.v``, ``fre_CORNER.spef``
+     - a new layout, netlist and parasitics
+   * - ``fre_CORNER.lib``
+     - new arcs and clock tree delays
+   * - ``fre_func.sdc``, ``fre_shift.sdc``
+     - the grade's constraints, with ``clk`` at 1.000 ns in the functional mode, the budgets below and
+       the reference registers of the new layout
+   * - ``fre_scan_chains.tsv``
+     - the grade's own chain order, with the sixteen chains and their clocks as under Scan
+
+Port budgets
+~~~~~~~~~~~~
+
+The fragment input keeps 40% of the period and the reassembled output 50%, as at 1.176 ns. The core
+reset and the core scan ports have half the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``in_*``
+     - ``clk``
+     - 400 ps
+     - 400 ps (``in_ready``)
+   * - ``out_*``
+     - ``clk``
+     - 500 ps (``out_ready``)
+     - 500 ps
+   * - ``reg_*``, ``scan_in[15]``, ``scan_out[15]``
+     - ``reg_clk``
+     - 5.0 ns
+     - 5.0 ns
+   * - ``rst_n``, ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 500 ps
+     - 500 ps
+
+The table gives the functional mode, with ``clk`` at 1.000 ns and ``reg_clk`` at 10 ns. In the shift
+mode both clocks run at 10 ns and every port has 5.0 ns on its clock. The crossings between the
+clocks and ``rst_n`` are bounded to one ``clk`` period, now 1.000 ns, and ``reg_rst_n`` to one
+``reg_clk`` period of 10 ns.
+Every budget counts from the mean clock arrival at the registers, and the minimum delays, drivers,
+loads, uncertainty and derates are those given under Clocks and budgets.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The grade has a clock tree of its own, so the chip's tree must be balanced against the grade's
+insertion delay and not against release 1.6's. The timing views give the earliest and latest
+insertion as their clock tree delays, and ``clock_insertion_CORNER.txt`` of the views gives its
+spread over the 19,330 registers on ``clk``. The mean moved by about 1 ps from release 1.6's, and the
+earliest register came 7 to 14 ps earlier (``make handoff`` on the release layout, run r44).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk``, from an ideal edge at the pin: mean, sigma, earliest, latest
+     - ``clk``, mean arrival with ``BUFx2_ASAP7_75t_R`` driving the pin
+     - ``reg_clk``, mean arrival with the driver
+   * - slow
+     - 312.3, 14.2, 258.8, 361.0 ps
+     - 340.5 ps
+     - 132.5 ps
+   * - typical
+     - 235.3, 10.6, 196.1, 271.7 ps
+     - 252.6 ps
+     - 94.5 ps
+   * - fast
+     - 192.4, 8.7, 161.4, 221.9 ps
+     - 204.2 ps
+     - 73.4 ps
+
+Power at 1 GHz
+~~~~~~~~~~~~~~
+
+The power grid, its M9 straps and the bumps that sign-off assumes are the block's (see Power), so the
+chip's supply feed does not change. The power at 1 GHz is open until the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - 1 GHz grade
+   * - power on the workload of the testbench at TT
+     - at most 70.0 mW (59.5 mW scaled to 1 GHz)
+     - open
+   * - static IR drop
+     - at most 3% per rail
+     - open
+
+What the chip must time again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every path on ``clk`` that reaches the block must be timed again at 1.000 ns with the grade's views,
+those from the parser and to the policy engine included, and hold at the pins must be checked again,
+because both the arcs and the clock insertion move. The ``reg_clk`` and scan paths keep their periods,
+but their arcs change as well, so they are timed again with the same views. Nothing of release 1.6's
+timing views, parasitics, netlist or constraints may be used with the grade.
+
+.. list-table:: Change of each group's arcs from release 1.6's views, slow corner (ps): least, mean and largest
+   :header-rows: 1
+
+   * - ports
+     - setup
+     - hold
+     - clock-to-output, latest
+   * - ``in_*`` (356 arcs)
+     - -101.9, +29.6, +132.5
+     - -46.8, -21.5, +39.5
+     - ``in_ready``: +62.3
+   * - ``out_*`` (272 arcs)
+     - ``out_ready``: -69.0
+     - ``out_ready``: +17.2
+     - -102.4, +14.8, +70.5
+   * - ``reg_*``
+     - -7.0, 0.0, +22.6
+     - -8.7, +1.7, +9.1
+     - -34.3, +2.9, +30.6
+   * - ``scan_*``
+     - -93.6, -0.3, +93.5
+     - -73.3, +5.3, +78.6
+     - -47.7, +0.4, +68.2
+
+A positive change is a larger requirement at the pin or a later output. At the typical and fast
+corners the changes are about two thirds and half of these, and ``rst_n`` moved by -25.1 ps at SS. No
+arc exists on one side only. The arcs move because the cells and the tree behind each pin are new,
+not because the budgets changed: each still counts from the mean clock arrival, which moved by about
+1 ps. The views read back within 0.8 ps of flat timing at every corner, the resets aside, the
+abstract carries the same lines as release 1.6's in another order, and the chains keep their
+lengths (1,289, fourteen of 1,288 and 76 flops) in a new order.
+
+How the views are made
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the grade's views after release 1.6's, and ``make grade-handoff`` writes them
+alone. They are made from the final layout in ``build/grade/flow`` (the ECO round's database) with
+the grade's constraints, by the same sessions as a release's views, one corner a session, and keep the
+block's file names, so ``fre_func.sdc`` in ``build/grade/flow/views`` holds the grade's constraints.
+They are read back against flat timing of the layout, and every arc must lie within 5 ps at each
+corner, with the resets shown apart. The outputs are read without clock reconvergence pessimism
+removal on both sides. The budgets' reference register lies inside the block, so the removal would
+credit each launch path by the clock path that it shares with that register, and the path of worst
+slack at an output would not always be its latest or earliest arrival, which is what the timing view
+gives.
+
+The grade's views are then compared with release 1.6's, which ``make eco2-handoff`` writes, by port
+group (``in_*``, ``out_*``, ``reg_*``, ``scan_*`` and ``rst_n``) at each corner. The comparison
+gives, for each group and kind of arc (setup, hold, latest and earliest clock-to-output), the number
+of arcs with their least, mean and largest change, lists the arcs that exist on one side only, and
+sets the clock insertion and latency of both side by side, in ``release_comparison.rst`` of the
+views. It reports changes of any size, because a new layout at another period is expected to move
+every arc, and fails only where a corner or a file is missing or a line cannot be read, as ``make
+grade-handoff-bad-inputs`` shows.
 
 Release 1.6
 -----------

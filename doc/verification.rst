@@ -632,3 +632,46 @@ The proof covers ``fre_regs`` alone with ``scan_en`` low and a model of the cloc
 directed test's netlist run has no cell timing, so it shows bit 24's timing only to the clk cycle.
 ECO 1's RTL and release 1.5's netlist stop at the test's ``ID`` check and never reach its ``STATUS``
 checks; only the two changed RTLs show those checks failing.
+
+1 GHz grade
+-----------
+
+The grade keeps ECO 2's RTL, so it changes no cycle at the ports or registers, and ECO 2's model,
+bench and case files check it as they stand. Its copy runs the bench with ``clk`` at 1.000 ns, since
+the bench takes the period from the design file, and adds one run, ``schedule``, written by the
+copy's model. Sign-off of ``signoff/fre_1ghz.toml`` runs the twelve runs on the copy's RTL, its
+synthesized netlist and the grade's final netlist, proves both netlists equivalent to the copy, and
+takes the grade's power from the workload at 1.000 ns. The twelve runs take 19.1 s together.
+
+The run ``schedule`` checks two schedules that the other runs leave open. First, ``FRAGMENTS`` is
+cleared six times beside two-word fragments at full rate, and each clear is read back once its
+access has ended. The register bridge carries out an access in the cycle that starts 3 or 4 ``clk``
+edges after edge 0 of the access (the first ``reg_clk`` edge that samples ``reg_req``), and a write
+clears the counter at the end of that cycle. The testbench records the ``clk`` edge at which it
+takes each fragment, so the value read back must equal the fragments taken from edge 3 on, or from
+edge 2 on. An access that is carried out more than once, or late, loses fragments and fails. Second,
+a datagram is read out while a datagram of one fragment completes behind it, and no other input
+arrives. When the final word of the first datagram leaves one output word, the first word of the
+second follows in the next cycle. When it leaves two, the reader spends the next cycle on the flush
+word, neither the reader nor the writer names a bank in that cycle, so the banks swap, and the
+first word of the second datagram leaves two cycles after the flush word. Eight pairs of each kind
+are sent, so that the second datagram's first page lies in either bank.
+
+The mutant check draws the same 30 mutants as on ECO 2's copy. ``schedule`` catches two of its five
+survivors: a bridge that stays free during a core reset and so repeats an access four times (a
+repeated clear of ``FRAGMENTS`` read back 26 where 27 fragments were taken), and an idle bank choice
+that no longer swaps the banks (the first word of a datagram left one cycle after a flush word
+instead of two). That gives 27 of 30 against the bar of 26, and 16 of 20 in control logic. Three
+survive. One reads the link table in every cycle instead of only when a read is granted. Each user of
+the link table takes the response in the cycle after its own grant, when the read is the same, so no
+port differs in any cycle and the extra reads cost only power. One resets the LRU list's
+``victim_ctx`` to 32 instead of 0. The register is loaded from the cursor in every cycle after reset,
+and ``victim_valid``, which qualifies every use, is low during reset and in the cycle after it. Both
+gave the same port values in every cycle of the other eleven runs. The third, a counter's full test
+with one bit stuck, acts only on ``FRAGMENTS`` at 0xFFFFFFFF, which no run reaches (ECO 1).
+
+``make signoff`` runs on the grade's layout the scan shift through all 16 chains, the four-state
+reset check of its RTL and of its final netlist, and ECO 2's directed counter test on its RTL and
+on its final netlist. CI runs the copy's lock, design, bench, coverage and mutants beside the other
+checks, and the grade's flow through detailed placement with the floorplan and spare checks and the
+early sign-off on the placed layout.
