@@ -400,7 +400,7 @@ The plan was reviewed before design work from the requirements and the plan alon
    * - S65
      - The memory clock advance. The plan said that 80 ps in place of 60 ps gives the link reads 20 ps and the macros' hold 20 ps. Timed with sign-off's extraction on x1 (60 ps) and x2 (80 ps, same placement), the macros came 34 to 70 ps and 60 to 72 ps ahead at SS, and 22 to 42 ps and 33 to 43 ps at FF. The read ``u_link.u_macro/rdata_out[8]`` into ``u_writer.g_link[0].fields[13]`` went from +24.2 to +20.4 ps, because repair, which stops at zero slack by the flow's reading, left the logic behind it 20 ps slower. The writes lost 3 to 50 ps, and hold at the memory inputs moved by -3 to +5 ps, not +20 ps.
      - medium
-     - Taken: the plan gives the advances measured at SS and FF, chooses the setting by sign-off's slack on whole layouts, says that repair spends a gain, and budgets hold at the memory inputs from the FF advance (22 to 43 ps against the macros' 50 ps of hold, met by repair with no memory pin buffered).
+     - Taken: the plan gives the advances measured at SS and FF, chooses the setting by sign-off's slack on whole layouts, says that repair spends a gain, and budgets hold at the memory inputs from the FF advance (22 to 43 ps against the macros' 50 ps of hold, met by repair, which buffered two memory pins in the release layout).
      - sign-off's ``slack`` check of layouts x1, x2 and the release layout
    * - S66
      - The read path's spare cycle. The plan said the read latency stays at five of the six cycles allowed, but only the first word takes five. The flush word of a datagram whose last word completes two output words leaves six cycles after that word's read (reader's chapter, and the grade's ``schedule`` run expects six), while the bench's latency figure measures the first word. A stage added between R1 and R5 would take the flush word to seven cycles with the figure still passing.

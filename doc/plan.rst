@@ -475,4 +475,4 @@ Power rises with the clock. Release 1.6 drew 54.05 mW on the workload at TT, of 
 
 The grade's first layout overflowed global routing by one track of M3 in the timeout stamps' flop array (at 45, 122 um). Cell density 0.58 in place of 0.60 spreads that array, and the route closed with no overflow.
 
-The grade carries spare cells by release 1.5's plan, with one change. ECO 2 took the last ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``NAND3x1`` and ``OAI21x1`` of the cluster nearest the register file, and release 1.5's cover leaves some register-file registers with no second cluster within 14 um (16.3 um for the drop counters). In the grade every register of the register file has two clusters within the control reach of 11 um. The second clusters take about four more, so the reach of a cluster over other logic goes from 19 to 20.5 um to keep the spares under 2% of the cell area. The bound of 22 um stays. The grade's layouts have 74 clusters, five more than release 1.5, and every register-file register has its second cluster within 11.8 um. Replaying ECO 2's draw on the grade's first layout took the same cells and left a free ``NAND3x1`` within 14.4 um of every register of the register file (28.2 um in release 1.6) and every other type within 10.1 um (S69). The spare check holds the register file to a second cluster within 14 um and fails on release 1.5's layout.
+The grade carries spare cells by release 1.5's plan, with one change. ECO 2 took the last ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``NAND3x1`` and ``OAI21x1`` of the cluster nearest the register file, and release 1.5's cover leaves some register-file registers with no second cluster within 14 um (16.3 um for the drop counters). In the grade every register of the register file has two clusters within the control reach of 11 um. The second clusters take about four more, so the reach of a cluster over other logic goes from 19 to 20.5 um to keep the spares under 2% of the cell area. The bound of 22 um stays. The grade's layouts have 74 clusters, five more than release 1.5, and every register-file register has its second cluster within 11.9 um (run r44). Replaying ECO 2's draw on the grade's first layout took the same cells and left a free ``NAND3x1`` within 14.4 um of every register of the register file (28.2 um in release 1.6) and every other type within 10.1 um (S69). The spare check holds the register file to a second cluster within 14 um and fails on release 1.5's layout.

@@ -446,3 +446,43 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - drc passed
      - release 1.3 SIGNOFF PASS (29 checks); releases 1.4, 1.5 and 1.6 SIGNOFF OPEN (29 passed, mutants open); the project's checks and the proofs passed on all four layouts
      - ``r39_release_16_signoff.rst``
+   * - r40 release 1.6 timed at 1.000 ns
+     - 688bc45
+     - sign-off's slack and electrical checks of release 1.6's final DEF with the grade's constraints, and the timing study
+     - -128.1 (sign-off)
+     - -40,107
+     - +5.5 (sign-off)
+     - n/a
+     - n/a
+     - 952 failing endpoints, 94% of the TNS in the writer, lookup, context engine and page manager; 85.0% RVT, 10.8% LVT, 4.2% SLVT
+     - ``r40_grade_study.rst``
+   * - r41 first layouts of the 1 GHz grade (x0 to x3)
+     - working trees of aba7f04 to cbef308
+     - synthesis at 1.000 ns, four layouts, sign-off's slack on each, one full sign-off
+     - +36.8, +24.2, +16.4 and +44.0 (sign-off)
+     - 0
+     - -0.06, +5.1, +0.8 and +8.8 (sign-off)
+     - 0 (one M3 track over at density 0.60 with the second spare clusters)
+     - router 0
+     - 50,874 cells by synthesis; the full sign-off failed power, since the bench ran at 1.176 ns
+     - ``r41_grade_layouts.rst``
+   * - r42 full sign-off of the grade, and two more layouts (x4, x5)
+     - cbef308 (x3), e2e35c8 (x5)
+     - full sign-off of x3; slack of x4 and x5
+     - +44.0, +16.4 and +31.2 (sign-off)
+     - 0
+     - +8.8, +10.5 and +10.5 (sign-off)
+     - 0
+     - router 0, drc passed (x3)
+     - x3: SIGNOFF FAIL on port skew (51.4 ps against 50 ps) and the missing record row, 59.88 mW, IR 1.27%, mutants 27 of 30; x5: 1,714 hold buffers, 8.8% SLVT, skid registers 38.0 ps ahead
+     - ``r42_grade_signoff.rst``
+   * - r43 review of the grade's plan
+     - f6c3ec3 (findings)
+     - review of the plan with the path reports of runs r40 to r42 and timing of its own
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - five serious faults (S62 to S66) and five low ones
+     - ``r43_grade_review.rst``
