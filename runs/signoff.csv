@@ -16,6 +16,23 @@ fre,setup_slack_ns,0.048731
 fre,synth_cells,50168
 fre,timed_endpoints,81916
 fre,wire_length_um,535795
+fre_1ghz,bench_fragments_per_kcycle,500
+fre_1ghz,bench_in_words_per_kcycle,1000
+fre_1ghz,bench_out_words_per_kcycle,1000
+fre_1ghz,bench_read_latency_cycles,5
+fre_1ghz,cell_area_um2,12080.8
+fre_1ghz,core_area_um2,31223.4
+fre_1ghz,die_area_um2,32182.3
+fre_1ghz,excepted_endpoints,288
+fre_1ghz,exceptions,8
+fre_1ghz,hold_slack_ns,0.010474
+fre_1ghz,max_delays_ns,11
+fre_1ghz,period_ns,1
+fre_1ghz,power_mw,60.0719
+fre_1ghz,setup_slack_ns,0.031212
+fre_1ghz,synth_cells,50865
+fre_1ghz,timed_endpoints,81916
+fre_1ghz,wire_length_um,562015
 fre_eco1,bench_fragments_per_kcycle,500
 fre_eco1,bench_in_words_per_kcycle,1000
 fre_eco1,bench_out_words_per_kcycle,1000
