@@ -1,9 +1,68 @@
 Release notes
 =============
 
-Release 1.3's RTL, constraints and flow are frozen and still build its layout. Release 1.4 is release 1.3 with one functional ECO, made on the routed database: the eleven statistics counters stop at 0xFFFFFFFF instead of wrapping. The ECO is a patch in ``eco/`` and a layout stage of its own (ECO 1: saturating statistics counters). Release 1.4.1 is release 1.4's layout with a directed test of that change at the ports. Release 1.5 is a new layout of release 1.4's function with spare cells designed in, so that a later fix can be made by a change of the metal layers alone. It keeps release 1.3's outline, pins and pin order, so that the chip's floorplan holds, and it is built from the ECO's patched copy by the same flow with a spare stage (Back end, Release 1.5). Release 1.6 is a change of the metal layers alone on release 1.5's spare cells.
+Release 1.3's RTL, constraints and flow are frozen and still build its layout. Release 1.4 is release 1.3 with one functional ECO, made on the routed database: the eleven statistics counters stop at 0xFFFFFFFF instead of wrapping. The ECO is a patch in ``eco/`` and a layout stage of its own (ECO 1: saturating statistics counters). Release 1.4.1 is release 1.4's layout with a directed test of that change at the ports. Release 1.5 is a new layout of release 1.4's function with spare cells designed in, so that a later fix can be made by a change of the metal layers alone. It keeps release 1.3's outline, pins and pin order, so that the chip's floorplan holds, and it is built from the ECO's patched copy by the same flow with a spare stage (Back end, Release 1.5). Release 1.6 is a change of the metal layers alone on release 1.5's spare cells. Release 1.7 is the 1 GHz grade, release 1.6's function laid out anew at 1.000 ns for the same slot of the chip.
 
 Releases are listed newest first. The open items and the known weaknesses follow them.
+
+Release 1.7 (1 GHz grade)
+-------------------------
+
+Release 1.7 is the 1 GHz grade: release 1.6's function laid out anew with ``clk`` at 1.000 ns, for the same strip of the chip. It is built from ECO 2's copy with the grade's patch, which adds one bench run and changes no RTL, synthesized at the grade's constraints and laid out by the block's stages with the grade's settings (Back end, 1 GHz grade). Its outline, pins, pin order and ports are release 1.6's, which are release 1.3's, and sign-off's frozen check holds them. The cells, the clock tree and the routing are new, so its base masks and views are its own. Releases 1.3 to 1.6 stay as released and keep building to their final DEFs.
+
+Release 1.7 is commit e2e35c8, and commit 18ef8b3 records its figures in ``runs/signoff.csv``. Run r40 timed release 1.6's layout at 1.000 ns, run r41 laid the grade out four times and ran its first full sign-off, run r42 signed off a later layout in full and laid out the release layout (x5), and run r43 reviewed the plan. Run r44, ``make signoff`` with ``--record`` from a clean checkout of commit e2e35c8, signed off the release layout (final DEF 7a37af4b) and wrote its figures into ``runs/signoff.csv``. The commits after e2e35c8 change documents and records only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - required
+     - measured
+     - run
+   * - sign-off of ``signoff/fre_1ghz.toml``
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks passed, the record written
+     - r44
+   * - frozen against release 1.6's final DEF
+     - pins, pin order, outline and ports unchanged
+     - 0 changes in each
+     - r44
+   * - setup and hold, both modes, every corner
+     - slack at least 0 with ``clk`` at 1.000 ns
+     - setup +31.2 ps at SS, hold +10.5 ps at FF and +17.9 ps at SS; shift mode +4,484.7 ps setup
+     - r44
+   * - port budgets
+     - ``in_`` 400 ps, ``out_`` 500 ps, ``reg_`` 5.0 ns
+     - met; port registers within 38.0 ps of the mean (limit 50 ps), clock slew 31.0 ps (limit 60 ps)
+     - r44
+   * - power on the workload at TT
+     - at most 70.0 mW
+     - 60.07 mW
+     - r44
+   * - static IR drop
+     - at most 3% per rail
+     - VDD 1.02%, VSS 1.28%
+     - r44
+   * - SLVT share, hold buffers (project's checks)
+     - at most 28%, at most 3,000
+     - 8.8% (5,691 of 64,338), 1,714
+     - r44
+   * - die area, macros, rates, read latency
+     - as release 1.3
+     - 32,182 um2, nine macros, 500 fragments and 1,000 words in and out per 1,000 cycles, 5 cycles
+     - r44
+   * - spares (project's check)
+     - 1 to 2% of the cell area, 22 um from a logic cell, 14 um from a control register
+     - 74 clusters, 1,850 cells, 1.86%; 20.7 um and 12.6 um; a second cluster within 11.9 um of every register-file register
+     - r44
+   * - coverage; mutants, all and control
+     - 90% each; 26 of 30, 14 of 20
+     - 99.7% and 99.3%; 27 of 30, 16 of 20
+     - r44
+
+Closed in release 1.7: the 1 GHz grade, with every target of the block at 1.000 ns and the port budgets at the same share of the period. Synthesis at the grade's clock closes the 128.1 ps by which release 1.6's layout misses (run r40) without an RTL change. The register file keeps a second spare cluster within 11.9 um of every register, so a fix there after a change like ECO 2 still finds every type within 14.4 um (review item S69). The mutant bar of the copy is met (27 of 30) by the run ``schedule``, which checks when a register access takes effect and when the banks swap after a flush word. The README's targets moved to the back-end chapter.
+
+Open in release 1.7: the memory paths' slack rests on the macros' typical views, derated by 10% at every corner, and the grade's worst paths start at the link register file's read (S68). Hold at the fragment inputs is repaired against -12 ps in the flow's constraints, because the flow and sign-off time those paths from different reference registers (S64). The flush word uses all six cycles of the read latency, so the read path has no cycle to spare (S66). Three drawn mutants survive, two of which change no port in any run of the bench (verification chapter, 1 GHz grade). The grade takes 1,714 hold buffers, 1,084 of them at the port inputs, against 953 in release 1.6. The spare check had counted the link register file as logic, so release 1.5's share is 1.80% of its logic cells, not the 1.75% first given (run r32).
 
 Release 1.6 (ECO 2)
 -------------------
@@ -336,7 +395,7 @@ Closed in release 1.0, since the first sign-off (run r06): the static drop (VSS 
 Open items
 ----------
 
-Release 1.3 is signed off (SIGNOFF PASS). Releases 1.4, 1.4.1 and 1.5 are not signed off: each gives SIGNOFF OPEN on the mutant bar of ECO 1's patched copy, 25 of 30 against 26, with every other check passed. The one new survivor, bit 25 of ``FRAGMENTS`` stuck at 0 in its full test, acts only on a counter at 0xFFFFFFFF. The directed counter test catches it on the RTL, but sign-off's mutant check simulates a flattened netlist of the RTL in which registers keep no names, so the test's preload cannot be built there (run r29), and no run of the locked testbench counts that far. The items stand in ``signoff/pending`` for ``fre_eco1`` and ``fre_spares``. Release 1.6 is not signed off either: ``signoff/fre_eco2.toml`` gives SIGNOFF OPEN on the same draw and survivors (run r35), ECO 2's directed counter test, which reads ``STATUS`` bit 24 at every counter's fill, did not build in the mutant check for the same reason (run r37), and the item stands in ``signoff/pending`` for ``fre_eco2``.
+Releases 1.3 and 1.7 are signed off (SIGNOFF PASS). Releases 1.4, 1.4.1 and 1.5 are not signed off: each gives SIGNOFF OPEN on the mutant bar of ECO 1's patched copy, 25 of 30 against 26, with every other check passed. The one new survivor, bit 25 of ``FRAGMENTS`` stuck at 0 in its full test, acts only on a counter at 0xFFFFFFFF. The directed counter test catches it on the RTL, but sign-off's mutant check simulates a flattened netlist of the RTL in which registers keep no names, so the test's preload cannot be built there (run r29), and no run of the locked testbench counts that far. The items stand in ``signoff/pending`` for ``fre_eco1`` and ``fre_spares``. Release 1.6 is not signed off either: ``signoff/fre_eco2.toml`` gives SIGNOFF OPEN on the same draw and survivors (run r35), ECO 2's directed counter test, which reads ``STATUS`` bit 24 at every counter's fill, did not build in the mutant check for the same reason (run r37), and the item stands in ``signoff/pending`` for ``fre_eco2``.
 
 Open in releases 1.4, 1.4.1 and 1.5: the mutant bar of ECO 1's patched copy (25 of 30, ``signoff/pending``). The directed counter test runs only as a check of the project, on the RTL in CI and on the netlists in ``make signoff``. Its read sweep covers ``FRAGMENTS`` only, its clear sweep the size counter only and its clear by write three counters, and two drops never meet in the shared incrementer, because the context engine reports one a cycle. A fix in metal pays 38 to 48 ps for each spare gate, and the context engine's drop cause has 57 to 79 ps of slack, so a fix there can take at most one gate in series (S48). Two thirds of the control registers that the spare cover weighs are storage arrays, so some clusters sit over arrays (S54). Release 1.5's views differ from release 1.4's by up to 89.5 ps, so the chip must time the block again.
 

@@ -486,3 +486,13 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - n/a
      - five serious faults (S62 to S66) and five low ones
      - ``r43_grade_review.rst``
+   * - r44 release sign-off, release 1.7
+     - e2e35c8
+     - ``make signoff`` with ``--record`` from a clean checkout, five configurations
+     - +48.7, +47.8, +47.9, +47.9 and +31.2 (sign-off)
+     - 0
+     - +7.7, +7.7, +5.5, +5.5 and +10.5 (sign-off)
+     - 0
+     - drc passed
+     - releases 1.3 and 1.7 SIGNOFF PASS; releases 1.4, 1.5 and 1.6 SIGNOFF OPEN (mutants open); the project's checks and the proofs passed on all five layouts; ``runs/signoff.csv`` gains ``fre_1ghz``; 60.07 mW, 64,659 cells placed
+     - ``r44_release_17_signoff.rst``
