@@ -55,4 +55,4 @@ flow's constraints give those inputs a minimum input delay of -12 ps (review ite
 x4's worst path was the reader's queue walk into the writer's link fields, as in x2, which repair
 had left at zero slack by the flow's reading. x5 is the release layout (final DEF 7a37af4b at commit
 e2e35c8). Its clock checks were stopped for the release run, which signs it off in full (run r44).
-The skid registers' lead above was read by hand from sign-off's clock arrivals at SS in each layout's slack run.
+The skid registers' lead above comes from sign-off's clock arrivals at SS in each layout's slack run, taken apart from any check.
