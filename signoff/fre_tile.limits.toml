@@ -1,0 +1,1 @@
+include = "signoff/fre.limits.toml"
