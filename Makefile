@@ -18,6 +18,7 @@ include eco/proof.mk
 include flow/spares.mk
 include eco/saturation.mk
 include eco/eco2.mk
+include eco/schedule.mk
 include eco/masks.mk
 include flow/grade.mk
 include flow/study.mk
@@ -53,7 +54,7 @@ signoff: final eco1-final eco1-synth spares-final eco2-final eco2-synth grade-fi
 	$(MAKE) --no-print-directory eco2-check-final eco2-grid eco2-masks || status=1; \
 	$(MAKE) --no-print-directory eco2-xcheck eco2-xcheck-netlist || status=1; \
 	$(MAKE) --no-print-directory eco2-saturation eco2-saturation-netlist eco2-saturation-bad || status=1; \
-	$(MAKE) --no-print-directory eco2-bad-inputs masks-bad || status=1; \
+	$(MAKE) --no-print-directory eco2-bad-inputs masks-bad schedule-bad || status=1; \
 	$(MAKE) --no-print-directory proof || status=1; \
 	$(MAKE) --no-print-directory proof-release || status=1; \
 	$(MAKE) --no-print-directory proof-eco2 proof-eco2-on-eco1 || status=1; \
@@ -83,6 +84,7 @@ ci:
 	$(MAKE) --no-print-directory eco2-src
 	signoff run signoff/fre_eco2.toml -j 8 --only lock,design,bench --out build/signoff/ci_eco2
 	$(MAKE) --no-print-directory proof-eco2 proof-eco2-on-eco1 eco2-saturation eco2-saturation-bad-sources
+	$(MAKE) --no-print-directory schedule-bad
 	signoff run signoff/fre_spares.toml -j 8 --only lock,design --out build/signoff/ci_spares
 	$(MAKE) --no-print-directory spares-ci-flow spares-bad-inputs
 	$(MAKE) --no-print-directory place ci-flow

@@ -220,10 +220,14 @@ The header is rewritten as follows (fields in network byte order, byte 0 of the 
 
 All other header bytes are sent unchanged. ``out_valid`` may fall between words of a datagram. A word stays on the port until it is taken.
 
+One schedule of the output is fixed to the cycle. It holds while ``out_ready`` is high, no fragment arrives, and the next datagram is complete before the last page of the datagram ahead of it is read. The first word of the next datagram then leaves in the cycle after the last word of the datagram ahead, or two cycles after it when that last word is a flush word. A flush word is the second of two words that the final page read of a datagram gives, when the lanes held from earlier words and the lanes of that read don't fit into one word. The flush word takes a cycle of the read pipeline without a page read (Readout and latency in the plan), in which neither the reader nor the writer names a bank, so the banks swap, and the next datagram's first page read comes three cycles after the final read instead of one. This is the read pipeline's schedule. In every other case the cycle in which a word leaves is left open, and only the order, the content and the workload figures are fixed.
+
 Registers
 ---------
 
 A register access is a four-phase handshake on ``reg_clk``. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high after a read. The master then drops ``reg_req``, and the block drops ``reg_ack``. A new request may be raised once ``reg_ack`` is low. ``reg_ack`` rises three or four ``reg_clk`` edges after ``reg_req`` is first sampled high, and back-to-back accesses take seven or eight ``reg_clk`` cycles.
+
+The core carries out each access exactly once, in the ``clk`` cycle that starts at the third or fourth ``clk`` edge after edge 0, the ``reg_clk`` edge that first samples ``reg_req`` high. Which of the two it is depends on the phase of the clocks and is left open. A write that clears a counter therefore keeps the count of every fragment whose first word is taken at ``clk`` edge 3 or later, and of none taken at edge 1 or earlier. A fragment taken at edge 2 may be counted or not. This is the register bridge's schedule, two synchronizer flops and a cycle for the access, and the read pipeline plays no part in it.
 
 All registers are 32 bits wide and lie in the ``clk`` domain. Unused bits read as 0. Writes to ``ID``, ``STATUS`` and ``QUOTA_USED`` are ignored, and an address that is not listed reads as 0 and ignores writes.
 

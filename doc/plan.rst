@@ -234,7 +234,7 @@ Readout and latency
      - g+5
      - output register, word at ``out_data``
 
-A word reaches the output port five cycles after its grant, within the six allowed. A word that joins the end of one fragment to the start of the next is timed from the grant of its later part (review item R11).
+A word reaches the output port five cycles after its grant, within the six allowed. A word that joins the end of one fragment to the start of the next is timed from the grant of its later part (review item R11). When the lanes held from earlier words and the lanes of a datagram's final read don't fit into one word, the read gives a second word, the flush word, which leaves six cycles after the grant from a cycle without a page read (review item S66). In that cycle neither the reader nor the writer names a bank, so the banks swap, and the first page read of a datagram that is already complete comes three cycles after the final read instead of one. Its first word then leaves two cycles after the flush word, where it leaves in the cycle after a last word that was not a flush word.
 
 The testbench sees only the ports, so it measures the read latency as the delay from the last word of a datagram accepted at ``in_ready`` to its first word at ``out_data``, less ``GRANT_DELAY``, the fixed delay from that last word to the first page read on an idle block. ``GRANT_DELAY`` is 14 cycles.
 

@@ -1,6 +1,9 @@
 # functional ECO 1 on release 1.3: the patched copy, its synthesis and the edit of the routed database
 ECO1_DIR := build/eco1
 ECO1_PATCH := eco/fre_eco1.patch
+SCHEDULE_PATCH := eco/fre_schedule.patch
+SCHEDULE_RUN := +test=schedule +seed=12
+ECO1_TEST_PATCHES := eco/fre_eco1_cases.patch $(SCHEDULE_PATCH)
 ECO1_SRC := $(ECO1_DIR)/src
 ECO1_DESIGN := $(ECO1_SRC)/design.json
 ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
@@ -11,10 +14,14 @@ ECO1_FLOW_DIR := $(ECO1_DIR)/flow
 eco1-src: $(ECO1_DESIGN)
 eco1-synth: $(ECO1_SYNTH_NETLIST)
 
-# the patched copy, made again when the patch, the project's RTL, model or design file change
-$(eval $(call stamp,eco1_src,$(ECO1_PATCH) scripts/eco_copy.py design.json $(SOURCES) $(wildcard model/*.py) $(wildcard tb/*.sv)))
+# the patched copy, made again when a patch, the project's RTL, model or design file change; its
+# bench is the project's with the run schedule added (releases 1.4.2 and 1.5.1), and its case files
+# are written by the copy's model
+$(eval $(call stamp,eco1_src,$(ECO1_PATCH) $(ECO1_TEST_PATCHES) scripts/eco_copy.py design.json $(SOURCES) \
+  $(wildcard model/*.py) $(wildcard tb/*.sv)))
 $(ECO1_DESIGN): $(STAMP_DIR)/eco1_src.sha
-	python3 scripts/eco_copy.py --patch $(ECO1_PATCH) --out $(ECO1_SRC)
+	python3 scripts/eco_copy.py --patch $(ECO1_PATCH) $(addprefix --patch ,$(ECO1_TEST_PATCHES)) --own-bench \
+	  --bench-run '$(SCHEDULE_RUN)' --out $(ECO1_SRC)
 
 # the copy synthesized with the release's synthesis script and settings: files.synth of the ECO's
 # sign-off configuration

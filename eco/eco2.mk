@@ -12,11 +12,13 @@ ECO2_FLOW_DIR := $(ECO2_DIR)/flow
 eco2-src: $(ECO2_DESIGN)
 eco2-synth: $(ECO2_SYNTH_NETLIST)
 
-# ECO 1's patch, then ECO 2's; the copy's bench reads the new ID, so the design file takes the
-# copy's bench and the case files that the copy's model writes
-$(eval $(call stamp,eco2_src,$(ECO1_PATCH) $(ECO2_PATCH) scripts/eco_copy.py design.json $(SOURCES) $(wildcard model/*.py) $(wildcard tb/*.sv)))
+# ECO 1's patch, then ECO 2's, then the run schedule (release 1.6.1); the copy's bench reads the new
+# ID, so the design file takes the copy's bench and the case files that the copy's model writes
+$(eval $(call stamp,eco2_src,$(ECO1_PATCH) $(ECO2_PATCH) $(SCHEDULE_PATCH) scripts/eco_copy.py design.json $(SOURCES) \
+  $(wildcard model/*.py) $(wildcard tb/*.sv)))
 $(ECO2_DESIGN): $(STAMP_DIR)/eco2_src.sha
-	python3 scripts/eco_copy.py --patch $(ECO1_PATCH) --patch $(ECO2_PATCH) --own-bench --out $(ECO2_SRC)
+	python3 scripts/eco_copy.py --patch $(ECO1_PATCH) --patch $(ECO2_PATCH) --patch $(SCHEDULE_PATCH) --own-bench \
+	  --bench-run '$(SCHEDULE_RUN)' --out $(ECO2_SRC)
 
 # the copy synthesized with the release's synthesis script and settings: files.synth of the ECO's
 # sign-off configuration, for equivalence

@@ -3,7 +3,7 @@
 # in a folder of its own, with the spare stage of release 1.5 between scan stitch and detailed
 # placement; release 1.3's pins are taken shape for shape
 GRADE_DIR := build/grade
-GRADE_PATCHES := $(ECO1_PATCH) $(ECO2_PATCH) $(wildcard eco/fre_1ghz*.patch)
+GRADE_PATCHES := $(ECO1_PATCH) $(ECO2_PATCH) $(SCHEDULE_PATCH)
 GRADE_SRC := $(GRADE_DIR)/src
 GRADE_DESIGN := $(GRADE_SRC)/design.json
 GRADE_SYNTH_DIR := $(GRADE_DIR)/synth
@@ -20,13 +20,13 @@ GRADE_FINAL_STAGE := 11_eco
 grade-src: $(GRADE_DESIGN)
 grade-synth: $(GRADE_SYNTH_NETLIST)
 
-# the grade's copy: ECO 1's patch, ECO 2's, then the grade's; its bench is ECO 2's copy's with the
-# run schedule added, all at the grade's period, and its design file names the grade's settings and
+# the grade's copy: ECO 1's patch, ECO 2's, then the run schedule, as in release 1.6.1; its bench is ECO 2's copy's
+# with that run, all at the grade's period, and its design file names the grade's settings and
 # constraints
 $(eval $(call stamp,grade_src,$(GRADE_PATCHES) scripts/eco_copy.py design.json $(SOURCES) $(wildcard model/*.py) \
   $(wildcard tb/*.sv)))
 $(GRADE_DESIGN): $(STAMP_DIR)/grade_src.sha
-	python3 scripts/eco_copy.py $(addprefix --patch ,$(GRADE_PATCHES)) --own-bench --bench-run '+test=schedule +seed=12' \
+	python3 scripts/eco_copy.py $(addprefix --patch ,$(GRADE_PATCHES)) --own-bench --bench-run '$(SCHEDULE_RUN)' \
 	  --clock clk=1.000 --flow flow/settings_1ghz.tcl constraints/fre_1ghz_func.sdc constraints/fre_1ghz_shift.sdc \
 	  --out $(GRADE_SRC)
 
