@@ -560,8 +560,9 @@ The mutant check caught 25 of 30 mutants over all modules, one short of the bar 
 20 in control logic. The mutant drawn in the new logic, bit 25 of ``FRAGMENTS`` stuck at 0 in its
 full test, acts only on a full counter, so no run of the testbench can catch it. The directed test
 catches it on the RTL, but sign-off's mutant check simulates a flattened netlist of the RTL in which
-registers have no names, and the test's preload did not build there (run r29). The bar is listed in
-``signoff/pending`` with the attempts of runs r26 and r29. The proof covers ``fre_regs`` alone with
+registers have no names, and the test's preload did not build there (run r29). The bar was listed
+in ``signoff/pending`` with the attempts of runs r26 and r29 until release 1.4.2, whose run
+``schedule`` brings the copy to 27 of 30 (Run schedule in ECO 1's and ECO 2's copies). The proof covers ``fre_regs`` alone with
 ``scan_en`` low, takes the counters' events as free inputs and models the clock gate cell, and the
 directed test reads 0xFFFFFFFF at the register port of the RTL and of both netlists that carry the
 ECO.
@@ -571,7 +572,8 @@ Release 1.5
 
 Release 1.5 lays out ECO 1's patched copy anew, so its design file, bench, coverage and mutants are
 those of the copy, and CI runs them once for both releases. Sign-off of ``signoff/fre_spares.toml``
-runs the locked testbench on the patched RTL, on its synthesized netlist and on release 1.5's final
+runs the copy's bench (the locked testbench, with the run ``schedule`` from release 1.5.1) on the
+patched RTL, on its synthesized netlist and on release 1.5's final
 netlist, and proves both netlists equivalent to the copy. The spare cells have every input tied and
 every output open, so equivalence and the gate-level runs see them as constant logic that drives
 nothing. ``make signoff`` then runs the scan shift through all 16 chains and the four-state reset
@@ -586,7 +588,8 @@ while a counter stands at 0xFFFFFFFF. ECO 2's copy has its own bench: the locked
 package expecting the new ``ID`` and its case files written again by the copy's model, which differ
 from the locked ones in the ``ID`` reads alone. Sign-off of ``signoff/fre_eco2.toml`` runs it on the
 copy's RTL, on its synthesized netlist and on release 1.6's final netlist, and proves both netlists
-equivalent to the copy. No case file fills a counter, so those runs see bit 24 at 0 only.
+equivalent to the copy. No case file fills a counter, so those runs see bit 24 at 0 only. Release
+1.6.1 adds the run ``schedule`` to the copy's bench (Run schedule in ECO 1's and ECO 2's copies).
 
 ``make proof-eco2`` proves on the copy's register file, by k-induction from a free start, that a
 read of ``ID`` gives 0x46524502, that a read of ``STATUS`` gives bit 24 set exactly when one of the
@@ -633,6 +636,60 @@ directed test's netlist run has no cell timing, so it shows bit 24's timing only
 ECO 1's RTL and release 1.5's netlist stop at the test's ``ID`` check and never reach its ``STATUS``
 checks; only the two changed RTLs show those checks failing.
 
+Run schedule in ECO 1's and ECO 2's copies
+-------------------------------------------
+
+Releases 1.4.2, 1.5.1 and 1.6.1 add the run ``schedule`` to the benches of ECO 1's and ECO 2's
+copies, as the 1 GHz grade's copy has it. Their RTL and layouts are those of releases 1.4, 1.5 and
+1.6. The test patch ``eco/fre_schedule.patch`` adds the run's case to the model's case writer and
+its two checks to the testbench, and make applies it to each copy after the copy's own patches.
+ECO 1's copy ran the locked bench before, so it now takes its own bench and case files as ECO 2's
+copy does, and ``eco/fre_eco1_cases.patch`` lets its bench read its case files from the copy's
+folder, as ECO 2's patch already does for ECO 2's copy. Each copy's model writes all twelve case
+files. ECO 1's model writes the locked eleven unchanged and a ``schedule`` case that reads ``ID`` as
+0x46524501, and ECO 2's writes 0x46524502. The locked testbench and its eleven cases stay as they are
+in the project's tree, and release 1.3 keeps its bench.
+
+``schedule`` checks the two schedules that the interface chapter fixes (Registers, Reassembled
+output). First, ``FRAGMENTS`` is cleared six times beside two-word fragments at full rate, and each
+clear is read back once its access has ended. The testbench records the ``clk`` edge at which it
+takes the first word of each fragment, counted from edge 0 of the access, and the value read back
+must count every fragment taken from edge 3 on and none taken at edge 1 or earlier. A fragment taken
+at edge 2 may be counted or not, because the chapter leaves that edge free, so the run allows both.
+An access that is carried out more than once, or late, loses fragments and fails. Second, a datagram
+is read out while a datagram of one fragment completes behind it, and no other input arrives. When
+the last word of the first datagram is not a flush word, the first word of the second must leave in
+the next cycle, and when it is a flush word, two cycles after it. Eight pairs of each kind are sent,
+so that the second datagram's first page lies in either bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input (``make schedule-bad``, in CI)
+     - failing check
+   * - each copy's RTL with a register bridge that never sets ``busy``, so that the core starts the access in every cycle of its handshake (mutant 7 of the draw)
+     - ``schedule_eco1_bridge_never_busy``, ``schedule_eco2_bridge_never_busy``: ``FRAGMENTS`` reads 26 after a clear where 27 fragments were taken from edge 3 on
+   * - each copy's RTL with an idle bank choice that keeps the banks instead of swapping them (mutant 10)
+     - ``schedule_eco1_idle_banks_kept``, ``schedule_eco2_idle_banks_kept``: the first word of a datagram leaves 1 cycle after a flush word, where 2 are expected
+
+The target first runs ``schedule`` on each unchanged copy, where it must pass, and then on the two
+mutants, where it must fail with the message above. The runs use the simulator on the copy's RTL
+(``scripts/bench_run.py``), while sign-off's bench and mutant checks run the copy's twelve runs in
+their own simulator.
+
+Sign-off's mutant check draws the same 30 mutants on both copies as before. ``schedule`` catches the
+two mutants above, which survived the eleven runs, so the bar is met: 27 of 30 (90%, bar 85%) and 16
+of 20 in control logic, on both copies (run r45). Three survive. One reads the link table in every
+cycle instead of only when a read is granted. Each user of the link table takes the response in the
+cycle after its own grant, when the read is the same, so no port differs in any cycle and the extra
+reads cost only power. One resets the LRU list's ``victim_ctx`` to 32 instead of 0. The register is
+loaded from the cursor in every cycle after reset, and ``victim_valid``, which qualifies every use, is
+low during reset and in the cycle after it. Both gave the same port values in every cycle of the
+other eleven runs. The third, bit 25 of ``FRAGMENTS`` stuck at 0 in its full test, acts only on a
+counter at 0xFFFFFFFF, which no run reaches, and the directed counter tests catch it on the RTL (ECO
+1). The chapter leaves no cycle free that one of these would need, so none of them is a survivor of a
+check that ``schedule`` had to leave out.
+
 1 GHz grade
 -----------
 
@@ -643,32 +700,9 @@ copy's model. Sign-off of ``signoff/fre_1ghz.toml`` runs the twelve runs on the 
 synthesized netlist and the grade's final netlist, proves both netlists equivalent to the copy, and
 takes the grade's power from the workload at 1.000 ns. The twelve runs take 19.1 s together.
 
-The run ``schedule`` checks two schedules that the other runs leave open. First, ``FRAGMENTS`` is
-cleared six times beside two-word fragments at full rate, and each clear is read back once its
-access has ended. The register bridge carries out an access in the cycle that starts 3 or 4 ``clk``
-edges after edge 0 of the access (the first ``reg_clk`` edge that samples ``reg_req``), and a write
-clears the counter at the end of that cycle. The testbench records the ``clk`` edge at which it
-takes each fragment, so the value read back must equal the fragments taken from edge 3 on, or from
-edge 2 on. An access that is carried out more than once, or late, loses fragments and fails. Second,
-a datagram is read out while a datagram of one fragment completes behind it, and no other input
-arrives. When the final word of the first datagram leaves one output word, the first word of the
-second follows in the next cycle. When it leaves two, the reader spends the next cycle on the flush
-word, neither the reader nor the writer names a bank in that cycle, so the banks swap, and the
-first word of the second datagram leaves two cycles after the flush word. Eight pairs of each kind
-are sent, so that the second datagram's first page lies in either bank.
-
-The mutant check draws the same 30 mutants as on ECO 2's copy. ``schedule`` catches two of its five
-survivors: a bridge that stays free during a core reset and so repeats an access four times (a
-repeated clear of ``FRAGMENTS`` read back 26 where 27 fragments were taken), and an idle bank choice
-that no longer swaps the banks (the first word of a datagram left one cycle after a flush word
-instead of two). That gives 27 of 30 against the bar of 26, and 16 of 20 in control logic. Three
-survive. One reads the link table in every cycle instead of only when a read is granted. Each user of
-the link table takes the response in the cycle after its own grant, when the read is the same, so no
-port differs in any cycle and the extra reads cost only power. One resets the LRU list's
-``victim_ctx`` to 32 instead of 0. The register is loaded from the cursor in every cycle after reset,
-and ``victim_valid``, which qualifies every use, is low during reset and in the cycle after it. Both
-gave the same port values in every cycle of the other eleven runs. The third, a counter's full test
-with one bit stuck, acts only on ``FRAGMENTS`` at 0xFFFFFFFF, which no run reaches (ECO 1).
+The run ``schedule`` is ECO 2's copy's (Run schedule in ECO 1's and ECO 2's copies). The mutant
+check draws the same 30 mutants as on ECO 2's copy, with the same outcome: 27 of 30 and 16 of 20
+in control logic (run r44).
 
 ``make signoff`` runs on the grade's layout the scan shift through all 16 chains, the four-state
 reset check of its RTL and of its final netlist, and ECO 2's directed counter test on its RTL and
