@@ -82,12 +82,16 @@ detailed_placement
 
 # trunk: root in the channel level with the clk pin, and on each level a buffer a quarter of its
 # parent's span north and south of the parent, so that every tap sees the same wire; two levels
-# give a tap in the middle of each quarter
+# give a tap in the middle of each quarter. A wide outline (trunk_axis east_west) runs the trunk
+# along its width instead, level with the clk pin in the middle of the west edge
 set trunk_cell [$db findMaster $trunk_buffer]
+set along_width [expr {[info exists trunk_axis] && $trunk_axis eq "east_west"}]
 set trunk_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-set length [expr {[$core yMax] - [$core yMin]}]
-proc trunk_buffer {name x y input} {
+set length [expr {$along_width ? [$core xMax] - [$core xMin] : [$core yMax] - [$core yMin]}]
+proc trunk_buffer {name position input} {
+  set x [expr {$::along_width ? $position : $::trunk_x}]
+  set y [expr {$::along_width ? $::middle : $position}]
   set inst [odb::dbInst_create $::block $::trunk_cell $name]
   $inst setLocation [expr {$x - [$::trunk_cell getWidth] / 2}] $y
   $inst setPlacementStatus PLACED
@@ -97,20 +101,22 @@ proc trunk_buffer {name x y input} {
   [$inst findITerm Y] connect $output
   return $output
 }
-set root_net [trunk_buffer clk_trunk_root $trunk_x $middle $core_clock_net]
-set nodes [list [list $root_net $middle $length clk_trunk_branch]]
+set centre [expr {$along_width ? $trunk_x : $middle}]
+set sides [expr {$along_width ? {east west} : {north south}}]
+set root_net [trunk_buffer clk_trunk_root $centre $core_clock_net]
+set nodes [list [list $root_net $centre $length clk_trunk_branch]]
 for {set level 1} {$level <= $trunk_levels} {incr level} {
   set next {}
   foreach node $nodes {
-    lassign $node net y span name
-    foreach side {north south} {
-      set child_y [expr {$y + ($side eq "north" ? 1 : -1) * $span / 4}]
+    lassign $node net position span name
+    foreach side $sides {
+      set child_position [expr {$position + ($side in {north east} ? 1 : -1) * $span / 4}]
       if {$level == $trunk_levels} {
         set child_name clk_trunk_tap[llength $next]
       } else {
         set child_name ${name}_$side
       }
-      lappend next [list [trunk_buffer $child_name $trunk_x $child_y $net] $child_y [expr {$span / 2}] $child_name]
+      lappend next [list [trunk_buffer $child_name $child_position $net] $child_position [expr {$span / 2}] $child_name]
     }
   }
   set nodes $next
@@ -122,10 +128,10 @@ set tap_rows [lmap node $nodes { lindex $node 1 }]
 foreach iterm [$core_clock_net getITerms] {
   set inst [$iterm getInst]
   if {[string match clk_trunk_* [$inst getName]]} continue
-  set y [lindex [$inst getLocation] 1]
+  set position [lindex [$inst getLocation] [expr {$along_width ? 0 : 1}]]
   set nearest 0
   for {set index 1} {$index < [llength $tap_rows]} {incr index} {
-    if {abs($y - [lindex $tap_rows $index]) < abs($y - [lindex $tap_rows $nearest])} {
+    if {abs($position - [lindex $tap_rows $index]) < abs($position - [lindex $tap_rows $nearest])} {
       set nearest $index
     }
   }
