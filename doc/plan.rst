@@ -476,3 +476,548 @@ Power rises with the clock. Release 1.6 drew 54.05 mW on the workload at TT, of 
 The grade's first layout overflowed global routing by one track of M3 in the timeout stamps' flop array (at 45, 122 um). Cell density 0.58 in place of 0.60 spreads that array, and the route closed with no overflow.
 
 The grade carries spare cells by release 1.5's plan, with one change. ECO 2 took the last ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``NAND3x1`` and ``OAI21x1`` of the cluster nearest the register file, and release 1.5's cover leaves some register-file registers with no second cluster within 14 um (16.3 um for the drop counters). In the grade every register of the register file has two clusters within the control reach of 11 um. The second clusters take about four more, so the reach of a cluster over other logic goes from 19 to 20.5 um to keep the spares under 2% of the cell area. The bound of 22 um stays. The grade's layouts have 74 clusters, five more than release 1.5, and every register-file register has its second cluster within 11.9 um (run r44). Replaying ECO 2's draw on the grade's first layout took the same cells and left a free ``NAND3x1`` within 14.4 um of every register of the register file (28.2 um in release 1.6) and every other type within 10.1 um (S69). The spare check holds the register file to a second cluster within 14 um and fails on release 1.5's layout.
+
+Tile derivative
+---------------
+
+The tile derivative, configuration ``fre_tile`` (release 1.8), is release 1.6's function laid out in a 2:1 outline for the next chip. There the slices stand in a row between the parser row above and the policy engine row below. The fragment input enters on the north edge, where the parser abuts, and the reassembled output leaves on the south edge toward the policy engine across a channel. The register, scan, clock and reset ports come from the west edge. The netlist is the one that synthesis makes of ECO 2's patched copy, and no RTL changes. Every target of the block holds, with the die at most 32,183 um2, and the floorplan, pin plan, power grid and clock tree below are new.
+
+Unit areas and flop counts come from release 1.6's final layout (run r39), with each combinational cell counted in the unit of the registers it feeds. Wire delays use a repeated wire at SS from the kit's tables and the platform's wire RC (0.032 kohm and 0.173 fF per um). With ``BUFx8`` repeaters about 100 um apart, such a wire costs 0.88 ps/um in RVT and 0.74 ps/um in LVT. Figures computed for the tile are estimates, marked so, until a layout of the tile measures them. Figures of the block name the run that made them.
+
+Outline
+~~~~~~~
+
+The core must stay within 1% of the block's 31,222 um2 with its width twice its height. Half that area is 15,611 um2, whose root is 124.94 um, or 462.7 rows of 0.27 um. Two rows (0.54 um) are exactly ten sites of 0.054 um, so a core of any whole number of rows has a width of twice its height on the site grid. 463 rows are the nearest count.
+
+.. list-table:: Outline (estimate until the floorplan step builds it)
+   :header-rows: 1
+
+   * - item
+     - tile
+     - derivation
+   * - core height
+     - 125.01 um
+     - 463 rows
+   * - core width
+     - 250.02 um
+     - 4,630 sites, twice the height
+   * - core area
+     - 31,255.0 um2
+     - +0.10% of the block's 31,222.4 um2 (462 rows would give 31,120.1 um2, -0.33%)
+   * - margin, west and east
+     - 1.08 um
+     - 20 sites, as in the block
+   * - margin, north and south
+     - 0.54 um
+     - two rows, half the east and west margin
+   * - die
+     - 252.18 by 126.09 um
+     - 4,670 sites by 467 rows
+   * - die area
+     - 31,797.4 um2
+     - 386 um2 under the limit of 32,183 um2
+   * - starting utilization
+     - 56.4%
+     - 9,093.9 um2 of cells in release 1.6's synthesized netlist (50,428 cells) and 8,538.4 um2 of macros
+   * - utilization after routing
+     - 64.7%
+     - with release 1.6's final 11,688.4 um2 of cells (64.8% in the block, run r39)
+
+Both the core and the die are exactly 2:1 and lie on the site and row grid. The die is the tile that the chip sees, so its margins differ by edge: a margin of 1.08 um on all four sides would give a die of 252.18 by 127.17 um, which is 1.98:1. Two rows on the north and south edges hold the pin shapes of ``in_`` and ``out_``. Release 1.6's netlist fills 56.4% of the tile's core (56.5% of the block's), inside the planned range of 48% to 58%, so the floorplan step keeps its warning range.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Every macro has its pins on the west edge in orientation ``R0`` and on the east edge in ``MY``. Along that edge, bottom to top, lie the read data, the write data, and then the address, enables and clock. No macro is flipped vertically, so the control pins face north toward the input, the write data lie in the middle, and the read data face south toward the output.
+
+The page buffer fills the east half of the tile as four columns, from west to east ``u_page_b0_lo``, ``u_page_b1_lo``, ``u_page_b0_hi`` and ``u_page_b1_hi``. Like halves of the two banks face each other at the same height: channel A lies between the two low halves (bits 127:0) and channel B between the two high halves (bits 255:128). Each data bit of the writer therefore drives one pin on each side of its channel, and each bit of the read bank select takes one pin from each side, so every such net crosses its channel straight. The back sides of ``u_page_b1_lo`` and ``u_page_b0_hi`` face each other across a gap of 1.1 um. The halves sit 84 rows above the core's south edge, which leaves a north band of 18.33 um for the input port and the writer's control and a south band of 22.68 um for the output side, which has more cells (see the region table).
+
+The descriptor side fills the west half. The tag macro takes the north-west corner with its pins facing east, toward the lookup and the descriptor pins above it. The three context macros and the link table form a column against the back of ``u_page_b0_lo``, with their pins facing west. The context engine sits between the tag's and the context macros' pin edges, in a channel of 70.97 um. The column ends level with the page buffer's top, so that a corridor of rows 16 um tall runs north of it from the descriptor side into the north band, which carries the context engine's and page manager's buses to the writer. The link table stands at the foot of the column with its pins facing west. The writer's link fields, the reader's chain walk and completion queue, and the page manager's free-page queue are placed in front of those pins, because the reads from the link table into the writer were the 1 GHz grade's worst paths (1 GHz grade).
+
+.. list-table:: Macro positions, lower-left corner in the core (estimate until the floorplan step builds them)
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - x (um)
+     - y (um)
+     - orientation
+     - pin edge faces
+   * - ``u_page_b0_lo``
+     - ``fakeram_256x128``
+     - 122.040
+     - 22.680
+     - ``MY``
+     - east, into channel A
+   * - ``u_page_b1_lo``
+     - ``fakeram_256x128``
+     - 168.750
+     - 22.680
+     - ``R0``
+     - west, into channel A
+   * - ``u_page_b0_hi``
+     - ``fakeram_256x128``
+     - 186.570
+     - 22.680
+     - ``MY``
+     - east, into channel B
+   * - ``u_page_b1_hi``
+     - ``fakeram_256x128``
+     - 233.280
+     - 22.680
+     - ``R0``
+     - west, into channel B
+   * - ``u_tag``
+     - ``fakeram7_64x256``
+     - 0.000
+     - 78.030
+     - ``MY``
+     - east, toward the lookup
+   * - ``u_hole_hi``
+     - ``fakeram7_128x64``
+     - 104.220
+     - 85.050
+     - ``R0``
+     - west, toward the context engine
+   * - ``u_hole_lo``
+     - ``fakeram7_128x64``
+     - 104.220
+     - 62.910
+     - ``R0``
+     - west, toward the context engine
+   * - ``u_state``
+     - ``fakeram7_128x64``
+     - 104.220
+     - 40.770
+     - ``R0``
+     - west, toward the context engine
+   * - ``u_link``
+     - ``fakeregfile_128x64``
+     - 104.220
+     - 2.970
+     - ``R0``
+     - west, toward the writer's link fields and the reader's walk
+
+Every x is a whole number of sites and every y a whole number of rows. ``u_page_b1_hi`` ends 0.02 um inside the east core edge, the tag 0.18 um below the north edge, since the macro placer moves pins onto M4 tracks by up to a pitch. The stacked context macros keep gaps of 0.54 um as in the block, and the link table lies 4.2 um below ``u_state``.
+
+The channels are 29.99 um wide between pin edges and 84 um tall. The table gives the tracks that one page channel offers and what crosses it. The macros block M1 to M4 only, so M5 to M7 also pass over them, and the route adjustment of 25% is kept on every layer. The block's exception for M6 is dropped, because no bus of the tile crosses the page buffer on M6 alone.
+
+.. list-table:: Tracks of one page channel, 29.99 by 84 um (estimate)
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - tracks
+     - after the 25% adjustment
+   * - M2
+     - horizontal
+     - 1,867 (six a row)
+     - 1,400
+   * - M3
+     - vertical
+     - 833
+     - 625
+   * - M4
+     - horizontal
+     - 1,750
+     - 1,312
+   * - M5
+     - vertical
+     - 625
+     - 469
+   * - M6
+     - horizontal
+     - 1,312
+     - 984
+   * - M7
+     - vertical
+     - 468
+     - 351
+
+.. list-table:: Nets that cross the channels and bands (estimate)
+   :header-rows: 1
+
+   * - where
+     - nets
+     - tracks after adjustment
+     - share
+   * - across a page channel: 128 write data bits from the writer to both halves, 256 read pins to the bank select at mid-width, 11 tap pins a side
+     - about 280 full-width runs
+     - 3,696 on M2, M4 and M6
+     - 8%
+   * - along a page channel, north mouth: 128 write data bits from the input port, about 40 queue and tap controls
+     - about 170
+     - 1,445 on M3, M5 and M7
+     - 12%
+   * - along a page channel, south mouth: 128 read data bits to the lane rotation, bank select
+     - about 140
+     - 1,445
+     - 10%
+   * - north band between the channels: bank taps (8 address bits and the enables of two halves, for each bank), the writer's controls to channel B
+     - about 70
+     - 806 on M2, M4 and M6
+     - 9%
+   * - south band between the channels: read data to the lane rotation (every bit of each half crosses once), output port controls
+     - about 280
+     - 998 on M2, M4 and M6
+     - 28%
+   * - corridor north of the context column: context engine and page manager to the writer (239 bits), input port and reader controls
+     - about 300
+     - 718 on M2, M4 and M6, and 253 on M6 over ``u_hole_hi``
+     - 31%
+
+Neither 256-bit bus crosses between the channels on its way to the page buffer. The input pins of ``in_data[127:0]`` stand over channel A and those of ``in_data[255:128]`` over channel B, and the input port writes each half straight into its own channel, since words enter the page buffer without a lane shift. Each bank's taps cross once between the channels, in the north band just above the control pins, because bank 0 has a half in each channel and so has bank 1. The read data cross once, in the south band, where the lane rotation of R2 sends each half's lanes to the other half. M6 over the bottom 37 um of the page columns offers about 580 tracks more for that crossing if the first global route needs them.
+
+.. list-table:: Halos, keep-outs and blockages
+   :header-rows: 1
+
+   * - item
+     - plan
+   * - halo
+     - 2.0 um around every macro, with the rows cut as in the block
+   * - pin-edge strip
+     - 3.0 um at 50% density in front of every pin edge, behind the halo and end cap (both sides of each page channel, the tag's east edge, the context column's and the link table's west edge), for the hold buffers of the macro pins
+   * - hard blockage
+     - none beyond the halos, which cover the 1.1 um gaps behind the page columns and the context column and the gaps within that column
+   * - soft blockage
+     - none, because the channels are meant to hold the write queue and read capture
+   * - pocket behind the link table
+     - rows of 5.5 by 36 um between the link table's halo and ``u_page_b0_lo``, open to the south band and left to the placer
+
+The placer gets no fence. The table gives the cells that each region is expected to hold and their density over the free rows (outside macros and halos), with the clock tree and spares spread in proportion. The first placement is judged against it.
+
+.. list-table:: Regions with release 1.6's final cells (run r39), densities as estimates
+   :header-rows: 1
+
+   * - region
+     - extent
+     - units
+     - cells (um2)
+     - free rows (um2)
+     - density
+   * - descriptor side
+     - x 0 to 122 um, all heights
+     - lookup with its LRU and timeout arrays (3,069), context engine (1,060), page manager (815), registers and bridge (457), writer's link fields (327), reader's completion queue and walk (419), descriptor part of the input port (113)
+     - 6,261
+     - 11,652
+     - 57.0%
+   * - north band
+     - above the page columns
+     - data part of the input port (295), writer control (448), top of the write queue (394)
+     - 1,138
+     - 2,185
+     - 55.3%
+   * - page channels A and B
+     - between the pin edges
+     - write queue (1,576), hold buffers and drivers at the page pins (392), read capture with the bank select (127)
+     - 2,096
+     - 4,362
+     - 51.0%
+   * - south band
+     - below the page columns
+     - reader address and control (146), realignment (425), header rewrite (57), output port (828)
+     - 1,457
+     - 2,759
+     - 56.1%
+   * - core
+     - 250.02 by 125.01 um
+     - all, with 672 um2 of clock tree and spares
+     - 11,623
+     - 20,958
+     - 55.5%
+
+Within the descriptor side, the lookup's tag compare lies against the tag's pin edge, the context engine against the context macros, and the quota counters (674 um2) between the context engine and the register block, because the context engine reads 684 bits of them and the registers 1,153. The register block and bridge sit at the west edge below the tag, next to their pins. The block's bands after routing were 57.6%, 57.6% and 55.0% (run r19), and the tile's regions are planned near those figures.
+
+Pin plan
+~~~~~~~~
+
+Pins on the north and south edges are on M5 and pins on the west edge on M6, each centred on a track. The floorplan step places every pin at its computed position, so that the order below holds exactly. Coordinates are in the die.
+
+.. list-table:: North edge, fragment input on M5, west to east
+   :header-rows: 1
+
+   * - group
+     - pins in order
+     - first centre x (um)
+     - last centre x (um)
+     - pitch (um)
+   * - descriptor, over the lookup and context engine
+     - ``in_key[0]`` to ``[47]``, ``in_class[0]`` to ``[5]``, ``in_offset[0]`` to ``[12]``, ``in_length[0]`` to ``[13]``, ``in_more``, ``in_ipv6``, ``in_next_hdr[0]`` to ``[7]`` (91 pins)
+     - 43.164
+     - 95.004
+     - 0.576
+   * - stream control, over the corridor
+     - ``in_valid``, ``in_ready``, ``in_first``, ``in_last``, ``in_hdr``, ``in_bytes[0]`` to ``[5]`` (11 pins)
+     - 122.220
+     - 127.980
+     - 0.576
+   * - low data, over channel A
+     - ``in_data[0]`` to ``in_data[127]``
+     - 136.524
+     - 173.100
+     - 0.288
+   * - high data, over channel B
+     - ``in_data[128]`` to ``in_data[255]``
+     - 201.084
+     - 237.660
+     - 0.288
+
+.. list-table:: South edge, reassembled output on M5, west to east
+   :header-rows: 1
+
+   * - group
+     - pins in order
+     - first centre x (um)
+     - last centre x (um)
+     - pitch (um)
+   * - low data, under channel A
+     - ``out_data[0]`` to ``out_data[127]``
+     - 136.524
+     - 173.100
+     - 0.288
+   * - control, under the back-to-back page columns
+     - ``out_valid``, ``out_ready``, ``out_first``, ``out_last``, ``out_hdr``, ``out_bytes[0]`` to ``[5]``, ``out_class[0]`` to ``[5]`` (17 pins)
+     - 182.508
+     - 191.724
+     - 0.576
+   * - high data, under channel B
+     - ``out_data[128]`` to ``out_data[255]``
+     - 201.084
+     - 237.660
+     - 0.288
+
+.. list-table:: West edge on M6, south to north
+   :header-rows: 1
+
+   * - group
+     - pins in order
+     - first centre y (um)
+     - last centre y (um)
+     - pitch (um)
+   * - scan
+     - ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``, ``scan_en`` (33 pins)
+     - 1.040
+     - 17.424
+     - 0.512
+   * - register port
+     - ``reg_rdata[0]`` to ``[31]``, ``reg_wdata[0]`` to ``[31]``, ``reg_addr[0]`` to ``[11]``, ``reg_write``, ``reg_req``, ``reg_ack``, ``reg_rst_n``, ``reg_clk`` (81 pins)
+     - 19.024
+     - 59.984
+     - 0.512
+   * - core clock and reset
+     - ``clk``, ``rst_n``
+     - 62.032
+     - 64.016
+     - 1.984
+
+The tile has 358 pins on the north edge, 273 on the south edge, 116 on the west edge and none on the east edge. The parser must place its ``in_`` pins on M5 at these x positions and in this order on its south edge, so that each pair abuts. It must deliver every ``in_`` input within 470 ps of the mean clock arrival and take ``in_ready`` as 3 fF of load. The policy engine must take ``out_`` in the same order across the channel, with no ``out_`` wire longer than about 40 um, since the 10 fF load of sign-off stands for about 40 um of channel wire and a receiving buffer. It must drive ``out_ready`` within 588 ps of the mean arrival. The west edge takes the chip's register bus, scan and clocks, with ``clk`` at the middle of the edge as the block had it.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the block's, sized by the same script from the tile's core. The M1 and M2 rails run east to west and are fed by stacked vias from vertical M9 straps, in pairs of VDD and VSS with straps of 1.6 um, 2.0 um apart, at a pitch of at most 10.8 um. The outer pairs lie 1 um inside the west and east core edges. Across 250.02 um this gives 24 pairs at a pitch of 10.557 um, where the block had 9 pairs at 10.143 um. Horizontal M8 ties of 0.2 um at a pitch of 21.6 um, six of each net, tie the straps together, each on a rail of its own net, and each tie rail gets the stacks of an ordinary rail at every strap of its net. Every rail is therefore fed at 24 straps of its net over its 250 um.
+
+The macros' horizontal M4 stripes are fed by the M9 straps that cross each macro, with stacks of at most four cuts across as in the block. At the positions above, every macro is crossed by at least one whole strap of each net: each page half by one or two of each, the tag by three of each, each context macro by one or two, and the link table by pair 10 (x 106.57 to 111.77 um in the core). The link table stands at the west side of its column for this reason, since right-aligned against ``u_page_b0_lo`` it would get only 0.12 um of one net's strap.
+
+.. list-table:: Bumps of the tile (estimate until the power sources are written from the tile's final DEF)
+   :header-rows: 1
+
+   * - item
+     - tile
+     - block (run r39)
+   * - pad
+     - 16 um
+     - 16 um
+   * - rows
+     - 6, at 20 um, pad centres at die y 13.05 to 113.05 um
+     - 18, at 20 um
+   * - bumps a row
+     - 14, at 18 um, centres at die x 9.09 to 243.09 um
+     - 5
+   * - arrangement
+     - nets alternate along a row and swap from row to row
+     - the same
+   * - bumps
+     - 42 VDD, 42 VSS
+     - 45 VDD, 45 VSS
+   * - die area a bump
+     - 378.5 um2
+     - 357.6 um2
+   * - static drop
+     - about 1.2% a rail (estimate)
+     - 0.93% VDD, 1.08% VSS (release 1.6)
+
+Each pad covers one or two M9 straps of its own net, and its sources are the points on those straps under the pad, 3 um apart, as the block's power sources are. The drop estimate scales the block's: the tile has the same power on nearly the same area, each bump serves 5.8% more area, and the strap pitch is 4% wider, which raises the rail drop by about 8%. The block's worst drop lay at the link table's supply pins (run r09), and the tile's link table is fed by one pair as the block's was. Sign-off's drop check, with 3 mW for each page half and 1.5 mW for each other macro, holds each rail to 3%. The chip's own grid drop adds to the tile's, so integration must budget for it.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the west edge. The pin's wire is long in the tile, so an entry buffer (``BUFx16f``) stands next to the pin and drives the trunk. The trunk is the block's two-level tree turned along the width. Its root stands at the middle of the core's width, and each level places a buffer a quarter of its parent's span east and west of the parent, so that every tap sees the same wire. The four taps stand at an eighth, three eighths, five eighths and seven eighths of the width (x 31.3, 93.8, 156.3 and 218.8 um in the core), each in the middle of a column 62.5 um wide and 125 um tall, close to the block's quarters of 88 by 88 um. The taps at 156.3 and 218.8 um fall in channels A and B. The trunk runs along a row of the south band, 10.8 um above the core's south edge, because the middle row crosses the page columns where the root and the eastern branch would stand, and a trunk buffer cannot stand on a macro. Every trunk buffer lies clear of the macros and their halos on that row. The tree builder then builds the whole of ``clk`` below the taps in one call, as in the block, so that it balances the gated branches, the input and output ports' included, against the rest to the skew target of 30 ps.
+
+.. list-table:: Clock (estimates against runs r23 and r22 of the block)
+   :header-rows: 1
+
+   * - item
+     - tile
+     - block
+   * - wire from the pin to the root
+     - about 130 um, behind the entry buffer
+     - 45 um
+   * - trunk wire from the root to a tap
+     - 94 um
+     - 132 um
+   * - farthest register from its tap
+     - about 115 um (north corners of a column)
+     - about 65 um
+   * - mean ``clk`` insertion at SS
+     - about 360 ps
+     - 311.5 ps
+   * - skew target
+     - 30 ps
+     - 30 ps
+
+The trunk in the south band puts the north edge about 115 um of tree from its tap, where the block's registers lay within about 65 um of theirs, so the tree below a tap takes one more level (estimate). The longer insertion takes nothing from the port budgets, which count from the mean arrival, but the OCV derates of 5% act on the part of it that two registers do not share, which adds about 3 ps to a path between the descriptor side and channel B.
+
+Each memory keeps its own clock gate beside its clock pin, and each memory clock buffer climbs the branch of its nearest leaf to be clocked 60 ps ahead of the flops that write it, as in the block, where the memories came 31 to 93 ps ahead (run r23). The page halves' clock pins lie at the top of their pin edges, so their gates and buffers stand at the channel mouths. The tag's gate stands at the north end of its pin edge, and the gates of the context macros and the link table in front of the column's pin edge.
+
+The port registers must lie within 5% of the period of the mean clock arrival at every corner, 58.8 ps at 1.176 ns. The ``in_`` registers stand along the north edge from x 42 to 237 um and the ``out_`` registers along the south edge from x 136 to 237 um, each group behind the port's own clock gates, which the tree builder balances with the rest. The input port's two gates are aimed 50 ps ahead of the mean, as in the block, which brought the skid registers about 35 ps ahead of the mean in the 1 GHz grade (run r42). A gate whose registers span 195 um of edge has a deeper tree below it than in the block, so the clock tree stage's report of the gates' arrivals against their aim, and sign-off's port skew on the first routed layout, decide whether the aim must change. The ``out_`` gates are not advanced. If a gate's registers cannot be brought within the limit, a copy of the gate for each half of the edge is the fix, since the netlist then stays equivalent, and it is not planned before a layout shows the need.
+
+Spare cells
+~~~~~~~~~~~
+
+The tile carries spare cells by the 1 GHz grade's plan, since the tile also takes ECO 2's netlist. Every register of the register file has two clusters within the control reach of 11 um, the reach over other logic is 20.5 um, and the bounds of 22 um for a logic cell and 14 um for a control register stay. The spare stage places clusters from the placed logic and needs no change for the outline. It avoids the halos and the pin-edge strips as before, which in the tile include both sides of each page channel.
+
+Release 1.5 placed 69 clusters of 2.99 um2, 206.2 um2 or 1.75% of 11,763 um2 of logic (run r32), which release 1.6 keeps, and the grade's cover with second clusters took 74 (run r44). The tile's logic has the same area in four regions, and the channels of 26 um of rows each need one column of clusters, so the cover is expected to take 74 to 78 clusters, 1.9% to 2.0% of the logic (estimate). The share may not pass 2%, which is 78 clusters. If the cover needs more, the reach over other logic grows to 21 um, still within the bound of 22 um. The register block stands at the west edge below the tag, so its second clusters lie on the descriptor side and the spare check holds them to 14 um.
+
+Wire budgets
+~~~~~~~~~~~~
+
+A register-to-register path has 1,141 ps of the cycle after the setup uncertainty. The table gives the longest wire of each bus that the outline changes and its delay with repeaters at SS. The block's lengths are taken between the centroids of the units' registers in release 1.6's final layout (run r39).
+
+.. list-table:: Long buses of the tile (estimates)
+   :header-rows: 1
+
+   * - bus
+     - bits
+     - longest wire
+     - delay at SS
+     - block
+   * - ``in_`` pins to the input port registers
+     - 358
+     - 10 um
+     - 10 ps of the 671 ps from pin to register
+     - about 20 um over the page columns
+   * - input port to the write queue
+     - 256
+     - 75 um, from the north band to the lowest write pin row
+     - 55 to 66 ps
+     - about 30 um
+   * - write queue to both page halves
+     - 256
+     - 40 um
+     - 30 to 35 ps
+     - about 55 um across the channel
+   * - page read data to the bank select and read capture
+     - 256
+     - 20 um
+     - 15 to 18 ps
+     - about 30 um
+   * - read capture to the lane rotation (R1 to R2)
+     - 256
+     - 115 um, half of it across to the other channel
+     - 85 to 100 ps
+     - about 35 um on average
+   * - rotation, merge and header to the output register (R2 to R5)
+     - 256
+     - 45 um within the south band
+     - 33 to 40 ps a stage
+     - about 40 um
+   * - output register to the ``out_`` pins
+     - 273
+     - 10 um
+     - 10 ps of the 553 ps from register to pin
+     - about 20 um
+   * - lookup to the context engine
+     - 93
+     - 60 um
+     - 44 to 53 ps
+     - about 155 um
+   * - context engine and page manager to the writer
+     - 239
+     - 160 um, through the corridor to channel B
+     - 118 to 141 ps
+     - about 130 um
+   * - link table read port to the writer's link fields and the reader's walk
+     - 37
+     - 15 um
+     - 11 to 13 ps
+     - about 27 um
+   * - writer's link fields to the link table write port
+     - 136
+     - 15 um
+     - 11 to 13 ps
+     - about 27 um
+   * - reader's walk to the page read address registers (R0)
+     - 20
+     - 210 um, to the taps of bank 1
+     - 155 to 185 ps
+     - about 225 um
+   * - bank address registers to their two halves
+     - 2 by 10
+     - 33 um from a register midway between the halves' control pins, which lie 65 um apart
+     - 25 to 30 ps, before the memory clock advance of 60 ps
+     - 42 um, with the pins 84 um apart in one column
+
+No bus needs a pipeline stage, and the tile changes no RTL. The longest new wire, from the context engine and page manager to the far end of the writer's control, is about 30 um longer than the block's, about 25 ps at SS, against release 1.6's setup slack of +47.9 ps at SS (run r39). The read data's lane rotation gains the most wire, but its cycle holds only a 4:1 multiplexer. The path report of the first placement decides whether the writer's verdict logic must move to the west end of the north band or take LVT cells, with SLVT at 4.2% of the cells in release 1.6 against the cap of 28%. A stage on any of these buses would be an architecture change, and the read path has no cycle to spare for one, since the flush word already leaves six cycles after its read (1 GHz grade).
+
+Tile and block
+~~~~~~~~~~~~~~
+
+.. list-table:: Tile against block (tile figures are estimates, block figures from runs r39 and r23)
+   :header-rows: 1
+
+   * - item
+     - block
+     - tile
+   * - core
+     - 88.34 by 353.43 um, 4:1
+     - 250.02 by 125.01 um, 2:1
+   * - die
+     - 90.50 by 355.59 um, 32,183 um2
+     - 252.18 by 126.09 um, 31,797 um2, 2:1
+   * - starting utilization with release 1.6's netlist
+     - 56.5%
+     - 56.4%
+   * - utilization after routing
+     - 64.8%
+     - 64.7%
+   * - page buffer
+     - two columns of two halves, 168 um tall
+     - four columns of one half, 84 um tall
+   * - channels
+     - one page channel of about 54 um
+     - two page channels of 29.99 um, a descriptor channel of 70.97 um
+   * - pins
+     - west 360, east 273, south 114
+     - north 358, south 273, west 116
+   * - M9 pairs
+     - 9 at 10.143 um
+     - 24 at 10.557 um
+   * - bumps
+     - 45 VDD, 45 VSS
+     - 42 VDD, 42 VSS
+   * - static drop
+     - 0.93% VDD, 1.08% VSS
+     - about 1.2%
+   * - clock taps
+     - four along the channel, equal wire
+     - four along a row of the south band, equal wire, an entry buffer at the pin
+   * - mean ``clk`` insertion at SS
+     - 311.5 ps
+     - about 360 ps
+   * - port gates
+     - two at the input, two at the output
+     - the same, the input's aimed 50 ps ahead
+   * - spare clusters
+     - 69 (74 in the 1 GHz grade)
+     - 74 to 78
