@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. S4 to S9 come from a review of the storage units after they were changed to name each fragment's pages at its descriptor, made from the requirements, the plan, the interface chapter and the unit chapters alone. S10 to S15 come from a review of the bank schedule in which the reader names its bank, made from the requirements, the plan and the unit chapters alone before that RTL was committed. S16 to S22 come from a review of the schedule in which the writer places the pages and parks words, of the late successor of an inner fill and of the lookup's holding register, made from the requirements, the plan and the unit chapters alone after that RTL was written. S23 to S25 come from a review of the schedule in which the reader always keeps its bank and the writer waits in a queue of 20 words, made from the requirements, the plan and the unit chapters alone after that RTL was written. S26 to S30 come from a review of the gated memory clocks, made from the requirements, the plan, the interface and unit chapters, the RTL and the macro models after that RTL was written, with the clock tree databases of the flow at that time. S31 to S42 come from a review of ECO 1, made from the interface chapter's change, the RTL patch, the ECO method and the changed netlist after they were written. S43 to S55 come from a review of the spare cells of release 1.5, made apart from their plan, from the requirements, the plan's Spare cells section, the spare stage and check, the RTL of ECO 1's patched copy and release 1.5's first final layout (run r30). Four likely fixes of control logic (S43 to S46) were made in metal on copies of that layout's final database and timed with the flow's extraction (run r31), and the plan and the release layout take the fixes given. S56 to S61 come from a review of ECO 2's plan (the ECO method, ECO 2) made apart from it, from the requirements, the interface chapter, the RTL patch, the plan and release 1.5's layout, with proofs of the named nets' functions on release 1.5's final netlist and timing of release 1.5's routed database with the flow's extraction (run r36); the layout of run r35 was read to confirm findings. It found no high or medium fault. S62 to S71 come from a review of the plan's 1 GHz grade section, made apart from it, from the requirements, the plan, the timing study of release 1.6's layout at 1.000 ns (run r40), the sign-off reports of the grade's layouts (runs r41 and r42) and timing sessions of its own on those layouts with sign-off's parasitics or extraction rules (run r43). It stopped at five serious faults, two high and three medium. The RTL was checked against each case. Runs are those of the verification chapter.
+The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. S4 to S9 come from a review of the storage units after they were changed to name each fragment's pages at its descriptor, made from the requirements, the plan, the interface chapter and the unit chapters alone. S10 to S15 come from a review of the bank schedule in which the reader names its bank, made from the requirements, the plan and the unit chapters alone before that RTL was committed. S16 to S22 come from a review of the schedule in which the writer places the pages and parks words, of the late successor of an inner fill and of the lookup's holding register, made from the requirements, the plan and the unit chapters alone after that RTL was written. S23 to S25 come from a review of the schedule in which the reader always keeps its bank and the writer waits in a queue of 20 words, made from the requirements, the plan and the unit chapters alone after that RTL was written. S26 to S30 come from a review of the gated memory clocks, made from the requirements, the plan, the interface and unit chapters, the RTL and the macro models after that RTL was written, with the clock tree databases of the flow at that time. S31 to S42 come from a review of ECO 1, made from the interface chapter's change, the RTL patch, the ECO method and the changed netlist after they were written. S43 to S55 come from a review of the spare cells of release 1.5, made apart from their plan, from the requirements, the plan's Spare cells section, the spare stage and check, the RTL of ECO 1's patched copy and release 1.5's first final layout (run r30). Four likely fixes of control logic (S43 to S46) were made in metal on copies of that layout's final database and timed with the flow's extraction (run r31), and the plan and the release layout take the fixes given. S56 to S61 come from a review of ECO 2's plan (the ECO method, ECO 2) made apart from it, from the requirements, the interface chapter, the RTL patch, the plan and release 1.5's layout, with proofs of the named nets' functions on release 1.5's final netlist and timing of release 1.5's routed database with the flow's extraction (run r36); the layout of run r35 was read to confirm findings. It found no high or medium fault. S62 to S71 come from a review of the plan's 1 GHz grade section, made apart from it, from the requirements, the plan, the timing study of release 1.6's layout at 1.000 ns (run r40), the sign-off reports of the grade's layouts (runs r41 and r42) and timing sessions of its own on those layouts with sign-off's parasitics or extraction rules (run r43). It stopped at five serious faults, two high and three medium. The RTL was checked against each case. Runs are those of the verification chapter. S72 to S81 come from a review of the plan's Tile derivative section, made from the requirements and that section alone before the tile's first layout, with its figures recomputed from the kit's LEF, Liberty and wire RC. It stopped at five serious faults, one high and four medium, and gave five lesser points.
 
 .. list-table::
    :header-rows: 1
@@ -432,3 +432,53 @@ The plan was reviewed before design work from the requirements and the plan alon
      - low
      - The budget table states the input port's lead.
      - sign-off's ``slack`` check
+   * - S72
+     - Lead of the fragment-input registers. The plan aimed the input port's gates 50 ps ahead of the mean against the port-skew limit of 58.8 ps, which leaves 8.8 ps for the spread below the gates, while the tree's skew target is 30 ps and the gates fell about 15 ps short of their aim in the 1 GHz grade. In the tile those registers are also the sinks farthest from the trunk.
+     - high
+     - Taken: the tile aims the gates 30 ps ahead, which should bring the registers 11 to 17 ps ahead and leave about 40 ps for the spread, and the plan says that the smaller lead costs hold buffers at the fragment inputs. Not taken: dropping the lead, since it buys the inputs' hold margin.
+     - the clock tree stage's report of the gates against their aim; sign-off's ``clocks`` check (``port_skew``) on the tile's layouts
+   * - S73
+     - Clock entry. From ``clk`` at the middle of the west edge to the root on the south band's row is at least 177 um of wire, which one buffer drives with a slew near 200 ps at SS, and the farthest register lies about 145 um from its tap, not 115 um, so the insertion and OCV estimates were low.
+     - medium
+     - Taken: ``clk`` and ``rst_n`` move to the west edge at the trunk's row, two entry buffers split the 125 um to the root, and the plan gives about 400 ps of insertion and about 12 ps of OCV between the descriptor side and channel B.
+     - sign-off's ``clocks`` check (clock slew) and the clock tree stage's log on the tile's layouts
+   * - S74
+     - Drop shared with the chip. The plan gave the tile the whole 3% per rail and left the chip's grid to integration, though the drops add, and the bumps of the chip can stand at another offset from each slice.
+     - medium
+     - Taken: the tile keeps its own drop to 1.5% per rail on its bumps, and a second run with the sources moved by half a bump pitch gives the worse case. The specification's limit of 3% stays as the sign-off limit, since the locked limits cannot change.
+     - sign-off's ``ir`` check on the tile's layout; the drop run with the moved sources
+   * - S75
+     - Spare ceiling. The ceiling of 78 clusters came from release 1.5's logic area, while 2% of the tile's own logic allows about 73, so the planned 74 to 78 clusters would fail the share.
+     - medium
+     - Taken: the plan takes the ceiling from the tile's logic as the spare check counts it and widens the reach toward 22 um before it adds clusters.
+     - the spare check on the tile's layouts
+   * - S76
+     - Writer split. The writer's link fields, the free-page queue and the reader's walk stand by the link table in the south-west, 170 to 210 um of route from the writer's control and the bank address registers in the north band, which can cost more than release 1.6's +47.9 ps of slack.
+     - medium
+     - Taken: the plan lists these buses and makes the first placement's path report at SS the test, with a placement region for their source registers if a path fails.
+     - the tile's placement timing report; sign-off's ``slack`` check
+   * - S77
+     - A right-aligned link table would get one whole strap of one net and 0.21 um of the other, not 0.12 um of one strap.
+     - low
+     - The plan's sentence is corrected; the choice stands.
+     - sign-off's ``grid`` and ``ir`` checks
+   * - S78
+     - The budgets of ``in_ready`` and ``out_ready`` and the fanout of ``out_ready`` were not stated.
+     - low
+     - The plan states them.
+     - sign-off's ``sdc``, ``constrained`` and ``slack`` checks
+   * - S79
+     - No pin is on the east edge, so slices that abut in their row could not reach each other's west pins.
+     - low
+     - The plan gives the channel of 10 um that the chip must leave west of each slice.
+     - none (a floorplan statement for integration)
+   * - S80
+     - The hold buffers were not estimated against the bar of 3,000.
+     - low
+     - The plan gives release 1.6's and the grade's counts and takes the tile's count from its first routed layout.
+     - the project's final checks (hold buffer count)
+   * - S81
+     - The track shares left out the supply stacks under the M9 straps, which cover about 30% of each page channel's width.
+     - low
+     - The plan gives the shares with the stacks and reads the first global route's congestion map against them.
+     - the tile's global routing (no overflow)

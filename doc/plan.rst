@@ -684,6 +684,8 @@ Neither 256-bit bus crosses between the channels on its way to the page buffer. 
    * - pocket behind the link table
      - rows of 5.5 by 36 um between the link table's halo and ``u_page_b0_lo``, open to the south band and left to the placer
 
+The track shares above leave out the supply stacks under the M9 straps, which cover about 30% of each page channel's width and cut the vertical tracks under them, so the south band's and the corridor's shares rise to roughly 35% and 40%. The first global route's congestion map is read against them (S81). Release 1.6 took 953 hold buffers and the 1 GHz grade 1,714, 1,084 of them at the port inputs. The tile's smaller lead at the fragment inputs (Clock tree) adds buffers at the input port, and the first routed layout gives the count against the bar of 3,000 (S80).
+
 The placer gets no fence. The table gives the cells that each region is expected to hold and their density over the free rows (outside macros and halos), with the clock tree and spares spread in proportion. The first placement is judged against it.
 
 .. list-table:: Regions with release 1.6's final cells (run r39), densities as estimates
@@ -794,30 +796,30 @@ Pins on the north and south edges are on M5 and pins on the west edge on M6, eac
      - first centre y (um)
      - last centre y (um)
      - pitch (um)
-   * - scan
-     - ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``, ``scan_en`` (33 pins)
-     - 1.040
-     - 17.424
-     - 0.512
-   * - register port
-     - ``reg_rdata[0]`` to ``[31]``, ``reg_wdata[0]`` to ``[31]``, ``reg_addr[0]`` to ``[11]``, ``reg_write``, ``reg_req``, ``reg_ack``, ``reg_rst_n``, ``reg_clk`` (81 pins)
-     - 19.024
-     - 59.984
-     - 0.512
    * - core clock and reset
      - ``clk``, ``rst_n``
-     - 62.032
-     - 64.016
-     - 1.984
+     - 11.34
+     - 13.34
+     - 2.0
+   * - scan
+     - ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``, ``scan_en`` (33 pins)
+     - about 14.8
+     - about 31.8
+     - about 0.512
+   * - register port
+     - ``reg_rdata[0]`` to ``[31]``, ``reg_wdata[0]`` to ``[31]``, ``reg_addr[0]`` to ``[11]``, ``reg_write``, ``reg_req``, ``reg_ack``, ``reg_rst_n``, ``reg_clk`` (81 pins)
+     - about 33.0
+     - about 75.0
+     - about 0.512
 
-The tile has 358 pins on the north edge, 273 on the south edge, 116 on the west edge and none on the east edge. The parser must place its ``in_`` pins on M5 at these x positions and in this order on its south edge, so that each pair abuts. It must deliver every ``in_`` input within 470 ps of the mean clock arrival and take ``in_ready`` as 3 fF of load. The policy engine must take ``out_`` in the same order across the channel, with no ``out_`` wire longer than about 40 um, since the 10 fF load of sign-off stands for about 40 um of channel wire and a receiving buffer. It must drive ``out_ready`` within 588 ps of the mean arrival. The west edge takes the chip's register bus, scan and clocks, with ``clk`` at the middle of the edge as the block had it.
+The tile has 358 pins on the north edge, 273 on the south edge, 116 on the west edge and none on the east edge. The parser must place its ``in_`` pins on M5 at these x positions and in this order on its south edge, so that each pair abuts. It must deliver every ``in_`` input within 470 ps of the mean clock arrival and take ``in_ready`` as 3 fF of load. The policy engine must take ``out_`` in the same order across the channel, with no ``out_`` wire longer than about 40 um, since the 10 fF load of sign-off stands for about 40 um of channel wire and a receiving buffer. It must drive ``out_ready`` within 588 ps of the mean arrival. The constraints give ``in_ready`` the output budget of 470 ps and ``out_ready`` the input budget of 588 ps, as the block's do, and ``out_ready`` enters at about x 183 um and fans out to the output stages of both channels within the south band (S78). The west edge takes the chip's register bus, scan and clocks, with ``clk`` and ``rst_n`` on the row of the clock trunk (Clock tree). No pin is on the east edge, so slices that stand side by side in the row must leave a channel west of each slice for these 116 wires: at the pitch of 0.512 um on M6, two layers of about 60 um of that edge carry them, and a channel of 10 um is enough (S79).
 
 Power grid
 ~~~~~~~~~~
 
 The grid is the block's, sized by the same script from the tile's core. The M1 and M2 rails run east to west and are fed by stacked vias from vertical M9 straps, in pairs of VDD and VSS with straps of 1.6 um, 2.0 um apart, at a pitch of at most 10.8 um. The outer pairs lie 1 um inside the west and east core edges. Across 250.02 um this gives 24 pairs at a pitch of 10.557 um, where the block had 9 pairs at 10.143 um. Horizontal M8 ties of 0.2 um at a pitch of 21.6 um, six of each net, tie the straps together, each on a rail of its own net, and each tie rail gets the stacks of an ordinary rail at every strap of its net. Every rail is therefore fed at 24 straps of its net over its 250 um.
 
-The macros' horizontal M4 stripes are fed by the M9 straps that cross each macro, with stacks of at most four cuts across as in the block. At the positions above, every macro is crossed by at least one whole strap of each net: each page half by one or two of each, the tag by three of each, each context macro by one or two, and the link table by pair 10 (x 106.57 to 111.77 um in the core). The link table stands at the west side of its column for this reason, since right-aligned against ``u_page_b0_lo`` it would get only 0.12 um of one net's strap.
+The macros' horizontal M4 stripes are fed by the M9 straps that cross each macro, with stacks of at most four cuts across as in the block. At the positions above, every macro is crossed by at least one whole strap of each net: each page half by one or two of each, the tag by three of each, each context macro by one or two, and the link table by pair 10 (x 106.57 to 111.77 um in the core). The link table stands at the west side of its column for this reason, since right-aligned against ``u_page_b0_lo`` it would get one whole strap of one net and 0.21 um of the other (S77).
 
 .. list-table:: Bumps of the tile (estimate until the power sources are written from the tile's final DEF)
    :header-rows: 1
@@ -829,30 +831,30 @@ The macros' horizontal M4 stripes are fed by the M9 straps that cross each macro
      - 16 um
      - 16 um
    * - rows
-     - 6, at 20 um, pad centres at die y 13.05 to 113.05 um
-     - 18, at 20 um
+     - 7, spread evenly from edge to edge of the die, at most 20 um apart
+     - 18
    * - bumps a row
-     - 14, at 18 um, centres at die x 9.09 to 243.09 um
+     - 13, spread the same way across the width
      - 5
    * - arrangement
      - nets alternate along a row and swap from row to row
      - the same
    * - bumps
-     - 42 VDD, 42 VSS
+     - 46 VDD, 45 VSS, less any that lands on no strap of its net
      - 45 VDD, 45 VSS
    * - die area a bump
-     - 378.5 um2
+     - about 349 um2
      - 357.6 um2
    * - static drop
      - about 1.2% a rail (estimate)
      - 0.93% VDD, 1.08% VSS (release 1.6)
 
-Each pad covers one or two M9 straps of its own net, and its sources are the points on those straps under the pad, 3 um apart, as the block's power sources are. The drop estimate scales the block's: the tile has the same power on nearly the same area, each bump serves 5.8% more area, and the strap pitch is 4% wider, which raises the rail drop by about 8%. The block's worst drop lay at the link table's supply pins (run r09), and the tile's link table is fed by one pair as the block's was. Sign-off's drop check, with 3 mW for each page half and 1.5 mW for each other macro, holds each rail to 3%. The chip's own grid drop adds to the tile's, so integration must budget for it.
+Each pad covers one or two M9 straps of its own net, and its sources are the points on those straps under the pad, 3 um apart, as the block's power sources are. The drop estimate scales the block's: the tile has the same power on nearly the same area, each bump serves 5.8% more area, and the strap pitch is 4% wider, which raises the rail drop by about 8%. The block's worst drop lay at the link table's supply pins (run r09), and the tile's link table is fed by one pair as the block's was. Sign-off's drop check, with 3 mW for each page half and 1.5 mW for each other macro, holds each rail to 3%. The chip's own grid drop adds to the tile's, so the tile keeps its own drop to 1.5% per rail on these bumps and leaves the other 1.5% to the chip's grid. The bump rule is the block's, spread from edge to edge of the tile's die, so the sources are the same whatever the tile's place in the row, but the chip's bumps can stand at another offset. A second static drop run with the sources moved by half a bump pitch in x and y gives the worse case (S74).
 
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at the middle of the west edge. The pin's wire is long in the tile, so an entry buffer (``BUFx16f``) stands next to the pin and drives the trunk. The trunk is the block's two-level tree turned along the width. Its root stands at the middle of the core's width, and each level places a buffer a quarter of its parent's span east and west of the parent, so that every tap sees the same wire. The four taps stand at an eighth, three eighths, five eighths and seven eighths of the width (x 31.3, 93.8, 156.3 and 218.8 um in the core), each in the middle of a column 62.5 um wide and 125 um tall, close to the block's quarters of 88 by 88 um. The taps at 156.3 and 218.8 um fall in channels A and B. The trunk runs along a row of the south band, 10.8 um above the core's south edge, because the middle row crosses the page columns where the root and the eastern branch would stand, and a trunk buffer cannot stand on a macro. Every trunk buffer lies clear of the macros and their halos on that row. The tree builder then builds the whole of ``clk`` below the taps in one call, as in the block, so that it balances the gated branches, the input and output ports' included, against the rest to the skew target of 30 ps.
+``clk`` enters on the west edge at the row of the trunk, 10.8 um above the core's south edge, so that its wire runs straight along the trunk's row to the root, 125 um away. Two entry buffers (``BUFx16f``), one next to the pin and one halfway, split that wire, since one driver on 177 um of clock wire would give a slew near 200 ps at SS (S73). The trunk is the block's two-level tree turned along the width. Its root stands at the middle of the core's width, and each level places a buffer a quarter of its parent's span east and west of the parent, so that every tap sees the same wire. The four taps stand at an eighth, three eighths, five eighths and seven eighths of the width (x 31.3, 93.8, 156.3 and 218.8 um in the core), each in the middle of a column 62.5 um wide and 125 um tall, close to the block's quarters of 88 by 88 um. The taps at 156.3 and 218.8 um fall in channels A and B. The trunk runs along a row of the south band, 10.8 um above the core's south edge, because the middle row crosses the page columns where the root and the eastern branch would stand, and a trunk buffer cannot stand on a macro. Every trunk buffer lies clear of the macros and their halos on that row. The tree builder then builds the whole of ``clk`` below the taps in one call, as in the block, so that it balances the gated branches, the input and output ports' included, against the rest to the skew target of 30 ps.
 
 .. list-table:: Clock (estimates against runs r23 and r22 of the block)
    :header-rows: 1
@@ -861,33 +863,33 @@ Clock tree
      - tile
      - block
    * - wire from the pin to the root
-     - about 130 um, behind the entry buffer
+     - 125 um, in two parts behind the entry buffers
      - 45 um
    * - trunk wire from the root to a tap
      - 94 um
      - 132 um
    * - farthest register from its tap
-     - about 115 um (north corners of a column)
+     - about 145 um (north corners of a column)
      - about 65 um
    * - mean ``clk`` insertion at SS
-     - about 360 ps
+     - about 400 ps
      - 311.5 ps
    * - skew target
      - 30 ps
      - 30 ps
 
-The trunk in the south band puts the north edge about 115 um of tree from its tap, where the block's registers lay within about 65 um of theirs, so the tree below a tap takes one more level (estimate). The longer insertion takes nothing from the port budgets, which count from the mean arrival, but the OCV derates of 5% act on the part of it that two registers do not share, which adds about 3 ps to a path between the descriptor side and channel B.
+The trunk in the south band puts the north corners of a column about 145 um of tree from its tap, where the block's registers lay within about 65 um of theirs, so the tree below a tap takes one or two more levels, and the entry buffers add two stages (estimate). The longer insertion takes nothing from the port budgets, which count from the mean arrival, but the OCV derates of 5% act on the part of it that two registers do not share. Two registers under different taps share only the entry and the root, so a path between the descriptor side and channel B loses about 5% of 250 ps of unshared tree, about 12 ps at SS (estimate).
 
 Each memory keeps its own clock gate beside its clock pin, and each memory clock buffer climbs the branch of its nearest leaf to be clocked 60 ps ahead of the flops that write it, as in the block, where the memories came 31 to 93 ps ahead (run r23). The page halves' clock pins lie at the top of their pin edges, so their gates and buffers stand at the channel mouths. The tag's gate stands at the north end of its pin edge, and the gates of the context macros and the link table in front of the column's pin edge.
 
-The port registers must lie within 5% of the period of the mean clock arrival at every corner, 58.8 ps at 1.176 ns. The ``in_`` registers stand along the north edge from x 42 to 237 um and the ``out_`` registers along the south edge from x 136 to 237 um, each group behind the port's own clock gates, which the tree builder balances with the rest. The input port's two gates are aimed 50 ps ahead of the mean, as in the block, which brought the skid registers about 35 ps ahead of the mean in the 1 GHz grade (run r42). A gate whose registers span 195 um of edge has a deeper tree below it than in the block, so the clock tree stage's report of the gates' arrivals against their aim, and sign-off's port skew on the first routed layout, decide whether the aim must change. The ``out_`` gates are not advanced. If a gate's registers cannot be brought within the limit, a copy of the gate for each half of the edge is the fix, since the netlist then stays equivalent, and it is not planned before a layout shows the need.
+The port registers must lie within 5% of the period of the mean clock arrival at every corner, 58.8 ps at 1.176 ns. The ``in_`` registers stand along the north edge from x 42 to 237 um and the ``out_`` registers along the south edge from x 136 to 237 um, each group behind the port's own clock gates, which the tree builder balances with the rest. The block aims the input port's two gates 50 ps ahead of the mean, which brought the skid registers about 35 ps ahead in the 1 GHz grade, since the gates fall 13 to 19 ps short of their aim (run r42). In the tile the ``in_`` registers are the sinks farthest from the trunk and a gate's registers span 195 um of edge, so the spread below a gate is larger. The tile aims the gates 30 ps ahead, which should bring the registers 11 to 17 ps ahead and leaves about 40 ps of the limit for the spread (S72). The lead buys hold margin at the fragment inputs, whose minimum input delay is 0, so the smaller lead costs hold buffers there. The clock tree stage's report of the gates' arrivals against their aim, and sign-off's port skew on the first routed layout, decide whether the aim must change. The ``out_`` gates are not advanced. If a gate's registers cannot be brought within the limit, a copy of the gate for each half of the edge is the fix, since the netlist then stays equivalent, and it is not planned before a layout shows the need.
 
 Spare cells
 ~~~~~~~~~~~
 
 The tile carries spare cells by the 1 GHz grade's plan, since the tile also takes ECO 2's netlist. Every register of the register file has two clusters within the control reach of 11 um, the reach over other logic is 20.5 um, and the bounds of 22 um for a logic cell and 14 um for a control register stay. The spare stage places clusters from the placed logic and needs no change for the outline. It avoids the halos and the pin-edge strips as before, which in the tile include both sides of each page channel.
 
-Release 1.5 placed 69 clusters of 2.99 um2, 206.2 um2 or 1.75% of 11,763 um2 of logic (run r32), which release 1.6 keeps, and the grade's cover with second clusters took 74 (run r44). The tile's logic has the same area in four regions, and the channels of 26 um of rows each need one column of clusters, so the cover is expected to take 74 to 78 clusters, 1.9% to 2.0% of the logic (estimate). The share may not pass 2%, which is 78 clusters. If the cover needs more, the reach over other logic grows to 21 um, still within the bound of 22 um. The register block stands at the west edge below the tag, so its second clusters lie on the descriptor side and the spare check holds them to 14 um.
+Release 1.5 placed 69 clusters of 2.99 um2, 206.2 um2 or 1.75% of 11,763 um2 of logic (run r32), which release 1.6 keeps, and the grade's cover with second clusters took 74 (run r44). The spare check takes the share on the logic cells that the layout holds, about 10,950 um2 in the tile, so 2% allows about 73 clusters of 2.99 um2, where the grade's cover took 74 on its own larger logic (S75). The tile's channels of 26 um of rows each need one column of clusters. If the cover needs more than the share allows, the reach over other logic grows toward the bound of 22 um rather than the count, and the spare check's share and reach decide. The register block stands at the west edge below the tag, so its second clusters lie on the descriptor side and the spare check holds them to 14 um.
 
 Wire budgets
 ~~~~~~~~~~~~
@@ -967,6 +969,8 @@ A register-to-register path has 1,141 ps of the cycle after the setup uncertaint
      - 33 um from a register midway between the halves' control pins, which lie 65 um apart
      - 25 to 30 ps, before the memory clock advance of 60 ps
      - 42 um, with the pins 84 um apart in one column
+
+The writer's link fields, the page manager's free-page queue and the reader's walk stand in front of the link table's pins in the south-west of the descriptor side, while the writer's control, the bank address registers and the top of the write queue stand in the north band. The buses between these groups run up the descriptor channel and east through the corridor, 170 to 210 um or 125 to 185 ps at SS (estimate), up to 80 um more than in the block, which release 1.6's setup slack of +47.9 ps does not cover unless the placer draws these registers together. The placer has no fence, so the first placement's path report at SS decides: the worst paths between these groups and the writer's control must meet, and where one does not, its source registers are drawn to the north end of the descriptor channel by a placement region, with no RTL change (S76).
 
 No bus needs a pipeline stage, and the tile changes no RTL. The longest new wire, from the context engine and page manager to the far end of the writer's control, is about 30 um longer than the block's, about 25 ps at SS, against release 1.6's setup slack of +47.9 ps at SS (run r39). The read data's lane rotation gains the most wire, but its cycle holds only a 4:1 multiplexer. The path report of the first placement decides whether the writer's verdict logic must move to the west end of the north band or take LVT cells, with SLVT at 4.2% of the cells in release 1.6 against the cap of 28%. A stage on any of these buses would be an architecture change, and the read path has no cycle to spare for one, since the flush word already leaves six cycles after its read (1 GHz grade).
 
