@@ -23,25 +23,28 @@ include eco/masks.mk
 include flow/grade.mk
 include flow/study.mk
 include flow/grade_handoff.mk
+include flow/tile.mk
 
-# sign-off of release 1.3, of ECO 1 (release 1.4), of release 1.5, of ECO 2 (release 1.6) and of
-# the 1 GHz grade (release 1.7): the layouts rebuilt from the sources, the sign-off command on each
+# sign-off of release 1.3, of ECO 1 (release 1.4), of release 1.5, of ECO 2 (release 1.6), of the
+# 1 GHz grade (release 1.7) and of the tile (release 1.8): the layouts rebuilt from the sources, the sign-off command on each
 # configuration, then the checks that the project keeps for itself on each layout and the proofs;
 # every part runs, and any failure fails the target (SIGNOFF_FLAGS=--record writes the runs' figures
 # to runs/signoff.csv)
 .PHONY: signoff ci
-signoff: final eco1-final eco1-synth spares-final eco2-final eco2-synth grade-final grade-synth
+signoff: final eco1-final eco1-synth spares-final eco2-final eco2-synth grade-final grade-synth tile-final
 	@status=0; \
 	signoff run signoff/fre.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fre_eco1.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fre_spares.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fre_eco2.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fre_1ghz.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/fre_tile.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	python3 scripts/power_sources.py --check --def $(FLOW_DIR)/fre_final.def --config signoff/fre.toml || status=1; \
 	python3 scripts/power_sources.py --check --def $(ECO1_FLOW_DIR)/fre_final.def --config signoff/fre_eco1.toml || status=1; \
 	python3 scripts/power_sources.py --check --def $(SPARES_FLOW_DIR)/fre_final.def --config signoff/fre_spares.toml || status=1; \
 	python3 scripts/power_sources.py --check --def $(ECO2_FLOW_DIR)/fre_final.def --config signoff/fre_eco2.toml || status=1; \
 	python3 scripts/power_sources.py --check --def $(GRADE_FLOW_DIR)/fre_final.def --config signoff/fre_1ghz.toml || status=1; \
+	python3 scripts/power_sources.py --check --def $(TILE_FLOW_DIR)/fre_final.def --config signoff/fre_tile.toml || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	python3 scripts/xcheck_after_reset.py --out $(FLOW_DIR)/xcheck || status=1; \
@@ -60,16 +63,20 @@ signoff: final eco1-final eco1-synth spares-final eco2-final eco2-synth grade-fi
 	$(MAKE) --no-print-directory proof-eco2 proof-eco2-on-eco1 || status=1; \
 	$(MAKE) --no-print-directory grade-check-final grade-scan-shift grade-xcheck grade-xcheck-netlist || status=1; \
 	$(MAKE) --no-print-directory grade-saturation grade-saturation-netlist grade-bad-inputs || status=1; \
+	$(MAKE) --no-print-directory tile-check-final tile-scan-shift tile-xcheck-netlist || status=1; \
+	$(MAKE) --no-print-directory tile-saturation-netlist tile-bad-inputs || status=1; \
 	exit $$status
 
 # continuous integration: sources, bench, coverage and mutants of release 1.3 and of ECO 1's patched
 # copy, sources and bench of ECO 2's copy, the counter proof on both RTLs and the read proof on ECO
-# 2's and ECO 1's, the directed counter test of both ECOs on their RTL with their bad inputs, release
+# 2's and ECO 1's, the directed counter test of both ECOs on their RTL with their bad inputs, the run
+# schedule on both ECOs' copies and on its two mutants in each, release
 # 1.5's sources and its flow through the spare stage and detailed placement with its checks, release
 # 1.3's flow through placement with its checks, the shift simulation of the stitched netlist,
 # equivalence and the early sign-off; the grade's sources, bench, coverage and mutants run beside
 # all that from the start, and its flow through detailed placement with its checks and early
-# sign-off at the end
+# sign-off at the end, then the tile's flow through detailed placement with its floorplan and spare
+# checks, the floorplan check's bad inputs and the tile's early sign-off
 CI_GRADE := build/signoff/ci_1ghz
 ci:
 	$(MAKE) --no-print-directory grade-src
@@ -94,4 +101,6 @@ ci:
 	signoff run signoff/fre.toml -j 8 --early $(FLOW_DIR)/fre_placed.def --out build/signoff/ci_early
 	$(MAKE) --no-print-directory grade-ci-flow grade-bad-inputs
 	signoff run signoff/fre_1ghz.toml -j 8 --early $(GRADE_FLOW_DIR)/fre_placed.def --out build/signoff/ci_1ghz_early
+	$(MAKE) --no-print-directory tile-ci-flow tile-bad-inputs
+	signoff run signoff/fre_tile.toml -j 8 --early $(TILE_FLOW_DIR)/fre_placed.def --out build/signoff/ci_tile_early
 	@while [ ! -s $(CI_GRADE).status ]; do sleep 10; done; cat $(CI_GRADE).log; exit $$(cat $(CI_GRADE).status)

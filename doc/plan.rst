@@ -532,7 +532,9 @@ Every macro has its pins on the west edge in orientation ``R0`` and on the east 
 
 The page buffer fills the east half of the tile as four columns, from west to east ``u_page_b0_lo``, ``u_page_b1_lo``, ``u_page_b0_hi`` and ``u_page_b1_hi``. Like halves of the two banks face each other at the same height: channel A lies between the two low halves (bits 127:0) and channel B between the two high halves (bits 255:128). Each data bit of the writer therefore drives one pin on each side of its channel, and each bit of the read bank select takes one pin from each side, so every such net crosses its channel straight. The back sides of ``u_page_b1_lo`` and ``u_page_b0_hi`` face each other across a gap of 1.1 um. The halves sit 84 rows above the core's south edge, which leaves a north band of 18.33 um for the input port and the writer's control and a south band of 22.68 um for the output side, which has more cells (see the region table).
 
-The descriptor side fills the west half. The tag macro takes the north-west corner with its pins facing east, toward the lookup and the descriptor pins above it. The three context macros and the link table form a column against the back of ``u_page_b0_lo``, with their pins facing west. The context engine sits between the tag's and the context macros' pin edges, in a channel of 70.97 um. The column ends level with the page buffer's top, so that a corridor of rows 16 um tall runs north of it from the descriptor side into the north band, which carries the context engine's and page manager's buses to the writer. The link table stands at the foot of the column with its pins facing west. The writer's link fields, the reader's chain walk and completion queue, and the page manager's free-page queue are placed in front of those pins, because the reads from the link table into the writer were the 1 GHz grade's worst paths (1 GHz grade).
+The descriptor side fills the west half. The tag macro takes the north-west corner and the three context macros stand below it against the west core edge, all with their pins facing east toward the lookup and the context engine, so that no macro stands across the descriptor side. The link table stands at the north edge, between the descriptor side and the page buffer, with its pins facing west. The writer's link fields, the reader's chain walk and the page manager's free-page queue are placed in front of those pins, next to the writer's control in the north band, because the reads from the link table into the writer were the 1 GHz grade's worst paths (1 GHz grade).
+
+The first layout stacked the context macros and the link table in a column against the back of ``u_page_b0_lo``, as first planned. That column walled off M2 and M4 between the descriptor side and the page buffer from the south band to 107 um, so every bus between them crossed it on M6 or in a corridor of 16 um, and global routing could not remove its last overflow (run r46). With the context macros on the west edge and the link table at the north edge, the descriptor side is open from west to east below 89 um.
 
 .. list-table:: Macro positions, lower-left corner in the core (estimate until the floorplan step builds them)
    :header-rows: 1
@@ -575,32 +577,32 @@ The descriptor side fills the west half. The tag macro takes the north-west corn
      - east, toward the lookup
    * - ``u_hole_hi``
      - ``fakeram7_128x64``
-     - 104.220
-     - 85.050
-     - ``R0``
-     - west, toward the context engine
+     - 0.000
+     - 55.890
+     - ``MY``
+     - east, toward the context engine
    * - ``u_hole_lo``
      - ``fakeram7_128x64``
-     - 104.220
-     - 62.910
-     - ``R0``
-     - west, toward the context engine
+     - 0.000
+     - 33.750
+     - ``MY``
+     - east, toward the context engine
    * - ``u_state``
      - ``fakeram7_128x64``
-     - 104.220
-     - 40.770
-     - ``R0``
-     - west, toward the context engine
+     - 0.000
+     - 11.610
+     - ``MY``
+     - east, toward the context engine
    * - ``u_link``
      - ``fakeregfile_128x64``
-     - 104.220
-     - 2.970
+     - 104.274
+     - 91.260
      - ``R0``
      - west, toward the writer's link fields and the reader's walk
 
-Every x is a whole number of sites and every y a whole number of rows. ``u_page_b1_hi`` ends 0.02 um inside the east core edge, the tag 0.18 um below the north edge, since the macro placer moves pins onto M4 tracks by up to a pitch. The stacked context macros keep gaps of 0.54 um as in the block, and the link table lies 4.2 um below ``u_state``.
+Every x is a whole number of sites and every y a whole number of rows. ``u_page_b1_hi`` ends 0.02 um inside the east core edge, the tag and the link table 0.18 um below the north edge, since the macro placer moves pins onto M4 tracks by up to a pitch. The stacked context macros keep gaps of 0.54 um as in the block. The link table's pins are 24 nm wide on M4, and its pin edge must stand where no M3 track crosses them: at x 104.220 one did, and the router left 84 spacing faults between the wires to its pins and its M4 supply shapes, while one site east it left none (run r47).
 
-The channels are 29.99 um wide between pin edges and 84 um tall. The table gives the tracks that one page channel offers and what crosses it. The macros block M1 to M4 only, so M5 to M7 also pass over them, and the route adjustment of 25% is kept on every layer. The block's exception for M6 is dropped, because no bus of the tile crosses the page buffer on M6 alone.
+The channels are 29.99 um wide between pin edges and 84 um tall. The table gives the tracks that one page channel offers and what crosses it. The macros block M1 to M4 only, so M5 to M7 also pass over them. The route adjustment of 25% is kept on every layer but M6, which keeps every track, as in the block: over the page buffer M6 is the only horizontal layer, and with 25% held back on it the tile's first global routes kept one overflow in the descriptor side that 50 rounds did not remove (run r47).
 
 .. list-table:: Tracks of one page channel, 29.99 by 84 um (estimate)
    :header-rows: 1

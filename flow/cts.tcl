@@ -83,7 +83,8 @@ detailed_placement
 # trunk: root in the channel level with the clk pin, and on each level a buffer a quarter of its
 # parent's span north and south of the parent, so that every tap sees the same wire; two levels
 # give a tap in the middle of each quarter. A wide outline (trunk_axis east_west) runs the trunk
-# along its width instead, level with the clk pin in the middle of the west edge
+# along its width instead, on the row trunk_row above the core's south edge, and trunk_entry
+# buffers, the first at the clk pin, split the wire from the pin to the root
 set trunk_cell [$db findMaster $trunk_buffer]
 set along_width [expr {[info exists trunk_axis] && $trunk_axis eq "east_west"}]
 set trunk_x [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -103,7 +104,26 @@ proc trunk_buffer {name position input} {
 }
 set centre [expr {$along_width ? $trunk_x : $middle}]
 set sides [expr {$along_width ? {east west} : {north south}}]
-set root_net [trunk_buffer clk_trunk_root $centre $core_clock_net]
+if {$along_width && [info exists trunk_row]} {
+  set middle [expr {[$core yMin] + round($trunk_row * $dbu)}]
+}
+set trunk_input $core_clock_net
+if {[info exists trunk_entry]} {
+  set clk_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set pin_y [expr {([$clk_pin yMin] + [$clk_pin yMax]) / 2}]
+  set entry_left [expr {[$core xMin] + round($macro_halo * $dbu)}]
+  for {set index 0} {$index < $trunk_entry} {incr index} {
+    set entry [odb::dbInst_create $block $trunk_cell clk_trunk_entry$index]
+    set x [expr {$entry_left + $index * ($trunk_x - $entry_left) / $trunk_entry}]
+    $entry setLocation $x [expr {$pin_y - [$trunk_cell getHeight] / 2}]
+    $entry setPlacementStatus PLACED
+    [$entry findITerm A] connect $trunk_input
+    set trunk_input [odb::dbNet_create $block clk_trunk_entry${index}_net]
+    $trunk_input setSigType CLOCK
+    [$entry findITerm Y] connect $trunk_input
+  }
+}
+set root_net [trunk_buffer clk_trunk_root $centre $trunk_input]
 set nodes [list [list $root_net $centre $length clk_trunk_branch]]
 for {set level 1} {$level <= $trunk_levels} {incr level} {
   set next {}

@@ -271,13 +271,15 @@ HANDOFF_FILES := $(VIEW_DIR)/fre.gds $(VIEW_DIR)/fre.v $(VIEW_DIR)/fre.lef $(VIE
 
 # the views of one layout (HANDOFF_FLOW); make handoff writes those of every release that builds:
 # release 1.3's, release 1.4's compared with them, release 1.5's compared with release 1.4's, and
-# release 1.6's compared with release 1.5's, then the 1 GHz grade's, compared with release 1.6's
+# release 1.6's compared with release 1.5's, then the 1 GHz grade's and the tile's, each compared
+# with release 1.6's
 .PHONY: views handoff handoff-bad-inputs
 views: $(HANDOFF_FILES) $(READBACK_DIR)/comparison.rst
 	@ls $(HANDOFF_FILES)
 
 handoff: eco2-handoff
 	$(MAKE) --no-print-directory grade-handoff
+	$(MAKE) --no-print-directory tile-handoff
 
 # each hand-off check must fail on a bad input: the abstract as the router writes it, a netlist and
 # a GDS with the withdrawn macro, and a fast view that carries the slow corner's delays, as one written

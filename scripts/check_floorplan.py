@@ -15,6 +15,9 @@ SOUTH_MACROS = ("u_link",)
 WEST_PORTS = ("in_", "clk", "rst_n")
 EAST_PORTS = ("out_",)
 SOUTH_PORTS = ("reg_", "scan_")
+TILE_SIDES = (("north", ("in_",)), ("south", ("out_",)), ("west", ("reg_", "scan_", "clk", "rst_n")))
+TILE_PAGES = (("u_page_b0_lo", "u_page_b1_lo"), ("u_page_b0_hi", "u_page_b1_hi"))
+ORIENTATIONS = {"R0": "N", "MY": "FN"}
 LAYER_ORDER = {f"M{index}": index for index in range(1, 10)}
 FILLER_PREFIXES = ("FILLER", "DECAP")
 
@@ -207,10 +210,64 @@ def main():
                      f"outline: {what} is {um(found[2] - found[0]):.3f} x {um(found[3] - found[1]):.3f} um,"
                      f" not the frozen {wanted[0]:.3f} x {wanted[1]:.3f} um")
 
+    # a tile: twice as wide as tall within a site, core area near the block's, die area bounded
+    tile = settings.get("floorplan_kind") == "tile"
+    site = round(0.054 * dbu)
+    if tile:
+        ratio = float(settings["aspect_ratio"])
+        for what, area in (("die", die), ("core", core)):
+            width, height = area[2] - area[0], area[3] - area[1]
+            check.expect(abs(width - ratio * height) <= site / 2,
+                         f"outline: {what} is {um(width):.3f} x {um(height):.3f} um, not {ratio:g}:1 within a site")
+        target = float(settings["core_area_target"])
+        check.expect(abs(core_area / target - 1) <= float(settings["core_area_tolerance"]),
+                     f"outline: core area {core_area:.1f} um2 is more than {100 * float(settings['core_area_tolerance']):g}% from {target:g} um2")
+        die_area = um(die[2] - die[0]) * um(die[3] - die[1])
+        check.expect(die_area <= float(settings["die_area_max"]),
+                     f"outline: die area {die_area:.1f} um2 is over {settings['die_area_max']} um2")
+        print(f"outline: die {um(die[2] - die[0]):.2f} x {um(die[3] - die[1]):.2f} um ({die_area:.1f} um2),"
+              f" core {um(core[2] - core[0]):.2f} x {um(core[3] - core[1]):.2f} um ({core_area:.1f} um2)")
+
     # macro columns and bands
     boxes = {name: box(item, sizes, dbu) for name, item in macros.items()}
     page_west = [macro(prefix) for prefix in PAGE_WEST]
     page_east = [macro(prefix) for prefix in PAGE_EAST]
+    regions = {}
+    if tile:
+        # every macro at its planned place and orientation; like halves of the two banks face each
+        # other across their channel at the same height
+        page_west = page_east = [None]
+        plan = settings["tile_macros"]
+        for index in range(0, len(plan), 5):
+            prefix, master, x, y, orientation = plan[index:index + 5]
+            name = macro(prefix)
+            if not name:
+                continue
+            check.expect(macros[name]["master"] == master, f"macros: {name} is {macros[name]['master']}, not {master}")
+            check.expect(macros[name]["orient"] == ORIENTATIONS[orientation],
+                         f"macros: {name} is {macros[name]['orient']}, not {ORIENTATIONS[orientation]} as planned")
+            wanted = (core[0] + float(x) * dbu, core[1] + float(y) * dbu)
+            check.expect(abs(boxes[name][0] - wanted[0]) <= 0.05 * dbu and abs(boxes[name][1] - wanted[1]) <= 0.05 * dbu,
+                         f"macros: {name} is at {um(boxes[name][0] - core[0]):.3f}, {um(boxes[name][1] - core[1]):.3f} um,"
+                         f" not the planned {x}, {y}")
+        pages = [[macro(prefix) for prefix in pair] for pair in TILE_PAGES]
+        if None not in pages[0] + pages[1]:
+            for west, east in pages:
+                check.expect(macros[west]["orient"] == "FN" and macros[east]["orient"] == "N"
+                             and boxes[west][2] < boxes[east][0],
+                             f"macros: {west} and {east} do not face each other across their channel")
+                check.expect(boxes[west][1] == boxes[east][1], f"macros: {west} and {east} are not at the same height")
+            names = pages[0] + pages[1]
+            low, high = min(boxes[n][1] for n in names), max(boxes[n][3] for n in names)
+            left, right = min(boxes[n][0] for n in names), max(boxes[n][2] for n in names)
+            regions = {
+                "descriptor side": (core[0], core[1], left - halo, core[3]),
+                "north band": (left - halo, high + halo, core[2], core[3]),
+                "channel A": (boxes[pages[0][0]][2] + halo, low, boxes[pages[0][1]][0] - halo, high),
+                "channel B": (boxes[pages[1][0]][2] + halo, low, boxes[pages[1][1]][0] - halo, high),
+                "south band": (left - halo, core[1], core[2], low - halo),
+            }
+        page_top = page_bottom = None
     if None in page_west + page_east:
         page_top = page_bottom = None
     else:
@@ -249,12 +306,13 @@ def main():
     if page_top is not None:
         channel_left = max(boxes[name][2] for name in page_west) + halo
         channel_right = min(boxes[name][0] for name in page_east) - halo
-        bands = {
+        regions = {
             "north band": (core[0], page_top + halo, core[2], core[3]),
             "channel": (channel_left, page_bottom, channel_right, page_top),
             "south band": (core[0], core[1], core[2], page_bottom - halo),
         }
-        for band, area in bands.items():
+    if regions:
+        for band, area in regions.items():
             free = um(area[2] - area[0]) * um(area[3] - area[1])
             for macro_box in boxes.values():
                 grown = (macro_box[0] - halo, macro_box[1] - halo, macro_box[2] + halo, macro_box[3] + halo)
@@ -287,6 +345,17 @@ def main():
         x, y = pin["location"]
         side = ("west" if x <= die[0] + halo else "east" if x >= die[2] - halo else
                 "south" if y <= die[1] + halo else "north" if y >= die[3] - halo else "inside")
+        if tile:
+            expected = next((edge for edge, prefixes in TILE_SIDES if name.startswith(prefixes)), None)
+            if not check.expect(expected is not None, f"pins: {name} has no known prefix"):
+                continue
+            layer = settings[f"{expected}_pin_layer"]
+            check.expect(side == expected, f"pins: {name} is on the {side} edge, not {expected}")
+            check.expect(pin["layer"] == layer, f"pins: {name} is on {pin['layer']}, not {layer}")
+            if name in ("clk", "rst_n"):
+                row = core[1] + float(settings["trunk_row"]) * dbu
+                check.expect(abs(y - row) <= 2.1 * dbu, f"pins: {name} is {um(y - row):.1f} um from the clock trunk's row")
+            continue
         if name.startswith(WEST_PORTS):
             expected, layer = "west", settings["channel_pin_layer"]
         elif name.startswith(EAST_PORTS):
@@ -302,6 +371,15 @@ def main():
             check.expect(abs(y - middle) <= span, f"pins: {name} lies outside the middle of the {expected} edge")
         if name in ("clk", "rst_n"):
             check.expect(abs(y - middle) <= 2 * dbu, f"pins: {name} is {um(y - middle):.1f} um from the middle of the west edge")
+
+    # bit order of the tile's data buses, west to east
+    if tile:
+        for bus in ("in_data", "out_data"):
+            bits = sorted((int(match.group(1)), pin["location"][0]) for name, pin in design["pins"].items()
+                          if pin["location"] and (match := re.fullmatch(rf"{bus}\[(\d+)\]", name)))
+            check.expect(len(bits) == 256, f"pins: {bus} has {len(bits)} bits placed, not 256")
+            reversed_bits = [bit for (bit, x), (_, next_x) in zip(bits, bits[1:]) if next_x <= x]
+            check.expect(not reversed_bits, f"pins: {bus} is out of order west to east after bit {reversed_bits[:1]}")
 
     # routing layers
     top_signal = max(LAYER_ORDER[layer] for layer in settings["signal_layers"] + settings["clock_layers"])
