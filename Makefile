@@ -44,7 +44,7 @@ signoff: final eco1-final eco1-synth spares-final eco2-final eco2-synth grade-fi
 	python3 scripts/power_sources.py --check --def $(SPARES_FLOW_DIR)/fre_final.def --config signoff/fre_spares.toml || status=1; \
 	python3 scripts/power_sources.py --check --def $(ECO2_FLOW_DIR)/fre_final.def --config signoff/fre_eco2.toml || status=1; \
 	python3 scripts/power_sources.py --check --def $(GRADE_FLOW_DIR)/fre_final.def --config signoff/fre_1ghz.toml || status=1; \
-	python3 scripts/power_sources.py --check --def $(TILE_FLOW_DIR)/fre_final.def --config signoff/fre_tile.toml || status=1; \
+	python3 scripts/power_sources.py --check --on-pairs --def $(TILE_FLOW_DIR)/fre_final.def --config signoff/fre_tile.toml || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	python3 scripts/xcheck_after_reset.py --out $(FLOW_DIR)/xcheck || status=1; \

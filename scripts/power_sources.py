@@ -55,7 +55,16 @@ def die_area(def_file):
     sys.exit(f"error: {def_file} has no DIEAREA")
 
 
-def sources(def_file):
+def pair_columns(rectangles):
+    """Bump columns midway between two neighbouring strap pairs, one column for every two pairs, so
+    that each pad spans the four straps of its two pairs."""
+    centres = sorted({round((x1 + x2) / 2, 3) for net in rectangles for x1, y1, x2, y2 in rectangles[net] if x2 - x1 < y2 - y1})
+    if len(centres) % 4:
+        sys.exit(f"error: {len(centres)} {LAYER} straps do not form whole groups of two pairs")
+    return [(centres[index] + centres[index + 3]) / 2 for index in range(0, len(centres), 4)]
+
+
+def sources(def_file, on_pairs=False):
     left, bottom, right, top = die_area(def_file)
     rectangles = straps(def_file, LAYER)
     for net, found in rectangles.items():
@@ -70,7 +79,7 @@ def sources(def_file):
         step = (high - low - PAD_UM) / (count - 1)
         return [low + half + step * index for index in range(count)]
 
-    columns = spread(left, right)
+    columns = pair_columns(rectangles) if on_pairs else spread(left, right)
     rows = spread(bottom, top)
     points = {"VDD": [], "VSS": []}
     bumps = {"VDD": 0, "VSS": 0}
@@ -94,8 +103,9 @@ def sources(def_file):
     return points, bumps
 
 
-def block_text(points, bumps):
-    lines = [MARKER, f"# ({bumps['VDD']} VDD and {bumps['VSS']} VSS bumps of {PAD_UM:g} um on a chequerboard of at most {BUMP_PITCH_UM:g} um)",
+def block_text(points, bumps, on_pairs=False):
+    spacing = "with a column over every two strap pairs" if on_pairs else f"of at most {BUMP_PITCH_UM:g} um"
+    lines = [MARKER, f"# ({bumps['VDD']} VDD and {bumps['VSS']} VSS bumps of {PAD_UM:g} um on a chequerboard {spacing})",
              "[power]", 'mode = "func"']
     for net in ("VDD", "VSS"):
         entries = ", ".join(f'["{LAYER}", {x}, {y}]' for x, y in sorted(points[net], key=lambda point: (point[1], point[0])))
@@ -108,10 +118,12 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--check", action="store_true", help="fail if the configuration's points are stale")
+    parser.add_argument("--on-pairs", action="store_true",
+                        help="bump columns over every two strap pairs instead of spread from edge to edge")
     args = parser.parse_args()
 
-    points, bumps = sources(args.def_file)
-    block = block_text(points, bumps)
+    points, bumps = sources(args.def_file, args.on_pairs)
+    block = block_text(points, bumps, args.on_pairs)
     with open(args.config) as text:
         config = text.read()
     pattern = re.compile(rf"^{re.escape(MARKER)}\n(?:.+\n)*", re.M)

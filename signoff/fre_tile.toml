@@ -108,8 +108,8 @@ names = ["in_bytes[5]"]
 reason = "the writer reads a byte count of 0 in bits 4:0 as 32, so the input rules leave this pin nothing to add"
 
 # bumps over the block, written by scripts/power_sources.py from the final DEF
-# (46 VDD and 45 VSS bumps of 16 um on a chequerboard of at most 20 um)
+# (42 VDD and 42 VSS bumps of 16 um on a chequerboard with a column over every two strap pairs)
 [power]
 mode = "func"
-sources.VDD = [["M9", 5.68, 2.0], ["M9", 47.908, 2.0], ["M9", 79.579, 2.0], ["M9", 90.136, 2.0], ["M9", 121.807, 2.0], ["M9", 132.364, 2.0], ["M9", 164.035, 2.0], ["M9", 206.263, 2.0], ["M9", 237.934, 2.0], ["M9", 248.491, 2.0], ["M9", 5.68, 5.0], ["M9", 47.908, 5.0], ["M9", 79.579, 5.0], ["M9", 90.136, 5.0], ["M9", 121.807, 5.0], ["M9", 132.364, 5.0], ["M9", 164.035, 5.0], ["M9", 206.263, 5.0], ["M9", 237.934, 5.0], ["M9", 248.491, 5.0], ["M9", 5.68, 8.0], ["M9", 47.908, 8.0], ["M9", 79.579, 8.0], ["M9", 90.136, 8.0], ["M9", 121.807, 8.0], ["M9", 132.364, 8.0], ["M9", 164.035, 8.0], ["M9", 206.263, 8.0], ["M9", 237.934, 8.0], ["M9", 248.491, 8.0], ["M9", 5.68, 11.0], ["M9", 47.908, 11.0], ["M9", 79.579, 11.0], ["M9", 90.136, 11.0], ["M9", 121.807, 11.0], ["M9", 132.364, 11.0], ["M9", 164.035, 11.0], ["M9", 206.263, 11.0], ["M9", 237.934, 11.0], ["M9", 248.491, 11.0], ["M9", 5.68, 14.0], ["M9", 47.908, 14.0], ["M9", 79.579, 14.0], ["M9", 90.136, 14.0], ["M9", 121.807, 14.0], ["M9", 132.364, 14.0], ["M9", 164.035, 14.0], ["M9", 206.263, 14.0], ["M9", 237.934, 14.0], ["M9", 248.491, 14.0], ["M9", 26.794, 20.348], ["M9", 69.022, 20.348], ["M9", 100.693, 20.348], ["M9", 111.25, 20.348], ["M9", 142.921, 20.348], ["M9", 153.478, 20.348], ["M9", 185.149, 20.348], ["M9", 216.82, 20.348], ["M9", 227.377, 20.348], ["M9", 26.794, 23.348], ["M9", 69.022, 23.348], ["M9", 100.693, 23.348], ["M9", 111.25, 23.348], ["M9", 142.921, 23.348], ["M9", 153.478, 23.348], ["M9", 185.149, 23.348], ["M9", 216.82, 23.348], ["M9", 227.377, 23.348], ["M9", 26.794, 26.348], ["M9", 69.022, 26.348], ["M9", 100.693, 26.348], ["M9", 111.25, 26.348], ["M9", 142.921, 26.348], ["M9", 153.478, 26.348], ["M9", 185.149, 26.348], ["M9", 216.82, 26.348], ["M9", 227.377, 26.348], ["M9", 26.794, 29.348], ["M9", 69.022, 29.348], ["M9", 100.693, 29.348], ["M9", 111.25, 29.348], ["M9", 142.921, 29.348], ["M9", 153.478, 29.348], ["M9", 185.149, 29.348], ["M9", 216.82, 29.348], ["M9", 227.377, 29.348], ["M9", 26.794, 32.348], ["M9", 69.022, 32.348], ["M9", 100.693, 32.348], ["M9", 111.25, 32.348], ["M9", 142.921, 32.348], ["M9", 153.478, 32.348], ["M9", 185.149, 32.348], ["M9", 216.82, 32.348], ["M9", 227.377, 32.348], ["M9", 5.68, 38.697], ["M9", 47.908, 38.697], ["M9", 79.579, 38.697], ["M9", 90.136, 38.697], ["M9", 121.807, 38.697], ["M9", 132.364, 38.697], ["M9", 164.035, 38.697], ["M9", 206.263, 38.697], ["M9", 237.934, 38.697], ["M9", 248.491, 38.697], ["M9", 5.68, 41.697], ["M9", 47.908, 41.697], ["M9", 79.579, 41.697], ["M9", 90.136, 41.697], ["M9", 121.807, 41.697], ["M9", 132.364, 41.697], ["M9", 164.035, 41.697], ["M9", 206.263, 41.697], ["M9", 237.934, 41.697], ["M9", 248.491, 41.697], ["M9", 5.68, 44.697], ["M9", 47.908, 44.697], ["M9", 79.579, 44.697], ["M9", 90.136, 44.697], ["M9", 121.807, 44.697], ["M9", 132.364, 44.697], ["M9", 164.035, 44.697], ["M9", 206.263, 44.697], ["M9", 237.934, 44.697], ["M9", 248.491, 44.697], ["M9", 5.68, 47.697], ["M9", 47.908, 47.697], ["M9", 79.579, 47.697], ["M9", 90.136, 47.697], ["M9", 121.807, 47.697], ["M9", 132.364, 47.697], ["M9", 164.035, 47.697], ["M9", 206.263, 47.697], ["M9", 237.934, 47.697], ["M9", 248.491, 47.697], ["M9", 5.68, 50.697], ["M9", 47.908, 50.697], ["M9", 79.579, 50.697], ["M9", 90.136, 50.697], ["M9", 121.807, 50.697], ["M9", 132.364, 50.697], ["M9", 164.035, 50.697], ["M9", 206.263, 50.697], ["M9", 237.934, 50.697], ["M9", 248.491, 50.697], ["M9", 26.794, 57.045], ["M9", 69.022, 57.045], ["M9", 100.693, 57.045], ["M9", 111.25, 57.045], ["M9", 142.921, 57.045], ["M9", 153.478, 57.045], ["M9", 185.149, 57.045], ["M9", 216.82, 57.045], ["M9", 227.377, 57.045], ["M9", 26.794, 60.045], ["M9", 69.022, 60.045], ["M9", 100.693, 60.045], ["M9", 111.25, 60.045], ["M9", 142.921, 60.045], ["M9", 153.478, 60.045], ["M9", 185.149, 60.045], ["M9", 216.82, 60.045], ["M9", 227.377, 60.045], ["M9", 26.794, 63.045], ["M9", 69.022, 63.045], ["M9", 100.693, 63.045], ["M9", 111.25, 63.045], ["M9", 142.921, 63.045], ["M9", 153.478, 63.045], ["M9", 185.149, 63.045], ["M9", 216.82, 63.045], ["M9", 227.377, 63.045], ["M9", 26.794, 66.045], ["M9", 69.022, 66.045], ["M9", 100.693, 66.045], ["M9", 111.25, 66.045], ["M9", 142.921, 66.045], ["M9", 153.478, 66.045], ["M9", 185.149, 66.045], ["M9", 216.82, 66.045], ["M9", 227.377, 66.045], ["M9", 26.794, 69.045], ["M9", 69.022, 69.045], ["M9", 100.693, 69.045], ["M9", 111.25, 69.045], ["M9", 142.921, 69.045], ["M9", 153.478, 69.045], ["M9", 185.149, 69.045], ["M9", 216.82, 69.045], ["M9", 227.377, 69.045], ["M9", 5.68, 75.393], ["M9", 47.908, 75.393], ["M9", 79.579, 75.393], ["M9", 90.136, 75.393], ["M9", 121.807, 75.393], ["M9", 132.364, 75.393], ["M9", 164.035, 75.393], ["M9", 206.263, 75.393], ["M9", 237.934, 75.393], ["M9", 248.491, 75.393], ["M9", 5.68, 78.393], ["M9", 47.908, 78.393], ["M9", 79.579, 78.393], ["M9", 90.136, 78.393], ["M9", 121.807, 78.393], ["M9", 132.364, 78.393], ["M9", 164.035, 78.393], ["M9", 206.263, 78.393], ["M9", 237.934, 78.393], ["M9", 248.491, 78.393], ["M9", 5.68, 81.393], ["M9", 47.908, 81.393], ["M9", 79.579, 81.393], ["M9", 90.136, 81.393], ["M9", 121.807, 81.393], ["M9", 132.364, 81.393], ["M9", 164.035, 81.393], ["M9", 206.263, 81.393], ["M9", 237.934, 81.393], ["M9", 248.491, 81.393], ["M9", 5.68, 84.393], ["M9", 47.908, 84.393], ["M9", 79.579, 84.393], ["M9", 90.136, 84.393], ["M9", 121.807, 84.393], ["M9", 132.364, 84.393], ["M9", 164.035, 84.393], ["M9", 206.263, 84.393], ["M9", 237.934, 84.393], ["M9", 248.491, 84.393], ["M9", 5.68, 87.393], ["M9", 47.908, 87.393], ["M9", 79.579, 87.393], ["M9", 90.136, 87.393], ["M9", 121.807, 87.393], ["M9", 132.364, 87.393], ["M9", 164.035, 87.393], ["M9", 206.263, 87.393], ["M9", 237.934, 87.393], ["M9", 248.491, 87.393], ["M9", 26.794, 93.742], ["M9", 69.022, 93.742], ["M9", 100.693, 93.742], ["M9", 111.25, 93.742], ["M9", 142.921, 93.742], ["M9", 153.478, 93.742], ["M9", 185.149, 93.742], ["M9", 216.82, 93.742], ["M9", 227.377, 93.742], ["M9", 26.794, 96.742], ["M9", 69.022, 96.742], ["M9", 100.693, 96.742], ["M9", 111.25, 96.742], ["M9", 142.921, 96.742], ["M9", 153.478, 96.742], ["M9", 185.149, 96.742], ["M9", 216.82, 96.742], ["M9", 227.377, 96.742], ["M9", 26.794, 99.742], ["M9", 69.022, 99.742], ["M9", 100.693, 99.742], ["M9", 111.25, 99.742], ["M9", 142.921, 99.742], ["M9", 153.478, 99.742], ["M9", 185.149, 99.742], ["M9", 216.82, 99.742], ["M9", 227.377, 99.742], ["M9", 26.794, 102.742], ["M9", 69.022, 102.742], ["M9", 100.693, 102.742], ["M9", 111.25, 102.742], ["M9", 142.921, 102.742], ["M9", 153.478, 102.742], ["M9", 185.149, 102.742], ["M9", 216.82, 102.742], ["M9", 227.377, 102.742], ["M9", 26.794, 105.742], ["M9", 69.022, 105.742], ["M9", 100.693, 105.742], ["M9", 111.25, 105.742], ["M9", 142.921, 105.742], ["M9", 153.478, 105.742], ["M9", 185.149, 105.742], ["M9", 216.82, 105.742], ["M9", 227.377, 105.742], ["M9", 5.68, 112.09], ["M9", 47.908, 112.09], ["M9", 79.579, 112.09], ["M9", 90.136, 112.09], ["M9", 121.807, 112.09], ["M9", 132.364, 112.09], ["M9", 164.035, 112.09], ["M9", 206.263, 112.09], ["M9", 237.934, 112.09], ["M9", 248.491, 112.09], ["M9", 5.68, 115.09], ["M9", 47.908, 115.09], ["M9", 79.579, 115.09], ["M9", 90.136, 115.09], ["M9", 121.807, 115.09], ["M9", 132.364, 115.09], ["M9", 164.035, 115.09], ["M9", 206.263, 115.09], ["M9", 237.934, 115.09], ["M9", 248.491, 115.09], ["M9", 5.68, 118.09], ["M9", 47.908, 118.09], ["M9", 79.579, 118.09], ["M9", 90.136, 118.09], ["M9", 121.807, 118.09], ["M9", 132.364, 118.09], ["M9", 164.035, 118.09], ["M9", 206.263, 118.09], ["M9", 237.934, 118.09], ["M9", 248.491, 118.09], ["M9", 5.68, 121.09], ["M9", 47.908, 121.09], ["M9", 79.579, 121.09], ["M9", 90.136, 121.09], ["M9", 121.807, 121.09], ["M9", 132.364, 121.09], ["M9", 164.035, 121.09], ["M9", 206.263, 121.09], ["M9", 237.934, 121.09], ["M9", 248.491, 121.09], ["M9", 5.68, 124.09], ["M9", 47.908, 124.09], ["M9", 79.579, 124.09], ["M9", 90.136, 124.09], ["M9", 121.807, 124.09], ["M9", 132.364, 124.09], ["M9", 164.035, 124.09], ["M9", 206.263, 124.09], ["M9", 237.934, 124.09], ["M9", 248.491, 124.09]]
-sources.VSS = [["M9", 23.194, 2.0], ["M9", 33.751, 2.0], ["M9", 65.422, 2.0], ["M9", 107.65, 2.0], ["M9", 139.321, 2.0], ["M9", 149.878, 2.0], ["M9", 181.549, 2.0], ["M9", 192.106, 2.0], ["M9", 223.777, 2.0], ["M9", 23.194, 5.0], ["M9", 33.751, 5.0], ["M9", 65.422, 5.0], ["M9", 107.65, 5.0], ["M9", 139.321, 5.0], ["M9", 149.878, 5.0], ["M9", 181.549, 5.0], ["M9", 192.106, 5.0], ["M9", 223.777, 5.0], ["M9", 23.194, 8.0], ["M9", 33.751, 8.0], ["M9", 65.422, 8.0], ["M9", 107.65, 8.0], ["M9", 139.321, 8.0], ["M9", 149.878, 8.0], ["M9", 181.549, 8.0], ["M9", 192.106, 8.0], ["M9", 223.777, 8.0], ["M9", 23.194, 11.0], ["M9", 33.751, 11.0], ["M9", 65.422, 11.0], ["M9", 107.65, 11.0], ["M9", 139.321, 11.0], ["M9", 149.878, 11.0], ["M9", 181.549, 11.0], ["M9", 192.106, 11.0], ["M9", 223.777, 11.0], ["M9", 23.194, 14.0], ["M9", 33.751, 14.0], ["M9", 65.422, 14.0], ["M9", 107.65, 14.0], ["M9", 139.321, 14.0], ["M9", 149.878, 14.0], ["M9", 181.549, 14.0], ["M9", 192.106, 14.0], ["M9", 223.777, 14.0], ["M9", 2.08, 20.348], ["M9", 12.637, 20.348], ["M9", 44.308, 20.348], ["M9", 54.865, 20.348], ["M9", 86.536, 20.348], ["M9", 118.207, 20.348], ["M9", 128.764, 20.348], ["M9", 160.435, 20.348], ["M9", 170.992, 20.348], ["M9", 202.663, 20.348], ["M9", 244.891, 20.348], ["M9", 2.08, 23.348], ["M9", 12.637, 23.348], ["M9", 44.308, 23.348], ["M9", 54.865, 23.348], ["M9", 86.536, 23.348], ["M9", 118.207, 23.348], ["M9", 128.764, 23.348], ["M9", 160.435, 23.348], ["M9", 170.992, 23.348], ["M9", 202.663, 23.348], ["M9", 244.891, 23.348], ["M9", 2.08, 26.348], ["M9", 12.637, 26.348], ["M9", 44.308, 26.348], ["M9", 54.865, 26.348], ["M9", 86.536, 26.348], ["M9", 118.207, 26.348], ["M9", 128.764, 26.348], ["M9", 160.435, 26.348], ["M9", 170.992, 26.348], ["M9", 202.663, 26.348], ["M9", 244.891, 26.348], ["M9", 2.08, 29.348], ["M9", 12.637, 29.348], ["M9", 44.308, 29.348], ["M9", 54.865, 29.348], ["M9", 86.536, 29.348], ["M9", 118.207, 29.348], ["M9", 128.764, 29.348], ["M9", 160.435, 29.348], ["M9", 170.992, 29.348], ["M9", 202.663, 29.348], ["M9", 244.891, 29.348], ["M9", 2.08, 32.348], ["M9", 12.637, 32.348], ["M9", 44.308, 32.348], ["M9", 54.865, 32.348], ["M9", 86.536, 32.348], ["M9", 118.207, 32.348], ["M9", 128.764, 32.348], ["M9", 160.435, 32.348], ["M9", 170.992, 32.348], ["M9", 202.663, 32.348], ["M9", 244.891, 32.348], ["M9", 23.194, 38.697], ["M9", 33.751, 38.697], ["M9", 65.422, 38.697], ["M9", 107.65, 38.697], ["M9", 139.321, 38.697], ["M9", 149.878, 38.697], ["M9", 181.549, 38.697], ["M9", 192.106, 38.697], ["M9", 223.777, 38.697], ["M9", 23.194, 41.697], ["M9", 33.751, 41.697], ["M9", 65.422, 41.697], ["M9", 107.65, 41.697], ["M9", 139.321, 41.697], ["M9", 149.878, 41.697], ["M9", 181.549, 41.697], ["M9", 192.106, 41.697], ["M9", 223.777, 41.697], ["M9", 23.194, 44.697], ["M9", 33.751, 44.697], ["M9", 65.422, 44.697], ["M9", 107.65, 44.697], ["M9", 139.321, 44.697], ["M9", 149.878, 44.697], ["M9", 181.549, 44.697], ["M9", 192.106, 44.697], ["M9", 223.777, 44.697], ["M9", 23.194, 47.697], ["M9", 33.751, 47.697], ["M9", 65.422, 47.697], ["M9", 107.65, 47.697], ["M9", 139.321, 47.697], ["M9", 149.878, 47.697], ["M9", 181.549, 47.697], ["M9", 192.106, 47.697], ["M9", 223.777, 47.697], ["M9", 23.194, 50.697], ["M9", 33.751, 50.697], ["M9", 65.422, 50.697], ["M9", 107.65, 50.697], ["M9", 139.321, 50.697], ["M9", 149.878, 50.697], ["M9", 181.549, 50.697], ["M9", 192.106, 50.697], ["M9", 223.777, 50.697], ["M9", 2.08, 57.045], ["M9", 12.637, 57.045], ["M9", 44.308, 57.045], ["M9", 54.865, 57.045], ["M9", 86.536, 57.045], ["M9", 118.207, 57.045], ["M9", 128.764, 57.045], ["M9", 160.435, 57.045], ["M9", 170.992, 57.045], ["M9", 202.663, 57.045], ["M9", 244.891, 57.045], ["M9", 2.08, 60.045], ["M9", 12.637, 60.045], ["M9", 44.308, 60.045], ["M9", 54.865, 60.045], ["M9", 86.536, 60.045], ["M9", 118.207, 60.045], ["M9", 128.764, 60.045], ["M9", 160.435, 60.045], ["M9", 170.992, 60.045], ["M9", 202.663, 60.045], ["M9", 244.891, 60.045], ["M9", 2.08, 63.045], ["M9", 12.637, 63.045], ["M9", 44.308, 63.045], ["M9", 54.865, 63.045], ["M9", 86.536, 63.045], ["M9", 118.207, 63.045], ["M9", 128.764, 63.045], ["M9", 160.435, 63.045], ["M9", 170.992, 63.045], ["M9", 202.663, 63.045], ["M9", 244.891, 63.045], ["M9", 2.08, 66.045], ["M9", 12.637, 66.045], ["M9", 44.308, 66.045], ["M9", 54.865, 66.045], ["M9", 86.536, 66.045], ["M9", 118.207, 66.045], ["M9", 128.764, 66.045], ["M9", 160.435, 66.045], ["M9", 170.992, 66.045], ["M9", 202.663, 66.045], ["M9", 244.891, 66.045], ["M9", 2.08, 69.045], ["M9", 12.637, 69.045], ["M9", 44.308, 69.045], ["M9", 54.865, 69.045], ["M9", 86.536, 69.045], ["M9", 118.207, 69.045], ["M9", 128.764, 69.045], ["M9", 160.435, 69.045], ["M9", 170.992, 69.045], ["M9", 202.663, 69.045], ["M9", 244.891, 69.045], ["M9", 23.194, 75.393], ["M9", 33.751, 75.393], ["M9", 65.422, 75.393], ["M9", 107.65, 75.393], ["M9", 139.321, 75.393], ["M9", 149.878, 75.393], ["M9", 181.549, 75.393], ["M9", 192.106, 75.393], ["M9", 223.777, 75.393], ["M9", 23.194, 78.393], ["M9", 33.751, 78.393], ["M9", 65.422, 78.393], ["M9", 107.65, 78.393], ["M9", 139.321, 78.393], ["M9", 149.878, 78.393], ["M9", 181.549, 78.393], ["M9", 192.106, 78.393], ["M9", 223.777, 78.393], ["M9", 23.194, 81.393], ["M9", 33.751, 81.393], ["M9", 65.422, 81.393], ["M9", 107.65, 81.393], ["M9", 139.321, 81.393], ["M9", 149.878, 81.393], ["M9", 181.549, 81.393], ["M9", 192.106, 81.393], ["M9", 223.777, 81.393], ["M9", 23.194, 84.393], ["M9", 33.751, 84.393], ["M9", 65.422, 84.393], ["M9", 107.65, 84.393], ["M9", 139.321, 84.393], ["M9", 149.878, 84.393], ["M9", 181.549, 84.393], ["M9", 192.106, 84.393], ["M9", 223.777, 84.393], ["M9", 23.194, 87.393], ["M9", 33.751, 87.393], ["M9", 65.422, 87.393], ["M9", 107.65, 87.393], ["M9", 139.321, 87.393], ["M9", 149.878, 87.393], ["M9", 181.549, 87.393], ["M9", 192.106, 87.393], ["M9", 223.777, 87.393], ["M9", 2.08, 93.742], ["M9", 12.637, 93.742], ["M9", 44.308, 93.742], ["M9", 54.865, 93.742], ["M9", 86.536, 93.742], ["M9", 118.207, 93.742], ["M9", 128.764, 93.742], ["M9", 160.435, 93.742], ["M9", 170.992, 93.742], ["M9", 202.663, 93.742], ["M9", 244.891, 93.742], ["M9", 2.08, 96.742], ["M9", 12.637, 96.742], ["M9", 44.308, 96.742], ["M9", 54.865, 96.742], ["M9", 86.536, 96.742], ["M9", 118.207, 96.742], ["M9", 128.764, 96.742], ["M9", 160.435, 96.742], ["M9", 170.992, 96.742], ["M9", 202.663, 96.742], ["M9", 244.891, 96.742], ["M9", 2.08, 99.742], ["M9", 12.637, 99.742], ["M9", 44.308, 99.742], ["M9", 54.865, 99.742], ["M9", 86.536, 99.742], ["M9", 118.207, 99.742], ["M9", 128.764, 99.742], ["M9", 160.435, 99.742], ["M9", 170.992, 99.742], ["M9", 202.663, 99.742], ["M9", 244.891, 99.742], ["M9", 2.08, 102.742], ["M9", 12.637, 102.742], ["M9", 44.308, 102.742], ["M9", 54.865, 102.742], ["M9", 86.536, 102.742], ["M9", 118.207, 102.742], ["M9", 128.764, 102.742], ["M9", 160.435, 102.742], ["M9", 170.992, 102.742], ["M9", 202.663, 102.742], ["M9", 244.891, 102.742], ["M9", 2.08, 105.742], ["M9", 12.637, 105.742], ["M9", 44.308, 105.742], ["M9", 54.865, 105.742], ["M9", 86.536, 105.742], ["M9", 118.207, 105.742], ["M9", 128.764, 105.742], ["M9", 160.435, 105.742], ["M9", 170.992, 105.742], ["M9", 202.663, 105.742], ["M9", 244.891, 105.742], ["M9", 23.194, 112.09], ["M9", 33.751, 112.09], ["M9", 65.422, 112.09], ["M9", 107.65, 112.09], ["M9", 139.321, 112.09], ["M9", 149.878, 112.09], ["M9", 181.549, 112.09], ["M9", 192.106, 112.09], ["M9", 223.777, 112.09], ["M9", 23.194, 115.09], ["M9", 33.751, 115.09], ["M9", 65.422, 115.09], ["M9", 107.65, 115.09], ["M9", 139.321, 115.09], ["M9", 149.878, 115.09], ["M9", 181.549, 115.09], ["M9", 192.106, 115.09], ["M9", 223.777, 115.09], ["M9", 23.194, 118.09], ["M9", 33.751, 118.09], ["M9", 65.422, 118.09], ["M9", 107.65, 118.09], ["M9", 139.321, 118.09], ["M9", 149.878, 118.09], ["M9", 181.549, 118.09], ["M9", 192.106, 118.09], ["M9", 223.777, 118.09], ["M9", 23.194, 121.09], ["M9", 33.751, 121.09], ["M9", 65.422, 121.09], ["M9", 107.65, 121.09], ["M9", 139.321, 121.09], ["M9", 149.878, 121.09], ["M9", 181.549, 121.09], ["M9", 192.106, 121.09], ["M9", 223.777, 121.09], ["M9", 23.194, 124.09], ["M9", 33.751, 124.09], ["M9", 65.422, 124.09], ["M9", 107.65, 124.09], ["M9", 139.321, 124.09], ["M9", 149.878, 124.09], ["M9", 181.549, 124.09], ["M9", 192.106, 124.09], ["M9", 223.777, 124.09]]
+sources.VDD = [["M9", 5.68, 2.0], ["M9", 16.237, 2.0], ["M9", 47.908, 2.0], ["M9", 58.465, 2.0], ["M9", 90.136, 2.0], ["M9", 100.693, 2.0], ["M9", 132.364, 2.0], ["M9", 142.921, 2.0], ["M9", 174.592, 2.0], ["M9", 185.149, 2.0], ["M9", 216.82, 2.0], ["M9", 227.377, 2.0], ["M9", 5.68, 5.0], ["M9", 16.237, 5.0], ["M9", 47.908, 5.0], ["M9", 58.465, 5.0], ["M9", 90.136, 5.0], ["M9", 100.693, 5.0], ["M9", 132.364, 5.0], ["M9", 142.921, 5.0], ["M9", 174.592, 5.0], ["M9", 185.149, 5.0], ["M9", 216.82, 5.0], ["M9", 227.377, 5.0], ["M9", 5.68, 8.0], ["M9", 16.237, 8.0], ["M9", 47.908, 8.0], ["M9", 58.465, 8.0], ["M9", 90.136, 8.0], ["M9", 100.693, 8.0], ["M9", 132.364, 8.0], ["M9", 142.921, 8.0], ["M9", 174.592, 8.0], ["M9", 185.149, 8.0], ["M9", 216.82, 8.0], ["M9", 227.377, 8.0], ["M9", 5.68, 11.0], ["M9", 16.237, 11.0], ["M9", 47.908, 11.0], ["M9", 58.465, 11.0], ["M9", 90.136, 11.0], ["M9", 100.693, 11.0], ["M9", 132.364, 11.0], ["M9", 142.921, 11.0], ["M9", 174.592, 11.0], ["M9", 185.149, 11.0], ["M9", 216.82, 11.0], ["M9", 227.377, 11.0], ["M9", 5.68, 14.0], ["M9", 16.237, 14.0], ["M9", 47.908, 14.0], ["M9", 58.465, 14.0], ["M9", 90.136, 14.0], ["M9", 100.693, 14.0], ["M9", 132.364, 14.0], ["M9", 142.921, 14.0], ["M9", 174.592, 14.0], ["M9", 185.149, 14.0], ["M9", 216.82, 14.0], ["M9", 227.377, 14.0], ["M9", 26.794, 20.348], ["M9", 37.351, 20.348], ["M9", 69.022, 20.348], ["M9", 79.579, 20.348], ["M9", 111.25, 20.348], ["M9", 121.807, 20.348], ["M9", 153.478, 20.348], ["M9", 164.035, 20.348], ["M9", 195.706, 20.348], ["M9", 206.263, 20.348], ["M9", 237.934, 20.348], ["M9", 248.491, 20.348], ["M9", 26.794, 23.348], ["M9", 37.351, 23.348], ["M9", 69.022, 23.348], ["M9", 79.579, 23.348], ["M9", 111.25, 23.348], ["M9", 121.807, 23.348], ["M9", 153.478, 23.348], ["M9", 164.035, 23.348], ["M9", 195.706, 23.348], ["M9", 206.263, 23.348], ["M9", 237.934, 23.348], ["M9", 248.491, 23.348], ["M9", 26.794, 26.348], ["M9", 37.351, 26.348], ["M9", 69.022, 26.348], ["M9", 79.579, 26.348], ["M9", 111.25, 26.348], ["M9", 121.807, 26.348], ["M9", 153.478, 26.348], ["M9", 164.035, 26.348], ["M9", 195.706, 26.348], ["M9", 206.263, 26.348], ["M9", 237.934, 26.348], ["M9", 248.491, 26.348], ["M9", 26.794, 29.348], ["M9", 37.351, 29.348], ["M9", 69.022, 29.348], ["M9", 79.579, 29.348], ["M9", 111.25, 29.348], ["M9", 121.807, 29.348], ["M9", 153.478, 29.348], ["M9", 164.035, 29.348], ["M9", 195.706, 29.348], ["M9", 206.263, 29.348], ["M9", 237.934, 29.348], ["M9", 248.491, 29.348], ["M9", 26.794, 32.348], ["M9", 37.351, 32.348], ["M9", 69.022, 32.348], ["M9", 79.579, 32.348], ["M9", 111.25, 32.348], ["M9", 121.807, 32.348], ["M9", 153.478, 32.348], ["M9", 164.035, 32.348], ["M9", 195.706, 32.348], ["M9", 206.263, 32.348], ["M9", 237.934, 32.348], ["M9", 248.491, 32.348], ["M9", 5.68, 38.697], ["M9", 16.237, 38.697], ["M9", 47.908, 38.697], ["M9", 58.465, 38.697], ["M9", 90.136, 38.697], ["M9", 100.693, 38.697], ["M9", 132.364, 38.697], ["M9", 142.921, 38.697], ["M9", 174.592, 38.697], ["M9", 185.149, 38.697], ["M9", 216.82, 38.697], ["M9", 227.377, 38.697], ["M9", 5.68, 41.697], ["M9", 16.237, 41.697], ["M9", 47.908, 41.697], ["M9", 58.465, 41.697], ["M9", 90.136, 41.697], ["M9", 100.693, 41.697], ["M9", 132.364, 41.697], ["M9", 142.921, 41.697], ["M9", 174.592, 41.697], ["M9", 185.149, 41.697], ["M9", 216.82, 41.697], ["M9", 227.377, 41.697], ["M9", 5.68, 44.697], ["M9", 16.237, 44.697], ["M9", 47.908, 44.697], ["M9", 58.465, 44.697], ["M9", 90.136, 44.697], ["M9", 100.693, 44.697], ["M9", 132.364, 44.697], ["M9", 142.921, 44.697], ["M9", 174.592, 44.697], ["M9", 185.149, 44.697], ["M9", 216.82, 44.697], ["M9", 227.377, 44.697], ["M9", 5.68, 47.697], ["M9", 16.237, 47.697], ["M9", 47.908, 47.697], ["M9", 58.465, 47.697], ["M9", 90.136, 47.697], ["M9", 100.693, 47.697], ["M9", 132.364, 47.697], ["M9", 142.921, 47.697], ["M9", 174.592, 47.697], ["M9", 185.149, 47.697], ["M9", 216.82, 47.697], ["M9", 227.377, 47.697], ["M9", 5.68, 50.697], ["M9", 16.237, 50.697], ["M9", 47.908, 50.697], ["M9", 58.465, 50.697], ["M9", 90.136, 50.697], ["M9", 100.693, 50.697], ["M9", 132.364, 50.697], ["M9", 142.921, 50.697], ["M9", 174.592, 50.697], ["M9", 185.149, 50.697], ["M9", 216.82, 50.697], ["M9", 227.377, 50.697], ["M9", 26.794, 57.045], ["M9", 37.351, 57.045], ["M9", 69.022, 57.045], ["M9", 79.579, 57.045], ["M9", 111.25, 57.045], ["M9", 121.807, 57.045], ["M9", 153.478, 57.045], ["M9", 164.035, 57.045], ["M9", 195.706, 57.045], ["M9", 206.263, 57.045], ["M9", 237.934, 57.045], ["M9", 248.491, 57.045], ["M9", 26.794, 60.045], ["M9", 37.351, 60.045], ["M9", 69.022, 60.045], ["M9", 79.579, 60.045], ["M9", 111.25, 60.045], ["M9", 121.807, 60.045], ["M9", 153.478, 60.045], ["M9", 164.035, 60.045], ["M9", 195.706, 60.045], ["M9", 206.263, 60.045], ["M9", 237.934, 60.045], ["M9", 248.491, 60.045], ["M9", 26.794, 63.045], ["M9", 37.351, 63.045], ["M9", 69.022, 63.045], ["M9", 79.579, 63.045], ["M9", 111.25, 63.045], ["M9", 121.807, 63.045], ["M9", 153.478, 63.045], ["M9", 164.035, 63.045], ["M9", 195.706, 63.045], ["M9", 206.263, 63.045], ["M9", 237.934, 63.045], ["M9", 248.491, 63.045], ["M9", 26.794, 66.045], ["M9", 37.351, 66.045], ["M9", 69.022, 66.045], ["M9", 79.579, 66.045], ["M9", 111.25, 66.045], ["M9", 121.807, 66.045], ["M9", 153.478, 66.045], ["M9", 164.035, 66.045], ["M9", 195.706, 66.045], ["M9", 206.263, 66.045], ["M9", 237.934, 66.045], ["M9", 248.491, 66.045], ["M9", 26.794, 69.045], ["M9", 37.351, 69.045], ["M9", 69.022, 69.045], ["M9", 79.579, 69.045], ["M9", 111.25, 69.045], ["M9", 121.807, 69.045], ["M9", 153.478, 69.045], ["M9", 164.035, 69.045], ["M9", 195.706, 69.045], ["M9", 206.263, 69.045], ["M9", 237.934, 69.045], ["M9", 248.491, 69.045], ["M9", 5.68, 75.393], ["M9", 16.237, 75.393], ["M9", 47.908, 75.393], ["M9", 58.465, 75.393], ["M9", 90.136, 75.393], ["M9", 100.693, 75.393], ["M9", 132.364, 75.393], ["M9", 142.921, 75.393], ["M9", 174.592, 75.393], ["M9", 185.149, 75.393], ["M9", 216.82, 75.393], ["M9", 227.377, 75.393], ["M9", 5.68, 78.393], ["M9", 16.237, 78.393], ["M9", 47.908, 78.393], ["M9", 58.465, 78.393], ["M9", 90.136, 78.393], ["M9", 100.693, 78.393], ["M9", 132.364, 78.393], ["M9", 142.921, 78.393], ["M9", 174.592, 78.393], ["M9", 185.149, 78.393], ["M9", 216.82, 78.393], ["M9", 227.377, 78.393], ["M9", 5.68, 81.393], ["M9", 16.237, 81.393], ["M9", 47.908, 81.393], ["M9", 58.465, 81.393], ["M9", 90.136, 81.393], ["M9", 100.693, 81.393], ["M9", 132.364, 81.393], ["M9", 142.921, 81.393], ["M9", 174.592, 81.393], ["M9", 185.149, 81.393], ["M9", 216.82, 81.393], ["M9", 227.377, 81.393], ["M9", 5.68, 84.393], ["M9", 16.237, 84.393], ["M9", 47.908, 84.393], ["M9", 58.465, 84.393], ["M9", 90.136, 84.393], ["M9", 100.693, 84.393], ["M9", 132.364, 84.393], ["M9", 142.921, 84.393], ["M9", 174.592, 84.393], ["M9", 185.149, 84.393], ["M9", 216.82, 84.393], ["M9", 227.377, 84.393], ["M9", 5.68, 87.393], ["M9", 16.237, 87.393], ["M9", 47.908, 87.393], ["M9", 58.465, 87.393], ["M9", 90.136, 87.393], ["M9", 100.693, 87.393], ["M9", 132.364, 87.393], ["M9", 142.921, 87.393], ["M9", 174.592, 87.393], ["M9", 185.149, 87.393], ["M9", 216.82, 87.393], ["M9", 227.377, 87.393], ["M9", 26.794, 93.742], ["M9", 37.351, 93.742], ["M9", 69.022, 93.742], ["M9", 79.579, 93.742], ["M9", 111.25, 93.742], ["M9", 121.807, 93.742], ["M9", 153.478, 93.742], ["M9", 164.035, 93.742], ["M9", 195.706, 93.742], ["M9", 206.263, 93.742], ["M9", 237.934, 93.742], ["M9", 248.491, 93.742], ["M9", 26.794, 96.742], ["M9", 37.351, 96.742], ["M9", 69.022, 96.742], ["M9", 79.579, 96.742], ["M9", 111.25, 96.742], ["M9", 121.807, 96.742], ["M9", 153.478, 96.742], ["M9", 164.035, 96.742], ["M9", 195.706, 96.742], ["M9", 206.263, 96.742], ["M9", 237.934, 96.742], ["M9", 248.491, 96.742], ["M9", 26.794, 99.742], ["M9", 37.351, 99.742], ["M9", 69.022, 99.742], ["M9", 79.579, 99.742], ["M9", 111.25, 99.742], ["M9", 121.807, 99.742], ["M9", 153.478, 99.742], ["M9", 164.035, 99.742], ["M9", 195.706, 99.742], ["M9", 206.263, 99.742], ["M9", 237.934, 99.742], ["M9", 248.491, 99.742], ["M9", 26.794, 102.742], ["M9", 37.351, 102.742], ["M9", 69.022, 102.742], ["M9", 79.579, 102.742], ["M9", 111.25, 102.742], ["M9", 121.807, 102.742], ["M9", 153.478, 102.742], ["M9", 164.035, 102.742], ["M9", 195.706, 102.742], ["M9", 206.263, 102.742], ["M9", 237.934, 102.742], ["M9", 248.491, 102.742], ["M9", 26.794, 105.742], ["M9", 37.351, 105.742], ["M9", 69.022, 105.742], ["M9", 79.579, 105.742], ["M9", 111.25, 105.742], ["M9", 121.807, 105.742], ["M9", 153.478, 105.742], ["M9", 164.035, 105.742], ["M9", 195.706, 105.742], ["M9", 206.263, 105.742], ["M9", 237.934, 105.742], ["M9", 248.491, 105.742], ["M9", 5.68, 112.09], ["M9", 16.237, 112.09], ["M9", 47.908, 112.09], ["M9", 58.465, 112.09], ["M9", 90.136, 112.09], ["M9", 100.693, 112.09], ["M9", 132.364, 112.09], ["M9", 142.921, 112.09], ["M9", 174.592, 112.09], ["M9", 185.149, 112.09], ["M9", 216.82, 112.09], ["M9", 227.377, 112.09], ["M9", 5.68, 115.09], ["M9", 16.237, 115.09], ["M9", 47.908, 115.09], ["M9", 58.465, 115.09], ["M9", 90.136, 115.09], ["M9", 100.693, 115.09], ["M9", 132.364, 115.09], ["M9", 142.921, 115.09], ["M9", 174.592, 115.09], ["M9", 185.149, 115.09], ["M9", 216.82, 115.09], ["M9", 227.377, 115.09], ["M9", 5.68, 118.09], ["M9", 16.237, 118.09], ["M9", 47.908, 118.09], ["M9", 58.465, 118.09], ["M9", 90.136, 118.09], ["M9", 100.693, 118.09], ["M9", 132.364, 118.09], ["M9", 142.921, 118.09], ["M9", 174.592, 118.09], ["M9", 185.149, 118.09], ["M9", 216.82, 118.09], ["M9", 227.377, 118.09], ["M9", 5.68, 121.09], ["M9", 16.237, 121.09], ["M9", 47.908, 121.09], ["M9", 58.465, 121.09], ["M9", 90.136, 121.09], ["M9", 100.693, 121.09], ["M9", 132.364, 121.09], ["M9", 142.921, 121.09], ["M9", 174.592, 121.09], ["M9", 185.149, 121.09], ["M9", 216.82, 121.09], ["M9", 227.377, 121.09], ["M9", 5.68, 124.09], ["M9", 16.237, 124.09], ["M9", 47.908, 124.09], ["M9", 58.465, 124.09], ["M9", 90.136, 124.09], ["M9", 100.693, 124.09], ["M9", 132.364, 124.09], ["M9", 142.921, 124.09], ["M9", 174.592, 124.09], ["M9", 185.149, 124.09], ["M9", 216.82, 124.09], ["M9", 227.377, 124.09]]
+sources.VSS = [["M9", 23.194, 2.0], ["M9", 33.751, 2.0], ["M9", 65.422, 2.0], ["M9", 75.979, 2.0], ["M9", 107.65, 2.0], ["M9", 118.207, 2.0], ["M9", 149.878, 2.0], ["M9", 160.435, 2.0], ["M9", 192.106, 2.0], ["M9", 202.663, 2.0], ["M9", 234.334, 2.0], ["M9", 244.891, 2.0], ["M9", 23.194, 5.0], ["M9", 33.751, 5.0], ["M9", 65.422, 5.0], ["M9", 75.979, 5.0], ["M9", 107.65, 5.0], ["M9", 118.207, 5.0], ["M9", 149.878, 5.0], ["M9", 160.435, 5.0], ["M9", 192.106, 5.0], ["M9", 202.663, 5.0], ["M9", 234.334, 5.0], ["M9", 244.891, 5.0], ["M9", 23.194, 8.0], ["M9", 33.751, 8.0], ["M9", 65.422, 8.0], ["M9", 75.979, 8.0], ["M9", 107.65, 8.0], ["M9", 118.207, 8.0], ["M9", 149.878, 8.0], ["M9", 160.435, 8.0], ["M9", 192.106, 8.0], ["M9", 202.663, 8.0], ["M9", 234.334, 8.0], ["M9", 244.891, 8.0], ["M9", 23.194, 11.0], ["M9", 33.751, 11.0], ["M9", 65.422, 11.0], ["M9", 75.979, 11.0], ["M9", 107.65, 11.0], ["M9", 118.207, 11.0], ["M9", 149.878, 11.0], ["M9", 160.435, 11.0], ["M9", 192.106, 11.0], ["M9", 202.663, 11.0], ["M9", 234.334, 11.0], ["M9", 244.891, 11.0], ["M9", 23.194, 14.0], ["M9", 33.751, 14.0], ["M9", 65.422, 14.0], ["M9", 75.979, 14.0], ["M9", 107.65, 14.0], ["M9", 118.207, 14.0], ["M9", 149.878, 14.0], ["M9", 160.435, 14.0], ["M9", 192.106, 14.0], ["M9", 202.663, 14.0], ["M9", 234.334, 14.0], ["M9", 244.891, 14.0], ["M9", 2.08, 20.348], ["M9", 12.637, 20.348], ["M9", 44.308, 20.348], ["M9", 54.865, 20.348], ["M9", 86.536, 20.348], ["M9", 97.093, 20.348], ["M9", 128.764, 20.348], ["M9", 139.321, 20.348], ["M9", 170.992, 20.348], ["M9", 181.549, 20.348], ["M9", 213.22, 20.348], ["M9", 223.777, 20.348], ["M9", 2.08, 23.348], ["M9", 12.637, 23.348], ["M9", 44.308, 23.348], ["M9", 54.865, 23.348], ["M9", 86.536, 23.348], ["M9", 97.093, 23.348], ["M9", 128.764, 23.348], ["M9", 139.321, 23.348], ["M9", 170.992, 23.348], ["M9", 181.549, 23.348], ["M9", 213.22, 23.348], ["M9", 223.777, 23.348], ["M9", 2.08, 26.348], ["M9", 12.637, 26.348], ["M9", 44.308, 26.348], ["M9", 54.865, 26.348], ["M9", 86.536, 26.348], ["M9", 97.093, 26.348], ["M9", 128.764, 26.348], ["M9", 139.321, 26.348], ["M9", 170.992, 26.348], ["M9", 181.549, 26.348], ["M9", 213.22, 26.348], ["M9", 223.777, 26.348], ["M9", 2.08, 29.348], ["M9", 12.637, 29.348], ["M9", 44.308, 29.348], ["M9", 54.865, 29.348], ["M9", 86.536, 29.348], ["M9", 97.093, 29.348], ["M9", 128.764, 29.348], ["M9", 139.321, 29.348], ["M9", 170.992, 29.348], ["M9", 181.549, 29.348], ["M9", 213.22, 29.348], ["M9", 223.777, 29.348], ["M9", 2.08, 32.348], ["M9", 12.637, 32.348], ["M9", 44.308, 32.348], ["M9", 54.865, 32.348], ["M9", 86.536, 32.348], ["M9", 97.093, 32.348], ["M9", 128.764, 32.348], ["M9", 139.321, 32.348], ["M9", 170.992, 32.348], ["M9", 181.549, 32.348], ["M9", 213.22, 32.348], ["M9", 223.777, 32.348], ["M9", 23.194, 38.697], ["M9", 33.751, 38.697], ["M9", 65.422, 38.697], ["M9", 75.979, 38.697], ["M9", 107.65, 38.697], ["M9", 118.207, 38.697], ["M9", 149.878, 38.697], ["M9", 160.435, 38.697], ["M9", 192.106, 38.697], ["M9", 202.663, 38.697], ["M9", 234.334, 38.697], ["M9", 244.891, 38.697], ["M9", 23.194, 41.697], ["M9", 33.751, 41.697], ["M9", 65.422, 41.697], ["M9", 75.979, 41.697], ["M9", 107.65, 41.697], ["M9", 118.207, 41.697], ["M9", 149.878, 41.697], ["M9", 160.435, 41.697], ["M9", 192.106, 41.697], ["M9", 202.663, 41.697], ["M9", 234.334, 41.697], ["M9", 244.891, 41.697], ["M9", 23.194, 44.697], ["M9", 33.751, 44.697], ["M9", 65.422, 44.697], ["M9", 75.979, 44.697], ["M9", 107.65, 44.697], ["M9", 118.207, 44.697], ["M9", 149.878, 44.697], ["M9", 160.435, 44.697], ["M9", 192.106, 44.697], ["M9", 202.663, 44.697], ["M9", 234.334, 44.697], ["M9", 244.891, 44.697], ["M9", 23.194, 47.697], ["M9", 33.751, 47.697], ["M9", 65.422, 47.697], ["M9", 75.979, 47.697], ["M9", 107.65, 47.697], ["M9", 118.207, 47.697], ["M9", 149.878, 47.697], ["M9", 160.435, 47.697], ["M9", 192.106, 47.697], ["M9", 202.663, 47.697], ["M9", 234.334, 47.697], ["M9", 244.891, 47.697], ["M9", 23.194, 50.697], ["M9", 33.751, 50.697], ["M9", 65.422, 50.697], ["M9", 75.979, 50.697], ["M9", 107.65, 50.697], ["M9", 118.207, 50.697], ["M9", 149.878, 50.697], ["M9", 160.435, 50.697], ["M9", 192.106, 50.697], ["M9", 202.663, 50.697], ["M9", 234.334, 50.697], ["M9", 244.891, 50.697], ["M9", 2.08, 57.045], ["M9", 12.637, 57.045], ["M9", 44.308, 57.045], ["M9", 54.865, 57.045], ["M9", 86.536, 57.045], ["M9", 97.093, 57.045], ["M9", 128.764, 57.045], ["M9", 139.321, 57.045], ["M9", 170.992, 57.045], ["M9", 181.549, 57.045], ["M9", 213.22, 57.045], ["M9", 223.777, 57.045], ["M9", 2.08, 60.045], ["M9", 12.637, 60.045], ["M9", 44.308, 60.045], ["M9", 54.865, 60.045], ["M9", 86.536, 60.045], ["M9", 97.093, 60.045], ["M9", 128.764, 60.045], ["M9", 139.321, 60.045], ["M9", 170.992, 60.045], ["M9", 181.549, 60.045], ["M9", 213.22, 60.045], ["M9", 223.777, 60.045], ["M9", 2.08, 63.045], ["M9", 12.637, 63.045], ["M9", 44.308, 63.045], ["M9", 54.865, 63.045], ["M9", 86.536, 63.045], ["M9", 97.093, 63.045], ["M9", 128.764, 63.045], ["M9", 139.321, 63.045], ["M9", 170.992, 63.045], ["M9", 181.549, 63.045], ["M9", 213.22, 63.045], ["M9", 223.777, 63.045], ["M9", 2.08, 66.045], ["M9", 12.637, 66.045], ["M9", 44.308, 66.045], ["M9", 54.865, 66.045], ["M9", 86.536, 66.045], ["M9", 97.093, 66.045], ["M9", 128.764, 66.045], ["M9", 139.321, 66.045], ["M9", 170.992, 66.045], ["M9", 181.549, 66.045], ["M9", 213.22, 66.045], ["M9", 223.777, 66.045], ["M9", 2.08, 69.045], ["M9", 12.637, 69.045], ["M9", 44.308, 69.045], ["M9", 54.865, 69.045], ["M9", 86.536, 69.045], ["M9", 97.093, 69.045], ["M9", 128.764, 69.045], ["M9", 139.321, 69.045], ["M9", 170.992, 69.045], ["M9", 181.549, 69.045], ["M9", 213.22, 69.045], ["M9", 223.777, 69.045], ["M9", 23.194, 75.393], ["M9", 33.751, 75.393], ["M9", 65.422, 75.393], ["M9", 75.979, 75.393], ["M9", 107.65, 75.393], ["M9", 118.207, 75.393], ["M9", 149.878, 75.393], ["M9", 160.435, 75.393], ["M9", 192.106, 75.393], ["M9", 202.663, 75.393], ["M9", 234.334, 75.393], ["M9", 244.891, 75.393], ["M9", 23.194, 78.393], ["M9", 33.751, 78.393], ["M9", 65.422, 78.393], ["M9", 75.979, 78.393], ["M9", 107.65, 78.393], ["M9", 118.207, 78.393], ["M9", 149.878, 78.393], ["M9", 160.435, 78.393], ["M9", 192.106, 78.393], ["M9", 202.663, 78.393], ["M9", 234.334, 78.393], ["M9", 244.891, 78.393], ["M9", 23.194, 81.393], ["M9", 33.751, 81.393], ["M9", 65.422, 81.393], ["M9", 75.979, 81.393], ["M9", 107.65, 81.393], ["M9", 118.207, 81.393], ["M9", 149.878, 81.393], ["M9", 160.435, 81.393], ["M9", 192.106, 81.393], ["M9", 202.663, 81.393], ["M9", 234.334, 81.393], ["M9", 244.891, 81.393], ["M9", 23.194, 84.393], ["M9", 33.751, 84.393], ["M9", 65.422, 84.393], ["M9", 75.979, 84.393], ["M9", 107.65, 84.393], ["M9", 118.207, 84.393], ["M9", 149.878, 84.393], ["M9", 160.435, 84.393], ["M9", 192.106, 84.393], ["M9", 202.663, 84.393], ["M9", 234.334, 84.393], ["M9", 244.891, 84.393], ["M9", 23.194, 87.393], ["M9", 33.751, 87.393], ["M9", 65.422, 87.393], ["M9", 75.979, 87.393], ["M9", 107.65, 87.393], ["M9", 118.207, 87.393], ["M9", 149.878, 87.393], ["M9", 160.435, 87.393], ["M9", 192.106, 87.393], ["M9", 202.663, 87.393], ["M9", 234.334, 87.393], ["M9", 244.891, 87.393], ["M9", 2.08, 93.742], ["M9", 12.637, 93.742], ["M9", 44.308, 93.742], ["M9", 54.865, 93.742], ["M9", 86.536, 93.742], ["M9", 97.093, 93.742], ["M9", 128.764, 93.742], ["M9", 139.321, 93.742], ["M9", 170.992, 93.742], ["M9", 181.549, 93.742], ["M9", 213.22, 93.742], ["M9", 223.777, 93.742], ["M9", 2.08, 96.742], ["M9", 12.637, 96.742], ["M9", 44.308, 96.742], ["M9", 54.865, 96.742], ["M9", 86.536, 96.742], ["M9", 97.093, 96.742], ["M9", 128.764, 96.742], ["M9", 139.321, 96.742], ["M9", 170.992, 96.742], ["M9", 181.549, 96.742], ["M9", 213.22, 96.742], ["M9", 223.777, 96.742], ["M9", 2.08, 99.742], ["M9", 12.637, 99.742], ["M9", 44.308, 99.742], ["M9", 54.865, 99.742], ["M9", 86.536, 99.742], ["M9", 97.093, 99.742], ["M9", 128.764, 99.742], ["M9", 139.321, 99.742], ["M9", 170.992, 99.742], ["M9", 181.549, 99.742], ["M9", 213.22, 99.742], ["M9", 223.777, 99.742], ["M9", 2.08, 102.742], ["M9", 12.637, 102.742], ["M9", 44.308, 102.742], ["M9", 54.865, 102.742], ["M9", 86.536, 102.742], ["M9", 97.093, 102.742], ["M9", 128.764, 102.742], ["M9", 139.321, 102.742], ["M9", 170.992, 102.742], ["M9", 181.549, 102.742], ["M9", 213.22, 102.742], ["M9", 223.777, 102.742], ["M9", 2.08, 105.742], ["M9", 12.637, 105.742], ["M9", 44.308, 105.742], ["M9", 54.865, 105.742], ["M9", 86.536, 105.742], ["M9", 97.093, 105.742], ["M9", 128.764, 105.742], ["M9", 139.321, 105.742], ["M9", 170.992, 105.742], ["M9", 181.549, 105.742], ["M9", 213.22, 105.742], ["M9", 223.777, 105.742], ["M9", 23.194, 112.09], ["M9", 33.751, 112.09], ["M9", 65.422, 112.09], ["M9", 75.979, 112.09], ["M9", 107.65, 112.09], ["M9", 118.207, 112.09], ["M9", 149.878, 112.09], ["M9", 160.435, 112.09], ["M9", 192.106, 112.09], ["M9", 202.663, 112.09], ["M9", 234.334, 112.09], ["M9", 244.891, 112.09], ["M9", 23.194, 115.09], ["M9", 33.751, 115.09], ["M9", 65.422, 115.09], ["M9", 75.979, 115.09], ["M9", 107.65, 115.09], ["M9", 118.207, 115.09], ["M9", 149.878, 115.09], ["M9", 160.435, 115.09], ["M9", 192.106, 115.09], ["M9", 202.663, 115.09], ["M9", 234.334, 115.09], ["M9", 244.891, 115.09], ["M9", 23.194, 118.09], ["M9", 33.751, 118.09], ["M9", 65.422, 118.09], ["M9", 75.979, 118.09], ["M9", 107.65, 118.09], ["M9", 118.207, 118.09], ["M9", 149.878, 118.09], ["M9", 160.435, 118.09], ["M9", 192.106, 118.09], ["M9", 202.663, 118.09], ["M9", 234.334, 118.09], ["M9", 244.891, 118.09], ["M9", 23.194, 121.09], ["M9", 33.751, 121.09], ["M9", 65.422, 121.09], ["M9", 75.979, 121.09], ["M9", 107.65, 121.09], ["M9", 118.207, 121.09], ["M9", 149.878, 121.09], ["M9", 160.435, 121.09], ["M9", 192.106, 121.09], ["M9", 202.663, 121.09], ["M9", 234.334, 121.09], ["M9", 244.891, 121.09], ["M9", 23.194, 124.09], ["M9", 33.751, 124.09], ["M9", 65.422, 124.09], ["M9", 75.979, 124.09], ["M9", 107.65, 124.09], ["M9", 118.207, 124.09], ["M9", 149.878, 124.09], ["M9", 160.435, 124.09], ["M9", 192.106, 124.09], ["M9", 202.663, 124.09], ["M9", 234.334, 124.09], ["M9", 244.891, 124.09]]
