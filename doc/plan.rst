@@ -735,95 +735,68 @@ Within the descriptor side, the lookup's tag compare lies against the tag's pin 
 Pin plan
 ~~~~~~~~
 
-Pins on the north and south edges are on M5 and pins on the west edge on M6, each centred on a track. The floorplan step places every pin at its computed position, so that the order below holds exactly. Coordinates are in the die.
+Pins on the north and south edges are on M5 and pins on the west edge on M6. The floorplan step gives each group below a span of its edge and keeps the order given within the group, bits from 0 up, and the pin placer sets the group's pins two tracks apart within that span: 0.096 um on M5 and 0.128 um on M6. The positions are those of the release layout (run r47), in the die.
 
-.. list-table:: North edge, fragment input on M5, west to east
+.. list-table:: Pin groups by edge, in order
    :header-rows: 1
 
-   * - group
+   * - edge
      - pins in order
-     - first centre x (um)
-     - last centre x (um)
-     - pitch (um)
-   * - descriptor, over the lookup and context engine
-     - ``in_key[0]`` to ``[47]``, ``in_class[0]`` to ``[5]``, ``in_offset[0]`` to ``[12]``, ``in_length[0]`` to ``[13]``, ``in_more``, ``in_ipv6``, ``in_next_hdr[0]`` to ``[7]`` (91 pins)
-     - 43.164
-     - 95.004
-     - 0.576
-   * - stream control, over the corridor
-     - ``in_valid``, ``in_ready``, ``in_first``, ``in_last``, ``in_hdr``, ``in_bytes[0]`` to ``[5]`` (11 pins)
-     - 122.220
-     - 127.980
-     - 0.576
-   * - low data, over channel A
-     - ``in_data[0]`` to ``in_data[127]``
-     - 136.524
-     - 173.100
-     - 0.288
-   * - high data, over channel B
-     - ``in_data[128]`` to ``in_data[255]``
-     - 201.084
-     - 237.660
-     - 0.288
+     - span given (um)
+     - pins placed (um)
+   * - north
+     - ``in_key[0]`` to ``[47]``, ``in_class[0]`` to ``[5]``, ``in_offset[0]`` to ``[12]``, ``in_length[0]`` to ``[13]``, ``in_more``, ``in_ipv6``, ``in_next_hdr[0]`` to ``[7]`` (91 pins), over the lookup
+     - x 42.9 to 95.3
+     - x 43.596 to 52.236
+   * - north
+     - ``in_valid``, ``in_ready``, ``in_first``, ``in_last``, ``in_hdr``, ``in_bytes[0]`` to ``[5]``, next to the link table
+     - x 121.9 to 128.3
+     - x 127.308 to 128.268
+   * - north
+     - ``in_data[0]`` to ``[127]``, over channel A
+     - x 136.3 to 173.4
+     - x 151.788 to 163.980
+   * - north
+     - ``in_data[128]`` to ``[255]``, over channel B
+     - x 200.8 to 237.9
+     - x 211.884 to 224.076
+   * - south
+     - ``out_data[0]`` to ``[127]``, under channel A
+     - x 136.3 to 173.4
+     - x 161.196 to 173.388
+   * - south
+     - ``out_valid``, ``out_ready``, ``out_first``, ``out_last``, ``out_hdr``, ``out_bytes[0]`` to ``[5]``, ``out_class[0]`` to ``[5]``, under the back-to-back page columns
+     - x 182.2 to 192.0
+     - x 182.220 to 183.756
+   * - south
+     - ``out_data[128]`` to ``[255]``, under channel B
+     - x 200.8 to 237.9
+     - x 218.124 to 230.316
+   * - west
+     - ``clk``, ``rst_n``, on the clock trunk's row and 2 um above it
+     - placed singly
+     - y 8.656 and 10.640
+   * - west
+     - ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``, ``scan_en``
+     - y 14.8 to 31.8
+     - y 27.664 to 31.760
+   * - west
+     - ``reg_rdata[0]`` to ``[31]``, ``reg_wdata[0]`` to ``[31]``, ``reg_addr[0]`` to ``[11]``, ``reg_write``, ``reg_req``, ``reg_ack``, ``reg_rst_n``, ``reg_clk``
+     - y 33.0 to 75.0
+     - y 33.040 to 43.280
 
-.. list-table:: South edge, reassembled output on M5, west to east
-   :header-rows: 1
-
-   * - group
-     - pins in order
-     - first centre x (um)
-     - last centre x (um)
-     - pitch (um)
-   * - low data, under channel A
-     - ``out_data[0]`` to ``out_data[127]``
-     - 136.524
-     - 173.100
-     - 0.288
-   * - control, under the back-to-back page columns
-     - ``out_valid``, ``out_ready``, ``out_first``, ``out_last``, ``out_hdr``, ``out_bytes[0]`` to ``[5]``, ``out_class[0]`` to ``[5]`` (17 pins)
-     - 182.508
-     - 191.724
-     - 0.576
-   * - high data, under channel B
-     - ``out_data[128]`` to ``out_data[255]``
-     - 201.084
-     - 237.660
-     - 0.288
-
-.. list-table:: West edge on M6, south to north
-   :header-rows: 1
-
-   * - group
-     - pins in order
-     - first centre y (um)
-     - last centre y (um)
-     - pitch (um)
-   * - core clock and reset
-     - ``clk``, ``rst_n``
-     - 11.34
-     - 13.34
-     - 2.0
-   * - scan
-     - ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to ``[15]``, ``scan_en`` (33 pins)
-     - about 14.8
-     - about 31.8
-     - about 0.512
-   * - register port
-     - ``reg_rdata[0]`` to ``[31]``, ``reg_wdata[0]`` to ``[31]``, ``reg_addr[0]`` to ``[11]``, ``reg_write``, ``reg_req``, ``reg_ack``, ``reg_rst_n``, ``reg_clk`` (81 pins)
-     - about 33.0
-     - about 75.0
-     - about 0.512
-
-The tile has 358 pins on the north edge, 273 on the south edge, 116 on the west edge and none on the east edge. The parser must place its ``in_`` pins on M5 at these x positions and in this order on its south edge, so that each pair abuts. It must deliver every ``in_`` input within 470 ps of the mean clock arrival and take ``in_ready`` as 3 fF of load. The policy engine must take ``out_`` in the same order across the channel, with no ``out_`` wire longer than about 40 um, since the 10 fF load of sign-off stands for about 40 um of channel wire and a receiving buffer. It must drive ``out_ready`` within 588 ps of the mean arrival. The constraints give ``in_ready`` the output budget of 470 ps and ``out_ready`` the input budget of 588 ps, as the block's do, and ``out_ready`` enters at about x 183 um and fans out to the output stages of both channels within the south band (S78). The west edge takes the chip's register bus, scan and clocks, with ``clk`` and ``rst_n`` on the row of the clock trunk (Clock tree). No pin is on the east edge, so slices that stand side by side in the row must leave a channel west of each slice for these 116 wires: at the pitch of 0.512 um on M6, two layers of about 60 um of that edge carry them, and a channel of 10 um is enough (S79).
+The tile has 358 pins on the north edge, 273 on the south edge, 116 on the west edge and none on the east edge. The parser must place its ``in_`` pins on M5 at these x positions and in this order on its south edge, so that each pair abuts. It must deliver every ``in_`` input within 470 ps of the mean clock arrival and take ``in_ready`` as 3 fF of load. The policy engine must take ``out_`` in the same order across the channel, with no ``out_`` wire longer than about 40 um, since the 10 fF load of sign-off stands for about 40 um of channel wire and a receiving buffer. It must drive ``out_ready`` within 588 ps of the mean arrival. The constraints give ``in_ready`` the output budget of 470 ps and ``out_ready`` the input budget of 588 ps, as the block's do, and ``out_ready`` enters at about x 183 um and fans out to the output stages of both channels within the south band (S78). The west edge takes the chip's register bus, scan and clocks, with ``clk`` and ``rst_n`` on the row of the clock trunk (Clock tree). No pin is on the east edge, so slices that stand side by side in the row must leave a channel west of each slice for these 116 wires. They leave the edge over about 35 um on M6, and brought along the channel on M5 they take about 6 um of its width, so a channel of 10 um is enough (S79).
 
 Power grid
 ~~~~~~~~~~
 
-The grid is the block's, sized by the same script from the tile's core. The M1 and M2 rails run east to west and are fed by stacked vias from vertical M9 straps, in pairs of VDD and VSS with straps of 1.6 um, 2.0 um apart, at a pitch of at most 10.8 um. The outer pairs lie 1 um inside the west and east core edges. Across 250.02 um this gives 24 pairs at a pitch of 10.557 um, where the block had 9 pairs at 10.143 um. Horizontal M8 ties of 0.2 um at a pitch of 21.6 um, six of each net, tie the straps together, each on a rail of its own net, and each tie rail gets the stacks of an ordinary rail at every strap of its net. Every rail is therefore fed at 24 straps of its net over its 250 um.
+The grid is the block's, sized by the same script from the tile's core, and fed by bumps placed for the tile. The M1 and M2 rails run east to west and are fed by stacked vias from vertical M9 straps, in pairs of VDD and VSS with straps of 1.6 um, 2.0 um apart, at a pitch of at most 10.8 um. The outer pairs lie 1 um inside the west and east core edges. Across 250.02 um this gives 24 pairs at a pitch of 10.557 um, where the block had 9 pairs at 10.143 um. Horizontal M8 ties of 0.2 um at a pitch of 21.6 um, six of each net, tie the straps together, each on a rail of its own net, and each tie rail gets the stacks of an ordinary rail at every strap of its net. Every rail is therefore fed at 24 straps of its net over its 250 um.
 
-The macros' horizontal M4 stripes are fed by the M9 straps that cross each macro, with stacks of at most four cuts across as in the block. At the positions above, every macro is crossed by at least one whole strap of each net: each page half by one or two of each, the tag by three of each, each context macro by one or two, and the link table by pair 10 (x 106.57 to 111.77 um in the core). The link table stands at the west side of its column for this reason, since right-aligned against ``u_page_b0_lo`` it would get one whole strap of one net and 0.21 um of the other (S77).
+The macros' horizontal M4 stripes are fed by the M9 straps that cross each macro, with stacks of at most four cuts across as in the block. At the positions above, every macro is crossed by at least one whole strap of each net: each page half by one pair, the tag by three pairs, each context macro by pairs 0 and 1, and the link table by pair 10 (x 106.57 to 111.77 um in the core). Right-aligned against ``u_page_b0_lo`` the link table would get one whole strap of one net and 0.21 um of the other (S77).
 
-.. list-table:: Bumps of the tile (estimate until the power sources are written from the tile's final DEF)
+The tile's bump columns stand over its strap pairs, one column midway between every two pairs, so that each 16 um pad spans the four straps of its two pairs and every strap lies under a pad of each net in its column. The rows are spread from edge to edge of the die at most 20 um apart, as in the block, and the nets alternate along a row and swap from row to row.
+
+.. list-table:: Bumps of the tile (release layout, run r48)
    :header-rows: 1
 
    * - item
@@ -832,33 +805,27 @@ The macros' horizontal M4 stripes are fed by the M9 straps that cross each macro
    * - pad
      - 16 um
      - 16 um
+   * - columns
+     - 12, midway between pairs 0 and 1, 2 and 3 and so on, 21.1 um apart
+     - 5, spread from edge to edge
    * - rows
-     - 7, spread evenly from edge to edge of the die, at most 20 um apart
+     - 7, spread from edge to edge, 18.3 um apart
      - 18
-   * - bumps a row
-     - 13, spread the same way across the width
-     - 5
-   * - arrangement
-     - nets alternate along a row and swap from row to row
-     - the same
    * - bumps
-     - 46 VDD, 45 VSS, less any that lands on no strap of its net
+     - 42 VDD, 42 VSS
      - 45 VDD, 45 VSS
-   * - die area a bump
-     - about 349 um2
-     - 357.6 um2
    * - static drop
-     - about 1.2% a rail (estimate)
+     - 0.85% VDD, 0.78% VSS, worst at the link table's supply pins
      - 0.93% VDD, 1.08% VSS (release 1.6)
 
-Each pad covers one or two M9 straps of its own net, and its sources are the points on those straps under the pad, 3 um apart, as the block's power sources are. The drop estimate scales the block's: the tile has the same power on nearly the same area, each bump serves 5.8% more area, and the strap pitch is 4% wider, which raises the rail drop by about 8%. The block's worst drop lay at the link table's supply pins (run r09), and the tile's link table is fed by one pair as the block's was. Sign-off's drop check, with 3 mW for each page half and 1.5 mW for each other macro, holds each rail to 3%. The chip's own grid drop adds to the tile's, so the tile keeps its own drop to 1.5% per rail on these bumps and leaves the other 1.5% to the chip's grid. The bump rule is the block's, spread from edge to edge of the tile's die, so the sources are the same whatever the tile's place in the row, but the chip's bumps can stand at another offset. A second static drop run with the sources moved by half a bump pitch in x and y gives the worse case (S74).
+Each pad's sources are the points on the straps of its own net under the pad, 3 um apart, as the block's are. Sign-off's drop check, with 3 mW for each page half and 1.5 mW for each other macro, holds each rail to 3%. The chip's own grid drop adds to the tile's, so the tile keeps its own drop to 1.5% per rail on these bumps and leaves the other 1.5% to the chip's grid. The block's rule of columns spread from edge to edge of the die puts 13 columns 19.7 um apart across the tile, and the VDD strap of pair 18, which feeds ``u_page_b0_hi``, then lay between two pads. Fed from its neighbours through the M8 ties alone, that macro dropped 5.24%, and M8 ties at half the pitch gave 6.25% (run r48). Wider M8 ties left rails unfed in the power grid step. The tile's grid therefore needs its bumps over its pairs, and the chip must place its bump columns as the table gives, which is also the worse case of a shift by half a column that the review asked for (S74).
 
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters on the west edge at the row of the trunk, 10.8 um above the core's south edge, so that its wire runs straight along the trunk's row to the root, 125 um away. Two entry buffers (``BUFx16f``), one next to the pin and one halfway, split that wire, since one driver on 177 um of clock wire would give a slew near 200 ps at SS (S73). The trunk is the block's two-level tree turned along the width. Its root stands at the middle of the core's width, and each level places a buffer a quarter of its parent's span east and west of the parent, so that every tap sees the same wire. The four taps stand at an eighth, three eighths, five eighths and seven eighths of the width (x 31.3, 93.8, 156.3 and 218.8 um in the core), each in the middle of a column 62.5 um wide and 125 um tall, close to the block's quarters of 88 by 88 um. The taps at 156.3 and 218.8 um fall in channels A and B. The trunk runs along a row of the south band, 10.8 um above the core's south edge, because the middle row crosses the page columns where the root and the eastern branch would stand, and a trunk buffer cannot stand on a macro. Every trunk buffer lies clear of the macros and their halos on that row. The tree builder then builds the whole of ``clk`` below the taps in one call, as in the block, so that it balances the gated branches, the input and output ports' included, against the rest to the skew target of 30 ps.
+``clk`` enters on the west edge at the row of the trunk, 8.1 um above the core's south edge, so that its wire runs straight along the trunk's row to the root, 125 um away. Two entry buffers (``BUFx16f``), one next to the pin and one halfway, split that wire, since one driver on 177 um of clock wire would give a slew near 200 ps at SS (S73). The trunk is the block's two-level tree turned along the width. Its root stands at the middle of the core's width, and each level places a buffer a quarter of its parent's span east and west of the parent, so that every tap sees the same wire. The four taps stand at an eighth, three eighths, five eighths and seven eighths of the width (x 31.3, 93.8, 156.3 and 218.8 um in the core), each in the middle of a column 62.5 um wide and 125 um tall, close to the block's quarters of 88 by 88 um. The taps at 156.3 and 218.8 um fall in channels A and B. The trunk runs along a row of the south band, 8.1 um above the core's south edge, below the state macro, because the middle row crosses the page columns where the root and the eastern branch would stand, and a trunk buffer cannot stand on a macro. Every trunk buffer lies clear of the macros and their halos on that row. The tree builder then builds the whole of ``clk`` below the taps in one call, as in the block, so that it balances the gated branches, the input and output ports' included, against the rest to the skew target of 30 ps.
 
-.. list-table:: Clock (estimates against runs r23 and r22 of the block)
+.. list-table:: Clock (plan estimates, the release layout's figures by the flow and sign-off in run r48, the block's of runs r23 and r22)
    :header-rows: 1
 
    * - item
@@ -874,24 +841,27 @@ Clock tree
      - about 145 um (north corners of a column)
      - about 65 um
    * - mean ``clk`` insertion at SS
-     - about 400 ps
+     - about 400 ps planned, 406.8 ps by sign-off
      - 311.5 ps
+   * - port registers from the mean at SS, TT, FF
+     - 55.7, 37.4 and 26.8 ps by sign-off (limit 58.8 ps)
+     - 35.1 ps at SS (release 1.6)
    * - skew target
      - 30 ps
      - 30 ps
 
 The trunk in the south band puts the north corners of a column about 145 um of tree from its tap, where the block's registers lay within about 65 um of theirs, so the tree below a tap takes one or two more levels, and the entry buffers add two stages (estimate). The longer insertion takes nothing from the port budgets, which count from the mean arrival, but the OCV derates of 5% act on the part of it that two registers do not share. Two registers under different taps share only the entry and the root, so a path between the descriptor side and channel B loses about 5% of 250 ps of unshared tree, about 12 ps at SS (estimate).
 
-Each memory keeps its own clock gate beside its clock pin, and each memory clock buffer climbs the branch of its nearest leaf to be clocked 60 ps ahead of the flops that write it, as in the block, where the memories came 31 to 93 ps ahead (run r23). The page halves' clock pins lie at the top of their pin edges, so their gates and buffers stand at the channel mouths. The tag's gate stands at the north end of its pin edge, and the gates of the context macros and the link table in front of the column's pin edge.
+Each memory keeps its own clock gate beside its clock pin, and each memory clock buffer climbs the branch of its nearest leaf to be clocked 60 ps ahead of the flops that write it, as in the block, where the memories came 31 to 93 ps ahead (run r23). The page halves' clock pins lie at the top of their pin edges, so their gates and buffers stand at the channel mouths. In the release layout the memories came 43 to 98 ps ahead by the flow's estimate at SS (run r47).
 
-The port registers must lie within 5% of the period of the mean clock arrival at every corner, 58.8 ps at 1.176 ns. The ``in_`` registers stand along the north edge from x 42 to 237 um and the ``out_`` registers along the south edge from x 136 to 237 um, each group behind the port's own clock gates, which the tree builder balances with the rest. The block aims the input port's two gates 50 ps ahead of the mean, which brought the skid registers about 35 ps ahead in the 1 GHz grade, since the gates fall 13 to 19 ps short of their aim (run r42). In the tile the ``in_`` registers are the sinks farthest from the trunk and a gate's registers span 195 um of edge, so the spread below a gate is larger. The tile aims the gates 30 ps ahead, which should bring the registers 11 to 17 ps ahead and leaves about 40 ps of the limit for the spread (S72). The lead buys hold margin at the fragment inputs, whose minimum input delay is 0, so the smaller lead costs hold buffers there. The clock tree stage's report of the gates' arrivals against their aim, and sign-off's port skew on the first routed layout, decide whether the aim must change. The ``out_`` gates are not advanced. If a gate's registers cannot be brought within the limit, a copy of the gate for each half of the edge is the fix, since the netlist then stays equivalent, and it is not planned before a layout shows the need.
+The port registers must lie within 5% of the period of the mean clock arrival at every corner, 58.8 ps at 1.176 ns. The ``in_`` registers stand along the north edge from x 42 to 237 um and the ``out_`` registers along the south edge from x 136 to 237 um, each group behind the port's own clock gates, which the tree builder balances with the rest. The block aims the input port's two gates 50 ps ahead of the mean, which brought the skid registers about 35 ps ahead in the 1 GHz grade, since the gates fall 13 to 19 ps short of their aim (run r42). In the tile the ``in_`` registers are the sinks farthest from the trunk and a gate's registers span 195 um of edge, so the spread below a gate is larger. The tile aims the gates 30 ps ahead, which should bring the registers 11 to 17 ps ahead and leaves about 40 ps of the limit for the spread (S72). The lead buys hold margin at the fragment inputs, whose minimum input delay is 0, so the smaller lead costs hold buffers there. The ``out_`` gates are not advanced. In the release layout the gates came 9.5 and 36.7 ps ahead of the mean by the flow's estimate (run r47), and sign-off found every port register within 55.7 ps of the mean at SS (run r48). The latest is ``u_in_port.ready_q``, the register of ``in_ready``, which no port gate drives: it hangs on the tree of the second tap, and the north edge lies farthest from the trunk, so it came 55.7 ps after the mean, 3.1 ps inside the limit. That margin is the tile's smallest, and a layout change near the north edge must read it again. The smaller lead cost hold buffers at the port inputs, 2,278 of the layout's 2,470, against a bar of 3,000 (S80).
 
 Spare cells
 ~~~~~~~~~~~
 
 The tile carries spare cells by the 1 GHz grade's plan, since the tile also takes ECO 2's netlist. Every register of the register file has two clusters within the control reach of 11 um, the reach over other logic is 20.5 um, and the bounds of 22 um for a logic cell and 14 um for a control register stay. The spare stage places clusters from the placed logic and needs no change for the outline. It avoids the halos and the pin-edge strips as before, which in the tile include both sides of each page channel.
 
-Release 1.5 placed 69 clusters of 2.99 um2, 206.2 um2 or 1.75% of 11,763 um2 of logic (run r32), which release 1.6 keeps, and the grade's cover with second clusters took 74 (run r44). The spare check takes the share on the logic cells that the layout holds, about 10,950 um2 in the tile, so 2% allows about 73 clusters of 2.99 um2, where the grade's cover took 74 on its own larger logic (S75). The tile's channels of 26 um of rows each need one column of clusters. If the cover needs more than the share allows, the reach over other logic grows toward the bound of 22 um rather than the count, and the spare check's share and reach decide. The register block stands at the west edge below the tag, so its second clusters lie on the descriptor side and the spare check holds them to 14 um.
+Release 1.5 placed 69 clusters of 2.99 um2, 206.2 um2 or 1.75% of 11,763 um2 of logic (run r32), which release 1.6 keeps, and the grade's cover with second clusters took 74 (run r44). The spare check takes the share on the logic cells that the layout holds, about 10,950 um2 in the tile, so 2% allows about 73 clusters of 2.99 um2, where the grade's cover took 74 on its own larger logic (S75). The release layout's cover took 67 clusters, 1.73% of its 11,581 um2 of logic, with the farthest logic cell 21.9 um and the farthest control register 12.2 um from a cluster and a second cluster within 11.8 um of every register-file register (run r47). The tile's channels of 26 um of rows each need one column of clusters. If the cover needs more than the share allows, the reach over other logic grows toward the bound of 22 um rather than the count, and the spare check's share and reach decide. The register block stands at the west edge below the tag, so its second clusters lie on the descriptor side and the spare check holds them to 14 um.
 
 Wire budgets
 ~~~~~~~~~~~~
@@ -972,14 +942,14 @@ A register-to-register path has 1,141 ps of the cycle after the setup uncertaint
      - 25 to 30 ps, before the memory clock advance of 60 ps
      - 42 um, with the pins 84 um apart in one column
 
-The writer's link fields, the page manager's free-page queue and the reader's walk stand in front of the link table's pins in the south-west of the descriptor side, while the writer's control, the bank address registers and the top of the write queue stand in the north band. The buses between these groups run up the descriptor channel and east through the corridor, 170 to 210 um or 125 to 185 ps at SS (estimate), up to 80 um more than in the block, which release 1.6's setup slack of +47.9 ps does not cover unless the placer draws these registers together. The placer has no fence, so the first placement's path report at SS decides: the worst paths between these groups and the writer's control must meet, and where one does not, its source registers are drawn to the north end of the descriptor channel by a placement region, with no RTL change (S76).
+The writer's link fields, the page manager's free-page queue and the reader's walk stand in front of the link table's pins in the south-west of the descriptor side, while the writer's control, the bank address registers and the top of the write queue stand in the north band. The buses between these groups run up the descriptor channel and east through the corridor, 170 to 210 um or 125 to 185 ps at SS (estimate), up to 80 um more than in the block, which release 1.6's setup slack of +47.9 ps does not cover unless the placer draws these registers together. The placer has no fence, so the first placement's path report at SS decides: the worst paths between these groups and the writer's control must meet, and where one does not, its source registers are drawn to the north end of the descriptor channel by a placement region, with no RTL change (S76). With the link table at the north edge next to the writer's control, the worst placed paths were logic depth within the writer (30 cells, five full adders within 40 um, run r46), repair after the clock tree closed them, and the release layout meets setup at SS by 38.2 ps and hold at FF by 8.0 ps by sign-off (run r48), so no region was needed.
 
 No bus needs a pipeline stage, and the tile changes no RTL. The longest new wire, from the context engine and page manager to the far end of the writer's control, is about 30 um longer than the block's, about 25 ps at SS, against release 1.6's setup slack of +47.9 ps at SS (run r39). The read data's lane rotation gains the most wire, but its cycle holds only a 4:1 multiplexer. The path report of the first placement decides whether the writer's verdict logic must move to the west end of the north band or take LVT cells, with SLVT at 4.2% of the cells in release 1.6 against the cap of 28%. A stage on any of these buses would be an architecture change, and the read path has no cycle to spare for one, since the flush word already leaves six cycles after its read (1 GHz grade).
 
 Tile and block
 ~~~~~~~~~~~~~~
 
-.. list-table:: Tile against block (tile figures are estimates, block figures from runs r39 and r23)
+.. list-table:: Tile against block (the tile's release layout, runs r47 and r48; the block's figures from runs r39 and r23)
    :header-rows: 1
 
    * - item
@@ -996,13 +966,13 @@ Tile and block
      - 56.4%
    * - utilization after routing
      - 64.8%
-     - 64.7%
+     - 65.4%
    * - page buffer
      - two columns of two halves, 168 um tall
      - four columns of one half, 84 um tall
    * - channels
      - one page channel of about 54 um
-     - two page channels of 29.99 um, a descriptor channel of 70.97 um
+     - two page channels of 29.99 um, a descriptor side open from west to east below 89 um
    * - pins
      - west 360, east 273, south 114
      - north 358, south 273, west 116
@@ -1010,20 +980,26 @@ Tile and block
      - 9 at 10.143 um
      - 24 at 10.557 um
    * - bumps
-     - 45 VDD, 45 VSS
-     - 42 VDD, 42 VSS
+     - 45 VDD, 45 VSS, spread from edge to edge
+     - 42 VDD, 42 VSS, a column over every two pairs
    * - static drop
      - 0.93% VDD, 1.08% VSS
-     - about 1.2%
+     - 0.85% VDD, 0.78% VSS
    * - clock taps
      - four along the channel, equal wire
-     - four along a row of the south band, equal wire, an entry buffer at the pin
+     - four along a row of the south band, equal wire, two entry buffers from the pin
    * - mean ``clk`` insertion at SS
      - 311.5 ps
-     - about 360 ps
+     - 406.8 ps
+   * - port registers from the mean at SS
+     - 35.1 ps
+     - 55.7 ps (limit 58.8 ps)
    * - port gates
-     - two at the input, two at the output
-     - the same, the input's aimed 50 ps ahead
+     - two at the input, two at the output, the input's aimed 50 ps ahead
+     - the same, the input's aimed 30 ps ahead
+   * - hold buffers
+     - 953 (release 1.6)
+     - 2,470, 2,278 of them at port inputs
    * - spare clusters
      - 69 (74 in the 1 GHz grade)
-     - 74 to 78
+     - 67, 1.73% of the logic
