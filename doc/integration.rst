@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The block is delivered as a routed hard macro named ``fre``, one for each 200G port group of the chip. ``make handoff`` writes the views of each release from its final layout, release 1.3's into ``build/flow/views``, release 1.4's into ``build/eco1/flow/views``, release 1.5's into ``build/spares/flow/views``, release 1.6's into ``build/eco2/flow/views`` and the 1 GHz grade's into ``build/grade/flow/views``, checks them, and reads them back against flat timing of the layout. ``make views`` writes those of one layout. Each timing view and its parasitics are written in a session that has only that corner's libraries loaded. The supply feed that the chip must provide is given under Power.
+The block is delivered as a routed hard macro named ``fre``, one for each 200G port group of the chip. ``make handoff`` writes the views of each release from its final layout, release 1.3's into ``build/flow/views``, release 1.4's into ``build/eco1/flow/views``, release 1.5's into ``build/spares/flow/views``, release 1.6's into ``build/eco2/flow/views``, the 1 GHz grade's into ``build/grade/flow/views`` and the tile's into ``build/tile/flow/views``, checks them, and reads them back against flat timing of the layout. ``make views`` writes those of one layout. Each timing view and its parasitics are written in a session that has only that corner's libraries loaded. The supply feed that the chip must provide is given under Power.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +32,57 @@ The block is delivered as a routed hard macro named ``fre``, one for each 200G p
      - every chain flop with its chain, position from ``scan_in``, cell and polarity
 
 ``make handoff`` fails when the netlist or the GDS holds ``fakeram7_256x256``, more than ten SRAM macros, or any macro that is not in the kit memory list that the kit set-up script writes, and when the abstract breaks the form above. The M8 shapes of the abstract are the supply ties between the M9 straps, so M8 is obstructed as well. ASAP7 has one set of extraction rules, so the three SPEF files carry the same parasitics.
+
+Tile derivative
+---------------
+
+The tile derivative (release 1.8) is release 1.6's function, with its ports, registers and timing
+budgets, laid out in a 2:1 tile for a chip that places its slices in a row between the parser row
+above and the policy engine row below. Its outline, pins and power grid are new, so every view is
+its own, the abstract included. Sign-off's frozen check holds only its ports to release 1.6's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - tile
+   * - die
+     - 252.18 by 126.09 um (31,797 um2), core 250.02 by 125.01 um with margins of 1.08 um east and
+       west and 0.54 um north and south
+   * - north edge
+     - the fragment input ``in_*`` on M5, in four ordered groups (descriptor, stream control, low and
+       high data)
+   * - south edge
+     - the reassembled output ``out_*`` on M5, in three ordered groups (low data, control, high data)
+   * - west edge
+     - ``clk`` and ``rst_n`` at y 8.656 and 10.640 um, then the scan ports and the register port on M6
+   * - east edge
+     - no pin
+   * - clock insertion of ``clk`` at SS
+     - 389.3 ps mean over 19,330 registers, sigma 10.7 ps (324.2 to 479.3 ps)
+
+The plan's pin table (Plan, Tile derivative, Pin plan) gives each group's order and span, and the
+abstract ``fre.lef`` gives every pin's shape. The parser abuts the north edge, so its ``in_`` pins
+must stand on M5 at the same x, in the same order, and its outputs must meet the fragment input's
+budget of 470 ps and its 3 fF load. The policy engine sits across a channel from the south edge,
+and each ``out_`` wire may be about 40 um long, since sign-off loads each output with 10 fF.
+The register, scan, clock and reset wires enter from the west, so slices that stand side by side
+must leave a channel of at least 10 um west of each tile.
+
+The tile's grid needs its bumps over its M9 strap pairs: twelve columns of 16 um pads, one midway
+between pairs 0 and 1, 2 and 3 and so on (die x 9.159 um and every 21.114 um), in seven rows spread
+from the south to the north edge, nets alternating along a row and from row to row. The sign-off
+configuration gives these points. With the block's rule of columns spread from edge to edge of the
+die, one VDD strap over ``u_page_b0_hi`` lay between two pads and the drop reached 5.24% (run r48),
+so a chip bump plan at another offset must be checked with sign-off's drop check before it is used.
+The tile's own drop is 0.85% on VDD and 0.78% on VSS, which leaves the chip's grid about 2% of the
+3% limit.
+
+``make tile-handoff`` writes the views in one session a corner, reads them back against flat timing
+within 5 ps, and compares them with release 1.6's by port group. The fragment input's setup arcs
+moved by -93.7 to +91.4 ps at SS, ``in_ready`` leaves 193.9 ps later, and the output's arcs by -15.8
+to +164.9 ps, because the port registers and their pins moved, so the chip must time the tile's
+ports again with its own views.
 
 1 GHz grade
 -----------
