@@ -709,3 +709,26 @@ reset check of its RTL and of its final netlist, and ECO 2's directed counter te
 on its final netlist. CI runs the copy's lock, design, bench, coverage and mutants beside the other
 checks, and the grade's flow through detailed placement with the floorplan and spare checks and the
 early sign-off on the placed layout.
+
+Tile derivative
+---------------
+
+The tile keeps ECO 2's copy with the run ``schedule`` (release 1.6.1), so its design file, bench,
+case files, coverage and mutants are that copy's, and CI runs them once for both. Sign-off of
+``signoff/fre_tile.toml`` runs the twelve runs on the copy's RTL, on its synthesized netlist and on
+the tile's final netlist, proves both netlists equivalent to the copy, and takes the tile's power
+from the workload. ``make signoff`` runs on the tile's layout the scan shift through all 16 chains,
+the four-state reset check of its final netlist and ECO 2's directed counter test on that netlist,
+and the project's final, floorplan and spare checks with the tile's settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input (``make tile-bad-inputs``, in CI)
+     - failing check
+   * - release 1.5's placed strip held to the tile's settings
+     - ``tile_floorplan_strip``: the die is 90.504 by 355.590 um, not the tile's 252.180 by 126.090 um
+   * - the tile's placed layout with ``in_data[5]`` moved to the south edge
+     - ``tile_floorplan_pin_south``: the pin is on the south edge, not north
+   * - the tile's placed layout with the link table turned round
+     - ``tile_floorplan_link_turned``: no blockage in front of its pin edge, and its orientation is not the planned one
