@@ -436,27 +436,27 @@ The plan was reviewed before design work from the requirements and the plan alon
      - Lead of the fragment-input registers. The plan aimed the input port's gates 50 ps ahead of the mean against the port-skew limit of 58.8 ps, which leaves 8.8 ps for the spread below the gates, while the tree's skew target is 30 ps and the gates fell about 15 ps short of their aim in the 1 GHz grade. In the tile those registers are also the sinks farthest from the trunk.
      - high
      - Taken: the tile aims the gates 30 ps ahead, which should bring the registers 11 to 17 ps ahead and leave about 40 ps for the spread, and the plan says that the smaller lead costs hold buffers at the fragment inputs. Not taken: dropping the lead, since it buys the inputs' hold margin.
-     - the clock tree stage's report of the gates against their aim; sign-off's ``clocks`` check (``port_skew``) on the tile's layouts
+     - the clock tree stage's report of the gates against their aim (9.5 and 36.7 ps ahead, run r47); sign-off's ``clocks`` check (``port_skew``), 55.7 ps at SS in run r48
    * - S73
      - Clock entry. From ``clk`` at the middle of the west edge to the root on the south band's row is at least 177 um of wire, which one buffer drives with a slew near 200 ps at SS, and the farthest register lies about 145 um from its tap, not 115 um, so the insertion and OCV estimates were low.
      - medium
      - Taken: ``clk`` and ``rst_n`` move to the west edge at the trunk's row, two entry buffers split the 125 um to the root, and the plan gives about 400 ps of insertion and about 12 ps of OCV between the descriptor side and channel B.
-     - sign-off's ``clocks`` check (clock slew) and the clock tree stage's log on the tile's layouts
+     - sign-off's ``clocks`` check: clock slew 30.5 ps, mean arrival 406.8 ps at SS (run r48)
    * - S74
      - Drop shared with the chip. The plan gave the tile the whole 3% per rail and left the chip's grid to integration, though the drops add, and the bumps of the chip can stand at another offset from each slice.
      - medium
-     - Taken: the tile keeps its own drop to 1.5% per rail on its bumps, and a second run with the sources moved by half a bump pitch gives the worse case. The specification's limit of 3% stays as the sign-off limit, since the locked limits cannot change.
-     - sign-off's ``ir`` check on the tile's layout; the drop run with the moved sources
+     - Taken: the tile keeps its own drop to 1.5% per rail on its bumps. The block's bump rule, which stands for a shift of the tile's columns, left one page half at 5.24%, so the tile's bumps stand over its strap pairs and the integration chapter makes that plan a requirement of the chip. The specification's limit of 3% stays as the sign-off limit, since the locked limits cannot change.
+     - sign-off's ``ir`` check: 0.85% and 0.78% with the tile's bump plan, 5.24% with the block's, which stands for the moved sources (run r48)
    * - S75
      - Spare ceiling. The ceiling of 78 clusters came from release 1.5's logic area, while 2% of the tile's own logic allows about 73, so the planned 74 to 78 clusters would fail the share.
      - medium
      - Taken: the plan takes the ceiling from the tile's logic as the spare check counts it and widens the reach toward 22 um before it adds clusters.
-     - the spare check on the tile's layouts
+     - the spare check: 67 clusters, 1.73% (run r47)
    * - S76
      - Writer split. The writer's link fields, the free-page queue and the reader's walk stand by the link table in the south-west, 170 to 210 um of route from the writer's control and the bank address registers in the north band, which can cost more than release 1.6's +47.9 ps of slack.
      - medium
      - Taken: the plan lists these buses and makes the first placement's path report at SS the test, with a placement region for their source registers if a path fails.
-     - the tile's placement timing report; sign-off's ``slack`` check
+     - the tile's placement timing report (run r46); sign-off's ``slack`` check, +38.2 ps at SS (run r48)
    * - S77
      - A right-aligned link table would get one whole strap of one net and 0.21 um of the other, not 0.12 um of one strap.
      - low
@@ -476,9 +476,9 @@ The plan was reviewed before design work from the requirements and the plan alon
      - The hold buffers were not estimated against the bar of 3,000.
      - low
      - The plan gives release 1.6's and the grade's counts and takes the tile's count from its first routed layout.
-     - the project's final checks (hold buffer count)
+     - the project's final checks: 2,470 hold buffers (run r48)
    * - S81
      - The track shares left out the supply stacks under the M9 straps, which cover about 30% of each page channel's width.
      - low
      - The plan gives the shares with the stacks and reads the first global route's congestion map against them.
-     - the tile's global routing (no overflow)
+     - the tile's global routing, no overflow after run r47's changes
