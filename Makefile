@@ -75,9 +75,11 @@ signoff: final eco1-final eco1-synth spares-final eco2-final eco2-synth grade-fi
 # 1.3's flow through placement with its checks, the shift simulation of the stitched netlist,
 # equivalence and the early sign-off; the grade's sources, bench, coverage and mutants run beside
 # all that from the start, and its flow through detailed placement with its checks and early
-# sign-off at the end, then the tile's flow through detailed placement with its floorplan and spare
-# checks, the floorplan check's bad inputs and the tile's early sign-off
+# sign-off at the end; the tile's flow through detailed placement with its floorplan and spare
+# checks and its early sign-off run beside the rest once ECO 2's copy is synthesized, and the
+# floorplan check's bad inputs at the end
 CI_GRADE := build/signoff/ci_1ghz
+CI_TILE := build/signoff/ci_tile
 ci:
 	$(MAKE) --no-print-directory grade-src
 	@rm -f $(CI_GRADE).status; mkdir -p build/signoff
@@ -88,7 +90,11 @@ ci:
 	signoff run signoff/fre_eco1.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1
 	$(MAKE) --no-print-directory proof proof-release eco1-bad-sources
 	$(MAKE) --no-print-directory eco1-saturation eco1-saturation-bad-sources
-	$(MAKE) --no-print-directory eco2-src
+	$(MAKE) --no-print-directory eco2-src eco2-synth
+	@rm -f $(CI_TILE).status
+	($(MAKE) --no-print-directory tile-ci-flow > $(CI_TILE).log 2>&1 && \
+	  signoff run signoff/fre_tile.toml -j 4 --early $(TILE_FLOW_DIR)/fre_placed.def --out $(CI_TILE)_early >> $(CI_TILE).log 2>&1; \
+	  echo $$? > $(CI_TILE).status) &
 	signoff run signoff/fre_eco2.toml -j 8 --only lock,design,bench --out build/signoff/ci_eco2
 	$(MAKE) --no-print-directory proof-eco2 proof-eco2-on-eco1 eco2-saturation eco2-saturation-bad-sources
 	$(MAKE) --no-print-directory schedule-bad
@@ -101,6 +107,6 @@ ci:
 	signoff run signoff/fre.toml -j 8 --early $(FLOW_DIR)/fre_placed.def --out build/signoff/ci_early
 	$(MAKE) --no-print-directory grade-ci-flow grade-bad-inputs
 	signoff run signoff/fre_1ghz.toml -j 8 --early $(GRADE_FLOW_DIR)/fre_placed.def --out build/signoff/ci_1ghz_early
-	$(MAKE) --no-print-directory tile-ci-flow tile-bad-inputs
-	signoff run signoff/fre_tile.toml -j 8 --early $(TILE_FLOW_DIR)/fre_placed.def --out build/signoff/ci_tile_early
+	@while [ ! -s $(CI_TILE).status ]; do sleep 10; done; cat $(CI_TILE).log; test $$(cat $(CI_TILE).status) = 0
+	$(MAKE) --no-print-directory tile-bad-inputs
 	@while [ ! -s $(CI_GRADE).status ]; do sleep 10; done; cat $(CI_GRADE).log; exit $$(cat $(CI_GRADE).status)

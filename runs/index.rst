@@ -496,3 +496,43 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - drc passed
      - releases 1.3 and 1.7 SIGNOFF PASS; releases 1.4, 1.5 and 1.6 SIGNOFF OPEN (mutants open); the project's checks and the proofs passed on all five layouts; ``runs/signoff.csv`` gains ``fre_1ghz``; 60.07 mW, 64,659 cells placed
      - ``r44_release_17_signoff.rst``
+   * - r45 release run of the run schedule, stopped
+     - c2269f5
+     - ``make signoff`` with ``--record`` from a clean checkout, stopped in the second configuration
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release 1.3 SIGNOFF PASS with the lock check not applied; ECO 1's and ECO 2's copies 27 of 30 mutants in runs of their own
+     - ``r45_release_run_stopped.rst``
+   * - r46 tile, first layout
+     - bddca0c with the tile's flow in the working tree
+     - global routing (first layout, x1, x2)
+     - -113.0 (placement), +8.4 (clock tree)
+     - -5,404 (placement)
+     - +7.9 (clock tree)
+     - 1, 31 and 1 gcell edges
+     - n/a
+     - the macro column across the descriptor side walls off M2 and M4; worst placed path 30 cells of writer logic
+     - ``r46_tile_first_layout.rst``
+   * - r47 tile, macros on the edges
+     - 1b55e0a (release candidate)
+     - detailed routing (x3 to x9), final (release candidate)
+     - -97.5 (placement), +27.2 (final)
+     - 0 (final)
+     - +8.5 (final)
+     - 1 (x3), 0 (x4 on)
+     - 84 (x4), 0 (x8 and release candidate)
+     - M6 unreserved as in the block; link table one site east; 65.4% utilization, 67 spare clusters
+     - ``r47_tile_floorplan.rst``
+   * - r48 tile, sign-off by parts
+     - 1b55e0a, then 1afffb0 (bump plan)
+     - sign-off checks by part on the release candidate (DEF 4d14a0f9)
+     - +38.2 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 0
+     - drc passed
+     - port skew 55.7 ps (limit 58.8); 54.12 mW; drop 5.24% with the block's bump rule, 0.85% and 0.78% with columns over the strap pairs; 2,470 hold buffers
+     - ``r48_tile_signoff_parts.rst``

@@ -97,13 +97,16 @@ def main():
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    with (out / "memories.tsv").open("w") as table:
-        table.write("name\tlef\tlib\tmodel\n")
-        for name, lef, lib, model in listed:
-            table.write(f"{name}\t{lef}\t{lib}\t{model or ''}\n")
-    with (out / "memories.mk").open("w") as include:
-        include.write("KIT_MEMORY_LEFS := " + " ".join(str(entry[1]) for entry in listed) + "\n")
-        include.write("KIT_MEMORY_LIBS := " + " ".join(str(entry[2]) for entry in listed) + "\n")
+    table = "name\tlef\tlib\tmodel\n" + "".join(f"{name}\t{lef}\t{lib}\t{model or ''}\n" for name, lef, lib, model in listed)
+    include = ("KIT_MEMORY_LEFS := " + " ".join(str(entry[1]) for entry in listed) + "\n"
+               + "KIT_MEMORY_LIBS := " + " ".join(str(entry[2]) for entry in listed) + "\n")
+
+    # written aside and renamed, because two make runs side by side (CI) rewrite the list while the
+    # other's stages read it
+    for name, text in (("memories.tsv", table), ("memories.mk", include)):
+        scratch = out / f".{name}.{os.getpid()}"
+        scratch.write_text(text)
+        os.replace(scratch, out / name)
     print(f"{len(listed)} memories listed in {out / 'memories.tsv'}")
 
 
