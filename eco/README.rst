@@ -22,6 +22,9 @@ The frozen design is not touched. ``rtl/``, the constraints and the flow scripts
 File                          Content
 ============================  ==============================================================
 ``eco/fre_eco1.patch``        the change in ``fre_regs.sv``, the model and the four-state bench
+``eco/fre_eco1_cases.patch``  the copy's bench reads its case files from the copy (release 1.4.2)
+``eco/fre_schedule.patch``    the bench run ``schedule`` and its case (releases 1.4.2 to 1.6.1)
+``eco/schedule.mk``           the run on each copy and on its two mutants, where it must fail
 ``eco/eco1.mk``               the patched copy, its synthesis and the layout edit
 ``flow/eco1.tcl``             the edit of release 1.3's routed database
 ``eco/proof/``                the property proof of the counters
@@ -121,6 +124,7 @@ release 1.5 stays where and as it is, fillers included; only wiring changes.
 File                          Content
 ============================  ==============================================================
 ``eco/fre_eco2.patch``        the change in ``fre_regs.sv``, the model and the copy's benches
+``eco/fre_schedule.patch``    the bench run ``schedule`` and its case (release 1.6.1)
 ``eco/eco2.mk``               the copy, its synthesis and the layout stages
 ``scripts/find_nets.py``      the nets of release 1.5's netlist that carry the change's inputs
 ``flow/eco2.tcl``             the rewiring of spare cells on release 1.5's routed database
