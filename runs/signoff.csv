@@ -84,3 +84,20 @@ fre_spares,setup_slack_ns,0.047947
 fre_spares,synth_cells,50445
 fre_spares,timed_endpoints,81916
 fre_spares,wire_length_um,542736
+fre_tile,bench_fragments_per_kcycle,500
+fre_tile,bench_in_words_per_kcycle,1000
+fre_tile,bench_out_words_per_kcycle,1000
+fre_tile,bench_read_latency_cycles,5
+fre_tile,cell_area_um2,11781.3
+fre_tile,core_area_um2,31255
+fre_tile,die_area_um2,31797.4
+fre_tile,excepted_endpoints,288
+fre_tile,exceptions,8
+fre_tile,hold_slack_ns,0.00798
+fre_tile,max_delays_ns,11.176
+fre_tile,period_ns,1.176
+fre_tile,power_mw,54.1188
+fre_tile,setup_slack_ns,0.038164
+fre_tile,synth_cells,50428
+fre_tile,timed_endpoints,81916
+fre_tile,wire_length_um,479722
