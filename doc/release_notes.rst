@@ -1,9 +1,114 @@
 Release notes
 =============
 
-Release 1.3's RTL, constraints and flow are frozen and still build its layout. Release 1.4 is release 1.3 with one functional ECO, made on the routed database: the eleven statistics counters stop at 0xFFFFFFFF instead of wrapping. The ECO is a patch in ``eco/`` and a layout stage of its own (ECO 1: saturating statistics counters). Release 1.4.1 is release 1.4's layout with a directed test of that change at the ports. Release 1.5 is a new layout of release 1.4's function with spare cells designed in, so that a later fix can be made by a change of the metal layers alone. It keeps release 1.3's outline, pins and pin order, so that the chip's floorplan holds, and it is built from the ECO's patched copy by the same flow with a spare stage (Back end, Release 1.5). Release 1.6 is a change of the metal layers alone on release 1.5's spare cells. Release 1.7 is the 1 GHz grade, release 1.6's function laid out anew at 1.000 ns for the same slot of the chip.
+Release 1.3's RTL, constraints and flow are frozen and still build its layout. Release 1.4 is release 1.3 with one functional ECO, made on the routed database: the eleven statistics counters stop at 0xFFFFFFFF instead of wrapping. The ECO is a patch in ``eco/`` and a layout stage of its own (ECO 1: saturating statistics counters). Release 1.4.1 is release 1.4's layout with a directed test of that change at the ports. Release 1.5 is a new layout of release 1.4's function with spare cells designed in, so that a later fix can be made by a change of the metal layers alone. It keeps release 1.3's outline, pins and pin order, so that the chip's floorplan holds, and it is built from the ECO's patched copy by the same flow with a spare stage (Back end, Release 1.5). Release 1.6 is a change of the metal layers alone on release 1.5's spare cells. Release 1.7 is the 1 GHz grade, release 1.6's function laid out anew at 1.000 ns for the same slot of the chip. Releases 1.4.2, 1.5.1 and 1.6.1 add a bench run to the patched copies of ECO 1 and ECO 2 and leave the layouts of releases 1.4 to 1.6 as they were. Release 1.8 is the tile derivative, release 1.6's function in a 2:1 tile with the fragment input on the north edge.
 
 Releases are listed newest first. The open items and the known weaknesses follow them.
+
+Release 1.8 (tile derivative)
+-----------------------------
+
+Release 1.8 is the tile derivative: release 1.6's function, ECO 2's copy with the run ``schedule``
+of release 1.6.1, laid out in a 2:1 tile of the block's area for a chip that places its slices in a
+row between the parser and the policy engine. The fragment input is on the north edge, the output
+on the south edge, and the register, scan, clock and reset ports on the west edge. Its floorplan,
+pin plan, power grid with its bump plan, and clock tree are new (Plan, Tile derivative), and no RTL
+changes. Sign-off's frozen check holds its ports to release 1.6's.
+
+Release 1.8 is commit 1afffb0, and commit e4c1359 records its figures in ``runs/signoff.csv``. Runs r46 and r47 laid the tile out and moved its context
+macros and link table to the edges, run r48 signed its release candidate off in parts and fixed its
+bump plan, and run r49, ``make signoff`` with ``--record`` from a clean checkout, signed it off
+(final DEF 4d14a0f9) and wrote its figures into ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - required
+     - measured
+     - run
+   * - sign-off of ``signoff/fre_tile.toml``
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks passed, the record written
+     - r49
+   * - frozen against release 1.6's final DEF
+     - ports unchanged
+     - 0 changes
+     - r49
+   * - outline
+     - width twice the height on the site and row grid, core within 1% of 31,222 um2, die at most 32,183 um2
+     - die 252.18 by 126.09 um (31,797 um2), core 250.02 by 125.01 um (31,255 um2, +0.10%)
+     - r49
+   * - setup and hold, both modes, every corner
+     - slack at least 0 with ``clk`` at 1.176 ns
+     - setup +38.2 ps at SS, hold +8.0 ps at FF (+19.6 ps at SS); shift mode +4,437.3 ps setup
+     - r49
+   * - port budgets and port registers
+     - ``in_`` 470 ps, ``out_`` 588 ps, ``reg_`` 5.0 ns; registers within 5% of the period of the mean
+     - met; port registers within 55.7 ps of the mean at SS (limit 58.8 ps), clock slew 30.5 ps (limit 60 ps)
+     - r49
+   * - power on the workload at TT
+     - at most 59.5 mW
+     - 54.12 mW
+     - r49
+   * - static IR drop
+     - at most 3% per rail
+     - VDD 0.85%, VSS 0.78%
+     - r49
+   * - SLVT share, hold buffers (project's checks)
+     - at most 28%, at most 3,000
+     - 4.4% (2,684 of 60,577), 2,470
+     - r49
+   * - macros, rates, read latency, coverage, mutants
+     - as release 1.6
+     - nine, 500 fragments and 1,000 words in and out per 1,000 cycles, 5 cycles, 99.7% and 99.3%, 27 of 30 and 16 of 20
+     - r49
+   * - spares (project's check)
+     - 1 to 2% of the cell area, 22 um from a logic cell, 14 um from a control register
+     - 67 clusters, 1.73%; 21.9 um and 12.2 um; a second cluster within 11.8 um of every register-file register
+     - r49
+
+Closed in release 1.8: the tile, with every target of the block in the new outline. The review
+before the first layout (S72 to S81) moved ``clk`` to the trunk's row with two entry buffers, aimed
+the input port's gates 30 ps ahead instead of 50, and gave the tile its own drop share and spare
+ceiling. The first layouts moved the context macros and the link table out of a column that walled
+off the descriptor side from the page buffer, and the link table one site east, where no M3 track
+crosses its pins. The bump plan puts a column over every two strap pairs.
+
+Open in release 1.8: the register of ``in_ready`` comes 55.7 ps after the mean clock arrival at SS
+against the limit of 58.8 ps, the tile's smallest margin, because the north edge lies farthest from
+the clock trunk in the south band. The tile takes 2,470 hold buffers, 2,278 of them at the port
+inputs, against 953 in release 1.6, since the input port's gates lead by less. The tile's drop
+depends on its bump columns standing over its strap pairs, and with the block's bump rule one page
+half dropped 5.24%, so a chip bump plan at another offset must be checked. The memory paths' slack
+rests on the macros' typical views.
+
+Releases 1.4.2, 1.5.1 and 1.6.1 (run schedule)
+----------------------------------------------
+
+Releases 1.4.2, 1.5.1 and 1.6.1 are test-only releases. They add the run ``schedule`` of the 1 GHz
+grade to the benches of ECO 1's copy (releases 1.4 and 1.5) and ECO 2's copy (release 1.6), through
+the test patch ``eco/fre_schedule.patch``, each case written by the copy's own model, and change no
+RTL, constraint, script or layout. The interface chapter states the two cycle relations that the run
+checks, the register bridge's access cycle and the output's schedule after a flush word (Interface,
+Registers and Reassembled output). The run catches two of the five mutants that survived the other
+eleven, so both copies meet the mutant bar, 27 of 30 and 16 of 20 in control logic, and the mutant
+rows of ``signoff/pending`` are gone. The layouts rebuild to the released final DEFs, 7de47192,
+784dca16 and 7730630a.
+
+Releases 1.4.2, 1.5.1 and 1.6.1 are commit 1afffb0, signed off in run r49 with their figures unchanged in ``runs/signoff.csv``. Run r45 stopped
+before its end, because the lock check did not apply from its checkout, and separate runs of the
+sign-off command on both copies gave the mutant figures first (run r45's record).
+
+Closed in releases 1.4.2, 1.5.1 and 1.6.1: the mutant bar of releases 1.4 to 1.6, so they are
+signed off. The two mutants that the run catches are a register bridge that never marks itself busy
+and so carries out an access in every cycle of its handshake, and an idle bank choice that keeps the
+banks instead of swapping them (verification chapter, Run schedule in ECO 1's and ECO 2's copies);
+``make schedule-bad`` shows the run failing on each in each copy.
+
+Open in releases 1.4.2, 1.5.1 and 1.6.1: three drawn mutants survive. Two change no port in any
+cycle of any run, and the third acts only on a counter at 0xFFFFFFFF, which the directed counter
+tests catch outside the mutant check. Release 1.3 keeps the locked bench.
 
 Release 1.7 (1 GHz grade)
 -------------------------
@@ -395,11 +500,11 @@ Closed in release 1.0, since the first sign-off (run r06): the static drop (VSS 
 Open items
 ----------
 
-Releases 1.3 and 1.7 are signed off (SIGNOFF PASS). Releases 1.4, 1.4.1 and 1.5 are not signed off: each gives SIGNOFF OPEN on the mutant bar of ECO 1's patched copy, 25 of 30 against 26, with every other check passed. The one new survivor, bit 25 of ``FRAGMENTS`` stuck at 0 in its full test, acts only on a counter at 0xFFFFFFFF. The directed counter test catches it on the RTL, but sign-off's mutant check simulates a flattened netlist of the RTL in which registers keep no names, so the test's preload cannot be built there (run r29), and no run of the locked testbench counts that far. The items stand in ``signoff/pending`` for ``fre_eco1`` and ``fre_spares``. Release 1.6 is not signed off either: ``signoff/fre_eco2.toml`` gives SIGNOFF OPEN on the same draw and survivors (run r35), ECO 2's directed counter test, which reads ``STATUS`` bit 24 at every counter's fill, did not build in the mutant check for the same reason (run r37), and the item stands in ``signoff/pending`` for ``fre_eco2``.
+Releases 1.3, 1.4.2, 1.5.1, 1.6.1, 1.7 and 1.8 are signed off (SIGNOFF PASS in run r49), and ``signoff/pending`` is empty. Releases 1.4, 1.4.1, 1.5 and 1.6 as first released gave SIGNOFF OPEN on the mutant bar of their copies' benches, 25 of 30 against 26, with every other check passed. Their layouts are those of releases 1.4.2, 1.5.1 and 1.6.1, which add the run ``schedule`` to those benches and meet the bar (27 of 30).
 
-Open in releases 1.4, 1.4.1 and 1.5: the mutant bar of ECO 1's patched copy (25 of 30, ``signoff/pending``). The directed counter test runs only as a check of the project, on the RTL in CI and on the netlists in ``make signoff``. Its read sweep covers ``FRAGMENTS`` only, its clear sweep the size counter only and its clear by write three counters, and two drops never meet in the shared incrementer, because the context engine reports one a cycle. A fix in metal pays 38 to 48 ps for each spare gate, and the context engine's drop cause has 57 to 79 ps of slack, so a fix there can take at most one gate in series (S48). Two thirds of the control registers that the spare cover weighs are storage arrays, so some clusters sit over arrays (S54). Release 1.5's views differ from release 1.4's by up to 89.5 ps, so the chip must time the block again.
+Open in releases 1.4 to 1.5.1: the directed counter test runs only as a check of the project, on the RTL in CI and on the netlists in ``make signoff``. Its read sweep covers ``FRAGMENTS`` only, its clear sweep the size counter only and its clear by write three counters, and two drops never meet in the shared incrementer, because the context engine reports one a cycle. A fix in metal pays 38 to 48 ps for each spare gate, and the context engine's drop cause has 57 to 79 ps of slack, so a fix there can take at most one gate in series (S48). Two thirds of the control registers that the spare cover weighs are storage arrays, so some clusters sit over arrays (S54). Release 1.5's views differ from release 1.4's by up to 89.5 ps, so the chip must time the block again.
 
-Open in release 1.6: the mutant bar (25 of 30, ``signoff/pending``). The directed counter test's netlist run has no cell timing, so it shows bit 24's timing only to the clk cycle, and ECO 1's RTL and release 1.5's netlist stop at its ``ID`` check before its ``STATUS`` checks. ECO 2 took every ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``NAND3x1`` and ``OAI21x1`` of cluster 1, so a register of the register file is now up to 28.2 um from a free ``NAND3x1`` and 18.2 um from a free ``AND2x2``, and 269 control registers lie more than 14 um from a free ``NAND3x1`` (S56): the plan's bounds hold for release 1.5's spares, and release 1.6's table of spares gives what is left. The two inverters that drove read data bits 1 and 24 stay on their inputs and drive nothing (S60). Sign-off's frozen check can hold only M8 and M9 of the grid's layers; the project's grid comparison holds the rest.
+Open in releases 1.6 and 1.6.1: the directed counter test's netlist run has no cell timing, so it shows bit 24's timing only to the clk cycle, and ECO 1's RTL and release 1.5's netlist stop at its ``ID`` check before its ``STATUS`` checks. ECO 2 took every ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``NAND3x1`` and ``OAI21x1`` of cluster 1, so a register of the register file is now up to 28.2 um from a free ``NAND3x1`` and 18.2 um from a free ``AND2x2``, and 269 control registers lie more than 14 um from a free ``NAND3x1`` (S56): the plan's bounds hold for release 1.5's spares, and release 1.6's table of spares gives what is left. The two inverters that drove read data bits 1 and 24 stay on their inputs and drive nothing (S60). Sign-off's frozen check can hold only M8 and M9 of the grid's layers; the project's grid comparison holds the rest.
 
 Known weaknesses
 ----------------
