@@ -536,3 +536,13 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - drc passed
      - port skew 55.7 ps (limit 58.8); 54.12 mW; drop 5.24% with the block's bump rule, 0.85% and 0.78% with columns over the strap pairs; 2,470 hold buffers
      - ``r48_tile_signoff_parts.rst``
+   * - r49 release sign-off, releases 1.4.2 to 1.6.1 and 1.8
+     - 1afffb0
+     - ``make signoff`` with ``--record`` from a clean checkout, six configurations
+     - +48.7, +47.8, +47.9, +47.9, +31.2 and +38.2 (sign-off)
+     - 0
+     - +7.7, +7.7, +5.5, +5.5, +10.5 and +8.0 (sign-off)
+     - 0
+     - drc passed
+     - SIGNOFF PASS for all six; the project's checks and the proofs passed on all six layouts; ``runs/signoff.csv`` gains ``fre_tile``; tile 54.12 mW, 60,877 cells placed, DEF 4d14a0f9
+     - ``r49_release_18_signoff.rst``
