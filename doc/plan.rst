@@ -1003,3 +1003,213 @@ Tile and block
    * - spare clusters
      - 69 (74 in the 1 GHz grade)
      - 67, 1.73% of the logic
+
+Single-port link table
+----------------------
+
+The memory derivative, configuration ``fre_tile_sp`` (release 1.9), takes release 1.8's place in the chip for a memory release that withdraws the two-port register files as well as ``fakeram7_256x256``. It keeps the tile's outline, pins and pin order and release 1.6's function at 850 MHz, and ``ID`` reads revision 0x03 (0x46524503). The link table moves from ``fakeregfile_128x64`` to two single-port ``fakeram7_256x32`` macros, so the tile holds ten macros. The change is a patch applied after ECO 2's to its own copy. It touches the link table's wrapper, the page manager, the top level and the register block's ``ID``, and no other unit.
+
+Review item R1 chose the two-port register file because a single-port table would need up to 1.5 accesses per cycle with both streams at full rate. That stands for one single-port macro, and the kit's ``fakeram7_256x32`` also has no write mask. The derivative therefore splits the entries over two macros by page parity, so that two accesses can be made in one cycle, and writes whole entries, with the one write that must keep fields it does not know read first.
+
+Entries and macros
+~~~~~~~~~~~~~~~~~~
+
+``u_link_even`` holds the entries of the even pages and ``u_link_odd`` those of the odd pages, each at row ``page[7:1]``, one 31-bit entry in bits 30:0 of a row. Rows 128 to 255 of each macro are not used, and address bit 7 is tied low. Each macro sits behind its own ``fre_sram_link`` wrapper with one clock gate, which runs the macro's clock only in a cycle that reads or writes it.
+
+The register file masked each write to the fields that the writer named: the page's own fields (``fragment_end``, ``last_bytes``, ``two_words``, bits 16:10) or its next-page fields (``next_bank``, ``next_page``, ``has_next``, bits 9:0). Without a mask every write replaces the whole entry, which is safe where the other fields are not needed.
+
+.. list-table:: Link writes and the fields that they keep
+   :header-rows: 1
+
+   * - write
+     - fields named
+     - fields of the entry that are live
+     - how it is made
+   * - writer, page with its successor known
+     - own and next
+     - none besides these
+     - one write
+   * - writer, last page of a fragment whose successor is not known
+     - own
+     - none, since no successor has been named yet
+     - one write, next fields written as not linked
+   * - writer, predecessor's next page at a verdict
+     - next
+     - own fields written earlier
+     - one write with the own fields taken from the own-field cache, else a merge (a read, then the write)
+   * - spill or splice onto the free chain
+     - next
+     - none, since a free page's own fields are never read
+     - one write, own fields zero
+
+The own-field cache holds the page and own fields of the last eight writer writes that carried own fields. A write that carries own fields replaces any entry of the same page, so the cache never names a page's earlier use. A predecessor write whose page is in the cache is made as one whole write. Otherwise the page manager reads the entry (the merge read), keeps its own fields in a register, and then writes the entry. The cache covers predecessors written up to eight own writes earlier, which at full rate is about 16 cycles, and the merge covers the rest at the cost of one read.
+
+Accesses per cycle
+~~~~~~~~~~~~~~~~~~
+
+A fragment takes at least two cycles and starts a new page, and a page holds two words. A fragment of ``n`` words therefore brings ``ceil(n/2)`` pages in ``max(2, n)`` cycles, which is at most 2/3 of a page per cycle (three-word fragments), and 1/2 for one- and two-word fragments. The reader's walk reads one entry for each page that it reads out, and one-word pages let it walk a page per cycle while it works off a backlog.
+
+.. list-table:: Link table accesses by requester (both streams at full rate)
+   :header-rows: 1
+
+   * - requester
+     - access
+     - most per cycle
+     - one-page fragments at full rate
+   * - spill (S)
+     - write, chain tail
+     - 1/2, one per run of spills
+     - 0 in steady traffic
+   * - refill (F)
+     - read, chain head
+     - 1/2, a grant and then a pull
+     - 0 in steady traffic, 1/2 after an output stall
+   * - splice (Z)
+     - write, chain tail
+     - one per dropped datagram
+     - rare
+   * - engine's successor read (E)
+     - read
+     - 1/2, one per inner fill
+     - rare
+   * - reader's walk (R)
+     - read
+     - 1
+     - 1/2
+   * - writer, own writes (W)
+     - write
+     - 2/3
+     - 1/2
+   * - writer, predecessor writes (P)
+     - write, or read and write
+     - 1/2, one per fragment
+     - 0 in order (merged into the writer's record), up to 1/2 with datagrams interleaved
+
+Freed pages go back into the free-page queue, so in steady traffic at the same rate on both sides the free chain is neither read nor written. A refill needs the queue below half (8 of 16), and a spill that writes needs it full, so a refill and a spill that writes never meet in one cycle, and neither meets the other within the four cycles that the queue needs to cross from 8 to 16. With one-page fragments of two datagrams interleaved, every fragment's predecessor was written four cycles earlier, so each fragment brings R, W and P, three accesses per two cycles against four that the two macros give. A cache miss adds a merge read, four per two cycles. A refill at the low mark on top of that is a burst that ends when ``page_hold`` stops the engine.
+
+Arbitration
+~~~~~~~~~~~
+
+Each macro grants one access per cycle, chosen among the requests whose page has its parity, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - priority
+     - request
+     - reason
+   * - 1
+     - spill that writes
+     - a freed page can't wait, and it comes once per run of spills
+   * - 2
+     - refill below the low mark
+     - ``page_hold`` holds the engine until the queue refills
+   * - 3
+     - splice below the low mark or aged 8 cycles
+     - frees a whole chain, as in the block
+   * - 4
+     - engine's successor read
+     - holds the engine's stage D
+   * - 5
+     - reader's walk, refused in each of the last two cycles
+     - bounds the walk's wait behind the writer
+   * - 6
+     - writer (own write, predecessor write, merge read or merged write)
+     - the writer offers one request per cycle, its queue head, and needs a cycle for each at full rate
+   * - 7
+     - reader's walk
+     - walks up to four pages ahead of its page reads
+   * - 8
+     - splice
+     - as in the block
+   * - 9
+     - refill
+     - the queue is above the low mark
+
+The successor read and the reader share the response path, so at most one of them is granted in a cycle, the successor read first, as in the block. The refill and the merge read each have a response register of their own, so two reads can be made in one cycle in different macros. The chain rules stay as in the block: a splice waits in a cycle with a spill that writes or with a reader release, and a splice behind a spill that needs no write is joined behind the spilled page. A request that is refused keeps its place and asks again in the next cycle, so no access is lost. The spill is the only request that is never refused, since nothing outranks it and only one spill comes in a cycle.
+
+The writer offers only the head of its link queue, one request per cycle, and at full rate with datagrams interleaved its own and predecessor writes need every cycle, so it stands above the reader. The reader keeps its walk because it walks up to four pages ahead of its page reads, and a page is read in one or two cycles, so a walk refused for a few cycles costs no output word while its slots are full. After two refused cycles in a row the walk goes ahead of the writer. The refill keeps its pace of one page every second cycle below the low mark, because only a spill outranks it, and no spill writes while the queue is below half.
+
+Reads and writes of one entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An entry lives in one macro, and a macro makes one access per cycle, so a read and a write of the same entry never meet in one cycle. A read returns the entry as written before the cycle of its grant. The engine still reads a successor only when the writer reports no pending write of that page. The writer's pending-write answer must now cover a queued write through the cycle in which its write is made, which is later than in the block while it waits for its macro or for its merge read: the write leaves the writer's queue only when its write, the merged write included, is granted. A predecessor write's merge read of a page never meets another write of that page, because only the writer writes a page of an open datagram, in queue order, and the successor read and the reader do not read it while it is pending.
+
+Worked cases
+~~~~~~~~~~~~
+
+Two datagrams A and B, one-page fragments of two words, interleaved at full rate, both streams at full rate. Each fragment brings the own write of its page and the predecessor write of the page of its datagram's previous fragment, which the cache holds, and the reader reads one entry every second cycle. Pages are named ``a1``, ``b1``, ``a2`` and so on, with their parity, and the cycle is that of the grant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - writer's head
+     - reader's walk
+     - even macro
+     - odd macro
+   * - t
+     - own write of ``a2`` (o)
+     - ``x3`` (e)
+     - R ``x3``
+     - W ``a2``
+   * - t+1
+     - predecessor write of ``a1`` (e)
+     - none
+     - P ``a1``
+     - idle
+   * - t+2
+     - own write of ``b2`` (e)
+     - ``x4`` (e)
+     - W ``b2``
+     - idle
+   * - t+3
+     - predecessor write of ``b1`` (o)
+     - ``x4`` (e), refused once
+     - R ``x4``
+     - P ``b1``
+   * - t+4
+     - own write of ``a3`` (e)
+     - none
+     - W ``a3``
+     - idle
+
+The writer's head is granted in every cycle, so its queue does not grow, and the walk loses a cycle when its page shares the writer's macro, which its four slots cover. A predecessor write that misses the cache takes a merge read and the write, two of the writer's cycles, so a run of misses at full rate would hold the writer's verdicts. The cache's eight entries cover the interleaved and reversed orders of the workload.
+
+The worst cycle that can occur brings a refill at the low mark, a splice, a spill that needs no write, the reader and the writer together. With the refill's chain head even, the splice's chain tail odd, the walk's page even and the writer's page odd:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - even macro
+     - odd macro
+     - waiting
+   * - t
+     - F (priority 2)
+     - Z (priority 3)
+     - R, W
+   * - t+1
+     - R
+     - W
+     - none (F pulls its page)
+   * - t+2
+     - F, its next chain page if even, else R's next page
+     - W's next request
+     - as they fall
+
+The reader loses one cycle of its walk, which its slots cover, and the writer one cycle.
+
+Floorplan, grid and clock
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two link macros (8.36 by 42.0 um each) stand as a column against the back of ``u_page_b0_lo``, ``u_link_even`` on ``u_link_odd``, from 22.68 to 106.68 um, level with the page halves, in ``R0`` so that their pins face west (estimate x 111.58 um, a halo of 2.0 um from the page column). The page manager's arbitration, the reader's walk and the writer's link queue are placed in front of those pins, between the descriptor side and the page buffer, where the refill, the successor read and the writer's link fields meet. The register file stood at the north edge and took 8.4 um of the north band. The column leaves the north band open from the tag macro to the east edge, which the input port, the writer's control and the north-edge clock tap use. The pin edges of the two macros lie one above the other, read data lowest, so both macros' read data face the reader's walk on the south side and their addresses face the writer on the north side.
+
+The column takes 702 um2 of core against the register file's 281 um2, so the starting utilization rises by about 1.3% over the tile's 56.4% (estimate), and the placement density and the region densities are read again at the first placement. The grid is the tile's. The two macros add 1.5 mW to the static drop budget against the register file's 1.5 mW, and their M4 supply pins take the M5 straps that cross the column.
+
+The trunk of release 1.8 runs along a row of the south band, so the north edge lay about 117 um from its taps and ``in_ready``'s register came 55.7 ps after the mean clock arrival at SS, 3.1 ps inside the limit of 58.8 ps, while 2,278 hold buffers stood at the port inputs (run r48). The derivative's trunk has two rows, the south band's at 8.1 um and the north band's at 116.1 um, each with the tile's two levels and four taps. A split buffer at mid-height on the descriptor side, 54 um from either row along equal wire, feeds both roots, and the entry buffers carry ``clk`` from its pin to the split. Every register then lies within about 54 um vertically of a tap, and the farthest about 85 um of tree from it against 145 um in release 1.8. The shorter tree lowers the mean insertion at SS and FF, which lowers the hold that the fragment inputs must buy with their minimum input delay of 0, and brings the north-edge port registers within their tap's tree. The aim is every port register at least 15 ps inside the limit at every corner and at most 1,500 hold buffers at the port inputs. The input gates keep their aim of 30 ps ahead, which the first clock tree reads again.
+
+Timing
+~~~~~~
+
+``fakeram7_256x32`` gives its read data 218 ps after its clock and takes address and data 50 ps before it, as the register file did. The reader's walk takes the next page from the response in the same cycle, so the response's two-macro select and the parity of that page now feed the arbitration before the address reaches the macros. The path gains the 2:1 select of the response and the arbitration of one macro, about 40 ps at SS (estimate), against release 1.8's worst slack of +38.2 ps at SS (run r49). The link macros are clocked ahead of their writers as the other memories, which the read paths gain as well, and the first placement's path report decides whether the walk needs LVT cells.
