@@ -2,6 +2,7 @@
 """Fail if a withdrawn SRAM macro reaches a netlist or GDS, or if more than ten SRAM macros are used."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import Counter
@@ -52,6 +53,8 @@ def gds_macros(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--withdraw", action="append", default=[], metavar="PATTERN",
+                        help="shapes that a later memory release withdraws as well, as shell patterns")
     parser.add_argument("files", nargs="+", help="netlists (.v) or layouts (.gds, .gds.gz, .oas)")
     args = parser.parse_args()
 
@@ -64,7 +67,8 @@ def main():
         total = sum(instances.values())
         listing = ", ".join(f"{count} {name}" for name, count in sorted(instances.items())) or "none"
         print(f"{path}: {total} SRAM macros ({listing})")
-        withdrawn = sorted((set(instances) | defined) & WITHDRAWN)
+        withdrawn = sorted(name for name in set(instances) | defined
+                           if name in WITHDRAWN or any(fnmatch.fnmatchcase(name, pattern) for pattern in args.withdraw))
         if withdrawn:
             print(f"error: {path} holds the withdrawn macro {', '.join(withdrawn)}", file=sys.stderr)
             failed = True

@@ -28,6 +28,8 @@ def main():
                         help="period and target of one clock of the copy, for a grade at another period; repeated")
     parser.add_argument("--flow", nargs="+", metavar="FILE",
                         help="the design file's flow entry for the copy: the settings file, then the SDC files")
+    parser.add_argument("--macros", nargs="+", metavar="MACRO",
+                        help="the design file's memory macros for a copy whose patch changes them")
     parser.add_argument("--out", required=True, help="folder of the copy, under the project's root")
     parser.add_argument("--design", default="design.json")
     args = parser.parse_args()
@@ -74,6 +76,8 @@ def main():
         clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(value)
     if args.flow:
         design["flow"] = {"config": args.flow[0], "sdc": args.flow[1:]}
+    if args.macros:
+        design["macros"] = args.macros
     design["model"] = moved(design["model"])
     if args.own_bench:
         # the case files hold the model's expected reads, so the copy's model writes them again

@@ -2,6 +2,7 @@
 """List the memories of the installed ASAP7 kit and write the flow's memory list."""
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -50,8 +51,13 @@ def main():
                                                            "platforms", "asap7"))
     parser.add_argument("--require", action="append", default=[], metavar="MACRO",
                         help="a memory that the design instantiates")
+    parser.add_argument("--withdraw", action="append", default=[], metavar="PATTERN",
+                        help="shapes that a later memory release withdraws as well, as shell patterns")
     parser.add_argument("--out", required=True, help="folder for memories.tsv and memories.mk")
     args = parser.parse_args()
+
+    def withdrawn(name):
+        return name in WITHDRAWN or any(fnmatch.fnmatchcase(name, pattern) for pattern in args.withdraw)
 
     platform = Path(args.platform)
     lef_dir = platform / "lef"
@@ -74,7 +80,7 @@ def main():
         lef, width, height = blocks[name]
         lib = cells.get(name)
         model = modules.get(name)
-        if name in WITHDRAWN:
+        if withdrawn(name):
             status = "withdrawn, left out"
         elif lib is None:
             status = "no Liberty"
@@ -86,7 +92,7 @@ def main():
               f"{'yes' if model else 'no':5} {status}")
 
     for name in args.require:
-        if name in WITHDRAWN:
+        if withdrawn(name):
             errors.append(f"{name} is required but withdrawn")
         elif name not in {entry[0] for entry in listed}:
             errors.append(f"{name} is required but not installed with LEF and Liberty")
