@@ -108,13 +108,19 @@ if {$along_width && [info exists trunk_row]} {
   set middle [expr {[$core yMin] + round($trunk_row * $dbu)}]
 }
 set trunk_input $core_clock_net
-if {[info exists trunk_entry]} {
+if {[info exists trunk_rows]} {
+  # two rows of taps, one in each band of a wide outline: the entry buffers carry clk along the pin's
+  # row to a split halfway between the rows, and the split feeds a root at the middle of each row
+  # over the same wire, so that every tap of either row sees the same tree
   set clk_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
   set pin_y [expr {([$clk_pin yMin] + [$clk_pin yMax]) / 2}]
   set entry_left [expr {[$core xMin] + round($macro_halo * $dbu)}]
+  set split_x [expr {[$core xMin] + round($trunk_split_x * $dbu)}]
+  set row_ys [lmap row $trunk_rows {expr {[$core yMin] + round($row * $dbu)}}]
+  set split_y [expr {([lindex $row_ys 0] + [lindex $row_ys end]) / 2}]
   for {set index 0} {$index < $trunk_entry} {incr index} {
     set entry [odb::dbInst_create $block $trunk_cell clk_trunk_entry$index]
-    set x [expr {$entry_left + $index * ($trunk_x - $entry_left) / $trunk_entry}]
+    set x [expr {$entry_left + $index * ($split_x - $entry_left) / $trunk_entry}]
     $entry setLocation $x [expr {$pin_y - [$trunk_cell getHeight] / 2}]
     $entry setPlacementStatus PLACED
     [$entry findITerm A] connect $trunk_input
@@ -122,41 +128,107 @@ if {[info exists trunk_entry]} {
     $trunk_input setSigType CLOCK
     [$entry findITerm Y] connect $trunk_input
   }
-}
-set root_net [trunk_buffer clk_trunk_root $centre $trunk_input]
-set nodes [list [list $root_net $centre $length clk_trunk_branch]]
-for {set level 1} {$level <= $trunk_levels} {incr level} {
-  set next {}
-  foreach node $nodes {
-    lassign $node net position span name
-    foreach side $sides {
-      set child_position [expr {$position + ($side in {north east} ? 1 : -1) * $span / 4}]
-      if {$level == $trunk_levels} {
-        set child_name clk_trunk_tap[llength $next]
-      } else {
-        set child_name ${name}_$side
-      }
-      lappend next [list [trunk_buffer $child_name $child_position $net] $child_position [expr {$span / 2}] $child_name]
-    }
-  }
-  set nodes $next
-}
-set tap_nets [lmap node $nodes { lindex $node 0 }]
-set tap_rows [lmap node $nodes { lindex $node 1 }]
+  set middle $split_y
+  set split_net [trunk_buffer clk_trunk_split $split_x $trunk_input]
 
-# every clk sink goes to the nearest tap
-foreach iterm [$core_clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[string match clk_trunk_* [$inst getName]]} continue
-  set position [lindex [$inst getLocation] [expr {$along_width ? 0 : 1}]]
-  set nearest 0
-  for {set index 1} {$index < [llength $tap_rows]} {incr index} {
-    if {abs($position - [lindex $tap_rows $index]) < abs($position - [lindex $tap_rows $nearest])} {
-      set nearest $index
+  set tap_nets {}
+  set tap_places {}
+  foreach row_y $row_ys row_name {south north} {
+    set middle $row_y
+    set root_net [trunk_buffer clk_trunk_${row_name}_root $centre $split_net]
+    set nodes [list [list $root_net $centre $length clk_trunk_${row_name}]]
+    for {set level 1} {$level <= $trunk_levels} {incr level} {
+      set next {}
+      foreach node $nodes {
+        lassign $node net position span name
+        foreach side $sides {
+          set child_position [expr {$position + ($side eq "east" ? 1 : -1) * $span / 4}]
+          if {$level == $trunk_levels} {
+            set child_name clk_trunk_tap[expr {[llength $tap_nets] + [llength $next]}]
+          } else {
+            set child_name ${name}_$side
+          }
+          lappend next [list [trunk_buffer $child_name $child_position $net] $child_position [expr {$span / 2}] $child_name]
+        }
+      }
+      set nodes $next
+    }
+    foreach node $nodes {
+      lappend tap_nets [lindex $node 0]
+      lappend tap_places [list [lindex $node 1] $row_y]
     }
   }
-  $iterm disconnect
-  $iterm connect [lindex $tap_nets $nearest]
+
+  # every clk sink goes to the nearest tap of either row
+  foreach iterm [$core_clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match clk_trunk_* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set nearest 0
+    set nearest_distance inf
+    foreach place $tap_places {
+      lassign $place tap_x tap_y
+      set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+      if {$distance < $nearest_distance} {
+        set nearest_distance $distance
+        set nearest [lsearch -exact $tap_places $place]
+      }
+    }
+    $iterm disconnect
+    $iterm connect [lindex $tap_nets $nearest]
+  }
+} else {
+  set trunk_input $core_clock_net
+  if {[info exists trunk_entry]} {
+    set clk_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+    set pin_y [expr {([$clk_pin yMin] + [$clk_pin yMax]) / 2}]
+    set entry_left [expr {[$core xMin] + round($macro_halo * $dbu)}]
+    for {set index 0} {$index < $trunk_entry} {incr index} {
+      set entry [odb::dbInst_create $block $trunk_cell clk_trunk_entry$index]
+      set x [expr {$entry_left + $index * ($trunk_x - $entry_left) / $trunk_entry}]
+      $entry setLocation $x [expr {$pin_y - [$trunk_cell getHeight] / 2}]
+      $entry setPlacementStatus PLACED
+      [$entry findITerm A] connect $trunk_input
+      set trunk_input [odb::dbNet_create $block clk_trunk_entry${index}_net]
+      $trunk_input setSigType CLOCK
+      [$entry findITerm Y] connect $trunk_input
+    }
+  }
+  set root_net [trunk_buffer clk_trunk_root $centre $trunk_input]
+  set nodes [list [list $root_net $centre $length clk_trunk_branch]]
+  for {set level 1} {$level <= $trunk_levels} {incr level} {
+    set next {}
+    foreach node $nodes {
+      lassign $node net position span name
+      foreach side $sides {
+        set child_position [expr {$position + ($side in {north east} ? 1 : -1) * $span / 4}]
+        if {$level == $trunk_levels} {
+          set child_name clk_trunk_tap[llength $next]
+        } else {
+          set child_name ${name}_$side
+        }
+        lappend next [list [trunk_buffer $child_name $child_position $net] $child_position [expr {$span / 2}] $child_name]
+      }
+    }
+    set nodes $next
+  }
+  set tap_nets [lmap node $nodes { lindex $node 0 }]
+  set tap_rows [lmap node $nodes { lindex $node 1 }]
+
+  # every clk sink goes to the nearest tap
+  foreach iterm [$core_clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match clk_trunk_* [$inst getName]]} continue
+    set position [lindex [$inst getLocation] [expr {$along_width ? 0 : 1}]]
+    set nearest 0
+    for {set index 1} {$index < [llength $tap_rows]} {incr index} {
+      if {abs($position - [lindex $tap_rows $index]) < abs($position - [lindex $tap_rows $nearest])} {
+        set nearest $index
+      }
+    }
+    $iterm disconnect
+    $iterm connect [lindex $tap_nets $nearest]
+  }
 }
 foreach net $tap_nets {
   puts "clock tree: [$net getName] has [llength [$net getITerms]] sinks"

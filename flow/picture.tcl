@@ -12,7 +12,8 @@ while {[gets $memories line] >= 0} {
 close $memories
 set name $::env(FLOW_PICTURE)
 read_def $build/$name.def
-save_image -width 480 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/${name}_picture_full.png
+set width [expr {[info exists ::env(FLOW_PICTURE_WIDTH)] ? $::env(FLOW_PICTURE_WIDTH) : 480}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/${name}_picture_full.png
 
 # a second picture with only the macros and the cells that a pattern names, to show where they stand
 if {[info exists ::env(FLOW_PICTURE_ONLY)]} {

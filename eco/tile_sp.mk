@@ -1,0 +1,43 @@
+# the memory derivative (release 1.9): ECO 2's copy with the run schedule, then the link table on
+# two single-port SRAMs, in a copy of its own with a memory list that leaves out the register files
+TILE_SP_DIR := build/tile_sp
+TILE_SP_PATCH := eco/fre_tile_sp.patch
+TILE_SP_SRC := $(TILE_SP_DIR)/src
+TILE_SP_DESIGN := $(TILE_SP_SRC)/design.json
+TILE_SP_SYNTH_DIR := $(TILE_SP_DIR)/synth
+TILE_SP_SYNTH_NETLIST := $(TILE_SP_SYNTH_DIR)/fre.v
+TILE_SP_KIT_DIR := $(TILE_SP_DIR)/kit
+TILE_SP_MEMORY_LIST := $(TILE_SP_KIT_DIR)/memories.tsv
+TILE_SP_WITHDRAWN := fakeregfile_*
+TILE_SP_MEMORIES := fakeram_256x128 fakeram7_64x256 fakeram7_128x64 fakeram7_256x32
+
+.PHONY: tile-sp-kit tile-sp-src tile-sp-synth
+tile-sp-kit: $(TILE_SP_MEMORY_LIST)
+tile-sp-src: $(TILE_SP_DESIGN)
+tile-sp-synth: $(TILE_SP_SYNTH_NETLIST)
+
+$(TILE_SP_MEMORY_LIST): FORCE
+	@python3 scripts/kit_memories.py --out $(TILE_SP_KIT_DIR) --withdraw '$(TILE_SP_WITHDRAWN)' \
+	  $(addprefix --require ,$(TILE_SP_MEMORIES)) > /dev/null
+
+$(eval $(call stamp,tile_sp_src,$(ECO1_PATCH) $(ECO2_PATCH) $(SCHEDULE_PATCH) $(TILE_SP_PATCH) scripts/eco_copy.py \
+  design.json $(SOURCES) $(wildcard model/*.py) $(wildcard tb/*.sv)))
+$(TILE_SP_DESIGN): $(STAMP_DIR)/tile_sp_src.sha
+	python3 scripts/eco_copy.py --patch $(ECO1_PATCH) --patch $(ECO2_PATCH) --patch $(SCHEDULE_PATCH) \
+	  --patch $(TILE_SP_PATCH) --own-bench --bench-run '$(SCHEDULE_RUN)' --macros $(TILE_SP_MEMORIES) \
+	  --out $(TILE_SP_SRC)
+
+TILE_SP_COPY_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TILE_SP_DESIGN)"))["files"]))' \
+  2>/dev/null)
+$(eval $(call stamp,tile_sp_synth,tools/synth.tcl $(TILE_SP_DESIGN) $(FLOW_SDC) constraints/fre.sdc $(TILE_SP_MEMORY_LIST)))
+$(eval $(call synth_copy,$(TILE_SP_SYNTH_DIR),$(STAMP_DIR)/tile_sp_synth.sha,tile_sp_synth,$$(TILE_SP_COPY_SOURCES),$(TILE_SP_MEMORY_LIST)))
+
+# no withdrawn shape in the derivative's netlists and GDS, by the macro check and by the kit cell
+# check against the derivative's memory list; both must fail on release 1.8's netlist
+TILE_SP_MACRO_CHECK = python3 scripts/check_macros.py --withdraw '$(TILE_SP_WITHDRAWN)'
+TILE_SP_KIT_CELL_CHECK = python3 scripts/check_kit_cells.py --memory-list $(TILE_SP_MEMORY_LIST) \
+  $(addprefix --lef ,$(KIT_CELL_LEFS))
+.PHONY: tile-sp-withdrawn-bad
+tile-sp-withdrawn-bad: $(TILE_SP_MEMORY_LIST) $(TILE_FLOW_DIR)/fre_final.v
+	$(call fails,tile_sp_withdrawn_macro,$(TILE_SP_MACRO_CHECK) $(TILE_FLOW_DIR)/fre_final.v)
+	$(call fails,tile_sp_withdrawn_kit_cell,$(TILE_SP_KIT_CELL_CHECK) $(TILE_FLOW_DIR)/fre_final.v)

@@ -1,0 +1,24 @@
+# settings of the memory derivative: the tile's settings, then what the derivative sets otherwise,
+# by stage
+source [file join [file dirname [info script]] settings_tile.tcl]
+
+# floorplan
+# the link table's two macros stand as a column against the back of u_page_b0_lo with their pins
+# facing west, below the north band, which the register file's place at the north edge no longer cuts
+set tile_macros {
+  u_page_b0_lo fakeram_256x128 122.040 22.680 MY
+  u_page_b1_lo fakeram_256x128 168.750 22.680 R0
+  u_page_b0_hi fakeram_256x128 186.570 22.680 MY
+  u_page_b1_hi fakeram_256x128 233.280 22.680 R0
+  u_tag fakeram7_64x256 0.000 78.030 MY
+  u_hole_hi fakeram7_128x64 0.000 55.890 MY
+  u_hole_lo fakeram7_128x64 0.000 33.750 MY
+  u_state fakeram7_128x64 0.000 11.610 MY
+  u_link_odd fakeram7_256x32 112.590 21.600 R0
+  u_link_even fakeram7_256x32 112.590 64.530 R0
+}
+
+# clock tree
+# taps on a row of each band, fed from a split on the descriptor side halfway between the rows
+set trunk_rows {8.1 116.1}
+set trunk_split_x 108.0
