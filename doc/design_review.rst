@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. S4 to S9 come from a review of the storage units after they were changed to name each fragment's pages at its descriptor, made from the requirements, the plan, the interface chapter and the unit chapters alone. S10 to S15 come from a review of the bank schedule in which the reader names its bank, made from the requirements, the plan and the unit chapters alone before that RTL was committed. S16 to S22 come from a review of the schedule in which the writer places the pages and parks words, of the late successor of an inner fill and of the lookup's holding register, made from the requirements, the plan and the unit chapters alone after that RTL was written. S23 to S25 come from a review of the schedule in which the reader always keeps its bank and the writer waits in a queue of 20 words, made from the requirements, the plan and the unit chapters alone after that RTL was written. S26 to S30 come from a review of the gated memory clocks, made from the requirements, the plan, the interface and unit chapters, the RTL and the macro models after that RTL was written, with the clock tree databases of the flow at that time. S31 to S42 come from a review of ECO 1, made from the interface chapter's change, the RTL patch, the ECO method and the changed netlist after they were written. S43 to S55 come from a review of the spare cells of release 1.5, made apart from their plan, from the requirements, the plan's Spare cells section, the spare stage and check, the RTL of ECO 1's patched copy and release 1.5's first final layout (run r30). Four likely fixes of control logic (S43 to S46) were made in metal on copies of that layout's final database and timed with the flow's extraction (run r31), and the plan and the release layout take the fixes given. S56 to S61 come from a review of ECO 2's plan (the ECO method, ECO 2) made apart from it, from the requirements, the interface chapter, the RTL patch, the plan and release 1.5's layout, with proofs of the named nets' functions on release 1.5's final netlist and timing of release 1.5's routed database with the flow's extraction (run r36); the layout of run r35 was read to confirm findings. It found no high or medium fault. S62 to S71 come from a review of the plan's 1 GHz grade section, made apart from it, from the requirements, the plan, the timing study of release 1.6's layout at 1.000 ns (run r40), the sign-off reports of the grade's layouts (runs r41 and r42) and timing sessions of its own on those layouts with sign-off's parasitics or extraction rules (run r43). It stopped at five serious faults, two high and three medium. The RTL was checked against each case. Runs are those of the verification chapter. S72 to S81 come from a review of the plan's Tile derivative section, made from the requirements and that section alone before the tile's first layout, with its figures recomputed from the kit's LEF, Liberty and wire RC. It stopped at five serious faults, one high and four medium, and gave five lesser points.
+The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. S4 to S9 come from a review of the storage units after they were changed to name each fragment's pages at its descriptor, made from the requirements, the plan, the interface chapter and the unit chapters alone. S10 to S15 come from a review of the bank schedule in which the reader names its bank, made from the requirements, the plan and the unit chapters alone before that RTL was committed. S16 to S22 come from a review of the schedule in which the writer places the pages and parks words, of the late successor of an inner fill and of the lookup's holding register, made from the requirements, the plan and the unit chapters alone after that RTL was written. S23 to S25 come from a review of the schedule in which the reader always keeps its bank and the writer waits in a queue of 20 words, made from the requirements, the plan and the unit chapters alone after that RTL was written. S26 to S30 come from a review of the gated memory clocks, made from the requirements, the plan, the interface and unit chapters, the RTL and the macro models after that RTL was written, with the clock tree databases of the flow at that time. S31 to S42 come from a review of ECO 1, made from the interface chapter's change, the RTL patch, the ECO method and the changed netlist after they were written. S43 to S55 come from a review of the spare cells of release 1.5, made apart from their plan, from the requirements, the plan's Spare cells section, the spare stage and check, the RTL of ECO 1's patched copy and release 1.5's first final layout (run r30). Four likely fixes of control logic (S43 to S46) were made in metal on copies of that layout's final database and timed with the flow's extraction (run r31), and the plan and the release layout take the fixes given. S56 to S61 come from a review of ECO 2's plan (the ECO method, ECO 2) made apart from it, from the requirements, the interface chapter, the RTL patch, the plan and release 1.5's layout, with proofs of the named nets' functions on release 1.5's final netlist and timing of release 1.5's routed database with the flow's extraction (run r36); the layout of run r35 was read to confirm findings. It found no high or medium fault. S62 to S71 come from a review of the plan's 1 GHz grade section, made apart from it, from the requirements, the plan, the timing study of release 1.6's layout at 1.000 ns (run r40), the sign-off reports of the grade's layouts (runs r41 and r42) and timing sessions of its own on those layouts with sign-off's parasitics or extraction rules (run r43). It stopped at five serious faults, two high and three medium. The RTL was checked against each case. Runs are those of the verification chapter. S72 to S81 come from a review of the plan's Tile derivative section, made from the requirements and that section alone before the tile's first layout, with its figures recomputed from the kit's LEF, Liberty and wire RC. It stopped at five serious faults, one high and four medium, and gave five lesser points. S82 to S90 come from a review of the plan's Single-port link table section, made from the requirements, that section and the unit chapters alone before the derivative's RTL was written, with the macro's LEF and Liberty. It stopped at five serious faults, three high and two medium, and gave four lesser points. The section was then changed as given, and the RTL follows the changed section.
 
 .. list-table::
    :header-rows: 1
@@ -482,3 +482,48 @@ The plan was reviewed before design work from the requirements and the plan alon
      - low
      - The plan gives the shares with the stacks and reads the first global route's congestion map against them.
      - the tile's global routing, no overflow after run r47's changes
+   * - S82
+     - Merge reads at full rate. The section kept the own fields in the link macros and made a predecessor write that missed a cache of the last eight own writes read the entry before writing it. With nine datagrams of one-page fragments interleaved, every predecessor is the ninth newest own write, so every fragment costs the writer's head an own write, a merge read and the merged write, three cycles for a two-cycle fragment, and the input falls to at most 667 words per 1,000 cycles.
+     - high
+     - Taken: the own fields of all 256 pages move into a table of flops in the page manager, and the link macros keep only the next-page fields, so every macro write names all the fields that its row holds and no write needs a read. The cache and the merge read are dropped.
+     - the bench's ``workload`` run (interleaved and shuffled phases at full rate) and the directed run ``link_worst`` on the derivative's copy, 1,000 words in per 1,000 cycles
+   * - S83
+     - Writer and walk on one macro. The writer offers only its queue head and at full rate needs every cycle, while the walk, aged only after two refusals, took the writer's cycles. With one-word pages the walk gains no lead back, so every refusal costs an output word.
+     - high
+     - Taken: an own write that names no next page takes no macro, so the writer needs at most one macro write per page. The reader reports when its walk has at most one page record ahead, and only then does the walk go ahead of the writer. Not taken: a writer that offers one request for each macro, which the lower load makes unnecessary.
+     - the ``workload`` and ``long_readout`` runs on the derivative's copy; the directed run ``link_worst`` (one-word pages read back to back with the input at full rate), and its mutant with the walk always ahead of the writer, which must fail
+   * - S84
+     - Link column. A column of the two macros against the back of ``u_page_b0_lo`` from 22.68 to 106.68 um rebuilds the wall between the descriptor side and the page buffer that failed to route in run r46.
+     - high
+     - Taken: the two macros stand at the north edge where the register file stood, facing each other across a channel of 10.48 um, so that the descriptor side stays open below 80.6 um.
+     - the derivative's global route overflow and congestion map at its first placement
+   * - S85
+     - Walk path across the column. With the macros stacked, the walk's path from the lower macro's read data to the upper macro's address runs about 80 um, 60 to 71 ps of wire on top of about 40 ps of logic, more than release 1.8's slack of +38.2 ps, and the two macros' clock advances can differ by up to 55 ps.
+     - medium
+     - Taken: the facing pair of S84 puts both macros' read data within the channel of both addresses. The clock tree stage reports both link macros' advances, and the first placement's path report decides on LVT cells. Not taken: one clock gate for both macros, which would clock both in every access.
+     - the derivative's placement and clock tree timing reports; sign-off's ``slack`` check
+   * - S86
+     - Straps over the link macros. At x 111.58 um the column got a whole strap of only one net, and the grid has no M5 straps, so the section's supply statement was wrong.
+     - medium
+     - Taken: each macro stands under a whole M9 pair, ``u_link_even`` under pair 8 and ``u_link_odd`` under pair 10, and each is charged 1.5 mW.
+     - the power grid stage and sign-off's ``grid`` and ``ir`` checks
+   * - S87
+     - North trunk row. Its westernmost tap falls on the tag macro, and the path from the pin to a root grows by about 107 um, so the mean insertion does not fall as the section claimed.
+     - low
+     - Taken: the section states the longer path, the tap's move by legalization, and a trial tree's latency. The hold buffer and port skew aims are read from the derivative's first clock tree.
+     - the clock tree stage's latency and port gate reports; sign-off's ``clocks`` check; the final checks' hold buffer count
+   * - S88
+     - The own-field cache's update point and reset were not stated, and a stale entry could name a page's earlier use.
+     - low
+     - The cache is dropped (S82). The own-field table is written when the writer's entry leaves the queue and read only for complete chains, and it needs no reset.
+     - the bench's ``resets`` run on the derivative's copy
+   * - S89
+     - The starting utilization rises to the floorplan step's warning of 58%.
+     - low
+     - The section counts the macros and the own-field table, about 60%, and accepts the warning, since the region densities decide at placement.
+     - the floorplan check's utilization and region densities at the first placement
+   * - S90
+     - The successor read can now be refused on its macro, so the context engine chapter's wait bound for an inner fill no longer holds.
+     - low
+     - The section and the context engine chapter state the new bound of at most two more cycles.
+     - the bench's ``reverse``, ``random_1`` and ``random_2`` runs on the derivative's copy

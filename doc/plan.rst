@@ -1007,49 +1007,49 @@ Tile and block
 Single-port link table
 ----------------------
 
-The memory derivative, configuration ``fre_tile_sp`` (release 1.9), takes release 1.8's place in the chip for a memory release that withdraws the two-port register files as well as ``fakeram7_256x256``. It keeps the tile's outline, pins and pin order and release 1.6's function at 850 MHz, and ``ID`` reads revision 0x03 (0x46524503). The link table moves from ``fakeregfile_128x64`` to two single-port ``fakeram7_256x32`` macros, so the tile holds ten macros. The change is a patch applied after ECO 2's to its own copy. It touches the link table's wrapper, the page manager, the top level and the register block's ``ID``, and no other unit.
+The memory derivative, configuration ``fre_tile_sp`` (release 1.9), takes release 1.8's place in the chip for a memory release that withdraws the two-port register files as well as ``fakeram7_256x256``. It keeps the tile's outline, pins and pin order and release 1.6's function at 850 MHz, and ``ID`` reads revision 0x03 (0x46524503). The link table moves from ``fakeregfile_128x64`` to two single-port ``fakeram7_256x32`` macros, so the tile holds ten macros. The change is a patch applied after ECO 2's to its own copy. It touches the link table's wrapper, the page manager, the reader's link request, the top level and the register block's ``ID``.
 
-Review item R1 chose the two-port register file because a single-port table would need up to 1.5 accesses per cycle with both streams at full rate. That stands for one single-port macro, and the kit's ``fakeram7_256x32`` also has no write mask. The derivative therefore splits the entries over two macros by page parity, so that two accesses can be made in one cycle, and writes whole entries, with the one write that must keep fields it does not know read first.
+Review item R1 chose the two-port register file because a single-port table would need up to 1.5 accesses per cycle with both streams at full rate. That stands for one single-port macro, and the kit's ``fakeram7_256x32`` also has no write mask, where the register file's writes were masked to the fields that the writer named. The derivative therefore splits the table in two ways. The entries are spread over two macros by page parity, so that two accesses can be made in one cycle. A page's own fields move into flops, so that every write to a macro names all the fields that the macro holds and no write needs a read first.
 
-Entries and macros
-~~~~~~~~~~~~~~~~~~
+Entries, macros and flops
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``u_link_even`` holds the entries of the even pages and ``u_link_odd`` those of the odd pages, each at row ``page[7:1]``, one 31-bit entry in bits 30:0 of a row. Rows 128 to 255 of each macro are not used, and address bit 7 is tied low. Each macro sits behind its own ``fre_sram_link`` wrapper with one clock gate, which runs the macro's clock only in a cycle that reads or writes it.
+An entry has the page's next-page fields (``next_bank``, ``next_page``, ``has_next``, bits 9:0 of ``link_entry_t``) and its own fields (``fragment_end``, ``last_bytes``, ``two_words``, bits 16:10). The next-page fields of the even pages are kept in ``u_link_even`` and those of the odd pages in ``u_link_odd``, each at row ``page[7:1]`` in bits 9:0 of the row, with bits 31:10 written as zero. Rows 128 to 255 of each macro are not used, and address bit 7 is tied low. Each macro sits behind its own ``fre_sram_link`` wrapper with one clock gate, which runs the macro's clock only in a cycle that reads or writes it.
 
-The register file masked each write to the fields that the writer named: the page's own fields (``fragment_end``, ``last_bytes``, ``two_words``, bits 16:10) or its next-page fields (``next_bank``, ``next_page``, ``has_next``, bits 9:0). Without a mask every write replaces the whole entry, which is safe where the other fields are not needed.
+The own fields of all 256 pages are kept in the page manager's own-field table, 256 entries of 7 bits in flops, each entry clock-gated by its write. They are written by every writer write that names them, in the cycle in which that write leaves the writer's queue, and read by the reader's walk one cycle after its grant, from the page that it names. The table has no reset, because a page's own fields are always written before its chain can complete. Register file and flops together hold what the register file held, and the walk's response is unchanged.
 
-.. list-table:: Link writes and the fields that they keep
+.. list-table:: Link writes and where they go
    :header-rows: 1
 
    * - write
      - fields named
-     - fields of the entry that are live
-     - how it is made
+     - link macro
+     - own-field table
    * - writer, page with its successor known
      - own and next
-     - none besides these
-     - one write
+     - one write of the page's row
+     - written
    * - writer, last page of a fragment whose successor is not known
      - own
-     - none, since no successor has been named yet
-     - one write, next fields written as not linked
+     - none
+     - written
    * - writer, predecessor's next page at a verdict
      - next
-     - own fields written earlier
-     - one write with the own fields taken from the own-field cache, else a merge (a read, then the write)
+     - one write of the predecessor's row
+     - none
    * - spill or splice onto the free chain
      - next
-     - none, since a free page's own fields are never read
-     - one write, own fields zero
+     - one write of the chain tail's row
+     - none
 
-The own-field cache holds the page and own fields of the last eight writer writes that carried own fields. A write that carries own fields replaces any entry of the same page, so the cache never names a page's earlier use. A predecessor write whose page is in the cache is made as one whole write. Otherwise the page manager reads the entry (the merge read), keeps its own fields in a register, and then writes the entry. The cache covers predecessors written up to eight own writes earlier, which at full rate is about 16 cycles, and the merge covers the rest at the cost of one read.
+The alternatives were worse. A predecessor write must keep the own fields that the page's earlier write set, and without a mask that takes a read before the write, three of the writer's cycles for a two-cycle fragment. A cache of recent own writes only defers that, because a fragment's predecessor can be older than any small cache once more than a few datagrams are interleaved (review item S82). Own fields and next-page fields in two macros split by field put the reader, the refill and every next-page write on one macro, 1.5 accesses per cycle with both streams at full rate, which is R1's case again.
 
 Accesses per cycle
 ~~~~~~~~~~~~~~~~~~
 
-A fragment takes at least two cycles and starts a new page, and a page holds two words. A fragment of ``n`` words therefore brings ``ceil(n/2)`` pages in ``max(2, n)`` cycles, which is at most 2/3 of a page per cycle (three-word fragments), and 1/2 for one- and two-word fragments. The reader's walk reads one entry for each page that it reads out, and one-word pages let it walk a page per cycle while it works off a backlog.
+A fragment takes at least two cycles and starts a new page, and a page holds two words. A fragment of ``n`` words therefore brings ``ceil(n/2)`` pages in ``max(2, n)`` cycles, at most 2/3 of a page per cycle (three-word fragments), and 1/2 for one- and two-word fragments. The reader's walk reads one entry for each page that it reads out, and one-word pages let it walk a page per cycle while it works off a backlog.
 
-.. list-table:: Link table accesses by requester (both streams at full rate)
+.. list-table:: Link macro accesses by requester (both streams at full rate)
    :header-rows: 1
 
    * - requester
@@ -1076,16 +1076,14 @@ A fragment takes at least two cycles and starts a new page, and a page holds two
      - read
      - 1
      - 1/2
-   * - writer, own writes (W)
-     - write
+   * - writer (W)
+     - write, a page's next-page fields
      - 2/3
-     - 1/2
-   * - writer, predecessor writes (P)
-     - write, or read and write
-     - 1/2, one per fragment
-     - 0 in order (merged into the writer's record), up to 1/2 with datagrams interleaved
+     - 1/2, whether the next page is written with the page or by the successor's verdict
 
-Freed pages go back into the free-page queue, so in steady traffic at the same rate on both sides the free chain is neither read nor written. A refill needs the queue below half (8 of 16), and a spill that writes needs it full, so a refill and a spill that writes never meet in one cycle, and neither meets the other within the four cycles that the queue needs to cross from 8 to 16. With one-page fragments of two datagrams interleaved, every fragment's predecessor was written four cycles earlier, so each fragment brings R, W and P, three accesses per two cycles against four that the two macros give. A cache miss adds a merge read, four per two cycles. A refill at the low mark on top of that is a burst that ends when ``page_hold`` stops the engine.
+Each page's next-page fields are written once, so the writer needs at most one macro write per page, and an own write that names no next page takes no macro. Freed pages go back into the free-page queue, so in steady traffic at the same rate on both sides the free chain is neither read nor written. A refill needs the queue below half (8 of 16), and a spill that writes needs it full, so a refill and a spill that writes never meet in one cycle, and neither follows the other within the four cycles that the queue needs to cross from 8 to 16. With one-page fragments at full rate, R and W bring one access per cycle against the two that the macros give, whatever the order of the fragments. A refill at the low mark on top of that is a burst that ends when ``page_hold`` stops the engine.
+
+The writer's queue still pops one entry per cycle, and at full rate with datagrams interleaved a fragment brings two entries, its own page's and its predecessor's, as in the block. An entry that writes only own fields is never refused, because it takes no macro.
 
 Arbitration
 ~~~~~~~~~~~
@@ -1111,14 +1109,14 @@ Each macro grants one access per cycle, chosen among the requests whose page has
      - engine's successor read
      - holds the engine's stage D
    * - 5
-     - reader's walk, refused in each of the last two cycles
-     - bounds the walk's wait behind the writer
+     - reader's walk with at most one page record ahead of its page reads
+     - the output is about to wait for the walk
    * - 6
-     - writer (own write, predecessor write, merge read or merged write)
-     - the writer offers one request per cycle, its queue head, and needs a cycle for each at full rate
+     - writer
+     - its queue head, one request per cycle, and at full rate it needs every cycle
    * - 7
      - reader's walk
-     - walks up to four pages ahead of its page reads
+     - up to four page records ahead of its page reads
    * - 8
      - splice
      - as in the block
@@ -1126,19 +1124,19 @@ Each macro grants one access per cycle, chosen among the requests whose page has
      - refill
      - the queue is above the low mark
 
-The successor read and the reader share the response path, so at most one of them is granted in a cycle, the successor read first, as in the block. The refill and the merge read each have a response register of their own, so two reads can be made in one cycle in different macros. The chain rules stay as in the block: a splice waits in a cycle with a spill that writes or with a reader release, and a splice behind a spill that needs no write is joined behind the spilled page. A request that is refused keeps its place and asks again in the next cycle, so no access is lost. The spill is the only request that is never refused, since nothing outranks it and only one spill comes in a cycle.
+The successor read and the reader share the response path, so at most one of them is granted in a cycle, the successor read first, as in the block. The refill has its own response register, so it can read one macro while the walk or the successor read reads the other. The chain rules stay as in the block: a splice waits in a cycle with a spill that writes or with a reader release, and a splice behind a spill that needs no write is joined behind the spilled page. A request that is refused keeps its place and asks again in the next cycle, so no access is lost. The spill is never refused, since nothing outranks it and only one spill comes in a cycle.
 
-The writer offers only the head of its link queue, one request per cycle, and at full rate with datagrams interleaved its own and predecessor writes need every cycle, so it stands above the reader. The reader keeps its walk because it walks up to four pages ahead of its page reads, and a page is read in one or two cycles, so a walk refused for a few cycles costs no output word while its slots are full. After two refused cycles in a row the walk goes ahead of the writer. The refill keeps its pace of one page every second cycle below the low mark, because only a spill outranks it, and no spill writes while the queue is below half.
+The writer stands above the walk, because it offers only the head of its queue and at full rate needs every cycle, while the walk runs up to four pages ahead of its page reads. The reader tells the page manager when its walk has at most one page record ahead (``link_request_urgent``), and the walk then goes ahead of the writer, so that a run of one-word pages, which the walk reads at one per cycle, never waits on the writer for more than one cycle (review item S83). The refill keeps its pace of one page every second cycle below the low mark, because only a spill outranks it, and no spill writes while the queue is below half. The successor read waits only for a spill, a refill below the low mark or an urgent splice on its macro, at most two cycles in a row, so an inner fill that meets only its successor waits at most two cycles more than in the block.
 
 Reads and writes of one entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An entry lives in one macro, and a macro makes one access per cycle, so a read and a write of the same entry never meet in one cycle. A read returns the entry as written before the cycle of its grant. The engine still reads a successor only when the writer reports no pending write of that page. The writer's pending-write answer must now cover a queued write through the cycle in which its write is made, which is later than in the block while it waits for its macro or for its merge read: the write leaves the writer's queue only when its write, the merged write included, is granted. A predecessor write's merge read of a page never meets another write of that page, because only the writer writes a page of an open datagram, in queue order, and the successor read and the reader do not read it while it is pending.
+An entry's next-page fields live in one macro, and a macro makes one access per cycle, so a read and a write of the same entry never meet in one cycle. A read returns the next-page fields as written before the cycle of its grant. The own-field table is written when a writer entry leaves the queue and read by the walk, which reads only chains that are complete, so their own fields were written earlier. The engine still reads a successor only when the writer reports no pending write of that page. The writer's pending-write answer must now cover a queued write through the cycle in which its macro write is granted, which can be later than in the block while it waits for its macro: the entry leaves the writer's queue only when that write is granted, so the answer needs no change.
 
 Worked cases
 ~~~~~~~~~~~~
 
-Two datagrams A and B, one-page fragments of two words, interleaved at full rate, both streams at full rate. Each fragment brings the own write of its page and the predecessor write of the page of its datagram's previous fragment, which the cache holds, and the reader reads one entry every second cycle. Pages are named ``a1``, ``b1``, ``a2`` and so on, with their parity, and the cycle is that of the grant.
+Two datagrams A and B, one-page fragments of two words, interleaved at full rate, both streams at full rate. Each fragment brings an own write of its page (its successor not yet known) and a predecessor write of the page of its datagram's previous fragment. The reader reads one entry every second cycle. Pages from the fresh-page counter go to A and B in turn, so all of A's pages can have one parity and all of B's the other. The cycle is that of the grant.
 
 .. list-table::
    :header-rows: 1
@@ -1149,34 +1147,34 @@ Two datagrams A and B, one-page fragments of two words, interleaved at full rate
      - even macro
      - odd macro
    * - t
-     - own write of ``a2`` (o)
-     - ``x3`` (e)
-     - R ``x3``
-     - W ``a2``
-   * - t+1
      - predecessor write of ``a1`` (e)
-     - none
-     - P ``a1``
+     - ``x3`` (e), three records ahead
+     - W ``a1``
+     - idle
+   * - t+1
+     - own write of ``a2`` (e), no macro
+     - ``x3`` (e), refused once
+     - R ``x3``
      - idle
    * - t+2
-     - own write of ``b2`` (e)
-     - ``x4`` (e)
-     - W ``b2``
-     - idle
-   * - t+3
      - predecessor write of ``b1`` (o)
-     - ``x4`` (e), refused once
-     - R ``x4``
-     - P ``b1``
-   * - t+4
-     - own write of ``a3`` (e)
      - none
-     - W ``a3``
+     - idle
+     - W ``b1``
+   * - t+3
+     - own write of ``b2`` (o), no macro
+     - ``x4`` (o)
+     - idle
+     - R ``x4``
+   * - t+4
+     - predecessor write of ``a2`` (e)
+     - none
+     - W ``a2``
      - idle
 
-The writer's head is granted in every cycle, so its queue does not grow, and the walk loses a cycle when its page shares the writer's macro, which its four slots cover. A predecessor write that misses the cache takes a merge read and the write, two of the writer's cycles, so a run of misses at full rate would hold the writer's verdicts. The cache's eight entries cover the interleaved and reversed orders of the workload.
+The writer's head leaves the queue in every cycle, so the queue does not grow, and the walk waits one cycle where its page shares the writer's macro, which its records cover.
 
-The worst cycle that can occur brings a refill at the low mark, a splice, a spill that needs no write, the reader and the writer together. With the refill's chain head even, the splice's chain tail odd, the walk's page even and the writer's page odd:
+The worst cycle that can occur brings a refill at the low mark, an urgent splice, a spill that needs no write, the reader and the writer together. With the refill's chain head even, the splice's chain tail odd, the walk's page even and the writer's page odd:
 
 .. list-table::
    :header-rows: 1
@@ -1194,22 +1192,24 @@ The worst cycle that can occur brings a refill at the low mark, a splice, a spil
      - W
      - none (F pulls its page)
    * - t+2
-     - F, its next chain page if even, else R's next page
+     - F again if its next chain page is even, else R's next page
      - W's next request
      - as they fall
 
-The reader loses one cycle of its walk, which its slots cover, and the writer one cycle.
+A run of one-word pages read back to back while the input runs at full rate: the walk reads one page per cycle, and its records fall to one ahead once the writer has taken its macro twice. From then on the walk is urgent and goes first on its macro, and the writer loses a cycle only where its page shares the walk's macro, at most one in two cycles. The writer's queue of four then holds at most three entries.
 
 Floorplan, grid and clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The two link macros (8.36 by 42.0 um each) stand as a column against the back of ``u_page_b0_lo``, ``u_link_even`` on ``u_link_odd``, from 22.68 to 106.68 um, level with the page halves, in ``R0`` so that their pins face west (estimate x 111.58 um, a halo of 2.0 um from the page column). The page manager's arbitration, the reader's walk and the writer's link queue are placed in front of those pins, between the descriptor side and the page buffer, where the refill, the successor read and the writer's link fields meet. The register file stood at the north edge and took 8.4 um of the north band. The column leaves the north band open from the tag macro to the east edge, which the input port, the writer's control and the north-edge clock tap use. The pin edges of the two macros lie one above the other, read data lowest, so both macros' read data face the reader's walk on the south side and their addresses face the writer on the north side.
+The two link macros (8.36 by 42.0 um each) stand at the north edge where the register file stood, facing each other across a channel. ``u_link_even`` is mirrored (``MY``, pins east) with its lower-left corner at x 85.428 um and ``u_link_odd`` unmirrored (``R0``, pins west) at x 104.274 um, both at y 82.62 um, so that their tops lie 0.39 um below the core's north edge, as the tag's do (estimate until the floorplan step builds them). Their pin edges face each other across 10.48 um, with the read data lowest, then the write data, the address, enables and clock, at the same heights on both sides. The walk's path from either macro's read data through the response select and the arbitration to both macros' addresses stays within the channel. The page manager's arbitration, the own-field table, the reader's walk and the writer's link queue are placed in and around the channel, next to the writer's control in the north band. A column against the back of ``u_page_b0_lo`` would have rebuilt the wall between the descriptor side and the page buffer that failed to route in run r46 (S84). The descriptor side stays open from west to east below 80.6 um (the halo's bottom).
 
-The column takes 702 um2 of core against the register file's 281 um2, so the starting utilization rises by about 1.3% over the tile's 56.4% (estimate), and the placement density and the region densities are read again at the first placement. The grid is the tile's. The two macros add 1.5 mW to the static drop budget against the register file's 1.5 mW, and their M4 supply pins take the M5 straps that cross the column.
+Each macro stands under a whole pair of M9 straps, ``u_link_even`` under pair 8 (straps at x 85.46 and 89.06 um) and ``u_link_odd`` under pair 10 (106.57 and 110.17 um), so each macro's M4 supply pins get both nets through the pair's via stacks (S86). The grid is the tile's. The two macros take 3.0 mW in the static drop analysis, 1.5 mW each, against the register file's 1.5 mW.
 
-The trunk of release 1.8 runs along a row of the south band, so the north edge lay about 117 um from its taps and ``in_ready``'s register came 55.7 ps after the mean clock arrival at SS, 3.1 ps inside the limit of 58.8 ps, while 2,278 hold buffers stood at the port inputs (run r48). The derivative's trunk has two rows, the south band's at 8.1 um and the north band's at 116.1 um, each with the tile's two levels and four taps. A split buffer at mid-height on the descriptor side, 54 um from either row along equal wire, feeds both roots, and the entry buffers carry ``clk`` from its pin to the split. Every register then lies within about 54 um vertically of a tap, and the farthest about 85 um of tree from it against 145 um in release 1.8. The shorter tree lowers the mean insertion at SS and FF, which lowers the hold that the fragment inputs must buy with their minimum input delay of 0, and brings the north-edge port registers within their tap's tree. The aim is every port register at least 15 ps inside the limit at every corner and at most 1,500 hold buffers at the port inputs. The input gates keep their aim of 30 ps ahead, which the first clock tree reads again.
+The pair takes 702 um2 against the register file's 281 um2, and the own-field table about 700 um2 of flops, gates and read multiplexer (estimate), so the starting utilization rises from the tile's 56.4% to about 60%, above the floorplan step's warning range of 48% to 58%, which the step reports as a warning (S89). The region densities are read again at the first placement.
+
+The trunk of release 1.8 runs along a row of the south band, so the north edge lay about 117 um from its taps and ``in_ready``'s register came 55.7 ps after the mean clock arrival at SS, 3.1 ps inside the limit of 58.8 ps, while 2,278 hold buffers stood at the port inputs (run r48). The derivative's trunk has two rows, the south band's at 8.1 um and the north band's at 116.1 um, each with the tile's two levels and four taps. A split buffer on the descriptor side at x 108 um, halfway between the rows, feeds both roots over 71 um of wire each, and the entry buffers carry ``clk`` from its pin to the split. Every register then lies within about 54 um vertically of a tap. The path from the pin to a root grows from 125 to about 232 um, so the trunk's insertion rises by about as much as the trees below the taps lose, and the mean insertion stays near release 1.8's (S87). The north row's westernmost tap falls on the tag macro and is moved by legalization to the nearest free site east of the tag's halo (S87). A trial clock tree on release 1.8's placed layout with these rows gave a latency of 396 to 418 ps by the tree builder, against 420 to 441 ps with the single row. The aim is every port register at least 15 ps inside the limit at every corner and at most 1,500 hold buffers at the port inputs, and the first clock tree of the derivative reads both again.
 
 Timing
 ~~~~~~
 
-``fakeram7_256x32`` gives its read data 218 ps after its clock and takes address and data 50 ps before it, as the register file did. The reader's walk takes the next page from the response in the same cycle, so the response's two-macro select and the parity of that page now feed the arbitration before the address reaches the macros. The path gains the 2:1 select of the response and the arbitration of one macro, about 40 ps at SS (estimate), against release 1.8's worst slack of +38.2 ps at SS (run r49). The link macros are clocked ahead of their writers as the other memories, which the read paths gain as well, and the first placement's path report decides whether the walk needs LVT cells.
+``fakeram7_256x32`` gives its read data 218 ps after its clock and takes address and data 50 ps before it, as the register file did. The reader's walk takes the next page from the response in the same cycle, so the response's two-macro select and the parity of that page now feed the arbitration before the address reaches the macros. The path gains the 2:1 select of the response and the arbitration of one macro, about 40 ps at SS (estimate), against release 1.8's worst slack of +38.2 ps at SS (run r49). Both link macros are clocked ahead of the flops that write them, as the other memories, and a path from one link macro to the other gains nothing from that advance where the two advances differ, so the clock tree stage reports both and the first placement's path report decides whether the walk needs LVT cells (S85).
