@@ -3,8 +3,8 @@
 source [file join [file dirname [info script]] settings_tile.tcl]
 
 # floorplan
-# the link table's two macros stand as a column against the back of u_page_b0_lo with their pins
-# facing west, below the north band, which the register file's place at the north edge no longer cuts
+# the link table's two macros stand at the north edge where the register file stood, facing each
+# other across a channel, each under a whole pair of M9 straps
 set tile_macros {
   u_page_b0_lo fakeram_256x128 122.040 22.680 MY
   u_page_b1_lo fakeram_256x128 168.750 22.680 R0
@@ -14,8 +14,8 @@ set tile_macros {
   u_hole_hi fakeram7_128x64 0.000 55.890 MY
   u_hole_lo fakeram7_128x64 0.000 33.750 MY
   u_state fakeram7_128x64 0.000 11.610 MY
-  u_link_odd fakeram7_256x32 112.590 21.600 R0
-  u_link_even fakeram7_256x32 112.590 64.530 R0
+  u_link_even fakeram7_256x32 74.844 82.620 MY
+  u_link_odd fakeram7_256x32 104.274 82.620 R0
 }
 
 # clock tree

@@ -6,6 +6,8 @@ TILE_SP_SETTINGS := flow/settings_tile_sp.tcl flow/settings_tile.tcl flow/settin
 TILE_SP_ENV = FLOW_BUILD=$(TILE_SP_FLOW_DIR) FLOW_NETLIST=$(TILE_SP_NETLIST) FLOW_SDC=$(FLOW_SDC) \
   FLOW_SETTINGS_FILE=flow/settings_tile_sp.tcl MEMORY_LIST=$(TILE_SP_MEMORY_LIST)
 TILE_SP_FINAL_STAGE := 11_eco
+TILE_SP_GDS_LEFS = $(filter-out $(PLATFORM_DIR)/lef/fake%,$(GDS_LEFS)) \
+  $(foreach memory,$(TILE_SP_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
 
 .PHONY: tile-sp-floorplan tile-sp-place tile-sp-route tile-sp-final
 
@@ -38,7 +40,7 @@ $(eval $(call tile_sp_stage,finish,flow/finish.tcl,$(FLOW_CONSTRAINTS) $(TILE_SP
 
 $(TILE_SP_FLOW_DIR)/fre_final.gds: $(TILE_SP_FLOW_DIR)/fre_final.def flow/stream_gds.py
 	$(call timed,tile_sp_gds,$(PYTHON_KLAYOUT) flow/stream_gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --top fre --out $@)
+	  $(addprefix --lef ,$(TILE_SP_GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --top fre --out $@)
 
 tile-sp-floorplan: $(TILE_SP_FLOW_DIR)/3_pdn.odb
 tile-sp-place: $(TILE_SP_FLOW_DIR)/fre_placed.def
@@ -51,7 +53,7 @@ tile-sp-final: $(TILE_SP_FLOW_DIR)/fre_final.def $(TILE_SP_FLOW_DIR)/fre_final.v
 # the project's checks on the derivative's layout: macros with no withdrawn shape, legality, the clock
 # tree, the hold buffer count and Vt mix, the floorplan with the tile's rules and the link macros, and
 # the spare check with the second cluster of the register file
-TILE_SP_SPARE_CHECK = python3 scripts/check_spares.py --settings flow/settings_tile_sp.tcl $(addprefix --lef ,$(GDS_LEFS))
+TILE_SP_SPARE_CHECK = python3 scripts/check_spares.py --settings flow/settings_tile_sp.tcl $(addprefix --lef ,$(TILE_SP_GDS_LEFS))
 TILE_SP_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings_tile_sp.tcl
 .PHONY: tile-sp-check-final tile-sp-scan-shift tile-sp-xcheck-netlist tile-sp-saturation-netlist
 tile-sp-check-final: $(TILE_SP_FLOW_DIR)/fre_final.def $(TILE_SP_FLOW_DIR)/fre_final.v $(TILE_SP_FLOW_DIR)/fre_final.gds
