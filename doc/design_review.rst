@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. S4 to S9 come from a review of the storage units after they were changed to name each fragment's pages at its descriptor, made from the requirements, the plan, the interface chapter and the unit chapters alone. S10 to S15 come from a review of the bank schedule in which the reader names its bank, made from the requirements, the plan and the unit chapters alone before that RTL was committed. S16 to S22 come from a review of the schedule in which the writer places the pages and parks words, of the late successor of an inner fill and of the lookup's holding register, made from the requirements, the plan and the unit chapters alone after that RTL was written. S23 to S25 come from a review of the schedule in which the reader always keeps its bank and the writer waits in a queue of 20 words, made from the requirements, the plan and the unit chapters alone after that RTL was written. S26 to S30 come from a review of the gated memory clocks, made from the requirements, the plan, the interface and unit chapters, the RTL and the macro models after that RTL was written, with the clock tree databases of the flow at that time. S31 to S42 come from a review of ECO 1, made from the interface chapter's change, the RTL patch, the ECO method and the changed netlist after they were written. S43 to S55 come from a review of the spare cells of release 1.5, made apart from their plan, from the requirements, the plan's Spare cells section, the spare stage and check, the RTL of ECO 1's patched copy and release 1.5's first final layout (run r30). Four likely fixes of control logic (S43 to S46) were made in metal on copies of that layout's final database and timed with the flow's extraction (run r31), and the plan and the release layout take the fixes given. S56 to S61 come from a review of ECO 2's plan (the ECO method, ECO 2) made apart from it, from the requirements, the interface chapter, the RTL patch, the plan and release 1.5's layout, with proofs of the named nets' functions on release 1.5's final netlist and timing of release 1.5's routed database with the flow's extraction (run r36); the layout of run r35 was read to confirm findings. It found no high or medium fault. S62 to S71 come from a review of the plan's 1 GHz grade section, made apart from it, from the requirements, the plan, the timing study of release 1.6's layout at 1.000 ns (run r40), the sign-off reports of the grade's layouts (runs r41 and r42) and timing sessions of its own on those layouts with sign-off's parasitics or extraction rules (run r43). It stopped at five serious faults, two high and three medium. The RTL was checked against each case. Runs are those of the verification chapter. S72 to S81 come from a review of the plan's Tile derivative section, made from the requirements and that section alone before the tile's first layout, with its figures recomputed from the kit's LEF, Liberty and wire RC. It stopped at five serious faults, one high and four medium, and gave five lesser points. S82 to S90 come from a review of the plan's Single-port link table section, made from the requirements, that section and the unit chapters alone before the derivative's RTL was written, with the macro's LEF and Liberty. It stopped at five serious faults, three high and two medium, and gave four lesser points. The section was then changed as given, and the RTL follows the changed section.
+The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. S4 to S9 come from a review of the storage units after they were changed to name each fragment's pages at its descriptor, made from the requirements, the plan, the interface chapter and the unit chapters alone. S10 to S15 come from a review of the bank schedule in which the reader names its bank, made from the requirements, the plan and the unit chapters alone before that RTL was committed. S16 to S22 come from a review of the schedule in which the writer places the pages and parks words, of the late successor of an inner fill and of the lookup's holding register, made from the requirements, the plan and the unit chapters alone after that RTL was written. S23 to S25 come from a review of the schedule in which the reader always keeps its bank and the writer waits in a queue of 20 words, made from the requirements, the plan and the unit chapters alone after that RTL was written. S26 to S30 come from a review of the gated memory clocks, made from the requirements, the plan, the interface and unit chapters, the RTL and the macro models after that RTL was written, with the clock tree databases of the flow at that time. S31 to S42 come from a review of ECO 1, made from the interface chapter's change, the RTL patch, the ECO method and the changed netlist after they were written. S43 to S55 come from a review of the spare cells of release 1.5, made apart from their plan, from the requirements, the plan's Spare cells section, the spare stage and check, the RTL of ECO 1's patched copy and release 1.5's first final layout (run r30). Four likely fixes of control logic (S43 to S46) were made in metal on copies of that layout's final database and timed with the flow's extraction (run r31), and the plan and the release layout take the fixes given. S56 to S61 come from a review of ECO 2's plan (the ECO method, ECO 2) made apart from it, from the requirements, the interface chapter, the RTL patch, the plan and release 1.5's layout, with proofs of the named nets' functions on release 1.5's final netlist and timing of release 1.5's routed database with the flow's extraction (run r36); the layout of run r35 was read to confirm findings. It found no high or medium fault. S62 to S71 come from a review of the plan's 1 GHz grade section, made apart from it, from the requirements, the plan, the timing study of release 1.6's layout at 1.000 ns (run r40), the sign-off reports of the grade's layouts (runs r41 and r42) and timing sessions of its own on those layouts with sign-off's parasitics or extraction rules (run r43). It stopped at five serious faults, two high and three medium. The RTL was checked against each case. Runs are those of the verification chapter. S72 to S81 come from a review of the plan's Tile derivative section, made from the requirements and that section alone before the tile's first layout, with its figures recomputed from the kit's LEF, Liberty and wire RC. It stopped at five serious faults, one high and four medium, and gave five lesser points. S82 to S90 come from a review of the plan's Single-port link table section, made from the requirements, that section and the unit chapters alone before the derivative's RTL was written, with the macro's LEF and Liberty. It stopped at five serious faults, three high and two medium, and gave four lesser points. The section was then changed as given, and the RTL follows the changed section. S91 was found by the bench on the derivative's first RTL, not by a review, and the section was changed again before the layout.
 
 .. list-table::
    :header-rows: 1
@@ -490,7 +490,7 @@ The plan was reviewed before design work from the requirements and the plan alon
    * - S83
      - Writer and walk on one macro. The writer offers only its queue head and at full rate needs every cycle, while the walk, aged only after two refusals, took the writer's cycles. With one-word pages the walk gains no lead back, so every refusal costs an output word.
      - high
-     - Taken: an own write that names no next page takes no macro, so the writer needs at most one macro write per page. The reader reports when its walk has at most one page record ahead, and only then does the walk go ahead of the writer. Not taken: a writer that offers one request for each macro, which the lower load makes unnecessary.
+     - Taken: an own write that names no next page takes no macro, so the writer needs at most one macro write per page, and the reader reports when its walk has at most one page record ahead. The first RTL, with the writer's head above the walk, still lost rates (S91), so the next-page writes now wait in a write queue below the walk. Not taken: a writer that offers one request for each macro, which the write queue makes unnecessary.
      - the ``workload`` and ``long_readout`` runs on the derivative's copy; the directed run ``link_worst`` (one-word pages read back to back with the input at full rate), and its mutant with the walk always ahead of the writer, which must fail
    * - S84
      - Link column. A column of the two macros against the back of ``u_page_b0_lo`` from 22.68 to 106.68 um rebuilds the wall between the descriptor side and the page buffer that failed to route in run r46.
@@ -527,3 +527,8 @@ The plan was reviewed before design work from the requirements and the plan alon
      - low
      - The section and the context engine chapter state the new bound of at most two more cycles.
      - the bench's ``reverse``, ``random_1`` and ``random_2`` runs on the derivative's copy
+   * - S91
+     - Writes that wait behind reads. With the writer's queue head above the walk and spills and splices writing the macros directly, the derivative's first RTL lost words in the bench: 919 in and 874 out per 1,000 cycles in the phase of one- and three-word fragments, 815 out in ``long_readout``, because a long run of one-word pages needs the walk in every cycle and a write that shares its macro stalls the writer or the walk (record r50).
+     - high
+     - Taken: every next-page write, spills and splices included, goes into a write queue of eight entries that each macro drains oldest first in cycles that no read needs, every read takes the newest queued entry of its page, and the drains rise above the walk as the queue fills. Queues of six, eight, ten and twelve were measured, and eight is the smallest that met every rate.
+     - the bench's ``workload`` and ``long_readout`` runs on the derivative's copy (1,000 in and out in every phase, 146 words in 146 cycles); the directed run ``link_worst``

@@ -1007,9 +1007,9 @@ Tile and block
 Single-port link table
 ----------------------
 
-The memory derivative, configuration ``fre_tile_sp`` (release 1.9), takes release 1.8's place in the chip for a memory release that withdraws the two-port register files as well as ``fakeram7_256x256``. It keeps the tile's outline, pins and pin order and release 1.6's function at 850 MHz, and ``ID`` reads revision 0x03 (0x46524503). The link table moves from ``fakeregfile_128x64`` to two single-port ``fakeram7_256x32`` macros, so the tile holds ten macros. The change is a patch applied after ECO 2's to its own copy. It touches the link table's wrapper, the page manager, the reader's link request, the top level and the register block's ``ID``.
+The memory derivative, configuration ``fre_tile_sp`` (release 1.9), takes release 1.8's place in the chip for a memory release that withdraws the two-port register files as well as ``fakeram7_256x256``. It keeps the tile's outline, pins and pin order and release 1.6's function at 850 MHz, and ``ID`` reads revision 0x03 (0x46524503). The link table moves from ``fakeregfile_128x64`` to two single-port ``fakeram7_256x32`` macros, so the tile holds ten macros. The change is a patch applied after ECO 2's to its own copy. It touches the link table's wrapper, the page manager, the reader's link request, the top level and the register block's ``ID``, and no other unit.
 
-Review item R1 chose the two-port register file because a single-port table would need up to 1.5 accesses per cycle with both streams at full rate. That stands for one single-port macro, and the kit's ``fakeram7_256x32`` also has no write mask, where the register file's writes were masked to the fields that the writer named. The derivative therefore splits the table in two ways. The entries are spread over two macros by page parity, so that two accesses can be made in one cycle. A page's own fields move into flops, so that every write to a macro names all the fields that the macro holds and no write needs a read first.
+Review item R1 chose the two-port register file because a single-port table would need up to 1.5 accesses per cycle with both streams at full rate. That stands for one single-port macro, and the kit's ``fakeram7_256x32`` also has no write mask, where the register file's writes were masked to the fields that the writer named. The derivative therefore splits the table in two ways. The entries are spread over two macros by page parity, so that two accesses can be made in one cycle. A page's own fields move into flops, so that every write to a macro names all the fields that the macro holds and no write needs a read first. Every next-page write waits in a short write queue, from which each macro takes its oldest entry in a cycle that no read needs, so that writes fit around the reader's walk.
 
 Entries, macros and flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1085,10 +1085,17 @@ Each page's next-page fields are written once, so the writer needs at most one m
 
 The writer's queue still pops one entry per cycle, and at full rate with datagrams interleaved a fragment brings two entries, its own page's and its predecessor's, as in the block. An entry that writes only own fields is never refused, because it takes no macro.
 
+Write queue
+~~~~~~~~~~~
+
+Every next-page write goes into the page manager's write queue of eight entries: the writer's, as its entry leaves the writer's queue, and a spill's or a splice's in the cycle of the spill or splice. Each macro takes the oldest queued entry of its parity in a cycle in which no read that ranks above the queue needs it, so entries of one macro leave in order while the other macro's go on. A page's writes all go to one macro, so they reach it in the order in which they were queued. Every read, the walk's, the successor read's and the refill's, compares its page with the queued entries in the cycle of its grant and takes the newest matching entry's fields in place of the macro's row, so a queued write counts as made from the cycle in which it is queued.
+
+The writer and a splice queue an entry only while at most five entries are taken, and a spill always queues its entry. With six taken, the queue's drains go ahead of the walk that is not urgent, and with seven taken ahead of every read, so a spill always finds room: two spills that write never come in consecutive cycles, and a queue with seven entries drains one in the cycle after. A splice that finds no room waits, as it waited for the write port in the block.
+
 Arbitration
 ~~~~~~~~~~~
 
-Each macro grants one access per cycle, chosen among the requests whose page has its parity, in this order:
+Each macro grants one access per cycle, chosen among the requests of its parity, in this order:
 
 .. list-table::
    :header-rows: 1
@@ -1097,113 +1104,88 @@ Each macro grants one access per cycle, chosen among the requests whose page has
      - request
      - reason
    * - 1
-     - spill that writes
-     - a freed page can't wait, and it comes once per run of spills
+     - queue drain with seven entries taken
+     - keeps room for a spill
    * - 2
      - refill below the low mark
      - ``page_hold`` holds the engine until the queue refills
    * - 3
-     - splice below the low mark or aged 8 cycles
-     - frees a whole chain, as in the block
-   * - 4
      - engine's successor read
      - holds the engine's stage D
-   * - 5
+   * - 4
      - reader's walk with at most one page record ahead of its page reads
      - the output is about to wait for the walk
+   * - 5
+     - queue drain with six entries taken
+     - the writer and a splice are held
    * - 6
-     - writer
-     - its queue head, one request per cycle, and at full rate it needs every cycle
-   * - 7
      - reader's walk
-     - up to four page records ahead of its page reads
+     - the output's pace
+   * - 7
+     - queue drain
+     - a write can wait for a cycle that no read needs
    * - 8
-     - splice
-     - as in the block
-   * - 9
      - refill
      - the queue is above the low mark
 
-The successor read and the reader share the response path, so at most one of them is granted in a cycle, the successor read first, as in the block. The refill has its own response register, so it can read one macro while the walk or the successor read reads the other. The chain rules stay as in the block: a splice waits in a cycle with a spill that writes or with a reader release, and a splice behind a spill that needs no write is joined behind the spilled page. A request that is refused keeps its place and asks again in the next cycle, so no access is lost. The spill is never refused, since nothing outranks it and only one spill comes in a cycle.
+The successor read and the reader share the response path, so at most one of them is granted in a cycle, the successor read first, as in the block. The refill has its own response register, so it can read one macro while the walk or the successor read reads the other. The chain rules stay as in the block: a splice waits in a cycle with a spill that writes or with a reader release, and a splice behind a spill that needs no write is joined behind the spilled page. A request that is refused keeps its place and asks again in the next cycle, so no access is lost.
 
-The writer stands above the walk, because it offers only the head of its queue and at full rate needs every cycle, while the walk runs up to four pages ahead of its page reads. The reader tells the page manager when its walk has at most one page record ahead (``link_request_urgent``), and the walk then goes ahead of the writer, so that a run of one-word pages, which the walk reads at one per cycle, never waits on the writer for more than one cycle (review item S83). The refill keeps its pace of one page every second cycle below the low mark, because only a spill outranks it, and no spill writes while the queue is below half. The successor read waits only for a spill, a refill below the low mark or an urgent splice on its macro, at most two cycles in a row, so an inner fill that meets only its successor waits at most two cycles more than in the block.
+The walk stands above the queue's drains, because the pages of one datagram alternate in parity in a long run of one-word pages, which the walk reads at one per cycle, so a drain finds its macro free one cycle later. The reader tells the page manager when its walk has at most one page record ahead (``link_request_urgent``), and the walk then goes ahead of a queue that holds the writer (review item S83). The refill keeps its pace of one page every second cycle below the low mark, because only a queue with seven entries outranks it. The successor read waits only for such a queue or a refill below the low mark on its macro, at most two cycles in a row, so an inner fill that meets only its successor waits at most two cycles more than in the block.
 
 Reads and writes of one entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An entry's next-page fields live in one macro, and a macro makes one access per cycle, so a read and a write of the same entry never meet in one cycle. A read returns the next-page fields as written before the cycle of its grant. The own-field table is written when a writer entry leaves the queue and read by the walk, which reads only chains that are complete, so their own fields were written earlier. The engine still reads a successor only when the writer reports no pending write of that page. The writer's pending-write answer must now cover a queued write through the cycle in which its macro write is granted, which can be later than in the block while it waits for its macro: the entry leaves the writer's queue only when that write is granted, so the answer needs no change.
+An entry's next-page fields live in one macro, and a macro makes one access per cycle, so a read and a write of the same entry never meet at the macro. A read returns the next-page fields of the newest write of that page queued before the cycle of its grant, from the write queue if it is still there and from the macro's row otherwise. A drain and a read of one page can't be granted in one cycle, since both need the page's macro. The own-field table is written when a writer entry leaves the writer's queue and read by the walk, which reads only chains that are complete, so their own fields were written earlier. The engine still reads a successor only when the writer reports no pending write of that page, and a write that has left the writer's queue is in the write queue or the macro, where the successor read finds it, so the writer's pending-write answer needs no change.
 
 Worked cases
 ~~~~~~~~~~~~
 
-Two datagrams A and B, one-page fragments of two words, interleaved at full rate, both streams at full rate. Each fragment brings an own write of its page (its successor not yet known) and a predecessor write of the page of its datagram's previous fragment. The reader reads one entry every second cycle. Pages from the fresh-page counter go to A and B in turn, so all of A's pages can have one parity and all of B's the other. The cycle is that of the grant.
+Two datagrams A and B, one-page fragments of two words, interleaved at full rate, both streams at full rate. Each fragment brings an own write of its page (its successor not yet known), which goes to the own-field table, and a predecessor write of the page of its datagram's previous fragment, which goes to the write queue. The walk reads one entry every second cycle. Pages from the fresh-page counter go to A and B in turn, so all of A's pages can have one parity and all of B's the other. The cycle is that of the grant.
 
 .. list-table::
    :header-rows: 1
 
    * - cycle
-     - writer's head
+     - queued writes
      - reader's walk
      - even macro
      - odd macro
    * - t
-     - predecessor write of ``a1`` (e)
-     - ``x3`` (e), three records ahead
-     - W ``a1``
-     - idle
-   * - t+1
-     - own write of ``a2`` (e), no macro
-     - ``x3`` (e), refused once
+     - ``a1`` (e)
+     - ``x3`` (e)
      - R ``x3``
      - idle
-   * - t+2
-     - predecessor write of ``b1`` (o)
+   * - t+1
+     - ``a1`` (e)
      - none
+     - W ``a1``
      - idle
+   * - t+2
+     - ``b1`` (o)
+     - ``x4`` (e)
+     - R ``x4``
      - W ``b1``
    * - t+3
-     - own write of ``b2`` (o), no macro
-     - ``x4`` (o)
-     - idle
-     - R ``x4``
-   * - t+4
-     - predecessor write of ``a2`` (e)
      - none
-     - W ``a2``
+     - none
      - idle
+     - idle
+   * - t+4
+     - ``a2`` (e)
+     - ``x5`` (o)
+     - W ``a2``
+     - R ``x5``
 
-The writer's head leaves the queue in every cycle, so the queue does not grow, and the walk waits one cycle where its page shares the writer's macro, which its records cover.
+Each queued write leaves within a cycle, and the walk is never refused. The worst cycle that can occur brings a refill at the low mark, a splice, a spill that needs no write, the reader and the writer together. The splice and the writer's entry go into the write queue in that cycle, so only the refill's read and the walk's read meet the macros. With the refill's chain head even and the walk's page even, the refill is granted and the walk is refused once, and in the next cycle the walk reads while the refill pulls its page. The queued writes drain on their macros in the cycles that the walk leaves free.
 
-The worst cycle that can occur brings a refill at the low mark, an urgent splice, a spill that needs no write, the reader and the writer together. With the refill's chain head even, the splice's chain tail odd, the walk's page even and the writer's page odd:
-
-.. list-table::
-   :header-rows: 1
-
-   * - cycle
-     - even macro
-     - odd macro
-     - waiting
-   * - t
-     - F (priority 2)
-     - Z (priority 3)
-     - R, W
-   * - t+1
-     - R
-     - W
-     - none (F pulls its page)
-   * - t+2
-     - F again if its next chain page is even, else R's next page
-     - W's next request
-     - as they fall
-
-A run of one-word pages read back to back while the input runs at full rate: the walk reads one page per cycle, and its records fall to one ahead once the writer has taken its macro twice. From then on the walk is urgent and goes first on its macro, and the writer loses a cycle only where its page shares the walk's macro, at most one in two cycles. The writer's queue of four then holds at most three entries.
+A run of one-word pages read back to back while the input runs at full rate: the walk reads one page per cycle, alternating in parity, and the queue's drains take the other macro in each cycle. The bench's phase of one- and three-word fragments (``one_and_three_words``) put seven entries into a queue of six and lost 15 words per 1,000 cycles, and a queue of eight met 1,000 in and out in every phase of the bench, as did ten and twelve (runs of the derivative's first RTL, record r50).
 
 Floorplan, grid and clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The two link macros (8.36 by 42.0 um each) stand at the north edge where the register file stood, facing each other across a channel. ``u_link_even`` is mirrored (``MY``, pins east) with its lower-left corner at x 85.428 um and ``u_link_odd`` unmirrored (``R0``, pins west) at x 104.274 um, both at y 82.62 um, so that their tops lie 0.39 um below the core's north edge, as the tag's do (estimate until the floorplan step builds them). Their pin edges face each other across 10.48 um, with the read data lowest, then the write data, the address, enables and clock, at the same heights on both sides. The walk's path from either macro's read data through the response select and the arbitration to both macros' addresses stays within the channel. The page manager's arbitration, the own-field table, the reader's walk and the writer's link queue are placed in and around the channel, next to the writer's control in the north band. A column against the back of ``u_page_b0_lo`` would have rebuilt the wall between the descriptor side and the page buffer that failed to route in run r46 (S84). The descriptor side stays open from west to east below 80.6 um (the halo's bottom).
+The two link macros (8.36 by 42.0 um each) stand at the north edge where the register file stood, facing each other across a channel. ``u_link_even`` is mirrored (``MY``, pins east) with its lower-left corner at x 74.844 um and ``u_link_odd`` unmirrored (``R0``, pins west) at x 104.274 um, both at y 82.62 um, so that their tops lie 0.39 um below the core's north edge, as the tag's do. Their pin edges face each other across 21.07 um, with the read data lowest, then the write data, the address, enables and clock, at the same heights on both sides. The walk's path from either macro's read data through the response select and the arbitration to both macros' addresses stays within the channel. The page manager's arbitration, the own-field table, the reader's walk and the writer's link queue are placed in and around the channel, next to the writer's control in the north band. A column against the back of ``u_page_b0_lo`` would have rebuilt the wall between the descriptor side and the page buffer that failed to route in run r46 (S84). The descriptor side stays open from west to east below 80.6 um (the halo's bottom). A channel of 10.48 um (the even macro under pair 8) left no site for a spare cluster between the pin-edge strips, and 17 bins of logic in its upper part lay out of every cluster's reach, so the even macro stands one pair further west, and the channel takes a column of clusters (record r50).
 
-Each macro stands under a whole pair of M9 straps, ``u_link_even`` under pair 8 (straps at x 85.46 and 89.06 um) and ``u_link_odd`` under pair 10 (106.57 and 110.17 um), so each macro's M4 supply pins get both nets through the pair's via stacks (S86). The grid is the tile's. The two macros take 3.0 mW in the static drop analysis, 1.5 mW each, against the register file's 1.5 mW.
+Each macro stands under a whole pair of M9 straps, ``u_link_even`` under pair 7 (straps at x 74.90 and 78.50 um) and ``u_link_odd`` under pair 10 (106.57 and 110.17 um), so each macro's M4 supply pins get both nets through the pair's via stacks (S86). The grid is the tile's. The two macros take 3.0 mW in the static drop analysis, 1.5 mW each, against the register file's 1.5 mW.
 
 The pair takes 702 um2 against the register file's 281 um2, and the own-field table about 700 um2 of flops, gates and read multiplexer (estimate), so the starting utilization rises from the tile's 56.4% to about 60%, above the floorplan step's warning range of 48% to 58%, which the step reports as a warning (S89). The region densities are read again at the first placement.
 
