@@ -220,7 +220,7 @@ The header is rewritten as follows (fields in network byte order, byte 0 of the 
 
 All other header bytes are sent unchanged. ``out_valid`` may fall between words of a datagram. A word stays on the port until it is taken.
 
-One schedule of the output is fixed to the cycle. It holds while ``out_ready`` is high, no fragment arrives, and the next datagram is complete before the last page of the datagram ahead of it is read. The first word of the next datagram then leaves in the cycle after the last word of the datagram ahead, or two cycles after it when that last word is a flush word. A flush word is the second of two words that the final page read of a datagram gives, when the lanes held from earlier words and the lanes of that read don't fit into one word. The flush word takes a cycle of the read pipeline without a page read (Readout and latency in the plan), in which neither the reader nor the writer names a bank, so the banks swap, and the next datagram's first page read comes three cycles after the final read instead of one. This is the read pipeline's schedule. In every other case the cycle in which a word leaves is left open, and only the order, the content and the workload figures are fixed.
+One schedule of the output is fixed to the cycle. It holds while ``out_ready`` is high, no fragment arrives, and the next datagram is complete before the last page of the datagram ahead of it is read. The first word of the next datagram then leaves in the cycle after the last word of the datagram ahead, or two cycles after it when that last word is a flush word. A flush word is the second of two words that the final page read of a datagram gives, when the lanes held from earlier words and the lanes of that read don't fit into one word. The flush word takes a cycle of the read pipeline without a page read (Readout and latency in the plan), in which neither the reader nor the writer names a bank, so the banks swap, and the next datagram's first page read comes three cycles after the final read instead of one. This is the read pipeline's schedule. In every other case the cycle in which a word leaves is left open, and only the order, the content and the workload figures are fixed. Release 1.9 keeps this schedule, because with no fragment arriving its link write queue holds only spills, which its link macros take in cycles that the reader's walk leaves free (Single-port link table in the plan).
 
 Registers
 ---------
@@ -242,7 +242,7 @@ All registers are 32 bits wide and lie in the ``clk`` domain. Unused bits read a
    * - 0x000
      - ``ID``
      - read
-     - 0x46524502
+     - 0x46524502, 0x46524503 in release 1.9
      - block identifier, bits 31:8 0x465245 (ASCII ``FRE``) in every release, bits 7:0 the revision
    * - 0x004
      - ``CONTROL``
@@ -304,7 +304,7 @@ The ``set_full`` counter counts fragments rather than datagrams. Counters are 32
 
 ``counter_full`` is 1 while any of the eleven statistics counters (the nine ``DROPS`` counters, ``FRAGMENTS`` and ``DATAGRAMS``) stands at 0xFFFFFFFF, and 0 otherwise, so it is 0 after reset. It is not a register of its own. A read of ``STATUS`` takes it from the counters at the same point in the access at which a read of a counter takes that counter, so it lags the counters no more than a counter read does.
 
-The revision in bits 7:0 of ``ID`` is 0x01 in releases 1.3 to 1.5 and 0x02 from release 1.6. Software therefore cannot tell release 1.3, whose counters wrap, from releases 1.4 to 1.5, whose counters stop, by ``ID``. A revision of 0x02 or more means that the counters stop at 0xFFFFFFFF and that ``STATUS`` has ``counter_full``.
+The revision in bits 7:0 of ``ID`` is 0x01 in releases 1.3 to 1.5, 0x02 in releases 1.6 to 1.8 and 0x03 in release 1.9, the memory derivative, whose link table is built from single-port SRAMs. Software therefore cannot tell release 1.3, whose counters wrap, from releases 1.4 to 1.5, whose counters stop, by ``ID``. A revision of 0x02 or more means that the counters stop at 0xFFFFFFFF and that ``STATUS`` has ``counter_full``.
 
 .. list-table::
    :header-rows: 1
@@ -321,8 +321,12 @@ The revision in bits 7:0 of ``ID`` is 0x01 in releases 1.3 to 1.5 and 0x02 from 
      - 0x46524501
      - stays at 0xFFFFFFFF
      - reads 0
-   * - 1.6
+   * - 1.6, 1.6.1, 1.7, 1.8
      - 0x46524502
+     - stays at 0xFFFFFFFF
+     - ``counter_full``
+   * - 1.9
+     - 0x46524503
      - stays at 0xFFFFFFFF
      - ``counter_full``
 

@@ -151,7 +151,7 @@ The closing fragment puts the readout descriptor into a hold queue of four entri
 Inner fills
 -----------
 
-An inner fill takes its successor in stage D from the writer when the next-page fields of the page before the hole are still on their way there (``pending_query_hit``, with ``pending_query_next_page`` and ``pending_query_next_bank``). Otherwise it reads that page's entry through the page manager (``succ_read_*``) in its first cycle in D. Successor reads go ahead of the reader's link reads. A fill whose planned start bank follows the page before the hole is decided in the cycle in which the read is granted, and the response goes to the writer in the next cycle as ``succ_late_valid``, ``succ_late_page`` and ``succ_late_bank``. If the verdict cannot be taken in that cycle, the response is kept and the verdict carries it, as for the fills below. A fill that meets only its successor needs the successor's bank for its plan, so it waits in D for the response and uses ``link_response_entry`` in the cycle in which it arrives, which holds the input for one cycle at most more than other fragments.
+An inner fill takes its successor in stage D from the writer when the next-page fields of the page before the hole are still on their way there (``pending_query_hit``, with ``pending_query_next_page`` and ``pending_query_next_bank``). Otherwise it reads that page's entry through the page manager (``succ_read_*``) in its first cycle in D. Successor reads go ahead of the reader's link reads. A fill whose planned start bank follows the page before the hole is decided in the cycle in which the read is granted, and the response goes to the writer in the next cycle as ``succ_late_valid``, ``succ_late_page`` and ``succ_late_bank``. If the verdict cannot be taken in that cycle, the response is kept and the verdict carries it, as for the fills below. A fill that meets only its successor needs the successor's bank for its plan, so it waits in D for the response and uses ``link_response_entry`` in the cycle in which it arrives, which holds the input for one cycle at most more than other fragments. In release 1.9 a successor read can also wait for its link macro behind a full write queue or a refill below the low mark, at most two cycles more.
 
 Fixed delays
 ------------

@@ -160,3 +160,50 @@ Ports
      - 1
      - out
      - holds the engine's input
+
+Memory derivative
+-----------------
+
+In release 1.9 the link table is built from two single-port ``fakeram7_256x32`` macros, which have no write mask (Single-port link table in the plan). ``u_link_even`` holds the next-page fields (bits 9:0 of ``link_entry_t``) of the even pages and ``u_link_odd`` those of the odd pages, at row ``page[7:1]``. The page's own fields (bits 16:10) are kept in the own-field table, 256 entries of 7 bits in flops, written when a writer entry that names them leaves the writer's queue. A writer entry that names only own fields takes no macro.
+
+Every next-page write, the writer's, a spill's and a splice's, goes into the write queue of eight entries. Each macro takes the oldest entry of its parity. Every read compares its page with the queued entries in the cycle of its grant and takes the newest match in place of the macro's row, so a write counts as made from the cycle in which it is queued. The writer and a splice queue an entry only while at most five entries are taken. A spill always finds room, because a queue with seven entries drains ahead of every read and two spills that write never come in consecutive cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - priority at each macro
+     - request
+   * - 1
+     - queue drain, seven entries taken
+   * - 2
+     - refill below the low mark
+   * - 3
+     - successor read of the engine
+   * - 4
+     - reader's walk with ``link_request_urgent``
+   * - 5
+     - queue drain, six entries taken
+   * - 6
+     - reader's walk
+   * - 7
+     - queue drain
+   * - 8
+     - refill
+
+The reader's walk is not offered while a successor read is, since both take ``link_response_entry``. The refill's response has a register of its own, so a refill can read one macro while the walk or the successor read reads the other. The response is the next-page fields from the macro of the page read in the cycle before, or from the write queue, with the own fields from the table. The splice waits while the write queue has no room, as it waited for the write port in the block, and no longer ages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port of release 1.9
+     - width
+     - direction
+     - meaning
+   * - ``link_even_*``, ``link_odd_*``
+     - enable, write, 7-bit address, 10-bit write and read data
+     - out, in
+     - link macros
+   * - ``link_request_urgent``
+     - 1
+     - in
+     - the reader's walk has at most one page record ahead of its page reads

@@ -188,3 +188,8 @@ Ports
      - 16, 1, 8
      - out
      - new IPv4 total length or IPv6 payload length, IP version, next header, valid with ``r1_first``
+
+Memory derivative
+-----------------
+
+In release 1.9 the reader also drives ``link_request_urgent`` while at most one page record is ahead of its page reads (``slot_count`` of 1 or 0). The page manager then grants the walk ahead of a write queue that holds the writer, since a refused link read would cost output words.
