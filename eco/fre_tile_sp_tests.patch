@@ -10,19 +10,19 @@
  
  class Case:
      """One case file, written while the model follows it."""
-@@ -1349,6 +1352,125 @@
+@@ -1349,6 +1352,155 @@
      return case.save()
  
  
 +def link_worst_case():
-+    case = Case("link_worst", 21, "the link table at its heaviest: one-page fragments of many interleaved datagrams at "
-+                "full rate, then the free chain with spills, splices, refills at the low mark and one-word pages read "
-+                "back to back")
++    case = Case("link_worst", 21, "the link table at its heaviest: one-word pages of one parity and one-page fragments "
++                "of many interleaved datagrams at full rate, then the free chain with spills, splices and refills at "
++                "the low mark")
 +    rng = case.rng
 +    used = set()
 +    case.emit("start 100")
 +    case.emit("pace 0 0")
-+    case.comment("pressure reclaim off, since held datagrams take much of the pool")
++    case.comment("pressure reclaim off, since held and open datagrams take much of the pool")
 +    case.write(REG_CONTROL, 0x1)
 +
 +    # a header word of 20 bytes and one payload word, then two payload words in every later fragment
@@ -30,11 +30,20 @@
 +        return datagram(rng, key, cls, False, 32 + 64 * (count - 1), [32 + 64 * index for index in range(count - 1)],
 +                        header_bytes=20)
 +
-+    def three_words(key, cls):
-+        return datagram(rng, key, cls, False, 64 + 96 * 3, [64, 160, 256], header_bytes=32)
++    # a header word of 32 bytes and one payload word, then one payload word in every later fragment
++    def one_word(key, cls, count):
++        return datagram(rng, key, cls, False, 32 * count, even_cuts(32 * count, 32), header_bytes=32)
++
++    def three_words(key, cls, count):
++        return datagram(rng, key, cls, False, 64 + 96 * (count - 1), [64 + 96 * index for index in range(count - 1)],
++                        header_bytes=32)
 +
 +    def interleave(datagrams):
 +        return [fragment for row in zip(*datagrams) for fragment in row]
++
++    def traffic(groups, first_class):
++        return [interleave([one_page(new_key(rng, used), first_class + index, 6) for index in range(4)])
++                for _ in range(groups)]
 +
 +    def send(fragments, expect=("accepted", "complete"), prompt=False):
 +        for fragment in fragments:
@@ -47,11 +56,32 @@
 +    def drop(fragment):
 +        case.send(fragment, expect="overlap", drain_on_doubt=False, pause=False)
 +
-+    case.comment("read latency of one datagram into an idle block, on fresh pages")
++    # the fresh-page counter hands out pages in order, so a datagram of one-word fragments sent alone takes pages of
++    # both parities in turn, and the queued writes drain on the macro that its walk leaves free. Two such datagrams
++    # sent in turn take pages of one parity each, and the walk of either needs one macro in every cycle. Those two
++    # readouts are measured without a bar, because the writes of that macro must then hold either stream.
++    case.comment("three datagrams of 62 one-word fragments behind a header fragment, one sent alone and two in turn, "
++                 "each completed and read a page per cycle while one-page fragments arrive at full rate")
++    alternate = one_word(new_key(rng, used), 50, 64)
++    one_parity = [one_word(new_key(rng, used), 51 + index, 64) for index in range(2)]
++    send(alternate[:-1])
++    send(interleave([item[:-1] for item in one_parity]))
++    # as for the readout of one-word fills in the workload: a word out and a word in every cycle of the readout, and
++    # a fragment every two cycles
++    readouts = [("alternate_pages", alternate, "500 1000 1000"), ("one_parity_1", one_parity[0], "0 0 0"),
++                ("one_parity_2", one_parity[1], "0 0 0")]
++    for name, item, bars in readouts:
++        case.emit(f"readout {name} {bars} -")
++        send(item[-1:], expect=("complete",), prompt=True)
++        for fragments in traffic(3, 2):
++            send(fragments, prompt=True)
++        case.drain()
++
++    case.comment("read latency of one datagram into an idle block")
 +    fragments = one_page(new_key(rng, used), 1, 5)
 +    send(fragments[:-1])
 +    case.drain()
-+    case.emit(f"measure fresh_pages {READ_LATENCY_CYCLES}")
++    case.emit(f"measure idle_block {READ_LATENCY_CYCLES}")
 +    send(fragments[-1:], expect=("complete",))
 +    case.drain()
 +
@@ -88,35 +118,35 @@
 +                 "open datagram")
 +    victim = one_page(new_key(rng, used), 24, 3)
 +    send(victim[:2])
-+    long = datagram(rng, new_key(rng, used), 25, False, 32 * 140, even_cuts(32 * 140, 32), header_bytes=32)
++    long = one_word(new_key(rng, used), 25, 140)
 +    send(long[:-1])
-+    # as for the readout of one-word fills in the workload: a word out and a word in every cycle of the readout, and
-+    # a fragment every two cycles
-+    case.emit("readout one_word_pages 500 1000 1000 -")
++    case.emit("readout chain_pages 0 0 0 -")
 +    send(long[-1:], expect=("complete",), prompt=True)
-+    for group in range(5):
-+        fragments = interleave([one_page(new_key(rng, used), 26 + index, 6) for index in range(4)])
-+        for index, fragment in enumerate(fragments):
-+            if group == 1 and index == 9:
-+                drop(victim[0])
-+            send([fragment], prompt=True)
++    for group, fragments in enumerate(traffic(5, 26)):
++        if group == 1:
++            fragments.insert(9, victim[0])
++        for fragment in fragments:
++            if fragment is victim[0]:
++                drop(fragment)
++            else:
++                send([fragment], prompt=True)
 +    case.drain()
 +
-+    case.comment("output held while pairs of datagrams of three-word fragments take two pages every three cycles, so "
-+                 "that the queue falls to the low mark and is refilled from the free chain")
-+    case.emit("hold 1")
-+    for _ in range(6):
-+        send(interleave([three_words(new_key(rng, used), 40 + index) for index in range(2)]))
-+    victim = three_words(new_key(rng, used), 42)
-+    send(victim[:2])
-+    case.comment("output released beside the refills, with an overlap drop and three-word fragments at full rate")
-+    case.emit("hold 0")
-+    for pair in range(3):
-+        fragments = interleave([three_words(new_key(rng, used), 40 + index) for index in range(2)])
-+        for index, fragment in enumerate(fragments):
-+            if pair == 0 and index == 2:
-+                drop(victim[0])
-+            send([fragment])
++    case.comment("two open datagrams of 54 three-word fragments, sent in turn with nothing to read, so that the queue "
++                 "falls to the low mark and every page comes from the free chain")
++    open_pair = [three_words(new_key(rng, used), 40 + index, 55) for index in range(2)]
++    case.emit("window refill_paced 60 320 0 0 0 -")
++    send(interleave([item[:-1] for item in open_pair]))
++    case.comment("at the low mark, an overlap drops one of them and the other completes, and it is read while "
++                 "one-page fragments arrive at full rate, one datagram with an inner fill")
++    drop(open_pair[0][1])
++    send(open_pair[1][-1:], expect=("complete",))
++    fill = one_page(new_key(rng, used), 43, 4)
++    send(fill[:1])
++    for group, fragments in enumerate(traffic(5, 44)):
++        if group == 2:
++            fragments[4:4] = [fill[2], fill[1], fill[3]]
++        send(fragments)
 +    case.drain()
 +
 +    case.comment("read latency of a datagram of one-word pages into an idle block, its pages from the free chain")
@@ -124,11 +154,11 @@
 +                    header_bytes=32)
 +    send(ones[:-1])
 +    case.drain()
-+    case.emit(f"measure chain_pages {READ_LATENCY_CYCLES}")
++    case.emit(f"measure free_chain {READ_LATENCY_CYCLES}")
 +    send(ones[-1:], expect=("complete",))
 +    case.drain()
 +
-+    case.read_counters([1, 20, 21, 22, 23, 24, 25, 26, 27, 28, 29, 30, 40, 41, 42])
++    case.read_counters([1, 2, 20, 21, 22, 23, 24, 25, 26, 30, 40, 41, 43, 44, 50, 51, 52])
 +    case.emit(f"limit {40 * case.clock + 100000}")
 +    return case.save()
 +
@@ -136,7 +166,7 @@
  def sweep_case():
      case = Case("sweep", 15, "both resets at their minimum length from a random start, and in each cycle of a register transfer")
      rng = case.rng
-@@ -1392,6 +1514,7 @@
+@@ -1392,6 +1544,7 @@
          "reverse": reverse_case,
          "long_readout": long_readout_case,
          "schedule": schedule_case,
