@@ -36,7 +36,7 @@ if {$fre_mode eq "func"} {
 # derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-set sram_cells [get_lib_cells */fake*]
+set sram_cells [get_lib_cells {*/fakeram* */fakeregfile*}]
 set_timing_derate -cell_delay -early 0.90 $sram_cells
 set_timing_derate -cell_delay -late 1.10 $sram_cells
 
