@@ -17,12 +17,12 @@ $(SYNTH_NETLIST): $(FLOW_DIR)/stamps/synth.sha
 
 # synthesis of another copy of the RTL (an ECO's patched copy) with the same script and settings:
 # $(1) result folder, $(2) stamp of its inputs, $(3) log name, $(4) the copy's RTL files, $(5) the
-# copy's memory list where it differs from the block's
+# copy's memory list and $(6) its flow constraints where they differ from the block's
 define synth_copy
 $(1)/fre.v: $(2)
 	@mkdir -p $(1)
 	rm -rf $(1)/stages $(1)/fre.v
-	$$(call timed,$(3),$$(SYNTH) tools/synth.tcl $(1) $$(FLOW_SDC) $(or $(5),$$(MEMORY_LIST)) $(4))
+	$$(call timed,$(3),$$(SYNTH) tools/synth.tcl $(1) $(or $(6),$$(FLOW_SDC)) $(or $(5),$$(MEMORY_LIST)) $(4))
 	@grep -h "FLOW-040" $$(LOG_DIR)/$(3).log
 endef
 
