@@ -10,6 +10,8 @@ TILE_SP_KIT_DIR := $(TILE_SP_DIR)/kit
 TILE_SP_MEMORY_LIST := $(TILE_SP_KIT_DIR)/memories.tsv
 TILE_SP_WITHDRAWN := fakeregfile_*
 TILE_SP_MEMORIES := fakeram_256x128 fakeram7_64x256 fakeram7_128x64 fakeram7_256x32
+TILE_SP_FLOW_SDC := constraints/fre_tile_sp_flow.sdc
+TILE_SP_CONSTRAINTS := $(TILE_SP_FLOW_SDC) constraints/fre_tile_sp.sdc
 
 .PHONY: tile-sp-kit tile-sp-src tile-sp-synth
 tile-sp-kit: $(TILE_SP_MEMORY_LIST)
@@ -29,8 +31,9 @@ $(TILE_SP_DESIGN): $(STAMP_DIR)/tile_sp_src.sha
 
 TILE_SP_COPY_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TILE_SP_DESIGN)"))["files"]))' \
   2>/dev/null)
-$(eval $(call stamp,tile_sp_synth,tools/synth.tcl $(TILE_SP_DESIGN) $(FLOW_SDC) constraints/fre.sdc $(TILE_SP_MEMORY_LIST)))
-$(eval $(call synth_copy,$(TILE_SP_SYNTH_DIR),$(STAMP_DIR)/tile_sp_synth.sha,tile_sp_synth,$$(TILE_SP_COPY_SOURCES),$(TILE_SP_MEMORY_LIST)))
+$(eval $(call stamp,tile_sp_synth,tools/synth.tcl $(TILE_SP_DESIGN) $(TILE_SP_CONSTRAINTS) $(TILE_SP_MEMORY_LIST)))
+$(eval $(call synth_copy,$(TILE_SP_SYNTH_DIR),$(STAMP_DIR)/tile_sp_synth.sha,tile_sp_synth,$$(TILE_SP_COPY_SOURCES),\
+  $(TILE_SP_MEMORY_LIST),$(TILE_SP_FLOW_SDC)))
 
 # no withdrawn shape in the derivative's netlists and GDS, by the macro check and by the kit cell
 # check against the derivative's memory list; both must fail on release 1.8's netlist

@@ -3,7 +3,7 @@
 TILE_SP_FLOW_DIR := $(TILE_SP_DIR)/flow
 TILE_SP_NETLIST := $(TILE_SP_SYNTH_NETLIST)
 TILE_SP_SETTINGS := flow/settings_tile_sp.tcl flow/settings_tile.tcl flow/settings.tcl flow/load.tcl
-TILE_SP_ENV = FLOW_BUILD=$(TILE_SP_FLOW_DIR) FLOW_NETLIST=$(TILE_SP_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+TILE_SP_ENV = FLOW_BUILD=$(TILE_SP_FLOW_DIR) FLOW_NETLIST=$(TILE_SP_NETLIST) FLOW_SDC=$(TILE_SP_FLOW_SDC) \
   FLOW_SETTINGS_FILE=flow/settings_tile_sp.tcl MEMORY_LIST=$(TILE_SP_MEMORY_LIST)
 TILE_SP_FINAL_STAGE := 11_eco
 TILE_SP_GDS_LEFS = $(filter-out $(PLATFORM_DIR)/lef/fake%,$(GDS_LEFS)) \
@@ -20,34 +20,42 @@ $(4): $$(STAMP_DIR)/tile_sp_$(1).sha
 	$$(call timed,tile_sp_$(1),env $$(TILE_SP_ENV) $(5) $$(PNR) $(2))
 endef
 
-$(eval $(call tile_sp_stage,floorplan,flow/tile_floorplan.tcl,$(TILE_SP_NETLIST) $(FLOW_CONSTRAINTS) $(TILE_SP_MEMORY_LIST),\
+$(eval $(call tile_sp_stage,floorplan,flow/tile_floorplan.tcl,$(TILE_SP_NETLIST) $(TILE_SP_CONSTRAINTS) $(TILE_SP_MEMORY_LIST),\
   $(TILE_SP_FLOW_DIR)/2_floorplan.odb $(TILE_SP_FLOW_DIR)/pins.tsv))
 $(eval $(call tile_sp_stage,pdn,flow/pdn.tcl,$(TILE_SP_FLOW_DIR)/2_floorplan.odb,$(TILE_SP_FLOW_DIR)/3_pdn.odb))
 $(eval $(call tile_sp_stage,scan_swap,flow/scan_swap.tcl,$(TILE_SP_FLOW_DIR)/3_pdn.odb,$(TILE_SP_FLOW_DIR)/4_scan_swap.odb))
-$(eval $(call tile_sp_stage,place_global,flow/place_global.tcl,$(FLOW_CONSTRAINTS) $(TILE_SP_FLOW_DIR)/4_scan_swap.odb,\
+$(eval $(call tile_sp_stage,place_global,flow/place_global.tcl,$(TILE_SP_CONSTRAINTS) $(TILE_SP_FLOW_DIR)/4_scan_swap.odb,\
   $(TILE_SP_FLOW_DIR)/5_global_place.odb))
 $(eval $(call tile_sp_stage,scan_stitch,flow/scan_stitch.tcl,$(TILE_SP_FLOW_DIR)/5_global_place.odb,\
   $(TILE_SP_FLOW_DIR)/6_scan_stitch.odb $(TILE_SP_FLOW_DIR)/fre_scan.v $(TILE_SP_FLOW_DIR)/scan_chains.tsv))
 $(eval $(call tile_sp_stage,spares,flow/spares.tcl,$(TILE_SP_FLOW_DIR)/6_scan_stitch.odb,$(TILE_SP_FLOW_DIR)/6_spares.odb))
-$(eval $(call tile_sp_stage,place_detail,flow/place_detail.tcl,$(FLOW_CONSTRAINTS) $(TILE_SP_FLOW_DIR)/6_spares.odb,\
+$(eval $(call tile_sp_stage,place_detail,flow/place_detail.tcl,$(TILE_SP_CONSTRAINTS) $(TILE_SP_FLOW_DIR)/6_spares.odb,\
   $(TILE_SP_FLOW_DIR)/7_detail_place.odb $(TILE_SP_FLOW_DIR)/fre_placed.def,FLOW_PLACE_FROM=6_spares))
-$(eval $(call tile_sp_stage,cts,flow/cts.tcl,flow/scan_restitch.tcl $(FLOW_CONSTRAINTS) $(TILE_SP_FLOW_DIR)/7_detail_place.odb \
+$(eval $(call tile_sp_stage,cts,flow/cts.tcl,flow/scan_restitch.tcl $(TILE_SP_CONSTRAINTS) $(TILE_SP_FLOW_DIR)/7_detail_place.odb \
   $(TILE_SP_FLOW_DIR)/scan_chains.tsv,$(TILE_SP_FLOW_DIR)/8_cts.odb $(TILE_SP_FLOW_DIR)/scan_chains_tree.tsv))
-$(eval $(call tile_sp_stage,route,flow/route.tcl,$(FLOW_CONSTRAINTS) $(TILE_SP_FLOW_DIR)/8_cts.odb,$(TILE_SP_FLOW_DIR)/10_route.odb))
-$(eval $(call tile_sp_stage,eco,flow/eco.tcl,$(FLOW_CONSTRAINTS) $(TILE_SP_FLOW_DIR)/10_route.odb,$(TILE_SP_FLOW_DIR)/11_eco.odb))
-$(eval $(call tile_sp_stage,finish,flow/finish.tcl,$(FLOW_CONSTRAINTS) $(TILE_SP_FLOW_DIR)/$(TILE_SP_FINAL_STAGE).odb,\
+$(eval $(call tile_sp_stage,route,flow/route.tcl,$(TILE_SP_CONSTRAINTS) $(TILE_SP_FLOW_DIR)/8_cts.odb,$(TILE_SP_FLOW_DIR)/10_route.odb))
+$(eval $(call tile_sp_stage,eco,flow/eco.tcl,$(TILE_SP_CONSTRAINTS) $(TILE_SP_FLOW_DIR)/10_route.odb,$(TILE_SP_FLOW_DIR)/11_eco.odb))
+$(eval $(call tile_sp_stage,finish,flow/finish.tcl,$(TILE_SP_CONSTRAINTS) $(TILE_SP_FLOW_DIR)/$(TILE_SP_FINAL_STAGE).odb,\
   $(TILE_SP_FLOW_DIR)/fre_final.def $(TILE_SP_FLOW_DIR)/fre_final.v,FLOW_FINAL_STAGE=$(TILE_SP_FINAL_STAGE)))
 
 $(TILE_SP_FLOW_DIR)/fre_final.gds: $(TILE_SP_FLOW_DIR)/fre_final.def flow/stream_gds.py
 	$(call timed,tile_sp_gds,$(PYTHON_KLAYOUT) flow/stream_gds.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(TILE_SP_GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --top fre --out $@)
 
+# the frozen check's start: release 1.8's final DEF without its register file, which no view of the
+# derivative's memory list can read; the ports, pins, pin order and outline that it holds are untouched
+TILE_SP_FROZEN_START := $(TILE_SP_DIR)/frozen/release_1_8.def
+$(TILE_SP_FROZEN_START): $(TILE_FLOW_DIR)/fre_final.def scripts/def_without.py
+	@mkdir -p $(dir $@)
+	python3 scripts/def_without.py --def $< --master fakeregfile_128x64 --out $@
+
 tile-sp-floorplan: $(TILE_SP_FLOW_DIR)/3_pdn.odb
 tile-sp-place: $(TILE_SP_FLOW_DIR)/fre_placed.def
 	@cat $(TILE_SP_FLOW_DIR)/reports/place_detail.txt
 tile-sp-route: $(TILE_SP_FLOW_DIR)/10_route.odb
 	@cat $(TILE_SP_FLOW_DIR)/reports/route.txt
-tile-sp-final: $(TILE_SP_FLOW_DIR)/fre_final.def $(TILE_SP_FLOW_DIR)/fre_final.v $(TILE_SP_FLOW_DIR)/fre_final.gds
+tile-sp-final: $(TILE_SP_FLOW_DIR)/fre_final.def $(TILE_SP_FLOW_DIR)/fre_final.v $(TILE_SP_FLOW_DIR)/fre_final.gds \
+  $(TILE_SP_FROZEN_START)
 	@cat $(TILE_SP_FLOW_DIR)/reports/final.txt
 
 # the project's checks on the derivative's layout: macros with no withdrawn shape, legality, the clock
@@ -115,7 +123,7 @@ TILE_SP_VIEW_DIR := $(TILE_SP_FLOW_DIR)/views
 .PHONY: tile-sp-handoff
 tile-sp-handoff: $(TILE_SP_FLOW_DIR)/fre_final.def $(TILE_SP_FLOW_DIR)/fre_final.v $(TILE_SP_FLOW_DIR)/fre_final.gds
 	$(MAKE) --no-print-directory views HANDOFF_FLOW=$(TILE_SP_FLOW_DIR) HANDOFF_STAGE=$(TILE_SP_FINAL_STAGE) \
-	  HANDOFF_CHAINS=$(TILE_SP_FLOW_DIR)/scan_chains_tree.tsv
+	  HANDOFF_CHAINS=$(TILE_SP_FLOW_DIR)/scan_chains_tree.tsv HANDOFF_SDC_PREFIX=fre_tile_sp
 	$(TILE_SP_MACRO_CHECK) $(TILE_SP_VIEW_DIR)/fre.v $(TILE_SP_VIEW_DIR)/fre.gds
 	python3 scripts/compare_releases.py --groups in_ out_ reg_ scan_ --names "release 1.8" "the derivative" \
 	  --corners $(HANDOFF_CORNERS) --before $(TILE_FLOW_DIR)/views/readback --after $(TILE_SP_VIEW_DIR)/readback \

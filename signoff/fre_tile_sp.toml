@@ -4,14 +4,15 @@
 include = "signoff/fre_tile_sp.limits.toml"
 design = "build/tile_sp/src/design.json"
 
-# the derivative's build folder, and release 1.8's, whose slot in the chip it takes
+# the derivative's build folder
 [vars]
 flow = "build/tile_sp/flow"
-start = "build/tile/flow"
 
-# the chip's slice row keeps release 1.8's outline, pins and pin order
+# the chip's slice row keeps release 1.8's outline, pins and pin order; the start is release 1.8's
+# final DEF (build/tile/flow/fre_final.def) without its withdrawn register file, written by
+# scripts/def_without.py, since the derivative's memory list has no view to read it by
 [frozen]
-start = "$start/fre_final.def"
+start = "build/tile_sp/frozen/release_1_8.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the derivative takes release 1.8's slot in the slice row, so its outline, pins, pin order and ports stay as released, while its memories and everything inside the outline change"
 
@@ -27,11 +28,11 @@ gds = "$flow/fre_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/fre_func.sdc"]
+sdc = ["constraints/fre_tile_sp_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/fre_shift.sdc"]
+sdc = ["constraints/fre_tile_sp_shift.sdc"]
 
 # the kit's simulation models differ from their views, so the project's own stand in
 [[macro]]
