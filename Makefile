@@ -26,6 +26,8 @@ include flow/grade_handoff.mk
 include flow/tile.mk
 include eco/tile_sp.mk
 include flow/tile_sp.mk
+include eco/traces.mk
+include eco/link_worst.mk
 
 # sign-off of release 1.3, of ECO 1 (release 1.4), of release 1.5, of ECO 2 (release 1.6), of the
 # 1 GHz grade (release 1.7) and of the tile (release 1.8): the layouts rebuilt from the sources, the sign-off command on each

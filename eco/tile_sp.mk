@@ -2,6 +2,8 @@
 # two single-port SRAMs, in a copy of its own with a memory list that leaves out the register files
 TILE_SP_DIR := build/tile_sp
 TILE_SP_PATCH := eco/fre_tile_sp.patch
+TILE_SP_TESTS_PATCH := eco/fre_tile_sp_tests.patch
+TILE_SP_TESTS_RUN := +test=link_worst +seed=13
 TILE_SP_SRC := $(TILE_SP_DIR)/src
 TILE_SP_DESIGN := $(TILE_SP_SRC)/design.json
 TILE_SP_SYNTH_DIR := $(TILE_SP_DIR)/synth
@@ -22,17 +24,18 @@ $(TILE_SP_MEMORY_LIST): FORCE
 	@python3 scripts/kit_memories.py --out $(TILE_SP_KIT_DIR) --withdraw '$(TILE_SP_WITHDRAWN)' \
 	  $(addprefix --require ,$(TILE_SP_MEMORIES)) > /dev/null
 
-$(eval $(call stamp,tile_sp_src,$(ECO1_PATCH) $(ECO2_PATCH) $(SCHEDULE_PATCH) $(TILE_SP_PATCH) scripts/eco_copy.py \
-  design.json $(SOURCES) $(wildcard model/*.py) $(wildcard tb/*.sv)))
+# ECO 2's copy with the run schedule, the change, and the run link_worst with its case generator
+$(eval $(call stamp,tile_sp_src,$(ECO1_PATCH) $(ECO2_PATCH) $(SCHEDULE_PATCH) $(TILE_SP_PATCH) $(TILE_SP_TESTS_PATCH) \
+  scripts/eco_copy.py design.json $(SOURCES) $(wildcard model/*.py) $(wildcard tb/*.sv)))
 $(TILE_SP_DESIGN): $(STAMP_DIR)/tile_sp_src.sha
 	python3 scripts/eco_copy.py --patch $(ECO1_PATCH) --patch $(ECO2_PATCH) --patch $(SCHEDULE_PATCH) \
-	  --patch $(TILE_SP_PATCH) --own-bench --bench-run '$(SCHEDULE_RUN)' --macros $(TILE_SP_MEMORIES) \
-	  --out $(TILE_SP_SRC)
+	  --patch $(TILE_SP_PATCH) --patch $(TILE_SP_TESTS_PATCH) --own-bench --bench-run '$(SCHEDULE_RUN)' \
+	  --bench-run '$(TILE_SP_TESTS_RUN)' --macros $(TILE_SP_MEMORIES) --out $(TILE_SP_SRC)
 
-TILE_SP_COPY_SOURCES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TILE_SP_DESIGN)"))["files"]))' \
-  2>/dev/null)
-$(eval $(call stamp,tile_sp_synth,tools/synth.tcl $(TILE_SP_DESIGN) $(TILE_SP_CONSTRAINTS) $(TILE_SP_MEMORY_LIST)))
-$(eval $(call synth_copy,$(TILE_SP_SYNTH_DIR),$(STAMP_DIR)/tile_sp_synth.sha,tile_sp_synth,$$(TILE_SP_COPY_SOURCES),\
+TILE_SP_COPY_SOURCES := $(patsubst rtl/%,$(TILE_SP_SRC)/rtl/%,$(SOURCES))
+$(TILE_SP_COPY_SOURCES): $(TILE_SP_DESIGN) ;
+$(eval $(call stamp,tile_sp_synth,tools/synth.tcl $(TILE_SP_COPY_SOURCES) $(TILE_SP_CONSTRAINTS) $(TILE_SP_MEMORY_LIST)))
+$(eval $(call synth_copy,$(TILE_SP_SYNTH_DIR),$(STAMP_DIR)/tile_sp_synth.sha,tile_sp_synth,$(TILE_SP_COPY_SOURCES),\
   $(TILE_SP_MEMORY_LIST),$(TILE_SP_FLOW_SDC)))
 
 # no withdrawn shape in the derivative's netlists and GDS, by the macro check and by the kit cell

@@ -17,6 +17,9 @@ set tile_macros {
   u_link_even fakeram7_256x32 74.844 82.620 MY
   u_link_odd fakeram7_256x32 104.274 82.620 R0
 }
+# the rows of the link channel lie between the two macros' pin-edge strips, so they take a tap of
+# their own between the strips
+set channel_taps {93.744}
 
 # clock tree
 # taps on a row of each band, fed from a split on the descriptor side halfway between the rows

@@ -134,6 +134,28 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan: $moved taps moved out of the pin-edge strips"
 
+# no filler stands in a pin-edge strip, so a row between two macros' strips reaches neither end's
+# tap; each row shorter than the tap distance that holds an x of channel_taps (core x in um) takes
+# a tap there
+if {[info exists channel_taps]} {
+  set tap_master [[ord::get_db] findMaster $tap_cell]
+  set added 0
+  foreach channel_x $channel_taps {
+    set x [expr {round(($core_left + $site_width * round($channel_x / $site_width)) * $dbu)}]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {$x < [$box xMin] || $x + [$tap_master getWidth] > [$box xMax]} continue
+      if {[um [expr {[$box xMax] - [$box xMin]}]] >= $tap_distance} continue
+      set tap [odb::dbInst_create $block $tap_master PHY_CHANNEL_TAP_$added]
+      $tap setOrient [$row getOrient]
+      $tap setLocation $x [$box yMin]
+      $tap setPlacementStatus FIXED
+      incr added
+    }
+  }
+  puts "floorplan: $added taps in the rows between pin-edge strips"
+}
+
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -63,6 +63,16 @@ tile-sp-final: $(TILE_SP_FLOW_DIR)/fre_final.def $(TILE_SP_FLOW_DIR)/fre_final.v
 # the spare check with the second cluster of the register file
 TILE_SP_SPARE_CHECK = python3 scripts/check_spares.py --settings flow/settings_tile_sp.tcl $(addprefix --lef ,$(TILE_SP_GDS_LEFS))
 TILE_SP_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings_tile_sp.tcl
+# the four-state reset check and ECO 2's directed counter test on the derivative's RTL
+.PHONY: tile-sp-xcheck tile-sp-saturation
+tile-sp-xcheck: $(TILE_SP_DESIGN)
+	python3 scripts/xcheck_after_reset.py --files $(TILE_SP_COPY_SOURCES) --bench-dir $(TILE_SP_SRC)/tb \
+	  --out $(TILE_SP_FLOW_DIR)/xcheck
+
+tile-sp-saturation: $(TILE_SP_DESIGN)
+	python3 scripts/saturation.py --files $(TILE_SP_COPY_SOURCES) --bench-dir $(TILE_SP_SRC)/tb \
+	  --out $(TILE_SP_FLOW_DIR)/saturation/rtl
+
 .PHONY: tile-sp-check-final tile-sp-scan-shift tile-sp-xcheck-netlist tile-sp-saturation-netlist
 tile-sp-check-final: $(TILE_SP_FLOW_DIR)/fre_final.def $(TILE_SP_FLOW_DIR)/fre_final.v $(TILE_SP_FLOW_DIR)/fre_final.gds
 	$(TILE_SP_MACRO_CHECK) $(TILE_SP_FLOW_DIR)/fre_final.v $(TILE_SP_FLOW_DIR)/fre_final.gds
