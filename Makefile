@@ -71,37 +71,41 @@ signoff: final eco1-final eco1-synth spares-final eco2-final eco2-synth grade-fi
 	$(MAKE) --no-print-directory tile-saturation-netlist tile-bad-inputs || status=1; \
 	exit $$status
 
-# continuous integration: sources, bench, coverage and mutants of release 1.3 and of ECO 1's patched
-# copy, sources and bench of ECO 2's copy, the counter proof on both RTLs and the read proof on ECO
-# 2's and ECO 1's, the directed counter test of both ECOs on their RTL with their bad inputs, the run
-# schedule on both ECOs' copies and on its two mutants in each, release
-# 1.5's sources and its flow through the spare stage and detailed placement with its checks, release
-# 1.3's flow through placement with its checks, the shift simulation of the stitched netlist,
-# equivalence and the early sign-off; the grade's sources, bench, coverage and mutants run beside
-# all that from the start, and its flow through detailed placement with its checks and early
-# sign-off at the end; the tile's flow through detailed placement with its floorplan and spare
-# checks and its early sign-off run beside the rest once ECO 2's copy is synthesized, and the
-# floorplan check's bad inputs at the end
-CI_GRADE := build/signoff/ci_1ghz
-CI_TILE := build/signoff/ci_tile
+# continuous integration: sources, bench, coverage and mutants of release 1.3, of ECO 1's patched
+# copy and of the memory derivative's copy (run beside the rest from the start), sources and bench of
+# ECO 2's copy, of the 1 GHz grade and of the tile, the counter proof on both RTLs and the read proof
+# on ECO 2's and ECO 1's, the directed counter test of both ECOs on their RTL with their bad inputs,
+# the run schedule on both ECOs' copies and on its two mutants in each, release 1.5's sources and its
+# flow through the spare stage and detailed placement with its checks, release 1.3's flow through
+# placement with its checks, the shift simulation of the stitched netlist, equivalence and the early
+# sign-off; the derivative's synthesis and flow through detailed placement with its floorplan and
+# spare checks and its early sign-off beside the rest once ECO 2's copy is in place, its four-state
+# and counter tests on the RTL, the withdrawn-macro check on release 1.8's netlist, the port trace
+# comparison with ECO 2's copy, the run link_worst's mutant and the floorplan check's bad inputs. The
+# flows of the 1 GHz grade and of the tile, and the grade's coverage and mutants, run in make signoff
+# alone, since their sources and settings are frozen
+CI_TILE_SP := build/signoff/ci_tile_sp
+CI_TILE_SP_FLOW := build/signoff/ci_tile_sp_flow
 ci:
-	$(MAKE) --no-print-directory grade-src
-	@rm -f $(CI_GRADE).status; mkdir -p build/signoff
-	(signoff run signoff/fre_1ghz.toml -j 6 --only lock,design,bench,coverage,mutants --out $(CI_GRADE) \
-	  > $(CI_GRADE).log 2>&1; echo $$? > $(CI_GRADE).status) &
+	$(MAKE) --no-print-directory tile-sp-src grade-src
+	@rm -f $(CI_TILE_SP).status; mkdir -p build/signoff
+	(signoff run signoff/fre_tile_sp.toml -j 6 --only lock,design,bench,coverage,mutants --out $(CI_TILE_SP) \
+	  > $(CI_TILE_SP).log 2>&1; echo $$? > $(CI_TILE_SP).status) &
 	signoff run signoff/fre.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) --no-print-directory eco1-src
 	signoff run signoff/fre_eco1.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco1
 	$(MAKE) --no-print-directory proof proof-release eco1-bad-sources
 	$(MAKE) --no-print-directory eco1-saturation eco1-saturation-bad-sources
 	$(MAKE) --no-print-directory eco2-src eco2-synth
-	@rm -f $(CI_TILE).status
-	($(MAKE) --no-print-directory tile-ci-flow > $(CI_TILE).log 2>&1 && \
-	  signoff run signoff/fre_tile.toml -j 4 --early $(TILE_FLOW_DIR)/fre_placed.def --out $(CI_TILE)_early >> $(CI_TILE).log 2>&1; \
-	  echo $$? > $(CI_TILE).status) &
+	@rm -f $(CI_TILE_SP_FLOW).status
+	($(MAKE) --no-print-directory tile-sp-ci-flow > $(CI_TILE_SP_FLOW).log 2>&1 && \
+	  signoff run signoff/fre_tile_sp.toml -j 4 --early $(TILE_SP_FLOW_DIR)/fre_placed.def --out $(CI_TILE_SP)_early \
+	  >> $(CI_TILE_SP_FLOW).log 2>&1; echo $$? > $(CI_TILE_SP_FLOW).status) &
 	signoff run signoff/fre_eco2.toml -j 8 --only lock,design,bench --out build/signoff/ci_eco2
 	$(MAKE) --no-print-directory proof-eco2 proof-eco2-on-eco1 eco2-saturation eco2-saturation-bad-sources
 	$(MAKE) --no-print-directory schedule-bad
+	signoff run signoff/fre_1ghz.toml -j 8 --only lock,design,bench --out build/signoff/ci_1ghz
+	signoff run signoff/fre_tile.toml -j 8 --only lock,design,bench --out build/signoff/ci_tile
 	signoff run signoff/fre_spares.toml -j 8 --only lock,design --out build/signoff/ci_spares
 	$(MAKE) --no-print-directory spares-ci-flow spares-bad-inputs
 	$(MAKE) --no-print-directory place ci-flow
@@ -109,8 +113,9 @@ ci:
 	  SCAN_OUT=$(FLOW_DIR)/scan_shift_placed
 	$(MAKE) --no-print-directory equiv
 	signoff run signoff/fre.toml -j 8 --early $(FLOW_DIR)/fre_placed.def --out build/signoff/ci_early
-	$(MAKE) --no-print-directory grade-ci-flow grade-bad-inputs
-	signoff run signoff/fre_1ghz.toml -j 8 --early $(GRADE_FLOW_DIR)/fre_placed.def --out build/signoff/ci_1ghz_early
-	@while [ ! -s $(CI_TILE).status ]; do sleep 10; done; cat $(CI_TILE).log; test $$(cat $(CI_TILE).status) = 0
-	$(MAKE) --no-print-directory tile-bad-inputs
-	@while [ ! -s $(CI_GRADE).status ]; do sleep 10; done; cat $(CI_GRADE).log; exit $$(cat $(CI_GRADE).status)
+	$(MAKE) --no-print-directory tile-sp-xcheck tile-sp-saturation
+	$(MAKE) --no-print-directory tile-sp-withdrawn-bad TILE_SP_WITHDRAWN_NETLIST=$(ECO2_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory tile-sp-traces tile-sp-traces-bad link-worst-bad
+	@while [ ! -s $(CI_TILE_SP_FLOW).status ]; do sleep 10; done; cat $(CI_TILE_SP_FLOW).log; test $$(cat $(CI_TILE_SP_FLOW).status) = 0
+	$(MAKE) --no-print-directory tile-sp-bad-inputs
+	@while [ ! -s $(CI_TILE_SP).status ]; do sleep 10; done; cat $(CI_TILE_SP).log; exit $$(cat $(CI_TILE_SP).status)

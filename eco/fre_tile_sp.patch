@@ -190,13 +190,25 @@
    logic splice_go;
  
    // credits
-@@ -243,109 +242,281 @@
+@@ -243,109 +242,298 @@
      end
    end
  
 -  // read port: the reader first, refills first below the low mark
 -  // the engine's successor read goes ahead of the reader, whose walk runs up to four pages ahead
 -  // of its reads
+-  always_comb begin
+-    grant_refill = 1'b0;
+-    grant_reader = 1'b0;
+-    grant_succ = 1'b0;
+-    if (low & refill_request) begin
+-      grant_refill = 1'b1;
+-    end else if (succ_read_valid) begin
+-      grant_succ = 1'b1;
+-    end else if (link_request_valid) begin
+-      grant_reader = 1'b1;
+-    end else if (refill_request) begin
+-      grant_refill = 1'b1;
 +  // every next-page write, the writer's, a spill's and a splice's, waits in a queue from which each
 +  // macro takes its oldest entry when no read needs it, and every read takes the newest queued entry
 +  // of its page over the macro's row; a spill always finds room, because the writer and a splice
@@ -235,18 +247,7 @@
 +  assign chain_page = spill_write ? chain_tail : splice_target;
 +  assign chain_fields = {1'b0, spill_write ? page_free_page : splice_head, 1'b1};
 +
-   always_comb begin
--    grant_refill = 1'b0;
--    grant_reader = 1'b0;
--    grant_succ = 1'b0;
--    if (low & refill_request) begin
--      grant_refill = 1'b1;
--    end else if (succ_read_valid) begin
--      grant_succ = 1'b1;
--    end else if (link_request_valid) begin
--      grant_reader = 1'b1;
--    end else if (refill_request) begin
--      grant_refill = 1'b1;
++  always_comb begin
 +    drain_request = '0;
 +    drain_index[0] = '0;
 +    drain_index[1] = '0;
@@ -364,9 +365,42 @@
 +    link_odd_write = grant_drain[1];
 +    link_odd_address = page[1][PAGE_W-1:1];
 +    link_odd_write_data = write_fields[drain_index[1]];
++  end
++
++  // drained entries leave the queue, the rest close up in age order, and new entries join behind
++  logic [WRITES-1:0] next_valid;
++  logic [PAGE_W-1:0] next_page [WRITES];
++  logic [9:0] next_fields [WRITES];
++  logic [WRITE_PTR_W:0] next_count;
++
++  always_comb begin
++    next_count = '0;
++    for (int i = 0; i < WRITES; i++) begin
++      next_page[i] = write_page[i];
++      next_fields[i] = write_fields[i];
++    end
++    for (int i = 0; i < WRITES; i++) begin
++      if (write_valid[i] & ~(grant_drain[write_page[i][0]] & (drain_index[write_page[i][0]] == WRITE_PTR_W'(i)))) begin
++        next_page[next_count[WRITE_PTR_W-1:0]] = write_page[i];
++        next_fields[next_count[WRITE_PTR_W-1:0]] = write_fields[i];
++        next_count = next_count + 1'b1;
++      end
++    end
++    if (chain_push) begin
++      next_page[next_count[WRITE_PTR_W-1:0]] = chain_page;
++      next_fields[next_count[WRITE_PTR_W-1:0]] = chain_fields;
++      next_count = next_count + 1'b1;
++    end
++    if (writer_push) begin
++      next_page[next_count[WRITE_PTR_W-1:0]] = writer_link_page;
++      next_fields[next_count[WRITE_PTR_W-1:0]] = writer_link_entry[9:0];
++      next_count = next_count + 1'b1;
++    end
++    for (int i = 0; i < WRITES; i++) begin
++      next_valid[i] = (WRITE_PTR_W + 1)'(i) < next_count;
++    end
    end
  
-+  // drained entries leave the queue, the rest close up in age order, and new entries join behind
    always_ff @(posedge clk) begin
      if (reset) begin
 -      refill_due <= 1'b0;
@@ -374,49 +408,33 @@
 +      write_count <= '0;
      end else begin
 -      refill_due <= grant_refill;
-+      int kept;
-+      kept = 0;
-+      for (int i = 0; i < WRITES; i++) begin
-+        if (write_valid[i] & ~(grant_drain[write_page[i][0]] & (drain_index[write_page[i][0]] == WRITE_PTR_W'(i)))) begin
-+          write_page[kept] <= write_page[i];
-+          write_fields[kept] <= write_fields[i];
-+          kept = kept + 1;
-+        end
-+      end
-+      if (chain_push) begin
-+        write_page[kept] <= chain_page;
-+        write_fields[kept] <= chain_fields;
-+        kept = kept + 1;
-+      end
-+      if (writer_push) begin
-+        write_page[kept] <= writer_link_page;
-+        write_fields[kept] <= writer_link_entry[9:0];
-+        kept = kept + 1;
-+      end
-+      for (int i = 0; i < WRITES; i++) begin
-+        write_valid[i] <= i < kept;
-+      end
-+      write_count <= (WRITE_PTR_W + 1)'(kept);
++      write_valid <= next_valid;
++      write_count <= next_count;
      end
    end
  
 -  assign response_entry = response_half ? link_read_data[62:32] : link_read_data[30:0];
 -  assign link_response_entry = response_entry;
++  always_ff @(posedge clk) begin
++    write_page <= next_page;
++    write_fields <= next_fields;
++  end
+ 
+-  logic splice_aged;
+-  logic [3:0] splice_wait;
 +  // a queued write of the page that a read names stands in for the macro's row in the response
 +  logic [1:0] bypass_hit;
 +  logic [9:0] bypass_fields [2];
 +  logic [PAGE_W-1:0] bypass_page [2];
- 
--  logic splice_aged;
--  logic [3:0] splice_wait;
-+  assign bypass_page[0] = grant_succ ? succ_read_page : link_request_page;
-+  assign bypass_page[1] = chain_head;
  
 -  always_ff @(posedge clk) begin
 -    if (reset) begin
 -      tail_freed_last <= 1'b0;
 -    end else if (page_free_valid | splice_go) begin
 -      tail_freed_last <= spill & ~splice_go;
++  assign bypass_page[0] = grant_succ ? succ_read_page : link_request_page;
++  assign bypass_page[1] = chain_head;
++
 +  always_comb begin
 +    for (int r = 0; r < 2; r++) begin
 +      bypass_hit[r] = 1'b0;
@@ -543,7 +561,7 @@
    end
  
    // free chain
-@@ -362,7 +533,7 @@
+@@ -362,7 +550,7 @@
  
    always_ff @(posedge clk) begin
      if (pull_refill) begin

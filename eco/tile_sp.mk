@@ -39,11 +39,13 @@ $(eval $(call synth_copy,$(TILE_SP_SYNTH_DIR),$(STAMP_DIR)/tile_sp_synth.sha,til
   $(TILE_SP_MEMORY_LIST),$(TILE_SP_FLOW_SDC)))
 
 # no withdrawn shape in the derivative's netlists and GDS, by the macro check and by the kit cell
-# check against the derivative's memory list; both must fail on release 1.8's netlist
+# check against the derivative's memory list; both must fail on release 1.8's netlist, the final one
+# in make signoff and in CI the synthesized one from which release 1.8 was laid out
+TILE_SP_WITHDRAWN_NETLIST ?= $(TILE_FLOW_DIR)/fre_final.v
 TILE_SP_MACRO_CHECK = python3 scripts/check_macros.py --withdraw '$(TILE_SP_WITHDRAWN)'
 TILE_SP_KIT_CELL_CHECK = python3 scripts/check_kit_cells.py --memory-list $(TILE_SP_MEMORY_LIST) \
   $(addprefix --lef ,$(KIT_CELL_LEFS))
 .PHONY: tile-sp-withdrawn-bad
-tile-sp-withdrawn-bad: $(TILE_SP_MEMORY_LIST) $(TILE_FLOW_DIR)/fre_final.v
-	$(call fails,tile_sp_withdrawn_macro,$(TILE_SP_MACRO_CHECK) $(TILE_FLOW_DIR)/fre_final.v)
-	$(call fails,tile_sp_withdrawn_kit_cell,$(TILE_SP_KIT_CELL_CHECK) $(TILE_FLOW_DIR)/fre_final.v)
+tile-sp-withdrawn-bad: $(TILE_SP_MEMORY_LIST) $(TILE_SP_WITHDRAWN_NETLIST)
+	$(call fails,tile_sp_withdrawn_macro,$(TILE_SP_MACRO_CHECK) $(TILE_SP_WITHDRAWN_NETLIST))
+	$(call fails,tile_sp_withdrawn_kit_cell,$(TILE_SP_KIT_CELL_CHECK) $(TILE_SP_WITHDRAWN_NETLIST))

@@ -149,7 +149,7 @@ if {[info exists channel_taps]} {
       set tap [odb::dbInst_create $block $tap_master PHY_CHANNEL_TAP_$added]
       $tap setOrient [$row getOrient]
       $tap setLocation $x [$box yMin]
-      $tap setPlacementStatus FIXED
+      $tap setPlacementStatus FIRM
       incr added
     }
   }

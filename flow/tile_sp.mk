@@ -107,16 +107,25 @@ tile-sp-ci-flow: $(TILE_SP_FLOW_DIR)/fre_placed.def
 	$(TILE_SP_FLOORPLAN_CHECK) --def $<
 	$(TILE_SP_SPARE_CHECK) --def $<
 
-# the floorplan check must fail on release 1.8's layout held to the derivative's settings (the
-# register file in place of the link column) and on the derivative with a link macro turned round
+# the floorplan check must fail on the derivative with a link macro turned round and with the even
+# link macro one strap pair east, where the channel holds no spare cluster, and in make signoff on
+# release 1.8's layout held to the derivative's settings (the register file in place of the pair)
 TILE_SP_BAD_DIR := $(BAD_DIR)/tile_sp
-tile-sp-bad-inputs: $(TILE_SP_FLOW_DIR)/fre_placed.def $(TILE_FLOW_DIR)/fre_placed.def
+.PHONY: tile-sp-bad-inputs-release
+tile-sp-bad-inputs: $(TILE_SP_FLOW_DIR)/fre_placed.def
 	@mkdir -p $(TILE_SP_BAD_DIR)
-	$(call fails,tile_sp_floorplan_release_1_8,$(TILE_SP_FLOORPLAN_CHECK) --def $(TILE_FLOW_DIR)/fre_placed.def)
 	@awk '/^ *- u_link_odd\.u_macro / {turn = 1} turn && /PLACED|FIXED/ {sub(/ N /, " FN "); turn = 0} {print}' $< \
 	  > $(TILE_SP_BAD_DIR)/link_turned.def
 	@! cmp -s $< $(TILE_SP_BAD_DIR)/link_turned.def
 	$(call fails,tile_sp_floorplan_link_turned,$(TILE_SP_FLOORPLAN_CHECK) --def $(TILE_SP_BAD_DIR)/link_turned.def)
+	@awk '/^ *- u_link_even\.u_macro / {move = 1} move && /PLACED|FIXED/ {sub(/\( 75924 /, "( 86508 "); move = 0} {print}' $< \
+	  > $(TILE_SP_BAD_DIR)/link_moved.def
+	@! cmp -s $< $(TILE_SP_BAD_DIR)/link_moved.def
+	$(call fails,tile_sp_floorplan_link_moved,$(TILE_SP_FLOORPLAN_CHECK) --def $(TILE_SP_BAD_DIR)/link_moved.def)
+
+tile-sp-bad-inputs-release: $(TILE_FLOW_DIR)/fre_placed.def
+	@mkdir -p $(TILE_SP_BAD_DIR)
+	$(call fails,tile_sp_floorplan_release_1_8,$(TILE_SP_FLOORPLAN_CHECK) --def $(TILE_FLOW_DIR)/fre_placed.def)
 
 # the layout picture at about 1,000 pixels wide, drawn at twice that and halved
 .PHONY: tile-sp-picture
