@@ -428,3 +428,26 @@ Every payload word but the last of a datagram holds 32 bytes, and every header i
      - words in, words out
 
 ``GRANT_DELAY`` is given in the plan with the read pipeline.
+
+Release 1.9
+-----------
+
+Release 1.9, the memory derivative, has release 1.6's ports, registers and function, and ``ID`` reads 0x46524503. Its link table sits in two single-port SRAMs, one for the even and one for the odd pages, so the cycle in which a datagram's words leave, and in which ``in_ready`` falls, can differ from release 1.6 wherever the two SRAMs are both busy. Order, content and counters do not differ, and the read pipeline's schedule under Reassembled output holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - difference from release 1.6
+     - cause
+   * - a run of one-word pages of one datagram whose pages have one parity, read while fragments arrive
+     - fewer words out and in than one each per cycle (802 out and 950 in per 1,000 cycles in the worst part of the bench's run ``link_worst``)
+     - the walk of the chain reads one SRAM in every cycle, and the link writes to that SRAM wait until their queue fills, when they go ahead of the walk
+   * - an inner fill that meets only its successor
+     - up to two more cycles of ``in_ready`` low
+     - its link read waits for its SRAM behind a full write queue or a refill below the low mark
+   * - a datagram completed while link writes are queued
+     - its first word can leave a cycle or more later or earlier
+     - the walk waits for its SRAM, or finds it free where release 1.6's read port was taken by a successor read or a refill
+
+In the bench's thirteen runs the port traces of the two releases are the same, apart from ``ID``, in nine runs. They differ in ``timeout`` from cycle 43,267 and in ``resets`` from cycle 15,611, each in the cycle in which a datagram's words leave, in ``workload`` from cycle 25,615, where the one-word inner fills of the readout ``fills_reversed`` arrive more slowly and the readout starts 150 cycles later at the same rate, and in ``link_worst`` from cycle 881, in its parts of one parity (Verification, Memory derivative).

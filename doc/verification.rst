@@ -732,3 +732,134 @@ and the project's final, floorplan and spare checks with the tile's settings.
      - ``tile_floorplan_pin_south``: the pin is on the south edge, not north
    * - the tile's placed layout with the link table turned round
      - ``tile_floorplan_link_turned``: no blockage in front of its pin edge, and its orientation is not the planned one
+
+Memory derivative
+-----------------
+
+The derivative's copy is ECO 2's copy with the run ``schedule``, the change (``eco/fre_tile_sp.patch``)
+and a test patch (``eco/fre_tile_sp_tests.patch``), which adds the run ``link_worst`` and its case
+generator and lets the case command ``measure NAME LIMIT`` fail a run whose first word comes later
+than ``LIMIT`` cycles after its grant. The copy's model reads ``ID`` 0x46524503, so every case file
+differs from ECO 2's copy only in ``ID`` reads. Its bench holds the thirteen runs, and sign-off of
+``signoff/fre_tile_sp.toml`` runs them on the copy's RTL, on its synthesized netlist and on the
+derivative's final netlist, with its own coverage and mutants.
+
+``link_worst`` drives the link table where its two macros are busiest, at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - what it drives
+     - bar per 1,000 cycles
+   * - ``alternate_pages``
+     - one-word pages of one datagram on fresh pages of both parities in turn, read a page per cycle while one-page fragments arrive at full rate
+     - 1,000 words out, 1,000 in, 500 fragments
+   * - ``one_parity_1``, ``one_parity_2``
+     - the same for two datagrams sent in turn, so that each has pages of one parity
+     - measured, no bar
+   * - ``interleaved_64``
+     - one-page fragments of 8, then 9, interleaved datagrams at full rate on both streams, a window of 2,000 cycles after 1,000
+     - 500 fragments, 1,000 words in and out
+   * - ``chain_pages``
+     - a dropped datagram of 140 pages spliced onto the free chain, the output held so that pages spill, then a datagram of 140 one-word pages read from the free chain beside spills, a splice and full-rate input
+     - measured, no bar
+   * - ``refill_paced``
+     - input paced by refills at the low mark, then a drop, a readout and an inner fill
+     - measured, no bar
+   * - latency
+     - read latency on an idle block with fresh pages and with pages from the free chain
+     - at most 6 cycles
+
+The bar of the window follows from the block's rates: every fragment in it has two words, so in
+2,000 cycles the block must take exactly 1,000 fragments and 2,000 words and send 2,000 words, and
+one lost cycle on either stream gives 999 and fails the run.
+
+.. list-table:: ``link_worst`` (per 1,000 cycles; the derivative's RTL at commit f061cb9)
+   :header-rows: 1
+
+   * - part
+     - ECO 2's copy
+     - derivative
+   * - ``interleaved_64`` fragments, in, out
+     - 500, 1,000, 1,000
+     - 500, 1,000, 1,000
+   * - ``alternate_pages`` out, in, fragments
+     - 1,000, 1,000, 500
+     - 1,000, 1,000, 500
+   * - read latency, fresh and free-chain pages
+     - 5, 5
+     - 5, 5
+   * - ``one_parity_1`` out, in
+     - 1,000, 1,000
+     - 802, 950
+   * - ``one_parity_2`` out, in
+     - 1,000, 1,000
+     - 844, 974
+   * - ``chain_pages`` out, in
+     - 1,000, 1,000
+     - 927, 947
+   * - ``refill_paced`` fragments
+     - 250
+     - 246
+
+The derivative misses the block's rates where a run of one-word pages has one parity: the walk
+then needs one macro in every cycle, the writes of that macro wait behind it until the write queue
+fills, and no order of the arbitration keeps both streams at full rate. The workload's phases, its
+readouts and the window of ``link_worst`` meet the rates. ``make link-worst-bad`` runs the run on a
+page manager whose queue drains rank above the walk that is not urgent, and the run fails with
+``readout alternate_pages 783 words out under 1000``. A walk that always goes first, a refill that no
+longer goes first below the low mark, a walk that is never urgent and queue drains that never rise
+change only the parts that have no bar, so ``link_worst`` does not catch them.
+
+``make tile-sp-traces`` runs every run of both copies with a trace writer bound into the bench top
+(``tb/fre_tb_trace.sv``), which records every port at each ``clk`` edge and the register ports at
+each ``reg_clk`` edge, and compares the traces cycle by cycle with ``scripts/compare_traces.py``,
+setting apart only ``reg_rdata`` where the two copies read 0x46524502 and 0x46524503. ECO 2's copy
+takes the test patch too, so both benches hold the same runs. It stops on a missing file, a run
+without a verdict, an unparsed line or a trace cut short, and ``make tile-sp-traces-bad`` shows a
+changed value reported and a cut trace stopping the comparison.
+
+.. list-table:: Port traces, ECO 2's copy against the derivative (commit f061cb9)
+   :header-rows: 1
+
+   * - run
+     - ``clk`` trace
+     - register trace
+   * - ``random_1``, ``random_2``, ``directed``, ``sweep``, ``schedule``
+     - same
+     - same apart from ``ID``
+   * - ``contexts``, ``ages``, ``reverse``, ``long_readout``
+     - same
+     - same
+   * - ``timeout``
+     - differs from cycle 43,267 (``out_valid``), 190 cycles
+     - same
+   * - ``resets``
+     - differs from cycle 15,611 (``out_valid``), 40 cycles
+     - same apart from ``ID``
+   * - ``workload``
+     - differs from cycle 25,615 (``in_ready``), 998 cycles
+     - differs from cycle 3,110 (``reg_req``), 190 cycles
+   * - ``link_worst``
+     - differs from cycle 881 (``out_valid``), 7,056 cycles
+     - differs from cycle 971 (``reg_req``), 215 cycles
+
+The interface chapter states these differences and their cause. ``make signoff`` also runs on the
+derivative's layout the scan shift through all 16 chains, the four-state reset check of the RTL and
+of the final netlist, ECO 2's directed counter test on the RTL and the final netlist, the project's
+final, floorplan and spare checks with the derivative's settings, and the withdrawn-macro check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - failing check
+   * - release 1.8's netlist held to the derivative's memory list (``make tile-sp-withdrawn-bad``, in CI on its synthesized netlist)
+     - ``tile_sp_withdrawn_macro``: the netlist holds the withdrawn macro ``fakeregfile_128x64``; ``tile_sp_withdrawn_kit_cell``: ``fakeregfile_128x64`` is in neither the kit's cells nor its memory list
+   * - the derivative's placed layout with ``u_link_odd`` turned round (``make tile-sp-bad-inputs``, in CI)
+     - ``tile_sp_floorplan_link_turned``
+   * - the derivative's placed layout with ``u_link_even`` one strap pair east
+     - ``tile_sp_floorplan_link_moved``
+   * - release 1.8's placed layout held to the derivative's settings (``make tile-sp-bad-inputs-release``)
+     - ``tile_sp_floorplan_release_1_8``

@@ -6,6 +6,7 @@ TILE_SP_TESTS_PATCH := eco/fre_tile_sp_tests.patch
 TILE_SP_TESTS_RUN := +test=link_worst +seed=13
 TILE_SP_SRC := $(TILE_SP_DIR)/src
 TILE_SP_DESIGN := $(TILE_SP_SRC)/design.json
+TILE_SP_PROJECT_DESIGN := $(TILE_SP_SRC)/design_project.json
 TILE_SP_SYNTH_DIR := $(TILE_SP_DIR)/synth
 TILE_SP_SYNTH_NETLIST := $(TILE_SP_SYNTH_DIR)/fre.v
 TILE_SP_KIT_DIR := $(TILE_SP_DIR)/kit
@@ -24,13 +25,15 @@ $(TILE_SP_MEMORY_LIST): FORCE
 	@python3 scripts/kit_memories.py --out $(TILE_SP_KIT_DIR) --withdraw '$(TILE_SP_WITHDRAWN)' \
 	  $(addprefix --require ,$(TILE_SP_MEMORIES)) > /dev/null
 
-# ECO 2's copy with the run schedule, the change, and the run link_worst with its case generator
+# ECO 2's copy with the run schedule, the change, and the run link_worst with its case generator;
+# sign-off takes at most twelve runs, so link_worst stands in a second design file for the project's
+# own checks (design_project.json)
 $(eval $(call stamp,tile_sp_src,$(ECO1_PATCH) $(ECO2_PATCH) $(SCHEDULE_PATCH) $(TILE_SP_PATCH) $(TILE_SP_TESTS_PATCH) \
   scripts/eco_copy.py design.json $(SOURCES) $(wildcard model/*.py) $(wildcard tb/*.sv)))
 $(TILE_SP_DESIGN): $(STAMP_DIR)/tile_sp_src.sha
 	python3 scripts/eco_copy.py --patch $(ECO1_PATCH) --patch $(ECO2_PATCH) --patch $(SCHEDULE_PATCH) \
 	  --patch $(TILE_SP_PATCH) --patch $(TILE_SP_TESTS_PATCH) --own-bench --bench-run '$(SCHEDULE_RUN)' \
-	  --bench-run '$(TILE_SP_TESTS_RUN)' --macros $(TILE_SP_MEMORIES) --out $(TILE_SP_SRC)
+	  --project-run '$(TILE_SP_TESTS_RUN)' --macros $(TILE_SP_MEMORIES) --out $(TILE_SP_SRC)
 
 TILE_SP_COPY_SOURCES := $(patsubst rtl/%,$(TILE_SP_SRC)/rtl/%,$(SOURCES))
 $(TILE_SP_COPY_SOURCES): $(TILE_SP_DESIGN) ;

@@ -16,7 +16,7 @@ $(TRACES_ECO2_SRC)/design.json: $(STAMP_DIR)/traces_eco2_src.sha
 
 .PHONY: tile-sp-traces tile-sp-traces-bad
 tile-sp-traces: $(TRACES_ECO2_SRC)/design.json $(TILE_SP_DESIGN)
-	python3 scripts/compare_traces.py run --copy eco2=$(TRACES_ECO2_SRC)/design.json --copy tile_sp=$(TILE_SP_DESIGN) \
+	python3 scripts/compare_traces.py run --copy eco2=$(TRACES_ECO2_SRC)/design.json --copy tile_sp=$(TILE_SP_PROJECT_DESIGN) \
 	  --writer tb/fre_tb_trace.sv --id $(TRACES_ID) --out $(TRACES_DIR)
 
 # a trace with one value changed must be reported as different, and a trace cut short must stop the comparison

@@ -24,6 +24,9 @@ def main():
     parser.add_argument("--bench-run", action="append", default=[],
                         help="plusargs of one more run of the copy's bench, such as '+test=NAME +seed=N', whose case "
                         "file the copy's model writes; repeated, added after the design file's runs (needs --own-bench)")
+    parser.add_argument("--project-run", action="append", default=[],
+                        help="plusargs of a run for the project's own checks alone, as --bench-run, which a second "
+                        "design file (design_project.json) adds to the bench's runs; repeated")
     parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
                         help="period and target of one clock of the copy, for a grade at another period; repeated")
     parser.add_argument("--flow", nargs="+", metavar="FILE",
@@ -33,14 +36,15 @@ def main():
     parser.add_argument("--out", required=True, help="folder of the copy, under the project's root")
     parser.add_argument("--design", default="design.json")
     args = parser.parse_args()
-    if args.bench_run and not args.own_bench:
-        parser.error("--bench-run needs --own-bench")
+    if (args.bench_run or args.project_run) and not args.own_bench:
+        parser.error("--bench-run and --project-run need --own-bench")
     runs = []
-    for run in args.bench_run:
+    project_runs = []
+    for run in args.bench_run + args.project_run:
         names = [word[len("+test="):] for word in run.split() if word.startswith("+test=")]
         if len(names) != 1:
-            parser.error(f"--bench-run '{run}' names no single +test=NAME")
-        runs.append((run, names[0]))
+            parser.error(f"run '{run}' names no single +test=NAME")
+        (runs if run in args.bench_run else project_runs).append((run, names[0]))
 
     out = Path(args.out)
     if out.exists():
@@ -96,10 +100,19 @@ def main():
             bench["data"].append(f"{out.as_posix()}/tests/cases/{name}.txt")
             bench["plusargs"].append(f"{run} +cases={out.as_posix()}/tests/cases/")
         missing = [path for path in bench["data"] if not Path(path).is_file()]
+        for run, name in project_runs:
+            if not (out / "tests" / "cases" / f"{name}.txt").is_file():
+                missing.append(f"{out.as_posix()}/tests/cases/{name}.txt")
         if missing:
             shutil.rmtree(out)
             sys.exit(f"eco_copy: the copy's model wrote no {', '.join(missing)}")
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
+    if project_runs:
+        bench = design["bench"]
+        for run, name in project_runs:
+            bench["data"].append(f"{out.as_posix()}/tests/cases/{name}.txt")
+            bench["plusargs"].append(f"{run} +cases={out.as_posix()}/tests/cases/")
+        (out / "design_project.json").write_text(json.dumps(design, indent=2) + "\n")
     changed = sorted({line[6:] for patch in args.patch for line in Path(patch).read_text().splitlines()
                       if line.startswith("+++ b/")})
     print(f"eco_copy: {out} holds {', '.join(COPIED)} with {', '.join(changed)} patched, and its design file")
