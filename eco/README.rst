@@ -280,3 +280,23 @@ The grid also has rails on M1 and M2 and via stacks through M3 to M7, on layers 
 routes, so no layer below M8 can be held whole. ``make eco2-grid`` compares the special nets of
 both final DEFs statement for statement, and ``make eco2-masks`` lists the GDS layers whose shapes
 differ and fails on a base layer or on M8, M9, V7 or V8.
+
+Memory derivative
+-----------------
+
+The memory derivative (release 1.9) is not a metal change: it changes the link table's memories
+and the page manager, and it is laid out anew in release 1.8's tile (Plan, Single-port link table).
+Its RTL change is made the same way, as a patch that make applies to a copy of its own after ECO
+2's, so that ``rtl/`` and release 1.6's copy stay as released.
+
+==================================  ==============================================================
+File                                Content
+==================================  ==============================================================
+``eco/fre_tile_sp.patch``           the link macros' wrapper, the page manager, the reader's urgent walk, the top level, ``ID`` revision 0x03 and the model's ``ID``
+``eco/fre_tile_sp_tests.patch``     the run ``link_worst`` and its case, and ``measure NAME LIMIT``
+``eco/tile_sp.mk``                  the copy, its memory list, its synthesis and the withdrawn-macro checks
+``eco/traces.mk``                   the port traces of every run against ECO 2's copy
+``eco/link_worst.mk``               the run ``link_worst`` on the copy and on its mutant
+``flow/tile_sp.mk``                 the layout stages, checks, picture and hand-off
+``signoff/fre_tile_sp.toml``        the derivative's sign-off configuration, with ``[frozen]``
+==================================  ==============================================================
