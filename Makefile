@@ -30,12 +30,14 @@ include eco/traces.mk
 include eco/link_worst.mk
 
 # sign-off of release 1.3, of ECO 1 (release 1.4), of release 1.5, of ECO 2 (release 1.6), of the
-# 1 GHz grade (release 1.7) and of the tile (release 1.8): the layouts rebuilt from the sources, the sign-off command on each
+# 1 GHz grade (release 1.7), of the tile (release 1.8) and of the memory derivative (release 1.9):
+# the layouts rebuilt from the sources, the sign-off command on each
 # configuration, then the checks that the project keeps for itself on each layout and the proofs;
 # every part runs, and any failure fails the target (SIGNOFF_FLAGS=--record writes the runs' figures
 # to runs/signoff.csv)
 .PHONY: signoff ci
-signoff: final eco1-final eco1-synth spares-final eco2-final eco2-synth grade-final grade-synth tile-final
+signoff: final eco1-final eco1-synth spares-final eco2-final eco2-synth grade-final grade-synth tile-final \
+  tile-sp-final tile-sp-synth
 	@status=0; \
 	signoff run signoff/fre.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fre_eco1.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
@@ -43,12 +45,14 @@ signoff: final eco1-final eco1-synth spares-final eco2-final eco2-synth grade-fi
 	signoff run signoff/fre_eco2.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fre_1ghz.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fre_tile.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/fre_tile_sp.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	python3 scripts/power_sources.py --check --def $(FLOW_DIR)/fre_final.def --config signoff/fre.toml || status=1; \
 	python3 scripts/power_sources.py --check --def $(ECO1_FLOW_DIR)/fre_final.def --config signoff/fre_eco1.toml || status=1; \
 	python3 scripts/power_sources.py --check --def $(SPARES_FLOW_DIR)/fre_final.def --config signoff/fre_spares.toml || status=1; \
 	python3 scripts/power_sources.py --check --def $(ECO2_FLOW_DIR)/fre_final.def --config signoff/fre_eco2.toml || status=1; \
 	python3 scripts/power_sources.py --check --def $(GRADE_FLOW_DIR)/fre_final.def --config signoff/fre_1ghz.toml || status=1; \
 	python3 scripts/power_sources.py --check --on-pairs --def $(TILE_FLOW_DIR)/fre_final.def --config signoff/fre_tile.toml || status=1; \
+	python3 scripts/power_sources.py --check --on-pairs --def $(TILE_SP_FLOW_DIR)/fre_final.def --config signoff/fre_tile_sp.toml || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	python3 scripts/xcheck_after_reset.py --out $(FLOW_DIR)/xcheck || status=1; \
@@ -69,6 +73,10 @@ signoff: final eco1-final eco1-synth spares-final eco2-final eco2-synth grade-fi
 	$(MAKE) --no-print-directory grade-saturation grade-saturation-netlist grade-bad-inputs || status=1; \
 	$(MAKE) --no-print-directory tile-check-final tile-scan-shift tile-xcheck-netlist || status=1; \
 	$(MAKE) --no-print-directory tile-saturation-netlist tile-bad-inputs || status=1; \
+	$(MAKE) --no-print-directory tile-sp-check-final tile-sp-scan-shift tile-sp-xcheck tile-sp-xcheck-netlist || status=1; \
+	$(MAKE) --no-print-directory tile-sp-saturation tile-sp-saturation-netlist || status=1; \
+	$(MAKE) --no-print-directory tile-sp-bad-inputs tile-sp-bad-inputs-release tile-sp-withdrawn-bad || status=1; \
+	$(MAKE) --no-print-directory tile-sp-traces tile-sp-traces-bad link-worst-bad || status=1; \
 	exit $$status
 
 # continuous integration: sources, bench, coverage and mutants of release 1.3, of ECO 1's patched

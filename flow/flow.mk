@@ -280,6 +280,7 @@ views: $(HANDOFF_FILES) $(READBACK_DIR)/comparison.rst
 handoff: eco2-handoff
 	$(MAKE) --no-print-directory grade-handoff
 	$(MAKE) --no-print-directory tile-handoff
+	$(MAKE) --no-print-directory tile-sp-handoff
 
 # each hand-off check must fail on a bad input: the abstract as the router writes it, a netlist and
 # a GDS with the withdrawn macro, and a fast view that carries the slow corner's delays, as one written
