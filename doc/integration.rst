@@ -1,7 +1,7 @@
 Integration
 ===========
 
-The block is delivered as a routed hard macro named ``fre``, one for each 200G port group of the chip. ``make handoff`` writes the views of each release from its final layout, release 1.3's into ``build/flow/views``, release 1.4's into ``build/eco1/flow/views``, release 1.5's into ``build/spares/flow/views``, release 1.6's into ``build/eco2/flow/views``, the 1 GHz grade's into ``build/grade/flow/views`` and the tile's into ``build/tile/flow/views``, checks them, and reads them back against flat timing of the layout. ``make views`` writes those of one layout. Each timing view and its parasitics are written in a session that has only that corner's libraries loaded. The supply feed that the chip must provide is given under Power.
+The block is delivered as a routed hard macro named ``fre``, one for each 200G port group of the chip. ``make handoff`` writes the views of each release from its final layout, release 1.3's into ``build/flow/views``, release 1.4's into ``build/eco1/flow/views``, release 1.5's into ``build/spares/flow/views``, release 1.6's into ``build/eco2/flow/views``, the 1 GHz grade's into ``build/grade/flow/views``, the tile's into ``build/tile/flow/views`` and the memory derivative's into ``build/tile_sp/flow/views``, checks them, and reads them back against flat timing of the layout. ``make views`` writes those of one layout. Each timing view and its parasitics are written in a session that has only that corner's libraries loaded. The supply feed that the chip must provide is given under Power.
 
 .. list-table::
    :header-rows: 1
@@ -83,6 +83,51 @@ within 5 ps, and compares them with release 1.6's by port group. The fragment in
 moved by -93.7 to +91.4 ps at SS, ``in_ready`` leaves 193.9 ps later, and the output's arcs by -15.8
 to +164.9 ps, because the port registers and their pins moved, so the chip must time the tile's
 ports again with its own views.
+
+Memory derivative
+-----------------
+
+The memory derivative (release 1.9) takes release 1.8's slot in the slice row for a memory release
+that withdraws the two-port register files. Its outline, pins, pin order and ports are release 1.8's,
+and sign-off's frozen check holds them to release 1.8's final DEF, so the abstract's pins and the
+chip's floorplan and wiring to the tile stand. Everything inside the outline is new, so every other
+view must be taken again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.8
+     - release 1.9
+   * - memories
+     - nine: four ``fakeram_256x128``, ``fakeram7_64x256``, three ``fakeram7_128x64``, ``fakeregfile_128x64``
+     - ten: four ``fakeram_256x128``, ``fakeram7_64x256``, three ``fakeram7_128x64``, two ``fakeram7_256x32``
+   * - memory list
+     - the kit's, without ``fakeram7_256x256``
+     - the kit's, without ``fakeram7_256x256`` and every ``fakeregfile_`` shape (``build/tile_sp/kit/memories.tsv``)
+   * - ``ID``
+     - 0x46524502
+     - 0x46524503
+   * - clock insertion of ``clk`` at SS
+     - 389.3 ps mean over 19,330 registers, sigma 10.7 ps
+     - 391.9 ps mean over 21,301 registers, sigma 10.6 ps (344.1 to 451.0 ps)
+   * - hold buffers at the port inputs
+     - 2,278
+     - 1,468
+
+The chip sees the same ports and registers. Where the derivative's link table is busy, a
+datagram's words can leave in other cycles than release 1.6's or 1.8's, and a run of one-word pages
+of one parity read while fragments arrive moves fewer than one word in and one out each cycle
+(Interface, Release 1.9). The static drop analysis of the chip must take the two link macros at
+1.5 mW each in place of the register file's 1.5 mW. The bump plan is release 1.8's, over the same
+M9 strap pairs.
+
+``make tile-sp-handoff`` writes the views in one session a corner, reads them back against flat
+timing within 0.1 ps, and compares them with release 1.8's by port group. At SS the fragment input's
+setup arcs moved by -114.0 to +12.7 ps and its hold arcs by +8.6 to +57.4 ps, because the input
+port's clock gates are aimed 40 ps ahead of the mean instead of 30 and 810 fewer hold buffers stand
+at the port inputs, ``in_ready`` leaves 161.6 ps earlier, and the output's delays moved by -78.1 to
++54.0 ps. The chip must time the derivative's ports again with its own views.
 
 1 GHz grade
 -----------
