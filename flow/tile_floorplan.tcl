@@ -186,15 +186,33 @@ proc group_ports {names} {
   }
   return $ports
 }
-set clock_row [expr {$core_bottom + $trunk_row}]
-place_pin -pin_name clk -layer $west_pin_layer -location [list 0 $clock_row] -pin_size {0.064 0.032} -force_to_die_boundary
-place_pin -pin_name rst_n -layer $west_pin_layer -location [list 0 [expr {$clock_row + 2.0}]] -pin_size {0.064 0.032} -force_to_die_boundary
-foreach {edge groups} [list top $north_pins bottom $south_pins left $west_pins] {
-  foreach {names low high} $groups {
-    set_io_pin_constraint -group -order -pin_names [group_ports $names] -region $edge:$low-$high
+if {[info exists ::env(FLOW_PINS)]} {
+  # a later layout in a released tile takes the released pins shape for shape, because the pin
+  # placer skips the tracks over a macro that now stands under a pin group
+  set tech [ord::get_db_tech]
+  set pins [open $::env(FLOW_PINS)]
+  while {[gets $pins line] >= 0} {
+    lassign [split $line \t] name layer low_x low_y high_x high_y
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: the netlist has no port $name"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $low_x $low_y $high_x $high_y
+    $bpin setPlacementStatus PLACED
   }
+  close $pins
+} else {
+  set clock_row [expr {$core_bottom + $trunk_row}]
+  place_pin -pin_name clk -layer $west_pin_layer -location [list 0 $clock_row] -pin_size {0.064 0.032} -force_to_die_boundary
+  place_pin -pin_name rst_n -layer $west_pin_layer -location [list 0 [expr {$clock_row + 2.0}]] -pin_size {0.064 0.032} -force_to_die_boundary
+  foreach {edge groups} [list top $north_pins bottom $south_pins left $west_pins] {
+    foreach {names low high} $groups {
+      set_io_pin_constraint -group -order -pin_names [group_ports $names] -region $edge:$low-$high
+    }
+  }
+  place_pins -hor_layers $west_pin_layer -ver_layers $north_pin_layer
 }
-place_pins -hor_layers $west_pin_layer -ver_layers $north_pin_layer
 set unplaced {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {

@@ -1,5 +1,5 @@
 # the memory derivative (release 1.9): the derivative's netlist laid out in release 1.8's tile by the
-# tile's floorplan and pin step with the link column of its own settings, and the block's other stages
+# tile's floorplan step with its own macro places and release 1.8's pins, and the block's other stages
 TILE_SP_FLOW_DIR := $(TILE_SP_DIR)/flow
 TILE_SP_NETLIST := $(TILE_SP_SYNTH_NETLIST)
 TILE_SP_SETTINGS := flow/settings_tile_sp.tcl flow/settings_tile.tcl flow/settings.tcl flow/load.tcl
@@ -20,8 +20,8 @@ $(4): $$(STAMP_DIR)/tile_sp_$(1).sha
 	$$(call timed,tile_sp_$(1),env $$(TILE_SP_ENV) $(5) $$(PNR) $(2))
 endef
 
-$(eval $(call tile_sp_stage,floorplan,flow/tile_floorplan.tcl,$(TILE_SP_NETLIST) $(TILE_SP_CONSTRAINTS) $(TILE_SP_MEMORY_LIST),\
-  $(TILE_SP_FLOW_DIR)/2_floorplan.odb $(TILE_SP_FLOW_DIR)/pins.tsv))
+$(eval $(call tile_sp_stage,floorplan,flow/tile_floorplan.tcl,$(TILE_SP_NETLIST) $(TILE_SP_CONSTRAINTS) $(TILE_SP_MEMORY_LIST) \
+  $(TILE_FLOW_DIR)/pins.tsv,$(TILE_SP_FLOW_DIR)/2_floorplan.odb $(TILE_SP_FLOW_DIR)/pins.tsv,FLOW_PINS=$(TILE_FLOW_DIR)/pins.tsv))
 $(eval $(call tile_sp_stage,pdn,flow/pdn.tcl,$(TILE_SP_FLOW_DIR)/2_floorplan.odb,$(TILE_SP_FLOW_DIR)/3_pdn.odb))
 $(eval $(call tile_sp_stage,scan_swap,flow/scan_swap.tcl,$(TILE_SP_FLOW_DIR)/3_pdn.odb,$(TILE_SP_FLOW_DIR)/4_scan_swap.odb))
 $(eval $(call tile_sp_stage,place_global,flow/place_global.tcl,$(TILE_SP_CONSTRAINTS) $(TILE_SP_FLOW_DIR)/4_scan_swap.odb,\
