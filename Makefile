@@ -35,17 +35,18 @@ include eco/link_worst.mk
 # configuration, then the checks that the project keeps for itself on each layout and the proofs;
 # every part runs, and any failure fails the target (SIGNOFF_FLAGS=--record writes the runs' figures
 # to runs/signoff.csv)
+SIGNOFF_JOBS ?= 8
 .PHONY: signoff ci
 signoff: final eco1-final eco1-synth spares-final eco2-final eco2-synth grade-final grade-synth tile-final \
   tile-sp-final tile-sp-synth
 	@status=0; \
-	signoff run signoff/fre.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/fre_eco1.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/fre_spares.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/fre_eco2.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/fre_1ghz.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/fre_tile.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/fre_tile_sp.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/fre.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/fre_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/fre_spares.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/fre_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/fre_1ghz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/fre_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/fre_tile_sp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	python3 scripts/power_sources.py --check --def $(FLOW_DIR)/fre_final.def --config signoff/fre.toml || status=1; \
 	python3 scripts/power_sources.py --check --def $(ECO1_FLOW_DIR)/fre_final.def --config signoff/fre_eco1.toml || status=1; \
 	python3 scripts/power_sources.py --check --def $(SPARES_FLOW_DIR)/fre_final.def --config signoff/fre_spares.toml || status=1; \

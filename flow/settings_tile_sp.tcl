@@ -31,5 +31,7 @@ set channel_taps {93.744}
 set trunk_rows {8.1 116.1}
 set trunk_split_x 108.0
 # with the north row the port registers came within 24.0 ps of the mean at SS (release 1.8: 55.7 ps),
-# so the input port's gates are aimed further ahead, which buys hold margin at the fragment inputs
-set early_clock_advance 40
+# so the input port's gates are aimed a little further ahead, which buys hold margin at the fragment
+# inputs; aimed 40 ps ahead, the skid gate took a branch 47.6 ps ahead by the flow's estimate, too
+# close to the limit, and aimed 32 ps ahead it takes one 13.9 ps ahead and the head gate 33.3 ps
+set early_clock_advance 32
