@@ -27,15 +27,19 @@ def read_settings(path):
     file beside it), and its own sets then win."""
     settings = {}
     with open(path) as text:
-        for line in text:
-            source = re.match(r"\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]", line)
-            if source:
-                settings.update(read_settings(os.path.join(os.path.dirname(path), source.group(1))))
-                continue
-            match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
-            if match:
-                value = match.group(2).strip("{}").split()
-                settings[match.group(1)] = value if len(value) != 1 else value[0]
+        lines = iter(text.read().splitlines())
+    for line in lines:
+        source = re.match(r"\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]", line)
+        if source:
+            settings.update(read_settings(os.path.join(os.path.dirname(path), source.group(1))))
+            continue
+        # a braced value may run over several lines, and a group inside it is one more brace deep
+        while re.match(r"\s*set\s+\w+\s+\{", line) and line.count("{") > line.count("}"):
+            line += " " + next(lines)
+        match = re.match(r"\s*set\s+(\w+)\s+(\{.*\}|\S+)\s*$", line)
+        if match:
+            value = match.group(2)[1:-1].split() if match.group(2).startswith("{") else [match.group(2)]
+            settings[match.group(1)] = value if len(value) != 1 else value[0]
     return settings
 
 
