@@ -546,3 +546,13 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - drc passed
      - SIGNOFF PASS for all six; the project's checks and the proofs passed on all six layouts; ``runs/signoff.csv`` gains ``fre_tile``; tile 54.12 mW, 60,877 cells placed, DEF 4d14a0f9
      - ``r49_release_18_signoff.rst``
+   * - r50 memory derivative, first RTL and layouts
+     - 9b7448c to e086f54
+     - the derivative's RTL through the bench, its layouts to GDS, sign-off of two layouts (one with the copy rebuilt under it)
+     - +43.4 (sign-off, first layout); +23.2 (flow, last layout)
+     - 0
+     - +6.9 (sign-off, first layout); +8.1 (flow, last layout)
+     - 0
+     - drc passed
+     - first RTL lost rates (919 in, 874 out), a write queue of eight met them; spare reach, channel taps, rtl check of the queue, the frozen start and pins fixed; port skew 24.0 ps; 1,428 hold buffers at the port inputs in the last layout
+     - ``r50_tile_sp_first_rtl_and_layout.rst``
