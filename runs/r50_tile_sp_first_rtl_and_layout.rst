@@ -92,3 +92,62 @@ crossings, electrical, parasitics, slack, corners, bench, coverage, macros, powe
 drc. The project's final checks gave 66,385 cells with 6.0% SLVT and 1,972 hold buffers, 1,628 of
 them at the port inputs, and the floorplan check failed at 70.8% utilization against 70% and the
 north band at 70.8% against 70%.
+
+Second sign-off and the last layouts
+------------------------------------
+
+With its own constraints, the channel taps and the rewritten queue, the layout signed off in every
+check but frozen (the copy's thirteenth bench run, ``link_worst``, had first also failed the design
+check's bound of twelve runs, and now stands in the copy's second design file). Its mutant draw
+passed, 28 of 30 and 16 of 20. The frozen check failed on pins::
+
+  fail pins: 475 changes: in_class[0] (was M5 48.192 126.006 48.216 126.09, is M5 47.52 126.006
+  47.544 126.09), ...
+
+The pin placer had moved the descriptor group off the tracks over the even link macro, which now
+stands under it. The derivative's floorplan takes release 1.8's pins shape for shape since, and its
+final DEF's pins equal release 1.8's. The port gates were then read again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - input gates' aim
+     - head and skid gates from the mean (flow)
+     - hold buffers, at the port inputs
+     - setup, hold (flow)
+   * - release 1.8 (run r47)
+     - 30 ps
+     - 9.5 and 36.7 ps ahead
+     - 2,470, 2,278
+     - n/a
+   * - first layout
+     - 30 ps
+     - 23.3 and 17.7 ps ahead
+     - 1,972, 1,628
+     - +24.5, +8.2 ps
+   * - aim 40 ps, pins as placed
+     - 40 ps
+     - 22.3 and 34.3 ps ahead
+     - 1,701, 1,468
+     - +21.6, +8.4 ps
+   * - aim 40 ps, release 1.8's pins
+     - 40 ps
+     - 33.3 and 47.6 ps ahead
+     - 1,084, 736
+     - +20.5, +8.0 ps
+   * - aim 32 ps, release 1.8's pins (released)
+     - 32 ps
+     - 33.3 and 13.9 ps ahead
+     - 1,735, 1,428
+     - +23.2, +8.1 ps
+
+A gate's buffer climbs to the tree net whose arrival lies closest to its aim, so the skid gate takes
+either a branch 13.9 ps or one 47.6 ps ahead. 47.6 ps leaves 11.2 ps of the port skew limit of 58.8
+ps, under the 15 ps that the derivative keeps, so the gates are aimed 32 ps ahead, where the port
+inputs take 1,428 hold buffers against the derivative's bound of 1,500.
+
+Before the release run, the floorplan check was found to read a braced value that runs over several
+lines of a settings file as empty, so the tile's planned macro places had gone unchecked, and
+release 1.8's layout held to the derivative's settings passed the check. The settings are now read
+whole, every layout passes, and that bad input fails.
