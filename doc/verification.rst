@@ -50,6 +50,8 @@ Each line of a case file is one command. Numbers are decimal, keys, addresses, r
      - over the readout of the next datagram to leave, fail under OUT words out or IN words in per 1,000 cycles, or under FRAGMENTS fragments per 1,000 cycles in its first even number of cycles; ROLES as for ``window``
    * - ``measure NAME``
      - latency of the datagram that the next fragment completes
+   * - ``measure NAME LIMIT``
+     - the same, failing the run when the latency is over LIMIT cycles (the memory derivative's copy)
    * - ``span N``
      - fail if two fragments of one key are accepted more than N cycles apart (0 turns it off)
    * - ``reset core|reg|both NS AFTER``
