@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. S4 to S9 come from a review of the storage units after they were changed to name each fragment's pages at its descriptor, made from the requirements, the plan, the interface chapter and the unit chapters alone. S10 to S15 come from a review of the bank schedule in which the reader names its bank, made from the requirements, the plan and the unit chapters alone before that RTL was committed. S16 to S22 come from a review of the schedule in which the writer places the pages and parks words, of the late successor of an inner fill and of the lookup's holding register, made from the requirements, the plan and the unit chapters alone after that RTL was written. S23 to S25 come from a review of the schedule in which the reader always keeps its bank and the writer waits in a queue of 20 words, made from the requirements, the plan and the unit chapters alone after that RTL was written. S26 to S30 come from a review of the gated memory clocks, made from the requirements, the plan, the interface and unit chapters, the RTL and the macro models after that RTL was written, with the clock tree databases of the flow at that time. S31 to S42 come from a review of ECO 1, made from the interface chapter's change, the RTL patch, the ECO method and the changed netlist after they were written. S43 to S55 come from a review of the spare cells of release 1.5, made apart from their plan, from the requirements, the plan's Spare cells section, the spare stage and check, the RTL of ECO 1's patched copy and release 1.5's first final layout (run r30). Four likely fixes of control logic (S43 to S46) were made in metal on copies of that layout's final database and timed with the flow's extraction (run r31), and the plan and the release layout take the fixes given. S56 to S61 come from a review of ECO 2's plan (the ECO method, ECO 2) made apart from it, from the requirements, the interface chapter, the RTL patch, the plan and release 1.5's layout, with proofs of the named nets' functions on release 1.5's final netlist and timing of release 1.5's routed database with the flow's extraction (run r36); the layout of run r35 was read to confirm findings. It found no high or medium fault. S62 to S71 come from a review of the plan's 1 GHz grade section, made apart from it, from the requirements, the plan, the timing study of release 1.6's layout at 1.000 ns (run r40), the sign-off reports of the grade's layouts (runs r41 and r42) and timing sessions of its own on those layouts with sign-off's parasitics or extraction rules (run r43). It stopped at five serious faults, two high and three medium. The RTL was checked against each case. Runs are those of the verification chapter. S72 to S81 come from a review of the plan's Tile derivative section, made from the requirements and that section alone before the tile's first layout, with its figures recomputed from the kit's LEF, Liberty and wire RC. It stopped at five serious faults, one high and four medium, and gave five lesser points. S82 to S90 come from a review of the plan's Single-port link table section, made from the requirements, that section and the unit chapters alone before the derivative's RTL was written, with the macro's LEF and Liberty. It stopped at five serious faults, three high and two medium, and gave four lesser points. The section was then changed as given, and the RTL follows the changed section. S91 was found by the bench on the derivative's first RTL, not by a review, and the section was changed again before the layout. S92 was found by the run ``link_worst``, written apart from the RTL, and is not fixed.
+The plan was reviewed before design work from the requirements and the plan alone. Each finding below was shown with a failing case worked through the plan, and the plan was changed where a fix is given. Items R1 to R13 come from the first review and S1 to S3 from a second reading of the plan. S4 to S9 come from a review of the storage units after they were changed to name each fragment's pages at its descriptor, made from the requirements, the plan, the interface chapter and the unit chapters alone. S10 to S15 come from a review of the bank schedule in which the reader names its bank, made from the requirements, the plan and the unit chapters alone before that RTL was committed. S16 to S22 come from a review of the schedule in which the writer places the pages and parks words, of the late successor of an inner fill and of the lookup's holding register, made from the requirements, the plan and the unit chapters alone after that RTL was written. S23 to S25 come from a review of the schedule in which the reader always keeps its bank and the writer waits in a queue of 20 words, made from the requirements, the plan and the unit chapters alone after that RTL was written. S26 to S30 come from a review of the gated memory clocks, made from the requirements, the plan, the interface and unit chapters, the RTL and the macro models after that RTL was written, with the clock tree databases of the flow at that time. S31 to S42 come from a review of ECO 1, made from the interface chapter's change, the RTL patch, the ECO method and the changed netlist after they were written. S43 to S55 come from a review of the spare cells of release 1.5, made apart from their plan, from the requirements, the plan's Spare cells section, the spare stage and check, the RTL of ECO 1's patched copy and release 1.5's first final layout (run r30). Four likely fixes of control logic (S43 to S46) were made in metal on copies of that layout's final database and timed with the flow's extraction (run r31), and the plan and the release layout take the fixes given. S56 to S61 come from a review of ECO 2's plan (the ECO method, ECO 2) made apart from it, from the requirements, the interface chapter, the RTL patch, the plan and release 1.5's layout, with proofs of the named nets' functions on release 1.5's final netlist and timing of release 1.5's routed database with the flow's extraction (run r36); the layout of run r35 was read to confirm findings. It found no high or medium fault. S62 to S71 come from a review of the plan's 1 GHz grade section, made apart from it, from the requirements, the plan, the timing study of release 1.6's layout at 1.000 ns (run r40), the sign-off reports of the grade's layouts (runs r41 and r42) and timing sessions of its own on those layouts with sign-off's parasitics or extraction rules (run r43). It stopped at five serious faults, two high and three medium. The RTL was checked against each case. Runs are those of the verification chapter. S72 to S81 come from a review of the plan's Tile derivative section, made from the requirements and that section alone before the tile's first layout, with its figures recomputed from the kit's LEF, Liberty and wire RC. It stopped at five serious faults, one high and four medium, and gave five lesser points. S82 to S90 come from a review of the plan's Single-port link table section, made from the requirements, that section and the unit chapters alone before the derivative's RTL was written, with the macro's LEF and Liberty. It stopped at five serious faults, three high and two medium, and gave four lesser points. The section was then changed as given, and the RTL follows the changed section. S91 was found by the bench on the derivative's first RTL, not by a review, and the section was changed again before the layout. S92 was found by the run ``link_worst``, written apart from the RTL, and is not fixed. S93 comes from the comparison of the port traces of ECO 2's copy and the derivative in every run of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -537,3 +537,8 @@ The plan was reviewed before design work from the requirements and the plan alon
      - medium
      - Not fixed in release 1.9: no order of the arbitration keeps both streams at full rate there, and a fix needs the pages of a datagram to alternate (a page hand-out that knows parity) or more link bandwidth. Ranking the walk's urgency a record earlier gave 970 words out but 462 to 641 in. The interface chapter states the difference, and ``signoff/pending`` lists the miss.
      - the run ``link_worst``: ``one_parity_1`` 802 out and 950 in, ``one_parity_2`` 844 and 974, ``chain_pages`` 927 and 947 per 1,000 cycles, against 1,000 on ECO 2's copy
+   * - S93
+     - Port timing against release 1.6. The derivative's port traces differ from ECO 2's copy's in four of the bench's thirteen runs (``timeout`` from cycle 43,267, ``resets`` from 15,611, ``workload`` from 25,615, ``link_worst`` from 881), where the walk or a successor read waits for a link macro, or finds one free where release 1.6's read port was taken. Order, content and counters are the same in every run, and the nine other runs are the same in every cycle apart from ``ID``.
+     - low
+     - The interface chapter states the cycles that may differ and their cause (Interface, Release 1.9); the cycle of a word's departure stays open outside the read pipeline's schedule, as in every release.
+     - ``make tile-sp-traces`` (in CI), with ``make tile-sp-traces-bad``
