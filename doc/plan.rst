@@ -1189,7 +1189,7 @@ Each macro stands under a whole pair of M9 straps, ``u_link_even`` under pair 7 
 
 The pair takes 702 um2 against the register file's 281 um2, and the own-field table about 700 um2 of flops, gates and read multiplexer (estimate), so the starting utilization rises from the tile's 56.4% to about 60%, above the floorplan step's warning range of 48% to 58%, which the step reports as a warning (S89). After routing the derivative's cells and macros fill 70.9% of the core and the north band 71.8%, against the tile's 65.4%, and the project's floorplan check takes bounds of 72% for the derivative, since the layout routes without a fault (record r50).
 
-The trunk of release 1.8 runs along a row of the south band, so the north edge lay about 117 um from its taps and ``in_ready``'s register came 55.7 ps after the mean clock arrival at SS, 3.1 ps inside the limit of 58.8 ps, while 2,278 hold buffers stood at the port inputs (run r48). The derivative's trunk has two rows, the south band's at 8.1 um and the north band's at 116.1 um, each with the tile's two levels and four taps. A split buffer on the descriptor side at x 108 um, halfway between the rows, feeds both roots over 71 um of wire each, and the entry buffers carry ``clk`` from its pin to the split. Every register then lies within about 54 um vertically of a tap. The path from the pin to a root grows from 125 to about 232 um, so the trunk's insertion rises by about as much as the trees below the taps lose, and the mean insertion stays near release 1.8's (S87). The north row's westernmost tap falls on the tag macro and is moved by legalization to the nearest free site east of the tag's halo (S87). A trial clock tree on release 1.8's placed layout with these rows gave a latency of 396 to 418 ps by the tree builder, against 420 to 441 ps with the single row. The aim is every port register at least 15 ps inside the limit at every corner and at most 1,500 hold buffers at the port inputs, and the first clock tree of the derivative reads both again.
+The trunk of release 1.8 runs along a row of the south band, so the north edge lay about 117 um from its taps and ``in_ready``'s register came 55.7 ps after the mean clock arrival at SS, 3.1 ps inside the limit of 58.8 ps, while 2,278 hold buffers stood at the port inputs (run r48). The derivative's trunk has two rows, the south band's at 8.1 um and the north band's at 116.1 um, each with the tile's two levels and four taps. A split buffer on the descriptor side at x 108 um, halfway between the rows, feeds both roots over 71 um of wire each, and the entry buffers carry ``clk`` from its pin to the split. Every register then lies within about 54 um vertically of a tap. The path from the pin to a root grows from 125 to about 232 um, so the trunk's insertion rises by about as much as the trees below the taps lose, and the mean insertion stays near release 1.8's (S87). The north row's westernmost tap falls on the tag macro and is moved by legalization to the nearest free site east of the tag's halo (S87). A trial clock tree on release 1.8's placed layout with these rows gave a latency of 396 to 418 ps by the tree builder, against 420 to 441 ps with the single row. The aim is every port register at least 15 ps inside the limit at every corner and at most 1,500 hold buffers at the port inputs. In the release layout the port registers lie within 32.2 ps of the mean at SS, 25.1 ps at TT and 22.0 ps at FF, the mean insertion is 404.0 ps at SS against release 1.8's 406.8 ps, and 1,428 hold buffers stand at the port inputs, with the input port's gates aimed 32 ps ahead (run r51). Aimed 40 ps ahead, one gate took a branch 47.6 ps ahead of the mean by the flow's estimate, too near the limit (record r50).
 
 Timing
 ~~~~~~

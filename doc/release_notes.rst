@@ -1,9 +1,110 @@
 Release notes
 =============
 
-Release 1.3's RTL, constraints and flow are frozen and still build its layout. Release 1.4 is release 1.3 with one functional ECO, made on the routed database: the eleven statistics counters stop at 0xFFFFFFFF instead of wrapping. The ECO is a patch in ``eco/`` and a layout stage of its own (ECO 1: saturating statistics counters). Release 1.4.1 is release 1.4's layout with a directed test of that change at the ports. Release 1.5 is a new layout of release 1.4's function with spare cells designed in, so that a later fix can be made by a change of the metal layers alone. It keeps release 1.3's outline, pins and pin order, so that the chip's floorplan holds, and it is built from the ECO's patched copy by the same flow with a spare stage (Back end, Release 1.5). Release 1.6 is a change of the metal layers alone on release 1.5's spare cells. Release 1.7 is the 1 GHz grade, release 1.6's function laid out anew at 1.000 ns for the same slot of the chip. Releases 1.4.2, 1.5.1 and 1.6.1 add a bench run to the patched copies of ECO 1 and ECO 2 and leave the layouts of releases 1.4 to 1.6 as they were. Release 1.8 is the tile derivative, release 1.6's function in a 2:1 tile with the fragment input on the north edge.
+Release 1.3's RTL, constraints and flow are frozen and still build its layout. Release 1.4 is release 1.3 with one functional ECO, made on the routed database: the eleven statistics counters stop at 0xFFFFFFFF instead of wrapping. The ECO is a patch in ``eco/`` and a layout stage of its own (ECO 1: saturating statistics counters). Release 1.4.1 is release 1.4's layout with a directed test of that change at the ports. Release 1.5 is a new layout of release 1.4's function with spare cells designed in, so that a later fix can be made by a change of the metal layers alone. It keeps release 1.3's outline, pins and pin order, so that the chip's floorplan holds, and it is built from the ECO's patched copy by the same flow with a spare stage (Back end, Release 1.5). Release 1.6 is a change of the metal layers alone on release 1.5's spare cells. Release 1.7 is the 1 GHz grade, release 1.6's function laid out anew at 1.000 ns for the same slot of the chip. Releases 1.4.2, 1.5.1 and 1.6.1 add a bench run to the patched copies of ECO 1 and ECO 2 and leave the layouts of releases 1.4 to 1.6 as they were. Release 1.8 is the tile derivative, release 1.6's function in a 2:1 tile with the fragment input on the north edge. Release 1.9 is the memory derivative, release 1.6's function in release 1.8's tile with its link table on two single-port SRAMs, for a memory release without register files.
 
 Releases are listed newest first. The open items and the known weaknesses follow them.
+
+Release 1.9 (memory derivative)
+-------------------------------
+
+Release 1.9 is the memory derivative: release 1.6's function for a memory release that withdraws
+the two-port register files as well as ``fakeram7_256x256``, in release 1.8's slot of the chip with
+its tile, pins and pin order. The link table moves from ``fakeregfile_128x64`` to two single-port
+``fakeram7_256x32`` macros, one for the even and one for the odd pages, with the pages' own fields
+in a table of flops and every next-page write going through a write queue of eight entries that
+each macro drains in cycles that no read needs (Plan, Single-port link table). ``ID`` reads
+0x46524503. The change is the patch ``eco/fre_tile_sp.patch`` on ECO 2's copy, and the layout is new
+inside release 1.8's outline, with the two link macros at the north edge facing each other across
+a channel and a clock trunk on a row of each band. Sign-off's frozen check holds its ports, pins,
+pin order and outline to release 1.8's.
+
+Release 1.9 is commit 57257e3. Run r50 took the first RTL through the bench, which lost rates until
+the write queue came in, and laid the derivative out to GDS, fixing the spare reach in the link
+channel, the channel rows' taps, the write queue's coding for the rtl check, the frozen start and
+pins, and the input gates' aim. Run r51, ``make signoff`` with ``--record`` from a clean checkout of
+57257e3, built all seven layouts and signed them off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - required
+     - measured
+     - run
+   * - sign-off of ``signoff/fre_tile_sp.toml``
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks passed, the record written
+     - r51
+   * - frozen against release 1.8's final DEF
+     - ports, pins, pin order and outline unchanged
+     - 0 changes in each
+     - r51
+   * - memories
+     - at most ten SRAM macros, no withdrawn shape (``fakeram7_256x256``, every ``fakeregfile_``)
+     - ten, none withdrawn, in the synthesized and final netlists and the GDS
+     - r51
+   * - setup and hold, both modes, every corner
+     - slack at least 0 with ``clk`` at 1.176 ns
+     - setup +34.0 ps at SS, hold +5.4 ps at FF (+20.1 ps at SS); shift mode +4,454.5 ps setup
+     - r51
+   * - port budgets and port registers
+     - ``in_`` 470 ps, ``out_`` 588 ps, ``reg_`` 5.0 ns; registers within 5% of the period of the mean, and 15 ps inside that at every corner
+     - met; port registers within 32.2 ps of the mean at SS, 25.1 ps at TT and 22.0 ps at FF (limit 58.8 ps), clock slew 29.5 ps (limit 60 ps), mean arrival 404.0 ps at SS
+     - r51
+   * - power on the workload at TT
+     - at most 59.5 mW
+     - 56.71 mW
+     - r51
+   * - static IR drop
+     - at most 3% per rail
+     - VDD 0.77%, VSS 0.79%
+     - r51
+   * - rates and latency of the bench's workload
+     - 500 fragments, 1,000 words in and out per 1,000 cycles, latency at most 6
+     - 500, 1,000, 1,000, 5
+     - r51
+   * - rates in every fragment order of the bench
+     - one word in and one out each cycle
+     - missed where one-word pages of one parity are read beside full-rate input: 802 out and 950 in at worst (``link_worst``); listed in ``signoff/pending``
+     - r51 (``make signoff``'s run of ``link_worst``)
+   * - coverage, mutants
+     - 90% of lines and branches; 26 of 30 and 14 of 20
+     - 99.7% and 99.4%; 28 of 30 and 16 of 20
+     - r51
+   * - SLVT share, hold buffers (project's checks)
+     - at most 28%, at most 3,000 with at most 1,500 at the port inputs
+     - 6.5% (4,363 of 67,002), 1,735 with 1,428 at the port inputs
+     - r51
+   * - spare cells (spare check)
+     - 1 to 2% of the logic, 22 um and 14 um of reach, a second cluster near the register file
+     - 1.48% (64 clusters), 21.5 um and 12.6 um, a second cluster within 11.7 um
+     - r51
+   * - utilization (floorplan check)
+     - at most 72% in the derivative
+     - 71.0%, north band 71.4%
+     - r51
+   * - cells
+     - about 50,000
+     - 55,665 synthesized, 67,002 in the final layout
+     - r51
+
+Closed in release 1.9: the link table on the kit's single-port shape with no withdrawn macro in
+the netlist or GDS (the withdrawn-macro checks fail on release 1.8's netlist); the port registers,
+which came within 55.7 ps of the mean in release 1.8, now lie within 32.2 ps of it at SS; the
+hold buffers at the port inputs fall from 2,278 to 1,428. The floorplan check had read a braced
+value that runs over several lines of a settings file as empty, so the tile's planned macro places
+went unchecked in release 1.8; it now reads them, and release 1.8's layout passes.
+
+Open in release 1.9: where a run of one-word pages has one parity and fragments arrive at full
+rate, the derivative moves fewer than one word in and one out each cycle (802 out and 950 in per
+1,000 cycles at worst in the run ``link_worst``), because the walk then needs one link macro in
+every cycle; ``signoff/pending`` lists it (S92). The run ``link_worst`` bounds its window, the
+readout of alternating pages and the latency, and its measured parts have no bar, so a walk that
+always goes first or a refill that no longer goes first below the low mark survives it. The
+successor read of an inner fill can wait up to two more cycles. The own-field table and the write
+queue take about 790 um2, so the floorplan check's utilization bounds are 72% for the derivative.
+The memory paths' slack rests on the macros' typical views, and the read path has no spare cycle.
 
 Release 1.8 (tile derivative)
 -----------------------------
@@ -500,7 +601,7 @@ Closed in release 1.0, since the first sign-off (run r06): the static drop (VSS 
 Open items
 ----------
 
-Releases 1.3, 1.4.2, 1.5.1, 1.6.1, 1.7 and 1.8 are signed off (SIGNOFF PASS in run r49), and ``signoff/pending`` is empty. Releases 1.4, 1.4.1, 1.5 and 1.6 as first released gave SIGNOFF OPEN on the mutant bar of their copies' benches, 25 of 30 against 26, with every other check passed. Their layouts are those of releases 1.4.2, 1.5.1 and 1.6.1, which add the run ``schedule`` to those benches and meet the bar (27 of 30).
+Releases 1.3, 1.4.2, 1.5.1, 1.6.1, 1.7, 1.8 and 1.9 are signed off (SIGNOFF PASS in run r51). ``signoff/pending`` holds one row of the project's own: release 1.9's rates where a run of one-word pages of one parity is read beside full-rate input, 802 words out and 950 in per 1,000 cycles at worst in the run ``link_worst``, with the attempts made and the cause. Releases 1.4, 1.4.1, 1.5 and 1.6 as first released gave SIGNOFF OPEN on the mutant bar of their copies' benches, 25 of 30 against 26, with every other check passed. Their layouts are those of releases 1.4.2, 1.5.1 and 1.6.1, which add the run ``schedule`` to those benches and meet the bar (27 of 30).
 
 Open in releases 1.4 to 1.5.1: the directed counter test runs only as a check of the project, on the RTL in CI and on the netlists in ``make signoff``. Its read sweep covers ``FRAGMENTS`` only, its clear sweep the size counter only and its clear by write three counters, and two drops never meet in the shared incrementer, because the context engine reports one a cycle. A fix in metal pays 38 to 48 ps for each spare gate, and the context engine's drop cause has 57 to 79 ps of slack, so a fix there can take at most one gate in series (S48). Two thirds of the control registers that the spare cover weighs are storage arrays, so some clusters sit over arrays (S54). Release 1.5's views differ from release 1.4's by up to 89.5 ps, so the chip must time the block again.
 
