@@ -860,8 +860,8 @@ final, floorplan and spare checks with the derivative's settings, and the withdr
    * - release 1.8's netlist held to the derivative's memory list (``make tile-sp-withdrawn-bad``, in CI on its synthesized netlist)
      - ``tile_sp_withdrawn_macro``: the netlist holds the withdrawn macro ``fakeregfile_128x64``; ``tile_sp_withdrawn_kit_cell``: ``fakeregfile_128x64`` is in neither the kit's cells nor its memory list
    * - the derivative's placed layout with ``u_link_odd`` turned round (``make tile-sp-bad-inputs``, in CI)
-     - ``tile_sp_floorplan_link_turned``
+     - ``tile_sp_floorplan_link_turned``: ``u_link_odd`` is FN, not N as planned
    * - the derivative's placed layout with ``u_link_even`` one strap pair east
-     - ``tile_sp_floorplan_link_moved``
+     - ``tile_sp_floorplan_link_moved``: ``u_link_even`` is at 85.428 um, not the planned 74.844 um
    * - release 1.8's placed layout held to the derivative's settings (``make tile-sp-bad-inputs-release``)
-     - ``tile_sp_floorplan_release_1_8``
+     - ``tile_sp_floorplan_release_1_8``: no macro for ``u_link_even`` or ``u_link_odd``

@@ -556,3 +556,13 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - drc passed
      - first RTL lost rates (919 in, 874 out), a write queue of eight met them; spare reach, channel taps, rtl check of the queue, the frozen start and pins fixed; port skew 24.0 ps; 1,428 hold buffers at the port inputs in the last layout
      - ``r50_tile_sp_first_rtl_and_layout.rst``
+   * - r51 release sign-off, release 1.9
+     - 57257e3
+     - ``make signoff`` with ``--record`` from a clean checkout, seven configurations
+     - +48.7, +47.8, +47.9, +47.9, +31.2, +38.2 and +34.0 (sign-off)
+     - 0
+     - +7.7, +7.7, +5.5, +5.5, +10.5, +8.0 and +5.4 (sign-off)
+     - 0
+     - drc passed
+     - SIGNOFF PASS for all seven; the six earlier final DEFs unchanged, the derivative's 105ab848; ``runs/signoff.csv`` gains ``fre_tile_sp``; derivative 56.71 mW, port skew 32.2 ps, 67,002 cells placed
+     - ``r51_release_19_signoff.rst``
