@@ -34,11 +34,17 @@ include eco/link_worst.mk
 # the layouts rebuilt from the sources, the sign-off command on each
 # configuration, then the checks that the project keeps for itself on each layout and the proofs;
 # every part runs, and any failure fails the target (SIGNOFF_FLAGS=--record writes the runs' figures
-# to runs/signoff.csv)
+# to runs/signoff.csv). signoff-releases takes releases 1.3 to 1.8 and signoff-tile-sp the
+# derivative, so that a change to one side can be signed off on its own; signoff runs both
 SIGNOFF_JOBS ?= 8
-.PHONY: signoff ci
-signoff: final eco1-final eco1-synth spares-final eco2-final eco2-synth grade-final grade-synth tile-final \
-  tile-sp-final tile-sp-synth
+.PHONY: signoff signoff-releases signoff-tile-sp ci
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-releases || status=1; \
+	$(MAKE) --no-print-directory signoff-tile-sp || status=1; \
+	exit $$status
+
+signoff-releases: final eco1-final eco1-synth spares-final eco2-final eco2-synth grade-final grade-synth tile-final
 	@status=0; \
 	signoff run signoff/fre.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fre_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
@@ -46,14 +52,12 @@ signoff: final eco1-final eco1-synth spares-final eco2-final eco2-synth grade-fi
 	signoff run signoff/fre_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fre_1ghz.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fre_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/fre_tile_sp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	python3 scripts/power_sources.py --check --def $(FLOW_DIR)/fre_final.def --config signoff/fre.toml || status=1; \
 	python3 scripts/power_sources.py --check --def $(ECO1_FLOW_DIR)/fre_final.def --config signoff/fre_eco1.toml || status=1; \
 	python3 scripts/power_sources.py --check --def $(SPARES_FLOW_DIR)/fre_final.def --config signoff/fre_spares.toml || status=1; \
 	python3 scripts/power_sources.py --check --def $(ECO2_FLOW_DIR)/fre_final.def --config signoff/fre_eco2.toml || status=1; \
 	python3 scripts/power_sources.py --check --def $(GRADE_FLOW_DIR)/fre_final.def --config signoff/fre_1ghz.toml || status=1; \
 	python3 scripts/power_sources.py --check --on-pairs --def $(TILE_FLOW_DIR)/fre_final.def --config signoff/fre_tile.toml || status=1; \
-	python3 scripts/power_sources.py --check --on-pairs --def $(TILE_SP_FLOW_DIR)/fre_final.def --config signoff/fre_tile_sp.toml || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	python3 scripts/xcheck_after_reset.py --out $(FLOW_DIR)/xcheck || status=1; \
@@ -74,6 +78,12 @@ signoff: final eco1-final eco1-synth spares-final eco2-final eco2-synth grade-fi
 	$(MAKE) --no-print-directory grade-saturation grade-saturation-netlist grade-bad-inputs || status=1; \
 	$(MAKE) --no-print-directory tile-check-final tile-scan-shift tile-xcheck-netlist || status=1; \
 	$(MAKE) --no-print-directory tile-saturation-netlist tile-bad-inputs || status=1; \
+	exit $$status
+
+signoff-tile-sp: tile-sp-final tile-sp-synth
+	@status=0; \
+	signoff run signoff/fre_tile_sp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	python3 scripts/power_sources.py --check --on-pairs --def $(TILE_SP_FLOW_DIR)/fre_final.def --config signoff/fre_tile_sp.toml || status=1; \
 	$(MAKE) --no-print-directory tile-sp-check-final tile-sp-scan-shift tile-sp-xcheck tile-sp-xcheck-netlist || status=1; \
 	$(MAKE) --no-print-directory tile-sp-saturation tile-sp-saturation-netlist || status=1; \
 	$(MAKE) --no-print-directory tile-sp-bad-inputs tile-sp-bad-inputs-release tile-sp-withdrawn-bad || status=1; \
