@@ -27,13 +27,18 @@ $(1)/fre.v: $(2)
 endef
 
 # equivalence of the CI flow's last netlist with the RTL, through the synthesized netlist; four
-# threads and five minutes for each of the two proofs
+# threads and five minutes for each of the two proofs. A patched copy names its own synthesis,
+# memory list, design file and sources
 EQUIV_NETLIST ?= $(FLOW_DIR)/fre_scan.v
 EQUIV_OUT ?= $(FLOW_DIR)/equiv
+EQUIV_SYNTH ?= $(SYNTH_NETLIST)
+EQUIV_MEMORY_LIST ?= $(MEMORY_LIST)
+EQUIV_DESIGN ?= design.json
+EQUIV_SOURCES ?= $(SOURCES)
 .PHONY: equiv
-equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
-	$(call timed,$(notdir $(EQUIV_OUT)),$(EQUIV) --netlist $(EQUIV_NETLIST) --synth $(SYNTH_NETLIST) --stages $(SYNTH_DIR)/stages \
-	  --memory-list $(MEMORY_LIST) --threads 4 --budget 300 --out $(EQUIV_OUT) $(SOURCES))
+equiv: $(EQUIV_NETLIST) $(EQUIV_SYNTH)
+	$(call timed,$(notdir $(EQUIV_OUT)),$(EQUIV) --netlist $(EQUIV_NETLIST) --synth $(EQUIV_SYNTH) --stages $(dir $(EQUIV_SYNTH))stages \
+	  --memory-list $(EQUIV_MEMORY_LIST) --design $(EQUIV_DESIGN) --threads 4 --budget 300 --out $(EQUIV_OUT) $(EQUIV_SOURCES))
 	@grep -A1000 '^rtl_synth:' $(LOG_DIR)/$(notdir $(EQUIV_OUT)).log
 
 # scan shift simulation with the kit's cell models: scripts/scan_shift.py writes the bench and the
