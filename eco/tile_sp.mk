@@ -2,6 +2,7 @@
 # two single-port SRAMs, in a copy of its own with a memory list that leaves out the register files
 TILE_SP_DIR := build/tile_sp
 TILE_SP_PATCH := eco/fre_tile_sp.patch
+TILE_SP_MEND_PATCH := eco/fre_tile_sp_mend.patch
 TILE_SP_TESTS_PATCH := eco/fre_tile_sp_tests.patch
 TILE_SP_TESTS_RUN := +test=link_worst +seed=13
 TILE_SP_SRC := $(TILE_SP_DIR)/src
@@ -28,12 +29,12 @@ $(TILE_SP_MEMORY_LIST): FORCE
 # ECO 2's copy with the run schedule, the change, and the run link_worst with its case generator;
 # sign-off takes at most twelve runs, so link_worst stands in a second design file for the project's
 # own checks (design_project.json)
-$(eval $(call stamp,tile_sp_src,$(ECO1_PATCH) $(ECO2_PATCH) $(SCHEDULE_PATCH) $(TILE_SP_PATCH) $(TILE_SP_TESTS_PATCH) \
-  scripts/eco_copy.py design.json $(SOURCES) $(wildcard model/*.py) $(wildcard tb/*.sv)))
+$(eval $(call stamp,tile_sp_src,$(ECO1_PATCH) $(ECO2_PATCH) $(SCHEDULE_PATCH) $(TILE_SP_PATCH) $(TILE_SP_MEND_PATCH) \
+  $(TILE_SP_TESTS_PATCH) eco/mend_tests.mk scripts/eco_copy.py design.json $(SOURCES) $(wildcard model/*.py) $(wildcard tb/*.sv)))
 $(TILE_SP_DESIGN): $(STAMP_DIR)/tile_sp_src.sha
 	python3 scripts/eco_copy.py --patch $(ECO1_PATCH) --patch $(ECO2_PATCH) --patch $(SCHEDULE_PATCH) \
-	  --patch $(TILE_SP_PATCH) --patch $(TILE_SP_TESTS_PATCH) --own-bench --bench-run '$(SCHEDULE_RUN)' \
-	  --project-run '$(TILE_SP_TESTS_RUN)' --macros $(TILE_SP_MEMORIES) --out $(TILE_SP_SRC)
+	  --patch $(TILE_SP_PATCH) --patch $(TILE_SP_MEND_PATCH) --patch $(TILE_SP_TESTS_PATCH) --own-bench --bench-run '$(SCHEDULE_RUN)' \
+	  --project-run '$(TILE_SP_TESTS_RUN)' $(MEND_TESTS_PROJECT_RUNS) --macros $(TILE_SP_MEMORIES) --out $(TILE_SP_SRC)
 
 TILE_SP_COPY_SOURCES := $(patsubst rtl/%,$(TILE_SP_SRC)/rtl/%,$(SOURCES))
 $(TILE_SP_COPY_SOURCES): $(TILE_SP_DESIGN) ;
