@@ -28,6 +28,7 @@ include eco/tile_sp.mk
 include flow/tile_sp.mk
 include eco/traces.mk
 include eco/link_worst.mk
+include eco/mend_tests.mk
 
 # sign-off of release 1.3, of ECO 1 (release 1.4), of release 1.5, of ECO 2 (release 1.6), of the
 # 1 GHz grade (release 1.7), of the tile (release 1.8) and of the memory derivative (release 1.9):
@@ -88,6 +89,7 @@ signoff-tile-sp: tile-sp-final tile-sp-synth
 	$(MAKE) --no-print-directory tile-sp-saturation tile-sp-saturation-netlist || status=1; \
 	$(MAKE) --no-print-directory tile-sp-bad-inputs tile-sp-bad-inputs-release tile-sp-withdrawn-bad || status=1; \
 	$(MAKE) --no-print-directory tile-sp-traces tile-sp-traces-bad link-worst-bad || status=1; \
+	$(MAKE) --no-print-directory tile-sp-mend-tests tile-sp-mend-bad || status=1; \
 	exit $$status
 
 # continuous integration: sources, bench, coverage and mutants of release 1.3, of ECO 1's patched
@@ -98,8 +100,8 @@ signoff-tile-sp: tile-sp-final tile-sp-synth
 # flow through the spare stage and detailed placement with its checks, release 1.3's flow through
 # placement with its checks, the shift simulation of the stitched netlist, equivalence and the early
 # sign-off; the derivative's synthesis and flow through detailed placement with its floorplan and
-# spare checks and its early sign-off beside the rest once ECO 2's copy is in place, its four-state
-# and counter tests on the RTL, the withdrawn-macro check on release 1.8's netlist, the port trace
+# spare checks and its early sign-off beside the rest once ECO 2's copy is in place, the scan shift
+# simulation and equivalence of its stitched netlist, its four-state and counter tests on the RTL, the withdrawn-macro check on release 1.8's netlist, the port trace
 # comparison with ECO 2's copy, the run link_worst's mutant and the floorplan check's bad inputs. The
 # flows of the 1 GHz grade and of the tile, and the grade's coverage and mutants, run in make signoff
 # alone, since their sources and settings are frozen
@@ -135,6 +137,8 @@ ci:
 	$(MAKE) --no-print-directory tile-sp-xcheck tile-sp-saturation
 	$(MAKE) --no-print-directory tile-sp-withdrawn-bad TILE_SP_WITHDRAWN_NETLIST=$(ECO2_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory tile-sp-traces tile-sp-traces-bad link-worst-bad
+	$(MAKE) --no-print-directory tile-sp-mend-tests tile-sp-mend-bad
 	@while [ ! -s $(CI_TILE_SP_FLOW).status ]; do sleep 10; done; cat $(CI_TILE_SP_FLOW).log; test $$(cat $(CI_TILE_SP_FLOW).status) = 0
 	$(MAKE) --no-print-directory tile-sp-bad-inputs
+	$(MAKE) --no-print-directory tile-sp-scan-shift-placed tile-sp-equiv
 	@while [ ! -s $(CI_TILE_SP).status ]; do sleep 10; done; cat $(CI_TILE_SP).log; exit $$(cat $(CI_TILE_SP).status)

@@ -8,11 +8,11 @@ TRACES_TESTS_RUN := +test=link_worst +seed=13
 TRACES_ID := 0x46524502 0x46524503
 
 $(eval $(call stamp,traces_eco2_src,$(ECO1_PATCH) $(ECO2_PATCH) $(SCHEDULE_PATCH) $(TRACES_TESTS_PATCH) \
-  scripts/eco_copy.py design.json $(SOURCES) $(wildcard model/*.py) $(wildcard tb/*.sv)))
+  eco/mend_tests.mk scripts/eco_copy.py design.json $(SOURCES) $(wildcard model/*.py) $(wildcard tb/*.sv)))
 $(TRACES_ECO2_SRC)/design.json: $(STAMP_DIR)/traces_eco2_src.sha
 	python3 scripts/eco_copy.py --patch $(ECO1_PATCH) --patch $(ECO2_PATCH) --patch $(SCHEDULE_PATCH) \
 	  --patch $(TRACES_TESTS_PATCH) --own-bench --bench-run '$(SCHEDULE_RUN)' --bench-run '$(TRACES_TESTS_RUN)' \
-	  --out $(TRACES_ECO2_SRC)
+	  $(subst --project-run,--bench-run,$(MEND_TESTS_PROJECT_RUNS)) --out $(TRACES_ECO2_SRC)
 
 .PHONY: tile-sp-traces tile-sp-traces-bad
 tile-sp-traces: $(TRACES_ECO2_SRC)/design.json $(TILE_SP_DESIGN)
