@@ -107,6 +107,18 @@ tile-sp-ci-flow: $(TILE_SP_FLOW_DIR)/fre_placed.def
 	$(TILE_SP_FLOORPLAN_CHECK) --def $<
 	$(TILE_SP_SPARE_CHECK) --def $<
 
+# the stitched netlist of the CI flow in scan shift, and proved equal to the copy's RTL through its
+# synthesis
+.PHONY: tile-sp-scan-shift-placed tile-sp-equiv
+tile-sp-scan-shift-placed: $(TILE_SP_FLOW_DIR)/fre_scan.v $(TILE_SP_FLOW_DIR)/scan_chains.tsv
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(TILE_SP_FLOW_DIR)/fre_scan.v \
+	  SCAN_CHAINS=$(TILE_SP_FLOW_DIR)/scan_chains.tsv SCAN_OUT=$(TILE_SP_FLOW_DIR)/scan_shift_placed
+
+tile-sp-equiv: $(TILE_SP_FLOW_DIR)/fre_scan.v $(TILE_SP_SYNTH_NETLIST) $(TILE_SP_MEMORY_LIST)
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(TILE_SP_FLOW_DIR)/fre_scan.v EQUIV_OUT=$(TILE_SP_FLOW_DIR)/equiv \
+	  EQUIV_SYNTH=$(TILE_SP_SYNTH_NETLIST) EQUIV_MEMORY_LIST=$(TILE_SP_MEMORY_LIST) EQUIV_DESIGN=$(TILE_SP_DESIGN) \
+	  EQUIV_SOURCES="$(TILE_SP_COPY_SOURCES)"
+
 # the floorplan check must fail on the derivative with a link macro turned round and with the even
 # link macro one strap pair east, where the channel holds no spare cluster, and in make signoff on
 # release 1.8's layout held to the derivative's settings (the register file in place of the pair)
