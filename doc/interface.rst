@@ -140,9 +140,9 @@ The block takes one word in every cycle and sustains one fragment every two cycl
 Datagram checks
 ---------------
 
-Each fragment is checked against its datagram when its descriptor arrives. The payload of the datagram covers bytes ``0`` to ``total`` (exclusive), and a fragment covers ``start = 8 * in_offset`` to ``end = start + in_length``. ``total`` becomes known with the fragment that has ``in_more`` low, and is ``end`` of that fragment.
+Each fragment is checked against its datagram when its descriptor arrives. A read that the core carries out 8 cycles after the fragment's first word on an idle block sees the check in ``STATUS``, a cycle later in ``QUOTA_USED`` and two cycles later in ``DROPS``, and on a busy block up to 24 cycles after it (16 in releases 1.3 to 1.8, in the bench's traffic), plus one cycle for each cycle in between in which the output holds a word or 16 complete datagrams wait to be sent. The payload of the datagram covers bytes ``0`` to ``total`` (exclusive), and a fragment covers ``start = 8 * in_offset`` to ``end = start + in_length``. ``total`` becomes known with the fragment that has ``in_more`` low, and is ``end`` of that fragment.
 
-The block holds at most 128 datagrams at once, open or complete and waiting to be sent. A new key opens a datagram. Its key hash selects one of 64 sets by bits 5:0, and the datagram takes a free way of that set and a free context. When all four ways of the set hold open datagrams, the fragment is dropped with cause ``set_full``, and no datagram is opened. When no context is free, the input holds until the reclaim frees one (see Reclaim).
+The block holds at most 128 datagrams at once, open or complete and waiting to be sent. A new key opens a datagram. Its key hash selects one of 64 sets by bits 5:0, and the datagram takes a free way of that set and a free context. When all four ways of the set hold open datagrams, the fragment is dropped with cause ``set_full``, and no datagram is opened. While a fragment of one of those datagrams is still being stored, the new fragment waits until it is stored, since it can free a way by dropping or completing its datagram. When no context is free, the input holds until the reclaim frees one (see Reclaim). With both reclaims disabled and an open datagram in every context, none of them storing a fragment, no context can come free, so the fragment is dropped with cause ``set_full`` instead.
 
 For a fragment of an open datagram, the checks below are made in this order. The first that fails drops the whole datagram, with that cause.
 
@@ -168,7 +168,7 @@ A hole is a range of missing payload bytes. A new datagram has one hole from 0 t
 
 A fragment needs ``ceil(words / 2)`` pages, where ``words`` counts its header words and ``ceil(in_length / 32)`` payload words. These pages are reserved from the pool and charged to the class and the datagram at the descriptor, and released when the datagram is read out or dropped.
 
-When a datagram is dropped, all its pages return to the pool, the charges are released, its counter is incremented, and its way and context become free. The pages and the class charge return once every fragment of the datagram that is still being stored has been stored, and at most 64 cycles after the drop. The drop is counted from the cycle in which the descriptor that causes it is taken at the input, or in which a reclaim begins. A fragment checked in between sees the pool and the class charge before or after the release, so the order is free. Fragments of it that are still in the block are discarded. A later fragment with the same key opens a new datagram.
+When a datagram is dropped, all its pages return to the pool, the charges are released, its counter is incremented, and its way and context become free. The pages and the class charge return once every fragment of the datagram that is still being stored has been stored, and at most 64 cycles after the drop. The drop is counted from the cycle in which the descriptor that causes it is taken at the input, or in which a reclaim begins. A fragment checked in between sees the pool and the class charge before or after the release, so the order is free. Fragments of it that are still in the block are discarded, and so is a fragment with the same key that the lookup takes before the drop reaches it: on an idle block one whose first word is taken up to 4 cycles after the first word of the fragment that causes the drop, and on a busy block one taken up to 12 cycles after that fragment's last word (9 in releases 1.3 to 1.8, in the bench's traffic), plus one cycle for each cycle in between in which the input or the output holds a word or 16 complete datagrams wait to be sent. These are discarded without a count, and the datagram that they would begin lacks them. A later fragment with the same key opens a new datagram.
 
 A datagram is complete when ``total`` is known, no hole is left, and every word of its accepted fragments has been stored. It then leaves the set, the LRU order and the timeout scan, and a later fragment with the same key opens a new datagram instead of touching it.
 
@@ -187,7 +187,7 @@ Open datagrams are reclaimed in two cases, each counted under its own cause.
    * - ``pressure``
      - it is the least recently used open datagram and either no context is free or the free pages have fallen below ``WATERMARK``, and ``CONTROL.pressure_enable`` is set
 
-A datagram that is used is one that received a fragment. A datagram with a fragment still being stored is not reclaimed until that fragment is stored. Each reclaim holds the input for two cycles. A tick is ``TICK`` cycles of ``clk``, and the age of a datagram is counted in whole ticks from the tick in which it was opened, so a timeout happens between ``TIMEOUT - 1`` and ``TIMEOUT`` ticks after opening, plus at most ``CONTEXTS`` cycles for the scan.
+A datagram that is used is one that received a fragment. A datagram with a fragment still being stored is not reclaimed until that fragment is stored. Each reclaim holds the input for two cycles. A tick is ``TICK`` cycles of ``clk``, and the age of a datagram is counted in whole ticks from the tick in which it was opened, so its timeout falls due between ``TIMEOUT - 1`` and ``TIMEOUT`` ticks after opening. The scan passes every context in ``CONTEXTS`` cycles and holds one expired datagram at a time until its reclaim has ended, so a timeout is taken within one pass of falling due, plus up to about one more pass for each other datagram whose timeout falls due in the same pass. No timeout is taken while a stalled output holds the input, because a reclaim needs a decision slot of the lookup, and it is taken once the output moves.
 
 Reassembled output
 ------------------
@@ -242,7 +242,7 @@ All registers are 32 bits wide and lie in the ``clk`` domain. Unused bits read a
    * - 0x000
      - ``ID``
      - read
-     - 0x46524502, 0x46524503 in release 1.9
+     - 0x46524501 in releases 1.3 to 1.5, 0x46524502 in releases 1.6 to 1.8, 0x46524503 in releases 1.9 and 1.9.1
      - block identifier, bits 31:8 0x465245 (ASCII ``FRE``) in every release, bits 7:0 the revision
    * - 0x004
      - ``CONTROL``
@@ -300,11 +300,11 @@ All registers are 32 bits wide and lie in the ``clk`` domain. Unused bits read a
      - 0
      - bits 8:0, pages charged to the class now
 
-The ``set_full`` counter counts fragments rather than datagrams. Counters are 32 bits. In release 1.4 and later (1.4.1, 1.5, 1.6) a counter stops at 0xFFFFFFFF and keeps that value until it is written or the core is reset, so that software which reads it seldom sees that counts were missed. In release 1.3 the counters wrap to 0.
+The ``set_full`` counter counts fragments rather than datagrams. Counters are 32 bits. In release 1.4 and later a counter stops at 0xFFFFFFFF and keeps that value until it is written or the core is reset, so that software which reads it seldom sees that counts were missed. In release 1.3 the counters wrap to 0.
 
 ``counter_full`` is 1 while any of the eleven statistics counters (the nine ``DROPS`` counters, ``FRAGMENTS`` and ``DATAGRAMS``) stands at 0xFFFFFFFF, and 0 otherwise, so it is 0 after reset. It is not a register of its own. A read of ``STATUS`` takes it from the counters at the same point in the access at which a read of a counter takes that counter, so it lags the counters no more than a counter read does.
 
-The revision in bits 7:0 of ``ID`` is 0x01 in releases 1.3 to 1.5, 0x02 in releases 1.6 to 1.8 and 0x03 in release 1.9, the memory derivative, whose link table is built from single-port SRAMs. Software therefore cannot tell release 1.3, whose counters wrap, from releases 1.4 to 1.5, whose counters stop, by ``ID``. A revision of 0x02 or more means that the counters stop at 0xFFFFFFFF and that ``STATUS`` has ``counter_full``.
+The revision in bits 7:0 of ``ID`` is 0x01 in releases 1.3 to 1.5, 0x02 in releases 1.6 to 1.8 and 0x03 in releases 1.9 and 1.9.1, the memory derivative, whose link table is built from single-port SRAMs. Software therefore cannot tell release 1.3, whose counters wrap, from releases 1.4 to 1.5, whose counters stop, by ``ID``. A revision of 0x02 or more means that the counters stop at 0xFFFFFFFF and that ``STATUS`` has ``counter_full``.
 
 .. list-table::
    :header-rows: 1
@@ -325,7 +325,7 @@ The revision in bits 7:0 of ``ID`` is 0x01 in releases 1.3 to 1.5, 0x02 in relea
      - 0x46524502
      - stays at 0xFFFFFFFF
      - ``counter_full``
-   * - 1.9
+   * - 1.9, 1.9.1
      - 0x46524503
      - stays at 0xFFFFFFFF
      - ``counter_full``
@@ -343,7 +343,7 @@ Requests that meet
    * - a counter is cleared in the cycle in which it counts
      - the order is free, so the counter ends at 0 or 1, also when it stood at 0xFFFFFFFF
    * - a counter at 0xFFFFFFFF counts
-     - releases 1.4 to 1.6: the counter keeps 0xFFFFFFFF. Release 1.3: it wraps to 0
+     - release 1.4 and later: the counter keeps 0xFFFFFFFF. Release 1.3: it wraps to 0
    * - ``STATUS`` is read in the cycle in which a counter counts to 0xFFFFFFFF
      - the order is free, as for a read of that counter in that cycle, so ``counter_full`` reads 1 if the read sees that count and otherwise reads as it stood before the count
    * - ``STATUS`` is read after a write that clears a counter at 0xFFFFFFFF
@@ -356,10 +356,10 @@ Requests that meet
      - the new value applies from the next check that reads it
    * - ``QUOTA_USED`` is read while the class is charged or credited
      - the order is free
-   * - a fragment of a new datagram meets the eviction of a datagram in its set
-     - the fragment waits until the eviction has finished and then sees the freed way
+   * - a fragment of a new datagram meets the reclaim of a datagram in its set
+     - the fragment sees the freed way. The reclaim frees the way as it is issued, and in releases 1.3 to 1.9 the fragment waits until the reclaim has finished
    * - a fragment of a new datagram is checked while every way of its set is taken and one of those datagrams is storing its last missing fragment
-     - the order is free: the fragment is dropped with cause ``set_full``, or it opens a datagram in the way that the complete datagram frees, because a datagram leaves its set only once every word is stored
+     - the fragment waits until that fragment is stored and opens a datagram in the way that the complete datagram frees. In releases 1.3 to 1.9 the order is free, so the fragment may instead be dropped with cause ``set_full``
    * - two new datagrams map to one set on consecutive fragment slots
      - both are opened, in arrival order, in different ways
    * - a duplicate fragment reaches a datagram that is complete but still being read out
@@ -369,7 +369,7 @@ Requests that meet
    * - a fragment that was admitted to a datagram reaches the context engine after the datagram became complete
      - the fragment is discarded without a count, and the complete datagram is sent unchanged
    * - a fragment of an open datagram arrives as the datagram times out
-     - the order is free: either the fragment joins the datagram, and the datagram is reclaimed with it once the fragment is stored, or the datagram is reclaimed first and the fragment opens a new datagram
+     - the order is free: either the fragment joins the datagram, and the datagram is reclaimed with it once the fragment is stored, or the datagram is reclaimed first and the fragment opens a new datagram. A fragment that completes the datagram completes it, and the datagram is sent
    * - a fragment of a class is checked within 64 cycles of the drop of another datagram of that class
      - the order is free, so the fragment sees that datagram's pages and charge still held or already released (see Datagram checks)
 
@@ -429,10 +429,10 @@ Every payload word but the last of a datagram holds 32 bytes, and every header i
 
 ``GRANT_DELAY`` is given in the plan with the read pipeline.
 
-Release 1.9
------------
+Memory derivative
+-----------------
 
-Release 1.9, the memory derivative, has release 1.6's ports, registers and function, and ``ID`` reads 0x46524503. Its link table sits in two single-port SRAMs, one for the even and one for the odd pages, so the cycle in which a datagram's words leave, and in which ``in_ready`` falls, can differ from release 1.6 wherever the two SRAMs are both busy. Order, content and counters do not differ, and the read pipeline's schedule under Reassembled output holds.
+Releases 1.9 and 1.9.1, the memory derivative, have release 1.6's ports and registers, and ``ID`` reads 0x46524503 in both. Release 1.9.1 mends five faults that releases 1.3 to 1.9 share, so its function is the one that this chapter gives. The release notes list the faults (Release 1.9.1). In both, the link table sits in two single-port SRAMs, one for the even and one for the odd pages, so the cycle in which a datagram's words leave, and in which ``in_ready`` falls, can differ from release 1.6 wherever the two SRAMs are both busy.
 
 .. list-table::
    :header-rows: 1
@@ -441,7 +441,7 @@ Release 1.9, the memory derivative, has release 1.6's ports, registers and funct
      - difference from release 1.6
      - cause
    * - a run of one-word pages of one datagram whose pages have one parity, read while fragments arrive
-     - fewer words out and in than one each per cycle (802 out and 950 in per 1,000 cycles in the worst part of the bench's run ``link_worst``)
+     - fewer words out and in than one each per cycle, at worst 669 out and 950 in per 1,000 cycles, each over a readout from its first word out to its last (the bench's run ``link_worst``, with runs of up to 86 such pages, the most that the pool holds beside the traffic)
      - the walk of the chain reads one SRAM in every cycle, and the link writes to that SRAM wait until their queue fills, when they go ahead of the walk
    * - an inner fill that meets only its successor
      - up to two more cycles of ``in_ready`` low
@@ -450,4 +450,4 @@ Release 1.9, the memory derivative, has release 1.6's ports, registers and funct
      - its first word can leave a cycle or more later or earlier
      - the walk waits for its SRAM, or finds it free where release 1.6's read port was taken by a successor read or a refill
 
-In the bench's thirteen runs the port traces of the two releases are the same, apart from ``ID``, in nine runs. They differ in ``timeout`` from cycle 43,267 and in ``resets`` from cycle 15,611, each in the cycle in which a datagram's words leave, in ``workload`` from cycle 25,615, where the one-word inner fills of the readout ``fills_reversed`` arrive more slowly and the readout starts 150 cycles later at the same rate, and in ``link_worst`` from cycle 881, in its parts of one parity (Verification, Memory derivative).
+In the bench's eighteen runs the port traces of release 1.9.1 and of ECO 2's copy are the same, apart from ``ID``, in six runs. They differ in ``timeout`` from cycle 43,267 and in ``resets`` from cycle 15,611, each in the cycle in which a datagram's words leave, in ``workload`` from cycle 25,615, where the one-word inner fills of the readout ``fills_reversed`` arrive more slowly and the readout starts 150 cycles later at the same rate, in ``link_worst`` from cycle 881, in its parts of one parity, and in ``directed`` from cycle 412, where a new datagram of a full set waits for a fragment in flight. ``random_1`` and ``random_2`` differ from cycles 12,081 and 19,335 in the cycle in which a datagram's words leave, with the same words, and the cause there was not traced. The five runs of the mended faults fail on ECO 2's copy (Verification, Memory derivative).

@@ -9,7 +9,7 @@ Registers and counters
    * - register
      - held in
    * - ``ID``
-     - a constant: 0x46524501 in releases 1.3 to 1.5, 0x46524502 from release 1.6 (ECO 2)
+     - a constant: 0x46524501 in releases 1.3 to 1.5, 0x46524502 in releases 1.6 to 1.8 (ECO 2), 0x46524503 in releases 1.9 and 1.9.1
    * - ``CONTROL``, ``TIMEOUT``, ``TICK``, ``CAP``, ``WATERMARK``
      - flip-flops here, driven to the units as configuration outputs
    * - ``STATUS``
