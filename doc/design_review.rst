@@ -540,5 +540,5 @@ The plan was reviewed before design work from the requirements and the plan alon
    * - S93
      - Port timing against release 1.6. The derivative's port traces differ from ECO 2's copy's in four of the bench's thirteen runs (``timeout`` from cycle 43,267, ``resets`` from 15,611, ``workload`` from 25,615, ``link_worst`` from 881), where the walk or a successor read waits for a link macro, or finds one free where release 1.6's read port was taken. Order, content and counters are the same in every run, and the nine other runs are the same in every cycle apart from ``ID``.
      - low
-     - The interface chapter states the cycles that may differ and their cause (Interface, Release 1.9); the cycle of a word's departure stays open outside the read pipeline's schedule, as in every release.
+     - The interface chapter states the cycles that may differ and their cause (Interface, Memory derivative); the cycle of a word's departure stays open outside the read pipeline's schedule, as in every release.
      - ``make tile-sp-traces`` (in CI), with ``make tile-sp-traces-bad``

@@ -118,7 +118,7 @@ view must be taken again.
 The chip sees the same ports and registers. Where the derivative's link table is busy, a
 datagram's words can leave in other cycles than release 1.6's or 1.8's, and a run of one-word pages
 of one parity read while fragments arrive moves fewer than one word in and one out each cycle
-(Interface, Release 1.9). The static drop analysis of the chip must take the two link macros at
+(Interface, Memory derivative). The static drop analysis of the chip must take the two link macros at
 1.5 mW each in place of the register file's 1.5 mW. The bump plan is release 1.8's, over the same
 M9 strap pairs.
 

@@ -202,6 +202,8 @@ With fixed alternation the reader falls behind in random order and the backlog g
 
 In the RTL, random order with fragments of two to five words (phase ``shuffled`` of the run ``workload``) moves 1,000 words in and 1,000 out per 1,000 cycles, and 20 other random orders of the same kind moved 1,000 in and 998 to 1,000 out in RTL simulations outside the bench (record of run r19). A short output figure there comes from a reader that has caught up with the datagrams that are complete, not from a bank conflict. The queue of 12 words with a writer placing from 8 of them and the top giving the writer a bank after two cycles on one bank moved 995 in and 994 out (run r18), and 990 to 998 in and 990 to 997 out on those 20 orders. A run of three chain words in one bank then cost the reader a cycle. With the reader never overruled but the queue at 12 words, the input fell to 993, because the slots that a verdict and two parked words take left the writer nothing to wait in. Queues of 14, 15, 18, 20 and 24 words placing from 10 to 16 slots were measured on the same orders, and 20 placing from 12 was the only setting that met 1,000 in on all of them with no output figure under 998.
 
+Those orders were drawn for 16 datagrams and repeated. Over 1,600 datagrams each in an order of its own, the two parking places let the input fall to 996 to 999 words per 1,000 cycles in some windows of 2,000 cycles, because both places then hold words owed to the bank that the reader keeps while the head needs that bank too, and the writer loses the cycle (run r52). Release 1.9.1 parks up to four words, and every such window of the bench's run ``random_order`` takes 1,000 words in. The two more places take 70 flops.
+
 The link table keeps 256 entries of 32 bits in the two-port register file, because each fragment starts a new page and the page rate on each side can exceed one every two cycles. A single-port table would need up to 1.5 accesses per cycle with both streams at full rate (review item R1).
 
 The shipped simulation models of the fakeram macros OR each write into the old word, and the 128x64 and 64x256 macros ship no model. The project's own models (``macros/``) write and read as the Liberty and LEF views describe, with an undefined output after a write or an idle cycle. Each memory clock is gated by the memory's own enable, so an idle cycle gives a model no edge, and its output then holds the last word read (review item S29).

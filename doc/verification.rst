@@ -738,13 +738,51 @@ and the project's final, floorplan and spare checks with the tile's settings.
 Memory derivative
 -----------------
 
-The derivative's copy is ECO 2's copy with the run ``schedule``, the change (``eco/fre_tile_sp.patch``)
-and a test patch (``eco/fre_tile_sp_tests.patch``), which adds the run ``link_worst`` and its case
-generator and lets the case command ``measure NAME LIMIT`` fail a run whose first word comes later
-than ``LIMIT`` cycles after its grant. The copy's model reads ``ID`` 0x46524503, so every case file
-differs from ECO 2's copy only in ``ID`` reads. Its bench holds the thirteen runs, and sign-off of
-``signoff/fre_tile_sp.toml`` runs them on the copy's RTL, on its synthesized netlist and on the
-derivative's final netlist, with its own coverage and mutants.
+The derivative's copy is ECO 2's copy with the run ``schedule``, the change (``eco/fre_tile_sp.patch``),
+the mend of release 1.9.1 (``eco/fre_tile_sp_mend.patch``, RTL alone) and a test patch
+(``eco/fre_tile_sp_tests.patch``). The test patch adds the run ``link_worst``, a run for each mended
+fault and their case generators, the model's rules for a full context table, and three case commands:
+``measure NAME LIMIT`` fails a run whose first word comes later than ``LIMIT`` cycles after its grant,
+``within NAME COUNT CYCLES`` fails it at once unless the next ``COUNT`` fragments are all taken within
+``CYCLES`` cycles of the first one's first word, and ``at N`` offers the next fragment from cycle ``N``
+of a count that ``at 0`` starts. The copy's model reads ``ID`` 0x46524503, so the case files of ECO
+2's twelve runs differ from ECO 2's copy only in ``ID`` reads. Sign-off of ``signoff/fre_tile_sp.toml``
+runs those twelve on the copy's RTL, on its synthesized netlist and on the derivative's final netlist,
+with its own coverage and mutants, since sign-off takes at most twelve runs. ``link_worst`` and the
+five runs of the mended faults stand in a second design file (``design_project.json``) for the
+project's own checks.
+
+With the model's rules for a full context table, a new datagram that finds an open datagram in every
+context is dropped for ``set_full`` with both reclaims off, and with the pressure reclaim on the least
+recently used datagram is reclaimed as soon as a new datagram takes the last free context. Every case
+file of the earlier runs is unchanged by them.
+
+.. list-table:: Runs of the mended faults (``make tile-sp-mend-tests``, ``make tile-sp-mend-bad``)
+   :header-rows: 1
+
+   * - run
+     - what it drives and checks
+     - on release 1.9 as delivered
+   * - ``set_full_after_drop``
+     - the 18 fragments of a set whose lookup lags, each offered from its cycle, then four datagrams of a set, a duplicate that drops the first and a new datagram of the set 2, 3, 4 or 5 cycles behind it; ``DROPS`` must show the ``size`` and ``overlap`` drops alone, and each new datagram must be sent
+     - ``register 0x034 (DROPS set_full) read 0x00000001, expected 0x00000000``
+   * - ``no_reclaim``
+     - ``CONTROL`` 0, 128 datagrams open two a set, then a new datagram and the last fragments of eight open ones within 200 cycles; the new one is dropped for ``set_full``, the eight are sent, ``STATUS`` reads 120 open
+     - ``within no_reclaim: 5 of 9 fragments (6 words) taken in 200 cycles``
+   * - ``long_fragment``
+     - fragments of 513 and 514 words (IPv4 and IPv6 headers, 16,321 to 16,383 bytes, ``in_more`` high and low), each taken within its words and 16 cycles, dropped for ``size`` and followed by a datagram that is sent
+     - ``within ipv4_16353: 1 of 2 fragments (23 words) taken in 529 cycles``
+   * - ``pressure_flood``
+     - ``CONTROL`` 2, 128 datagrams open, then 40 one-word new datagrams at full rate within 160 cycles, two cycles a reclaim; 41 pressure reclaims of the oldest, ``STATUS`` 127 open, the oldest survivor completes
+     - ``within pressure_flood: 17 of 40 fragments (17 words) taken in 160 cycles``
+   * - ``random_order``
+     - datagrams of three to five fragments of two to five words in random orders at full rate: ten draws of 16 datagrams repeated, each with a window of 2,000 cycles, then 1,600 datagrams each in an order of its own with ten windows of 2,000 cycles; 1,000 words in per 1,000 cycles in every window
+     - ``rates under their goals: random_order_7 999 words in under 1000``, and seven of the ten windows of the stream under 1,000 (998 and 999)
+
+Each run fails on the copy as delivered with the message given, and ``make tile-sp-mend-bad`` builds that
+copy without the mend patch and requires each failure and its message. All five fail on ECO 2's copy
+too. On release 1.9.1 ``no_reclaim`` takes its nine fragments in 13 cycles, ``long_fragment`` each
+fragment in exactly its words, and ``pressure_flood`` its 40 in 143 cycles.
 
 ``link_worst`` drives the link table where its two macros are busiest, at the ports:
 
@@ -759,13 +797,16 @@ derivative's final netlist, with its own coverage and mutants.
      - 1,000 words out, 1,000 in, 500 fragments
    * - ``one_parity_1``, ``one_parity_2``
      - the same for two datagrams sent in turn, so that each has pages of one parity
-     - measured, no bar
+     - 802 out and 950 in, 844 out and 974 in
+   * - ``one_parity_N_x``, ``one_parity_N_y``
+     - after a core reset, two datagrams of a header fragment and ``N`` one-word fragments sent in turn, each read from its first word out to its last while datagrams of five two-word fragments arrive at full rate, for ``N`` of 40, 60, 80 and 86, the most that the pool holds beside that traffic
+     - 669 out, 1,000 in
    * - ``interleaved_64``
      - one-page fragments of 8, then 9, interleaved datagrams at full rate on both streams, a window of 2,000 cycles after 1,000
      - 500 fragments, 1,000 words in and out
    * - ``chain_pages``
      - a dropped datagram of 140 pages spliced onto the free chain, the output held so that pages spill, then a datagram of 140 one-word pages read from the free chain beside spills, a splice and full-rate input
-     - measured, no bar
+     - 927 out, 947 in
    * - ``refill_paced``
      - input paced by refills at the low mark, then a drop, a readout and an inner fill
      - measured, no bar
@@ -775,9 +816,12 @@ derivative's final netlist, with its own coverage and mutants.
 
 The bar of the window follows from the block's rates: every fragment in it has two words, so in
 2,000 cycles the block must take exactly 1,000 fragments and 2,000 words and send 2,000 words, and
-one lost cycle on either stream gives 999 and fails the run.
+one lost cycle on either stream gives 999 and fails the run. The bars of the one-parity parts and of
+``chain_pages`` are the derivative's own figures, so a slower walk fails the run. The pairs' bar is
+the lowest figure of a sweep of ``N`` from 1 to 86 in a copy of the case generator (run r52), 669
+words out at ``N`` = 86, with 1,000 words in at every ``N``.
 
-.. list-table:: ``link_worst`` (per 1,000 cycles; the derivative's RTL at commit f061cb9)
+.. list-table:: ``link_worst`` (per 1,000 cycles; release 1.9.1's RTL, run r52)
    :header-rows: 1
 
    * - part
@@ -798,6 +842,9 @@ one lost cycle on either stream gives 999 and fails the run.
    * - ``one_parity_2`` out, in
      - 1,000, 1,000
      - 844, 974
+   * - ``one_parity_40``, ``_60``, ``_80``, ``_86`` out (x and y), in
+     - 1,000, 1,000
+     - 781 and 877, 707 and 759, 674 and 709, 669 and 712; 1,000 in each
    * - ``chain_pages`` out, in
      - 1,000, 1,000
      - 927, 947
@@ -807,12 +854,15 @@ one lost cycle on either stream gives 999 and fails the run.
 
 The derivative misses the block's rates where a run of one-word pages has one parity: the walk
 then needs one macro in every cycle, the writes of that macro wait behind it until the write queue
-fills, and no order of the arbitration keeps both streams at full rate. The workload's phases, its
+fills, and no order of the arbitration keeps both streams at full rate. The longer the run, the lower
+the figure, down to 669 words out at the longest run that the pool holds. The workload's phases, its
 readouts and the window of ``link_worst`` meet the rates. ``make link-worst-bad`` runs the run on a
 page manager whose queue drains rank above the walk that is not urgent, and the run fails with
-``readout alternate_pages 783 words out under 1000``. A walk that always goes first, a refill that no
-longer goes first below the low mark, a walk that is never urgent and queue drains that never rise
-change only the parts that have no bar, so ``link_worst`` does not catch them.
+``readout alternate_pages 783 words out under 1000``. It also runs four page managers that the run
+let through while its one-parity parts had no bar: a walk that always goes first, a refill that no
+longer goes first below the low mark, a walk that is never urgent and queue drains that never rise.
+Each must fail the run with rates under their bars, in the one-parity parts, ``chain_pages`` or
+``alternate_pages``. ``refill_paced`` still has no bar.
 
 ``make tile-sp-traces`` runs every run of both copies with a trace writer bound into the bench top
 (``tb/fre_tb_trace.sv``), which records every port at each ``clk`` edge and the register ports at
@@ -822,21 +872,27 @@ takes the test patch too, so both benches hold the same runs. It stops on a miss
 without a verdict, an unparsed line or a trace cut short, and ``make tile-sp-traces-bad`` shows a
 changed value reported and a cut trace stopping the comparison.
 
-.. list-table:: Port traces, ECO 2's copy against the derivative (commit f061cb9)
+.. list-table:: Port traces, ECO 2's copy against release 1.9.1 (run r52)
    :header-rows: 1
 
    * - run
      - ``clk`` trace
      - register trace
-   * - ``random_1``, ``random_2``, ``directed``, ``sweep``, ``schedule``
+   * - ``sweep``, ``schedule``
      - same
      - same apart from ``ID``
    * - ``contexts``, ``ages``, ``reverse``, ``long_readout``
      - same
      - same
+   * - ``random_1``, ``random_2``
+     - differ from cycles 12,081 and 19,335 (``out_valid``), 166 and 183 cycles
+     - same apart from ``ID``
+   * - ``directed``
+     - differs from cycle 412 (``in_ready``), 4,072 cycles
+     - differs from cycle 123 (``reg_req``), 222 cycles
    * - ``timeout``
-     - differs from cycle 43,267 (``out_valid``), 190 cycles
-     - same
+     - differs from cycle 43,267 (``out_valid``), 2,283 cycles
+     - differs from cycle 5,654 (``reg_req``), 244 cycles
    * - ``resets``
      - differs from cycle 15,611 (``out_valid``), 40 cycles
      - same apart from ``ID``
@@ -844,8 +900,11 @@ changed value reported and a cut trace stopping the comparison.
      - differs from cycle 25,615 (``in_ready``), 998 cycles
      - differs from cycle 3,110 (``reg_req``), 190 cycles
    * - ``link_worst``
-     - differs from cycle 881 (``out_valid``), 7,056 cycles
-     - differs from cycle 971 (``reg_req``), 215 cycles
+     - differs from cycle 881 (``out_valid``), 11,721 cycles
+     - differs from cycle 971 (``reg_req``), 884 cycles
+   * - the five runs of the mended faults
+     - differ, and the runs fail on ECO 2's copy
+     - differ
 
 The interface chapter states these differences and their cause. ``make signoff`` also runs on the
 derivative's layout the scan shift through all 16 chains, the four-state reset check of the RTL and

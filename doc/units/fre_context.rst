@@ -201,6 +201,10 @@ Ports
      - 1, 7, 1
      - out
      - a datagram ended; ``end_free`` low for a completion
+   * - ``reclaim_done``
+     - 1
+     - out
+     - release 1.9.1: a reclaim was carried out, with its end in the same cycle unless the datagram had already ended
    * - ``done_valid``, ``done_ready``, ``done``
      - 1, 1, ``done_desc_t``
      - out, in, out

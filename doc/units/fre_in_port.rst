@@ -24,7 +24,7 @@ The fields of ``frag_desc_t`` are copied from the first word, except three that 
    * - ``words``
      - ``header_words`` plus ``ceil(in_length / 32)``
 
-``words`` is 9 bits wide and wraps for an ``in_length`` over 16,352 bytes. Such a fragment lies beyond the datagram size limit and is dropped by the context engine for its size before its page count is used.
+``words`` is 10 bits wide in release 1.9.1, so it holds the longest fragment, two header words and 512 payload words. Such a fragment lies beyond the datagram size limit and is dropped for its size, and the writer discards all of its words. In releases 1.3 to 1.9 ``words`` is 9 bits wide and wraps for a fragment of more than 512 words. The writer then takes the wrapped count as the last word of the discarded fragment, the rest of the fragment finds no record, and the word queue fills, so the input stops until a core reset. This is a fault of those releases.
 
 Timing
 ------

@@ -232,3 +232,21 @@ Synthesis of the unit alone counted 5,085 flops, of which the arrays below take 
      - 1,792
    * - time stamps, one per context
      - 1,024
+
+Release 1.9.1
+-------------
+
+Release 1.9.1 mends three faults of the decision and the reclaim that releases 1.3 to 1.9 share.
+
+A new datagram whose set is full waits while the in-flight table, with the entry written in that cycle, names a context of one of the set's ways. Such a fragment can drop its datagram or complete it, and either frees the way, so the new datagram is decided once it has retired. In releases 1.3 to 1.9 it is dropped with ``CAUSE_SET_FULL`` at once, so a new datagram right behind a drop in its set is lost, and a new datagram behind a completing one is dropped or opened as the timing falls.
+
+With both ``timeout_enable`` and ``pressure_enable`` clear, every context open (``open_datagrams`` at 128), the in-flight table empty and no end in the cycle, no context can come free. A new datagram is then decided as ``ADMIT_DROP`` with ``CAUSE_SET_FULL`` and counted as a set-full drop. In releases 1.3 to 1.9 it waits for a spare context for good, and the input stops.
+
+A reclaim is closed in the lookup in the cycle of its issue. Its context's way is cleared, its state goes to free, and the LRU list, the timeout scanner and the open count take it as an end. The context engine's later end for it comes with ``reclaim_done`` and is ignored, and the engine's other ends are taken as before. The place of a context is read for the end or, in a cycle without one, for the reclaim candidate, since no reclaim is issued in a cycle with an end. The lookup therefore no longer holds a set with a reclaim outstanding, and the waits of the decision are these:
+
+* the fragment hits a context whose ``end_valid`` is given in the decision cycle,
+* the in-flight table is full,
+* the fragment needs a new context and none is free,
+* the fragment needs a new context, its set is full, and a fragment of a context of the set is in flight.
+
+The rule that every ``ADMIT_RECLAIM`` is answered by exactly one ``end_valid`` becomes one ``reclaim_done`` for every ``ADMIT_RECLAIM``, with ``end_valid`` in the same cycle unless the engine found the datagram already ended. The pressure reclaim for a context runs whenever no context is free (Reclaim).

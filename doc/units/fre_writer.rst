@@ -168,3 +168,8 @@ Ports
      - 1, 1
      - out
      - fields of the entry to write
+
+Release 1.9.1
+-------------
+
+Release 1.9.1 parks up to four words (``PARKS``) instead of two. The parked words are kept oldest first, a written one closes its gap, and the word behind the head can be written while a place is free. With two places, random-order traffic at full rate found both taken by words owed to the bank that the reader held while the head needed it too, and the writer lost a cycle each time, 996 to 999 words in per 1,000 cycles in the worst windows. With four, every window of that traffic in the bench takes 1,000. The word count of a fragment and the head's offset are 10 bits and the page index 9 bits, so a discarded fragment of 513 or 514 words is discarded whole (Input port).
