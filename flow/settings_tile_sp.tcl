@@ -18,10 +18,12 @@ set tile_macros {
   u_link_odd fakeram7_256x32 104.274 82.620 R0
 }
 # the own-field table's 1,792 flops and the write queue add about 790 um2 of cells to release 1.8's,
-# which takes the routed utilization to about 71% and the north band's density to about 72%; the
-# layout routes without a fault there, so the check's bounds rise by two points
+# and the mended lookup, reclaim and writer about 105 um2 more, which takes the routed utilization to
+# about 71% and the north band, where the port logic of the pin edge lies, to 72% to 74% from one
+# layout to the next; the layout routes without a fault there, so the check's bounds rise by two
+# points overall and four in the bands
 set utilization_max 0.72
-set band_density_max 0.72
+set band_density_max 0.74
 # the rows of the link channel lie between the two macros' pin-edge strips, so they take a tap of
 # their own between the strips
 set channel_taps {93.744}
