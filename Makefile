@@ -100,11 +100,12 @@ signoff-tile-sp: tile-sp-final tile-sp-synth
 # flow through the spare stage and detailed placement with its checks, release 1.3's flow through
 # placement with its checks, the shift simulation of the stitched netlist, equivalence and the early
 # sign-off; the derivative's synthesis and flow through detailed placement with its floorplan and
-# spare checks and its early sign-off beside the rest once ECO 2's copy is in place, the scan shift
-# simulation and equivalence of its stitched netlist, its four-state and counter tests on the RTL, the withdrawn-macro check on release 1.8's netlist, the port trace
-# comparison with ECO 2's copy, the run link_worst's mutant and the floorplan check's bad inputs. The
-# flows of the 1 GHz grade and of the tile, and the grade's coverage and mutants, run in make signoff
-# alone, since their sources and settings are frozen
+# spare checks and its early sign-off beside the rest once ECO 2's copy is in place, then the scan
+# shift simulation and equivalence of its stitched netlist, its four-state and counter tests on the
+# RTL, the withdrawn-macro check on release 1.8's netlist, the port trace comparison with ECO 2's
+# copy, the run link_worst's mutants, the runs of the mended faults on the copy and on release 1.9's
+# copy, and the floorplan check's bad inputs. The flows of the 1 GHz grade and of the tile, and the
+# grade's coverage and mutants, run in make signoff alone, since their sources and settings are frozen
 CI_TILE_SP := build/signoff/ci_tile_sp
 CI_TILE_SP_FLOW := build/signoff/ci_tile_sp_flow
 ci:
