@@ -284,19 +284,22 @@ differ and fails on a base layer or on M8, M9, V7 or V8.
 Memory derivative
 -----------------
 
-The memory derivative (release 1.9) is not a metal change: it changes the link table's memories
+The memory derivative (releases 1.9 and 1.9.1) is not a metal change: it changes the link table's memories
 and the page manager, and it is laid out anew in release 1.8's tile (Plan, Single-port link table).
 Its RTL change is made the same way, as a patch that make applies to a copy of its own after ECO
-2's, so that ``rtl/`` and release 1.6's copy stay as released.
+2's, so that ``rtl/`` and release 1.6's copy stay as released. Release 1.9.1 adds the mends of five
+faults as a patch of their own after the change, and a new layout.
 
 ==================================  ==============================================================
 File                                Content
 ==================================  ==============================================================
 ``eco/fre_tile_sp.patch``           the link macros' wrapper, the page manager, the reader's urgent walk, the top level, ``ID`` revision 0x03 and the model's ``ID``
-``eco/fre_tile_sp_tests.patch``     the run ``link_worst`` and its case, and ``measure NAME LIMIT``
+``eco/fre_tile_sp_mend.patch``      release 1.9.1's mends: the lookup's set wait, refusal and reclaim closed at its issue, the reclaim, ``reclaim_done``, 10-bit word counts and four parking places
+``eco/fre_tile_sp_tests.patch``     the run ``link_worst``, the runs of the mended faults and their cases, the model's rules for a full context table, and ``measure``, ``within`` and ``at``
 ``eco/tile_sp.mk``                  the copy, its memory list, its synthesis and the withdrawn-macro checks
 ``eco/traces.mk``                   the port traces of every run against ECO 2's copy
-``eco/link_worst.mk``               the run ``link_worst`` on the copy and on its mutant
+``eco/link_worst.mk``               the run ``link_worst`` on the copy and on its five mutants
+``eco/mend_tests.mk``               the runs of the mended faults on the copy and on release 1.9's copy without the mends
 ``flow/tile_sp.mk``                 the layout stages, checks, picture and hand-off
 ``signoff/fre_tile_sp.toml``        the derivative's sign-off configuration, with ``[frozen]``
 ==================================  ==============================================================
