@@ -89,7 +89,7 @@ signoff-tile-sp: tile-sp-final tile-sp-synth
 	$(MAKE) --no-print-directory tile-sp-saturation tile-sp-saturation-netlist || status=1; \
 	$(MAKE) --no-print-directory tile-sp-bad-inputs tile-sp-bad-inputs-release tile-sp-withdrawn-bad || status=1; \
 	$(MAKE) --no-print-directory tile-sp-traces tile-sp-traces-bad link-worst-bad || status=1; \
-	$(MAKE) --no-print-directory tile-sp-mend-tests tile-sp-mend-bad || status=1; \
+	$(MAKE) --no-print-directory tile-sp-mend-tests tile-sp-mend-bad tile-sp-mend-mutant || status=1; \
 	exit $$status
 
 # continuous integration: sources, bench, coverage and mutants of release 1.3, of ECO 1's patched
@@ -138,7 +138,7 @@ ci:
 	$(MAKE) --no-print-directory tile-sp-xcheck tile-sp-saturation
 	$(MAKE) --no-print-directory tile-sp-withdrawn-bad TILE_SP_WITHDRAWN_NETLIST=$(ECO2_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory tile-sp-traces tile-sp-traces-bad link-worst-bad
-	$(MAKE) --no-print-directory tile-sp-mend-tests tile-sp-mend-bad
+	$(MAKE) --no-print-directory tile-sp-mend-tests tile-sp-mend-bad tile-sp-mend-mutant
 	@while [ ! -s $(CI_TILE_SP_FLOW).status ]; do sleep 10; done; cat $(CI_TILE_SP_FLOW).log; test $$(cat $(CI_TILE_SP_FLOW).status) = 0
 	$(MAKE) --no-print-directory tile-sp-bad-inputs
 	$(MAKE) --no-print-directory tile-sp-scan-shift-placed tile-sp-equiv

@@ -41,3 +41,16 @@ tile-sp-mend-bad: $(MEND_BAD_DESIGN)
 	$(call mend_bad,long_fragment,within ipv4_16353: 1 of 2 fragments)
 	$(call mend_bad,pressure_flood,within pressure_flood: [0-9]* of 40 fragments)
 	$(call mend_bad,random_order,random_order_[0-9]* [0-9]* words in under 1000)
+
+# the full set's wait for a fragment in flight, with its table compare stuck at 0 as sign-off's mutant draw
+# has it, must fail the run set_full_after_drop, which sign-off's twelve runs cannot hold
+MEND_MUTANT_DIR := build/mend_mutant
+.PHONY: tile-sp-mend-mutant
+tile-sp-mend-mutant: $(TILE_SP_DESIGN)
+	@rm -rf $(MEND_MUTANT_DIR) && mkdir -p $(MEND_MUTANT_DIR)
+	@sed 's/(flight_valid\[j\] \&\& flight_ctx\[j\] == s2_ctx\[w\])/(flight_valid[j] \&\& 1'"'"'b0)/' \
+	  $(TILE_SP_SRC)/rtl/fre_lookup.sv > $(MEND_MUTANT_DIR)/set_flight_off.sv
+	@test $$(diff $(TILE_SP_SRC)/rtl/fre_lookup.sv $(MEND_MUTANT_DIR)/set_flight_off.sv | grep -c '^>') -eq 1
+	$(call fails,tile_sp_mend_set_flight_off,python3 scripts/bench_run.py --design $(TILE_SP_PROJECT_DESIGN) \
+	  --test set_full_after_drop --replace $(MEND_MUTANT_DIR)/set_flight_off.sv --out $(MEND_MUTANT_DIR)/run)
+	@grep -q "(DROPS set_full) read 0x0000000[1-9]" $(BAD_DIR)/tile_sp_mend_set_flight_off.log
