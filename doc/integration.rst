@@ -87,8 +87,9 @@ ports again with its own views.
 Memory derivative
 -----------------
 
-The memory derivative (release 1.9) takes release 1.8's slot in the slice row for a memory release
-that withdraws the two-port register files. Its outline, pins, pin order and ports are release 1.8's,
+The memory derivative (releases 1.9 and 1.9.1) takes release 1.8's slot in the slice row for a
+memory release that withdraws the two-port register files. Release 1.9.1 replaces release 1.9's
+layout, and this section gives its views. Its outline, pins, pin order and ports are release 1.8's,
 and sign-off's frozen check holds them to release 1.8's final DEF, so the abstract's pins and the
 chip's floorplan and wiring to the tile stand. Everything inside the outline is new, so every other
 view must be taken again.
@@ -98,7 +99,7 @@ view must be taken again.
 
    * - item
      - release 1.8
-     - release 1.9
+     - release 1.9.1
    * - memories
      - nine: four ``fakeram_256x128``, ``fakeram7_64x256``, three ``fakeram7_128x64``, ``fakeregfile_128x64``
      - ten: four ``fakeram_256x128``, ``fakeram7_64x256``, three ``fakeram7_128x64``, two ``fakeram7_256x32``
@@ -110,24 +111,28 @@ view must be taken again.
      - 0x46524503
    * - clock insertion of ``clk`` at SS
      - 389.3 ps mean over 19,330 registers, sigma 10.7 ps
-     - 391.9 ps mean over 21,301 registers, sigma 10.6 ps (344.1 to 451.0 ps)
+     - 387.9 ps mean over 21,391 registers, sigma 7.9 ps (344.3 to 435.4 ps)
    * - hold buffers at the port inputs
      - 2,278
-     - 1,468
+     - 1,481
 
-The chip sees the same ports and registers. Where the derivative's link table is busy, a
+The chip sees the same ports and registers. Release 1.9.1 mends five faults that releases 1.3 to
+1.9 share (Release notes, Release 1.9.1), so a chip that worked round them, for instance by keeping
+a reclaim enabled or fragments under 513 words, need not. Where the derivative's link table is busy, a
 datagram's words can leave in other cycles than release 1.6's or 1.8's, and a run of one-word pages
 of one parity read while fragments arrive moves fewer than one word in and one out each cycle
 (Interface, Memory derivative). The static drop analysis of the chip must take the two link macros at
 1.5 mW each in place of the register file's 1.5 mW. The bump plan is release 1.8's, over the same
 M9 strap pairs.
 
-``make tile-sp-handoff`` writes the views in one session a corner, reads them back against flat
-timing within 0.1 ps, and compares them with release 1.8's by port group. At SS the fragment input's
-setup arcs moved by -114.0 to +12.7 ps and its hold arcs by +8.6 to +57.4 ps, because the input
-port's clock gates are aimed 40 ps ahead of the mean instead of 30 and 810 fewer hold buffers stand
-at the port inputs, ``in_ready`` leaves 161.6 ps earlier, and the output's delays moved by -78.1 to
-+54.0 ps. The chip must time the derivative's ports again with its own views.
+``make tile-sp-handoff`` writes the views from release 1.9.1's final database in one session a
+corner, reads them back against flat timing within 0.8 ps in every port group, and compares them
+with release 1.8's by port group (run r52). At SS the fragment input's setup arcs moved by -118.3 to
+-2.4 ps and its hold arcs by +7.7 to +50.2 ps, because the input port's clock gates are aimed 32 ps
+ahead of the mean instead of 30 and 797 fewer hold buffers stand at the port inputs. ``in_ready``
+leaves 44.3 ps earlier at the latest and 34.2 ps at the earliest, the output's delays moved by -49.6
+to +106.3 ps, and the register port's setup arcs by -13.2 to +26.8 ps and its hold arcs by -27.2 to
++10.9 ps. The chip must time the derivative's ports again with its own views.
 
 1 GHz grade
 -----------

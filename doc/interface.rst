@@ -1,7 +1,7 @@
 Interface
 =========
 
-Mbale-FRE takes IPv4 and IPv6 fragments from the parser on a 256-bit stream, stores their payload in a 16 KB page buffer and sends each datagram to the policy engine once all its fragments are in. This chapter gives what is seen at the ports and registers. Internal structure is in the plan.
+Mbale-FRE takes IPv4 and IPv6 fragments from the parser on a 256-bit stream, stores their payload in a 16 KB page buffer and sends each datagram to the policy engine once all its fragments are in. This chapter gives what is seen at the ports and registers. Internal structure is in the plan. Releases 1.3 to 1.9 differ from it in five faults that release 1.9.1 mends (Release notes, Release 1.9.1).
 
 Ports
 -----

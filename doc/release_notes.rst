@@ -1,9 +1,126 @@
 Release notes
 =============
 
-Release 1.3's RTL, constraints and flow are frozen and still build its layout. Release 1.4 is release 1.3 with one functional ECO, made on the routed database: the eleven statistics counters stop at 0xFFFFFFFF instead of wrapping. The ECO is a patch in ``eco/`` and a layout stage of its own (ECO 1: saturating statistics counters). Release 1.4.1 is release 1.4's layout with a directed test of that change at the ports. Release 1.5 is a new layout of release 1.4's function with spare cells designed in, so that a later fix can be made by a change of the metal layers alone. It keeps release 1.3's outline, pins and pin order, so that the chip's floorplan holds, and it is built from the ECO's patched copy by the same flow with a spare stage (Back end, Release 1.5). Release 1.6 is a change of the metal layers alone on release 1.5's spare cells. Release 1.7 is the 1 GHz grade, release 1.6's function laid out anew at 1.000 ns for the same slot of the chip. Releases 1.4.2, 1.5.1 and 1.6.1 add a bench run to the patched copies of ECO 1 and ECO 2 and leave the layouts of releases 1.4 to 1.6 as they were. Release 1.8 is the tile derivative, release 1.6's function in a 2:1 tile with the fragment input on the north edge. Release 1.9 is the memory derivative, release 1.6's function in release 1.8's tile with its link table on two single-port SRAMs, for a memory release without register files.
+Release 1.3's RTL, constraints and flow are frozen and still build its layout. Release 1.4 is release 1.3 with one functional ECO, made on the routed database: the eleven statistics counters stop at 0xFFFFFFFF instead of wrapping. The ECO is a patch in ``eco/`` and a layout stage of its own (ECO 1: saturating statistics counters). Release 1.4.1 is release 1.4's layout with a directed test of that change at the ports. Release 1.5 is a new layout of release 1.4's function with spare cells designed in, so that a later fix can be made by a change of the metal layers alone. It keeps release 1.3's outline, pins and pin order, so that the chip's floorplan holds, and it is built from the ECO's patched copy by the same flow with a spare stage (Back end, Release 1.5). Release 1.6 is a change of the metal layers alone on release 1.5's spare cells. Release 1.7 is the 1 GHz grade, release 1.6's function laid out anew at 1.000 ns for the same slot of the chip. Releases 1.4.2, 1.5.1 and 1.6.1 add a bench run to the patched copies of ECO 1 and ECO 2 and leave the layouts of releases 1.4 to 1.6 as they were. Release 1.8 is the tile derivative, release 1.6's function in a 2:1 tile with the fragment input on the north edge. Release 1.9 is the memory derivative, release 1.6's function in release 1.8's tile with its link table on two single-port SRAMs, for a memory release without register files. Release 1.9.1 is release 1.9 with five faults mended that every earlier release keeps, laid out anew.
 
 Releases are listed newest first. The open items and the known weaknesses follow them.
+
+Release 1.9.1 (memory derivative, faults mended)
+------------------------------------------------
+
+Release 1.9.1 is release 1.9 with five faults mended that releases 1.3 to 1.9 share, laid out anew
+in the same tile with the same pins. ``ID`` still reads 0x46524503, so software cannot tell it from
+release 1.9 by ``ID``. The mends are the patch ``eco/fre_tile_sp_mend.patch``, applied after the
+derivative's change, and the bench's runs of the faults come with the derivative's test patch
+(Verification, Memory derivative). Release 1.3's RTL stays frozen, and every earlier release keeps
+the faults:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault of releases 1.3 to 1.9
+     - seen at the ports
+     - release 1.9.1
+   * - a new datagram whose set is full is dropped while a fragment that drops a datagram of the set is still in flight
+     - a new datagram that follows the drop of a datagram in its full set by 2 to 5 cycles, or later where the lookup lags the input, is dropped with cause ``set_full`` and never sent
+     - the new datagram waits for the fragment in flight and takes the freed way (``set_full_after_drop``)
+   * - with both reclaims disabled, a new datagram waits for a context that nothing can free
+     - with ``CONTROL`` 0 and 128 datagrams open, the input stops until a write enables a reclaim or a core reset
+     - the new datagram is dropped with cause ``set_full`` and the input moves on (``no_reclaim``)
+   * - a fragment's word count is 9 bits and wraps above 512 words
+     - a fragment of 513 or 514 words stops the input until a core reset
+     - the count is 10 bits, the fragment is dropped for ``size`` and the input moves on (``long_fragment``)
+   * - the pressure reclaim for a context starts only once a new datagram has found none, and that datagram waits for its round trip
+     - 40 new datagrams under pressure take 440 cycles, 9 or 10 cycles of input held a reclaim
+     - the reclaim runs whenever no context is free and frees the context at its issue, so the 40 take 143 cycles, two a reclaim (``pressure_flood``)
+   * - the writer's two parking places fill with words owed to the bank that the reader keeps
+     - random-order traffic goes in at 996 to 999 words per 1,000 cycles in its worst windows of 2,000 cycles
+     - four parking places, and every window takes 1,000 (``random_order``)
+
+Release 1.9.1 is commit b074ea4. Run r52 made the mends and the runs, laid the derivative out
+to GDS, and signed it off with ``make signoff-tile-sp`` and ``--record`` from a clean checkout of
+b074ea4. The same run signed off releases 1.3 to 1.8 again with ``make signoff-releases`` at
+commit 23e1e61, whose sources, settings and checks of those releases are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - required
+     - measured
+     - run
+   * - sign-off of ``signoff/fre_tile_sp.toml``
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks passed, the record written
+     - r52
+   * - frozen against release 1.8's final DEF
+     - ports, pins, pin order and outline unchanged
+     - 0 changes in each
+     - r52
+   * - memories
+     - at most ten SRAM macros, no withdrawn shape (``fakeram7_256x256``, every ``fakeregfile_``)
+     - ten, none withdrawn, in the synthesized and final netlists and the GDS
+     - r52
+   * - setup and hold, both modes, every corner
+     - slack at least 0 with ``clk`` at 1.176 ns
+     - setup +76.0 ps at SS, hold +8.1 ps at FF (+23.9 ps at SS); shift mode +4,476.7 ps setup
+     - r52
+   * - port budgets and port registers
+     - ``in_`` 470 ps, ``out_`` 588 ps, ``reg_`` 5.0 ns; registers within 5% of the period of the mean, and 15 ps inside that at every corner
+     - met; port registers within 31.4 ps of the mean at SS, 23.2 ps at TT and 19.6 ps at FF (limit 58.8 ps), clock slew 30.7 ps (limit 60 ps), mean arrival 407.7 ps at SS
+     - r52
+   * - power on the workload at TT
+     - at most 59.5 mW
+     - 56.74 mW
+     - r52
+   * - static IR drop
+     - at most 3% per rail
+     - VDD 0.75%, VSS 0.80%
+     - r52
+   * - rates and latency of the bench's workload
+     - 500 fragments, 1,000 words in and out per 1,000 cycles, latency at most 6
+     - 500, 1,000, 1,000, 5
+     - r52
+   * - rates in every fragment order of the bench
+     - one word in and one out each cycle
+     - met in random order (``random_order``, 1,000 words in every window); missed where one-word pages of one parity are read beside full-rate input: 669 out and 950 in at worst, each over a readout from its first word out to its last (``link_worst``); listed in ``signoff/pending``
+     - r52
+   * - coverage, mutants
+     - 90% of lines and branches; 26 of 30 and 14 of 20
+     - 99.6% and 99.3%; 27 of 30 (one more proved equivalent) and 16 of 20
+     - r52
+   * - SLVT share, hold buffers (project's checks)
+     - at most 28%, at most 3,000 with at most 1,500 at the port inputs
+     - 6.9% (4,671 of 67,539), 1,674 with 1,481 at the port inputs
+     - r52
+   * - spare cells (spare check)
+     - 1 to 2% of the logic, 22 um and 14 um of reach, a second cluster near the register file
+     - 1.47% (64 clusters), 21.3 um and 12.2 um, a second cluster within 11.7 um
+     - r52
+   * - utilization (floorplan check)
+     - at most 72% overall and 74% in a band in the derivative
+     - 71.3%, north band 73.8%
+     - r52
+   * - cells
+     - about 50,000
+     - 56,452 synthesized, 67,815 in the final layout
+     - r52
+
+Closed in release 1.9.1: the five faults above, each with a run that fails on release 1.9 as
+delivered and passes on release 1.9.1 (``make tile-sp-mend-bad``). The one-parity readouts of
+``link_worst`` now have bars at the derivative's figures, with runs of up to 86 one-word pages, the
+most that the pool holds beside the traffic, and four page managers that passed the run before now
+fail it. CI now runs the scan shift simulation and the equivalence proof on the derivative's
+stitched netlist.
+
+Open in release 1.9.1: where a run of one-word pages has one parity and fragments arrive at full
+rate, the derivative moves fewer than one word in and one out each cycle, 669 out and 950 in per
+1,000 cycles at worst over a readout, because the walk then needs one link macro in every cycle;
+``signoff/pending`` lists it (S92). The floorplan check's bounds are 72% overall and 74% in the
+bands, since the own-field table, the write queue and the mends take about 895 um2 and the north
+band lies at 72% to 74% from one layout to the next. The window ``refill_paced`` has no bar. The
+successor read of an inner fill can wait up to two more cycles. The memory paths' slack rests on the
+macros' typical views, and the read path has no spare cycle.
 
 Release 1.9 (memory derivative)
 -------------------------------
@@ -106,6 +223,8 @@ successor read of an inner fill can wait up to two more cycles. The own-field ta
 queue take about 790 um2, so the floorplan check's utilization bounds are 72% for the derivative.
 The memory paths' slack rests on the macros' typical views, and the read path has no spare cycle.
 
+Release 1.9 keeps the five faults that release 1.9.1 mends (Release 1.9.1): a new datagram lost behind a drop in its full set, the input stopped for good with both reclaims disabled and every context open, the input stopped by a fragment of more than 512 words, ten cycles of input a pressure reclaim for a context, and 996 to 999 words in per 1,000 cycles in random order.
+
 Release 1.8 (tile derivative)
 -----------------------------
 
@@ -184,6 +303,8 @@ depends on its bump columns standing over its strap pairs, and with the block's 
 half dropped 5.24%, so a chip bump plan at another offset must be checked. The memory paths' slack
 rests on the macros' typical views.
 
+Release 1.8 keeps the five faults that release 1.9.1 mends (Release 1.9.1): a new datagram lost behind a drop in its full set, the input stopped for good with both reclaims disabled and every context open, the input stopped by a fragment of more than 512 words, ten cycles of input a pressure reclaim for a context, and 996 to 999 words in per 1,000 cycles in random order.
+
 Releases 1.4.2, 1.5.1 and 1.6.1 (run schedule)
 ----------------------------------------------
 
@@ -210,6 +331,8 @@ banks instead of swapping them (verification chapter, Run schedule in ECO 1's an
 Open in releases 1.4.2, 1.5.1 and 1.6.1: three drawn mutants survive. Two change no port in any
 cycle of any run, and the third acts only on a counter at 0xFFFFFFFF, which the directed counter
 tests catch outside the mutant check. Release 1.3 keeps the locked bench.
+
+Releases 1.4.2, 1.5.1 and 1.6.1 keep the five faults that release 1.9.1 mends (Release 1.9.1): a new datagram lost behind a drop in its full set, the input stopped for good with both reclaims disabled and every context open, the input stopped by a fragment of more than 512 words, ten cycles of input a pressure reclaim for a context, and 996 to 999 words in per 1,000 cycles in random order.
 
 Release 1.7 (1 GHz grade)
 -------------------------
@@ -269,6 +392,8 @@ Release 1.7 is commit e2e35c8, and commit 18ef8b3 records its figures in ``runs/
 Closed in release 1.7: the 1 GHz grade, with every target of the block at 1.000 ns and the port budgets at the same share of the period. Synthesis at the grade's clock closes the 128.1 ps by which release 1.6's layout misses (run r40) without an RTL change. The register file keeps a second spare cluster within 11.9 um of every register, so a fix there after a change like ECO 2 still finds every type within 14.4 um (review item S69). The mutant bar of the copy is met (27 of 30) by the run ``schedule``, which checks when a register access takes effect and when the banks swap after a flush word. The README's targets moved to the back-end chapter.
 
 Open in release 1.7: the memory paths' slack rests on the macros' typical views, derated by 10% at every corner, and the grade's worst paths start at the link register file's read (S68). Hold at the fragment inputs is repaired against -12 ps in the flow's constraints, because the flow and sign-off time those paths from different reference registers (S64). The flush word uses all six cycles of the read latency, so the read path has no cycle to spare (S66). Three drawn mutants survive, two of which change no port in any run of the bench (verification chapter, 1 GHz grade). The grade takes 1,714 hold buffers, 1,084 of them at the port inputs, against 953 in release 1.6. The spare check had counted the link register file as logic, so release 1.5's share is 1.80% of its logic cells, not the 1.75% first given (run r32).
+
+Release 1.7 keeps the five faults that release 1.9.1 mends (Release 1.9.1): a new datagram lost behind a drop in its full set, the input stopped for good with both reclaims disabled and every context open, the input stopped by a fragment of more than 512 words, ten cycles of input a pressure reclaim for a context, and 996 to 999 words in per 1,000 cycles in random order.
 
 Release 1.6 (ECO 2)
 -------------------
@@ -330,6 +455,8 @@ Release 1.6 is commit 8b20a4c. Its figures come from run r35, the first sign-off
      - r35
 
 Closed in release 1.6: ``ID`` tells the releases apart by their revision, and software reads one ``STATUS`` bit to learn that a counter has stopped. The directed counter test now sweeps the read in the filling cycle and the clear in the cycle of a count over all eleven counters, and reads ``STATUS`` bit 24 in each (ECO 2's copy). ``make handoff`` writes release 1.6's views and compares them with release 1.5's (integration chapter, Release 1.6).
+
+Release 1.6 keeps the five faults that release 1.9.1 mends (Release 1.9.1): a new datagram lost behind a drop in its full set, the input stopped for good with both reclaims disabled and every context open, the input stopped by a fragment of more than 512 words, ten cycles of input a pressure reclaim for a context, and 996 to 999 words in per 1,000 cycles in random order.
 
 Release 1.5 (spare cells)
 -------------------------
@@ -403,12 +530,16 @@ Closed in release 1.5 (spare cells, runs r30 to r32):
 
 The picture shows release 1.5's 69 spare clusters alone among the macros.
 
+Release 1.5 keeps the five faults that release 1.9.1 mends (Release 1.9.1): a new datagram lost behind a drop in its full set, the input stopped for good with both reclaims disabled and every context open, the input stopped by a fragment of more than 512 words, ten cycles of input a pressure reclaim for a context, and 996 to 999 words in per 1,000 cycles in random order.
+
 Release 1.4.1
 -------------
 
 Release 1.4.1, release 1.4's layout with the directed counter test, is also commit 37d6259, with the test of run r29, the sign-off of run r34 and the hand-off views that ``make handoff`` writes from release 1.4's layout, described in the integration chapter (Release 1.4). Its sign-off is open on the mutant bar of ECO 1's patched copy.
 
 Closed in release 1.4.1 (run r29): a directed test of the saturating counters, added to the patched copy by the ECO's patch, presets a counter near the top by force and release of its register and then works only at the ports. It passes on the patched RTL and on the final netlists of releases 1.4 and 1.5, and fails on release 1.3's RTL and netlist and on the surviving mutant. The 2.4 ps change of the ``scan_in[3]`` and ``scan_in[5]`` arcs between releases 1.3 and 1.4 is traced to coupling from counter nets routed again on the adjacent tracks. Release 1.4's layout is unchanged (final DEF 7de47192).
+
+Release 1.4.1 keeps the five faults that release 1.9.1 mends (Release 1.9.1): a new datagram lost behind a drop in its full set, the input stopped for good with both reclaims disabled and every context open, the input stopped by a fragment of more than 512 words, ten cycles of input a pressure reclaim for a context, and 996 to 999 words in per 1,000 cycles in random order.
 
 Release 1.4 (ECO 1)
 -------------------
@@ -477,6 +608,8 @@ Closed in release 1.4 (ECO 1, runs r25 to r28):
 
 - the counters stop at 0xFFFFFFFF. The patch gates each counter's clock for a count once all its bits are set, and leaves the clear and the register's next state as they were. The property proof passes 57 of 57 on the patched RTL and fails on release 1.3's. The design review of the change (items S31 to S42) found no functional fault and asked for four document corrections and a four-state check of the counters after reset, which the ECO's patch adds to the copy's four-state bench.
 - the layout edit adds 121 cells in free sites beside the counters with every other cell held, routes 514 nets again, keeps the pins, outline, placement and clock tree of release 1.3, and leaves timing and power as they were (setup +47.8 ps, hold +7.7 ps, 54.26 mW).
+
+Release 1.4 keeps the five faults that release 1.9.1 mends (Release 1.9.1): a new datagram lost behind a drop in its full set, the input stopped for good with both reclaims disabled and every context open, the input stopped by a fragment of more than 512 words, ten cycles of input a pressure reclaim for a context, and 996 to 999 words in per 1,000 cycles in random order.
 
 Release 1.3
 -----------
@@ -573,6 +706,8 @@ Closed in release 1.3, the first power and area recovery (runs r21 to r23):
 - hold buffers from 5,767 to 1,382. 4,247 of them sat at scan inputs, most between words of the writer queue, because chains stitched by placement rows ran between flops whose clocks part high in the tree, where the derates of both branches stand. The chains are now stitched again along the built tree. The input port's two gates are clocked about 30 ps ahead of the mean, which cut the buffers at the port inputs from 1,402 to 1,188 (835 in run r22, whose routing differed).
 - ``clk`` insertion at SS from 336.3 to 311.5 ps. Each clock gate moves to the centroid of its registers before the tree is built, and the tree aims at 45 ps of slew at SS instead of 30. Clock tree buffers fell from 2,513 to 2,132 in the final layout, and their power from 5.25 to 4.58 mW. Deeper trunks (eight taps), larger sink clusters and larger tree buffers were tried and were worse.
 
+Release 1.3 keeps the five faults that release 1.9.1 mends (Release 1.9.1): a new datagram lost behind a drop in its full set, the input stopped for good with both reclaims disabled and every context open, the input stopped by a fragment of more than 512 words, ten cycles of input a pressure reclaim for a context, and 996 to 999 words in per 1,000 cycles in random order.
+
 Release 1.2
 -----------
 
@@ -601,7 +736,7 @@ Closed in release 1.0, since the first sign-off (run r06): the static drop (VSS 
 Open items
 ----------
 
-Releases 1.3, 1.4.2, 1.5.1, 1.6.1, 1.7, 1.8 and 1.9 are signed off (SIGNOFF PASS in run r51). ``signoff/pending`` holds one row of the project's own: release 1.9's rates where a run of one-word pages of one parity is read beside full-rate input, 802 words out and 950 in per 1,000 cycles at worst in the run ``link_worst``, with the attempts made and the cause. Releases 1.4, 1.4.1, 1.5 and 1.6 as first released gave SIGNOFF OPEN on the mutant bar of their copies' benches, 25 of 30 against 26, with every other check passed. Their layouts are those of releases 1.4.2, 1.5.1 and 1.6.1, which add the run ``schedule`` to those benches and meet the bar (27 of 30).
+Releases 1.3, 1.4.2, 1.5.1, 1.6.1, 1.7, 1.8 and 1.9.1 are signed off (SIGNOFF PASS in run r52), and release 1.9 was (run r51). ``signoff/pending`` holds one row of the project's own: the derivative's rates where a run of one-word pages of one parity is read beside full-rate input, 669 words out and 950 in per 1,000 cycles at worst over a readout in the run ``link_worst``, with the attempts made and the cause. Releases 1.3 to 1.9 keep the five faults that release 1.9.1 mends (Release 1.9.1). Releases 1.4, 1.4.1, 1.5 and 1.6 as first released gave SIGNOFF OPEN on the mutant bar of their copies' benches, 25 of 30 against 26, with every other check passed. Their layouts are those of releases 1.4.2, 1.5.1 and 1.6.1, which add the run ``schedule`` to those benches and meet the bar (27 of 30).
 
 Open in releases 1.4 to 1.5.1: the directed counter test runs only as a check of the project, on the RTL in CI and on the netlists in ``make signoff``. Its read sweep covers ``FRAGMENTS`` only, its clear sweep the size counter only and its clear by write three counters, and two drops never meet in the shared incrementer, because the context engine reports one a cycle. A fix in metal pays 38 to 48 ps for each spare gate, and the context engine's drop cause has 57 to 79 ps of slack, so a fix there can take at most one gate in series (S48). Two thirds of the control registers that the spare cover weighs are storage arrays, so some clusters sit over arrays (S54). Release 1.5's views differ from release 1.4's by up to 89.5 ps, so the chip must time the block again.
 
@@ -610,4 +745,4 @@ Open in releases 1.6 and 1.6.1: the directed counter test's netlist run has no c
 Known weaknesses
 ----------------
 
-Known weaknesses that no check fails: the request that meets a fragment reaching the context engine after its datagram completed, a new datagram's fragment that meets a full set in which one datagram is storing its last fragment, a register write repeated at a register reset and a cut-off datagram's missing ``out_last`` are not checked by the bench (the verification chapter lists them), and eight drawn mutants survive, each explained there. No run reaches the same-cycle case of review item S16 or the engine's state that holds a late successor for a second cycle (S17). A writer that waits for the bank that the reader keeps has no fixed bound on its wait, a parking place can stay taken while the reader alternates (S24), and with two-word fragments a queue that stays above about 15 words fills the lookup's in-flight table and slows the input (S25). No run of the bench reaches the last case. With the memory clocks gated, an idle cycle gives the macro models no edge, so their output holds the last word read and the bench can no longer show a use of stale read data (S29). The memories come 31 to 93 ps ahead of the flops that write them, around the plan's 60 ps, because the levels of a branch lie 20 to 40 ps apart (S27). The port inputs still take 1,188 of the 1,382 hold buffers.
+Known weaknesses that no check fails: in the bench of every release a ``beside`` register access that waits for the access before it can resume in the time step of a ``clk`` edge, so that the next fragment's first word is missed and the fragment is taken as stray words, which a probe outside the bench met once (run r52). No run of the bench meets it, since the run would then fail on the lost fragment, but nothing in the bench rules it out. Also the request that meets a fragment reaching the context engine after its datagram completed, a new datagram's fragment that meets a full set in which one datagram is storing its last fragment, a register write repeated at a register reset and a cut-off datagram's missing ``out_last`` are not checked by the bench (the verification chapter lists them), and eight drawn mutants survive, each explained there. No run reaches the same-cycle case of review item S16 or the engine's state that holds a late successor for a second cycle (S17). A writer that waits for the bank that the reader keeps has no fixed bound on its wait, a parking place can stay taken while the reader alternates (S24), which in releases 1.3 to 1.9 costs random-order traffic up to four words in 2,000 cycles and in release 1.9.1, with four places, none in the bench, and with two-word fragments a queue that stays above about 15 words fills the lookup's in-flight table and slows the input (S25). No run of the bench reaches the last case. With the memory clocks gated, an idle cycle gives the macro models no edge, so their output holds the last word read and the bench can no longer show a use of stale read data (S29). The memories come 31 to 93 ps ahead of the flops that write them, around the plan's 60 ps, because the levels of a branch lie 20 to 40 ps apart (S27). The port inputs still take 1,188 of the 1,382 hold buffers.

@@ -784,6 +784,15 @@ copy without the mend patch and requires each failure and its message. All five 
 too. On release 1.9.1 ``no_reclaim`` takes its nine fragments in 13 cycles, ``long_fragment`` each
 fragment in exactly its words, and ``pressure_flood`` its 40 in 143 cycles.
 
+Sign-off's mutant check on release 1.9.1's copy catches 27 of 30, with one more proved equivalent,
+and 16 of 20 in control logic (run r52). Of the whole draw, bit 25 of ``FRAGMENTS`` stuck at 0 in its
+full test and the reset value of ``victim_ctx`` survive as in ECO 2's copy, and so does the full
+set's wait with its in-flight compare stuck at 0, because no run of the twelve has a new datagram
+meet the drop of a datagram in its full set. ``set_full_after_drop`` fails on it, and ``make
+tile-sp-mend-mutant`` requires that, since sign-off takes no more runs. The four survivors of the
+control draw are ECO 2's copy's (the lookup's drain match, an LRU row's gate, a timeout stamp's gate
+and a pending report of the context engine).
+
 ``link_worst`` drives the link table where its two macros are busiest, at the ports:
 
 .. list-table::
