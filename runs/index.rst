@@ -566,3 +566,13 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - drc passed
      - SIGNOFF PASS for all seven; the six earlier final DEFs unchanged, the derivative's 105ab848; ``runs/signoff.csv`` gains ``fre_tile_sp``; derivative 56.71 mW, port skew 32.2 ps, 67,002 cells placed
      - ``r51_release_19_signoff.rst``
+   * - r52 release 1.9.1, five faults mended, and sign-off of all seven
+     - 23e1e61 (releases 1.3 to 1.8), d4d5749 to b074ea4 (derivative)
+     - the mends through the bench, five layouts of the derivative to GDS, ``make signoff-releases`` and ``make signoff-tile-sp`` with ``--record`` from clean checkouts
+     - +48.7, +47.8, +47.9, +47.9, +31.2, +38.2 and +76.0 (sign-off)
+     - 0
+     - +7.7, +7.7, +5.5, +5.5, +10.5, +8.0 and +8.1 (sign-off)
+     - 0
+     - drc passed
+     - SIGNOFF PASS for all seven; the six earlier final DEFs unchanged, release 1.9.1's b5ce1a5d; derivative 56.74 mW, port skew 31.4 ps, 67,815 cells placed, 1,000 words in random order, 669 out and 950 in at worst in ``link_worst``
+     - ``r52_release_191_signoff.rst``

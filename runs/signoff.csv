@@ -105,16 +105,16 @@ fre_tile_sp,bench_fragments_per_kcycle,500
 fre_tile_sp,bench_in_words_per_kcycle,1000
 fre_tile_sp,bench_out_words_per_kcycle,1000
 fre_tile_sp,bench_read_latency_cycles,5
-fre_tile_sp,cell_area_um2,13096
+fre_tile_sp,cell_area_um2,13191.5
 fre_tile_sp,core_area_um2,31255
 fre_tile_sp,die_area_um2,31797.4
 fre_tile_sp,excepted_endpoints,288
 fre_tile_sp,exceptions,8
-fre_tile_sp,hold_slack_ns,0.005404
+fre_tile_sp,hold_slack_ns,0.008076
 fre_tile_sp,max_delays_ns,11.176
 fre_tile_sp,period_ns,1.176
-fre_tile_sp,power_mw,56.712
-fre_tile_sp,setup_slack_ns,0.034018
-fre_tile_sp,synth_cells,55665
-fre_tile_sp,timed_endpoints,90216
-fre_tile_sp,wire_length_um,512695
+fre_tile_sp,power_mw,56.7405
+fre_tile_sp,setup_slack_ns,0.076047
+fre_tile_sp,synth_cells,56442
+fre_tile_sp,timed_endpoints,90578
+fre_tile_sp,wire_length_um,524990
