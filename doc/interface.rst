@@ -140,7 +140,7 @@ The block takes one word in every cycle and sustains one fragment every two cycl
 Datagram checks
 ---------------
 
-Each fragment is checked against its datagram when its descriptor arrives. A read that the core carries out 8 cycles after the fragment's first word on an idle block sees the check in ``STATUS``, a cycle later in ``QUOTA_USED`` and two cycles later in ``DROPS``, and on a busy block up to 24 cycles after it (16 in releases 1.3 to 1.8, in the bench's traffic), plus one cycle for each cycle in between in which the output holds a word or 16 complete datagrams wait to be sent. The payload of the datagram covers bytes ``0`` to ``total`` (exclusive), and a fragment covers ``start = 8 * in_offset`` to ``end = start + in_length``. ``total`` becomes known with the fragment that has ``in_more`` low, and is ``end`` of that fragment.
+Each fragment is checked against its datagram when its descriptor arrives. A read that the core carries out 8 cycles after the fragment's first word on an idle block sees the check in ``STATUS``, a cycle later in ``QUOTA_USED`` and two cycles later in ``DROPS``. On a busy block the same holds 230 cycles after the first word, plus three cycles for each word sent in between, one for each cycle in between in which 16 complete datagrams wait to be sent or no context is free, and seven for each reclaim in between (Context engine, Timing of a check). The payload of the datagram covers bytes ``0`` to ``total`` (exclusive), and a fragment covers ``start = 8 * in_offset`` to ``end = start + in_length``. ``total`` becomes known with the fragment that has ``in_more`` low, and is ``end`` of that fragment.
 
 The block holds at most 128 datagrams at once, open or complete and waiting to be sent. A new key opens a datagram. Its key hash selects one of 64 sets by bits 5:0, and the datagram takes a free way of that set and a free context. When all four ways of the set hold open datagrams, the fragment is dropped with cause ``set_full``, and no datagram is opened. While a fragment of one of those datagrams is still being stored, the new fragment waits until it is stored, since it can free a way by dropping or completing its datagram. When no context is free, the input holds until the reclaim frees one (see Reclaim). With both reclaims disabled and an open datagram in every context, none of them storing a fragment, no context can come free, so the fragment is dropped with cause ``set_full`` instead.
 
@@ -168,7 +168,7 @@ A hole is a range of missing payload bytes. A new datagram has one hole from 0 t
 
 A fragment needs ``ceil(words / 2)`` pages, where ``words`` counts its header words and ``ceil(in_length / 32)`` payload words. These pages are reserved from the pool and charged to the class and the datagram at the descriptor, and released when the datagram is read out or dropped.
 
-When a datagram is dropped, all its pages return to the pool, the charges are released, its counter is incremented, and its way and context become free. The pages and the class charge return once every fragment of the datagram that is still being stored has been stored, and at most 64 cycles after the drop. The drop is counted from the cycle in which the descriptor that causes it is taken at the input, or in which a reclaim begins. A fragment checked in between sees the pool and the class charge before or after the release, so the order is free. Fragments of it that are still in the block are discarded, and so is a fragment with the same key that the lookup takes before the drop reaches it: on an idle block one whose first word is taken up to 4 cycles after the first word of the fragment that causes the drop, and on a busy block one taken up to 12 cycles after that fragment's last word (9 in releases 1.3 to 1.8, in the bench's traffic), plus one cycle for each cycle in between in which the input or the output holds a word or 16 complete datagrams wait to be sent. These are discarded without a count, and the datagram that they would begin lacks them. A later fragment with the same key opens a new datagram.
+When a datagram is dropped, all its pages return to the pool, the charges are released, its counter is incremented, and its way and context become free. The pages and the class charge return once every fragment of the datagram that is still being stored has been stored, and at most 64 cycles after the drop. The drop is counted from the cycle in which the descriptor that causes it is taken at the input, or in which a reclaim begins. A fragment checked in between sees the pool and the class charge before or after the release, so the order is free. Fragments of it that are still in the block are discarded, and so is a fragment with the same key that the lookup takes before the drop reaches it. Such a fragment's first word is taken at least 6 cycles before the first read that shows the drop in ``DROPS``, so on an idle block up to 4 cycles after the first word of the fragment that causes the drop, and on a busy block within the bound above less 4 cycles. These are discarded without a count, and the datagram that they would begin lacks them. A later fragment with the same key opens a new datagram.
 
 A datagram is complete when ``total`` is known, no hole is left, and every word of its accepted fragments has been stored. It then leaves the set, the LRU order and the timeout scan, and a later fragment with the same key opens a new datagram instead of touching it.
 
@@ -187,7 +187,7 @@ Open datagrams are reclaimed in two cases, each counted under its own cause.
    * - ``pressure``
      - it is the least recently used open datagram and either no context is free or the free pages have fallen below ``WATERMARK``, and ``CONTROL.pressure_enable`` is set
 
-A datagram that is used is one that received a fragment. A datagram with a fragment still being stored is not reclaimed until that fragment is stored. Each reclaim holds the input for two cycles. A tick is ``TICK`` cycles of ``clk``, and the age of a datagram is counted in whole ticks from the tick in which it was opened, so its timeout falls due between ``TIMEOUT - 1`` and ``TIMEOUT`` ticks after opening. The scan passes every context in ``CONTEXTS`` cycles and holds one expired datagram at a time until its reclaim has ended, so a timeout is taken within one pass of falling due, plus up to about one more pass for each other datagram whose timeout falls due in the same pass. No timeout is taken while a stalled output holds the input, because a reclaim needs a decision slot of the lookup, and it is taken once the output moves.
+A datagram that is used is one that received a fragment. A datagram with a fragment still being stored is not reclaimed until that fragment is stored. Each reclaim holds the input for two cycles. A tick is ``TICK`` cycles of ``clk``, and the age of a datagram is counted in whole ticks from the tick in which it was opened, so its timeout falls due between ``TIMEOUT - 1`` and ``TIMEOUT`` ticks after opening. The scan passes every context in ``CONTEXTS`` cycles and holds one expired datagram at a time until its reclaim has ended, so a timeout is taken within one pass of falling due, plus up to about one more pass for each other datagram whose timeout has fallen due and has not yet been taken. No timeout is taken while a stalled output holds the input, because a reclaim needs a decision slot of the lookup, and it is taken once the output moves.
 
 Reassembled output
 ------------------
@@ -420,8 +420,8 @@ Every payload word but the last of a datagram holds 32 bytes, and every header i
      - words in
    * - IPv4 datagrams of four three-word fragments, sent last fragment first
      - words in, words out
-   * - datagrams (30% IPv6) of three to five fragments of two to five words, each datagram's fragments in a random order
-     - words in, words out
+   * - datagrams (30% IPv6) of three to five fragments of two to five words, each datagram's fragments in a random order drawn once
+     - words in, words out (998 per 1,000 cycles at the lowest in other draws, since a datagram leaves only once its last fragment is in)
    * - IPv4 datagrams of a two-word header fragment and 24 one-word fragments
      - fragments
    * - a datagram of 143 pages whose one-word inner fills arrive last first, each meeting only the fill after it, read out while the first kind of traffic arrives

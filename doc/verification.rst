@@ -776,7 +776,7 @@ file of the earlier runs is unchanged by them.
      - ``CONTROL`` 2, 128 datagrams open, then 40 one-word new datagrams at full rate within 160 cycles, two cycles a reclaim; 41 pressure reclaims of the oldest, ``STATUS`` 127 open, the oldest survivor completes
      - ``within pressure_flood: 17 of 40 fragments (17 words) taken in 160 cycles``
    * - ``random_order``
-     - datagrams of three to five fragments of two to five words in random orders at full rate: ten draws of 16 datagrams repeated, each with a window of 2,000 cycles, then 1,600 datagrams each in an order of its own with ten windows of 2,000 cycles; 1,000 words in per 1,000 cycles in every window
+     - datagrams of three to five fragments of two to five words in random orders at full rate: ten draws of 16 datagrams repeated, each with a window of 2,000 cycles, then 1,600 datagrams each in an order of its own with ten windows of 2,000 cycles; 1,000 words in per 1,000 cycles in every window, words out with no bar
      - ``rates under their goals: random_order_7 999 words in under 1000``, and seven of the ten windows of the stream under 1,000 (998 and 999)
 
 Each run fails on the copy as delivered with the message given, and ``make tile-sp-mend-bad`` builds that

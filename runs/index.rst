@@ -576,3 +576,13 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - drc passed
      - SIGNOFF PASS for all seven; the six earlier final DEFs unchanged, release 1.9.1's b5ce1a5d; derivative 56.74 mW, port skew 31.4 ps, 67,815 cells placed, 1,000 words in random order, 669 out and 950 in at worst in ``link_worst``
      - ``r52_release_191_signoff.rst``
+   * - r53 interface bounds: timeout, lag of a check, words out in random order
+     - b074ea4 (RTL of release 1.9.1) and e49610e (release 1.3)
+     - bench runs with probes outside the bench, no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24,842 and 43,511 fragments probed, largest lag less the counted cycles 25 and 29 against the derived 230; ``random_order`` 998 words out at the lowest
+     - ``r53_interface_bounds.rst``

@@ -175,6 +175,58 @@ Fixed delays
      - ``retire_valid`` of a stored fragment
      - 1
 
+Timing of a check
+-----------------
+
+A fragment is checked at its decision in stage D, and a read of ``STATUS`` in an access cycle no earlier than the decision sees it (Interface, Datagram checks). On an idle block the decision comes 8 cycles after the fragment's first word is taken, four in the input port and the lookup, one to stage A and three in stages A to C. On a busy block it waits for work that the block still holds for fragments taken before it. That work is bounded by the queues. At most 21 words taken before the fragment are unwritten, 20 in the writer's queue and one at the head of the input port, and at most 12 fragments are unreported, 8 in the in-flight table and 4 descriptors ahead in the input port, the holding register and the lookup's two stages. Words and fragments taken after it are never worked on first, since the lookup, the engine and the writer keep input order and the writer cannot pass a word whose verdict is not given.
+
+Until the decision, every cycle either does a piece of the work below, runs one of the hand-offs below, or is held by the reader, a full completion queue, a reclaim or the lack of a free context. Adding the pieces as if none overlapped gives the bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - work before the decision
+     - at most
+     - cycles
+   * - the fragment's own schedule on an idle block
+     - 1
+     - 8
+   * - decisions of the descriptors ahead, one every two cycles
+     - 4
+     - 8
+   * - decisions that meet the end of the datagram that they hit and wait a slot
+     - 5
+     - 10
+   * - admissions ahead in stages A to D, one every two cycles
+     - 8
+     - 16
+   * - successor reads of inner fills, grant and response
+     - 9
+     - 18
+   * - pages taken through a refill, one every two cycles (the pages of the words ahead and two of the fragment)
+     - 18
+     - 36
+   * - words written or discarded by the writer
+     - 21
+     - 21
+   * - link writes and splices, one a cycle (a page entry for each of 16 pages, a predecessor write or a splice for each of 12 fragments)
+     - 28
+     - 28
+   * - writer reports, one a cycle
+     - 12
+     - 12
+   * - hand-offs: verdict to first write (2) and last link write to report (1) for each fragment ahead, report to retire and the next decision (3) for each report that gates a decision
+     - 12 and 5
+     - 51
+   * - reads of the reader that have not yet left at the output, three cycles a word and one a walked page
+     - 6 and 4
+     - 22
+   * - total
+     -
+     - 230
+
+Each word sent costs at most three cycles more: the bank that the reader reads, the link write of a spill of its page and, in releases 1.9 and 1.9.1, the walk's read of its page's entry at the link macro that a queued write needs. A cycle in which 16 complete datagrams wait holds the report of a closing fragment, and a cycle without a free context holds a new datagram in the lookup, one cycle each. A reclaim takes a decision slot (2), an admission (2), a splice (1) and the slot of a fragment that meets its end (2), 7 cycles in all. The bound holds for every release, and it is loose, since the pieces overlap in any real traffic.
+
 Ports
 -----
 
