@@ -48,10 +48,11 @@ Probes
 ``$display`` probes outside the bench, in copies of each release's ``fre_tb.sv``, printed every
 first word taken, every decision in stage D, every word sent, every cycle with a full completion
 queue or no free context, and every reclaim. Besides the bench's runs (18 on release 1.9.1, 11 on
-release 1.3), eight cases of bursts were written with each release's own model: 40 open datagrams
+release 1.3), nine cases of bursts were written with each release's own model: 40 open datagrams
 take 40 to 80 middle fragments of one to seven words at full rate (after a warm-up that spends the
-fresh pages, or without it), then the input stops, and in one case a new key of a full set follows
-a middle fragment of that set. Every run passed.
+fresh pages, or without it), then the input stops. In one case a new key of a full set follows a
+middle fragment of that set, and in one the burst arrives while a chain of 63 one-word pages of one
+parity is read, whose walk needs one link macro in every cycle in release 1.9.1. Every run passed.
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +61,8 @@ a middle fragment of that set. Every run passed.
      - release 1.3
      - release 1.9.1
    * - fragments probed
-     - 24,842
-     - 43,511
+     - 25,674
+     - 44,343
    * - largest lag from first word to check
      - 81 cycles (with a full completion queue)
      - 81 cycles (with a full completion queue)
@@ -73,8 +74,11 @@ a middle fragment of that set. Every run passed.
      - 230
 
 The bound was never approached. It is loose because its pieces overlap in any traffic, and while
-words leave in every cycle it gives no figure. The output's worst case, a readout that keeps the
-writer from its bank or its link macro, was not probed.
+words leave in every cycle it gives no figure. The new key of the full set was checked 17 to 29
+cycles after its first word on release 1.9.1 and 8 to 19 on release 1.3. During the one-parity
+readout the checks came at most 13 cycles (release 1.9.1) and 11 cycles (release 1.3) after the
+first word, with words leaving. A readout that keeps the writer from its bank or its link macro for
+long was not found, and no probe looked for one beyond that case.
 
 Words out in random order
 -------------------------
@@ -90,6 +94,7 @@ README now give 998 for other draws.
 Not checked
 -----------
 
-The derivation was not checked by a formal tool. The reader's worst case was not probed, and the
+The derivation was not checked by a formal tool. The reader's worst case was probed only with the
+one-parity readout above, and the
 return of a dropped datagram's pages within 64 cycles, which waits for the same work, is not derived
 and is listed as a weakness.
