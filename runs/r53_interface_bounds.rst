@@ -95,6 +95,5 @@ Not checked
 -----------
 
 The derivation was not checked by a formal tool. The reader's worst case was probed only with the
-one-parity readout above, and the
-return of a dropped datagram's pages within 64 cycles, which waits for the same work, is not derived
-and is listed as a weakness.
+one-parity readout above, and the return of a dropped datagram's pages within 64 cycles, which waits
+for the same work, is not derived and is listed as a weakness.
