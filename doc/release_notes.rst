@@ -745,4 +745,4 @@ Open in releases 1.6 and 1.6.1: the directed counter test's netlist run has no c
 Known weaknesses
 ----------------
 
-Known weaknesses that no check fails: in the bench of every release a ``beside`` register access that waits for the access before it can resume in the time step of a ``clk`` edge, so that the next fragment's first word is missed and the fragment is taken as stray words, which a probe outside the bench met once (run r52). No run of the bench meets it, since the run would then fail on the lost fragment, but nothing in the bench rules it out. Also the request that meets a fragment reaching the context engine after its datagram completed, a new datagram's fragment that meets a full set in which one datagram is storing its last fragment, a register write repeated at a register reset and a cut-off datagram's missing ``out_last`` are not checked by the bench (the verification chapter lists them), and eight drawn mutants survive, each explained there. No run reaches the same-cycle case of review item S16 or the engine's state that holds a late successor for a second cycle (S17). A writer that waits for the bank that the reader keeps has no fixed bound on its wait, a parking place can stay taken while the reader alternates (S24), which in releases 1.3 to 1.9 costs random-order traffic up to four words in 2,000 cycles and in release 1.9.1, with four places, none in the bench, and with two-word fragments a queue that stays above about 15 words fills the lookup's in-flight table and slows the input (S25). No run of the bench reaches the last case. With the memory clocks gated, an idle cycle gives the macro models no edge, so their output holds the last word read and the bench can no longer show a use of stale read data (S29). The memories come 31 to 93 ps ahead of the flops that write them, around the plan's 60 ps, because the levels of a branch lie 20 to 40 ps apart (S27). The port inputs still take 1,188 of the 1,382 hold buffers. The bound of the Interface chapter on when a read sees a fragment's check (Context engine, Timing of a check) adds every wait as if none overlapped, so it lies far above the 29 cycles beyond the counted ones that the bench's runs and bursts probed outside it gave (run r53). With words leaving in every cycle it gives no figure, since each word sent adds three cycles. The return of a dropped datagram's pages at most 64 cycles after the drop is not derived, and since it waits for the fragments of the datagram in flight, the same waits can delay it.
+Known weaknesses that no check fails: in the bench of every release a ``beside`` register access that waits for the access before it can resume in the time step of a ``clk`` edge, so that the next fragment's first word is missed and the fragment is taken as stray words, which a probe outside the bench met once (run r52). No run of the bench meets it, since the run would then fail on the lost fragment, but nothing in the bench rules it out. Also the request that meets a fragment reaching the context engine after its datagram completed, a new datagram's fragment that meets a full set in which one datagram is storing its last fragment, a register write repeated at a register reset and a cut-off datagram's missing ``out_last`` are not checked by the bench (the verification chapter lists them), and eight drawn mutants survive, each explained there. No run reaches the same-cycle case of review item S16 or the engine's state that holds a late successor for a second cycle (S17). A writer that waits for the bank that the reader keeps has no fixed bound on its wait, a parking place can stay taken while the reader alternates (S24), which in releases 1.3 to 1.9 costs random-order traffic up to four words in 2,000 cycles and in release 1.9.1, with four places, none in the bench, and with two-word fragments a queue that stays above about 15 words fills the lookup's in-flight table and slows the input (S25). No run of the bench reaches the last case. With the memory clocks gated, an idle cycle gives the macro models no edge, so their output holds the last word read and the bench can no longer show a use of stale read data (S29). The memories come 31 to 93 ps ahead of the flops that write them, around the plan's 60 ps, because the levels of a branch lie 20 to 40 ps apart (S27). The port inputs still take 1,188 of the 1,382 hold buffers. The bound of the Interface chapter on when a read sees a fragment's check (Context engine, Timing of a check) adds every wait as if none overlapped, so it lies far above the 29 cycles beyond the counted ones that the bench's runs and the random traffic and bursts probed outside it gave (run r53). With words leaving in every cycle it gives no figure, since each word sent adds three cycles. The return of a dropped datagram's pages at most 64 cycles after the drop is not derived, and since it waits for the fragments of the datagram in flight, the same waits can delay it.

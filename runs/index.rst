@@ -584,5 +584,5 @@ Each row is one run of the flow or of the sign-off command on the full block (``
      - n/a
      - n/a
      - n/a
-     - 25,674 and 44,343 fragments probed, largest lag less the counted cycles 25 and 29 against the derived 230; ``random_order`` 998 words out at the lowest
+     - 55,620 and 74,289 fragments probed, largest lag less the counted cycles 25 and 29 against the derived 230; ``random_order`` 998 words out at the lowest
      - ``r53_interface_bounds.rst``

@@ -52,7 +52,9 @@ release 1.3), nine cases of bursts were written with each release's own model: 4
 take 40 to 80 middle fragments of one to seven words at full rate (after a warm-up that spends the
 fresh pages, or without it), then the input stops. In one case a new key of a full set follows a
 middle fragment of that set, and in one the burst arrives while a chain of 63 one-word pages of one
-parity is read, whose walk needs one link macro in every cycle in release 1.9.1. Every run passed.
+parity is read, whose walk needs one link macro in every cycle in release 1.9.1. Another 32 cases
+per release draw the bench's random traffic with its faults (seeds 200 to 215, both mixes of the
+runs ``random_1`` and ``random_2``) with ``out_ready`` always high. Every run passed.
 
 .. list-table::
    :header-rows: 1
@@ -61,8 +63,8 @@ parity is read, whose walk needs one link macro in every cycle in release 1.9.1.
      - release 1.3
      - release 1.9.1
    * - fragments probed
-     - 25,674
-     - 44,343
+     - 55,620
+     - 74,289
    * - largest lag from first word to check
      - 81 cycles (with a full completion queue)
      - 81 cycles (with a full completion queue)
