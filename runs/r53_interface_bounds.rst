@@ -93,6 +93,9 @@ datagram can leave only once its last fragment is in, and the datagrams differ i
 output falls behind the input where a long datagram follows a short one. The workload table and the
 README now give 998 for other draws.
 
+CI (``.ci/run`` on a clean clone with an empty HOME) passed in 1,133 s at commit 5faa7ba, whose
+code is that of b074ea4.
+
 Not checked
 -----------
 
